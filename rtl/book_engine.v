@@ -10,10 +10,10 @@ module book_engine #(
   input      [2:0]  slot_phase,
   input             slot_start,
 
-  input      [2:0]  req_op,
-  input      [9:0]  req_symbol,
-  input      [7:0]  req_tick,
   input      [31:0] req_quantity,
+  input      [2:0]  next_req_op,
+  input      [9:0]  next_req_symbol,
+  input      [7:0]  next_req_tick,
   output reg [31:0] res_quantity,
   output reg [2:0]  res_pos_status,
 
@@ -36,10 +36,12 @@ module book_engine #(
   input             band_load_mode,
 
   output reg [18:0] sram_addr,
-  output            sram_ce_n,
-  output            sram_we_n,
+  /* verilator lint_off PROCASSINIT */
+  output reg        sram_ce_n = 1'b1,
+  output reg        sram_we_n = 1'b1,
+  /* verilator lint_on PROCASSINIT */
   output reg [17:0] sram_wdata,
-  output            sram_drive,
+  output reg        sram_drive,
   input      [17:0] sram_rdata,
 
   output reg        evt_valid,
@@ -122,7 +124,6 @@ module book_engine #(
   reg [31:0] move_leaving_quantity;
   reg        move_leaving;
   reg [47:0] move_dropped;
-  reg        move_source_ok;
   reg        move_source_next;
 
   // In-flight table: the entry of this slot and the entry of the slot before
@@ -131,7 +132,6 @@ module book_engine #(
   reg        older_live;
   reg [17:0] older_level;
   reg [33:0] older_value;
-  reg        write_parity;
 
   reg [2:0]  current_op;
   reg [17:0] current_level;
@@ -154,7 +154,6 @@ module book_engine #(
   reg        final_incomplete;
 
   reg [2:0]  write_kind1;
-  reg [2:0]  write_kind2;
 
   reg [31:0] count_updates;
   reg [31:0] count_clamps;
@@ -207,30 +206,77 @@ module book_engine #(
   wire clear_active = clear_pending | (clear_state != CLEAR_IDLE);
   wire move_active = move_state != MOVE_IDLE;
 
-  // Take the request, or a register access in a spare slot
-  wire request_known = (req_op == `B_ADD) | (req_op == `B_SUB) | (req_op == `B_READ) | (req_op == `B_LOAD);
-  wire slot_open = book_on & (move_state != MOVE_RUN);
-  wire level_waiting = (reg_state == REG_LEVEL) & creg_valid & (move_state == MOVE_IDLE);
-  wire inject = slot_start & slot_open & ~request_known & level_waiting;
+  // Decide the next slot at k = 5, from the values that k = 0 will hold, so that its
+  // word 0 read leaves from a register like every other SRAM command
+  wire next_request_known = (next_req_op == `B_ADD) | (next_req_op == `B_SUB) | (next_req_op == `B_READ) |
+                            (next_req_op == `B_LOAD);
 
-  reg [2:0] slot_op;
+  reg next_book_on;
   always @* begin
-    slot_op = `B_NONE;
-    if (slot_open) begin
-      if (request_known)
-        slot_op = req_op;
+    next_book_on = book_on;
+    if (clear_state == CLEAR_IDLE && clear_pending && move_state == MOVE_IDLE)
+      next_book_on = 1'b0;
+    else if ((clear_state == CLEAR_DRAIN && sweep_seen) || clear_state == CLEAR_IDLE)
+      next_book_on = ~band_load_mode & ~clear_pending;
+  end
+
+  wire move_to_run = slot_end & (move_state == MOVE_DRAIN) & (move_slots == 2'd2) & ~newer_live;
+  wire move_leaves_run = (move_state == MOVE_RUN) & (move_count == MOVE_END);
+  wire next_move_run = ((move_state == MOVE_RUN) & ~move_leaves_run) | move_to_run;
+  wire next_move_idle = (move_state == MOVE_IDLE) | move_leaves_run;
+  wire next_slot_open = next_book_on & ~next_move_run;
+
+  wire level_refused = ~book_on | clear_active | band_load_mode;
+  wire level_waiting = (reg_state == REG_LEVEL) & creg_valid & next_move_idle & ~level_refused;
+  wire next_inject = slot_end & next_slot_open & ~next_request_known & level_waiting;
+
+  reg [2:0]  next_slot_op;
+  always @* begin
+    next_slot_op = `B_NONE;
+    if (next_slot_open) begin
+      if (next_request_known)
+        next_slot_op = next_req_op;
       else if (level_waiting)
-        slot_op = level_op;
+        next_slot_op = level_op;
     end
   end
 
-  wire [17:0] slot_level = request_known ? {req_symbol, req_tick} : level_addr;
-  wire [31:0] slot_quantity = request_known ? req_quantity : level_value_stage;
+  wire [17:0] next_slot_level = next_request_known ? {next_req_symbol, next_req_tick} : level_addr;
+  wire next_slot_read = next_slot_open & (next_request_known | level_waiting);
+
+  reg [2:0]  slot_op;
+  reg [17:0] slot_level;
+  reg        slot_request;
+  reg        slot_injected;
+  reg        slot_closed;
+
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      slot_op <= `B_NONE;
+      slot_level <= 18'd0;
+      slot_request <= 1'b0;
+      slot_injected <= 1'b0;
+      slot_closed <= 1'b1;
+    end else if (slot_end) begin
+      slot_op <= next_slot_op;
+      slot_level <= next_slot_level;
+      slot_request <= next_request_known;
+      slot_injected <= next_inject;
+      slot_closed <= ~next_book_on | (next_request_known & ~next_slot_open);
+    end
+
+  wire [31:0] slot_quantity = slot_request ? req_quantity : level_value_stage;
   wire slot_writes = (slot_op == `B_ADD) | (slot_op == `B_SUB) | (slot_op == `B_LOAD);
 
-  // SRAM command of this cycle, apart from the read that opens a slot
+  // SRAM command of the next cycle, registered for the output cells
   wire clear_writing = clear_state == CLEAR_WRITE;
   wire [8:0] move_write_index = move_count[8:0] - MOVE_WRITE_FIRST[8:0];
+  wire next_clear_writing = ((clear_state == CLEAR_START) & (slot_phase == 3'd3)) |
+                            (clear_writing & (clear_addr != CLEAR_LAST));
+  wire [18:0] next_clear_addr = clear_writing ? clear_addr + 19'd1 : clear_addr;
+  wire [10:0] next_move_count = (move_state == MOVE_RUN) ? move_count + 11'd1 : 11'd0;
+  wire [8:0] next_move_write_index = next_move_count[8:0] - MOVE_WRITE_FIRST[8:0];
+  wire [2:0] next_slot_phase = slot_end ? 3'd0 : slot_phase + 3'd1;
 
   reg [18:0] cmd_addr;
   reg cmd_read;
@@ -242,23 +288,27 @@ module book_engine #(
     cmd_read = 1'b0;
     cmd_write = 1'b0;
     cmd_kind = WRITE_NONE;
-    if (clear_writing) begin
-      cmd_addr = clear_addr;
+    if (next_clear_writing) begin
+      cmd_addr = next_clear_addr;
       cmd_write = 1'b1;
       cmd_kind = WRITE_CLEAR;
-    end else if (move_state == MOVE_RUN) begin
-      if (move_count <= MOVE_READ_LAST) begin
-        cmd_addr = {move_symbol, move_count[8:0]};
+    end else if (next_move_run) begin
+      if (next_move_count <= MOVE_READ_LAST) begin
+        cmd_addr = {move_symbol, next_move_count[8:0]};
         cmd_read = 1'b1;
-      end else if (move_count >= MOVE_WRITE_FIRST && move_count <= MOVE_WRITE_LAST) begin
-        cmd_addr = {move_symbol, move_write_index};
+      end else if (next_move_count >= MOVE_WRITE_FIRST && next_move_count <= MOVE_WRITE_LAST) begin
+        cmd_addr = {move_symbol, next_move_write_index};
         cmd_write = 1'b1;
-        cmd_kind = move_write_index[0] ? WRITE_MOVE1 : WRITE_MOVE0;
+        cmd_kind = next_move_write_index[0] ? WRITE_MOVE1 : WRITE_MOVE0;
       end
     end else begin
-      case (slot_phase)
-        3'd1: if (current_op != `B_NONE) begin
-          cmd_addr = {current_level, 1'b1};
+      case (next_slot_phase)
+        3'd0: if (next_slot_read) begin
+          cmd_addr = {next_slot_level, 1'b0};
+          cmd_read = 1'b1;
+        end
+        3'd1: if (slot_op != `B_NONE) begin
+          cmd_addr = {slot_level, 1'b1};
           cmd_read = 1'b1;
         end
         3'd2: if (older_live) begin
@@ -276,21 +326,21 @@ module book_engine #(
     end
   end
 
-  // Word 0 of the slot's level goes straight from the request registers, the only
-  // path from another unit to the pads, so it is kept to a few gates.
-  wire slot_read = slot_start & slot_open & (request_known | level_waiting);
+  // The command registers come out of configuration idle and have no reset, so that a command
+  // already registered still reaches the SRAM with its data when core_rst arrives. The state
+  // behind them is idle in reset.
+  reg [2:0] command_kind;
 
-  always @* begin
-    sram_addr = slot_read ? {slot_level, 1'b0} : cmd_addr;
+  always @(posedge core_clk) begin
+    sram_addr <= cmd_addr;
+    sram_ce_n <= ~(cmd_read | cmd_write);
+    sram_we_n <= ~cmd_write;
+    command_kind <= cmd_kind;
   end
-
-  assign sram_ce_n = ~(slot_read | cmd_read | cmd_write);
-  assign sram_we_n = ~cmd_write;
 
   // Move buffer
   reg [35:0] move_buffer [0:255];
   reg [35:0] move_buffer_out;
-  reg [35:0] move_source_word;
 
   wire [8:0] move_return_index = move_count[8:0] - 9'd4;
   wire move_returning = (move_state == MOVE_RUN) && (move_count >= 11'd4) && (move_count <= MOVE_READ_LAST + 11'd4);
@@ -309,27 +359,24 @@ module book_engine #(
       move_buffer[move_old_tick] <= {sram_rdata, move_word0};
     if (move_fetching)
       move_buffer_out <= move_buffer[move_source_tick[7:0]];
-    move_source_word <= move_buffer_out;
   end
 
-  // Write data follows its command by two cycles. This pipeline has no reset, so that
-  // a write the SRAM has already sampled still gets its data when core_rst arrives.
+  // Write data follows its command by two cycles and is registered one cycle ahead from
+  // the sources that the data cycle would see. This pipeline has no reset, so that a write
+  // the SRAM has already sampled still gets its data when core_rst arrives.
+  always @(posedge core_clk)
+    write_kind1 <= command_kind;
+
   always @(posedge core_clk) begin
-    write_kind1 <= cmd_kind;
-    write_kind2 <= write_kind1;
-  end
-
-  always @* begin
-    case (write_kind2)
-      WRITE_UPDATE0: sram_wdata = older_value[17:0];
-      WRITE_UPDATE1: sram_wdata = {write_parity, 1'b0, older_value[33:18]};
-      WRITE_MOVE0: sram_wdata = move_source_ok ? move_source_word[17:0] : 18'd0;
-      WRITE_MOVE1: sram_wdata = move_source_ok ? move_source_word[35:18] : ENTERING_WORD1;
-      default: sram_wdata = 18'd0;
+    case (write_kind1)
+      WRITE_UPDATE0: sram_wdata <= older_value[17:0];
+      WRITE_UPDATE1: sram_wdata <= {^older_value, 1'b0, older_value[33:18]};
+      WRITE_MOVE0: sram_wdata <= move_source_next ? move_buffer_out[17:0] : 18'd0;
+      WRITE_MOVE1: sram_wdata <= move_source_next ? move_buffer_out[35:18] : ENTERING_WORD1;
+      default: sram_wdata <= 18'd0;
     endcase
+    sram_drive <= write_kind1 != WRITE_NONE;
   end
-
-  assign sram_drive = write_kind2 != WRITE_NONE;
 
   // Word 0 returns at k = 4 and is replaced by the older entry on a match.
   // The table does not change from k = 1 to k = 5, so the compare registered at k = 3
@@ -416,7 +463,6 @@ module book_engine #(
 
   wire book_refused = clear_active | move_active;
   wire move_refused = clear_active | move_active | band_load_mode;
-  wire level_refused = ~book_on | clear_active | band_load_mode;
   wire book_command_known = (creg_wdata[3:0] == 4'd1) | (creg_wdata[3:0] == 4'd2);
 
   always @(posedge core_clk or posedge core_rst) begin
@@ -444,7 +490,6 @@ module book_engine #(
       move_leaving_quantity <= 32'd0;
       move_leaving <= 1'b0;
       move_dropped <= 48'd0;
-      move_source_ok <= 1'b0;
       move_source_next <= 1'b0;
 
       newer_live <= 1'b0;
@@ -452,7 +497,6 @@ module book_engine #(
       older_live <= 1'b0;
       older_level <= 18'd0;
       older_value <= 34'd0;
-      write_parity <= 1'b0;
 
       current_op <= `B_NONE;
       current_level <= 18'd0;
@@ -517,8 +561,8 @@ module book_engine #(
         current_op <= slot_op;
         current_level <= slot_level;
         current_quantity <= slot_quantity;
-        current_injected <= inject;
-        current_closed <= ~book_on | (request_known & ~slot_open);
+        current_injected <= slot_injected;
+        current_closed <= slot_closed;
         newer_live <= slot_writes;
         newer_level <= slot_level;
       end
@@ -534,8 +578,6 @@ module book_engine #(
         if (final_op == `B_SUB && final_over)
           count_clamps <= count_clamps + 32'd1;
       end
-
-      write_parity <= ^older_value;
 
       // k = 3: compare with the older entry
       if (slot_phase == 3'd3)
@@ -646,14 +688,12 @@ module book_engine #(
           move_shift <= move_distance[9:0];
           move_far <= ~move_near;
           // The last message released before the hold reaches this stage within three slot ends
-          if (slot_end) begin
-            if (move_slots != 2'd2)
-              move_slots <= move_slots + 2'd1;
-            else if (!newer_live) begin
-              move_state <= MOVE_RUN;
-              move_count <= 11'd0;
-              move_dropped <= 48'd0;
-            end
+          if (move_to_run) begin
+            move_state <= MOVE_RUN;
+            move_count <= 11'd0;
+            move_dropped <= 48'd0;
+          end else if (slot_end && move_slots != 2'd2) begin
+            move_slots <= move_slots + 2'd1;
           end
         end
         MOVE_RUN: begin
@@ -677,7 +717,6 @@ module book_engine #(
         move_dropped <= move_dropped + {16'd0, move_leaving_quantity};
       if (move_fetching)
         move_source_next <= ~move_far & (move_source_tick < 10'd256);
-      move_source_ok <= move_source_next;
 
       // Incomplete book
       if (tap_down_pulse) begin
@@ -779,7 +818,7 @@ module book_engine #(
             reg_state <= REG_REST;
             creg_done <= 1'b1;
             creg_error <= 2'd2;
-          end else if (inject) begin
+          end else if (next_inject) begin
             if (level_op == `B_LOAD) begin
               reg_state <= REG_REST;
               creg_done <= 1'b1;

@@ -346,10 +346,11 @@ module heifer_oga_top #(
     wire              ses_is_order;
     wire [2:0]        ses_class;
     wire [2:0]        ses_outcome;
-    wire [2:0]        ses_book_op;
+    wire [2:0]        ses_next_book_op;
+    wire              ses_next_book_side;
+    wire [9:0]        ses_next_book_symbol;
+    wire [7:0]        ses_next_book_tick;
     wire              ses_book_side;
-    wire [9:0]        ses_book_symbol;
-    wire [7:0]        ses_book_tick;
     wire [31:0]       ses_book_quantity;
     wire [2:0]        ses_pos_status;
     wire              ses_hist_valid;
@@ -403,10 +404,14 @@ module heifer_oga_top #(
         .ses_is_order(ses_is_order),
         .ses_class(ses_class),
         .ses_outcome(ses_outcome),
-        .ses_book_op(ses_book_op),
+        .ses_book_op(),
         .ses_book_side(ses_book_side),
-        .ses_book_symbol(ses_book_symbol),
-        .ses_book_tick(ses_book_tick),
+        .ses_book_symbol(),
+        .ses_book_tick(),
+        .ses_next_book_op(ses_next_book_op),
+        .ses_next_book_side(ses_next_book_side),
+        .ses_next_book_symbol(ses_next_book_symbol),
+        .ses_next_book_tick(ses_next_book_tick),
         .ses_book_quantity(ses_book_quantity),
         .ses_pos_status(ses_pos_status),
         .ses_hist_valid(ses_hist_valid),
@@ -479,10 +484,10 @@ module heifer_oga_top #(
         .core_rst(core_rst),
         .slot_phase(bid_slot_phase),
         .slot_start(bid_slot_phase == 3'd0),
-        .req_op(ses_book_side ? `B_NONE : ses_book_op),
-        .req_symbol(ses_book_symbol),
-        .req_tick(ses_book_tick),
         .req_quantity(ses_book_quantity),
+        .next_req_op(ses_next_book_side ? `B_NONE : ses_next_book_op),
+        .next_req_symbol(ses_next_book_symbol),
+        .next_req_tick(ses_next_book_tick),
         .res_quantity(bid_quantity),
         .res_pos_status(bid_pos_status),
         .lookup_symbol(mrg_msg[`MSG_SYMBOL]),
@@ -525,10 +530,10 @@ module heifer_oga_top #(
         .core_rst(core_rst),
         .slot_phase(ask_slot_phase),
         .slot_start(ask_slot_phase == 3'd0),
-        .req_op(ses_book_side ? ses_book_op : `B_NONE),
-        .req_symbol(ses_book_symbol),
-        .req_tick(ses_book_tick),
         .req_quantity(ses_book_quantity),
+        .next_req_op(ses_next_book_side ? ses_next_book_op : `B_NONE),
+        .next_req_symbol(ses_next_book_symbol),
+        .next_req_tick(ses_next_book_tick),
         .res_quantity(ask_quantity),
         .res_pos_status(ask_pos_status),
         .lookup_symbol(mrg_msg[`MSG_SYMBOL]),

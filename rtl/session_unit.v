@@ -36,6 +36,10 @@ module session_unit #(
     output reg  [9:0]          ses_book_symbol,
     output reg  [7:0]          ses_book_tick,
     output reg  [31:0]         ses_book_quantity,
+    output wire [2:0]          ses_next_book_op,
+    output wire                ses_next_book_side,
+    output wire [9:0]          ses_next_book_symbol,
+    output wire [7:0]          ses_next_book_tick,
     output reg  [2:0]          ses_pos_status,
     output reg                 ses_hist_valid,
     output reg  [1:0]          ses_hist_gateway,
@@ -560,6 +564,12 @@ module session_unit #(
             ses_latency       <= msg_stamp[31:0] - entry[31:0];
         end
     end
+
+    // Book request of the next slot, ready at k = 5
+    assign ses_next_book_op     = book_op;
+    assign ses_next_book_side   = msg_side;
+    assign ses_next_book_symbol = msg_symbol[9:0];
+    assign ses_next_book_tick   = tick;
 
     // Gateway counters
     wire [3:0]            count_select = 4'b0001 << count_gateway;

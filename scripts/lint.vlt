@@ -13,3 +13,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/heifer_oga_top.v" -match "*stamp_flush_t
 // unused PLL outputs are left open
 lint_off -rule PINMISSING -file "*rtl/clock_reset.v"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/clock_reset.v"
+// the session's slot-aligned book request is kept for its unit testbench; the engines take the early copy
+lint_off -rule PINCONNECTEMPTY -file "*rtl/heifer_oga_top.v" -match "*ses_book_*"

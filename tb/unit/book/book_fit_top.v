@@ -68,7 +68,7 @@ module book_fit_top (
 
   book_engine #(.SIDE(0)) engine (
     .core_clk(core_clk), .core_rst(core_rst), .slot_phase(slot_phase), .slot_start(slot_start),
-    .req_op(req_op), .req_symbol(req_symbol), .req_tick(req_tick), .req_quantity(req_quantity),
+    .req_quantity(req_quantity), .next_req_op(req_op), .next_req_symbol(req_symbol), .next_req_tick(req_tick),
     .res_quantity(res_quantity), .res_pos_status(res_pos_status),
     .lookup_symbol(lookup_symbol), .lookup_price(lookup_price),
     .band_symbol_ok(band_symbol_ok), .band_in_band(band_in_band), .band_tick(band_tick),

@@ -39,6 +39,9 @@ module book_tb;
   reg  [9:0]  req_symbol [0:1];
   reg  [7:0]  req_tick [0:1];
   reg  [31:0] req_quantity [0:1];
+  wire [2:0]  next_req_op [0:1];
+  wire [9:0]  next_req_symbol;
+  wire [7:0]  next_req_tick;
   reg  [15:0] lookup_symbol = 16'd0;
   reg  [31:0] lookup_price = 32'd0;
   reg         hold_granted = 1'b0;
@@ -89,8 +92,8 @@ module book_tb;
     for (side_index = 0; side_index < 2; side_index = side_index + 1) begin : sides
       book_engine #(.SIDE(side_index), .CLEAR_SYMBOLS(CLEAR_SYMBOLS)) engine (
         .core_clk(core_clk), .core_rst(core_rst), .slot_phase(slot_phase), .slot_start(slot_start),
-        .req_op(req_op[side_index]), .req_symbol(req_symbol[side_index]), .req_tick(req_tick[side_index]),
         .req_quantity(req_quantity[side_index]),
+        .next_req_op(next_req_op[side_index]), .next_req_symbol(next_req_symbol), .next_req_tick(next_req_tick),
         .res_quantity(res_quantity[side_index]), .res_pos_status(res_pos_status[side_index]),
         .lookup_symbol(lookup_symbol), .lookup_price(lookup_price),
         .band_symbol_ok(band_symbol_ok[side_index]), .band_in_band(band_in_band[side_index]),
@@ -369,6 +372,12 @@ module book_tb;
   endtask
 
   wire any_hold = hold_request[0] | hold_request[1];
+
+  // The session's request of the next slot, as the engines see it at k = 5
+  assign next_req_op[0] = (session_valid && session_side == 1'b0) ? session_book_op : `B_NONE;
+  assign next_req_op[1] = (session_valid && session_side == 1'b1) ? session_book_op : `B_NONE;
+  assign next_req_symbol = session_symbol[9:0];
+  assign next_req_tick = session_tick;
 
   // Stage moves at the edge that starts k = 0
   always @(posedge core_clk) begin

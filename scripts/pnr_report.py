@@ -67,29 +67,62 @@ def main():
             print(f"| {match.group(1)} | {match.group(2)} | {match.group(3)} | {match.group(4)}% |")
     print()
 
-    # achieved frequency against target (last analysis in the log is the routed one)
+    # the routed analysis is the one after "Routing complete."
+    routed_at = log.rfind("Routing complete.")
+    if routed_at < 0:
+        problems.append("no 'Routing complete.' line: the design was not routed, so no routed timing exists")
+        routed_at = len(log)
+    if "Program finished normally." not in log[routed_at:]:
+        problems.append("no 'Program finished normally.' after routing: nextpnr stopped early")
+    routed = log[routed_at:]
+
+    frequency = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
+    clocks_seen = {match.group(1) for match in frequency.finditer(log)}
     fmax = {}
-    for match in re.finditer(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", log):
+    for match in frequency.finditer(routed):
         fmax[match.group(1)] = (float(match.group(2)), float(match.group(4)), match.group(3))
-    if not fmax:
+    if not clocks_seen:
         problems.append("no 'Max frequency' line in the log: timing was not analysed")
+    for clock in sorted(clocks_seen - set(fmax)):
+        problems.append(f"clock {clock} has no routed 'Max frequency' line")
+
+    # hold: nextpnr prints a count and one line per failing path only when it finds a violation
+    hold_lines = [line for line in routed.splitlines() if "Hold/min time violation" in line]
+    hold_count = sum(int(count) for count in re.findall(r"(\d+) Hold/min time violations", routed))
+    hold_by_clock = {}
+    for line in hold_lines:
+        named = re.search(r"violation for (?:clock|path) '([^']+)'", line)
+        if named:
+            hold_by_clock[named.group(1)] = hold_by_clock.get(named.group(1), 0) + 1
+    if hold_lines and not hold_count:
+        hold_count = len(hold_lines)
+
     print("## Clocks\n")
-    print("| clock | domain | target MHz | constraint MHz | achieved MHz | result |\n|---|---|---|---|---|---|")
+    print("| clock | domain | target MHz | constraint MHz | achieved MHz | setup | hold |\n|---|---|---|---|---|---|---|")
     failed = 0
     for clock, (achieved, constraint, verdict) in sorted(fmax.items()):
         domain, target = target_of(clock)
         result = "met" if achieved >= (target or constraint) else "NOT MET"
         if result != "met":
             failed += 1
-        print(f"| {clock} | {domain or '?'} | {target or '?'} | {constraint:.2f} | {achieved:.2f} | {result} |")
+        hold = "no violation" if not hold_lines else (f"{hold_by_clock[clock]} violations" if clock in hold_by_clock else "see below")
+        print(f"| {clock} | {domain or '?'} | {target or '?'} | {constraint:.2f} | {achieved:.2f} | {result} | {hold} |")
     print()
 
-    hold = re.findall(r"(\d+) Hold/min time violations", log)
-    if hold:
-        print(f"Hold: {hold[-1]} hold/min time violations reported by nextpnr.\n")
+    print("## Hold\n")
+    print("nextpnr's routed timing analysis checks the hold arc of every register input in each clock's own domain,"
+          " and prints a count and each failing path only when it finds a violation. The hold column above is"
+          " therefore read from the routed analysis, which the log shows for every clock in the table. Crossings"
+          " between unrelated clocks have no hold relation and are bounded by the crossing check, and the pad"
+          " timing of the SRAM and RGMII interfaces is outside nextpnr's analysis (see the I/O budgets).\n")
+    if hold_lines:
         failed += 1
+        print(f"nextpnr reported {hold_count} hold/min time violations after routing:\n")
+        for line in hold_lines[:10]:
+            print(f"    {line.strip()}")
+        print()
     elif fmax:
-        print("Hold: nextpnr reported no hold/min time violation.\n")
+        print("nextpnr reported no hold/min time violation after routing.\n")
 
     # worst paths
     if report and report.get("critical_paths"):

@@ -32,7 +32,8 @@ expect fail crossings_empty python3 scripts/crossing_check.py $cases/crossings_e
 expect fail crossings_missing python3 scripts/crossing_check.py $cases/does_not_exist.json
 
 # place-and-route report
-for name in pass fail no_timing; do
+for name in pass fail no_timing hold unrouted clock_unrouted stopped; do
+    rm -rf "$work/run_$name"
     mkdir -p "$work/run_$name"
     cp "$cases/nextpnr_$name.log" "$work/run_$name/nextpnr.log"
 done
@@ -41,6 +42,10 @@ cp "$cases/report_pass.json" "$work/run_pass/report.json"
 expect pass report_all_met python3 scripts/pnr_report.py "$work/run_pass"
 expect fail report_clock_failed python3 scripts/pnr_report.py "$work/run_fail"
 expect fail report_no_timing python3 scripts/pnr_report.py "$work/run_no_timing"
+for name in hold unrouted clock_unrouted stopped; do
+    cp "$cases/report_pass.json" "$work/run_$name/report.json"
+    expect fail report_$name python3 scripts/pnr_report.py "$work/run_$name"
+done
 expect fail report_missing_log python3 scripts/pnr_report.py "$work/no_such_run"
 
 echo "flow checks: $passed passed, $failed failed"

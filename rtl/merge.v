@@ -215,9 +215,18 @@ module merge #(
     end
   endgenerate
 
+  // Copy every head into a register, so that the block RAM's slow output and the trip
+  // from the tap strips are not in series with the eight-way select. A head is stable
+  // from k = 1 until its pop at the end of k = 5, so the copy taken at the end of k = 4
+  // is the head that is released.
+  reg [TAPS*`MSG_W-1:0] head_copy;
+
+  always @(posedge core_clk)
+    head_copy <= fifo_data;
+
   always @(posedge core_clk)
     if (release_now) begin
-      mrg_msg   <= fifo_data[winner_tap * `MSG_W +: `MSG_W];
+      mrg_msg   <= head_copy[winner_tap * `MSG_W +: `MSG_W];
       mrg_stamp <= final_stamp;
       if (!late_now)
         release_point <= final_stamp;

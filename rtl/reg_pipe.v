@@ -12,15 +12,18 @@ module reg_pipe (
   output reg [31:0] bridge_rdata,
   output reg [1:0]  bridge_error,
 
-  output reg        unit_valid,
-  output reg        unit_write,
-  output reg [23:0] unit_addr,
-  output reg [31:0] unit_wdata,
+  (* keep *) output reg        unit_valid,
+  (* keep *) output reg        unit_write,
+  (* keep *) output reg [23:0] unit_addr,
+  (* keep *) output reg [31:0] unit_wdata,
   input             unit_hit,
   input             unit_done,
   input      [31:0] unit_rdata,
   input      [1:0]  unit_error
 );
+  // Every stage keeps its own copy of the access, which synthesis would otherwise merge
+  // into one register set whose address decode then spans the die.
+  //
   // The units see the access one cycle late and answer one cycle early, so
   // the access is withdrawn from them as soon as one answers. Otherwise a
   // unit could see it still valid after its answer and answer twice.

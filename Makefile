@@ -85,3 +85,9 @@ clean:
 # flow checks on good and bad inputs
 test-flow:
 	bash scripts/test_flow_checks.sh
+
+# planted faults: the tool's own tests, then every row of the table
+.PHONY: faults
+faults:
+	bash scripts/test_plant_faults.sh
+	python3 scripts/plant_faults.py run --table tests/cases/faults/planted.tsv --jobs 4

@@ -384,3 +384,102 @@ A case file has one command a line. Times take a unit (``ps``, ``ns``, ``us`` or
      - an access in the first cycle after the domain's reset ends, or 2 µs after it asserts; DOMAIN is ``core``, ``stamp``, ``mgmt``, ``export`` or ``tap N``
    * - ``latency bound T``, ``rates``
      - bound on the time from a start delimiter to its record on the wire, and the rate report
+
+Planted faults
+--------------
+
+The table ``tests/cases/faults/planted.tsv`` lists faults that are planted one at a time in copies of the design. Each row changes one line of the RTL, the constraints or the flow settings. The specification asks for at least three rows, one of them in the constraints or flow settings, and every row must be caught by the project's own checks. You run the tool's own tests and then every row with::
+
+    make faults
+
+``scripts/plant_faults.py run`` copies the checkout once unmodified and once for each row under ``build/faults/run/``, plants the row's line in its copy, and runs the checks below on that copy in order until one fails. Rows run side by side, four at a time. Each check is also run once on the unmodified copy, beside the first row that reaches it. A row is caught by the first check that fails on its copy while passing on the unmodified copy, so a missing tool or a check that fails without any fault ends the row as ``undecided`` and never counts as a catch. A Verilator ``%Error`` in lint, or a Yosys error other than a failed assertion in synthesis, means the fault keeps the design from building, and the row is reported as ``not built``. The run prints one line per row with the check that caught it and its time, ends with ``faults: N passed, N failed``, and exits non-zero unless every row was caught and at least three rows ran, one of them in the constraints or flow settings.
+
+.. list-table:: Checks of a planted copy, in order
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Run for rows in
+   * - ``lint``
+     - ``make lint``
+     - every file
+   * - ``pins``
+     - ``make pins``
+     - every file
+   * - ``test-flow``
+     - ``make test-flow``
+     - every file
+   * - ``unit NAME``
+     - ``bash tb/unit/NAME/run.sh``, in name order
+     - files named in ``tb/unit/NAME/``, and every include file
+   * - ``synth``
+     - ``make synth``, with the netlist checks at the end of ``scripts/synth.tcl``
+     - ``rtl/``, ``scripts/synth.tcl``, ``scripts/stage.py``, ``Makefile``
+   * - ``tb smoke``, ``tb line_rate``, ``tb band_move_edge``
+     - ``bash tb/top/run.sh --case NAME``
+     - ``rtl/``, ``tb/top/``, ``tb/sim/``, ``model/``, ``tests/cases/top/``
+
+A check is not run for a row whose file it does not read, because it would give the unmodified copy's result. The run lists these checks under each row. Without this rule a row in the synthesis script would wait for all seven unit testbenches, which take about 21 minutes one after another. A unit testbench is taken to read a file when a file in its folder names it by path, by file name or, for Verilog, by module name. The rule is read from the text of the scripts and not traced, so a unit that reached a file by some other route would be left out for it. Packing and place and route are not among the checks, so a fault drawn in ``scripts/pnr.sh`` or in the Makefile's nextpnr options can only be caught by lint, the pin check, the flow checks or synthesis.
+
+The netlist checks fail synthesis when the design maps to a multiplier (``MULT18X18D``, ``ALU54B``) or to a wide-function multiplexer (``PFUMX``, ``L6MUX21``). The flow maps with ``-nowidelut``, because that mapping routes better on this device.
+
+``scripts/test_plant_faults.sh`` tests the tool itself. Besides the table and the draw, it synthesizes ``tests/cases/faults/wide_mux.v`` with and without ``-nowidelut`` and requires the netlist checks of ``scripts/synth.tcl`` to fail the first netlist and pass the second. It then runs the runner on small tables made from rows of the committed table, with lint and pins only (``--checks``) and without the rule of three rows (``--least 0``), and requires each of these results.
+
+.. list-table:: Runner tests
+   :header-rows: 1
+
+   * - Input
+     - Result required
+   * - row 3 alone
+     - caught by pins, exit 0
+   * - row 1, an equivalent fault, with its status set back to ``drawn``
+     - not caught, exit 1
+   * - row 3 alone, with the rule of three rows
+     - fewer rows than the specification asks for, exit 1
+   * - a check name that does not exist
+     - refused, exit 1
+   * - row 3 with a ``verilator`` that always fails
+     - undecided at lint, because lint fails on the unmodified copy too, exit 1
+   * - row 1 with a ``verilator`` that reports a syntax error in the planted copy only
+     - not built, exit 1
+
+Rows of the table
+~~~~~~~~~~~~~~~~~
+
+Each row's status is kept in the table's last column. The times below come from one run of ``make faults`` on a 15-core machine shared with other jobs (load average about 12), and include the copy. The run took 534 s, of which the tool's own tests took 33 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Result
+     - Time
+   * - 1
+     - ``rtl/book_engine.v``, the clear state machine returns to 0 instead of ``CLEAR_IDLE``
+     - equivalent, because ``CLEAR_IDLE`` is 0, so it is not run
+     -
+   * - 2
+     - ``rtl/book_engine.v``, the level of the newer in-flight entry is held at 0
+     - caught by ``unit book`` (``book_tb`` 606 failed)
+     - 171 s
+   * - 3
+     - ``constraints/heifer_oga.lpf``, ``tap_rxc[5]`` moved from K23 to W2
+     - caught by ``pins`` (bank rules)
+     - 4 s
+   * - 4
+     - ``scripts/synth.tcl``, ``-nowidelut`` dropped
+     - caught by ``synth`` (2,352 ``PFUMX`` and 52 ``L6MUX21``)
+     - 315 s
+   * - 5
+     - ``rtl/batcher.v``, the loss cause reloads as 1 instead of 0 after a loss record
+     - not caught
+     - 495 s
+
+Row 5 is a gap in the checks and stays in the table as drawn, so ``make faults`` fails until a test catches it. After the first loss record the batcher keeps bit 0 (export link down) in its pending cause, so every later loss record in the same run also claims a link loss. Each scenario of the export path unit testbench starts from reset and has at most one loss, and ``reset_stamp`` has one stamp-domain reset. A case with stamp-domain resets at 320 and 810 µs, run on both copies but not added to ``tests/cases/top/``, failed the planted copy with a loss record of cause 3 and passed the unmodified copy. With the second reset at 800 µs it also failed the unmodified copy, on an export frame of 18 bytes cut by the reset.
+
+When a row is not caught, you find out why before you change its status. A fault that cannot change any output is marked ``equivalent: REASON`` and stays in the table, and one more row of the same kind is appended with::
+
+    python3 scripts/plant_faults.py draw --seed N --count 1 --kind KIND --table tests/cases/faults/planted.tsv
+
+A row whose copy does not build is marked ``not built: REASON`` and is replaced the same way. The runner leaves out rows with either status. A row that shows a gap in the checks keeps its status until a test is added that catches it.

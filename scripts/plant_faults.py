@@ -2,14 +2,19 @@
 # Planted-fault table
 
 import argparse
+import concurrent.futures
+import glob
 import json
 import os
 import random
 import re
 import shlex
 import shutil
+import signal
 import subprocess
 import sys
+import threading
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -708,31 +713,24 @@ def checkout_files():
         cwd=ROOT, capture_output=True, check=False,
     )
     if result.returncode != 0:
-        fail("git ls-files failed in %s: %s" % (ROOT, result.stderr.decode(errors="replace").strip()))
+        raise TableError("git ls-files failed in %s: %s" % (ROOT, result.stderr.decode(errors="replace").strip()))
     names = sorted(set(name for name in result.stdout.decode().split("\0") if name))
     if not names:
-        fail("git ls-files listed no files in %s" % ROOT)
+        raise TableError("git ls-files listed no files in %s" % ROOT)
     return names
 
 
-def command_apply(arguments):
-    try:
-        row = find_row(read_table(arguments.table), arguments.row)
-        lines, index = check_row(row)
-    except TableError as error:
-        fail(str(error))
-
+def copy_checkout(target):
     # refuse a target that is the checkout or already holds files
-    target = os.path.abspath(arguments.into)
+    target = os.path.abspath(target)
     if os.path.realpath(target) == os.path.realpath(ROOT):
-        fail("%s is the checkout itself" % target)
+        raise TableError("%s is the checkout itself" % target)
     if os.path.exists(target) and (not os.path.isdir(target) or os.listdir(target)):
-        fail("%s exists and is not an empty folder" % target)
+        raise TableError("%s exists and is not an empty folder" % target)
 
-    # copy the checkout
-    names = checkout_files()
+    # copy the files git knows, as they are in the working tree
     copied = 0
-    for name in names:
+    for name in checkout_files():
         source = os.path.join(ROOT, name)
         if not os.path.lexists(source):
             continue
@@ -743,8 +741,10 @@ def command_apply(arguments):
         else:
             shutil.copy2(source, destination)
         copied += 1
-    print("apply: copied %d files into %s" % (copied, target))
+    return copied
 
+
+def plant(row, lines, index, target):
     # replace the line in the copy and read it back
     with open(os.path.join(ROOT, row["file"]), newline="") as handle:
         original_text = handle.read()
@@ -756,7 +756,18 @@ def command_apply(arguments):
     after = read_lines(os.path.join(target, row["file"]))
     differing = [i for i in range(max(len(after), len(lines))) if i >= len(after) or i >= len(lines) or after[i] != lines[i]]
     if differing != [index]:
-        fail("the copy of %s differs from the checkout on lines %s, expected only line %d" % (row["file"], differing, index + 1))
+        raise TableError("the copy of %s differs from the checkout on lines %s, expected only line %d" % (row["file"], differing, index + 1))
+
+
+def command_apply(arguments):
+    try:
+        row = find_row(read_table(arguments.table), arguments.row)
+        lines, index = check_row(row)
+        copied = copy_checkout(arguments.into)
+        print("apply: copied %d files into %s" % (copied, os.path.abspath(arguments.into)))
+        plant(row, lines, index, os.path.abspath(arguments.into))
+    except (TableError, OSError) as error:
+        fail(str(error))
     print("apply: row %s, %s, %s line %d" % (row["id"], row["operator"], row["file"], index + 1))
     print("apply:   - %s" % row["original"])
     print("apply:   + %s" % row["faulty"])
@@ -785,8 +796,395 @@ def command_list(arguments):
     return 0
 
 
+# Running the project's checks on planted copies
+
+TOP_CASES = ("smoke", "line_rate", "band_move_edge")
+CHECK_TIMEOUT = 1800
+MINIMUM_ROWS = 3
+
+# Files that synthesis and the top-level testbench read besides rtl/
+SYNTH_INPUTS = ("scripts/synth.tcl", "scripts/stage.py", "Makefile")
+TOP_INPUTS = ("tb/top/", "tb/sim/", "model/", "tests/cases/top/")
+
+
+class Check:
+    def __init__(self, name, command, reads=True, group=None):
+        self.name = name
+        self.command = command
+        self.reads = reads
+        self.group = group or name
+
+
+def unit_names():
+    folder = os.path.join(ROOT, "tb", "unit")
+    return sorted(name for name in os.listdir(folder) if os.path.isfile(os.path.join(folder, name, "run.sh")))
+
+
+def unit_reads(unit, relative):
+    # a unit testbench reads a design file only where one of its own files names it
+    folder = "tb/unit/%s/" % unit
+    if relative.startswith(folder) or relative.endswith(".vh"):
+        return True
+    base = os.path.basename(relative)
+    patterns = [re.escape(base)]
+    if base.endswith(".v"):
+        patterns.append(r"\b%s\b" % re.escape(base[:-2]))
+    pattern = re.compile("|".join(patterns))
+    for directory, _, names in os.walk(os.path.join(ROOT, folder)):
+        for name in names:
+            with open(os.path.join(directory, name), errors="replace") as handle:
+                if pattern.search(handle.read()):
+                    return True
+    return False
+
+
+def checks_for(relative):
+    checks = [
+        Check("lint", ["make", "lint"]),
+        Check("pins", ["make", "pins"]),
+        Check("test-flow", ["make", "test-flow"]),
+    ]
+
+    # the unit testbenches that name the file first, then the rest
+    units = unit_names()
+    own = [unit for unit in units if unit_reads(unit, relative)]
+    for unit in own + [unit for unit in units if unit not in own]:
+        checks.append(Check("unit " + unit, ["bash", "tb/unit/%s/run.sh" % unit], unit in own))
+
+    reads = relative.startswith("rtl/") or relative in SYNTH_INPUTS
+    checks.append(Check("synth", ["make", "synth"], reads))
+
+    # the top-level cases share one build folder, so they never run side by side in one copy
+    reads = relative.startswith(("rtl/",) + TOP_INPUTS)
+    for case in TOP_CASES:
+        checks.append(Check("tb " + case, ["bash", "tb/top/run.sh", "--case", case, "--jobs", "1"], reads, group="tb"))
+    return checks
+
+
+def check_environment():
+    environment = dict(os.environ)
+    for name in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES"):
+        environment.pop(name, None)
+    environment.setdefault("TMPDIR", "/tmp")
+    return environment
+
+
+class Processes:
+    """Process groups the runner started, so that each can be stopped by its own id."""
+
+    def __init__(self):
+        self.lock = threading.Lock()
+        self.running = set()
+        self.closed = False
+
+    def add(self, process):
+        with self.lock:
+            if not self.closed:
+                self.running.add(process)
+                return True
+        self.stop(process)
+        return False
+
+    def remove(self, process):
+        with self.lock:
+            self.running.discard(process)
+
+    def stop(self, process):
+        try:
+            os.killpg(process.pid, signal.SIGTERM)
+            process.wait(10)
+        except ProcessLookupError:
+            return
+        except subprocess.TimeoutExpired:
+            try:
+                os.killpg(process.pid, signal.SIGKILL)
+            except ProcessLookupError:
+                pass
+            process.wait()
+
+    def stop_all(self):
+        with self.lock:
+            self.closed = True
+            running = list(self.running)
+        for process in running:
+            self.stop(process)
+
+
+PROCESSES = Processes()
+
+
+def run_check(folder, check, log, timeout):
+    begin = time.time()
+    os.makedirs(os.path.dirname(log), exist_ok=True)
+    with open(log, "w") as output:
+        try:
+            process = subprocess.Popen(check.command, cwd=folder, stdout=output, stderr=subprocess.STDOUT,
+                                       stdin=subprocess.DEVNULL, env=check_environment(), start_new_session=True)
+        except OSError as error:
+            return "cannot run", time.time() - begin, str(error)
+        if not PROCESSES.add(process):
+            return "stopped", time.time() - begin, ""
+        try:
+            process.wait(timeout)
+            status = "pass" if process.returncode == 0 else "fail"
+            if process.returncode in (126, 127):
+                status = "cannot run"
+        except subprocess.TimeoutExpired:
+            PROCESSES.stop(process)
+            status = "timeout"
+        finally:
+            PROCESSES.remove(process)
+        if PROCESSES.closed:
+            status = "stopped"
+    return status, time.time() - begin, first_complaint(log)
+
+
+def first_complaint(log):
+    pattern = re.compile(r"^(\s*(FAIL|FAILED|FAULT)\b|%Error|%Warning|ERROR|.*\bnot (found|available|installed)\b|make: \*\*\*)")
+    with open(log, errors="replace") as handle:
+        for line in handle:
+            if pattern.match(line):
+                return line.strip()[:200]
+    return ""
+
+
+def synth_errors(folder):
+    logs = sorted(glob.glob(os.path.join(folder, "build", "synth", "yosys_*.log")))
+    if not logs:
+        return None
+    errors = []
+    for log in logs:
+        with open(log, errors="replace") as handle:
+            errors += [line.strip() for line in handle if line.startswith("ERROR")]
+    return errors
+
+
+def build_error(folder, check, log):
+    # tell a design or flow that does not build from a check that judged it
+    if check.name == "lint":
+        with open(log, errors="replace") as handle:
+            for line in handle:
+                if line.startswith("%Error") and not line.startswith("%Error: Exiting due to"):
+                    return line.strip()
+    if check.name == "synth":
+        errors = synth_errors(folder)
+        if errors is None:
+            return "synthesis wrote no log"
+        if errors and not any(line.startswith("ERROR: Assertion failed") for line in errors):
+            return errors[0]
+    return None
+
+
+class Unmodified:
+    """The unmodified copy, on which each check is run once, beside the first row that reaches it."""
+
+    def __init__(self, folder, timeout, say):
+        self.folder = folder
+        self.timeout = timeout
+        self.say = say
+        self.lock = threading.Lock()
+        self.group_locks = {}
+        self.runs = {}
+
+    def start(self, check):
+        with self.lock:
+            if check.name in self.runs:
+                return
+            entry = {"done": threading.Event(), "result": None}
+            self.runs[check.name] = entry
+            group = self.group_locks.setdefault(check.group, threading.Lock())
+        threading.Thread(target=self.run, args=(check, entry, group), daemon=True).start()
+
+    def run(self, check, entry, group):
+        with group:
+            log = os.path.join(self.folder, "checks", check.name.replace(" ", "_") + ".log")
+            entry["result"] = run_check(self.folder, check, log, self.timeout)
+        status, seconds, complaint = entry["result"]
+        if status != "stopped":
+            self.say("unmodified: %s %s (%d s)%s" % (check.name, "passed" if status == "pass" else status, seconds,
+                                                     "" if status == "pass" else ", " + complaint))
+        entry["done"].set()
+
+    def result(self, check):
+        self.start(check)
+        entry = self.runs[check.name]
+        entry["done"].wait()
+        return entry["result"]
+
+    def unfinished(self):
+        return sorted(name for name, entry in self.runs.items() if not entry["done"].is_set())
+
+
+def run_row(row, lines, index, checks, work, unmodified, timeout, say):
+    begin = time.time()
+    folder = os.path.join(work, "row%s" % row["id"])
+    outcome = {"row": row, "skipped": [], "check": "", "detail": ""}
+
+    # plant the fault in a fresh copy
+    try:
+        copy_checkout(folder)
+        plant(row, lines, index, folder)
+    except (TableError, OSError) as error:
+        outcome.update(result="undecided", detail="the fault could not be planted: %s" % error)
+        outcome["seconds"] = time.time() - begin
+        return outcome
+    say("row %s: planted in %s" % (row["id"], folder))
+
+    # run the checks in order and stop at the first that fails
+    outcome["result"] = "not caught"
+    for check in checks:
+        if not check.reads:
+            outcome["skipped"].append(check)
+            continue
+        unmodified.start(check)
+        log = os.path.join(folder, "checks", check.name.replace(" ", "_") + ".log")
+        status, seconds, complaint = run_check(folder, check, log, timeout)
+        say("row %s: %s %s (%d s)" % (row["id"], check.name, "passed" if status == "pass" else status, seconds))
+        if status == "pass":
+            continue
+        outcome["check"] = check.name
+        if status != "fail":
+            outcome.update(result="undecided", detail="%s %s, see %s" % (check.name, status, log))
+            break
+
+        # a failure counts only where the unmodified copy passes the same check
+        base_status, _, base_complaint = unmodified.result(check)
+        if base_status != "pass":
+            ending = "fails" if base_status == "fail" else "ends " + base_status
+            outcome.update(result="undecided", detail="%s also %s on the unmodified copy: %s" % (check.name, ending, base_complaint))
+            break
+        reason = build_error(folder, check, log)
+        if reason:
+            outcome.update(result="not built", detail=reason)
+        else:
+            if check.name == "synth":
+                complaint = (synth_errors(folder) or [complaint])[0]
+            outcome.update(result="caught", detail=complaint)
+        break
+    outcome["seconds"] = time.time() - begin
+    return outcome
+
+
+def command_run(arguments):
+    begin = time.time()
+    try:
+        rows = read_table(arguments.table)
+        located = [(row,) + check_row(row) for row in rows]
+    except TableError as error:
+        fail(str(error))
+    if arguments.jobs < 1:
+        fail("--jobs must be at least 1")
+
+    # choose the rows: an equivalent or unbuildable fault has left the count
+    chosen = []
+    for row, lines, index in located:
+        if row["status"].startswith(("equivalent:", "not built:")):
+            print("run: row %s left out, %s" % (row["id"], row["status"]))
+        elif arguments.rows and row["id"] not in arguments.rows.split(","):
+            continue
+        else:
+            chosen.append((row, lines, index))
+    if arguments.rows:
+        unknown = set(arguments.rows.split(",")) - {row["id"] for row in rows}
+        if unknown:
+            fail("no row %s in the table" % ", ".join(sorted(unknown)))
+
+    # restrict the checks when asked
+    wanted = None
+    if arguments.checks:
+        wanted = [name.strip() for name in arguments.checks.split(",")]
+        known = [check.name for check in checks_for("")]
+        unknown = [name for name in wanted if name not in known]
+        if unknown:
+            fail("unknown check %s, choose from: %s" % (", ".join(unknown), ", ".join(known)))
+
+    # fresh copies under the work folder
+    work = os.path.abspath(arguments.work)
+    if os.path.realpath(work) == os.path.realpath(ROOT) or os.path.realpath(ROOT).startswith(os.path.realpath(work) + os.sep):
+        fail("%s holds the checkout" % work)
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    print_lock = threading.Lock()
+
+    def say(text):
+        with print_lock:
+            print("[%4d s] %s" % (time.time() - begin, text), flush=True)
+
+    try:
+        copy_checkout(os.path.join(work, "unmodified"))
+    except (TableError, OSError) as error:
+        fail("cannot copy the checkout: %s" % error)
+    unmodified = Unmodified(os.path.join(work, "unmodified"), arguments.timeout, say)
+    say("run: %d rows, %d at a time, copies in %s" % (len(chosen), arguments.jobs, work))
+
+    # one job per row, and a stop of the runner stops every check it started
+    signal.signal(signal.SIGTERM, lambda number, frame: sys.exit("run: stopped by signal %d" % number))
+    outcomes = []
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs)
+    try:
+        futures = []
+        for row, lines, index in chosen:
+            checks = checks_for(row["file"])
+            if wanted is not None:
+                checks = [check for check in checks if check.name in wanted]
+            futures.append(pool.submit(run_row, row, lines, index, checks, work, unmodified, arguments.timeout, say))
+        for future in concurrent.futures.as_completed(futures):
+            outcome = future.result()
+            outcomes.append(outcome)
+            say("row %s: %s in %d s" % (outcome["row"]["id"], describe(outcome), outcome["seconds"]))
+    finally:
+        left = unmodified.unfinished()
+        PROCESSES.stop_all()
+        pool.shutdown(wait=True)
+        if left:
+            print("run: stopped the unmodified copy's %s, which no row needed" % ", ".join(left))
+
+    # report one line a row
+    outcomes.sort(key=lambda outcome: int(outcome["row"]["id"]))
+    print("")
+    print("%-4s %-12s %-28s %-10s %s" % ("row", "kind", "file", "time", "result"))
+    for outcome in outcomes:
+        row = outcome["row"]
+        print("%-4s %-12s %-28s %-10s %s" % (row["id"], row["kind"], row["file"], "%d s" % outcome["seconds"], describe(outcome)))
+        if outcome["detail"]:
+            print("     %s" % outcome["detail"])
+        if outcome["skipped"]:
+            print("     not run: %s, none of which reads %s" % (", ".join(check.name for check in outcome["skipped"]), row["file"]))
+        recorded = row["status"]
+        if outcome["result"] == "caught" and recorded != "drawn" and recorded != "caught by " + outcome["check"]:
+            print("     the table says '%s'" % recorded)
+    print("")
+
+    # the rule of the specification: enough rows, one of them in the constraints or flow
+    problems = []
+    if len(chosen) < arguments.least:
+        problems.append("%d rows run, fewer than the %d the specification asks for" % (len(chosen), arguments.least))
+    if arguments.least > 0 and not any(row["kind"] in ("constraints", "flow") for row, _, _ in chosen):
+        problems.append("no row in the constraints or flow settings")
+    for problem in problems:
+        print("run: %s" % problem)
+
+    caught = sum(outcome["result"] == "caught" for outcome in outcomes)
+    print("run: %d caught, %d not caught, %d not built, %d undecided in %d s" % (
+        caught, sum(outcome["result"] == "not caught" for outcome in outcomes),
+        sum(outcome["result"] == "not built" for outcome in outcomes),
+        sum(outcome["result"] == "undecided" for outcome in outcomes), time.time() - begin))
+    print("faults: %d passed, %d failed" % (caught, len(outcomes) - caught + len(problems)))
+    return 0 if caught == len(outcomes) and not problems else 1
+
+
+def describe(outcome):
+    if outcome["result"] == "caught":
+        return "caught by %s" % outcome["check"]
+    if outcome["result"] == "not built":
+        return "not built"
+    if outcome["result"] == "undecided":
+        return ("undecided at %s" % outcome["check"]) if outcome["check"] else "undecided"
+    return "NOT CAUGHT"
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Draw planted faults into a table and apply one to a copy of the checkout.")
+    parser = argparse.ArgumentParser(description="Draw planted faults into a table, apply one to a copy of the checkout, or run the checks on every row.")
     commands = parser.add_subparsers(dest="command", required=True)
 
     draw = commands.add_parser("draw", help="append randomly drawn faults to the table")
@@ -806,10 +1204,21 @@ def main():
     listing = commands.add_parser("list", help="print the table")
     listing.add_argument("--table", required=True)
 
+    run = commands.add_parser("run", help="plant every row in its own copy and run the project's checks on it")
+    run.add_argument("--table", required=True)
+    run.add_argument("--work", default=os.path.join(ROOT, "build", "faults", "run"))
+    run.add_argument("--jobs", type=int, default=4)
+    run.add_argument("--timeout", type=int, default=CHECK_TIMEOUT, help="seconds for one check")
+    run.add_argument("--rows", help="comma-separated row ids, all rows by default")
+    run.add_argument("--checks", help="comma-separated check names, all checks by default")
+    run.add_argument("--least", type=int, default=MINIMUM_ROWS,
+                     help="rows that must be run, one of them in the constraints or flow settings (0 for no rule)")
+
     arguments = parser.parse_args()
     if arguments.command == "draw" and arguments.count < 1:
         fail("--count must be at least 1")
-    handler = {"draw": command_draw, "apply": command_apply, "verify": command_verify, "list": command_list}
+    handler = {"draw": command_draw, "apply": command_apply, "verify": command_verify, "list": command_list,
+               "run": command_run}
     return handler[arguments.command](arguments)
 
 

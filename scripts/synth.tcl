@@ -17,3 +17,6 @@ tee -o [file rootname $out]_stat.txt stat
 
 # the design uses no multipliers
 select -assert-none t:MULT18X18D t:ALU54B
+
+# the mapping has no wide-function multiplexers
+select -assert-none t:PFUMX t:L6MUX21

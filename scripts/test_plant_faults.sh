@@ -48,7 +48,7 @@ rows() {
 }
 
 # Check the tools
-for tool in python3 git cmp; do
+for tool in python3 git cmp yosys make verilator; do
     if ! command -v $tool >/dev/null; then
         echo "FAILED  $tool not found"
         echo "0 passed, 1 failed"
@@ -186,6 +186,87 @@ if cmp -s $TABLE "$WORK/exhausted.tsv"; then
 else
     result draw_exhausted_untouched "$WORK/exhausted.tsv was changed"
 fi
+
+# Check the netlist checks of the synthesis script on a wide multiplexer
+netlist_checks=$(grep -E '^\s*select -assert-none' scripts/synth.tcl)
+if ! echo "$netlist_checks" | grep -q 't:PFUMX t:L6MUX21'; then
+    result netlist_check_present "scripts/synth.tcl has no check for PFUMX and L6MUX21"
+else
+    result netlist_check_present ""
+fi
+for option in wide nowidelut; do
+    {
+        echo "read_verilog $CASES/wide_mux.v"
+        if [ $option = wide ]; then
+            echo "synth_ecp5 -top wide_mux"
+        else
+            echo "synth_ecp5 -top wide_mux -nowidelut"
+        fi
+        echo "tee -o $WORK/netlist_$option.stat stat"
+        echo "$netlist_checks"
+    } >"$WORK/netlist_$option.ys"
+    TMPDIR=/tmp yosys -q -s "$WORK/netlist_$option.ys" >"$WORK/netlist_$option.log" 2>&1
+    echo $? >"$WORK/netlist_$option.status"
+done
+if [ "$(cat "$WORK/netlist_wide.status")" -eq 0 ]; then
+    result netlist_check_wide_mux "the check passed a netlist with $(grep -cE 'PFUMX|L6MUX21' "$WORK/netlist_wide.stat") kinds of wide multiplexer"
+elif ! grep -Fq "Assertion failed: selection is not empty: t:PFUMX t:L6MUX21" "$WORK/netlist_wide.log"; then
+    result netlist_check_wide_mux "yosys failed for another reason, see $WORK/netlist_wide.log"
+else
+    result netlist_check_wide_mux ""
+fi
+if [ "$(cat "$WORK/netlist_nowidelut.status")" -ne 0 ]; then
+    result netlist_check_narrow_mux "the check failed a netlist without wide multiplexers, see $WORK/netlist_nowidelut.log"
+else
+    result netlist_check_narrow_mux ""
+fi
+
+# Build small tables from rows of the committed one
+table_of() {
+    local out=$1
+    shift
+    grep -v '^#' $TABLE | head -n 1 >"$out"
+    for id in "$@"; do
+        awk -F '\t' -v id="$id" '$1 == id' $TABLE >>"$out"
+    done
+}
+table_of "$WORK/run_pins.tsv" 3
+table_of "$WORK/run_equivalent.tsv" 1
+sed -i -E 's/\t(equivalent: [^\t]*)$/\tdrawn/' "$WORK/run_equivalent.tsv"
+
+# Run the runner on a short list of checks: name, expected exit, message, arguments
+expect_run() {
+    local name=$1 want=$2 message=$3
+    shift 3
+    local log="$WORK/$name.log" reason=""
+    python3 "$TOOL" run --work "$WORK/$name" "$@" >"$log" 2>&1
+    local status=$?
+    if [ $status -ne "$want" ]; then
+        reason="exit $status, expected $want (see $log)"
+    elif ! grep -Fq "$message" "$log"; then
+        reason="no '$message' in $log"
+    fi
+    result "$name" "$reason"
+}
+
+expect_run run_caught 0 "caught by pins" --table "$WORK/run_pins.tsv" --checks lint,pins --least 0
+expect_run run_equivalent_as_drawn 1 "NOT CAUGHT" --table "$WORK/run_equivalent.tsv" --checks lint,pins --least 0
+expect_run run_too_few_rows 1 "1 rows run, fewer than the 3" --table "$WORK/run_pins.tsv" --checks pins
+expect_run run_unknown_check 1 "unknown check unit nosuch" --table "$WORK/run_pins.tsv" --checks "lint,unit nosuch" --least 0
+
+# A broken tool fails the unmodified copy too, which is never a catch
+mkdir -p "$WORK/tools_broken" "$WORK/tools_syntax"
+printf '#!/bin/sh\necho "verilator: command not found" >&2\nexit 127\n' >"$WORK/tools_broken/verilator"
+printf '#!/bin/sh\ncase "$PWD" in */unmodified) exec %s "$@" ;; esac\necho "%%Error: rtl/book_engine.v:1:1: syntax error, unexpected end of file"\nexit 1\n' \
+    "$(command -v verilator)" >"$WORK/tools_syntax/verilator"
+chmod +x "$WORK/tools_broken/verilator" "$WORK/tools_syntax/verilator"
+tools=$(cd "$WORK" && pwd)
+PATH="$tools/tools_broken:$PATH" expect_run run_broken_tool 1 "undecided at lint" \
+    --table "$WORK/run_pins.tsv" --checks lint,pins --least 0
+
+# A syntax error in the planted copy alone is reported as not built
+PATH="$tools/tools_syntax:$PATH" expect_run run_not_built 1 "not built" \
+    --table "$WORK/run_equivalent.tsv" --checks lint --least 0
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

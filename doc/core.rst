@@ -106,7 +106,11 @@ L is set to 168 ticks (1,344 ns). A tap that stops cannot hold the merge for lon
 Liveness
 ~~~~~~~~
 
-A tap is down when its clock activity count (rx_clk divided by 8, 3-bit Gray) has not moved for 75 core cycles (1 µs), when the in-band status reports link down or a speed other than 1000 Mb/s, when its receive domain is in reset, or when ``CONTROL`` disables it. A down tap leaves the watermark in the cycle it is declared down, well within 2 µs of the loss. Every down declaration also resets the receive domain for one slot, so that an enable still in its synchronizer cannot reach a receiver whose tap has left the watermark. The receive domain is then held in reset for as long as the clock is stopped.
+A tap is down when its clock activity count (rx_clk divided by 8, 3-bit Gray) has not moved for 75 core cycles (1 µs), when the in-band status reports link down or a speed other than 1000 Mb/s, when its receive domain is in reset, or when ``CONTROL`` disables it. When a tap is declared down, its receiver is disabled at once and its receive domain is reset for one slot, so that an enable still in its synchronizer cannot reach a receiver whose tap has left the watermark. The receive domain is then held in reset for as long as the clock is stopped.
+
+A down tap leaves the watermark 12 core cycles (160 ns) after it is declared down, well within 2 µs of the loss. A frame that ended just before the declaration may still be written, because the FIFO holds its write port only from the second receive cycle of the reset, and its message then reaches the merge at most 7 core cycles after the declaration. While the tap stays in the watermark it holds back every later stamp, so that message is released in stamp order. A link that goes down right after a frame is the usual case, because the in-band status that reports it follows the frame.
+
+A stopped clock cannot finish a write, so the core's stop flag also holds the FIFO write port in the receive domain. The flag sets the hold asynchronously. It rises only after 1 µs with fewer than 8 receive clock edges, so it can meet a clock edge only if the clock resumes at that instant, and the hold ends on the second receive clock edge after the flag falls. A frame that had ended but whose message was not yet written when the clock stopped is therefore dropped when the clock returns, and counted as ``oversize`` (see :doc:`interface` for the cycles). No message is written after its tap has left the watermark.
 
 A tap comes back in two steps. Once its clock has run and its link has been up for the hold time H = 1,536 core cycles (20.5 µs), the core puts it back into the watermark as an empty tap at the start of a slot. At the start of the next slot it enables the receiver, which starts writing at the next start delimiter.
 
@@ -114,7 +118,7 @@ A receiver accepts a frame only if the frame ends within 137 ticks of its start 
 
 L is a strict bound: a message is visible at the merge while R − stamp < L. A readmitted tap cannot produce a late message, because its first frame starts after its enable and every message released meanwhile is at least L old.
 
-A core reset leaves the admission state of every tap as it is, and the receivers keep writing into their FIFOs while the core is held. The merge keeps each head in its FIFO until it releases it, so a core reset loses no queued message.
+A core reset leaves the admission state of every tap as it is, and the receivers keep writing into their FIFOs while the core is held. The merge keeps each head in its FIFO until it releases it, so a core reset loses no queued message. A tap that is leaving the watermark when a core reset starts stays in it until the reset ends and then leaves.
 
 Tap FIFO depth
 ~~~~~~~~~~~~~~
@@ -151,6 +155,8 @@ The window has 32 entries per session, each of 72 bits, at address {session, seq
      - zero
 
 An entry is read and written within one slot, so a message always sees the previous message's update. The in-book flags are not written while their side clears, and the sweep runs only during the clear, so the two never write one address in the same cycle.
+
+The block RAMs keep their contents through any reset other than reconfiguration, so after the device reset the unit clears them itself. It writes a zero entry to one address of every bank and a zero state to one session each cycle, through the registers of the write ports, for 512 cycles at 512 sessions and 560 cycles at 560 sessions, plus one cycle for the last write. The histograms clear their 512 bins in the same way, from the end of the core reset. The merge releases no message until both have finished, so the core takes no message while they clear, and no acknowledgement after the device reset can match an order from before it. A core reset alone keeps the windows, the session state and the histograms, so an acknowledgement after a core reset still matches its order.
 
 Book engine
 -----------
@@ -197,6 +203,8 @@ A move request holds the merge at the first slot in which it has no message read
 Record stage
 ------------
 
+A core reset cuts off the messages between the merge's pop and the record stage's choice of a record (see Loss record in :doc:`interface`). The record stage counts them in every cycle from the merge's pop, the merge output, its own copy of the session stage's valid flag, the book stage, its own message and a record held back by a loss record, taking orders from taps 0 to 3. Registers that only the device reset clears keep the count of the last cycle before the core reset and the loss counts, and the count is added to the loss counts in the first cycle after the reset. The core reset asserts on a core clock edge, so the count is exact. A record chosen in the cycle in which the reset asserts is still written, because its write pulse is cleared only by the device reset and the record FIFO holds its write port only from the second cycle of the reset.
+
 The record FIFO crosses from core_clk to stamp_clk and holds 512 records in four 512 × 36 block RAMs. The batcher fills one batch buffer while the other is on the wire, so the FIFO only has to cover the time in which both buffers are taken. The longest such time is a full batch on the wire (1,490 bytes with preamble and gap, 11.9 µs) followed by the largest register response (32 operations, 330 bytes on the wire, 2.6 µs), 14.5 µs in all. At the core's peak of one record a slot (12.5 M a second) that is 182 records, of which the free batch buffer takes 88, so the FIFO holds at most 94. When it holds more than 384 records (the high mark), which only a sustained excess of exceptions can cause, exception records are folded into per-gateway counts. When it falls below 128 (the low mark), a summary record carries the counts.
 
 Export bandwidth
@@ -220,12 +228,18 @@ Field positions and codes shared by the units are in ``rtl/hoga_defs.vh``. The s
    * - tap (core side)
      - merge
      - ``fifo_valid``, ``fifo_data[155:0]``, ``fifo_pop``, ``clock_gray[2:0]``, ``link_up``, ``speed_ok``, ``rx_in_reset``
-   * - merge
+   * - liveness
      - tap
-     - ``rx_enable``, ``rx_reset_request`` (asserted while the clock is stopped)
+     - ``rx_enable``, ``rx_reset_request`` (asserted while the clock is stopped), ``clock_stopped`` (sets the hold of the FIFO write)
+   * - session, histogram
+     - merge
+     - ``clearing``, high while the block RAMs clear after the device reset. The merge sees no FIFO as valid meanwhile
    * - merge
      - session, band table
      - ``mrg_valid``, ``mrg_msg``, ``mrg_stamp[47:0]``, ``mrg_tap[2:0]``, ``mrg_late``
+   * - merge
+     - record
+     - ``fifo_pop``, ``mrg_valid``, ``mrg_tap``, for the count of a core reset
    * - liveness, time conversion, book engines
      - record
      - ``evt_valid``, ``evt_code[7:0]``, ``evt_unit[3:0]``, ``evt_arg[63:0]``, one port per source

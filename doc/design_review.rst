@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the specification now contains, and the test or run that covers it. Findings 14 to 19 come from a second review of the plan. Findings 20 to 24 were found later, by the protocol models, the unit testbenches and the layout of the configuration flash. The status of each test is in the README.
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the specification now contains, and the test or run that covers it. Findings 14 to 19 come from a second review of the plan. Findings 20 to 24 were found later, by the protocol models, the unit testbenches and the layout of the configuration flash. Findings 25 to 28 are cases in which the RTL broke the reset and tap-loss rules of the specification. The status of each test is in the README.
 
 These budgets were recomputed and held: 11.905 M messages a second against 12.5 M core slots, 806 Mb/s on the export port with 88 records a batch and a 16-byte batch header, 47.6 M of 75 M SRAM cycles a second for one book side, 64 + 2 block RAMs for the window at 512 sessions, the 134 ms range of a 24-bit stamp, the ULC PLL at 750 MHz with dividers 6, 10 and 30, 13 of 16 primary clocks, 82 of 86 pins at 3.3 V, and a tap leaving the watermark about 1 µs after the loss against 2 µs.
 
@@ -134,3 +134,23 @@ These budgets were recomputed and held: 11.905 M messages a second against 12.5 
      - serious
      - The guard refuses program and erase at or above the golden boundary, chip erase, status register writes and 4-byte-address commands.
      - register unit test (flash cases and the ``boundary`` fault)
+   * - 25
+     - ``reset_n`` is pulsed without reconfiguration while session 3's order 500 is in the window. The block RAMs keep their contents, so the ``ACCEPT`` of 500 after the reset matches the old entry, is counted as a first acknowledgement and puts a latency measured across the reset into the histogram.
+     - serious
+     - After the device reset the session unit and the histograms write zero to every window entry, session state and bin, one address a cycle (513 core cycles at 512 sessions, 561 at 560), and the merge releases nothing until they finish. A core reset alone keeps them.
+     - session unit test (power-up clear, device reset in mid-traffic, four faulty copies)
+   * - 26
+     - A core reset asserts while an order is in the session stage and another order's record is about to be chosen. Both are lost, and the host receives neither an order record nor a loss record, so it cannot tell them from orders the auditor never saw.
+     - serious
+     - The core reset asserts on a core clock edge. The record stage counts the messages it cuts off, at most four (five with a record held behind a loss record), keeps the count through the reset and sends it in a loss record with cause bit 2.
+     - loss count test (300 trials against the records written, six faulty copies)
+   * - 27
+     - Tap 2's receive clock stops four cycles after a frame ends, before its message is written. The core declares the tap down 1 µs later and takes it out of the watermark. When the clock returns 30 µs later the message is written with its old stamp, and the merge releases it behind messages of later stamps.
+     - serious
+     - The core's stop flag holds the FIFO write in the receive domain, set asynchronously while the clock is stopped. A message still waiting for its write is dropped and counted as ``oversize``.
+     - tap unit test (clock stopped at ten points around a frame end, two faulty copies)
+   * - 28
+     - All eight taps run at line rate, so every tap holds a head. Tap 5's link goes down in the gap after a frame. The core sees the status within 40 ns and takes the tap out of the watermark, but the frame's message reaches the merge about 30 ns later, after a head of another tap with a later stamp has been released.
+     - serious
+     - A down tap leaves the watermark 12 core cycles after it is declared down. Every message its receiver writes after the declaration reaches the merge within 7 cycles.
+     - liveness unit test (write in flight at a link loss, ``leave_at_once`` fault)

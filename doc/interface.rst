@@ -75,7 +75,7 @@ A frame is accepted when its FCS is good, its length including the FCS is 64 to 
      - ``fcs_errors``
    * - shorter than 64 bytes
      - ``runts``
-   * - longer than 128 bytes (reception stops at byte 128 and resumes at the next start delimiter), or ending more than 137 ticks after its start delimiter because its receive clock paused
+   * - longer than 128 bytes (reception stops at byte 128 and resumes at the next start delimiter), or ending more than 137 ticks after its start delimiter because its receive clock paused, or ended but not yet written when its receive clock stopped
      - ``oversize``
    * - other EtherType or version
      - ``foreign``
@@ -85,6 +85,8 @@ A frame is accepted when its FCS is good, its length including the FCS is 64 to 
      - ``fifo_drops``
 
 Any number of preamble bytes (0x55), none included, may come before the start delimiter (0xD5). Another byte, or a receive error, before the delimiter drops the frame without a count. A discarded frame is counted once, under the first condition of the table that it meets. A frame that starts while the tap is down, and so its receiver is disabled, is neither written nor counted. The tap counters are cleared only by the device reset.
+
+Counting rising receive clock edges from the one that samples the low nibble of a frame's last byte, the receiver sees the end of the frame on the fourth edge and writes its message on the sixth. A receive clock that stops for at least 1 µs takes the tap down (see :doc:`core`). If it stops before the fourth edge, the frame is cut and neither written nor counted. If it stops after the fourth and before the sixth edge, the message is dropped when the clock returns and counted as ``oversize``. A message is therefore never written after its tap has left the watermark because its clock stopped.
 
 The 128-byte limit bounds the time one frame can occupy a receiver to 136 byte times, or 1.09 µs.
 
@@ -527,7 +529,7 @@ The widths add up to 4 + 8 + 4 + 48 + 64 = 128.
 Loss record
 ~~~~~~~~~~~
 
-A loss record is the first record after the export link returns, or after a stamp-domain reset ends, when any record was lost. Records are lost only while the export link is down or the stamp domain is in reset, apart from the few messages in the core's pipeline when a core reset asserts (see :doc:`clocks`).
+A loss record is the first record after the export link returns, after a stamp-domain reset ends, or after a core reset ends, when any record was lost. Records are lost only while the export link is down or the stamp domain is in reset, and messages only when a core reset cuts them off.
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +542,7 @@ A loss record is the first record after the export link returns, or after a stam
      - type, 4
    * - 123:120
      - 4
-     - cause: bit 0 export link down, bit 1 stamp-domain reset
+     - cause: bit 0 export link down, bit 1 stamp-domain reset, bit 2 core reset
    * - 119:88
      - 32
      - order records lost
@@ -558,6 +560,10 @@ A loss record is the first record after the export link returns, or after a stam
      - disciplined time at which the loss ended
 
 The widths add up to 4 + 4 + 32 + 16 + 16 + 8 + 48 = 128. Counts saturate at their maximum.
+
+A core reset cuts off every message that the merge has released and the core has not finished when the reset asserts. These are the message popped on that clock edge, the message at the merge output, the messages in the session, book and record stages, and a message record held back one slot by a loss record. That makes at most four messages, or five while a record is held. Each cut-off order is counted in the order records lost, and each cut-off acknowledgement in the exception records lost, whether or not it would have given an exception record.
+
+With slots numbered as in the core pipeline (see :doc:`core`), the merge pops a message on the clock edge that ends slot n − 1 and presents it in slot n. A reset that asserts on that edge or later cuts it off, up to the edge that ends k = 4 of slot n + 3 for an order or an exception, whose record leaves at the end of that slot, and up to the edge that ends slot n + 2 for an acknowledgement that gives no record, which has then left the book stage. The record stage keeps its loss counts through the reset, so the counts of an earlier stamp-domain reset are sent too. The first record after the core reset is the loss record, with cause bit 2 set when the reset cut off a message. The record counters (0x000400 + 5 and 6) count these messages in the same way.
 
 Summary record
 ~~~~~~~~~~~~~~
@@ -681,7 +687,7 @@ A register request is a UDP datagram to ``REGISTER_PORT`` (default 20,296). Its 
      - write data, ignored for a read
      - read data, or the write data
 
-Operations are carried out in order, one at a time. An operation code other than 1 or 2, a read of a write-only register or a write of a read-only one answers 0xC1 and does nothing. On 0xC1, 0xC2 or 0xC3 the data field echoes the request. The answer comes from ``REGISTER_PORT`` and uses the addresses in force when the request arrived. A request with a wrong magic or version, an operation count of 0 or above 32, or IP and UDP lengths that do not match the count is counted and dropped without an answer. The UDP checksum of a request is not checked. The appliance answers an ARP request, sent to the broadcast address or to its own, whose target is its IP address. An operation on a core memory waits for a spare core slot and times out after 1 ms. A request that arrives while the register path is still answering an earlier one waits in the request FIFO (2 requests). When that is full, the request is dropped and counted. Register responses that become ready while the export link is down are dropped.
+Operations are carried out in order, one at a time. An operation code other than 1 or 2, a read of a write-only register or a write of a read-only one answers 0xC1 and does nothing. On 0xC1, 0xC2 or 0xC3 the data field echoes the request. The answer comes from ``REGISTER_PORT`` and uses the addresses in force when the request arrived. A request with a wrong magic or version, an operation count of 0 or above 32, or IP and UDP lengths that do not match the count is counted and dropped without an answer. The UDP checksum of a request is not checked. The appliance answers an ARP request, sent to the broadcast address or to its own, whose target is its IP address. An operation on a core memory waits for a spare core slot and times out after 1 ms. After the device reset, a histogram access also waits until the histograms are cleared (6.84 µs). A request that arrives while the register path is still answering an earlier one waits in the request FIFO (2 requests). When that is full, the request is dropped and counted. Register responses that become ready while the export link is down are dropped.
 
 Register map
 ------------
@@ -721,7 +727,7 @@ General registers
    * - 0x000005
      - ``DOMAIN_RESET``
      - W
-     - bit 0 core, bit 1 stamp, bit 2 management, bit 3 export receive, bits 15:8 tap receive domains. Each domain whose bit is 1 is held in reset for 10.24 µs, starting 20 µs after the write so that the answer leaves first, then released. See :doc:`clocks` for what each reset does
+     - bit 0 core, bit 1 stamp, bit 2 management, bit 3 export receive, bits 15:8 tap receive domains. Each domain whose bit is 1 is held in reset for 10.24 µs, starting 20 µs after the write so that the answer leaves first, then released. The core reset starts and ends two to three core cycles after its hold. See :doc:`clocks` for what each reset does
    * - 0x000008
      - ``MAC_ADDRESS_LOW``
      - RW

@@ -208,9 +208,25 @@ module clock_reset #(
     reset_sync device_exp_sync (.clk(exp_rx_clk), .async_rst(device_hold || !lrc_lock_sync[1]), .rst(device_rst_exp_rx));
 
     reset_sync stamp_sync (.clk(stamp_clk), .async_rst(device_hold || domain_hold[1]), .rst(stamp_rst));
-    reset_sync core_sync (.clk(core_clk), .async_rst(device_hold || domain_hold[0]), .rst(core_rst));
     reset_sync mgmt_sync (.clk(mgmt_clk), .async_rst(device_hold || domain_hold[2]), .rst(mgmt_rst));
     reset_sync exp_sync (.clk(exp_rx_clk), .async_rst(device_hold || domain_hold[3] || !lrc_lock_sync[1]), .rst(exp_rx_rst));
+
+    // The device reset asserts the core reset at once. A DOMAIN_RESET request
+    // passes two core flops first, so that the core reset starts on a core
+    // clock edge and the record stage can count the messages it cuts off.
+    (* ASYNC_REG = "TRUE" *) reg [1:0] core_request_sync = 2'b11;
+    reg core_hold = 1'b1;
+
+    always @(posedge core_clk or posedge device_hold)
+        if (device_hold) begin
+            core_request_sync <= 2'b11;
+            core_hold <= 1'b1;
+        end else begin
+            core_request_sync <= {core_request_sync[0], domain_hold[0]};
+            core_hold <= core_request_sync[1];
+        end
+
+    assign core_rst = core_hold;
 
     genvar t;
     generate

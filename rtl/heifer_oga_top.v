@@ -176,6 +176,7 @@ module heifer_oga_top #(
     wire [TAPS-1:0]          rx_in_reset;
     wire [TAPS*7*32-1:0]     tap_counters;
     wire [TAPS-1:0]          rx_enable;
+    wire [TAPS-1:0]          clock_running;
 
     genvar t;
     generate
@@ -201,6 +202,7 @@ module heifer_oga_top #(
                 .core_clk(core_clk),
                 .core_rst(core_rst),
                 .rx_enable(rx_enable[t]),
+                .clock_stopped(!clock_running[t]),
                 .fifo_valid(fifo_valid[t]),
                 .fifo_data(fifo_data[t*`MSG_W +: `MSG_W]),
                 .fifo_pop(fifo_pop[t]),
@@ -228,7 +230,6 @@ module heifer_oga_top #(
     wire [9:0]        core_control;
     wire [TAPS-1:0]   tap_in_watermark;
     wire [TAPS-1:0]   tap_up;
-    wire [TAPS-1:0]   clock_running;
     wire [TAPS*8-1:0] down_reason;
     wire [TAPS*32-1:0] down_events;
     wire              tap_down_pulse;
@@ -271,7 +272,11 @@ module heifer_oga_top #(
         else if (raw_settle != 5'd31)
             raw_settle <= raw_settle + 5'd1;
 
-    wire raw_ready = raw_settle == 5'd31;
+    // Release nothing either while the session unit and the histograms clear
+    // their block RAMs after the device reset.
+    wire session_clearing;
+    wire histogram_clearing;
+    wire raw_ready = raw_settle == 5'd31 && !session_clearing && !histogram_clearing;
 
     merge #(.TAPS(TAPS)) merge_unit (
         .core_clk(core_clk),
@@ -382,6 +387,7 @@ module heifer_oga_top #(
     session_unit #(.SESSIONS(SESSIONS)) session (
         .core_clk(core_clk),
         .core_rst(core_rst),
+        .device_rst(device_rst_core),
         .slot_phase(session_slot_phase),
         .slot_start(session_slot_phase == 3'd0),
         .mrg_valid(mrg_valid),
@@ -395,6 +401,7 @@ module heifer_oga_top #(
         .book_valid(book_valid),
         .sweep_request(sweep_request),
         .sweep_done(sweep_done),
+        .clearing(session_clearing),
         .ses_valid(ses_valid),
         .ses_msg(ses_msg),
         .ses_stamp(ses_stamp),
@@ -429,7 +436,9 @@ module heifer_oga_top #(
     histogram histogram_unit (
         .core_clk(core_clk),
         .core_rst(core_rst),
+        .device_rst(device_rst_core),
         .slot_phase(histogram_slot_phase),
+        .clearing(histogram_clearing),
         .ses_hist_valid(ses_hist_valid),
         .ses_hist_gateway(ses_hist_gateway),
         .ses_latency(ses_latency),
@@ -624,11 +633,15 @@ module heifer_oga_top #(
         .q(stamp_in_reset)
     );
 
-    record_stage #(.EVENT_SOURCES(4)) records (
+    record_stage #(.EVENT_SOURCES(4), .TAPS(TAPS)) records (
         .core_clk(core_clk),
         .core_rst(core_rst),
+        .device_rst(device_rst_core),
         .slot_phase(slot_phase),
         .slot_start(slot_start),
+        .mrg_pop(fifo_pop),
+        .mrg_valid(mrg_valid),
+        .mrg_tap(mrg_tap),
         .ses_valid(ses_valid),
         .ses_msg(ses_msg),
         .ses_stamp(ses_stamp),

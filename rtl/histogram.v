@@ -3,7 +3,9 @@
 module histogram (
     input  wire        core_clk,
     input  wire        core_rst,
+    input  wire        device_rst,
     input  wire [2:0]  slot_phase,
+    output wire        clearing,
 
     input  wire        ses_hist_valid,
     input  wire [1:0]  ses_hist_gateway,
@@ -21,7 +23,6 @@ module histogram (
 
     integer i;
     integer j;
-    integer word;
 
     // Slot steps, stepK is true in cycle k and loads at the edge that ends it
     wire step0 = (slot_phase == 3'd0);
@@ -94,6 +95,20 @@ module histogram (
     reg [3:0] clear_mask;
     reg [8:0] clear_bin;
 
+    // Clear every bin after the device reset, one bin a cycle in all four
+    // memories, with the counter of the register clear. A core reset keeps
+    // the bins.
+    reg sweeping;
+
+    always @(posedge core_clk or posedge device_rst) begin
+        if (device_rst)
+            sweeping <= 1'b1;
+        else if (clear_bin == 9'd511)
+            sweeping <= 1'b0;
+    end
+
+    assign clearing = sweeping;
+
     // Claim spare slots for register work
     always @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
@@ -115,19 +130,12 @@ module histogram (
     genvar g;
     generate
         for (g = 0; g < 4; g = g + 1) begin : gateway_bins
-            reg [31:0] bin_counts [0:511];
+            // A read meets a write on one address only during the clear after
+            // the device reset, whose reads are unused.
+            (* no_rw_check *) reg [31:0] bin_counts [0:511];
             reg [31:0] read_word;
 
-            // Start with empty bins, as the block RAM is configured. A core reset
-            // keeps them.
-`ifndef SYNTHESIS
-            initial begin
-                for (word = 0; word < 512; word = word + 1)
-                    bin_counts[word] = 32'd0;
-            end
-`endif
-
-            wire enable = step5 && (count_valid ? (gateway == g) : (serve_clear && clear_mask[g]));
+            wire enable = sweeping || (step5 && (count_valid ? (gateway == g) : (serve_clear && clear_mask[g])));
 
             always @(posedge core_clk) begin
                 if (enable)
@@ -163,7 +171,7 @@ module histogram (
 
     assign creg_hit = clear_register || bin_register;
 
-    wire accept = creg_valid && creg_hit && !busy && !creg_done;
+    wire accept = creg_valid && creg_hit && !busy && !creg_done && !sweeping;
 
     // Answer register accesses
     always @(posedge core_clk or posedge core_rst) begin
@@ -208,6 +216,9 @@ module histogram (
                 creg_done    <= 1'b1;
                 creg_rdata   <= count;
             end
+
+            if (sweeping)
+                clear_bin <= clear_bin + 1'b1;
 
             if (step5 && serve_clear && clear_pending) begin
                 clear_bin <= clear_bin + 1'b1;

@@ -4,8 +4,9 @@
 
 module liveness #(
   parameter integer TAPS        = 8,
-  parameter integer STOP_CYCLES = 75,
-  parameter integer HOLD_CYCLES = 1536
+  parameter integer STOP_CYCLES  = 75,
+  parameter integer HOLD_CYCLES  = 1536,
+  parameter integer LEAVE_CYCLES = 12
 ) (
   input                     core_clk,
   /* verilator lint_off SYNCASYNCNET */
@@ -36,10 +37,13 @@ module liveness #(
 );
   localparam integer STOP_W = $clog2(STOP_CYCLES + 1);
   localparam integer HOLD_W = $clog2(HOLD_CYCLES + 1);
+  localparam integer LEAVE_W = $clog2(LEAVE_CYCLES + 1);
   localparam integer STOP_LAST_I = STOP_CYCLES - 1;
+  localparam integer LEAVE_LAST_I = LEAVE_CYCLES - 1;
 
-  localparam [STOP_W-1:0] STOP_LAST = STOP_LAST_I[STOP_W-1:0];
-  localparam [HOLD_W-1:0] HOLD_LAST = HOLD_CYCLES[HOLD_W-1:0];
+  localparam [STOP_W-1:0]  STOP_LAST  = STOP_LAST_I[STOP_W-1:0];
+  localparam [HOLD_W-1:0]  HOLD_LAST  = HOLD_CYCLES[HOLD_W-1:0];
+  localparam [LEAVE_W-1:0] LEAVE_LAST = LEAVE_LAST_I[LEAVE_W-1:0];
 
   // watch each tap's clock activity count
   wire [TAPS*3-1:0] clock_sync;
@@ -80,8 +84,10 @@ module liveness #(
   genvar g;
   generate
     for (g = 0; g < TAPS; g = g + 1) begin : taps
-      reg  [STOP_W-1:0] idle;
-      reg  [HOLD_W-1:0] health;
+      reg  [STOP_W-1:0]  idle;
+      reg  [HOLD_W-1:0]  health;
+      reg                leaving;
+      reg  [LEAVE_W-1:0] leave_count;
       wire              moved   = clock_sync[3 * g +: 3] != clock_last[3 * g +: 3];
       wire [4:0]        reasons = {~tap_enable_cfg[g], rx_in_reset[g], ~speed_ok[g], ~link_up[g], stopped[g]};
 
@@ -117,6 +123,11 @@ module liveness #(
 
       // The admission state survives a core reset, because the receivers
       // keep writing into their FIFOs while the core is held.
+      //
+      // A down tap stays in the watermark for LEAVE_CYCLES after it is
+      // declared down. A message its receiver was still writing when the
+      // reset pulse arrived reaches the merge within 7 cycles, so it is seen
+      // before the tap stops holding back later stamps.
       always @(posedge core_clk or posedge device_rst)
         if (device_rst) begin
           tap_in_watermark[g]      <= 1'b0;
@@ -126,17 +137,29 @@ module liveness #(
           went_down[g]             <= 1'b0;
           came_up[g]               <= 1'b0;
           health                   <= {HOLD_W{1'b0}};
+          leaving                  <= 1'b0;
+          leave_count              <= {LEAVE_W{1'b0}};
         end else if (core_held) begin
           went_down[g]             <= 1'b0;
           came_up[g]               <= 1'b0;
         end else begin
           went_down[g] <= 1'b0;
           came_up[g]   <= 1'b0;
-          if (reasons != 5'd0) begin
-            health              <= {HOLD_W{1'b0}};
-            tap_in_watermark[g] <= 1'b0;
-            rx_enable[g]        <= 1'b0;
+          if (leaving) begin
+            health                  <= {HOLD_W{1'b0}};
+            rx_enable[g]            <= 1'b0;
+            down_reason[8 * g +: 8] <= down_reason[8 * g +: 8] | {3'd0, reasons};
+            leave_count             <= leave_count + 1'b1;
+            if (leave_count == LEAVE_LAST) begin
+              tap_in_watermark[g] <= 1'b0;
+              leaving             <= 1'b0;
+            end
+          end else if (reasons != 5'd0) begin
+            health       <= {HOLD_W{1'b0}};
+            rx_enable[g] <= 1'b0;
             if (tap_in_watermark[g]) begin
+              leaving                   <= 1'b1;
+              leave_count               <= {LEAVE_W{1'b0}};
               went_down[g]              <= 1'b1;
               down_reason[8 * g +: 8]   <= {3'd0, reasons};
               down_events[32 * g +: 32] <= down_events[32 * g +: 32] + 1'b1;

@@ -1,13 +1,22 @@
 // Record stage
 `include "hoga_defs.vh"
 
+// The core reset is also sampled as data, to count the messages it cuts off.
+/* verilator lint_off SYNCASYNCNET */
 module record_stage #(
-  parameter integer EVENT_SOURCES = 3
+  parameter integer EVENT_SOURCES = 3,
+  parameter integer TAPS          = 8
 ) (
   input                          core_clk,
   input                          core_rst,
+  input                          device_rst,
   input  [2:0]                   slot_phase,
   input                          slot_start,
+
+  // merge release and output, for the count of a core reset
+  input  [TAPS-1:0]              mrg_pop,
+  input                          mrg_valid,
+  input  [2:0]                   mrg_tap,
 
   // session result, stable in slot n+2
   input                          ses_valid,
@@ -116,7 +125,7 @@ module record_stage #(
   // extended, and no record carries the price or the upper symbol bits.
   /* verilator lint_off UNUSEDSIGNAL */
   wire unused_inputs = ^{ses_book_side, ses_tap[2], ses_msg[`MSG_STAMP], ses_msg[`MSG_PRICE],
-                         symbol_field[15:10], creg_wdata};
+                         symbol_field[15:10], creg_wdata, mrg_tap[1:0]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Ask for the message time in k = 0 and for the current time in k = 3.
@@ -257,6 +266,7 @@ module record_stage #(
   reg [15:0] lost_events;
   reg [7:0]  lost_others;
   reg        lost_in_reset;
+  reg        lost_in_core_reset;
   reg        loss_pending;
   reg [1:0]  overflow_seen;
   reg        fold_mode;
@@ -363,8 +373,8 @@ module record_stage #(
   };
 
   wire [127:0] loss_record = {
-    `R_LOSS, 2'b00, lost_in_reset, 1'b0, lost_orders, lost_exceptions, lost_events, lost_others,
-    now_time
+    `R_LOSS, 1'b0, lost_in_core_reset, lost_in_reset, 1'b0, lost_orders, lost_exceptions, lost_events,
+    lost_others, now_time
   };
 
   wire [127:0] summary_record = {
@@ -402,12 +412,14 @@ module record_stage #(
     if (slot_end && (send_held || send_loss))
       held_record <= message_record;
 
-  // write in k = 0 of the next slot
+  // Write in k = 0 of the next slot. A record chosen in the cycle in which
+  // a core reset asserts is still written, because the record FIFO holds its
+  // write port only from the second cycle of the reset.
   reg         write_pulse;
   reg [127:0] write_record;
 
-  always @(posedge core_clk or posedge core_rst)
-    if (core_rst)
+  always @(posedge core_clk or posedge device_rst)
+    if (device_rst)
       write_pulse <= 1'b0;
     else
       write_pulse <= slot_end && chosen_valid && !chosen_lost;
@@ -419,6 +431,57 @@ module record_stage #(
   assign rec_write = write_pulse;
   assign rec_data  = write_record;
 
+  // Count what a core reset would cut off at the end of this cycle: the
+  // message being released, the merge output, the session, book and record
+  // stages and a held record. Orders come from taps 0 to 3. A record chosen
+  // in this cycle is left out, because it is written or counted as lost.
+  reg  session_valid;
+  reg  session_order;
+  wire release_order = |mrg_pop[TAPS/2-1:0];
+  wire release_ack   = |mrg_pop[TAPS-1:TAPS/2];
+  wire merge_order   = mrg_valid && !mrg_tap[2];
+  wire merge_ack     = mrg_valid && mrg_tap[2];
+  wire cut_message   = msg_valid && !(slot_end && send_message);
+  wire cut_held      = held_valid && !(slot_end && send_held);
+  wire held_order    = held_record[127:124] == `R_ORDER;
+
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      session_valid <= 1'b0;
+    else if (slot_end)
+      session_valid <= mrg_valid;
+
+  always @(posedge core_clk)
+    if (slot_end)
+      session_order <= !mrg_tap[2];
+
+  wire [2:0] cut_orders_now = {2'd0, release_order} + {2'd0, merge_order} +
+                              {2'd0, session_valid && session_order} + {2'd0, ses_valid && ses_is_order} +
+                              {2'd0, cut_message && msg_is_order} + {2'd0, cut_held && held_order};
+  wire [2:0] cut_acks_now   = {2'd0, release_ack} + {2'd0, merge_ack} +
+                              {2'd0, session_valid && !session_order} + {2'd0, ses_valid && !ses_is_order} +
+                              {2'd0, cut_message && !msg_is_order} + {2'd0, cut_held && !held_order};
+
+  // Keep the count of the last cycle before the core reset, and add it to
+  // the loss counts in the first cycle after it.
+  reg  [2:0] cut_orders;
+  reg  [2:0] cut_acks;
+  reg        core_reset_seen;
+  wire       core_reset_over = core_reset_seen && !core_rst;
+
+  always @(posedge core_clk or posedge device_rst)
+    if (device_rst) begin
+      cut_orders      <= 3'd0;
+      cut_acks        <= 3'd0;
+      core_reset_seen <= 1'b0;
+    end else begin
+      core_reset_seen <= core_rst;
+      if (!core_rst) begin
+        cut_orders <= cut_orders_now;
+        cut_acks   <= cut_acks_now;
+      end
+    end
+
   // count lost records
   wire       lose_now       = slot_end && chosen_valid && chosen_lost;
   wire       lose_order     = lose_now && chosen_type == `R_ORDER;
@@ -429,30 +492,42 @@ module record_stage #(
   wire       loss_written   = slot_end && send_loss && !chosen_lost;
   wire [2:0] event_losses   = {1'b0, overflow_seen} + {2'd0, lose_event};
 
+  wire [2:0]  cut_orders_add  = core_reset_over ? cut_orders : 3'd0;
+  wire [2:0]  cut_acks_add    = core_reset_over ? cut_acks : 3'd0;
+
   wire [31:0] orders_base     = loss_written ? 32'd0 : lost_orders;
   wire [15:0] exceptions_base = loss_written ? 16'd0 : lost_exceptions;
   wire [15:0] events_base     = loss_written ? 16'd0 : lost_events;
   wire [7:0]  others_base     = loss_written ? 8'd0  : lost_others;
+  wire [32:0] orders_sum      = {1'b0, orders_base} + {32'd0, lose_order} + {30'd0, cut_orders_add};
+  wire [16:0] exceptions_sum  = {1'b0, exceptions_base} + {16'd0, lose_exception} + {14'd0, cut_acks_add};
   wire [16:0] events_sum      = {1'b0, events_base} + {14'd0, event_losses};
 
-  always @(posedge core_clk or posedge core_rst)
-    if (core_rst) begin
-      overflow_seen   <= 2'd0;
-      lost_orders     <= 32'd0;
-      lost_exceptions <= 16'd0;
-      lost_events     <= 16'd0;
-      lost_others     <= 8'd0;
-      lost_in_reset   <= 1'b0;
+  // The loss counts survive a core reset, so that the losses of a stamp-domain
+  // reset and the messages cut off by the core reset are still reported.
+  always @(posedge core_clk or posedge device_rst)
+    if (device_rst) begin
+      overflow_seen      <= 2'd0;
+      lost_orders        <= 32'd0;
+      lost_exceptions    <= 16'd0;
+      lost_events        <= 16'd0;
+      lost_others        <= 8'd0;
+      lost_in_reset      <= 1'b0;
+      lost_in_core_reset <= 1'b0;
     end else begin
       overflow_seen   <= overflow;
-      lost_orders     <= orders_base + {31'd0, lose_order && orders_base != 32'hFFFFFFFF};
-      lost_exceptions <= exceptions_base + {15'd0, lose_exception && exceptions_base != 16'hFFFF};
+      lost_orders     <= orders_sum[32] ? 32'hFFFFFFFF : orders_sum[31:0];
+      lost_exceptions <= exceptions_sum[16] ? 16'hFFFF : exceptions_sum[15:0];
       lost_events     <= events_sum[16] ? 16'hFFFF : events_sum[15:0];
       lost_others     <= others_base + {7'd0, lose_other && others_base != 8'hFF};
       if (loss_written)
         lost_in_reset <= 1'b0;
       else if (lose_now && chosen_in_reset)
         lost_in_reset <= 1'b1;
+      if (loss_written)
+        lost_in_core_reset <= 1'b0;
+      else if (core_reset_over && (cut_orders != 3'd0 || cut_acks != 3'd0))
+        lost_in_core_reset <= 1'b1;
     end
 
   // fold and summarize
@@ -513,3 +588,4 @@ module record_stage #(
       end
     end
 endmodule
+/* verilator lint_on SYNCASYNCNET */

@@ -7,6 +7,7 @@ module session_unit #(
 ) (
     input  wire                core_clk,
     input  wire                core_rst,
+    input  wire                device_rst,
     input  wire [2:0]          slot_phase,
     input  wire                slot_start,
 
@@ -22,6 +23,7 @@ module session_unit #(
     input  wire [1:0]          book_valid,
     input  wire [1:0]          sweep_request,
     output wire [1:0]          sweep_done,
+    output wire                clearing,
 
     output reg                 ses_valid,
     output reg  [`MSG_W-1:0]   ses_msg,
@@ -59,9 +61,12 @@ module session_unit #(
     localparam integer FLAG_BITS    = SESSION_BITS + 5;
     localparam integer ENTRY_W      = 72;
     localparam integer KINDS        = 11;
+    localparam integer CLEAR_WORDS  = (SESSIONS > 512) ? SESSIONS : 512;
+    localparam integer CLEAR_BITS   = $clog2(CLEAR_WORDS);
 
     localparam [15:0]           SESSION_LIMIT = SESSIONS[15:0];
     localparam [FLAG_BITS-1:0]  FLAG_LAST     = FLAG_DEPTH[FLAG_BITS-1:0] - 1'b1;
+    localparam [CLEAR_BITS-1:0] CLEAR_LAST    = CLEAR_WORDS[CLEAR_BITS-1:0] - 1'b1;
 
     // Window entry fields
     localparam integer E_SEQUENCE = 32;
@@ -121,6 +126,29 @@ module session_unit #(
         end
     end
 
+    // Clear the window and the session state after the device reset, one
+    // address a cycle in every bank, through the registers of the write
+    // ports. The merge releases nothing meanwhile, and a core reset keeps both.
+    reg [CLEAR_BITS-1:0] clear_address;
+    reg                  clear_running;
+    reg                  clear_write;
+
+    always @(posedge core_clk or posedge device_rst) begin
+        if (device_rst) begin
+            clear_address <= {CLEAR_BITS{1'b0}};
+            clear_running <= 1'b1;
+            clear_write   <= 1'b0;
+        end else begin
+            clear_write <= clear_running;
+            if (clear_running) begin
+                clear_address <= clear_address + 1'b1;
+                clear_running <= (clear_address != CLEAR_LAST);
+            end
+        end
+    end
+
+    assign clearing = clear_running || clear_write;
+
     // Take the message into the session slot
     reg                    msg_valid;
     reg [`MSG_W-1:0]       msg;
@@ -146,6 +174,12 @@ module session_unit #(
             msg_tap     <= mrg_tap;
             msg_late    <= mrg_late;
             msg_known   <= read_known;
+        end
+        if (clear_running) begin
+            msg_session <= clear_address[SESSION_BITS-1:0];
+            msg_index   <= clear_address[8:4];
+            msg_bank    <= {BANKS{1'b1}};
+        end else if (step5) begin
             msg_session <= read_session;
             msg_index   <= read_index;
             msg_bank    <= read_bank;
@@ -162,8 +196,8 @@ module session_unit #(
     reg               window_write;
     reg [ENTRY_W-1:0] window_word;
 
-    wire              window_enable  = window_write && step4;
-    wire [8:0]        window_address = {msg_session[3:0], msg_index};
+    wire       window_enable  = (window_write && step4) || clear_write;
+    wire [8:0] window_address = {msg_session[3:0], msg_index};
 
     // Window banks of 16 sessions
     wire [BANKS*ENTRY_W-1:0] bank_entry;
@@ -171,18 +205,11 @@ module session_unit #(
 
     generate
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : window_bank
-            reg [ENTRY_W-1:0] entries [0:511];
+            // A read meets a write on one address only during the clear,
+            // whose reads are unused, so no collision logic is built.
+            (* no_rw_check *) reg [ENTRY_W-1:0] entries [0:511];
             reg [ENTRY_W-1:0] read_word;
             reg [ENTRY_W-1:0] selected;
-
-            // Start every entry invalid, as the block RAM is configured. A core
-            // reset keeps the window.
-`ifndef SYNTHESIS
-            initial begin
-                for (word = 0; word < 512; word = word + 1)
-                    entries[word] = {ENTRY_W{1'b0}};
-            end
-`endif
 
             always @(posedge core_clk) begin
                 if (window_enable && msg_bank[bank])
@@ -253,20 +280,12 @@ module session_unit #(
     // Session state memory
     reg        state_write;
     reg [32:0] state_word;
-    reg [32:0] state_memory [0:SESSIONS-1];
+    // As in the window, a read meets a write only during the clear
+    (* no_rw_check *) reg [32:0] state_memory [0:SESSIONS-1];
     reg [32:0] state_read;
 
-    // Start with no session started, as the block RAM is configured. A core
-    // reset keeps the state.
-`ifndef SYNTHESIS
-    initial begin
-        for (word = 0; word < SESSIONS; word = word + 1)
-            state_memory[word] = 33'd0;
-    end
-`endif
-
     always @(posedge core_clk) begin
-        if (state_write && step4)
+        if ((state_write && step4) || clear_write)
             state_memory[msg_session] <= state_word;
     end
 
@@ -526,6 +545,10 @@ module session_unit #(
             state_word    <= {1'b1, msg_sequence + 32'd1};
             flag_word     <= next_flag_word;
             count_gateway <= next_gateway;
+        end
+        if (clear_running) begin
+            window_word   <= {ENTRY_W{1'b0}};
+            state_word    <= 33'd0;
         end
     end
 

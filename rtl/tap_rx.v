@@ -21,6 +21,7 @@ module tap_rx #(
   input                 core_clk,
   input                 core_rst,
   input                 rx_enable,
+  input                 clock_stopped,
   output                fifo_valid,
   output [`MSG_W-1:0]   fifo_data,
   input                 fifo_pop,
@@ -233,6 +234,17 @@ module tap_rx #(
     message[`MSG_STAMP]    = message_stamp;
   end
 
+  // A message still waiting for its FIFO write when the clock stopped is
+  // dropped and counted as oversize, because the core has meanwhile taken
+  // the tap out of the watermark. The core's stop flag sets the hold
+  // asynchronously. It rises only after 1 us with fewer than 8 clock edges,
+  // so it meets an edge only when the clock resumes at that instant or runs
+  // far below 125 MHz with its tap down. The hold ends on the second edge
+  // after the flag falls.
+  wire stop_hold;
+
+  cdc_reset stop_crossing (.clk(rx_clk), .rst_in(clock_stopped), .rst_out(stop_hold));
+
   // The verdict is registered once more, so a flop sits between the frame
   // state, which a receive reset clears asynchronously, and the FIFO write
   // and counter enables.
@@ -262,7 +274,7 @@ module tap_rx #(
     .ptr_rst(device_rst),
     .wr_clk(rx_clk),
     .wr_rst(rx_rst),
-    .wr_en(write_request),
+    .wr_en(write_request && !stop_hold),
     .wr_data(message),
     .wr_full(fifo_full),
     .wr_count(),
@@ -277,6 +289,13 @@ module tap_rx #(
 
   // frame counters
   wire [32*7-1:0] count_bus;
+  reg  [6:0]      count_now;
+
+  always @(*) begin
+    count_now           = count_event;
+    count_now[FRAMES]   = count_event[FRAMES] && !stop_hold;
+    count_now[OVERSIZE] = count_event[OVERSIZE] || (count_event[FRAMES] && stop_hold);
+  end
 
   genvar c;
   generate
@@ -286,7 +305,7 @@ module tap_rx #(
       always @(posedge rx_clk or posedge device_rst_rx)
         if (device_rst_rx)
           value <= 32'd0;
-        else if (count_event[c])
+        else if (count_now[c])
           value <= value + 1'b1;
 
       assign count_bus[32*c +: 32] = value;

@@ -187,7 +187,9 @@ module tb_export_tx;
   wire       exp_txctl;
 
   record_stage stage (
-    .core_clk(core_clk), .core_rst(core_rst), .slot_phase(slot_phase), .slot_start(slot_start),
+    .core_clk(core_clk), .core_rst(core_rst), .device_rst(device_rst),
+    .slot_phase(slot_phase), .slot_start(slot_start),
+    .mrg_pop(8'd0), .mrg_valid(1'b0), .mrg_tap(3'd0),
     .ses_valid(ses_valid), .ses_msg(ses_msg), .ses_stamp(ses_stamp), .ses_tap(ses_tap),
     .ses_late(ses_late), .ses_is_order(ses_is_order), .ses_class(ses_class),
     .ses_outcome(ses_outcome), .ses_book_side(ses_msg[`MSG_SIDE]), .ses_pos_status(ses_pos_status),

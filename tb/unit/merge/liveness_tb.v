@@ -29,6 +29,7 @@ module liveness_tb;
   reg  [TAPS-1:0]   speed_ok       = {TAPS{1'b1}};
   reg  [TAPS-1:0]   tap_enable_cfg = {TAPS{1'b1}};
   reg  [TAPS-1:0]   reset_forced   = {TAPS{1'b0}};
+  reg  [TAPS-1:0]   frames_on      = {TAPS{1'b1}};
   reg  [TAPS-1:0]   rx_clk         = {TAPS{1'b0}};
   wire [TAPS*3-1:0] clock_gray;
   wire [TAPS-1:0]   rx_in_reset;
@@ -228,7 +229,7 @@ module liveness_tb;
             end
           end else if (idle_left > 0) begin
             idle_left = idle_left - 1;
-          end else if (enable_sync[1] && link_up[g]) begin
+          end else if (enable_sync[1] && link_up[g] && frames_on[g]) begin
             busy        = 1'b1;
             frame_stamp = raw_3;
 
@@ -325,6 +326,8 @@ module liveness_tb;
   realtime last_edge;
   integer  events_before;
   integer  pulses_before;
+  integer  late_before;
+  reg [47:0] base;
   integer  count;
   integer  tap;
   reg      admitted_early;
@@ -392,7 +395,9 @@ module liveness_tb;
     events_before = event_count;
     link_up[5] = 1'b0;
     #(30000);
-    check(!tap_in_watermark[5] && !rx_enable[5], "link down takes tap 5 out within two cycles");
+    check(tap_in_watermark[5] && !rx_enable[5], "link down drops tap 5's enable within two cycles");
+    #(12 * 13334);
+    check(!tap_in_watermark[5], "tap 5 leaves the watermark 12 cycles later");
     #(100000);
     find_event(`E_TAP_DOWN, 4'd5, events_before);
     check(found_event >= 0 && event_arg[found_event] == 64'h2, "TAP_DOWN event names the link");
@@ -426,6 +431,35 @@ module liveness_tb;
     tap_enable_cfg[6] = 1'b1;
     wait (tap_in_watermark == 8'hff);
     #(30000000);
+
+    // Tap 5 goes down while its receiver is still writing a frame, and four
+    // down taps hold heads of later stamps. The frame reaches the merge
+    // 7 cycles after the declaration and must be released first.
+    $display("liveness: a write in flight when tap 5 goes down");
+    frames_on = {TAPS{1'b0}};
+    #(5000000);
+    while (pending(0) != 0)
+      @(posedge core_clk);
+    tap_enable_cfg = 8'b0010_0000;
+    #(1000000);
+    late_before = late_seen;
+    base = raw;
+    for (tap = 0; tap < 4; tap = tap + 1)
+      push(tap, base - 60, 1'b1);
+    #(200000);
+    check(pending(0) == 4, "heads of the down taps wait for tap 5's watermark");
+    link_up[5] = 1'b0;
+    wait (!rx_enable[5]);
+    #(3 * 13334);
+    push(5, base - 70, 1'b1);
+    #(2000000);
+    check(pending(0) == 0, "every head released");
+    check(late_seen == late_before, "the frame in flight is released before the later heads");
+    link_up[5] = 1'b1;
+    tap_enable_cfg = {TAPS{1'b1}};
+    frames_on = {TAPS{1'b1}};
+    wait (tap_in_watermark == 8'hff);
+    #(10000000);
 
     // totals
     $display("liveness: %0d releases, %0d frames dropped at the receivers", releases, frames_dropped);

@@ -17,6 +17,7 @@ mutants=(
   'enable_with_admission@rtl/liveness.v@liveness@              came_up[g]              <= 1'"'"'b1;@              came_up[g]              <= 1'"'"'b1; rx_enable[g] <= 1'"'"'b1;'
   'stopped_clock_missed@rtl/liveness.v@liveness@            stopped[g] <= 1'"'"'b1;@            stopped[g] <= 1'"'"'b0;'
   'link_and_speed_swapped@rtl/liveness.v@liveness@rx_in_reset[g], ~speed_ok[g], ~link_up[g], stopped[g]}@rx_in_reset[g], ~link_up[g], ~speed_ok[g], stopped[g]}'
+  'leave_at_once@rtl/liveness.v@liveness@LEAVE_LAST = LEAVE_LAST_I[LEAVE_W-1:0];@LEAVE_LAST = {LEAVE_W{1'"'"'b0}};'
 )
 
 for entry in "${mutants[@]}"; do

@@ -102,7 +102,15 @@
         $display("session unit testbench, %0d sessions", SESSIONS);
         model_reset;
         repeat (RESET_CYCLES) @(negedge core_clk);
+        device_rst = 1'b0;
+        @(negedge core_clk);
         core_rst = 1'b0;
+        while (clearing)
+            @(negedge core_clk);
+
+        begin_test("power-up clear of windows, state and bins");
+        expect_cleared;
+        end_test;
 
         begin_test("power-up sweep of both sides");
         sweep_side(1'b0);
@@ -763,6 +771,62 @@
             if (m_dropped[k])
                 count_a = count_a + 1;
         $display("      %0d messages in flight at the reset", count_a);
+        check_counters;
+        check_bins(0, 0, 511);
+        check_bins(1, 0, 511);
+        check_bins(2, 0, 511);
+        check_bins(3, 0, 511);
+        end_test;
+
+        begin_test("device reset in mid-traffic");
+        // entries in the first, a middle and the last bank, first acks on every gateway
+        now = now + 48'd5000;
+        stamp_base = now;
+        order(`T_NEW_LIMIT, 0, 3, 500, 10);            ids[0] = last_id;
+        order(`T_NEW_IOC, 1, 200, 77, 1);              ids[1] = last_id;
+        order(`T_NEW_IOC, 2, SESSIONS - 1, 9, 1);      ids[2] = last_id;
+        order(`T_NEW_IOC, 3, 60, 1000, 1);             ids[3] = last_id;
+        now = stamp_base + 48'd700;
+        ack(`T_ACCEPT, 0, 3, 500, 0);
+        ack(`T_ACCEPT, 1, 200, 77, 0);
+        ack(`T_ACCEPT, 2, SESSIONS - 1, 9, 0);
+        ack(`T_ACCEPT, 3, 60, 1000, 0);
+        drain;
+        expect_code(ids[0], `C_IN_ORDER);
+        check_bins(0, 0, 511);
+        // orders still arriving when the reset asserts
+        fork
+            begin
+                for (k = 0; k < 40; k = k + 1)
+                    order(`T_NEW_IOC, k % 4, 300 + k % 8, 1 + k / 8, 1);
+            end
+            begin
+                repeat (20 * 6 + 3) @(negedge core_clk);
+                device_reset;
+            end
+        join
+        expect_cleared;
+        count_a = 0;
+        for (k = first_id; k < next_id; k = k + 1)
+            if (m_dropped[k])
+                count_a = count_a + 1;
+        $display("      %0d messages in flight at the reset", count_a);
+        sweep_side(1'b0);
+        sweep_side(1'b1);
+        // acknowledgements of orders from before the reset match nothing
+        ack(`T_ACCEPT, 0, 3, 500, 0);                  ids[4] = last_id;
+        ack(`T_CANCEL, 2, SESSIONS - 1, 9, 1);         ids[5] = last_id;
+        order(`T_NEW_IOC, 1, 200, 90, 1);              ids[6] = last_id;
+        ack(`T_ACCEPT, 1, 200, 77, 0);                 ids[7] = last_id;
+        ack(`T_ACCEPT, 3, 60, 1000, 0);                ids[8] = last_id;
+        drain;
+        expect_code(ids[4], `A_NEVER_SEEN);
+        expect_code(ids[5], `A_NEVER_SEEN);
+        expect_op(ids[5], `B_NONE);
+        expect_code(ids[6], `C_IN_ORDER);
+        expect_code(ids[7], `A_NEVER_SEEN);
+        expect_code(ids[8], `A_NEVER_SEEN);
+        expect_no_latency(ids[8]);
         check_counters;
         check_bins(0, 0, 511);
         check_bins(1, 0, 511);

@@ -12,6 +12,8 @@ module tb_session;
     localparam integer QUEUE        = 65536;
     localparam integer FLAGS        = SESSIONS * 32;
     localparam integer RESET_CYCLES = 768;
+    localparam integer CLEAR_WORDS  = (SESSIONS > 512) ? SESSIONS : 512;
+    localparam integer BANKS        = (SESSIONS + 15) / 16;
     localparam integer TIMEOUT      = 200000;
 
     // Clock, reset and slot counter
@@ -19,6 +21,7 @@ module tb_session;
     always #6.667 core_clk = !core_clk;
 
     reg       core_rst   = 1'b1;
+    reg       device_rst = 1'b1;
     reg [2:0] slot_phase = 3'd0;
     wire      slot_start = (slot_phase == 3'd0);
 
@@ -39,6 +42,9 @@ module tb_session;
     reg [1:0] book_valid     = 2'b00;
     reg [1:0] sweep_request  = 2'b00;
     wire [1:0] sweep_done;
+    wire       session_clearing;
+    wire       histogram_clearing;
+    wire       clearing = session_clearing || histogram_clearing;
 
     // Register bus
     reg         creg_valid = 1'b0;
@@ -59,10 +65,12 @@ module tb_session;
     wire [1:0]        ses_hist_gateway;
 
     session_unit #(.SESSIONS(SESSIONS)) dut (
-        .core_clk(core_clk), .core_rst(core_rst), .slot_phase(slot_phase), .slot_start(slot_start),
+        .core_clk(core_clk), .core_rst(core_rst), .device_rst(device_rst),
+        .slot_phase(slot_phase), .slot_start(slot_start),
         .mrg_valid(mrg_valid), .mrg_msg(mrg_msg), .mrg_stamp(mrg_stamp), .mrg_tap(mrg_tap), .mrg_late(mrg_late),
         .band_symbol_ok(band_symbol_ok), .band_in_band(band_in_band), .band_tick(band_tick),
         .book_valid(book_valid), .sweep_request(sweep_request), .sweep_done(sweep_done),
+        .clearing(session_clearing),
         .ses_valid(ses_valid), .ses_msg(ses_msg), .ses_stamp(ses_stamp), .ses_tap(ses_tap), .ses_late(ses_late),
         .ses_is_order(ses_is_order), .ses_class(ses_class), .ses_outcome(ses_outcome),
         .ses_book_op(ses_book_op), .ses_book_side(ses_book_side), .ses_book_symbol(ses_book_symbol),
@@ -73,7 +81,8 @@ module tb_session;
     );
 
     histogram hist (
-        .core_clk(core_clk), .core_rst(core_rst), .slot_phase(slot_phase),
+        .core_clk(core_clk), .core_rst(core_rst), .device_rst(device_rst), .slot_phase(slot_phase),
+        .clearing(histogram_clearing),
         .ses_hist_valid(ses_hist_valid), .ses_hist_gateway(ses_hist_gateway), .ses_latency(ses_latency),
         .creg_valid(creg_valid), .creg_write(creg_write), .creg_addr(creg_addr), .creg_wdata(creg_wdata),
         .creg_hit(histogram_hit), .creg_done(histogram_done), .creg_rdata(histogram_rdata), .creg_error(histogram_error)
@@ -145,6 +154,11 @@ module tb_session;
             end else begin
                 failed = failed + 1;
                 $display("FAIL  %0s (%0d errors)", test_name, errors);
+                // a faulty copy of the RTL is caught at its first failing test
+                if ($test$plusargs("first_failure")) begin
+                    $display("%0d passed, %0d failed", passed, failed);
+                    $finish;
+                end
             end
         end
     endtask
@@ -252,7 +266,7 @@ module tb_session;
             in_session <= released;
 
             pick = -1;
-            if (!core_rst && queue_head != queue_tail) begin
+            if (!core_rst && !clearing && queue_head != queue_tail) begin
                 pick = queue[queue_head % QUEUE];
                 queue_head = queue_head + 1;
             end
@@ -744,6 +758,93 @@ module tb_session;
                 r_counter[n] = 32'd0;
             repeat (RESET_CYCLES) @(negedge core_clk);
             core_rst = 1'b0;
+        end
+    endtask
+
+    // Measure how long each unit clears after the device reset ends
+    integer session_clear_cycles   = 0;
+    integer histogram_clear_cycles = 0;
+
+    always @(posedge core_clk) begin
+        if (device_rst) begin
+            session_clear_cycles   <= 0;
+            histogram_clear_cycles <= 0;
+        end else begin
+            if (session_clearing)
+                session_clear_cycles <= session_clear_cycles + 1;
+            if (histogram_clearing)
+                histogram_clear_cycles <= histogram_clear_cycles + 1;
+        end
+    end
+
+    // Read every window entry, session state and bin through the hierarchy
+    event   scan_memories;
+    integer nonzero_entries = 0;
+    integer nonzero_states  = 0;
+    integer nonzero_bins    = 0;
+
+    genvar scan_bank, scan_gateway;
+    generate
+        for (scan_bank = 0; scan_bank < BANKS; scan_bank = scan_bank + 1) begin : window_scan
+            integer address;
+            always @(scan_memories)
+                for (address = 0; address < 512; address = address + 1)
+                    if (dut.window_bank[scan_bank].entries[address] !== 72'd0)
+                        nonzero_entries = nonzero_entries + 1;
+        end
+        for (scan_gateway = 0; scan_gateway < 4; scan_gateway = scan_gateway + 1) begin : bin_scan
+            integer address;
+            always @(scan_memories)
+                for (address = 0; address < 512; address = address + 1)
+                    if (hist.gateway_bins[scan_gateway].bin_counts[address] !== 32'd0)
+                        nonzero_bins = nonzero_bins + 1;
+        end
+    endgenerate
+
+    always @(scan_memories)
+        for (n = 0; n < SESSIONS; n = n + 1)
+            if (dut.state_memory[n] !== 33'd0)
+                nonzero_states = nonzero_states + 1;
+
+    task expect_cleared;
+        begin
+            nonzero_entries = 0;
+            nonzero_states  = 0;
+            nonzero_bins    = 0;
+            -> scan_memories;
+            #1;
+            $display("      clear took %0d cycles in the session unit and %0d in the histograms",
+                     session_clear_cycles, histogram_clear_cycles);
+            $display("      %0d window entries, %0d session states and %0d bins not zero",
+                     nonzero_entries, nonzero_states, nonzero_bins);
+            if (nonzero_entries != 0 || nonzero_states != 0 || nonzero_bins != 0)
+                fail("block RAM not cleared by the device reset");
+            if (session_clear_cycles != CLEAR_WORDS + 1)
+                fail("session clear length");
+            if (histogram_clear_cycles < 512 || histogram_clear_cycles > 514)
+                fail("histogram clear length");
+        end
+    endtask
+
+    // Assert the device reset, which also holds the core reset, with
+    // messages in flight. Release the core reset a cycle after the device
+    // reset, as the reset controller does, then wait for the clear.
+    task device_reset;
+        begin
+            @(negedge core_clk);
+            device_rst = 1'b1;
+            core_rst   = 1'b1;
+            if (released >= 0) m_dropped[released] = 1'b1;
+            if (in_session >= 0) m_dropped[in_session] = 1'b1;
+            if (in_result >= 0) m_dropped[in_result] = 1'b1;
+            model_reset;
+            book_valid = 2'b00;
+            repeat (RESET_CYCLES) @(negedge core_clk);
+            device_rst = 1'b0;
+            @(negedge core_clk);
+            core_rst = 1'b0;
+            while (clearing)
+                @(negedge core_clk);
         end
     endtask
 

@@ -112,5 +112,24 @@ echo "run     tap_rx faults"
 run_sim tap_rx_word_fault fail tap_rx_0 +fault=1
 run_sim tap_rx_counter_fault fail tap_rx_4 +fault=2
 
+# Faulty copies of the receiver must fail the clock stop test
+mutant() {
+    local name=$1 edit=$2
+    local dir=$BUILD/mutants/$name
+    mkdir -p "$dir"
+    cp rtl/tap_rx.v "$dir/tap_rx.v"
+    perl -0pi -e "$edit" "$dir/tap_rx.v"
+    if cmp -s rtl/tap_rx.v "$dir/tap_rx.v"; then
+        verdict bad "mutant $name: the edit did not apply"
+        return
+    fi
+    echo "run     mutant $name"
+    compile "mutant_$name" -P tb_tap_rx.TAP=0 tb/unit/tap/tb_tap_rx.v $PRIMS ${TAP_RTL/rtl\/tap_rx.v/$dir\/tap_rx.v} &&
+        run_sim "mutant_$name" fail "mutant_$name"
+}
+
+mutant written_after_stop 's/\.wr_en\(write_request && !stop_hold\)/.wr_en(write_request)/'
+mutant stop_drop_uncounted 's/count_event\[OVERSIZE\] \|\| \(count_event\[FRAMES\] && stop_hold\)/count_event[OVERSIZE]/'
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -64,6 +64,7 @@ module tb_tap_rx;
   reg rx_rst     = 1'b1;
   reg core_rst   = 1'b1;
   reg rx_enable  = 1'b1;
+  reg clock_stopped = 1'b0;
 
   // device under test
   reg        rxctl = 1'b0;
@@ -87,7 +88,7 @@ module tb_tap_rx;
   tap_rx #(.TAP(TAP)) dut (
     .rx_clk(rx_clk), .rx_rst(rx_rst), .ctl_ddr(ctl_ddr), .data_ddr(data_ddr),
     .stamp_gray(stamp_gray), .device_rst(device_rst),
-    .core_clk(core_clk), .core_rst(core_rst), .rx_enable(rx_enable),
+    .core_clk(core_clk), .core_rst(core_rst), .rx_enable(rx_enable), .clock_stopped(clock_stopped),
     .fifo_valid(fifo_valid), .fifo_data(fifo_data), .fifo_pop(fifo_pop),
     .clock_gray(clock_gray), .link_up(link_up), .speed_ok(speed_ok),
     .rx_in_reset(rx_in_reset), .counters(counters)
@@ -533,6 +534,12 @@ module tb_tap_rx;
   integer bad_type_count;
   integer steps_before;
   integer cycles_before;
+  integer cut_count;
+  integer dropped_count;
+  integer written_count;
+  reg     frame_open;
+  reg [9:0] pointer_before;
+  reg [9:0] pointer_at_stop;
 
   initial begin
     if (!$value$plusargs("fault=%d", fault))
@@ -803,17 +810,70 @@ module tb_tap_rx;
       @(posedge rx_clk);
     rx_clock_run = 1'b0;
     #500000 rx_rst = 1'b1;
+    #500000 clock_stopped = 1'b1;
     steps_before = clock_gray_steps;
     #4000000;
     check(clock_gray_steps == steps_before, "clock count stops with the clock");
     check(rx_in_reset, "receive domain in reset while the clock is stopped");
     check(!fifo_valid, "no partial message");
     rx_clock_run = 1'b1;
-    #2000000;
+    #300000 clock_stopped = 1'b0;
+    #1700000;
     check(clock_gray_steps > steps_before, "clock count runs again");
     @(posedge rx_clk) #100 rx_rst = 1'b0;
     send_good(64);
     send_good(100);
+    wait_drained;
+    check_counters;
+
+    // Stop the clock at each cycle from the last byte of a frame to well after
+    // its write. The core declares the stop 1 us later, as the liveness logic
+    // does, and resets the receive domain until the clock has returned.
+    begin_test("receive clock stops as a frame ends");
+    cut_count     = 0;
+    dropped_count = 0;
+    written_count = 0;
+    for (i = 0; i < 10; i = i + 1) begin
+      new_frame(64 + 6 * i);
+      queue_mark = queue_tail;
+      pointer_before = dut.message_fifo.wr_ptr;
+      send_frame(7, 12, -1, 1'b0, AUTO);
+      while (queue_head < queue_mark + 8 + f_length)
+        @(posedge rx_clk);
+      repeat (i) @(posedge rx_clk);
+      #1000 rx_clock_run = 1'b0;
+      #10000;
+      frame_open     = dut.state == 2'd1;
+      pointer_at_stop = dut.message_fifo.wr_ptr;
+      #1000000 clock_stopped = 1'b1;
+      rx_rst = 1'b1;
+      #3000000 rx_clock_run = 1'b1;
+      #300000 clock_stopped = 1'b0;
+      #200000;
+      @(posedge rx_clk) #100 rx_rst = 1'b0;
+      #1000000;
+      check(dut.message_fifo.wr_ptr === pointer_at_stop, "no FIFO write after the clock returns");
+      if (frame_open) begin
+        // cut inside the frame: neither written nor counted
+        cut_count = cut_count + 1;
+        expected_count[ACCEPTED] = expected_count[ACCEPTED] - 1;
+        expected_tail = expected_tail - 1;
+      end else if (pointer_at_stop === pointer_before) begin
+        // ended but not written: dropped and counted as oversize
+        dropped_count = dropped_count + 1;
+        expected_count[ACCEPTED] = expected_count[ACCEPTED] - 1;
+        expected_count[OVERSIZE] = expected_count[OVERSIZE] + 1;
+        expected_tail = expected_tail - 1;
+      end else begin
+        written_count = written_count + 1;
+      end
+      wait_drained;
+      check_counters;
+    end
+    $display("      %0d frames cut, %0d dropped as oversize, %0d written before the stop",
+             cut_count, dropped_count, written_count);
+    check(cut_count > 0 && dropped_count > 0 && written_count > 0, "each outcome of a stop occurred");
+    send_good(64);
     wait_drained;
     check_counters;
 

@@ -63,9 +63,9 @@ Figures below come from the runs named with them, on the commit given. `runs/` h
 
 - Timing at full size is not closed (see Open). The tap strips hold only the FIFO block RAMs, because constraining every tap cell left packer clusters with no legal place; the tap logic follows its pads and block RAMs but spreads up to column 40. The register response FIFO's read logic in the stamp domain has six logic levels and passed on one seed and failed on another. The SRAM and RGMII I/O budgets in `doc/timing.rst` rest on assumed part, board and pad figures, because nextpnr reports no pad delays for this device.
 - nextpnr applies DRIVE only on 3.3 V pins, so the RGMII transmit, MDIO and PHY reset pins run at the device's default drive.
-- A device reset from `reset_n` without reconfiguration keeps the session windows, session state and histograms, which live in block RAM. Stale entries from before the reset can then match acknowledgements after it.
-- A core reset loses the messages in the session, book and record stages when it asserts (at most three) without a record.
-- A frame accepted in the last cycle before a receive clock stops is written when the clock returns.
+- A device reset from `reset_n` without reconfiguration clears the session windows, session state and histograms (513 core cycles, 561 at 560 sessions, before the merge releases a message), but it keeps the band bases, which live in block RAM in the book engines, although the specification gives 0 after the device reset.
+- A core reset counts the messages it cuts off (at most four, five with a record held behind a loss record) in a loss record with cause bit 2, and counts every cut-off acknowledgement as an exception record lost, even one that would have given no record. Events waiting in the record stage's queue or in the units that raise them, and folded exceptions not yet sent in a summary record, are lost without a count.
+- A frame that has ended but is not yet written when its receive clock stops is dropped and counted as oversize, and a down tap stays in the watermark for 12 core cycles so that a message written just before its receive reset is released in order. A receive clock that pauses for less than the 1 µs stop detection in a frame's last bytes or before its write is not caught by the 137-tick limit, because the receive domain's copy of R pauses too, so that message can reach the merge later than L and be released late. The core's stop flag sets the hold of the FIFO write asynchronously, so a clock that resumes at the instant the stop is detected, with a write pending, could still split that write.
 - With discipline disabled (`TIME_CONTROL` bit 0 low) a locked time base still reports LOCKED. A `TIME_SECONDS` write in the same few cycles as the first-lock PPS is not interlocked. Every stamp-domain reset gives a HOLDOVER_ENTER and HOLDOVER_EXIT pair. A stamp older than 17 step boundaries (557 µs) would convert inexactly; the tap FIFOs bound the age to 328 µs.
 - The dual-boot fallback has not been tried on a board, and a 128 Mbit flash is assumed. The flash read-data timing through USRMCLK has not been checked against routed delays.
 - `tap_regs` is an 80-to-1, 32-bit register mux of about 2,300 LUTs, because the tap counters reach it as one flat bus.

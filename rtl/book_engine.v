@@ -39,9 +39,9 @@ module book_engine #(
   /* verilator lint_off PROCASSINIT */
   output reg        sram_ce_n = 1'b1,
   output reg        sram_we_n = 1'b1,
-  /* verilator lint_on PROCASSINIT */
   output reg [17:0] sram_wdata,
-  output reg        sram_drive,
+  output reg        sram_drive = 1'b0,
+  /* verilator lint_on PROCASSINIT */
   input      [17:0] sram_rdata,
 
   output reg        evt_valid,
@@ -153,7 +153,9 @@ module book_engine #(
   reg        final_clamped;
   reg        final_incomplete;
 
-  reg [2:0]  write_kind1;
+  /* verilator lint_off PROCASSINIT */
+  reg [2:0]  write_kind1 = 3'd0;
+  /* verilator lint_on PROCASSINIT */
 
   reg [31:0] count_updates;
   reg [31:0] count_clamps;
@@ -326,10 +328,12 @@ module book_engine #(
     end
   end
 
-  // The command registers come out of configuration idle and have no reset, so that a command
+  // The command and write-data registers come out of configuration idle and have no reset, so that a command
   // already registered still reaches the SRAM with its data when core_rst arrives. The state
   // behind them is idle in reset.
-  reg [2:0] command_kind;
+  /* verilator lint_off PROCASSINIT */
+  reg [2:0] command_kind = 3'd0;
+  /* verilator lint_on PROCASSINIT */
 
   always @(posedge core_clk) begin
     sram_addr <= cmd_addr;

@@ -59,8 +59,10 @@ module sram_io (
   ODDRX1F we_n_cell (.SCLK(core_clk), .RST(1'b0), .D0(we_n_held), .D1(we_n), .Q(sram_we_n_pad));
 
   // Enable the data drivers from the falling edge that starts the data on the pad
-  reg drive_rise;
-  reg drive_fall;
+  /* verilator lint_off PROCASSINIT */
+  reg drive_rise = 1'b0;
+  reg drive_fall = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always @(posedge core_clk)
     drive_rise <= drive;

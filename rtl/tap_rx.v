@@ -202,13 +202,17 @@ module tap_rx #(
   reg  bad_type;
   reg  stale;
   reg  [23:0] message_stamp;
-  wire [23:0] frame_age = stamp_now - stamp;
+  reg  [23:0] frame_age;
 
   // A frame still arriving AGE_LIMIT ticks after its delimiter is dropped,
   // because a clock that paused inside it would make it late at the merge.
+  // The age is registered a cycle before the compare to keep the subtraction
+  // and the compare out of one cycle, so the compare takes the age one tick
+  // early and a limit one lower.
   always @(posedge rx_clk) begin
+    frame_age <= stamp_now - stamp;
     closing   <= frame_end && armed;
-    stale     <= frame_age > AGE_LIMIT;
+    stale     <= frame_age >= AGE_LIMIT;
     runt      <= byte_count < `LINK_MIN_BYTES;
     fcs_error <= error_seen || crc != CRC_RESIDUE;
     foreign   <= ethertype != `LINK_ETHERTYPE || version != `LINK_VERSION;

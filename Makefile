@@ -10,21 +10,31 @@ SESSIONS ?= 512
 SEED ?= 1
 SEEDS ?= 1 2 3 4
 STAGE := python3 scripts/stage.py
+JOBS ?= 4
+COVERAGE_MIN ?=
 export TMPDIR := /tmp
 
 NEXTPNR_DEVICE := --85k --package CABGA554 --speed 7
 
-.PHONY: help test test-flow lint pins test-pins unit tb synth pack pnr seeds bit model results clean
+TEST_STAGES := lint pins test-pins test-flow unit coverage four-state synth pack
+
+.PHONY: help test test-stages test-flow lint pins test-pins unit tb coverage coverage-doc four-state gate synth pack pnr seeds bit model results clean
 
 help:
-	@echo "make test     lint, pin check, unit tests, top-level testbench, synthesis and packing (CI)"
+	@echo "make test     lint, pin check, unit tests, top-level testbench with line coverage, four-state run,"
+	@echo "              synthesis and packing (CI)"
+	@echo "make gate     smoke case of the top-level testbench on the synthesized netlist"
 	@echo "make model    Murphi models of the merge and the book pipeline"
 	@echo "make pnr      full place and route of one seed (SEED=1) and the bitstream"
 	@echo "make seeds    place and route SEEDS side by side"
 	@echo "make results  everything above from a clean checkout"
 
-test: lint pins test-pins test-flow unit tb synth pack
+test: $(TEST_STAGES)
 	@echo "make test: all stages passed"
+
+# the stages of make test, for .ci/run
+test-stages:
+	@echo $(TEST_STAGES)
 
 # lint
 lint:
@@ -45,6 +55,25 @@ unit:
 # top-level testbench
 tb:
 	bash tb/top/run.sh
+
+# top-level testbench built with line coverage, and the coverage of rtl/*.v
+coverage:
+	bash tb/top/run.sh --coverage --jobs $(JOBS); status=$$?; \
+	python3 scripts/coverage.py --cases tests/cases/top --reasons scripts/coverage_reasons.txt $(if $(COVERAGE_MIN),--min $(COVERAGE_MIN)) || status=1; \
+	bash scripts/test_coverage.sh || status=1; \
+	exit $$status
+
+# rewrite the coverage part of doc/verification.rst from the last coverage run
+coverage-doc:
+	python3 scripts/coverage.py --cases tests/cases/top --reasons scripts/coverage_reasons.txt --doc doc/verification.rst
+
+# four-state run of the top level after reset
+four-state:
+	bash scripts/four_state.sh
+
+# smoke case on the synthesized netlist, outside make test
+gate:
+	SESSIONS=$(SESSIONS) bash scripts/gate_smoke.sh
 
 # synthesis
 $(BUILD)/synth:

@@ -11,6 +11,9 @@
 #include "comparator.h"
 #include "svdpi.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 namespace tb {
 int run_selftest();
@@ -19,6 +22,8 @@ int run_selftest();
 using namespace tb;
 
 namespace {
+
+std::string coverage_file;
 
 class CaseRunner {
  public:
@@ -465,6 +470,9 @@ int CaseRunner::run() {
   Comparator comparator(result_);
   int errors = comparator.run();
   top_->final();
+#if VM_COVERAGE
+  if (!coverage_file.empty()) context_->coveragep()->write(coverage_file.c_str());
+#endif
   if (errors)
     printf("FAIL %s: %d errors\n", scenario_.name.c_str(), errors);
   else
@@ -488,7 +496,15 @@ int main(int argc, char** argv) {
       clear_symbols = atoi(argv[++i]);
     else if (!strcmp(argv[i], "--sessions") && i + 1 < argc)
       sessions = atoi(argv[++i]);
+    else if (!strcmp(argv[i], "--coverage") && i + 1 < argc)
+      coverage_file = argv[++i];
   }
+#if !VM_COVERAGE
+  if (!coverage_file.empty()) {
+    fprintf(stderr, "--coverage needs a harness built with line coverage\n");
+    return 2;
+  }
+#endif
   if (selftest) return tb::run_selftest();
   if (case_file.empty()) {
     fprintf(stderr, "usage: %s --case FILE | --selftest\n", argv[0]);

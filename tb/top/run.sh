@@ -8,13 +8,15 @@ long=0
 jobs=8
 sessions=512
 only=""
+coverage=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --long) long=1 ;;
     --jobs) jobs=$2; shift ;;
     --sessions) sessions=$2; shift ;;
     --case) only=$2; shift ;;
-    *) echo "usage: $0 [--long] [--jobs N] [--sessions N] [--case NAME]"; exit 2 ;;
+    --coverage) coverage=1 ;;
+    *) echo "usage: $0 [--long] [--jobs N] [--sessions N] [--case NAME] [--coverage]"; exit 2 ;;
   esac
   shift
 done
@@ -38,15 +40,26 @@ else
   design=("$root/tb/top/dut_stub.v")
   echo "run: rtl/heifer_oga_top.v not found, building the testbench around the stand-in top"
 fi
+
+# Line coverage builds into a folder of its own, so that no object built without it is linked in.
+obj=obj
+coverage_flags=()
+if [ $coverage -eq 1 ]; then
+  obj=obj_cov
+  coverage_flags=(--coverage-line)
+  rm -rf "$build/coverage"
+  mkdir -p "$build/coverage"
+  echo "run: line coverage on, one file a case in $build/coverage"
+fi
 harness=(main.cpp scenario.cpp rgmii.cpp export_port.cpp comparator.cpp net.cpp selftest.cpp)
 
 # Waived warnings: PINMISSING for the unused outputs of the PLL instances, ZERODLY for the PLL model's
 # delays, whose values are only known once it has measured its input.
-if ! verilator --cc --exe --build --timing --timescale 1ps/1ps -j 8 -Wno-PINMISSING -Wno-ZERODLY \
+if ! verilator --cc --exe --build --timing --timescale 1ps/1ps -j 8 -Wno-PINMISSING -Wno-ZERODLY "${coverage_flags[@]}" \
     --top-module tb_top -GSESSIONS=$sessions -GCLEAR_SYMBOLS=16 -I"$root/rtl" \
     -CFLAGS "-O2 -std=c++17 -I$root/model -I$root/tb/top" \
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
-    --Mdir "$build/obj" -o tb_harness \
+    --Mdir "$build/$obj" -o tb_harness \
     "$root/tb/sim/ecp5_prims.v" "${design[@]}" "$root/tb/top/sram_model.sv" "$root/tb/top/tb_top.sv" \
     "${harness[@]/#/$root/tb/top/}" "$root/model/oga_model.cpp" > "$build/build.log" 2>&1; then
   grep -E "%Error|error:" "$build/build.log" | head -20
@@ -82,9 +95,13 @@ run_case() {
   local name=$1 log="$build/logs/$1.log" begin status
   begin=$(date +%s)
   case "$name" in
-    selftest) timeout 300 "$build/obj/tb_harness" --selftest > "$log" 2>&1 ;;
+    selftest) timeout 300 "$build/$obj/tb_harness" --selftest > "$log" 2>&1 ;;
     sram_selftest) timeout 300 "$build/obj_sram/sram_selftest" > "$log" 2>&1 ;;
-    *) timeout 1800 "$build/obj/tb_harness" --case "$root/tests/cases/top/$name.case" --sessions "$sessions" > "$log" 2>&1 ;;
+    *)
+      local coverage_file=()
+      [ "$coverage" -eq 1 ] && coverage_file=(--coverage "$build/coverage/$name.dat")
+      timeout 1800 "$build/$obj/tb_harness" --case "$root/tests/cases/top/$name.case" --sessions "$sessions" \
+        "${coverage_file[@]}" > "$log" 2>&1 ;;
   esac
   status=$?
   if [ $status -eq 0 ] && grep -qE "^(PASS $name|0 failed|[0-9]+ passed, 0 failed)" "$log"; then
@@ -97,7 +114,7 @@ run_case() {
   fi
 }
 export -f run_case
-export build root sessions
+export build root sessions obj coverage
 printf "%s\n" "${cases[@]}" | xargs -P "$jobs" -I{} bash -c 'run_case {}'
 
 passed=0

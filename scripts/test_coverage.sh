@@ -1,0 +1,77 @@
+#!/bin/bash
+# Coverage report on bad inputs
+set -u
+cd "$(dirname "$0")/.."
+
+data=build/tb/coverage
+work=build/coverage_bad
+failures=0
+checked=0
+
+if ! ls "$data"/*.dat >/dev/null 2>&1; then
+  echo "test_coverage: no coverage data in $data, run make coverage first"
+  exit 1
+fi
+
+# every bad input must make the report fail with the given message
+expect_failure() {
+  local label=$1 pattern=$2
+  shift 2
+  checked=$((checked + 1))
+  local output
+  output=$(python3 scripts/coverage.py --output "$work/out" "$@" 2>&1)
+  local status=$?
+  if [ $status -ne 0 ] && echo "$output" | grep -q "coverage: FAILED, .*$pattern"; then
+    echo "test_coverage: $label: refused ($(echo "$output" | grep -m1 'FAILED'))"
+  else
+    echo "test_coverage: $label: NOT refused (exit $status)"
+    echo "$output" | tail -3
+    failures=$((failures + 1))
+  fi
+}
+
+# fresh copy of the good data
+fresh() {
+  rm -rf "$work/data"
+  mkdir -p "$work/data"
+  cp "$data"/*.dat "$work/data/"
+}
+
+rm -rf "$work"
+mkdir -p "$work"
+
+echo "test_coverage: bad inputs to scripts/coverage.py"
+expect_failure "missing folder" "no coverage files" --data "$work/none"
+
+mkdir -p "$work/empty"
+expect_failure "folder without .dat files" "no coverage files" --data "$work/empty"
+
+fresh
+first=$(ls "$work/data"/*.dat | head -1)
+rm "$first"
+expect_failure "case without its .dat file" "no coverage file for case" --data "$work/data" --cases tests/cases/top
+
+for file in tests/cases/coverage/*.dat; do
+  fresh
+  cp "$file" "$work/data/"
+  expect_failure "$(basename "$file")" "$(basename "$file")" --data "$work/data"
+done
+
+fresh
+size=$(stat -c %s "$first")
+head -c $((size / 2 + 7)) "$data/$(basename "$first")" > "$work/data/$(basename "$first")"
+expect_failure "$(basename "$first") cut inside a line" "unparsed line" --data "$work/data"
+
+fresh
+lines=$(wc -l < "$first")
+head -n $((lines / 2)) "$data/$(basename "$first")" > "$work/data/$(basename "$first")"
+expect_failure "$(basename "$first") cut at the end of a line" "points" --data "$work/data"
+
+fresh
+expect_failure "minimum above the figure" "below the minimum" --data "$work/data" --min 100
+
+fresh
+expect_failure "unparsed reasons file" "unparsed line" --data "$work/data" --reasons tests/cases/coverage/bad_reasons.txt
+
+echo "test_coverage: $((checked - failures)) of $checked bad inputs refused"
+[ $failures -eq 0 ]

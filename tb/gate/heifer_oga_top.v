@@ -1,0 +1,90 @@
+// Gate-level top for the testbench
+`timescale 1ps/1ps
+
+// Stands in for rtl/heifer_oga_top.v around the synthesized netlist, so that tb_top and
+// the case runner are used unchanged. The netlist is built for one SESSIONS value and
+// CLEAR_SYMBOLS = 16, and the parameters are checked against it.
+module heifer_oga_top #(
+    parameter integer SESSIONS = 512,
+    parameter integer CLEAR_SYMBOLS = 16,
+    parameter [31:0]  BUILD = 32'd1
+) (
+    input  wire        clk25_in,
+    input  wire        reset_n,
+    input  wire [7:0]  tap_rxc,
+    input  wire [7:0]  tap_rxctl,
+    input  wire [31:0] tap_rxd,
+    output wire [8:0]  phy_reset_n,
+    output wire [1:0]  mdc,
+    inout  wire [1:0]  mdio,
+    input  wire        exp_rxc,
+    input  wire        exp_rxctl,
+    input  wire [3:0]  exp_rxd,
+    output wire        exp_txc,
+    output wire        exp_txctl,
+    output wire [3:0]  exp_txd,
+    output wire        bid_sram_clk,
+    output wire [18:0] bid_sram_addr,
+    inout  wire [17:0] bid_sram_dq,
+    output wire        bid_sram_ce_n,
+    output wire        bid_sram_we_n,
+    output wire        ask_sram_clk,
+    output wire [18:0] ask_sram_addr,
+    inout  wire [17:0] ask_sram_dq,
+    output wire        ask_sram_ce_n,
+    output wire        ask_sram_we_n,
+    input  wire        ref_10mhz,
+    input  wire        pps_in,
+    output wire        flash_cs_n,
+    output wire        flash_mosi,
+    input  wire        flash_miso,
+    output wire        reboot_n,
+    output wire [3:0]  led_n
+);
+    heifer_oga_top_gate netlist (
+        .clk25_in(clk25_in),
+        .reset_n(reset_n),
+        .tap_rxc(tap_rxc),
+        .tap_rxctl(tap_rxctl),
+        .tap_rxd(tap_rxd),
+        .phy_reset_n(phy_reset_n),
+        .mdc(mdc),
+        .mdio(mdio),
+        .exp_rxc(exp_rxc),
+        .exp_rxctl(exp_rxctl),
+        .exp_rxd(exp_rxd),
+        .exp_txc(exp_txc),
+        .exp_txctl(exp_txctl),
+        .exp_txd(exp_txd),
+        .bid_sram_clk(bid_sram_clk),
+        .bid_sram_addr(bid_sram_addr),
+        .bid_sram_dq(bid_sram_dq),
+        .bid_sram_ce_n(bid_sram_ce_n),
+        .bid_sram_we_n(bid_sram_we_n),
+        .ask_sram_clk(ask_sram_clk),
+        .ask_sram_addr(ask_sram_addr),
+        .ask_sram_dq(ask_sram_dq),
+        .ask_sram_ce_n(ask_sram_ce_n),
+        .ask_sram_we_n(ask_sram_we_n),
+        .ref_10mhz(ref_10mhz),
+        .pps_in(pps_in),
+        .flash_cs_n(flash_cs_n),
+        .flash_mosi(flash_mosi),
+        .flash_miso(flash_miso),
+        .reboot_n(reboot_n),
+        .led_n(led_n)
+    );
+
+    // domain resets for the testbench's probes
+    wire       device_rst = netlist.device_rst;
+    wire       core_rst = netlist.core_rst;
+    wire       stamp_rst = netlist.stamp_rst;
+    wire       mgmt_rst = netlist.mgmt_rst;
+    wire       exp_rx_rst = netlist.exp_rx_rst;
+    wire [7:0] rx_rst = netlist.rx_rst;
+
+    // stop when the testbench asks for another image than the netlist's
+    initial
+        if (SESSIONS != `GATE_SESSIONS || CLEAR_SYMBOLS != 16 || BUILD != 32'd1)
+            $fatal(1, "gate: the netlist was built for SESSIONS=%0d, CLEAR_SYMBOLS=16 and BUILD=1", `GATE_SESSIONS);
+endmodule

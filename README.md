@@ -12,7 +12,7 @@ heifer-oga is the FPGA image of an order gateway auditor for the Lattice LFE5U-8
 | [doc/clocks.rst](doc/clocks.rst) | clocks, PLLs, resets, clock crossings, configuration flash |
 | [doc/design_review.rst](doc/design_review.rst) | review table of the plan's faults and their fixes |
 | [doc/models.rst](doc/models.rst) | the two Murphi models |
-| [doc/verification.rst](doc/verification.rst) | test plan of the top-level testbench |
+| [doc/verification.rst](doc/verification.rst) | test plan of the top-level testbench, line coverage, gate-level smoke test and four-state run |
 | [runs/](runs/) | records of the runs that decided something |
 
 ## Building and testing
@@ -21,7 +21,9 @@ The tools are Yosys (with read_slang), nextpnr-ecp5 and ecppack with the Trellis
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | lint, pin check and its bad inputs, flow checks, unit testbenches, top-level testbench, synthesis of the whole design and packing for the device. This is the test command CI runs. | about 20 min |
+| `make test` | lint, pin check and its bad inputs, flow checks, unit testbenches, top-level testbench built with line coverage and the coverage report, four-state run, synthesis of the whole design and packing for the device. This is the test command. `.ci/run` runs its stages one at a time (`make lint`, `make pins`, `make test-pins`, `make test-flow`, `make unit`, `make coverage`, `make four-state`, `make synth`, `make pack`) and counts each. | about 20 min |
+| `make gate` | smoke case of the top-level testbench on the synthesized netlist, not part of `make test` | about 19 min |
+| `make coverage-doc` | rewrites the coverage part of `doc/verification.rst` from the last coverage run | a few seconds |
 | `make model` | both Murphi models and their seeded faults | about 3 min |
 | `make pnr SEED=1` | place and route of the whole design, bitstream, report, crossing check and placement picture under `build/pnr/` | about 35 min |
 | `make seeds SEEDS="1 2 3 4"` | four seeds side by side | about 40 min |
@@ -41,7 +43,9 @@ Figures below come from the runs named with them, on the commit given. `runs/` h
 | Protocol models | merge 5,247,301 states, book 2,401,491 states, no error, every seeded fault caught | `make model`, `runs/model/record.rst` |
 | Top-level testbench against the reference model, all eight taps at full width with drifting clocks, both SRAMs and the export PHY modelled | 23 of 23 cases pass, every record compared field by field (time fields within ±2 ticks) | `make tb` in CI at commit 56f4c06 |
 | Unit testbenches | 487 checks pass: tap 30, merge and liveness 120, time base 66, session 16 (20 cases at 512 and 560 sessions), book 16, export transmit 138, registers 101 | `make unit` in CI at commit 56f4c06 |
-| CI from a clean clone with an empty HOME | passes in 11 min 23 s: lint, pin check, flow checks, unit and top-level testbenches, synthesis, packing | `.ci/run` at commit 56f4c06 |
+| CI from a clean clone with an empty HOME | passes in 15 min 56 s with 9 of 9 stages: lint, pin check, pin check cases, flow checks, unit testbenches, top-level testbench with line coverage, four-state run, synthesis, packing | `.ci/run` |
+| Line coverage of `rtl/*.v` from the top-level cases, target 90% | 2,939 of 3,261 lines, 90.1%; 92 of 94 uncovered ranges explained in `doc/verification.rst` | `make coverage` |
+| Four-state run of the whole top level after reset, no X or Z on any output | no unknown output value in 45 µs with four orders on tap 0 and one batch out; fails as it must with a planted X | `make four-state` |
 | Line rate (long testbench run, not in CI) | 11.848 M messages/s on eight taps at line rate for 2 ms and 5.982 M order records/s (811.9 Mb/s of batches) on the export port, 11,904 records compared; 40 band moves at line rate with 75,892 records compared and none lost | `tb/top/run.sh --long` at commit 953129e |
 | Whole design synthesizes and packs for the device | 32,374 LUT4 and carry slots (38.7%), 29,046 flip-flops, 127 of 208 block RAMs, no multiplier | `runs/pnr-05-slot-copies` |
 | Bitstream packs from a full-size place and route | packed on seeds 1 and 3, although two clocks miss their targets | `runs/pnr-05-slot-copies` |
@@ -57,7 +61,8 @@ Figures below come from the runs named with them, on the commit given. `runs/` h
 | Closure on the committed seed and one of three others, all four reported | not reached | |
 | SRAM and RGMII I/O budgets from routed delays | budgets written with assumed figures only | `doc/timing.rst` |
 | 560-session image closed on the same pins | unit tests and synthesis only | |
-| 90% line coverage, gate-level smoke test, four-state run after reset, three planted faults caught in CI | not built yet | |
+| Gate-level smoke test | the smoke case fails on the netlist with one SRAM bus error on each side at power-up (see Known issues); every record, event, register answer and SRAM level agrees | `make gate` |
+| Three planted faults caught in CI | not built yet | |
 
 ## Known issues
 
@@ -70,6 +75,8 @@ Figures below come from the runs named with them, on the commit given. `runs/` h
 - The dual-boot fallback has not been tried on a board, and a 128 Mbit flash is assumed. The flash read-data timing through USRMCLK has not been checked against routed delays.
 - `tap_regs` is an 80-to-1, 32-bit register mux of about 2,300 LUTs, because the tap counters reach it as one flat bus.
 - Out of context the stamp domain's block RAM reads leave little margin: the record FIFO's read side reached 161.5 MHz against the 167 MHz floor, because Yosys does not use the block RAM output register.
+- The smoke case fails on the gate-level netlist (`make gate`, outside CI): each SRAM model reports the FPGA driving its data bus at power-up, from 200 to 213 ns, while the core is in reset. The book engine's write pipeline (`write_kind1`, `write_kind2`) has neither a reset nor a power-up value, and synthesis set two bits of `write_kind1`. The four-state run sees both SRAM data buses X until 227 ns, because these registers and the drivers' enable flops in `sram_io` (`drive_rise`, `drive_fall`) start unknown, but it checks outputs only after their domain's reset. Power-up values (`WRITE_NONE` and zero) are the fix, and they are not made yet.
+- Line coverage is measured on the top-level cases only. The unit testbenches are not measured, and CI reports the figure without failing below 90%.
 - The top-level testbench does not simulate first lock (it needs PPS edges a second apart), the export link going down, a tap FIFO overflow, parity errors, folding into summary records, tap disable through `CONTROL`, histogram clear, or flash, MDIO and reboot. The unit testbenches cover folding, parity, histogram clear, flash and MDIO.
 - The testbench predicts stamps only to ±2 ticks, so time fields are compared with that tolerance and every other field bit for bit. It also probes the top level's reset nets to time its accesses around resets, and runs the export receive clock at exactly 125 MHz.
 - In the equal-stamp case, start delimiters 4 ns apart on two taps got equal stamps in 59 of 60 pairs. Each tap quantizes R on its own receive clock, whose phase is fixed over the case, so this is expected, but it was not examined further.

@@ -77,7 +77,7 @@ With all eight taps at line rate and minimum frames, each tap carries 1 Gb/s / (
 Merge
 -----
 
-Each tap delivers complete messages through an asynchronous FIFO whose write pointer is published only at a message boundary. Each FIFO word is one message (``MSG_W`` = 156 bits, see ``rtl/hoga_defs.vh``). The merge extends each head stamp from 24 to 48 bits against its own copy of R, which arrives in Gray code from the stamp clock. A head stamp s24 extends to R − ((R[23:0] − s24) mod 2^24), which is exact while a message is younger than 2^24 ticks (134 ms).
+Each tap delivers complete messages through an asynchronous FIFO whose write pointer is published only at a message boundary. Each FIFO word is one message (``MSG_W`` = 156 bits, see ``rtl/hoga_defs.vh``). The merge extends each head stamp from 24 to 48 bits against its own copy of R, which arrives in Gray code from the stamp clock. A head stamp s24 extends to R − ((R[23:0] − s24) mod 2^24), which is exact while a message is younger than 2^24 ticks (134 ms). The tournament itself compares the 24-bit stamps modulo 2^24 and checks each against R − L the same way, which gives the order of the extended stamps while any two heads are less than 2^23 ticks (67 ms) apart. The tap FIFOs bound a head's age to 328 µs. Only the winner's stamp is extended, with the copy of R that its head was seen with, so the compare chains are 24 bits long. The merge releases the winner's message from a register copy of every head, taken every cycle, because a head is stable from k = 1 until its pop at the end of k = 5.
 
 The watermark of a tap is its head stamp when its FIFO holds a message, R − L when the FIFO is empty and the tap is up, and no constraint when the tap is down. The message with the smallest extended stamp, ties to the lower tap, is released once its stamp is at or below every tap's watermark. A message from a down tap still takes part in the selection, so its FIFO drains. A released message whose stamp is below the largest stamp released so far is flagged late and counted.
 

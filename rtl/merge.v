@@ -34,20 +34,23 @@ module merge #(
   // The tournament has eight leaves, unused ones stay empty.
   localparam integer LEAVES = 8;
 
-  // A candidate is {valid, ready, tap, stamp}.
-  localparam integer C_W = 53;
+  // A candidate is {valid, ready, tap, wrapped, stamp}. The tournament compares the
+  // 24-bit stamps modulo 2^24, which orders two stamps exactly while they are less than
+  // 2^23 ticks (67 ms) apart, far beyond the age that the tap FIFOs allow. The winner's
+  // stamp is extended to 48 bits afterwards, from the copy of R its head was seen with.
+  localparam integer C_W = 30;
 
-  localparam [47:0] L_WIDE = {16'd0, L_TICKS[31:0]};
+  localparam [23:0] L_NARROW = L_TICKS[23:0];
 
   function [C_W-1:0] earlier;
     input [C_W-1:0] low;
     input [C_W-1:0] high;
     begin
-      if (!high[52])
+      if (!high[29])
         earlier = low;
-      else if (!low[52])
+      else if (!low[29])
         earlier = high;
-      else if ($signed(high[47:0] - low[47:0]) < 0)
+      else if ($signed(high[23:0] - low[23:0]) < 0)
         earlier = high;
       else
         earlier = low;
@@ -92,15 +95,20 @@ module merge #(
     raw_high_before <= raw_now[47:24] - 1'b1;
   end
 
-  // extend each head stamp to 48 bits
+  // take each head stamp as it leaves its FIFO
   reg  [C_W-1:0]    leaf [0:LEAVES-1];
   reg  [TAPS-1:0]   waiting;
-  reg  [47:0]       limit;
+  reg  [23:0]       limit;
+  reg  [47:0]       raw_seen;
+  reg  [23:0]       raw_high_before_seen;
   wire [LEAVES-1:0] under_limit;
+  wire [LEAVES-1:0] wrapped;
 
   always @(posedge core_clk) begin
-    limit   <= raw_snap - L_WIDE;
-    waiting <= tap_in_watermark & ~fifo_valid;
+    limit                <= raw_snap[23:0] - L_NARROW;
+    raw_seen             <= raw_snap;
+    raw_high_before_seen <= raw_high_before;
+    waiting              <= tap_in_watermark & ~fifo_valid;
   end
 
   genvar leaf_index;
@@ -111,15 +119,14 @@ module merge #(
         wire [2:0]  tap   = leaf_index;
 
         always @(posedge core_clk)
-          leaf[leaf_index] <= {fifo_valid[leaf_index], 1'b0, tap,
-                               stamp > raw_snap[23:0] ? raw_high_before : raw_snap[47:24],
-                               stamp};
+          leaf[leaf_index] <= {fifo_valid[leaf_index], 1'b0, tap, 1'b0, stamp};
       end else begin : unused
         always @(posedge core_clk)
           leaf[leaf_index] <= {C_W{1'b0}};
       end
 
-      assign under_limit[leaf_index] = $signed(limit - leaf[leaf_index][47:0]) >= 0;
+      assign under_limit[leaf_index] = $signed(limit - leaf[leaf_index][23:0]) >= 0;
+      assign wrapped[leaf_index]     = leaf[leaf_index][23:0] > raw_seen[23:0];
     end
   endgenerate
 
@@ -130,12 +137,25 @@ module merge #(
   always @(posedge core_clk)
     any_waiting_2 <= |waiting;
 
+  // R as each stage's heads were seen, to extend the winner's stamp
+  reg [23:0] raw_high_1, raw_high_2;
+  reg [23:0] raw_high_before_1, raw_high_before_2;
+
+  always @(posedge core_clk) begin
+    raw_high_1        <= raw_seen[47:24];
+    raw_high_2        <= raw_high_1;
+    raw_high_before_1 <= raw_high_before_seen;
+    raw_high_before_2 <= raw_high_before_1;
+  end
+
   genvar pair;
   generate
     for (pair = 0; pair < 4; pair = pair + 1) begin : pairs
       always @(posedge core_clk)
-        level_1[pair] <= earlier({leaf[2 * pair][52], under_limit[2 * pair], leaf[2 * pair][50:0]},
-                                 {leaf[2 * pair + 1][52], under_limit[2 * pair + 1], leaf[2 * pair + 1][50:0]});
+        level_1[pair] <= earlier({leaf[2 * pair][29], under_limit[2 * pair], leaf[2 * pair][27:25],
+                                  wrapped[2 * pair], leaf[2 * pair][23:0]},
+                                 {leaf[2 * pair + 1][29], under_limit[2 * pair + 1], leaf[2 * pair + 1][27:25],
+                                  wrapped[2 * pair + 1], leaf[2 * pair + 1][23:0]});
     end
   endgenerate
 
@@ -154,9 +174,9 @@ module merge #(
   wire [C_W-1:0] final_next = earlier(level_2[0], level_2[1]);
 
   always @(posedge core_clk) begin
-    final_stamp <= final_next[47:0];
-    ready       <= final_next[52] && (!any_waiting_3 || final_next[51]);
-    winner_tap  <= final_next[50:48];
+    final_stamp <= {final_next[24] ? raw_high_before_2 : raw_high_2, final_next[23:0]};
+    ready       <= final_next[29] && (!any_waiting_3 || final_next[28]);
+    winner_tap  <= final_next[27:25];
   end
 
   // Release at the end of k = 5, unless a band move holds the merge.

@@ -10,9 +10,10 @@ failed=0
 
 # name, file, bench, original text, replacement
 mutants=(
-  'tie_to_higher_tap@rtl/merge.v@merge@else if ($signed(high[47:0] - low[47:0]) < 0)@else if ($signed(high[47:0] - low[47:0]) <= 0)'
-  'watermark_ignored@rtl/merge.v@merge@ready       <= final_next[52] && (!any_waiting_3 || final_next[51]);@ready       <= final_next[52];'
-  'no_watermark_bound@rtl/merge.v@merge@limit   <= raw_snap - L_WIDE;@limit   <= raw_snap;'
+  'tie_to_higher_tap@rtl/merge.v@merge@else if ($signed(high[23:0] - low[23:0]) < 0)@else if ($signed(high[23:0] - low[23:0]) <= 0)'
+  'watermark_ignored@rtl/merge.v@merge@ready       <= final_next[29] && (!any_waiting_3 || final_next[28]);@ready       <= final_next[29];'
+  'no_watermark_bound@rtl/merge.v@merge@limit                <= raw_snap[23:0] - L_NARROW;@limit                <= raw_snap[23:0];'
+  'stamp_not_extended@rtl/merge.v@merge@final_next[24] ? raw_high_before_2 : raw_high_2@raw_high_2'
   'release_while_held@rtl/merge.v@merge@assign release_now = slot_end && ready && !hold_granted;@assign release_now = slot_end && ready;'
   'enable_with_admission@rtl/liveness.v@liveness@              came_up[g]              <= 1'"'"'b1;@              came_up[g]              <= 1'"'"'b1; rx_enable[g] <= 1'"'"'b1;'
   'stopped_clock_missed@rtl/liveness.v@liveness@            stopped[g] <= 1'"'"'b1;@            stopped[g] <= 1'"'"'b0;'

@@ -3,7 +3,7 @@ Top-level verification
 
 The top-level testbench runs the whole design in Verilator and checks everything it sends out against a C++ reference model. It drives the eight taps from independent drifting clocks, models both book SRAMs cycle by cycle, receives the record batches and register answers on the export port, and sends register requests over the export receive port. The reference model is written from :doc:`interface` and :doc:`core` alone and knows nothing of the RTL.
 
-Each case is a text file in ``tests/cases/top/``. The case runner turns it into frames, clock stops, link changes, resets and register requests, runs the simulation, and then replays the model in step with the records that came out. A case passes only when every record, event, register answer, counter, histogram bin and SRAM level agrees with the model and both SRAM models report no bus error.
+Each case is a text file in ``tests/cases/top/``. The case runner turns it into frames, clock stops, link changes, resets and register requests, runs the simulation, and then replays the model in step with the records that came out. A case passes only when every record, event, register answer, counter, histogram bin and SRAM level agrees with the model, both SRAM models report no bus error, and the flash, MDIO and reboot checks find nothing wrong.
 
 Running the testbench
 ---------------------
@@ -30,7 +30,7 @@ The script builds the harness with Verilator into ``build/tb/obj`` (``--timing``
 
 The testbench builds around ``rtl/heifer_oga_top.v``, with ``SESSIONS`` and ``CLEAR_SYMBOLS`` = 16. ``CLEAR_SYMBOLS`` shortens the power-up clear to 16 symbols and is the only shortcut the testbench takes, so every book case uses symbols 0 to 15, and symbols of 1,024 and above for ``NO_SYMBOL``. Two Verilator warnings are waived: ``PINMISSING`` for the unused PLL outputs and ``ZERODLY`` for the delays of the PLL cell model. While the top level does not exist, the script builds around ``tb/top/dut_stub.v``, which has its ports and does nothing, and every case fails.
 
-The default run takes about 90 s on this machine, build included. ``--long`` takes about 5 minutes.
+The default run takes about 6 minutes on this machine with three jobs, build included. ``tap_fifo_overflow`` and ``histogram_clear`` take about 1.5 minutes each, every other case under 40 s. ``--long`` takes about 5 minutes.
 
 Testbench parts
 ---------------
@@ -43,11 +43,17 @@ Testbench parts
    * - ``model/oga_model.cpp``
      - reference model: frame checks, session windows, classes and outcomes, book, band moves, histograms, counters, record layouts
    * - ``tb/top/tb_top.sv``
-     - wrapper: the DUT, both SRAM models, MDIO pull-ups and the reset observation
+     - wrapper: the DUT, both SRAM models, the flash model, both MDIO buses with their pull-ups and PHY models, the reboot monitor, the export PLL steering and the reset observation
    * - ``tb/top/sram_model.sv``
-     - pipelined no-turnaround SRAM with its bus checks and a backdoor read
+     - pipelined no-turnaround SRAM with its bus checks, a backdoor read and a stored bit flip
+   * - ``tb/top/flash_model.sv``
+     - SPI configuration flash with its command set and bus checks
+   * - ``tb/top/mdio_phy.sv``
+     - clause 22 management interface of the PHYs on one MDIO bus
    * - ``tb/top/scenario.cpp``
      - case file parser, traffic generators and frame placement
+   * - ``tb/top/case_commands.cpp``
+     - case commands for the export link and clock, overload streams, folding, SRAM bit flips and the flash
    * - ``tb/top/rgmii.cpp``
      - RGMII receive drivers of the taps and the export port, export transmit monitor
    * - ``tb/top/export_port.cpp``
@@ -56,6 +62,8 @@ Testbench parts
      - replays the model against the records and checks registers, counters, histograms and the book
    * - ``tb/top/main.cpp``
      - simulation loop, register actions, reset observation
+   * - ``tb/top/peripherals.cpp``
+     - SRAM bit flips and the end-of-case checks of the flash, MDIO, reboot and export clock models
    * - ``tb/top/selftest.cpp``, ``tb/top/sram_selftest.sv``
      - self-tests of the checkers on known good and bad inputs
 
@@ -69,7 +77,9 @@ The board oscillator runs at exactly 25 MHz and the 10 MHz reference is driven a
 
 Each tap's receive clock runs at 125 MHz with its own offset between −90 and +90 ppm and its own phase, drawn from the case's seed unless the case sets them. RXD and RX_CTL change a quarter period before each clock edge: the rising edge carries the low nibble and RX_DV, the falling edge the high nibble and RX_DV xor RX_ER. Between frames the taps send the in-band status for link up, 1000 Mb/s and full duplex, with RX_DV and RX_ER low. A clock stop holds RXC low and drops the frame in progress.
 
-The export receive clock runs at exactly 125 MHz, because the PLL cell model on that path measures its input period once and then runs free. The export monitor samples TXD and TX_CTL a quarter period after each TXC edge, as the PHY does with its own delay, and measures the TXC period, which is the stamp clock period.
+The export receive clock runs at 125 MHz with an offset between −100 and +100 ppm and a phase drawn from the case's seed, unless the case sets them with ``export clock``. The PLL cell model on that path measures its input period once and then runs free, so on its own its output would slide through the capture window of a drifting input. ``tb_top`` therefore sets the model's half period every half cycle once it has locked, so that its rising edges stay within 2 ps of those of its input, as the device's PLL keeps them. It counts the rising edges that stray further, and a case fails when any does or when the steering ran for less than 90% of the case. Between frames the export port sends the in-band status for link up, or link down during an ``export link`` outage.
+
+The export monitor samples TXD and TX_CTL a quarter period after each TXC edge, as the PHY does with its own delay, and measures the TXC period, which is the stamp clock period.
 
 Frame placement
 ~~~~~~~~~~~~~~~
@@ -81,15 +91,19 @@ Frames are placed on their tap's clock cycle by cycle with at least the 12-byte 
 
 A frame that would have to move is started one receive cycle later, which delays the following frames of that tap. At line rate this drops the message rate by about 0.5%.
 
+A ``stream`` line may shorten the preamble and the gap. The specification allows any number of preamble bytes and sets no gap at the tap, so a stream with the start delimiter alone and a one-byte gap carries 66-byte frames at 1.894 M messages a second, which is how the tap FIFO overflow is reached.
+
 Register client
 ~~~~~~~~~~~~~~~
 
-The client sends one request at a time, from 192.168.1.1 port 40,000 to the appliance's reset addresses, and waits for its answer for up to 3 ms. A request that must be dropped waits 20 µs. A command refused with ``BUSY`` (a clear, a confirm or a band move) is sent again 5 µs later unless the case says ``once``. A level read is repeated until ``LEVEL_STATUS`` reports the read done.
+The client sends one request at a time, from 192.168.1.1 port 40,000 to the appliance's reset addresses, and waits for its answer for up to 3 ms. A request that must be dropped waits 20 µs. A command refused with ``BUSY`` (a clear, a confirm or a band move) is sent again 5 µs later unless the case says ``once``. A level read is repeated until ``LEVEL_STATUS`` reports the read done, and a ``flash wait`` status read every 5 µs while the flash reports a write in progress, ahead of the requests queued behind it.
+
+The flash commands of a case are written as ``FLASH_DATA`` operations, at most 32 to a request. Every byte but the last of a chip-select period is written with bit 8 set, each byte to be received is a dummy write followed by a ``FLASH_DATA`` read, and a program, erase or ``send`` ends with a ``FLASH_STATUS`` read that expects bit 0 set only when the case marks the command ``refused``.
 
 Resets and the first cycle after them
 -------------------------------------
 
-``tb_top`` observes the domain resets inside the top level (``device_rst``, ``core_rst``, ``stamp_rst``, ``mgmt_rst``, ``exp_rx_rst`` and ``rx_rst``) and passes their edges to the runner. An ``after reset`` line in a case places its access in the first cycle after the reset ends: a frame whose first preamble byte goes out in the first receive cycle, or a register request that starts in the first export receive cycle. A ``during reset`` line sends its access 2 µs after the reset asserts.
+``tb_top`` observes the domain resets inside the top level (``device_rst``, ``core_rst``, ``stamp_rst``, ``mgmt_rst``, ``exp_rx_rst`` and ``rx_rst``) and passes their edges to the runner. An ``after reset`` line in a case places its access in the first cycle after the reset ends: a frame whose first preamble byte goes out in the first receive cycle, or a register request that starts in the first export receive cycle. A ``during reset`` line sends its access 2 µs after the reset asserts. These accesses go out at once, even while an earlier request waits for its answer, so a case keeps at most three of them outstanding around one reset, because the request FIFO holds two requests behind the one being answered and drops the next.
 
 The DOMAIN_RESET register starts a reset 20 µs after the write. For a core reset, the ``quiet`` option keeps every start delimiter out of the window from 3 µs before the earliest possible assertion to just after the latest, which is known once the write's answer has arrived, so that no message is in the core's pipeline when the reset hits.
 
@@ -121,7 +135,7 @@ Expected events are built from the stimulus, each with a time window.
      - ``TAP_DOWN`` with bit 0 (bit 3 allowed) from t + 0.5 µs to t + 2.5 µs, ``TAP_UP`` from t' + 19 µs to t' + 35 µs
    * - link down at t, up at t'
      - ``TAP_DOWN`` with bit 1 (bit 2 allowed) from t to t + 2.5 µs, ``TAP_UP`` from t' + 19 µs to t' + 35 µs
-   * - receive domain reset from t to t', outside a clock stop or link outage
+   * - receive domain reset from t to t', outside a clock stop, a link outage or a disable through ``CONTROL``
      - ``TAP_DOWN`` with bit 3 (bits 1 and 2 allowed) from t to t + 2.5 µs, ``TAP_UP`` from t' + 19 µs to t' + 35 µs
    * - core reset from t to t'
      - ``CLEAR_DONE`` for both sides from t' + 50 µs to t' + 300 µs, any ``TAP_DOWN`` or ``TAP_UP`` up to t' + 40 µs
@@ -139,7 +153,39 @@ A frame whose start delimiter falls inside a tap's outage, from the loss to the 
 Losses
 ~~~~~~
 
-Records may be missing only for messages stamped from 400 µs before a stamp-domain reset to 10 µs after it. The first record after the reset must then be a loss record with cause bit 1, and its order and exception counts must equal the records missing. Any other loss record, any summary record and any damaged export frame outside a stamp-domain reset is an error.
+Records may be missing only for messages stamped from 400 µs before a stamp-domain reset to 10 µs after it, or from 50 µs before an export link outage to 2 µs after it. The first record after the reset, or after the link returns, must then be a loss record with cause bit 1 (reset) or bit 0 (link), and its order, exception and event counts must equal the records missing. The loss record after an outage must give the loss as ended within 2 µs of the link's return, and no batch may start from 1 µs after the link goes down until it returns. An expected event whose window meets an outage and whose record never arrives is counted as a lost event. Only ``TAP_UP`` may be lost this way, because the other events change the model, and its tap's frames are then taken as readmitted at the latest time its window allows. Any other loss record, any summary record in a case without ``folding``, and any damaged export frame outside a stamp-domain reset is an error.
+
+A register answer that becomes ready during an outage is dropped, so a request sent then is marked ``noanswer``. Such a request may or may not be counted in ``register requests answered``, which the counter check allows.
+
+Summary records
+~~~~~~~~~~~~~~~
+
+In a case with ``folding``, exception records may be missing. When a summary record arrives, the comparator takes every exception released before the next order or exception record of the stream and missing from it as folded into that summary, because folding ends with the summary. Each gateway's count in the summary must equal the exceptions so taken for that gateway, and the ``folded`` counter of each gateway must equal the sum over the summaries. The summary's time status must be ``UNLOCKED``, its reserved bits zero, and its time between the stamp of the last folded exception and its arrival. At least one summary record must arrive, and at least one exception record must follow the first summary. Exceptions that no summary accounts for are reported missing at the end.
+
+Tap FIFO overflow
+~~~~~~~~~~~~~~~~~
+
+An ``overflow`` line names the taps whose FIFOs may be full and the time in which their frames may be dropped. An order of such a tap that ends in that time is delivered when the DUT gives a record of its identity, and otherwise counted as dropped, so the model counts it in ``fifo_drops`` and leaves it out of the merge. An acknowledgement may not fall there, because its delivery cannot be seen in the records. Every order that was kept must still come out in merge order without the late flag, and at least one frame must have been dropped.
+
+SRAM bit flips
+~~~~~~~~~~~~~~
+
+A ``flip`` line inverts one stored bit of a level through the SRAM model's backdoor at the given time, and applies the same change to the model. A flipped quantity, ``clamped`` or ``incomplete`` bit changes that field, and every flip spoils the level's parity until the level is written again. Every read of such a level (an order with a position, a subtraction, a ``LEVEL_READ``) counts in ``parity_errors``. An order then reports ``PARITY`` with the quantity as read, a level read sets ``LEVEL_STATUS`` bit 2, and an add or subtraction starts from the value as read and writes the level back with good parity. The end-of-case SRAM check expects the bad parity of every level still flipped. The case keeps traffic on a flipped level at least 5 µs away from the flip.
+
+Histogram clear
+~~~~~~~~~~~~~~~
+
+The model clears the bins when the ``HISTOGRAM_CLEAR`` request has been sent. The DUT clears one bin a slot afterwards, in an order the specification leaves open, so a first acknowledgement stamped from 3 µs before that time to 150 µs after the answer may be lost to the clear or survive it. A bin that such an acknowledgement reached is checked within the range that allows either, and every other bin exactly. ``check histograms all`` reads all 512 bins of every gateway.
+
+Flash, MDIO, reboot and the export clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of every case the runner reads the counts of the flash model, both MDIO PHY models, the reboot monitor and the export PLL steering.
+
+* The flash model must report no protocol or timing error, and no program or erase at or above the golden boundary, chip erase, status register write or command with a 4-byte address may have reached it. It executes such a command if one arrives, so that a read of the golden image shows the damage as well.
+* Both PHY models must report no protocol or timing error.
+* Each ``REBOOT`` write of 0x5EB00700 that was answered must have pulsed ``reboot_n`` low for 1 µs ± 40 ns, starting while its request was carried out, and no other pulse may occur.
+* The export PLL steering must have run and kept every rising edge on its input.
 
 Export frames
 ~~~~~~~~~~~~~
@@ -166,6 +212,7 @@ Each book SRAM is modelled as 512K × 18 pipelined no-turnaround SRAM, as seen a
 * A read sampled at edge n drives its data for edge n + 2. It returns the array as it was before edge n, so a read whose command edge is not after a write's data edge returns the old word.
 * A write sampled at edge n takes its data at edge n + 2, and the array holds it from that edge.
 * The array starts with a pattern, not zeros, so a missing clear shows.
+* ``sram_flip`` inverts one stored bit, which a ``flip`` line uses.
 
 The model drives the bus with weak strength, its read data in a read window and an alternating pattern otherwise, so that any FPGA driver shows through. It counts an error and prints the first 20:
 
@@ -175,7 +222,7 @@ The model drives the bus with weak strength, its read data in a read window and 
 * a write data edge with the bus not driven by the FPGA, or with data that changed within the setup time,
 * address or control changing within the setup or hold time of a clock edge.
 
-At the end of a case each model prints how often each kind of error occurred and when it first did.
+At the end of a case each model prints how often each kind of error occurred and when it first did. The write data setup check follows the edges of each data bit, because Verilator does not schedule a block on a change of the resolved bus as a whole.
 
 .. list-table:: SRAM figures (assumed)
    :header-rows: 1
@@ -190,6 +237,66 @@ At the end of a case each model prints how often each kind of error occurred and
      - 1 ns (assumed)
    * - input hold, address and control
      - 1 ns (assumed)
+
+Flash model
+-----------
+
+The configuration flash is modelled as a 128 Mbit SPI flash in mode 0, clocked from the flash clock inside the top level, which leaves the device through USRMCLK. It samples MOSI on the rising edge of the clock and shifts MISO out on the falling edge. Its array starts with a fixed pattern, an old image below the golden boundary and the golden image above it, and it keeps what the case changes on top of that.
+
+.. list-table:: Flash commands
+   :header-rows: 1
+
+   * - Command
+     - Code
+     - Effect
+   * - read identification
+     - 0x9F
+     - 0xEF, 0x40, 0x18
+   * - read status
+     - 0x05
+     - bit 0 write in progress, bit 1 write enable
+   * - write enable, write disable
+     - 0x06, 0x04
+     - sets or clears the write enable, which every program and erase needs and clears
+   * - read
+     - 0x03, 0x13
+     - bytes from a 3-byte or 4-byte address on
+   * - page program
+     - 0x02, 0x12, 0x3E
+     - up to 256 bytes into one page, wrapping inside it, programmed over the old contents (bits only go from 1 to 0), busy for 30 µs
+   * - erase
+     - 0x20, 0x21 (4 KB), 0x52 (32 KB), 0xD8, 0xDC (64 KB), 0x60, 0xC7 (chip)
+     - sets the block to 0xFF, busy for 60 µs
+   * - status register write
+     - 0x01, 0x31
+     - counted as a forbidden command, no effect
+
+A command other than a status read while the flash is busy is ignored and counted as an error, and so is an unknown command, a chip select that ends inside a byte, or a clock rising within 5 ns of the chip select, within 2 ns of a MOSI change or less than 20 ns after the last rise. A chip select high for less than 20 ns is an error too. The busy times are far below those of a real part, so that a case can wait for them.
+
+MDIO PHY models
+---------------
+
+Each MDIO bus carries one PHY model that answers a set of addresses: 0 to 3 and 8 on the left bus, 4 to 7 on the right. Each address has its own 32 registers, with the reset values of a gigabit PHY. Registers 0, 4, 9 and 16 to 31 can be written, the others read only. A write of register 0 with bit 15 set returns it to its reset value. No model answers any other address, so a read of it gives the pull-up's ones.
+
+.. list-table:: PHY registers
+   :header-rows: 1
+
+   * - Register
+     - Reset value
+   * - 0, control
+     - 0x1140
+   * - 1, status
+     - 0x796D
+   * - 2, identifier 1
+     - 0x0141
+   * - 3, identifier 2
+     - 0x0DD0 plus the PHY address
+   * - 4, advertisement
+     - 0x01E1
+   * - 9, gigabit control
+     - 0x0300
+
+A model drives read data 300 ns after each rising edge of MDC, the longest delay the standard allows. It checks the frame (a preamble of at least 32 ones, start 01, a read or write opcode, the turnaround 10 of a write and a released bus in that of a read), an MDC period of at least 400 ns with high and low times of at least 160 ns, MDIO setup and hold of at least 10 ns around the rising edge while the master drives, and that the master never drives while the model does.
 
 Readings of the specification
 -----------------------------
@@ -227,6 +334,28 @@ Where the specification leaves a choice, the model takes the reading a user of t
      - neither locked nor in holdover, for the first 1.1 s
    * - order in the same slot as a ``TAP_DOWN``
      - may report the book incomplete or not
+   * - an add or subtraction on a level that fails its parity check
+     - starts from the quantity and status bits as read and writes the level back with good parity
+   * - ``parity_errors``
+     - counts each read of a level with bad parity by an order with a position, a subtraction or a ``LEVEL_READ``. No case moves a band over a level with bad parity
+   * - register access to a core unit during a core reset
+     - waits for the core and is answered after the reset, as an access waits for a spare slot. Counters read zero, level reads and book commands answer ``BUSY`` while the clear after the reset runs
+   * - register request during a stamp-domain reset
+     - carried out, and answered once the transmitter runs again. ``TIME_LOW`` lies between R at the end of the request and R at its answer
+   * - ``TAP_STATUS`` while the receive domain is in reset
+     - bit 0 clear, bits 3 and 4 set, down reason bit 3 set. Link and speed are not checked, because the receive domain's status is itself in reset
+   * - ``TAP_STATUS`` of a tap disabled through ``CONTROL``
+     - 0x100E: link, speed and clock present, not in reset, down reason 0x10 as in its ``TAP_DOWN`` event
+   * - ``TAP_STATUS`` in the first cycle after a receive domain reset
+     - bits 4:0 read 0x0E, the tap down until its readmission
+   * - register request answered while the export link is down
+     - may or may not count in ``register requests answered``
+   * - a flag for a tap FIFO overflow
+     - none besides ``fifo_drops``. The late flag stays clear on every record kept
+   * - ``MDIO_STATUS`` bits 15:0 after a write
+     - not checked
+   * - ``FLASH_STATUS`` bit 0 after a command that is not refused
+     - clear
 
 Cases
 -----
@@ -243,7 +372,7 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - Covers
    * - ``selftest``
      - the model, the decoder, the RGMII driver and monitor and the comparator on known inputs, then on inputs spoiled one way at a time
-     - CRC, frame checks, classes, clamp, move, batch fields, and that the comparator fails a wrong field, a missing, extra or reordered record, a stamp 3 ticks off, a missing event, a wrong SRAM level and an SRAM bus error
+     - CRC, frame checks, classes, clamp, move, parity after a bit flip, batch fields, and that the comparator fails a wrong field, a missing, extra or reordered record, a stamp 3 ticks off, a missing event, a wrong SRAM level and an SRAM bus error
      - the checkers themselves
    * - ``sram_selftest``
      - the SRAM model alone, from a driver with the ODDRX1F timing
@@ -333,6 +462,42 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - start delimiters at the same instant on taps 1 and 2, and 5.5 ns apart on taps 3 and 0
      - the lower tap first when the stamps are equal, the smaller stamp first otherwise
      - merge ties
+   * - ``export_link_down``
+     - traffic on every tap, the export link down for 30 µs twice, accepts of unknown sequences around the first outage, a write whose answer is dropped, tap 5's link lost so that its ``TAP_UP`` falls in the second outage, the export clock at +100 ppm
+     - loss records with cause bit 0 and exact order, exception and event counts, the loss end time, no record lost outside the outages, the write carried out, batch sequence unbroken, lost counters by type
+     - loss record, register bus
+   * - ``tap_fifo_overflow``
+     - orders with the start delimiter alone and a one-byte gap on taps 0 to 3 and fills at line rate on taps 4 to 7, 13.5 M messages a second for 4.3 ms
+     - dropped orders counted in ``fifo_drops``, every order kept released in merge order and none late, no acknowledgement dropped, the order records about 330 µs after their frames at most
+     - tap FIFO depth
+   * - ``sram_parity``
+     - stored bits flipped on both sides: a quantity bit in each word, the parity bit alone, a ``clamped`` bit, and one left to the end
+     - ``PARITY`` with the quantity as read for a read-only order and an add, ``LEVEL_STATUS`` bit 2, ``parity_errors`` on both sides, good parity after an add, a cancel and a fill, the bad parity seen by the SRAM check
+     - level parity
+   * - ``folding``
+     - orders on taps 0 to 3 and accepts of unknown sequences on taps 4 to 7, all at line rate for 300 µs, then single exceptions, the export clock at −100 ppm
+     - a summary record whose per-gateway counts equal the exceptions missing, ``folded`` and ``exceptions`` counters, no order record missing, exception records again after the summary
+     - record FIFO marks, summary record
+   * - ``tap_control``
+     - taps 2 and 6 disabled through ``CONTROL`` in mid-traffic and enabled 80 µs later
+     - ``TAP_DOWN`` with bit 4, ``TAP_UP`` after the hold time, frames of the disabled taps neither delivered nor counted, ``CONTROL``, ``STATUS`` and ``TAP_STATUS`` while disabled and after
+     - liveness, ``CONTROL``
+   * - ``histogram_clear``
+     - first acknowledgements 1 to 60 µs after their orders on every gateway, ``HISTOGRAM_CLEAR`` of gateways 0 and 2 in mid-traffic
+     - bins of gateways 0 and 2 emptied of what came before the clear, gateways 1 and 3 kept, every bin of all four gateways read afterwards
+     - histograms
+   * - ``reset_access``
+     - core, stamp, management, export receive, order tap and acknowledgement tap resets one after another under traffic, with a register access during each and after each
+     - the answers during each reset (zero counters and ``BUSY`` for the core, ``TIME_LOW`` and a record counter for the stamp domain, reset values for management, a dropped request for export receive, ``TAP_STATUS`` in reset for both taps) and the first access after each, the frames in the first cycle after the tap resets dropped
+     - reset table, register bus
+   * - ``flash_program``
+     - the flash identified, a sector of the primary image erased, two pages programmed and read back through ``FLASH_DATA``, every kind of refused command, a page just below the golden boundary, then ``REBOOT`` with another value and with the key
+     - the bytes read back, ``FLASH_STATUS`` after each command, nothing refused reaching the flash, the golden image and jump record unchanged, one 1 µs pulse of ``reboot_n``
+     - flash programmer, reboot
+   * - ``mdio``
+     - reads and writes on both MDIO buses, a command while the bus is busy, absent PHYs, a read-only register and the self-clearing reset bit
+     - ``MDIO_STATUS`` data and busy bit, ``BUSY`` for the second command, 0xFFFF from an absent PHY, the PHY models' frame and timing checks
+     - MDIO master
    * - ``long_line_rate``
      - all eight taps at line rate for 2 ms
      - every record, and prints the message rate and the order record rate on the export port, which must be about 11.9 M and 5.95 M a second
@@ -342,7 +507,7 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - every move done, no order lost
      - finding 16, long run
 
-The first-lock step (finding 13) needs PPS edges a second apart and is not simulated here. The export link going down, a FIFO overflow at a tap, parity errors and folding into summary records are not driven by any case.
+The first-lock step (finding 13) needs PPS edges a second apart and is not simulated here. ``tap_control`` fails: while a tap is disabled through ``CONTROL``, its ``TAP_STATUS`` reads 0x1E0E rather than 0x100E. Its down reason holds bits 1 to 4, although its ``TAP_DOWN`` event reported 0x10 and the same register shows link, speed and clock present and the receive domain out of reset.
 
 Case files
 ----------
@@ -384,3 +549,17 @@ A case file has one command a line. Times take a unit (``ps``, ``ns``, ``us`` or
      - an access in the first cycle after the domain's reset ends, or 2 µs after it asserts; DOMAIN is ``core``, ``stamp``, ``mgmt``, ``export`` or ``tap N``
    * - ``latency bound T``, ``rates``
      - bound on the time from a start delimiter to its record on the wire, and the rate report
+   * - ``export clock ppm P [phase T]``, ``export link down T up T``
+     - fixes the export receive clock (within ±100 ppm) instead of drawing it from the seed, an export link outage
+   * - ``stream from T to T taps A-B kind orders|fills|strays``
+     - frames back to back with ``preamble`` (1 to 8 bytes, the start delimiter included) and ``gap``, and ``sessions``, ``symbols``, ``prices`` and ``side``: orders that continue each session's sequence, fills of one lot on the orders sent before the stream, or accepts of sequences never sent
+   * - ``overflow taps A-B from T to T``, ``folding``
+     - taps whose FIFOs may drop frames in that time, and a case in which exceptions may be folded
+   * - ``at T read REG expect V mask M``
+     - compares only the bits set in the mask
+   * - ``at T check histograms all``
+     - reads every bin of every gateway
+   * - ``at T flip side D symbol Y tick K word W bit B``
+     - inverts one stored bit of a level, bits 0 to 17 of word 0 or 0 to 15 and 17 of word 1
+   * - ``at T flash id|wren|status|wait|program|erase|read|send ...``
+     - flash commands through ``FLASH_DATA``: ``id expect V``, ``status expect V``, ``wait``, ``program address A count N seed S``, ``erase address A [kind sector|block32|block64|chip]``, ``read address A count N seed S|initial|erased``, ``send BYTES``, with ``refused`` on a command the programmer must refuse

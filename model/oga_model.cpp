@@ -288,7 +288,7 @@ void level_words(const Level& level, uint32_t* word0, uint32_t* word1) {
   high |= uint32_t(level.clamped) << 14;
   high |= uint32_t(level.incomplete) << 15;
   int ones = __builtin_popcount(low) + __builtin_popcount(high);
-  high |= uint32_t(ones & 1) << 17;
+  high |= uint32_t((ones & 1) ^ level.parity_bad) << 17;
   *word0 = low;
   *word1 = high;
 }
@@ -390,12 +390,14 @@ Outcome Model::process_order(const Message& message) {
     position_status = P_OUT_OF_BAND;
   } else {
     Level& level = book_[(size_t(side) * SYMBOLS + message.symbol) * TICKS + tick];
-    position_status = level_status(side, level);
+    position_status = level.parity_bad ? P_PARITY : level_status(side, level);
+    if (level.parity_bad) side_counters_[side][BK_PARITY]++;
     ahead = level.quantity;
     bool addable = order_class == IN_ORDER || order_class == GAP || order_class == REORDER || order_class == OVERFLOW;
     if (message.type == NEW_LIMIT && addable) {
       uint64_t sum = uint64_t(level.quantity) + message.quantity;
       level.quantity = sum > 0xFFFFFFFFull ? 0xFFFFFFFFu : uint32_t(sum);
+      level.parity_bad = false;
       if (level.quantity == 0) level.clamped = false;
       entry->in_book[side] = true;
       side_counters_[side][BK_UPDATES]++;
@@ -416,6 +418,8 @@ Outcome Model::process_order(const Message& message) {
 
 void Model::subtract(int side, int symbol, int tick, uint32_t quantity, Outcome* outcome) {
   Level& level = book_[(size_t(side) * SYMBOLS + symbol) * TICKS + tick];
+  if (level.parity_bad) side_counters_[side][BK_PARITY]++;
+  level.parity_bad = false;
   if (quantity > level.quantity) {
     level.quantity = 0;
     level.clamped = true;
@@ -485,6 +489,8 @@ Outcome Model::process_ack(const Message& message) {
       uint32_t latency = uint32_t(message.stamp) - entry->stamp;
       uint32_t& bin = histogram_[entry->gateway][histogram_bin(latency)];
       if (bin != 0xFFFFFFFFu) bin++;
+      outcome.bin_gateway = entry->gateway;
+      outcome.bin = histogram_bin(latency);
       entry->first_ack = true;
       gateway_counters_[entry->gateway][GW_FIRST_ACKS]++;
       outcome.latency = latency;
@@ -558,6 +564,28 @@ void Model::level_load(int side, int symbol, int tick, uint32_t value) {
   level.quantity = value;
   level.clamped = false;
   level.incomplete = false;
+  level.parity_bad = false;
+}
+
+// A flipped stored bit changes the field it lands in and spoils the parity until the level is written.
+bool Model::flip(int side, int symbol, int tick, int word, int bit) {
+  Level& level = book_[(size_t(side) * SYMBOLS + symbol) * TICKS + tick];
+  if (word == 0 && bit >= 0 && bit < 18)
+    level.quantity ^= 1u << bit;
+  else if (word == 1 && bit >= 0 && bit < 14)
+    level.quantity ^= 1u << (18 + bit);
+  else if (word == 1 && bit == 14)
+    level.clamped = !level.clamped;
+  else if (word == 1 && bit == 15)
+    level.incomplete = !level.incomplete;
+  else if (!(word == 1 && bit == 17))
+    return false;
+  level.parity_bad = !level.parity_bad;
+  return true;
+}
+
+void Model::level_read(int side, int symbol, int tick) {
+  if (book_valid(side) && level(side, symbol, tick).parity_bad) side_counters_[side][BK_PARITY]++;
 }
 
 void Model::set_load_mode(int side, bool on) { load_mode_[side] = on; }

@@ -151,6 +151,7 @@ struct Level {
   uint32_t quantity = 0;
   bool clamped = false;
   bool incomplete = false;
+  bool parity_bad = false;  // a stored bit was flipped since the level was last written
 };
 
 struct Entry {
@@ -183,6 +184,8 @@ struct Outcome {
   bool clamped = false;
   uint32_t latency = 0;
   bool latency_valid = false;
+  int bin_gateway = -1;
+  int bin = -1;
 };
 
 // link frames
@@ -228,9 +231,13 @@ class Model {
   void tap_down();
   void histogram_clear(unsigned mask);
   void core_reset();
+  bool flip(int side, int symbol, int tick, int word, int bit);
+  void level_read(int side, int symbol, int tick);
 
   // counters kept outside the message path
   void count_frame(int tap, Verdict verdict);
+  void count_fifo_drop(int tap) { tap_counters_[tap][TAP_FIFO_DROPS]++; }
+  void count_folded(int gateway) { gateway_counters_[gateway][GW_FOLDED]++; }
   void count_down_event(int tap);
   void count_late(int tap);
 

@@ -94,6 +94,7 @@ struct ExpectedEvent {
   Time loss_from = -1;  // reception stops somewhere in [loss_from, loss_to]
   Time loss_to = -1;
   int up = -1;  // index of the TAP_UP that ends the outage
+  bool lost = false;  // its record was lost while the export link was down
 };
 
 enum ActionType {
@@ -105,6 +106,9 @@ enum ActionType {
   A_SNAPSHOT,
   A_LOAD_MODE,
   A_BASE_WRITE,
+  A_FLIP,
+  A_LEVEL_READ,
+  A_FIFO_DROP,
 };
 
 struct TimedAction {
@@ -137,6 +141,19 @@ struct OffWindow {
 struct Snapshot {
   bool taken = false;
   std::unique_ptr<oga::Model> model;
+  std::vector<uint32_t> bins_up, bins_down;  // first acknowledgements that a histogram clear may have raced
+};
+
+// a histogram clear and the time in which it may meet acknowledgements
+struct HistogramClear {
+  Time from, to, applied;
+  unsigned mask;
+};
+
+// an export link outage and the records it may lose
+struct Outage {
+  Time down, up;
+  long lost_events = 0;
 };
 
 }  // namespace
@@ -175,6 +192,13 @@ struct Comparator::Impl {
   std::vector<Time> latencies;
   int uncertain_frames[8] = {};
   bool tap_rx_reset_before[8] = {};
+  std::vector<HistogramClear> histogram_clears;
+  std::vector<uint32_t> bins_up = std::vector<uint32_t>(oga::GATEWAYS * oga::BINS),
+                        bins_down = std::vector<uint32_t>(oga::GATEWAYS * oga::BINS);
+  std::vector<Outage> outages;
+  long fifo_drops = 0;
+  long summaries = 0;
+  bool exception_after_summary = false;
 
   explicit Impl(SimResult& r)
       : result(r), scenario(*r.scenario), records(r.decoder->records), model(r.scenario->sessions) {}
@@ -221,11 +245,14 @@ struct Comparator::Impl {
   bool process_until_match(size_t record_index);
   void compare(const oga::Outcome& outcome, const Expected& entry, size_t record_index);
   void record_missing(const Expected& entry, const oga::Outcome& outcome);
+  oga::Outcome process(const Expected& entry);
+  bool in_outage(Time time) const;
+  void fold(size_t index);
   void lockstep();
   void check_losses();
   void check_transactions();
   void check_counters(const Transaction& transaction, const oga::Model& state);
-  void check_histograms(const Transaction& transaction, const oga::Model& state);
+  void check_histograms(const Transaction& transaction, const Snapshot& snapshot);
   void check_levels(const Transaction& transaction, const oga::Model& state);
   void check_bases(const Transaction& transaction, const oga::Model& state);
   void check_batches();
@@ -356,6 +383,12 @@ void Comparator::Impl::build_events() {
         if (reset.first >= stop.first - 100 * NS && reset.first <= stop.second + 2 * US) stopped = true;
       for (const Window& link : scenario.links)
         if (link.tap == tap && reset.first >= link.from - 100 * NS && reset.first <= link.to + 2 * US) stopped = true;
+      // a disable through CONTROL resets the receive domain for one slot as the tap goes down
+      for (const Transaction& t : result.client->log)
+        for (size_t i = 0; i < t.ops.size() && i < t.status.size(); ++i)
+          if (t.ops[i].op == 2 && t.ops[i].address == oga::reg::CONTROL && !((t.ops[i].data >> tap) & 1) &&
+              t.status[i] == oga::status::WRITE_DONE && reset.first >= t.started && reset.first <= t.answered + 2500 * NS)
+            stopped = true;
       if (stopped) {
         tap_rx_reset_before[tap] = true;
         continue;
@@ -467,10 +500,26 @@ void Comparator::Impl::match_events() {
       error("event %s (%s) has argument 0x%llx", oga::describe_record(record).c_str(), event.why.c_str(),
             (unsigned long long)argument);
   }
-  for (const ExpectedEvent& event : events)
-    if (event.required && event.matched < 0)
-      error("missing %s event for unit %d (%s) between %.3f and %.3f us", oga::event_name(event.code), event.unit,
-            event.why.c_str(), us(event.from), us(event.to));
+  for (ExpectedEvent& event : events) {
+    if (!event.required || event.matched >= 0) continue;
+    Outage* outage = nullptr;
+    for (Outage& candidate : outages)
+      if (event.to >= candidate.down - 50 * US && event.from <= candidate.up + 2 * US) outage = &candidate;
+    if (outage) {
+      // TAP_UP has no effect on the model, so its record may be lost. Its frames count from the latest time allowed.
+      if (event.code != oga::E_TAP_UP)
+        error("%s event for unit %d (%s) lost while the export link was down; the case must keep it out of the outage",
+              oga::event_name(event.code), event.unit, event.why.c_str());
+      event.lost = true;
+      event.matched_time = event.to;
+      ++outage->lost_events;
+      info("%s event for unit %d (%s) expected while the export link was down, taken as lost", oga::event_name(event.code),
+           event.unit, event.why.c_str());
+      continue;
+    }
+    error("missing %s event for unit %d (%s) between %.3f and %.3f us", oga::event_name(event.code), event.unit,
+          event.why.c_str(), us(event.from), us(event.to));
+  }
 
   // outages of each tap's receiver
   for (int tap = 0; tap < 8; ++tap) {
@@ -483,7 +532,8 @@ void Comparator::Impl::match_events() {
   for (const ExpectedEvent& event : events) {
     if (event.code != oga::E_TAP_DOWN || event.loss_from < 0) continue;
     Time up = NEVER;
-    if (event.up >= 0 && events[size_t(event.up)].matched >= 0) up = events[size_t(event.up)].matched_time;
+    if (event.up >= 0 && (events[size_t(event.up)].matched >= 0 || events[size_t(event.up)].lost))
+      up = events[size_t(event.up)].matched_time;
     off[event.unit].push_back({event.loss_from, event.loss_to, up});
   }
 }
@@ -526,6 +576,25 @@ void Comparator::Impl::build_expected() {
         actions.push_back(count);
       continue;
     }
+    // A frame that ends while its tap FIFO may be full is delivered or dropped, as the record stream shows.
+    bool overflow = false;
+    for (const Window& window : scenario.overflows)
+      if (window.tap == frame.tap && frame.end_time >= window.from && frame.end_time <= window.to) overflow = true;
+    if (overflow && delivery == 0) {
+      if (!message.is_order()) {
+        error("acknowledgement of line %d lies in an overflow window of tap %d, the case must move it", frame.line, frame.tap);
+        continue;
+      }
+      if (!dut_identities.count(message_identity(message, true))) {
+        TimedAction drop;
+        drop.time = frame.end_time;
+        drop.type = A_FIFO_DROP;
+        drop.tap = frame.tap;
+        actions.push_back(drop);
+        ++fifo_drops;
+        continue;
+      }
+    }
     message.stamp = stamp_of(frame.sfd_time);
     Expected entry;
     entry.frame = int(i);
@@ -552,6 +621,18 @@ void Comparator::Impl::build_actions() {
     TimedAction action;
     action.time = reset.first;
     action.type = A_CORE_RESET;
+    actions.push_back(action);
+  }
+  for (const Action& flip : scenario.actions) {
+    if (flip.kind != ActionKind::Flip) continue;
+    TimedAction action;
+    action.time = flip.time;
+    action.type = A_FLIP;
+    action.side = flip.side;
+    action.symbol = flip.symbol;
+    action.tick = flip.tick;
+    action.value = flip.value;
+    action.key = int(flip.mask);
     actions.push_back(action);
   }
   uint32_t control = 0xFF;
@@ -587,10 +668,18 @@ void Comparator::Impl::build_actions() {
         for (size_t j = 0; j < i; ++j)
           if (t.ops[j].address == oga::reg::LEVEL_VALUE && t.ops[j].op == 2) action.value = t.ops[j].data;
         actions.push_back(action);
+      } else if (op.address == oga::reg::LEVEL_READ) {
+        action.type = A_LEVEL_READ;
+        action.side = int(op.data >> 24) & 1;
+        action.symbol = int(op.data >> 8) & 0x3FF;
+        action.tick = int(op.data & 0xFF);
+        actions.push_back(action);
       } else if (op.address == oga::reg::HISTOGRAM_CLEAR) {
         action.type = A_HISTOGRAM_CLEAR;
         action.value = op.data & 0xF;
         actions.push_back(action);
+        // The clear sweeps the bins in spare slots after the request, in an order the specification leaves open.
+        histogram_clears.push_back({t.sent - 3 * US, t.answered + 150 * US, t.sent, op.data & 0xF});
       } else if (op.address == oga::reg::CONTROL) {
         for (int side = 0; side < 2; ++side) {
           bool was = (control >> (8 + side)) & 1, now = (op.data >> (8 + side)) & 1;
@@ -641,6 +730,8 @@ void Comparator::Impl::apply_action(const TimedAction& action) {
     case A_SNAPSHOT: {
       Snapshot& snapshot = snapshots[action.key];
       snapshot.model.reset(new oga::Model(model));
+      snapshot.bins_up = bins_up;
+      snapshot.bins_down = bins_down;
       snapshot.taken = true;
       break;
     }
@@ -650,6 +741,16 @@ void Comparator::Impl::apply_action(const TimedAction& action) {
       break;
     case A_BASE_WRITE:
       model.write_band_base(action.side, action.symbol, action.value);
+      break;
+    case A_FLIP:
+      if (!model.flip(action.side, action.symbol, action.tick, int(action.value), action.key))
+        error("bit %d of word %u of a level cannot be flipped in the model", action.key, action.value);
+      break;
+    case A_LEVEL_READ:
+      model.level_read(action.side, action.symbol, action.tick);
+      break;
+    case A_FIFO_DROP:
+      model.count_fifo_drop(action.tap);
       break;
   }
 }
@@ -742,7 +843,7 @@ void Comparator::Impl::apply_event(int index) {
         if (entry.consumed) continue;
         entry.consumed = true;
         apply_actions_before(entry.sfd);
-        oga::Outcome outcome = model.process(entry.message);
+        oga::Outcome outcome = process(entry);
         if (outcome.has_record) held.push_back({int(&entry - &expected[0]), outcome, 0});
       }
       uint64_t dropped = model.band_move(side, symbol, base);
@@ -760,9 +861,82 @@ void Comparator::Impl::apply_event(int index) {
 
 void Comparator::Impl::record_missing(const Expected& entry, const oga::Outcome& outcome) {
   missing.push_back({entry.sfd, outcome.record.type()});
-  bool lossable = in_windows(stamp_resets, entry.sfd, 400 * US, 10 * US);
+  bool lossable = in_windows(stamp_resets, entry.sfd, 400 * US, 10 * US) || in_outage(entry.sfd);
   if (!lossable)
     error("record missing for %s: expected %s", entry.message.describe().c_str(), oga::describe_record(outcome.record).c_str());
+}
+
+// The model's step for one message, with the first acknowledgements that a histogram clear may have raced.
+// One counted before the model's clear may survive in the DUT, one counted after it may be lost.
+oga::Outcome Comparator::Impl::process(const Expected& entry) {
+  oga::Outcome outcome = model.process(entry.message);
+  if (outcome.bin >= 0)
+    for (const HistogramClear& clear : histogram_clears)
+      if (((clear.mask >> outcome.bin_gateway) & 1) && entry.sfd >= clear.from && entry.sfd <= clear.to)
+        (entry.sfd < clear.applied ? bins_up : bins_down)[size_t(outcome.bin_gateway * oga::BINS + outcome.bin)]++;
+  return outcome;
+}
+
+// records of messages stamped from 50 us before an export link outage to 2 us after it may be lost
+bool Comparator::Impl::in_outage(Time time) const {
+  for (const Outage& outage : outages)
+    if (time >= outage.down - 50 * US && time <= outage.up + 2 * US) return true;
+  return false;
+}
+
+// A summary record counts the exceptions folded since the last one. Every exception released before the
+// next message record and missing from the stream was folded, because folding ends with the summary.
+void Comparator::Impl::fold(size_t index) {
+  ++summaries;
+  const oga::Record& summary = records[index].record;
+  bool have_next = false;
+  Identity next;
+  for (size_t k = index + 1; k < records.size() && !have_next; ++k)
+    if (records[k].record.type() == oga::R_ORDER || records[k].record.type() == oga::R_EXCEPTION) {
+      next = record_identity(records[k].record);
+      have_next = true;
+    }
+  advance_cursor();
+  for (size_t i = cursor; i < expected.size(); ++i) {
+    Expected& entry = expected[i];
+    if (entry.consumed) continue;
+    if (have_next && message_identity(entry.message, true) == next) break;
+    entry.consumed = true;
+    apply_actions_before(entry.sfd);
+    oga::Outcome outcome = process(entry);
+    if (outcome.has_record) held.push_back({int(i), outcome, 0});
+  }
+
+  long folded[4] = {};
+  Time first = NEVER, last = 0;
+  for (size_t h = 0; h < held.size();) {
+    if (held[h].outcome.record.type() != oga::R_EXCEPTION) {
+      ++h;
+      continue;
+    }
+    int gateway = int(held[h].outcome.record.field(118, 117));
+    ++folded[gateway];
+    model.count_folded(gateway);
+    first = std::min(first, expected[size_t(held[h].expected)].sfd);
+    last = std::max(last, expected[size_t(held[h].expected)].sfd);
+    held.erase(held.begin() + long(h));
+  }
+  long reported[4] = {long(summary.field(79, 60)), long(summary.field(59, 40)), long(summary.field(39, 20)),
+                      long(summary.field(19, 0))};
+  info("summary record %zu at %.3f us: folded %ld %ld %ld %ld, exceptions missing %ld %ld %ld %ld, stamped %.3f to %.3f us",
+       index, us(records[index].arrival), reported[0], reported[1], reported[2], reported[3], folded[0], folded[1],
+       folded[2], folded[3], us(first == NEVER ? 0 : first), us(last));
+  for (int gateway = 0; gateway < 4; ++gateway)
+    if (reported[gateway] != folded[gateway])
+      error("summary record %zu reports %ld exceptions folded for gateway %d, %ld are missing from the stream", index,
+            reported[gateway], gateway, folded[gateway]);
+  if (summary.field(123, 122) != oga::TS_UNLOCKED || summary.field(94, 80) != 0)
+    error("summary record %zu has time status %llu and reserved bits 0x%llx", index,
+          (unsigned long long)summary.field(123, 122), (unsigned long long)summary.field(94, 80));
+  uint64_t low = stamp_of(last) & LOW27, high = stamp_of(records[index].arrival) & LOW27;
+  if (((summary.field(121, 95) - low) & LOW27) > ((high - low) & LOW27))
+    error("summary record %zu time %llu lies outside %llu (last exception folded) to %llu (its arrival)", index,
+          (unsigned long long)summary.field(121, 95), (unsigned long long)low, (unsigned long long)high);
 }
 
 void Comparator::Impl::compare(const oga::Outcome& outcome, const Expected& entry, size_t index) {
@@ -892,7 +1066,7 @@ bool Comparator::Impl::process_until_match(size_t index) {
       }
     }
 
-    oga::Outcome outcome = model.process(entry.message);
+    oga::Outcome outcome = process(entry);
     if (forced_invalid) model.force_book_valid(entry.message.side, true);
     if (!outcome.has_record) continue;
     if (match) {
@@ -917,11 +1091,16 @@ void Comparator::Impl::lockstep() {
       case oga::R_LOSS:
         break;
       case oga::R_SUMMARY:
-        error("summary record %zu: exceptions were folded, which no case drives: %s", k, oga::describe_record(record).c_str());
+        if (scenario.folding)
+          fold(k);
+        else
+          error("summary record %zu: exceptions were folded, which the case does not allow: %s", k,
+                oga::describe_record(record).c_str());
         break;
       case oga::R_ORDER:
       case oga::R_EXCEPTION:
         if (process_until_match(k)) ++matched_records;
+        if (record.type() == oga::R_EXCEPTION && summaries > 0) exception_after_summary = true;
         break;
       default:
         error("record %zu of unknown type %d", k, record.type());
@@ -929,6 +1108,10 @@ void Comparator::Impl::lockstep() {
 
     // a held record that the DUT has skipped for long is missing
     for (size_t h = 0; h < held.size();) {
+      if (scenario.folding && held[h].outcome.record.type() == oga::R_EXCEPTION) {
+        ++h;
+        continue;
+      }
       if (++held[h].age > 600) {
         record_missing(expected[size_t(held[h].expected)], held[h].outcome);
         held.erase(held.begin() + long(h));
@@ -944,7 +1127,7 @@ void Comparator::Impl::lockstep() {
     if (entry.consumed) continue;
     entry.consumed = true;
     apply_actions_before(entry.sfd);
-    oga::Outcome outcome = model.process(entry.message);
+    oga::Outcome outcome = process(entry);
     if (outcome.has_record) held.push_back({int(&entry - &expected[0]), outcome, 0});
   }
   for (const Held& entry : held) record_missing(expected[size_t(entry.expected)], entry.outcome);
@@ -959,10 +1142,12 @@ void Comparator::Impl::check_losses() {
     const oga::Record& record = records[k].record;
     if (record.type() != oga::R_LOSS) continue;
     int cause = int(record.field(123, 120));
-    bool after_stamp_reset = false;
+    bool after_stamp_reset = false, after_outage = false;
     for (const auto& reset : stamp_resets)
       if (records[k].arrival > reset.second && records[k].arrival < reset.second + 200 * US) after_stamp_reset = true;
-    if (!after_stamp_reset || cause != 2)
+    for (const Outage& outage : outages)
+      if (records[k].arrival > outage.up && records[k].arrival < outage.up + 200 * US) after_outage = true;
+    if (!(after_stamp_reset && cause == 2) && !(after_outage && cause == 1))
       error("loss record %zu at %.3f us with cause %d is not explained by a stamp-domain reset: %s", k,
             us(records[k].arrival), cause, oga::describe_record(record).c_str());
   }
@@ -993,6 +1178,55 @@ void Comparator::Impl::check_losses() {
             "(orders %ld, exceptions %ld)", reported_orders, reported_exceptions, reported_events, reported_other,
             lost[oga::R_ORDER], lost[oga::R_EXCEPTION]);
   }
+
+  // export link outages: the loss record after the return counts what was lost by type
+  for (const Outage& outage : outages) {
+    long lost[6] = {};
+    Time earliest = NEVER, latest = 0;
+    for (const Missing& entry : missing)
+      if (entry.sfd >= outage.down - 50 * US && entry.sfd <= outage.up + 2 * US) {
+        ++lost[entry.type];
+        earliest = std::min(earliest, entry.sfd);
+        latest = std::max(latest, entry.sfd);
+      }
+    lost[oga::R_EVENT] = outage.lost_events;
+    long reported[4] = {};
+    int first_after = -1, loss_records = 0;
+    Time limit = outage.up + 200 * US;
+    for (const Outage& other : outages)
+      if (other.down > outage.up) limit = std::min(limit, other.down);
+    for (size_t k = 0; k < records.size(); ++k) {
+      if (records[k].arrival <= outage.up) continue;
+      if (first_after < 0) first_after = int(k);
+      const oga::Record& record = records[k].record;
+      if (record.type() != oga::R_LOSS || records[k].arrival > limit || !(record.field(123, 120) & 1)) continue;
+      ++loss_records;
+      reported[0] += long(record.field(119, 88));
+      reported[1] += long(record.field(87, 72));
+      reported[2] += long(record.field(71, 56));
+      reported[3] += long(record.field(55, 48));
+      uint64_t low = stamp_of(outage.up), high = stamp_of(outage.up + 2 * US);
+      if (record.field(47, 0) < low || record.field(47, 0) > high)
+        error("loss record %zu ends the loss at R = %llu, outside %llu to %llu just after the link returned", k,
+              (unsigned long long)record.field(47, 0), (unsigned long long)low, (unsigned long long)high);
+    }
+    info("export link down %.3f to %.3f us: %ld order, %ld exception and %ld event records missing (stamped %.3f to "
+         "%.3f us), %d loss records report %ld, %ld and %ld",
+         us(outage.down), us(outage.up), lost[oga::R_ORDER], lost[oga::R_EXCEPTION], lost[oga::R_EVENT],
+         us(earliest == NEVER ? 0 : earliest), us(latest), loss_records, reported[0], reported[1], reported[2]);
+    for (const Batch& batch : result.decoder->batches)
+      if (batch.start > outage.down + 1 * US && batch.start < outage.up)
+        error("batch %u started at %.3f us while the export link was down", batch.sequence, us(batch.start));
+    long total = lost[oga::R_ORDER] + lost[oga::R_EXCEPTION] + lost[oga::R_EVENT];
+    if (total > 0 && (first_after < 0 || records[size_t(first_after)].record.type() != oga::R_LOSS))
+      error("the first record after the export link returned is not a loss record");
+    if (reported[0] != lost[oga::R_ORDER] || reported[1] != lost[oga::R_EXCEPTION] || reported[2] != lost[oga::R_EVENT] ||
+        reported[3] != 0)
+      error("loss record counts after the export link returned (orders %ld, exceptions %ld, events %ld, other %ld) differ "
+            "from the records missing (orders %ld, exceptions %ld, events %ld)",
+            reported[0], reported[1], reported[2], reported[3], lost[oga::R_ORDER], lost[oga::R_EXCEPTION],
+            lost[oga::R_EVENT]);
+  }
 }
 
 void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& state) {
@@ -1016,9 +1250,11 @@ void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& st
   Time counted_from = 0;
   for (const auto& reset : mgmt_resets)
     if (reset.second < t.started) counted_from = reset.second;
-  long answered = 0, requests_dropped = 0;
+  long answered = 0, requests_dropped = 0, unanswered = 0;
   for (const Transaction& other : result.client->log) {
     if (other.answered >= 0 && other.answered < t.started && other.answered > counted_from) ++answered;
+    if (!other.expect_answer && other.purpose != PURPOSE_RAW && other.sent > counted_from && other.sent < t.started)
+      ++unanswered;
     bool bad = other.purpose == PURPOSE_RAW && (other.label == "bad-magic" || other.label == "bad-version" ||
                                                 other.label == "count0" || other.label == "count33");
     if (bad && other.sent > counted_from && other.sent < t.started) ++requests_dropped;
@@ -1071,7 +1307,7 @@ void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& st
       if (index == 10) want = batches;
       if (index == 11) {
         want = answered;
-        want_high = answered + 1;
+        want_high = answered + 1 + unanswered;
       }
       if (index == 12) want = requests_dropped;
       if (index == 13) {
@@ -1094,7 +1330,8 @@ void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& st
   }
 }
 
-void Comparator::Impl::check_histograms(const Transaction& t, const oga::Model& state) {
+void Comparator::Impl::check_histograms(const Transaction& t, const Snapshot& snapshot) {
+  const oga::Model& state = *snapshot.model;
   for (size_t i = 0; i < t.ops.size(); ++i) {
     uint32_t address = t.ops[i].address;
     int gateway = int((address - oga::reg::HISTOGRAM) >> 9);
@@ -1103,8 +1340,15 @@ void Comparator::Impl::check_histograms(const Transaction& t, const oga::Model& 
       error("histogram read of gateway %d bin %d answered status 0x%02x", gateway, bin, i < t.status.size() ? t.status[i] : 0);
       continue;
     }
-    if (t.data[i] != state.histogram(gateway, bin))
-      error("histogram gateway %d bin %d reads %u, expected %u", gateway, bin, t.data[i], state.histogram(gateway, bin));
+    uint32_t want = state.histogram(gateway, bin);
+    uint32_t up = snapshot.bins_up[size_t(gateway * oga::BINS + bin)], down = snapshot.bins_down[size_t(gateway * oga::BINS + bin)];
+    if (uint64_t(t.data[i]) + down < want || uint64_t(t.data[i]) > uint64_t(want) + up) {
+      if (up || down)
+        error("histogram gateway %d bin %d reads %u, expected %u to %u", gateway, bin, t.data[i], want > down ? want - down : 0,
+              want + up);
+      else
+        error("histogram gateway %d bin %d reads %u, expected %u", gateway, bin, t.data[i], want);
+    }
   }
 }
 
@@ -1122,7 +1366,8 @@ void Comparator::Impl::check_levels(const Transaction& t, const oga::Model& stat
     uint32_t status = t.data[i + 1];
     if (!(status >> 31)) continue;  // repeated by the runner until done
     const oga::Level& level = state.level(side, symbol, tick);
-    uint32_t want_status = (1u << 31) | uint32_t(level.clamped) | uint32_t(level.incomplete) << 1;
+    uint32_t want_status = (1u << 31) | uint32_t(level.clamped) | uint32_t(level.incomplete) << 1 |
+                           uint32_t(level.parity_bad) << 2;
     if (t.data[i + 2] != level.quantity || status != want_status)
       error("level side %d symbol %d tick %d reads quantity %u status 0x%08x, expected %u and 0x%08x", side, symbol, tick,
             t.data[i + 2], status, level.quantity, want_status);
@@ -1168,13 +1413,13 @@ void Comparator::Impl::check_transactions() {
       if (t.expect_answer && !t.timed_out) error("request %s was not answered by the end of the case", t.label.c_str());
       continue;
     }
-    if (t.purpose == PURPOSE_REQUEST || t.purpose == PURPOSE_AFTER_RESET) {
+    if (t.purpose == PURPOSE_REQUEST || t.purpose == PURPOSE_AFTER_RESET || t.purpose == PURPOSE_FLASH_WAIT) {
       for (size_t i = 0; i < t.ops.size() && i < t.status.size(); ++i) {
         const RegOp& op = t.ops[i];
         if (op.expect_status >= 0 && t.status[i] != op.expect_status)
           error("request %s operation %zu on 0x%06x answered status 0x%02x, expected 0x%02x", t.label.c_str(), i,
                 op.address, t.status[i], op.expect_status);
-        else if (op.expect_value && t.data[i] != op.value)
+        else if (op.expect_value && (t.data[i] & op.mask) != (op.value & op.mask))
           error("request %s read 0x%06x = 0x%08x, expected 0x%08x", t.label.c_str(), op.address, t.data[i], op.value);
         else if (op.op == 2 && t.data[i] != op.data && t.status[i] == oga::status::WRITE_DONE)
           error("request %s write to 0x%06x echoed 0x%08x", t.label.c_str(), op.address, t.data[i]);
@@ -1208,7 +1453,7 @@ void Comparator::Impl::check_transactions() {
       }
       const oga::Model& state = *snapshot->second.model;
       if (t.purpose == PURPOSE_COUNTERS) check_counters(t, state);
-      if (t.purpose == PURPOSE_HISTOGRAMS) check_histograms(t, state);
+      if (t.purpose == PURPOSE_HISTOGRAMS) check_histograms(t, snapshot->second);
       if (t.purpose == PURPOSE_LEVELS) check_levels(t, state);
       if (t.purpose == PURPOSE_BASES) check_bases(t, state);
     }
@@ -1278,8 +1523,8 @@ void Comparator::Impl::check_book() {
         const oga::Level& level = model.level(side, symbol, tick);
         uint32_t quantity = (word0 & 0x3FFFF) | (word1 & 0x3FFF) << 18;
         bool clamped = (word1 >> 14) & 1, incomplete = (word1 >> 15) & 1;
-        bool ok = oga::level_parity_ok(word0, word1) && quantity == level.quantity && clamped == level.clamped &&
-                  incomplete == level.incomplete;
+        bool ok = oga::level_parity_ok(word0, word1) == !level.parity_bad && !(word1 & (1u << 16)) &&
+                  quantity == level.quantity && clamped == level.clamped && incomplete == level.incomplete;
         if (!ok && ++wrong <= 5)
           error("%s SRAM symbol %d tick %d holds quantity %u clamped %d incomplete %d (words %05x %05x), model %u %d %d",
                 names[side], symbol, tick, quantity, clamped, incomplete, word1, word0, level.quantity, level.clamped,
@@ -1391,6 +1636,7 @@ int Comparator::Impl::run() {
     check_batches();
     return errors;
   }
+  for (const Window& window : scenario.export_links) outages.push_back({window.from, window.to});
   build_events();
   match_events();
   build_expected();
@@ -1403,6 +1649,15 @@ int Comparator::Impl::run() {
   check_equal_stamps();
   check_move_starts();
   check_latency_and_rates();
+  if (!scenario.overflows.empty()) {
+    info("%ld frames dropped at the tap FIFOs", fifo_drops);
+    if (fifo_drops == 0) error("no frame was dropped at a tap FIFO, so the case does not overflow one");
+  }
+  if (scenario.folding) {
+    info("%ld summary records", summaries);
+    if (summaries == 0) error("no summary record arrived, so the case does not reach the high mark");
+    else if (!exception_after_summary) error("no exception record followed a summary record");
+  }
   info("record time minus prediction: -2: %ld, -1: %ld, 0: %ld, +1: %ld, +2: %ld", skews[0], skews[1], skews[2],
        skews[3], skews[4]);
   long messages = long(expected.size());

@@ -22,6 +22,7 @@ enum Purpose {
   PURPOSE_BASES,
   PURPOSE_RAW,
   PURPOSE_AFTER_RESET,
+  PURPOSE_FLASH_WAIT,
 };
 
 struct ProbeEvent {

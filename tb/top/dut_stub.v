@@ -44,6 +44,11 @@ module heifer_oga_top #(
   wire exp_rx_rst = device_rst;
   wire [7:0] rx_rst = {8{device_rst}};
 
+  // nets and cells that the testbench reaches inside the top level
+  wire flash_sclk = 1'b0;
+  wire [1:0] mdio_oe = 2'b00;
+  stub_clocks clocks (.exp_rxc(exp_rxc));
+
   assign phy_reset_n = {9{reset_n}};
   assign mdc = 2'b00;
   assign mdio = 2'bzz;
@@ -64,4 +69,14 @@ module heifer_oga_top #(
   assign flash_mosi = 1'b0;
   assign reboot_n = 1'b1;
   assign led_n = 4'hF;
+endmodule
+
+module stub_clocks (input exp_rxc);
+  wire exp_rx_clk = exp_rxc;
+  stub_pll lrc_pll ();
+endmodule
+
+module stub_pll;
+  realtime vco_period = 1600.0;
+  integer edges = 0;
 endmodule

@@ -9,6 +9,7 @@
 #include "Vtb_top.h"
 #include "Vtb_top__Dpi.h"
 #include "comparator.h"
+#include "peripherals.h"
 #include "svdpi.h"
 #include "verilated.h"
 
@@ -69,10 +70,8 @@ void CaseRunner::start_sources() {
     taps_[tap].sort_static();
   }
 
-  // The export receive clock has no frequency offset because the PLL model on that path measures its
-  // input period once and then runs free.
-  export_clock_.build(1234, 0.0, {});
-  export_rx_.init(&export_clock_, nullptr, nullptr, -1);
+  export_clock_.build(scenario_.export_phase, scenario_.export_ppm, {});
+  export_rx_.init(&export_clock_, &scenario_.export_links, nullptr, -1);
 
   decoder_.on_response = [this](const Bytes& payload, Time arrival) { client_.response(payload, arrival); };
   monitor_.on_frame = [this](const TxCapture& capture) { decoder_.frame(capture); };
@@ -126,12 +125,15 @@ void CaseRunner::fire_action(int index) {
     }
   };
   std::vector<RegOp> ops;
+  std::vector<int> bins[4];
+  if (action.kind == ActionKind::CheckHistograms)
+    for (int gateway = 0; gateway < 4; ++gateway) bins[gateway] = predicted_bins(gateway, action.time);
 
   switch (action.kind) {
     case ActionKind::Request:
       transaction.ops = action.ops;
       transaction.expect_answer = !action.no_answer;
-      transaction.purpose = PURPOSE_REQUEST;
+      transaction.purpose = action.raw == "flash-wait" ? PURPOSE_FLASH_WAIT : PURPOSE_REQUEST;
       submit(transaction);
       break;
     case ActionKind::Move:
@@ -174,8 +176,9 @@ void CaseRunner::fire_action(int index) {
       break;
     case ActionKind::CheckHistograms:
       for (int gateway = 0; gateway < 4; ++gateway)
-        for (int bin : predicted_bins(gateway, action.time))
-          ops.push_back(read(oga::reg::HISTOGRAM + 0x200u * gateway + uint32_t(bin)));
+        for (int bin = 0; bin < oga::BINS; ++bin)
+          if (action.value || std::binary_search(bins[gateway].begin(), bins[gateway].end(), bin))
+            ops.push_back(read(oga::reg::HISTOGRAM + 0x200u * gateway + uint32_t(bin)));
       submit_chunks(ops, PURPOSE_HISTOGRAMS);
       break;
     case ActionKind::CheckLevels: {
@@ -228,6 +231,9 @@ void CaseRunner::fire_action(int index) {
       submit(transaction);
       break;
     }
+    case ActionKind::Flip:
+      flip_sram_bit(action);
+      break;
   }
 }
 
@@ -273,6 +279,26 @@ void CaseRunner::answered(Transaction& transaction) {
     again.label = transaction.label;
     again.retry = transaction.retry + 1;
     again.earliest = now + 5 * US;
+    submit(again);
+    return;
+  }
+  // repeat a flash status read while a program or erase is in progress
+  if (transaction.purpose == PURPOSE_FLASH_WAIT && transaction.data.size() == transaction.ops.size() &&
+      (transaction.data.back() & 1)) {
+    if (transaction.retry >= 400) {
+      result_.harness_errors.push_back("flash of " + transaction.label + " still busy after 2 ms");
+      return;
+    }
+    Transaction again = transaction;
+    again.tag = 0;
+    again.frame.clear();
+    again.status.clear();
+    again.address.clear();
+    again.data.clear();
+    again.started = again.sent = again.answered = -1;
+    again.retry = transaction.retry + 1;
+    again.earliest = now + 5 * US;
+    again.immediate = true;  // ahead of the requests queued behind the wait
     submit(again);
     return;
   }
@@ -363,7 +389,6 @@ int CaseRunner::run() {
 
   top_->reset_n = 0;
   top_->clk25_in = 0;
-  top_->flash_miso = 1;
   top_->pps_in = 0;
   top_->ref_10mhz = 0;
   uint32_t rxd = 0;
@@ -464,6 +489,7 @@ int CaseRunner::run() {
 
   Comparator comparator(result_);
   int errors = comparator.run();
+  errors += check_peripherals(result_);
   top_->final();
   if (errors)
     printf("FAIL %s: %d errors\n", scenario_.name.c_str(), errors);

@@ -77,26 +77,27 @@ void RgmiiSource::begin_cycle() {
     }
     if (frame) {
       current_ = frame;
-      int64_t length = PREAMBLE + int64_t(frame->bytes.size());
-      frame->sfd_time = clock_->rise(cycle_ + 7);
+      int64_t length = frame->preamble + int64_t(frame->bytes.size());
+      frame->sfd_time = clock_->rise(cycle_ + frame->preamble - 1);
       frame->end_time = clock_->rise(cycle_ + length);
       frame->sent = true;
-      next_start_ = cycle_ + length + GAP;
+      next_start_ = cycle_ + length + frame->gap;
       if (on_start) on_start(frame);
     }
   }
 
   if (current_) {
     int64_t index = cycle_ - current_->start_cycle;
-    if (index < 7)
+    int64_t preamble = current_->preamble;
+    if (index < preamble - 1)
       byte_ = 0x55;
-    else if (index == 7)
+    else if (index == preamble - 1)
       byte_ = 0xD5;
     else
-      byte_ = current_->bytes[size_t(index - PREAMBLE)];
+      byte_ = current_->bytes[size_t(index - preamble)];
     valid_ = true;
-    error_ = current_->receive_error_byte >= 0 && index - PREAMBLE == current_->receive_error_byte;
-    if (index == PREAMBLE + int64_t(current_->bytes.size()) - 1) {
+    error_ = current_->receive_error_byte >= 0 && index - preamble == current_->receive_error_byte;
+    if (index == preamble + int64_t(current_->bytes.size()) - 1) {
       if (on_end) on_end(current_);
       current_ = nullptr;
     }

@@ -38,7 +38,7 @@ else
   design=("$root/tb/top/dut_stub.v")
   echo "run: rtl/heifer_oga_top.v not found, building the testbench around the stand-in top"
 fi
-harness=(main.cpp scenario.cpp rgmii.cpp export_port.cpp comparator.cpp net.cpp selftest.cpp)
+harness=(main.cpp scenario.cpp rgmii.cpp export_port.cpp comparator.cpp net.cpp selftest.cpp case_commands.cpp peripherals.cpp)
 
 # Waived warnings: PINMISSING for the unused outputs of the PLL instances, ZERODLY for the PLL model's
 # delays, whose values are only known once it has measured its input.
@@ -47,7 +47,7 @@ if ! verilator --cc --exe --build --timing --timescale 1ps/1ps -j 8 -Wno-PINMISS
     -CFLAGS "-O2 -std=c++17 -I$root/model -I$root/tb/top" \
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
     --Mdir "$build/obj" -o tb_harness \
-    "$root/tb/sim/ecp5_prims.v" "${design[@]}" "$root/tb/top/sram_model.sv" "$root/tb/top/tb_top.sv" \
+    "$root/tb/sim/ecp5_prims.v" "${design[@]}" "$root/tb/top/sram_model.sv" "$root/tb/top/flash_model.sv" "$root/tb/top/mdio_phy.sv" "$root/tb/top/tb_top.sv" \
     "${harness[@]/#/$root/tb/top/}" "$root/model/oga_model.cpp" > "$build/build.log" 2>&1; then
   grep -E "%Error|error:" "$build/build.log" | head -20
   echo "run: the testbench does not build, see $build/build.log"

@@ -9,6 +9,8 @@
 #include <set>
 #include <sstream>
 
+#include "case_commands.h"
+
 namespace tb {
 
 // clock model
@@ -346,6 +348,10 @@ bool Parser::parse_request(Line& line, Time time, size_t from, Action* action) {
       op.expect_value = true;
       op.value = uint32_t(value);
     }
+    if (rest.pairs.count("mask")) {
+      if (!parse_number(rest.pairs["mask"], &value)) return fail(line, "bad mask");
+      op.mask = uint32_t(value);
+    }
     action->kind = ActionKind::Request;
     action->ops.push_back(op);
     return true;
@@ -416,6 +422,7 @@ bool Parser::parse_request(Line& line, Time time, size_t from, Action* action) {
       action->kind = ActionKind::CheckCounters;
     } else if (kind == "histograms") {
       action->kind = ActionKind::CheckHistograms;
+      action->value = check.pairs.count("all") ? 1 : 0;
     } else if (kind == "bases") {
       action->kind = ActionKind::CheckBases;
     } else if (kind == "levels") {
@@ -452,6 +459,8 @@ bool Parser::parse_request(Line& line, Time time, size_t from, Action* action) {
 bool Parser::parse_at(Line& line) {
   Time time;
   if (line.words.size() < 3 || !parse_time(line.words[1], &time)) return fail(line, "bad time");
+  bool timed_ok = false;
+  if (parse_timed_command(scenario_, line.words, line.number, time, &timed_ok, &error_)) return timed_ok;
   if (line.words[2] == "tap") {
     int64_t tap;
     if (line.words.size() < 5 || !parse_number(line.words[3], &tap) || tap < 0 || tap > 7)
@@ -829,6 +838,8 @@ bool Parser::run(const std::string& path, std::string* error) {
     scenario_.tap_ppm[tap] = double(int64_t(clock_random() % 1801) - 900) / 10.0;
     scenario_.tap_phase[tap] = Time(clock_random() % 8000);
   }
+  scenario_.export_ppm = double(int64_t(clock_random() % 2001) - 1000) / 10.0;
+  scenario_.export_phase = Time(clock_random() % 8000);
 
   for (Line& line : lines) {
     const std::string& command = line.words[0];
@@ -895,7 +906,7 @@ bool Parser::run(const std::string& path, std::string* error) {
       ok = parse_equal(line);
     } else if (command == "after" || command == "during") {
       ok = parse_after(line);
-    } else {
+    } else if (!parse_case_command(scenario_, line.words, line.number, &ok, &error_)) {
       ok = fail(line, "unknown command " + command);
     }
     if (!ok) {
@@ -970,9 +981,10 @@ void Scenario::place() {
     for (int tap = 0; tap < 8; ++tap) {
       if (head[tap] >= queues[tap].size()) continue;
       int index = queues[tap][head[tap]];
+      int64_t lead = frames[index].preamble - 1;
       int64_t sfd_cycle = clocks[tap].cycle_at_or_after(frames[index].desired);
-      int64_t start = std::max(sfd_cycle - 7, next_free[tap]) + delay[index];
-      Time sfd = clocks[tap].rise(start + 7);
+      int64_t start = std::max(sfd_cycle - lead, next_free[tap]) + delay[index];
+      Time sfd = clocks[tap].rise(start + lead);
       if (sfd < best_sfd) {
         best_sfd = sfd;
         best = tap;
@@ -982,7 +994,7 @@ void Scenario::place() {
     if (best < 0) break;
     int index = queues[best][head[best]];
     TxFrame& frame = frames[index];
-    int64_t last_cycle = best_start + PREAMBLE + int64_t(frame.bytes.size()) - 1;
+    int64_t last_cycle = best_start + frame.preamble + int64_t(frame.bytes.size()) - 1;
 
     // generated traffic stays out of pauses, link outages and clock stops
     bool generated = frame.label == "traffic";
@@ -1015,7 +1027,7 @@ void Scenario::place() {
     frame.start_cycle = best_start;
     frame.sfd_time = best_sfd;
     frame.end_time = clocks[best].rise(last_cycle + 1);
-    next_free[best] = last_cycle + 1 + GAP;
+    next_free[best] = last_cycle + 1 + frame.gap;
     last_sfd[best] = best_sfd;
     last_group[best] = frame.equal_group;
     if (frame.first_ack) acknowledged[frame.order_ref] = true;

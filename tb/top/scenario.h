@@ -61,6 +61,8 @@ struct TxFrame {
   int block = -1;
   std::string label;
   int line = 0;
+  int preamble = PREAMBLE;  // bytes up to and including the start delimiter
+  int gap = GAP;
 
   // filled by placement and by the tap driver
   Time sfd_time = -1;
@@ -82,6 +84,7 @@ enum class ActionKind {
   CheckLevels,
   CheckBases,
   Raw,
+  Flip,
 };
 
 struct RegOp {
@@ -91,6 +94,7 @@ struct RegOp {
   int expect_status = -1;
   bool expect_value = false;
   uint32_t value = 0;
+  uint32_t mask = 0xFFFFFFFFu;
 };
 
 struct Action {
@@ -153,6 +157,11 @@ struct Scenario {
   int blocks = 0;
   ClockModel clocks[8];
   std::vector<SameLevelBlock> same_level_blocks;
+  double export_ppm = 0;
+  Time export_phase = 1234;
+  std::vector<Window> export_links;  // export link outages, tap -1
+  std::vector<Window> overflows;  // tap FIFOs that may drop frames
+  bool folding = false;
 
   bool load(const std::string& path, std::string* error);
   void place();

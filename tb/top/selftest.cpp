@@ -169,6 +169,26 @@ void test_model() {
             !repeat.process(ack(r, oga::FILL, 30)).has_record && !repeat.process(ack(r, oga::CANCEL, 30)).has_record;
   bool repeated = repeat.process(ack(r, oga::CANCEL, 30)).has_record && repeat.process(ack(r, oga::ACCEPT, 0)).has_record;
   check(ok && repeated, "fills are ordinary, a second CANCEL or ACCEPT is an exception");
+
+  // a flipped stored bit: PARITY and the quantity as read until a write repairs the level
+  oga::Model parity;
+  parity.clear_end(1, true);
+  oga::Message p = order(1, 9, 1, 5, 1, 12, 500);
+  parity.process(p);
+  parity.flip(1, 5, 12, 0, 4);
+  oga::Message look = order(1, 9, 2, 5, 1, 12, 5);
+  look.type = oga::NEW_IOC;
+  oga::Outcome seen = parity.process(look);
+  uint32_t word0, word1;
+  oga::level_words(parity.level(1, 5, 12), &word0, &word1);
+  bool stored_bad = !oga::level_parity_ok(word0, word1);
+  oga::Outcome added = parity.process(order(1, 9, 3, 5, 1, 12, 10));
+  oga::level_words(parity.level(1, 5, 12), &word0, &word1);
+  check(seen.position_status == oga::P_PARITY && seen.quantity_ahead == 484 && stored_bad &&
+            added.position_status == oga::P_PARITY && parity.level(1, 5, 12).quantity == 494 &&
+            oga::level_parity_ok(word0, word1) && parity.side_counter(1, oga::BK_PARITY) == 2,
+        "a flipped bit reads as PARITY with the quantity as read, counts, and an add repairs it");
+  check(!parity.flip(1, 5, 12, 1, 16), "the zero bit of word 1 cannot be flipped");
 }
 
 // receive driver and transmit monitor on their own, with a receiver and a transmitter written here

@@ -73,7 +73,11 @@ module sram_model #(
     if (edges > 2 && $time - last_edge < HOLD) fail("address or control hold", $sformatf("address or control changed %0t ps after the clock edge", $time - last_edge));
   end
 
-  always @(dq) last_data_change = $time;
+  // Edges of each bit, because Verilator does not schedule a block on any change of this resolved bus
+  genvar dq_bit;
+  for (dq_bit = 0; dq_bit < 18; dq_bit++) begin : dq_edges
+    always @(posedge dq[dq_bit] or negedge dq[dq_bit]) last_data_change = $time;
+  end
 
   // command pipeline, index 1 = sampled one edge ago
   reg read_1 = 1'b0, read_2 = 1'b0;
@@ -144,6 +148,14 @@ module sram_model #(
   export "DPI-C" function sram_peek;
   function int sram_peek(input int address);
     return int'(memory[address[18:0]]);
+  endfunction
+
+  // flip a stored bit, so that every read of the word fails its parity check until it is written
+  export "DPI-C" function sram_flip;
+  function void sram_flip(input int address, input int bit_index);
+    memory[address[18:0]][bit_index] = ~memory[address[18:0]][bit_index];
+    $display("%0t ps: sram %s: bit %0d of word 0x%05x flipped, now 0x%05x", $time, NAME, bit_index, address[18:0],
+             memory[address[18:0]]);
   endfunction
 
   export "DPI-C" function sram_poke;

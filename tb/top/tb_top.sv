@@ -15,7 +15,6 @@ module tb_top #(
   input [3:0] exp_rxd,
   input ref_10mhz,
   input pps_in,
-  input flash_miso,
   output exp_txc,
   output exp_txctl,
   output [3:0] exp_txd,
@@ -45,6 +44,7 @@ module tb_top #(
   wire [17:0] bid_sram_dq, ask_sram_dq;
   wire [17:0] bid_bus_value, ask_bus_value;
   wire [1:0] mdio;
+  wire flash_miso;
 
   // SRAM data buses, driven weakly by the models
   assign (weak0, weak1) bid_sram_dq = bid_bus_value;
@@ -53,6 +53,87 @@ module tb_top #(
   // MDIO pull-ups on the board
   pullup (mdio[0]);
   pullup (mdio[1]);
+
+  // PHY management on both buses: taps 0 to 3 and the export PHY on the left, taps 4 to 7 on the right
+  wire [1:0] phy_drive, phy_value;
+
+  mdio_phy #(.NAME("left"), .ADDRESSES(32'h0000010F)) mdio_left (
+    .mdc(mdc[0]), .mdio(mdio[0]), .master_drive(dut.mdio_oe[0]), .drive(phy_drive[0]), .value(phy_value[0])
+  );
+  mdio_phy #(.NAME("right"), .ADDRESSES(32'h000000F0)) mdio_right (
+    .mdc(mdc[1]), .mdio(mdio[1]), .master_drive(dut.mdio_oe[1]), .drive(phy_drive[1]), .value(phy_value[1])
+  );
+  assign mdio[0] = phy_drive[0] ? phy_value[0] : 1'bz;
+  assign mdio[1] = phy_drive[1] ? phy_value[1] : 1'bz;
+
+  // configuration flash, clocked through USRMCLK inside the top level
+  flash_model flash (.cs_n(flash_cs_n), .sck(dut.flash_sclk), .mosi(flash_mosi), .miso(flash_miso));
+
+  // Measure every low pulse of reboot_n after power-up.
+  longint reboot_start [$];
+  longint reboot_end [$];
+  time reboot_fall = 0;
+
+  always @(negedge reboot_n) if ($time > 5000000) reboot_fall = $time;
+  always @(posedge reboot_n)
+    if (reboot_fall > 0) begin
+      reboot_start.push_back(longint'(reboot_fall));
+      reboot_end.push_back(longint'($time));
+      reboot_fall = 0;
+    end
+
+  export "DPI-C" function reboot_pulses;
+  function int reboot_pulses();
+    return reboot_start.size();
+  endfunction
+
+  export "DPI-C" function reboot_pulse;
+  function longint reboot_pulse(input int index, input int which);
+    return which == 0 ? reboot_start[index] : reboot_end[index];
+  endfunction
+
+  // The PLL cell model on the export receive path measures its input period once and then runs free, so a
+  // drifting export clock would slide through the capture window. Once it has locked, its half period
+  // (vco_period times its CLKOP divider of 5, halved) is set every half cycle so that its rising edges stay
+  // on those of its input, as the device's PLL keeps them.
+  realtime export_rise = 0.0;
+  realtime export_period = 8000.0;
+  realtime pll_rise = 0.0;
+  realtime pll_half = 4000.0;
+  bit half_set = 0;
+  int steered = 0;
+  int slips = 0;
+
+  always @(posedge exp_rxc) begin
+    bit ready;
+    if (export_rise > 0.0) export_period = $realtime - export_rise;
+    export_rise = $realtime;
+    ready = half_set;
+    #2000;
+    if (steered > 2 && (pll_rise - export_rise > 2.0 || export_rise - pll_rise > 2.0)) slips = slips + 1;
+    if (ready) begin
+      realtime low;
+      low = export_rise + export_period - pll_rise - pll_half;
+      dut.clocks.lrc_pll.vco_period = low / 2.5;
+      steered = steered + 1;
+    end
+  end
+
+  always @(negedge exp_rxc) begin
+    #2000;
+    if (dut.clocks.lrc_pll.edges > 16) begin
+      pll_half = $floor(export_period / 2.0 + 0.5);
+      dut.clocks.lrc_pll.vco_period = pll_half / 2.5;
+      half_set = 1;
+    end
+  end
+
+  always @(posedge dut.clocks.exp_rx_clk) pll_rise = $realtime;
+
+  export "DPI-C" function export_clock_steering;
+  function int export_clock_steering(input int which);
+    return which == 0 ? steered : slips;
+  endfunction
 
   heifer_oga_top #(
     .SESSIONS(SESSIONS),

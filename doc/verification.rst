@@ -1289,4 +1289,4 @@ With ``PLANT_X`` the testbench overwrites the power-up value of the bid SRAM's c
     ...
     fourstate: FAIL, 3237 unknown output values
 
-Outputs are not checked while their domain is in reset. In that window both SRAM data buses are X from power-up to 227 ns, because the data drivers' enable comes through registers with neither a reset nor a power-up value (``drive_rise`` and ``drive_fall`` in ``rtl/sram_io.v``, and the write pipeline ``write_kind1`` and ``write_kind2`` in ``rtl/book_engine.v``). It becomes known once the first core cycles have flushed the pipeline. The gate-level smoke test shows the netlist driving both buses in that window.
+Outputs are not checked while their domain is in reset, except the SRAM data buses and their chip and write enables, which are checked from 1 ns after power-up because the SRAMs see them while the core is still in reset. The write pipeline of each book engine and the data drivers' enable in ``rtl/sram_io.v`` have power-up values for this reason. Without the power-up values of ``drive_rise`` and ``drive_fall`` the run fails at 0.001 µs with both buses unknown.

@@ -216,13 +216,25 @@ module tb_fourstate;
   integer unknowns = 0;
 
   task unknown;
-    input [8*16-1:0] name;
+    input [8*24-1:0] name;
     begin
       unknowns = unknowns + 1;
       if (unknowns <= 20)
         $display("fourstate: ERROR %0.3f us: %0s is unknown", $realtime / 1.0e6, name);
     end
   endtask
+
+  // The SRAM buses and their controls must be known from power-up, before any reset ends,
+  // because the SRAMs see them while the core is still in reset.
+  reg check_power = 1'b0;
+  initial #1000 check_power = 1'b1;
+
+  always @(check_power or bid_sram_dq or ask_sram_dq or bid_sram_ce_n or bid_sram_we_n or ask_sram_ce_n or ask_sram_we_n) begin
+    if (check_power && ^bid_sram_dq === 1'bx) unknown("bid_sram_dq power");
+    if (check_power && ^ask_sram_dq === 1'bx) unknown("ask_sram_dq power");
+    if (check_power && ^{bid_sram_ce_n, bid_sram_we_n, ask_sram_ce_n, ask_sram_we_n} === 1'bx)
+      unknown("sram_ce_we power");
+  end
 
   always @(check_device or phy_reset_n)
     if (check_device && ^phy_reset_n === 1'bx) unknown("phy_reset_n");

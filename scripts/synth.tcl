@@ -13,7 +13,7 @@ chparam -set SESSIONS $sessions heifer_oga_top
 
 # keep the register copies whose nets are marked keep, which opt_merge would otherwise fold into one
 hierarchy -top heifer_oga_top
-proc
+yosys proc
 setattr -set keep 1 a:keep %ci1 t:\$dff t:\$adff t:\$dffe t:\$adffe %u %u %u %i
 
 # map to the device

@@ -154,3 +154,8 @@ These budgets were recomputed and held: 11.905 M messages a second against 12.5 
      - serious
      - A down tap leaves the watermark 12 core cycles after it is declared down. Every message its receiver writes after the declaration reaches the merge within 7 cycles.
      - liveness unit test (write in flight at a link loss, ``leave_at_once`` fault)
+   * - 29
+     - Tap 2 is disabled through ``CONTROL`` in mid-traffic. Its ``TAP_DOWN`` event reports 0x10, but ``TAP_STATUS`` reads 0x1E0E, because the down reason also gathered the link down, wrong speed and receive reset that the design's own receive reset after the declaration causes.
+     - minor
+     - The down reason is taken when the tap is declared down and kept until it is up again, so the register and the event agree.
+     - top-level case ``tap_control``, liveness unit test

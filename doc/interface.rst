@@ -903,7 +903,7 @@ Tap t has a block of 16 registers at 0x000100 + 16 × t.
      - Description
    * - 0
      - ``TAP_STATUS``
-     - bit 0 up, bit 1 link, bit 2 speed 1000 Mb/s, bit 3 clock running, bit 4 receive domain in reset, bits 15:8 down reason as in ``TAP_DOWN``
+     - bit 0 up, bit 1 link, bit 2 speed 1000 Mb/s, bit 3 clock running, bit 4 receive domain in reset, bits 15:8 the down reason that the tap's last ``TAP_DOWN`` reported, zero while the tap is up
    * - 1
      - ``frames``
      - frames accepted

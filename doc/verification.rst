@@ -509,7 +509,7 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - every move done, no order lost
      - finding 16, long run
 
-The first-lock step (finding 13) needs PPS edges a second apart and is not simulated here. ``tap_control`` fails: while a tap is disabled through ``CONTROL``, its ``TAP_STATUS`` reads 0x1E0E rather than 0x100E. Its down reason holds bits 1 to 4, although its ``TAP_DOWN`` event reported 0x10 and the same register shows link, speed and clock present and the receive domain out of reset.
+The first-lock step (finding 13) needs PPS edges a second apart and is not simulated here. ``tap_control`` found that a disabled tap's ``TAP_STATUS`` read 0x1E0E rather than 0x100E, because the down reason gathered the link, speed and receive-reset bits that the design's own receive reset causes. The down reason is now the one that ``TAP_DOWN`` reported, and the case passes (review row 29).
 
 Case files
 ----------
@@ -593,12 +593,12 @@ The table ``tests/cases/faults/planted.tsv`` lists faults that are planted one a
    * - ``unit NAME``
      - ``bash tb/unit/NAME/run.sh``, in name order
      - files named in ``tb/unit/NAME/``, and every include file
+   * - ``tb smoke``, ``tb line_rate``, ``tb band_move_edge``, ``tb export_link_down``
+     - ``bash tb/top/run.sh --case NAME``
+     - ``rtl/``, ``tb/top/``, ``tb/sim/``, ``model/``, ``tests/cases/top/``
    * - ``synth``
      - ``make synth``, with the netlist checks at the end of ``scripts/synth.tcl``
      - ``rtl/``, ``scripts/synth.tcl``, ``scripts/stage.py``, ``Makefile``
-   * - ``tb smoke``, ``tb line_rate``, ``tb band_move_edge``
-     - ``bash tb/top/run.sh --case NAME``
-     - ``rtl/``, ``tb/top/``, ``tb/sim/``, ``model/``, ``tests/cases/top/``
 
 A check is not run for a row whose file it does not read, because it would give the unmodified copy's result. The run lists these checks under each row. Without this rule a row in the synthesis script would wait for all seven unit testbenches, which take about 21 minutes one after another. A unit testbench is taken to read a file when a file in its folder names it by path, by file name or, for Verilog, by module name. The rule is read from the text of the scripts and not traced, so a unit that reached a file by some other route would be left out for it. Packing and place and route are not among the checks, so a fault drawn in ``scripts/pnr.sh`` or in the Makefile's nextpnr options can only be caught by lint, the pin check, the flow checks or synthesis.
 

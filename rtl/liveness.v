@@ -121,6 +121,10 @@ module liveness #(
           reset_pulse[g] <= 1'b0;
         end
 
+      // The down reason is the one that TAP_DOWN reports, taken when the tap is declared
+      // down. Reasons seen afterwards are left out, because the receive reset that
+      // every down declaration gives also clears the in-band link and speed status.
+      //
       // The admission state survives a core reset, because the receivers
       // keep writing into their FIFOs while the core is held.
       //
@@ -148,7 +152,6 @@ module liveness #(
           if (leaving) begin
             health                  <= {HOLD_W{1'b0}};
             rx_enable[g]            <= 1'b0;
-            down_reason[8 * g +: 8] <= down_reason[8 * g +: 8] | {3'd0, reasons};
             leave_count             <= leave_count + 1'b1;
             if (leave_count == LEAVE_LAST) begin
               tap_in_watermark[g] <= 1'b0;
@@ -163,8 +166,6 @@ module liveness #(
               went_down[g]              <= 1'b1;
               down_reason[8 * g +: 8]   <= {3'd0, reasons};
               down_events[32 * g +: 32] <= down_events[32 * g +: 32] + 1'b1;
-            end else begin
-              down_reason[8 * g +: 8]   <= down_reason[8 * g +: 8] | {3'd0, reasons};
             end
           end else if (!tap_in_watermark[g]) begin
             if (health != HOLD_LAST) begin

@@ -798,7 +798,7 @@ def command_list(arguments):
 
 # Running the project's checks on planted copies
 
-TOP_CASES = ("smoke", "line_rate", "band_move_edge")
+TOP_CASES = ("smoke", "line_rate", "band_move_edge", "export_link_down")
 CHECK_TIMEOUT = 1800
 MINIMUM_ROWS = 3
 
@@ -851,13 +851,13 @@ def checks_for(relative):
     for unit in own + [unit for unit in units if unit not in own]:
         checks.append(Check("unit " + unit, ["bash", "tb/unit/%s/run.sh" % unit], unit in own))
 
-    reads = relative.startswith("rtl/") or relative in SYNTH_INPUTS
-    checks.append(Check("synth", ["make", "synth"], reads))
-
     # the top-level cases share one build folder, so they never run side by side in one copy
     reads = relative.startswith(("rtl/",) + TOP_INPUTS)
     for case in TOP_CASES:
         checks.append(Check("tb " + case, ["bash", "tb/top/run.sh", "--case", case, "--jobs", "1"], reads, group="tb"))
+
+    reads = relative.startswith("rtl/") or relative in SYNTH_INPUTS
+    checks.append(Check("synth", ["make", "synth"], reads))
     return checks
 
 

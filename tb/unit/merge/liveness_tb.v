@@ -370,7 +370,7 @@ module liveness_tb;
     find_event(`E_TAP_DOWN, 4'd3, events_before);
     check(found_event >= 0 && event_arg[found_event] == 64'h1, "TAP_DOWN event on tap 3 names the stopped clock");
     check(down_events[32 * 3 +: 32] == 1 && down_pulses == pulses_before + 1, "down counted once, one down pulse");
-    check(down_reason[8 * 3 +: 8] == 8'h09, "down reason shows the stopped clock and the receive reset");
+    check(down_reason[8 * 3 +: 8] == 8'h01, "down reason is the one TAP_DOWN reported, the stopped clock");
     check(tap_in_watermark == 8'hf7, "the other taps stay up");
     #(20000000);
     check(rx_reset_request[3], "receive reset held while the clock stays stopped");

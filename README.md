@@ -79,7 +79,6 @@ Figures below come from the runs named with them, on the commit given. `runs/` h
 - Line coverage is measured on the top-level cases only. The unit testbenches are not measured, and CI reports the figure without failing below 90%.
 - The top-level testbench does not simulate first lock (it needs PPS edges a second apart).
 - The testbench predicts stamps only to ±2 ticks, so time fields are compared with that tolerance and every other field bit for bit. It also probes the top level's reset nets to time its accesses around resets, takes the flash clock and the MDIO output enables from inside the top level, and sets the export PLL cell model's period every half cycle so that its output follows the drifting export receive clock.
-- While a tap is disabled through `CONTROL`, its `TAP_STATUS` down reason reads 0x1E (link, speed, receive reset and disable), although its `TAP_DOWN` event reports 0x10 and the same register shows link, speed and clock present and the receive domain out of reset. The top-level case `tap_control` fails on it.
 - In the equal-stamp case, start delimiters 4 ns apart on two taps got equal stamps in 59 of 60 pairs. Each tap quantizes R on its own receive clock, whose phase is fixed over the case, so this is expected, but it was not examined further.
 - An event waits for a slot without a record. A long enough run of records would overflow the 16-entry event queue, which is then counted in a loss record.
 - The models leave out the lag of each domain's copy of R, stamp widths and wrap, `CONTROL` disable, the hold time as a number, the other book side, parity, quantities above 3, band load mode and core reset.

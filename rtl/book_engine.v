@@ -7,6 +7,7 @@ module book_engine #(
 ) (
   input             core_clk,
   input             core_rst,
+  input             device_rst,
   input      [2:0]  slot_phase,
   input             slot_start,
 
@@ -419,10 +420,20 @@ module book_engine #(
 
   wire final_writes = (final_op == `B_ADD) | (final_op == `B_SUB) | (final_op == `B_LOAD);
 
-  // Band table
+  // Band table. The clear after a device reset also writes zero to every band base in its
+  // first 1,024 cycles, while moves and band register accesses wait for the clear.
+  reg  bases_clear;
+  wire bases_port = clear_writing & bases_clear & (clear_addr[18:10] == 9'd0);
+
+  always @(posedge core_clk or posedge device_rst)
+    if (device_rst)
+      bases_clear <= 1'b1;
+    else if (bases_port && clear_addr[9:0] == 10'd1023)
+      bases_clear <= 1'b0;
+
   wire move_port_read = move_state == MOVE_DRAIN;
   wire move_port_write = (move_state == MOVE_RUN) && (move_count == MOVE_END);
-  wire reg_port = (reg_state == REG_BAND) & ~move_port_read & ~move_port_write;
+  wire reg_port = (reg_state == REG_BAND) & ~move_port_read & ~move_port_write & ~bases_port;
   wire [31:0] band_port_rdata;
 
   band_table bands (
@@ -434,10 +445,10 @@ module book_engine #(
     .band_symbol_ok(band_symbol_ok),
     .band_in_band(band_in_band),
     .band_tick(band_tick),
-    .port_enable(move_port_read | move_port_write | reg_port),
-    .port_write(move_port_write | (reg_port & reg_write)),
-    .port_symbol((move_port_read | move_port_write) ? move_symbol : band_symbol),
-    .port_wdata(move_port_write ? move_target : band_value),
+    .port_enable(move_port_read | move_port_write | reg_port | bases_port),
+    .port_write(move_port_write | (reg_port & reg_write) | bases_port),
+    .port_symbol(bases_port ? clear_addr[9:0] : (move_port_read | move_port_write) ? move_symbol : band_symbol),
+    .port_wdata(bases_port ? 32'd0 : move_port_write ? move_target : band_value),
     .port_rdata(band_port_rdata)
   );
 

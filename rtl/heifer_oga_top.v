@@ -491,6 +491,7 @@ module heifer_oga_top #(
     book_engine #(.SIDE(0), .CLEAR_SYMBOLS(CLEAR_SYMBOLS)) bid_engine (
         .core_clk(core_clk),
         .core_rst(core_rst),
+        .device_rst(device_rst_core),
         .slot_phase(bid_slot_phase),
         .slot_start(bid_slot_phase == 3'd0),
         .req_quantity(ses_book_quantity),
@@ -537,6 +538,7 @@ module heifer_oga_top #(
     book_engine #(.SIDE(1), .CLEAR_SYMBOLS(CLEAR_SYMBOLS)) ask_engine (
         .core_clk(core_clk),
         .core_rst(core_rst),
+        .device_rst(device_rst_core),
         .slot_phase(ask_slot_phase),
         .slot_start(ask_slot_phase == 3'd0),
         .req_quantity(ses_book_quantity),

@@ -67,7 +67,7 @@ module book_fit_top (
   wire [17:0] sram_rdata;
 
   book_engine #(.SIDE(0)) engine (
-    .core_clk(core_clk), .core_rst(core_rst), .slot_phase(slot_phase), .slot_start(slot_start),
+    .core_clk(core_clk), .core_rst(core_rst), .device_rst(core_rst), .slot_phase(slot_phase), .slot_start(slot_start),
     .req_quantity(req_quantity), .next_req_op(req_op), .next_req_symbol(req_symbol), .next_req_tick(req_tick),
     .res_quantity(res_quantity), .res_pos_status(res_pos_status),
     .lookup_symbol(lookup_symbol), .lookup_price(lookup_price),

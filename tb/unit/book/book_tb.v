@@ -10,6 +10,7 @@ module book_tb;
 
   reg core_clk = 1'b0;
   reg core_rst = 1'b1;
+  reg device_rst = 1'b1;
   always #(HALF_PERIOD) core_clk = ~core_clk;
 
   // Slot counter, as the merge keeps it
@@ -91,7 +92,7 @@ module book_tb;
   generate
     for (side_index = 0; side_index < 2; side_index = side_index + 1) begin : sides
       book_engine #(.SIDE(side_index), .CLEAR_SYMBOLS(CLEAR_SYMBOLS)) engine (
-        .core_clk(core_clk), .core_rst(core_rst), .slot_phase(slot_phase), .slot_start(slot_start),
+        .core_clk(core_clk), .core_rst(core_rst), .device_rst(device_rst), .slot_phase(slot_phase), .slot_start(slot_start),
         .req_quantity(req_quantity[side_index]),
         .next_req_op(next_req_op[side_index]), .next_req_symbol(next_req_symbol), .next_req_tick(next_req_tick),
         .res_quantity(res_quantity[side_index]), .res_pos_status(res_pos_status[side_index]),
@@ -871,6 +872,7 @@ module book_tb;
     model_checking = 1'b1;
     @(posedge core_clk);
     core_rst <= 1'b0;
+    device_rst <= 1'b0;
     reset_slot = slot_number;
     @(negedge core_clk);
     check(!book_valid[0] && !book_valid[1], "book not valid during the power-up clear");
@@ -1266,6 +1268,43 @@ module book_tb;
     wait_clear(1, clear_events[1]);
     drain;
     check(book_incomplete[0] && book_incomplete[1], "incomplete after the clear that follows a reset");
+    for (i = 0; i < 4; i = i + 1) begin
+      send_tick(0, `B_ADD, i, 17, 10);
+      send_tick(1, `B_READ, i, 17, 0);
+    end
+    drain;
+    register_expect(24'h020000 + 1, ref_base[1], "band base of bid symbol 1 survives a core reset");
+    register_expect(24'h020400 + 2, ref_base[1024 + 2], "band base of ask symbol 2 survives a core reset");
+
+    // Device reset: the clear after it also zeroes every band base
+    section("device reset");
+    while (slot_phase != 3'd3) @(negedge core_clk);
+    #2.0 core_rst = 1'b1;
+    device_rst = 1'b1;
+    reset_slot = slot_number;
+    @(negedge core_clk);
+    @(posedge core_clk);
+    core_rst <= 1'b0;
+    device_rst <= 1'b0;
+    for (i = 0; i < 2048; i = i + 1)
+      ref_base[i] = 32'd0;
+    ref_book_incomplete[0] = 1'b1;
+    ref_book_incomplete[1] = 1'b1;
+    ref_confirm[0] = 1'b0;
+    ref_confirm[1] = 1'b0;
+    ref_updates[0] = 0; ref_updates[1] = 0;
+    ref_clamps[0] = 0; ref_clamps[1] = 0;
+    ref_moves[0] = 0; ref_moves[1] = 0;
+    ref_dropped[0] = 0; ref_dropped[1] = 0;
+    ref_parity_errors[0] = 0; ref_parity_errors[1] = 0;
+    ref_clears[0] = 0; ref_clears[1] = 0;
+    last_write_slot[0] = -10; last_write_slot[1] = -10;
+    wait_clear(0, clear_events[0]);
+    wait_clear(1, clear_events[1]);
+    drain;
+    register_expect(24'h020000 + 1, 32'd0, "band base of bid symbol 1 is zero after a device reset");
+    register_expect(24'h020400 + 2, 32'd0, "band base of ask symbol 2 is zero after a device reset");
+    register_expect(24'h0203FF, 32'd0, "band base of bid symbol 1023 is zero after a device reset");
     for (i = 0; i < 4; i = i + 1) begin
       send_tick(0, `B_ADD, i, 17, 10);
       send_tick(1, `B_READ, i, 17, 0);

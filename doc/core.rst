@@ -197,7 +197,7 @@ A move request holds the merge at the first slot in which it has no message read
 Record stage
 ------------
 
-The record FIFO crosses from core_clk to stamp_clk and holds 512 records in four 512 × 36 block RAMs. The batcher fills one batch buffer while the other is on the wire, so the FIFO only has to cover the time in which both buffers are taken. The longest such time is a full batch on the wire (1,490 bytes with preamble and gap, 11.9 µs) followed by the largest register response (32 operations, 330 bytes on the wire, 2.6 µs), 14.5 µs in all. At the core's peak of one record a slot (12.5 M a second) that is 182 records, of which the free batch buffer takes 88, so the FIFO holds at most 94. When it holds more than 384 records (the high mark), which only a sustained excess of exceptions can cause, exception records are folded into per-gateway counts. When it falls below 128 (the low mark), a summary record carries the counts.
+The record FIFO crosses from core_clk to stamp_clk and holds 512 records in eight block RAMs, each used as 1,024 × 18 with the records in its lower half. It reads them through their output registers, as the batcher and the export transmitter read their buffers (see :doc:`timing`). The batcher fills one batch buffer while the other is on the wire, so the FIFO only has to cover the time in which both buffers are taken. The longest such time is a full batch on the wire (1,490 bytes with preamble and gap, 11.9 µs) followed by the largest register response (32 operations, 330 bytes on the wire, 2.6 µs), 14.5 µs in all. At the core's peak of one record a slot (12.5 M a second) that is 182 records, of which the free batch buffer takes 88, so the FIFO holds at most 94. When it holds more than 384 records (the high mark), which only a sustained excess of exceptions can cause, exception records are folded into per-gateway counts. When it falls below 128 (the low mark), a summary record carries the counts.
 
 Export bandwidth
 ~~~~~~~~~~~~~~~~

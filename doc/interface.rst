@@ -149,9 +149,29 @@ The time base counts 8 ns ticks in a 48-bit raw count R on the stamp clock. Disc
 
 The offset is stepped once, at first lock, so that T at a PPS edge is a whole number of seconds (the seconds count is loaded through ``TIME_SECONDS``). After first lock the offset changes only at raw counts whose low 12 bits are zero, by −1, 0 or +1 tick each time. That corrects up to ±244 ppm of frequency error and keeps the phase within one tick of the PPS in steady state. The core keeps the last 16 steps, so every stamp up to 16 × 4,096 ticks (524 µs) old converts exactly. The worst age of a message at the record stage is 330 µs (see :doc:`core`).
 
-First lock needs discipline enabled (``TIME_CONTROL`` bit 0), holdover not forced and the 10 MHz present. It takes effect 256 ticks after the PPS edge and sends a ``TIME_LOCKED`` event. ``TIME_SECONDS`` can be written only before first lock (afterwards a write answers ``BUSY``), and after lock it advances at every PPS. At each PPS the loop sets its rate, in steps a second, to the negative sum of the frequency error and the phase error, limited to ±30,517 steps (±244 ppm), and spreads the steps evenly over the 4,096-tick boundaries of the second.
+First lock needs discipline enabled (``TIME_CONTROL`` bit 0), holdover not forced, the 10 MHz present and no ``TIME_SECONDS`` write being converted. The PPS edge that finds these conditions arms first lock. The step takes effect 256 ticks after that edge and sends a ``TIME_LOCKED`` event. After lock ``TIME_SECONDS`` advances at every PPS. At each PPS the loop sets its rate, in steps a second, to the negative sum of the frequency error and the phase error, limited to ±30,517 steps (±244 ppm), and spreads the steps evenly over the 4,096-tick boundaries of the second.
 
-Holdover exists only after first lock. When the 10 MHz has no edge for 1 µs (125 cycles), or the PPS has no edge for 1.1 s, or ``TIME_CONTROL`` bit 1 forces it, the loop holds its measured rate and enters holdover. Holdover ends at the second PPS edge of an interval with both references present and no force. A stamp-domain reset of a locked time base keeps R, the offset and the rate, and the time base then stays in holdover until a full PPS second has been seen.
+A ``TIME_SECONDS`` write is accepted only before first lock, and the first-lock step uses the value written last. The time base converts the value into ticks in the 33 stamp cycles after it decides the write. A PPS edge seen while a write is decided or converted does not arm first lock, so the next PPS edge locks with the written value. A write decided in any cycle after an edge that armed first lock answers ``BUSY`` and changes nothing, during the 256-tick lock delay as well as after lock.
+
+The boundary is exact to the stamp cycle. Let P be R in the cycle in which the PPS pad rose. The time base sees the edge in the cycle in which R is P + 2. It decides a register write in the second cycle in which the write is presented to it, and W is R in that cycle.
+
+.. list-table:: ``TIME_SECONDS`` write near the first-lock PPS edge
+   :header-rows: 1
+
+   * - Decided at
+     - Answer
+     - First lock
+   * - W ≤ P − 32
+     - done
+     - at this edge, with the written value
+   * - P − 31 ≤ W ≤ P + 2
+     - done
+     - at the next PPS edge, with the written value
+   * - W ≥ P + 3, when this edge armed first lock
+     - ``BUSY``
+     - at this edge, with the value written before
+
+Holdover exists only after first lock. When the 10 MHz has no edge for 1 µs (125 cycles), or the PPS has no edge for 1.1 s, or ``TIME_CONTROL`` bit 1 forces it, or bit 0 disables the discipline, the loop holds its measured rate and enters holdover. While the discipline is disabled the offset is not stepped at all, apart from a step already decided for the next boundary, so T advances with R. Holdover ends at the second PPS edge of an interval with both references present, no force and the discipline enabled. A stamp-domain reset of a locked time base keeps R, the offset and the rate, and the time base then stays in holdover until a full PPS second has been seen. A reset of a time base that was not in holdover therefore gives a ``HOLDOVER_ENTER`` event with argument 0 and, once the second has been seen, a ``HOLDOVER_EXIT`` event.
 
 .. list-table:: Time status (2 bits in every record)
    :header-rows: 1
@@ -167,7 +187,7 @@ Holdover exists only after first lock. When the 10 MHz has no edge for 1 µs (12
      - before first lock. T equals R plus zero, and a record stamped before the first-lock step keeps this status even if it leaves after it
    * - 2
      - ``HOLDOVER``
-     - a reference is missing, the last rate is held
+     - a reference is missing, holdover is forced or the discipline is disabled. The last rate is held, except while the discipline is disabled
    * - 3
      - reserved
      -
@@ -506,7 +526,7 @@ The widths add up to 4 + 8 + 4 + 48 + 64 = 128.
    * - 0x11
      - ``HOLDOVER_ENTER``
      - 0
-     - bit 0 10 MHz missing, bit 1 PPS missing
+     - bit 0 10 MHz missing, bit 1 PPS missing. Both bits are 0 when holdover is forced, when the discipline is disabled and after a stamp-domain reset
    * - 0x12
      - ``HOLDOVER_EXIT``
      - 0

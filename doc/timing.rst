@@ -23,6 +23,35 @@ Each unit is placed and routed alone with ``--out-of-context`` and must reach ab
 
 The full-size results of each run are recorded under ``runs/``.
 
+Stamp domain
+------------
+
+A DP16KD block RAM read without its output register takes 5.05 ns from the clock edge to its data, which leaves little of a 6 ns period for routing. Every block RAM read in the stamp domain (the record FIFO, the batch buffers, the transmitter's response buffer and the register response FIFO) therefore passes the block RAM's output register, at the cost of one more cycle of read latency. Yosys does not map the output register, so ``rtl/registered_ram.v`` instantiates the DP16KD cells in its synthesis part, which Yosys reads because it defines ``SYNTHESIS`` itself. Simulation and lint read the behavioural part. The cells run as 1,024 × 18 or 2,048 × 9 only, because for the 36-bit mode Yosys's memory mapping and nextpnr's PDPW16KD conversion put the two data halves on opposite outputs. The record FIFO therefore takes eight block RAMs. The export unit tests compare both parts with an array, the cells through a DP16KD model written from Yosys's own port mapping, and check that each unit of the record path reads all its block RAMs through the output register.
+
+The register path is pipelined as well, because register answers are not urgent. The time base registers an access with its address decoded in two halves, selects within each group of four registers into a register in the next cycle and answers in the third. The batcher answers its record counters in the same three steps. No register of either register slave then has more than three logic levels in front of it, which the time base and export unit tests check on the synthesized netlist with ``tb/unit/timebase/logic_depth.py``. The time base also prepares the offset one step either way in the cycle before it is needed. That is valid because a step is taken only at a boundary while locked, and then the offset last changed at the boundary before, and the time base testbench asserts it at every step. The register response FIFO reserves a place in a four-byte queue for every byte it fetches, so its fetch decision never waits for the transmitter, whose pop request comes from its own registers.
+
+.. list-table:: Stamp-domain out-of-context checks
+   :header-rows: 1
+
+   * - Unit
+     - Script
+     - Clocks and floors
+   * - ``timebase``
+     - ``tb/unit/timebase/timing.sh``
+     - stamp 167 MHz
+   * - ``record_fifo``
+     - ``tb/unit/export_tx/pnr.sh``
+     - stamp 167 MHz, core 100 MHz
+   * - ``batcher``, ``export_tx``
+     - ``tb/unit/export_tx/pnr.sh``
+     - stamp 167 MHz
+   * - ``regs_response_fifo``, ``regs_handshake``
+     - ``tb/unit/regs/run.sh``
+     - read or destination side 167 MHz, management side 34 MHz
+   * - ``regbus``
+     - ``tb/unit/regs/run.sh``
+     - stamp 125 MHz, because the stamp side of ``reg_bridge`` inside it reaches only about 158 MHz in this context
+
 Floorplan
 ---------
 

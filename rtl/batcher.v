@@ -28,7 +28,7 @@ module batcher #(
   input             batch_done,
   input             word_read,
   input  [8:0]      word_address,
-  output reg [31:0] word_data,
+  output [31:0]     word_data,
 
   // record counters
   input             sreg_valid,
@@ -171,9 +171,10 @@ module batcher #(
       hold_off <= action != A_NONE || (writing && word == 2'd3);
     end
 
+  // The cause is sampled every cycle, so in the cycle of a mark it is the
+  // cause seen by the decision.
   always @(posedge stamp_clk)
-    if (idle && decision == A_MARK)
-      mark_cause <= {!run, !link_up};
+    mark_cause <= {!run, !link_up};
 
   assign rec_pop = action == A_TAKE || action == A_DRAIN;
 
@@ -191,11 +192,9 @@ module batcher #(
   assign batch_time     = close_time[send_half];
   assign batch_status   = close_status[send_half];
 
-  // Batch buffer, 88 x 4 words a half. It is kept as two halves of 16 bits,
-  // one block RAM each, so that no multiplexer follows the slow block RAM
-  // output. A half is never read while it is written, so no bypass is needed.
-  (* no_rw_check *) reg [15:0] buffer_high [0:1023];
-  (* no_rw_check *) reg [15:0] buffer_low [0:1023];
+  // Batch buffer, 88 x 4 words a half, in two block RAMs whose output
+  // registers give the word two cycles after word_read. A half is never read
+  // while it is written, so no bypass is needed.
   reg [31:0] write_word;
 
   always @*
@@ -206,17 +205,12 @@ module batcher #(
       default: write_word = record[31:0];
     endcase
 
-  always @(posedge stamp_clk)
-    if (writing) begin
-      buffer_high[{fill_half, fill_count, word}] <= write_word[31:16];
-      buffer_low[{fill_half, fill_count, word}]  <= write_word[15:0];
-    end
-
-  always @(posedge stamp_clk)
-    if (word_read) begin
-      word_data[31:16] <= buffer_high[{send_half, word_address}];
-      word_data[15:0]  <= buffer_low[{send_half, word_address}];
-    end
+  registered_ram #(.WIDTH(32), .ADDRESS_BITS(10)) buffer (
+    .write_clk(stamp_clk), .write_enable(writing), .write_address({fill_half, fill_count, word}),
+    .write_data(write_word),
+    .read_clk(stamp_clk), .read_enable(word_read), .read_address({send_half, word_address}),
+    .read_data(word_data)
+  );
 
   // keep the record and the close time
   always @(posedge stamp_clk) begin
@@ -432,23 +426,25 @@ module batcher #(
       end
     end
 
-  // answer 0x000400 to 0x00040A
-  wire       address_hit = sreg_addr[23:4] == 20'h00040 && sreg_addr[3:0] <= 4'd10;
-  reg        answered;
-  reg [31:0] counter_value;
+  // Register slave for 0x000400 to 0x00040A. The access is registered with
+  // its address decoded in two halves, each group of four counters is
+  // selected into a register in the next cycle, and the answer is chosen
+  // from the groups in the third. The access stays presented until the
+  // answer, so it is taken once.
+  reg        bus_valid;
+  reg        bus_hit_high;
+  reg        bus_hit_low;
+  reg        bus_write;
+  reg [3:0]  bus_select;
+  reg        access_active;
+  reg        decided;
+  reg        decided_write;
+  reg [1:0]  decided_group;
+  reg [31:0] group_0;
+  reg [31:0] group_1;
+  reg [31:0] group_2;
 
-  always @*
-    case (sreg_addr[3:0])
-      4'd0, 4'd1, 4'd2, 4'd3, 4'd4: counter_value = sent[sreg_addr[2:0]];
-      4'd5:    counter_value = lost[0];
-      4'd6:    counter_value = lost[1];
-      4'd7:    counter_value = lost[2];
-      4'd8:    counter_value = lost[3];
-      4'd9:    counter_value = lost[4];
-      default: counter_value = batches;
-    endcase
-
-  assign sreg_hit = address_hit;
+  assign sreg_hit = sreg_addr[23:4] == 20'h00040 && sreg_addr[3:0] <= 4'd10;
 
   /* verilator lint_off UNUSEDSIGNAL */
   wire unused_write_data = ^sreg_wdata;
@@ -456,21 +452,64 @@ module batcher #(
 
   always @(posedge stamp_clk or posedge device_rst)
     if (device_rst) begin
-      sreg_done  <= 1'b0;
-      sreg_rdata <= 32'd0;
-      sreg_error <= 2'd0;
-      answered   <= 1'b0;
+      bus_valid     <= 1'b0;
+      bus_hit_high  <= 1'b0;
+      bus_hit_low   <= 1'b0;
+      bus_write     <= 1'b0;
+      bus_select    <= 4'd0;
+      access_active <= 1'b0;
     end else begin
-      sreg_done  <= 1'b0;
-      sreg_rdata <= 32'd0;
-      sreg_error <= 2'd0;
-      answered   <= sreg_done;
-      if (sreg_valid && address_hit && !sreg_done && !answered) begin
-        sreg_done <= 1'b1;
-        if (sreg_write)
-          sreg_error <= 2'd1;
-        else
-          sreg_rdata <= counter_value;
+      bus_valid     <= sreg_valid;
+      bus_hit_high  <= sreg_addr[23:12] == 12'h000;
+      bus_hit_low   <= sreg_addr[11:4] == 8'h40 && sreg_addr[3:0] <= 4'd10;
+      bus_write     <= sreg_write;
+      bus_select    <= sreg_addr[3:0];
+      access_active <= bus_valid && (access_active || (bus_hit_high && bus_hit_low));
+    end
+
+  wire access_taken = bus_valid && bus_hit_high && bus_hit_low && !access_active;
+
+  // select within each group
+  always @(posedge stamp_clk)
+    if (access_taken) begin
+      case (bus_select[1:0])
+        2'd0:    group_0 <= sent[0];
+        2'd1:    group_0 <= sent[1];
+        2'd2:    group_0 <= sent[2];
+        default: group_0 <= sent[3];
+      endcase
+      case (bus_select[1:0])
+        2'd0:    group_1 <= sent[4];
+        2'd1:    group_1 <= lost[0];
+        2'd2:    group_1 <= lost[1];
+        default: group_1 <= lost[2];
+      endcase
+      case (bus_select[1:0])
+        2'd0:    group_2 <= lost[3];
+        2'd1:    group_2 <= lost[4];
+        default: group_2 <= batches;
+      endcase
+    end
+
+  // answer, a write as no such register
+  always @(posedge stamp_clk or posedge device_rst)
+    if (device_rst) begin
+      decided       <= 1'b0;
+      decided_write <= 1'b0;
+      decided_group <= 2'd0;
+      sreg_done     <= 1'b0;
+      sreg_rdata    <= 32'd0;
+      sreg_error    <= 2'd0;
+    end else begin
+      decided <= access_taken;
+      if (access_taken) begin
+        decided_write <= bus_write;
+        decided_group <= bus_select[3:2];
       end
+      sreg_done  <= decided;
+      sreg_error <= decided && decided_write ? 2'd1 : 2'd0;
+      sreg_rdata <= !decided || decided_write ? 32'd0 :
+                    decided_group == 2'd0 ? group_0 :
+                    decided_group == 2'd1 ? group_1 : group_2;
     end
 endmodule

@@ -50,7 +50,6 @@ module export_tx (
   output [1:0]      sreg_error
 );
   localparam integer RESPONSE_LOG2  = 11;
-  localparam integer RESPONSE_BYTES = 1 << RESPONSE_LOG2;
 
   // bring the link state and the stamp reset onto stamp_clk
   wire link_up;
@@ -92,8 +91,6 @@ module export_tx (
   // because the response FIFO is filled at the management clock and would
   // run dry in the middle of a frame. A frame shorter than an Ethernet
   // header, or longer than the buffer, is dropped.
-  (* no_rw_check *) reg [7:0] response [0:RESPONSE_BYTES-1];
-
   reg                     copy_valid;
   reg                     copy_last;
   reg [7:0]               copy_data;
@@ -104,19 +101,15 @@ module export_tx (
   reg                     response_short;
   reg                     response_release;
 
-  wire copy_byte = run && !response_ready && rsp_valid && !(copy_valid && copy_last);
-
-  assign rsp_pop = copy_byte;
+  // The pop request comes from registers alone and the FIFO ignores it while
+  // it has no byte, so the FIFO's read logic never waits for this side.
+  assign rsp_pop = run && !response_ready && !(copy_valid && copy_last);
 
   // take each byte into a register first
   always @(posedge stamp_clk) begin
     copy_data <= rsp_byte;
     copy_last <= rsp_last;
   end
-
-  always @(posedge stamp_clk)
-    if (copy_valid && !copy_overflow)
-      response[copy_address] <= copy_data;
 
   always @(posedge stamp_clk or posedge device_rst)
     if (device_rst) begin
@@ -127,7 +120,7 @@ module export_tx (
       response_before_last <= {RESPONSE_LOG2{1'b0}};
       response_short       <= 1'b0;
     end else begin
-      copy_valid <= copy_byte;
+      copy_valid <= rsp_pop && rsp_valid;
       if (response_release)
         response_ready <= 1'b0;
       if (copy_valid) begin
@@ -230,22 +223,24 @@ module export_tx (
     16'h4F47, 8'h01, {1'b0, frame_count}, frame_sequence, {6'd0, frame_status}, 8'h00, frame_time
   };
 
-  // Block RAM outputs land in a register of their own first, which the
-  // placer can put next to the block RAM. Response bytes are therefore read
-  // three cycles ahead and record words one word ahead.
-  reg [RESPONSE_LOG2-1:0] response_address;
-  reg [7:0]               response_read;
-  reg [7:0]               response_land;
-  reg [7:0]               response_byte;
-  reg [31:0]              word_land;
-  reg [31:0]              record_word;
+  // Block RAM reads pass the output register of the block RAM and one more
+  // register. Response bytes are therefore read three cycles ahead and
+  // record words one word ahead.
+  reg  [RESPONSE_LOG2-1:0] response_address;
+  wire [7:0]               response_read;
+  reg  [7:0]               response_byte;
+  reg  [31:0]              record_word;
+
+  registered_ram #(.WIDTH(8), .ADDRESS_BITS(RESPONSE_LOG2)) response (
+    .write_clk(stamp_clk), .write_enable(copy_valid && !copy_overflow), .write_address(copy_address),
+    .write_data(copy_data),
+    .read_clk(stamp_clk), .read_enable(1'b1), .read_address(response_address),
+    .read_data(response_read)
+  );
 
   always @(posedge stamp_clk) begin
-    response_read <= response[response_address];
-    response_land <= response_read;
-    response_byte <= response_land;
-    word_land     <= word_data;
-    record_word   <= word_land;
+    response_byte <= response_read;
+    record_word   <= word_data;
   end
 
   // pick the byte of this cycle

@@ -22,75 +22,163 @@ module record_fifo #(
   output [127:0] rec_head,
   input          rec_pop
 );
-  wire [9:0]   write_level;
-  wire [9:0]   read_level;
-  wire         fifo_valid;
-  wire [127:0] fifo_data;
-  reg          fifo_take;
+  // The block RAMs use their output register, which the tools only reach by
+  // instantiation. The pointers therefore live here rather than in async_fifo.
+  wire         write_accept;
+  wire         fetch;
+  wire [127:0] read_data;
+  reg  [9:0]   write_pointer;
+  reg  [9:0]   read_pointer;
+  reg  [9:0]   write_gray;
+  reg  [9:0]   read_gray;
 
-  async_fifo #(.WIDTH(128), .DEPTH_LOG2(9)) records (
-    .ptr_rst(device_rst),
-    .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(rec_write), .wr_data(rec_data),
-    .wr_full(rec_full), .wr_count(write_level),
-    .rd_clk(stamp_clk), .rd_rst(1'b0), .rd_en(fifo_take), .rd_valid(fifo_valid),
-    .rd_data(fifo_data), .rd_count(read_level)
+  reg          available;
+
+  registered_ram #(.WIDTH(128), .ADDRESS_BITS(9)) records (
+    .write_clk(core_clk), .write_enable(write_accept), .write_address(write_pointer[8:0]),
+    .write_data(rec_data),
+    .read_clk(stamp_clk), .read_enable(available), .read_address(read_pointer[8:0]),
+    .read_data(read_data)
   );
 
-  // The block RAM output is too slow to feed logic at the stamp clock. A
-  // word taken from the FIFO lands in a register of its own, next to the
-  // block RAM, and then waits in one of two entries. The take request is a
-  // register, so it is made only while the landing register and the entries
-  // hold at most one word. Only this request reads the FIFO, and it stops
-  // while the stamp domain is in reset.
-  wire         halted;
-  reg  [1:0]   held;
-  reg          landed;
-  reg  [127:0] land;
-  reg  [127:0] entry_0;
-  reg  [127:0] entry_1;
-  reg          entry_write;
-  reg          entry_read;
-  wire         arrive    = fifo_take && fifo_valid;
-  wire         leave     = rec_pop && held != 2'd0;
-  wire [1:0]   held_next = held + {1'b0, landed} - {1'b0, leave};
+  // pointer resets in each domain
+  wire write_pointer_rst;
+  wire read_pointer_rst;
 
-  always @(posedge stamp_clk or posedge device_rst)
-    if (device_rst) begin
-      held        <= 2'd0;
-      landed      <= 1'b0;
-      fifo_take   <= 1'b0;
-      entry_write <= 1'b0;
-      entry_read  <= 1'b0;
+  cdc_reset write_pointer_reset (.clk(core_clk), .rst_in(device_rst), .rst_out(write_pointer_rst));
+  cdc_reset read_pointer_reset (.clk(stamp_clk), .rst_in(device_rst), .rst_out(read_pointer_rst));
+
+  // A core reset holds the write port two cycles after it asserts, so that
+  // its asynchronous assertion cannot split a pointer update, and until its
+  // synchronous release.
+  wire core_rst_seen;
+
+  cdc_sync #(.RESET_VALUE(1'b1)) core_reset_sync (
+    .clk(core_clk), .rst(write_pointer_rst), .d(core_rst), .q(core_rst_seen)
+  );
+
+  wire write_hold = core_rst && core_rst_seen;
+
+  // write side
+  reg  [9:0] read_seen;
+  reg        full;
+  wire [9:0] write_next = write_pointer + 1'b1;
+  wire [9:0] write_next_gray;
+  wire [9:0] read_gray_sync;
+  wire [9:0] read_sync;
+
+  assign write_accept = rec_write && !full && !write_hold;
+  assign rec_full     = full;
+
+  // Full is registered against the read pointer as it was one cycle
+  // earlier. A late read pointer can only make the FIFO look fuller.
+  wire full_now  = write_pointer[9] != read_seen[9] && write_pointer[8:0] == read_seen[8:0];
+  wire full_next = write_next[9] != read_seen[9] && write_next[8:0] == read_seen[8:0];
+
+  bin2gray #(.WIDTH(10)) write_encode (.binary(write_next), .gray(write_next_gray));
+
+  cdc_sync #(.WIDTH(10)) read_crossing (
+    .clk(core_clk), .rst(write_pointer_rst), .d(read_gray), .q(read_gray_sync)
+  );
+  gray2bin #(.WIDTH(10)) read_decode (.gray(read_gray_sync), .binary(read_sync));
+
+  always @(posedge core_clk or posedge write_pointer_rst)
+    if (write_pointer_rst) begin
+      write_pointer <= 10'd0;
+      write_gray    <= 10'd0;
+      read_seen     <= 10'd0;
+      full          <= 1'b0;
     end else begin
-      held        <= held_next;
-      landed      <= arrive;
-      entry_write <= entry_write ^ landed;
-      entry_read  <= entry_read ^ leave;
-      fifo_take   <= {1'b0, held_next} + {2'b00, arrive} < 3'd2 && !halted;
+      read_seen <= read_sync;
+      full      <= write_accept ? full_next : full_now;
+      if (write_accept) begin
+        write_pointer <= write_next;
+        write_gray    <= write_next_gray;
+      end
     end
+
+  // compare the level with the marks
+  wire [9:0] write_level = write_pointer - read_seen;
+
+  always @(posedge core_clk) begin
+    rec_level_high <= write_level > HIGH_MARK[9:0];
+    rec_level_low  <= write_level < LOW_MARK[9:0];
+  end
+
+  // The read pointer counts the words fetched from the block RAM. A word is
+  // read out of the array as its address is taken, so the writer may reuse
+  // the place from then on. Fetches stop while the stamp domain is in reset.
+  // The block RAMs read whenever a word is available, which is registered
+  // against the next read pointer, so no decision travels to them. A word read
+  // but not fetched is read again.
+  wire       halted;
+  reg  [9:0] write_seen;
+  wire [9:0] read_next = read_pointer + 1'b1;
+  wire [9:0] read_next_gray;
+  wire [9:0] write_gray_sync;
+  wire [9:0] write_sync;
 
   cdc_sync #(.RESET_VALUE(1'b1)) stamp_reset_sync (
     .clk(stamp_clk), .rst(device_rst), .d(stamp_rst), .q(halted)
   );
 
+  bin2gray #(.WIDTH(10)) read_encode (.binary(read_next), .gray(read_next_gray));
+
+  cdc_sync #(.WIDTH(10)) write_crossing (
+    .clk(stamp_clk), .rst(read_pointer_rst), .d(write_gray), .q(write_gray_sync)
+  );
+  gray2bin #(.WIDTH(10)) write_decode (.gray(write_gray_sync), .binary(write_sync));
+
+  // Two entries hold the words on their way to the batcher. A fetch reserves
+  // an entry, so a word leaving the output register always finds one free.
+  reg  [1:0]   reserved;
+  reg  [1:0]   held;
+  reg  [1:0]   arriving;
+  reg          entry_write;
+  reg          entry_read;
+  reg  [127:0] entry_0;
+  reg  [127:0] entry_1;
+  wire         leave = rec_pop && held != 2'd0;
+
+  assign fetch = available && reserved != 2'd2 && !halted;
+
+  always @(posedge stamp_clk or posedge read_pointer_rst)
+    if (read_pointer_rst) begin
+      read_pointer <= 10'd0;
+      read_gray    <= 10'd0;
+      write_seen   <= 10'd0;
+      available    <= 1'b0;
+    end else begin
+      write_seen <= write_sync;
+      available  <= write_seen != (fetch ? read_next : read_pointer);
+      if (fetch) begin
+        read_pointer <= read_next;
+        read_gray    <= read_next_gray;
+      end
+    end
+
+  always @(posedge stamp_clk or posedge device_rst)
+    if (device_rst) begin
+      reserved    <= 2'd0;
+      held        <= 2'd0;
+      arriving    <= 2'd0;
+      entry_write <= 1'b0;
+      entry_read  <= 1'b0;
+    end else begin
+      arriving    <= {arriving[0], fetch};
+      reserved    <= reserved + {1'b0, fetch} - {1'b0, leave};
+      held        <= held + {1'b0, arriving[1]} - {1'b0, leave};
+      entry_write <= entry_write ^ arriving[1];
+      entry_read  <= entry_read ^ leave;
+    end
+
   always @(posedge stamp_clk) begin
-    land <= fifo_data;
-    if (landed && !entry_write)
-      entry_0 <= land;
-    if (landed && entry_write)
-      entry_1 <= land;
+    if (arriving[1] && !entry_write)
+      entry_0 <= read_data;
+    if (arriving[1] && entry_write)
+      entry_1 <= read_data;
   end
 
   assign rec_valid = held != 2'd0;
   assign rec_head  = entry_read ? entry_1 : entry_0;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire unused_level = ^read_level;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // compare the level with the marks
-  always @(posedge core_clk) begin
-    rec_level_high <= write_level > HIGH_MARK[9:0];
-    rec_level_low  <= write_level < LOW_MARK[9:0];
-  end
 endmodule

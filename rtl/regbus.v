@@ -666,8 +666,8 @@ endmodule
 // visible to the reader only when its last byte is written: the writer then
 // records its length and steps a Gray-coded frame count, so the transmitter
 // never starts a frame that is not complete and the count changes by one at a
-// time. The reader fetches one byte ahead into fabric registers, so the block
-// RAM output drives no logic.
+// time. The reader fetches ahead through the block RAM's output register into
+// a queue of four bytes.
 module regs_response_fifo #(
     parameter integer ADDR_W = 10
 ) (
@@ -708,10 +708,12 @@ module regs_response_fifo #(
             frame_binary[bit_index] = ^(value >> bit_index);
     endfunction
 
-    reg [7:0] bytes [0:(1 << ADDR_W) - 1];
     reg [8:0] lengths [0:31];
 
+    reg  [ADDR_W:0] fetch;
     reg  [ADDR_W:0] fetched_gray;
+    wire            fetch_now;
+    wire [7:0]      ram_byte;
 
     // write side
     reg  [ADDR_W:0] work;
@@ -731,8 +733,10 @@ module regs_response_fifo #(
 
     assign free = DEPTH - (work - fetched_w);
 
-    always @(posedge wr_clk)
-        if (wr_enable) bytes[work[ADDR_W-1:0]] <= wr_data;
+    registered_ram #(.WIDTH(8), .ADDRESS_BITS(ADDR_W)) bytes (
+        .write_clk(wr_clk), .write_enable(wr_enable), .write_address(work[ADDR_W-1:0]), .write_data(wr_data),
+        .read_clk(rd_clk), .read_enable(fetch_now), .read_address(fetch[ADDR_W-1:0]), .read_data(ram_byte)
+    );
 
     wire [8:0] frame_length = work[8:0] - frame_start[8:0];
 
@@ -758,98 +762,97 @@ module regs_response_fifo #(
         end
 
     // read side
-    reg  [ADDR_W:0] fetch;
-    reg  [5:0]      frames_fetched;
-    reg  [5:0]      frames_r;
-    reg  [8:0]      remaining;
-    reg  [7:0]      ram_byte;
-    reg             in_flight;
-    reg             in_flight_last;
-    reg  [7:0]      head_byte;
-    reg             head_last;
-    reg             head_valid;
-    reg  [7:0]      spare_byte;
-    reg             spare_last;
-    reg             spare_valid;
-    reg             mid_frame;
-    wire [5:0]      frames_gray_r;
-    wire            hold;
+    reg  [5:0]  frames_fetched;
+    reg  [5:0]  frames_r;
+    reg         frame_ready;
+    reg  [8:0]  next_length;
+    reg  [8:0]  remaining;
+    reg         at_frame_start;
+    reg         fresh;
+    reg  [1:0]  arriving;
+    reg  [1:0]  arriving_last;
+    reg  [2:0]  reserved;
+    reg  [2:0]  held;
+    reg  [1:0]  write_index;
+    reg  [1:0]  read_index;
+    reg  [8:0]  queue [0:3];
+    reg         mid_frame;
+    wire [5:0]  frames_gray_r;
+    wire        hold;
 
     regs_sync #(.WIDTH(6)) frame_count_sync (.clk(rd_clk), .rst(rd_rst), .d(frames_gray), .q(frames_gray_r));
     regs_sync #(.RESET_VALUE(1'b1)) hold_sync (.clk(rd_clk), .rst(rd_rst), .d(rd_hold), .q(hold));
 
+    // The frame count, the length of the next frame and whether it is
+    // visible are registered, so they lag a new frame by a cycle. The cycle
+    // after a frame begins therefore never begins another.
     always @(posedge rd_clk or posedge rd_rst)
-        if (rd_rst) frames_r <= 6'd0;
-        else frames_r <= frame_binary(frames_gray_r);
+        if (rd_rst) begin
+            frames_r <= 6'd0;
+            frame_ready <= 1'b0;
+            next_length <= 9'd0;
+        end else begin
+            frames_r <= frame_binary(frames_gray_r);
+            frame_ready <= frames_fetched != frames_r;
+            next_length <= lengths[frames_fetched[4:0]];
+        end
 
-    assign rd_valid = head_valid && !hold;
-    assign rd_data = {head_last, head_byte};
+    assign rd_valid = held != 3'd0 && !hold;
+    assign rd_data = queue[read_index];
 
-    wire       drain = hold && mid_frame && head_valid;
-    wire       advance = (rd_pop && rd_valid) || drain;
-    wire [1:0] occupancy = {1'b0, head_valid} + {1'b0, spare_valid} + {1'b0, in_flight};
-    wire       room = occupancy < 2'd2 || (occupancy == 2'd2 && advance);
-    wire       new_frame = remaining == 9'd0;
-    wire [8:0] next_length = lengths[frames_fetched[4:0]];
-    wire       fetch_now = room && (!new_frame || frames_fetched != frames_r);
+    wire drain = hold && mid_frame && held != 3'd0;
+    wire advance = (rd_pop && rd_valid) || drain;
+    wire fetch_last = at_frame_start ? next_length == 9'd1 : remaining == 9'd1;
 
-    always @(posedge rd_clk)
-        if (fetch_now) ram_byte <= bytes[fetch[ADDR_W-1:0]];
+    // A fetch reserves a place in the queue, so it never waits for a pop.
+    assign fetch_now = !reserved[2] && (!at_frame_start || (frame_ready && !fresh));
 
-    // fetch within visible frames, one byte ahead of the output registers
+    // fetch within visible frames
     always @(posedge rd_clk or posedge rd_rst)
         if (rd_rst) begin
             fetch <= {(ADDR_W + 1){1'b0}};
             fetched_gray <= {(ADDR_W + 1){1'b0}};
             frames_fetched <= 6'd0;
             remaining <= 9'd0;
-            in_flight <= 1'b0;
-            in_flight_last <= 1'b0;
+            at_frame_start <= 1'b1;
+            fresh <= 1'b0;
+            arriving <= 2'd0;
+            arriving_last <= 2'd0;
         end else begin
-            in_flight <= fetch_now;
+            fresh <= fetch_now && at_frame_start;
+            arriving <= {arriving[0], fetch_now};
+            arriving_last <= {arriving_last[0], fetch_last};
             if (fetch_now) begin
                 fetch <= fetch + 1'b1;
                 fetched_gray <= to_gray(fetch + 1'b1);
-                if (new_frame) begin
+                at_frame_start <= fetch_last;
+                if (at_frame_start) begin
                     frames_fetched <= frames_fetched + 6'd1;
                     remaining <= next_length - 9'd1;
-                    in_flight_last <= next_length == 9'd1;
                 end else begin
                     remaining <= remaining - 9'd1;
-                    in_flight_last <= remaining == 9'd1;
                 end
             end
         end
 
-    // output register and its spare, then discard the rest of a frame cut by a stamp-domain reset
+    // queue the bytes, then discard the rest of a frame cut by a stamp-domain reset
+    always @(posedge rd_clk)
+        if (arriving[1]) queue[write_index] <= {arriving_last[1], ram_byte};
+
     always @(posedge rd_clk or posedge rd_rst)
         if (rd_rst) begin
-            head_byte <= 8'd0;
-            head_last <= 1'b0;
-            head_valid <= 1'b0;
-            spare_byte <= 8'd0;
-            spare_last <= 1'b0;
-            spare_valid <= 1'b0;
+            reserved <= 3'd0;
+            held <= 3'd0;
+            write_index <= 2'd0;
+            read_index <= 2'd0;
             mid_frame <= 1'b0;
         end else begin
-            if (advance) mid_frame <= !head_last;
-            if (advance || !head_valid) begin
-                if (spare_valid) begin
-                    head_byte <= spare_byte;
-                    head_last <= spare_last;
-                    head_valid <= 1'b1;
-                    spare_byte <= ram_byte;
-                    spare_last <= in_flight_last;
-                    spare_valid <= in_flight;
-                end else begin
-                    head_byte <= ram_byte;
-                    head_last <= in_flight_last;
-                    head_valid <= in_flight;
-                end
-            end else if (in_flight) begin
-                spare_byte <= ram_byte;
-                spare_last <= in_flight_last;
-                spare_valid <= 1'b1;
+            reserved <= reserved + {2'd0, fetch_now} - {2'd0, advance};
+            held <= held + {2'd0, arriving[1]} - {2'd0, advance};
+            if (arriving[1]) write_index <= write_index + 2'd1;
+            if (advance) begin
+                read_index <= read_index + 2'd1;
+                mid_frame <= !rd_data[8];
             end
         end
 endmodule

@@ -60,6 +60,7 @@ module timebase #(
   localparam [2:0] A_TIME_SECONDS    = 3'd4;
   localparam [2:0] A_FREQUENCY_ERROR = 3'd5;
   localparam [2:0] A_PHASE_ERROR     = 3'd6;
+  localparam [2:0] A_TIME_CONTROL    = 3'd7;
 
   // The discipline loop restarts on either reset. R, T, the offset, the lock
   // and the rate belong to the device reset alone.
@@ -73,6 +74,8 @@ module timebase #(
   // State kept across a stamp-domain reset
   reg  [47:0]        raw_count;
   reg  [47:0]        offset_ahead;
+  reg  [47:0]        offset_up;
+  reg  [47:0]        offset_down;
   reg  [35:0]        upcoming;
   reg  [101:0]       prefix;
   reg  [1:0]         pending;
@@ -203,9 +206,9 @@ module timebase #(
   reg  [47:0] multiply_addend;
   reg  [31:0] multiply_bits;
   reg         multiply_running;
-  reg         seconds_load;
+  wire        seconds_load;
+  reg  [31:0] bus_data;
   reg         seconds_write;
-  reg  [31:0] seconds_value;
   reg         second_step;
   wire        multiply_busy = multiply_running || seconds_write;
 
@@ -230,24 +233,29 @@ module timebase #(
   reg  signed [15:0] rate_part;
   reg  [47:0]        behind;
   reg                behind_far;
+  reg                boundary_due;
   reg                at_boundary;
   reg                at_strobe;
 
-  wire lock_allowed  = enable && !force_holdover && !ref_missing && !multiply_busy;
-  reg  lock_ready;
-  wire lock_arm      = pps_stage[1] && lock_ready;
+  // A PPS edge arms first lock only while no TIME_SECONDS write is being
+  // converted, and a write decided in the same cycle as the edge wins. From
+  // an arming edge on, writes are refused.
+  wire lock_allowed  = enable && !force_holdover && !ref_missing && !multiply_busy && !seconds_load;
+  reg  lock_claimed;
+  wire lock_arming   = pps_rise && !lock_claimed && !lock_known && lock_allowed;
+  wire lock_arm      = pps_stage[1] && lock_claimed && !lock_known;
   reg  lock_apply;
   wire tracking      = locked && !hold;
   wire rate_update   = pps_stage[5] && pps_measured && tracking && enable;
   wire second_missed = at_strobe && locked && pps_stage == 6'd0 && behind_far;
-  wire second_passed = (pps_stage[1] && (locked || lock_ready)) || second_missed;
+  wire second_passed = lock_arm || (pps_stage[1] && locked) || second_missed;
   wire phase_fits    = phase_diff[47:31] == 17'h00000 || phase_diff[47:31] == 17'h1ffff;
 
   always @(posedge stamp_clk or posedge loop_rst)
     if (loop_rst) begin
       pps_stage         <= 6'd0;
       pps_measured      <= 1'b0;
-      lock_ready        <= 1'b0;
+      lock_claimed      <= 1'b0;
       pps_raw           <= 48'd0;
       pps_time          <= 48'd0;
       phase_diff        <= 48'd0;
@@ -288,7 +296,8 @@ module timebase #(
       end
 
       // compare with the whole second
-      lock_ready <= !lock_known && lock_allowed;
+      if (lock_arming)
+        lock_claimed <= 1'b1;
       if (pps_stage[0]) begin
         phase_diff  <= pps_time - second_time;
         lock_offset   <= second_time - pps_raw;
@@ -317,7 +326,9 @@ module timebase #(
     end
 
   // Holdover. The losses are registered, and the PPS edge is taken one
-  // cycle late to line up with them.
+  // cycle late to line up with them. Disabling the discipline after lock
+  // counts as a forced holdover, so the status never claims a discipline
+  // that is off.
   reg  ref_lost;
   reg  pps_lost;
   reg  force_lost;
@@ -337,7 +348,7 @@ module timebase #(
     end else begin
       ref_lost   <= ref_missing && !ref_rise;
       pps_lost   <= pps_missing && !pps_rise;
-      force_lost <= force_holdover;
+      force_lost <= force_holdover || !enable;
       pps_edge   <= pps_rise;
 
       if (lock_arm) begin
@@ -379,12 +390,15 @@ module timebase #(
   always @(posedge stamp_clk or posedge device_rst)
     if (device_rst) begin
       raw_count    <= 48'd0;
+      boundary_due <= 1'b0;
       at_boundary  <= 1'b0;
       at_strobe    <= 1'b0;
       raw_gray     <= 48'd0;
       stamp24_gray <= 24'd0;
       time_now     <= 48'd0;
       offset_ahead <= 48'd0;
+      offset_up    <= 48'd1;
+      offset_down  <= 48'hffffffffffff;
       upcoming     <= 36'd1;
       prefix       <= 102'd0;
       pending      <= 2'b00;
@@ -406,7 +420,8 @@ module timebase #(
       steered      <= 1'b0;
     end else begin
       raw_count    <= raw_next;
-      at_boundary  <= raw_count[11:0] == 12'hffe;
+      boundary_due <= raw_count[11:0] == 12'hffd;
+      at_boundary  <= boundary_due;
       at_strobe    <= raw_count[11:0] == 12'h7ff;
       raw_gray     <= raw_next ^ (raw_next >> 1);
       stamp24_gray <= raw_next[23:0] ^ (raw_next[23:0] >> 1);
@@ -432,6 +447,12 @@ module timebase #(
                          next_step == 2'b11 ? step_below : step_keep;
       end
 
+      // The offset one step either way is prepared a cycle ahead. A boundary
+      // steps only while locked, when the offset last changed at the boundary
+      // before, 4,096 cycles earlier.
+      offset_up   <= offset_ahead + 1'b1;
+      offset_down <= offset_ahead - 1'b1;
+
       // step the offset once at first lock
       if (lock_arm) begin
         lock_known   <= 1'b1;
@@ -443,8 +464,10 @@ module timebase #(
         if (lock_known && lock_wait != 9'd0)
           lock_wait <= lock_wait - 1'b1;
         lock_apply <= lock_known && !locked && lock_wait == 9'd1;
-        if (boundary)
-          offset_ahead <= offset_ahead + {{46{next_step[1]}}, next_step};
+        if (boundary && next_step == 2'b01)
+          offset_ahead <= offset_up;
+        else if (boundary && next_step == 2'b11)
+          offset_ahead <= offset_down;
       end
 
       if (lock_apply) begin
@@ -455,7 +478,7 @@ module timebase #(
       end
 
       // T advances by 2, 1 or 0 at a boundary, as the pending step says
-      time_step <= raw_count[11:0] != 12'hffe ? 2'd1 :
+      time_step <= !boundary_due ? 2'd1 :
                    pending == 2'b01 ? 2'd2 :
                    pending == 2'b11 ? 2'd0 : 2'd1;
 
@@ -472,7 +495,6 @@ module timebase #(
       seconds          <= 32'd0;
       second_time      <= 48'd0;
       seconds_write    <= 1'b0;
-      seconds_value    <= 32'd0;
       second_step      <= 1'b0;
       multiply_running <= 1'b0;
       multiply_left    <= 6'd0;
@@ -480,16 +502,15 @@ module timebase #(
       multiply_bits    <= 32'd0;
     end else begin
       seconds_write <= seconds_load;
-      seconds_value <= sreg_wdata;
       second_step   <= second_passed;
 
       if (seconds_write) begin
-        seconds          <= seconds_value;
+        seconds          <= bus_data;
         second_time      <= 48'd0;
         multiply_running <= 1'b1;
         multiply_left    <= 6'd32;
         multiply_addend  <= SECOND;
-        multiply_bits    <= seconds_value;
+        multiply_bits    <= bus_data;
       end else if (multiply_running) begin
         if (multiply_bits[0])
           second_time <= second_time + multiply_addend;
@@ -518,73 +539,123 @@ module timebase #(
                      prefix, offset_ahead, upcoming};
     end
 
-  // register slave
+  // Register slave. The access is registered with its address decoded in
+  // two halves in its first cycle, decided in the second, where each group
+  // of four registers is selected into a register, and answered in the
+  // third. The access stays presented until the answer, so it is taken once.
+  reg        bus_valid;
+  reg        bus_hit_high;
+  reg        bus_hit_low;
+  reg        bus_write;
+  reg        bus_seconds;
+  reg [2:0]  bus_select;
+  reg        access_active;
+  reg        decided;
+  reg        decided_high;
+  reg [1:0]  decided_error;
+  reg [31:0] group_low;
+  reg [31:0] group_high;
   reg [15:0] time_high_latch;
   reg [47:0] raw_latch;
 
   assign sreg_hit = sreg_addr[23:3] == 21'h4;
 
-  wire answer = sreg_valid && sreg_hit && !sreg_done;
-
-  always @(*) begin
-    seconds_load = answer && sreg_write && sreg_addr[2:0] == A_TIME_SECONDS &&
-                   !lock_known && !multiply_busy;
-  end
-
   always @(posedge stamp_clk or posedge loop_rst)
     if (loop_rst) begin
-      sreg_done       <= 1'b0;
-      sreg_rdata      <= 32'd0;
-      sreg_error      <= 2'd0;
+      bus_valid    <= 1'b0;
+      bus_hit_high <= 1'b0;
+      bus_hit_low  <= 1'b0;
+      bus_write    <= 1'b0;
+      bus_seconds  <= 1'b0;
+      bus_select   <= 3'd0;
+      bus_data     <= 32'd0;
+    end else begin
+      bus_valid    <= sreg_valid;
+      bus_hit_high <= sreg_addr[23:12] == 12'h000;
+      bus_hit_low  <= sreg_addr[11:3] == 9'h004;
+      bus_write    <= sreg_write;
+      bus_seconds  <= sreg_write && sreg_addr[2:0] == A_TIME_SECONDS;
+      bus_select   <= sreg_addr[2:0];
+      bus_data     <= sreg_wdata;
+    end
+
+  wire bus_hit      = bus_hit_high && bus_hit_low;
+  wire access_taken = bus_valid && bus_hit && !access_active;
+
+  always @(posedge stamp_clk or posedge loop_rst)
+    if (loop_rst)
+      access_active <= 1'b0;
+    else
+      access_active <= bus_valid && (access_active || bus_hit);
+
+  // TIME_SECONDS is taken only before first lock, because the offset is
+  // stepped once.
+  wire seconds_refused = lock_claimed || lock_known;
+
+  assign seconds_load = access_taken && bus_seconds && !seconds_refused;
+
+  // select within each group, latch T and R on a TIME_LOW read
+  always @(posedge stamp_clk or posedge loop_rst)
+    if (loop_rst) begin
+      decided         <= 1'b0;
+      decided_high    <= 1'b0;
+      decided_error   <= 2'd0;
+      group_low       <= 32'd0;
+      group_high      <= 32'd0;
       time_high_latch <= 16'd0;
       raw_latch       <= 48'd0;
       enable          <= 1'b1;
       force_holdover  <= 1'b0;
     end else begin
-      sreg_done  <= answer;
+      decided <= access_taken;
+      if (access_taken) begin
+        decided_high <= bus_select[2];
+        if (bus_write) begin
+          group_low  <= 32'd0;
+          group_high <= 32'd0;
+        end else begin
+          case (bus_select[1:0])
+            A_TIME_LOW[1:0]:  group_low <= time_now[31:0];
+            A_TIME_HIGH[1:0]: group_low <= {16'd0, time_high_latch};
+            A_RAW_LOW[1:0]:   group_low <= raw_latch[31:0];
+            A_RAW_HIGH[1:0]:  group_low <= {16'd0, raw_latch[47:32]};
+          endcase
+          case (bus_select[1:0])
+            A_TIME_SECONDS[1:0]:    group_high <= seconds;
+            A_FREQUENCY_ERROR[1:0]: group_high <= frequency_error;
+            A_PHASE_ERROR[1:0]:     group_high <= phase_error;
+            A_TIME_CONTROL[1:0]:    group_high <= {30'd0, force_holdover, enable};
+          endcase
+        end
+
+        if (!bus_write && bus_select == A_TIME_LOW) begin
+          time_high_latch <= time_now[47:32];
+          raw_latch       <= raw_count;
+        end
+
+        if (!bus_write || bus_select == A_TIME_CONTROL)
+          decided_error <= 2'd0;
+        else if (bus_seconds)
+          decided_error <= seconds_refused ? 2'd2 : 2'd0;
+        else
+          decided_error <= 2'd1;
+
+        if (bus_write && bus_select == A_TIME_CONTROL) begin
+          enable         <= bus_data[0];
+          force_holdover <= bus_data[1];
+        end
+      end
+    end
+
+  // answer
+  always @(posedge stamp_clk or posedge loop_rst)
+    if (loop_rst) begin
+      sreg_done  <= 1'b0;
       sreg_rdata <= 32'd0;
       sreg_error <= 2'd0;
-      if (answer) begin
-        case (sreg_addr[2:0])
-          A_TIME_LOW:
-            if (sreg_write) begin
-              sreg_error <= 2'd1;
-            end else begin
-              sreg_rdata      <= time_now[31:0];
-              time_high_latch <= time_now[47:32];
-              raw_latch       <= raw_count;
-            end
-          A_TIME_HIGH:
-            if (sreg_write) sreg_error <= 2'd1;
-            else            sreg_rdata <= {16'd0, time_high_latch};
-          A_RAW_LOW:
-            if (sreg_write) sreg_error <= 2'd1;
-            else            sreg_rdata <= raw_latch[31:0];
-          A_RAW_HIGH:
-            if (sreg_write) sreg_error <= 2'd1;
-            else            sreg_rdata <= {16'd0, raw_latch[47:32]};
-
-          // The seconds count is taken only before first lock, because the
-          // offset is stepped once.
-          A_TIME_SECONDS:
-            if (!sreg_write)         sreg_rdata <= seconds;
-            else if (!seconds_load)  sreg_error <= 2'd2;
-            else                     sreg_rdata <= sreg_wdata;
-          A_FREQUENCY_ERROR:
-            if (sreg_write) sreg_error <= 2'd1;
-            else            sreg_rdata <= frequency_error;
-          A_PHASE_ERROR:
-            if (sreg_write) sreg_error <= 2'd1;
-            else            sreg_rdata <= phase_error;
-          default: // TIME_CONTROL
-            if (sreg_write) begin
-              enable         <= sreg_wdata[0];
-              force_holdover <= sreg_wdata[1];
-              sreg_rdata     <= {30'd0, sreg_wdata[1:0]};
-            end else begin
-              sreg_rdata <= {30'd0, force_holdover, enable};
-            end
-        endcase
-      end
+    end else begin
+      sreg_done  <= decided;
+      sreg_rdata <= !decided ? 32'd0 : decided_high ? group_high : group_low;
+      sreg_error <= decided ? decided_error : 2'd0;
     end
 endmodule

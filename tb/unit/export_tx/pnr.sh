@@ -11,18 +11,25 @@ failed=0
 # files and clock targets of each unit
 declare -A files=(
   [record_stage]="rtl/record_stage.v rtl/cdc_sync.v"
-  [record_fifo]="rtl/record_fifo.v rtl/async_fifo.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v"
-  [export_tx]="rtl/export_tx.v rtl/batcher.v rtl/crc32_d8.v rtl/cdc_sync.v"
+  [record_fifo]="rtl/record_fifo.v rtl/registered_ram.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v"
+  [batcher]="rtl/batcher.v rtl/registered_ram.v"
+  [export_tx]="rtl/export_tx.v rtl/batcher.v rtl/registered_ram.v rtl/crc32_d8.v rtl/cdc_sync.v"
 )
 declare -A clocks=(
   [record_stage]="core_clk:100"
   [record_fifo]="core_clk:100 stamp_clk:167"
+  [batcher]="stamp_clk:167"
   [export_tx]="stamp_clk:167"
 )
 
-units=${*:-record_stage record_fifo export_tx}
+units=${*:-record_stage record_fifo batcher export_tx}
 for unit in $units; do
   echo "pnr: $unit"
+  if [ -z "${files[$unit]+set}" ]; then
+    echo "FAIL: $unit is not a unit of this script"
+    failed=$((failed + 1))
+    continue
+  fi
   yosys -q -l "$out/$unit.yosys.log" -p "read_verilog -Irtl ${files[$unit]}; synth_ecp5 -top $unit -nowidelut -json $out/$unit.json" > /dev/null 2>&1
   if [ $? -ne 0 ]; then
     echo "FAIL: $unit synthesis, see $out/$unit.yosys.log"
@@ -36,12 +43,8 @@ for unit in $units; do
     echo "ctx.addClock(\"${clock%%:*}\", ${clock##*:})" >> "$out/$unit.clocks.py"
   done
 
-  # the record FIFO's landing register sits next to its block RAMs
-  place=()
-  [ "$unit" = record_fifo ] && place=(--pre-place tb/unit/export_tx/landing_region.py)
-
   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 1 --seed 1 \
-    --json "$out/$unit.json" --pre-pack "$out/$unit.clocks.py" "${place[@]}" --timing-allow-fail \
+    --json "$out/$unit.json" --pre-pack "$out/$unit.clocks.py" --timing-allow-fail \
     --report "$out/$unit.report.json" --log "$out/$unit.nextpnr.log" > /dev/null 2>&1
   if [ $? -ne 0 ]; then
     echo "FAIL: $unit place and route, see $out/$unit.nextpnr.log"

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
 out=build/export_tx
 here=tb/unit/export_tx
-mkdir -p "$out/lint" "$out/synth" "$out/sim" "$out/bad"
+mkdir -p "$out/lint" "$out/synth" "$out/sim" "$out/bad" "$out/ram"
 passed=0
 failed=0
 
@@ -21,12 +21,13 @@ done
 declare -A files=(
   [crc32_d8]="rtl/crc32_d8.v"
   [record_stage]="rtl/record_stage.v rtl/cdc_sync.v"
-  [record_fifo]="rtl/record_fifo.v rtl/async_fifo.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v"
-  [batcher]="rtl/batcher.v"
-  [export_tx]="rtl/export_tx.v rtl/batcher.v rtl/crc32_d8.v rtl/cdc_sync.v"
+  [registered_ram]="rtl/registered_ram.v"
+  [record_fifo]="rtl/record_fifo.v rtl/registered_ram.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v"
+  [batcher]="rtl/batcher.v rtl/registered_ram.v"
+  [export_tx]="rtl/export_tx.v rtl/batcher.v rtl/registered_ram.v rtl/crc32_d8.v rtl/cdc_sync.v"
   [rgmii_tx_io]="rtl/rgmii_tx_io.v"
 )
-units="crc32_d8 record_stage record_fifo batcher export_tx rgmii_tx_io"
+units="crc32_d8 record_stage registered_ram record_fifo batcher export_tx rgmii_tx_io"
 
 # lint
 for unit in $units; do
@@ -55,8 +56,94 @@ for unit in $units; do
   fi
 done
 
+# Every block RAM of the record path is read through its output register.
+# Yosys defines SYNTHESIS itself, so the same check must fail on the inferred
+# memory that -nosynthesis leaves.
+declare -A registered=([record_fifo]=8 [batcher]=2 [export_tx]=3)
+outreg_check() {
+  local unit=$1 defines=$2 log=$3
+  yosys -q -l "$log" -p "read_verilog $defines -Irtl ${files[$unit]}; synth_ecp5 -top $unit -nowidelut;
+    select -assert-count ${registered[$unit]} t:DP16KD;
+    select -assert-count ${registered[$unit]} t:DP16KD r:REGMODE_B=OUTREG %i" > /dev/null 2>&1
+}
+for unit in record_fifo batcher export_tx; do
+  if outreg_check $unit "" "$out/synth/$unit.outreg.log"; then
+    pass "$unit reads its ${registered[$unit]} block RAMs through the output register"
+  else
+    fail "$unit block RAMs without the output register, see $out/synth/$unit.outreg.log"
+  fi
+done
+if outreg_check batcher -nosynthesis "$out/synth/batcher.inferred.log"; then
+  fail "output register check passed the inferred batch buffer"
+else
+  pass "output register check rejects the inferred batch buffer"
+fi
+
+# at most three logic levels in front of every register of the batcher's register slave
+if yosys -q -l "$out/synth/batcher.depth.log" -p "read_verilog -Irtl ${files[batcher]};
+     synth_ecp5 -top batcher -nowidelut -json $out/synth/batcher.json" > /dev/null 2>&1 &&
+   python3 tb/unit/timebase/logic_depth.py "$out/synth/batcher.json" --top batcher \
+     --file rtl/batcher.v --after "// Register slave" --limit 3 > "$out/synth/batcher.depth" 2>&1; then
+  pass "batcher register slave within three logic levels"
+else
+  fail "batcher register slave logic levels, see $out/synth/batcher.depth"
+fi
+grep -E '^(PASS|FAIL)  ' "$out/synth/batcher.depth"
+
+# the registered RAM against an array, as behaviour and as DP16KD cells
+echo "simulation: registered_ram"
+ram_test() {
+  local name=$1 log=$out/ram/$1.log
+  shift
+  if ! iverilog -g2005 -Irtl -o "$out/ram/$name.vvp" "$@" > "$out/ram/$name.compile.log" 2>&1; then
+    echo "registered_ram $name does not compile" > "$log"
+    return 1
+  fi
+  timeout 300 vvp -n "$out/ram/$name.vvp" > "$log" 2>&1
+  grep -qE '^[0-9]+ passed, 0 failed$' "$log"
+}
+ram_files="$here/tb_registered_ram.v rtl/registered_ram.v"
+ram_test behaviour $ram_files
+status=$?
+grep -E '^(PASS|FAIL)  ' "$out/ram/behaviour.log"
+if [ $status -eq 0 ]; then
+  pass "registered_ram behaviour reads as specified"
+else
+  fail "registered_ram behaviour, see $out/ram/behaviour.log"
+fi
+ram_test cells -DSYNTHESIS $ram_files "$here/dp16kd_model.v"
+status=$?
+grep -E '^(PASS|FAIL)  ' "$out/ram/cells.log"
+if [ $status -eq 0 ]; then
+  pass "registered_ram DP16KD cells read as specified"
+else
+  fail "registered_ram DP16KD cells, see $out/ram/cells.log"
+fi
+
+# the same test must reject cells without the output register and a shifted address
+for fault in "no_output_register|.REGMODE_B(\"OUTREG\")|.REGMODE_B(\"NOREG\")" \
+             "address_shifted|assign address_b = {read_word[9:0], 4'b0000};|assign address_b = {1'b0, read_word[9:0], 3'b000};"; do
+  IFS='|' read -r name original replacement <<< "$fault"
+  mkdir -p "$out/ram/$name"
+  if ! python3 - rtl/registered_ram.v "$out/ram/$name/registered_ram.v" "$original" "$replacement" <<'PY'
+import sys
+source, target, original, replacement = sys.argv[1:5]
+text = open(source).read()
+if text.count(original) != 1:
+    sys.exit(1)
+open(target, "w").write(text.replace(original, replacement))
+PY
+  then
+    fail "registered_ram fault $name could not be planted"
+  elif ram_test "$name" -DSYNTHESIS "$here/tb_registered_ram.v" "$out/ram/$name/registered_ram.v" "$here/dp16kd_model.v"; then
+    fail "registered_ram test passed the planted fault $name"
+  else
+    pass "registered_ram test rejects the planted fault $name"
+  fi
+done
+
 # testbench
-rtl="rtl/record_stage.v rtl/record_fifo.v rtl/async_fifo.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v
+rtl="rtl/record_stage.v rtl/record_fifo.v rtl/registered_ram.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v
      rtl/export_tx.v rtl/batcher.v rtl/crc32_d8.v rtl/rgmii_tx_io.v tb/sim/ecp5_prims.v"
 if iverilog -g2005 -Irtl -o "$out/sim/tb.vvp" "$here/tb_export_tx.v" $rtl > "$out/sim/compile.log" 2>&1; then
   pass "testbench compiled"

@@ -423,7 +423,9 @@ module tb_export_tx;
     end
   endtask
 
-  // a response frame, delivered a byte every five stamp cycles
+  // A response frame, delivered a byte every five stamp cycles. Each byte
+  // appears just after a clock edge, so that no flop samples it in the
+  // edge's own time step.
   task automatic queue_response;
     input integer length;
     input [15:0]  ether_type;
@@ -432,6 +434,7 @@ module tb_export_tx;
     begin
       for (position = 0; position < length; position = position + 1) begin
         repeat (5) @(posedge stamp_clk);
+        #1;
         if (position < 6)
           value = HOST_MAC >> (8 * (5 - position));
         else if (position < 12)

@@ -8,7 +8,7 @@ OUT=build/regs
 HERE=tb/unit/regs
 CASES=tests/cases/regs
 PRIMS=tb/sim/ecp5_prims.v
-RTL="rtl/regs_cdc.v rtl/export_rx.v rtl/reg_bridge.v rtl/flash_spi.v rtl/mdio_master.v rtl/regbus.v"
+RTL="rtl/regs_cdc.v rtl/export_rx.v rtl/reg_bridge.v rtl/flash_spi.v rtl/mdio_master.v rtl/regbus.v rtl/registered_ram.v"
 mkdir -p $OUT/lint $OUT/synth $OUT/sim $OUT/mutants $OUT/flash $OUT/pnr
 
 passed=0
@@ -64,13 +64,14 @@ synth_cells() {
     [ "${count:-0}" -eq "$want" ]
     result "$top has $want $cell" $? "found ${count:-0}"
 }
-for top in export_rx regbus reg_bridge tap_regs flash_spi mdio_master; do
+for top in export_rx regbus regs_response_fifo regs_handshake reg_bridge tap_regs flash_spi mdio_master; do
     yosys -p "read_verilog -Irtl $RTL; synth_ecp5 -top $top -nowidelut -json $OUT/synth/$top.json; tee -o $OUT/synth/$top.stat stat" \
         > $OUT/synth/$top.log 2>&1
     result "synthesize $top alone" $? "see $OUT/synth/$top.log"
 done
 synth_cells export_rx DP16KD 2
 synth_cells regbus DP16KD 1
+synth_cells regs_response_fifo DP16KD 1
 
 # Run the testbench
 echo "regs: testbench"
@@ -188,6 +189,8 @@ route() {
 }
 route export_rx --require exp_rx_clk=167 --require mgmt_clk=34
 route regbus --require mgmt_clk=34 --require stamp_clk=125 --require core_clk=75 --require exp_rx_clk=167
+route regs_response_fifo --require rd_clk=167 --require wr_clk=34
+route regs_handshake --require dst_clk=167 --require src_clk=34
 route tap_regs --require core_clk=75
 
 echo "$passed passed, $failed failed"

@@ -68,8 +68,24 @@ done
 for module in timebase time_convert; do
     echo "timebase: synthesize $module"
     step "synthesize $module" "$out/synth_$module.log" \
-        env TMPDIR=/tmp yosys -q -p "read_verilog -Irtl rtl/$module.v $library; synth_ecp5 -top $module -nowidelut"
+        env TMPDIR=/tmp yosys -q -p "read_verilog -Irtl rtl/$module.v $library; synth_ecp5 -top $module -nowidelut -json $out/synth_$module.json"
 done
+
+# at most three logic levels in front of every register of the register slave
+echo "timebase: logic levels of the register slave"
+python3 tb/unit/timebase/logic_depth.py "$out/synth_timebase.json" --top timebase \
+    --file rtl/timebase.v --after "// Register slave" --limit 3 > "$out/logic_depth.log" 2>&1
+depth_status=$?
+grep -E '^(PASS|FAIL)' "$out/logic_depth.log"
+line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/logic_depth.log" | tail -n 1)
+if [ -z "$line" ]; then
+    fail "logic level check ended without a result line (exit $depth_status)"
+else
+    passed=$((passed + ${line%% passed*}))
+    count=${line#*, }
+    failed=$((failed + ${count%% failed}))
+    [ $depth_status -eq 0 ] || [ "${count%% failed}" != "0" ] || fail "logic level check exit status $depth_status"
+fi
 
 # build and run the testbenches
 for bench in timebase; do

@@ -143,6 +143,18 @@ module timebase_tb;
     end
   end
 
+  // The offset one step either way is prepared a cycle ahead, so it must
+  // match the offset in every cycle in which a step is taken.
+  integer prepared_steps = 0;
+  integer prepared_errors = 0;
+
+  always @(posedge stamp_clk)
+    if (!device_rst && dut.boundary && dut.next_step != 2'b00) begin
+      prepared_steps = prepared_steps + 1;
+      if (dut.offset_up != dut.offset_ahead + 48'd1 || dut.offset_down != dut.offset_ahead - 48'd1)
+        prepared_errors = prepared_errors + 1;
+    end
+
   // log every change of the offset T - R with the R it starts at
   localparam integer LOG = 256;
   reg  [47:0] log_raw    [0:LOG-1];
@@ -324,6 +336,105 @@ module timebase_tb;
     end
   endtask
 
+  // the same access, presented first in the cycle in which R equals first_raw
+  task register_access_at;
+    input        write;
+    input [23:0] address;
+    input [31:0] data;
+    input [47:0] first_raw;
+    integer      wait_cycles;
+    begin
+      @(posedge stamp_clk);
+      #1;
+      while (dut.raw_count != first_raw) begin
+        @(posedge stamp_clk);
+        #1;
+      end
+      sreg_valid = 1'b1;
+      sreg_write = write;
+      sreg_addr  = address;
+      sreg_wdata = data;
+      wait_cycles = 0;
+      @(posedge stamp_clk);
+      #1;
+      while (!sreg_done && wait_cycles < 100) begin
+        @(posedge stamp_clk);
+        #1;
+        wait_cycles = wait_cycles + 1;
+      end
+      read_data  = sreg_rdata;
+      read_error = sreg_error;
+      @(posedge stamp_clk);
+      #1;
+      sreg_valid = 1'b0;
+      if (wait_cycles >= 100)
+        read_error = 2'd3;
+    end
+  endtask
+
+  // a PPS pulse whose pad rises in the cycle in which R equals pad_raw
+  task pps_pulse_at;
+    input [47:0] pad_raw;
+    begin
+      @(posedge stamp_clk);
+      #1;
+      while (dut.raw_count != pad_raw) begin
+        @(posedge stamp_clk);
+        #1;
+      end
+      #(1000);
+      pps_in       = 1'b1;
+      pps_raw_seen = dut.raw_count;
+      #(10000000);
+      pps_in = 1'b0;
+    end
+  endtask
+
+  // First lock with a TIME_SECONDS write near the PPS edge. The time base
+  // sees the edge two cycles after the cycle in which the pad rose, and
+  // decides a write in the second cycle in which it is presented. The write
+  // of new_value is decided distance cycles after the edge is seen, after an
+  // earlier write of old_value.
+  localparam [31:0] SECONDS_OLD = 32'd20;
+  localparam [31:0] SECONDS_NEW = 32'd40;
+
+  reg  [47:0] edge_raw;
+  reg  [47:0] distance_wide;
+  reg  [1:0]  near_error;
+  reg         first_edge_armed;
+  reg  [47:0] first_edge_step;
+
+  task lock_near_write;
+    input integer distance;
+    begin
+      device_rst = 1'b1;
+      stamp_rst  = 1'b1;
+      #(100000);
+      device_rst = 1'b0;
+      stamp_rst  = 1'b0;
+      #(100000);
+      register_access(1'b1, 24'h000024, SECONDS_OLD);
+      check(read_error == 2'd0, "TIME_SECONDS written well before the edge");
+      #(1000000);
+
+      // the edge is seen with R = edge_raw, the pad rose at edge_raw - 2
+      @(posedge stamp_clk);
+      #1;
+      edge_raw      = dut.raw_count + 48'd200;
+      distance_wide = distance;
+      fork
+        pps_pulse_at(edge_raw - 48'd2);
+        register_access_at(1'b1, 24'h000024, SECONDS_NEW, edge_raw + distance_wide - 48'd1);
+      join
+      near_error       = read_error;
+      first_edge_armed = dut.lock_known;
+      first_edge_step  = dut.lock_step;
+
+      // a second edge one second after the first, past its lock delay on return
+      pps_pulse_at(edge_raw - 48'd2 + PPS_CYCLES);
+    end
+  endtask
+
   task wait_seconds;
     input real count;
     begin
@@ -369,6 +480,7 @@ module timebase_tb;
   integer    step_sum_before;
   integer    phase_bad;
   realtime   mark;
+  realtime   reset_mark;
   reg [47:0] raw_before;
   reg [47:0] offset_before;
   reg [31:0] time_low, time_high, raw_low, raw_high;
@@ -497,6 +609,7 @@ module timebase_tb;
     raw_before    = dut.raw_count;
     offset_before = time_now - dut.raw_count;
     events_before = event_count;
+    reset_mark    = $realtime;
     stamp_rst = 1'b1;
     #(10240000);
     stamp_rst = 1'b0;
@@ -515,6 +628,9 @@ module timebase_tb;
     check(time_status == `TS_LOCKED, "holdover after a stamp-domain reset ends within two seconds");
     find_event(`E_HOLDOVER_EXIT, mark);
     check(found_event >= 0, "HOLDOVER_EXIT after a stamp-domain reset");
+    find_event(`E_HOLDOVER_ENTER, reset_mark);
+    check(found_event >= 0 && event_arg[found_event] == 64'd0 && event_time[found_event] < mark,
+          "HOLDOVER_ENTER with argument 0 after a stamp-domain reset");
 
     // missing 10 MHz
     $display("timebase: 10 MHz missing");
@@ -586,6 +702,28 @@ module timebase_tb;
     wait_seconds(2.2);
     check(time_status == `TS_LOCKED, "holdover ends after forcing stops");
 
+    // disabling the discipline after lock
+    $display("timebase: discipline disabled");
+    mark = $realtime;
+    register_access(1'b1, 24'h000027, 0);
+    check(read_error == 2'd0, "TIME_CONTROL written with the discipline disabled");
+    #(100000);
+    check(time_status == `TS_HOLDOVER, "disabling the discipline after lock enters holdover");
+    find_event(`E_HOLDOVER_ENTER, mark);
+    check(found_event >= 0 && event_arg[found_event] == 64'd0, "HOLDOVER_ENTER when the discipline is disabled");
+    // a step decided before the write still lands at the next boundary
+    #(50000000);
+    steps_before = step_count;
+    wait_seconds(1.5);
+    check(time_status == `TS_HOLDOVER, "holdover lasts while the discipline is disabled");
+    check(step_count == steps_before, "the offset is not stepped while the discipline is disabled");
+    mark = $realtime;
+    register_access(1'b1, 24'h000027, 1);
+    wait_seconds(2.2);
+    check(time_status == `TS_LOCKED, "holdover ends after the discipline is enabled again");
+    find_event(`E_HOLDOVER_EXIT, mark);
+    check(found_event >= 0, "HOLDOVER_EXIT after the discipline is enabled again");
+
     // core reset alone
     $display("timebase: core reset");
     events_before = event_count;
@@ -607,6 +745,62 @@ module timebase_tb;
     check(conversions > 100000 && conversion_errors == 0, "conversion exact across steps, lock and resets");
     check(status_errors == 0, "conversion status follows the time status");
     check(event_unit_errors == 0, "time events name unit 0");
+    check(prepared_steps > 100 && prepared_errors == 0, "prepared offsets match the offset at every step");
+
+    // a TIME_SECONDS write near the first-lock PPS, each case from a device reset
+    checking = 1'b0;
+    pps_on   = 1'b0;
+    pps_next = 0;
+
+    $display("timebase: TIME_SECONDS write 34 cycles before the first-lock edge");
+    lock_near_write(-34);
+    check(near_error == 2'd0, "write 34 cycles before the edge is accepted");
+    check(first_edge_armed && first_edge_step == SECONDS_NEW * PPS_CYCLES - (edge_raw - 48'd2),
+          "write 34 cycles before the edge is converted and that edge locks with it");
+
+    $display("timebase: TIME_SECONDS write 33 cycles before the first-lock edge");
+    lock_near_write(-33);
+    check(near_error == 2'd0, "write 33 cycles before the edge is accepted");
+    check(!first_edge_armed, "edge during the conversion of a write does not lock");
+    check(dut.lock_known && dut.lock_step == SECONDS_NEW * PPS_CYCLES - (edge_raw - 48'd2 + PPS_CYCLES),
+          "next edge locks with the value written 33 cycles before the first");
+
+    $display("timebase: TIME_SECONDS write 3 cycles before the first-lock edge");
+    lock_near_write(-3);
+    check(near_error == 2'd0, "write 3 cycles before the edge is accepted");
+    check(!first_edge_armed, "edge 3 cycles after a write does not lock");
+    check(dut.lock_known && dut.lock_step == SECONDS_NEW * PPS_CYCLES - (edge_raw - 48'd2 + PPS_CYCLES),
+          "next edge locks with the value written 3 cycles before the first");
+
+    $display("timebase: TIME_SECONDS write in the cycle of the first-lock edge");
+    lock_near_write(0);
+    check(near_error == 2'd0, "write in the cycle the edge is seen is accepted");
+    check(!first_edge_armed, "edge in the cycle of a write does not lock");
+    check(dut.lock_known && dut.lock_step == SECONDS_NEW * PPS_CYCLES - (edge_raw - 48'd2 + PPS_CYCLES),
+          "next edge locks with the value written in the cycle of the first");
+    register_access(1'b0, 24'h000024, 0);
+    check(read_data == SECONDS_NEW + 1, "TIME_SECONDS counts on from the accepted write");
+
+    $display("timebase: TIME_SECONDS write 1 cycle after the first-lock edge");
+    lock_near_write(1);
+    check(near_error == 2'd2, "write 1 cycle after the arming edge answers BUSY");
+    check(first_edge_armed && first_edge_step == SECONDS_OLD * PPS_CYCLES - (edge_raw - 48'd2),
+          "arming edge locks with the earlier value, write 1 cycle later");
+
+    $display("timebase: TIME_SECONDS write 3 cycles after the first-lock edge");
+    lock_near_write(3);
+    check(near_error == 2'd2, "write 3 cycles after the arming edge answers BUSY");
+    check(first_edge_armed && first_edge_step == SECONDS_OLD * PPS_CYCLES - (edge_raw - 48'd2),
+          "arming edge locks with the earlier value, write 3 cycles later");
+    register_access(1'b0, 24'h000024, 0);
+    check(read_data == SECONDS_OLD + 2, "refused write changes nothing");
+
+    $display("timebase: TIME_SECONDS write inside the lock delay");
+    lock_near_write(200);
+    check(near_error == 2'd2, "write 200 cycles after the arming edge answers BUSY");
+    check(first_edge_armed && first_edge_step == SECONDS_OLD * PPS_CYCLES - (edge_raw - 48'd2),
+          "write inside the lock delay leaves the step alone");
+    check(dut.locked && time_status == `TS_LOCKED, "time base locked after the lock delay");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
@@ -614,7 +808,7 @@ module timebase_tb;
 
   // guard against a hang
   initial begin
-    #(40.0 * PPS_PERIOD);
+    #(60.0 * PPS_PERIOD);
     $display("FAIL  testbench timed out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

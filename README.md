@@ -61,15 +61,16 @@ Figures below come from the runs named with them, on the commit given. `runs/` h
 
 ## Known issues
 
-- Timing at full size is not closed (see Open). The tap strips hold only the FIFO block RAMs, because constraining every tap cell left packer clusters with no legal place; the tap logic follows its pads and block RAMs but spreads up to column 40. The register response FIFO's read logic in the stamp domain has six logic levels and passed on one seed and failed on another. The SRAM and RGMII I/O budgets in `doc/timing.rst` rest on assumed part, board and pad figures, because nextpnr reports no pad delays for this device.
+- Timing at full size is not closed (see Open). The tap strips hold only the FIFO block RAMs, because constraining every tap cell left packer clusters with no legal place; the tap logic follows its pads and block RAMs but spreads up to column 40. The SRAM and RGMII I/O budgets in `doc/timing.rst` rest on assumed part, board and pad figures, because nextpnr reports no pad delays for this device.
 - nextpnr applies DRIVE only on 3.3 V pins, so the RGMII transmit, MDIO and PHY reset pins run at the device's default drive.
 - A device reset from `reset_n` without reconfiguration keeps the session windows, session state and histograms, which live in block RAM. Stale entries from before the reset can then match acknowledgements after it.
 - A core reset loses the messages in the session, book and record stages when it asserts (at most three) without a record.
 - A frame accepted in the last cycle before a receive clock stops is written when the clock returns.
-- With discipline disabled (`TIME_CONTROL` bit 0 low) a locked time base still reports LOCKED. A `TIME_SECONDS` write in the same few cycles as the first-lock PPS is not interlocked. Every stamp-domain reset gives a HOLDOVER_ENTER and HOLDOVER_EXIT pair. A stamp older than 17 step boundaries (557 µs) would convert inexactly; the tap FIFOs bound the age to 328 µs.
+- A stamp older than 17 step boundaries (557 µs) would convert inexactly; the tap FIFOs bound the age to 328 µs.
 - The dual-boot fallback has not been tried on a board, and a 128 Mbit flash is assumed. The flash read-data timing through USRMCLK has not been checked against routed delays.
 - `tap_regs` is an 80-to-1, 32-bit register mux of about 2,300 LUTs, because the tap counters reach it as one flat bus.
-- Out of context the stamp domain's block RAM reads leave little margin: the record FIFO's read side reached 161.5 MHz against the 167 MHz floor, because Yosys does not use the block RAM output register.
+- The stamp-domain block RAMs are DP16KD cells placed by hand in `rtl/registered_ram.v`, because Yosys does not use the block RAM output register. Their connections are checked in simulation against a cell model written from Yosys's own port mapping, not against the vendor's model or on a board, and the record FIFO takes eight block RAMs instead of four.
+- Out of context the register bus reaches 158.28 MHz on the stamp clock (seed 1, 153.26 and 150.38 MHz on seeds 2 and 3), below the 167 MHz floor. The limit is the answer capture of the stamp side of `reg_bridge`, which reaches 182.95 MHz alone but is placed among the management logic inside `regbus`. The regs script checks `regbus` against 125 MHz on the stamp clock and its own stamp-side parts against 167 MHz.
 - The top-level testbench does not simulate first lock (it needs PPS edges a second apart), the export link going down, a tap FIFO overflow, parity errors, folding into summary records, tap disable through `CONTROL`, histogram clear, or flash, MDIO and reboot. The unit testbenches cover folding, parity, histogram clear, flash and MDIO.
 - The testbench predicts stamps only to ±2 ticks, so time fields are compared with that tolerance and every other field bit for bit. It also probes the top level's reset nets to time its accesses around resets, and runs the export receive clock at exactly 125 MHz.
 - In the equal-stamp case, start delimiters 4 ns apart on two taps got equal stamps in 59 of 60 pairs. Each tap quantizes R on its own receive clock, whose phase is fixed over the case, so this is expected, but it was not examined further.

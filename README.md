@@ -66,16 +66,15 @@ Figures below come from the runs named with them, on the commit given. `runs/` h
 
 ## Known issues
 
-- Timing at full size is not closed (see Open). The tap strips hold only the FIFO block RAMs, because constraining every tap cell left packer clusters with no legal place; the tap logic follows its pads and block RAMs but spreads up to column 40. The register response FIFO's read logic in the stamp domain has six logic levels and passed on one seed and failed on another. The SRAM and RGMII I/O budgets in `doc/timing.rst` rest on assumed part, board and pad figures, because nextpnr reports no pad delays for this device.
+- Timing at full size is not closed (see Open). The tap strips hold only the FIFO block RAMs, because constraining every tap cell left packer clusters with no legal place; the tap logic follows its pads and block RAMs but spreads up to column 40. The SRAM and RGMII I/O budgets in `doc/timing.rst` rest on assumed part, board and pad figures, because nextpnr reports no pad delays for this device.
 - nextpnr applies DRIVE only on 3.3 V pins, so the RGMII transmit, MDIO and PHY reset pins run at the device's default drive.
-- A device reset from `reset_n` without reconfiguration clears the session windows, session state and histograms (513 core cycles, 561 at 560 sessions, before the merge releases a message), but it keeps the band bases, which live in block RAM in the book engines, although the specification gives 0 after the device reset.
 - A core reset counts the messages it cuts off (at most four, five with a record held behind a loss record) in a loss record with cause bit 2, and counts every cut-off acknowledgement as an exception record lost, even one that would have given no record. Events waiting in the record stage's queue or in the units that raise them, and folded exceptions not yet sent in a summary record, are lost without a count.
 - A frame that has ended but is not yet written when its receive clock stops is dropped and counted as oversize, and a down tap stays in the watermark for 12 core cycles so that a message written just before its receive reset is released in order. A receive clock that pauses for less than the 1 µs stop detection in a frame's last bytes or before its write is not caught by the 137-tick limit, because the receive domain's copy of R pauses too, so that message can reach the merge later than L and be released late. The core's stop flag sets the hold of the FIFO write asynchronously, so a clock that resumes at the instant the stop is detected, with a write pending, could still split that write.
-- With discipline disabled (`TIME_CONTROL` bit 0 low) a locked time base still reports LOCKED. A `TIME_SECONDS` write in the same few cycles as the first-lock PPS is not interlocked. Every stamp-domain reset gives a HOLDOVER_ENTER and HOLDOVER_EXIT pair. A stamp older than 17 step boundaries (557 µs) would convert inexactly; the tap FIFOs bound the age to 328 µs.
+- A stamp older than 17 step boundaries (557 µs) would convert inexactly; the tap FIFOs bound the age to 328 µs.
 - The dual-boot fallback has not been tried on a board, and a 128 Mbit flash is assumed. The flash read-data timing through USRMCLK has not been checked against routed delays.
 - `tap_regs` is an 80-to-1, 32-bit register mux of about 2,300 LUTs, because the tap counters reach it as one flat bus.
-- Out of context the stamp domain's block RAM reads leave little margin: the record FIFO's read side reached 161.5 MHz against the 167 MHz floor, because Yosys does not use the block RAM output register.
-- The smoke case fails on the gate-level netlist (`make gate`, outside CI): each SRAM model reports the FPGA driving its data bus at power-up, from 200 to 213 ns, while the core is in reset. The book engine's write pipeline (`write_kind1`, `write_kind2`) has neither a reset nor a power-up value, and synthesis set two bits of `write_kind1`. The four-state run sees both SRAM data buses X until 227 ns, because these registers and the drivers' enable flops in `sram_io` (`drive_rise`, `drive_fall`) start unknown, but it checks outputs only after their domain's reset. Power-up values (`WRITE_NONE` and zero) are the fix, and they are not made yet.
+- The stamp-domain block RAMs are DP16KD cells placed by hand in `rtl/registered_ram.v`, because Yosys does not use the block RAM output register. Their connections are checked in simulation against a cell model written from Yosys's own port mapping, not against the vendor's model or on a board, and the record FIFO takes eight block RAMs instead of four.
+- Out of context the register bus reaches 158.28 MHz on the stamp clock (seed 1, 153.26 and 150.38 MHz on seeds 2 and 3), below the 167 MHz floor. The limit is the answer capture of the stamp side of `reg_bridge`, which reaches 182.95 MHz alone but is placed among the management logic inside `regbus`. The regs script checks `regbus` against 125 MHz on the stamp clock and its own stamp-side parts against 167 MHz.
 - Line coverage is measured on the top-level cases only. The unit testbenches are not measured, and CI reports the figure without failing below 90%.
 - The top-level testbench does not simulate first lock (it needs PPS edges a second apart).
 - The testbench predicts stamps only to ±2 ticks, so time fields are compared with that tolerance and every other field bit for bit. It also probes the top level's reset nets to time its accesses around resets, takes the flash clock and the MDIO output enables from inside the top level, and sets the export PLL cell model's period every half cycle so that its output follows the drifting export receive clock.

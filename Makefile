@@ -16,7 +16,7 @@ export TMPDIR := /tmp
 
 NEXTPNR_DEVICE := --85k --package CABGA554 --speed 7
 
-TEST_STAGES := lint pins test-pins test-flow unit coverage four-state synth pack
+TEST_STAGES := lint pins test-pins test-flow unit coverage four-state synth pack faults
 
 .PHONY: help test test-stages test-flow lint pins test-pins unit tb coverage coverage-doc four-state gate synth pack pnr seeds bit model results clean
 
@@ -29,8 +29,8 @@ help:
 	@echo "make seeds    place and route SEEDS side by side"
 	@echo "make results  everything above from a clean checkout"
 
-test: $(TEST_STAGES)
-	@echo "make test: all stages passed"
+test:
+	bash scripts/run_stages.sh $(TEST_STAGES)
 
 # the stages of make test, for .ci/run
 test-stages:

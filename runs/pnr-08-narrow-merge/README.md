@@ -4,11 +4,19 @@ Run: `scripts/pnr.sh 1 512` and `scripts/pnr.sh 2 512` side by side (static plac
 
 | clock | target MHz | seventh run, seed 1 | seed 3 | this run, seed 1 | seed 2 |
 |---|---|---|---|---|---|
-| core_clk | 75 | 73.02 | 70.06 | 81.85, met | 81.13, met |
-| stamp_clk | 125 | 115.45 | 105.78 | 127.83, met | 119.43, not met |
-| rx_clk, worst of eight | 125 | 128.45 | 136.50 | 141.08, met | 148.39, met |
-| exp_rx_clk | 125 | 183.65 | 160.05 | 188.54, met | 183.62, met |
-| mgmt_clk | 25 | 73.79 | 68.64 | 70.18, met | 71.07, met |
+| core_clk | 75.0 | 73.02, not met | 70.06, not met | 81.85 | 81.13 |
+| stamp_clk | 125.0 | 115.45, not met | 105.78, not met | 127.83 | 119.43, not met |
+| clk25_in$TRELLIS_IO_IN | 25.0 | 232.61 | 246.24 | 251.70 | 224.01 |
+| exp_rx_clk | 125.0 | 183.65 | 160.05 | 188.54 | 183.62 |
+| mgmt_clk | 25.0 | 73.79 | 68.64 | 70.18 | 71.07 |
+| rx_clk[0] | 125.0 | 165.56 | 177.46 | 171.79 | 165.02 |
+| rx_clk[1] | 125.0 | 176.90 | 162.34 | 166.94 | 148.39 |
+| rx_clk[2] | 125.0 | 131.42 | 147.17 | 163.43 | 153.75 |
+| rx_clk[3] | 125.0 | 174.13 | 178.67 | 155.76 | 180.47 |
+| rx_clk[4] | 125.0 | 144.57 | 150.08 | 141.74 | 173.64 |
+| rx_clk[5] | 125.0 | 138.52 | 165.51 | 141.08 | 155.91 |
+| rx_clk[6] | 125.0 | 157.63 | 159.80 | 166.14 | 158.55 |
+| rx_clk[7] | 125.0 | 128.45 | 136.50 | 186.53 | 183.99 |
 
 Utilisation on seed 1: 31,893 LUT4 and carry slots (38.1%), 30,579 flip-flops, 127 of 208 block RAMs. The routed analysis printed no hold/min time violation for any clock on either seed. The crossing check found 171 crossing buses, 39 of them Gray-coded, none over its bound.
 

@@ -11,7 +11,7 @@ SEED ?= 1
 SEEDS ?= 1 2 3 4
 STAGE := python3 scripts/stage.py
 JOBS ?= 4
-COVERAGE_MIN ?=
+COVERAGE_MIN ?= 90
 export TMPDIR := /tmp
 
 NEXTPNR_DEVICE := --85k --package CABGA554 --speed 7

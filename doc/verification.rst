@@ -676,7 +676,7 @@ It runs ``tb/top/run.sh --coverage --jobs 4``, which builds the harness with Ver
 
 A line counts when Verilator placed a coverage point on it, and it is covered when ``verilator_coverage`` gives it a count above zero in the merged data. Only ``rtl/*.v`` counts. The testbench, the SRAM model and ``tb/sim/ecp5_prims.v`` are left out, and the unit testbenches are not measured. ``rtl/rgmii_rx_io.v`` and ``rtl/rgmii_tx_io.v`` hold only cell instances and have no line to count.
 
-The target is 90% of the RTL's lines from the top-level cases. The report prints the figure against it but does not fail below it unless you give a minimum (``make coverage COVERAGE_MIN=90`` passes ``--min 90``). CI gives none. The report fails when a case has no coverage file, when a file has a line it cannot parse or names other points than the rest (a file cut short), when ``verilator_coverage`` fails, and when no line of ``rtl/*.v`` is in the data. ``verilator_coverage`` itself accepts such files without a word, which is why they are checked first.
+The target is 90% of the RTL's lines from the top-level cases. ``make coverage`` passes ``--min 90``, so the stage, and CI with it, fails below the target. ``make coverage COVERAGE_MIN=`` reports the figure without a minimum. The report fails when a case has no coverage file, when a file has a line it cannot parse or names other points than the rest (a file cut short), when ``verilator_coverage`` fails, and when no line of ``rtl/*.v`` is in the data. ``verilator_coverage`` itself accepts such files without a word, which is why they are checked first.
 
 .. list-table:: Bad inputs of the coverage report (``scripts/test_coverage.sh``)
    :header-rows: 1

@@ -4,6 +4,8 @@
 module heifer_oga_top #(
     parameter integer SESSIONS = 512,
     parameter integer CLEAR_SYMBOLS = 1024,
+    parameter integer PPS_CYCLES = 125000000,
+    parameter integer REF_EDGES = 10000000,
     parameter [31:0]  BUILD = 32'd1
 ) (
     input  wire        clk25_in,
@@ -117,7 +119,7 @@ module heifer_oga_top #(
     wire [23:0]  export_sreg_addr;
     wire [31:0]  export_sreg_wdata;
 
-    timebase time_base (
+    timebase #(.PPS_CYCLES(PPS_CYCLES), .REF_EDGES(REF_EDGES)) time_base (
         .stamp_clk(stamp_clk),
         .stamp_rst(stamp_rst),
         .device_rst(device_rst_stamp),

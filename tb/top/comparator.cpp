@@ -1,6 +1,8 @@
 // Comparison of the DUT's records and registers with the reference model
 #include "comparator.h"
 
+#include "timing_ref.h"
+
 #include <algorithm>
 #include <cmath>
 #include <cstdarg>
@@ -175,9 +177,14 @@ struct Comparator::Impl {
   std::vector<Time> latencies;
   int uncertain_frames[8] = {};
   bool tap_rx_reset_before[8] = {};
+  TimeCheck time_check;
+  ProbeChecks probe_checks;
 
   explicit Impl(SimResult& r)
-      : result(r), scenario(*r.scenario), records(r.decoder->records), model(r.scenario->sessions) {}
+      : result(r), scenario(*r.scenario), records(r.decoder->records), model(r.scenario->sessions) {
+    time_check.error = probe_checks.error = [this](const std::string& text) { error("%s", text.c_str()); };
+    time_check.info = probe_checks.info = [this](const std::string& text) { info("%s", text.c_str()); };
+  }
 
   void error(const char* format, ...) {
     ++errors;
@@ -200,6 +207,10 @@ struct Comparator::Impl {
   }
 
   Time to_sim(uint64_t disciplined) const { return Time(double(int64_t(disciplined) - offset) * period); }
+  Time event_sim_time(uint64_t disciplined, Time arrival) const {
+    if (!time_check.active()) return to_sim(disciplined);
+    return to_sim(uint64_t(time_check.raw_of_event(disciplined, int64_t(stamp_of(arrival)))));
+  }
   uint64_t stamp_of(Time time) const { return uint64_t(int64_t(std::floor(double(time) / period)) + offset); }
   static double us(Time time) { return double(time) / US; }
 
@@ -247,7 +258,7 @@ bool Comparator::Impl::calibrate() {
   period = measured;
   int first = -1;
   for (size_t i = 0; i < records.size(); ++i)
-    if (records[i].record.type() == oga::R_ORDER) {
+    if (records[i].record.type() == oga::R_ORDER && records[i].record.field(114, 113) == oga::TS_UNLOCKED) {
       first = int(i);
       break;
     }
@@ -324,28 +335,25 @@ void Comparator::Impl::build_events() {
     done.exact_argument = true;
   }
 
-  // clock stops
-  for (int tap = 0; tap < 8; ++tap) {
-    for (const auto& stop : scenario.stops[tap]) {
-      ExpectedEvent& down = add(oga::E_TAP_DOWN, tap, stop.first + 500 * NS, stop.first + 2500 * NS, true, "clock stop");
-      down.argument_required = 1;
-      down.argument_allowed = 0x9;
-      down.loss_from = down.loss_to = stop.first;
-      int down_index = int(events.size()) - 1;
-      add(oga::E_TAP_UP, tap, stop.second + 19 * US, stop.second + 35 * US, true, "rejoin after the clock stop");
-      events[size_t(down_index)].up = int(events.size()) - 1;
-    }
+  // clock stops and link outages, one outage when a tap goes down again within the hold time
+  for (const Outage& outage : tap_outages(scenario)) {
+    bool clock = outage.first_cause == 1;
+    ExpectedEvent& down = add(oga::E_TAP_DOWN, outage.tap, outage.loss + (clock ? 500 * NS : 0), outage.loss + 2000 * NS,
+                              true, clock ? "clock stop" : "link down");
+    down.argument_required = uint64_t(outage.first_cause);
+    down.argument_allowed = uint64_t(outage.causes);
+    down.loss_from = down.loss_to = outage.loss;
+    int down_index = int(events.size()) - 1;
+    add(oga::E_TAP_UP, outage.tap, outage.back + 19 * US, outage.back + 35 * US, true,
+        clock ? "rejoin after the clock stop" : "rejoin after the link returns");
+    events[size_t(down_index)].up = int(events.size()) - 1;
   }
 
-  // link outages
-  for (const Window& link : scenario.links) {
-    ExpectedEvent& down = add(oga::E_TAP_DOWN, link.tap, link.from, link.from + 2500 * NS, true, "link down");
-    down.argument_required = 2;
-    down.argument_allowed = 0x6;
-    down.loss_from = down.loss_to = link.from;
-    int down_index = int(events.size()) - 1;
-    add(oga::E_TAP_UP, link.tap, link.to + 19 * US, link.to + 35 * US, true, "rejoin after the link returns");
-    events[size_t(down_index)].up = int(events.size()) - 1;
+  // time base: first lock and holdovers
+  for (const TimeCheck::Event& time_event : time_check.expected_events()) {
+    ExpectedEvent& event = add(time_event.code, 0, time_event.from, time_event.to, true, time_event.why);
+    event.exact_argument = time_event.exact;
+    event.argument = time_event.argument;
   }
 
   // receive domain resets that are not part of a clock stop or a link outage
@@ -361,7 +369,7 @@ void Comparator::Impl::build_events() {
         continue;
       }
       tap_rx_reset_before[tap] = true;
-      ExpectedEvent& down = add(oga::E_TAP_DOWN, tap, reset.first, reset.first + 2500 * NS, true, "receive domain reset");
+      ExpectedEvent& down = add(oga::E_TAP_DOWN, tap, reset.first, reset.first + 2000 * NS, true, "receive domain reset");
       down.argument_required = 8;
       down.argument_allowed = 0xE;
       down.loss_from = down.loss_to = reset.first;
@@ -405,7 +413,7 @@ void Comparator::Impl::build_events() {
         for (int tap = 0; tap < 8; ++tap) {
           bool was = (control >> tap) & 1, now = (op.data >> tap) & 1;
           if (was && !now) {
-            ExpectedEvent& down = add(oga::E_TAP_DOWN, tap, t.started, t.answered + 2500 * NS, true, "tap disabled");
+            ExpectedEvent& down = add(oga::E_TAP_DOWN, tap, t.started, t.answered + 2000 * NS, true, "tap disabled");
             down.argument_required = 0x10;
             down.argument_allowed = 0x10;
             down.loss_from = t.started;
@@ -439,7 +447,7 @@ void Comparator::Impl::match_events() {
     int code = int(record.field(123, 116));
     int unit = int(record.field(115, 112));
     uint64_t argument = record.field(63, 0);
-    Time when = to_sim(record.field(111, 64));
+    Time when = event_sim_time(record.field(111, 64), records[k].arrival);
     int found = -1;
     for (size_t e = 0; e < events.size() && found < 0; ++e) {
       ExpectedEvent& event = events[e];
@@ -461,6 +469,8 @@ void Comparator::Impl::match_events() {
       argument_ok = (argument & event.argument_required) == event.argument_required && (argument & ~event.argument_allowed) == 0;
     else if (code == oga::E_TAP_UP)
       argument_ok = argument == 0;
+    else if (code == oga::E_TIME_LOCKED)
+      argument_ok = time_check.locked_argument_ok(argument);
     else if (event.exact_argument)
       argument_ok = argument == event.argument;
     if (!argument_ok)
@@ -766,8 +776,9 @@ void Comparator::Impl::record_missing(const Expected& entry, const oga::Outcome&
 }
 
 void Comparator::Impl::compare(const oga::Outcome& outcome, const Expected& entry, size_t index) {
-  const oga::Record& want = outcome.record;
   const oga::Record& got = records[index].record;
+  oga::Record want = outcome.record;
+  time_check.adjust(want, got, int64_t(entry.message.stamp), index);
   ++compared;
   last_matched_sfd = std::max(last_matched_sfd, entry.sfd);
   record_sfd[index] = entry.sfd;
@@ -822,7 +833,7 @@ bool Comparator::Impl::process_until_match(size_t index) {
       int late_bit = got.type() == oga::R_ORDER ? 112 : 113;
       bool equal_pair = late.frame >= 0 && scenario.frames[size_t(late.frame)].equal_group >= 0;
       bool late_allowed = got.field(late_bit, late_bit) && in_windows(core_resets, late.sfd, 2 * US, 40 * US);
-      if (!equal_pair && !late_allowed)
+      if (!equal_pair && !late_allowed && !time_check.close_order_allowed(late.sfd, last_matched_sfd))
         error("record %zu is out of merge order, behind records of later messages: %s", index,
               oga::describe_record(got).c_str());
       compare(entry.outcome, late, index);
@@ -1187,11 +1198,12 @@ void Comparator::Impl::check_transactions() {
         // The time base keeps counting through every reset but the device reset, T equals R until first
         // lock, and RAW_LOW returns R as latched by the last TIME_LOW read.
         if (op.op == 1 && op.address == oga::reg::TIME_LOW && t.status[i] == oga::status::READ_DONE) {
-          uint32_t low = uint32_t(stamp_of(t.sent)), high = uint32_t(stamp_of(t.answered));
+          uint32_t low = uint32_t(time_check.time_of(int64_t(stamp_of(t.sent))));
+          uint32_t high = uint32_t(time_check.time_of(int64_t(stamp_of(t.answered))));
           if (uint32_t(t.data[i] - low + 2) > uint32_t(high - low + 4))
             error("request %s read TIME_LOW = %u, outside the time base between %u and %u", t.label.c_str(),
                   t.data[i], low, high);
-          latched_raw = t.data[i];
+          latched_raw = time_check.raw_low_of(t.data[i], t.answered);
         }
         if (op.op == 1 && op.address == oga::reg::RAW_LOW && t.status[i] == oga::status::READ_DONE && latched_raw >= 0 &&
             t.data[i] != uint32_t(latched_raw))
@@ -1244,7 +1256,7 @@ void Comparator::Impl::check_batches() {
     if (!in_windows(stamp_resets, when, 2 * US, 1 * US)) error("damaged export frame at %.3f us", us(when));
   for (size_t i = 0; i < batches.size(); ++i) {
     const Batch& batch = batches[i];
-    if (batch.time_status != oga::TS_UNLOCKED) error("batch %zu time status %d, the time base never locks", i, batch.time_status);
+    time_check.check_batch(i, batch);
     if (i > 0 && batch.sequence != batches[i - 1].sequence + 1) {
       bool restart = batch.sequence == 0 && in_windows(stamp_resets, batch.start, 0, 300 * US);
       if (!restart) error("batch %zu sequence %u follows %u", i, batch.sequence, batches[i - 1].sequence);
@@ -1255,7 +1267,7 @@ void Comparator::Impl::check_batches() {
                      : record.type() == oga::R_EXCEPTION ? record.field(64, 38)
                      : record.type() == oga::R_EVENT     ? record.field(111, 64) & LOW27
                                                          : batch.time & LOW27;
-      uint64_t age = (batch.time - low) & LOW27;
+      uint64_t age = time_check.age_ticks(batch, record, low, records[size_t(r)].arrival);
       if (age > 2 * MS / TICK) error("record %d is %.3f us older than its batch header time", r, double(age) * 8 / 1000);
     }
   }
@@ -1391,8 +1403,10 @@ int Comparator::Impl::run() {
     check_batches();
     return errors;
   }
+  time_check.build(result, period, offset);
   build_events();
   match_events();
+  time_check.stream(records);
   build_expected();
   build_actions();
   lockstep();
@@ -1403,6 +1417,9 @@ int Comparator::Impl::run() {
   check_equal_stamps();
   check_move_starts();
   check_latency_and_rates();
+  time_check.check_reads(result.client->log);
+  time_check.report();
+  probe_checks.run(result, period, offset);
   info("record time minus prediction: -2: %ld, -1: %ld, 0: %ld, +1: %ld, +2: %ld", skews[0], skews[1], skews[2],
        skews[3], skews[4]);
   long messages = long(expected.size());

@@ -1,5 +1,6 @@
 // Top-level testbench: case runner
 #include <algorithm>
+#include <cstdlib>
 #include <cstdio>
 #include <cstring>
 #include <memory>
@@ -9,6 +10,7 @@
 #include "Vtb_top.h"
 #include "Vtb_top__Dpi.h"
 #include "comparator.h"
+#include "timing_ref.h"
 #include "svdpi.h"
 #include "verilated.h"
 
@@ -47,6 +49,7 @@ class CaseRunner {
   ExportMonitor monitor_;
   ExportDecoder decoder_;
   RegisterClient client_;
+  TimeInputs time_inputs_;
   std::vector<Window> blackout_;
   std::vector<int> action_order_;
   size_t next_action_ = 0;
@@ -359,6 +362,7 @@ int CaseRunner::run() {
   context_->time(0);
   top_.reset(new Vtb_top(context_.get()));
   start_sources();
+  time_inputs_.init(&scenario_.timing, scenario_.duration);
   if (scenario_.confirm) startup_confirm();
 
   top_->reset_n = 0;
@@ -373,11 +377,21 @@ int CaseRunner::run() {
   top_->exp_rxd = 0xD;
 
   const Time end = scenario_.duration;
+
+  // a case written for another second than the harness was built with stops here
+  top_->eval();
+  Time built = Time(double(observations().pps_cycles) * TICK);
+  if (scenario_.timing.second > 0 && std::llabs(built - scenario_.timing.second) > NS) {
+    printf("FAIL %s: the case is written for a second of %.3f us, the harness is built for %.3f us\n",
+           scenario_.name.c_str(), double(scenario_.timing.second) / US, double(built) / US);
+    return 1;
+  }
+
   while (true) {
     Time now = Time(context_->time());
     Time verilog = top_->eventsPending() ? Time(top_->nextTimeSlot()) : NEVER;
     Time next = std::min({verilog, clock25_next_, reference_next_, monitor_.next_time(), client_.next_time(),
-                          export_rx_.next_time(), progress_next_, reset_release_});
+                          export_rx_.next_time(), progress_next_, reset_release_, time_inputs_.next_time()});
     for (int tap = 0; tap < 8; ++tap) next = std::min(next, taps_[tap].next_time());
     if (next_action_ < action_order_.size())
       next = std::min(next, scenario_.actions[size_t(action_order_[next_action_])].time);
@@ -395,8 +409,14 @@ int CaseRunner::run() {
       changed = true;
     }
     if (next == reference_next_) {
-      top_->ref_10mhz = !top_->ref_10mhz;
+      top_->ref_10mhz = time_inputs_.reference_held(next) ? 0 : !top_->ref_10mhz;
+      time_inputs_.reference_toggled(next, top_->ref_10mhz);
       reference_next_ += 50 * NS;
+      changed = true;
+    }
+    if (time_inputs_.next_time() <= next) {
+      time_inputs_.advance(next);
+      top_->pps_in = time_inputs_.pps();
       changed = true;
     }
     if (next == reset_release_) {
@@ -435,6 +455,10 @@ int CaseRunner::run() {
     if (changed || verilog == next) top_->eval();
     monitor_.observe(next, top_->exp_txc);
     check_probes(next);
+    std::vector<Transaction> timed;
+    time_inputs_.poll(next, client_.log, &timed);
+    for (Transaction& transaction : timed) submit(transaction);
+    if (!timed.empty()) client_.poll(next);
   }
   progress(end);
 

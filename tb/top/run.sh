@@ -38,7 +38,7 @@ else
   design=("$root/tb/top/dut_stub.v")
   echo "run: rtl/heifer_oga_top.v not found, building the testbench around the stand-in top"
 fi
-harness=(main.cpp scenario.cpp rgmii.cpp export_port.cpp comparator.cpp net.cpp selftest.cpp)
+harness=(main.cpp scenario.cpp rgmii.cpp export_port.cpp comparator.cpp net.cpp selftest.cpp timing_ref.cpp probe_checks.cpp tb_probes.sv)
 
 # Waived warnings: PINMISSING for the unused outputs of the PLL instances, ZERODLY for the PLL model's
 # delays, whose values are only known once it has measured its input.

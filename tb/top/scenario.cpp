@@ -895,6 +895,9 @@ bool Parser::run(const std::string& path, std::string* error) {
       ok = parse_equal(line);
     } else if (command == "after" || command == "during") {
       ok = parse_after(line);
+    } else if (timing_command(command)) {
+      std::string what;
+      ok = parse_timing_line(line.words, &scenario_.timing, &what) || fail(line, what);
     } else {
       ok = fail(line, "unknown command " + command);
     }
@@ -955,7 +958,7 @@ void Scenario::place() {
   std::vector<Time> last_sfd(8, -NEVER);
   std::vector<int> last_group(8, -1);
   std::vector<bool> acknowledged(frames.size(), false);
-  const Time spacing = 5 * TICK;
+  const Time spacing = timing.free_placement ? 0 : 5 * TICK;
 
   auto in_window = [&](const std::vector<Window>& windows, int tap, Time time) {
     for (const Window& window : windows)
@@ -1003,7 +1006,7 @@ void Scenario::place() {
     }
     frame.first_ack = frame.tap >= 4 && frame.order_ref >= 0 && !acknowledged[frame.order_ref] &&
                       frame.message.type != oga::DUPLICATE_REJECT;
-    if (!conflict && frame.first_ack && frames[frame.order_ref].sfd_time >= 0 && delay[index] < 64) {
+    if (!conflict && frame.first_ack && !timing.free_placement && frames[frame.order_ref].sfd_time >= 0 && delay[index] < 64) {
       Time latency = best_sfd - frames[frame.order_ref].sfd_time;
       if (!oga::histogram_bin_safe(uint32_t(latency / TICK), 3)) conflict = true;
     }

@@ -9,6 +9,7 @@
 
 #include "net.h"
 #include "oga_model.h"
+#include "timing_plan.h"
 
 namespace tb {
 
@@ -153,6 +154,7 @@ struct Scenario {
   int blocks = 0;
   ClockModel clocks[8];
   std::vector<SameLevelBlock> same_level_blocks;
+  TimingPlan timing;
 
   bool load(const std::string& path, std::string* error);
   void place();

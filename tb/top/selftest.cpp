@@ -5,6 +5,7 @@
 #include <functional>
 
 #include "comparator.h"
+#include "timing_ref.h"
 
 namespace tb {
 
@@ -436,6 +437,7 @@ int run_selftest() {
   test_decoder();
   test_rgmii();
   test_comparator();
+  timing_selftest(check);
   printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

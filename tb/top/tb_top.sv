@@ -3,7 +3,9 @@
 
 module tb_top #(
   parameter int SESSIONS = 512,
-  parameter int CLEAR_SYMBOLS = 16
+  parameter int CLEAR_SYMBOLS = 16,
+  parameter int PPS_CYCLES = 12500,
+  parameter int REF_EDGES = 1000
 ) (
   input clk25_in,
   input reset_n,
@@ -56,7 +58,9 @@ module tb_top #(
 
   heifer_oga_top #(
     .SESSIONS(SESSIONS),
-    .CLEAR_SYMBOLS(CLEAR_SYMBOLS)
+    .CLEAR_SYMBOLS(CLEAR_SYMBOLS),
+    .PPS_CYCLES(PPS_CYCLES),
+    .REF_EDGES(REF_EDGES)
   ) dut (
     .clk25_in(clk25_in),
     .reset_n(reset_n),
@@ -131,5 +135,26 @@ module tb_top #(
   assign probe_mgmt_rst = dut.mgmt_rst;
   assign probe_exp_rx_rst = dut.exp_rx_rst;
   assign probe_rx_rst = dut.rx_rst;
+
+  // merge, liveness, tap FIFO and time base probes
+  tb_probes #(.PPS_CYCLES(PPS_CYCLES), .REF_EDGES(REF_EDGES)) probes (
+    .core_clk(dut.core_clk),
+    .stamp_clk(dut.stamp_clk),
+    .rx_clk(tap_rxc),
+    .slot_start(dut.slot_start),
+    .release_valid(dut.mrg_valid),
+    .release_tap(dut.mrg_tap),
+    .release_stamp(dut.mrg_stamp),
+    .watermark(dut.tap_in_watermark),
+    .fifo_valid(dut.fifo_valid),
+    .fifo_fill({dut.taps[7].receiver.message_fifo.wr_count, dut.taps[6].receiver.message_fifo.wr_count,
+                dut.taps[5].receiver.message_fifo.wr_count, dut.taps[4].receiver.message_fifo.wr_count,
+                dut.taps[3].receiver.message_fifo.wr_count, dut.taps[2].receiver.message_fifo.wr_count,
+                dut.taps[1].receiver.message_fifo.wr_count, dut.taps[0].receiver.message_fifo.wr_count}),
+    .time_valid(dut.time_sreg_valid),
+    .time_write(dut.time_sreg_write),
+    .time_address(dut.time_sreg_addr),
+    .time_data(dut.time_sreg_wdata)
+  );
 `endif
 endmodule

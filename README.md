@@ -66,11 +66,11 @@ Figures below come from the runs named with them, on the commit given. `runs/` h
 - A device reset from `reset_n` without reconfiguration keeps the session windows, session state and histograms, which live in block RAM. Stale entries from before the reset can then match acknowledgements after it.
 - A core reset loses the messages in the session, book and record stages when it asserts (at most three) without a record.
 - A frame accepted in the last cycle before a receive clock stops is written when the clock returns.
-- With discipline disabled (`TIME_CONTROL` bit 0 low) a locked time base still reports LOCKED. A `TIME_SECONDS` write in the same few cycles as the first-lock PPS is not interlocked. Every stamp-domain reset gives a HOLDOVER_ENTER and HOLDOVER_EXIT pair. A stamp older than 17 step boundaries (557 µs) would convert inexactly; the tap FIFOs bound the age to 328 µs.
+- With discipline disabled (`TIME_CONTROL` bit 0 low) a locked time base still reports LOCKED. A `TIME_SECONDS` write in the same few cycles as the first-lock PPS is not interlocked, and the top-level case `time_seconds_near_lock` fails on it: a write that reaches the time base 2 stamp cycles after the PPS edge that arms first lock answers 0x82 instead of BUSY, and first lock waits for the next edge and takes the new value. Every stamp-domain reset gives a HOLDOVER_ENTER and HOLDOVER_EXIT pair. A stamp older than 17 step boundaries (557 µs) would convert inexactly; the tap FIFOs bound the age to 328 µs.
 - The dual-boot fallback has not been tried on a board, and a 128 Mbit flash is assumed. The flash read-data timing through USRMCLK has not been checked against routed delays.
 - `tap_regs` is an 80-to-1, 32-bit register mux of about 2,300 LUTs, because the tap counters reach it as one flat bus.
 - Out of context the stamp domain's block RAM reads leave little margin: the record FIFO's read side reached 161.5 MHz against the 167 MHz floor, because Yosys does not use the block RAM output register.
-- The top-level testbench does not simulate first lock (it needs PPS edges a second apart), the export link going down, a tap FIFO overflow, parity errors, folding into summary records, tap disable through `CONTROL`, histogram clear, or flash, MDIO and reboot. The unit testbenches cover folding, parity, histogram clear, flash and MDIO.
+- The top-level testbench runs the time base with a second of 100 µs, and its one case at the true second runs outside CI (`tb/top/run_second.sh`). Its references are exact, so the steering of the offset is left to the time base unit testbench. It does not simulate the export link going down, a tap FIFO overflow, parity errors, folding into summary records, tap disable through `CONTROL`, histogram clear, or flash, MDIO and reboot. The unit testbenches cover folding, parity, histogram clear, flash and MDIO.
 - The testbench predicts stamps only to ±2 ticks, so time fields are compared with that tolerance and every other field bit for bit. It also probes the top level's reset nets to time its accesses around resets, and runs the export receive clock at exactly 125 MHz.
 - In the equal-stamp case, start delimiters 4 ns apart on two taps got equal stamps in 59 of 60 pairs. Each tap quantizes R on its own receive clock, whose phase is fixed over the case, so this is expected, but it was not examined further.
 - An event waits for a slot without a record. A long enough run of records would overflow the 16-entry event queue, which is then counted in a loss record.

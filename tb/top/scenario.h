@@ -9,6 +9,7 @@
 
 #include "net.h"
 #include "oga_model.h"
+#include "timing_plan.h"
 
 namespace tb {
 
@@ -162,6 +163,7 @@ struct Scenario {
   std::vector<Window> export_links;  // export link outages, tap -1
   std::vector<Window> overflows;  // tap FIFOs that may drop frames
   bool folding = false;
+  TimingPlan timing;
 
   bool load(const std::string& path, std::string* error);
   void place();

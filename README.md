@@ -75,8 +75,8 @@ Figures below come from the runs named with them, on the commit given. `runs/` h
 - `tap_regs` is an 80-to-1, 32-bit register mux of about 2,300 LUTs, because the tap counters reach it as one flat bus.
 - The stamp-domain block RAMs are DP16KD cells placed by hand in `rtl/registered_ram.v`, because Yosys does not use the block RAM output register. Their connections are checked in simulation against a cell model written from Yosys's own port mapping, not against the vendor's model or on a board, and the record FIFO takes eight block RAMs instead of four.
 - Out of context the register bus reaches 158.28 MHz on the stamp clock (seed 1, 153.26 and 150.38 MHz on seeds 2 and 3), below the 167 MHz floor. The limit is the answer capture of the stamp side of `reg_bridge`, which reaches 182.95 MHz alone but is placed among the management logic inside `regbus`. The regs script checks `regbus` against 125 MHz on the stamp clock and its own stamp-side parts against 167 MHz.
-- Line coverage is measured on the top-level cases only. The unit testbenches are not measured, and CI reports the figure without failing below 90%.
-- The top-level testbench does not simulate first lock (it needs PPS edges a second apart).
+- Line coverage is measured on the top-level cases only, and the unit testbenches are not measured.
+- The top-level testbench runs the time base with a second of 100 µs, and its one case at the true second runs outside CI (`tb/top/run_second.sh`). Its references are exact, so the steering of the offset is left to the time base unit testbench. It does not simulate the export link going down, a tap FIFO overflow, parity errors, folding into summary records, tap disable through `CONTROL`, histogram clear, or flash, MDIO and reboot. The unit testbenches cover folding, parity, histogram clear, flash and MDIO.
 - The testbench predicts stamps only to ±2 ticks, so time fields are compared with that tolerance and every other field bit for bit. It also probes the top level's reset nets to time its accesses around resets, takes the flash clock and the MDIO output enables from inside the top level, and sets the export PLL cell model's period every half cycle so that its output follows the drifting export receive clock.
 - In the equal-stamp case, start delimiters 4 ns apart on two taps got equal stamps in 59 of 60 pairs. Each tap quantizes R on its own receive clock, whose phase is fixed over the case, so this is expected, but it was not examined further.
 - An event waits for a slot without a record. A long enough run of records would overflow the 16-entry event queue, which is then counted in a loss record.

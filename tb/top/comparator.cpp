@@ -153,7 +153,7 @@ struct HistogramClear {
 };
 
 // an export link outage and the records it may lose
-struct Outage {
+struct ExportOutage {
   Time down, up;
   long lost_events = 0;
 };
@@ -197,7 +197,7 @@ struct Comparator::Impl {
   std::vector<HistogramClear> histogram_clears;
   std::vector<uint32_t> bins_up = std::vector<uint32_t>(oga::GATEWAYS * oga::BINS),
                         bins_down = std::vector<uint32_t>(oga::GATEWAYS * oga::BINS);
-  std::vector<Outage> outages;
+  std::vector<ExportOutage> outages;
   long fifo_drops = 0;
   long summaries = 0;
   bool exception_after_summary = false;
@@ -512,8 +512,8 @@ void Comparator::Impl::match_events() {
   }
   for (ExpectedEvent& event : events) {
     if (!event.required || event.matched >= 0) continue;
-    Outage* outage = nullptr;
-    for (Outage& candidate : outages)
+    ExportOutage* outage = nullptr;
+    for (ExportOutage& candidate : outages)
       if (event.to >= candidate.down - 50 * US && event.from <= candidate.up + 2 * US) outage = &candidate;
     if (outage) {
       // TAP_UP has no effect on the model, so its record may be lost. Its frames count from the latest time allowed.
@@ -889,7 +889,7 @@ oga::Outcome Comparator::Impl::process(const Expected& entry) {
 
 // records of messages stamped from 50 us before an export link outage to 2 us after it may be lost
 bool Comparator::Impl::in_outage(Time time) const {
-  for (const Outage& outage : outages)
+  for (const ExportOutage& outage : outages)
     if (time >= outage.down - 50 * US && time <= outage.up + 2 * US) return true;
   return false;
 }
@@ -1156,7 +1156,7 @@ void Comparator::Impl::check_losses() {
     bool after_stamp_reset = false, after_outage = false;
     for (const auto& reset : stamp_resets)
       if (records[k].arrival > reset.second && records[k].arrival < reset.second + 200 * US) after_stamp_reset = true;
-    for (const Outage& outage : outages)
+    for (const ExportOutage& outage : outages)
       if (records[k].arrival > outage.up && records[k].arrival < outage.up + 200 * US) after_outage = true;
     if (!(after_stamp_reset && cause == 2) && !(after_outage && cause == 1))
       error("loss record %zu at %.3f us with cause %d is not explained by a stamp-domain reset: %s", k,
@@ -1191,7 +1191,7 @@ void Comparator::Impl::check_losses() {
   }
 
   // export link outages: the loss record after the return counts what was lost by type
-  for (const Outage& outage : outages) {
+  for (const ExportOutage& outage : outages) {
     long lost[6] = {};
     Time earliest = NEVER, latest = 0;
     for (const Missing& entry : missing)
@@ -1204,7 +1204,7 @@ void Comparator::Impl::check_losses() {
     long reported[4] = {};
     int first_after = -1, loss_records = 0;
     Time limit = outage.up + 200 * US;
-    for (const Outage& other : outages)
+    for (const ExportOutage& other : outages)
       if (other.down > outage.up) limit = std::min(limit, other.down);
     for (size_t k = 0; k < records.size(); ++k) {
       if (records[k].arrival <= outage.up) continue;

@@ -1,6 +1,6 @@
 # Rates of every tap at the fastest clocks
 
-Run: `bash tb/top/run.sh --long --case long_tap_rates --jobs 1` on the working tree. The build took 54 s and the case 28 s, 82 s in all. The case drives all eight taps at +100 ppm, the fastest clock the specification allows, with minimum frames back to back for 2 ms from 250 µs. It uses free placement, so neither the 5-tick spacing of start delimiters across taps nor the histogram bin margin delays any frame, and every gateway has its own four symbols so that the order of two close stamps cannot change a record. The probes inside the top level report every merge release and each tap FIFO's fill on its write side.
+Run: `bash tb/top/run.sh --long --case long_tap_rates --jobs 1` with the testbench of commit f386843, whose RTL is that of commit 36896e1 with the time base's second passed through the top level. The build took 54 s and the case 28 s, 82 s in all. The case drives all eight taps at +100 ppm, the fastest clock the specification allows, with minimum frames back to back for 2 ms from 250 µs. It uses free placement, so neither the 5-tick spacing of start delimiters across taps nor the histogram bin margin delays any frame, and every gateway has its own four symbols so that the order of two close stamps cannot change a record. The probes inside the top level report every merge release and each tap FIFO's fill on its write side.
 
 The earlier long run (`long_line_rate`) measured 11.848 M messages a second as all messages over the span from the first to the last start delimiter on any tap, and checked it against 99% of 11.905 M. That span (2,009.5 µs) includes the 10 µs by which the acknowledgements follow their orders, so the figure reads 0.5% low, and the 1% margin would also have let a real loss of that size pass. This run takes the rate of each tap over its own span, checks the sum against 11.905 M itself, and checks that every offered message was released. Run once by hand with the tap rate report added, `long_line_rate` gives 11.9037 M a second offered: its taps run at −70 to +82 ppm and its placement rules keep each tap up to 0.02% below its line rate, so it misses 11.905 M, which is why this run uses its own clocks and free placement.
 
@@ -29,3 +29,5 @@ PASS long_tap_rates
 ```
 
 Unchecked: the taps at other offsets than +100 ppm with free placement, a FIFO filled by a long hold of the merge (a band move holds it for 13.9 µs, which the band move cases drive at line rate but whose FIFO fill this run does not report), and the export port's own limit of 7.38 M records a second, which a run of only order records at 5.95 M a second does not reach.
+
+The same case on commit 9b89b7f, after the merge's tournament was narrowed to 24 bits and the stamp domain was pipelined, passed in 26 s with the same counts: 23,808 messages offered and released, 11.9060 M a second offered and 11.9051 M delivered, 812.0 Mb/s of batches, the worst release 1.833 µs after its start delimiter and every FIFO peak at 2.

@@ -1,6 +1,6 @@
 # Time base at the top level, with the shortened and the true second
 
-Run: `bash tb/top/run_second.sh` on the working tree, which built the harness with `PPS_CYCLES` = 125,000,000 and `REF_EDGES` = 10,000,000 and ran `tests/cases/top/second/long_time_base_second.case`. The case simulated 2.0012 s in 10,726 s of wall time (2 h 59 min) on one core, with the tap clocks stopped from 1 ms to 1.9999 s. A 3 ms version of the case simulated about 65 µs a second with the tap clocks running and about 160 µs with them stopped, so stopping them more than halved the run. The harness was built before the last changes to the report lines, the self-test and the check that a tap is in the watermark when its outage begins, none of which changes what this case checks.
+Run: `bash tb/top/run_second.sh` with the testbench of commit f386843, whose RTL is that of commit 36896e1 with the time base's second passed through the top level, which built the harness with `PPS_CYCLES` = 125,000,000 and `REF_EDGES` = 10,000,000 and ran `tests/cases/top/second/long_time_base_second.case`. The case simulated 2.0012 s in 10,726 s of wall time (2 h 59 min) on one core, with the tap clocks stopped from 1 ms to 1.9999 s. A 3 ms version of the case simulated about 65 µs a second with the tap clocks running and about 160 µs with them stopped, so stopping them more than halved the run. The harness was built before the last changes to the report lines, the self-test and the check that a tap is in the watermark when its outage begins, none of which changes what this case checks.
 
 The case writes `TIME_SECONDS` = 1,700,000,000 at 150 µs, whose ticks (1.7 × 10^9 × 125 × 10^6) wrap the 48-bit time, drives the PPS from 400 µs one second apart and holds the 10 MHz low from 500 to 520 µs. First lock came at the edge of 400 µs with the step predicted to the tick, and the holdover ran from 1 µs after the last 10 MHz edge to the second PPS edge after the 10 MHz returned.
 
@@ -42,3 +42,5 @@ With the testbench's 100 µs second the CI cases gave the same behaviour at the 
 `time_seconds_near_lock` fails on the current time base. The write of 900 reached the time base 16 ns (2 stamp cycles) after the edge of 503.264 µs, which should have armed first lock with the 800 written before it. It answered 0x82 instead of `BUSY`, the time base did not lock at that edge, and it locked at the next one with 900 (`TIME_LOCKED` argument 0xaa839f). Run once by hand with that write replaced by one 1 µs after the edge, the case passed: the write answered `BUSY`, first lock came at the edge of 503.264 µs with 800, and the write 5 µs after the step answered `BUSY` as well.
 
 Unchecked: references off their exact frequency, so the steering of the offset and a nonzero `FREQUENCY_ERROR`; `TIME_CONTROL` (discipline disabled, forced holdover); both references lost at once; a PPS loss at the true second, which needs 1.1 s more of simulation.
+
+This case was not rerun after the time base's register reads were pipelined and TIME_SECONDS was interlocked with first lock; the shortened-second cases in CI cover those changes.

@@ -18,7 +18,7 @@ NEXTPNR_DEVICE := --85k --package CABGA554 --speed 7
 
 TEST_STAGES := lint pins test-pins test-flow unit coverage four-state synth pack faults
 
-.PHONY: help test test-stages test-flow lint pins test-pins unit tb coverage coverage-doc four-state gate synth pack pnr seeds bit model results clean
+.PHONY: pnr-560 long help test test-stages test-flow lint pins test-pins unit tb coverage coverage-doc four-state gate synth pack pnr seeds bit model results clean
 
 help:
 	@echo "make test     lint, pin check, unit tests, top-level testbench with line coverage, four-state run,"
@@ -105,7 +105,16 @@ bit: pnr
 model:
 	bash models/run_models.sh
 
-results: model test seeds
+# the 560-session image on the committed seed
+pnr-560:
+	$(MAKE) pnr SESSIONS=560 SEED=$(SEED)
+
+# testbench runs outside CI: the long cases and the case at the true one-second interval
+long:
+	bash tb/top/run.sh --long
+	bash tb/top/run_second.sh
+
+results: model test seeds pnr-560 long
 	@echo "make results: done"
 
 clean:

@@ -32,7 +32,7 @@ The script builds the harness with Verilator into ``build/tb/obj`` (``--timing``
 
 The testbench builds around ``rtl/heifer_oga_top.v``, with ``SESSIONS`` and ``CLEAR_SYMBOLS`` = 16. ``CLEAR_SYMBOLS`` shortens the power-up clear to 16 symbols and is the only shortcut the testbench takes, so every book case uses symbols 0 to 15, and symbols of 1,024 and above for ``NO_SYMBOL``. Two Verilator warnings are waived: ``PINMISSING`` for the unused PLL outputs and ``ZERODLY`` for the delays of the PLL cell model. While the top level does not exist, the script builds around ``tb/top/dut_stub.v``, which has its ports and does nothing, and every case fails.
 
-The default run takes about 6 minutes on this machine with three jobs, build included. ``tap_fifo_overflow`` and ``histogram_clear`` take about 1.5 minutes each, every other case under 40 s. ``--long`` takes about 5 minutes.
+The default run takes about 5 minutes on this machine with three jobs, build included. ``tap_fifo_overflow`` and ``histogram_clear`` take about 1 minute each, every other case under 40 s. ``--long`` takes about 5 minutes.
 
 Testbench parts
 ---------------
@@ -45,7 +45,7 @@ Testbench parts
    * - ``model/oga_model.cpp``
      - reference model: frame checks, session windows, classes and outcomes, book, band moves, histograms, counters, record layouts
    * - ``tb/top/tb_top.sv``
-     - wrapper: the DUT, both SRAM models, the flash model, both MDIO buses with their pull-ups and PHY models, the reboot monitor, the export PLL steering and the reset observation
+     - wrapper: the DUT, both SRAM models, the flash model, both MDIO buses with their pull-ups and PHY models, the reboot monitor, the export PLL steering, the reset observation and the notes of the merge's releases
    * - ``tb/top/sram_model.sv``
      - pipelined no-turnaround SRAM with its bus checks, a backdoor read and a stored bit flip
    * - ``tb/top/flash_model.sv``
@@ -64,6 +64,8 @@ Testbench parts
      - replays the model against the records and checks registers, counters, histograms and the book
    * - ``tb/top/main.cpp``
      - simulation loop, register actions, reset observation
+   * - ``tb/top/reset_rules.cpp``
+     - case commands for board resets and clock stops after a frame, the ``reset_n`` driver, the merge's releases and the core reset's cut-off rule
    * - ``tb/top/peripherals.cpp``
      - SRAM bit flips and the end-of-case checks of the flash, MDIO, reboot and export clock models
    * - ``tb/top/selftest.cpp``, ``tb/top/sram_selftest.sv``
@@ -75,9 +77,9 @@ Stimulus
 Clocks
 ~~~~~~
 
-The board oscillator runs at exactly 25 MHz and the 10 MHz reference is driven all the time. No PPS is driven, so the time base never locks within a case, and every record carries time status ``UNLOCKED`` with T equal to R. ``reset_n`` is released after 1 µs.
+The board oscillator runs at exactly 25 MHz and the 10 MHz reference is driven all the time. No PPS is driven, so the time base never locks within a case, and every record carries time status ``UNLOCKED`` with T equal to R. ``reset_n`` is released after 1 µs, and a ``board reset`` line pulls it low again for a while in mid-case. The PHY models ignore ``phy_reset_n``, so the taps and the export port keep their clocks and traffic through a device reset.
 
-Each tap's receive clock runs at 125 MHz with its own offset between −90 and +90 ppm and its own phase, drawn from the case's seed unless the case sets them. RXD and RX_CTL change a quarter period before each clock edge: the rising edge carries the low nibble and RX_DV, the falling edge the high nibble and RX_DV xor RX_ER. Between frames the taps send the in-band status for link up, 1000 Mb/s and full duplex, with RX_DV and RX_ER low. A clock stop holds RXC low and drops the frame in progress.
+Each tap's receive clock runs at 125 MHz with its own offset between −90 and +90 ppm and its own phase, drawn from the case's seed unless the case sets them. RXD and RX_CTL change a quarter period before each clock edge: the rising edge carries the low nibble and RX_DV, the falling edge the high nibble and RX_DV xor RX_ER. Between frames the taps send the in-band status for link up, 1000 Mb/s and full duplex, with RX_DV and RX_ER low. A clock stop holds RXC low and drops the frame in progress. A ``clockstop after`` line stops a tap's clock a given number of rising edges after the one that samples the low nibble of a labelled frame's last byte. The stop falls 1 ns after the falling edge that follows the last of those edges. The frames are placed again after each such stop, in time order, and the case is refused if a frame stopped earlier moves.
 
 The export receive clock runs at 125 MHz with an offset between −100 and +100 ppm and a phase drawn from the case's seed, unless the case sets them with ``export clock``. The PLL cell model on that path measures its input period once and then runs free, so on its own its output would slide through the capture window of a drifting input. ``tb_top`` therefore sets the model's half period every half cycle once it has locked, so that its rising edges stay within 2 ps of those of its input, as the device's PLL keeps them. It counts the rising edges that stray further, and a case fails when any does or when the steering ran for less than 90% of the case. Between frames the export port sends the in-band status for link up, or link down during an ``export link`` outage.
 
@@ -108,6 +110,8 @@ Resets and the first cycle after them
 ``tb_top`` observes the domain resets inside the top level (``device_rst``, ``core_rst``, ``stamp_rst``, ``mgmt_rst``, ``exp_rx_rst`` and ``rx_rst``) and passes their edges to the runner. An ``after reset`` line in a case places its access in the first cycle after the reset ends: a frame whose first preamble byte goes out in the first receive cycle, or a register request that starts in the first export receive cycle. A ``during reset`` line sends its access 2 µs after the reset asserts. These accesses go out at once, even while an earlier request waits for its answer, so a case keeps at most three of them outstanding around one reset, because the request FIFO holds two requests behind the one being answered and drops the next.
 
 The DOMAIN_RESET register starts a reset 20 µs after the write. For a core reset, the ``quiet`` option keeps every start delimiter out of the window from 3 µs before the earliest possible assertion to just after the latest, which is known once the write's answer has arrived, so that no message is in the core's pipeline when the reset hits.
+
+A ``board reset`` line holds ``reset_n`` low from one time to another, and an ``after reset device`` line places its access in the first cycle after the device reset ends. Every domain reset that starts within a device reset, or up to 5 µs after it, is taken as part of it and not checked on its own.
 
 Checking
 --------
@@ -155,9 +159,28 @@ A frame whose start delimiter falls inside a tap's outage, from the loss to the 
 Losses
 ~~~~~~
 
-Records may be missing only for messages stamped from 400 µs before a stamp-domain reset to 10 µs after it, or from 50 µs before an export link outage to 2 µs after it. The first record after the reset, or after the link returns, must then be a loss record with cause bit 1 (reset) or bit 0 (link), and its order, exception and event counts must equal the records missing. The loss record after an outage must give the loss as ended within 2 µs of the link's return, and no batch may start from 1 µs after the link goes down until it returns. An expected event whose window meets an outage and whose record never arrives is counted as a lost event. Only ``TAP_UP`` may be lost this way, because the other events change the model, and its tap's frames are then taken as readmitted at the latest time its window allows. Any other loss record, any summary record in a case without ``folding``, and any damaged export frame outside a stamp-domain reset is an error.
+Records may be missing only for messages stamped from 400 µs before a stamp-domain reset to 10 µs after it, or from 50 µs before an export link outage to 2 µs after it. The first record after the reset, or after the link returns, must then be a loss record with cause bit 1 (reset) or bit 0 (link), and its order, exception and event counts must equal the records missing. The loss record after an outage must give the loss as ended within 2 µs of the link's return, and no batch may start from 1 µs after the link goes down until it returns. An expected event whose window meets an outage and whose record never arrives is counted as a lost event. Only ``TAP_UP`` may be lost this way, because the other events change the model, and its tap's frames are then taken as readmitted at the latest time its window allows. Any other loss record (a core reset's is checked as below), any summary record in a case without ``folding``, and any damaged export frame outside a stamp-domain or device reset is an error.
 
 A register answer that becomes ready during an outage is dropped, so a request sent then is marked ``noanswer``. Such a request may or may not be counted in ``register requests answered``, which the counter check allows.
+
+Merge releases
+~~~~~~~~~~~~~~
+
+``tb_top`` notes every message that the merge releases, with the core clock edge that pops it and the popped message's tap, type, session and sequence, taken from ``fifo_pop`` and ``mrg_msg`` inside the top level. The comparator matches each tap's releases in order to the messages it expects from that tap, passing over those that were never released (a device reset clears the FIFOs). A release that matches none of the next 600 messages of its tap is an error, so a message that must not be written is caught even when it would give no record. A case with a core reset or a ``clockstop after`` line fails when no release was noted.
+
+Core reset losses
+~~~~~~~~~~~~~~~~~
+
+A core reset cuts off a message popped on the edge on which the reset asserts or up to 23 core edges before it when the message gives a record (an order, or an acknowledgement that gives an exception), and up to 18 edges before it when it gives none. Counted from the pop at the end of slot n − 1, these are the edge that ends k = 4 of slot n + 3 and the edge that ends slot n + 2. A cut-off message gives no record, and a record of one is an error.
+
+After a reset that cut off a message, exactly one loss record with cause bit 2 must arrive before the next core reset and within 300 µs of the end of this one. Its order count must equal the orders cut off, its exception count the acknowledgements cut off, with or without a record, and its event and summary counts must be 0. Every message record before it must be of a message released before the reset and every one after it of a message released later, and its time must lie between the reset's assertion and its own arrival. A reset that cut off nothing must be followed by no such loss record. The record counters of lost orders and exceptions must equal the sums over the loss records, after a core reset as at any other time.
+
+The window and session writes of a cut-off message depend on the stage it had reached, which the specification leaves open. A cut-off message that would change a window entry is therefore an error of the case, and the cases cut off only orders beyond the audited sessions, fills of acknowledged orders and accepts of sequences never sent. A core reset within 50 µs of an earlier loss is also refused, because a record held back one slot by a loss record cannot be placed from outside. A message stamped before a core reset and released after it is processed by the model after the reset.
+
+Device resets
+~~~~~~~~~~~~~
+
+The model restarts at the device reset with every store empty, the band bases at 0 and both books clearing, once the record stream reaches the first record that arrives after the reset ends. R restarts from zero, so the stamp offset is calibrated again from the first order record after the reset. Every tap must report ``TAP_UP`` from 5 to 100 µs after the reset ends, and both books ``CLEAR_DONE`` from 20 to 300 µs after it. A frame that ends before the reset asserts is delivered, and one that ends later and starts before its tap's ``TAP_UP`` is not. Records of messages stamped from 50 µs before the reset may be missing, no loss record may follow it, and export frames that start from 13 µs before it to its end may be cut. Every counter read after the reset counts from its end.
 
 Summary records
 ~~~~~~~~~~~~~~~
@@ -323,11 +346,19 @@ Where the specification leaves a choice, the model takes the reading a user of t
    * - window entry written by an order
      - both in-book flags start clear
    * - core reset
-     - clears the gateway and book counters and the tap ``late`` and ``down_events`` counters; keeps windows, session state, histograms and band bases; every frame that arrives meanwhile is queued and delivered
+     - clears the gateway and book counters and the tap ``late`` and ``down_events`` counters; keeps windows, session state, histograms and band bases; every frame that arrives meanwhile is queued and delivered, and a message stamped before the reset and released after it is counted after it
    * - management reset
      - restarts the register requests answered and dropped counters; keeps the export frames dropped counter
    * - receive domain reset or clock stop
-     - the tap's frame counters are not checked afterwards, because the specification does not say whether they are kept
+     - the tap's frame counters are not checked afterwards, because the specification does not say whether they are kept, except on a tap with a ``clockstop after`` line, whose counters are all checked, since the counters are cleared only by the device reset
+   * - edges of a receive clock that stops after a frame
+     - counted after the edge that samples the low nibble of the last byte, so the stop after 3 edges cuts the frame, after 4 or 5 drops it as ``oversize`` and after 6 leaves it written. Counted with that edge as the first, every boundary moves by one edge, and the design then fails at 4 edges (not counted) and at 6 (dropped as ``oversize``)
+   * - a message cut off by a core reset
+     - gives no record and is counted; its window and session writes are left open, and cases keep messages that would change a window entry out of the cut
+   * - time of the loss record after a core reset
+     - between the reset's assertion and the record's arrival
+   * - records at a device reset
+     - those of messages stamped up to 50 µs before it may be missing, and no loss record follows it, because the device reset clears every count; the batch sequence continues or restarts at 0
    * - frame received while the tap is down or its receiver not yet enabled
      - neither delivered nor counted
    * - batch sequence after a stamp-domain reset
@@ -374,7 +405,7 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - Covers
    * - ``selftest``
      - the model, the decoder, the RGMII driver and monitor and the comparator on known inputs, then on inputs spoiled one way at a time
-     - CRC, frame checks, classes, clamp, move, parity after a bit flip, batch fields, and that the comparator fails a wrong field, a missing, extra or reordered record, a stamp 3 ticks off, a missing event, a wrong SRAM level and an SRAM bus error
+     - CRC, frame checks, classes, clamp, move, parity after a bit flip, batch fields, the model's core and device resets, and that the comparator fails a wrong field, a missing, extra or reordered record, a stamp 3 ticks off, a missing event, a wrong SRAM level, an SRAM bus error, and a core reset's loss record with a count one off, a record of a cut-off order, a cut without a loss record and an order popped 24 edges before the reset taken as cut off
      - the checkers themselves
    * - ``sram_selftest``
      - the SRAM model alone, from a driver with the ODDRX1F timing
@@ -500,6 +531,26 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - reads and writes on both MDIO buses, a command while the bus is busy, absent PHYs, a read-only register and the self-clearing reset bit
      - ``MDIO_STATUS`` data and busy bit, ``BUSY`` for the second command, 0xFFFF from an absent PHY, the PHY models' frame and timing checks
      - MDIO master
+   * - ``reset_core_loss``
+     - five core resets without ``quiet``, on both slot phases at which a reset can assert, each under all eight taps at line rate: orders beyond the audited sessions, fills of accepted orders and accepts of sequences never sent
+     - the messages cut off by each reset missing and every other record present, one loss record with cause bit 2 counting them, first after the reset, with its time; the lost-record counters. The messages popped 23 edges before a reset include an order, an accept that gives an exception and a fill, and one 17 edges before a fill
+     - finding 26, loss record
+   * - ``reset_core_windows``
+     - orders acknowledged 30 to 60 µs later across a ``quiet`` core reset, and after it a second accept, a copy of an order, a gap and a fill
+     - first acknowledgements after the reset of orders before it, their latencies in the histograms, ``REPEAT``, ``DUPLICATE`` and ``GAP`` from the kept windows and session state, a cancel that subtracts nothing after the clear
+     - reset table, session unit
+   * - ``clock_stop_unwritten``
+     - the receive clocks of five taps stopped 3, 4, 5, 6 and 5 edges after a frame's last byte was sampled (three orders, an accept and a reject of a duplicate), traffic on the other taps
+     - the frame stopped after 3 edges neither written nor counted, those after 4 and 5 counted as ``oversize`` and never released, the one after 6 released in merge order, every frame counter of the stopped taps
+     - finding 27, discarded frames
+   * - ``device_reset``
+     - ``reset_n`` low for 2 µs in mid-traffic, acknowledgements after it of orders before it, orders with sequences their sessions had before, a histogram read in the first cycle after it, a confirm of both books later
+     - ``NEVER_SEEN`` for those acknowledgements, ``IN_ORDER`` for those orders, the bin read as 0 once the histograms are cleared, every counter and histogram from zero, R from zero, every tap readmitted and both books cleared
+     - finding 25, reset table
+   * - ``device_reset_bases``
+     - band moves of a bid and an ask symbol, then ``reset_n``, then orders for the immediate market on both symbols
+     - ``BAND_BASE`` at 0 after the reset and the orders placed against base 0
+     - reset table
    * - ``long_line_rate``
      - all eight taps at line rate for 2 ms
      - every record, and prints the message rate and the order record rate on the export port, which must be about 11.9 M and 5.95 M a second
@@ -510,6 +561,8 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - finding 16, long run
 
 The first-lock step (finding 13) needs PPS edges a second apart and is not simulated here. ``tap_control`` found that a disabled tap's ``TAP_STATUS`` read 0x1E0E rather than 0x100E, because the down reason gathered the link, speed and receive-reset bits that the design's own receive reset causes. The down reason is now the one that ``TAP_DOWN`` reported, and the case passes (review row 29).
+
+Two of the cases above fail on the design as it stands. ``reset_core_loss`` finds the count of every loss record right, but each loss record after a core reset gives the loss as ended at time 0. ``device_reset_bases`` reads the band bases of before the reset (100 on the bid side, 40 on the ask side), and its orders are placed against them, because the band bases live in the book engines' block RAMs and the device reset does not clear them. Both cases stay as they are until the design is fixed.
 
 Case files
 ----------
@@ -528,7 +581,7 @@ A case file has one command a line. Times take a unit (``ps``, ``ns``, ``us`` or
    * - ``clock tap N ppm P phase T``
      - fixes a tap's clock instead of drawing it from the seed
    * - ``at T tap N TYPE session S seq Q symbol Y side D price P qty Q``
-     - one message; TYPE is ``limit``, ``ioc``, ``accept``, ``reject``, ``fill``, ``cancel``, ``duprej`` or ``type 0xNN``, and ``length L``, ``fault fcs|rxer|ethertype|version`` and ``cut`` may follow
+     - one message; TYPE is ``limit``, ``ioc``, ``accept``, ``reject``, ``fill``, ``cancel``, ``duprej`` or ``type 0xNN``, and ``length L``, ``fault fcs|rxer|ethertype|version``, ``cut`` and ``label NAME`` may follow
    * - ``traffic from T to T taps A-B rate R|line ...``
      - random orders with ``sessions``, ``symbols``, ``prices``, ``side``, ``ioc``, ``gaps``, ``dups``, and with ``acks`` (implied by taps 4 to 7), ``latency``, ``fill``, ``cancel`` and ``rejects`` for their acknowledgements
    * - ``burst at T tap N session S seq Q count C ... latency T``
@@ -548,7 +601,11 @@ A case file has one command a line. Times take a unit (``ps``, ``ns``, ``us`` or
    * - ``at T check counters|histograms|bases|levels side D symbol Y ticks LIST``
      - reads registers and compares them with the model
    * - ``after reset DOMAIN ...``, ``during reset DOMAIN ...``
-     - an access in the first cycle after the domain's reset ends, or 2 µs after it asserts; DOMAIN is ``core``, ``stamp``, ``mgmt``, ``export`` or ``tap N``
+     - an access in the first cycle after the domain's reset ends, or 2 µs after it asserts; DOMAIN is ``device``, ``core``, ``stamp``, ``mgmt``, ``export`` or ``tap N``
+   * - ``board reset from T to T``
+     - ``reset_n`` low in that time
+   * - ``clockstop after LABEL edges K resume T``
+     - stops the clock of the tap of the frame labelled ``LABEL`` K rising edges (2 to 8) after the one that samples the low nibble of its last byte, until T
    * - ``latency bound T``, ``rates``
      - bound on the time from a start delimiter to its record on the wire, and the rate report
    * - ``export clock ppm P [phase T]``, ``export link down T up T``

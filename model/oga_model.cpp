@@ -611,6 +611,16 @@ void Model::core_reset() {
   }
 }
 
+// Every store starts empty after the device reset: windows, session state, histograms, counters, band
+// bases and both books, which then clear as at power-up.
+void Model::device_reset() {
+  int status = time_status;
+  *this = Model(sessions_);
+  time_status = status;
+  clear_start(0);
+  clear_start(1);
+}
+
 void Model::count_frame(int tap, Verdict verdict) {
   static const int index[] = {TAP_FRAMES, TAP_FCS_ERRORS, TAP_RUNTS, TAP_OVERSIZE, TAP_FOREIGN, TAP_BAD_TYPE};
   tap_counters_[tap][index[verdict]]++;

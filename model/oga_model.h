@@ -231,6 +231,7 @@ class Model {
   void tap_down();
   void histogram_clear(unsigned mask);
   void core_reset();
+  void device_reset();
   bool flip(int side, int symbol, int tick, int word, int bit);
   void level_read(int side, int symbol, int tick);
 

@@ -9,6 +9,8 @@
 #include <memory>
 #include <set>
 
+#include "reset_rules.h"
+
 namespace tb {
 
 namespace {
@@ -76,6 +78,8 @@ struct Expected {
   Time sfd = 0;
   bool optional = false;
   bool consumed = false;
+  Time release = -1;  // core clock edge on which the merge popped it
+  bool cut = false;  // cut off by a core reset
 };
 
 struct ExpectedEvent {
@@ -109,6 +113,7 @@ enum ActionType {
   A_FLIP,
   A_LEVEL_READ,
   A_FIFO_DROP,
+  A_DEVICE_RESET,
 };
 
 struct TimedAction {
@@ -136,6 +141,15 @@ struct Missing {
 
 struct OffWindow {
   Time loss_from, loss_to, up;
+  bool sharp = false;  // a frame that ends before loss_from is delivered, one that ends after it is not
+};
+
+// a core reset and the messages it cut off
+struct CoreCut {
+  Time from, to;
+  long orders = 0;
+  long acknowledgements = 0;
+  long pairs = 0;  // first acknowledgements after the reset of orders before it
 };
 
 struct Snapshot {
@@ -175,6 +189,12 @@ struct Comparator::Impl {
   std::vector<OffWindow> off[8];
   std::vector<std::pair<Time, Time>> stamp_resets, core_resets, export_resets, mgmt_resets;
   std::vector<std::pair<Time, Time>> tap_resets[8];
+  std::vector<std::pair<Time, Time>> device_resets;
+  std::vector<std::pair<Time, int64_t>> epochs;  // R restarts from zero after a device reset
+  std::vector<CoreCut> core_cuts;
+  std::vector<Time> record_release;
+  size_t devices_passed = 0;
+  bool counted_tap[8] = {};  // frame counters checked after a clock stop
   std::vector<Held> held;
   size_t cursor = 0;
   Time last_matched_sfd = 0;
@@ -223,14 +243,27 @@ struct Comparator::Impl {
     va_end(args);
   }
 
-  Time to_sim(uint64_t disciplined) const { return Time(double(int64_t(disciplined) - offset) * period); }
-  uint64_t stamp_of(Time time) const { return uint64_t(int64_t(std::floor(double(time) / period)) + offset); }
+  int64_t offset_at(Time time) const {
+    int64_t value = offset;
+    for (const auto& epoch : epochs)
+      if (time >= epoch.first) value = epoch.second;
+    return value;
+  }
+  Time to_sim(uint64_t disciplined, Time arrival = 0) const {
+    return Time(double(int64_t(disciplined) - offset_at(arrival)) * period);
+  }
+  uint64_t stamp_of(Time time) const { return uint64_t(int64_t(std::floor(double(time) / period)) + offset_at(time)); }
   static double us(Time time) { return double(time) / US; }
 
   const Transaction& transaction(int id) const { return result.client->log[size_t(id)]; }
 
   bool calibrate();
+  bool calibrate_from(Time from, int64_t* value);
   void collect_resets();
+  void map_releases();
+  void cut_off(Expected& entry, oga::Outcome& outcome);
+  void pass_device_reset(size_t index);
+  void check_core_losses();
   void build_events();
   void match_events();
   void build_expected();
@@ -245,7 +278,7 @@ struct Comparator::Impl {
   bool process_until_match(size_t record_index);
   void compare(const oga::Outcome& outcome, const Expected& entry, size_t record_index);
   void record_missing(const Expected& entry, const oga::Outcome& outcome);
-  oga::Outcome process(const Expected& entry);
+  oga::Outcome process(Expected& entry);
   bool in_outage(Time time) const;
   void fold(size_t index);
   void lockstep();
@@ -297,6 +330,41 @@ bool Comparator::Impl::calibrate() {
   if (difference >= (1 << 26)) difference -= (1 << 27);
   offset = difference;
   info("calibration: stamp clock %.3f ps, R = floor(t / period) %+lld", period, (long long)offset);
+  for (const auto& reset : device_resets) {
+    int64_t value;
+    if (!calibrate_from(reset.second, &value)) return false;
+    epochs.push_back({reset.second, value});
+    info("calibration after the device reset at %.3f us: R = floor(t / period) %+lld", us(reset.first), (long long)value);
+  }
+  return true;
+}
+
+// the offset of R from the first order record that arrives after a time, and its frame
+bool Comparator::Impl::calibrate_from(Time from, int64_t* value) {
+  int first = -1;
+  for (size_t i = 0; i < records.size(); ++i)
+    if (records[i].record.type() == oga::R_ORDER && records[i].arrival > from) {
+      first = int(i);
+      break;
+    }
+  if (first < 0) {
+    error("no order record arrived after %.3f us, so the stamp offset cannot be calibrated", us(from));
+    return false;
+  }
+  Identity id = record_identity(records[size_t(first)].record);
+  Time sfd = -1;
+  for (const TxFrame& frame : scenario.frames) {
+    if (!frame.sent || frame.tap < 0 || frame.tap > 3 || !frame.is_message || frame.sfd_time <= from) continue;
+    if (message_identity(frame.message, true) == id && (sfd < 0 || frame.sfd_time < sfd)) sfd = frame.sfd_time;
+  }
+  if (sfd < 0) {
+    error("the first order record (%s) matches no frame that was sent", oga::describe_record(records[size_t(first)].record).c_str());
+    return false;
+  }
+  int64_t base = int64_t(std::floor(double(sfd) / period));
+  int64_t difference = int64_t((records[size_t(first)].record.field(58, 32) - uint64_t(base)) & LOW27);
+  if (difference >= (1 << 26)) difference -= (1 << 27);
+  *value = difference;
   return true;
 }
 
@@ -318,11 +386,25 @@ void Comparator::Impl::collect_resets() {
     if (probe.domain == "export") export_resets.push_back(window);
     if (probe.domain == "mgmt") mgmt_resets.push_back(window);
     if (probe.domain == "rx") tap_resets[probe.tap].push_back(window);
+    if (probe.domain == "device") device_resets.push_back(window);
   }
   for (auto& entry : open) {
     if (entry.second < 5 * US) continue;
     error("domain %s still in reset at the end", entry.first.c_str());
   }
+
+  // every domain reset that a device reset makes belongs to it
+  auto drop_device_parts = [&](std::vector<std::pair<Time, Time>>& windows) {
+    windows.erase(std::remove_if(windows.begin(), windows.end(),
+                                 [&](const std::pair<Time, Time>& window) {
+                                   return in_windows(device_resets, window.first, 100 * NS, 5 * US);
+                                 }),
+                  windows.end());
+  };
+  for (auto* windows : {&core_resets, &stamp_resets, &export_resets, &mgmt_resets}) drop_device_parts(*windows);
+  for (int tap = 0; tap < 8; ++tap) drop_device_parts(tap_resets[tap]);
+  for (const auto& reset : core_resets) core_cuts.push_back({reset.first, reset.second});
+  for (const auto& reset : device_resets) info("device reset from %.3f to %.3f us", us(reset.first), us(reset.second));
 }
 
 // events that the stimulus implies, each with the window in which it must be reported
@@ -416,6 +498,19 @@ void Comparator::Impl::build_events() {
     }
   }
 
+  // device resets: every tap is readmitted and both books clear, as at power-up
+  for (const auto& reset : device_resets) {
+    for (int tap = 0; tap < 8; ++tap) {
+      add(oga::E_TAP_DOWN, tap, reset.first, reset.second + 100 * US, false, "device reset");
+      add(oga::E_TAP_UP, tap, reset.second + 5 * US, reset.second + 100 * US, true, "readmission after the device reset");
+    }
+    for (int side = 0; side < 2; ++side) {
+      ExpectedEvent& done =
+          add(oga::E_CLEAR_DONE, side, reset.second + 20 * US, reset.second + 300 * US, true, "clear after the device reset");
+      done.exact_argument = true;
+    }
+  }
+
   // register commands
   uint32_t control = 0xFF;
   for (const Transaction& t : result.client->log) {
@@ -472,7 +567,7 @@ void Comparator::Impl::match_events() {
     int code = int(record.field(123, 116));
     int unit = int(record.field(115, 112));
     uint64_t argument = record.field(63, 0);
-    Time when = to_sim(record.field(111, 64));
+    Time when = to_sim(record.field(111, 64), records[k].arrival);
     int found = -1;
     for (size_t e = 0; e < events.size() && found < 0; ++e) {
       ExpectedEvent& event = events[e];
@@ -536,6 +631,17 @@ void Comparator::Impl::match_events() {
       up = events[size_t(event.up)].matched_time;
     off[event.unit].push_back({event.loss_from, event.loss_to, up});
   }
+  for (const auto& reset : device_resets)
+    for (const ExpectedEvent& event : events)
+      if (event.code == oga::E_TAP_UP && event.why == "readmission after the device reset" && event.matched >= 0 &&
+          event.from == reset.second + 5 * US)
+        off[event.unit].push_back({reset.first, reset.first, event.matched_time, true});
+  for (int tap = 0; tap < 8; ++tap)
+    for (const auto& reset : device_resets) {
+      bool readmitted = false;
+      for (const OffWindow& window : off[tap]) readmitted = readmitted || (window.sharp && window.loss_from == reset.first);
+      if (!readmitted) off[tap].push_back({reset.first, reset.first, NEVER, true});
+    }
 }
 
 // frames the DUT must deliver, may deliver, or must not deliver
@@ -544,6 +650,11 @@ void Comparator::Impl::build_expected() {
   for (const DutRecord& record : records)
     if (record.record.type() == oga::R_ORDER || record.record.type() == oga::R_EXCEPTION)
       dut_identities.insert(record_identity(record.record));
+  for (const TxFrame& frame : scenario.frames) {
+    if (frame.stop_edges <= 0) continue;
+    counted_tap[frame.tap] = true;
+    if (!frame.sent || frame.cut) error("frame of line %d, followed by its clock stop, was not sent whole", frame.line);
+  }
 
   for (size_t i = 0; i < scenario.frames.size(); ++i) {
     TxFrame& frame = scenario.frames[i];
@@ -555,20 +666,40 @@ void Comparator::Impl::build_expected() {
     // delivery against the tap's outages
     int delivery = 0;  // 0 delivered, 1 optional, 2 absent
     for (const OffWindow& window : off[frame.tap]) {
-      if (frame.end_time <= window.loss_from - 200 * NS) continue;
+      if (frame.end_time <= window.loss_from - (window.sharp ? 0 : 200 * NS)) continue;
       if (frame.sfd_time > window.up + 300 * NS) continue;
-      if (frame.sfd_time >= window.up || frame.end_time <= window.loss_to)
+      if (frame.sfd_time >= window.up || (!window.sharp && frame.end_time <= window.loss_to))
         delivery = std::max(delivery, 1);
       else
         delivery = 2;
     }
-    if (delivery == 2) continue;
 
     TimedAction count;
     count.time = frame.end_time;
     count.type = A_FRAME;
     count.tap = frame.tap;
     count.verdict = verdict;
+
+    // A clock stop before the fourth edge after the last byte cuts the frame, one before the sixth drops its
+    // message as oversize, and one after the sixth leaves it written.
+    if (frame.stop_edges > 0) {
+      if (frame.stop_edges < 6) {
+        if (frame.stop_edges >= 4) {
+          count.verdict = oga::V_OVERSIZE;
+          actions.push_back(count);
+        }
+        info("frame of line %d on tap %d stopped %d edges after its last byte was sampled: %s", frame.line, frame.tap,
+             frame.stop_edges, frame.stop_edges >= 4 ? "dropped as oversize" : "cut, not counted");
+        continue;
+      }
+      delivery = 0;
+    }
+    if (delivery == 2) continue;
+    if (delivery == 1 && counted_tap[frame.tap]) {
+      error("frame of line %d lies in an uncertain window of tap %d, whose frame counters are checked; the case must "
+            "move it", frame.line, frame.tap);
+      continue;
+    }
     if (verdict != oga::V_ACCEPTED) {
       if (delivery == 1)
         ++uncertain_frames[frame.tap];
@@ -616,7 +747,49 @@ void Comparator::Impl::build_expected() {
   });
 }
 
+// Each tap's releases follow its FIFO, so they are matched to the tap's expected messages in order. A
+// release that matches none is a message the DUT delivered and the model did not.
+void Comparator::Impl::map_releases() {
+  bool needed = !core_cuts.empty();
+  for (int tap = 0; tap < 8; ++tap) needed = needed || counted_tap[tap];
+  if (!result.releases_recorded) {
+    if (needed) error("no merge release was noted, so the core reset and clock stop rules cannot be checked");
+    return;
+  }
+  std::vector<size_t> by_tap[8];
+  for (size_t i = 0; i < expected.size(); ++i) by_tap[expected[i].message.tap].push_back(i);
+  size_t next[8] = {};
+  long matched = 0, unexpected = 0;
+  for (const Release& release : result.releases) {
+    const std::vector<size_t>& list = by_tap[release.tap];
+    size_t j = next[release.tap], limit = std::min(list.size(), j + 600);
+    for (; j < limit; ++j) {
+      const oga::Message& message = expected[list[j]].message;
+      if (message.session == release.session && message.sequence == release.sequence &&
+          core_type_code(message.type) == release.type)
+        break;
+    }
+    if (j >= limit) {
+      if (++unexpected <= 10)
+        error("the merge released a message the model does not expect at %.3f us: tap %d type %d session %u seq %u",
+              us(release.time), release.tap, release.type, release.session, release.sequence);
+      continue;
+    }
+    expected[list[j]].release = release.time;
+    next[release.tap] = j + 1;
+    ++matched;
+  }
+  info("merge releases: %zu noted, %ld matched to expected messages, %ld unexpected", result.releases.size(), matched,
+       unexpected);
+}
+
 void Comparator::Impl::build_actions() {
+  for (const auto& reset : device_resets) {
+    TimedAction action;
+    action.time = reset.first;
+    action.type = A_DEVICE_RESET;
+    actions.push_back(action);
+  }
   for (const auto& reset : core_resets) {
     TimedAction action;
     action.time = reset.first;
@@ -752,6 +925,9 @@ void Comparator::Impl::apply_action(const TimedAction& action) {
     case A_FIFO_DROP:
       model.count_fifo_drop(action.tap);
       break;
+    case A_DEVICE_RESET:
+      model.device_reset();
+      break;
   }
 }
 
@@ -861,15 +1037,55 @@ void Comparator::Impl::apply_event(int index) {
 
 void Comparator::Impl::record_missing(const Expected& entry, const oga::Outcome& outcome) {
   missing.push_back({entry.sfd, outcome.record.type()});
-  bool lossable = in_windows(stamp_resets, entry.sfd, 400 * US, 10 * US) || in_outage(entry.sfd);
+  bool lossable = in_windows(stamp_resets, entry.sfd, 400 * US, 10 * US) || in_outage(entry.sfd) ||
+                  in_windows(device_resets, entry.sfd, 50 * US, 0);
   if (!lossable)
     error("record missing for %s: expected %s", entry.message.describe().c_str(), oga::describe_record(outcome.record).c_str());
 }
 
+// A core reset cuts off a message popped on its edge or up to the last edge that cut_off_edges gives after
+// the pop. A cut-off message gives no record and is counted in the loss record. Its window and session
+// writes depend on the stage it reached, which the specification leaves open, so a case must keep messages
+// that would change them out of the cut.
+void Comparator::Impl::cut_off(Expected& entry, oga::Outcome& outcome) {
+  if (entry.release < 0) return;
+  for (CoreCut& cut : core_cuts) {
+    if (entry.release > cut.from) continue;
+    long edges = std::lround(double(cut.from - entry.release) / result.core_period);
+    if (edges > cut_off_edges(outcome.has_record)) {
+      if (edges <= 30)
+        info("core reset at %.3f us leaves %s, popped %ld core edges before it%s", us(cut.from),
+             entry.message.describe().c_str(), edges, outcome.has_record ? "" : ", which gives no record");
+      continue;
+    }
+    entry.cut = true;
+    (entry.message.is_order() ? cut.orders : cut.acknowledgements)++;
+    info("core reset at %.3f us cuts off %s, popped %ld core edges before it%s", us(cut.from),
+         entry.message.describe().c_str(), edges, outcome.has_record ? "" : ", which gives no record");
+    bool writes = entry.message.is_order()
+                      ? outcome.order_class != oga::NO_SESSION && outcome.order_class != oga::BEHIND &&
+                            outcome.order_class != oga::DUPLICATE
+                      : outcome.ack_outcome == oga::ACK_FIRST ||
+                            (outcome.ack_outcome == oga::ACK_LATER && entry.message.type != oga::FILL);
+    if (writes)
+      error("the core reset at %.3f us cuts off %s, which changes its window entry; the case must keep such messages "
+            "out of the cut", us(cut.from), entry.message.describe().c_str());
+    outcome.has_record = false;
+    return;
+  }
+}
+
 // The model's step for one message, with the first acknowledgements that a histogram clear may have raced.
 // One counted before the model's clear may survive in the DUT, one counted after it may be lost.
-oga::Outcome Comparator::Impl::process(const Expected& entry) {
+oga::Outcome Comparator::Impl::process(Expected& entry) {
+  // A message stamped before a core reset and released after it is processed after the reset.
+  for (const CoreCut& cut : core_cuts)
+    if (entry.release > cut.from) apply_actions_before(cut.from + 1);
   oga::Outcome outcome = model.process(entry.message);
+  cut_off(entry, outcome);
+  if (outcome.latency_valid)
+    for (CoreCut& cut : core_cuts)
+      if (entry.sfd > cut.to && entry.sfd - Time(double(outcome.latency) * period) < cut.from) ++cut.pairs;
   if (outcome.bin >= 0)
     for (const HistogramClear& clear : histogram_clears)
       if (((clear.mask >> outcome.bin_gateway) & 1) && entry.sfd >= clear.from && entry.sfd <= clear.to)
@@ -945,6 +1161,7 @@ void Comparator::Impl::compare(const oga::Outcome& outcome, const Expected& entr
   ++compared;
   last_matched_sfd = std::max(last_matched_sfd, entry.sfd);
   record_sfd[index] = entry.sfd;
+  record_release[index] = entry.release;
   oga::Record a = want, b = got;
   int time_msb = want.type() == oga::R_ORDER ? 58 : 64;
   int time_lsb = time_msb - 26;
@@ -1068,6 +1285,10 @@ bool Comparator::Impl::process_until_match(size_t index) {
 
     oga::Outcome outcome = process(entry);
     if (forced_invalid) model.force_book_valid(entry.message.side, true);
+    if (match && entry.cut) {
+      error("record %zu belongs to a message that the core reset cut off: %s", index, oga::describe_record(got).c_str());
+      return false;
+    }
     if (!outcome.has_record) continue;
     if (match) {
       compare(outcome, entry, index);
@@ -1078,12 +1299,35 @@ bool Comparator::Impl::process_until_match(size_t index) {
   return false;
 }
 
+// Once the stream passes a device reset, every message stamped before it has been processed or lost, and the
+// model restarts. Records still held for those messages are missing.
+void Comparator::Impl::pass_device_reset(size_t index) {
+  const auto& reset = device_resets[index];
+  advance_cursor();
+  for (size_t i = cursor; i < expected.size(); ++i) {
+    Expected& entry = expected[i];
+    if (entry.sfd >= reset.first) break;
+    if (entry.consumed) continue;
+    entry.consumed = true;
+    apply_actions_before(entry.sfd);
+    oga::Outcome outcome = process(entry);
+    if (outcome.has_record) held.push_back({int(i), outcome, 0});
+  }
+  info("device reset at %.3f us: %zu records of messages stamped before it never arrived", us(reset.first), held.size());
+  for (const Held& entry : held) record_missing(expected[size_t(entry.expected)], entry.outcome);
+  held.clear();
+  apply_actions_before(reset.first + 1);
+}
+
 void Comparator::Impl::lockstep() {
   record_sfd.assign(records.size(), NEVER);
+  record_release.assign(records.size(), -1);
   model.clear_start(0);
   model.clear_start(1);
   for (size_t k = 0; k < records.size(); ++k) {
     const oga::Record& record = records[k].record;
+    while (devices_passed < device_resets.size() && records[k].arrival > device_resets[devices_passed].second)
+      pass_device_reset(devices_passed++);
     switch (record.type()) {
       case oga::R_EVENT:
         apply_event(int(k));
@@ -1147,7 +1391,10 @@ void Comparator::Impl::check_losses() {
       if (records[k].arrival > reset.second && records[k].arrival < reset.second + 200 * US) after_stamp_reset = true;
     for (const Outage& outage : outages)
       if (records[k].arrival > outage.up && records[k].arrival < outage.up + 200 * US) after_outage = true;
-    if (!(after_stamp_reset && cause == 2) && !(after_outage && cause == 1))
+    bool after_core_reset = false;
+    for (const CoreCut& cut : core_cuts)
+      if (records[k].arrival > cut.from && records[k].arrival < cut.to + 300 * US) after_core_reset = true;
+    if (!(after_stamp_reset && cause == 2) && !(after_outage && cause == 1) && !(after_core_reset && cause == 4))
       error("loss record %zu at %.3f us with cause %d is not explained by a stamp-domain reset: %s", k,
             us(records[k].arrival), cause, oga::describe_record(record).c_str());
   }
@@ -1229,12 +1476,75 @@ void Comparator::Impl::check_losses() {
   }
 }
 
+// A core reset that cut off messages is followed by exactly one loss record with cause bit 2, the first record
+// after the reset, which counts each cut-off order as an order record and each cut-off acknowledgement as an
+// exception record.
+void Comparator::Impl::check_core_losses() {
+  for (size_t c = 0; c < core_cuts.size(); ++c) {
+    const CoreCut& cut = core_cuts[c];
+    Time limit = cut.to + 300 * US;
+    if (c + 1 < core_cuts.size()) limit = std::min(limit, core_cuts[c + 1].from);
+    for (const auto& other : stamp_resets)
+      if (other.second < cut.from && other.second > cut.from - 50 * US)
+        error("the core reset at %.3f us follows a stamp-domain reset within 50 us; the case must keep them apart",
+              us(cut.from));
+    for (const Outage& outage : outages)
+      if (outage.up < cut.from && outage.up > cut.from - 50 * US)
+        error("the core reset at %.3f us follows an export link outage within 50 us; the case must keep them apart",
+              us(cut.from));
+    if (c > 0 && core_cuts[c - 1].to > cut.from - 50 * US)
+      error("the core reset at %.3f us follows another within 50 us; the case must keep them apart", us(cut.from));
+
+    std::vector<size_t> found;
+    for (size_t k = 0; k < records.size(); ++k)
+      if (records[k].record.type() == oga::R_LOSS && (records[k].record.field(123, 120) & 4) &&
+          records[k].arrival > cut.from && records[k].arrival < limit)
+        found.push_back(k);
+    info("core reset %.3f to %.3f us: %ld orders and %ld acknowledgements cut off, %zu loss records with cause bit 2, "
+         "%ld first acknowledgements after it of orders before it",
+         us(cut.from), us(cut.to), cut.orders, cut.acknowledgements, found.size(), cut.pairs);
+    if (cut.orders + cut.acknowledgements == 0) {
+      for (size_t k : found) error("loss record %zu follows a core reset that cut off no message", k);
+      continue;
+    }
+    if (found.size() != 1) {
+      error("%zu loss records with cause bit 2 follow the core reset at %.3f us, expected one", found.size(), us(cut.from));
+      if (found.empty()) continue;
+    }
+    size_t loss = found[0];
+    const oga::Record& record = records[loss].record;
+    info("loss record %zu: %s", loss, oga::describe_record(record).c_str());
+    std::string why = core_loss_mismatch(record, cut.orders, cut.acknowledgements);
+    if (!why.empty()) error("loss record %zu after the core reset at %.3f us: %s", loss, us(cut.from), why.c_str());
+    uint64_t low = stamp_of(cut.from), high = stamp_of(records[loss].arrival);
+    if (record.field(47, 0) < low || record.field(47, 0) > high)
+      error("loss record %zu ends the loss at R = %llu, outside the core reset at %llu and its arrival at %llu", loss,
+            (unsigned long long)record.field(47, 0), (unsigned long long)low, (unsigned long long)high);
+
+    // the first record after the reset: message records before it were released before the reset, after it later
+    for (size_t k = 0; k < records.size(); ++k) {
+      if (record_release[k] < 0) continue;
+      bool before = record_release[k] <= cut.from;
+      if (k < loss && !before && record_release[k] < limit)
+        error("record %zu of a message released after the core reset at %.3f us comes before its loss record %zu", k,
+              us(cut.from), loss);
+      if (k > loss && before && record_release[k] > cut.from - 100 * US)
+        error("record %zu of a message released before the core reset at %.3f us comes after its loss record %zu", k,
+              us(cut.from), loss);
+    }
+  }
+}
+
 void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& state) {
   long sent_by_type[6] = {};
   long lost_by_type[6] = {};
   long batches = 0;
+  // every counter restarts with the device reset
+  Time device_end = -1;
+  for (const auto& reset : device_resets)
+    if (reset.second < t.started) device_end = reset.second;
   for (const DutRecord& record : records)
-    if (record.arrival < t.started) {
+    if (record.arrival < t.started && record.arrival > device_end) {
       int type = record.record.type();
       if (type >= 1 && type <= 5) ++sent_by_type[type];
       if (record.record.type() == oga::R_LOSS) {
@@ -1245,11 +1555,11 @@ void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& st
       }
     }
   for (const Batch& batch : result.decoder->batches)
-    if (batch.end < t.started) ++batches;
+    if (batch.end < t.started && batch.start > device_end) ++batches;
   // the register path counters are management registers, so a management reset restarts them
-  Time counted_from = 0;
+  Time counted_from = std::max<Time>(0, device_end);
   for (const auto& reset : mgmt_resets)
-    if (reset.second < t.started) counted_from = reset.second;
+    if (reset.second < t.started) counted_from = std::max(counted_from, reset.second);
   long answered = 0, requests_dropped = 0, unanswered = 0;
   for (const Transaction& other : result.client->log) {
     if (other.answered >= 0 && other.answered < t.started && other.answered > counted_from) ++answered;
@@ -1259,10 +1569,6 @@ void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& st
                                                 other.label == "count0" || other.label == "count33");
     if (bad && other.sent > counted_from && other.sent < t.started) ++requests_dropped;
   }
-
-  bool core_reset_before = false;
-  for (const auto& reset : core_resets)
-    if (reset.first < t.started) core_reset_before = true;
 
   for (size_t i = 0; i < t.ops.size(); ++i) {
     if (i >= t.status.size() || t.status[i] != oga::status::READ_DONE) {
@@ -1285,7 +1591,8 @@ void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& st
         if (up && (value & 0x1F) != 0x0F) error("%s TAP_STATUS 0x%08x, an up tap reads 0x0F in bits 4:0", label, value);
         continue;
       }
-      if (index >= oga::TAP_FRAMES && index <= oga::TAP_FIFO_DROPS && tap_rx_reset_before[tap]) continue;
+      if (index >= oga::TAP_FRAMES && index <= oga::TAP_FIFO_DROPS && tap_rx_reset_before[tap] && !counted_tap[tap])
+        continue;
       want = state.tap_counter(tap, int(index));
       want_high = want + (index >= oga::TAP_FCS_ERRORS && index <= oga::TAP_BAD_TYPE ? uncertain_frames[tap] : 0);
     } else if (block >= oga::reg::GATEWAY_BLOCK && block < oga::reg::GATEWAY_BLOCK + 0x40) {
@@ -1312,11 +1619,19 @@ void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& st
       if (index == 12) want = requests_dropped;
       if (index == 13) {
         want = result.frames_dropped_sent;
+        if (device_end >= 0) {
+          want = 0;
+          for (const Transaction& other : result.client->log)
+            if (other.purpose == PURPOSE_RAW && other.sent > device_end && other.sent < t.started &&
+                (other.label == "bad-fcs" || other.label == "other-mac" || other.label == "other-port"))
+              ++want;
+        }
         for (const Transaction& other : result.client->log)
           for (const auto& reset : export_resets)
-            if (other.sent >= reset.first && other.started <= reset.second && other.started < t.started) ++want;
+            if (other.sent >= reset.first && other.started <= reset.second && other.started < t.started &&
+                other.sent > device_end)
+              ++want;
       }
-      if (core_reset_before && index >= 5 && index <= 9) continue;
     } else {
       continue;
     }
@@ -1484,14 +1799,20 @@ void Comparator::Impl::check_transactions() {
 
 void Comparator::Impl::check_batches() {
   const auto& batches = result.decoder->batches;
-  for (const std::string& text : result.decoder->errors) error("export frame: %s", text.c_str());
+  // a frame on the wire when the device reset asserts is cut
+  for (size_t i = 0; i < result.decoder->errors.size(); ++i)
+    if (i >= result.decoder->error_times.size() ||
+        !in_windows(device_resets, result.decoder->error_times[i], 13 * US, 0))
+      error("export frame: %s", result.decoder->errors[i].c_str());
   for (Time when : result.decoder->damaged)
-    if (!in_windows(stamp_resets, when, 2 * US, 1 * US)) error("damaged export frame at %.3f us", us(when));
+    if (!in_windows(stamp_resets, when, 2 * US, 1 * US) && !in_windows(device_resets, when, 13 * US, 0))
+      error("damaged export frame at %.3f us", us(when));
   for (size_t i = 0; i < batches.size(); ++i) {
     const Batch& batch = batches[i];
     if (batch.time_status != oga::TS_UNLOCKED) error("batch %zu time status %d, the time base never locks", i, batch.time_status);
     if (i > 0 && batch.sequence != batches[i - 1].sequence + 1) {
-      bool restart = batch.sequence == 0 && in_windows(stamp_resets, batch.start, 0, 300 * US);
+      bool restart = batch.sequence == 0 && (in_windows(stamp_resets, batch.start, 0, 300 * US) ||
+                                             in_windows(device_resets, batch.start, 0, 300 * US));
       if (!restart) error("batch %zu sequence %u follows %u", i, batch.sequence, batches[i - 1].sequence);
     }
     for (int r = batch.first_record; r < batch.first_record + batch.count; ++r) {
@@ -1640,9 +1961,11 @@ int Comparator::Impl::run() {
   build_events();
   match_events();
   build_expected();
+  map_releases();
   build_actions();
   lockstep();
   check_losses();
+  check_core_losses();
   check_transactions();
   check_batches();
   check_book();

@@ -32,6 +32,15 @@ struct ProbeEvent {
   Time time = 0;
 };
 
+// a message released by the merge, on the core clock edge that popped it
+struct Release {
+  Time time = 0;
+  int tap = 0;
+  int type = 0;  // message type code of the core
+  uint32_t session = 0;
+  uint32_t sequence = 0;
+};
+
 struct SimResult {
   Scenario* scenario = nullptr;
   ExportDecoder* decoder = nullptr;
@@ -47,6 +56,9 @@ struct SimResult {
   Time end_time = 0;
   int clear_symbols = 16;
   bool probes_present = true;
+  std::vector<Release> releases;
+  bool releases_recorded = false;
+  double core_period = 0;  // ps
 };
 
 class Comparator {

@@ -47,6 +47,9 @@ module heifer_oga_top #(
   // nets and cells that the testbench reaches inside the top level
   wire flash_sclk = 1'b0;
   wire [1:0] mdio_oe = 2'b00;
+  wire core_clk = 1'b0;
+  wire [7:0] fifo_pop = 8'd0;
+  wire [155:0] mrg_msg = 156'd0;
   stub_clocks clocks (.exp_rxc(exp_rxc));
 
   assign phy_reset_n = {9{reset_n}};

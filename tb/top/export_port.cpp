@@ -12,6 +12,7 @@ void ExportDecoder::error(Time when, const std::string& what) {
   char text[64];
   snprintf(text, sizeof text, "%.3f us: ", double(when) / US);
   errors.push_back(text + what);
+  error_times.push_back(when);
 }
 
 void ExportDecoder::frame(const TxCapture& capture) {

@@ -55,6 +55,7 @@ class ExportDecoder {
   std::vector<DutRecord> records;
   std::vector<Batch> batches;
   std::vector<std::string> errors;
+  std::vector<Time> error_times;
   std::vector<Time> damaged;
   long responses = 0;
   long arp_replies = 0;

@@ -10,6 +10,7 @@
 #include "Vtb_top__Dpi.h"
 #include "comparator.h"
 #include "peripherals.h"
+#include "reset_rules.h"
 #include "svdpi.h"
 #include "verilated.h"
 #if VM_COVERAGE
@@ -60,6 +61,7 @@ class CaseRunner {
   Time clock25_next_ = 0;
   Time reference_next_ = 0;
   Time reset_release_ = 1 * US;
+  ResetPin reset_pin_;
   Time progress_next_ = 50 * US;
   Time confirm_time_ = 118 * US;
   uint8_t probe_state_[6] = {};
@@ -390,6 +392,7 @@ int CaseRunner::run() {
   context_->time(0);
   top_.reset(new Vtb_top(context_.get()));
   start_sources();
+  reset_pin_.init(scenario_);
   if (scenario_.confirm) startup_confirm();
 
   top_->reset_n = 0;
@@ -407,7 +410,7 @@ int CaseRunner::run() {
     Time now = Time(context_->time());
     Time verilog = top_->eventsPending() ? Time(top_->nextTimeSlot()) : NEVER;
     Time next = std::min({verilog, clock25_next_, reference_next_, monitor_.next_time(), client_.next_time(),
-                          export_rx_.next_time(), progress_next_, reset_release_});
+                          export_rx_.next_time(), progress_next_, reset_release_, reset_pin_.next_time()});
     for (int tap = 0; tap < 8; ++tap) next = std::min(next, taps_[tap].next_time());
     if (next_action_ < action_order_.size())
       next = std::min(next, scenario_.actions[size_t(action_order_[next_action_])].time);
@@ -432,6 +435,10 @@ int CaseRunner::run() {
     if (next == reset_release_) {
       top_->reset_n = 1;
       reset_release_ = NEVER;
+      changed = true;
+    }
+    if (next == reset_pin_.next_time()) {
+      top_->reset_n = reset_pin_.fire();
       changed = true;
     }
     for (int tap = 0; tap < 8; ++tap) {
@@ -489,6 +496,7 @@ int CaseRunner::run() {
     svSetScope(scopes[side]);
     return uint32_t(sram_peek(int(address)));
   };
+  read_releases(result_);
   printf("  SRAM traffic: bid %u reads %u writes, ask %u reads %u writes\n", result_.sram_reads[0], result_.sram_writes[0],
          result_.sram_reads[1], result_.sram_writes[1]);
 

@@ -51,7 +51,7 @@ if [ $coverage -eq 1 ]; then
   mkdir -p "$build/coverage"
   echo "run: line coverage on, one file a case in $build/coverage"
 fi
-harness=(main.cpp scenario.cpp rgmii.cpp export_port.cpp comparator.cpp net.cpp selftest.cpp case_commands.cpp peripherals.cpp)
+harness=(main.cpp scenario.cpp rgmii.cpp export_port.cpp comparator.cpp net.cpp selftest.cpp case_commands.cpp peripherals.cpp reset_rules.cpp)
 
 # Waived warnings: PINMISSING for the unused outputs of the PLL instances, ZERODLY for the PLL model's
 # delays, whose values are only known once it has measured its input.

@@ -10,6 +10,7 @@
 #include <sstream>
 
 #include "case_commands.h"
+#include "reset_rules.h"
 
 namespace tb {
 
@@ -771,7 +772,8 @@ bool Parser::parse_after(Line& line) {
       return fail(line, "bad tap");
     after.tap = int(tap);
     next = 4;
-  } else if (after.domain != "core" && after.domain != "stamp" && after.domain != "mgmt" && after.domain != "export") {
+  } else if (after.domain != "core" && after.domain != "stamp" && after.domain != "mgmt" && after.domain != "export" &&
+             after.domain != "device") {
     return fail(line, "unknown domain " + after.domain);
   }
   if (next < line.words.size() && line.words[next] == "tap") {
@@ -906,7 +908,8 @@ bool Parser::run(const std::string& path, std::string* error) {
       ok = parse_equal(line);
     } else if (command == "after" || command == "during") {
       ok = parse_after(line);
-    } else if (!parse_case_command(scenario_, line.words, line.number, &ok, &error_)) {
+    } else if (!parse_case_command(scenario_, line.words, line.number, &ok, &error_) &&
+               !parse_reset_command(scenario_, line.words, line.number, &ok, &error_)) {
       ok = fail(line, "unknown command " + command);
     }
     if (!ok) {
@@ -944,6 +947,7 @@ bool Scenario::load(const std::string& path, std::string* error) {
     }
   }
   place();
+  if (!apply_frame_stops(*this, error)) return false;
   for (const SameLevelBlock& block : same_level_blocks) fill_same_level(block);
   return true;
 }

@@ -63,6 +63,7 @@ struct TxFrame {
   int line = 0;
   int preamble = PREAMBLE;  // bytes up to and including the start delimiter
   int gap = GAP;
+  int stop_edges = 0;  // receive clock edges after the one sampling the low nibble of the last byte, then a stop
 
   // filled by placement and by the tap driver
   Time sfd_time = -1;
@@ -128,6 +129,14 @@ struct Window {
   Time to = 0;
 };
 
+// a receive clock stop placed a number of edges after a labelled frame's last byte
+struct FrameStop {
+  std::string label;
+  int edges = 0;
+  Time resume = 0;
+  int line = 0;
+};
+
 struct SameLevelBlock {
   int block;
   int symbol;
@@ -162,6 +171,8 @@ struct Scenario {
   std::vector<Window> export_links;  // export link outages, tap -1
   std::vector<Window> overflows;  // tap FIFOs that may drop frames
   bool folding = false;
+  std::vector<Window> board_resets;  // reset_n low, tap -1
+  std::vector<FrameStop> frame_stops;
 
   bool load(const std::string& path, std::string* error);
   void place();

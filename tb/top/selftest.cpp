@@ -5,6 +5,7 @@
 #include <functional>
 
 #include "comparator.h"
+#include "reset_rules.h"
 
 namespace tb {
 
@@ -448,6 +449,126 @@ void test_comparator() {
   check(run([](Synthetic& s) { s.result.sram_errors[1] = 1; }) > 0, "an SRAM bus error fails");
 }
 
+void test_reset_rules() {
+  printf("core reset cut-off and loss record rules\n");
+  check(cut_off_edges(true) == 23 && cut_off_edges(false) == 18,
+        "a message with a record is cut off up to 23 edges after its pop, one without up to 18");
+  oga::Record loss;
+  loss.set(127, 124, oga::R_LOSS);
+  loss.set(123, 120, 4);
+  loss.set(119, 88, 3);
+  loss.set(87, 72, 2);
+  check(core_loss_mismatch(loss, 3, 2).empty(), "a loss record with the counts of the cut passes");
+  check(!core_loss_mismatch(loss, 2, 2).empty() && !core_loss_mismatch(loss, 4, 2).empty(),
+        "an order count one off fails");
+  check(!core_loss_mismatch(loss, 3, 1).empty() && !core_loss_mismatch(loss, 3, 3).empty(),
+        "an exception count one off fails");
+  oga::Record events = loss;
+  events.set(71, 56, 1);
+  oga::Record others = loss;
+  others.set(55, 48, 1);
+  oga::Record cause = loss;
+  cause.set(123, 120, 2);
+  check(!core_loss_mismatch(events, 3, 2).empty() && !core_loss_mismatch(others, 3, 2).empty() &&
+            !core_loss_mismatch(cause, 3, 2).empty(),
+        "lost events, lost summaries or a cause without bit 2 fail");
+  oga::Record order_record;
+  order_record.set(127, 124, oga::R_ORDER);
+  check(!core_loss_mismatch(order_record, 0, 0).empty(), "a record that is not a loss record fails");
+
+  // A core reset a given number of core edges after the pop of the last order, with a loss record
+  auto core_reset_run = [](int edges, long reported, bool drop_record, bool send_loss) {
+    Synthetic synthetic;
+    synthetic.build();
+    SimResult& result = synthetic.result;
+    const double period = 13333.333;
+    auto stamp_of = [](Time t) { return uint64_t(t / 8000 - 150); };
+
+    // last, an order beyond the audited sessions, which changes no window entry when it is cut off
+    TxFrame beyond = synthetic.scenario.frames.back();
+    beyond.tap = 2;
+    beyond.message = order(2, 4000, 1, 1, 0, 21, 6);
+    beyond.bytes = oga::build_link_frame(beyond.message);
+    beyond.sfd_time += 700 * NS;
+    beyond.end_time += 700 * NS;
+    synthetic.scenario.frames.push_back(beyond);
+    beyond.message.stamp = stamp_of(beyond.sfd_time);
+    synthetic.decoder.records.push_back({synthetic.book.process(beyond.message).record, beyond.sfd_time + 3 * US, 0});
+
+    int last_order = -1;
+    for (size_t i = 0; i < synthetic.scenario.frames.size(); ++i) {
+      const TxFrame& frame = synthetic.scenario.frames[i];
+      result.releases.push_back({frame.sfd_time + 1500 * NS, frame.tap, core_type_code(frame.message.type),
+                                 frame.message.session, frame.message.sequence});
+      if (frame.message.is_order()) last_order = int(i);
+    }
+    result.releases_recorded = true;
+    result.core_period = period;
+    Time reset = result.releases[size_t(last_order)].time + Time(edges * period);
+    result.probes.push_back({"core", -1, true, reset});
+    result.probes.push_back({"core", -1, false, reset + RESET_LENGTH});
+    auto& records = synthetic.decoder.records;
+    if (drop_record)
+      for (size_t k = records.size(); k-- > 0;)
+        if (records[k].record.type() == oga::R_ORDER) {
+          records.erase(records.begin() + long(k));
+          break;
+        }
+    if (send_loss) {
+      oga::Record loss;
+      loss.set(127, 124, oga::R_LOSS);
+      loss.set(123, 120, 4);
+      loss.set(119, 88, uint64_t(reported));
+      loss.set(47, 0, stamp_of(reset + RESET_LENGTH));
+      records.push_back({loss, reset + 12 * US, 0});
+    }
+    for (int side = 0; side < 2; ++side)
+      records.push_back({oga::event_record(oga::E_CLEAR_DONE, side, stamp_of(reset + 140 * US), 0), reset + 150 * US, 0});
+    result.peek = [](int, uint32_t address) {
+      uint32_t word0, word1;
+      oga::level_words(oga::Level(), &word0, &word1);
+      return address & 1 ? word1 : word0;
+    };
+    printf("  --- comparator output ---\n");
+    Comparator comparator(result);
+    int errors = comparator.run();
+    printf("  -------------------------\n");
+    return errors;
+  };
+  check(core_reset_run(23, 1, true, true) == 0, "an order popped 23 edges before a core reset is cut off and counted");
+  check(core_reset_run(23, 2, true, true) > 0, "a loss record that counts one order too many fails");
+  check(core_reset_run(23, 1, false, true) > 0, "a record of a cut-off order fails");
+  check(core_reset_run(23, 1, true, false) > 0, "a cut without a loss record fails");
+  check(core_reset_run(24, 1, true, true) > 0, "an order popped 24 edges before the reset is not cut off");
+
+  // the model after a device reset
+  oga::Model model;
+  model.clear_end(0, true);
+  model.clear_end(1, true);
+  oga::Message first;
+  first.session = 9;
+  first.sequence = 4;
+  first.symbol = 2;
+  first.price = 70;
+  first.quantity = 5;
+  first.stamp = 1000;
+  model.process(first);
+  oga::Message accept = first;
+  accept.tap = 4;
+  accept.type = oga::ACCEPT;
+  accept.stamp = 1700;
+  bool paired = model.process(accept).ack_outcome == oga::ACK_FIRST;
+  model.band_move(0, 2, 100);
+  model.core_reset();
+  bool kept = model.session(9).started && model.histogram(0, oga::histogram_bin(700)) == 1 && model.band_base(0, 2) == 100;
+  model.device_reset();
+  accept.stamp = 2000;
+  bool never_seen = model.process(accept).ack_outcome == oga::ACK_NEVER_SEEN;
+  check(paired && kept && never_seen && model.histogram(0, oga::histogram_bin(700)) == 0 && model.band_base(0, 2) == 0 &&
+            model.clearing(0) && model.clearing(1) && model.book_incomplete(0),
+        "a core reset keeps windows, histograms and bases, a device reset empties them and starts a clear");
+}
+
 }  // namespace
 
 int run_selftest() {
@@ -456,6 +577,7 @@ int run_selftest() {
   test_decoder();
   test_rgmii();
   test_comparator();
+  test_reset_rules();
   printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }

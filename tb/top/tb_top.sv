@@ -1,5 +1,6 @@
 // Top-level testbench wrapper
 `timescale 1ps/1ps
+`include "hoga_defs.vh"
 
 module tb_top #(
   parameter int SESSIONS = 512,
@@ -213,4 +214,48 @@ module tb_top #(
   assign probe_exp_rx_rst = dut.exp_rx_rst;
   assign probe_rx_rst = dut.rx_rst;
 `endif
+
+  // Every release of the merge is noted with the core clock edge that pops it, so that a core reset can
+  // be placed against the slots of the messages it cuts off. The popped message is on mrg_msg from the
+  // next edge, and the tap is taken from the pop itself because a core reset clears mrg_tap.
+  longint release_time [$];
+  longint release_key [$];
+  longint core_first_edge = 0;
+  longint core_last_edge = 0;
+  longint core_edges = 0;
+  bit release_pending = 0;
+  int release_tap = 0;
+
+`ifndef TB_NO_PROBES
+  always @(posedge dut.core_clk) begin
+    if (release_pending)
+      release_key.push_back({10'd0, release_tap[2:0], dut.mrg_msg[`MSG_TYPE], dut.mrg_msg[`MSG_SESSION],
+                             dut.mrg_msg[`MSG_SEQUENCE]});
+    release_pending = 0;
+    if (|dut.fifo_pop) begin
+      release_time.push_back(longint'($time));
+      for (int tap = 0; tap < 8; tap++)
+        if (dut.fifo_pop[tap]) release_tap = tap;
+      release_pending = 1;
+    end
+    if (core_edges == 0) core_first_edge = longint'($time);
+    core_last_edge = longint'($time);
+    core_edges = core_edges + 1;
+  end
+`endif
+
+  export "DPI-C" function release_count;
+  function int release_count();
+    return release_key.size();
+  endfunction
+
+  export "DPI-C" function release_at;
+  function longint release_at(input int index, input int which);
+    return which == 0 ? release_time[index] : release_key[index];
+  endfunction
+
+  export "DPI-C" function core_period_fs;
+  function longint core_period_fs();
+    return core_edges > 1 ? (core_last_edge - core_first_edge) * 1000 / (core_edges - 1) : 0;
+  endfunction
 endmodule

@@ -12,6 +12,7 @@
 #include "comparator.h"
 #include "peripherals.h"
 #include "timing_ref.h"
+#include "reset_rules.h"
 #include "svdpi.h"
 #include "verilated.h"
 #if VM_COVERAGE
@@ -63,6 +64,7 @@ class CaseRunner {
   Time clock25_next_ = 0;
   Time reference_next_ = 0;
   Time reset_release_ = 1 * US;
+  ResetPin reset_pin_;
   Time progress_next_ = 50 * US;
   Time confirm_time_ = 118 * US;
   uint8_t probe_state_[6] = {};
@@ -394,6 +396,7 @@ int CaseRunner::run() {
   top_.reset(new Vtb_top(context_.get()));
   start_sources();
   time_inputs_.init(&scenario_.timing, scenario_.duration);
+  reset_pin_.init(scenario_);
   if (scenario_.confirm) startup_confirm();
 
   top_->reset_n = 0;
@@ -421,7 +424,8 @@ int CaseRunner::run() {
     Time now = Time(context_->time());
     Time verilog = top_->eventsPending() ? Time(top_->nextTimeSlot()) : NEVER;
     Time next = std::min({verilog, clock25_next_, reference_next_, monitor_.next_time(), client_.next_time(),
-                          export_rx_.next_time(), progress_next_, reset_release_, time_inputs_.next_time()});
+                          export_rx_.next_time(), progress_next_, reset_release_, time_inputs_.next_time(),
+                          reset_pin_.next_time()});
     for (int tap = 0; tap < 8; ++tap) next = std::min(next, taps_[tap].next_time());
     if (next_action_ < action_order_.size())
       next = std::min(next, scenario_.actions[size_t(action_order_[next_action_])].time);
@@ -452,6 +456,10 @@ int CaseRunner::run() {
     if (next == reset_release_) {
       top_->reset_n = 1;
       reset_release_ = NEVER;
+      changed = true;
+    }
+    if (next == reset_pin_.next_time()) {
+      top_->reset_n = reset_pin_.fire();
       changed = true;
     }
     for (int tap = 0; tap < 8; ++tap) {
@@ -513,6 +521,7 @@ int CaseRunner::run() {
     svSetScope(scopes[side]);
     return uint32_t(sram_peek(int(address)));
   };
+  read_releases(result_);
   printf("  SRAM traffic: bid %u reads %u writes, ask %u reads %u writes\n", result_.sram_reads[0], result_.sram_writes[0],
          result_.sram_reads[1], result_.sram_writes[1]);
 

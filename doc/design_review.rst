@@ -159,3 +159,8 @@ These budgets were recomputed and held: 11.905 M messages a second against 12.5 
      - minor
      - The down reason is taken when the tap is declared down and kept until it is up again, so the register and the event agree.
      - top-level case ``tap_control``, liveness unit test
+   * - 30
+     - A core reset cuts off two orders under line-rate traffic. The record stage sends its loss record in the first slot after the reset, when the core's copy of R still reads 0 from the reset of its synchronizer, so the loss record reports that the loss ended at time 0.
+     - minor
+     - The record stage sends a loss, event or summary record, which carries the current time, only once the core's copy of R has settled, as the merge already waits for it.
+     - top-level case ``reset_core_loss``

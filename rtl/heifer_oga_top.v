@@ -648,6 +648,7 @@ module heifer_oga_top #(
         .device_rst(device_rst_core),
         .slot_phase(slot_phase),
         .slot_start(slot_start),
+        .time_settled(raw_ready),
         .mrg_pop(fifo_pop),
         .mrg_valid(mrg_valid),
         .mrg_tap(mrg_tap),

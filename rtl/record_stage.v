@@ -53,6 +53,7 @@ module record_stage #(
   input                          rec_level_high,
   input                          rec_level_low,
   input                          stamp_in_reset,
+  input                          time_settled,
 
   // registers
   input                          creg_valid,
@@ -321,9 +322,11 @@ module record_stage #(
   reg         fold_end;
   reg         fold_start;
 
-  wire loss_due    = loss_pending && !in_reset;
-  wire event_due   = event_ready && !in_reset;
-  wire summary_due = fold_mode && rec_level_low && folded_any && !in_reset;
+  // A record that carries the current time waits until the core's copy of R has
+  // settled after a reset, which the merge also waits for.
+  wire loss_due    = loss_pending && !in_reset && time_settled;
+  wire event_due   = event_ready && !in_reset && time_settled;
+  wire summary_due = fold_mode && rec_level_low && folded_any && !in_reset && time_settled;
 
   always @(posedge core_clk or posedge core_rst)
     if (core_rst) begin

@@ -1499,7 +1499,7 @@ void Comparator::Impl::check_core_losses() {
       if (other.second < cut.from && other.second > cut.from - 50 * US)
         error("the core reset at %.3f us follows a stamp-domain reset within 50 us; the case must keep them apart",
               us(cut.from));
-    for (const Outage& outage : outages)
+    for (const ExportOutage& outage : outages)
       if (outage.up < cut.from && outage.up > cut.from - 50 * US)
         error("the core reset at %.3f us follows an export link outage within 50 us; the case must keep them apart",
               us(cut.from));

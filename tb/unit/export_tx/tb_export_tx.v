@@ -197,7 +197,7 @@ module tb_export_tx;
     .conv_raw(conv_raw), .conv_time(conv_time), .conv_status(conv_status), .raw_now(raw_now),
     .evt_valid(evt_valid), .evt_code(evt_code), .evt_unit(evt_unit), .evt_arg(evt_arg),
     .rec_write(rec_write), .rec_data(rec_data), .rec_full(rec_full),
-    .rec_level_high(rec_level_high), .rec_level_low(rec_level_low), .stamp_in_reset(stamp_rst),
+    .rec_level_high(rec_level_high), .rec_level_low(rec_level_low), .stamp_in_reset(stamp_rst), .time_settled(1'b1),
     .creg_valid(creg_valid), .creg_write(creg_write), .creg_addr(creg_addr), .creg_wdata(creg_wdata),
     .creg_hit(creg_hit), .creg_done(creg_done), .creg_rdata(creg_rdata), .creg_error(creg_error)
   );

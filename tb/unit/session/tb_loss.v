@@ -130,7 +130,7 @@ module tb_loss;
         .conv_raw(conv_raw), .conv_time(conv_time), .conv_status(`TS_UNLOCKED), .raw_now({16'd0, cycle}),
         .evt_valid(1'b0), .evt_code(8'd0), .evt_unit(4'd0), .evt_arg(64'd0),
         .rec_write(rec_write), .rec_data(rec_data), .rec_full(1'b0), .rec_level_high(1'b0), .rec_level_low(1'b1),
-        .stamp_in_reset(stamp_rst),
+        .stamp_in_reset(stamp_rst), .time_settled(1'b1),
         .creg_valid(1'b0), .creg_write(1'b0), .creg_addr(24'd0), .creg_wdata(32'd0),
         .creg_hit(record_hit), .creg_done(record_done), .creg_rdata(record_rdata), .creg_error(record_error)
     );

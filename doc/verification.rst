@@ -786,7 +786,7 @@ The table ``tests/cases/faults/planted.tsv`` lists faults that are planted one a
    * - ``unit NAME``
      - ``bash tb/unit/NAME/run.sh``, in name order
      - files named in ``tb/unit/NAME/``, and every include file
-   * - ``tb smoke``, ``tb line_rate``, ``tb band_move_edge``, ``tb export_link_down``
+   * - ``tb smoke``, ``tb line_rate``, ``tb band_move_edge``, ``tb export_link_down``, ``tb loss_causes``
      - ``bash tb/top/run.sh --case NAME``
      - ``rtl/``, ``tb/top/``, ``tb/sim/``, ``model/``, ``tests/cases/top/``
    * - ``synth``

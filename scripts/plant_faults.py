@@ -798,7 +798,7 @@ def command_list(arguments):
 
 # Running the project's checks on planted copies
 
-TOP_CASES = ("smoke", "line_rate", "band_move_edge", "export_link_down")
+TOP_CASES = ("smoke", "line_rate", "band_move_edge", "export_link_down", "loss_causes")
 CHECK_TIMEOUT = 1800
 MINIMUM_ROWS = 3
 

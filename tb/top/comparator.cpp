@@ -1410,9 +1410,15 @@ void Comparator::Impl::check_losses() {
             us(records[k].arrival), cause, oga::describe_record(record).c_str());
   }
   for (const auto& reset : stamp_resets) {
+    // records lost before an earlier outage or reset ended belong to that one's loss record
+    Time from = reset.first - 400 * US;
+    for (const ExportOutage& outage : outages)
+      if (outage.up < reset.first) from = std::max(from, outage.up);
+    for (const auto& other : stamp_resets)
+      if (other.second < reset.first) from = std::max(from, other.second);
     long lost[6] = {};
     for (const Missing& entry : missing)
-      if (entry.sfd >= reset.first - 400 * US && entry.sfd <= reset.second + 10 * US) ++lost[entry.type];
+      if (entry.sfd >= from && entry.sfd <= reset.second + 10 * US) ++lost[entry.type];
     long reported_orders = 0, reported_exceptions = 0, reported_events = 0, reported_other = 0;
     int first_after = -1;
     for (size_t k = 0; k < records.size(); ++k) {

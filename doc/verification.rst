@@ -847,10 +847,10 @@ Each row's status is kept in the table's last column. The times below come from 
      - 315 s
    * - 5
      - ``rtl/batcher.v``, the loss cause reloads as 1 instead of 0 after a loss record
-     - not caught
-     - 495 s
+     - caught by ``tb loss_causes`` (a loss record with cause 3 after the stamp-domain reset)
+     - 217 s
 
-Row 5 is a gap in the checks and stays in the table as drawn, so ``make faults`` fails until a test catches it. After the first loss record the batcher keeps bit 0 (export link down) in its pending cause, so every later loss record in the same run also claims a link loss. Each scenario of the export path unit testbench starts from reset and has at most one loss, and ``reset_stamp`` has one stamp-domain reset. A case with stamp-domain resets at 320 and 810 µs, run on both copies but not added to ``tests/cases/top/``, failed the planted copy with a loss record of cause 3 and passed the unmodified copy. With the second reset at 800 µs it also failed the unmodified copy, on an export frame of 18 bytes cut by the reset.
+Row 5 was not caught by the first run: no check had two loss records of different causes in one run. The top-level case ``loss_causes`` (an export link outage, then a stamp-domain reset) was added to the runner's cases, and it catches the row. The times of rows 2 to 4 come from the first run, that of row 5 from a run of that row alone.
 
 When a row is not caught, you find out why before you change its status. A fault that cannot change any output is marked ``equivalent: REASON`` and stays in the table, and one more row of the same kind is appended with::
 

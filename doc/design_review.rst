@@ -78,7 +78,7 @@ These budgets were recomputed and held: 11.905 M messages a second against 12.5 
      - Records stamped before the first-lock step are converted with the new offset.
      - minor
      - Records stamped before first lock keep the ``UNLOCKED`` status and offset zero.
-     - time base unit test (stamps converted across first lock). No top-level case, because first lock needs PPS edges a second apart
+     - time base unit test (stamps converted across first lock), top-level case ``time_first_lock`` with the testbench's shortened second, and the true-second case in ``runs/tb-time-base``
    * - 14
      - A bid band covers ticks 1000 to 1255. Order A, 300 lots at 1260, is outside it and not added. The band moves to 1100 to 1355, level 1260 enters with zero, and order B at 1260 is reported with 0 ahead and no flag, where the truth is 300.
      - serious

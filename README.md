@@ -21,7 +21,7 @@ The tools are Yosys (with read_slang), nextpnr-ecp5 and ecppack with the Trellis
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | lint, pin check and its bad inputs and flow checks one after another, then side by side the unit testbenches, the top-level testbench built with line coverage (fails below 90%), the four-state run, synthesis of the whole design with packing for the device, and the planted faults. It ends with the count of stages that ran and passed. This is the test command that `.ci/run` calls. | about 20 min |
+| `make test` | lint, pin check and its bad inputs and flow checks one after another, then side by side the unit testbenches, the top-level testbench built with line coverage (fails below 90%), the four-state run, synthesis of the whole design with packing for the device, and the planted faults. It ends with the count of stages that ran and passed. This is the test command that `.ci/run` calls. | about 8 min |
 | `make gate` | smoke case of the top-level testbench on the synthesized netlist, not part of `make test` | about 19 min |
 | `make coverage-doc` | rewrites the coverage part of `doc/verification.rst` from the last coverage run | a few seconds |
 | `make model` | both Murphi models and their seeded faults | about 3 min |
@@ -29,13 +29,13 @@ The tools are Yosys (with read_slang), nextpnr-ecp5 and ecppack with the Trellis
 | `make seeds SEEDS="1 2 3 4"` | four seeds side by side | about 40 min |
 | `make pnr-560` | place and route of the 560-session image on the committed seed | about 40 min |
 | `make long` | the long top-level cases and the case at the true one-second PPS interval | about 3 h 10 min |
-| `make results` | every result from a clean checkout: models, tests, four seeds, the 560-session image and the long runs | about 4 h 30 min |
+| `make results` | every result from a clean checkout: models, tests, four seeds, the 560-session image and the long runs | about 4 h 20 min |
 
 `build/` is where every stage writes. Stages are rerun when the content of their inputs changes.
 
 ## Status
 
-Figures below come from the runs named with them, with the commit of each. `runs/` holds the full-size place-and-route records and the long testbench runs. CI_FIGURES
+Figures below come from the runs named with them, with the commit of each. `runs/` holds the full-size place-and-route records and the long testbench runs. CI from a clean clone with an empty HOME (`.ci/run`, commit 8efb9d6) passed 10 of 10 stages in 7 min 24 s on this 15-core machine.
 
 ### Met
 
@@ -49,14 +49,14 @@ Figures below come from the runs named with them, with the commit of each. `runs
 | 560-session image at full size on the same pins, committed seed | every clock met: core 77.19 MHz, stamp 136.09 MHz, receive 152.42 to 189.65 MHz; 140 of 208 block RAMs | `runs/pnr-10-560-sessions`, RTL of commit 702e2ed |
 | Units out of context about a third faster than their clock | merge 170.50 MHz and session lookup 130.40 MHz (512) against 100; book engine with its SRAM cells 116.70 MHz; time base 175.78, record FIFO read 206.40, export transmitter 178.41 MHz against the 167 MHz stamp floor | unit timing scripts (see `doc/timing.rst`) |
 | Protocol models | merge 5,247,301 states, book 2,401,491 states, no error, every seeded fault caught | `make model`, `runs/model/record.rst` |
-| Top-level testbench against the reference model, every unit driven at the top level, drifting tap and export clocks | TB_FIGURE | `make coverage` in CI |
-| Line coverage of `rtl/*.v` from the top-level cases, target 90% | COV_FIGURE | `make coverage` in CI |
-| Unit testbenches | 569 checks pass: book 16 (71,738 book checks inside), export transmit 149, merge and liveness 128, registers 108, session 28, tap 34, time base 106 | `make unit` |
-| Dead tap leaves the watermark within 2 µs | clock loss 0.997 to 1.037 µs, link loss 0.060 to 0.064 µs from the loss seen on the pins, other taps within their merge bound (1.833 µs worst against 2.117 µs) | `dead_tap_bound`, `dead_tap_flap` |
+| Top-level testbench against the reference model, every unit driven at the top level, drifting tap and export clocks | 44 of 44 pass (42 cases and two self-tests), every record compared field by field (time fields within ±2 ticks) | `make coverage` in CI at commit 8efb9d6 |
+| Line coverage of `rtl/*.v` from the top-level cases, target 90% | 3,335 of 3,427 lines, 97.3%; each of the 43 uncovered ranges has its reason in `doc/verification.rst`; the stage fails below 90% | `make coverage` in CI at commit 8efb9d6 |
+| Unit testbenches | 569 checks pass: book 16 (71,738 book checks inside), export transmit 149, merge and liveness 128, registers 108, session 28, tap 34, time base 106 | `make unit` in CI at commit 8efb9d6 |
+| Dead tap leaves the watermark within 2 µs | clock loss 1.168 to 1.186 µs and link loss 0.220 to 0.224 µs after the loss shows on the pins, on an order tap and an acknowledgement tap under line-rate traffic, worst 1.186 µs; the other taps' merge delay 1.742 µs at worst against its bound of 2.117 µs | `dead_tap_bound`, `dead_tap_flap` in CI at commit 8efb9d6 |
 | Line rate with the fastest taps at +100 ppm (not in CI) | 11.9060 M messages/s offered and 11.9051 M delivered, 23,808 of 23,808 released, 812.0 Mb/s of batches, every tap FIFO peak 2 of 512 | `runs/tb-rates` |
 | Time base at the true one-second interval (not in CI) | first lock and a 10 MHz holdover, 2.0012 s simulated in 2 h 59 min | `runs/tb-time-base` |
 | Four-state run of the whole top level, no X or Z on any output after reset, and on the SRAM buses from power-up | passes, and fails as it must with a planted X | `make four-state` in CI |
-| Planted faults in CI | FAULT_FIGURE | `make faults` in CI |
+| Planted faults in CI | five rows drawn before any run: four caught (book unit test, pin check, synthesis netlist check, `loss_causes` case), one equivalent and listed; the stage fails unless every runnable row is caught | `make faults` in CI at commit 8efb9d6 |
 
 ### Open
 

@@ -164,3 +164,8 @@ These budgets were recomputed and held: 11.905 M messages a second against 12.5 
      - minor
      - The record stage sends a loss, event or summary record, which carries the current time, only once the core's copy of R has settled, as the merge already waits for it.
      - top-level case ``reset_core_loss``
+   * - 31
+     - Band bases are set in band load mode, then ``reset_n`` is pulsed. The specification gives every band base 0 after the device reset, but the bases live in block RAM and keep their values, so orders after the reset are placed against the old bases.
+     - serious
+     - The clear that follows a device reset also writes zero to the 1,024 bases of each side in its first cycles. A core reset keeps them, as specified.
+     - book unit test (bases kept over a core reset, zero after a device reset), top-level case ``device_reset_bases``

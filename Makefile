@@ -92,7 +92,7 @@ $(BUILD)/synth:
 
 synth: | $(BUILD)/synth
 	@[ -n "$(SOURCE_COMMIT)" ] || { echo "synth: no commit, because git or the repository is missing"; exit 1; }
-	$(STAGE) synth-$(SESSIONS) --inputs $(RTL) scripts/synth.tcl --outputs $(BUILD)/synth/$(TOP)_$(SESSIONS).json -- \
+	$(STAGE) synth-$(SESSIONS) --inputs $(RTL) scripts/synth.tcl VERSION --outputs $(BUILD)/synth/$(TOP)_$(SESSIONS).json -- \
 	  env SESSIONS=$(SESSIONS) OUT=$(BUILD)/synth/$(TOP)_$(SESSIONS).json SOURCE_COMMIT=$(SOURCE_COMMIT) SOURCE_DIRTY=$(SOURCE_DIRTY) \
 	  bash -c 'yosys -c scripts/synth.tcl > $(BUILD)/synth/yosys_$(SESSIONS).log 2>&1; status=$$?; tail -60 $(BUILD)/synth/yosys_$(SESSIONS).log | grep -E "Number of cells|TRELLIS|DP16KD|LUT4|EHXPLLL|ERROR|Error" ; exit $$status'
 

@@ -84,7 +84,7 @@ Resets
 
 The reset controller in ``rtl/clock_reset.v`` runs on the oscillator, which never stops. It holds the device reset from the end of configuration, while ``reset_n`` is low and while the ULC PLL is not locked, and for 17 oscillator cycles (0.68 µs) after both conditions clear. The LRC PLL's lock does not hold the device reset. It holds only the export receive domain, because the export PHY's receive clock starts only after the device reset has released ``phy_reset_n``.
 
-Every domain reset is made from the device reset, from the ``DOMAIN_RESET`` register and, for a receive domain, from the liveness logic while its clock is stopped. The export receive domain is also held while the LRC PLL is not locked. Each reset is asserted asynchronously and released by a two-flop synchronizer in its own clock domain. The ``DOMAIN_RESET`` requests pass two oscillator flops and are stretched to 256 oscillator cycles (10.24 µs).
+Every domain reset is made from the device reset, from the ``DOMAIN_RESET`` register and, for a receive domain, from the liveness logic while its clock is stopped. The export receive domain is also held while the LRC PLL is not locked, except for the registers that must keep their values through a loss of that lock: the request FIFO's write pointer and the published addresses (``device_rst_exp_only``, the device reset alone, released on ``exp_rx_clk``). Each reset is asserted asynchronously and released by a two-flop synchronizer in its own clock domain. The ``DOMAIN_RESET`` requests pass two oscillator flops and are stretched to 256 oscillator cycles (10.24 µs).
 
 The core reset is the exception. The device reset asserts it at once, but a ``DOMAIN_RESET`` request of the core passes two core flops first and then asserts it on a core clock edge, two to three core cycles (27 to 40 ns) after the request's hold starts. It is released two to three core cycles after the hold ends, also on an edge. Because the core reset starts on an edge, the record stage can count exactly the messages it cuts off (see Loss record in :doc:`interface`).
 
@@ -237,8 +237,8 @@ A reset or flag that asserts asynchronously can meet a clock edge of a domain wh
      - every flop of the domain with that reset
      - The request passes two flops of the domain (``clocks.stamp_reset``, ``clocks.mgmt_reset``, ``clocks.exp_reset``) and the reset asserts from a third, on a clock edge, as the core reset does. The registers that a domain keeps through its reset and loads from flops it clears (in the stamp domain the time base's offset, step and rate registers, the batcher's batch state and the batch counters; in the management domain the read pointer of the register request FIFO and the write pointers of the response FIFO; in the export receive domain the write pointer of the request FIFO and the dropped-frame counters) therefore see either the state before the reset or the cleared state on one edge, never a mixture.
    * - loss of the LRC lock into export receive
-     - every export receive flop with ``exp_rx_rst`` or ``device_rst_exp_rx``
-     - Not met. It asserts both resets at once, because the PLL's output can no longer be trusted to clock a synchronizer, so a lock loss that meets an edge of the free-running output can split the request FIFO's write pointer or the dropped-frame counters that the export receive reset keeps. See the known issues in the README.
+     - every export receive flop with ``exp_rx_rst`` or ``device_rst_exp_rx``, among them the request FIFO's ``publish`` flop, the dropped-frame counters and the destination side of the handshake that carries them; not the request FIFO's write pointer ``write_gray``, its read-pointer synchronizer or the published addresses (``exp_config`` destination), which only ``device_rst_exp_only`` clears
+     - It asserts both resets at once, because the PLL's output can no longer be trusted to clock a synchronizer. Every register that the two resets reach is cleared with the flops that load it: the dropped-frame counters and their enables, the frame state and the commit. The request FIFO writes a slot's flags on the edge after the commit and publishes the slot from ``publish`` on the next edge, and keeps its write pointer in Gray code only, so a lock loss that meets the first edge clears ``publish`` before the second, and one that meets the second edge leaves the pointer's one changing bit old or new over a slot that is already whole. The write pointer keeps its place, so the management side never sees it move back and answer old slots again, as it did while the lock loss cleared the write pointer and not the read pointer. The published addresses keep their values, so a frame judged right after the lock returns is judged against the configured addresses. The dropped-frame counts read zero after a lock loss. The register path's unit testbench asserts both resets at 33 instants, 1 ns apart, over four cycles from a request's judgement: each request is answered once or not at all, and the next request shows its write only when it was answered (9 answered, 24 dropped). RTL simulation shows the order of the edges, not a metastable flop.
 
 These reaches were traced once, at commit 22bac3d, on the design as Yosys elaborates it before mapping (``read_verilog`` of ``rtl/*.v``, ``proc`` and ``flatten``, 16 sessions). From each reset the trace listed every register of the same clock that the reset does not clear but that is loaded from a flop it does clear, and every block RAM write enable so loaded. For the tap receive reset the list holds only ``closing``, the oversize event and the synchronizer flop named above, against 15 registers before the change, among them the 24-bit message stamp and the FIFO pointers. The script that made the trace is not kept in the repository, so the trace is not repeated when the design changes.
 

@@ -767,7 +767,7 @@ General registers
    * - 0x000006
      - ``VERSION``
      - R
-     - bits 30:16 major and bits 15:0 minor version of the image (1.0 reads 0x00010000), bit 31 set when the checkout it was synthesized from differed from its commit
+     - bits 30:16 major and bits 15:0 minor version of the image (1.0 reads 0x00010000, 1.1 reads 0x00010001), bit 31 set when the checkout it was synthesized from differed from its commit
    * - 0x000008
      - ``MAC_ADDRESS_LOW``
      - RW

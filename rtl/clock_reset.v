@@ -61,6 +61,7 @@ module clock_reset #(
     output wire            device_rst_core,
     output wire            device_rst_mgmt,
     output wire            device_rst_exp_rx,
+    output wire            device_rst_exp_only,
     output wire            stamp_rst,
     output wire            core_rst,
     output wire            mgmt_rst,
@@ -228,6 +229,11 @@ module clock_reset #(
     reset_sync device_core_sync (.clk(core_clk), .async_rst(device_hold), .rst(device_rst_core));
     reset_sync device_mgmt_sync (.clk(mgmt_clk), .async_rst(device_hold), .rst(device_rst_mgmt));
     reset_sync device_exp_sync (.clk(exp_rx_clk), .async_rst(device_hold || !lrc_lock_sync[1]), .rst(device_rst_exp_rx));
+    // the device reset alone in the export receive domain: the request FIFO's
+    // write pointer and the published addresses keep their values through a
+    // loss of the LRC lock, and only the device reset clears them, together
+    // with the request FIFO's read pointer and the addresses' source
+    reset_sync device_exp_only_sync (.clk(exp_rx_clk), .async_rst(device_hold), .rst(device_rst_exp_only));
 
     // The device reset, and the LRC lock for export receive, assert each
     // domain reset at once. A DOMAIN_RESET request passes two flops of the

@@ -5,6 +5,7 @@ module export_rx (
     input  wire        exp_rx_clk,
     input  wire        exp_rx_rst,
     input  wire        device_rst_exp_rx,
+    input  wire        device_rst_exp_only,
     input  wire [1:0]  ctl_ddr,
     input  wire [7:0]  data_ddr,
     input  wire [47:0] my_mac,
@@ -398,7 +399,8 @@ module export_rx (
     // request FIFO
     regs_request_fifo request_fifo (
         .wr_clk(exp_rx_clk),
-        .wr_rst(device_rst_exp_rx),
+        .wr_rst(device_rst_exp_only),
+        .wr_hold(device_rst_exp_rx),
         .wr_enable(write_enable),
         .wr_addr(write_addr),
         .wr_data(write_data),
@@ -421,9 +423,19 @@ endmodule
 
 // Four request slots with Gray-coded slot pointers, published per frame. The
 // request being answered keeps its slot, and two more may wait behind it.
+//
+// Only the device reset clears the write pointer (wr_rst), as it clears the
+// read pointer. A loss of the LRC lock asserts wr_hold at any instant and keeps
+// the pointer, so the management side never sees it move back and answer old
+// slots again. A commit first writes the slot's flags on one edge and the slot
+// is published from a flop cleared by wr_hold on the next edge: wr_hold that
+// meets the first edge clears that flop before the second, and one that meets
+// the second edge can only leave the Gray pointer's one changing bit old or
+// new, with the slot already whole.
 module regs_request_fifo (
     input  wire        wr_clk,
     input  wire        wr_rst,
+    input  wire        wr_hold,
     input  wire        wr_enable,
     input  wire [5:0]  wr_addr,
     input  wire [63:0] wr_data,
@@ -455,9 +467,10 @@ module regs_request_fifo (
     reg        slot_arp [0:3];
     reg [5:0]  slot_count [0:3];
 
-    // write side
-    reg  [2:0] write_slot;
+    // write side: the pointer is kept in Gray code only
     reg  [2:0] write_gray;
+    reg        publish;
+    wire [2:0] write_slot = from_gray(write_gray);
     wire [2:0] read_gray_w;
     wire [2:0] occupied = write_slot - from_gray(read_gray_w);
 
@@ -472,14 +485,13 @@ module regs_request_fifo (
             slot_count[write_slot[1:0]] <= commit_count;
         end
 
+    always @(posedge wr_clk or posedge wr_hold)
+        if (wr_hold) publish <= 1'b0;
+        else publish <= commit && !full;
+
     always @(posedge wr_clk or posedge wr_rst)
-        if (wr_rst) begin
-            write_slot <= 3'd0;
-            write_gray <= 3'd0;
-        end else if (commit && !full) begin
-            write_slot <= write_slot + 3'd1;
-            write_gray <= to_gray(write_slot + 3'd1);
-        end
+        if (wr_rst) write_gray <= 3'd0;
+        else if (publish) write_gray <= to_gray(write_slot + 3'd1);
 
     // read side
     reg  [2:0] read_slot;

@@ -9,7 +9,7 @@ module heifer_oga_top #(
     parameter integer PHY_RESET_CYCLES = 500000,
     parameter integer PHY_WAIT_CYCLES = 2500000,
     parameter [14:0]  VERSION_MAJOR = 15'd1,
-    parameter [15:0]  VERSION_MINOR = 16'd0,
+    parameter [15:0]  VERSION_MINOR = 16'd1,
     parameter [31:0]  BUILD = 32'd0,
     parameter [0:0]   BUILD_DIRTY = 1'b0
 ) (
@@ -67,6 +67,7 @@ module heifer_oga_top #(
     wire            device_rst_core;
     wire            device_rst_mgmt;
     wire            device_rst_exp_rx;
+    wire            device_rst_exp_only;
     wire            stamp_rst;
     wire            core_rst;
     wire            mgmt_rst;
@@ -90,6 +91,7 @@ module heifer_oga_top #(
         .device_rst_core(device_rst_core),
         .device_rst_mgmt(device_rst_mgmt),
         .device_rst_exp_rx(device_rst_exp_rx),
+        .device_rst_exp_only(device_rst_exp_only),
         .stamp_rst(stamp_rst),
         .core_rst(core_rst),
         .mgmt_rst(mgmt_rst),
@@ -811,6 +813,7 @@ module heifer_oga_top #(
         .exp_rx_clk(exp_rx_clk),
         .exp_rx_rst(exp_rx_rst),
         .device_rst_exp_rx(device_rst_exp_rx),
+        .device_rst_exp_only(device_rst_exp_only),
         .ctl_ddr(exp_ctl_ddr),
         .data_ddr(exp_data_ddr),
         .my_mac(exp_my_mac),
@@ -1125,7 +1128,7 @@ module heifer_oga_top #(
         .requests_dropped(requests_dropped),
         .status_async(status_async),
         .exp_rx_clk(exp_rx_clk),
-        .device_rst_exp_rx(device_rst_exp_rx),
+        .device_rst_exp_only(device_rst_exp_only),
         .exp_my_mac(exp_my_mac),
         .exp_my_ip(exp_my_ip),
         .exp_reg_port(exp_reg_port),

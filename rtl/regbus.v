@@ -4,7 +4,7 @@
 module regbus #(
     parameter integer SESSIONS = 560,
     parameter [14:0] VERSION_MAJOR = 15'd1,
-    parameter [15:0] VERSION_MINOR = 16'd0,
+    parameter [15:0] VERSION_MINOR = 16'd1,
     parameter [31:0] BUILD = 32'd0,
     parameter [0:0]  BUILD_DIRTY = 1'b0,
     parameter [23:0] GOLDEN_BOUNDARY = 24'h800000
@@ -29,7 +29,7 @@ module regbus #(
 
     // export receive domain
     input  wire        exp_rx_clk,
-    input  wire        device_rst_exp_rx,
+    input  wire        device_rst_exp_only,
     output wire [47:0] exp_my_mac,
     output wire [31:0] exp_my_ip,
     output wire [15:0] exp_reg_port,
@@ -125,7 +125,7 @@ module regbus #(
     ) exp_config (
         .src_clk(mgmt_clk), .src_rst(mgmt_rst),
         .src_data({mac_high, mac_low, my_ip, ports[15:0]}),
-        .dst_clk(exp_rx_clk), .dst_rst(device_rst_exp_rx),
+        .dst_clk(exp_rx_clk), .dst_rst(device_rst_exp_only),
         .dst_data({exp_my_mac, exp_my_ip, exp_reg_port})
     );
 

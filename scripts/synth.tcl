@@ -32,6 +32,25 @@ if {![regexp {^[0-9a-f]{40}$} $commit]} {
     error "synth: '$commit' is not a commit hash"
 }
 set build [string range $commit 0 7]
+
+# the release number in VERSION must be the one the RTL's parameters give
+set version_file [open VERSION]
+set version [string trim [read $version_file]]
+close $version_file
+if {![regexp {^([0-9]+)\.([0-9]+)$} $version -> major minor]} {
+    error "synth: VERSION reads '$version', not major.minor"
+}
+set top_file [open rtl/heifer_oga_top.v]
+set top_text [read $top_file]
+close $top_file
+if {![regexp {VERSION_MAJOR = 15'd([0-9]+)} $top_text -> rtl_major] ||
+    ![regexp {VERSION_MINOR = 16'd([0-9]+)} $top_text -> rtl_minor]} {
+    error "synth: no VERSION_MAJOR and VERSION_MINOR defaults in rtl/heifer_oga_top.v"
+}
+if {$rtl_major != $major || $rtl_minor != $minor} {
+    error "synth: VERSION reads $version, the top level's defaults give $rtl_major.$rtl_minor"
+}
+puts "synth: release $version"
 puts "synth: commit $commit, BUILD 0x$build, BUILD_DIRTY $dirty"
 chparam -set SESSIONS $sessions -set BUILD 32'h$build -set BUILD_DIRTY $dirty heifer_oga_top
 

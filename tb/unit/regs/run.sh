@@ -114,8 +114,9 @@ plant reset_delay rtl/regbus.v "RESET_DELAY = 10'd500" "RESET_DELAY = 10'd499" &
 plant mdio_sample rtl/mdio_master.v "4'd5: if (reading" "4'd3: if (reading" &
 plant mdio_hold rtl/regbus.v "if (mdio_busy || mdio_hold) op_status" "if (mdio_busy) op_status" &
 plant phy_request rtl/regbus.v "phy_reset_request <= reset_phys;" "phy_reset_request <= reset_phys & 9'h0FF;" &
+plant lock_loss_pointer rtl/export_rx.v ".wr_rst(device_rst_exp_only)," ".wr_rst(device_rst_exp_rx)," &
 wait
-for name in boundary checksum arp_target reset_delay mdio_sample mdio_hold phy_request; do
+for name in boundary checksum arp_target reset_delay mdio_sample mdio_hold phy_request lock_loss_pointer; do
     line=$(cat $OUT/mutants/$name/result 2>/dev/null)
     echo "$line" | grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$'
     result "testbench catches the planted fault $name" $? "${line:-no result}"

@@ -19,6 +19,7 @@ module tb_regs;
 
     // resets
     reg device_rst_exp_rx = 1'b1;
+    reg device_rst_exp_only = 1'b1;
     reg device_rst_mgmt = 1'b1;
     reg device_rst_stamp = 1'b1;
     reg device_rst_core = 1'b1;
@@ -96,6 +97,7 @@ module tb_regs;
 
     export_rx receiver (
         .exp_rx_clk(exp_rx_clk), .exp_rx_rst(exp_rx_rst), .device_rst_exp_rx(device_rst_exp_rx),
+        .device_rst_exp_only(device_rst_exp_only),
         .ctl_ddr(ctl_ddr), .data_ddr(data_ddr),
         .my_mac(exp_my_mac), .my_ip(exp_my_ip), .reg_port(exp_reg_port),
         .exp_link_up(exp_link_up),
@@ -111,7 +113,7 @@ module tb_regs;
         .req_addr(req_addr), .req_word(req_word), .req_take(req_take), .req_done(req_done),
         .frames_dropped(frames_dropped), .requests_dropped(requests_dropped),
         .status_async({status_bits[18:11], exp_link_up, status_bits[9:0]}),
-        .exp_rx_clk(exp_rx_clk), .device_rst_exp_rx(device_rst_exp_rx),
+        .exp_rx_clk(exp_rx_clk), .device_rst_exp_only(device_rst_exp_only),
         .exp_my_mac(exp_my_mac), .exp_my_ip(exp_my_ip), .exp_reg_port(exp_reg_port),
         .stamp_clk(stamp_clk), .stamp_rst(stamp_rst), .device_rst_stamp(device_rst_stamp),
         .stamp_my_mac(stamp_my_mac), .stamp_my_ip(stamp_my_ip), .stamp_host_mac(stamp_host_mac),
@@ -684,10 +686,21 @@ module tb_regs;
     task release_resets;
         begin
             #500000;
-            @(posedge exp_rx_clk) begin device_rst_exp_rx <= 1'b0; exp_rx_rst <= 1'b0; end
+            @(posedge exp_rx_clk) begin device_rst_exp_rx <= 1'b0; device_rst_exp_only <= 1'b0; exp_rx_rst <= 1'b0; end
             @(posedge stamp_clk) begin device_rst_stamp <= 1'b0; stamp_rst <= 1'b0; end
             @(posedge core_clk) begin device_rst_core <= 1'b0; core_rst <= 1'b0; end
             @(posedge mgmt_clk) begin device_rst_mgmt <= 1'b0; mgmt_rst <= 1'b0; end
+        end
+    endtask
+
+    // a loss of the LRC lock: both export receive resets asserted at once, at
+    // any instant, and released on a clock edge; the device reset stays low
+    task lock_loss(input integer hold_ns);
+        begin
+            device_rst_exp_rx = 1'b1;
+            exp_rx_rst = 1'b1;
+            #(hold_ns * 1000);
+            @(posedge exp_rx_clk) begin device_rst_exp_rx <= 1'b0; exp_rx_rst <= 1'b0; end
         end
     endtask
 
@@ -701,6 +714,9 @@ module tb_regs;
     integer expected_frames_dropped = 0;
     integer expected_requests_dropped = 0;
     integer expected_answered = 0;
+    integer lock_published;
+    integer lock_dropped;
+    reg [31:0] scratch;
     integer spi_mark;
     integer periods_mark;
     reg ok;
@@ -759,6 +775,7 @@ module tb_regs;
         clear_ops;
         read_op(24'h000000, ID_VALUE);
         read_op(24'h000001, 32'h0000_1234);
+        read_op(24'h000006, 32'h0001_0001);
         read_op(24'h000003, 32'h0000_00FF);
         read_op(24'h000008, 32'h0000_0001);
         read_op(24'h000009, 32'h0000_0200);
@@ -1151,6 +1168,87 @@ module tb_regs;
         read_op(24'h00040C, expected_requests_dropped);
         read_op(24'h00040D, expected_frames_dropped);
         transact("answered, requests and frames dropped counters", 32'h0000_00D0);
+        expected_answered = expected_answered + 1;
+
+        // a loss of the LRC lock with the read pointer away from zero and the
+        // register port moved
+        clear_ops;
+        write_op(24'h00000E, 32'h4F47_4F4D);
+        transact("register port moved before a loss of the LRC lock", 32'h0000_00DF);
+        expected_answered = expected_answered + 1;
+        idle_cycles(50);
+        dut_port = 16'h4F4D;
+        scratch = 32'h0000_0000;
+        while (receiver.request_fifo.read_slot != 3'd5) begin
+            clear_ops;
+            read_op(24'h000004, scratch);
+            transact("request before a loss of the LRC lock", 32'h0000_00E0);
+            expected_answered = expected_answered + 1;
+        end
+        fork
+            lock_loss(2000);
+            begin
+                #1000000;
+                check("published addresses kept through a loss of the LRC lock",
+                      exp_reg_port == 16'h4F4D && exp_my_mac == dut_mac && exp_my_ip == dut_ip);
+            end
+        join
+        idle_cycles(200);
+        expect_silence("no request slot answered again after a loss of the LRC lock", 100);
+        clear_ops;
+        write_op(24'h000004, 32'h0BAD_CAFE);
+        read_op(24'h000004, 32'h0BAD_CAFE);
+        read_op(24'h00040C, 32'h0000_0000);
+        read_op(24'h00040D, 32'h0000_0000);
+        transact("request after a loss of the LRC lock, drop counts cleared", 32'h0000_00E1);
+        expected_answered = expected_answered + 1;
+        scratch = 32'h0BAD_CAFE;
+        expect_silence("that request is answered once", 50);
+
+        // a loss of the LRC lock at every nanosecond over four cycles from the
+        // frame's judgement: the slot is written on the second edge after it
+        // and published on the third
+        lock_published = 0;
+        lock_dropped = 0;
+        for (t = 0; t < 33; t = t + 1) begin
+            clear_ops;
+            write_op(24'h000004, 32'h5100_0000 + t);
+            read_op(24'h000004, 32'h5100_0000 + t);
+            build_request(dut_mac, dut_ip, dut_port, 32'h0000_0100 + t, 16'h4F52, 8'h01, op_n[7:0]);
+            fork
+                send_frame(1'b0, -1);
+                begin
+                    @(posedge receiver.judge);
+                    #(t * 1000);
+                    lock_loss(1000);
+                end
+            join
+            idle_cycles(200);
+            wait_response(100, ok);
+            if (ok) begin
+                check("request cut by a lock loss is answered whole or not at all",
+                      {resp_buf[resp_seen % 16][46], resp_buf[resp_seen % 16][47],
+                       resp_buf[resp_seen % 16][48], resp_buf[resp_seen % 16][49]} == 32'h0000_0100 + t &&
+                      resp_len[resp_seen % 16] == 50 + 8 * 2);
+                resp_seen = resp_seen + 1;
+                expected_answered = expected_answered + 1;
+                scratch = 32'h5100_0000 + t;
+                lock_published = lock_published + 1;
+            end else begin
+                lock_dropped = lock_dropped + 1;
+            end
+            expect_silence("no second answer after a lock loss at a commit", 20);
+            clear_ops;
+            read_op(24'h000004, scratch);
+            transact("next request sees the write only if it was answered", 32'h0000_0200 + t);
+            expected_answered = expected_answered + 1;
+        end
+        $display("      lock loss at 33 instants around a commit: %0d answered, %0d dropped",
+                 lock_published, lock_dropped);
+        check("lock losses around a commit both answer and drop requests", lock_published > 0 && lock_dropped > 0);
+        clear_ops;
+        read_op(24'h00040B, expected_answered);
+        transact("answered count after the lock losses", 32'h0000_00E2);
 
         check("no gap inside a response frame", underruns == 0);
 

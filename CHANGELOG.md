@@ -11,6 +11,8 @@ Not yet released: no clean-checkout `make results` has been run on these commits
 - Every `DOMAIN_RESET` request asserts its reset on an edge of the domain's own clock; the record FIFO's stamp-side flags take the synchronized device reset.
 - The `STATUS` and LED sources are registered in their own domains, and the LEDs pass a two-flop synchronizer.
 - `phy_reset_n` is held 20 ms after every device reset, MDIO answers 0xC2 for the PHYs' 100 ms wait after it, and `PHY_CONTROL` (0x000062) resets the PHYs of a mask.
+- A loss of the LRC lock no longer clears the register request FIFO's write pointer, which only the device reset clears, together with the read pointer. Before, the management side answered up to seven old request slots again after a lock loss, register writes among them. A request is published one cycle after its slot is written, so a lock loss at any instant publishes it whole or not at all, and the addresses published to the export receiver keep their values through it.
+- `VERSION` (0x000006) reads 0x00010001 for release 1.1, and synthesis stops when the `VERSION` file and the top level's defaults disagree.
 
 ### Flow and verification
 
@@ -21,6 +23,7 @@ Not yet released: no clean-checkout `make results` has been run on these commits
 - `make pnr` fails when the bitstream does not pack, and `make results` runs seeds 5 to 8 after the gate-level run and counts how many pass.
 - `make utilisation` attributes the PHY reset, the LED synchronizer and the registered `STATUS` sources to the control row again.
 - The I/O budgets check the RGMII pads against the data sheet's pin-referenced figures, which are missing, so those checks are undecided.
+- The register path's unit testbench loses the LRC lock with the read pointer away from zero and at 33 instants around a request's commit, and catches the write pointer reset by the lock loss as a planted fault.
 - New top-level cases for sessions 512 to 559, the stop race, the PHY reset, forced holdover during the longest run of record slots and a core reset after a clear's end; the book event testbench covers two waiting events, device resets and a tap loss in a confirm.
 
 ## 1.0 (commit aeaae44)

@@ -78,7 +78,7 @@ Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The image has 
 |---|---|---|
 | Release 1.1 from a clean clone | the 560-session image has not been run through `make results` from a clean clone, so no release record holds all of the figures above at one commit | |
 | I/O budgets | every external interface has a budget from the routed design with its assumed figures marked; the tap captures and the export transmit pads are checked against the data sheet's pin-referenced figures, none of which was found, so 18 of 58 checks a seed are undecided (the taps close if tDVA_GDDRX1 ≥ −1.50 ns + ½ UI and tDVE_GDDRX1 ≤ 1.50 ns + ½ UI, the transmit if tDIB_GDDRX1 and tDIA_GDDRX1 ≤ 0.50 ns); on the assumed figures the taps keep 1.06 ns setup and 0.80 ns hold for a clock network delay of 0.94 to 2.80 ns, the export receive, whose clock passes a PLL, 0.40 and 1.18 ns for 1.60 to 3.17 ns, and the export transmit misses by 0.10 ns on an assumed output skew after three attempts recorded in `doc/timing.rst` | `doc/timing.rst`, run 18 |
-| Asynchronous assertions into running domains | every one asserts on a clock edge or reaches only flops whose outcome either way is consistent (`doc/clocks.rst`), except the loss of the LRC lock, which asserts the export receive resets at once | `doc/clocks.rst` |
+| Asynchronous assertions into running domains | every one asserts on a clock edge or reaches only flops whose outcome either way is consistent (`doc/clocks.rst`); the loss of the LRC lock, which asserts the export receive resets at any instant, keeps the request FIFO's write pointer and the published addresses and publishes a request whole or not at all (33 instants in the register path's unit testbench) | `doc/clocks.rst`, `make unit` |
 | Routed netlist in simulation | one tap FIFO's routed netlist simulates (see above); the image's routed netlist cannot be simulated (see Known issues) | `make bram-halves`, `doc/verification.rst` |
 | Routing convergence on every seed | every seed of run 18 routed (8 of 8) and every seed of the release 1.0 run (4 of 4); seed 4 of commit 137e9cf does not route, and why router1 stalls on it was not found | runs 17 and 18 |
 | Bitstream of the 560-session image | packed by ecppack in the release 1.0 run (`make pnr-560`); run 18 does not record ecppack's exit | release 1.0 run |
@@ -99,7 +99,7 @@ Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The image has 
 - The crossing check proves structure, not protocol. A handshake word passes when its capturing flop's enable depends on a synchronizer from the word's domain within two registers and its source register has an enable, so a word that changes while it is captured is not caught. A level synchronizer is taken as Gray-coded by the name `gray` in its source register or synchronizer. Skew and route are bounded only on flop-to-flop arcs, because `crossings.json` has no delay for a path through a LUT. Pads and PLL lock outputs are traced, but a pad sampled by an ordinary flop (the flash MISO) is only listed.
 - A crossing whose capturing register lost its name in synthesis is keyed by its instance and the line of its always block (39 of the 207 keys, and 3 more by the memory or wire it was split from), so its key changes when lines are added above the block. A register name that belongs to another module than the flop's always block is refused, but a name that Yosys took from a port of the flop's own instance is kept (`clocks.device_exp_sync.rst` for that synchronizer's last flop).
 - A `PHY_CONTROL` reset of one PHY holds MDIO off for every PHY on both buses for 120 ms, and shares its pending state with `DOMAIN_RESET`, so either write is refused while the other is pending. A `PHY_CONTROL` request for some PHYs while another PHY is still in its reset or wait restarts the common count and lengthens that PHY's reset or wait.
-- A loss of the LRC lock asserts the export receive resets at once on the PLL's free-running output, so if it meets an edge it can split the request FIFO's write pointer or the dropped-frame counters, which the export receive reset keeps. A `DOMAIN_RESET` request of any domain asserts its reset on an edge of its own clock. The reaches of each asynchronous assertion in `doc/clocks.rst` were traced once, at commit 22bac3d, by a script that is not in the repository, so the trace is not repeated when the design changes.
+- A loss of the LRC lock asserts the export receive resets at any instant. The request FIFO's write pointer and the published addresses keep their values through it and the dropped-frame counts are cleared with the flops that load them; the unit testbench shows the order of the edges at 33 instants but RTL simulation cannot show a metastable flop, and the pointer's changing bit is then settled only by the synchronizer that reads it. The dropped-frame counts (`FRAMES_DROPPED`, `REQUESTS_DROPPED`) read zero after a lock loss. A `DOMAIN_RESET` request of any domain asserts its reset on an edge of its own clock. The reaches of each asynchronous assertion in `doc/clocks.rst` were traced once, at commit 22bac3d, by a script that is not in the repository, so the trace is not repeated when the design changes.
 - `tap_regs` is an 88-to-1, 32-bit register mux (about 1,900 LUTs as an 80-to-1 mux, before `stop_drops` was added), because the tap counters reach it as one flat bus.
 - The event queue holds 64 entries against the 33 events that the derivation in `doc/core.rst` allows during the longest run of record slots. `TIME_CONTROL` writes that force holdover on and off add no event to that bound, because holdover is left only at a PPS edge: 64 such writes back to back over a run of 921 slots gave one `HOLDOVER_ENTER` and a peak fill of 1 inside the run (`holdover_toggles_run`), and `event_queue_run` peaks at 4 inside its 462-slot run, whose whole-case peak of 7 is the eight `TAP_UP` events of power-up (both at 560 sessions, from the coverage stage of `.ci/run` at commit 59ec16f). No case reaches the full 940-slot run with every source raising its events at once. An event record carries the time at which it is written, not the time at which it was raised, so an event that waits behind a run carries a time up to 75 µs late.
 - The top-level testbench runs the time base with a second of 100 µs; its one case at the true second runs outside CI, in `make results`. Its references are exact, so the steering of the offset is left to the time base unit testbench. `TIME_CONTROL` is modelled at the top level only as far as the holdover it forces after first lock, and a write before first lock or within 100 ns of a PPS edge fails the case.

@@ -324,3 +324,13 @@ These budgets were recomputed and held: 11.905 M messages a second against 12.5 
      - minor
      - The comparator restores a side's validity only when that step started no clear of the side.
      - ``reset_core_phases`` at 560 and 512, ``reset_core_clear_end``
+   * - 63
+     - A loss of the LRC lock cleared the register request FIFO's write pointer, which the management side's read pointer does not follow, so after the lock returned the register path answered up to seven old request slots again, register writes among them. The addresses published to the export receiver went back to their reset values for the length of the lock loss.
+     - serious
+     - Only the device reset clears the write pointer, together with the read pointer, and the published addresses; the pointer is kept in Gray code only, and a slot is published one cycle after its flags are written, from a flop that the lock loss clears.
+     - register path unit testbench (lock loss with the read pointer at 5, at 33 instants around a commit, the addresses through it; planted fault ``lock_loss_pointer``)
+   * - 64
+     - ``make pnr`` passed when ``ecppack`` failed, so a seed could count as closed without a bitstream, and nothing tied the ``VERSION`` register to the release number.
+     - minor
+     - ``make pnr`` fails when the bitstream does not pack and names the packing's exit in its summary line. Synthesis stops when the ``VERSION`` file and the top level's defaults disagree.
+     - ``scripts/pnr.sh``, ``scripts/synth.tcl``, case ``version``

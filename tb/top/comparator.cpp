@@ -2115,14 +2115,24 @@ void Comparator::Impl::check_latency_and_rates() {
          us(sorted.back()));
   }
   if (!scenario.report_rates) return;
-  Time first = NEVER, last = 0;
-  long orders = 0;
-  for (const DutRecord& record : records)
-    if (record.record.type() == oga::R_ORDER) {
-      first = std::min(first, record.arrival);
-      last = std::max(last, record.arrival);
-      ++orders;
+
+  // A record reaches the wire with the end of its batch. The first and last batches of a run close by
+  // age, or carry events from before the traffic, so the rate is taken between the ends of the first
+  // and the last full batch, over the records of the batches after the first.
+  const std::vector<Batch>& batches = result.decoder->batches;
+  int first_full = -1, last_full = -1;
+  for (size_t i = 0; i < batches.size(); ++i)
+    if (batches[i].count == BATCH_RECORDS) {
+      if (first_full < 0) first_full = int(i);
+      last_full = int(i);
     }
+  long orders = 0, bytes = 0;
+  for (int i = first_full + 1; first_full >= 0 && i <= last_full; ++i) {
+    const Batch& batch = batches[size_t(i)];
+    for (int r = batch.first_record; r < batch.first_record + batch.count; ++r)
+      if (records[size_t(r)].record.type() == oga::R_ORDER) ++orders;
+    bytes += 14 + 20 + 8 + 16 + 16 * batch.count + 4 + 20;
+  }
   Time traffic_first = NEVER, traffic_last = 0;
   long messages = 0;
   for (const TxFrame& frame : scenario.frames)
@@ -2131,14 +2141,13 @@ void Comparator::Impl::check_latency_and_rates() {
       traffic_last = std::max(traffic_last, frame.sfd_time);
       ++messages;
     }
-  long bytes = 0;
-  for (const Batch& batch : result.decoder->batches) bytes += 14 + 20 + 8 + 16 + 16 * batch.count + 4 + 20;
-  if (orders > 1 && last > first) {
-    double span = double(last - first) / 1e12;
+  if (orders > 0) {
+    double span = double(batches[size_t(last_full)].end - batches[size_t(first_full)].end) / 1e12;
     info("taps: %ld messages in %.1f us, %.3f M messages a second", messages, us(traffic_last - traffic_first),
          double(messages) / (double(traffic_last - traffic_first) / 1e12) / 1e6);
-    info("export: %ld order records in %.1f us, %.3f M order records a second, %.1f Mb/s of batches on the wire",
-         orders, span * 1e6, double(orders) / span / 1e6, double(bytes) * 8 / span / 1e6);
+    info("export: %ld order records in %.1f us from the end of batch %d to that of batch %d, %.3f M order records "
+         "a second, %.1f Mb/s of batches on the wire",
+         orders, span * 1e6, first_full, last_full, double(orders) / span / 1e6, double(bytes) * 8 / span / 1e6);
 
     // all taps at line rate with minimum frames: 1.488 M messages a second each, half of them orders
     double message_rate = double(messages) / (double(traffic_last - traffic_first) / 1e12);
@@ -2146,7 +2155,7 @@ void Comparator::Impl::check_latency_and_rates() {
     if (double(orders) / span < 0.99 * 5.952e6)
       error("order record rate %.3f M a second, below 99%% of 5.952 M", double(orders) / span / 1e6);
   } else {
-    error("no order records to measure the rates from");
+    error("no order records in full batches to measure the rates from");
   }
 }
 

@@ -106,7 +106,7 @@ void ExportDecoder::batch(const Bytes& payload, Time start, Time end) {
   if (get(payload, 0, 2) != 0x4F47) error(start, "batch magic wrong");
   if (payload[2] != 1) error(start, "batch version wrong");
   if (payload[9] != 0) error(start, "batch reserved byte not 0");
-  if (header.count < 1 || header.count > 88) error(start, "batch record count " + std::to_string(header.count));
+  if (header.count < 1 || header.count > BATCH_RECORDS) error(start, "batch record count " + std::to_string(header.count));
   if (payload.size() != size_t(16 + 16 * header.count)) {
     error(start, "batch length does not match its record count " + std::to_string(header.count));
     return;

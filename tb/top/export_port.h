@@ -10,6 +10,8 @@
 
 namespace tb {
 
+constexpr int BATCH_RECORDS = 88;
+
 struct DutRecord {
   oga::Record record;
   Time arrival = 0;

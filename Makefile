@@ -145,9 +145,17 @@ results:
 clean:
 	rm -rf $(BUILD)/*
 
-# flow checks on good and bad inputs
+# flow checks on good and bad inputs, then the reset reach of the design
 test-flow:
-	bash scripts/test_flow_checks.sh
+	bash scripts/test_flow_checks.sh; status=$$?; \
+	$(MAKE) --no-print-directory reset-reach || status=1; \
+	exit $$status
+
+# registers loaded across each asynchronous reset, against doc/clocks.rst
+.PHONY: reset-reach
+reset-reach:
+	mkdir -p $(BUILD)/reset_reach
+	python3 scripts/reset_reach.py --yosys scripts/reset_reach.tcl --json $(BUILD)/reset_reach/$(TOP)_16.json --clocks doc/clocks.rst
 
 # utilisation by unit from a synthesis with the hierarchy kept, outside make test
 .PHONY: utilisation

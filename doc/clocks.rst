@@ -232,17 +232,201 @@ A reset or flag that asserts asynchronously can meet a clock edge of a domain wh
      - A ``DOMAIN_RESET`` request asserts it on a core clock edge (see above), so it never races a core edge. Only the device reset asserts it asynchronously, together with every other reset.
    * - device reset (``device_hold``, oscillator)
      - every domain, through ``reset_sync``, ``domain_reset`` and ``cdc_reset``
-     - It resets every register that a domain reset keeps, and both pointer sets of every FIFO, and holds them for two cycles after it falls, so whatever a race leaves is overwritten.
+     - It resets every register that a domain reset keeps, and both pointer sets of every FIFO, and holds them for two cycles after it falls, so whatever a race leaves in a register with a reset is overwritten. A register without a reset keeps an old value through any device reset, whether a race meets it or not, so nothing may use it after the reset before it is loaded again.
    * - stamp, management and export receive domain resets from ``DOMAIN_RESET``
      - every flop of the domain with that reset
      - The request passes two flops of the domain (``clocks.stamp_reset``, ``clocks.mgmt_reset``, ``clocks.exp_reset``) and the reset asserts from a third, on a clock edge, as the core reset does. The registers that a domain keeps through its reset and loads from flops it clears (in the stamp domain the time base's offset, step and rate registers, the batcher's batch state and the batch counters; in the management domain the read pointer of the register request FIFO and the write pointers of the response FIFO; in the export receive domain the write pointer of the request FIFO and the dropped-frame counters) therefore see either the state before the reset or the cleared state on one edge, never a mixture.
    * - loss of the LRC lock into export receive
      - every export receive flop with ``exp_rx_rst`` or ``device_rst_exp_rx``, among them the request FIFO's ``publish`` flop, the dropped-frame counters and the destination side of the handshake that carries them; not the request FIFO's write pointer ``write_gray``, its read-pointer synchronizer or the published addresses (``exp_config`` destination), which only ``device_rst_exp_only`` clears
-     - It asserts both resets at once, because the PLL's output can no longer be trusted to clock a synchronizer. Every register that the two resets reach is cleared with the flops that load it: the dropped-frame counters and their enables, the frame state and the commit. The request FIFO writes a slot's flags on the edge after the commit and publishes the slot from ``publish`` on the next edge, and keeps its write pointer in Gray code only, so a lock loss that meets the first edge clears ``publish`` before the second, and one that meets the second edge leaves the pointer's one changing bit old or new over a slot that is already whole. The write pointer keeps its place, so the management side never sees it move back and answer old slots again, as it did while the lock loss cleared the write pointer and not the read pointer. The published addresses keep their values, so a frame judged right after the lock returns is judged against the configured addresses. The dropped-frame counts read zero after a lock loss. The register path's unit testbench asserts both resets at 33 instants, 1 ns apart, over four cycles from a request's judgement: each request is answered once or not at all, and the next request shows its write only when it was answered (9 answered, 24 dropped). RTL simulation shows the order of the edges, not a metastable flop.
+     - It asserts both resets at once, because the PLL's output can no longer be trusted to clock a synchronizer. Every register that the two resets reach is cleared with the flops that load it, among them the dropped-frame counters and their enables, the frame state and the commit, except the address comparisons, the request FIFO's slot writes and its write pointer (see Registers loaded across a reset). The request FIFO writes a slot's flags on the edge after the commit and publishes the slot from ``publish`` on the next edge, and keeps its write pointer in Gray code only, so a lock loss that meets the first edge clears ``publish`` before the second, and one that meets the second edge leaves the pointer's one changing bit old or new over a slot that is already whole. The write pointer keeps its place, so the management side never sees it move back and answer old slots again, as it did while the lock loss cleared the write pointer and not the read pointer. The published addresses keep their values, so a frame judged right after the lock returns is judged against the configured addresses. The dropped-frame counts read zero after a lock loss. The register path's unit testbench asserts both resets at 33 instants, 1 ns apart, over four cycles from a request's judgement: each request is answered once or not at all, and the next request shows its write only when it was answered (9 answered, 24 dropped). RTL simulation shows the order of the edges, not a metastable flop.
 
-These reaches were traced once, at commit 22bac3d, on the design as Yosys elaborates it before mapping (``read_verilog`` of ``rtl/*.v``, ``proc`` and ``flatten``, 16 sessions). From each reset the trace listed every register of the same clock that the reset does not clear but that is loaded from a flop it does clear, and every block RAM write enable so loaded. For the tap receive reset the list holds only ``closing``, the oversize event and the synchronizer flop named above, against 15 registers before the change, among them the 24-bit message stamp and the FIFO pointers. The script that made the trace is not kept in the repository, so the trace is not repeated when the design changes.
+Reset reach check
+~~~~~~~~~~~~~~~~~
 
-The first flop of every level synchronizer is fed directly by a register of the source domain. The same trace followed the input of every ``ASYNC_REG`` flop that is not fed by another ``ASYNC_REG`` flop of its own clock. Only the two PLL lock synchronizers are fed through a cell, the PLLs' own ``LOCK`` outputs. The ``STATUS`` inputs took the book engines' clear and move flags, which are ORs of engine state, and the time status decodes of the stamp domain through logic. These and the LED drivers are now registered in their own domains first, at ``book_clear_busy``, ``book_move_busy``, ``taps_all_up``, ``time_holdover``, ``time_locked`` and ``time_valid`` in the top level.
+``scripts/reset_reach.py`` traces these reaches again whenever you run ``make reset-reach``, which ``make test-flow`` runs too. It reads the design as Yosys elaborates it before mapping (``scripts/reset_reach.tcl``: ``read_verilog`` of ``rtl/*.v``, ``proc`` and ``flatten``, 16 sessions) and groups the asynchronous reset nets by what asserts them. A register of another clock, a pad or a PLL output asserts a net at any instant. A register of the net's own clock asserts it on an edge, as a ``DOMAIN_RESET`` hold does. For each assertion that it traces, the check lists every register of a clock that the assertion resets which the assertion does not clear but which loads from a flop that it clears, and every memory write enable or address so loaded. It names each register as Yosys keeps it after ``flatten``, with ``[i]`` for any tap.
+
+The check fails when a register that it finds is missing from the tables below, when a row names a register or assertion that it no longer finds, when an assertion is missing from the first table, and when Yosys fails, the netlist cannot be read or a table cannot be parsed. It ends with a line such as ``3 resets traced, 14 registers loaded across a reset, all listed``.
+
+Two kinds of assertion are not traced. The device reset asserts every reset net but the stop flags at once, at power-up, from ``reset_n`` and on a loss of the ULC lock, and holds every domain for two cycles after it falls. A register with a reset is then cleared whatever a race left in it, and a register without one keeps an old value through every device reset, raced or not, so tracing it would list every register without a reset. A ``DOMAIN_RESET`` hold asserts its reset on an edge of the domain's own clock, so it cannot race that clock. The registers that such a reset keeps are described under What a reset of one domain does.
+
+.. list-table:: Reset nets by assertion
+   :header-rows: 1
+
+   * - Asserted by
+     - Reset nets
+     - Traced
+   * - ``liveness_unit.stopped``
+     - ``taps[i].receiver.clock_stopped``
+     - yes
+   * - ``clocks.domain_hold``, ``liveness_unit.rx_reset_request``
+     - ``clocks.rx_domain[i].rx_sync.async_rst``, ``rx_rst[i]``
+     - yes
+   * - ``clocks.lrc_lock_sync``
+     - ``clocks.device_exp_sync.async_rst``, ``clocks.exp_reset.async_rst``, ``device_rst_exp_rx``, ``exp_rx_rst``
+     - yes
+   * - ``clocks.device_hold``
+     - ``clocks.device_exp_sync.async_rst``, ``clocks.exp_reset.async_rst``, ``clocks.rx_domain[i].rx_sync.async_rst``, ``core_rst``, ``device_rst``, ``device_rst_core``, ``device_rst_exp_only``, ``device_rst_exp_rx``, ``device_rst_mgmt``, ``device_rst_stamp``, ``exp_rx_rst``, ``mgmt_rst``, ``record_fifo_unit.read_pointer_rst``, ``record_fifo_unit.write_pointer_rst``, ``rx_rst[i]``, ``stamp_rst``, ``taps[i].receiver.device_rst_core``, ``taps[i].receiver.device_rst_rx``, ``taps[i].receiver.message_fifo.rd_ptr_rst``, ``taps[i].receiver.message_fifo.wr_ptr_rst``, ``time_base.loop_rst``
+     - No, the device reset clears every register with a reset and holds every domain past its fall.
+   * - ``clocks.core_reset.hold`` on a clock edge
+     - ``core_rst``
+     - No, it asserts on a core clock edge.
+   * - ``clocks.stamp_reset.hold`` on a clock edge
+     - ``stamp_rst``, ``time_base.loop_rst``
+     - No, it asserts on a stamp clock edge.
+   * - ``clocks.mgmt_reset.hold`` on a clock edge
+     - ``mgmt_rst``
+     - No, it asserts on a management clock edge.
+   * - ``clocks.exp_reset.hold`` on a clock edge
+     - ``exp_rx_rst``
+     - No, it asserts on an export receive clock edge.
+
+.. list-table:: Registers loaded across a reset
+   :header-rows: 1
+
+   * - Asserted by
+     - Register
+     - Why a race is harmless
+   * - ``liveness_unit.stopped``
+     - ``taps[i].receiver.message_fifo.wr_ptr_gray``
+     - Its next value differs from the present one in one bit, and the word that it covers is written on the same edge whatever the flag does, so a race publishes the message or leaves it out. The core takes the pointer only after two equal samples.
+   * - ``liveness_unit.stopped``
+     - ``taps[i].receiver.message_fifo.freeze_sync.stage_1``
+     - It is the first flop of a synchronizer. The refusal of later writes and the ``frames`` and ``stop_drops`` counts follow from its second flop.
+   * - ``clocks.domain_hold``, ``liveness_unit.rx_reset_request``
+     - ``taps[i].receiver.closing``
+     - It loads from ``armed`` and is read a cycle later, so a frame that ends on the edge of the reset is judged or not, with its fields, checks and stamp from flops that the reset does not touch.
+   * - ``clocks.domain_hold``, ``liveness_unit.rx_reset_request``
+     - ``taps[i].receiver.count_event``
+     - Only its oversize bit loads from ``armed``, and it is counted a cycle later, so a frame that ends on the edge of the reset counts once or not at all.
+   * - ``clocks.domain_hold``, ``liveness_unit.rx_reset_request``
+     - ``taps[i].receiver.message_fifo.wr_rst_sync.stage_1``
+     - It is the first flop of the synchronizer that samples the reset. The FIFO holds its write port from a third flop after it, so a write decided on the edge of the reset still lands.
+   * - ``clocks.lrc_lock_sync``
+     - ``export_receive.mac_match``
+     - It compares the shift register with an address on every edge and is read only at a header byte of a frame, at least seven bytes after the frame state starts again, so a value that a race leaves is replaced first.
+   * - ``clocks.lrc_lock_sync``
+     - ``export_receive.broadcast_match``
+     - It is loaded and read as ``mac_match`` is.
+   * - ``clocks.lrc_lock_sync``
+     - ``export_receive.ip_match``
+     - It is loaded and read as ``mac_match`` is.
+   * - ``clocks.lrc_lock_sync``
+     - ``export_receive.port_match``
+     - It is loaded and read as ``mac_match`` is.
+   * - ``clocks.lrc_lock_sync``
+     - ``export_receive.arp_fields_match``
+     - It is loaded and read as ``mac_match`` is.
+   * - ``clocks.lrc_lock_sync``
+     - ``export_receive.request_fifo.slots`` write
+     - The write lands in the slot at the write pointer, which the reset keeps and which is not yet published, so a partial word there is written again before the slot is published.
+   * - ``clocks.lrc_lock_sync``
+     - ``export_receive.request_fifo.slot_arp`` write
+     - The commit writes the flags of the unpublished slot at the write pointer, and ``publish``, which the same reset clears, publishes it only on the next edge. Flags that a race leaves are written again by the next commit.
+   * - ``clocks.lrc_lock_sync``
+     - ``export_receive.request_fifo.slot_count`` write
+     - It is written as ``slot_arp`` is.
+   * - ``clocks.lrc_lock_sync``
+     - ``export_receive.request_fifo.write_gray``
+     - It loads from ``publish`` and changes in one bit, so a race leaves that bit old or new over a slot that is already whole. It keeps its place, so the management side never sees it move back.
+
+The first flop of every level synchronizer is fed directly by a register of the source domain. The check also follows the input of every ``ASYNC_REG`` flop that is not fed by another ``ASYNC_REG`` flop of its own clock, and lists those whose data input is not driven straight by a register of another clock. They are the first flops of the reset synchronizers, which a constant releases, the lock and pad synchronizers, and the flops that sample their own domain's reset register for logic that runs through the reset. The ``STATUS`` inputs and the LED drivers are registered in their own domains first, at ``book_clear_busy``, ``book_move_busy``, ``taps_all_up``, ``time_holdover``, ``time_locked`` and ``time_valid`` in the top level, so none of them passes logic before its synchronizer.
+
+.. list-table:: Synchronizers not fed by a register of another clock
+   :header-rows: 1
+
+   * - Register
+     - Fed by
+     - Reason
+   * - ``clocks.device_core_sync.stages``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``clocks.device_exp_only_sync.stages``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``clocks.device_exp_sync.stages``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``clocks.device_mgmt_sync.stages``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``clocks.device_stamp_sync.stages``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``clocks.rx_domain[i].rx_sync.stages``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``record_fifo_unit.read_pointer_reset.stage_1``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``record_fifo_unit.write_pointer_reset.stage_1``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``taps[i].receiver.core_device_reset.stage_1``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``taps[i].receiver.rx_device_reset.stage_1``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``taps[i].receiver.message_fifo.rd_ptr_reset.stage_1``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``taps[i].receiver.message_fifo.wr_ptr_reset.stage_1``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``taps[i].receiver.stop_crossing.stage_1``
+     - a constant
+     - The stop flag sets it at once, and a constant releases it on the second receive clock edge.
+   * - ``clocks.ulc_lock_sync``
+     - ``clocks.ulc_pll.LOCK``
+     - The PLL's lock output has no clock of its own.
+   * - ``clocks.lrc_lock_sync``
+     - ``clocks.lrc_pll.LOCK``
+     - The PLL's lock output has no clock of its own.
+   * - ``clocks.reset_n_sync``
+     - ``reset_n``
+     - The board reset pad, three oscillator flops.
+   * - ``regs.mdio.input_sync.stage0``
+     - ``mdio_pads[i].pad.O``
+     - The MDIO pads, which the PHYs drive in step with MDC from the management domain.
+   * - ``time_base.pad_crossing.stage_1``
+     - ``pps_in``, ``ref_10mhz``
+     - The PPS and 10 MHz pads, three flops.
+   * - ``export_receive.reset_seen.stage0``
+     - ``clocks.exp_reset.hold``
+     - It samples its own domain's reset register as a level, for logic that runs through the reset.
+   * - ``export_receive.request_fifo.abandon_sync.stage0``
+     - ``clocks.mgmt_reset.hold``
+     - It samples its own domain's reset register as a level, for logic that runs through the reset.
+   * - ``export_transmit.run_sync.stage_1``
+     - ``clocks.stamp_reset.hold``
+     - It samples its own domain's reset register as a level, for logic that runs through the reset.
+   * - ``liveness_unit.core_reset_level.stage_1``
+     - ``clocks.core_reset.hold``
+     - It samples its own domain's reset register as a level, for logic that runs through the reset.
+   * - ``record_fifo_unit.core_reset_sync.stage_1``
+     - ``clocks.core_reset.hold``
+     - It samples its own domain's reset register as a level, for logic that runs through the reset.
+   * - ``record_fifo_unit.stamp_reset_sync.stage_1``
+     - ``clocks.stamp_reset.hold``
+     - It samples its own domain's reset register as a level, for logic that runs through the reset.
+   * - ``regs.core_bridge.reset_seen.stage0``
+     - ``clocks.core_reset.hold``
+     - It samples its own domain's reset register as a level, for logic that runs through the reset.
+   * - ``regs.response_fifo.abandon_sync.stage0``
+     - ``clocks.mgmt_reset.hold``
+     - It samples its own domain's reset register as a level, for logic that runs through the reset.
+   * - ``regs.response_fifo.hold_sync.stage0``
+     - ``clocks.stamp_reset.hold``
+     - It samples its own domain's reset register as a level, for logic that runs through the reset.
+   * - ``regs.stamp_bridge.reset_seen.stage0``
+     - ``clocks.stamp_reset.hold``
+     - It samples its own domain's reset register as a level, for logic that runs through the reset.
+   * - ``taps[i].receiver.message_fifo.rd_rst_sync.stage_1``
+     - ``clocks.core_reset.hold``
+     - It samples its own domain's reset register as a level, for logic that runs through the reset.
+   * - ``time_base.loop_reset_crossing.stage_1``
+     - ``clocks.stamp_reset.hold``
+     - It samples its own domain's reset register as a level, for logic that runs through the reset.
 
 Clock crossings
 ---------------

@@ -653,7 +653,7 @@ def main():
         say(f"reading {args.json}")
         netlist = Netlist(args.json)
         trace = Trace(netlist)
-        say(f"{len(netlist.flops)} flop bits, {len(netlist.write_ports)} memory write ports, "
+        say(f"{len(netlist.flops)} flop bits, {plural(len(netlist.write_ports), 'memory write port')}, "
             f"{len(trace.reset_nets)} asynchronous reset nets")
         untraced_roots = {root for (roots, edge), row in document[0].items() if not edge and not row["traced"]
                           for root in roots}
@@ -672,7 +672,7 @@ def main():
             say(f"{label}: {plural(len(entry['nets']), 'reset net')}, not traced")
         else:
             say(f"{label}: {plural(len(entry['nets']), 'reset net')} in {plural(entry['count'], 'copy', 'copies')}, "
-                f"{entry['cleared']} flop bits cleared, {plural(len(entry['registers']), 'register')} loaded across")
+                f"{plural(entry['cleared'], 'flop bit')} cleared, {plural(len(entry['registers']), 'register')} loaded across")
         if args.list:
             for register, sources in sorted(entry["registers"].items()):
                 say(f"    {register} from {', '.join(sorted(sources))}")
@@ -686,12 +686,12 @@ def main():
     traced = [entry for key, entry in found.items() if listed.get(key, {}).get("traced")]
     untraced = [key for key in found if key in listed and not listed[key]["traced"]]
     registers = sum(len(entry["registers"]) for entry in traced)
-    state = "all listed" if not faults else f"{len(faults)} differences from {args.clocks}"
+    state = "all listed" if not faults else f"{plural(len(faults), 'difference', 'differences')} from {args.clocks}"
     edges = sum(1 for key in untraced if key[1])
     say(f"{time.time() - start:.1f} s")
-    print(f"reset_reach: {len(traced)} resets traced, {registers} registers loaded across a reset, {state}; "
-          f"{len(untraced) - edges} not traced, {edges} asserted on a clock edge; "
-          f"{len(synchronizers)} synchronizers not fed by a register of another clock"
+    print(f"reset_reach: {plural(len(traced), 'reset')} traced, {plural(registers, 'register')} loaded across a reset, "
+          f"{state}; {len(untraced) - edges} not traced, {edges} asserted on a clock edge; "
+          f"{plural(len(synchronizers), 'synchronizer')} not fed by a register of another clock"
           + (", all listed" if not faults else ""))
     return 1 if faults else 0
 

@@ -78,6 +78,50 @@ expect fail crossings_clocks_bad_row crossing $cases/crossings_good_report.json 
     "$work/clocks_bad_row.rst"
 expect_message crossings_clocks_bad_row "cannot parse the row"
 
+# reset reach: a small design with a flag, a device hold and a domain reset
+reach_cases=tests/cases/reset_reach
+reach() {
+    python3 scripts/reset_reach.py --yosys "${3:-$reach_cases/good.tcl}" --json "$work/reach_$1.json" --clocks "$2"
+}
+without_row() {
+    python3 -c "
+import re, sys
+text = open(sys.argv[1]).read()
+rows = re.split(r'(?m)^(?=   \* - |\S|$)', text)
+open(sys.argv[3], 'w').write(''.join(row for row in rows if not (row.startswith('   * - ') and sys.argv[2] in row)))
+" "$@"
+}
+expect pass reach_good reach good $reach_cases/good.rst
+expect_message reach_good "1 reset traced, 2 registers loaded across a reset, all listed; 1 not traced, 1 asserted on a clock edge; 2 synchronizers not fed by a register of another clock, all listed"
+without_row $reach_cases/good.rst '``count``' "$work/reach_unlisted.rst"
+expect fail reach_unlisted reach unlisted "$work/reach_unlisted.rst"
+expect_message reach_unlisted "count is loaded across the assertion by stop from flag and is not listed"
+sed '/written again on the next flag\.$/a\   * - ``stop``\n     - ``last_total``\n     - No longer loaded.' $reach_cases/good.rst > "$work/reach_stale.rst"
+expect fail reach_stale reach stale "$work/reach_stale.rst"
+expect_message reach_stale "stale row of table 'Registers loaded across a reset': last_total is not loaded across the assertion by stop"
+without_row $reach_cases/good.rst '``pad_sync.stage_1``' "$work/reach_synchronizer_unlisted.rst"
+expect fail reach_synchronizer_unlisted reach synchronizer_unlisted "$work/reach_synchronizer_unlisted.rst"
+expect_message reach_synchronizer_unlisted "synchronizer pad_sync.stage_1 is fed by pad_in and is not listed"
+without_row $reach_cases/good.rst '``stop``
+     - ``stop``' "$work/reach_unclassified.rst"
+expect fail reach_unclassified reach unclassified "$work/reach_unclassified.rst"
+expect_message reach_unclassified "cannot classify the assertion by stop (reset nets stop)"
+sed 's/^     - ``pad_in``$/     - pad_in/' $reach_cases/good.rst > "$work/reach_bad_row.rst"
+expect fail reach_bad_row reach bad_row "$work/reach_bad_row.rst"
+expect_message reach_bad_row "cannot parse the row"
+sed 's/^.. list-table:: Registers loaded across a reset$/.. list-table::/' $reach_cases/good.rst > "$work/reach_no_table.rst"
+expect fail reach_no_table reach no_table "$work/reach_no_table.rst"
+expect_message reach_no_table "has no list-table 'Registers loaded across a reset'"
+expect fail reach_clocks_missing reach clocks_missing $cases/does_not_exist.rst
+expect_message reach_clocks_missing "cannot read the clock document"
+expect fail reach_yosys_error reach yosys_error $reach_cases/good.rst $reach_cases/broken.tcl
+expect_message reach_yosys_error "yosys failed with exit code 1"
+expect fail reach_json_missing python3 scripts/reset_reach.py --json $cases/does_not_exist.json --clocks $reach_cases/good.rst
+expect_message reach_json_missing "cannot read the netlist"
+head -c 2000 "$work/reach_good.json" > "$work/reach_truncated.json"
+expect fail reach_json_truncated python3 scripts/reset_reach.py --json "$work/reach_truncated.json" --clocks $reach_cases/good.rst
+expect_message reach_json_truncated "cannot read the netlist"
+
 # place-and-route report
 for name in pass fail no_timing hold unrouted clock_unrouted stopped; do
     rm -rf "$work/run_$name"

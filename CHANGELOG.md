@@ -22,6 +22,7 @@ Not yet released: no clean-checkout `make results` has been run on these commits
 - Each seed's place and route stops at `PNR_LIMIT` with the router's state; a stale coverage reason fails the coverage stage.
 - `make pnr` fails when the bitstream does not pack, and `make results` runs seeds 5 to 8 after the gate-level run and counts how many pass.
 - `make utilisation` attributes the PHY reset, the LED synchronizer and the registered `STATUS` sources to the control row again.
+- `make reset-reach`, part of `make test-flow`, traces the registers that each asynchronous reset reaches without clearing them, and the synchronizers not fed by another clock's register, and fails when `doc/clocks.rst` does not list them.
 - The I/O budgets check the RGMII pads against the data sheet's pin-referenced figures, which are missing, so those checks are undecided.
 - The register path's unit testbench loses the LRC lock with the read pointer away from zero and at 33 instants around a request's commit, and catches the write pointer reset by the lock loss as a planted fault.
 - New top-level cases for sessions 512 to 559, the stop race, the PHY reset, forced holdover during the longest run of record slots and a core reset after a clear's end; the book event testbench covers two waiting events, device resets and a tap loss in a confirm.

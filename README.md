@@ -25,6 +25,7 @@ The tools are Yosys (with read_slang), nextpnr-ecp5 and ecppack with the Trellis
 | Command | What it does | Time |
 |---|---|---|
 | `make test` | lint, pin check and its bad inputs and flow checks one after another, then side by side the unit testbenches, the top-level testbench built with line coverage (fails below 90%), the four-state run, the block RAM halves check on a routed tap FIFO, synthesis of the whole design with packing for the device, and the planted faults. It ends with the count of stages that ran and passed. This is the test command that `.ci/run` calls. | about 13 min |
+| `make reset-reach` | the reach of every asynchronous reset in the design as Yosys elaborates it before mapping, against the tables of `doc/clocks.rst`: registers loaded across a reset that it does not clear, and synchronizers not fed by a register of another clock; part of `make test-flow` | about 10 s |
 | `make bram-halves` | one tap FIFO synthesized, placed and routed on the device, and nextpnr's routed netlist simulated with cell models written for it, so that a swap of the 36-bit block RAMs' halves fails; part of `make test` | about 30 s |
 | `make gate` | the `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` cases of the top-level testbench on the synthesized netlist, after a check that the nets kept for the probes leave the logic before LUT mapping unchanged, not part of `make test` | about 20 min |
 | `make coverage-doc` | rewrites the coverage part of `doc/verification.rst` from the last coverage run | a few seconds |
@@ -99,7 +100,7 @@ Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The image has 
 - The crossing check proves structure, not protocol. A handshake word passes when its capturing flop's enable depends on a synchronizer from the word's domain within two registers and its source register has an enable, so a word that changes while it is captured is not caught. A level synchronizer is taken as Gray-coded by the name `gray` in its source register or synchronizer. Skew and route are bounded only on flop-to-flop arcs, because `crossings.json` has no delay for a path through a LUT. Pads and PLL lock outputs are traced, but a pad sampled by an ordinary flop (the flash MISO) is only listed.
 - A crossing whose capturing register lost its name in synthesis is keyed by its instance and the line of its always block (39 of the 207 keys, and 3 more by the memory or wire it was split from), so its key changes when lines are added above the block. A register name that belongs to another module than the flop's always block is refused, but a name that Yosys took from a port of the flop's own instance is kept (`clocks.device_exp_sync.rst` for that synchronizer's last flop).
 - A `PHY_CONTROL` reset of one PHY holds MDIO off for every PHY on both buses for 120 ms, and shares its pending state with `DOMAIN_RESET`, so either write is refused while the other is pending. A `PHY_CONTROL` request for some PHYs while another PHY is still in its reset or wait restarts the common count and lengthens that PHY's reset or wait.
-- A loss of the LRC lock asserts the export receive resets at any instant. The request FIFO's write pointer and the published addresses keep their values through it and the dropped-frame counts are cleared with the flops that load them; the unit testbench shows the order of the edges at 33 instants but RTL simulation cannot show a metastable flop, and the pointer's changing bit is then settled only by the synchronizer that reads it. The dropped-frame counts (`FRAMES_DROPPED`, `REQUESTS_DROPPED`) read zero after a lock loss. A `DOMAIN_RESET` request of any domain asserts its reset on an edge of its own clock. The reaches of each asynchronous assertion in `doc/clocks.rst` were traced once, at commit 22bac3d, by a script that is not in the repository, so the trace is not repeated when the design changes.
+- A loss of the LRC lock asserts the export receive resets at any instant. The request FIFO's write pointer and the published addresses keep their values through it and the dropped-frame counts are cleared with the flops that load them; the unit testbench shows the order of the edges at 33 instants but RTL simulation cannot show a metastable flop, and the pointer's changing bit is then settled only by the synchronizer that reads it. The dropped-frame counts (`FRAMES_DROPPED`, `REQUESTS_DROPPED`) read zero after a lock loss. A `DOMAIN_RESET` request of any domain asserts its reset on an edge of its own clock. `make reset-reach`, which `make test-flow` runs, traces the reaches of each asynchronous assertion in `doc/clocks.rst` again on every run and fails on a register that the document does not list. It does not trace the device reset, after which every register without a reset keeps an old value anyway, nor the `DOMAIN_RESET` holds, which assert on a clock edge. It finds which registers a race can reach, and the reason given for each in the document is not checked.
 - `tap_regs` is an 88-to-1, 32-bit register mux (about 1,900 LUTs as an 80-to-1 mux, before `stop_drops` was added), because the tap counters reach it as one flat bus.
 - The event queue holds 64 entries against the 33 events that the derivation in `doc/core.rst` allows during the longest run of record slots. `TIME_CONTROL` writes that force holdover on and off add no event to that bound, because holdover is left only at a PPS edge: 64 such writes back to back over a run of 921 slots gave one `HOLDOVER_ENTER` and a peak fill of 1 inside the run (`holdover_toggles_run`), and `event_queue_run` peaks at 4 inside its 462-slot run, whose whole-case peak of 7 is the eight `TAP_UP` events of power-up (both at 560 sessions, from the coverage stage of `.ci/run` at commit 59ec16f). No case reaches the full 940-slot run with every source raising its events at once. An event record carries the time at which it is written, not the time at which it was raised, so an event that waits behind a run carries a time up to 75 µs late.
 - The top-level testbench runs the time base with a second of 100 µs; its one case at the true second runs outside CI, in `make results`. Its references are exact, so the steering of the offset is left to the time base unit testbench. `TIME_CONTROL` is modelled at the top level only as far as the holdover it forces after first lock, and a write before first lock or within 100 ns of a PPS edge fails the case.

@@ -245,7 +245,7 @@ Reset reach check
 
 ``scripts/reset_reach.py`` traces these reaches again whenever you run ``make reset-reach``, which ``make test-flow`` runs too. It reads the design as Yosys elaborates it before mapping (``scripts/reset_reach.tcl``: ``read_verilog`` of ``rtl/*.v``, ``proc`` and ``flatten``, 16 sessions) and groups the asynchronous reset nets by what asserts them. A register of another clock, a pad or a PLL output asserts a net at any instant. A register of the net's own clock asserts it on an edge, as a ``DOMAIN_RESET`` hold does. For each assertion that it traces, the check lists every register of a clock that the assertion resets which the assertion does not clear but which loads from a flop that it clears, and every memory write enable or address so loaded. It names each register as Yosys keeps it after ``flatten``, with ``[i]`` for any tap.
 
-The check fails when a register that it finds is missing from the tables below, when a row names a register or assertion that it no longer finds, when an assertion is missing from the first table, and when Yosys fails, the netlist cannot be read or a table cannot be parsed. It ends with a line such as ``3 resets traced, 14 registers loaded across a reset, all listed``.
+The check fails when a register that it finds is missing from the tables below, when a row names a register or assertion that it no longer finds, when an assertion is missing from the first table, and when Yosys fails, the netlist cannot be read or a table cannot be parsed. It ends with a line such as ``3 resets traced, 14 registers loaded across a reset, all listed``. To see every register and synchronizer that it finds, with the flops that load each, run ``python3 scripts/reset_reach.py --json build/reset_reach/heifer_oga_top_16.json --clocks doc/clocks.rst --list`` after ``make reset-reach``.
 
 Two kinds of assertion are not traced. The device reset asserts every reset net but the stop flags at once, at power-up, from ``reset_n`` and on a loss of the ULC lock, and holds every domain for two cycles after it falls. A register with a reset is then cleared whatever a race left in it, and a register without one keeps an old value through every device reset, raced or not, so tracing it would list every register without a reset. A ``DOMAIN_RESET`` hold asserts its reset on an edge of the domain's own clock, so it cannot race that clock. The registers that such a reset keeps are described under What a reset of one domain does.
 

@@ -284,6 +284,7 @@ class Netlist:
             return f"{self.cell_path(item[1])}.{item[2]}"
         return None
 
+
 class Trace:
     def __init__(self, netlist):
         self.netlist = netlist

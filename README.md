@@ -100,7 +100,7 @@ Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The image has 
 - The crossing check proves structure, not protocol. A handshake word passes when its capturing flop's enable depends on a synchronizer from the word's domain within two registers and its source register has an enable, so a word that changes while it is captured is not caught. A level synchronizer is taken as Gray-coded by the name `gray` in its source register or synchronizer. Skew and route are bounded only on flop-to-flop arcs, because `crossings.json` has no delay for a path through a LUT. Pads and PLL lock outputs are traced, but a pad sampled by an ordinary flop (the flash MISO) is only listed.
 - A crossing whose capturing register lost its name in synthesis is keyed by its instance and the line of its always block (39 of the 207 keys, and 3 more by the memory or wire it was split from), so its key changes when lines are added above the block. A register name that belongs to another module than the flop's always block is refused, but a name that Yosys took from a port of the flop's own instance is kept (`clocks.device_exp_sync.rst` for that synchronizer's last flop).
 - A `PHY_CONTROL` reset of one PHY holds MDIO off for every PHY on both buses for 120 ms, and shares its pending state with `DOMAIN_RESET`, so either write is refused while the other is pending. A `PHY_CONTROL` request for some PHYs while another PHY is still in its reset or wait restarts the common count and lengthens that PHY's reset or wait.
-- A loss of the LRC lock asserts the export receive resets at any instant. The request FIFO's write pointer and the published addresses keep their values through it and the dropped-frame counts are cleared with the flops that load them; the unit testbench shows the order of the edges at 33 instants but RTL simulation cannot show a metastable flop, and the pointer's changing bit is then settled only by the synchronizer that reads it. The dropped-frame counts (`FRAMES_DROPPED`, `REQUESTS_DROPPED`) read zero after a lock loss. A `DOMAIN_RESET` request of any domain asserts its reset on an edge of its own clock. `make reset-reach`, which `make test-flow` runs, traces the reaches of each asynchronous assertion in `doc/clocks.rst` again on every run and fails on a register that the document does not list. It does not trace the device reset, after which every register without a reset keeps an old value anyway, nor the `DOMAIN_RESET` holds, which assert on a clock edge. It finds which registers a race can reach, and the reason given for each in the document is not checked.
+- A loss of the LRC lock asserts the export receive resets at any instant. The request FIFO's write pointer and the published addresses keep their values through it and the dropped-frame counts are cleared with the flops that load them; the unit testbench shows the order of the edges at 33 instants but RTL simulation cannot show a metastable flop, and the pointer's changing bit is then settled only by the synchronizer that reads it. The dropped-frame counts (`FRAMES_DROPPED`, `REQUESTS_DROPPED`) read zero after a lock loss. A `DOMAIN_RESET` request of any domain asserts its reset on an edge of its own clock. `make reset-reach`, which `make test-flow` runs, traces the reaches of each asynchronous assertion in `doc/clocks.rst` again on every run and fails on a register that the document does not list. It does not trace the device reset, after which every register without a reset keeps an old value anyway, nor the `DOMAIN_RESET` holds, which assert on a clock edge. It finds which registers a race can reach, and the reason given for each in the document is not checked. The registers kept through a `DOMAIN_RESET` of the core, stamp, management and export receive domains that are loaded from flops it clears (289, 76, 18 and 11 of them in the 16-session elaboration) are not listed, because those resets assert on a clock edge. While the LRC PLL is unlocked, the request FIFO's write pointer and the destination of the published addresses keep running on its untrusted output. The pointer is held by its cleared `publish` flop, but the address handshake captures a word every few management cycles, so a runt pulse could leave wrong addresses until the next capture after the lock returns. This is read from the RTL and not simulated.
 - `tap_regs` is an 88-to-1, 32-bit register mux (about 1,900 LUTs as an 80-to-1 mux, before `stop_drops` was added), because the tap counters reach it as one flat bus.
 - The event queue holds 64 entries against the 33 events that the derivation in `doc/core.rst` allows during the longest run of record slots. `TIME_CONTROL` writes that force holdover on and off add no event to that bound, because holdover is left only at a PPS edge: 64 such writes back to back over a run of 921 slots gave one `HOLDOVER_ENTER` and a peak fill of 1 inside the run (`holdover_toggles_run`), and `event_queue_run` peaks at 4 inside its 462-slot run, whose whole-case peak of 7 is the eight `TAP_UP` events of power-up (both at 560 sessions, from the coverage stage of `.ci/run` at commit 59ec16f). No case reaches the full 940-slot run with every source raising its events at once. An event record carries the time at which it is written, not the time at which it was raised, so an event that waits behind a run carries a time up to 75 µs late.
 - The top-level testbench runs the time base with a second of 100 µs; its one case at the true second runs outside CI, in `make results`. Its references are exact, so the steering of the offset is left to the time base unit testbench. `TIME_CONTROL` is modelled at the top level only as far as the holdover it forces after first lock, and a write before first lock or within 100 ns of a PPS edge fails the case.

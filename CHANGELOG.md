@@ -1,8 +1,13 @@
 # Change log
 
-## Unreleased (after 1.0)
+## Unreleased (after 1.1)
 
-Not yet released: no clean-checkout `make results` has been run on these commits.
+- `make reset-reach`, part of `make test-flow`, traces the registers that each asynchronous reset reaches without clearing them, and the synchronizers not fed by another clock's register, and fails when `doc/clocks.rst` does not list them. It replaces a trace that had been made once outside the repository, and it found registers and synchronizers that the clock document had not described.
+- The rate cases take the export rate between the ends of the first and the last full batch, so the phase of the batches at the ends of the traffic no longer moves the figure: `long_tap_rates` reads 5.953 M order records a second at both 512 and 560 sessions, where it read 5.983 M and 5.944 M.
+
+## 1.1 (commit 9ee6c1c)
+
+The 560-session image on the pins of release 1.0, made and checked from a clean checkout by `make results` (`runs/release-1.1`). Its models, `make test`, seeds 1 to 4, the 512-session packing, the long cases and the gate-level run passed; the case at the true one-second interval had not ended when the record was written. Every clock meets on seeds 1 to 4 (core 83.51 to 89.95 MHz against 75), and of seeds 5 to 8 one closes. `VERSION` reads 0x00010001.
 
 ### Design
 
@@ -22,7 +27,6 @@ Not yet released: no clean-checkout `make results` has been run on these commits
 - Each seed's place and route stops at `PNR_LIMIT` with the router's state; a stale coverage reason fails the coverage stage.
 - `make pnr` fails when the bitstream does not pack, and `make results` runs seeds 5 to 8 after the gate-level run and counts how many pass.
 - `make utilisation` attributes the PHY reset, the LED synchronizer and the registered `STATUS` sources to the control row again.
-- `make reset-reach`, part of `make test-flow`, traces the registers that each asynchronous reset reaches without clearing them, and the synchronizers not fed by another clock's register, and fails when `doc/clocks.rst` does not list them.
 - The I/O budgets check the RGMII pads against the data sheet's pin-referenced figures, which are missing, so those checks are undecided.
 - The register path's unit testbench loses the LRC lock with the read pointer away from zero and at 33 instants around a request's commit, and catches the write pointer reset by the lock loss as a planted fault.
 - New top-level cases for sessions 512 to 559, the stop race, the PHY reset, forced holdover during the longest run of record slots and a core reset after a clear's end; the book event testbench covers two waiting events, device resets and a tap loss in a confirm.

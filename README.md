@@ -37,7 +37,7 @@ The tools are Yosys (with read_slang), nextpnr-ecp5 and ecppack with the Trellis
 | `make test-pnr-limit` | the time limit on a small design: router1 and router2 stopped at 20 s with their state, router2 within its limit, and three bad inputs; not part of `make test` | about 3 min |
 | `make pnr-560` | kept as an alias of `make pnr SESSIONS=560`, which is now `make pnr` | about 40 min |
 | `make long` | the long top-level cases and the case at the true one-second PPS interval | about 4 h |
-| `make results` | every result from a clean checkout (`scripts/results.sh`): the case at the true second beside models, tests, four seeds, packing of the 512-session image, the long cases, the gate-level run and seeds 5 to 8 in turn (seeds 5 to 8 are counted in the summary and do not fail the run), with each step's exit status and wall time in `build/results/summary.txt` | about 4 h (3 h 59 min for the release) |
+| `make results` | every result from a clean checkout (`scripts/results.sh`): the case at the true second beside models, tests, four seeds, packing of the 512-session image, the long cases, the gate-level run and seeds 5 to 8 in turn (seeds 5 to 8 are counted in the summary and do not fail the run), with each step's exit status and wall time in `build/results/summary.txt` | 4 to 6 h: 3 h 59 min for release 1.0; for release 1.1 the steps beside the true-second case took 3 h 34 min and that case more than 4 h 40 min |
 
 Every target builds the 560-session image. `SESSIONS=512` (for example `make pack SESSIONS=512`) still builds the 512-session image of release 1.0, which is no longer released. The top-level cases `upper_sessions` and `upper_sessions_line_rate` are written for 560 sessions and fail at 512.
 
@@ -45,44 +45,43 @@ Every target builds the 560-session image. `SESSIONS=512` (for example `make pac
 
 ## Status
 
-Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The image has changed since: it builds 560 sessions, and it holds the fixes in the change log's unreleased section. It has not yet been released from a clean clone. Its RTL has not changed since commit 26dd835, so the place-and-route figures below come from the eighteenth run at that commit (`runs/pnr-18-560-sessions`, `make seeds` on seeds 1 to 8), and the test figures from `.ci/run` on a clean clone with an empty HOME at commit 59ec16f (`make test`, 11 of 11 stages in 486 s on this 15-core machine). The gate-level run, the long cases and the true-second case ran at 59ec16f as well (`runs/tb-560`). `.ci/run` passed 11 of 11 stages again at commit c09e4b7 (424 s), whose changes after 59ec16f are to the utilisation script, `scripts/pnr.sh`, `scripts/results.sh` and documents. A row that names another run or commit takes its figures from there.
+Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed except two: the case at the true one-second interval had not ended when these figures were written, and seeds 5 to 8, which only count, closed on 1 of 4. Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. The commits after 9ee6c1c change the top-level testbench's export rate measurement, add the reset reach check to `make test-flow` and change documents and run records, not `rtl/`. `.ci/run` on a clean clone with an empty HOME passed 11 of 11 stages (1,051 s of stages, 17 min 31 s in all beside the release run) at commit 2013f77, which holds all of them but the run records and documents written after it.
 
 ### Met
 
 | Target | Result | Run |
 |---|---|---|
-| Pin plan: every port placed with its I/O standard, banks never mix 2.5 V and 3.3 V, receive clocks on PCLKT pads and the export receive clock on LRC_GPLL0T_IN | 165 of 259 pins, 82 of 86 at 3.3 V; `check_pins.py` passes, fails on each of its bad LPFs, fails when `doc/pinout.rst` differs from the LPF, and fails when a port's pin or I/O standard differs from release 1.0 (shown on a moved pin) | `make pins test-pins`, `.ci/run` at 59ec16f |
-| Every clock routed on the device's clock network | all 13 clocks reach every load on every seed: nextpnr routes 8, `scripts/global_clocks.py` the other 5; the I/O cell check finds every clock at its I/O cells | run 18, seeds 1 to 8 |
-| Every clock at full size (560 sessions) on the committed seed and on three others, setup and hold, with no allow-fail or allow-unconstrained option | 8 of 8 seeds route and meet every clock: core_clk 80.64, 87.60, 89.20 and 92.48 MHz on seeds 1 to 4 and 90.25 to 94.85 on seeds 5 to 8, against 75; stamp_clk 131.67 to 151.17 against 125; the lowest receive clock of a seed 140.23 to 151.81 and export receive 153.75 to 174.06 against 125; management 67.65 to 72.58 against 25; no hold/min time violation, nextpnr exits 0 on every seed; place and route 1,394 to 1,936 s a seed | run 18, seeds 1 to 8 |
-| Receive domains on opposite sides | each tap's FIFO block RAMs and receive-clock flip-flops held in its side's strip; 90.5% to 99.1% of each tap's cells in its strip, 287 to 575 tap cells in the core's area | run 18, `doc/timing.rst` |
-| Utilisation at 560 sessions | 33,797 TRELLIS_COMB (40.4%), 32,505 flip-flops (38.9%), 140 of 208 block RAMs, no multiplier; by unit against the specification's estimates in `doc/core.rst` (32,868 LUT4 slots with the hierarchy kept) | run 18, seed 1; `make utilisation` at aff7665 |
-| Every crossing classified by its method and bounded in the routed delays | 208 crossing buses on every seed (65 level, 39 Gray, 35 handshake, 68 reset, 1 pad input), none unclassified and none failing; worst Gray skew 1.69 ns and longest Gray route 3.20 ns against 7 ns; the check fails on 15 buses of the release 1.0 netlist and on each of its bad inputs, and keys every bus by its RTL name, so that the closure and release netlists of one RTL list the same keys | run 18, seeds 1 to 8, `scripts/crossing_check.py` at 6eb7078; `make test-flow` |
-| Interface registers in their I/O cells | every interface pin in its IDDRX1F, ODDRX1F or I/O input register, 0 faults on every seed; the check fails on a design with one pulled into the fabric | run 18, `make test-flow` |
-| Units out of context about a third faster than their clock | tap receiver 176.3 MHz on its receive clock against 167 and 183.1 MHz on the core clock against 100 (2b864e6); merge 157.90 MHz and liveness 164.58 MHz against 100 (b285c2e); session lookup 121.07 MHz at 560 sessions (865bfa8); book engine with its SRAM cells 117.41 MHz (b285c2e); register bus 219.54 MHz on the stamp clock against 167 (7046cc2); time base 186.36, batcher 192.60 and export transmitter 176.52 MHz against 167 (137e9cf); record FIFO read side 206.40 MHz against 167 and write side 193.54 against 100 (aeaae44) | unit timing scripts (see `doc/timing.rst`) |
-| Protocol models | merge 5,247,301 states, book 2,401,491 states, no error, every seeded fault caught (8 of 8); the models have not changed since | release 1.0 run, `make model` |
-| Top-level testbench against the reference model at 560 sessions, every unit driven at the top level, drifting tap and export clocks | 60 of 60 pass (58 cases and two self-tests), sessions 512 to 559 and session numbers above 559 among them (`upper_sessions`, `upper_sessions_line_rate`); every record compared field by field (time fields within ±2 ticks); every register access answered once on both bridges | `.ci/run` at 59ec16f |
-| Line coverage of `rtl/*.v` from the top-level cases, target 90% | 3,489 of 3,569 lines, 97.8%; each of the 37 uncovered ranges has its reason in `doc/verification.rst`; the stage fails below 90% and on a stale reason, and its check refuses 14 of 14 bad inputs | `.ci/run` at 59ec16f |
-| Unit testbenches | 590 checks pass: book 22 (its events through resets, two events waiting at once and seeded faults inside), export transmit 149, merge and liveness 128, registers 117, session 28 at 560 sessions, tap 40 (the stop race in 231 trials, five mutants caught), time base 106 | `.ci/run` at 59ec16f |
-| Gate-level simulation on the synthesized netlist at 560 sessions | `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` pass on the netlist (4 of 4, 915 s with the netlist build); the probe keeps leave the netlist before LUT mapping unchanged | `make gate` at 59ec16f |
-| The 36-bit block RAM halves in the placed design | one tap FIFO synthesized, placed and routed, and nextpnr's routed netlist simulated: 1,324 of 1,324 words read back bit for bit; a swap of the halves in the model or in the netlist fails the stage | `make bram-halves`, `.ci/run` at 59ec16f |
-| Dead tap leaves the watermark within 2 µs | clock loss at most 1.186 µs after the loss shows on the pins (`dead_tap_bound`) and 1.175 µs with the clock returning (`dead_tap_flap`), link loss 0.220 to 0.224 µs; the other taps' merge delay 1.694 µs at worst against its bound of 2.117 µs; a clock returning at 16 phases against the stop detection writes or drops its message whole, as the records show (`clock_stop_return`) | `.ci/run` at 59ec16f |
-| No record lost without a count | every event and folded exception is kept through a core reset; every slot phase of a core reset, a core reset within the cycles after a clear's end and the five-message cut-off reached at the top level; event queue sized from the derivation in `doc/core.rst` (64 entries against 33); peak fill 4 of 64 inside the 462-slot run of `event_queue_run`, and 1 of 64 inside the 921-slot run of `holdover_toggles_run`, which toggles holdover at the register bus's fastest rate | `.ci/run` at 59ec16f |
-| PHY reset | `phy_reset_n` held 20 ms (`PHY_RESET_CYCLES`) after power-up and after every `reset_n` pulse, the first MDIO access held off a further 100 ms and answered 0xC2 meanwhile, and `PHY_CONTROL` resets any of the nine PHYs; the `phy_reset` case checks both with the counts shortened | `.ci/run` at 59ec16f |
-| Line rate with the fastest taps at +100 ppm, 560 sessions | 11.9060 M messages/s offered and 11.9052 M delivered, 23,808 of 23,808 released, worst release 1.846 µs after its start delimiter against 2.117, 806.4 Mb/s of batches, every tap FIFO peak 2 of 512; the three long cases pass (206 s) | `tb/top/run.sh --long` at 59ec16f |
-| Time base at the true one-second interval, 560 sessions | first lock and a 10 MHz holdover with PPS edges one second apart: passes, 2.0012 s simulated in 9,728 s on one core, 1,012 records compared with the model, 37 events | `tb/top/run_second.sh` at 59ec16f |
-| Four-state run of the whole top level, no X or Z on any output after reset, and on the SRAM buses from power-up | passes, and fails as it must with a planted X | `.ci/run` at 59ec16f |
-| Planted faults | five rows drawn before any run: four caught (book unit test, pin check, synthesis netlist check, `loss_causes` case), one equivalent and listed; the stage fails unless every runnable row is caught | `.ci/run` at 59ec16f |
+| Pin plan: every port placed with its I/O standard, banks never mix 2.5 V and 3.3 V, receive clocks on PCLKT pads and the export receive clock on LRC_GPLL0T_IN | 165 of 259 pins, 82 of 86 at 3.3 V; `check_pins.py` passes, fails on each of its bad LPFs, fails when `doc/pinout.rst` differs from the LPF, and fails when a port's pin or I/O standard differs from release 1.0 (shown on a moved pin); the LPF and `doc/pinout.rst` are those of release 1.0 | release 1.1 run (`make test`) |
+| Every clock routed on the device's clock network | all 13 clocks reach every load on every seed: nextpnr routes 8, `scripts/global_clocks.py` the other 5; the I/O cell check finds every clock at its I/O cells | release 1.1 run, seeds 1 to 4 |
+| Every clock at full size (560 sessions) on the committed seed and on three others, setup and hold, with no allow-fail or allow-unconstrained option | 4 of 4 seeds route and meet every clock: core_clk 86.87, 89.95, 83.51 and 85.93 MHz against 75; stamp_clk 133.16 to 147.67 against 125; the lowest receive clock of a seed 139.43 to 156.52 and export receive 159.21 to 167.25 against 125; management 68.87 to 74.19 against 25; no hold/min time violation, nextpnr exits 0 on every seed; place and route 1,804 to 3,540 s a seed; every bitstream packs | release 1.1 run, seeds 1 to 4 |
+| Receive domains on opposite sides | each tap's FIFO block RAMs and receive-clock flip-flops held in its side's strip; 88.0% to 99.2% of each tap's cells in its strip, 326 to 484 tap cells in the core's area | release 1.1 run, seeds 1 to 4 |
+| Utilisation at 560 sessions | 33,736 TRELLIS_COMB (40.3%), 32,506 flip-flops (38.9%), 140 of 208 block RAMs, no multiplier; by unit against the specification's estimates in `doc/core.rst` (32,868 LUT4 slots with the hierarchy kept) | release 1.1 run, seeds 1 to 4; `make utilisation` at aff7665 |
+| Every crossing classified by its method and bounded in the routed delays | 209 crossing buses on every seed (65 level, 39 Gray, 34 handshake, 70 reset, 1 pad input), none unclassified and none failing; worst Gray skew 1.66 ns and longest Gray route 3.22 ns against 7 ns; the check fails on 15 buses of the release 1.0 netlist and on each of its bad inputs | release 1.1 run, seeds 1 to 4; `make test-flow` |
+| Asynchronous assertions into running domains | every one asserts on a clock edge or reaches only flops whose outcome either way is consistent (`doc/clocks.rst`); `make reset-reach` traces the reaches again on every `make test-flow` (3 resets traced, 14 registers loaded across a reset and 30 synchronizers not fed by another clock's register, all listed); the loss of the LRC lock, which asserts the export receive resets at any instant, keeps the request FIFO's write pointer and the published addresses and publishes a request whole or not at all (33 instants in the register path's unit testbench: 9 answered once, 24 dropped, none twice) | release 1.1 run (`make unit`); `make test-flow` at 2013f77 |
+| Interface registers in their I/O cells | every interface pin in its IDDRX1F, ODDRX1F or I/O input register, 0 faults on every seed; the check fails on a design with one pulled into the fabric | release 1.1 run |
+| Units out of context about a third faster than their clock | tap receiver 176.3 MHz on its receive clock against 167 and 183.1 MHz on the core clock against 100 (2b864e6); merge 157.90 MHz and liveness 164.58 MHz against 100 (b285c2e); session lookup 121.07 MHz at 560 sessions (865bfa8); book engine with its SRAM cells 117.41 MHz (b285c2e); register bus 240.27 MHz on the stamp clock against 167 (9ee6c1c); export receiver 190.15 MHz against 167 (9ee6c1c); time base 186.36, batcher 192.60 and export transmitter 176.52 MHz against 167 (137e9cf); record FIFO read side 206.40 MHz against 167 and write side 193.54 against 100 (aeaae44) | unit timing scripts (see `doc/timing.rst`) |
+| Protocol models | merge 5,247,301 states, book 2,401,491 states, no error, every seeded fault caught (8 of 8) | release 1.1 run |
+| Top-level testbench against the reference model at 560 sessions, every unit driven at the top level, drifting tap and export clocks | 60 of 60 pass (58 cases and two self-tests), sessions 512 to 559 and session numbers above 559 among them (`upper_sessions`, `upper_sessions_line_rate`); every record compared field by field (time fields within ±2 ticks); every register access answered once on both bridges | release 1.1 run |
+| Line coverage of `rtl/*.v` from the top-level cases, target 90% | 3,488 of 3,568 lines, 97.8%; each of the 37 uncovered ranges has its reason in `doc/verification.rst`; the stage fails below 90% and on a stale reason, and its check refuses 14 of 14 bad inputs | release 1.1 run |
+| Unit testbenches | 678 checks pass: book 22, export transmit 149, merge and liveness 128, registers 205 (the LRC lock loss and the planted fault `lock_loss_pointer` among them), session 28 at 560 sessions, tap 40 (the stop race in 231 trials, five mutants caught), time base 106 | release 1.1 run |
+| Gate-level simulation on the synthesized netlist at 560 sessions | `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` pass on the netlist (4 of 4, 1,404 s with the netlist build); the probe keeps leave the netlist before LUT mapping unchanged | release 1.1 run |
+| The 36-bit block RAM halves in the placed design | one tap FIFO synthesized, placed and routed, and nextpnr's routed netlist simulated word for word; a swap of the halves in the model or in the netlist fails the stage | release 1.1 run (`make test`) |
+| Dead tap leaves the watermark within 2 µs | clock loss at most 1.186 µs after the loss shows on the pins (`dead_tap_bound`) and 1.175 µs with the clock returning (`dead_tap_flap`), link loss 0.220 to 0.224 µs; the other taps' merge delay 1.694 µs at worst against its bound of 2.117 µs; a clock returning at 16 phases against the stop detection writes or drops its message whole, as the records show (`clock_stop_return`) | `.ci/run` at 2013f77 |
+| No record lost without a count | every event and folded exception is kept through a core reset; every slot phase of a core reset, a core reset within the cycles after a clear's end and the five-message cut-off reached at the top level; event queue sized from the derivation in `doc/core.rst` (64 entries against 33); peak fill 4 of 64 inside the 462-slot run of `event_queue_run`, and 1 of 64 inside the 921-slot run of `holdover_toggles_run`, which toggles holdover at the register bus's fastest rate | `.ci/run` at 2013f77 |
+| PHY reset | `phy_reset_n` held 20 ms (`PHY_RESET_CYCLES`) after power-up and after every `reset_n` pulse, the first MDIO access held off a further 100 ms and answered 0xC2 meanwhile, and `PHY_CONTROL` resets any of the nine PHYs; the `phy_reset` case checks both with the counts shortened | release 1.1 run |
+| Line rate with the fastest taps at +100 ppm, 560 sessions | 11.9060 M messages/s offered and 11.9052 M delivered, 23,808 of 23,808 released, worst release 1.846 µs after its start delimiter against 2.117; the export reads 5.944 M order records a second and 806.4 Mb/s from the first to the last record, and 5.953 M and 806.3 Mb/s between full batches with the measurement of the commits after the release; the three long cases pass | release 1.1 run (`long`) |
+| Four-state run of the whole top level, no X or Z on any output after reset, and on the SRAM buses from power-up | passes, and fails as it must with a planted X | release 1.1 run |
+| Planted faults | five rows drawn before any run: four caught (book unit test, pin check, synthesis netlist check, `loss_causes` case), one equivalent and listed; the stage fails unless every runnable row is caught | release 1.1 run |
+| `VERSION` register | reads 0x00010001 (release 1.1; bit 31 set for a tree that differs from its commit); synthesis stops when the `VERSION` file and the top level's defaults disagree (seen on a `VERSION` of 1.2) | release 1.1 run (case `version`, unit `regs`) |
 
 ### Open
 
 | Target | State | Run |
 |---|---|---|
-| Release 1.1 from a clean clone | the 560-session image has not been run through `make results` from a clean clone, so no release record holds all of the figures above at one commit | |
-| I/O budgets | every external interface has a budget from the routed design with its assumed figures marked; the tap captures and the export transmit pads are checked against the data sheet's pin-referenced figures, none of which was found, so 18 of 58 checks a seed are undecided (the taps close if tDVA_GDDRX1 ≥ −1.50 ns + ½ UI and tDVE_GDDRX1 ≤ 1.50 ns + ½ UI, the transmit if tDIB_GDDRX1 and tDIA_GDDRX1 ≤ 0.50 ns); on the assumed figures the taps keep 1.06 ns setup and 0.80 ns hold for a clock network delay of 0.94 to 2.80 ns, the export receive, whose clock passes a PLL, 0.40 and 1.18 ns for 1.60 to 3.17 ns, and the export transmit misses by 0.10 ns on an assumed output skew after three attempts recorded in `doc/timing.rst` | `doc/timing.rst`, run 18 |
-| Asynchronous assertions into running domains | every one asserts on a clock edge or reaches only flops whose outcome either way is consistent (`doc/clocks.rst`); the loss of the LRC lock, which asserts the export receive resets at any instant, keeps the request FIFO's write pointer and the published addresses and publishes a request whole or not at all (33 instants in the register path's unit testbench) | `doc/clocks.rst`, `make unit` |
+| I/O budgets | every external interface has a budget from the routed design with its assumed figures marked; the tap captures and the export transmit pads are checked against the data sheet's pin-referenced figures, none of which was found, so 18 of 58 checks a seed are undecided and counted as unmet (the taps close if tDVA_GDDRX1 ≥ −1.50 ns + ½ UI and tDVE_GDDRX1 ≤ 1.50 ns + ½ UI, the transmit if tDIB_GDDRX1 and tDIA_GDDRX1 ≤ 0.50 ns); of 17 estimates on assumed figures one is unmet, the export transmit, which misses by 0.10 ns on an assumed output skew after three attempts recorded in `doc/timing.rst`. `make pnr` passes once the budget is written, so a seed that "passes every check" has these unmet | `doc/timing.rst`, release 1.1 run |
 | Routed netlist in simulation | one tap FIFO's routed netlist simulates (see above); the image's routed netlist cannot be simulated (see Known issues) | `make bram-halves`, `doc/verification.rst` |
-| Routing convergence on every seed | every seed of run 18 routed (8 of 8) and every seed of the release 1.0 run (4 of 4); seed 4 of commit 137e9cf does not route, and why router1 stalls on it was not found | runs 17 and 18 |
-| Bitstream of the 560-session image | packed by ecppack in the release 1.0 run (`make pnr-560`); run 18 does not record ecppack's exit | release 1.0 run |
+| Time base at the true one-second interval in the release run | not ended when these figures were written: 1.40 of 2.0012 s simulated in about 12,700 s on one core; the case passed at commit 59ec16f (`runs/tb-560`), whose RTL differs from the release's in the export receiver, the register bus, the clock and reset unit and the top level's version | release 1.1 run (`second`), `runs/tb-560` |
+| Share of seeds that close, and routing convergence | seeds 1 to 4 of the release run close, seed 2 after 3,540 s of place and route; of seeds 5 to 8 one closes (8), seed 5 routes with stamp_clk at 120.71 MHz against 125 (the PPS edge used unregistered 4.68 ns of route from its synchronizer), and router1 stalls on seeds 6 and 7 until `PNR_LIMIT` (109,936 and 146,090 arcs left); run 18 closed 8 of 8 on the RTL before; seed 4 of commit 137e9cf does not route, and why router1 stalls on these seeds was not found | release 1.1 run, runs 17 and 18 |
 | Anything on a board | nothing has been tried on a board | |
 
 ## Known issues
@@ -112,9 +111,10 @@ Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The image has 
 - The models leave out the lag of each domain's copy of R, stamp widths and wrap, `CONTROL` disable, the hold time as a number, the liveness exit delay, the other book side, parity, quantities above 3, band load mode and core reset.
 - The book clear relies on an even number of words so that its last write falls on k = 1, 3 or 5.
 - The register stage between each bridge and its units withdraws an access in the cycle a unit answers, and relies on every unit answering an access once, which the top-level testbench now counts on both bridges in every case.
-- Seed 4 of commit 137e9cf does not route. Rerun in `runs/pnr-17-seed4-retry`, it got the same placement, and router1 repeated the sixteenth run's first 35 progress rows before it was stopped (that run had stayed near 103,000 arcs left). router2 on the same placement came down to 1,015 overused wires and rose again, and at its best 75% of the overuse lay in x 88 to 103, y 48 to 83, on the session unit's sequence bits to the window-hit compare and on `slot_start`. router2 stalls in the same area on seed 1, which router1 routes, so the area is the image's tightest on every seed, and why router1 stalls on seed 4 alone was not found. Every seed of the release run routed, in 1,251 to 1,826 s of place and route.
-- The core clock has 7.5% of margin on seed 1 of run 18 (80.64 MHz against 75), the least of its eight seeds. Its worst path runs from the book engines' hold arbitration (`hold_request`) to the bid engine's SRAM address register, 12.40 ns, of which 9.65 ns is routing, and the same path is the worst core path on seeds 2, 3 and 6. It was left as it is, because every seed meets and a change to the RTL would have to be closed again on every seed.
-- The export rate of `long_tap_rates` is taken between the first and the last order record on the wire. At 560 sessions that span is 2,002.6 µs against 1,989.5 µs at 512, so the case reads 5.944 M order records a second and 806.4 Mb/s, although every one of the 11,904 orders offered at 5.95 M a second was delivered and compared. Why the span grew by 13 µs was not examined.
+- Seed 4 of commit 137e9cf does not route. Rerun in `runs/pnr-17-seed4-retry`, it got the same placement, and router1 repeated the sixteenth run's first 35 progress rows before it was stopped (that run had stayed near 103,000 arcs left). router2 on the same placement came down to 1,015 overused wires and rose again, and at its best 75% of the overuse lay in x 88 to 103, y 48 to 83, on the session unit's sequence bits to the window-hit compare and on `slot_start`. router2 stalls in the same area on seed 1, which router1 routes, so the area is the image's tightest on every seed, and why router1 stalls on seed 4 alone was not found. Every seed of the release run of 1.0 routed, in 1,251 to 1,826 s of place and route, and every seed of the release run of 1.1 in 1,804 to 3,540 s, seed 2 taking the longest.
+- The core clock has 11.3% of margin on seed 3 of the release run of 1.1 (83.51 MHz against 75), the least of its four seeds, and had 7.5% on seed 1 of run 18. On seeds 2 and 3 the worst core path runs from the book engines' hold arbitration (`hold_request`) to an engine's SRAM address register (11.12 and 11.97 ns), as on four seeds of run 18, where it was 12.40 ns at worst with 9.65 ns of routing. It was left as it is, because every seed meets and a change to the RTL would have to be closed again on every seed.
+- The PPS edge leaves its synchronizer beside the pad and feeds the time base's first-lock and frequency window logic without a register of its own (`rtl/timebase.v`, `pps_rise`), because the cycle in which it is seen is part of the `TIME_SECONDS` write rule. On seed 5 of the release run of 1.1 that one route took 4.68 ns, and the stamp clock reached 120.71 MHz against 125. Registering the edge moves the write rule by a cycle, and was not done.
+- Up to release 1.1 the export rate of the rate cases was taken from the first to the last order record on the wire. Records arrive a whole batch at a time, and at 560 sessions the book clear's `CLEAR_DONE` events, 20.48 µs later than at 512 because the flag sweep is longer, hold a batch open as the orders start, so the span grew by 13.1 µs and `long_tap_rates` read 5.944 M order records a second against 5.983 M at 512, with no change in the design. The rate is now taken between the ends of the first and the last full batch and reads 5.953 M order records a second and 806.3 Mb/s at both 512 and 560 sessions. The message rate line (11.851 M a second) still spans from the first to the last start delimiter, which includes the 10 µs by which the acknowledgements follow their orders, so it reads below the 11.906 M offered.
 - `make seeds` and `make pnr` stop place and route at `PNR_LIMIT` (6,000 s unless set), three times the 2,000 s expected at 560 sessions and 2.1 times the slowest seed that routed (2,873 s, seed 1 of `runs/pnr-16-stamp-paths`). The limit covers nextpnr's place and route only, not the I/O budget's second nextpnr run or the checks after it. router1, the flow's router, keeps no overused wire, so a seed stopped under router1 gives its arcs left but no location. The locations need a rerun with `PNR_ROUTER=router2`, which itself stalls on seeds that router1 routes, and its state at the limit is that of the last iteration, which may have risen well above the best one (`router_state.py --iteration` reads an earlier one). `make test-pnr-limit` is not part of `make test`.
 - A book engine keeps one flag for each kind of event, so a second `BAND_LOADED` raised before the first has left its engine is merged with it. Only a raise on the edge that sends the event before it gives a second event, which the unit testbench checks. Clears and moves last over 1,000 cycles, and leaving band load mode twice within one slot would need three `CONTROL` writes in 80 ns, so this is not reached at the top level. From the RTL and not simulated: band load mode left while a core reset is held raises no `BAND_LOADED` and starts no clear of its own, because the engine's copy of the mode is cleared by the reset, and band load mode left while a confirm runs makes that confirm's `CLEAR_DONE` report 2. The specification says nothing of either.
 - A tap loss counts against a confirm from the edge on which the command is accepted, while `doc/interface.rst` says from the slot in which it is accepted. The unit testbench checks the edge before the acceptance only when that edge is in the slot before.

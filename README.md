@@ -45,7 +45,7 @@ Every target builds the 560-session image. `SESSIONS=512` (for example `make pac
 
 ## Status
 
-Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed except two: the case at the true one-second interval had not ended when these figures were written, and seeds 5 to 8, which only count, closed on 1 of 4. Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. The commits after 9ee6c1c change the top-level testbench's export rate measurement, add the reset reach check to `make test-flow` and change documents and run records, not `rtl/`. `.ci/run` on a clean clone with an empty HOME passed 11 of 11 stages (1,051 s of stages, 17 min 31 s in all beside the release run) at commit 2013f77, which holds all of them but the run records and documents written after it.
+Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed except two: the case at the true one-second interval had not ended when these figures were written, and seeds 5 to 8, which only count, closed on 1 of 4. Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. The commits after 9ee6c1c change the top-level testbench's export rate measurement, add the reset reach check to `make test-flow` and change documents and run records, not `rtl/`. `.ci/run` on a clean clone with an empty HOME passed 11 of 11 stages at commit 2013f77 (1,051 s of stages, 17 min 31 s in all beside the release run) and again at commit 325aaa3 (872 s of stages, 14 min 32 s in all), which differs from this one only in the run record and the status.
 
 ### Met
 
@@ -66,8 +66,8 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 | Unit testbenches | 678 checks pass: book 22, export transmit 149, merge and liveness 128, registers 205 (the LRC lock loss and the planted fault `lock_loss_pointer` among them), session 28 at 560 sessions, tap 40 (the stop race in 231 trials, five mutants caught), time base 106 | release 1.1 run |
 | Gate-level simulation on the synthesized netlist at 560 sessions | `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` pass on the netlist (4 of 4, 1,404 s with the netlist build); the probe keeps leave the netlist before LUT mapping unchanged | release 1.1 run |
 | The 36-bit block RAM halves in the placed design | one tap FIFO synthesized, placed and routed, and nextpnr's routed netlist simulated word for word; a swap of the halves in the model or in the netlist fails the stage | release 1.1 run (`make test`) |
-| Dead tap leaves the watermark within 2 µs | clock loss at most 1.186 µs after the loss shows on the pins (`dead_tap_bound`) and 1.175 µs with the clock returning (`dead_tap_flap`), link loss 0.220 to 0.224 µs; the other taps' merge delay 1.694 µs at worst against its bound of 2.117 µs; a clock returning at 16 phases against the stop detection writes or drops its message whole, as the records show (`clock_stop_return`) | `.ci/run` at 2013f77 |
-| No record lost without a count | every event and folded exception is kept through a core reset; every slot phase of a core reset, a core reset within the cycles after a clear's end and the five-message cut-off reached at the top level; event queue sized from the derivation in `doc/core.rst` (64 entries against 33); peak fill 4 of 64 inside the 462-slot run of `event_queue_run`, and 1 of 64 inside the 921-slot run of `holdover_toggles_run`, which toggles holdover at the register bus's fastest rate | `.ci/run` at 2013f77 |
+| Dead tap leaves the watermark within 2 µs | clock loss at most 1.186 µs after the loss shows on the pins (`dead_tap_bound`) and 1.175 µs with the clock returning (`dead_tap_flap`), link loss 0.220 to 0.224 µs; the other taps' merge delay 1.694 µs at worst against its bound of 2.117 µs; a clock returning at 16 phases against the stop detection writes or drops its message whole, as the records show (`clock_stop_return`) | `.ci/run` at 2013f77 and 325aaa3 |
+| No record lost without a count | every event and folded exception is kept through a core reset; every slot phase of a core reset, a core reset within the cycles after a clear's end and the five-message cut-off reached at the top level; event queue sized from the derivation in `doc/core.rst` (64 entries against 33); peak fill 4 of 64 inside the 462-slot run of `event_queue_run`, and 1 of 64 inside the 921-slot run of `holdover_toggles_run`, which toggles holdover at the register bus's fastest rate | `.ci/run` at 2013f77 and 325aaa3 |
 | PHY reset | `phy_reset_n` held 20 ms (`PHY_RESET_CYCLES`) after power-up and after every `reset_n` pulse, the first MDIO access held off a further 100 ms and answered 0xC2 meanwhile, and `PHY_CONTROL` resets any of the nine PHYs; the `phy_reset` case checks both with the counts shortened | release 1.1 run |
 | Line rate with the fastest taps at +100 ppm, 560 sessions | 11.9060 M messages/s offered and 11.9052 M delivered, 23,808 of 23,808 released, worst release 1.846 µs after its start delimiter against 2.117; the export reads 5.944 M order records a second and 806.4 Mb/s from the first to the last record, and 5.953 M and 806.3 Mb/s between full batches with the measurement of the commits after the release; the three long cases pass | release 1.1 run (`long`) |
 | Four-state run of the whole top level, no X or Z on any output after reset, and on the SRAM buses from power-up | passes, and fails as it must with a planted X | release 1.1 run |
@@ -80,7 +80,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 |---|---|---|
 | I/O budgets | every external interface has a budget from the routed design with its assumed figures marked; the tap captures and the export transmit pads are checked against the data sheet's pin-referenced figures, none of which was found, so 18 of 58 checks a seed are undecided and counted as unmet (the taps close if tDVA_GDDRX1 ≥ −1.50 ns + ½ UI and tDVE_GDDRX1 ≤ 1.50 ns + ½ UI, the transmit if tDIB_GDDRX1 and tDIA_GDDRX1 ≤ 0.50 ns); of 17 estimates on assumed figures one is unmet, the export transmit, which misses by 0.10 ns on an assumed output skew after three attempts recorded in `doc/timing.rst`. `make pnr` passes once the budget is written, so a seed that "passes every check" has these unmet | `doc/timing.rst`, release 1.1 run |
 | Routed netlist in simulation | one tap FIFO's routed netlist simulates (see above); the image's routed netlist cannot be simulated (see Known issues) | `make bram-halves`, `doc/verification.rst` |
-| Time base at the true one-second interval in the release run | not ended when these figures were written: 1.40 of 2.0012 s simulated in about 12,700 s on one core; the case passed at commit 59ec16f (`runs/tb-560`), whose RTL differs from the release's in the export receiver, the register bus, the clock and reset unit and the top level's version | release 1.1 run (`second`), `runs/tb-560` |
+| Time base at the true one-second interval in the release run | not ended when these figures were written: 1.85 of 2.0012 s simulated by 23:36 UTC, about 16,900 s after it was built, on one core, with no error printed so far; the case passed at commit 59ec16f (`runs/tb-560`), whose RTL differs from the release's in the export receiver, the register bus, the clock and reset unit and the top level's version | release 1.1 run (`second`), `runs/tb-560` |
 | Share of seeds that close, and routing convergence | seeds 1 to 4 of the release run close, seed 2 after 3,540 s of place and route; of seeds 5 to 8 one closes (8), seed 5 routes with stamp_clk at 120.71 MHz against 125 (the PPS edge used unregistered 4.68 ns of route from its synchronizer), and router1 stalls on seeds 6 and 7 until `PNR_LIMIT` (109,936 and 146,090 arcs left); run 18 closed 8 of 8 on the RTL before; seed 4 of commit 137e9cf does not route, and why router1 stalls on these seeds was not found | release 1.1 run, runs 17 and 18 |
 | Anything on a board | nothing has been tried on a board | |
 

@@ -11,7 +11,7 @@ Run: `git clone` of the project at commit 9ee6c1c into a new folder, `build/` li
 | long | `bash tb/top/run.sh --long --jobs 3 --sessions 560` | 0 | 379 s |
 | gate | `make gate` | 0 | 1,404 s |
 | seeds-5-8 | `make seeds SEEDS="5 6 7 8"` | 2 (counted, not fatal) | 6,001 s |
-| second | `bash tb/top/run_second.sh` | not ended | more than 17,000 s |
+| second | `bash tb/top/run_second.sh` | not ended | more than 16,900 s |
 
 An earlier start at 18:43 stopped at once, because `rumur` was not installed on this machine (`make model` exit 2). It was installed from Debian's packages and the run was started again on an emptied `build/`.
 
@@ -83,7 +83,7 @@ The long cases passed: `long_tap_rates` (50 s), `long_line_rate` (60 s) and `lon
 
 The export figure is taken from the first to the last order record on the wire, and records arrive a batch at a time. At 560 sessions the book clear's `CLEAR_DONE` events come 20.48 µs later than at 512 and hold a batch open as the orders start, so the span is 13.1 µs longer than at 512 (5.983 M a second) with no change in the design. Commits after this release take the rate between the ends of the first and the last full batch, which reads 5.953 M order records a second and 806.3 Mb/s at both session counts.
 
-The true-second case (`long_time_base_second`, the harness built with `PPS_CYCLES` = 125,000,000 and `REF_EDGES` = 10,000,000) was built in 65 s at 18:54 and was still running when this record was written. It had simulated 1.40 s of its 2.0012 s by 22:27, at about 110 µs of simulated time a second, against 9,728 s for the whole case at commit 59ec16f. The case compares its records with the model only at its end, so no result of it is part of this record.
+The true-second case (`long_time_base_second`, the harness built with `PPS_CYCLES` = 125,000,000 and `REF_EDGES` = 10,000,000) was built in 65 s at 18:54 and was still running when this record was written. It had simulated 1.85 s of its 2.0012 s by 23:36, about 16,900 s after it was built, at 90 to 130 µs of simulated time a second, with no error printed, against 9,728 s for the whole case at commit 59ec16f. The case compares its records with the model only at its end, so no result of it is part of this record.
 
 ## Not checked by this run
 

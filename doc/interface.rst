@@ -157,7 +157,7 @@ First lock needs discipline enabled (``TIME_CONTROL`` bit 0), holdover not force
 
 A ``TIME_SECONDS`` write is accepted only before first lock, and the first-lock step uses the value written last. The time base converts the value into ticks in the 33 stamp cycles after it decides the write. A PPS edge seen while a write is decided or converted does not arm first lock, so the next PPS edge locks with the written value. A write decided in any cycle after an edge that armed first lock answers ``BUSY`` and changes nothing, during the 256-tick lock delay as well as after lock.
 
-The boundary is exact to the stamp cycle. Let P be R in the cycle in which the PPS pad rose. The time base sees the edge in the cycle in which R is P + 2. It decides a register write in the second cycle in which the write is presented to it, and W is R in that cycle.
+The boundary is exact to the stamp cycle. Let P be R in the cycle in which the PPS pad rose. The time base sees the edge in the cycle in which R is P + 3. It decides a register write in the second cycle in which the write is presented to it, and W is R in that cycle.
 
 .. list-table:: ``TIME_SECONDS`` write near the first-lock PPS edge
    :header-rows: 1
@@ -165,13 +165,13 @@ The boundary is exact to the stamp cycle. Let P be R in the cycle in which the P
    * - Decided at
      - Answer
      - First lock
-   * - W ≤ P − 32
+   * - W ≤ P − 31
      - done
      - at this edge, with the written value
-   * - P − 31 ≤ W ≤ P + 2
+   * - P − 30 ≤ W ≤ P + 3
      - done
      - at the next PPS edge, with the written value
-   * - W ≥ P + 3, when this edge armed first lock
+   * - W ≥ P + 4, when this edge armed first lock
      - ``BUSY``
      - at this edge, with the value written before
 

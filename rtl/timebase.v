@@ -44,13 +44,15 @@ module timebase #(
   localparam [31:0]        NOMINAL     = NOMINAL_64[31:0];
   localparam [47:0]        SECOND      = {16'd0, PPS_CYCLES[31:0]};
 
-  // The PPS edge is seen two cycles after the cycle in which the pad rose.
-  localparam [47:0]  PPS_LAG     = 48'd2;
+  // The PPS edge is seen three cycles after the cycle in which the pad rose.
+  localparam [47:0]  PPS_LAG     = 48'd3;
 
   // The first-lock step takes effect 256 ticks after the PPS edge, so that
-  // the core knows it before any stamp needs it.
+  // the core knows it before any stamp needs it. The wait is counted from
+  // the arming cycle, PPS_LAG + 2 cycles after the pad rose, and sets
+  // lock_apply in the cycle before the step.
   localparam [47:0]  LOCK_DELAY  = 48'd256;
-  localparam [8:0]   LOCK_WAIT   = 9'd250;
+  localparam [8:0]   LOCK_WAIT   = LOCK_DELAY[8:0] - PPS_LAG[8:0] - 9'd4;
 
   // Time registers
   localparam [2:0] A_TIME_LOW        = 3'd0;
@@ -108,19 +110,21 @@ module timebase #(
     .clk(stamp_clk), .rst(loop_rst), .d({pps_in, ref_10mhz}), .q(pads_sync)
   );
 
-  // The 10 MHz edge is registered, so that the synchronizer beside the pads
-  // feeds one flip-flop and the frequency window starts from a register. The
-  // window counts cycles between edges, so the cycle of delay cancels. The
-  // PPS edge is not: the cycle in which it is seen is part of the TIME_SECONDS
-  // write rule.
+  // Both edges are registered, so that the synchronizer beside the pads
+  // feeds one flip-flop and the loop starts from a register. The frequency
+  // window counts cycles between edges, so its cycle of delay cancels, and
+  // PPS_LAG takes back the PPS edge's.
   reg  ref_rise;
-  wire pps_rise = pads_sync[1] & ~pps_last;
+  reg  pps_rise;
 
   always @(posedge stamp_clk or posedge loop_rst)
-    if (loop_rst)
+    if (loop_rst) begin
       ref_rise <= 1'b0;
-    else
+      pps_rise <= 1'b0;
+    end else begin
       ref_rise <= pads_sync[0] & ~ref_last;
+      pps_rise <= pads_sync[1] & ~pps_last;
+    end
 
   // watch for missing references
   reg  [15:0] ref_idle;

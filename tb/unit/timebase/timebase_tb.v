@@ -393,7 +393,7 @@ module timebase_tb;
   endtask
 
   // First lock with a TIME_SECONDS write near the PPS edge. The time base
-  // sees the edge two cycles after the cycle in which the pad rose, and
+  // sees the edge three cycles after the cycle in which the pad rose, and
   // decides a write in the second cycle in which it is presented. The write
   // of new_value is decided distance cycles after the edge is seen, after an
   // earlier write of old_value.
@@ -419,13 +419,13 @@ module timebase_tb;
       check(read_error == 2'd0, "TIME_SECONDS written well before the edge");
       #(1000000);
 
-      // the edge is seen with R = edge_raw, the pad rose at edge_raw - 2
+      // the edge is seen with R = edge_raw, the pad rose at edge_raw - 3
       @(posedge stamp_clk);
       #1;
       edge_raw      = dut.raw_count + 48'd200;
       distance_wide = distance;
       fork
-        pps_pulse_at(edge_raw - 48'd2);
+        pps_pulse_at(edge_raw - 48'd3);
         register_access_at(1'b1, 24'h000024, SECONDS_NEW, edge_raw + distance_wide - 48'd1);
       join
       near_error       = read_error;
@@ -433,7 +433,7 @@ module timebase_tb;
       first_edge_step  = dut.lock_step;
 
       // a second edge one second after the first, past its lock delay on return
-      pps_pulse_at(edge_raw - 48'd2 + PPS_CYCLES);
+      pps_pulse_at(edge_raw - 48'd3 + PPS_CYCLES);
     end
   endtask
 
@@ -757,28 +757,28 @@ module timebase_tb;
     $display("timebase: TIME_SECONDS write 34 cycles before the first-lock edge");
     lock_near_write(-34);
     check(near_error == 2'd0, "write 34 cycles before the edge is accepted");
-    check(first_edge_armed && first_edge_step == SECONDS_NEW * PPS_CYCLES - (edge_raw - 48'd2),
+    check(first_edge_armed && first_edge_step == SECONDS_NEW * PPS_CYCLES - (edge_raw - 48'd3),
           "write 34 cycles before the edge is converted and that edge locks with it");
 
     $display("timebase: TIME_SECONDS write 33 cycles before the first-lock edge");
     lock_near_write(-33);
     check(near_error == 2'd0, "write 33 cycles before the edge is accepted");
     check(!first_edge_armed, "edge during the conversion of a write does not lock");
-    check(dut.lock_known && dut.lock_step == SECONDS_NEW * PPS_CYCLES - (edge_raw - 48'd2 + PPS_CYCLES),
+    check(dut.lock_known && dut.lock_step == SECONDS_NEW * PPS_CYCLES - (edge_raw - 48'd3 + PPS_CYCLES),
           "next edge locks with the value written 33 cycles before the first");
 
     $display("timebase: TIME_SECONDS write 3 cycles before the first-lock edge");
     lock_near_write(-3);
     check(near_error == 2'd0, "write 3 cycles before the edge is accepted");
     check(!first_edge_armed, "edge 3 cycles after a write does not lock");
-    check(dut.lock_known && dut.lock_step == SECONDS_NEW * PPS_CYCLES - (edge_raw - 48'd2 + PPS_CYCLES),
+    check(dut.lock_known && dut.lock_step == SECONDS_NEW * PPS_CYCLES - (edge_raw - 48'd3 + PPS_CYCLES),
           "next edge locks with the value written 3 cycles before the first");
 
     $display("timebase: TIME_SECONDS write in the cycle of the first-lock edge");
     lock_near_write(0);
     check(near_error == 2'd0, "write in the cycle the edge is seen is accepted");
     check(!first_edge_armed, "edge in the cycle of a write does not lock");
-    check(dut.lock_known && dut.lock_step == SECONDS_NEW * PPS_CYCLES - (edge_raw - 48'd2 + PPS_CYCLES),
+    check(dut.lock_known && dut.lock_step == SECONDS_NEW * PPS_CYCLES - (edge_raw - 48'd3 + PPS_CYCLES),
           "next edge locks with the value written in the cycle of the first");
     register_access(1'b0, 24'h000024, 0);
     check(read_data == SECONDS_NEW + 1, "TIME_SECONDS counts on from the accepted write");
@@ -786,13 +786,13 @@ module timebase_tb;
     $display("timebase: TIME_SECONDS write 1 cycle after the first-lock edge");
     lock_near_write(1);
     check(near_error == 2'd2, "write 1 cycle after the arming edge answers BUSY");
-    check(first_edge_armed && first_edge_step == SECONDS_OLD * PPS_CYCLES - (edge_raw - 48'd2),
+    check(first_edge_armed && first_edge_step == SECONDS_OLD * PPS_CYCLES - (edge_raw - 48'd3),
           "arming edge locks with the earlier value, write 1 cycle later");
 
     $display("timebase: TIME_SECONDS write 3 cycles after the first-lock edge");
     lock_near_write(3);
     check(near_error == 2'd2, "write 3 cycles after the arming edge answers BUSY");
-    check(first_edge_armed && first_edge_step == SECONDS_OLD * PPS_CYCLES - (edge_raw - 48'd2),
+    check(first_edge_armed && first_edge_step == SECONDS_OLD * PPS_CYCLES - (edge_raw - 48'd3),
           "arming edge locks with the earlier value, write 3 cycles later");
     register_access(1'b0, 24'h000024, 0);
     check(read_data == SECONDS_OLD + 2, "refused write changes nothing");
@@ -800,7 +800,7 @@ module timebase_tb;
     $display("timebase: TIME_SECONDS write inside the lock delay");
     lock_near_write(200);
     check(near_error == 2'd2, "write 200 cycles after the arming edge answers BUSY");
-    check(first_edge_armed && first_edge_step == SECONDS_OLD * PPS_CYCLES - (edge_raw - 48'd2),
+    check(first_edge_armed && first_edge_step == SECONDS_OLD * PPS_CYCLES - (edge_raw - 48'd3),
           "write inside the lock delay leaves the step alone");
     check(dut.locked && time_status == `TS_LOCKED, "time base locked after the lock delay");
 

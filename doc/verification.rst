@@ -149,7 +149,7 @@ The DUT stamps each frame with R at its start delimiter, and R starts at the dev
 
 When a case drives the PPS, the comparator predicts the time base from the edges and 10 MHz gaps that the runner drove and from the ``TIME_SECONDS`` writes that the time base accepted, as the probe saw them arrive.
 
-* First lock is at the first PPS edge at which the 10 MHz is present and no accepted ``TIME_SECONDS`` write is being converted. A write that reached the time base at most 64 ns before the edge is being converted, and one that reached it more than 1 µs before is not. An edge between the two, within 100 ns of a 10 MHz timeout or of the 10 MHz's return, or in the first 20 µs fails the case, because its outcome cannot be predicted.
+* First lock is at the first PPS edge at which the 10 MHz is present and no accepted ``TIME_SECONDS`` write is being converted. A write that reached the time base at most 64 ns before the edge is being converted, and one that reached it more than 1 µs before is not. A write that reaches it shortly after the edge can still be decided before the time base sees the edge, in cycle P + 3 of :doc:`interface`. That cycle starts 16 to 24 ns after the pad edge, and 0 to 40 ns after it with ±2 ticks of synchronizer phase. The probe reports a write at the start of the cycle that decides it, so a write that arrives more than 40 ns after the edge is not being converted at that edge. An edge with a write between 64 ns and 1 µs before it or up to 40 ns after it, within 100 ns of a 10 MHz timeout or of the 10 MHz's return, or in the first 20 µs fails the case, because its outcome cannot be predicted.
 * The step is S × ``TIME_SECONDS`` − R(E) modulo 2^48, where S is the second in ticks and R(E) the raw count at the lock edge, and it takes effect at R(E) + 256. A record stamped before that is ``UNLOCKED`` with T = R, and one stamped after it is ``LOCKED`` or ``HOLDOVER`` with T = R + step. A stamp within 3 ticks of the change point may fall on either side.
 * Holdover starts 1 µs after the last 10 MHz edge before a gap, or 1.1 s after a PPS edge that no other edge follows within that time. It ends at the second PPS edge with both references present: the edge after the first one to return after a PPS gap, or the second edge after the 10 MHz returns.
 * A ``TIME_CONTROL`` write that the probe saw arrive, with bit 1 set or bit 0 clear, forces holdover. Holdover starts at the first such write after the first-lock step and ends at the second PPS edge after the last write that lifts it, unless another forcing write comes before that edge. A write before the first-lock step, or within 100 ns of a PPS edge, fails the case, because the reference does not model it. The argument of its ``HOLDOVER_ENTER`` must be 0.
@@ -705,8 +705,8 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - ``HOLDOVER_ENTER`` with bit 1 1.1 s after the last edge, ``HOLDOVER_EXIT`` at the edge after the first to return, T = R + step throughout
      - holdover, PPS
    * - ``time_seconds_near_lock``
-     - ``TIME_SECONDS`` writes placed against the PPS edges: the first edge 8 stamp cycles after a write, a write 3 cycles before the second edge, writes 2 cycles and 1 µs after the third and 5 µs after the fourth
-     - the first two edges do not lock, the third locks with the value written before it, the three later writes answer ``BUSY`` and change nothing
+     - ``TIME_SECONDS`` writes placed against the PPS edges: the first edge 8 stamp cycles after a write, a write 3 cycles before the second edge, writes 1 µs after the third and 5 µs after the fourth
+     - the first two edges do not lock, the third locks with the value written before it, the two later writes answer ``BUSY`` and change nothing
      - ``TIME_SECONDS`` near first lock
    * - ``dead_tap_bound``
      - all eight taps at line rate, the clock lost on taps 1 and 6 and the link on taps 2 and 5 in turn

@@ -601,6 +601,64 @@ void test_reset_rules() {
         "a core reset keeps windows, histograms and bases, a device reset empties them and starts a clear");
 }
 
+void test_first_lock() {
+  printf("first lock next to an accepted TIME_SECONDS write\n");
+
+  // PPS edges every 100 us from 300 us, one write placed against the first
+  auto first_lock = [](Time after, std::string* refusal) {
+    Observations saved = observations();
+    Observations& seen = observations();
+    seen = Observations();
+    seen.pps_cycles = 12500;
+    seen.reference_edges = 1000;
+    for (Time edge = 300 * US; edge < 1 * MS; edge += 100 * US) seen.pps_edges.push_back(edge);
+    Time arrival = 300 * US + after;
+    seen.time_accesses.push_back({arrival, true, 0x24, 900});
+
+    Scenario scenario;
+    scenario.duration = 1 * MS;
+    scenario.timing.second = 100 * US;
+    RegisterClient client(nullptr);
+    Transaction write;
+    RegOp op;
+    op.op = 2;
+    op.address = 0x24;
+    op.data = 900;
+    write.ops = {op};
+    write.status = {oga::status::WRITE_DONE};
+    write.started = arrival - 2 * US;
+    write.answered = arrival + 2 * US;
+    write.label = "TIME_SECONDS write";
+    client.log.push_back(write);
+    SimResult result;
+    result.scenario = &scenario;
+    result.client = &client;
+
+    TimeCheck reference;
+    reference.info = [](const std::string&) {};
+    reference.error = [refusal](const std::string& text) {
+      if (refusal->empty()) *refusal = text;
+    };
+    reference.build(result, 8000.0, 0);
+    observations() = saved;
+
+    // the lock edge, 256 ticks before its TIME_LOCKED window opens
+    std::vector<TimeCheck::Event> events = reference.expected_events();
+    return events.empty() ? NEVER : events[0].from - 256 * TICK;
+  };
+
+  std::string refusal;
+  check(first_lock(-64 * NS, &refusal) == 400 * US && refusal.empty(), "a write 64 ns before an edge keeps it from locking");
+  check(first_lock(0, &refusal) == 400 * US && refusal.empty(), "a write at the edge keeps it from locking");
+  check(first_lock(16 * NS, &refusal) == NEVER && refusal.find("too close") != std::string::npos,
+        "a write 16 ns after the edge is too close to predict");
+  printf("    %s\n", refusal.c_str());
+  refusal.clear();
+  check(first_lock(40 * NS, &refusal) == NEVER && !refusal.empty(), "a write 40 ns after the edge is too close to predict");
+  refusal.clear();
+  check(first_lock(48 * NS, &refusal) == 300 * US && refusal.empty(), "a write 48 ns after the edge leaves it to lock");
+}
+
 }  // namespace
 
 int run_selftest() {
@@ -610,6 +668,7 @@ int run_selftest() {
   test_rgmii();
   test_comparator();
   timing_selftest(check);
+  test_first_lock();
   test_reset_rules();
   printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;

@@ -28,6 +28,12 @@ constexpr Time UNDECIDED = 100 * NS;
 constexpr Time CONVERTING = 64 * NS;       // a write this recent is certainly still being converted
 constexpr Time CONVERTED = 1 * US;         // and one this old certainly is not
 
+// The time base sees the edge in cycle P + 3, which starts 16 to 24 ns after a pad edge in cycle P, or 0 to
+// 40 ns after it once the synchronizer phase moves it by up to 2 ticks either way. The probe reports a write
+// at the start of the cycle that decides it, and the write wins unless that cycle comes after the one in
+// which the edge is seen, so a write arriving up to 40 ns after the edge can go either way.
+constexpr Time EDGE_SEEN = 40 * NS;
+
 int64_t wrap48(int64_t value) {
   value &= MASK48;
   return value >= (int64_t(1) << 47) ? value - (int64_t(1) << 48) : value;
@@ -365,6 +371,7 @@ void TimeCheck::build(SimResult& result, double period, int64_t offset) {
       Time since = edge - written.arrival;
       if (since >= 0 && since <= CONVERTING) converting = true;
       if (since > CONVERTING && since < CONVERTED) undecided = true;
+      if (since < 0 && since >= -EDGE_SEEN) undecided = true;
     }
     if (edge < 20 * US) undecided = true;
     if (undecided) {

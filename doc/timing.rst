@@ -55,7 +55,7 @@ A DP16KD block RAM read without its output register takes 5.05 ns from the clock
 
 The register path is pipelined as well, because register answers are not urgent. The time base registers an access with its address decoded in two halves, selects within each group of four registers into a register in the next cycle and answers in the third. The batcher answers its record counters in the same three steps. No register of either register slave then has more than three logic levels in front of it, which the time base and export unit tests check on the synthesized netlist with ``tb/unit/timebase/logic_depth.py``. The time base also prepares the offset one step either way in the cycle before it is needed. That is valid because a step is taken only at a boundary while locked, and then the offset last changed at the boundary before, and the time base testbench asserts it at every step. The register response FIFO reserves a place in a four-byte queue for every byte it fetches, so its fetch decision never waits for the transmitter, whose pop request comes from its own registers.
 
-In the full device the stamp domain's logic spreads from the time base near the reference pads to the export pins, and its worst paths carried over 6 ns of routing. Four of them are started from registers: the 10 MHz edge leaves its synchronizer through a flip-flop (the frequency window counts cycles between edges, so the cycle cancels, while the PPS edge keeps the cycle that the ``TIME_SECONDS`` rule names), the batch's frame fields are latched a cycle after the start decision rather than by it (a simulation check compares them with the batcher's outputs of the start cycle), the IP length is registered ahead of the header sum, and the batcher decodes the record kind from its kept copy of the record. In ``runs/pnr-16-stamp-paths`` the stamp clock reaches 145.75 to 155.71 MHz on seeds 1 to 3, against 125.58 to 139.14 MHz in the closure run, and in the release run (``runs/release-1.0``) 130.87 to 144.61 MHz on seeds 1 to 4, where its worst paths run into the batcher's loss capture and its buffer write data.
+In the full device the stamp domain's logic spreads from the time base near the reference pads to the export pins, and its worst paths carried over 6 ns of routing. Four of them are started from registers: the 10 MHz edge leaves its synchronizer through a flip-flop (the frequency window counts cycles between edges, so the cycle cancels), the batch's frame fields are latched a cycle after the start decision rather than by it (a simulation check compares them with the batcher's outputs of the start cycle), the IP length is registered ahead of the header sum, and the batcher decodes the record kind from its kept copy of the record. In ``runs/pnr-16-stamp-paths`` the stamp clock reaches 145.75 to 155.71 MHz on seeds 1 to 3, against 125.58 to 139.14 MHz in the closure run, and in the release run (``runs/release-1.0``) 130.87 to 144.61 MHz on seeds 1 to 4, where its worst paths run into the batcher's loss capture and its buffer write data. The PPS edge is registered in the same way since the release run of 1.1, where on seed 5 its one route from the synchronizer beside the pad took 4.68 ns and the stamp clock reached 120.71 MHz. ``PPS_LAG`` takes back its cycle, so the captured R and T are unchanged and the edge is seen at P + 3 (see Time in :doc:`interface`). In ``runs/pnr-19-pps-edge`` the stamp clock reaches 132.61 to 153.87 MHz on seeds 1 to 8, and the time base carries no worst path on seven of them.
 
 .. list-table:: Stamp-domain out-of-context checks
    :header-rows: 1
@@ -65,7 +65,7 @@ In the full device the stamp domain's logic spreads from the time base near the 
      - Clocks and floors
    * - ``timebase``
      - ``tb/unit/timebase/timing.sh``
-     - stamp 167 MHz (186.36 MHz at commit 137e9cf)
+     - stamp 167 MHz (187.55 MHz at commit 8391f78)
    * - ``record_fifo``
      - ``tb/unit/export_tx/pnr.sh``
      - stamp 167 MHz, core 100 MHz

@@ -2,6 +2,8 @@
 
 ## Unreleased (after 1.1)
 
+- The PPS edge is registered after its pad synchronizer, as the 10 MHz edge is. The time base sees it at P + 3, a cycle later, and the `TIME_SECONDS` write table moves by that cycle, while the captured R and T and the first-lock step at R(E) + 256 are unchanged. In `runs/pnr-19-pps-edge` 7 of 8 seeds close, against 5 of 8 in the release run of 1.1, and router1 converges on all eight.
+- The top-level reference refuses a `TIME_SECONDS` write that arrives up to 40 ns after a PPS edge, because the clock phase decides whether it is taken before the edge, and a self-test checks the rule on writes from 64 ns before to 48 ns after an edge.
 - `make reset-reach`, part of `make test-flow`, traces the registers that each asynchronous reset reaches without clearing them, and the synchronizers not fed by another clock's register, and fails when `doc/clocks.rst` does not list them. It replaces a trace that had been made once outside the repository, and it found registers and synchronizers that the clock document had not described.
 - The rate cases take the export rate between the ends of the first and the last full batch, so the phase of the batches at the ends of the traffic no longer moves the figure: `long_tap_rates` reads 5.953 M order records a second at both 512 and 560 sessions, where it read 5.983 M and 5.944 M.
 

@@ -9,7 +9,7 @@
 
 ## 1.1 (commit 9ee6c1c)
 
-The 560-session image on the pins of release 1.0, made and checked from a clean checkout by `make results` (`runs/release-1.1`). Its models, `make test`, seeds 1 to 4, the 512-session packing, the long cases and the gate-level run passed; the case at the true one-second interval had not ended when the record was written. Every clock meets on seeds 1 to 4 (core 83.51 to 89.95 MHz against 75), and of seeds 5 to 8 one closes. `VERSION` reads 0x00010001.
+The 560-session image on the pins of release 1.0, made and checked from a clean checkout by `make results` (`runs/release-1.1`). Its models, `make test`, seeds 1 to 4, the 512-session packing, the long cases and the gate-level run passed. The case at the true one-second interval was stopped with the machine at 1.85 s and passed when run again by itself from a clean clone of the same commit. Every clock meets on seeds 1 to 4 (core 83.51 to 89.95 MHz against 75), and of seeds 5 to 8 one closes. `VERSION` reads 0x00010001.
 
 ### Design
 

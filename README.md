@@ -36,8 +36,8 @@ The tools are Yosys (with read_slang), nextpnr-ecp5 and ecppack with the Trellis
 | `make seeds SEEDS="1 2 3 4"` | four seeds side by side, two threads each; fails when a seed fails. Each seed's place and route is stopped after `PNR_LIMIT` seconds (6000 unless set, in `make pnr` too), and that seed then fails with "time limit" in its summary and the router's state in `router_state.md`: arcs left, overused wires and, with `PNR_ROUTER=router2`, the overused wires by tile with the units placed there | about 35 min |
 | `make test-pnr-limit` | the time limit on a small design: router1 and router2 stopped at 20 s with their state, router2 within its limit, and three bad inputs; not part of `make test` | about 3 min |
 | `make pnr-560` | kept as an alias of `make pnr SESSIONS=560`, which is now `make pnr` | about 40 min |
-| `make long` | the long top-level cases and the case at the true one-second PPS interval | about 4 h |
-| `make results` | every result from a clean checkout (`scripts/results.sh`): the case at the true second beside models, tests, four seeds, packing of the 512-session image, the long cases, the gate-level run and seeds 5 to 8 in turn (seeds 5 to 8 are counted in the summary and do not fail the run), with each step's exit status and wall time in `build/results/summary.txt` | 4 to 6 h: 3 h 59 min for release 1.0; for release 1.1 the steps beside the true-second case took 3 h 34 min and that case more than 4 h 40 min |
+| `make long` | the long top-level cases and the case at the true one-second PPS interval | about 5 h |
+| `make results` | every result from a clean checkout (`scripts/results.sh`): the case at the true second beside models, tests, four seeds, packing of the 512-session image, the long cases, the gate-level run and seeds 5 to 8 in turn (seeds 5 to 8 are counted in the summary and do not fail the run), with each step's exit status and wall time in `build/results/summary.txt` | 4 to 6 h: 3 h 59 min for release 1.0; for release 1.1 the steps beside the true-second case took 3 h 34 min, and that case 4 h 40 min when run by itself |
 
 Every target builds the 560-session image. `SESSIONS=512` (for example `make pack SESSIONS=512`) still builds the 512-session image of release 1.0, which is no longer released. The top-level cases `upper_sessions` and `upper_sessions_line_rate` are written for 560 sessions and fail at 512.
 
@@ -45,7 +45,7 @@ Every target builds the 560-session image. `SESSIONS=512` (for example `make pac
 
 ## Status
 
-Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed except two: the case at the true one-second interval had not ended when these figures were written, and seeds 5 to 8, which only count, closed on 1 of 4. Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. The commits after 9ee6c1c change the top-level testbench's export rate measurement, add the reset reach check to `make test-flow`, change documents and run records, and register the PPS edge in `rtl/timebase.v` (commit 8391f78), whose eight seeds are recorded in `runs/pnr-19-pps-edge`. `.ci/run` on a clean clone with an empty HOME passed 11 of 11 stages at commit 2013f77 (1,051 s of stages, 17 min 31 s in all beside the release run) and again at commit 325aaa3 (872 s of stages, 14 min 32 s in all), which differs from this one only in the run record and the status.
+Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. The commits after 9ee6c1c change the top-level testbench's export rate measurement, add the reset reach check to `make test-flow`, change documents and run records, and register the PPS edge in `rtl/timebase.v` (commit 8391f78), whose eight seeds are recorded in `runs/pnr-19-pps-edge`. `.ci/run` on a clean clone with an empty HOME passed 11 of 11 stages at commit 2013f77 (1,051 s of stages, 17 min 31 s in all beside the release run) at commit 325aaa3 (872 s of stages, 14 min 32 s in all), and at commit 6f2730d (882 s of stages, 14 min 42 s in all), which differs from this one only in the README, the release record and the change log.
 
 ### Met
 
@@ -66,6 +66,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 | Unit testbenches | 678 checks pass: book 22, export transmit 149, merge and liveness 128, registers 205 (the LRC lock loss and the planted fault `lock_loss_pointer` among them), session 28 at 560 sessions, tap 40 (the stop race in 231 trials, five mutants caught), time base 106 | release 1.1 run |
 | Gate-level simulation on the synthesized netlist at 560 sessions | `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` pass on the netlist (4 of 4, 1,404 s with the netlist build); the probe keeps leave the netlist before LUT mapping unchanged | release 1.1 run |
 | The 36-bit block RAM halves in the placed design | one tap FIFO synthesized, placed and routed, and nextpnr's routed netlist simulated word for word; a swap of the halves in the model or in the netlist fails the stage | release 1.1 run (`make test`) |
+| Time base at the true one-second interval (`PPS_CYCLES` 125,000,000 and `REF_EDGES` 10,000,000), 560 sessions | `long_time_base_second` passes: first lock at the PPS edge at 400 µs, holdover on the 10 MHz loss from 500.9 µs to the PPS edge at 2.0004 s, time checks exact at 1.5 s and 2.0006 s, 1,012 records compared, 37 events; 2.0012 s simulated in 16,764 s | release 1.1 (`runs/release-1.1`, run again by itself from a clean clone at 9ee6c1c) |
 | Dead tap leaves the watermark within 2 µs | clock loss at most 1.186 µs after the loss shows on the pins (`dead_tap_bound`) and 1.175 µs with the clock returning (`dead_tap_flap`), link loss 0.220 to 0.224 µs; the other taps' merge delay 1.694 µs at worst against its bound of 2.117 µs; a clock returning at 16 phases against the stop detection writes or drops its message whole, as the records show (`clock_stop_return`) | `.ci/run` at 2013f77 and 325aaa3 |
 | No record lost without a count | every event and folded exception is kept through a core reset; every slot phase of a core reset, a core reset within the cycles after a clear's end and the five-message cut-off reached at the top level; event queue sized from the derivation in `doc/core.rst` (64 entries against 33); peak fill 4 of 64 inside the 462-slot run of `event_queue_run`, and 1 of 64 inside the 921-slot run of `holdover_toggles_run`, which toggles holdover at the register bus's fastest rate | `.ci/run` at 2013f77 and 325aaa3 |
 | PHY reset | `phy_reset_n` held 20 ms (`PHY_RESET_CYCLES`) after power-up and after every `reset_n` pulse, the first MDIO access held off a further 100 ms and answered 0xC2 meanwhile, and `PHY_CONTROL` resets any of the nine PHYs; the `phy_reset` case checks both with the counts shortened | release 1.1 run |
@@ -80,7 +81,6 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 |---|---|---|
 | I/O budgets | every external interface has a budget from the routed design with its assumed figures marked; the tap captures and the export transmit pads are checked against the data sheet's pin-referenced figures, none of which was found, so 18 of 58 checks a seed are undecided and counted as unmet (the taps close if tDVA_GDDRX1 ≥ −1.50 ns + ½ UI and tDVE_GDDRX1 ≤ 1.50 ns + ½ UI, the transmit if tDIB_GDDRX1 and tDIA_GDDRX1 ≤ 0.50 ns); of 17 estimates on assumed figures one is unmet, the export transmit, which misses by 0.10 ns on an assumed output skew after three attempts recorded in `doc/timing.rst`. `make pnr` passes once the budget is written, so a seed that "passes every check" has these unmet | `doc/timing.rst`, release 1.1 run |
 | Routed netlist in simulation | one tap FIFO's routed netlist simulates (see above); the image's routed netlist cannot be simulated (see Known issues) | `make bram-halves`, `doc/verification.rst` |
-| Time base at the true one-second interval in the release run | not ended when these figures were written: 1.85 of 2.0012 s simulated by 23:36 UTC, about 16,900 s after it was built, on one core, with no error printed so far; the case passed at commit 59ec16f (`runs/tb-560`), whose RTL differs from the release's in the export receiver, the register bus, the clock and reset unit and the top level's version | release 1.1 run (`second`), `runs/tb-560` |
 | Share of seeds that close, and routing convergence | with the PPS edge registered (8391f78), 7 of 8 seeds close and router1 converges on all 8; seed 6 routes with core_clk at 73.51 MHz against 75 (the core reset's hold flop routes 5.01 ns to the record FIFO's write hold). In the release run of 1.1, seeds 1 to 4 close, seed 2 after 3,540 s of place and route; of seeds 5 to 8 one closes (8), seed 5 routes with stamp_clk at 120.71 MHz against 125 (the PPS edge used unregistered 4.68 ns of route from its synchronizer), and router1 stalls on seeds 6 and 7 until `PNR_LIMIT` (109,936 and 146,090 arcs left); run 18 closed 8 of 8 on the RTL before; seed 4 of commit 137e9cf does not route, and why router1 stalls on these seeds was not found | run 19 (`runs/pnr-19-pps-edge`), release 1.1 run, runs 17 and 18 |
 | Anything on a board | nothing has been tried on a board | |
 

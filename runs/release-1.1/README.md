@@ -1,6 +1,6 @@
 # Release 1.1: make results from a clean checkout
 
-Run: `git clone` of the project at commit 9ee6c1c into a new folder, `build/` linked to an empty folder, then `make results` (`scripts/results.sh`, 560 sessions). It started at 2026-12-22 18:52:52 UTC. The case at the true one-second interval ran beside the other steps, which ran in turn and ended at 22:26:33 UTC after 12,821 s. The true-second case had not ended when this record was written (see below), so `make results` has not finished, `build/results/summary.txt` has not been written, and the run has no total wall time.
+Run: `git clone` of the project at commit 9ee6c1c into a new folder, `build/` linked to an empty folder, then `make results` (`scripts/results.sh`, 560 sessions). It started at 2026-12-22 18:52:52 UTC. The case at the true one-second interval ran beside the other steps, which ran in turn and ended at 22:26:33 UTC after 12,821 s. The true-second case was stopped at 1.85 s of its 2.0012 s when the machine was stopped, so `make results` did not finish and wrote no `build/results/summary.txt`. The case was then run alone from a second clean clone at 9ee6c1c with an empty `build/`, and passed (below).
 
 | step | command | exit | wall time |
 |---|---|---|---|
@@ -11,7 +11,8 @@ Run: `git clone` of the project at commit 9ee6c1c into a new folder, `build/` li
 | long | `bash tb/top/run.sh --long --jobs 3 --sessions 560` | 0 | 379 s |
 | gate | `make gate` | 0 | 1,404 s |
 | seeds-5-8 | `make seeds SEEDS="5 6 7 8"` | 2 (counted, not fatal) | 6,001 s |
-| second | `bash tb/top/run_second.sh` | not ended | more than 16,900 s |
+| second | `bash tb/top/run_second.sh` | stopped at 1.85 s with the machine | more than 16,900 s |
+| second, again | `SESSIONS=560 bash tb/top/run_second.sh` by itself, from a clean clone at 9ee6c1c | 0, `long_time_base_second` passes | 16,816 s |
 
 An earlier start at 18:43 stopped at once, because `rumur` was not installed on this machine (`make model` exit 2). It was installed from Debian's packages and the run was started again on an emptied `build/`.
 
@@ -83,7 +84,21 @@ The long cases passed: `long_tap_rates` (50 s), `long_line_rate` (60 s) and `lon
 
 The export figure is taken from the first to the last order record on the wire, and records arrive a batch at a time. At 560 sessions the book clear's `CLEAR_DONE` events come 20.48 µs later than at 512 and hold a batch open as the orders start, so the span is 13.1 µs longer than at 512 (5.983 M a second) with no change in the design. Commits after this release take the rate between the ends of the first and the last full batch, which reads 5.953 M order records a second and 806.3 Mb/s at both session counts.
 
-The true-second case (`long_time_base_second`, the harness built with `PPS_CYCLES` = 125,000,000 and `REF_EDGES` = 10,000,000) was built in 65 s at 18:54 and was still running when this record was written. It had simulated 1.85 s of its 2.0012 s by 23:36, about 16,900 s after it was built, at 90 to 130 µs of simulated time a second, with no error printed, against 9,728 s for the whole case at commit 59ec16f. The case compares its records with the model only at its end, so no result of it is part of this record.
+The true-second case (`long_time_base_second`, the harness built with `PPS_CYCLES` = 125,000,000 and `REF_EDGES` = 10,000,000) was built in 65 s at 18:54 and had simulated 1.85 s of its 2.0012 s by 23:36, about 16,900 s after it was built, at 90 to 130 µs of simulated time a second, with no error printed, when the machine was stopped. The case compares its records with the model only at its end, so that attempt gave no result.
+
+It was run again from a clean clone at 9ee6c1c with an empty `build/`, started at 2026-12-22 23:50:29 UTC and ended at 2026-12-23 04:31 UTC. The harness built in 52 s and the case simulated 2.0012 s in 16,764 s on one core, at 100 to 160 µs of simulated time a second while place and route and `make test` of later commits shared the machine. It passed:
+
+```
+  time base: first lock at the PPS edge at 400.000 us (R 49777), TIME_SECONDS 1700000000, step -13607416595057 ticks from R 50033
+  time base: holdover (10 MHz lost) from 500.900 us to 2000400.000 us
+  time check at 1500000.000 us: TIME 267867747615892, RAW 187500293, offset -13607416595057
+  time check at 2000600.000 us: TIME 267867810190892, RAW 250075293, offset -13607416595057
+  time status of message records: LOCKED 466, UNLOCKED 238, HOLDOVER 308, 2 on the far side of a change
+  2438 messages expected, 1012 records compared, 1041 records received, 37 events, 0 late records allowed
+PASS long_time_base_second
+```
+
+Its figures equal those of the case at commit 59ec16f (`runs/tb-560`), whose RTL differs in the export receiver, the register bus, the clock and reset unit and the version.
 
 ## Not checked by this run
 

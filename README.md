@@ -115,6 +115,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - The core clock has 11.3% of margin on seed 3 of the release run of 1.1 (83.51 MHz against 75), the least of its four seeds, and had 7.5% on seed 1 of run 18. On seeds 2 and 3 the worst core path runs from the book engines' hold arbitration (`hold_request`) to an engine's SRAM address register (11.12 and 11.97 ns), as on four seeds of run 18, where it was 12.40 ns at worst with 9.65 ns of routing. It was left as it is, because every seed meets and a change to the RTL would have to be closed again on every seed.
 - In release 1.1 the PPS edge leaves its synchronizer beside the pad and feeds the time base's first-lock logic without a register of its own, and on seed 5 of its release run that one route took 4.68 ns, so the stamp clock reached 120.71 MHz against 125. The edge is registered since commit 8391f78, which moves the `TIME_SECONDS` write rule by a cycle (the edge is seen at P + 3). The registered edge still tends to be placed beside the synchronizer: on seed 6 of run 19 it routes 3.48 ns to the first-lock logic, in a 7.34 ns path.
 - The record FIFO holds its write port with the core reset itself, so that the port is free in the first cycle after the reset ends. The core reset's hold flop sits in the clock and reset unit, and on seed 6 of run 19 its route to the FIFO took 5.01 ns of a 13.60 ns path with 11 LUT levels, and the core clock reached 73.51 MHz against 75. A copy of the hold flop beside the FIFO was not made.
+- The RTL after release 1.1 (the registered PPS edge) has been through `make test` and eight seeds (`runs/pnr-19-pps-edge`), not through `make gate`, the long cases or the case at the true one-second interval, whose figures above come from the release's RTL.
 - Up to release 1.1 the export rate of the rate cases was taken from the first to the last order record on the wire. Records arrive a whole batch at a time, and at 560 sessions the book clear's `CLEAR_DONE` events, 20.48 µs later than at 512 because the flag sweep is longer, hold a batch open as the orders start, so the span grew by 13.1 µs and `long_tap_rates` read 5.944 M order records a second against 5.983 M at 512, with no change in the design. The rate is now taken between the ends of the first and the last full batch and reads 5.953 M order records a second and 806.3 Mb/s at both 512 and 560 sessions. The message rate line (11.851 M a second) still spans from the first to the last start delimiter, which includes the 10 µs by which the acknowledgements follow their orders, so it reads below the 11.906 M offered.
 - `make seeds` and `make pnr` stop place and route at `PNR_LIMIT` (6,000 s unless set), three times the 2,000 s expected at 560 sessions and 2.1 times the slowest seed that routed (2,873 s, seed 1 of `runs/pnr-16-stamp-paths`). The limit covers nextpnr's place and route only, not the I/O budget's second nextpnr run or the checks after it. router1, the flow's router, keeps no overused wire, so a seed stopped under router1 gives its arcs left but no location. The locations need a rerun with `PNR_ROUTER=router2`, which itself stalls on seeds that router1 routes, and its state at the limit is that of the last iteration, which may have risen well above the best one (`router_state.py --iteration` reads an earlier one). `make test-pnr-limit` is not part of `make test`.
 - A book engine keeps one flag for each kind of event, so a second `BAND_LOADED` raised before the first has left its engine is merged with it. Only a raise on the edge that sends the event before it gives a second event, which the unit testbench checks. Clears and moves last over 1,000 cycles, and leaving band load mode twice within one slot would need three `CONTROL` writes in 80 ns, so this is not reached at the top level. From the RTL and not simulated: band load mode left while a core reset is held raises no `BAND_LOADED` and starts no clear of its own, because the engine's copy of the mode is cleared by the reset, and band load mode left while a confirm runs makes that confirm's `CLEAR_DONE` report 2. The specification says nothing of either.

@@ -552,6 +552,36 @@ The widths add up to 4 + 8 + 4 + 48 + 64 = 128.
      - side
      - 0
 
+Event time
+~~~~~~~~~~
+
+An event record carries the disciplined time at which its event was raised, not the time at which the record is written, which can be up to a run of record slots and a core reset later. The event takes a raw count in the cycle in which it is raised, and the record stage converts that count with the conversion that message stamps use. The raise is defined for each source:
+
+.. list-table:: Raise of each event
+   :header-rows: 1
+
+   * - Events
+     - Raised
+     - Raw count
+   * - ``TAP_DOWN``, ``TAP_UP``
+     - in the core cycle in which the liveness logic passes the tap's change of state to the record stage
+     - R of the core's event copy in that cycle
+   * - ``CLEAR_DONE``, ``BAND_MOVED``, ``BAND_LOADED``
+     - in the core cycle in which the book engine passes the event to the record stage, at its slot phase (k = 1 for the bid side, k = 3 for the ask side)
+     - R of the core's event copy in that cycle
+   * - ``TIME_LOCKED``
+     - when the first-lock step takes effect
+     - the raw count at which the step takes effect, R(E) + 256 for the PPS edge E that armed first lock
+   * - ``HOLDOVER_ENTER``, ``HOLDOVER_EXIT``
+     - in the stamp cycle in which the time base's holdover status changes
+     - R in that stamp cycle
+
+The core's event copy of R is R of the stamp domain brought into the core through a Gray-coded crossing, and only the device reset clears it, so an event raised while a core reset is held takes a valid count. The copy lags R of the stamp domain by the crossing, as the core's copy that the loss and summary records use does (see :doc:`core`).
+
+Event records have no time status. When the time base is locked as the record is written, the raw count is converted with the offset of its time, and an event raised before first lock and written after it is converted with the first-lock step added. Every event record written while the time base is locked therefore carries a time on the disciplined scale. When the time base has not locked yet, the record carries the raw count. After a core reset the record stage writes no event record until the conversion has taken its first status word from the time base again, so that no event is converted with a cleared offset.
+
+The conversion is exact for counts up to 524 µs old (see `Time`_). The longest time from the raise of an event to its conversion is derived in :doc:`core`, and it is well inside that window.
+
 Loss record
 ~~~~~~~~~~~
 

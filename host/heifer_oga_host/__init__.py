@@ -1,0 +1,1 @@
+# heifer-oga host tools

@@ -1,0 +1,6 @@
+# hoga entry point
+import sys
+
+from .cli import main
+
+sys.exit(main())

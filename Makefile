@@ -167,6 +167,16 @@ utilisation: pack
 	  --pack-log $(BUILD)/utilisation/pack_$(SESSIONS).log --flat-stat $(BUILD)/synth/$(TOP)_$(SESSIONS)_stat.txt --flat-pack-log $(BUILD)/pack/pack_$(SESSIONS).log \
 	  --run "make utilisation, $(SESSIONS) sessions, commit $(shell git describe --always --dirty 2>/dev/null || echo unknown)" --out $(BUILD)/utilisation/table.md
 
+# host tools: encoder and decoder, client, register map check, flash update on a model, low-rate capture
+.PHONY: host-test
+host-test:
+	python3 host/tests/run.py
+
+# capture at the full batch rate on the loopback interface, outside make test
+.PHONY: host-capture-test
+host-capture-test:
+	python3 host/tests/capture_full_rate.py
+
 # planted faults: the tool's own tests, then every row of the table
 .PHONY: faults
 faults:

@@ -8,7 +8,7 @@ KIND_DATAGRAM = 0
 KIND_END = 1
 
 
-class CaptureFileError(Exception):
+class CaptureFileError(ValueError):
     pass
 
 
@@ -32,21 +32,28 @@ class Source:
         self.skipped = 0
         self.problems = []
 
-    def __iter__(self):
+    def check(self):
+        """The file's format, refused when it is none of the three."""
         with open(self.path, "rb") as handle:
             start = handle.read(8)
-            handle.seek(0)
-            if start == MAGIC:
-                self.format = "capture"
+        if start == MAGIC:
+            return "capture"
+        if start[:4] in (b"\xa1\xb2\xc3\xd4", b"\xd4\xc3\xb2\xa1", b"\xa1\xb2\x3c\x4d", b"\x4d\x3c\xb2\xa1"):
+            return "pcap"
+        if start[:4] == b"\x0a\x0d\x0d\x0a":
+            return "pcapng"
+        raise CaptureFileError(f"{self.path}: neither a capture of this tool, a pcap nor a pcapng file")
+
+    def __iter__(self):
+        kind = self.check()
+        with open(self.path, "rb") as handle:
+            self.format = kind
+            if kind == "capture":
                 yield from self._capture(handle)
-            elif start[:4] in (b"\xa1\xb2\xc3\xd4", b"\xd4\xc3\xb2\xa1", b"\xa1\xb2\x3c\x4d", b"\x4d\x3c\xb2\xa1"):
-                self.format = "pcap"
+            elif kind == "pcap":
                 yield from self._pcap(handle)
-            elif start[:4] == b"\x0a\x0d\x0d\x0a":
-                self.format = "pcapng"
-                yield from self._pcapng(handle)
             else:
-                raise CaptureFileError(f"{self.path}: neither a capture of this tool, a pcap nor a pcapng file")
+                yield from self._pcapng(handle)
 
     # the raw capture format
 

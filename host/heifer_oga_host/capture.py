@@ -76,6 +76,9 @@ class Capture:
         self.first_sequence = None
         self.last_sequence = None
         self.elapsed = 0.0
+        self.first_stamp = self.last_stamp = 0
+        self.first_read = self.last_read = 0.0
+        self.proc_drops = None
         self.stop = False
 
     def run(self, ready=None):
@@ -127,6 +130,9 @@ class Capture:
                         drops = COUNTER.unpack_from(data)[0]
                 if not stamp:
                     stamp = time.time_ns()
+                if not self.datagrams:
+                    self.first_stamp = stamp
+                self.last_stamp = stamp
                 pack_entry(buffer, position, stamp, drops, length, KIND_DATAGRAM)
 
                 # batch sequence, read without decoding the records
@@ -156,10 +162,12 @@ class Capture:
                     position = 0
                 if self.count and self.datagrams >= self.count:
                     break
-                if deadline or self.idle:
-                    last_arrival = time.monotonic()
-                    if deadline and last_arrival >= deadline:
-                        break
+                last_arrival = time.monotonic()
+                if self.datagrams == 1:
+                    self.first_read = last_arrival
+                self.last_read = last_arrival
+                if deadline and last_arrival >= deadline:
+                    break
             self.elapsed = time.monotonic() - started
             final = proc_drops(sock)
             self.kernel_drops = max(drops, final or 0)
@@ -174,11 +182,15 @@ class Capture:
         self.stop = True
 
     def summary(self):
-        rate = self.datagrams / self.elapsed if self.elapsed else 0.0
+        span = (self.last_stamp - self.first_stamp) / 1e9
+        rate = (self.datagrams - 1) / span if span > 0 else 0.0
+        reading = self.last_read - self.first_read
+        read_rate = (self.datagrams - 1) / reading if reading > 0 else 0.0
         proc = "not readable" if self.proc_drops is None else str(self.proc_drops)
         lines = [
-            f"capture: {self.datagrams} datagrams, {self.bytes} bytes in {self.elapsed:.2f} s "
-            f"({rate:.0f} datagrams/s) written to {self.path}",
+            f"capture: {self.datagrams} datagrams, {self.bytes} bytes written to {self.path}; "
+            f"{span:.3f} s from the first to the last datagram's kernel time stamp, {rate:.0f} datagrams/s arrived, "
+            f"read in {reading:.3f} s, {read_rate:.0f} datagrams/s",
             f"capture: host drops {self.kernel_drops} (datagrams dropped by this host's kernel on a full receive "
             f"buffer; SO_RXQ_OVFL and /proc/net/udp, which reads {proc})",
             f"capture: batch sequence {self.first_sequence} to {self.last_sequence}, {self.gaps} gap(s), "

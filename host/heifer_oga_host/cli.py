@@ -1,6 +1,7 @@
 # hoga command line
 import argparse
 import os
+import signal
 import sys
 import time
 
@@ -311,6 +312,8 @@ def command_identify(client, args):
 # the record stream
 
 def command_decode(args):
+    # end quietly when a reader such as head stops early
+    signal.signal(signal.SIGPIPE, signal.SIG_DFL)
     output = None
     if args.format != "none":
         output = sys.stdout if args.output in (None, "-") else open(args.output, "w", newline="")

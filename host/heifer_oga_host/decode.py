@@ -117,26 +117,35 @@ class Decoder:
 
     def run(self, limit_report=20):
         self.source = Source(self.path, self.port)
+        self.source.format = self.source.check()
         writer = None
         if self.output is not None and self.output_format == "csv":
             writer = csv.writer(self.output, lineterminator="\n")
             writer.writerow(COLUMNS)
+        # per type: output column, shift, mask and name table of every field
         column = {name: position for position, name in enumerate(COLUMNS)}
-        fields = records._FIELDS
-        names = NAMED
+        layouts = {}
+        for kind, fields in records._FIELDS.items():
+            spec = [(name, column[name], low, mask, NAMED.get(name)) for name, low, mask in fields
+                    if name != "reserved"]
+            template = [""] * len(COLUMNS)
+            template[2] = records.TYPE_NAMES[kind]
+            names = [name for name, _, _, _, _ in spec]
+            low_position = names.index("time_low") if "time_low" in names else None
+            status_position = names.index("time_status") if "time_status" in names else None
+            layouts[kind] = (spec, template, names, low_position, status_position)
+        time_column = column["time"]
+        span = records.TIME_LOW_SPAN - 1
+        from_bytes = int.from_bytes
+        json_lines = self.output is not None and writer is None
+
         for receive_time, payload in self.source:
             try:
                 batch = records.decode_batch_header(payload)
-            except RecordError as error:
-                self.bad.append(str(error))
-                if len(self.bad) <= limit_report:
-                    self.report(f"refused: {error}")
-                continue
-            try:
-                words = [int.from_bytes(payload[offset:offset + RECORD_BYTES], "big")
+                words = [from_bytes(payload[offset:offset + RECORD_BYTES], "big")
                          for offset in range(BATCH_HEADER.size, len(payload), RECORD_BYTES)]
                 for index, word in enumerate(words):
-                    if word >> 124 not in fields:
+                    if word >> 124 not in layouts:
                         raise RecordError(f"batch {batch.sequence}: record {index + 1}: unknown record type "
                                           f"{word >> 124}")
             except RecordError as error:
@@ -146,52 +155,50 @@ class Decoder:
                 continue
             self.batches += 1
             self._sequence(batch.sequence)
+            reference = batch.time
+            header_status = batch.time_status
+            by_type = self.by_type
             for index, word in enumerate(words):
                 kind = word >> 124
-                self.by_type[kind] += 1
-                record = {"type": kind}
-                for name, low, mask in fields[kind]:
-                    record[name] = word >> low & mask
-                if kind == ORDER or kind == EXCEPTION or kind == SUMMARY:
-                    full = self.full_time(record["time_status"], record["time_low"], batch)
+                by_type[kind] += 1
+                spec, template, names, low_position, status_position = layouts[kind]
+                values = [word >> low & mask for _, _, low, mask, _ in spec]
+                if low_position is not None:
+                    status = values[status_position]
+                    low = values[low_position]
+                    if status == header_status or (status != UNLOCKED and header_status != UNLOCKED):
+                        full = reference - ((reference - low) & span)
+                    else:
+                        full = self.full_time(status, low, batch)
                 elif kind == EVENT:
-                    full = record["time"]
-                    self.by_event[record["event"]] = self.by_event.get(record["event"], 0) + 1
-                    if record["event"] == TIME_LOCKED:
-                        record["argument"] = records.signed(record["argument"] & records.TIME_MASK, 48)
+                    full = values[2]
+                    self.by_event[values[0]] = self.by_event.get(values[0], 0) + 1
+                    if values[0] == TIME_LOCKED:
+                        values[3] = records.signed(values[3] & records.TIME_MASK, 48)
                 else:
-                    full = record["time"]
-                    for name in LOSS_COUNTS:
-                        self.losses[name] += record[name]
+                    full = values[5]
+                    for position, name in enumerate(LOSS_COUNTS, 1):
+                        self.losses[name] += values[position]
                     for bit, cause in enumerate(CAUSES):
-                        if record["cause"] >> bit & 1:
+                        if values[0] >> bit & 1:
                             self.loss_records_by_cause[cause] += 1
-                record["time"] = full
                 if full is not None:
                     if self.first_time is None:
                         self.first_time = full
                     self.last_time = full
                 if writer is not None:
-                    row = [""] * len(COLUMNS)
+                    row = template[:]
                     row[0] = batch.sequence
                     row[1] = index
-                    for name, value in record.items():
-                        if name in names:
-                            value = names[name].get(value, value)
-                        elif name == "type":
-                            value = records.TYPE_NAMES[value]
-                        elif name == "reserved":
-                            continue
-                        row[column[name]] = "" if value is None else value
+                    for (_, position, _, _, table), value in zip(spec, values):
+                        row[position] = table.get(value, value) if table else value
+                    row[time_column] = "" if full is None else full
                     writer.writerow(row)
-                elif self.output is not None:
-                    out = {"batch": batch.sequence, "index": index}
-                    for name, value in record.items():
-                        if name in names:
-                            value = names[name].get(value, value)
-                        elif name == "type":
-                            value = records.TYPE_NAMES[value]
-                        out[name] = value
+                elif json_lines:
+                    out = {"batch": batch.sequence, "index": index, "type": template[2]}
+                    for (name, _, _, _, table), value in zip(spec, values):
+                        out[name] = table.get(value, value) if table else value
+                    out["time"] = full
                     self.output.write(json.dumps(out) + "\n")
         if len(self.bad) > limit_report:
             self.report(f"and {len(self.bad) - limit_report} more refused datagram(s)")

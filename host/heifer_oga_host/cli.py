@@ -9,7 +9,7 @@ from . import flash, records
 from .capture import main_capture
 from .client import ClientError, OperationFailed, RegisterClient, UdpTransport
 from .decode import Decoder
-from .frames import FrameError, TIMED_OUT
+from .frames import FrameError, Operation, READ, TIMED_OUT
 from .regmap import MapError, RegisterMap, number
 
 EXIT_USAGE = 2
@@ -37,30 +37,53 @@ def fields_text(register, value, direction="read"):
 
 # register access
 
+def is_address(text):
+    return text.lower().startswith("0x") or text.isdigit()
+
+
+def resolve(client, text):
+    """(register, indices, address); an address outside the map has no register."""
+    if is_address(text) and number(text) not in client.map.by_address:
+        address = number(text)
+        if not 0 <= address <= 0xFFFFFF:
+            raise MapError(f"address 0x{address:X} does not fit 24 bits")
+        return None, (), address
+    register, indices = client.map.lookup(text)
+    return register, indices, register.address(indices)
+
+
 def command_read(client, args):
     targets = []
     for name in args.registers:
-        targets.extend(client.map.expand(name) if not name.lower().startswith("0x") and not name.isdigit()
-                       else [client.map.lookup(name)])
-    addresses = [register.address(indices) for register, indices in targets]
-    values = client.read_many(addresses)
-    for (register, indices), address, value in zip(targets, addresses, values):
-        fields = fields_text(register, value)
-        print(f"{register.label(indices):<24} 0x{address:06X}  {value_text(register, value)}"
+        if is_address(name):
+            targets.append(resolve(client, name))
+        else:
+            targets.extend((register, indices, register.address(indices))
+                           for register, indices in client.map.expand(name))
+    answered = client.transact([Operation(READ, address) for _, _, address in targets])
+    failed = 0
+    for (register, indices, address), operation in zip(targets, answered):
+        label = register.label(indices) if register else "(not in the map)"
+        if operation.failed:
+            failed += 1
+            print(f"{label:<24} 0x{address:06X}  {operation.status_name} (0x{operation.status:02X})")
+            continue
+        fields = fields_text(register, operation.data)
+        print(f"{label:<24} 0x{address:06X}  {value_text(register, operation.data)}"
               + (f"  ({fields})" if fields else ""))
-    return 0
+    return OperationFailed.exit_code if failed else 0
 
 
 def command_write(client, args):
-    register, indices = client.map.lookup(args.register)
-    address = register.address(indices)
-    if not register.writable:
+    register, indices, address = resolve(client, args.register)
+    if register is not None and not register.writable:
         print(f"hoga: {register.label(indices)} is read-only in the register map; the appliance would answer 0xC1")
         return EXIT_USAGE
     value = number(args.value)
     client.write(address, value)
+    label = register.label(indices) if register else "(not in the map)"
     fields = fields_text(register, value, "write")
-    print(f"{register.label(indices):<24} 0x{address:06X}  0x{value:08X} written" + (f"  ({fields})" if fields else ""))
+    print(f"{label:<24} 0x{address:06X}  0x{value:08X} written" + (f"  ({fields})" if fields else ""))
     return 0
 
 
@@ -103,15 +126,19 @@ def command_status(client, args):
                 targets += [f"class_counts[{index}][{kind}]" for kind in range(7)]
         found = client.read_many(targets)
         headings = columns + ([records.CLASS_NAMES[kind] for kind in range(7)] if block == "gateway" else [])
-        width = max(len(heading) for heading in headings) + 1
-        print(f"{block}s:")
-        print(f"  {block:<8}" + "".join(f"{heading:>{width}}" for heading in headings))
         per_row = len(headings)
+        rows = []
         for index in range(count):
             row = found[index * per_row:(index + 1) * per_row]
             label = ("bid", "ask")[index] if block == "side" else str(index)
-            cells = [f"0x{row[0]:04X}" if block == "tap" else str(row[0])] + [str(value) for value in row[1:]]
-            print(f"  {label:<8}" + "".join(f"{cell:>{width}}" for cell in cells))
+            rows.append([label] + [f"0x{row[0]:04X}" if block == "tap" else str(row[0])] +
+                        [str(value) for value in row[1:]])
+        table = [[block] + headings] + rows
+        widths = [max(len(line[column]) for line in table) for column in range(len(table[0]))]
+        print(f"{block}s:")
+        for line in table:
+            print("  " + "  ".join(cell.rjust(width) if column else cell.ljust(width)
+                                   for column, (cell, width) in enumerate(zip(line, widths))))
         if block == "tap":
             for index in range(count):
                 text = fields_text(regmap["TAP_STATUS"], found[index * per_row])

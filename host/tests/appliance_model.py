@@ -345,9 +345,15 @@ def main():
     parser = argparse.ArgumentParser(description="Answer register requests as the appliance model")
     parser.add_argument("--address", default="127.0.0.1")
     parser.add_argument("--port", type=int, default=20296)
+    parser.add_argument("--update-image", help="bitstream that configures as BUILD --update-build")
+    parser.add_argument("--update-build", type=lambda text: int(text, 0), default=0x01020304)
     args = parser.parse_args()
-    model = ApplianceModel()
-    model.silent_after_reboot = 0
+    images = {}
+    if args.update_image:
+        with open(args.update_image, "rb") as handle:
+            images[handle.read()] = args.update_build
+    model = ApplianceModel(images=images)
+    model.silent_after_reboot = 2
     serve(args.address, args.port, model)
 
 

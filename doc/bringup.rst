@@ -1,14 +1,14 @@
 Bring-up guide
 ==============
 
-This guide takes a new board from an empty configuration flash to an auditor that stamps, audits and exports. You build a primary and a golden image, write them into the flash, then check the taps, the time base and the export link through the register bus.
+This guide takes a new board from an empty configuration flash to an auditor that stamps, audits and exports. You build a primary and a golden image, write them into the flash, then check the taps, the time base and the export link through the register bus with the host tool ``hoga`` (see :doc:`host`).
 
 Nothing in this guide has been tried on a board. The whole design has only been simulated (the unit testbenches and the top-level testbench with models of the PHYs, the SRAMs, the flash and the PLLs) and placed and routed. Every value below is the one that the RTL and the testbench give, and a board may differ where the models are wrong.
 
 Building the images
 -------------------
 
-Build the bitstream of the committed seed with ``make pnr SEED=1``. It synthesizes the design, places and routes it, and writes ``build/pnr/s512_seed1/heifer_oga_top.bit`` with ``ecppack --compress``, together with the timing report and the crossing check. Build from a clean checkout, so that the image reports the commit it was built from and its dirty bit is clear (see `Identifying the image`_).
+Build the bitstream of the committed seed with ``make pnr SEED=1``. It synthesizes the design, places and routes it, and writes ``build/pnr/s560_seed1/heifer_oga_top.bit`` with ``ecppack --compress``, together with the timing report and the crossing check. Build from a clean checkout, so that the image reports the commit it was built from and its dirty bit is clear (see `Identifying the image`_).
 
 The golden image is the fallback that the device loads when the primary image does not configure. It should be an image that you have already brought up, and it should come from another commit than the primary image, so that ``BUILD`` tells you which of the two is running. For the first board both images are usually the same bitstream.
 
@@ -16,14 +16,14 @@ Write the flash image with
 
 .. code-block:: sh
 
-   python3 scripts/make_flash_image.py --primary build/pnr/s512_seed1/heifer_oga_top.bit \
+   python3 scripts/make_flash_image.py --primary build/pnr/s560_seed1/heifer_oga_top.bit \
        --golden golden.bit --output flash.bin
 
-which prints the layout for a 128 Mbit flash, for example (both images from the seed 1 bitstream of ``runs/pnr-09-four-seeds``)::
+which prints the layout for a 128 Mbit flash, for example (both images from the 560-session seed 1 bitstream of ``runs/release-1.1``)::
 
    make_flash_image: 128 Mbit image written to flash.bin
-     0x000000  primary image, 1176447 bytes after one page of FF
-     0x800000  golden image, 1176447 bytes after one page of FF (golden boundary)
+     0x000000  primary image, 1249374 bytes after one page of FF
+     0x800000  golden image, 1249374 bytes after one page of FF (golden boundary)
      0xFFFF00  jump record to 0x800000
 
 The layout and the jump record are described under Configuration in :doc:`clocks`. The script refuses a file that is not an ``ecppack`` bitstream for the LFE5U-85F, a golden address off a 64 KB sector, and images that overlap. Use ``--flash-mbit`` for another flash size. The golden address must stay at 0x800000, the boundary built into the design's flash programmer.
@@ -39,7 +39,15 @@ The register bus cannot write the golden image, the jump record or the flash's s
 Updating the primary image
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Later updates of the primary image go over the register bus, through ``FLASH_DATA`` (0x000040). Each write of ``FLASH_DATA`` sends one byte on the SPI bus. Bit 8 of the write keeps the chip select asserted after the byte, so every byte of a command but the last has bit 8 set. Each read of ``FLASH_DATA`` returns, in bits 7:0, the byte received while the last byte was sent, so you read a byte by writing a dummy byte (0x100, or 0x000 for the last) and then reading ``FLASH_DATA``. Operations are carried out in order, so one request of up to 32 operations can carry a command and its reads.
+Later updates of the primary image go over the register bus. Run
+
+.. code-block:: sh
+
+   hoga flash-update flash.bin --build 1a2b3c4d --golden-build 7046cc27
+
+with the first eight hex digits of the commits of the new image and of the golden image. It erases, programs and reads back the primary image, refuses anything at or above the golden boundary, then reboots and tells which image runs (see Updating the flash in :doc:`host`). When an answer is lost, it stops and says so. Run the same command again, because it starts from the beginning and first ends any chip-select period that the stopped update left open.
+
+The client sends each step as ``FLASH_DATA`` (0x000040) writes. Each write of ``FLASH_DATA`` sends one byte on the SPI bus. Bit 8 of the write keeps the chip select asserted after the byte, so every byte of a command but the last has bit 8 set. Each read of ``FLASH_DATA`` returns, in bits 7:0, the byte received while the last byte was sent, so you read a byte by writing a dummy byte (0x100, or 0x000 for the last) and then reading ``FLASH_DATA``. Operations are carried out in order, so one request of up to 32 operations can carry a command and its reads.
 
 .. list-table:: Register writes for the flash commands
    :header-rows: 1
@@ -63,7 +71,7 @@ Later updates of the primary image go over the register bus, through ``FLASH_DAT
      - 0x103, 0x100 + A[23:16], 0x100 + A[15:8], 0x100 + A[7:0], then N dummy bytes, each followed by a read of ``FLASH_DATA``
      - compare with ``flash.bin``
 
-To update the primary image, erase the 64 KB blocks from 0x000000 up to the end of the new image, program ``flash.bin`` from 0x000000 to that end in 256-byte pages, read it back and compare it, and check that ``FLASH_STATUS`` (0x000041) reads 0. Then reboot.
+The update erases the 64 KB blocks from 0x000000 up to the end of the new image, programs ``flash.bin`` from 0x000000 to that end in 256-byte pages, checks after every command that ``FLASH_STATUS`` (0x000041) reads 0, and reads the range back and compares it.
 
 Protected commands
 ~~~~~~~~~~~~~~~~~~
@@ -73,9 +81,9 @@ The flash programmer holds back the first four bytes of each chip-select period 
 Reboot and fallback
 -------------------
 
-Write 0x5EB00700 to ``REBOOT`` (0x000050). The design pulls ``reboot_n`` low for 1 µs at once, so the answer to that write may be lost. The board wires ``reboot_n`` to PROGRAMN, so the device reconfigures from the flash. Any other value written to ``REBOOT`` does nothing.
+Run ``hoga reboot --build 1a2b3c4d``, which writes 0x5EB00700 to ``REBOOT`` (0x000050). The design pulls ``reboot_n`` low for 1 µs at once, so the answer to that write may be lost, and the client does not wait for it. It reads ``ID``, ``VERSION`` and ``BUILD`` until the appliance answers again. The board wires ``reboot_n`` to PROGRAMN, so the device reconfigures from the flash. Any other value written to ``REBOOT`` does nothing.
 
-The device loads the primary image from 0x000000. When that image does not configure, for example after an erase or a program that was cut short, the device reads the jump record in the last page and loads the golden image from 0x800000. Both images answer on the same addresses, so read ``BUILD`` after every reboot to see which one is running. A power cycle loads the same way.
+The device loads the primary image from 0x000000. When that image does not configure, for example after an erase or a program that was cut short, the device reads the jump record in the last page and loads the golden image from 0x800000. Both images answer on the same addresses, and only ``BUILD`` tells them apart, so ``hoga reboot`` and ``hoga identify`` name the running image only when you give the commits with ``--build`` and ``--golden-build``. A power cycle loads the same way.
 
 Identifying the image
 ---------------------
@@ -96,12 +104,12 @@ Identifying the image
      - major version, 1
    * - ``VERSION``
      - 15:0
-     - minor version, 0
+     - minor version, 1
    * - ``BUILD``
      - 31:0
      - the first 32 bits of the commit hash, the first eight hex digits of ``git rev-parse HEAD``
 
-An image of version 1.0 built from a clean checkout of commit 7046cc2… reads ``VERSION`` = 0x00010000 and ``BUILD`` = 0x7046CC27. An image that reads bit 31 of ``VERSION`` set was built from files that no commit holds, so its source cannot be recovered from ``BUILD`` alone.
+An image of version 1.0 built from a clean checkout of commit 7046cc2… reads ``VERSION`` = 0x00010000 and ``BUILD`` = 0x7046CC27, and an image of version 1.1 reads ``VERSION`` = 0x00010001. An image that reads bit 31 of ``VERSION`` set was built from files that no commit holds, so its source cannot be recovered from ``BUILD`` alone.
 
 PHY settings
 ------------
@@ -126,7 +134,7 @@ A PHY usually takes both settings from strap pins at reset and also holds them i
 First register reads
 --------------------
 
-The register bus runs over the export port, so the export link must work before you can read anything. The appliance answers ARP for 192.168.1.10 and register requests on UDP port 20,296, and it sends record batches to the broadcast MAC address, 192.168.1.1, port 20,295, until you set the addresses (see Register map in :doc:`interface`). It does not answer ICMP echo. This project has no host-side register client. The request and response formats are given under Register bus in :doc:`interface`.
+The register bus runs over the export port, so the export link must work before you can read anything. The appliance answers ARP for 192.168.1.10 and register requests on UDP port 20,296, and it sends record batches to the broadcast MAC address, 192.168.1.1, port 20,295, until you set the addresses (see Register map in :doc:`interface`). It does not answer ICMP echo. Until then, give the host the address 192.168.1.1 on that link, so that it receives the batches, and reach the appliance with ``hoga --appliance 192.168.1.10`` (or set ``HOGA_APPLIANCE``). ``hoga`` builds the requests of Register bus in :doc:`interface` and names every register.
 
 Before the first request, the LEDs show the state without the register bus.
 
@@ -151,7 +159,7 @@ Before the first request, the LEDs show the state without the register bus.
 
 All four are off while the device reset is held. The power-up order in :doc:`clocks` gives what each domain waits for.
 
-Read the registers below in this order. Each row says what the value shows. Addresses are word addresses, and every read that answers at all shows that the oscillator runs, the ULC PLL has locked, the device reset has ended, the export PHY's receive clock has locked the LRC PLL and the export link works both ways.
+Read the registers below in this order, for example ``hoga read ID VERSION BUILD``, ``hoga write SCRATCH 0x12345678`` and ``hoga read SCRATCH STATUS TAP_STATUS frames fcs_errors``, or all of them at once with ``hoga status``. Each row says what the value shows. Addresses are word addresses, and every read that answers at all shows that the oscillator runs, the ULC PLL has locked, the device reset has ended, the export PHY's receive clock has locked the LRC PLL and the export link works both ways.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +174,7 @@ Read the registers below in this order. Each row says what the value shows. Addr
      - the register bus works, and the image's session count
    * - ``VERSION``, ``BUILD``
      - 0x000006, 0x000001
-     - 0x00010000 and the commit's first eight hex digits
+     - 0x00010001 and the commit's first eight hex digits
      - which image is running
    * - ``SCRATCH``
      - 0x000004
@@ -205,7 +213,7 @@ Read the registers below in this order. Each row says what the value shows. Addr
      - rises only with foreign traffic on the export link
      - the export receiver's filters
 
-After power-up the first batches carry a ``TAP_UP`` event for each tap whose PHY came up, a ``CLEAR_DONE`` event for each side about 7 ms later, and a ``TIME_LOCKED`` event at the first PPS edge with the 10 MHz present. Use ``MDIO_COMMAND`` (0x000060) and ``MDIO_STATUS`` (0x000061) to read a PHY's registers when its tap does not come up. Bus 0 (``mdc[0]``) reaches the left PHYs and bus 1 the right ones, at the addresses that the board straps. MDIO is held off for 120 ms after every device reset (20 ms of PHY reset and 100 ms of wait), and a command sent meanwhile answers 0xC2, so wait until ``MDIO_STATUS`` bit 30 reads 0. A tap PHY that has locked up can be reset on its own through ``PHY_CONTROL`` (0x000062), for example writing 0x00000004 for tap 2. Its tap goes down when the PHY's receive clock stops or its link drops, and comes up again after the hold time once the link is back. The export PHY (bit 8) can be reset the same way, but the register bus goes quiet until its link is back.
+After power-up the first batches carry a ``TAP_UP`` event for each tap whose PHY came up, a ``CLEAR_DONE`` event for each side about 7 ms later, and a ``TIME_LOCKED`` event at the first PPS edge with the 10 MHz present. Capture the batches with ``hoga capture`` and decode them with ``hoga decode`` (see :doc:`host`) to see these events. Use ``hoga mdio-read --bus left --phy 2 --register 1``, which writes ``MDIO_COMMAND`` (0x000060) and polls ``MDIO_STATUS`` (0x000061), to read a PHY's registers when its tap does not come up. Bus 0 (``mdc[0]``) reaches the left PHYs and bus 1 the right ones, at the addresses that the board straps. MDIO is held off for 120 ms after every device reset (20 ms of PHY reset and 100 ms of wait), and a command sent meanwhile answers 0xC2, which ``hoga`` sends again once ``MDIO_STATUS`` bit 30 reads 0. A tap PHY that has locked up can be reset on its own through ``PHY_CONTROL`` (0x000062), for example with ``hoga phy-reset tap2``, which writes 0x00000004. Its tap goes down when the PHY's receive clock stops or its link drops, and comes up again after the hold time once the link is back. The export PHY (bit 8) can be reset the same way, but the register bus goes quiet until its link is back.
 
 Status flags
 ------------
@@ -293,6 +301,7 @@ What has not been tried
 Every step of this guide is untried on a board. In particular:
 
 - No bitstream has configured a device, from the flash or otherwise.
+- ``hoga`` has run only against a Python model of the appliance and on the loopback interface (see :doc:`host`).
 - Programming through ``FLASH_DATA`` has run only against a flash model in the top-level testbench (``flash_program``), and the flash read timing through USRMCLK has not been checked against routed delays.
 - The jump record and the fallback to the golden image have never been loaded by a device. A 128 Mbit flash is assumed.
 - The PLLs, their lock and the PHYs are simulation models. The MDIO models honour ``phy_reset_n`` and the wait after it, the receive models keep their clocks and traffic through it, and their RGMII clock delay is assumed. The 20 ms reset and 100 ms wait are set from the data sheets' figures and not measured on any PHY.

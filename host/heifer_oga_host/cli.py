@@ -315,9 +315,9 @@ def command_flash_update(client, args):
 def finish_reboot(client, args, before):
     after = flash.reboot(client, wait=args.reboot_wait)
     print(f"reboot: answering again: {flash.describe(after)}")
-    for line in flash.which_image(after, before, number(args.build), number(args.golden_build)):
+    for line in flash.which_image(after, before, args.build, args.golden_build):
         print(f"reboot: {line}")
-    if args.build is not None and after["build"] != number(args.build):
+    if args.build is not None and after["build"] != args.build:
         return 7
     return 0
 
@@ -331,7 +331,7 @@ def command_reboot(client, args):
 def command_identify(client, args):
     identity = flash.identify(client)
     print(flash.describe(identity))
-    for line in flash.which_image(identity, None, number(args.build), number(args.golden_build)):
+    for line in flash.which_image(identity, None, args.build, args.golden_build):
         print(line)
     return 0
 
@@ -365,6 +365,14 @@ CLIENT_COMMANDS = {
     "band-move": command_band_move, "flash-update": command_flash_update, "reboot": command_reboot,
     "identify": command_identify,
 }
+
+
+def build_value(text):
+    """A BUILD as git prints it, eight hex digits with or without 0x."""
+    try:
+        return int(text, 16)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text!r} is not a hex BUILD such as 9ee6c1c0")
 
 
 def parser():
@@ -419,8 +427,9 @@ def parser():
             command.add_argument("image", help="flash image from make_flash_image.py, or an ecppack bitstream")
             command.add_argument("--verify-only", action="store_true", help="read back and compare only")
             command.add_argument("--no-reboot", action="store_true", help="leave the running image")
-        command.add_argument("--build", help="BUILD of the update image (its commit's first 8 hex digits)")
-        command.add_argument("--golden-build", help="BUILD of the golden image")
+        command.add_argument("--build", type=build_value,
+                             help="BUILD of the update image (its commit's first 8 hex digits)")
+        command.add_argument("--golden-build", type=build_value, help="BUILD of the golden image")
         if name != "identify":
             command.add_argument("--reboot-wait", type=float, default=60.0,
                                  help="seconds to wait for the appliance after the reboot (default 60)")

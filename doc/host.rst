@@ -60,7 +60,7 @@ The examples below ran against the appliance model (``python3 host/tests/applian
    * - ``write NAME VALUE``
      - writes one register by name or address
    * - ``reset DOMAIN...``
-     - writes ``DOMAIN_RESET`` (domains ``core``, ``stamp``, ``management``, ``export``, ``tap0`` to ``tap7``)
+     - writes ``DOMAIN_RESET`` (domains ``core``, ``stamp``, ``management``, ``export_receive``, ``tap0`` to ``tap7``)
    * - ``phy-reset PHY...``
      - writes ``PHY_CONTROL`` (PHYs ``tap0`` to ``tap7``, ``export``)
    * - ``mdio-read``, ``mdio-write``

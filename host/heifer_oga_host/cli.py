@@ -15,12 +15,8 @@ from .regmap import MapError, RegisterMap, number
 EXIT_USAGE = 2
 EXIT_REFUSED_DATA = 8
 
-DOMAINS = {"core": 0, "stamp": 1, "management": 2, "export": 3}
-DOMAINS.update({f"tap{tap}": 8 + tap for tap in range(8)})
-PHYS = {f"tap{tap}": tap for tap in range(8)}
-PHYS["export"] = 8
-SIDES = {"bid": 0, "ask": 1, "0": 0, "1": 1}
-BUSES = {"left": 0, "right": 1, "0": 0, "1": 1}
+SIDES = {"bid": 0, "ask": 1}
+BUSES = {"left": 0, "right": 1}
 
 
 def value_text(register, value):
@@ -96,16 +92,18 @@ def command_status(client, args):
     values = dict(zip(names, client.read_many(names)))
     regmap = client.map
     print(f"appliance {args.appliance}:{args.register_port}")
-    print(f"  {flash.describe({'id': values['ID'], 'version': values['VERSION'], 'build': values['BUILD']})}")
+    print(f"  {flash.describe({'id': values['ID'], 'version': values['VERSION'], 'build': values['BUILD']}, regmap)}")
     for name in ("STATUS", "CONTROL", "TIME_CONTROL", "MDIO_STATUS", "PHY_CONTROL", "FLASH_STATUS"):
         print(f"  {name:<14} 0x{values[name]:08X}")
         for field, _, text in regmap[name].decode(values[name]):
             print(f"    {field:<18} {text}")
 
-    status = values["STATUS"]
+    status_register = regmap["STATUS"]
     time_now = values["TIME_HIGH"] << 32 | values["TIME_LOW"]
     raw = values["RAW_HIGH"] << 32 | values["RAW_LOW"]
-    state = "not locked" if not status & 1 else "in holdover" if status & 2 else "locked"
+    locked = status_register.field_value(values["STATUS"], "time_locked")
+    holdover = status_register.field_value(values["STATUS"], "holdover")
+    state = "not locked" if not locked else "in holdover" if holdover else "locked"
     print(f"time base: {state}, TIME_SECONDS {values['TIME_SECONDS']}, FREQUENCY_ERROR "
           f"{records.signed(values['FREQUENCY_ERROR'], 32)}, PHASE_ERROR {records.signed(values['PHASE_ERROR'], 32)}, "
           f"FLUSH_TICKS {values['FLUSH_TICKS']}")
@@ -158,54 +156,57 @@ def command_status(client, args):
 
 # resets and MDIO
 
-def command_reset(client, args):
+def flags_value(register, names, kind):
+    bits = register.flag_bits()
     value = 0
-    for name in args.domains:
-        if name not in DOMAINS:
-            print(f"hoga: unknown domain {name}; the domains are {', '.join(DOMAINS)}")
-            return EXIT_USAGE
-        value |= 1 << DOMAINS[name]
+    for name in names:
+        if name not in bits:
+            raise MapError(f"unknown {kind} {name}; the {kind}s are {', '.join(bits)}")
+        value |= 1 << bits[name]
+    return value
+
+
+def command_reset(client, args):
+    value = flags_value(client.map["DOMAIN_RESET"], args.domains, "domain")
     client.write("DOMAIN_RESET", value)
     print(f"DOMAIN_RESET 0x{value:08X} written: {' '.join(args.domains)} held in reset for 10.24 us from 20 us on")
     return 0
 
 
 def command_phy_reset(client, args):
-    value = 0
-    for name in args.phys:
-        if name not in PHYS:
-            print(f"hoga: unknown PHY {name}; the PHYs are {', '.join(PHYS)}")
-            return EXIT_USAGE
-        value |= 1 << PHYS[name]
+    value = flags_value(client.map["PHY_CONTROL"], args.phys, "PHY")
     client.write("PHY_CONTROL", value)
     print(f"PHY_CONTROL 0x{value:08X} written: {' '.join(args.phys)} reset for 20 ms, MDIO held a further 100 ms")
     return 0
 
 
-def mdio_command(args, read):
-    return (BUSES[args.bus] << 31 | (1 << 30 if read else 0) | (args.phy & 0x1F) << 21 |
-            (args.register & 0x1F) << 16 | (0 if read else number(args.value) & 0xFFFF))
+def mdio_command(client, args, read):
+    return client.map["MDIO_COMMAND"].compose(bus=BUSES[args.bus], read=int(read), phy=args.phy,
+                                              register=args.register,
+                                              write_data=0 if read else number(args.value))
 
 
 def mdio_wait(client, limit=1.0):
+    register = client.map["MDIO_STATUS"]
     deadline = time.monotonic() + limit
     while True:
         status = client.read("MDIO_STATUS")
-        if not status >> 31:
+        if not register.field_value(status, "busy"):
             return status
         if time.monotonic() > deadline:
             raise OperationFailed(f"MDIO_STATUS still busy after {limit} s")
 
 
 def command_mdio_read(client, args):
-    client.write("MDIO_COMMAND", mdio_command(args, True), busy_wait=args.hold_wait)
+    client.write("MDIO_COMMAND", mdio_command(client, args, True), busy_wait=args.hold_wait)
     status = mdio_wait(client)
-    print(f"MDIO bus {args.bus} PHY {args.phy} register {args.register}: 0x{status & 0xFFFF:04X}")
+    data = client.map["MDIO_STATUS"].field_value(status, "read_data")
+    print(f"MDIO bus {args.bus} PHY {args.phy} register {args.register}: 0x{data:04X}")
     return 0
 
 
 def command_mdio_write(client, args):
-    client.write("MDIO_COMMAND", mdio_command(args, False), busy_wait=args.hold_wait)
+    client.write("MDIO_COMMAND", mdio_command(client, args, False), busy_wait=args.hold_wait)
     mdio_wait(client)
     print(f"MDIO bus {args.bus} PHY {args.phy} register {args.register}: 0x{number(args.value) & 0xFFFF:04X} written")
     return 0
@@ -235,9 +236,7 @@ def command_histogram(client, args):
 
 
 def command_histogram_clear(client, args):
-    mask = 0
-    for gateway in args.gateways:
-        mask |= 1 << gateway
+    mask = flags_value(client.map["HISTOGRAM_CLEAR"], [f"gateway{gateway}" for gateway in args.gateways], "gateway")
     try:
         client.write("HISTOGRAM_CLEAR", mask)
     except OperationFailed as error:
@@ -265,7 +264,7 @@ def command_band_load(client, args):
                 return EXIT_USAGE
             entries.append((int(text[0], 0), number(text[1])))
     control = client.read("CONTROL")
-    load_bit = 1 << (8 + side)
+    load_bit = client.map["CONTROL"].compose(**{f"{args.side}_band_load": 1})
     client.write("CONTROL", control | load_bit)
     print(f"band load: {args.side} side in band load mode, its book is not valid")
     for symbol, base in entries:
@@ -279,11 +278,11 @@ def command_band_load(client, args):
 def command_band_move(client, args):
     side = SIDES[args.side]
     client.write("MOVE_BASE", number(args.base))
-    client.write("MOVE_COMMAND", side << 24 | args.symbol)
+    client.write("MOVE_COMMAND", client.map["MOVE_COMMAND"].compose(side=side, symbol=args.symbol))
     print(f"band move: symbol {args.symbol} of the {args.side} side moves to base {number(args.base)}")
     if args.wait:
         deadline = time.monotonic() + 1.0
-        while client.read("STATUS") >> (6 + side) & 1:
+        while client.map["STATUS"].field_value(client.read("STATUS"), "move_busy") >> side & 1:
             if time.monotonic() > deadline:
                 print("band move: STATUS move busy still set after 1 s")
                 return 1
@@ -298,7 +297,7 @@ def command_flash_update(client, args):
     image, kind = flash.load_image(args.image, client.map.constants["golden_boundary"])
     print(f"flash: {kind} {args.image}, {len(image)} bytes to program from 0x000000")
     before = flash.identify(client)
-    print(f"flash: running now: {flash.describe(before)}")
+    print(f"flash: running now: {flash.describe(before, client.map)}")
     updater = flash.FlashUpdater(client)
     try:
         updater.update(image, verify_only=args.verify_only)
@@ -314,7 +313,7 @@ def command_flash_update(client, args):
 
 def finish_reboot(client, args, before):
     after = flash.reboot(client, wait=args.reboot_wait)
-    print(f"reboot: answering again: {flash.describe(after)}")
+    print(f"reboot: answering again: {flash.describe(after, client.map)}")
     for line in flash.which_image(after, before, args.build, args.golden_build):
         print(f"reboot: {line}")
     if args.build is not None and after["build"] != args.build:
@@ -324,13 +323,13 @@ def finish_reboot(client, args, before):
 
 def command_reboot(client, args):
     before = flash.identify(client)
-    print(f"reboot: running now: {flash.describe(before)}")
+    print(f"reboot: running now: {flash.describe(before, client.map)}")
     return finish_reboot(client, args, before)
 
 
 def command_identify(client, args):
     identity = flash.identify(client)
-    print(flash.describe(identity))
+    print(flash.describe(identity, client.map))
     for line in flash.which_image(identity, None, args.build, args.golden_build):
         print(line)
     return 0
@@ -394,9 +393,10 @@ def parser():
     command.add_argument("register")
     command.add_argument("value")
     command = commands.add_parser("reset", help="reset domains through DOMAIN_RESET")
-    command.add_argument("domains", nargs="+", metavar="DOMAIN", help=" ".join(DOMAINS))
+    command.add_argument("domains", nargs="+", metavar="DOMAIN",
+                         help="core stamp management export_receive tap0 to tap7")
     command = commands.add_parser("phy-reset", help="reset PHYs through PHY_CONTROL")
-    command.add_argument("phys", nargs="+", metavar="PHY", help=" ".join(PHYS))
+    command.add_argument("phys", nargs="+", metavar="PHY", help="tap0 to tap7, export")
     for name in ("mdio-read", "mdio-write"):
         command = commands.add_parser(name, help=f"MDIO {name[5:]} through MDIO_COMMAND")
         command.add_argument("--bus", choices=sorted(BUSES), required=True)

@@ -188,10 +188,10 @@ class RegisterClient:
         if time.monotonic() >= deadline:
             return False
         if name == "MDIO_COMMAND":
-            status_address = self.map.address("MDIO_STATUS")
+            register = self.map["MDIO_STATUS"]
             while time.monotonic() < deadline:
-                status = self.read(status_address)
-                if not status >> 30 & 3:
+                status = self.read("MDIO_STATUS")
+                if not register.field_value(status, "held") and not register.field_value(status, "busy"):
                     self.log("MDIO_COMMAND answered busy; MDIO is free now, sent again")
                     return True
                 time.sleep(0.005)

@@ -3,6 +3,7 @@ import time
 
 from .client import ClientError, NoAnswer
 from .frames import MAX_OPERATIONS, Operation, READ, WRITE
+from .regmap import RegisterMap
 
 PAGE = 256
 BLOCK = 0x10000
@@ -83,7 +84,7 @@ class FlashUpdater:
         return answered
 
     def check_refused(self, what):
-        if self.client.read(self.status_address) & 1:
+        if self.client.map["FLASH_STATUS"].field_value(self.client.read(self.status_address), "refused"):
             raise FlashError(f"{what}: the flash programmer refused the command (FLASH_STATUS bit 0)")
 
     # flash commands
@@ -171,11 +172,13 @@ def identify(client):
     return {"id": identity, "version": version, "build": build}
 
 
-def describe(identity):
+def describe(identity, register_map=None):
+    register_map = register_map or RegisterMap()
     version = identity["version"]
-    dirty = ", built from a checkout that differed from its commit" if version >> 31 else ""
+    fields = {name: number for name, number, _ in register_map["VERSION"].decode(version)}
+    dirty = ", built from a checkout that differed from its commit" if fields["dirty"] else ""
     return (f"ID 0x{identity['id']:08X} ({identity['id'] & 0xFFFF} sessions), VERSION 0x{version:08X} "
-            f"({version >> 16 & 0x7FFF}.{version & 0xFFFF}{dirty}), BUILD 0x{identity['build']:08X}")
+            f"({fields['major']}.{fields['minor']}{dirty}), BUILD 0x{identity['build']:08X}")
 
 
 def reboot(client, wait=60.0, log=print, settle=0.5):
@@ -197,7 +200,7 @@ def which_image(after, before=None, update_build=None, golden_build=None):
     """What the registers tell of the image that runs."""
     build = after["build"]
     lines = []
-    if after["version"] >> 31:
+    if after["version"] >> 31:  # VERSION dirty bit
         lines.append("VERSION bit 31 is set, so BUILD alone does not name the source of this image")
     if update_build is not None and build == update_build:
         lines.insert(0, "the update image runs (BUILD matches the update's commit)")

@@ -66,6 +66,40 @@ class Register:
     def label(self, indices=()):
         return self.name + "".join(f"[{value}]" for value in indices)
 
+    def field(self, name, direction="read"):
+        for field in self.fields:
+            if field["name"] == name and field.get("on", direction) == direction:
+                return field
+        raise MapError(f"{self.name} has no {direction} field {name}")
+
+    def field_value(self, value, name, direction="read"):
+        high, low = bit_range(self.field(name, direction)["bits"])
+        return (value >> low) & ((1 << (high - low + 1)) - 1)
+
+    def flag_bits(self, direction="write"):
+        """Every single bit that a name sets: one-bit fields and the flags of wider ones."""
+        bits = {}
+        for field in self.fields:
+            if field.get("on", direction) != direction:
+                continue
+            high, low = bit_range(field["bits"])
+            if "flags" in field:
+                for offset, flag in enumerate(field["flags"]):
+                    bits[flag] = low + offset
+            elif high == low:
+                bits[field["name"]] = low
+        return bits
+
+    def compose(self, direction="write", **values):
+        """A register value from field values by name."""
+        word = 0
+        for name, value in values.items():
+            high, low = bit_range(self.field(name, direction)["bits"])
+            if not 0 <= value < 1 << (high - low + 1):
+                raise MapError(f"{self.name} field {name}: {value} does not fit bits {high}:{low}")
+            word |= value << low
+        return word
+
     def decode(self, value, direction="read"):
         """Fields of a value as (name, number, text) tuples."""
         decoded = []

@@ -10,14 +10,22 @@ from capture_run import CaptureProcess  # noqa: E402
 from replay import FULL_RATE, replay  # noqa: E402
 
 
-def run(label, receive_buffer, seconds, rate, expect_drops):
+def run(label, receive_buffer, seconds, rate, expect_drops, queued=False):
     count = int(rate * seconds)
     skipped = count // 2
     with tempfile.TemporaryDirectory() as directory:
         capture = CaptureProcess(os.path.join(directory, "full.cap"), receive_buffer, idle=2.0, limit=seconds + 60)
         print(f"capture_full_rate: {label}: {capture.listening}")
-        sent, elapsed = replay(capture.port, count, rate=rate, skip={skipped},
-                               log=lambda line: print(f"capture_full_rate: {label}: {line}"))
+
+        # a queued run stops the capture while the replay fills its buffer, to measure how fast it reads
+        if queued:
+            capture.pause()
+        try:
+            sent, elapsed = replay(capture.port, count, rate=0 if queued else rate, skip={skipped},
+                                   log=lambda line: print(f"capture_full_rate: {label}: {line}"))
+        finally:
+            if queued:
+                capture.resume()
         figures = capture.finish()
     for line in capture.output.splitlines()[1:]:
         print(f"capture_full_rate: {label}: {line}")
@@ -43,7 +51,8 @@ def main():
     parser.add_argument("--rate", type=float, default=FULL_RATE)
     args = parser.parse_args()
     results = [run("small buffer", 65536, args.seconds, args.rate, expect_drops=True),
-               run("large buffer", 64 << 20, args.seconds, args.rate, expect_drops=False)]
+               run("large buffer", 64 << 20, args.seconds, args.rate, expect_drops=False),
+               run("queued", 64 << 20, 50000 / args.rate, args.rate, expect_drops=False, queued=True)]
     passed = sum(1 for result in results if result[0])
     print(f"capture_full_rate: {passed} passed, {len(results) - passed} failed")
     return 0 if passed == len(results) else 1

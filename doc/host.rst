@@ -281,7 +281,7 @@ At the full rate the export port carries about 67,600 full batches a second (5.9
    sudo sysctl -w net.core.rmem_max=134217728
    hoga capture run.cap --port 20295 --duration 60
 
-It stops after ``--count`` datagrams, ``--duration`` seconds, ``--idle`` seconds without a datagram, or on Ctrl-C. It checks the batch sequence as it goes, reading only the magic and sequence of each datagram, and it reads the kernel's count of datagrams that this host dropped on a full receive buffer, the ``SO_RXQ_OVFL`` counter carried with every datagram and the socket's line of ``/proc/net/udp`` at the end. It reports the two apart::
+It stops after ``--count`` datagrams, ``--duration`` seconds, ``--idle`` seconds without a datagram, or on Ctrl-C. It checks the batch sequence as it goes, reading only the magic and sequence of each datagram, and it reads the kernel's count of datagrams that this host dropped on a full receive buffer, the ``SO_RXQ_OVFL`` counter carried with every datagram and the socket's line of ``/proc/net/udp`` at the end. It reports the two apart, here in the large-buffer run of ``make host-capture-test`` at commit 6d2d158::
 
    capture: listening on 127.0.0.1:52583, receive buffer asked 67108864 bytes, kernel granted 134217728 (forced past net.core.rmem_max, the kernel counts its bookkeeping in it)
    capture: 135199 datagrams, 192523376 bytes written to full.cap; 2.000 s from the first to the last datagram's kernel time stamp, 67601 datagrams/s arrived, read in 2.000 s, 67614 datagrams/s
@@ -418,7 +418,41 @@ Testing
    * - ``test_capture``
      - ``hoga capture`` on the loopback interface at 2,000 batches a second with a 16 KB receive buffer. The capture is stopped for a burst of 300 batches, and the replay leaves one batch out. The host drops and the missing batch are reported apart, and the decoder agrees
 
-``make host-capture-test`` runs ``host/tests/capture_full_rate.py``, outside ``make test``, in about 9 s. Its replay (``host/tests/replay.py``) sends full batches of 88 records to the loopback interface at 67,600 a second for 2 s, leaving one out, first to a capture with a 64 KB receive buffer, which must drop, then to one with 64 MB. Both must report the host drops and the one missing batch apart. At commit 6d2d158 with a load average of 17 on 15 cores the replay reached 67,600 batches a second (5.95 M records) in both runs. The small buffer (128 KB granted) dropped 82,313 of 135,199 batches, and the large one (128 MB granted) none, with the capture reading 67,614 datagrams a second. The small buffer's drops vary with the machine's load (18,609 in an earlier run). In a 10 s run at the same rate the capture read 64,803 datagrams a second, 4% below the arrival rate, and ended 0.43 s after the last datagram without a drop, so on a loaded machine the receive buffer carries the difference and a long capture needs a core of its own.
+``make host-capture-test`` runs ``host/tests/capture_full_rate.py``, outside ``make test``, in about 10 s. Its replay (``host/tests/replay.py``) sends full batches of 88 records to the loopback interface at 67,600 a second for 2 s, leaving one out, first to a capture with a 64 KB receive buffer, which must drop, then to one with 64 MB. A third run queues 50,000 batches while the capture is stopped and measures how fast it reads them. Every run must report the host drops and the one missing batch apart.
+
+.. list-table:: ``make host-capture-test`` at commit 70d7aa2, load average 17 on 15 cores
+   :header-rows: 1
+
+   * - Run
+     - Replay
+     - Granted
+     - Captured
+     - Host drops
+     - Missing
+     - Capture read rate
+   * - small buffer
+     - 67,050 batches/s
+     - 128 KB
+     - 67,313
+     - 67,886
+     - 67,887
+     - 33,513 datagrams/s
+   * - large buffer
+     - 67,600 batches/s
+     - 128 MB
+     - 135,199
+     - 0
+     - 1
+     - 65,032 datagrams/s, 0.08 s behind the last arrival
+   * - queued
+     - 112,671 batches/s
+     - 128 MB
+     - 49,999
+     - 0
+     - 1
+     - 91,278 datagrams/s
+
+The replay fell 1% short of the full rate in the first run and met it in the second. The small buffer's drops depend on the machine's load (18,609 and 82,313 in two runs at 6d2d158). The capture's own limit on this loaded machine is about 91,000 datagrams a second, 35% above the full rate, and in a 10 s run at the full rate at 6d2d158 it read 64,803 a second on average and ended 0.43 s after the last datagram without a drop. The receive buffer therefore carries the difference when other work takes the processor, and a long capture needs a core of its own.
 
 What has not been tried
 -----------------------

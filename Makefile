@@ -16,7 +16,7 @@ export TMPDIR := /tmp
 
 NEXTPNR_DEVICE := --85k --package CABGA554 --speed 7
 
-TEST_STAGES := lint pins test-pins test-flow unit coverage four-state bram-halves synth pack faults
+TEST_STAGES := lint pins test-pins test-flow host-test unit coverage four-state bram-halves synth pack faults
 
 .PHONY: pnr-560 long help test test-stages test-flow lint pins pinout test-pins unit tb coverage coverage-doc four-state bram-halves gate synth pack pnr seeds bit model results clean
 

@@ -7,7 +7,7 @@ mkdir -p "$log_dir"
 rm -f "$log_dir"/*.log "$log_dir"/*.status
 
 # quick checks one after another, then the long stages side by side
-quick=(lint pins test-pins test-flow)
+quick=(lint pins test-pins test-flow host-test)
 lanes=("unit" "coverage" "four-state" "bram-halves" "synth pack" "faults")
 listed=("${quick[@]}" unit coverage four-state bram-halves synth pack faults)
 if [ $# -gt 0 ] && [ "$*" != "${listed[*]}" ]; then

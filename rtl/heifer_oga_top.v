@@ -119,7 +119,7 @@ module heifer_oga_top #(
     wire [47:0]  stamp_time_now;
     wire [1:0]   stamp_time_status;
     wire         pub_toggle;
-    wire [286:0] pub_word;
+    wire [334:0] pub_word;
     wire         pub_ack;
     wire         time_sreg_hit;
     wire         time_sreg_done;
@@ -163,6 +163,7 @@ module heifer_oga_top #(
     wire [7:0]  time_evt_code;
     wire [3:0]  time_evt_unit;
     wire [63:0] time_evt_arg;
+    wire [47:0] time_evt_raw;
 
     time_convert time_conv (
         .core_clk(core_clk),
@@ -179,7 +180,8 @@ module heifer_oga_top #(
         .evt_valid(time_evt_valid),
         .evt_code(time_evt_code),
         .evt_unit(time_evt_unit),
-        .evt_arg(time_evt_arg)
+        .evt_arg(time_evt_arg),
+        .evt_raw(time_evt_raw)
     );
 
     // tap receivers

@@ -9,7 +9,7 @@ module time_convert (
 
   input      [47:0]  raw_gray,
   input              pub_toggle,
-  input      [286:0] pub_word,
+  input      [334:0] pub_word,
   output reg         pub_ack,
 
   output reg [47:0]  raw_now,
@@ -21,7 +21,8 @@ module time_convert (
   output reg         evt_valid,
   output reg [7:0]   evt_code,
   output     [3:0]   evt_unit,
-  output reg [63:0]  evt_arg
+  output reg [63:0]  evt_arg,
+  output reg [47:0]  evt_raw
 );
   // copy R into the core
   wire [47:0] raw_sync;
@@ -49,6 +50,7 @@ module time_convert (
   reg [47:0]   lock_step;
   reg          holdover;
   reg [1:0]    hold_cause;
+  reg [47:0]   hold_raw;
 
   // The word has been stable for at least one core cycle when the toggle
   // comes out of its synchronizer, and it stays until the acknowledge returns.
@@ -64,9 +66,10 @@ module time_convert (
       lock_step    <= 48'd0;
       holdover     <= 1'b0;
       hold_cause   <= 2'd0;
+      hold_raw     <= 48'd0;
     end else if (toggle_sync != pub_ack) begin
       pub_ack <= toggle_sync;
-      if (pub_word[286]) begin
+      if (pub_word[334]) begin
         have_word    <= 1'b1;
         upcoming     <= pub_word[35:0];
         offset_ahead <= pub_word[83:36];
@@ -76,6 +79,7 @@ module time_convert (
         lock_step    <= pub_word[282:235];
         holdover     <= pub_word[283];
         hold_cause   <= pub_word[285:284];
+        hold_raw     <= pub_word[333:286];
       end
     end
 
@@ -184,6 +188,7 @@ module time_convert (
       evt_valid         <= 1'b0;
       evt_code          <= 8'd0;
       evt_arg           <= 64'd0;
+      evt_raw           <= 48'd0;
     end else begin
       evt_valid <= 1'b0;
       evt_code  <= 8'd0;
@@ -204,12 +209,14 @@ module time_convert (
             evt_valid       <= 1'b1;
             evt_code        <= `E_TIME_LOCKED;
             evt_arg         <= {{16{lock_step[47]}}, lock_step};
+            evt_raw         <= lock_raw;
           end
         end else if (holdover != reported_holdover) begin
           reported_holdover <= holdover;
           evt_valid         <= 1'b1;
           evt_code          <= holdover ? `E_HOLDOVER_ENTER : `E_HOLDOVER_EXIT;
           evt_arg           <= holdover ? {62'd0, hold_cause} : 64'd0;
+          evt_raw           <= hold_raw;
         end
       end
     end

@@ -20,7 +20,7 @@ module timebase #(
   output     [1:0]   time_status,
 
   output reg         pub_toggle,
-  output reg [286:0] pub_word,
+  output reg [334:0] pub_word,
   input              pub_ack,
 
   input              sreg_valid,
@@ -386,6 +386,25 @@ module timebase #(
 
   assign time_status = !locked ? `TS_UNLOCKED : hold ? `TS_HOLDOVER : `TS_LOCKED;
 
+  // Latch R of the first cycle that shows a new holdover status, so that
+  // the core can stamp the event with it. The status is published from the
+  // latch's own register, a cycle late, so that the word never pairs a new
+  // status with the old count. Only the device reset clears these, because
+  // a stamp-domain reset enters holdover by its own assertion.
+  wire       holdover_now = locked && hold;
+  reg        holdover_seen;
+  reg [47:0] holdover_raw;
+
+  always @(posedge stamp_clk or posedge device_rst)
+    if (device_rst) begin
+      holdover_seen <= 1'b0;
+      holdover_raw  <= 48'd0;
+    end else begin
+      holdover_seen <= holdover_now;
+      if (holdover_now != holdover_seen)
+        holdover_raw <= raw_count;
+    end
+
   // decide the step of the next boundary ahead of it
   reg  signed [31:0] step_sum;
   reg  signed [31:0] step_keep;
@@ -547,10 +566,10 @@ module timebase #(
   always @(posedge stamp_clk or posedge loop_rst)
     if (loop_rst) begin
       pub_toggle <= 1'b0;
-      pub_word   <= 287'd0;
+      pub_word   <= 335'd0;
     end else if (ack_sync == pub_toggle) begin
       pub_toggle <= ~pub_toggle;
-      pub_word   <= {1'b1, hold_cause, locked && hold, lock_step, lock_raw, lock_known,
+      pub_word   <= {1'b1, holdover_raw, hold_cause, holdover_seen, lock_step, lock_raw, lock_known,
                      prefix, offset_ahead, upcoming};
     end
 

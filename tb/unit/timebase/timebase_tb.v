@@ -52,7 +52,7 @@ module timebase_tb;
   wire [47:0]  time_now;
   wire [1:0]   time_status;
   wire         pub_toggle;
-  wire [286:0] pub_word;
+  wire [334:0] pub_word;
   wire         pub_ack;
 
   timebase #(.PPS_CYCLES(PPS_CYCLES), .REF_EDGES(REF_EDGES)) dut (
@@ -72,13 +72,14 @@ module timebase_tb;
   wire [7:0]  evt_code;
   wire [3:0]  evt_unit;
   wire [63:0] evt_arg;
+  wire [47:0] evt_raw;
 
   time_convert convert (
     .core_clk(core_clk), .core_rst(core_rst), .device_rst(device_rst),
     .raw_gray(raw_gray), .pub_toggle(pub_toggle), .pub_word(pub_word), .pub_ack(pub_ack),
     .raw_now(raw_now),
     .conv_raw(conv_raw), .conv_time(conv_time), .conv_status(conv_status),
-    .evt_valid(evt_valid), .evt_code(evt_code), .evt_unit(evt_unit), .evt_arg(evt_arg)
+    .evt_valid(evt_valid), .evt_code(evt_code), .evt_unit(evt_unit), .evt_arg(evt_arg), .evt_raw(evt_raw)
   );
 
   // results
@@ -279,10 +280,44 @@ module timebase_tb;
     end
   end
 
+  // R of the first stamp cycle that shows each change of the holdover
+  // status, and the time base's latch of it one cycle later. The status is
+  // sampled mid-cycle, so that a reset asserted just after an edge shows in
+  // the cycle that it starts.
+  reg         holdover_last = 1'b0;
+  reg         holdover_changed = 1'b0;
+  reg  [47:0] enter_raw = 48'd0;
+  reg  [47:0] exit_raw = 48'd0;
+  reg  [47:0] change_raw = 48'd0;
+  integer     holdover_changes = 0;
+  integer     latch_errors = 0;
+
+  always @(negedge stamp_clk) begin
+    if (holdover_changed) begin
+      if (dut.holdover_raw !== change_raw)
+        latch_errors = latch_errors + 1;
+    end
+    holdover_changed = 1'b0;
+    if (!device_rst && (time_status == `TS_HOLDOVER) != holdover_last) begin
+      holdover_last    = time_status == `TS_HOLDOVER;
+      holdover_changed = 1'b1;
+      change_raw       = dut.raw_count;
+      holdover_changes = holdover_changes + 1;
+      if (holdover_last)
+        enter_raw = dut.raw_count;
+      else
+        exit_raw = dut.raw_count;
+    end
+    if (device_rst)
+      holdover_last = 1'b0;
+  end
+
   // record the events
   localparam integer EVENTS = 64;
   reg  [7:0]  event_code [0:EVENTS-1];
   reg  [63:0] event_arg  [0:EVENTS-1];
+  reg  [47:0] event_raw  [0:EVENTS-1];
+  reg  [47:0] event_expected [0:EVENTS-1];
   realtime    event_time [0:EVENTS-1];
   integer     event_count = 0;
   integer     event_unit_errors = 0;
@@ -293,11 +328,14 @@ module timebase_tb;
       if (event_count < EVENTS) begin
         event_code[event_count] = evt_code;
         event_arg[event_count]  = evt_arg;
+        event_raw[event_count]  = evt_raw;
         event_time[event_count] = $realtime;
+        event_expected[event_count] = evt_code == `E_HOLDOVER_ENTER ? enter_raw :
+                                      evt_code == `E_HOLDOVER_EXIT ? exit_raw : lock_raw_seen;
       end
       if (evt_unit != 4'd0)
         event_unit_errors = event_unit_errors + 1;
-      $display("      event 0x%02h argument 0x%0h at %0t ps", evt_code, evt_arg, $time);
+      $display("      event 0x%02h argument 0x%0h raw %0d at %0t ps", evt_code, evt_arg, evt_raw, $time);
       event_count = event_count + 1;
     end
   end
@@ -477,6 +515,7 @@ module timebase_tb;
   endtask
 
   integer    entry;
+  integer    holdover_raw_errors;
   integer    events_before;
   integer    steps_before;
   integer    step_sum_before;
@@ -553,6 +592,8 @@ module timebase_tb;
     check(found_event >= 0 && event_arg[found_event] == {{16{lock_offset_seen[47]}}, lock_offset_seen},
           "TIME_LOCKED event carries the step");
     check(event_count == events_before + 1, "lock gives exactly one event");
+    check(found_event >= 0 && event_raw[found_event] == lock_raw_seen,
+          "TIME_LOCKED event carries the raw count at which the step takes effect");
     register_access(1'b1, 24'h000024, 99);
     check(read_error == 2'd2, "TIME_SECONDS write after lock is refused as busy");
     register_access(1'b0, 24'h000024, 0);
@@ -608,6 +649,8 @@ module timebase_tb;
     // stamp-domain reset leaves R and T running
     $display("timebase: stamp-domain reset");
     wait_seconds(0.3);
+    @(posedge stamp_clk);
+    #1;
     raw_before    = dut.raw_count;
     offset_before = time_now - dut.raw_count;
     events_before = event_count;
@@ -633,6 +676,8 @@ module timebase_tb;
     find_event(`E_HOLDOVER_ENTER, reset_mark);
     check(found_event >= 0 && event_arg[found_event] == 64'd0 && event_time[found_event] < mark,
           "HOLDOVER_ENTER with argument 0 after a stamp-domain reset");
+    check(found_event >= 0 && event_raw[found_event] == raw_before,
+          "HOLDOVER_ENTER of a stamp-domain reset carries R of its first cycle");
 
     // missing 10 MHz
     $display("timebase: 10 MHz missing");
@@ -646,6 +691,7 @@ module timebase_tb;
     ref_on = 1'b1;
     #(300000);
     check(time_status == `TS_LOCKED, "10 MHz gap of 0.75 us is tolerated");
+    raw_before = dut.raw_count;
     ref_on = 1'b0;
     #(1250000);
     check(time_status == `TS_HOLDOVER, "10 MHz missing for 1.25 us enters holdover");
@@ -653,6 +699,9 @@ module timebase_tb;
     ref_on = 1'b1;
     find_event(`E_HOLDOVER_ENTER, mark);
     check(found_event >= 0 && event_arg[found_event] == 64'd1, "HOLDOVER_ENTER shows the 10 MHz missing");
+    check(found_event >= 0 && event_raw[found_event] == event_expected[found_event] &&
+          event_raw[found_event] - raw_before >= 48'd110 && event_raw[found_event] - raw_before <= 48'd140,
+          "HOLDOVER_ENTER on a 10 MHz loss carries R of the status change");
     wait_seconds(0.9);
     check(time_status == `TS_HOLDOVER, "holdover lasts while the references are not back for a second");
     check(holdover_seen > 100 && status_errors == 0, "stamps in holdover convert as HOLDOVER");
@@ -660,6 +709,8 @@ module timebase_tb;
     check(time_status == `TS_LOCKED, "holdover ends after a full PPS second with both references");
     find_event(`E_HOLDOVER_EXIT, mark);
     check(found_event >= 0, "HOLDOVER_EXIT after the 10 MHz returns");
+    check(found_event >= 0 && event_raw[found_event] == event_expected[found_event],
+          "HOLDOVER_EXIT carries R at the status change");
     check(step_sum - step_sum_before <= -FREQ_EXPECT && step_count > steps_before,
           "offset keeps stepping at the held rate in holdover");
 
@@ -696,8 +747,11 @@ module timebase_tb;
     check(read_error == 2'd0, "TIME_CONTROL written");
     #(100000);
     check(time_status == `TS_HOLDOVER, "TIME_CONTROL bit 1 forces holdover");
+    #(100000);
     find_event(`E_HOLDOVER_ENTER, mark);
     check(found_event >= 0 && event_arg[found_event] == 64'd0, "forced holdover names no missing reference");
+    check(found_event >= 0 && event_raw[found_event] == event_expected[found_event],
+          "forced HOLDOVER_ENTER carries R at the status change");
     wait_seconds(1.5);
     check(time_status == `TS_HOLDOVER, "forced holdover lasts");
     register_access(1'b1, 24'h000027, 1);
@@ -711,6 +765,7 @@ module timebase_tb;
     check(read_error == 2'd0, "TIME_CONTROL written with the discipline disabled");
     #(100000);
     check(time_status == `TS_HOLDOVER, "disabling the discipline after lock enters holdover");
+    #(100000);
     find_event(`E_HOLDOVER_ENTER, mark);
     check(found_event >= 0 && event_arg[found_event] == 64'd0, "HOLDOVER_ENTER when the discipline is disabled");
     // a step decided before the write still lands at the next boundary
@@ -747,6 +802,13 @@ module timebase_tb;
     check(conversions > 100000 && conversion_errors == 0, "conversion exact across steps, lock and resets");
     check(status_errors == 0, "conversion status follows the time status");
     check(event_unit_errors == 0, "time events name unit 0");
+    check(holdover_changes >= 8 && latch_errors == 0,
+          "time base latches R of the first cycle of every holdover status change");
+    holdover_raw_errors = 0;
+    for (entry = 0; entry < event_count && entry < EVENTS; entry = entry + 1)
+      if (event_raw[entry] !== event_expected[entry])
+        holdover_raw_errors = holdover_raw_errors + 1;
+    check(event_count > 6 && holdover_raw_errors == 0, "every time event carries the raw count of its status change");
     check(prepared_steps > 100 && prepared_errors == 0, "prepared offsets match the offset at every step");
 
     // a TIME_SECONDS write near the first-lock PPS, each case from a device reset

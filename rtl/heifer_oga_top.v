@@ -156,7 +156,10 @@ module heifer_oga_top #(
     );
 
     wire [47:0] raw_now;
+    wire [47:0] event_raw;
+    wire        conv_ready;
     wire [47:0] conv_raw;
+    wire        conv_event;
     wire [47:0] conv_time;
     wire [1:0]  conv_status;
     wire        time_evt_valid;
@@ -174,7 +177,10 @@ module heifer_oga_top #(
         .pub_word(pub_word),
         .pub_ack(pub_ack),
         .raw_now(raw_now),
+        .event_raw(event_raw),
+        .conv_ready(conv_ready),
         .conv_raw(conv_raw),
+        .conv_event(conv_event),
         .conv_time(conv_time),
         .conv_status(conv_status),
         .evt_valid(time_evt_valid),
@@ -658,7 +664,8 @@ module heifer_oga_top #(
         .q(stamp_in_reset)
     );
 
-    record_stage #(.EVENT_SOURCES(4), .TAPS(TAPS)) records (
+    // The time conversion brings the raw count of its own events.
+    record_stage #(.EVENT_SOURCES(4), .TAPS(TAPS), .OWN_RAW(4'b0010)) records (
         .core_clk(core_clk),
         .core_rst(core_rst),
         .device_rst(device_rst_core),
@@ -681,13 +688,17 @@ module heifer_oga_top #(
         .bk_quantity(bk_quantity),
         .bk_pos_status(bk_pos_status),
         .conv_raw(conv_raw),
+        .conv_event(conv_event),
         .conv_time(conv_time),
         .conv_status(conv_status),
+        .conv_ready(conv_ready),
         .raw_now(raw_now),
+        .event_raw(event_raw),
         .evt_valid({ask_evt_valid, bid_evt_valid, time_evt_valid, live_evt_valid}),
         .evt_code({ask_evt_code, bid_evt_code, time_evt_code, live_evt_code}),
         .evt_unit({ask_evt_unit, bid_evt_unit, time_evt_unit, live_evt_unit}),
         .evt_arg({ask_evt_arg, bid_evt_arg, time_evt_arg, live_evt_arg}),
+        .evt_raw({96'd0, time_evt_raw, 48'd0}),
         .rec_write(rec_write),
         .rec_data(rec_data),
         .rec_full(rec_full),

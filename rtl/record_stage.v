@@ -4,8 +4,9 @@
 // The core reset is also sampled as data, to count the messages it cuts off.
 /* verilator lint_off SYNCASYNCNET */
 module record_stage #(
-  parameter integer EVENT_SOURCES = 3,
-  parameter integer TAPS          = 8
+  parameter integer                   EVENT_SOURCES = 3,
+  parameter integer                   TAPS          = 8,
+  parameter [EVENT_SOURCES-1:0]       OWN_RAW       = {EVENT_SOURCES{1'b0}}
 ) (
   input                          core_clk,
   input                          core_rst,
@@ -34,17 +35,21 @@ module record_stage #(
   input  [31:0]                  bk_quantity,
   input  [2:0]                   bk_pos_status,
 
-  // time conversion, two cycles
+  // time conversion, three cycles
   output [47:0]                  conv_raw,
+  output                         conv_event,
   input  [47:0]                  conv_time,
   input  [1:0]                   conv_status,
+  input                          conv_ready,
   input  [47:0]                  raw_now,
+  input  [47:0]                  event_raw,
 
-  // events
+  // events, with the raw count of each source that brings its own
   input  [EVENT_SOURCES-1:0]     evt_valid,
   input  [EVENT_SOURCES*8-1:0]   evt_code,
   input  [EVENT_SOURCES*4-1:0]   evt_unit,
   input  [EVENT_SOURCES*64-1:0]  evt_arg,
+  input  [EVENT_SOURCES*48-1:0]  evt_raw,
 
   // record FIFO write side
   output                         rec_write,
@@ -65,7 +70,13 @@ module record_stage #(
   output reg [31:0]              creg_rdata,
   output reg [1:0]               creg_error
 );
-  localparam integer EVENT_W = 76;
+  // An event keeps the low STAMP_W bits of its raw count, which are
+  // extended against the event copy of R when it is converted (see the
+  // event's age in doc/core.rst).
+  localparam integer STAMP_W = 16;
+  localparam integer EVENT_W = 76 + STAMP_W;
+
+  wire [EVENT_SOURCES*48-1:0] raise_raw;
 
   wire slot_end = slot_phase == 3'd5;
 
@@ -126,26 +137,34 @@ module record_stage #(
   // extended, and no record carries the price or the upper symbol bits.
   /* verilator lint_off UNUSEDSIGNAL */
   wire unused_inputs = ^{ses_book_side, ses_tap[2], ses_msg[`MSG_STAMP], ses_msg[`MSG_PRICE],
-                         symbol_field[15:10], creg_wdata, mrg_tap[1:0]};
+                         symbol_field[15:10], creg_wdata, mrg_tap[1:0], evt_raw, raise_raw};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Ask for the message time in k = 0 and for the current time in k = 2.
-  // The conversion takes three cycles, so the current time arrives in k = 5,
-  // when the record is chosen, and an event is eligible only if it was
-  // queued before the time was taken.
-  reg [47:0] conv_request;
-  reg        event_ready;
+  // Ask for the message time in k = 0, the time of the event at the head
+  // of the queue in k = 1 and the current time in k = 2. The conversion
+  // takes three cycles, so the results arrive in k = 3, 4 and 5.
+  reg  [47:0] conv_request;
+  reg         conv_request_event;
+  reg         event_ready;
+  wire [47:0] head_raw;
 
   always @(posedge core_clk)
     if (slot_end)
       conv_request <= ses_stamp;
+    else if (slot_phase == 3'd0)
+      conv_request <= head_raw;
     else if (slot_phase == 3'd1)
       conv_request <= raw_now;
 
-  assign conv_raw = conv_request;
+  always @(posedge core_clk)
+    conv_request_event <= slot_phase == 3'd0;
+
+  assign conv_raw   = conv_request;
+  assign conv_event = conv_request_event;
 
   reg  [26:0] msg_time;
   reg  [1:0]  msg_status;
+  reg  [47:0] event_time;
   wire [47:0] now_time   = conv_time;
   wire [1:0]  now_status = conv_status;
 
@@ -154,6 +173,18 @@ module record_stage #(
       msg_time   <= conv_time[26:0];
       msg_status <= conv_status;
     end
+
+  always @(posedge core_clk)
+    if (slot_phase == 3'd4)
+      event_time <= conv_time;
+
+  // raw count of each source's event in the cycle of its raise
+  genvar source_raw;
+  generate
+    for (source_raw = 0; source_raw < EVENT_SOURCES; source_raw = source_raw + 1) begin : raises
+      assign raise_raw[source_raw*48 +: 48] = OWN_RAW[source_raw] ? evt_raw[source_raw*48 +: 48] : event_raw;
+    end
+  endgenerate
 
   // queue the events
   reg [EVENT_SOURCES-1:0]       hold_valid;
@@ -233,7 +264,7 @@ module record_stage #(
     for (source_store = 0; source_store < EVENT_SOURCES; source_store = source_store + 1)
       if (capture[source_store])
         hold_event[source_store] <= {evt_code[source_store*8 +: 8], evt_unit[source_store*4 +: 4],
-                                     evt_arg[source_store*64 +: 64]};
+                                     raise_raw[source_store*48 +: STAMP_W], evt_arg[source_store*64 +: 64]};
 
   always @(posedge core_clk)
     if (push)
@@ -257,13 +288,21 @@ module record_stage #(
 
   wire [EVENT_W-1:0] event_head = event_queue[queue_read];
 
+  // Extend the head's stamp against the event copy of R, which is never
+  // behind it. The head changes only at the end of a slot, so it is valid
+  // for the request in k = 0 when the queue holds an event in k = 0. After
+  // a core reset no event is taken before the first status word.
+  wire [STAMP_W-1:0] head_stamp = event_head[63+STAMP_W:64];
+  wire               head_wrap  = head_stamp > event_raw[STAMP_W-1:0];
+  wire [47-STAMP_W:0] head_upper = event_raw[47:STAMP_W] - {{(47-STAMP_W){1'b0}}, head_wrap};
+
+  assign head_raw = {head_upper, head_stamp};
+
   always @(posedge core_clk or posedge core_rst)
     if (core_rst)
       event_ready <= 1'b0;
-    else if (slot_phase == 3'd1)
-      event_ready <= queue_count != 7'd0;
     else if (slot_start)
-      event_ready <= 1'b0;
+      event_ready <= queue_count != 7'd0 && conv_ready;
 
   // count losses and folded exceptions
   reg [31:0] lost_orders;
@@ -376,7 +415,7 @@ module record_stage #(
   };
 
   wire [127:0] event_record = {
-    `R_EVENT, event_head[75:68], event_head[67:64], now_time, event_head[63:0]
+    `R_EVENT, event_head[EVENT_W-1:EVENT_W-8], event_head[EVENT_W-9:EVENT_W-12], event_time, event_head[63:0]
   };
 
   wire [127:0] loss_record = {

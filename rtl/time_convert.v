@@ -13,8 +13,11 @@ module time_convert (
   output reg         pub_ack,
 
   output reg [47:0]  raw_now,
+  output reg [47:0]  event_raw,
+  output             conv_ready,
 
   input      [47:0]  conv_raw,
+  input              conv_event,
   output reg [47:0]  conv_time,
   output reg [1:0]   conv_status,
 
@@ -24,11 +27,12 @@ module time_convert (
   output reg [63:0]  evt_arg,
   output reg [47:0]  evt_raw
 );
-  // copy R into the core
+  // Copy R into the core. The synchronizer and the event copy run through a
+  // core reset, so that an event raised during the reset takes a valid count.
   wire [47:0] raw_sync;
   wire [47:0] raw_binary;
 
-  cdc_sync #(.WIDTH(48)) raw_crossing (.clk(core_clk), .rst(core_rst), .d(raw_gray), .q(raw_sync));
+  cdc_sync #(.WIDTH(48)) raw_crossing (.clk(core_clk), .rst(device_rst), .d(raw_gray), .q(raw_sync));
   gray2bin #(.WIDTH(48)) raw_decode (.gray(raw_sync), .binary(raw_binary));
 
   always @(posedge core_clk or posedge core_rst)
@@ -36,6 +40,12 @@ module time_convert (
       raw_now <= 48'd0;
     else
       raw_now <= raw_binary;
+
+  always @(posedge core_clk or posedge device_rst)
+    if (device_rst)
+      event_raw <= 48'd0;
+    else
+      event_raw <= raw_binary;
 
   // take each published word, keep the last valid one
   wire toggle_sync;
@@ -83,26 +93,34 @@ module time_convert (
       end
     end
 
+  assign conv_ready = have_word;
+
   // Tell stamps from before first lock while the lock is recent. Once it is
-  // more than 2^25 ticks away every stamp in flight is later.
+  // more than 2^25 ticks away every stamp in flight is later. An event is
+  // converted with the step once the event copy of R has reached the lock.
   reg lock_far;
   reg lock_seen;
   reg lock_old;
+  reg lock_effect;
 
   always @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      lock_far  <= 1'b0;
-      lock_seen <= 1'b0;
-      lock_old  <= 1'b0;
+      lock_far    <= 1'b0;
+      lock_seen   <= 1'b0;
+      lock_old    <= 1'b0;
+      lock_effect <= 1'b0;
     end else begin
-      lock_far  <= raw_now - lock_raw >= 48'h0000_0200_0000 &&
-                   raw_now - lock_raw <= 48'hffff_fe00_0000;
-      lock_seen <= locked;
-      lock_old  <= locked && lock_seen && (lock_old || lock_far);
+      lock_far    <= raw_now - lock_raw >= 48'h0000_0200_0000 &&
+                     raw_now - lock_raw <= 48'hffff_fe00_0000;
+      lock_seen   <= locked;
+      lock_old    <= locked && lock_seen && (lock_old || lock_far);
+      lock_effect <= locked && (lock_old || $signed(event_raw - lock_raw) >= 0);
     end
 
   // Find the boundaries after the stamp. The second step reads the word a
-  // cycle late, so that a conversion never mixes two words.
+  // cycle late, so that a conversion never mixes two words. An event stamp
+  // from before first lock takes the step as well once the step has taken
+  // effect, because every step at a boundary before the lock is zero.
   reg  [47:0]  raw_0;
   reg  [35:0]  boundaries_after;
   reg          before_lock;
@@ -114,7 +132,7 @@ module time_convert (
   always @(posedge core_clk) begin
     raw_0            <= conv_raw;
     boundaries_after <= upcoming - conv_raw[47:12];
-    before_lock      <= $signed(conv_raw - lock_raw) < 0;
+    before_lock      <= conv_event ? !lock_effect : $signed(conv_raw - lock_raw) < 0;
     offset_late      <= offset_ahead;
     prefix_late      <= prefix;
     usable_late      <= have_word && locked;

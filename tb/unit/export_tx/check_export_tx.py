@@ -314,10 +314,9 @@ class Checker:
             if position < len(events):
                 record = events[position]
                 if (record['code'], record['unit'], record['argument']) == (event['code'], event['unit'], event['arg']):
-                    late = (record['time'] - event['now']) & MASK48
-                    if late > (record['now'] - event['now']) & MASK48:
-                        problems.append('event at %d carries time %d outside [%d, %d]' % (
-                            event['time'], record['time'], event['now'], record['now']))
+                    if record['time'] != event['now'] & MASK48:
+                        problems.append('event raised at %d carries time %d, not %d of its raise' % (
+                            event['time'], record['time'], event['now']))
                     position += 1
                     continue
             self.missing_events.append(event)

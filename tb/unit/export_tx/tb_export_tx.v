@@ -45,16 +45,19 @@ module tb_export_tx;
   wire [47:0] time_now    = raw + OFFSET;
   wire [1:0]  time_status = status_of(raw + OFFSET);
 
-  // time conversion model, two cycles
+  // time conversion model, three cycles as in the core
   wire [47:0] conv_raw;
+  wire        conv_event;
   reg  [47:0] conv_held;
+  reg  [47:0] conv_held_2;
   reg  [47:0] conv_time;
   reg  [1:0]  conv_status;
 
   always @(posedge core_clk) begin
     conv_held   <= conv_raw;
-    conv_time   <= conv_held + OFFSET;
-    conv_status <= status_of(conv_held + OFFSET);
+    conv_held_2 <= conv_held;
+    conv_time   <= conv_held_2 + OFFSET;
+    conv_status <= status_of(conv_held_2 + OFFSET);
   end
 
   // slot counter
@@ -194,8 +197,9 @@ module tb_export_tx;
     .ses_late(ses_late), .ses_is_order(ses_is_order), .ses_class(ses_class),
     .ses_outcome(ses_outcome), .ses_book_side(ses_msg[`MSG_SIDE]), .ses_pos_status(ses_pos_status),
     .bk_quantity(bk_quantity), .bk_pos_status(bk_pos_status),
-    .conv_raw(conv_raw), .conv_time(conv_time), .conv_status(conv_status), .raw_now(raw_now),
-    .evt_valid(evt_valid), .evt_code(evt_code), .evt_unit(evt_unit), .evt_arg(evt_arg),
+    .conv_raw(conv_raw), .conv_event(conv_event), .conv_time(conv_time), .conv_status(conv_status),
+    .conv_ready(1'b1), .raw_now(raw_now), .event_raw(raw_now),
+    .evt_valid(evt_valid), .evt_code(evt_code), .evt_unit(evt_unit), .evt_arg(evt_arg), .evt_raw(144'd0),
     .rec_write(rec_write), .rec_data(rec_data), .rec_full(rec_full),
     .rec_level_high(rec_level_high), .rec_level_low(rec_level_low), .stamp_in_reset(stamp_rst), .time_settled(1'b1),
     .creg_valid(creg_valid), .creg_write(creg_write), .creg_addr(creg_addr), .creg_wdata(creg_wdata),

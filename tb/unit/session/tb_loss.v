@@ -103,14 +103,17 @@ module tb_loss;
         .creg_hit(unused_hit), .creg_done(unused_done), .creg_rdata(unused_rdata), .creg_error(unused_error)
     );
 
-    // time conversion stand-in, two cycles
+    // time conversion stand-in, three cycles as in the core
     wire [47:0] conv_raw;
+    wire        conv_event;
     reg  [47:0] conv_delay = 48'd0;
+    reg  [47:0] conv_delay_2 = 48'd0;
     reg  [47:0] conv_time  = 48'd0;
 
     always @(posedge core_clk) begin
-        conv_delay <= conv_raw;
-        conv_time  <= conv_delay;
+        conv_delay   <= conv_raw;
+        conv_delay_2 <= conv_delay;
+        conv_time    <= conv_delay_2;
     end
 
     wire         rec_write;
@@ -127,8 +130,9 @@ module tb_loss;
         .ses_is_order(ses_is_order), .ses_class(ses_class), .ses_outcome(ses_outcome),
         .ses_book_side(ses_book_side), .ses_pos_status(ses_pos_status),
         .bk_quantity(32'd0), .bk_pos_status(`P_EXACT),
-        .conv_raw(conv_raw), .conv_time(conv_time), .conv_status(`TS_UNLOCKED), .raw_now({16'd0, cycle}),
-        .evt_valid(1'b0), .evt_code(8'd0), .evt_unit(4'd0), .evt_arg(64'd0),
+        .conv_raw(conv_raw), .conv_event(conv_event), .conv_time(conv_time), .conv_status(`TS_UNLOCKED),
+        .conv_ready(1'b1), .raw_now({16'd0, cycle}), .event_raw({16'd0, cycle}),
+        .evt_valid(1'b0), .evt_code(8'd0), .evt_unit(4'd0), .evt_arg(64'd0), .evt_raw(48'd0),
         .rec_write(rec_write), .rec_data(rec_data), .rec_full(1'b0), .rec_level_high(1'b0), .rec_level_low(1'b1),
         .stamp_in_reset(stamp_rst), .time_settled(1'b1),
         .creg_valid(1'b0), .creg_write(1'b0), .creg_addr(24'd0), .creg_wdata(32'd0),

@@ -20,6 +20,9 @@ mutants=(
   'seconds_busy_only_locked@rtl/timebase.v@timebase@wire seconds_refused = lock_claimed || lock_known;@wire seconds_refused = lock_known;'
   'holdover_raw_late@rtl/timebase.v@timebase@        holdover_raw <= raw_count;@        holdover_raw <= raw_count + 1'"'"'b1;'
   'holdover_status_early@rtl/timebase.v@timebase@hold_cause, holdover_seen, lock_step@hold_cause, holdover_now, lock_step'
+  'event_copy_core_reset@rtl/time_convert.v@timebase@.rst(device_rst), .d(raw_gray)@.rst(core_rst), .d(raw_gray)'
+  'event_step_ignored@rtl/time_convert.v@timebase@conv_event ? !lock_effect : $signed@conv_event ? $signed(conv_raw - lock_raw) < 0 : $signed'
+  'event_step_early@rtl/time_convert.v@timebase@conv_event ? !lock_effect : $signed@conv_event ? 1'"'"'b0 : $signed'
   'disabled_stays_locked@rtl/timebase.v@timebase@force_lost <= force_holdover || !enable;@force_lost <= force_holdover;'
 )
 

@@ -65,7 +65,10 @@ module timebase_tb;
   );
 
   wire [47:0] raw_now;
+  wire [47:0] event_raw;
+  wire        conv_ready;
   reg  [47:0] conv_raw = 48'd0;
+  reg         conv_event = 1'b0;
   wire [47:0] conv_time;
   wire [1:0]  conv_status;
   wire        evt_valid;
@@ -77,8 +80,8 @@ module timebase_tb;
   time_convert convert (
     .core_clk(core_clk), .core_rst(core_rst), .device_rst(device_rst),
     .raw_gray(raw_gray), .pub_toggle(pub_toggle), .pub_word(pub_word), .pub_ack(pub_ack),
-    .raw_now(raw_now),
-    .conv_raw(conv_raw), .conv_time(conv_time), .conv_status(conv_status),
+    .raw_now(raw_now), .event_raw(event_raw), .conv_ready(conv_ready),
+    .conv_raw(conv_raw), .conv_event(conv_event), .conv_time(conv_time), .conv_status(conv_status),
     .evt_valid(evt_valid), .evt_code(evt_code), .evt_unit(evt_unit), .evt_arg(evt_arg), .evt_raw(evt_raw)
   );
 
@@ -218,16 +221,24 @@ module timebase_tb;
       status_changed = $realtime;
     end
 
-  // convert a random recent stamp every core cycle and check it
+  // Convert a random recent stamp every core cycle and check it. Every
+  // other request on average is an event's. An event stamp from before
+  // first lock takes the offset at the lock once the core's event copy of R
+  // has passed the lock.
   integer     conversions = 0;
   integer     conversion_errors = 0;
   integer     status_errors = 0;
   integer     unlocked_seen = 0;
   integer     holdover_seen = 0;
+  integer     event_conversions = 0;
+  integer     early_event_conversions = 0;
   reg  [47:0] request_1, request_2, request_3;
   reg         pending_1 = 1'b0, pending_2 = 1'b0, pending_3 = 1'b0;
+  reg         event_1 = 1'b0, event_2 = 1'b0, event_3 = 1'b0;
+  reg         effect_1 = 1'b0, effect_2 = 1'b0, effect_3 = 1'b0;
   reg  [47:0] expected_time;
   reg  [1:0]  expected_status;
+  reg         converted;
   reg         checking = 1'b0;
   reg  [15:0] age;
 
@@ -235,17 +246,25 @@ module timebase_tb;
     #1;
     if (pending_3 && checking) begin
       conversions = conversions + 1;
-      if (lock_seen && $signed(request_3 - lock_raw_seen) >= 0) begin
+      converted = event_3 ? lock_seen && effect_3 : lock_seen && $signed(request_3 - lock_raw_seen) >= 0;
+      if (converted && $signed(request_3 - lock_raw_seen) < 0) begin
+        expected_time   = request_3 + offset_of(lock_raw_seen);
+        expected_status = status_last;
+        early_event_conversions = early_event_conversions + 1;
+      end else if (converted) begin
         expected_time   = request_3 + offset_of(request_3);
         expected_status = status_last;
       end else begin
         expected_time   = request_3;
         expected_status = `TS_UNLOCKED;
       end
+      if (event_3)
+        event_conversions = event_conversions + 1;
       if (conv_time !== expected_time) begin
         conversion_errors = conversion_errors + 1;
         if (conversion_errors <= 5)
-          $display("      conversion of %0d gave %0d, expected %0d", request_3, conv_time, expected_time);
+          $display("      %0s conversion of %0d gave %0d, expected %0d", event_3 ? "event" : "stamp",
+                   request_3, conv_time, expected_time);
       end
       if ($realtime - status_changed > 2000000.0 && conv_status !== expected_status) begin
         status_errors = status_errors + 1;
@@ -257,14 +276,21 @@ module timebase_tb;
     end
     request_3 = request_2;
     pending_3 = pending_2;
+    event_3   = event_2;
+    effect_3  = effect_2;
     request_2 = request_1;
     pending_2 = pending_1;
+    event_2   = event_1;
+    effect_2  = effect_1;
 
     // stamps up to 16 x 4096 ticks old
-    age       = $random;
-    request_1 = raw_now - age;
-    pending_1 = !core_rst && raw_now > 48'd70000;
-    conv_raw  = request_1;
+    age        = $random;
+    request_1  = raw_now - age;
+    pending_1  = !core_rst && raw_now > 48'd70000;
+    event_1    = $random;
+    effect_1   = convert.lock_effect;
+    conv_raw   = request_1;
+    conv_event = event_1;
   end
 
   // R copy in the core stays a few ticks behind R
@@ -312,11 +338,34 @@ module timebase_tb;
       holdover_last = 1'b0;
   end
 
+  // The event copy of R lags R by the synchronizer and keeps counting
+  // through a core reset.
+  integer     event_copy_errors = 0;
+  integer     event_copy_in_reset = 0;
+  integer     event_lag_least = 1000;
+  integer     event_lag_most = -1000;
+  integer     event_lag;
+  reg  [47:0] event_raw_last = 48'd0;
+
+  always @(posedge core_clk) begin
+    #1;
+    if (!device_rst && event_raw > 48'd16) begin
+      event_lag = dut.raw_count - event_raw;
+      if (event_lag < event_lag_least) event_lag_least = event_lag;
+      if (event_lag > event_lag_most) event_lag_most = event_lag;
+      if (event_raw < event_raw_last)
+        event_copy_errors = event_copy_errors + 1;
+      if (core_rst)
+        event_copy_in_reset = event_copy_in_reset + 1;
+      event_raw_last = event_raw;
+    end
+  end
+
   // record the events
   localparam integer EVENTS = 64;
   reg  [7:0]  event_code [0:EVENTS-1];
   reg  [63:0] event_arg  [0:EVENTS-1];
-  reg  [47:0] event_raw  [0:EVENTS-1];
+  reg  [47:0] event_raw_of [0:EVENTS-1];
   reg  [47:0] event_expected [0:EVENTS-1];
   realtime    event_time [0:EVENTS-1];
   integer     event_count = 0;
@@ -328,7 +377,7 @@ module timebase_tb;
       if (event_count < EVENTS) begin
         event_code[event_count] = evt_code;
         event_arg[event_count]  = evt_arg;
-        event_raw[event_count]  = evt_raw;
+        event_raw_of[event_count] = evt_raw;
         event_time[event_count] = $realtime;
         event_expected[event_count] = evt_code == `E_HOLDOVER_ENTER ? enter_raw :
                                       evt_code == `E_HOLDOVER_EXIT ? exit_raw : lock_raw_seen;
@@ -592,7 +641,7 @@ module timebase_tb;
     check(found_event >= 0 && event_arg[found_event] == {{16{lock_offset_seen[47]}}, lock_offset_seen},
           "TIME_LOCKED event carries the step");
     check(event_count == events_before + 1, "lock gives exactly one event");
-    check(found_event >= 0 && event_raw[found_event] == lock_raw_seen,
+    check(found_event >= 0 && event_raw_of[found_event] == lock_raw_seen,
           "TIME_LOCKED event carries the raw count at which the step takes effect");
     register_access(1'b1, 24'h000024, 99);
     check(read_error == 2'd2, "TIME_SECONDS write after lock is refused as busy");
@@ -676,7 +725,7 @@ module timebase_tb;
     find_event(`E_HOLDOVER_ENTER, reset_mark);
     check(found_event >= 0 && event_arg[found_event] == 64'd0 && event_time[found_event] < mark,
           "HOLDOVER_ENTER with argument 0 after a stamp-domain reset");
-    check(found_event >= 0 && event_raw[found_event] == raw_before,
+    check(found_event >= 0 && event_raw_of[found_event] == raw_before,
           "HOLDOVER_ENTER of a stamp-domain reset carries R of its first cycle");
 
     // missing 10 MHz
@@ -699,8 +748,8 @@ module timebase_tb;
     ref_on = 1'b1;
     find_event(`E_HOLDOVER_ENTER, mark);
     check(found_event >= 0 && event_arg[found_event] == 64'd1, "HOLDOVER_ENTER shows the 10 MHz missing");
-    check(found_event >= 0 && event_raw[found_event] == event_expected[found_event] &&
-          event_raw[found_event] - raw_before >= 48'd110 && event_raw[found_event] - raw_before <= 48'd140,
+    check(found_event >= 0 && event_raw_of[found_event] == event_expected[found_event] &&
+          event_raw_of[found_event] - raw_before >= 48'd110 && event_raw_of[found_event] - raw_before <= 48'd140,
           "HOLDOVER_ENTER on a 10 MHz loss carries R of the status change");
     wait_seconds(0.9);
     check(time_status == `TS_HOLDOVER, "holdover lasts while the references are not back for a second");
@@ -709,7 +758,7 @@ module timebase_tb;
     check(time_status == `TS_LOCKED, "holdover ends after a full PPS second with both references");
     find_event(`E_HOLDOVER_EXIT, mark);
     check(found_event >= 0, "HOLDOVER_EXIT after the 10 MHz returns");
-    check(found_event >= 0 && event_raw[found_event] == event_expected[found_event],
+    check(found_event >= 0 && event_raw_of[found_event] == event_expected[found_event],
           "HOLDOVER_EXIT carries R at the status change");
     check(step_sum - step_sum_before <= -FREQ_EXPECT && step_count > steps_before,
           "offset keeps stepping at the held rate in holdover");
@@ -750,7 +799,7 @@ module timebase_tb;
     #(100000);
     find_event(`E_HOLDOVER_ENTER, mark);
     check(found_event >= 0 && event_arg[found_event] == 64'd0, "forced holdover names no missing reference");
-    check(found_event >= 0 && event_raw[found_event] == event_expected[found_event],
+    check(found_event >= 0 && event_raw_of[found_event] == event_expected[found_event],
           "forced HOLDOVER_ENTER carries R at the status change");
     wait_seconds(1.5);
     check(time_status == `TS_HOLDOVER, "forced holdover lasts");
@@ -800,13 +849,20 @@ module timebase_tb;
     check(raw_errors == 0, "R counts by one every stamp cycle, Gray copies match");
     check(copy_errors == 0, "core copy of R is monotonic and within ten ticks");
     check(conversions > 100000 && conversion_errors == 0, "conversion exact across steps, lock and resets");
+    $display("      %0d event conversions, %0d of stamps before first lock", event_conversions, early_event_conversions);
+    check(event_conversions > 50000 && early_event_conversions > 1000,
+          "event conversions exact, with the step before first lock");
+    $display("      event copy of R %0d to %0d ticks behind R, %0d core cycles seen in a core reset",
+             event_lag_least, event_lag_most, event_copy_in_reset);
+    check(event_copy_errors == 0 && event_copy_in_reset > 700 && event_lag_least >= 3 && event_lag_most <= 4,
+          "event copy of R counts through a core reset, 3 or 4 ticks behind R");
     check(status_errors == 0, "conversion status follows the time status");
     check(event_unit_errors == 0, "time events name unit 0");
     check(holdover_changes >= 8 && latch_errors == 0,
           "time base latches R of the first cycle of every holdover status change");
     holdover_raw_errors = 0;
     for (entry = 0; entry < event_count && entry < EVENTS; entry = entry + 1)
-      if (event_raw[entry] !== event_expected[entry])
+      if (event_raw_of[entry] !== event_expected[entry])
         holdover_raw_errors = holdover_raw_errors + 1;
     check(event_count > 6 && holdover_raw_errors == 0, "every time event carries the raw count of its status change");
     check(prepared_steps > 100 && prepared_errors == 0, "prepared offsets match the offset at every step");

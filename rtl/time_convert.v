@@ -9,25 +9,30 @@ module time_convert (
 
   input      [47:0]  raw_gray,
   input              pub_toggle,
-  input      [286:0] pub_word,
+  input      [334:0] pub_word,
   output reg         pub_ack,
 
   output reg [47:0]  raw_now,
+  output reg [47:0]  event_raw,
+  output             conv_ready,
 
   input      [47:0]  conv_raw,
+  input              conv_event,
   output reg [47:0]  conv_time,
   output reg [1:0]   conv_status,
 
   output reg         evt_valid,
   output reg [7:0]   evt_code,
   output     [3:0]   evt_unit,
-  output reg [63:0]  evt_arg
+  output reg [63:0]  evt_arg,
+  output reg [47:0]  evt_raw
 );
-  // copy R into the core
+  // Copy R into the core. The synchronizer and the event copy run through a
+  // core reset, so that an event raised during the reset takes a valid count.
   wire [47:0] raw_sync;
   wire [47:0] raw_binary;
 
-  cdc_sync #(.WIDTH(48)) raw_crossing (.clk(core_clk), .rst(core_rst), .d(raw_gray), .q(raw_sync));
+  cdc_sync #(.WIDTH(48)) raw_crossing (.clk(core_clk), .rst(device_rst), .d(raw_gray), .q(raw_sync));
   gray2bin #(.WIDTH(48)) raw_decode (.gray(raw_sync), .binary(raw_binary));
 
   always @(posedge core_clk or posedge core_rst)
@@ -35,6 +40,12 @@ module time_convert (
       raw_now <= 48'd0;
     else
       raw_now <= raw_binary;
+
+  always @(posedge core_clk or posedge device_rst)
+    if (device_rst)
+      event_raw <= 48'd0;
+    else
+      event_raw <= raw_binary;
 
   // take each published word, keep the last valid one
   wire toggle_sync;
@@ -49,6 +60,7 @@ module time_convert (
   reg [47:0]   lock_step;
   reg          holdover;
   reg [1:0]    hold_cause;
+  reg [47:0]   hold_raw;
 
   // The word has been stable for at least one core cycle when the toggle
   // comes out of its synchronizer, and it stays until the acknowledge returns.
@@ -64,9 +76,10 @@ module time_convert (
       lock_step    <= 48'd0;
       holdover     <= 1'b0;
       hold_cause   <= 2'd0;
+      hold_raw     <= 48'd0;
     end else if (toggle_sync != pub_ack) begin
       pub_ack <= toggle_sync;
-      if (pub_word[286]) begin
+      if (pub_word[334]) begin
         have_word    <= 1'b1;
         upcoming     <= pub_word[35:0];
         offset_ahead <= pub_word[83:36];
@@ -76,29 +89,38 @@ module time_convert (
         lock_step    <= pub_word[282:235];
         holdover     <= pub_word[283];
         hold_cause   <= pub_word[285:284];
+        hold_raw     <= pub_word[333:286];
       end
     end
 
+  assign conv_ready = have_word;
+
   // Tell stamps from before first lock while the lock is recent. Once it is
-  // more than 2^25 ticks away every stamp in flight is later.
+  // more than 2^25 ticks away every stamp in flight is later. An event is
+  // converted with the step once the event copy of R has reached the lock.
   reg lock_far;
   reg lock_seen;
   reg lock_old;
+  reg lock_effect;
 
   always @(posedge core_clk or posedge core_rst)
     if (core_rst) begin
-      lock_far  <= 1'b0;
-      lock_seen <= 1'b0;
-      lock_old  <= 1'b0;
+      lock_far    <= 1'b0;
+      lock_seen   <= 1'b0;
+      lock_old    <= 1'b0;
+      lock_effect <= 1'b0;
     end else begin
-      lock_far  <= raw_now - lock_raw >= 48'h0000_0200_0000 &&
-                   raw_now - lock_raw <= 48'hffff_fe00_0000;
-      lock_seen <= locked;
-      lock_old  <= locked && lock_seen && (lock_old || lock_far);
+      lock_far    <= raw_now - lock_raw >= 48'h0000_0200_0000 &&
+                     raw_now - lock_raw <= 48'hffff_fe00_0000;
+      lock_seen   <= locked;
+      lock_old    <= locked && lock_seen && (lock_old || lock_far);
+      lock_effect <= locked && (lock_old || $signed(event_raw - lock_raw) >= 0);
     end
 
   // Find the boundaries after the stamp. The second step reads the word a
-  // cycle late, so that a conversion never mixes two words.
+  // cycle late, so that a conversion never mixes two words. An event stamp
+  // from before first lock takes the step as well once the step has taken
+  // effect, because every step at a boundary before the lock is zero.
   reg  [47:0]  raw_0;
   reg  [35:0]  boundaries_after;
   reg          before_lock;
@@ -110,7 +132,7 @@ module time_convert (
   always @(posedge core_clk) begin
     raw_0            <= conv_raw;
     boundaries_after <= upcoming - conv_raw[47:12];
-    before_lock      <= $signed(conv_raw - lock_raw) < 0;
+    before_lock      <= conv_event ? !lock_effect : $signed(conv_raw - lock_raw) < 0;
     offset_late      <= offset_ahead;
     prefix_late      <= prefix;
     usable_late      <= have_word && locked;
@@ -184,6 +206,7 @@ module time_convert (
       evt_valid         <= 1'b0;
       evt_code          <= 8'd0;
       evt_arg           <= 64'd0;
+      evt_raw           <= 48'd0;
     end else begin
       evt_valid <= 1'b0;
       evt_code  <= 8'd0;
@@ -204,12 +227,14 @@ module time_convert (
             evt_valid       <= 1'b1;
             evt_code        <= `E_TIME_LOCKED;
             evt_arg         <= {{16{lock_step[47]}}, lock_step};
+            evt_raw         <= lock_raw;
           end
         end else if (holdover != reported_holdover) begin
           reported_holdover <= holdover;
           evt_valid         <= 1'b1;
           evt_code          <= holdover ? `E_HOLDOVER_ENTER : `E_HOLDOVER_EXIT;
           evt_arg           <= holdover ? {62'd0, hold_cause} : 64'd0;
+          evt_raw           <= hold_raw;
         end
       end
     end

@@ -18,7 +18,14 @@ namespace tb {
 namespace {
 
 constexpr uint64_t LOW27 = (1ull << 27) - 1;
+constexpr int64_t MASK48 = (int64_t(1) << 48) - 1;
 constexpr int ZONE_RECORDS = 6;
+
+// The core's event copy of R passes two synchronizer flops and a register, so in the cycle of a raise it
+// holds R as the first flop sampled it on the third core clock edge before the edge that ends that cycle.
+constexpr int EVENT_COPY_EDGES = 3;
+// an event record written this soon after the first-lock step may have been converted either way
+constexpr Time LOCK_SETTLE = 1 * US;
 constexpr int REPORT_LIMIT = 40;
 
 struct Identity {
@@ -101,6 +108,7 @@ struct ExpectedEvent {
   Time loss_to = -1;
   int up = -1;  // index of the TAP_UP that ends the outage
   bool lost = false;  // its record was lost while the export link was down
+  int64_t raw = -1;  // raw count of a time base event's raise, from the reference
 };
 
 enum ActionType {
@@ -288,6 +296,9 @@ struct Comparator::Impl {
   void check_requirements();
   void build_events();
   void match_events();
+  void check_event_times();
+  void check_event_writes();
+  bool event_lost_at(Time time) const;
   void build_expected();
   void build_actions();
   void apply_actions_before(Time time, bool from_event = false);
@@ -490,6 +501,7 @@ void Comparator::Impl::build_events() {
     ExpectedEvent& event = add(time_event.code, 0, time_event.from, time_event.to, true, time_event.why);
     event.exact_argument = time_event.exact;
     event.argument = time_event.argument;
+    event.raw = time_event.raw;
   }
 
   // receive domain resets that are not part of a clock stop or a link outage
@@ -625,17 +637,6 @@ void Comparator::Impl::build_events() {
       }
     }
   }
-
-  // An event raised before a core reset may still wait in the event queue when the reset asserts. It is
-  // written after the reset, once the backlog that the reset left in the tap FIFOs lets a slot go spare.
-  for (const auto& reset : core_resets)
-    for (ExpectedEvent& event : events)
-      if (event.required && event.from <= reset.first && event.to >= reset.first - 300 * US)
-        event.to = std::max(event.to, reset.second + 300 * US);
-
-  // a case whose events wait in the queue behind a run of records gives them that much longer
-  for (ExpectedEvent& event : events)
-    if (event.required) event.to += scenario.event_wait;
 }
 
 void Comparator::Impl::match_events() {
@@ -848,6 +849,181 @@ void Comparator::Impl::build_expected() {
 
 // Each tap's releases follow its FIFO, so they are matched to the tap's expected messages in order. A
 // release that matches none is a message the DUT delivered and the model did not.
+// a raise whose record may have been lost: in an export link outage, a stamp-domain reset or a device reset
+bool Comparator::Impl::event_lost_at(Time time) const {
+  for (const ExportOutage& outage : outages)
+    if (time >= outage.down - 50 * US && time <= outage.up + 2 * US) return true;
+  return in_windows(stamp_resets, time, 400 * US, 10 * US) || in_windows(device_resets, time, 300 * US, 0);
+}
+
+// Every event record carries the time of its raise, converted as the record stage converts a stamp. A core
+// event takes R of the core's event copy in the cycle in which the liveness unit or its book engine passes it
+// to the record stage, TIME_LOCKED the raw count R(E) + 256 of the first-lock step, and HOLDOVER_ENTER and
+// HOLDOVER_EXIT R in the stamp cycle in which the time base's status changes. A record written while the
+// time base is locked adds the step, also to a raise from before first lock, and one written before first
+// lock carries the raw count.
+void Comparator::Impl::check_event_times() {
+  const Observations& seen = observations();
+  if (!seen.raises_probed) {
+    info("the raises of events are not probed in this build, so event times are checked against the windows of "
+         "their causes only");
+    return;
+  }
+  double core = result.core_period > 0 ? result.core_period : 1e6 / 75.0;
+  int64_t lag = std::llround(EVENT_COPY_EDGES * core / period);
+  Time step_time = time_check.locked() ? time_check.step_time() : NEVER;
+
+  // the raises of each core source in order, and the event records as the record stage wrote them
+  std::vector<size_t> by_source[3];
+  for (size_t r = 0; r < seen.raises.size(); ++r)
+    if (seen.raises[r].source >= 0 && seen.raises[r].source < 3) by_source[seen.raises[r].source].push_back(r);
+  size_t next[3] = {0, 0, 0};
+  size_t next_write = 0;
+  long compared_events = 0, stepped = 0, unknown = 0;
+  long differences[5] = {};
+
+  for (size_t k = 0; k < records.size(); ++k) {
+    const oga::Record& record = records[k].record;
+    if (record.type() != oga::R_EVENT) continue;
+    int code = int(record.field(123, 116));
+    int unit = int(record.field(115, 112));
+    uint64_t argument = record.field(63, 0);
+    std::string name = oga::describe_record(record);
+
+    Time written = -1;
+    for (size_t w = next_write; w < seen.event_writes.size(); ++w)
+      if (seen.event_writes[w].high == record.hi && seen.event_writes[w].low == record.lo) {
+        written = seen.event_writes[w].time;
+        next_write = w + 1;
+        break;
+      }
+    if (written < 0) error("event record %zu (%s) was never seen written by the record stage", k, name.c_str());
+
+    // the raw count of the raise
+    int64_t raw = -1;
+    Time raised = -1;
+    bool time_event = code == oga::E_TIME_LOCKED || code == oga::E_HOLDOVER_ENTER || code == oga::E_HOLDOVER_EXIT;
+    if (time_event) {
+      if (record_event[k] >= 0) raw = events[size_t(record_event[k])].raw;
+      if (raw < 0) {
+        ++unknown;
+        continue;
+      }
+    } else {
+      int source = code == oga::E_TAP_DOWN || code == oga::E_TAP_UP ? 0 : 1 + (unit & 1);
+      const std::vector<size_t>& list = by_source[source];
+      size_t j = next[source];
+      while (j < list.size()) {
+        const Observations::Raise& raise = seen.raises[list[j]];
+        if (raise.code == code && raise.unit == unit && raise.argument == argument) break;
+        ++j;
+      }
+      if (j == list.size()) {
+        error("event record %zu (%s) matches no raise of its source after the one at %.3f us", k, name.c_str(),
+              next[source] > 0 ? us(seen.raises[list[next[source] - 1]].time) : 0.0);
+        continue;
+      }
+      for (size_t skipped = next[source]; skipped < j; ++skipped) {
+        const Observations::Raise& raise = seen.raises[list[skipped]];
+        if (event_lost_at(raise.time))
+          info("event %s of unit %d raised at %.3f us has no record, which a loss allows", oga::event_name(raise.code),
+               raise.unit, us(raise.time));
+        else
+          error("event %s of unit %d raised at %.3f us was never written, the next record of its source is %zu (%s)",
+                oga::event_name(raise.code), raise.unit, us(raise.time), k, name.c_str());
+      }
+      next[source] = j + 1;
+      raised = seen.raises[list[j]].time;
+      raw = (seen.raises[list[j]].raw - lag) & MASK48;
+    }
+    if (fault("event-time")) raw += 3;
+
+    // The record is converted with the step when it is written after first lock. A time event is raised
+    // at or after the step.
+    bool before_lock = !time_event && (written >= 0 ? written < step_time : records[k].arrival < step_time);
+    bool after_lock = time_event || (written >= 0 && written >= step_time + LOCK_SETTLE);
+    bool raised_unlocked = time_check.locked() && raw < time_check.lock_raw();
+    if (fault("event-step") && raised_unlocked) {
+      after_lock = false;
+      before_lock = true;
+    }
+    std::vector<int64_t> wants;
+    if (!after_lock) wants.push_back(time_check.event_time(raw, false));
+    if (!before_lock) wants.push_back(time_check.event_time(raw, true));
+    int64_t got = int64_t(record.field(111, 64));
+    int64_t best = 0;
+    bool first = true;
+    for (int64_t want : wants) {
+      int64_t difference = ((got - want) & MASK48);
+      if (difference >= (int64_t(1) << 47)) difference -= int64_t(1) << 48;
+      if (first || std::llabs(difference) < std::llabs(best)) best = difference;
+      first = false;
+    }
+    ++compared_events;
+    if (!before_lock && raised_unlocked) ++stepped;
+    if (std::llabs(best) <= 2) {
+      ++differences[best + 2];
+      continue;
+    }
+    if (raised >= 0)
+      error("event record %zu (%s) written at %.3f us carries time %lld, its raise at %.3f us (R %lld) gives %lld, "
+            "%+lld ticks", k, name.c_str(), us(written), (long long)got, us(raised), (long long)raw,
+            (long long)wants.back(), (long long)best);
+    else
+      error("event record %zu (%s) written at %.3f us carries time %lld, its raise at R %lld gives %lld, %+lld ticks", k,
+            name.c_str(), us(written), (long long)got, (long long)raw, (long long)wants.back(), (long long)best);
+  }
+
+  // raises that were never written, unless the case ended or a loss came first
+  Time last_arrival = records.empty() ? 0 : records.back().arrival;
+  for (int source = 0; source < 3; ++source)
+    for (size_t j = next[source]; j < by_source[source].size(); ++j) {
+      const Observations::Raise& raise = seen.raises[by_source[source][j]];
+      if (raise.time > last_arrival - 300 * US || event_lost_at(raise.time)) continue;
+      error("event %s of unit %d raised at %.3f us was never written", oga::event_name(raise.code), raise.unit,
+            us(raise.time));
+    }
+  info("event times: %ld records compared with their raise (the core's event copy of R %lld ticks behind the stamp "
+       "domain), difference -2: %ld, -1: %ld, 0: %ld, +1: %ld, +2: %ld",
+       compared_events, (long long)lag, differences[0], differences[1], differences[2], differences[3], differences[4]);
+  if (stepped > 0) info("%ld event records raised before the first-lock step may carry it, written %s", stepped,
+                        "after the step or within 1 us of it");
+  if (unknown > 0)
+    info("%ld time base event records without a probed raise were checked against their windows only", unknown);
+}
+
+// After a core reset the record stage writes no event record until the core has taken the time base's
+// first status word again, so that no event is converted with a cleared offset.
+void Comparator::Impl::check_event_writes() {
+  const Observations& seen = observations();
+  if (!seen.raises_probed) return;
+  double core = result.core_period > 0 ? result.core_period : 1e6 / 75.0;
+  for (const auto& reset : core_resets) {
+    Time word = NEVER;
+    for (Time taken : seen.status_words)
+      if (taken >= reset.second) {
+        word = taken;
+        break;
+      }
+    if (word == NEVER) {
+      error("the core took no status word after the core reset that ended at %.3f us", us(reset.second));
+      continue;
+    }
+    // a record chosen on the edge at which the reset asserts is still written
+    Time from = reset.first + Time(1.5 * core);
+    long after = 0;
+    for (const Observations::EventWrite& write : seen.event_writes) {
+      if (write.time > from && write.time <= word)
+        error("event record %s written at %.3f us, inside the core reset from %.3f to %.3f us or before the first "
+              "status word after it at %.3f us", oga::describe_record(oga::Record{write.high, write.low}).c_str(),
+              us(write.time), us(reset.first), us(reset.second), us(word));
+      if (write.time > word && write.time < word + 300 * US) ++after;
+    }
+    info("core reset %.3f to %.3f us: first status word at %.3f us, %ld event records written in the 300 us after it",
+         us(reset.first), us(reset.second), us(word), after);
+  }
+}
+
 void Comparator::Impl::map_releases() {
   bool needed = !core_cuts.empty();
   for (int tap = 0; tap < 8; ++tap) needed = needed || counted_tap[tap];
@@ -1326,7 +1502,7 @@ void Comparator::Impl::fold(size_t index) {
 void Comparator::Impl::compare(const oga::Outcome& outcome, const Expected& entry, size_t index) {
   const oga::Record& got = records[index].record;
   oga::Record want = outcome.record;
-  time_check.adjust(want, got, int64_t(entry.message.stamp), index);
+  time_check.adjust(want, got, int64_t(entry.message.stamp), entry.release, entry.sfd);
   ++compared;
   last_matched_sfd = std::max(last_matched_sfd, entry.sfd);
   record_sfd[index] = entry.sfd;
@@ -2338,7 +2514,8 @@ int Comparator::Impl::run() {
   time_check.build(result, period, offset);
   build_events();
   match_events();
-  time_check.stream(records);
+  check_event_times();
+  check_event_writes();
   build_expected();
   map_releases();
   build_actions();

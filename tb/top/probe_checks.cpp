@@ -35,6 +35,22 @@ void tb_probe_time_access(long long when, int write, int address, int data) {
   observations().time_accesses.push_back({tb::Time(when), write != 0, uint32_t(address), uint32_t(data)});
 }
 
+void tb_probe_raises_present(int present) { observations().raises_probed = present != 0; }
+
+void tb_probe_raise(long long when, int source, int code, int unit, long long argument, long long raw) {
+  observations().raises.push_back({tb::Time(when), source, code, unit, uint64_t(argument), int64_t(raw)});
+}
+
+void tb_probe_time_status(long long when, int status, long long raw) {
+  observations().status_changes.push_back({tb::Time(when), status, int64_t(raw)});
+}
+
+void tb_probe_status_word(long long when) { observations().status_words.push_back(tb::Time(when)); }
+
+void tb_probe_event_write(long long when, long long high, long long low) {
+  observations().event_writes.push_back({tb::Time(when), uint64_t(high), uint64_t(low)});
+}
+
 
 namespace tb {
 

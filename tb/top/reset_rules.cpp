@@ -63,7 +63,7 @@ bool parse_clock_stop(Scenario& scenario, const std::vector<std::string>& words,
 }
 
 // require phases K..., require edges E..., require held, require queued, require folded, require upper,
-// report queue, queue wait T
+// report queue, queue window from T to T, queue limit N
 bool parse_require(Scenario& scenario, const std::vector<std::string>& words, int line, std::string* error) {
   if (words[0] == "queue" && words.size() == 6 && words[1] == "window") {
     if (words[2] != "from" || words[4] != "to" || !parse_time(words[3], &scenario.queue_from) ||
@@ -78,11 +78,7 @@ bool parse_require(Scenario& scenario, const std::vector<std::string>& words, in
       return failed(line, "expected 'queue limit N' with N from 0 to 64", error);
     return true;
   }
-  if (words[0] == "queue") {
-    if (words.size() != 3 || words[1] != "wait" || !parse_time(words[2], &scenario.event_wait) || scenario.event_wait < 0)
-      return failed(line, "expected 'queue wait T'", error);
-    return true;
-  }
+  if (words[0] == "queue") return failed(line, "expected 'queue window from T to T' or 'queue limit N'", error);
   if (words[0] == "require" && words.size() == 3 && words[1] == "run") {
     char* end = nullptr;
     scenario.require_run = int(strtol(words[2].c_str(), &end, 10));

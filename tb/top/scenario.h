@@ -198,7 +198,6 @@ struct Scenario {
   Time queue_to = -1;
   int queue_limit = -1;  // largest fill allowed inside the longest run of record slots
   int require_run = 0;  // slots that the longest run must reach
-  Time event_wait = 0;  // how long an event may wait in the event queue beyond its window
 
   bool load(const std::string& path, std::string* error);
   void place();

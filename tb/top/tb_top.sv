@@ -291,8 +291,34 @@ module tb_top #(
   assign probe_core_request = dut.clocks.request_sync1[0];
 `endif
 
-  // merge, liveness, tap FIFO and time base probes
-  tb_probes #(.PPS_CYCLES(PPS_CYCLES), .REF_EDGES(REF_EDGES)) probes (
+  // The raises of events, the time base's status, the status words and the event records written are not
+  // probed on the netlist.
+`ifdef GATE
+  localparam bit RAISES = 1'b0;
+  wire [2:0] raise_valid = 3'd0;
+  wire [23:0] raise_code = 24'd0;
+  wire [11:0] raise_unit = 12'd0;
+  wire [191:0] raise_argument = 192'd0;
+  wire [1:0] raise_time_status = 2'd0;
+  wire raise_status_taken = 1'b0;
+  wire raise_record_write = 1'b0;
+  wire [127:0] raise_record_data = 128'd0;
+  wire [47:0] raise_raw_gray = 48'd0;
+`else
+  localparam bit RAISES = 1'b1;
+  wire [2:0] raise_valid = {dut.ask_evt_valid, dut.bid_evt_valid, dut.live_evt_valid};
+  wire [23:0] raise_code = {dut.ask_evt_code, dut.bid_evt_code, dut.live_evt_code};
+  wire [11:0] raise_unit = {dut.ask_evt_unit, dut.bid_evt_unit, dut.live_evt_unit};
+  wire [191:0] raise_argument = {dut.ask_evt_arg, dut.bid_evt_arg, dut.live_evt_arg};
+  wire [1:0] raise_time_status = dut.stamp_time_status;
+  wire raise_status_taken = dut.pub_ack;
+  wire raise_record_write = dut.rec_write;
+  wire [127:0] raise_record_data = dut.rec_data;
+  wire [47:0] raise_raw_gray = dut.raw_gray;
+`endif
+
+  // merge, liveness, tap FIFO, time base and event probes
+  tb_probes #(.PPS_CYCLES(PPS_CYCLES), .REF_EDGES(REF_EDGES), .RAISES(RAISES)) probes (
     .core_clk(dut.core_clk),
     .stamp_clk(dut.stamp_clk),
     .rx_clk(tap_rxc),
@@ -309,7 +335,17 @@ module tb_top #(
     .time_valid(dut.time_sreg_valid),
     .time_write(dut.time_sreg_write),
     .time_address(dut.time_sreg_addr),
-    .time_data(dut.time_sreg_wdata)
+    .time_data(dut.time_sreg_wdata),
+    .core_rst(dut.core_rst),
+    .raise_valid(raise_valid),
+    .raise_code(raise_code),
+    .raise_unit(raise_unit),
+    .raise_argument(raise_argument),
+    .time_status(raise_time_status),
+    .status_taken(raise_status_taken),
+    .record_write(raise_record_write),
+    .record_data(raise_record_data),
+    .raw_gray(raise_raw_gray)
   );
 `endif
 

@@ -21,7 +21,16 @@ constexpr uint32_t TIME_CONTROL = 0x27;
 constexpr int64_t LOCK_DELAY = 256;        // ticks from the PPS edge to the first-lock step
 constexpr Time REFERENCE_TIMEOUT = 1 * US;  // 10 MHz without an edge
 constexpr double PPS_TIMEOUT = 1.1;        // seconds without a PPS edge
-constexpr Time EVENT_WAIT = 4 * US;         // from a time event's cause to its record
+constexpr Time EVENT_WAIT = 4 * US;         // from a time event's cause to its raise
+
+// A message record takes the status that the core has when the record stage converts its stamp, about four
+// slots after the merge pops the message, and the core takes the time base's status a status word after it
+// changes. A message popped this close to a change of holdover may show either state.
+constexpr Time STATUS_BAND = 1 * US;
+// without its pop, the longest wait from a start delimiter to the record stage (the tap FIFOs' 328 us)
+constexpr Time MESSAGE_WAIT = 330 * US;
+// the oldest raise that a record written after first lock can carry, far beyond the longest run of record slots
+constexpr int64_t RAISE_AGE = 125000;
 
 // a PPS edge this close to a boundary of the reference's rules cannot be predicted
 constexpr Time UNDECIDED = 100 * NS;
@@ -275,11 +284,20 @@ int64_t TimeCheck::time_of(int64_t raw) const {
   return (raw + step_) & MASK48;
 }
 
+int64_t TimeCheck::event_time(int64_t raw, bool written_locked) const {
+  if (!written_locked || !active_ || !locked_) return raw & MASK48;
+  return raw < lock_raw_ ? (raw + step_) & MASK48 : time_of(raw);
+}
+
+Time TimeCheck::step_time() const { return locked_ ? lock_edge_ + Time(LOCK_DELAY * period_) : NEVER; }
+
+// An event record written after first lock carries its raw count plus the step even when it was raised before
+// the step, so either reading can hold for a raise up to RAISE_AGE before the step.
 int64_t TimeCheck::raw_of_event(uint64_t time, int64_t raw_seen) const {
   int64_t before = int64_t(time & uint64_t(MASK48));
   int64_t after = (int64_t(time) - step_) & MASK48;
   bool before_ok = !locked_ || before < lock_raw_ + 4;
-  bool after_ok = locked_ && after >= lock_raw_ - 4;
+  bool after_ok = locked_ && after >= lock_raw_ - RAISE_AGE && after <= raw_seen + 4;
   if (before_ok && after_ok) {
     int64_t age_before = raw_seen - before, age_after = raw_seen - after;
     if (age_before < -4) return after;
@@ -497,18 +515,92 @@ void TimeCheck::build(SimResult& result, double period, int64_t offset) {
   for (const Hold& hold : holds_)
     info(text("time base: holdover (%s) from %.3f us to %.3f us", hold.why.c_str(), us(hold.enter),
               hold.exit < NEVER ? us(hold.exit) : -1.0));
+  match_status_changes();
+}
+
+// Each start and end of a holdover that the reference places must be seen as a change of the time base's
+// status within the window of its event, and the status must change nowhere else after first lock. The
+// change gives the raise of the HOLDOVER_ENTER or HOLDOVER_EXIT, and the raw count in its cycle.
+void TimeCheck::match_status_changes() {
+  const Observations& seen = observations();
+  enters_.assign(holds_.size(), {-1, 0, -1});
+  exits_.assign(holds_.size(), {-1, 0, -1});
+  if (!seen.raises_probed) {
+    info("time base: its status is not probed in this build, so the times of its events are not compared");
+    return;
+  }
+  Time step_time = lock_edge_ + Time(LOCK_DELAY * period_);
+  bool lock_seen = false;
+  for (const auto& change : seen.status_changes) {
+    if (change.status == oga::TS_UNLOCKED) continue;
+    if (!lock_seen && change.status == oga::TS_LOCKED) {
+      lock_seen = true;
+      int64_t want = lock_raw_ + (fault("lock-change") ? 3 : 0);
+      if (std::llabs(change.raw - want) > 2)
+        error(text("the time base locked at %.3f us with R %lld, the first-lock step takes effect at R %lld",
+                   us(change.time), (long long)change.raw, (long long)want));
+      continue;
+    }
+    changes_.push_back({change.time, change.status, change.raw});
+  }
+  if (!lock_seen) error(text("the time base's status never showed the first lock at %.3f us", us(step_time)));
+
+  std::vector<bool> used(changes_.size(), false);
+  auto find = [&](Time at, int status, Change* found) {
+    for (size_t c = 0; c < changes_.size(); ++c)
+      if (!used[c] && changes_[c].status == status && changes_[c].time >= at && changes_[c].time <= at + EVENT_WAIT) {
+        used[c] = true;
+        *found = changes_[c];
+        return true;
+      }
+    return false;
+  };
+  for (size_t h = 0; h < holds_.size(); ++h) {
+    if (!find(holds_[h].enter, oga::TS_HOLDOVER, &enters_[h]))
+      error(text("the time base's status did not change to holdover (%s) from %.3f us to %.3f us", holds_[h].why.c_str(),
+                 us(holds_[h].enter), us(holds_[h].enter + EVENT_WAIT)));
+    if (holds_[h].exit < NEVER && !find(holds_[h].exit, oga::TS_LOCKED, &exits_[h]))
+      error(text("the time base's status did not leave holdover from %.3f us to %.3f us", us(holds_[h].exit),
+                 us(holds_[h].exit + EVENT_WAIT)));
+  }
+  for (size_t c = 0; c < changes_.size(); ++c)
+    if (!used[c])
+      error(text("the time base's status changed to %d at %.3f us, where the reference has no change", changes_[c].status,
+                 us(changes_[c].time)));
+  for (size_t h = 0; h < holds_.size(); ++h)
+    info(text("time base: holdover %s at %.3f us (R %lld), %s at %.3f us (R %lld) as its status shows",
+              holds_[h].why.c_str(), us(enters_[h].time), (long long)enters_[h].raw, "ended", us(exits_[h].time),
+              (long long)exits_[h].raw));
+}
+
+// the holdover state of the core's conversion, from the probed changes when there are any
+int TimeCheck::holdover_at(Time time) const {
+  const Observations& seen = observations();
+  if (fault("holdover-status")) return oga::TS_LOCKED;
+  if (seen.raises_probed) {
+    int state = oga::TS_LOCKED;
+    for (const Change& change : changes_)
+      if (change.time <= time) state = change.status;
+    return state;
+  }
+  for (const Hold& hold : holds_)
+    if (time >= hold.enter && time < hold.exit) return oga::TS_HOLDOVER;
+  return oga::TS_LOCKED;
 }
 
 std::vector<TimeCheck::Event> TimeCheck::expected_events() const {
   std::vector<Event> events;
   if (!active_ || !locked_) return events;
   Time step_time = lock_edge_ + Time(LOCK_DELAY * period_);
-  events.push_back({oga::E_TIME_LOCKED, step_time, step_time + EVENT_WAIT, uint64_t(step_), false, "first lock"});
-  for (const Hold& hold : holds_) {
+  events.push_back({oga::E_TIME_LOCKED, step_time, step_time + EVENT_WAIT, uint64_t(step_), false, "first lock", lock_raw_});
+  for (size_t h = 0; h < holds_.size(); ++h) {
+    const Hold& hold = holds_[h];
     uint64_t cause = uint64_t(fault("holdover-cause") ? 3 - hold.cause : hold.cause);
-    events.push_back({oga::E_HOLDOVER_ENTER, hold.enter, hold.enter + EVENT_WAIT, cause, true, hold.why});
+    int64_t enter_raw = h < enters_.size() ? enters_[h].raw : -1;
+    int64_t exit_raw = h < exits_.size() ? exits_[h].raw : -1;
+    events.push_back({oga::E_HOLDOVER_ENTER, hold.enter, hold.enter + EVENT_WAIT, cause, true, hold.why, enter_raw});
     if (hold.exit < NEVER)
-      events.push_back({oga::E_HOLDOVER_EXIT, hold.exit, hold.exit + EVENT_WAIT, 0, true, "references back"});
+      events.push_back({oga::E_HOLDOVER_EXIT, hold.exit, hold.exit + EVENT_WAIT, 0, true, "references back", exit_raw});
   }
   return events;
 }
@@ -518,51 +610,7 @@ bool TimeCheck::locked_argument_ok(uint64_t argument) const {
   return difference >= -2 && difference <= 2;
 }
 
-// The holdover state of a record follows the HOLDOVER_ENTER and HOLDOVER_EXIT records before it. A record
-// converted after the change but written before its event record, which waits for a spare slot, may already
-// show the new state.
-void TimeCheck::stream(const std::vector<DutRecord>& records) {
-  stream_state_.assign(records.size(), oga::TS_LOCKED);
-  next_change_.assign(records.size(), -1);
-  if (!active_) return;
-  int state = oga::TS_LOCKED;
-  for (size_t k = 0; k < records.size(); ++k) {
-    stream_state_[k] = state;
-    const oga::Record& record = records[k].record;
-    if (record.type() != oga::R_EVENT || fault("holdover-status")) continue;
-    int code = int(record.field(123, 116));
-    if (code == oga::E_HOLDOVER_ENTER) state = oga::TS_HOLDOVER;
-    if (code == oga::E_HOLDOVER_EXIT) state = oga::TS_LOCKED;
-  }
-  // An event record carries the time at which it is written, so one that waits in the event queue behind a
-  // run of records lets every record that arrived after the change it reports, as the reference places it,
-  // show the new state too.
-  std::vector<Time> changes;
-  for (const Hold& hold : holds_) {
-    changes.push_back(hold.enter);
-    if (hold.exit < NEVER) changes.push_back(hold.exit);
-  }
-  std::sort(changes.begin(), changes.end());
-  int distance = -1;
-  Time change = NEVER;
-  for (size_t k = records.size(); k-- > 0;) {
-    const oga::Record& record = records[k].record;
-    int type = record.type();
-    if (type == oga::R_EVENT) {
-      int code = int(record.field(123, 116));
-      if ((code == oga::E_HOLDOVER_ENTER || code == oga::E_HOLDOVER_EXIT) && !fault("holdover-status")) {
-        distance = 0;
-        auto after = std::upper_bound(changes.begin(), changes.end(), records[k].arrival);
-        change = after == changes.begin() ? NEVER : *(after - 1);
-      }
-    } else if (distance >= 0 && (type == oga::R_ORDER || type == oga::R_EXCEPTION)) {
-      ++distance;
-    }
-    next_change_[k] = distance > 40 && records[k].arrival >= change ? 0 : distance;
-  }
-}
-
-void TimeCheck::adjust(oga::Record& want, const oga::Record& got, int64_t stamp, size_t index) {
+void TimeCheck::adjust(oga::Record& want, const oga::Record& got, int64_t stamp, Time release, Time sfd) {
   if (!active_) return;
   bool order = want.type() == oga::R_ORDER;
   int status_msb = order ? 114 : 115, time_msb = order ? 58 : 64;
@@ -571,7 +619,10 @@ void TimeCheck::adjust(oga::Record& want, const oga::Record& got, int64_t stamp,
     int64_t time;
   };
   std::vector<Choice> choices;
-  int state = index < stream_state_.size() ? stream_state_[index] : oga::TS_LOCKED;
+  Time early = release >= 0 ? release - STATUS_BAND : sfd - STATUS_BAND;
+  Time late = release >= 0 ? release + STATUS_BAND : sfd + MESSAGE_WAIT;
+  if (release < 0) ++unreleased_;
+  int state = holdover_at(late);
   if (!locked_ || stamp < lock_raw_ - 3) {
     choices.push_back({oga::TS_UNLOCKED, stamp});
   } else if (stamp <= lock_raw_ + 3) {
@@ -579,8 +630,7 @@ void TimeCheck::adjust(oga::Record& want, const oga::Record& got, int64_t stamp,
     choices.push_back({state, stamp + step_});
   } else {
     choices.push_back({state, stamp + step_});
-    int distance = index < next_change_.size() ? next_change_[index] : -1;
-    if (distance >= 0 && distance <= 40)
+    if (holdover_at(early) != state)
       choices.push_back({state == oga::TS_LOCKED ? oga::TS_HOLDOVER : oga::TS_LOCKED, stamp + step_});
   }
   Choice chosen = choices[0];
@@ -731,6 +781,9 @@ void TimeCheck::report() {
   info(text("time status of message records: LOCKED %ld, UNLOCKED %ld, HOLDOVER %ld, %ld on the far side of a change",
             status_counts_[oga::TS_LOCKED], status_counts_[oga::TS_UNLOCKED], status_counts_[oga::TS_HOLDOVER],
             either_side_));
+  if (unreleased_ > 0)
+    info(text("%ld message records without a noted release, their holdover state taken within %.0f us of their start "
+              "delimiter", unreleased_, us(MESSAGE_WAIT)));
 }
 
 }  // namespace tb

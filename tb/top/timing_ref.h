@@ -31,6 +31,24 @@ struct Observations {
     uint32_t address;
     uint32_t data;
   };
+  // an event passed to the record stage: source 0 the liveness unit, 1 the bid engine, 2 the ask engine
+  struct Raise {
+    Time time;  // core clock edge that ends the cycle of the raise
+    int source;
+    int code;
+    int unit;
+    uint64_t argument;
+    int64_t raw;  // R of the stamp domain as that edge samples it
+  };
+  struct StatusChange {
+    Time time;  // stamp clock edge that ends the first cycle with the status
+    int status;
+    int64_t raw;  // R in that cycle
+  };
+  struct EventWrite {
+    Time time;
+    uint64_t high, low;
+  };
   int64_t pps_cycles = 0;
   int64_t reference_edges = 0;
   int sessions = 0;  // SESSIONS of the design, from tb_top
@@ -40,6 +58,11 @@ struct Observations {
   std::vector<TimeAccess> time_accesses;
   std::vector<Time> pps_edges;  // rising edges driven on pps_in
   std::vector<std::pair<Time, Time>> reference_held;  // last rising edge before a gap, first one after it
+  bool raises_probed = false;
+  std::vector<Raise> raises;
+  std::vector<StatusChange> status_changes;
+  std::vector<Time> status_words;  // the first status word the core takes after each core reset
+  std::vector<EventWrite> event_writes;
 };
 
 Observations& observations();
@@ -96,13 +119,19 @@ class TimeCheck {
     uint64_t argument;
     bool exact;
     std::string why;
+    int64_t raw;  // raw count of the raise, -1 when it is not known
   };
   std::vector<Event> expected_events() const;
   bool locked_argument_ok(uint64_t argument) const;
 
-  // expected time status and time field of a message record at stream position index
-  void adjust(oga::Record& want, const oga::Record& got, int64_t stamp, size_t index);
-  void stream(const std::vector<DutRecord>& records);
+  // T of an event raised at a raw count, written while the time base was locked or before first lock
+  int64_t event_time(int64_t raw, bool written_locked) const;
+  bool locked() const { return active_ && locked_; }
+  int64_t lock_raw() const { return lock_raw_; }
+  Time step_time() const;
+
+  // expected time status and time field of a message record popped by the merge at release (or -1)
+  void adjust(oga::Record& want, const oga::Record& got, int64_t stamp, Time release, Time sfd);
   uint64_t age_ticks(const Batch& batch, const oga::Record& record, uint64_t low, Time arrival) const;
   void check_batch(size_t index, const Batch& batch);
   void check_reads(const std::deque<Transaction>& log);
@@ -111,7 +140,9 @@ class TimeCheck {
 
  private:
   int status_at(Time time) const;
+  int holdover_at(Time time) const;
   int64_t raw_at(Time time) const;
+  void match_status_changes();
 
   SimResult* result_ = nullptr;
   bool active_ = false;
@@ -130,10 +161,16 @@ class TimeCheck {
     std::string why;
   };
   std::vector<Hold> holds_;
-  std::vector<int> stream_state_;   // holdover state after the time events before each record
-  std::vector<int> next_change_;    // records to the next holdover event, or -1
+  struct Change {
+    Time time;
+    int status;
+    int64_t raw;
+  };
+  std::vector<Change> enters_, exits_;  // probed holdover changes of holds_, time -1 when none was seen
+  std::vector<Change> changes_;  // every probed change after first lock
   long status_counts_[3] = {};
   long either_side_ = 0;
+  long unreleased_ = 0;
 };
 
 // watermark release after a tap's loss, merge delay and the rate report

@@ -483,9 +483,14 @@ void Comparator::Impl::build_events() {
   }
 
   // clock stops and link outages, one outage when a tap goes down again within the hold time
+  // A core reset leaves the admission state of every tap as it is, so a loss that starts while the core is
+  // held is declared once the reset ends.
   for (const Outage& outage : tap_outages(scenario)) {
     bool clock = outage.first_cause == 1;
-    ExpectedEvent& down = add(oga::E_TAP_DOWN, outage.tap, outage.loss + (clock ? 500 * NS : 0), outage.loss + 2000 * NS,
+    Time declared = outage.loss;
+    for (const auto& reset : core_resets)
+      if (outage.loss >= reset.first && outage.loss <= reset.second) declared = reset.second;
+    ExpectedEvent& down = add(oga::E_TAP_DOWN, outage.tap, outage.loss + (clock ? 500 * NS : 0), declared + 2000 * NS,
                               true, clock ? "clock stop" : "link down");
     down.argument_required = uint64_t(outage.first_cause);
     down.argument_allowed = uint64_t(outage.causes);

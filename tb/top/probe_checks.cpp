@@ -144,8 +144,19 @@ void ProbeChecks::run(SimResult& result, double period, int64_t offset) {
   Time bound = fault("watermark-bound") ? 500 * NS : DOWN_BOUND;
   if (!outages.empty() && seen.watermarks.empty())
     error("the watermark probe reported nothing, so no release after a loss can be measured");
+  // A loss that starts while the core is held counts from the end of that core reset.
+  std::vector<std::pair<Time, Time>> core_resets;
+  Time core_from = -1;
+  for (const ProbeEvent& probe : result.probes) {
+    if (probe.domain != "core") continue;
+    if (probe.asserted) core_from = probe.time;
+    else if (core_from >= 0) core_resets.push_back({core_from, probe.time});
+  }
   Time worst = -1;
   for (const Outage& outage : outages) {
+    Time loss = outage.loss;
+    for (const auto& reset : core_resets)
+      if (loss >= reset.first && loss <= reset.second) loss = reset.second;
     int before = 0;
     Time fall = -1;
     bool queued = false;
@@ -169,9 +180,10 @@ void ProbeChecks::run(SimResult& result, double period, int64_t offset) {
       error(text("tap %d %s at %.3f us: the tap never left the watermark", outage.tap, cause, us(outage.scheduled)));
       continue;
     }
-    Time delay = fall - outage.loss;
-    info(text("tap %d %s at %.3f us, seen at the pins at %.3f us: left the watermark %.3f us after it (%.3f us after "
-              "the outage began), its FIFO %s", outage.tap, cause, us(outage.scheduled), us(outage.loss), us(delay),
+    Time delay = fall - loss;
+    info(text("tap %d %s at %.3f us, seen at the pins at %.3f us%s: left the watermark %.3f us after it (%.3f us after "
+              "the outage began), its FIFO %s", outage.tap, cause, us(outage.scheduled), us(outage.loss),
+              loss != outage.loss ? text(" inside a core reset that ended at %.3f us", us(loss)).c_str() : "", us(delay),
               us(fall - outage.scheduled), queued ? "still holding a message" : "empty"));
     if (delay < 0)
       error(text("tap %d left the watermark at %.3f us, before its %s was visible at %.3f us", outage.tap, us(fall),

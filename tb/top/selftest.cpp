@@ -350,14 +350,28 @@ struct Synthetic {
   oga::Model book;
   SimResult result;
 
+  // an event record raised at a time and written 100 ns later, with the probes of its raise and its write
+  static void add_event(ExportDecoder& decoder, int source, int code, int unit, uint64_t time, uint64_t argument,
+                        Time raised, Time arrival) {
+    oga::Record record = oga::event_record(code, unit, time, argument);
+    decoder.records.push_back({record, arrival, 0});
+    if (source >= 0) observations().raises.push_back({raised, source, code, unit, argument, int64_t(raised / 8000 - 150)});
+    observations().event_writes.push_back({raised + 100 * NS, record.hi, record.lo});
+  }
+
   void build() {
     scenario.name = "selftest";
+    observations() = Observations();
+    observations().raises_probed = true;
     int64_t offset = -150;
     auto stamp_of = [&](Time t) { return uint64_t(t / 8000 + offset); };
-    for (int tap = 0; tap < 8; ++tap)
-      decoder.records.push_back({oga::event_record(oga::E_TAP_UP, tap, stamp_of(25 * US + tap * 100 * NS), 0), 30 * US, 0});
+    // the core's event copy of R is 5 ticks behind the stamp domain's R that the raise probe samples
+    for (int tap = 0; tap < 8; ++tap) {
+      Time raised = 25 * US + tap * 100 * NS;
+      add_event(decoder, 0, oga::E_TAP_UP, tap, stamp_of(raised) - 5, 0, raised, 30 * US);
+    }
     for (int side = 0; side < 2; ++side)
-      decoder.records.push_back({oga::event_record(oga::E_CLEAR_DONE, side, stamp_of(112 * US), 2), 120 * US, 0});
+      add_event(decoder, 1 + side, oga::E_CLEAR_DONE, side, stamp_of(112 * US) - 5, 2, 112 * US, 120 * US);
     book.clear_end(0, false);
     book.clear_end(1, false);
 
@@ -439,7 +453,24 @@ void test_comparator() {
         "a repeated record fails");
   check(run([](Synthetic& s) { s.decoder.records.erase(s.decoder.records.begin() + 9); }) > 0,
         "a missing CLEAR_DONE event fails");
-  check(run([](Synthetic& s) { s.decoder.records[8].record.set(1, 1, 0); }) > 0,
+  // an event time moved in the record and in its probed write alike
+  auto event_moved = [](Synthetic& s, int ticks) {
+    oga::Record& record = s.decoder.records[3].record;
+    record.set(111, 64, record.field(111, 64) + uint64_t(ticks));
+    observations().event_writes[3].high = record.hi;
+  };
+  check(run([&](Synthetic& s) { event_moved(s, 3); }) > 0, "an event record 3 ticks after its raise fails");
+  check(run([&](Synthetic& s) { event_moved(s, -3); }) > 0, "an event record 3 ticks before its raise fails");
+  check(run([&](Synthetic& s) { event_moved(s, 2); }) == 0, "an event record 2 ticks after its raise passes");
+  check(run([](Synthetic& s) { observations().raises.erase(observations().raises.begin() + 3); }) > 0,
+        "an event record without a raise fails");
+  check(run([](Synthetic& s) { observations().event_writes[3].low ^= 1; }) > 0,
+        "an event record that the record stage never wrote fails");
+  check(run([](Synthetic& s) {
+          s.decoder.records[8].record.set(1, 1, 0);
+          observations().event_writes[8].low = s.decoder.records[8].record.lo;
+          observations().raises[8].argument = 0;
+        }) > 0,
         "a CLEAR_DONE that reports the side complete after a clear that is not a confirm fails");
   check(run([](Synthetic& s) {
           s.result.peek = [&s](int side, uint32_t address) {
@@ -450,6 +481,59 @@ void test_comparator() {
         }) > 0,
         "an SRAM level that differs from the model fails");
   check(run([](Synthetic& s) { s.result.sram_errors[1] = 1; }) > 0, "an SRAM bus error fails");
+}
+
+// First lock at the PPS edge of 250 us, a tap disabled just before it whose TAP_DOWN is written after the step
+void test_event_step() {
+  printf("event raised before first lock and written after it\n");
+  auto lock_run = [](bool with_step, Time written) {
+    Synthetic synthetic;
+    synthetic.build();
+    Observations& seen = observations();
+    seen.pps_cycles = 12500;
+    seen.reference_edges = 1000;
+    seen.pps_edges = {250 * US, 350 * US};
+    synthetic.scenario.timing.second = 100 * US;
+    synthetic.scenario.duration = 400 * US;
+    auto stamp_of = [](Time t) { return int64_t(t / 8000 - 150); };
+    const int64_t edge_raw = stamp_of(250 * US), step = -edge_raw;
+    const Time step_time = 250 * US + 256 * TICK;
+    seen.status_changes.push_back({step_time, oga::TS_LOCKED, edge_raw + 256});
+
+    Transaction disable;
+    RegOp op;
+    op.op = 2;
+    op.address = oga::reg::CONTROL;
+    op.data = 0xDF;
+    disable.ops = {op};
+    disable.status = {oga::status::WRITE_DONE};
+    disable.address = {op.address};
+    disable.data = {op.data};
+    disable.started = disable.sent = 247 * US;
+    disable.answered = 249 * US;
+    disable.purpose = PURPOSE_REQUEST;
+    disable.label = "tap 5 disabled";
+    synthetic.client.log.push_back(disable);
+
+    // the TAP_DOWN raised at 248.5 us, written after the step with the step or without it
+    Time raised = 248500 * NS;
+    int64_t raw = stamp_of(raised) - 5;
+    uint64_t time = uint64_t((with_step ? raw + step : raw) & ((int64_t(1) << 48) - 1));
+    Synthetic::add_event(synthetic.decoder, 0, oga::E_TAP_DOWN, 5, time, 0x10, raised, 260 * US);
+    seen.event_writes.back().time = written;
+    Synthetic::add_event(synthetic.decoder, -1, oga::E_TIME_LOCKED, 0, 256, uint64_t(step), step_time, 260 * US);
+    seen.event_writes.back().time = step_time + 1500 * NS;
+    printf("  --- comparator output ---\n");
+    Comparator comparator(synthetic.result);
+    int errors = comparator.run();
+    printf("  -------------------------\n");
+    return errors;
+  };
+  check(lock_run(true, 253500 * NS) == 0, "a TAP_DOWN raised before first lock and written after it with the step passes");
+  check(lock_run(false, 253500 * NS) > 0, "a TAP_DOWN raised before first lock and written after it without the step fails");
+  check(lock_run(false, 251 * US) == 0, "a TAP_DOWN raised and written before the step without it passes");
+  check(lock_run(true, 251 * US) > 0, "a TAP_DOWN raised and written before the step with it fails");
+  observations() = Observations();
 }
 
 void test_reset_rules() {
@@ -548,7 +632,9 @@ void test_reset_rules() {
       records.push_back({loss, reset + 12 * US, 0});
     }
     for (int side = 0; side < 2; ++side)
-      records.push_back({oga::event_record(oga::E_CLEAR_DONE, side, stamp_of(reset + 140 * US), 2), reset + 150 * US, 0});
+      Synthetic::add_event(synthetic.decoder, 1 + side, oga::E_CLEAR_DONE, side, stamp_of(reset + 140 * US) - 5, 2,
+                           reset + 140 * US, reset + 150 * US);
+    observations().status_words.push_back(reset + RESET_LENGTH + 40 * NS);
     result.peek = [](int, uint32_t address) {
       uint32_t word0, word1;
       oga::level_words(oga::Level(), &word0, &word1);
@@ -669,6 +755,7 @@ int run_selftest() {
   test_comparator();
   timing_selftest(check);
   test_first_lock();
+  test_event_step();
   test_reset_rules();
   printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;

@@ -145,7 +145,7 @@ Checking
 Time base
 ~~~~~~~~~
 
-The DUT stamps each frame with R at its start delimiter, and R starts at the device reset, so its absolute value cannot be known from outside. The comparator takes the time field of the first order record with time status ``UNLOCKED`` and the start delimiter time of its frame, and sets R = floor(t / P) + offset, where P is the measured TXC period. Every other stamp is then predicted from its frame's start delimiter time. The time field of every record must match its prediction within ±2 ticks (the synchronizer phase), and every other bit must match exactly. Event record times must fall into the window their cause allows. A ``TIME_LOW`` read must lie between T at the end of the request and T at its answer, and a ``RAW_LOW`` read must equal the R latched by the last ``TIME_LOW`` read.
+The DUT stamps each frame with R at its start delimiter, and R starts at the device reset, so its absolute value cannot be known from outside. The comparator takes the time field of the first order record with time status ``UNLOCKED`` and the start delimiter time of its frame, and sets R = floor(t / P) + offset, where P is the measured TXC period. Every other stamp is then predicted from its frame's start delimiter time. The time field of every record must match its prediction within ±2 ticks (the synchronizer phase), and every other bit must match exactly. Event record times are compared with their raise (see `Event times`_). A ``TIME_LOW`` read must lie between T at the end of the request and T at its answer, and a ``RAW_LOW`` read must equal the R latched by the last ``TIME_LOW`` read.
 
 When a case drives the PPS, the comparator predicts the time base from the edges and 10 MHz gaps that the runner drove and from the ``TIME_SECONDS`` writes that the time base accepted, as the probe saw them arrive.
 
@@ -153,7 +153,7 @@ When a case drives the PPS, the comparator predicts the time base from the edges
 * The step is S × ``TIME_SECONDS`` − R(E) modulo 2^48, where S is the second in ticks and R(E) the raw count at the lock edge, and it takes effect at R(E) + 256. A record stamped before that is ``UNLOCKED`` with T = R, and one stamped after it is ``LOCKED`` or ``HOLDOVER`` with T = R + step. A stamp within 3 ticks of the change point may fall on either side.
 * Holdover starts 1 µs after the last 10 MHz edge before a gap, or 1.1 s after a PPS edge that no other edge follows within that time. It ends at the second PPS edge with both references present: the edge after the first one to return after a PPS gap, or the second edge after the 10 MHz returns.
 * A ``TIME_CONTROL`` write that the probe saw arrive, with bit 1 set or bit 0 clear, forces holdover. Holdover starts at the first such write after the first-lock step and ends at the second PPS edge after the last write that lifts it, unless another forcing write comes before that edge. A write before the first-lock step, or within 100 ns of a PPS edge, fails the case, because the reference does not model it. The argument of its ``HOLDOVER_ENTER`` must be 0.
-* The holdover status of a record follows the ``HOLDOVER_ENTER`` and ``HOLDOVER_EXIT`` records before it in the stream. Up to 40 message records before such an event record may already carry the new status, because an event waits for a spare slot, and so may every message record that arrived after the change as the reference places it, because an event waits in the queue behind a whole run of records and its record carries the time at which it is written.
+* The holdover status of a message record is the one the time base had when the merge popped its message, as the probe of the time base's status shows it. The record stage converts the stamp about four slots after the pop and takes the status a status word after it changes, so a message popped within 1 µs of a change may carry either status. Every change of the status after first lock must be one that the reference places, within the window of its event. A message record without a noted pop may carry either status from 1 µs before to 330 µs after its start delimiter.
 * The time status of a summary record is only checked to be a defined one while a case drives the time references, and the time of a loss or summary record is taken on T.
 * A batch header carries a time status that the time base had in the 25 µs before the batch went on the wire, and a time in that span.
 * The age of a record against its batch header is taken on R, because a record stamped before first lock carries R and may leave in a batch closed after it.
@@ -167,7 +167,7 @@ The model holds every message the taps accepted, in merge order (stamp, then tap
 
 Event records change the model where they appear in the stream: ``TAP_DOWN`` makes both books incomplete, ``CLEAR_DONE`` ends a clear, and ``BAND_MOVED`` applies the move with the base of the accepted ``MOVE_COMMAND`` and checks the symbol and dropped quantity it reports. The start of a clear and a level load are applied at the time of their request, and the cases keep traffic for that side away from them. Near a ``TAP_DOWN`` or ``CLEAR_DONE`` record, six order records either side may show the incomplete bit before or after the change, and an order next to a clear's start or end may fall on either side of it, which the DUT's position status decides.
 
-Expected events are built from the stimulus, each with a time window.
+Expected events are built from the stimulus, each with a window in which its raise must fall. A record is matched to its cause by the time it carries, which must be that of its raise.
 
 .. list-table:: Event windows
    :header-rows: 1
@@ -180,6 +180,8 @@ Expected events are built from the stimulus, each with a time window.
      - ``TAP_DOWN`` with bit 0 (bit 3 allowed) from t + 0.5 µs to t + 2 µs, ``TAP_UP`` from t' + 19 µs to t' + 35 µs
    * - link down, first shown on the pins at t, up at t'
      - ``TAP_DOWN`` with bit 1 (bit 2 allowed) from t to t + 2 µs, ``TAP_UP`` from t' + 19 µs to t' + 35 µs
+   * - a clock stop or link loss that starts inside a core reset ending at t'
+     - ``TAP_DOWN`` as above, up to t' + 2 µs, because a core reset leaves the admission state of every tap as it is and the loss is declared when the reset ends
    * - clock stops and link outages of one tap less than the hold time apart
      - one outage: ``TAP_DOWN`` for the loss first shown on the pins, with the bits of every loss allowed, and ``TAP_UP`` after the last return
    * - receive domain reset from t to t', outside a clock stop, a link outage or a disable through ``CONTROL``
@@ -200,6 +202,29 @@ Expected events are built from the stimulus, each with a time window.
      - ``HOLDOVER_EXIT`` from E to E + 4 µs
    * - band load mode left
      - ``BAND_LOADED`` and ``CLEAR_DONE``
+
+Event times
+~~~~~~~~~~~
+
+An event record carries the disciplined time of its raise. ``tb_probes`` reports every event that the liveness unit or a book engine passes to the record stage, with the core clock edge that ends the cycle of the raise and R of the stamp domain as that edge samples it, and every change of the time base's status with R in the first stamp cycle that has it. The core's event copy of R crosses as the copy used by the loss and summary records does, through two synchronizer flops and a register, so in the cycle of the raise it holds R as the first flop sampled it three core clock edges earlier, 40 ns or exactly 5 ticks behind the probed R. The raw count of each event is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events
+     - Raw count
+   * - ``TAP_DOWN``, ``TAP_UP``, ``CLEAR_DONE``, ``BAND_MOVED``, ``BAND_LOADED``
+     - R probed at the raise minus 5, taken from the raises of its source (the liveness unit or the engine of its side) in order, by code, unit and argument
+   * - ``TIME_LOCKED``
+     - R(E) + 256 of the reference
+   * - ``HOLDOVER_ENTER``, ``HOLDOVER_EXIT``
+     - R of the probed change of status that the reference places within the window of the event
+
+The reference converts the raw count with its own time base model. A record written while the time base is locked carries the raw count plus the step, also for a raise before first lock, and a record written before the step carries the raw count. The time of each write comes from the probe of the record stage's writes, and a record written within 1 µs after the step may carry either. The record's time must equal the conversion within ±2 ticks, the tolerance of every other time field. A raise that no record carries fails the case, unless an export link outage, a stamp-domain reset or a device reset may have lost it, or it came in the last 300 µs of records, and so does an event record that the record stage was never seen writing.
+
+After a core reset no event record may be written, from the second core cycle of the reset on, until the core has taken its first status word from the time base again, as the probe of the status handshake shows it.
+
+The gate-level build does not probe raises, the time base's status or the record stage's writes, so there event times are checked only against the windows of their causes, and the log says so.
 
 A frame whose start delimiter falls inside a tap's outage, from the loss to the matched ``TAP_UP``, is not delivered. A frame that ends within 200 ns before the loss, or starts within 300 ns after the ``TAP_UP``, may be delivered or not. Only orders may fall in such a window, and the comparator decides from the record stream whether each was received.
 
@@ -226,7 +251,7 @@ A cut-off message popped 11 core edges or more before the reset has written its 
 
 A record held back by a loss record delays every later record by one slot until a slot without a record, which cannot be placed from outside. ``tb_top`` therefore keeps, at every core clock edge before a core reset, whether the record stage holds such a record, the slot phase the edge ends, the events in the event queue and its hold registers, and the exceptions folded and not yet summarized, and the harness takes them at the edge on which the reset asserts. While a record is held, a message that gives a record is cut off up to 29 edges after its pop instead of 23, so that the held record is the fifth message cut off. The comparator prints these figures for every core reset and the phases and rule edges (18 and 19 for a message without a record, 23 and 24 for one with a record, at resets with no held record) that the case reached. A ``require`` line makes the case fail unless its core resets reached the given phases or edges, five messages cut off with a record held (``held``), an event queued (``queued``) or exceptions folded (``folded``). A ``report queue`` line prints the peak fill of the event queue over the case, the longest run of slots that all carry a message, held or loss record with the peak fill inside it, and, with a ``queue window from T to T`` line, the peak fill between those two marks. ``tb_top`` finds the run from the record stage's choice at every slot end outside a core reset. A ``require run N`` line fails the case when that run is shorter than N slots, and a ``queue limit N`` line when the queue held more than N events inside it.
 
-An event raised before a core reset may be written after it, because the queue keeps its events through the reset and the backlog after the reset can fill every slot for about 200 µs. The window of every required event that overlaps the 300 µs before a core reset therefore reaches 300 µs past its end, and a ``queue wait T`` line adds T to the window of every required event. An event record matches a required event before an optional one. The ``CLEAR_DONE`` events after a core reset are not required when the next core reset comes within 300 µs, because it interrupts that clear. A message stamped before a core reset and released after it is processed by the model after the reset.
+An event raised before a core reset may be written long after it, because the queue keeps its events through the reset and the backlog after the reset can fill every slot for about 200 µs. Its record still carries the time of its raise, so the windows are not widened for the wait. An event record matches a required event before an optional one. The ``CLEAR_DONE`` events after a core reset are not required when the next core reset comes within 300 µs, because it interrupts that clear. A message stamped before a core reset and released after it is processed by the model after the reset.
 
 Device resets
 ~~~~~~~~~~~~~
@@ -272,9 +297,9 @@ Every frame on the export port must have a correct preamble and start delimiter,
 Probes
 ~~~~~~
 
-``tb_probes`` reports from inside the top level every merge release (tap and 48-bit stamp, in k = 0 of the slot after the release), every change of the liveness unit's watermark mask, each new peak of a tap FIFO's fill on its write side, and every access that reaches the time base's register port.
+``tb_probes`` reports from inside the top level every merge release (tap and 48-bit stamp, in k = 0 of the slot after the release), every change of the liveness unit's watermark mask, each new peak of a tap FIFO's fill on its write side, every access that reaches the time base's register port, and the raises, status changes, status words and event record writes of `Event times`_.
 
-For every outage of a tap the comparator takes the time at which the loss shows at the pins: the clock stop itself, or for a link loss the first cycle after the frame in progress in which the in-band status reports the link down. It then finds the cycle in which the tap leaves the watermark. The specification's bound is 2 µs, and the case fails above it. Losses of one tap less than the hold time apart are one outage, measured from the first, because the tap is not readmitted in between. A tap that is not in the watermark when its outage begins, or a probe that reported nothing, fails the case.
+For every outage of a tap the comparator takes the time at which the loss shows at the pins: the clock stop itself, or for a link loss the first cycle after the frame in progress in which the in-band status reports the link down. It then finds the cycle in which the tap leaves the watermark. The specification's bound is 2 µs, and the case fails above it. A loss that starts inside a core reset counts from the end of the reset, because the reset leaves the admission state of every tap as it is. Losses of one tap less than the hold time apart are one outage, measured from the first, because the tap is not readmitted in between. A tap that is not in the watermark when its outage begins, or a probe that reported nothing, fails the case.
 
 A case with a merge bound matches every release to its frame by tap and stamp. The time from the start delimiter to the release must stay within the bound M, releases must come in stamp order with the lower tap first at equal stamps, and every tap that sent frames while another tap was out must have had releases in that time. M follows from :doc:`core`. A message is ready once R − L has passed its stamp at every empty tap, which is L after its start delimiter, and the core's copy of R lags by up to 4 core cycles. The wait for the next sample of R in k = 0, the release at the end of that slot and the probe's report take at most two slots. At line rate a tap sends one message every 672 ns and the merge releases eight in 640 ns, so no tap has two messages waiting and at most one message of each of the other seven taps is released first:
 
@@ -640,6 +665,18 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - line-rate orders and accepts of sequences never sent, a core reset whose backlog fills every slot with a record, and from the start of that run two requests of 32 ``TIME_CONTROL`` writes back to back that force holdover and lift it in turn, the time base locked
      - one ``HOLDOVER_ENTER`` at the first write and one ``HOLDOVER_EXIT`` at the second PPS edge after the last, the records' time status on both sides, a run of at least 800 slots (``require run``) and at most 32 events in the queue inside it (``queue limit``)
      - event queue depth, ``TIME_CONTROL``
+   * - ``event_time_run``
+     - line-rate orders and accepts of sequences never sent, a band move whose backlog fills every slot with a record (593 slots), and inside that run two tap losses, a clear's end, band load mode left and holdover lifted at a PPS edge and forced again, the time base locked, the export clock at −100 ppm
+     - ``BAND_MOVED``, two ``TAP_DOWN`` and ``TAP_UP``, ``CLEAR_DONE``, ``BAND_LOADED``, ``HOLDOVER_EXIT`` and ``HOLDOVER_ENTER`` written at the end of the run, each with the time of its raise
+     - event time, event queue depth
+   * - ``event_time_core_reset``
+     - the time base locked, light traffic, a core reset inside which taps 6 and 7 lose link and clock until after it, and a second core reset one core edge after the bid clear that the first started ends
+     - both ``TAP_DOWN`` events declared as the reset ends, the bid ``CLEAR_DONE`` held through the second reset, each with the time of its raise, no event record before the first status word after either reset, and the counters afterwards
+     - event time, loss record
+   * - ``event_time_first_lock``
+     - line-rate orders and accepts of sequences never sent, a band move whose backlog fills every slot with a record, three tap losses from 70 µs before the first-lock step inside that run, one of them between the PPS edge that arms first lock and the step
+     - every ``TAP_DOWN`` and ``TAP_UP`` raised before the step and written after it carrying the step, one raised after it, ``TIME_LOCKED`` at T = S × ``TIME_SECONDS`` + 256, records stamped before the step ``UNLOCKED`` and written after it
+     - event time, first lock
    * - ``reset_core_windows``
      - orders acknowledged 30 to 60 µs later across a ``quiet`` core reset, and after it a second accept, a copy of an order, a gap and a fill
      - first acknowledgements after the reset of orders before it, their latencies in the histograms, ``REPEAT``, ``DUPLICATE`` and ``GAP`` from the kept windows and session state, a cancel that subtracts nothing after the clear
@@ -746,7 +783,13 @@ Each check of the time base, the watermark, the merge and the rates can be spoil
    * - ``holdover-late``
      - every holdover starts 20 µs later
    * - ``holdover-status``
-     - the records' holdover status ignores the holdover events
+     - the records' holdover status ignores the changes of the time base's status
+   * - ``lock-change``
+     - the time base's status must show the first lock 3 ticks later
+   * - ``event-time``
+     - every event is raised 3 ticks later
+   * - ``event-step``
+     - an event raised before first lock is converted without the step
    * - ``holdover-cause``
      - ``HOLDOVER_ENTER`` carries the other reference's bit
    * - ``timed-place``
@@ -816,8 +859,8 @@ A case file has one command a line. Times take a unit (``ps``, ``ns``, ``us`` or
      - every order class and acknowledgement outcome on sessions 512 and above, which the comparator counts and reports in every case that has such messages
    * - ``require phases K ...``, ``require edges E ...``, ``require held|queued|folded``
      - what the case's core resets must reach: slot phases, edges of the cut-off rule, five messages cut off with a record held, an event queued, exceptions folded
-   * - ``report queue``, ``queue wait T``
-     - the event queue's peak fill, and T more for every required event's window
+   * - ``report queue``
+     - the event queue's peak fill
    * - ``queue window from T to T``, ``queue limit N``, ``require run N``
      - the event queue's peak fill between two marks, the most events allowed inside the longest run of record slots, the fewest slots that run must have
    * - ``at T holdover toggles N``

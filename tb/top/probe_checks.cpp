@@ -35,6 +35,22 @@ void tb_probe_time_access(long long when, int write, int address, int data) {
   observations().time_accesses.push_back({tb::Time(when), write != 0, uint32_t(address), uint32_t(data)});
 }
 
+void tb_probe_raises_present(int present) { observations().raises_probed = present != 0; }
+
+void tb_probe_raise(long long when, int source, int code, int unit, long long argument, long long raw) {
+  observations().raises.push_back({tb::Time(when), source, code, unit, uint64_t(argument), int64_t(raw)});
+}
+
+void tb_probe_time_status(long long when, int status, long long raw) {
+  observations().status_changes.push_back({tb::Time(when), status, int64_t(raw)});
+}
+
+void tb_probe_status_word(long long when) { observations().status_words.push_back(tb::Time(when)); }
+
+void tb_probe_event_write(long long when, long long high, long long low) {
+  observations().event_writes.push_back({tb::Time(when), uint64_t(high), uint64_t(low)});
+}
+
 
 namespace tb {
 
@@ -128,8 +144,19 @@ void ProbeChecks::run(SimResult& result, double period, int64_t offset) {
   Time bound = fault("watermark-bound") ? 500 * NS : DOWN_BOUND;
   if (!outages.empty() && seen.watermarks.empty())
     error("the watermark probe reported nothing, so no release after a loss can be measured");
+  // A loss that starts while the core is held counts from the end of that core reset.
+  std::vector<std::pair<Time, Time>> core_resets;
+  Time core_from = -1;
+  for (const ProbeEvent& probe : result.probes) {
+    if (probe.domain != "core") continue;
+    if (probe.asserted) core_from = probe.time;
+    else if (core_from >= 0) core_resets.push_back({core_from, probe.time});
+  }
   Time worst = -1;
   for (const Outage& outage : outages) {
+    Time loss = outage.loss;
+    for (const auto& reset : core_resets)
+      if (loss >= reset.first && loss <= reset.second) loss = reset.second;
     int before = 0;
     Time fall = -1;
     bool queued = false;
@@ -153,9 +180,10 @@ void ProbeChecks::run(SimResult& result, double period, int64_t offset) {
       error(text("tap %d %s at %.3f us: the tap never left the watermark", outage.tap, cause, us(outage.scheduled)));
       continue;
     }
-    Time delay = fall - outage.loss;
-    info(text("tap %d %s at %.3f us, seen at the pins at %.3f us: left the watermark %.3f us after it (%.3f us after "
-              "the outage began), its FIFO %s", outage.tap, cause, us(outage.scheduled), us(outage.loss), us(delay),
+    Time delay = fall - loss;
+    info(text("tap %d %s at %.3f us, seen at the pins at %.3f us%s: left the watermark %.3f us after it (%.3f us after "
+              "the outage began), its FIFO %s", outage.tap, cause, us(outage.scheduled), us(outage.loss),
+              loss != outage.loss ? text(" inside a core reset that ended at %.3f us", us(loss)).c_str() : "", us(delay),
               us(fall - outage.scheduled), queued ? "still holding a message" : "empty"));
     if (delay < 0)
       error(text("tap %d left the watermark at %.3f us, before its %s was visible at %.3f us", outage.tap, us(fall),

@@ -88,6 +88,8 @@ Every domain reset is made from the device reset, from the ``DOMAIN_RESET`` regi
 
 The core reset is the exception. The device reset asserts it at once, but a ``DOMAIN_RESET`` request of the core passes two core flops first and then asserts it on a core clock edge, two to three core cycles (27 to 40 ns) after the request's hold starts. It is released two to three core cycles after the hold ends, also on an edge. Because the core reset starts on an edge, the record stage can count exactly the messages it cuts off (see Loss record in :doc:`interface`).
 
+The record stage and the record FIFO read the core reset as data, to count the messages that it cuts off and to hold the FIFO's write port, and both sit far from the reset controller. Each therefore takes its own copy of the core hold flop (``core_rst_records`` and ``core_rst_record_fifo``), which loads from the same synchronizer flop as the hold and is reset by the device reset in the same way, so every copy asserts and releases on the same core clock edge as ``core_rst``. The copies carry ``keep``, because synthesis would otherwise merge them into one flop, and nextpnr places each near its own loads.
+
 PHY reset
 ~~~~~~~~~
 
@@ -227,8 +229,8 @@ A reset or flag that asserts asynchronously can meet a clock edge of a domain wh
    * - receive reset ``rx_rst[i]`` (``clocks.rx_domain[i].rx_sync``, from the oscillator hold, the ``DOMAIN_RESET`` hold and the core's ``rx_reset_request``)
      - ``armed``, ``link_state``, ``speed_state``, the two flops of ``enable_crossing`` and the first flop of ``message_fifo.wr_rst_sync``. The core domain samples it as a level in ``status_crossing``.
      - ``armed`` decides whether a frame that ends is judged. It is read only by ``closing`` and by the oversize event, single flops whose outputs are used a cycle later, so a frame that ends on the edge of the reset is judged or not, with its fields, checks and stamp all from flops that the reset does not touch. The frame state itself is reset only by the device reset. The link, speed and enable flops are independent levels. The FIFO holds its write port from a third flop after ``wr_rst_sync``, so a write decided on the edge of the reset still lands and no write enable sees the reset itself. The hold ends three receive cycles after the reset does, when no write can be pending, because ``armed`` stays clear until the next start delimiter after the receiver is enabled again.
-   * - core reset ``core_rst``
-     - every core flop with ``core_rst`` as its reset, and ``message_fifo.rd_rst_sync`` of each tap
+   * - core reset ``core_rst`` and its copies ``core_rst_records`` and ``core_rst_record_fifo``
+     - every core flop with one of them as its reset, and ``message_fifo.rd_rst_sync`` of each tap
      - A ``DOMAIN_RESET`` request asserts it on a core clock edge (see above), so it never races a core edge. Only the device reset asserts it asynchronously, together with every other reset.
    * - device reset (``device_hold``, oscillator)
      - every domain, through ``reset_sync``, ``domain_reset`` and ``cdc_reset``
@@ -265,8 +267,11 @@ Two kinds of assertion are not traced. The device reset asserts every reset net 
      - ``clocks.device_exp_sync.async_rst``, ``clocks.exp_reset.async_rst``, ``device_rst_exp_rx``, ``exp_rx_rst``
      - yes
    * - ``clocks.device_hold``
-     - ``clocks.device_exp_sync.async_rst``, ``clocks.exp_reset.async_rst``, ``clocks.rx_domain[i].rx_sync.async_rst``, ``core_rst``, ``device_rst``, ``device_rst_core``, ``device_rst_exp_only``, ``device_rst_exp_rx``, ``device_rst_mgmt``, ``device_rst_stamp``, ``exp_rx_rst``, ``mgmt_rst``, ``record_fifo_unit.read_pointer_rst``, ``record_fifo_unit.write_pointer_rst``, ``rx_rst[i]``, ``stamp_rst``, ``taps[i].receiver.device_rst_core``, ``taps[i].receiver.device_rst_rx``, ``taps[i].receiver.message_fifo.rd_ptr_rst``, ``taps[i].receiver.message_fifo.wr_ptr_rst``, ``time_base.loop_rst``
+     - ``clocks.device_exp_sync.async_rst``, ``clocks.exp_reset.async_rst``, ``clocks.rx_domain[i].rx_sync.async_rst``, ``core_rst``, ``core_rst_records``, ``device_rst``, ``device_rst_core``, ``device_rst_exp_only``, ``device_rst_exp_rx``, ``device_rst_mgmt``, ``device_rst_stamp``, ``exp_rx_rst``, ``mgmt_rst``, ``record_fifo_unit.read_pointer_rst``, ``record_fifo_unit.write_pointer_rst``, ``rx_rst[i]``, ``stamp_rst``, ``taps[i].receiver.device_rst_core``, ``taps[i].receiver.device_rst_rx``, ``taps[i].receiver.message_fifo.rd_ptr_rst``, ``taps[i].receiver.message_fifo.wr_ptr_rst``, ``time_base.loop_rst``
      - No, the device reset clears every register with a reset and holds every domain past its fall.
+   * - ``clocks.core_hold_records`` on a clock edge
+     - ``core_rst_records``
+     - No, it asserts on a core clock edge.
    * - ``clocks.core_reset.hold`` on a clock edge
      - ``core_rst``
      - No, it asserts on a core clock edge.
@@ -404,7 +409,7 @@ The first flop of every level synchronizer is fed directly by a register of the 
      - ``clocks.core_reset.hold``
      - It samples its own domain's reset register as a level, for logic that runs through the reset.
    * - ``record_fifo_unit.core_reset_sync.stage_1``
-     - ``clocks.core_reset.hold``
+     - ``clocks.core_hold_record_fifo``
      - It samples its own domain's reset register as a level, for logic that runs through the reset.
    * - ``record_fifo_unit.stamp_reset_sync.stage_1``
      - ``clocks.stamp_reset.hold``

@@ -19,7 +19,8 @@ module domain_reset (
     input  wire clk,
     input  wire async_rst,
     input  wire request,
-    output wire rst
+    output wire rst,
+    output wire request_seen
 );
     (* ASYNC_REG = "TRUE" *) reg [1:0] request_sync = 2'b11;
     reg hold = 1'b1;
@@ -35,6 +36,7 @@ module domain_reset (
         end
 
     assign rst = hold;
+    assign request_seen = request_sync[1];
 endmodule
 
 module clock_reset #(
@@ -64,6 +66,8 @@ module clock_reset #(
     output wire            device_rst_exp_only,
     output wire            stamp_rst,
     output wire            core_rst,
+    output wire            core_rst_records,
+    output wire            core_rst_record_fifo,
     output wire            mgmt_rst,
     output wire            exp_rx_rst,
     output wire [TAPS-1:0] rx_rst
@@ -240,10 +244,35 @@ module clock_reset #(
     // domain first, so that the reset starts on one of its clock edges and
     // cannot split a register that the reset keeps. The record stage also
     // counts the messages that a core reset cuts off from that edge.
-    domain_reset core_reset (.clk(core_clk), .async_rst(device_hold), .request(domain_hold[0]), .rst(core_rst));
-    domain_reset stamp_reset (.clk(stamp_clk), .async_rst(device_hold), .request(domain_hold[1]), .rst(stamp_rst));
-    domain_reset mgmt_reset (.clk(mgmt_clk), .async_rst(device_hold), .request(domain_hold[2]), .rst(mgmt_rst));
-    domain_reset exp_reset (.clk(exp_rx_clk), .async_rst(device_hold || !lrc_lock_sync[1]), .request(domain_hold[3]), .rst(exp_rx_rst));
+    wire core_request_seen;
+
+    domain_reset core_reset (.clk(core_clk), .async_rst(device_hold), .request(domain_hold[0]), .rst(core_rst),
+                             .request_seen(core_request_seen));
+    domain_reset stamp_reset (.clk(stamp_clk), .async_rst(device_hold), .request(domain_hold[1]), .rst(stamp_rst),
+                              .request_seen());
+    domain_reset mgmt_reset (.clk(mgmt_clk), .async_rst(device_hold), .request(domain_hold[2]), .rst(mgmt_rst),
+                             .request_seen());
+    domain_reset exp_reset (.clk(exp_rx_clk), .async_rst(device_hold || !lrc_lock_sync[1]), .request(domain_hold[3]),
+                            .rst(exp_rx_rst), .request_seen());
+
+    // Copy the core hold for the record stage and the record FIFO, which read
+    // the reset as data and sit far from this unit. Each copy loads from the
+    // same synchronizer flop on the same edge as the hold, and keep stops
+    // synthesis from merging the copies back into it.
+    (* keep *) reg core_hold_records = 1'b1;
+    (* keep *) reg core_hold_record_fifo = 1'b1;
+
+    always @(posedge core_clk or posedge device_hold)
+        if (device_hold) begin
+            core_hold_records <= 1'b1;
+            core_hold_record_fifo <= 1'b1;
+        end else begin
+            core_hold_records <= core_request_seen;
+            core_hold_record_fifo <= core_request_seen;
+        end
+
+    assign core_rst_records = core_hold_records;
+    assign core_rst_record_fifo = core_hold_record_fifo;
 
     genvar t;
     generate

@@ -70,6 +70,8 @@ module heifer_oga_top #(
     wire            device_rst_exp_only;
     wire            stamp_rst;
     wire            core_rst;
+    wire            core_rst_records;
+    wire            core_rst_record_fifo;
     wire            mgmt_rst;
     wire            exp_rx_rst;
     wire [TAPS-1:0] rx_rst;
@@ -94,6 +96,8 @@ module heifer_oga_top #(
         .device_rst_exp_only(device_rst_exp_only),
         .stamp_rst(stamp_rst),
         .core_rst(core_rst),
+        .core_rst_records(core_rst_records),
+        .core_rst_record_fifo(core_rst_record_fifo),
         .mgmt_rst(mgmt_rst),
         .exp_rx_rst(exp_rx_rst),
         .rx_rst(rx_rst)
@@ -658,7 +662,7 @@ module heifer_oga_top #(
 
     record_stage #(.EVENT_SOURCES(4), .TAPS(TAPS)) records (
         .core_clk(core_clk),
-        .core_rst(core_rst),
+        .core_rst(core_rst_records),
         .device_rst(device_rst_core),
         .slot_phase(slot_phase),
         .slot_start(slot_start),
@@ -709,7 +713,7 @@ module heifer_oga_top #(
     record_fifo record_fifo_unit (
         .device_rst(device_rst),
         .core_clk(core_clk),
-        .core_rst(core_rst),
+        .core_rst(core_rst_record_fifo),
         .rec_write(rec_write),
         .rec_data(rec_data),
         .rec_full(rec_full),

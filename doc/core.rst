@@ -187,7 +187,7 @@ Each side's engine owns one SRAM. A level is two 18-bit words at address {symbol
 SRAM timing
 ~~~~~~~~~~~
 
-A command is the value that the engine presents to the I/O cells in a cycle t. The engine decides each command one cycle earlier and presents it from its own registers, so no selection logic lies between a register and an output cell. The read of word 0 at k = 0 is decided at k = 5 of the previous slot from the session's next request, which the session unit holds from k = 4, and from the book and move state that k = 0 will see. Write data is registered the same way, one cycle before its data cycle. Address, control and write data leave through ODDRX1F cells, which register their inputs on the rising edge and change the pad on the falling edge, and the SRAM clock is forwarded in phase. The pads therefore show the command from the falling edge of cycle t + 1 to the falling edge of t + 2, centred on the SRAM clock edge that ends t + 1, where the SRAM samples it.
+A command is the value that the engine presents to the I/O cells in a cycle t. The engine decides each command one cycle earlier and presents it from its own registers, so no selection logic lies between a register and an output cell. The read of word 0 at k = 0 is decided at k = 5 of the previous slot from the session's next request, which the session unit holds from k = 4, and from the book and move state that k = 0 will see. The move and clear state that selects among the commands is itself known a cycle before the command is decided, because it changes only on counts and slot phases. The engine keeps it in registers loaded a cycle ahead: whether the next cycle belongs to a move's run, the move's next count and whether that count reads or writes and at which index, whether a move ends, and whether the clear writes in the next cycle. Each register holds in every cycle exactly the value that the state of that cycle gives, so the schedule below is unchanged, and the choice of the command depends on the slot phase, the session's request and these registers only. Band load mode comes from the register file across the die, and the engine samples it once at its input and uses only the sample, so it acts as if the ``CONTROL`` write had crossed one core cycle later. Write data is registered the same way, one cycle before its data cycle. Address, control and write data leave through ODDRX1F cells, which register their inputs on the rising edge and change the pad on the falling edge, and the SRAM clock is forwarded in phase. The pads therefore show the command from the falling edge of cycle t + 1 to the falling edge of t + 2, centred on the SRAM clock edge that ends t + 1, where the SRAM samples it.
 
 * A read presented in cycle t is visible to the engine in cycle t + 4. The path holds four registers: the ODDRX1F, the SRAM's address register, the SRAM's output register and the input register in the I/O cell.
 * A write presented in cycle t takes its data from the engine two cycles later, so that the data is on the pads for the SRAM edge two cycles after the command edge. The data enters the array at that edge, which ends cycle t + 3. Only a read presented in cycle t + 3 or later is certain to return it, and the design never relies on the SRAM's own write forwarding.

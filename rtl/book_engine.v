@@ -237,6 +237,17 @@ module book_engine #(
 
   assign creg_hit = access & hit;
 
+  // Sample band load mode once at the input, because it comes from the
+  // register file across the die and reaches the SRAM command. Every use
+  // below sees the sample, so the engine acts as if the CONTROL write had
+  // crossed one cycle later.
+  /* verilator lint_off PROCASSINIT */
+  reg band_load = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge core_clk)
+    band_load <= band_load_mode;
+
   wire clear_active = clear_pending | (clear_state != CLEAR_IDLE);
   wire move_active = move_state != MOVE_IDLE;
 
@@ -251,16 +262,53 @@ module book_engine #(
     if (clear_state == CLEAR_IDLE && clear_pending && move_state == MOVE_IDLE)
       next_book_on = 1'b0;
     else if ((clear_state == CLEAR_DRAIN && sweep_seen) || clear_state == CLEAR_IDLE)
-      next_book_on = ~band_load_mode & ~clear_pending;
+      next_book_on = ~band_load & ~clear_pending;
   end
 
   wire move_to_run = slot_end & (move_state == MOVE_DRAIN) & (move_slots == 2'd2) & ~newer_live;
-  wire move_leaves_run = (move_state == MOVE_RUN) & (move_count == MOVE_END);
-  wire next_move_run = ((move_state == MOVE_RUN) & ~move_leaves_run) | move_to_run;
+
+  // The move and clear decisions below hold, in each cycle, exactly what the
+  // move and clear state of that cycle gives. Each is computed a cycle early
+  // from the state and the slot phase, so that the SRAM command and the next
+  // slot's read are selected from registers.
+  reg        move_run_next;
+  reg        move_ending;
+  reg [10:0] move_issue;
+  reg        issue_read;
+  reg        issue_write;
+  reg [8:0]  issue_write_index;
+  reg        clear_write_next;
+
+  wire move_run_now = move_state == MOVE_RUN;
+  wire move_last_but_one = move_run_now & (move_count == MOVE_END - 11'd1);
+  wire move_to_run_ahead = (slot_phase == 3'd4) & (move_state == MOVE_DRAIN) & (move_slots == 2'd2) & ~newer_live;
+  wire clear_last_but_one = (clear_state == CLEAR_WRITE) & (clear_addr == CLEAR_LAST - 19'd1);
+
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst) begin
+      move_run_next <= 1'b0;
+      move_ending <= 1'b0;
+      move_issue <= 11'd0;
+      issue_read <= 1'b1;
+      issue_write <= 1'b0;
+      issue_write_index <= 9'd0;
+      clear_write_next <= 1'b0;
+    end else begin
+      move_run_next <= (move_run_next & ~move_last_but_one) | move_to_run_ahead;
+      move_ending <= move_run_next & move_last_but_one;
+      move_issue <= move_run_next ? move_issue + 11'd1 : 11'd0;
+      issue_read <= ~move_run_next | (move_issue <= MOVE_READ_LAST - 11'd1);
+      issue_write <= move_run_next & (move_issue >= MOVE_WRITE_FIRST - 11'd1) & (move_issue <= MOVE_WRITE_LAST - 11'd1);
+      issue_write_index <= move_issue[8:0] - MOVE_WRITE_FIRST[8:0] + 9'd1;
+      clear_write_next <= ((clear_state == CLEAR_START) & (slot_phase == 3'd2)) | (clear_write_next & ~clear_last_but_one);
+    end
+
+  wire move_leaves_run = move_ending;
+  wire next_move_run = move_run_next;
   wire next_move_idle = (move_state == MOVE_IDLE) | move_leaves_run;
   wire next_slot_open = next_book_on & ~next_move_run;
 
-  wire level_refused = ~book_on | clear_active | band_load_mode;
+  wire level_refused = ~book_on | clear_active | band_load;
   wire level_waiting = (reg_state == REG_LEVEL) & creg_valid & next_move_idle & ~level_refused;
   wire next_inject = slot_end & next_slot_open & ~next_request_known & level_waiting;
 
@@ -305,11 +353,8 @@ module book_engine #(
   // SRAM command of the next cycle, registered for the output cells
   wire clear_writing = clear_state == CLEAR_WRITE;
   wire [8:0] move_write_index = move_count[8:0] - MOVE_WRITE_FIRST[8:0];
-  wire next_clear_writing = ((clear_state == CLEAR_START) & (slot_phase == 3'd3)) |
-                            (clear_writing & (clear_addr != CLEAR_LAST));
+  wire next_clear_writing = clear_write_next;
   wire [18:0] next_clear_addr = clear_writing ? clear_addr + 19'd1 : clear_addr;
-  wire [10:0] next_move_count = (move_state == MOVE_RUN) ? move_count + 11'd1 : 11'd0;
-  wire [8:0] next_move_write_index = next_move_count[8:0] - MOVE_WRITE_FIRST[8:0];
   wire [2:0] next_slot_phase = slot_end ? 3'd0 : slot_phase + 3'd1;
 
   reg [18:0] cmd_addr;
@@ -327,13 +372,13 @@ module book_engine #(
       cmd_write = 1'b1;
       cmd_kind = WRITE_CLEAR;
     end else if (next_move_run) begin
-      if (next_move_count <= MOVE_READ_LAST) begin
-        cmd_addr = {move_symbol, next_move_count[8:0]};
+      if (issue_read) begin
+        cmd_addr = {move_symbol, move_issue[8:0]};
         cmd_read = 1'b1;
-      end else if (next_move_count >= MOVE_WRITE_FIRST && next_move_count <= MOVE_WRITE_LAST) begin
-        cmd_addr = {move_symbol, next_move_write_index};
+      end else if (issue_write) begin
+        cmd_addr = {move_symbol, issue_write_index};
         cmd_write = 1'b1;
-        cmd_kind = next_move_write_index[0] ? WRITE_MOVE1 : WRITE_MOVE0;
+        cmd_kind = issue_write_index[0] ? WRITE_MOVE1 : WRITE_MOVE0;
       end
     end else begin
       case (next_slot_phase)
@@ -514,7 +559,7 @@ module book_engine #(
   end
 
   wire book_refused = clear_active | move_active;
-  wire move_refused = clear_active | move_active | band_load_mode;
+  wire move_refused = clear_active | move_active | band_load;
   wire book_command_known = (creg_wdata[3:0] == 4'd1) | (creg_wdata[3:0] == 4'd2);
 
   always @(posedge core_clk or posedge core_rst) begin
@@ -678,8 +723,8 @@ module book_engine #(
       end
 
       // Clear
-      band_load_prev <= band_load_mode;
-      if (band_load_prev && !band_load_mode) begin
+      band_load_prev <= band_load;
+      if (band_load_prev && !band_load) begin
         clear_pending <= 1'b1;
         clear_confirm <= 1'b0;
       end
@@ -712,9 +757,9 @@ module book_engine #(
           sweep_seen <= 1'b0;
           incomplete_q <= ~clear_confirm | clear_tap_down | tap_down_pulse;
           count_clears <= count_clears + 32'd1;
-          book_on <= ~band_load_mode & ~clear_pending;
+          book_on <= ~band_load & ~clear_pending;
         end else if (clear_state == CLEAR_IDLE) begin
-          book_on <= ~band_load_mode & ~clear_pending;
+          book_on <= ~band_load & ~clear_pending;
         end
       end
 
@@ -787,7 +832,7 @@ module book_engine #(
             band_symbol <= creg_addr[9:0];
             band_value <= creg_wdata;
             reg_write <= creg_write;
-            if (creg_write && !band_load_mode) begin
+            if (creg_write && !band_load) begin
               creg_error <= 2'd1;
             end else if (creg_write && move_active) begin
               creg_error <= 2'd2;
@@ -887,7 +932,7 @@ module book_engine #(
   // into the record stage's queue, which keeps it as well. An event is raised
   // by the registers of the clear and the move above, in the cycle in which
   // they end, and a raise wins over the send of the event before it.
-  wire loaded_raise = band_load_prev && !band_load_mode;
+  wire loaded_raise = band_load_prev && !band_load;
   wire clear_raise  = slot_end && clear_state == CLEAR_DRAIN && sweep_seen;
   wire move_raise   = move_state == MOVE_RUN && move_count == MOVE_END;
 

@@ -113,9 +113,10 @@ module timebase #(
   // Both edges are registered, so that the synchronizer beside the pads
   // feeds one flip-flop and the loop starts from a register. The frequency
   // window counts cycles between edges, so its cycle of delay cancels, and
-  // PPS_LAG takes back the PPS edge's.
-  reg  ref_rise;
-  reg  pps_rise;
+  // PPS_LAG takes back the PPS edge's. Both keep their names, because
+  // scripts/floorplan.py places them in the middle of the time base.
+  (* keep *) reg ref_rise;
+  (* keep *) reg pps_rise;
 
   always @(posedge stamp_clk or posedge loop_rst)
     if (loop_rst) begin

@@ -155,12 +155,36 @@ if os.environ.get("FLOORPLAN_BOOK_STAGES") == "1":
         if stage_flops[region] == 0:
             raise RuntimeError(f"floorplan: FLOORPLAN_BOOK_STAGES matched no flop for {region}")
 
+# The registered PPS and 10 MHz edges in the middle of the time base. Left
+# free, each follows its synchronizer to the pads and routes up to 3.5 ns to
+# the loop. The box holds the middle half of the time base's cells on every
+# seed of runs/pnr-19-pps-edge. Each edge flop takes the logic cell on its
+# data input along, since the two share a slice. Synthesis names each flop
+# after the register, which keep holds.
+EDGE_BOX = (46, 37, 62, 55)
+edge_cell = re.compile(r"^\\?(.*\.)?time_base\.(pps|ref)_rise_TRELLIS_FF_Q$")
+ctx.createRectangularRegion("time_base_edges", *EDGE_BOX)
+edge_flops = 0
+for name, flop in cells.items():
+    if not edge_cell.match(name):
+        continue
+    if flop.type != "TRELLIS_FF":
+        raise RuntimeError(f"floorplan: {name} is a {flop.type}, not a flop")
+    ctx.constrainCellToRegion(name, "time_base_edges")
+    source = driver(flop, "DI")
+    if source is not None and source.type == "TRELLIS_COMB":
+        ctx.constrainCellToRegion(source.name, "time_base_edges")
+    edge_flops += 1
+if edge_flops != 2:
+    raise RuntimeError(f"floorplan: found {edge_flops} of the time base's two edge flops")
+
 report = os.environ.get("FLOORPLAN_REPORT")
 text = (f"tap_strip_left x {LEFT[0]}..{LEFT[2]}: {counts['tap_strip_left']} cells\n"
         f"tap_strip_right x {RIGHT[0]}..{RIGHT[2]}: {counts['tap_strip_right']} cells\n"
         f"carry chains: {len(chains)}, unconnected cells left free: {unconnected}\n"
         f"receive flops in the strips: {tap_flops['tap_strip_left']} left, {tap_flops['tap_strip_right']} right\n"
-        f"register stage flops: {stage_flops['bid_stage']} bid, {stage_flops['ask_stage']} ask\n")
+        f"register stage flops: {stage_flops['bid_stage']} bid, {stage_flops['ask_stage']} ask\n"
+        f"time base edge flops in x {EDGE_BOX[0]}..{EDGE_BOX[2]}, y {EDGE_BOX[1]}..{EDGE_BOX[3]}: {edge_flops}\n")
 print("floorplan: " + text.replace("\n", "; "))
 if report:
     with open(report, "w") as handle:

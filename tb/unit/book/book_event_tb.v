@@ -415,7 +415,8 @@ module book_event_tb;
   // Start what raises the events and return at the falling edge after the edge of the last raise,
   // or before it with early set. The raise edge comes from the stimulus itself: the confirm's length
   // counted from its acceptance, the move's first read on the SRAM pads and its 1,031 cycles, and
-  // the edge that first samples band_load_mode low. The busy outputs are checked against it.
+  // the edge after the one that first samples band_load_mode low, because the engine registers the
+  // mode at its input. The busy outputs are checked against it.
   task automatic raise(input integer kind, input integer side, input early);
     reg [31:0] small_quantity;
     reg [31:0] wide_quantity;
@@ -465,10 +466,11 @@ module book_event_tb;
           end
           check(!watch_move[side], "first read of the move on the SRAM pads");
           raise_edge = move_read_edge[side] + 1029;
-          wait_edge(raise_edge - 1);
-          check(move_busy[side], "move busy up to its last cycle");
+          wait_edge(raise_edge - 2);
           if (kind == KIND_MOVE_LOADED)
             band_load_mode[side] = 1'b0;
+          wait_edge(raise_edge - 1);
+          check(move_busy[side], "move busy up to its last cycle");
           @(negedge core_clk);
           check(!move_busy[side], "move_busy drops on the edge that ends cycle 1,030 of the move");
           raised_count = 1;
@@ -481,23 +483,25 @@ module book_event_tb;
           end
         end
 
-        // Leave band load mode at k = 4. With KIND_LOADED_TWICE, enter it for the cycle before the
-        // first event's phase and leave it again, so that the second raise falls on the edge that
-        // sends the first.
+        // Leave band load mode so that the raise falls on the edge that ends k = 4. With
+        // KIND_LOADED_TWICE, enter it for one cycle and leave it again, so that the second raise
+        // falls on the edge that sends the first.
         default: begin
           band_load_mode[side] = 1'b1;
           wait_cycles(12);
-          align(3'd4);
+          align(3'd3);
           band_load_mode[side] = 1'b0;
+          @(negedge core_clk);
           @(negedge core_clk);
           raised_count = 1;
           raised_code[0] = `E_BAND_LOADED;
           raised_arg[0] = 64'd0;
           if (kind == KIND_LOADED_TWICE) begin
-            align(event_phase == 3'd0 ? 3'd5 : event_phase - 3'd1);
+            align(event_phase < 3'd2 ? event_phase + 3'd4 : event_phase - 3'd2);
             band_load_mode[side] = 1'b1;
             @(negedge core_clk);
             band_load_mode[side] = 1'b0;
+            @(negedge core_clk);
             @(negedge core_clk);
             raised_count = 2;
             raised_sent = 1;

@@ -164,7 +164,9 @@ seeded move_back_to_back book_engine.v \
     "MOVE_WRITE_LAST = 11'd1027;" "MOVE_WRITE_LAST = 11'd1023;"
 seeded move_without_drain book_engine.v \
     "wire move_to_run = slot_end & (move_state == MOVE_DRAIN) & (move_slots == 2'd2) & ~newer_live;" \
-    "wire move_to_run = slot_end & (move_state == MOVE_DRAIN);"
+    "wire move_to_run = slot_end & (move_state == MOVE_DRAIN);" \
+    "wire move_to_run_ahead = (slot_phase == 3'd4) & (move_state == MOVE_DRAIN) & (move_slots == 2'd2) & ~newer_live;" \
+    "wire move_to_run_ahead = (slot_phase == 3'd4) & (move_state == MOVE_DRAIN);"
 seeded word0_at_k3 book_engine.v \
     "      if (slot_phase == 3'd4) begin
         forward_hit <= forward_match;" \

@@ -28,6 +28,8 @@ Core
 
 The core's closure came in steps that the runs recorded. The book engines' register slaves decode their address into registers a cycle ahead of their decision, and both register bridges register the units' answer and their waits, so an access answers one or two cycles later than before and the bridge declares no hit at a timer of 5. The time conversion finds the step boundaries after a stamp in a stage of its own and reads the rest of the published word a cycle later, so that one conversion never mixes two words, and the record stage asks for the current time in k = 2. Each tap FIFO's pop is formed from registers that the merge loads with its tournament result a cycle early (ready and the winner for each tap, and slot_end a cycle ahead), because the FIFO sits at the die's edge. The band move distance is registered, because the drain that uses it lasts at least two slots, and the liveness unit registers its pick of the eight taps' pending events before it forms the event. With these the core's worst paths stay within one unit (the book engines' in-flight match into their SRAM address, 11.02 to 11.74 ns, and the session window's flag word, 11.15 ns), and the least of the four seeds of ``runs/pnr-15-closure`` is 85.17 MHz.
 
+In ``runs/pnr-19-pps-edge`` two kinds of core path were left. On seed 6 the core reset's hold flop sat beside the reset controller and routed 5.01 ns to the record FIFO's write hold, in a 13.60 ns path, and the core clock reached 73.51 MHz. The record stage and the record FIFO read the core reset as data, so each now takes its own copy of the hold flop, which nextpnr places among its loads (see Resets in :doc:`clocks`). Every other unit takes the core reset as a set or reset, or into the first flop of a synchronizer, so its route there ends the path. On the other seeds the worst core path ran from a book engine's move state or slot phase through its move and clear decisions into ``sram_addr`` (11.68 to 12.03 ns on seeds 5, 7 and 8, up to 9.49 ns of it routing). The engine now loads those decisions a cycle ahead (see SRAM timing in :doc:`core`), so each SRAM command is selected from registers, the slot phase and the session's next request. Out of context the engine with its SRAM cells reaches 120.13 MHz against 100 (``bash tb/unit/book/run_timing.sh``, commit a1a6af4, 117.41 MHz at b285c2e), and its worst path is now the move buffer's block RAM read into the write data.
+
 The session unit grows with the session count, so ``tb/unit/session/timing.sh`` places and routes it alone at 560 and at 512 sessions, and the histograms beside it. Its worst path runs from a bank's registered entry through the sequence compare into the group hit register (8.26 ns at 560 sessions, 6.55 ns of it routing).
 
 .. list-table:: Core out-of-context checks (``bash tb/unit/session/timing.sh``, commit 865bfa8)
@@ -55,7 +57,7 @@ A DP16KD block RAM read without its output register takes 5.05 ns from the clock
 
 The register path is pipelined as well, because register answers are not urgent. The time base registers an access with its address decoded in two halves, selects within each group of four registers into a register in the next cycle and answers in the third. The batcher answers its record counters in the same three steps. No register of either register slave then has more than three logic levels in front of it, which the time base and export unit tests check on the synthesized netlist with ``tb/unit/timebase/logic_depth.py``. The time base also prepares the offset one step either way in the cycle before it is needed. That is valid because a step is taken only at a boundary while locked, and then the offset last changed at the boundary before, and the time base testbench asserts it at every step. The register response FIFO reserves a place in a four-byte queue for every byte it fetches, so its fetch decision never waits for the transmitter, whose pop request comes from its own registers.
 
-In the full device the stamp domain's logic spreads from the time base near the reference pads to the export pins, and its worst paths carried over 6 ns of routing. Four of them are started from registers: the 10 MHz edge leaves its synchronizer through a flip-flop (the frequency window counts cycles between edges, so the cycle cancels), the batch's frame fields are latched a cycle after the start decision rather than by it (a simulation check compares them with the batcher's outputs of the start cycle), the IP length is registered ahead of the header sum, and the batcher decodes the record kind from its kept copy of the record. In ``runs/pnr-16-stamp-paths`` the stamp clock reaches 145.75 to 155.71 MHz on seeds 1 to 3, against 125.58 to 139.14 MHz in the closure run, and in the release run (``runs/release-1.0``) 130.87 to 144.61 MHz on seeds 1 to 4, where its worst paths run into the batcher's loss capture and its buffer write data. The PPS edge is registered in the same way since the release run of 1.1, where on seed 5 its one route from the synchronizer beside the pad took 4.68 ns and the stamp clock reached 120.71 MHz. ``PPS_LAG`` takes back its cycle, so the captured R and T are unchanged and the edge is seen at P + 3 (see Time in :doc:`interface`). In ``runs/pnr-19-pps-edge`` the stamp clock reaches 132.61 to 153.87 MHz on seeds 1 to 8, and the time base carries no worst path on seven of them.
+In the full device the stamp domain's logic spreads from the time base near the reference pads to the export pins, and its worst paths carried over 6 ns of routing. Four of them are started from registers: the 10 MHz edge leaves its synchronizer through a flip-flop (the frequency window counts cycles between edges, so the cycle cancels), the batch's frame fields are latched a cycle after the start decision rather than by it (a simulation check compares them with the batcher's outputs of the start cycle), the IP length is registered ahead of the header sum, and the batcher decodes the record kind from its kept copy of the record. In ``runs/pnr-16-stamp-paths`` the stamp clock reaches 145.75 to 155.71 MHz on seeds 1 to 3, against 125.58 to 139.14 MHz in the closure run, and in the release run (``runs/release-1.0``) 130.87 to 144.61 MHz on seeds 1 to 4, where its worst paths run into the batcher's loss capture and its buffer write data. The PPS edge is registered in the same way since the release run of 1.1, where on seed 5 its one route from the synchronizer beside the pad took 4.68 ns and the stamp clock reached 120.71 MHz. ``PPS_LAG`` takes back its cycle, so the captured R and T are unchanged and the edge is seen at P + 3 (see Time in :doc:`interface`). In ``runs/pnr-19-pps-edge`` the stamp clock reaches 132.61 to 153.87 MHz on seeds 1 to 8, and the time base carries no worst path on seven of them. On seed 6 the registered 10 MHz edge still sat beside its synchronizer at (90,50) and routed 3.48 ns to the frequency window at (49,33), in a 7.33 ns path. The registered PPS edge sat by the pads too, at (79,74) to (85,75) on six seeds. ``scripts/floorplan.py`` therefore places both edge flops, with the logic cell in front of each, in the middle of the time base (see Floorplan), so the one long route runs from the synchronizer into the edge's logic cell, where it has a full cycle.
 
 .. list-table:: Stamp-domain out-of-context checks
    :header-rows: 1
@@ -65,7 +67,7 @@ In the full device the stamp domain's logic spreads from the time base near the 
      - Clocks and floors
    * - ``timebase``
      - ``tb/unit/timebase/timing.sh``
-     - stamp 167 MHz (187.55 MHz at commit 8391f78)
+     - stamp 167 MHz (197.47 MHz at commit a1a6af4)
    * - ``record_fifo``
      - ``tb/unit/export_tx/pnr.sh``
      - stamp 167 MHz, core 100 MHz
@@ -99,6 +101,9 @@ Block RAMs sit in four rows of 52 at fixed columns, so the core cannot be confin
    * - Book engines with their SRAM command and capture logic
      - none
      - every SRAM command, write data and read data register sits in an I/O cell (ODDRX1F and input registers, checked by ``scripts/io_cells_check.py``), so the pad timing does not depend on where the engine is placed, and the engine's path to its I/O cells is a full core cycle. The placer keeps each engine under its bank without a region
+   * - Time base: the registered PPS and 10 MHz edges
+     - columns 46 to 62, rows 37 to 55
+     - the box holds the middle half of the time base's cells on each of the eight seeds of ``runs/pnr-19-pps-edge``. Left free, each edge flop follows its synchronizer to the reference pads and routes up to 3.5 ns to the loop
    * - Merge, session unit, histograms, record path, time base and conversion
      - none
      - they have no pins, and they gather from all eight taps and both engines

@@ -88,7 +88,7 @@ Every domain reset is made from the device reset, from the ``DOMAIN_RESET`` regi
 
 The core reset is the exception. The device reset asserts it at once, but a ``DOMAIN_RESET`` request of the core passes two core flops first and then asserts it on a core clock edge, two to three core cycles (27 to 40 ns) after the request's hold starts. It is released two to three core cycles after the hold ends, also on an edge. Because the core reset starts on an edge, the record stage can count exactly the messages it cuts off (see Loss record in :doc:`interface`).
 
-The record stage and the record FIFO read the core reset as data, to count the messages that it cuts off and to hold the FIFO's write port, and both sit far from the reset controller. Each therefore takes its own copy of the core hold flop (``core_rst_records`` and ``core_rst_record_fifo``), which loads from the same synchronizer flop as the hold and is reset by the device reset in the same way, so every copy asserts and releases on the same core clock edge as ``core_rst``. The copies carry ``keep``, because synthesis would otherwise merge them into one flop, and nextpnr places each near its own loads.
+The record stage and the record FIFO read the core reset as data, to count the messages that it cuts off and to hold the FIFO's write port, and both sit far from the reset controller. Each therefore takes its own copy of the core hold flop (``core_rst_records`` and ``core_rst_record_fifo``), which loads from the same synchronizer flop as the hold and is reset by the device reset in the same way, so every copy asserts and releases on the same core clock edge as ``core_rst``. The hold and both copies carry ``keep``, because synthesis would otherwise merge them into one flop, and nextpnr places each near its own loads.
 
 PHY reset
 ~~~~~~~~~

@@ -23,7 +23,7 @@ module domain_reset (
     output wire request_seen
 );
     (* ASYNC_REG = "TRUE" *) reg [1:0] request_sync = 2'b11;
-    reg hold = 1'b1;
+    (* keep *) reg hold = 1'b1;
 
     // assert on a request a clock edge after it is synchronized, release in order
     always @(posedge clk or posedge async_rst)
@@ -257,8 +257,8 @@ module clock_reset #(
 
     // Copy the core hold for the record stage and the record FIFO, which read
     // the reset as data and sit far from this unit. Each copy loads from the
-    // same synchronizer flop on the same edge as the hold, and keep stops
-    // synthesis from merging the copies back into it.
+    // same synchronizer flop on the same edge as the hold, and keep on all
+    // three stops synthesis from merging them into one flop.
     (* keep *) reg core_hold_records = 1'b1;
     (* keep *) reg core_hold_record_fifo = 1'b1;
 

@@ -11,6 +11,7 @@
 #include <memory>
 #include <set>
 
+#include "capture_out.h"
 #include "reset_rules.h"
 
 namespace tb {
@@ -1321,6 +1322,15 @@ void Comparator::Impl::fold(size_t index) {
   if (((summary.field(121, 95) - low) & LOW27) > ((high - low) & LOW27))
     error("summary record %zu time %llu lies outside %llu (last exception folded) to %llu (its arrival)", index,
           (unsigned long long)summary.field(121, 95), (unsigned long long)low, (unsigned long long)high);
+  if (result.expected_log) {
+    oga::Record accepted = summary;
+    for (int gateway = 0; gateway < 4; ++gateway)
+      accepted.set(79 - 20 * gateway, 60 - 20 * gateway, uint64_t(folded[gateway]));
+    accepted.set(94, 80, 0);
+    if (!time_check.active()) accepted.set(123, 122, oga::TS_UNLOCKED);
+    result.expected_log->summary(index, accepted, int64_t(time_at(last)), int64_t(time_at(records[index].arrival)),
+                                 !time_check.active());
+  }
 }
 
 void Comparator::Impl::compare(const oga::Outcome& outcome, const Expected& entry, size_t index) {
@@ -1361,6 +1371,11 @@ void Comparator::Impl::compare(const oga::Outcome& outcome, const Expected& entr
     error("record %zu differs for %s (sfd %.3f us)\n           expected %s\n           got      %s", index,
           entry.message.describe().c_str(), us(entry.sfd), oga::describe_record(want).c_str(),
           oga::describe_record(got).c_str());
+  }
+  if (result.expected_log) {
+    a.set(time_msb, time_lsb, want.field(time_msb, time_lsb));
+    int64_t stamp = int64_t(entry.message.stamp);
+    result.expected_log->message(index, a, stamp, time_check.time_of(stamp + 16) - (stamp + 16));
   }
   if (records[index].arrival >= entry.sfd) latencies.push_back(records[index].arrival - entry.sfd);
   if (scenario.latency_bound > 0 && records[index].arrival - entry.sfd > scenario.latency_bound)

@@ -9,6 +9,8 @@
 
 namespace tb {
 
+class ExpectedLog;
+
 enum Purpose {
   PURPOSE_REQUEST = 0,
   PURPOSE_MOVE,
@@ -83,6 +85,7 @@ struct SimResult {
   Time run_end = 0;
   int run_peak = -1;
   Time run_peak_time = 0;
+  ExpectedLog* expected_log = nullptr;  // records as the comparator expects them, when asked for
 };
 
 class Comparator {

@@ -2,6 +2,7 @@
 # Sourced by run.sh and run_second.sh, so that both build the same harness.
 harness=(main.cpp scenario.cpp rgmii.cpp export_port.cpp comparator.cpp net.cpp selftest.cpp case_commands.cpp
          peripherals.cpp timing_ref.cpp probe_checks.cpp tb_probes.sv reset_rules.cpp)
+harness+=(capture_out.cpp udp_bridge.cpp)
 models=(sram_model.sv flash_model.sv mdio_phy.sv tb_top.sv)
 
 # Stand-in commit and dirty flag for the image, which tests/cases/top/version.case reads back.

@@ -9,11 +9,13 @@
 
 #include "Vtb_top.h"
 #include "Vtb_top__Dpi.h"
+#include "capture_out.h"
 #include "comparator.h"
 #include "peripherals.h"
 #include "timing_ref.h"
 #include "reset_rules.h"
 #include "svdpi.h"
+#include "udp_bridge.h"
 #include "verilated.h"
 #if VM_COVERAGE
 #include "verilated_cov.h"
@@ -28,6 +30,10 @@ using namespace tb;
 namespace {
 
 std::string coverage_file;
+std::string pcap_file;
+std::string expected_file;
+bool bridge = false;
+int bridge_drop[2] = {-1, -1};
 
 class CaseRunner {
  public:
@@ -77,6 +83,8 @@ class CaseRunner {
   int aim_clear_cycles_ = -1;  // by that many core edges
   Time aim_time_ = -1;  // core clock edge at which it must assert
   std::set<size_t> after_done_;
+  PcapWriter pcap_;
+  UdpBridge bridge_;
 };
 
 void CaseRunner::start_sources() {
@@ -90,8 +98,14 @@ void CaseRunner::start_sources() {
   export_clock_.build(scenario_.export_phase, scenario_.export_ppm, {});
   export_rx_.init(&export_clock_, &scenario_.export_links, nullptr, -1);
 
-  decoder_.on_response = [this](const Bytes& payload, Time arrival) { client_.response(payload, arrival); };
-  monitor_.on_frame = [this](const TxCapture& capture) { decoder_.frame(capture); };
+  decoder_.on_response = [this](const Bytes& payload, Time arrival) {
+    client_.response(payload, arrival);
+    bridge_.response(payload, arrival);
+  };
+  monitor_.on_frame = [this](const TxCapture& capture) {
+    pcap_.frame(capture);
+    decoder_.frame(capture);
+  };
   client_.on_answer = [this](Transaction& transaction) { answered(transaction); };
 
   for (size_t i = 0; i < scenario_.actions.size(); ++i) action_order_.push_back(int(i));
@@ -533,7 +547,21 @@ int CaseRunner::run() {
   top_->tap_rxd = rxd;
   top_->exp_rxd = 0xD;
 
-  const Time end = scenario_.duration;
+  Time end = scenario_.duration;
+
+  // the export port's frames to a packet capture, and register requests from a host client
+  if (!pcap_file.empty() && !pcap_.open(pcap_file)) {
+    printf("FAIL %s: cannot write %s\n", scenario_.name.c_str(), pcap_file.c_str());
+    return 1;
+  }
+  if (bridge) {
+    std::string error;
+    if (!bridge_.open(&error)) {
+      printf("FAIL %s: bridge: %s\n", scenario_.name.c_str(), error.c_str());
+      return 1;
+    }
+    bridge_.drop_answer(bridge_drop[0], bridge_drop[1]);
+  }
 
   // a case written for another second than the harness was built with stops here
   top_->eval();
@@ -561,6 +589,10 @@ int CaseRunner::run() {
     Time next = std::min({verilog, clock25_next_, reference_next_, monitor_.next_time(), client_.next_time(),
                           export_rx_.next_time(), progress_next_, reset_release_, time_inputs_.next_time(),
                           reset_pin_.next_time()});
+    if (bridge_.active()) {
+      next = std::min({next, bridge_.next_time(), bridge_.reset_next()});
+      end = bridge_.end();
+    }
     for (int tap = 0; tap < 8; ++tap) next = std::min(next, taps_[tap].next_time());
     if (next_action_ < action_order_.size())
       next = std::min(next, scenario_.actions[size_t(action_order_[next_action_])].time);
@@ -597,6 +629,11 @@ int CaseRunner::run() {
       top_->reset_n = reset_pin_.fire();
       changed = true;
     }
+    if (bridge_.active() && next == bridge_.reset_next()) {
+      top_->reset_n = bridge_.reset_fire(next);
+      changed = true;
+    }
+    if (bridge_.active() && next == bridge_.next_time()) bridge_.poll(next, client_);
     for (int tap = 0; tap < 8; ++tap) {
       if (taps_[tap].next_time() > next) continue;
       while (taps_[tap].next_time() <= next) taps_[tap].fire();
@@ -627,6 +664,7 @@ int CaseRunner::run() {
 
     if (changed || verilog == next) top_->eval();
     monitor_.observe(next, top_->exp_txc);
+    if (bridge_.active()) bridge_.observe_reboot(next, top_->reboot_n);
     check_probes(next);
     std::vector<Transaction> timed;
     time_inputs_.poll(next, client_.log, &timed);
@@ -672,8 +710,23 @@ int CaseRunner::run() {
   printf("  SRAM traffic: bid %u reads %u writes, ask %u reads %u writes\n", result_.sram_reads[0], result_.sram_writes[0],
          result_.sram_reads[1], result_.sram_writes[1]);
 
+  std::unique_ptr<ExpectedLog> expected;
+  if (!expected_file.empty()) {
+    expected.reset(new ExpectedLog(expected_file));
+    result_.expected_log = expected.get();
+  }
   Comparator comparator(result_);
   int errors = comparator.run();
+  if (expected) {
+    std::string error;
+    if (!expected->write(decoder_, &error)) {
+      printf("  ERROR %s\n", error.c_str());
+      ++errors;
+    } else {
+      printf("  expected records of %zu records written to %s, %ld frames to %s\n", decoder_.records.size(),
+             expected_file.c_str(), pcap_.frames(), pcap_file.empty() ? "no capture" : pcap_file.c_str());
+    }
+  }
   errors += check_peripherals(result_);
   top_->final();
 #if VM_COVERAGE
@@ -704,6 +757,16 @@ int main(int argc, char** argv) {
       sessions = atoi(argv[++i]);
     else if (!strcmp(argv[i], "--coverage") && i + 1 < argc)
       coverage_file = argv[++i];
+    else if (!strcmp(argv[i], "--pcap") && i + 1 < argc)
+      pcap_file = argv[++i];
+    else if (!strcmp(argv[i], "--expected") && i + 1 < argc)
+      expected_file = argv[++i];
+    else if (!strcmp(argv[i], "--bridge"))
+      bridge = true;
+    else if (!strcmp(argv[i], "--bridge-drop") && i + 2 < argc) {
+      bridge_drop[0] = atoi(argv[++i]);
+      bridge_drop[1] = atoi(argv[++i]);
+    }
   }
 #if !VM_COVERAGE
   if (!coverage_file.empty()) {

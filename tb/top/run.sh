@@ -9,6 +9,7 @@ jobs=8
 sessions=${SESSIONS:-560}
 only=""
 coverage=0
+capture=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --long) long=1 ;;
@@ -16,7 +17,8 @@ while [ $# -gt 0 ]; do
     --sessions) sessions=$2; shift ;;
     --case) only=$2; shift ;;
     --coverage) coverage=1 ;;
-    *) echo "usage: $0 [--long] [--jobs N] [--sessions N] [--case NAME] [--coverage]"; exit 2 ;;
+    --capture) capture=1 ;;
+    *) echo "usage: $0 [--long] [--jobs N] [--sessions N] [--case NAME] [--coverage] [--capture]"; exit 2 ;;
   esac
   shift
 done
@@ -75,6 +77,10 @@ if ! verilator --binary --timing -j "$jobs" --top-module sram_selftest --Mdir "$
   echo "0 passed, 1 failed"
   exit 1
 fi
+if [ $capture -eq 1 ]; then
+  mkdir -p "$build/capture"
+  echo "run: export port capture and expected records of each case in $build/capture"
+fi
 echo "run: built in $(( $(date +%s) - start )) s"
 
 # case list: the self-tests, then every case file
@@ -101,8 +107,10 @@ run_case() {
     *)
       local coverage_file=()
       [ "$coverage" -eq 1 ] && coverage_file=(--coverage "$build/coverage/$name.dat")
+      local capture_files=()
+      [ "$capture" -eq 1 ] && capture_files=(--pcap "$build/capture/$name.pcap" --expected "$build/capture/$name.expected.jsonl")
       timeout 1800 "$build/$obj/tb_harness" --case "$root/tests/cases/top/$name.case" --sessions "$sessions" \
-        "${coverage_file[@]}" > "$log" 2>&1 ;;
+        "${coverage_file[@]}" "${capture_files[@]}" > "$log" 2>&1 ;;
   esac
   status=$?
   if [ $status -eq 0 ] && grep -qE "^(PASS $name|0 failed|[0-9]+ passed, 0 failed)" "$log"; then
@@ -115,7 +123,7 @@ run_case() {
   fi
 }
 export -f run_case
-export build root sessions obj coverage
+export build root sessions obj coverage capture
 printf "%s\n" "${cases[@]}" | xargs -P "$jobs" -I{} bash -c 'run_case {}'
 
 passed=0

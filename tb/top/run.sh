@@ -7,7 +7,7 @@ build=$root/build/tb
 long=0
 jobs=8
 sessions=${SESSIONS:-560}
-only=""
+only=()
 coverage=0
 capture=0
 while [ $# -gt 0 ]; do
@@ -15,10 +15,10 @@ while [ $# -gt 0 ]; do
     --long) long=1 ;;
     --jobs) jobs=$2; shift ;;
     --sessions) sessions=$2; shift ;;
-    --case) only=$2; shift ;;
+    --case) only+=("$2"); shift ;;
     --coverage) coverage=1 ;;
     --capture) capture=1 ;;
-    *) echo "usage: $0 [--long] [--jobs N] [--sessions N] [--case NAME] [--coverage] [--capture]"; exit 2 ;;
+    *) echo "usage: $0 [--long] [--jobs N] [--sessions N] [--case NAME]... [--coverage] [--capture]"; exit 2 ;;
   esac
   shift
 done
@@ -93,8 +93,8 @@ for file in "$root"/tests/cases/top/*.case; do
   esac
   cases+=("$name")
 done
-if [ -n "$only" ]; then
-  cases=("$only")
+if [ ${#only[@]} -gt 0 ]; then
+  cases=("${only[@]}")
 fi
 echo "run: ${#cases[@]} cases, $jobs at a time"
 

@@ -18,7 +18,8 @@ while [ $# -gt 0 ]; do
     --case) only+=("$2"); shift ;;
     --coverage) coverage=1 ;;
     --capture) capture=1 ;;
-    *) echo "usage: $0 [--long] [--jobs N] [--sessions N] [--case NAME]... [--coverage] [--capture]"; exit 2 ;;
+    --folder) build=$root/build/$2; shift ;;
+    *) echo "usage: $0 [--long] [--jobs N] [--sessions N] [--case NAME]... [--coverage] [--capture] [--folder NAME]"; exit 2 ;;
   esac
   shift
 done

@@ -16,6 +16,7 @@ namespace tb {
 namespace {
 
 constexpr uint32_t FLASH_DATA = 0x000040;
+constexpr uint32_t WRITE_ENABLE = 0x006;
 constexpr uint32_t PAGE_PROGRAM_KEEP = 0x102;
 constexpr int WALL_WAIT_US = 100000;
 
@@ -75,8 +76,8 @@ void UdpBridge::poll(Time now, RegisterClient& client) {
     if (size < 0) return;
     if (size == 3 && !memcmp(buffer, "END", 3)) {
       end_ = now + after_end;
-      printf("bridge: session ended at %.3f us after %ld requests and %ld answers, %ld answers dropped; the "
-             "simulation runs to %.3f us\n", double(now) / US, requests_, answers_, dropped_, double(end_) / US);
+      printf("bridge: session ended at %.3f us after %ld requests taken and %ld answers, %ld datagrams dropped; "
+             "the simulation runs to %.3f us\n", double(now) / US, requests_, answers_, dropped_, double(end_) / US);
       fflush(stdout);
       return;
     }
@@ -109,7 +110,7 @@ void UdpBridge::take(const Bytes& payload, Time now, RegisterClient& client) {
     return;
   }
   transaction.tag = uint32_t(get(payload, 4, 4));
-  bool flash = false, page_start = false;
+  bool flash = false;
   for (size_t i = 0; i < count; ++i) {
     RegOp op;
     op.op = payload[8 + 8 * i];
@@ -117,10 +118,15 @@ void UdpBridge::take(const Bytes& payload, Time now, RegisterClient& client) {
     op.data = uint32_t(get(payload, 12 + 8 * i, 4));
     transaction.ops.push_back(op);
     if (op.op == 2 && op.address == FLASH_DATA) flash = true;
-    if (op.op == 2 && op.address == FLASH_DATA && op.data == PAGE_PROGRAM_KEEP) page_start = true;
   }
 
-  // count the requests of each page program, to drop one answer inside the chosen page
+  // Count the requests of each page program, to drop one answer inside the chosen page. A page
+  // program starts a request with write enable and 0x02, which page data cannot do.
+  auto flash_byte = [&](size_t i, uint32_t data) {
+    return i < count && transaction.ops[i].op == 2 && transaction.ops[i].address == FLASH_DATA &&
+           transaction.ops[i].data == data;
+  };
+  bool page_start = flash_byte(0, WRITE_ENABLE) && flash_byte(1, PAGE_PROGRAM_KEEP);
   if (page_start) {
     ++pages_;
     page_requests_ = 1;
@@ -162,15 +168,17 @@ void UdpBridge::response(const Bytes& payload, Time now) {
 // after the pulse, so every register reads its reset value again, and by passing nothing to or from
 // the client from the pulse until the image would answer.
 void UdpBridge::observe_reboot(Time now, bool reboot_n) {
-  if (reboot_n == reboot_level_) return;
+  if (reboot_n == reboot_level_ || now < start) return;
   reboot_level_ = reboot_n;
   if (!reboot_n) {
     reboot_fall_ = now;
     quiet_until_ = -1;
     printf("bridge: reboot_n fell at %.3f us, nothing passes until the image answers\n", double(now) / US);
   } else if (reboot_fall_ >= 0) {
-    reset_edges_[0] = now + 4 * US;
-    reset_edges_[1] = now + 4 * US + configuration;
+    // The answer to REBOOT leaves about 2 us after the pulse, and the testbench's own record of it
+    // must see it before the reset.
+    reset_edges_[0] = now + 6 * US;
+    reset_edges_[1] = now + 6 * US + configuration;
     printf("bridge: reboot_n rose at %.3f us, reset_n held low from %.3f to %.3f us for the reload\n", double(now) / US,
            double(reset_edges_[0]) / US, double(reset_edges_[1]) / US);
   }

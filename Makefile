@@ -16,13 +16,14 @@ export TMPDIR := /tmp
 
 NEXTPNR_DEVICE := --85k --package CABGA554 --speed 7
 
-TEST_STAGES := lint pins test-pins test-flow unit coverage four-state bram-halves synth pack faults
+TEST_STAGES := lint pins test-pins test-flow host-test unit coverage four-state bram-halves synth pack faults host-tb
 
 .PHONY: pnr-560 long help test test-stages test-flow lint pins pinout test-pins unit tb coverage coverage-doc four-state bram-halves gate synth pack pnr seeds bit model results clean
 
 help:
-	@echo "make test     lint, pin check, unit tests, top-level testbench with line coverage, four-state run,"
-	@echo "              block RAM halves from a routed tap FIFO, synthesis and packing (CI)"
+	@echo "make test     lint, pin check, host tool tests, unit tests, top-level testbench with line coverage,"
+	@echo "              four-state run, block RAM halves from a routed tap FIFO, synthesis and packing, the host"
+	@echo "              tools against top-level captures and driving a top-level case (CI)"
 	@echo "make gate     four cases of the top-level testbench on the synthesized netlist"
 	@echo "make model    Murphi models of the merge and the book pipeline"
 	@echo "make pnr      full place and route of one seed (SEED=1) and the bitstream"
@@ -171,6 +172,16 @@ utilisation: pack
 .PHONY: host-test
 host-test:
 	python3 host/tests/run.py
+
+# hoga decode of top-level captures against the comparator's expected records, and hoga driving a
+# top-level case through the harness's UDP bridge
+CAPTURE_CASES ?= line_rate loss_causes time_first_lock folding time_holdover_pps
+.PHONY: host-tb
+host-tb:
+	bash tb/top/run.sh --folder tb_host --capture --jobs 3 --sessions $(SESSIONS) $(addprefix --case ,$(CAPTURE_CASES)); status=$$?; \
+	python3 host/tests/compare_tb_capture.py --folder $(BUILD)/tb_host/capture --across time_first_lock --plant line_rate $(CAPTURE_CASES) || status=1; \
+	python3 host/tests/tb_client.py --sessions $(SESSIONS) --harness $(BUILD)/tb_host/obj/tb_harness || status=1; \
+	exit $$status
 
 # capture at the full batch rate on the loopback interface, outside make test
 .PHONY: host-capture-test

@@ -7,9 +7,9 @@ mkdir -p "$log_dir"
 rm -f "$log_dir"/*.log "$log_dir"/*.status
 
 # quick checks one after another, then the long stages side by side
-quick=(lint pins test-pins test-flow)
-lanes=("unit" "coverage" "four-state" "bram-halves" "synth pack" "faults")
-listed=("${quick[@]}" unit coverage four-state bram-halves synth pack faults)
+quick=(lint pins test-pins test-flow host-test)
+lanes=("unit" "coverage" "four-state" "bram-halves" "synth pack" "faults" "host-tb")
+listed=("${quick[@]}" unit coverage four-state bram-halves synth pack faults host-tb)
 if [ $# -gt 0 ] && [ "$*" != "${listed[*]}" ]; then
     echo "stages: asked for \"$*\", but this script runs \"${listed[*]}\""
     exit 1

@@ -418,7 +418,7 @@ Testing
    * - ``test_capture``
      - ``hoga capture`` on the loopback interface at 2,000 batches a second with a 16 KB receive buffer. The capture is stopped for a burst of 300 batches, and the replay leaves one batch out. The host drops and the missing batch are reported apart, and the decoder agrees
 
-``make host-capture-test`` runs ``host/tests/capture_full_rate.py``, outside ``make test``, in about 10 s. Its replay (``host/tests/replay.py``) sends full batches of 88 records to the loopback interface at 67,600 a second for 2 s, leaving one out, first to a capture with a 64 KB receive buffer, which must drop, then to one with 64 MB. A third run queues 50,000 batches while the capture is stopped and measures how fast it reads them. Every run must report the host drops and the one missing batch apart.
+``make test`` runs ``make host-test`` among its first stages. ``make host-capture-test`` runs ``host/tests/capture_full_rate.py``, outside ``make test``, in about 10 s. Its replay (``host/tests/replay.py``) sends full batches of 88 records to the loopback interface at 67,600 a second for 2 s, leaving one out, first to a capture with a 64 KB receive buffer, which must drop, then to one with 64 MB. A third run queues 50,000 batches while the capture is stopped and measures how fast it reads them. Every run must report the host drops and the one missing batch apart.
 
 .. list-table:: ``make host-capture-test`` at commit 70d7aa2, load average 17 on 15 cores
    :header-rows: 1
@@ -454,11 +454,22 @@ Testing
 
 The replay fell 1% short of the full rate in the first run and met it in the second. The small buffer's drops depend on the machine's load (18,609 and 82,313 in two runs at 6d2d158). The capture's own limit on this loaded machine is about 91,000 datagrams a second, 35% above the full rate, and in a 10 s run at the full rate at 6d2d158 it read 64,803 a second on average and ended 0.43 s after the last datagram without a drop. The receive buffer therefore carries the difference when other work takes the processor, and a long capture needs a core of its own.
 
+Tested against the RTL
+----------------------
+
+``make host-tb``, a stage of ``make test``, runs the tools against the RTL in the top-level testbench (see Host tools against the RTL in :doc:`verification`). It takes about 2.5 minutes once the harness is built, and about 2 minutes more to build it.
+
+The harness writes the export port of five cases to pcap files, and beside each the record that its comparator expects at every place in the stream. ``hoga decode`` must give every record with every field as expected, the times within ±2 ticks. At commit d726266 the five cases gave 6,152 records, of which 6,092 order and exception records were compared with the reference model's and 36 ``UNLOCKED`` records were extended across the first lock against a ``LOCKED`` header. The largest time difference was 1 tick. Event and loss records are compared with the harness's own reading of them, because the comparator has no single expected record for them.
+
+``hoga`` also drives one case through a UDP bridge in the harness, with ``--appliance 127.0.0.1`` and the bridge's port, ``--timeout 3``, because a request takes the simulation up to about 0.6 s of wall time. The session reads ``status`` and the frame counters, resets the core, reads a PHY register over MDIO, has a block erase at the golden boundary refused, and runs a flash update of a 768-byte image that stops when the bridge drops the answer to the fifth request of the second page program. The update started again closes the open chip-select period, erases, programs, verifies and reboots. Its 92 requests took 56 s of wall time.
+
+The testbench cannot load another image, so the reboot is modelled as a board reset: ``reset_n`` is held low after the ``reboot_n`` pulse, and no request passes until 60 µs after it returns. The client therefore reads ID, VERSION and BUILD of the same build again, and every other register at its reset value. That the update image configures and that its BUILD is reported are not tested.
+
 What has not been tried
 -----------------------
 
 - The tools have not met a board. Every example and figure here comes from the model or the loopback interface.
-- The client has not yet been driven against the RTL in the top-level testbench. The model of the flash path is written from :doc:`interface` and ``rtl/flash_spi.v``, so it shares their reading of the flash programmer.
+- The client has been driven against the RTL only in the top-level testbench, through ``status``, ``read``, ``write``, ``reset``, ``mdio-read``, ``flash-update`` and its reboot. ``band-load``, ``band-move``, ``histogram``, ``histogram-clear``, ``phy-reset``, ``mdio-write`` and ``identify`` ran only against the model. The flash model of the top-level testbench and the model of the flash path in ``host/tests`` are written from :doc:`interface`, so both share its reading of the flash programmer.
 - Capture and replay ran on the loopback interface only, without a network interface, its ring buffer or its interrupts.
-- pcap and pcapng input was tested on files that the tests write, not on files of a packet capture tool.
-- ``band-load``, ``band-move``, ``histogram-clear`` and the resets ran only against the model, which does not clear or move anything.
+- pcap and pcapng input was tested on files that the tests and the top-level testbench write, not on files of a packet capture tool. No capture in the tool's own format has been taken of the RTL.
+- ``band-load``, ``band-move``, ``histogram-clear`` and ``phy-reset`` ran only against the model, which does not clear or move anything.

@@ -22,13 +22,17 @@ The script builds the harness with Verilator into ``build/tb/obj`` (``--timing``
    * - ``--long``
      - runs the long cases (``long_*.case``) instead of the others
    * - ``--case NAME``
-     - runs one case or self-test
+     - runs one case or self-test, and given more than once, those cases side by side
    * - ``--sessions N``
      - builds and checks the image with ``SESSIONS`` = N (560 unless ``SESSIONS`` is set in the environment)
    * - ``--jobs N``
      - runs N cases at a time and builds with N jobs (8)
    * - ``--coverage``
      - builds with line coverage into ``build/tb/obj_cov`` and writes one coverage file a case into ``build/tb/coverage``
+   * - ``--capture``
+     - writes every frame of the export port to ``capture/NAME.pcap`` and the expected records to ``capture/NAME.expected.jsonl`` in the build folder (see `Host tools against the RTL`_)
+   * - ``--folder NAME``
+     - builds and runs in ``build/NAME`` instead of ``build/tb``, so that a second run does not share the first one's logs
 
 The testbench builds around ``rtl/heifer_oga_top.v``, with ``SESSIONS`` (560), ``CLEAR_SYMBOLS`` = 16, ``PPS_CYCLES`` = 12,500, ``REF_EDGES`` = 1,000, ``PHY_RESET_CYCLES`` = 250 and ``PHY_WAIT_CYCLES`` = 500. These are the testbench's three shortcuts:
 
@@ -86,6 +90,10 @@ Testbench parts
      - SRAM bit flips and the end-of-case checks of the flash, MDIO, reboot and export clock models
    * - ``tb/top/selftest.cpp``, ``tb/top/sram_selftest.sv``
      - self-tests of the checkers on known good and bad inputs
+   * - ``tb/top/capture_out.cpp``
+     - packet capture of the export port and the expected record of every record, for the host decoder
+   * - ``tb/top/udp_bridge.cpp``
+     - register requests from a host client over UDP, the dropped answer and the reboot
 
 Stimulus
 --------
@@ -728,6 +736,95 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
 ``tap_control`` found that a disabled tap's ``TAP_STATUS`` read 0x1E0E rather than 0x100E, because the down reason gathered the link, speed and receive-reset bits that the design's own receive reset causes. The down reason is now the one that ``TAP_DOWN`` reported, and the case passes (review row 29).
 
 No case drives the references off their exact frequency, so the steering of the offset by the discipline loop is covered only by the time base unit testbench.
+
+Host tools against the RTL
+--------------------------
+
+``make host-tb`` checks the host tools of :doc:`host` against the RTL in two ways. It builds the harness into ``build/tb_host``, so that it runs beside the coverage stage without sharing its logs.
+
+Decoding a capture of the export port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``--capture`` the harness writes every frame that the export monitor took to a pcap file (Ethernet, nanosecond time stamps from the simulation time, start of the preamble, without the preamble and FCS). After the comparison it writes one JSON line for every record of the stream, in stream order, with the batch sequence, the index in the batch, the type and every field by the names that ``hoga decode`` uses. Each line says where its values come from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Source
+     - Values
+   * - order, exception
+     - ``model``
+     - the model's record after the comparator's allowances (a late flag in a core reset window, the incomplete flag next to a ``TAP_DOWN`` or ``CLEAR_DONE``, the time status chosen at first lock or a holdover change), and the full 48-bit time: R at the start delimiter, plus the first-lock step unless the record is ``UNLOCKED``
+   * - summary
+     - ``comparator``
+     - the exceptions missing from the stream for each gateway, reserved bits 0, and the time as the window from the last folded exception to the record's arrival. The time status is left open when the case drives the PPS, as the comparator leaves it
+   * - event, loss
+     - ``testbench``
+     - the harness's own reading of the record. The comparator checks these records against time windows and sums over several records, not against one expected record each
+
+``host/tests/compare_tb_capture.py`` runs ``hoga decode --format jsonl`` on the capture and compares it with the expected records. Every record of the stream must be decoded once and expected once, and every decoded field must have an expected value. ``time_low`` and ``time`` must agree within ±2 ticks, or lie within the window ±2 ticks, every other field exactly, and the decoder's ``time`` must end in its ``time_low``. The decoder must exit 0. ``--across CASE`` requires at least one record that the decoder extended across the first lock, that is an ``UNLOCKED`` record in a batch whose header is ``LOCKED``, as it reports in its summary.
+
+``--plant CASE`` copies the case's capture, flips bit 102 of its first order record (bit 0 of the session) and compares again. It passes only when the comparison then fails with exactly one difference, the session of that record.
+
+Driving a case from hoga
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``--bridge`` the harness opens a UDP socket on 127.0.0.1 at a free port and prints it. From 250 µs on it takes every datagram as a register request, sends it on the export receive port through the runner's register client and sends the DUT's answer back to the sender, so ``hoga`` runs unchanged against it. The runner's client logs these requests like any other, so the comparator checks them as it checks a case's own requests, without expected statuses. The datagram ``END`` ends the session, and the simulation runs 400 µs more before the comparison.
+
+The simulation runs while a request is on its way, and for 100 µs after the last request or answer. It then waits in wall time for the next datagram, so that the client's time-outs, which are in wall time, cover the simulation's speed, and an idle client does not advance the simulated time. The session runs ``hoga`` with ``--timeout 3``.
+
+``--bridge-drop PAGE REQUEST`` drops the answer to one request of one page program, counting the page programs as the requests that begin with write enable and 0x02. A reboot cannot be simulated, because the testbench cannot load another image. The bridge models it as the board's reset: from the rise of ``reboot_n`` plus 6 µs it holds ``reset_n`` low for 20 µs, and from the fall of ``reboot_n`` until 60 µs after the release it passes no request and no answer. Every register then reads its reset value, and ID, VERSION and BUILD read what the harness was built with, so the client reports the same image as before the reboot.
+
+``host/tests/tb_client.py`` runs the case ``tests/cases/top/client/hoga_session.case``, which ``run.sh`` does not see. The case sends one order on tap 1 before the bridge opens and orders on tap 0 about every 67 µs to the end, so that the comparator can calibrate the stamp after the reboot whenever it comes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Required result
+   * - ``hoga status``
+     - exit 0, ID 0x4F470230 for 560 sessions, ``time_locked`` 0, the tables of taps, gateways and records
+   * - ``hoga read frames``
+     - tap 0 at least 1, tap 1 exactly 1, tap 2 0
+   * - ``hoga reset core``
+     - exit 0. The comparator checks the core reset from its probe, and the ``CLEAR_DONE`` events after it
+   * - ``hoga mdio-read --bus left --phy 2 --register 2``
+     - 0x0141, the PHY model's register 2
+   * - ``hoga write FLASH_DATA`` 0x006, 0x1D8, 0x180, 0x100, 0x000
+     - every write answered, then ``FLASH_STATUS`` reads 1: the block erase at 0x800000 is refused, and the flash model sees nothing of it
+   * - ``hoga flash-update`` of a 768-byte image, the answer to request 5 of the second page program dropped
+     - exit 4, stopped while programming the page at 0x000200
+   * - ``hoga flash-update`` again
+     - exit 0, two pages programmed, 768 bytes verified, ``REBOOT`` written, ID, VERSION and BUILD read again, BUILD the same as before
+   * - ``hoga read frames[1] FLASH_STATUS``
+     - both 0 after the reboot
+   * - end of the session
+     - the bridge log holds the dropped answer, and the case passes every check of the comparator (records, the device reset, the reboot pulse, the flash, MDIO and PHY reset checks)
+
+.. list-table:: ``make host-tb`` at commit d726266, with the harness already built
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``line_rate``, ``loss_causes``, ``time_first_lock``, ``folding``, ``time_holdover_pps`` with ``--capture``, three at a time
+     - 5 of 5 pass
+     - 70 s
+   * - ``compare_tb_capture.py``
+     - 6,152 records, 6,092 against the model, 1 summary, 59 event and loss records; largest time difference 1 tick; 36 records extended across the first lock (18 in ``time_first_lock``, whose batch 10 holds 18 ``UNLOCKED`` and 14 ``LOCKED`` records, and 18 in ``time_holdover_pps``); the planted change fails
+     - 2 s
+   * - ``tb_client.py``
+     - 13 commands, the case passes
+     - 80 s
+
+The planted change fails with::
+
+   compare: PASS planted change in line_rate (session bit 0 of batch 1, record 2) fails: record 10 (batch 1, index 2, order): session 227, expected 226
+
+Without the dropped answer (``tb_client.py --drop 0 0``) the first update ends with exit 0 and the session fails.
+
+The event time cases (``event_time_run``, ``event_time_core_reset``, ``event_time_first_lock``) are not among the captured cases. They fail on the current RTL, which does not yet give an event record the time of its raise, and the capture comparison is only meaningful on a case that passes.
 
 Showing a check fail
 --------------------

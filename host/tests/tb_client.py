@@ -104,6 +104,8 @@ def main():
     parser.add_argument("--case", default=os.path.join(root, "tests", "cases", "top", "client", "hoga_session.case"))
     parser.add_argument("--sessions", type=int, default=int(os.environ.get("SESSIONS", "560")))
     parser.add_argument("--log", default=os.path.join(root, "build", "tb_host", "logs", "hoga_session.log"))
+    parser.add_argument("--drop", type=int, nargs=2, default=[2, 5], metavar=("PAGE", "REQUEST"),
+                        help="the bridge drops the answer to this request of this page program (default 2 5)")
     parser.add_argument("--timeout", type=float, default=3.0,
                         help="hoga --timeout in wall seconds, for the simulation's speed (default 3)")
     args = parser.parse_args()
@@ -122,7 +124,7 @@ def main():
 
     # The answer to the fifth request of the second page program is dropped by the bridge.
     harness = Harness([args.harness, "--case", args.case, "--sessions", str(args.sessions), "--bridge",
-                       "--bridge-drop", "2", "5"], args.log)
+                       "--bridge-drop", str(args.drop[0]), str(args.drop[1])], args.log)
     try:
         if not harness.ready.wait(600) or harness.port is None or harness.process.poll() is not None:
             print(f"tb-client: FAIL the harness did not reach its bridge, see {args.log}")

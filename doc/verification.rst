@@ -770,7 +770,7 @@ With ``--capture`` the harness writes every frame that the export monitor took t
 Driving a case from hoga
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``--bridge`` the harness opens a UDP socket on 127.0.0.1 at a free port and prints it. From 250 µs on it takes every datagram as a register request, sends it on the export receive port through the runner's register client and sends the DUT's answer back to the sender, so ``hoga`` runs unchanged against it. The runner's client logs these requests like any other, so the comparator checks them as it checks a case's own requests, without expected statuses. The datagram ``END`` ends the session, and the simulation runs 400 µs more before the comparison.
+With ``--bridge`` the harness opens a UDP socket on 127.0.0.1 at a free port and prints it. From 250 µs on it takes every datagram as a register request, sends it on the export receive port through the runner's register client and sends the DUT's answer back to the sender, so ``hoga`` runs unchanged against it. The runner's client logs these requests like any other, so the comparator checks them as it checks a case's own requests, without expected statuses. The datagram ``END`` ends the session. The simulation then runs 400 µs more, and on until 50 µs after the start of the last tap frame, so that the records of the case's traffic, which runs on past the session, have left before the comparison.
 
 The simulation runs while a request is on its way, and for 100 µs after the last request or answer. It then waits in wall time for the next datagram, so that the client's time-outs, which are in wall time, cover the simulation's speed, and an idle client does not advance the simulated time. The session runs ``hoga`` with ``--timeout 3``.
 

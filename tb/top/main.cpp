@@ -597,6 +597,14 @@ int CaseRunner::run() {
     if (next_action_ < action_order_.size())
       next = std::min(next, scenario_.actions[size_t(action_order_[next_action_])].time);
     if (next < now) next = now;
+    if (next > end && bridge_.active()) {
+      // The case's traffic runs on past the session, so its end waits until the records of the last
+      // frames can have left.
+      Time latest = 0;
+      for (const TxFrame& frame : scenario_.frames)
+        if (frame.sent && frame.tap >= 0) latest = std::max(latest, frame.sfd_time);
+      if (bridge_.postpone(latest + 50 * US)) end = bridge_.end();
+    }
     if (next > end) break;
     context_->time(uint64_t(next));
 

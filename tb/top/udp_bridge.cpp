@@ -185,6 +185,14 @@ void UdpBridge::observe_reboot(Time now, bool reboot_n) {
   fflush(stdout);
 }
 
+bool UdpBridge::postpone(Time end) {
+  if (end_ == NEVER || end <= end_) return false;
+  printf("bridge: the simulation runs on to %.3f us, 50 us after the start of the last frame\n", double(end) / US);
+  fflush(stdout);
+  end_ = end;
+  return true;
+}
+
 bool UdpBridge::reset_fire(Time now) {
   if (reset_edges_[0] <= now) {
     reset_edges_[0] = NEVER;

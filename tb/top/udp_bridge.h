@@ -24,6 +24,7 @@ class UdpBridge {
   bool reset_fire(Time now);
 
   Time end() const { return end_; }
+  bool postpone(Time end);
   void drop_answer(int page, int request) {
     drop_page_ = page;
     drop_request_ = request;

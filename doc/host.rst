@@ -457,7 +457,7 @@ The replay fell 1% short of the full rate in the first run and met it in the sec
 Tested against the RTL
 ----------------------
 
-``make host-tb``, a stage of ``make test``, runs the tools against the RTL in the top-level testbench (see Host tools against the RTL in :doc:`verification`). It takes about 2.5 minutes once the harness is built, and about 2 minutes more to build it.
+``make host-tb``, a stage of ``make test``, runs the tools against the RTL in the top-level testbench (see Host tools against the RTL in :doc:`verification`). From an empty build folder it took 315 s at commit efb8ed3 with three jobs on this project's build machine shared with other work (load average about 16): 122 s to build the harness, 99 s for the five captured cases and 91 s for the client session.
 
 The harness writes the export port of five cases to pcap files, and beside each the record that its comparator expects at every place in the stream. ``hoga decode`` must give every record with every field as expected, the times within ±2 ticks. At commit d726266 the five cases gave 6,152 records, of which 6,092 order and exception records were compared with the reference model's and 36 ``UNLOCKED`` records were extended across the first lock against a ``LOCKED`` header. The largest time difference was 1 tick. Event and loss records are compared with the harness's own reading of them, because the comparator has no single expected record for them.
 

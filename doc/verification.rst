@@ -818,6 +818,8 @@ The simulation runs while a request is on its way, and for 100 µs after the las
      - 13 commands, the case passes
      - 80 s
 
+From an empty ``build/tb_host`` the stage took 315 s at commit efb8ed3 (``make host-tb JOBS=3``, load average about 16 on 15 cores): 122 s to build, 99 s for the five cases, 91 s for ``tb_client.py``. In ``make test`` it runs in a lane of its own beside the coverage stage.
+
 The planted change fails with::
 
    compare: PASS planted change in line_rate (session bit 0 of batch 1, record 2) fails: record 10 (batch 1, index 2, order): session 227, expected 226

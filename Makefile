@@ -178,7 +178,7 @@ host-test:
 CAPTURE_CASES ?= line_rate loss_causes time_first_lock folding time_holdover_pps
 .PHONY: host-tb
 host-tb:
-	bash tb/top/run.sh --folder tb_host --capture --jobs 3 --sessions $(SESSIONS) $(addprefix --case ,$(CAPTURE_CASES)); status=$$?; \
+	bash tb/top/run.sh --folder tb_host --capture --jobs $(JOBS) --sessions $(SESSIONS) $(addprefix --case ,$(CAPTURE_CASES)); status=$$?; \
 	python3 host/tests/compare_tb_capture.py --folder $(BUILD)/tb_host/capture --across time_first_lock --plant line_rate $(CAPTURE_CASES) || status=1; \
 	python3 host/tests/tb_client.py --sessions $(SESSIONS) --harness $(BUILD)/tb_host/obj/tb_harness || status=1; \
 	exit $$status

@@ -173,7 +173,7 @@ What a reset of one domain does
      - R and the offset keep counting, because every stamp in flight depends on them. The discipline loop restarts its measurements. The batch being filled is discarded and its records are counted as lost. The core counts every record it would have written as lost, by type. The export transmitter sends nothing.
      - The transmitter starts with a new batch whose first record is a loss record with cause bit 1. The time status is ``HOLDOVER`` until both references have been seen for a full PPS second, unless the loop never locked.
    * - core
-     - The merge pops nothing, and a head stays in its FIFO until it is released, so the tap FIFOs keep every queued message. The receivers stay enabled and keep writing. The in-flight table, the release point, the core counters and the record stage's pipeline are cleared. The event queue and the fold counts are kept, and events raised during the reset are queued (see Loss record in :doc:`interface`). The messages that the merge had released and the core had not finished when the reset asserted are cut off, at most four (five while a record waits behind a loss record), and counted. Each has written its window entry and session state only if it had passed the session stage's write (see Loss record in :doc:`interface`). The record stage keeps its loss counts. The SRAM ports are idle. Block RAM contents (session windows, session state, histograms, band bases) are kept, and so is the admission state of every tap.
+     - The merge pops nothing, and a head stays in its FIFO until it is released, so the tap FIFOs keep every queued message. The receivers stay enabled and keep writing. The in-flight table, the release point, the gateway and book counters, the ``late`` count of every tap and the record stage's pipeline are cleared. The event queue and the fold counts are kept, and events raised during the reset are queued (see Loss record in :doc:`interface`). The messages that the merge had released and the core had not finished when the reset asserted are cut off, at most four (five while a record waits behind a loss record), and counted. Each has written its window entry and session state only if it had passed the session stage's write (see Loss record in :doc:`interface`). The record stage keeps its loss counts. The SRAM ports are idle. Block RAM contents (session windows, session state, histograms, band bases) are kept, and so is the admission state of every tap.
      - The first record is a loss record with cause bit 2 when the reset cut off a message. An acknowledgement still matches its order from before the reset, because the windows are kept. Both books are cleared (7 ms) and become incomplete. A clear or confirm that the reset cut off reports no ``CLEAR_DONE``, and each clear after the reset reports one with bit 1 set. Messages are released from the FIFOs in stamp order, and the release point starts again from the first of them.
    * - management
      - Register requests wait in the request FIFO. An operation in progress is abandoned without an answer. The flash chip select and ``reboot_n`` are inactive and MDIO is idle.

@@ -86,7 +86,7 @@ A frame is accepted when its FCS is good, its length including the FCS is 64 to 
    * - accepted, but not yet written when its receive clock stopped
      - ``stop_drops``
 
-Any number of preamble bytes (0x55), none included, may come before the start delimiter (0xD5). Another byte, or a receive error, before the delimiter drops the frame without a count. A discarded frame is counted once, under the first condition of the table that it meets. A frame that starts while the tap is down, and so its receiver is disabled, is neither written nor counted. The tap counters are cleared only by the device reset.
+Any number of preamble bytes (0x55), none included, may come before the start delimiter (0xD5). Another byte, or a receive error, before the delimiter drops the frame without a count. A discarded frame is counted once, under the first condition of the table that it meets. A frame that starts while the tap is down, and so its receiver is disabled, is neither written nor counted.
 
 Number the rising receive clock edges after the one that samples the low nibble of a frame's last byte 1, 2, 3 and so on, so that the sampling edge itself is not counted. The receiver sees the end of the frame on edge 4 and writes its message on edge 6. A receive clock that stops for at least 1 µs takes the tap down (see :doc:`core`). If it stops before edge 4, the frame is cut and neither written nor counted. If it stops after edge 4 and before edge 6, the message is dropped when the clock returns and counted as ``stop_drops``. A message is therefore never written after its tap has left the watermark because its clock stopped. A clock that returns just before the core declares the stop, too late for the core to see it run, writes the message, which the tap counts as a frame and the merge releases in order while the tap is still in the watermark. One that returns at the instant of the declaration writes it or drops it. In every case the message is counted once and is delivered whole or not at all.
 
@@ -1012,6 +1012,8 @@ Tap t has a block of 16 registers at 0x000100 + 16 × t.
    * - 10
      - ``stop_drops``
      - accepted frames whose message was not yet written when the receive clock stopped
+
+The device reset clears every tap counter. A core reset clears only ``late``, together with the merge's release point. It keeps ``down_events``, as it keeps the admission state of every tap, and the other tap counters, which only the device reset clears.
 
 Gateway registers
 ~~~~~~~~~~~~~~~~~

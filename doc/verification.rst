@@ -438,7 +438,7 @@ Where the specification leaves a choice, the model takes the reading a user of t
    * - window entry written by an order
      - both in-book flags start clear
    * - core reset
-     - clears the gateway and book counters and the tap ``late`` and ``down_events`` counters; keeps windows, session state, histograms and band bases; every frame that arrives meanwhile is queued and delivered, and a message stamped before the reset and released after it is counted after it
+     - clears the gateway and book counters and the tap ``late`` counters; keeps ``down_events`` with the admission state of the taps, and windows, session state, histograms and band bases; every frame that arrives meanwhile is queued and delivered, and a message stamped before the reset and released after it is counted after it
    * - management reset
      - restarts the register requests answered and dropped counters; keeps the export frames dropped counter
    * - receive domain reset or clock stop

@@ -614,10 +614,8 @@ void Model::histogram_clear(unsigned mask) {
 void Model::core_reset() {
   memset(gateway_counters_, 0, sizeof gateway_counters_);
   memset(side_counters_, 0, sizeof side_counters_);
-  for (int tap = 0; tap < TAPS; ++tap) {
-    tap_counters_[tap][TAP_LATE] = 0;
-    tap_counters_[tap][TAP_DOWN_EVENTS] = 0;
-  }
+  // keep down_events with the admission state
+  for (int tap = 0; tap < TAPS; ++tap) tap_counters_[tap][TAP_LATE] = 0;
 }
 
 // Every store starts empty after the device reset: windows, session state, histograms, counters, band

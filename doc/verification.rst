@@ -167,6 +167,8 @@ The model holds every message the taps accepted, in merge order (stamp, then tap
 
 Event records change the model where they appear in the stream: ``TAP_DOWN`` makes both books incomplete, ``CLEAR_DONE`` ends a clear, and ``BAND_MOVED`` applies the move with the base of the accepted ``MOVE_COMMAND`` and checks the symbol and dropped quantity it reports. The start of a clear and a level load are applied at the time of their request, and the cases keep traffic for that side away from them. Near a ``TAP_DOWN`` or ``CLEAR_DONE`` record, six order records either side may show the incomplete bit before or after the change, and an order next to a clear's start or end may fall on either side of it, which the DUT's position status decides.
 
+A side's book validity is decided as a message reaches the book stage, so the model follows the merge's releases there rather than the stamps or the event records, which can wait behind a run of record slots. A message popped on core edge P reaches the book in the slot that the edge P + 12 edges opens, and a change made on that edge or earlier applies to it. ``tb_top`` notes the first core edge that samples each change of the band load mode bits of ``CONTROL``. A clear ends on the slot end 3 core edges (bid) or 5 (ask) before the probed raise of its ``CLEAR_DONE``, unless a core reset lies between them, and the record then ends it. The gate-level build, which probes neither, applies the mode at the time its request is sent and ends a clear at its ``CLEAR_DONE`` record. The log gives, for each change, how many edges the nearest orders of the side were popped before and after the first pop that it reaches.
+
 Expected events are built from the stimulus, each with a window in which its raise must fall. A record is matched to its cause by the time it carries, which must be that of its raise.
 
 .. list-table:: Event windows
@@ -792,6 +794,8 @@ Each check of the time base, the watermark, the merge and the rates can be spoil
      - an event raised before first lock is converted without the step
    * - ``holdover-cause``
      - ``HOLDOVER_ENTER`` carries the other reference's bit
+   * - ``book-slot``
+     - a message reaches the book stage two slots later, against the changes of band load mode and the ends of clears
    * - ``timed-place``
      - every timed write is expected 1 µs later
    * - ``watermark-bound``

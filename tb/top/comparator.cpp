@@ -200,6 +200,8 @@ struct Comparator::Impl {
   std::vector<Expected> expected;
   std::vector<ExpectedEvent> events;
   std::vector<int> record_event;
+  std::vector<Time> record_raise;  // core clock edge of the probed raise of each event record
+  size_t clear_done_scan[2] = {0, 0};
   std::vector<TimedAction> actions;
   size_t next_action = 0;
   std::map<int, Snapshot> snapshots;
@@ -237,6 +239,7 @@ struct Comparator::Impl {
   long fifo_drops = 0;
   long summaries = 0;
   bool exception_after_summary = false;
+  size_t load_mode_next[2] = {0, 0};
   TimeCheck time_check;
   ProbeChecks probe_checks;
 
@@ -301,6 +304,9 @@ struct Comparator::Impl {
   bool event_lost_at(Time time) const;
   void build_expected();
   void build_actions();
+  Time load_mode_time(int side, bool on, Time sent);
+  long book_slot_distance(const Expected& entry, Time change) const;
+  void end_clears_reached(const Expected& entry);
   void apply_actions_before(Time time, bool from_event = false);
   Time first_unconsumed();
   void advance_cursor();
@@ -869,6 +875,7 @@ bool Comparator::Impl::event_lost_at(Time time) const {
 // lock carries the raw count.
 void Comparator::Impl::check_event_times() {
   const Observations& seen = observations();
+  record_raise.assign(records.size(), -1);
   if (!seen.raises_probed) {
     info("the raises of events are not probed in this build, so event times are checked against the windows of "
          "their causes only");
@@ -939,6 +946,7 @@ void Comparator::Impl::check_event_times() {
       }
       next[source] = j + 1;
       raised = seen.raises[list[j]].time;
+      record_raise[k] = raised;
       raw = (seen.raises[list[j]].raw - lag) & MASK48;
     }
     if (fault("event-time")) raw += 3;
@@ -1063,6 +1071,51 @@ void Comparator::Impl::map_releases() {
        unexpected);
 }
 
+// A side's book validity is decided as a message reaches the book stage, in slot n + 2 of a message popped on
+// the edge that ends slot n - 1. The engine takes it into that slot on the edge that ends slot n + 1, 12 core
+// edges after the pop, so a change made on that edge or earlier reaches the message. This gives the core edges
+// from the change to that edge, negative when the message misses it.
+long Comparator::Impl::book_slot_distance(const Expected& entry, Time change) const {
+  return std::lround(double(entry.release - change) / result.core_period) + (fault("book-slot") ? 24 : 12);
+}
+
+// The model takes a change of band load mode before the first message popped from 12 edges before the edge
+// that first samples it, and no later than that edge, so that a clear it starts precedes the clear's end.
+// Without the probes (the gate-level build) it takes it at the write's send time.
+Time Comparator::Impl::load_mode_time(int side, bool on, Time sent) {
+  if (!observations().raises_probed || !result.releases_recorded) return sent;
+  const std::vector<LoadModeChange>& changes = result.load_mode_changes;
+  size_t& next = load_mode_next[side];
+  int before = next > 0 ? (changes[next - 1].modes >> side) & 1 : 0;
+  for (; next < changes.size(); ++next) {
+    int mode = (changes[next].modes >> side) & 1;
+    if (mode == before) continue;
+    if (mode == int(on)) break;
+    info("band load mode of side %d changed at %.3f us with no CONTROL write", side, us(changes[next].time));
+    before = mode;
+  }
+  if (next == changes.size()) {
+    error("band load mode of side %d, written %s at %.3f us, never reached the book engine", side, on ? "on" : "off",
+          us(sent));
+    return sent;
+  }
+  const LoadModeChange& change = changes[next++];
+  Time first = NEVER;
+  long last_before = -1000, first_after = 1000;
+  for (const Expected& entry : expected) {
+    if (entry.release < 0) continue;
+    long distance = book_slot_distance(entry, change.time);
+    if (distance >= 0) first = std::min(first, entry.sfd);
+    if (!entry.message.is_order() || entry.message.side != side) continue;
+    if (distance < 0) last_before = std::max(last_before, distance);
+    else first_after = std::min(first_after, distance);
+  }
+  info("band load mode of side %d %s on the core edge at %.3f us, which ends k = %d: the side's nearest orders popped "
+       "%ld edges before and %ld edges after the first pop that it reaches", side, on ? "entered" : "left",
+       us(change.time), change.phase, -last_before, first_after);
+  return std::min(change.time, first - 1);
+}
+
 void Comparator::Impl::build_actions() {
   for (const auto& reset : device_resets) {
     TimedAction action;
@@ -1141,6 +1194,7 @@ void Comparator::Impl::build_actions() {
           action.type = A_LOAD_MODE;
           action.side = side;
           action.value = now;
+          action.time = load_mode_time(side, now, t.sent);
           actions.push_back(action);
         }
         control = op.data;
@@ -1341,6 +1395,41 @@ void Comparator::Impl::apply_event(int index) {
   }
 }
 
+// A clear ends on the slot end before its CLEAR_DONE leaves at the engine's phase, 3 core edges (bid) or 5
+// (ask) before the edge that ends the cycle of its raise, and the side is valid from the next slot. The model
+// ends the clear before the first message that reaches the book after it, rather than at the CLEAR_DONE record,
+// which can wait behind a run of record slots. A raise near a core reset is left to the record, because the
+// event waits through the reset.
+void Comparator::Impl::end_clears_reached(const Expected& entry) {
+  if (entry.release < 0 || record_raise.empty()) return;
+  for (int side = 0; side < 2; ++side) {
+    if (!model.clearing(side)) continue;
+    size_t& k = clear_done_scan[side];
+    for (; k < records.size(); ++k) {
+      const oga::Record& record = records[k].record;
+      if (record.type() == oga::R_EVENT && record.field(123, 116) == oga::E_CLEAR_DONE &&
+          int(record.field(115, 112)) == side && record_event[k] >= 0 && !clear_applied_early.count(-1 - int(k)))
+        break;
+    }
+    if (k == records.size() || record_raise[k] < 0) continue;
+    Time end = record_raise[k] - Time(double(side == 0 ? 3 : 5) * result.core_period);
+    if (in_windows(core_resets, end, Time(6 * result.core_period), Time(40 * result.core_period))) continue;
+    if (book_slot_distance(entry, end) < 0) continue;
+    long last_before = -1000, first_after = 1000;
+    for (const Expected& other : expected) {
+      if (other.release < 0 || !other.message.is_order() || other.message.side != side) continue;
+      long distance = book_slot_distance(other, end);
+      if (distance < 0) last_before = std::max(last_before, distance);
+      else first_after = std::min(first_after, distance);
+    }
+    info("clear of side %d ended on the slot end at %.3f us, its CLEAR_DONE record %zu: the side's nearest orders "
+         "popped %ld edges before and %ld edges after the first pop that finds the side valid", side, us(end), k,
+         -last_before, first_after);
+    end_clear(k);
+    clear_applied_early.insert(-1 - int(k));
+  }
+}
+
 // CLEAR_DONE bit 0 tells a confirm, and bit 1 that the side stays incomplete: after every clear that is not
 // a confirm, and after a confirm during which a tap went down. Next to a TAP_DOWN record the tap may have
 // gone down on either side of the clear's start or end, so either is taken, as the DUT reports it.
@@ -1409,6 +1498,7 @@ void Comparator::Impl::cut_off(Expected& entry, oga::Outcome& outcome, const oga
 // The model's step for one message, with the first acknowledgements that a histogram clear may have raced.
 // One counted before the model's clear may survive in the DUT, one counted after it may be lost.
 oga::Outcome Comparator::Impl::process(Expected& entry) {
+  end_clears_reached(entry);
   // A message stamped before a core reset and released after it is processed after the reset.
   for (const CoreCut& cut : core_cuts)
     if (entry.release > cut.from) apply_actions_before(cut.from + 1);
@@ -1597,7 +1687,9 @@ bool Comparator::Impl::process_until_match(size_t index) {
     bool match = message_identity(entry.message, true) == id;
     bool forced_invalid = false;
 
-    // clear boundaries: the DUT's position status tells on which side of the boundary the order fell
+    // clear boundaries: the DUT's position status tells on which side of the boundary the order fell, unless
+    // the probed raise of the clear's CLEAR_DONE places it
+    end_clears_reached(entry);
     if (match && entry.message.is_order()) {
       int side = entry.message.side;
       bool dut_not_valid = got.field(117, 115) == oga::P_NOT_VALID;

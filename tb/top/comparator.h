@@ -41,6 +41,13 @@ struct Release {
   uint32_t sequence = 0;
 };
 
+// a change of the band load mode bits of CONTROL, on the first core clock edge that samples it
+struct LoadModeChange {
+  Time time = 0;
+  int modes = 0;  // bit 0 bid, bit 1 ask
+  int phase = 0;  // slot phase that the edge ends
+};
+
 // the record stage as a core reset found it, from the probes of tb_top
 struct CoreResetProbe {
   Time time = 0;
@@ -72,6 +79,7 @@ struct SimResult {
   bool probes_present = true;
   std::vector<Release> releases;
   bool releases_recorded = false;
+  std::vector<LoadModeChange> load_mode_changes;
   double core_period = 0;  // ps
   std::vector<CoreResetProbe> core_reset_probes;
   int queue_peak = -1;

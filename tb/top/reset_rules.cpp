@@ -243,6 +243,15 @@ void read_releases(SimResult& result) {
     release.tap = int(key >> 51) & 7;
     result.releases.push_back(release);
   }
+  result.load_mode_changes.clear();
+  for (int i = 0; i < load_mode_count(); ++i) {
+    LoadModeChange change;
+    change.time = Time(load_mode_at(i, 0));
+    change.modes = int(load_mode_at(i, 1)) & 3;
+    change.phase = int(load_mode_at(i, 1)) >> 4;
+    result.load_mode_changes.push_back(change);
+  }
+
   // one answer per register access on each bridge
   const char* bridges[2] = {"core", "stamp"};
   for (int bridge = 0; bridge < 2; ++bridge) {

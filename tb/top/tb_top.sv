@@ -459,6 +459,34 @@ module tb_top #(
 `endif
 `endif
 
+  // Each change of the band load mode bits of CONTROL, on the first core clock edge that samples it, with the
+  // slot phase that the edge ends. The book engines take the mode into a slot's validity on the slot end before it.
+  longint load_mode_time [$];
+  int load_mode_value [$];
+  bit [1:0] load_mode_last = 2'b00;
+
+`ifndef TB_NO_PROBES
+`ifndef GATE
+  always @(posedge dut.core_clk) begin
+    if (dut.core_control[9:8] != load_mode_last) begin
+      load_mode_time.push_back(longint'($time));
+      load_mode_value.push_back(int'(dut.core_control[9:8]) | int'(dut.slot_phase) << 4);
+    end
+    load_mode_last = dut.core_control[9:8];
+  end
+`endif
+`endif
+
+  export "DPI-C" function load_mode_count;
+  function int load_mode_count();
+    return load_mode_time.size();
+  endfunction
+
+  export "DPI-C" function load_mode_at;
+  function longint load_mode_at(input int index, input int which);
+    return which == 0 ? load_mode_time[index] : longint'(load_mode_value[index]);
+  endfunction
+
   // Each side's clear, by core edge number: the first slot end after clear_busy rises (or after the
   // core reset that restarts it), the edge on which clear_busy falls, and the edge on which the clear
   // is expected to end, that many edges after its first slot end as the side's last clear. Every value

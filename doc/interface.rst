@@ -333,7 +333,7 @@ Position status
      - Meaning
    * - 6
      - ``NOT_VALID``
-     - the side is being cleared, quantity ahead 0
+     - the side is being cleared or is in band load mode, quantity ahead 0
    * - 5
      - ``NO_SYMBOL``
      - symbol 1,024 or above, quantity ahead 0
@@ -363,7 +363,7 @@ A band base is changed only by a band move or while the side is in band load mod
 
 A level load (``LEVEL_LOAD``) sets a level's quantity and clears its ``clamped`` and ``incomplete`` bits. It is applied in a spare slot in merge order, like an update, so it is ordered with the traffic around it. ``LEVEL_LOAD`` and ``LEVEL_READ`` answer ``BUSY`` while the side is not valid and wait while a move is pending. ``MOVE_COMMAND`` answers ``BUSY`` in band load mode, and a ``BAND_BASE`` write answers ``BUSY`` during a move. An add that would take a level past 2^32 − 1 leaves it at 2^32 − 1.
 
-While a side is in band load mode its book is not valid and band bases can be written directly. Leaving band load mode starts a clear of that side.
+While a side is in band load mode its book is not valid and band bases can be written directly. Leaving band load mode starts a clear of that side. The mode takes effect between two messages in merge order, like a clear, so an order reports ``NOT_VALID`` when it reaches the book stage after the ``CONTROL`` write has reached the core, whatever its stamp. After a band move or a core reset, the backlog that the merge releases can hold orders stamped well before the write.
 
 Records
 -------

@@ -235,9 +235,9 @@ Each event source has a hold register in the record stage, and the hold register
 
 A run in which the merge releases a message in every slot needs a backlog in the tap FIFOs, because the taps offer only 0.952 messages a slot. The largest backlog follows a band move, which holds the merge for 1,045 cycles: 166 messages arrive meanwhile and the watermark holds 2 more per tap, 182 in all. A core reset holds the merge for less (10.24 µs and 31 cycles for R to settle). The backlog shrinks by 0.048 messages a slot, so the merge releases a message in every slot for at most 182 / 0.048 = 3,800 slots.
 
-Only order records and exception records come from messages. If every acknowledgement raises an exception, every slot of that run carries a record, written into the record FIFO at 12.5 M a second, while the export port takes at most 7.38 M a second. The FIFO gains 0.41 records a slot, so from empty it passes its high mark of 384 after 937 slots. From the next slot on, exceptions are folded and give no record, and the four acknowledgement taps leave about every other slot free. An order alone cannot fill every slot, because four order taps give 5.95 M a second. The longest run of slots that all carry records is therefore 940 slots (75 µs). A fuller FIFO at the start, or a slower port, shortens it.
+Only order records and exception records come from messages. If every acknowledgement raises an exception, every slot of that run carries a record, written into the record FIFO at 12.5 M a second, while the export port takes at most 7.38 M a second, a full batch of 88 records in 11.92 µs (149 slots). The batcher copies records out of the FIFO into its two batch halves, at one record in seven stamp cycles, whenever a half is free, so the FIFO starts to fill only once one half is on the wire and the other is full. From empty, the first half fills in 88 slots and goes on the wire, the second fills in the next 88, and the FIFO fills from slot 177. Each batch that leaves frees a half, which takes 88 records out of the FIFO, while 149 are written, so the FIFO gains 61 records a batch and holds 61 × n just before the n-th batch ends, at slot 88 + 149 × n. After the sixth batch it holds 366 − 88 = 278, and 107 slots later it passes its high mark of 384, after 1,089 slots in all. From the next slot on, exceptions are folded and give no record, and the four acknowledgement taps leave about every other slot free. An order alone cannot fill every slot, because four order taps give 5.95 M a second. The longest run of slots that all carry records is therefore about 1,090 slots (87 µs). Records already in the FIFO or the batch halves at the start, or a slower port, shorten it. The top-level case ``event_time_first_lock``, whose band move leaves some records stored, measured a run of 1,073 slots (85.8 µs) at 113bc99 (``bash tb/top/run.sh --sessions 560 --jobs 3``).
 
-The events that can be raised within 75 µs are counted in the table. A tap raises ``TAP_UP`` no sooner than H = 20.5 µs after its ``TAP_DOWN``, and while it is down it offers no messages, about 30 fewer for every 20.5 µs. The run can spare at most the 182 messages of the backlog, so at most five taps go down and come back within it, and each of the other three raises at most two events (up at the start, down at the end).
+The events that can be raised within 87 µs are counted in the table. A tap raises ``TAP_UP`` no sooner than H = 20.5 µs after its ``TAP_DOWN``, and while it is down it offers no messages, about 30 fewer for every 20.5 µs. The run can spare at most the 182 messages of the backlog, so at most five taps go down and come back within it, and each of the other three raises at most two events (up at the start, down at the end).
 
 .. list-table:: Events raised within the longest run
    :header-rows: 1

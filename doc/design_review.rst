@@ -215,7 +215,7 @@ These budgets were recomputed and held: 11.905 M messages a second against 12.5 
      - The design counted these correctly. The testbench aims a core reset at any slot phase by moving the oscillator edge that starts its hold against the free-running PLL model, and takes a held record from a probe of the record stage.
      - top-level cases ``reset_core_phases``, ``reset_core_held``
    * - 41
-     - The backlog after a band move fills every slot with a record for up to 940 slots (75 µs) before exceptions are folded, when every acknowledgement raises an exception. Within it every tap can go down and come back, and five of them twice, while the time base locks and the book engines report a move, two clears and two band loads, 33 events. The 16-entry event queue and its hold registers take 17, so the rest are lost.
+     - The backlog after a band move fills every slot with a record for up to about 1,090 slots (87 µs) before exceptions are folded, when every acknowledgement raises an exception. Within it every tap can go down and come back, and five of them twice, while the time base locks and the book engines report a move, two clears and two band loads, 33 events. The 16-entry event queue and its hold registers take 17, so the rest are lost.
      - serious
      - The event queue holds 64 entries (see Event queue depth in :doc:`core`).
      - top-level case ``event_queue_run`` (peak fill), the derivation

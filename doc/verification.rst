@@ -815,6 +815,34 @@ Each check of the time base, the watermark, the merge and the rates can be spoil
    * - ``histogram-late``
      - a cut-off first acknowledgement is counted in its histogram from 19 edges after its pop
 
+The event time spoilers were each run once at a4a38dd on the case they are meant for (``TB_FAULT=NAME build/tb/obj/tb_harness --case tests/cases/top/CASE.case --sessions 560``), and each case failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TB_FAULT``
+     - Case
+     - Errors
+     - First failure line
+   * - ``event-time``
+     - ``event_time_run``
+     - 23
+     - ``event record 0 (event TAP_UP unit 0 time 2574 arg 0x0) written at 22.521 us carries time 2574, its raise at 22.414 us (R 2577) gives 2577, -3 ticks``
+   * - ``event-step``
+     - ``event_time_first_lock``
+     - 5
+     - ``event record 1366 (event TAP_DOWN unit 3 time 12491549 arg 0x2) written at 425.101 us carries time 12491549, its raise at 342.430 us (R 42576) gives 42576, +12448973 ticks``
+   * - ``lock-change``
+     - ``event_time_first_lock``
+     - 1
+     - ``the time base locked at 412.048 us with R 51283, the first-lock step takes effect at R 51286``
+   * - ``book-slot``
+     - ``event_time_run``
+     - 2
+     - ``record 1059 differs for tap 3 type 0x01 session 1843 seq 2 symbol 8 side 0 price 97 qty 391 stamp 58223 (sfd 467.568 us)``, expected ``INCOMPLETE``, got ``NOT_VALID``
+
+``event-time`` and ``lock-change`` move the expectation 3 ticks later against a tolerance of 2, so a figure of the design 1 or 2 ticks late would still pass under them. Every event time and the lock of these runs was exact.
+
 Two of the cases above first failed on the design: ``reset_core_loss`` found each loss record after a core reset giving the loss as ended at time 0, and ``device_reset_bases`` read the band bases of before the device reset. Both were fixed in the RTL (review rows 30 and 31), and the cases pass.
 
 Case files

@@ -167,7 +167,7 @@ The model holds every message the taps accepted, in merge order (stamp, then tap
 
 Event records change the model where they appear in the stream: ``TAP_DOWN`` makes both books incomplete, ``CLEAR_DONE`` ends a clear, and ``BAND_MOVED`` applies the move with the base of the accepted ``MOVE_COMMAND`` and checks the symbol and dropped quantity it reports. The start of a clear and a level load are applied at the time of their request, and the cases keep traffic for that side away from them. Near a ``TAP_DOWN`` or ``CLEAR_DONE`` record, six order records either side may show the incomplete bit before or after the change, and an order next to a clear's start or end may fall on either side of it, which the DUT's position status decides.
 
-A side's book validity is decided as a message reaches the book stage, so the model follows the merge's releases there rather than the stamps or the event records, which can wait behind a run of record slots. A message popped on core edge P reaches the book in the slot that the edge P + 12 edges opens, and a change made on that edge or earlier applies to it. ``tb_top`` notes the first core edge that samples each change of the band load mode bits of ``CONTROL``. A clear ends on the slot end 3 core edges (bid) or 5 (ask) before the probed raise of its ``CLEAR_DONE``, unless a core reset lies between them, and the record then ends it. The gate-level build, which probes neither, applies the mode at the time its request is sent and ends a clear at its ``CLEAR_DONE`` record. The log gives, for each change, how many edges the nearest orders of the side were popped before and after the first pop that it reaches.
+A side's book validity is decided as a message passes the core, so the model follows the merge's releases there rather than the stamps or the event records, which can wait behind a run of record slots. For a message popped on core edge P, the session stage takes the engine's valid flag as it stands after the edge P + 6 edges, and the engine closes the message's book slot from its state on the edge P + 12 edges. An order is valid only when both find the side valid, so a change that makes the side not valid applies to it when made on the edge P + 12 edges or earlier, and the end of a clear when made on the edge P + 6 edges or earlier. ``tb_top`` notes the first core edge that samples each change of the band load mode bits of ``CONTROL``. A clear ends on the slot end 3 core edges (bid) or 5 (ask) before the probed raise of its ``CLEAR_DONE``, unless a core reset lies between them, and the record then ends it. The gate-level build, which probes neither, applies the mode at the time its request is sent and ends a clear at its ``CLEAR_DONE`` record. The log gives, for each change, how many edges the nearest orders of the side were popped before and after the first pop that it reaches, and ``band_load_leave_phase`` brings orders within a slot of both kinds of change.
 
 Expected events are built from the stimulus, each with a window in which its raise must fall. A record is matched to its cause by the time it carries, which must be that of its raise.
 
@@ -679,6 +679,10 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - line-rate orders and accepts of sequences never sent, a band move whose backlog fills every slot with a record, three tap losses from 70 µs before the first-lock step inside that run, one of them between the PPS edge that arms first lock and the step
      - every ``TAP_DOWN`` and ``TAP_UP`` raised before the step and written after it carrying the step, one raised after it, ``TIME_LOCKED`` at T = S × ``TIME_SECONDS`` + 256, records stamped before the step ``UNLOCKED`` and written after it
      - event time, first lock
+   * - ``band_load_leave_phase``
+     - ask orders at line rate on taps 0 to 3, eight entries into band load mode of the ask side, each left 10 µs later on a write moved by 10 ns each time, and the clears that the leaves start
+     - every order ``NOT_VALID`` from the first pop that meets the entry until the clear's end and valid otherwise, to the slot (orders within 3 edges of an entry and within a slot of a clear's end, CONTROL reaching the core on k = 2, 3 and 4)
+     - book validity, band load mode
    * - ``reset_core_windows``
      - orders acknowledged 30 to 60 µs later across a ``quiet`` core reset, and after it a second accept, a copy of an order, a gap and a fill
      - first acknowledgements after the reset of orders before it, their latencies in the histograms, ``REPEAT``, ``DUPLICATE`` and ``GAP`` from the kept windows and session state, a cancel that subtracts nothing after the clear
@@ -795,7 +799,7 @@ Each check of the time base, the watermark, the merge and the rates can be spoil
    * - ``holdover-cause``
      - ``HOLDOVER_ENTER`` carries the other reference's bit
    * - ``book-slot``
-     - a message reaches the book stage two slots later, against the changes of band load mode and the ends of clears
+     - a message meets the changes of band load mode and the ends of clears two slots later
    * - ``timed-place``
      - every timed write is expected 1 µs later
    * - ``watermark-bound``

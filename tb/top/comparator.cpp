@@ -305,7 +305,7 @@ struct Comparator::Impl {
   void build_expected();
   void build_actions();
   Time load_mode_time(int side, bool on, Time sent);
-  long book_slot_distance(const Expected& entry, Time change) const;
+  long book_slot_distance(const Expected& entry, Time change, int edges) const;
   void end_clears_reached(const Expected& entry);
   void apply_actions_before(Time time, bool from_event = false);
   Time first_unconsumed();
@@ -1071,16 +1071,19 @@ void Comparator::Impl::map_releases() {
        unexpected);
 }
 
-// A side's book validity is decided as a message reaches the book stage, in slot n + 2 of a message popped on
-// the edge that ends slot n - 1. The engine takes it into that slot on the edge that ends slot n + 1, 12 core
-// edges after the pop, so a change made on that edge or earlier reaches the message. This gives the core edges
-// from the change to that edge, negative when the message misses it.
-long Comparator::Impl::book_slot_distance(const Expected& entry, Time change) const {
-  return std::lround(double(entry.release - change) / result.core_period) + (fault("book-slot") ? 24 : 12);
+// A side's book validity is checked twice for a message popped on the edge that ends slot n - 1: the session
+// stage takes the engine's valid flag as it stands after the edge that ends slot n, 6 core edges after the
+// pop, and the engine closes its slot n + 2 from its state on the edge that ends slot n + 1, 12 edges after
+// the pop. An order finds the side valid only when both do, so a change that makes the side not valid reaches
+// it from 12 edges after its pop and one that makes it valid from 6. This gives the core edges from the change
+// to that edge, negative when the message misses it.
+long Comparator::Impl::book_slot_distance(const Expected& entry, Time change, int edges) const {
+  return std::lround(double(entry.release - change) / result.core_period) + edges + (fault("book-slot") ? 12 : 0);
 }
 
 // The model takes a change of band load mode before the first message popped from 12 edges before the edge
-// that first samples it, and no later than that edge, so that a clear it starts precedes the clear's end.
+// that first samples it, and no later than that edge, so that a clear it starts precedes the clear's end. Both
+// changes leave the side not valid, since leaving the mode starts a clear.
 // Without the probes (the gate-level build) it takes it at the write's send time.
 Time Comparator::Impl::load_mode_time(int side, bool on, Time sent) {
   if (!observations().raises_probed || !result.releases_recorded) return sent;
@@ -1104,7 +1107,7 @@ Time Comparator::Impl::load_mode_time(int side, bool on, Time sent) {
   long last_before = -1000, first_after = 1000;
   for (const Expected& entry : expected) {
     if (entry.release < 0) continue;
-    long distance = book_slot_distance(entry, change.time);
+    long distance = book_slot_distance(entry, change.time, 12);
     if (distance >= 0) first = std::min(first, entry.sfd);
     if (!entry.message.is_order() || entry.message.side != side) continue;
     if (distance < 0) last_before = std::max(last_before, distance);
@@ -1397,7 +1400,7 @@ void Comparator::Impl::apply_event(int index) {
 
 // A clear ends on the slot end before its CLEAR_DONE leaves at the engine's phase, 3 core edges (bid) or 5
 // (ask) before the edge that ends the cycle of its raise, and the side is valid from the next slot. The model
-// ends the clear before the first message that reaches the book after it, rather than at the CLEAR_DONE record,
+// ends the clear before the first message whose session stage finds it ended, rather than at the CLEAR_DONE record,
 // which can wait behind a run of record slots. A raise near a core reset is left to the record, because the
 // event waits through the reset.
 void Comparator::Impl::end_clears_reached(const Expected& entry) {
@@ -1414,11 +1417,11 @@ void Comparator::Impl::end_clears_reached(const Expected& entry) {
     if (k == records.size() || record_raise[k] < 0) continue;
     Time end = record_raise[k] - Time(double(side == 0 ? 3 : 5) * result.core_period);
     if (in_windows(core_resets, end, Time(6 * result.core_period), Time(40 * result.core_period))) continue;
-    if (book_slot_distance(entry, end) < 0) continue;
+    if (book_slot_distance(entry, end, 6) < 0) continue;
     long last_before = -1000, first_after = 1000;
     for (const Expected& other : expected) {
       if (other.release < 0 || !other.message.is_order() || other.message.side != side) continue;
-      long distance = book_slot_distance(other, end);
+      long distance = book_slot_distance(other, end, 6);
       if (distance < 0) last_before = std::max(last_before, distance);
       else first_after = std::min(first_after, distance);
     }

@@ -819,7 +819,7 @@ Each check of the time base, the watermark, the merge and the rates can be spoil
    * - ``histogram-late``
      - a cut-off first acknowledgement is counted in its histogram from 19 edges after its pop
 
-The event time spoilers were each run once at a4a38dd on the case they are meant for (``TB_FAULT=NAME build/tb/obj/tb_harness --case tests/cases/top/CASE.case --sessions 560``), and each case failed:
+The event time spoilers were each run once on the case they are meant for (``TB_FAULT=NAME build/tb/obj/tb_harness --case tests/cases/top/CASE.case --sessions 560``), the first three at a4a38dd and ``book-slot`` at e4c6113, and each case failed:
 
 .. list-table::
    :header-rows: 1
@@ -842,8 +842,12 @@ The event time spoilers were each run once at a4a38dd on the case they are meant
      - ``the time base locked at 412.048 us with R 51283, the first-lock step takes effect at R 51286``
    * - ``book-slot``
      - ``event_time_run``
-     - 2
-     - ``record 1059 differs for tap 3 type 0x01 session 1843 seq 2 symbol 8 side 0 price 97 qty 391 stamp 58223 (sfd 467.568 us)``, expected ``INCOMPLETE``, got ``NOT_VALID``
+     - 1
+     - ``record 1060 differs for tap 0 type 0x01 session 1496 seq 3 symbol 9 side 0 price 39 qty 462 stamp 58229 (sfd 467.620 us)``, expected ``INCOMPLETE``, got ``NOT_VALID``
+   * - ``book-slot``
+     - ``band_load_leave_phase``
+     - 15
+     - ``record 138 differs for tap 3 type 0x01 session 79 seq 1 symbol 12 side 1 price 114 qty 545 stamp 37465 (sfd 301.507 us)``, expected ``NOT_VALID``, got ``INCOMPLETE``
 
 ``event-time`` and ``lock-change`` move the expectation 3 ticks later against a tolerance of 2, so a figure of the design 1 or 2 ticks late would still pass under them. Every event time and the lock of these runs was exact.
 

@@ -86,7 +86,7 @@ A frame is accepted when its FCS is good, its length including the FCS is 64 to 
    * - accepted, but not yet written when its receive clock stopped
      - ``stop_drops``
 
-Any number of preamble bytes (0x55), none included, may come before the start delimiter (0xD5). Another byte, or a receive error, before the delimiter drops the frame without a count. A discarded frame is counted once, under the first condition of the table that it meets. A frame that starts while the tap is down, and so its receiver is disabled, is neither written nor counted. The tap counters are cleared only by the device reset.
+Any number of preamble bytes (0x55), none included, may come before the start delimiter (0xD5). Another byte, or a receive error, before the delimiter drops the frame without a count. A discarded frame is counted once, under the first condition of the table that it meets. A frame that starts while the tap is down, and so its receiver is disabled, is neither written nor counted.
 
 Number the rising receive clock edges after the one that samples the low nibble of a frame's last byte 1, 2, 3 and so on, so that the sampling edge itself is not counted. The receiver sees the end of the frame on edge 4 and writes its message on edge 6. A receive clock that stops for at least 1 µs takes the tap down (see :doc:`core`). If it stops before edge 4, the frame is cut and neither written nor counted. If it stops after edge 4 and before edge 6, the message is dropped when the clock returns and counted as ``stop_drops``. A message is therefore never written after its tap has left the watermark because its clock stopped. A clock that returns just before the core declares the stop, too late for the core to see it run, writes the message, which the tap counts as a frame and the merge releases in order while the tap is still in the watermark. One that returns at the instant of the declaration writes it or drops it. In every case the message is counted once and is delivered whole or not at all.
 
@@ -333,7 +333,7 @@ Position status
      - Meaning
    * - 6
      - ``NOT_VALID``
-     - the side is being cleared, quantity ahead 0
+     - the side is being cleared or is in band load mode, quantity ahead 0
    * - 5
      - ``NO_SYMBOL``
      - symbol 1,024 or above, quantity ahead 0
@@ -363,7 +363,7 @@ A band base is changed only by a band move or while the side is in band load mod
 
 A level load (``LEVEL_LOAD``) sets a level's quantity and clears its ``clamped`` and ``incomplete`` bits. It is applied in a spare slot in merge order, like an update, so it is ordered with the traffic around it. ``LEVEL_LOAD`` and ``LEVEL_READ`` answer ``BUSY`` while the side is not valid and wait while a move is pending. ``MOVE_COMMAND`` answers ``BUSY`` in band load mode, and a ``BAND_BASE`` write answers ``BUSY`` during a move. An add that would take a level past 2^32 − 1 leaves it at 2^32 − 1.
 
-While a side is in band load mode its book is not valid and band bases can be written directly. Leaving band load mode starts a clear of that side.
+While a side is in band load mode its book is not valid and band bases can be written directly. Leaving band load mode starts a clear of that side. The mode takes effect between two messages in merge order, like a clear, so an order reports ``NOT_VALID`` when it reaches the book stage after the ``CONTROL`` write has reached the core, whatever its stamp. After a band move or a core reset, the backlog that the merge releases can hold orders stamped well before the write.
 
 Records
 -------
@@ -1012,6 +1012,8 @@ Tap t has a block of 16 registers at 0x000100 + 16 × t.
    * - 10
      - ``stop_drops``
      - accepted frames whose message was not yet written when the receive clock stopped
+
+The device reset clears every tap counter. A core reset clears only ``late``, together with the merge's release point. It keeps ``down_events``, as it keeps the admission state of every tap, and the other tap counters, which only the device reset clears.
 
 Gateway registers
 ~~~~~~~~~~~~~~~~~

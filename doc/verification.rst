@@ -175,6 +175,8 @@ The model holds every message the taps accepted, in merge order (stamp, then tap
 
 Event records change the model where they appear in the stream: ``TAP_DOWN`` makes both books incomplete, ``CLEAR_DONE`` ends a clear, and ``BAND_MOVED`` applies the move with the base of the accepted ``MOVE_COMMAND`` and checks the symbol and dropped quantity it reports. The start of a clear and a level load are applied at the time of their request, and the cases keep traffic for that side away from them. Near a ``TAP_DOWN`` or ``CLEAR_DONE`` record, six order records either side may show the incomplete bit before or after the change, and an order next to a clear's start or end may fall on either side of it, which the DUT's position status decides.
 
+A side's book validity is decided as a message passes the core, so the model follows the merge's releases there rather than the stamps or the event records, which can wait behind a run of record slots. For a message popped on core edge P, the session stage takes the engine's valid flag as it stands after the edge P + 6 edges, and the engine closes the message's book slot from its state on the edge P + 12 edges. An order is valid only when both find the side valid, so a change that makes the side not valid applies to it when made on the edge P + 12 edges or earlier, and the end of a clear when made on the edge P + 6 edges or earlier. ``tb_top`` notes the first core edge that samples each change of the band load mode bits of ``CONTROL``. A clear ends on the slot end 3 core edges (bid) or 5 (ask) before the probed raise of its ``CLEAR_DONE``, unless a core reset lies between them, and the record then ends it. The gate-level build, which probes neither, applies the mode at the time its request is sent and ends a clear at its ``CLEAR_DONE`` record. The log gives, for each change, how many edges the nearest orders of the side were popped before and after the first pop that it reaches, and ``band_load_leave_phase`` brings orders within a slot of both kinds of change.
+
 Expected events are built from the stimulus, each with a window in which its raise must fall. A record is matched to its cause by the time it carries, which must be that of its raise.
 
 .. list-table:: Event windows
@@ -446,7 +448,7 @@ Where the specification leaves a choice, the model takes the reading a user of t
    * - window entry written by an order
      - both in-book flags start clear
    * - core reset
-     - clears the gateway and book counters and the tap ``late`` and ``down_events`` counters; keeps windows, session state, histograms and band bases; every frame that arrives meanwhile is queued and delivered, and a message stamped before the reset and released after it is counted after it
+     - clears the gateway and book counters and the tap ``late`` counters; keeps ``down_events`` with the admission state of the taps, and windows, session state, histograms and band bases; every frame that arrives meanwhile is queued and delivered, and a message stamped before the reset and released after it is counted after it
    * - management reset
      - restarts the register requests answered and dropped counters; keeps the export frames dropped counter
    * - receive domain reset or clock stop
@@ -685,6 +687,10 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - line-rate orders and accepts of sequences never sent, a band move whose backlog fills every slot with a record, three tap losses from 70 µs before the first-lock step inside that run, one of them between the PPS edge that arms first lock and the step
      - every ``TAP_DOWN`` and ``TAP_UP`` raised before the step and written after it carrying the step, one raised after it, ``TIME_LOCKED`` at T = S × ``TIME_SECONDS`` + 256, records stamped before the step ``UNLOCKED`` and written after it
      - event time, first lock
+   * - ``band_load_leave_phase``
+     - ask orders at line rate on taps 0 to 3, eight entries into band load mode of the ask side, each left 10 µs later on a write moved by 10 ns each time, and the clears that the leaves start
+     - every order ``NOT_VALID`` from the first pop that meets the entry until the clear's end and valid otherwise, to the slot (orders within 3 edges of an entry and within a slot of a clear's end, CONTROL reaching the core on k = 2, 3 and 4)
+     - book validity, band load mode
    * - ``reset_core_windows``
      - orders acknowledged 30 to 60 µs later across a ``quiet`` core reset, and after it a second accept, a copy of an order, a gap and a fill
      - first acknowledgements after the reset of orders before it, their latencies in the histograms, ``REPEAT``, ``DUPLICATE`` and ``GAP`` from the kept windows and session state, a cancel that subtracts nothing after the clear
@@ -891,6 +897,8 @@ Each check of the time base, the watermark, the merge and the rates can be spoil
      - an event raised before first lock is converted without the step
    * - ``holdover-cause``
      - ``HOLDOVER_ENTER`` carries the other reference's bit
+   * - ``book-slot``
+     - a message meets the changes of band load mode and the ends of clears two slots later
    * - ``timed-place``
      - every timed write is expected 1 µs later
    * - ``watermark-bound``
@@ -909,6 +917,38 @@ Each check of the time base, the watermark, the merge and the rates can be spoil
      - a message cut off by a core reset writes its window from 10 or from 12 edges after its pop
    * - ``histogram-late``
      - a cut-off first acknowledgement is counted in its histogram from 19 edges after its pop
+
+The event time spoilers were each run once on the case they are meant for (``TB_FAULT=NAME build/tb/obj/tb_harness --case tests/cases/top/CASE.case --sessions 560``), the first three at a4a38dd and ``book-slot`` at e4c6113, and each case failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TB_FAULT``
+     - Case
+     - Errors
+     - First failure line
+   * - ``event-time``
+     - ``event_time_run``
+     - 23
+     - ``event record 0 (event TAP_UP unit 0 time 2574 arg 0x0) written at 22.521 us carries time 2574, its raise at 22.414 us (R 2577) gives 2577, -3 ticks``
+   * - ``event-step``
+     - ``event_time_first_lock``
+     - 5
+     - ``event record 1366 (event TAP_DOWN unit 3 time 12491549 arg 0x2) written at 425.101 us carries time 12491549, its raise at 342.430 us (R 42576) gives 42576, +12448973 ticks``
+   * - ``lock-change``
+     - ``event_time_first_lock``
+     - 1
+     - ``the time base locked at 412.048 us with R 51283, the first-lock step takes effect at R 51286``
+   * - ``book-slot``
+     - ``event_time_run``
+     - 1
+     - ``record 1060 differs for tap 0 type 0x01 session 1496 seq 3 symbol 9 side 0 price 39 qty 462 stamp 58229 (sfd 467.620 us)``, expected ``INCOMPLETE``, got ``NOT_VALID``
+   * - ``book-slot``
+     - ``band_load_leave_phase``
+     - 15
+     - ``record 138 differs for tap 3 type 0x01 session 79 seq 1 symbol 12 side 1 price 114 qty 545 stamp 37465 (sfd 301.507 us)``, expected ``NOT_VALID``, got ``INCOMPLETE``
+
+``event-time`` and ``lock-change`` move the expectation 3 ticks later against a tolerance of 2, so a figure of the design 1 or 2 ticks late would still pass under them. Every event time and the lock of these runs was exact.
 
 Two of the cases above first failed on the design: ``reset_core_loss`` found each loss record after a core reset giving the loss as ended at time 0, and ``device_reset_bases`` read the band bases of before the device reset. Both were fixed in the RTL (review rows 30 and 31), and the cases pass.
 

@@ -9,6 +9,14 @@ TOP := heifer_oga_top
 SESSIONS ?= 560
 SEED ?= 1
 SEEDS ?= 1 2 3 4
+
+# TXC in phase with the data (0, the PHY adds its transmit delay) or a quarter period late (90)
+EXPORT_TXC_PHASE ?= 0
+ifeq ($(filter 0 90,$(EXPORT_TXC_PHASE)),)
+$(error EXPORT_TXC_PHASE must be 0 or 90, not $(EXPORT_TXC_PHASE))
+endif
+export EXPORT_TXC_PHASE
+VARIANT := $(if $(filter 90,$(EXPORT_TXC_PHASE)),_txc90)
 STAGE := python3 scripts/stage.py
 JOBS ?= 4
 COVERAGE_MIN ?= 90
@@ -38,7 +46,7 @@ test-stages:
 
 # lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Irtl scripts/lint.vlt $(PRIMS) $(RTL) --top-module $(TOP) -GSESSIONS=$(SESSIONS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Irtl scripts/lint.vlt $(PRIMS) $(RTL) --top-module $(TOP) -GSESSIONS=$(SESSIONS) -GEXPORT_TXC_PHASE=$(EXPORT_TXC_PHASE)
 	@echo "lint: passed"
 
 # pins
@@ -92,14 +100,14 @@ $(BUILD)/synth:
 
 synth: | $(BUILD)/synth
 	@[ -n "$(SOURCE_COMMIT)" ] || { echo "synth: no commit, because git or the repository is missing"; exit 1; }
-	$(STAGE) synth-$(SESSIONS) --inputs $(RTL) scripts/synth.tcl VERSION --outputs $(BUILD)/synth/$(TOP)_$(SESSIONS).json -- \
-	  env SESSIONS=$(SESSIONS) OUT=$(BUILD)/synth/$(TOP)_$(SESSIONS).json SOURCE_COMMIT=$(SOURCE_COMMIT) SOURCE_DIRTY=$(SOURCE_DIRTY) \
-	  bash -c 'yosys -c scripts/synth.tcl > $(BUILD)/synth/yosys_$(SESSIONS).log 2>&1; status=$$?; tail -60 $(BUILD)/synth/yosys_$(SESSIONS).log | grep -E "Number of cells|TRELLIS|DP16KD|LUT4|EHXPLLL|ERROR|Error" ; exit $$status'
+	$(STAGE) synth-$(SESSIONS)$(VARIANT) --inputs $(RTL) scripts/synth.tcl VERSION --outputs $(BUILD)/synth/$(TOP)_$(SESSIONS)$(VARIANT).json -- \
+	  env SESSIONS=$(SESSIONS) EXPORT_TXC_PHASE=$(EXPORT_TXC_PHASE) OUT=$(BUILD)/synth/$(TOP)_$(SESSIONS)$(VARIANT).json SOURCE_COMMIT=$(SOURCE_COMMIT) SOURCE_DIRTY=$(SOURCE_DIRTY) \
+	  bash -c 'yosys -c scripts/synth.tcl > $(BUILD)/synth/yosys_$(SESSIONS)$(VARIANT).log 2>&1; status=$$?; tail -60 $(BUILD)/synth/yosys_$(SESSIONS)$(VARIANT).log | grep -E "Number of cells|TRELLIS|DP16KD|LUT4|EHXPLLL|ERROR|Error" ; exit $$status'
 
 # packing for the device
 pack: synth
-	$(STAGE) pack-$(SESSIONS) --inputs $(BUILD)/synth/$(TOP)_$(SESSIONS).json $(LPF) --outputs $(BUILD)/pack/pack_$(SESSIONS).log -- \
-	  bash -c 'mkdir -p $(BUILD)/pack && nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(BUILD)/synth/$(TOP)_$(SESSIONS).json --lpf $(LPF) --pack-only --log $(BUILD)/pack/pack_$(SESSIONS).log > /dev/null 2>&1 || { tail -20 $(BUILD)/pack/pack_$(SESSIONS).log; exit 1; }; grep -A40 "Device utilisation" $(BUILD)/pack/pack_$(SESSIONS).log | head -40'
+	$(STAGE) pack-$(SESSIONS)$(VARIANT) --inputs $(BUILD)/synth/$(TOP)_$(SESSIONS)$(VARIANT).json $(LPF) --outputs $(BUILD)/pack/pack_$(SESSIONS)$(VARIANT).log -- \
+	  bash -c 'mkdir -p $(BUILD)/pack && nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(BUILD)/synth/$(TOP)_$(SESSIONS)$(VARIANT).json --lpf $(LPF) --pack-only --log $(BUILD)/pack/pack_$(SESSIONS)$(VARIANT).log > /dev/null 2>&1 || { tail -20 $(BUILD)/pack/pack_$(SESSIONS)$(VARIANT).log; exit 1; }; grep -A40 "Device utilisation" $(BUILD)/pack/pack_$(SESSIONS)$(VARIANT).log | head -40'
 
 # place and route, one seed
 pnr: synth

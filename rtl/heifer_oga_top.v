@@ -11,7 +11,8 @@ module heifer_oga_top #(
     parameter [14:0]  VERSION_MAJOR = 15'd1,
     parameter [15:0]  VERSION_MINOR = 16'd1,
     parameter [31:0]  BUILD = 32'd0,
-    parameter [0:0]   BUILD_DIRTY = 1'b0
+    parameter [0:0]   BUILD_DIRTY = 1'b0,
+    parameter integer EXPORT_TXC_PHASE = 0
 ) (
     input  wire        clk25_in,
     input  wire        reset_n,
@@ -55,6 +56,7 @@ module heifer_oga_top #(
 
     // clocks and resets
     wire            stamp_clk;
+    wire            txc_clk;
     wire            core_clk;
     wire            mgmt_clk;
     wire            exp_rx_clk;
@@ -74,11 +76,12 @@ module heifer_oga_top #(
     wire            exp_rx_rst;
     wire [TAPS-1:0] rx_rst;
 
-    clock_reset #(.TAPS(TAPS)) clocks (
+    clock_reset #(.TAPS(TAPS), .TXC_PHASE(EXPORT_TXC_PHASE)) clocks (
         .clk25_in(clk25_in),
         .exp_rxc(exp_rxc),
         .reset_n(reset_n),
         .stamp_clk(stamp_clk),
+        .txc_clk(txc_clk),
         .core_clk(core_clk),
         .mgmt_clk(mgmt_clk),
         .exp_rx_clk(exp_rx_clk),
@@ -776,6 +779,7 @@ module heifer_oga_top #(
 
     rgmii_tx_io tx_io (
         .stamp_clk(stamp_clk),
+        .txc_clk(txc_clk),
         .txd_rise(txd_rise),
         .txd_fall(txd_fall),
         .ctl_rise(txctl_rise),

@@ -2,6 +2,7 @@
 
 module rgmii_tx_io (
   input        stamp_clk,
+  input        txc_clk,
   input  [3:0] txd_rise,
   input  [3:0] txd_fall,
   input        ctl_rise,
@@ -10,8 +11,9 @@ module rgmii_tx_io (
   output [3:0] exp_txd_pad,
   output       exp_txctl_pad
 );
-  // forward the clock in phase, the PHY adds the delay
-  ODDRX1F clock_cell (.D0(1'b1), .D1(1'b0), .SCLK(stamp_clk), .RST(1'b0), .Q(exp_txc_pad));
+  // Forward the clock from txc_clk. It is stamp_clk itself unless the build takes TXC
+  // a quarter period late, so the PHY must add its transmit delay in the default build.
+  ODDRX1F clock_cell (.D0(1'b1), .D1(1'b0), .SCLK(txc_clk), .RST(1'b0), .Q(exp_txc_pad));
 
   // send data and control, rising half first
   genvar lane;

@@ -5,9 +5,15 @@ seed=${1:-1}
 sessions=${2:-560}
 top=heifer_oga_top
 router=${PNR_ROUTER:-router1}
-out=build/pnr/s${sessions}_seed${seed}
+txc_phase=${EXPORT_TXC_PHASE:-0}
+case $txc_phase in
+    0) variant= ;;
+    90) variant=_txc90 ;;
+    *) echo "pnr: EXPORT_TXC_PHASE must be 0 or 90, not $txc_phase"; exit 1 ;;
+esac
+out=build/pnr/s${sessions}_seed${seed}${variant}
 [ "$router" = router1 ] || out=${out}_$router
-json=build/synth/${top}_${sessions}.json
+json=build/synth/${top}_${sessions}${variant}.json
 mkdir -p "$out"
 
 if [ ! -f "$json" ]; then
@@ -25,7 +31,7 @@ fi
 
 # place and route, stopped at the time limit
 limit=${PNR_LIMIT:-6000}
-echo "pnr: seed $seed, $sessions sessions, $router, time limit $limit s, log in $out/nextpnr.log"
+echo "pnr: seed $seed, $sessions sessions, TXC phase $txc_phase degrees, $router, time limit $limit s, log in $out/nextpnr.log"
 start=$(date +%s)
 CROSSING_REPORT=$out/crossings.json FLOORPLAN_REPORT=$out/floorplan.txt FLOORPLAN_TAP_FLOPS=${FLOORPLAN_TAP_FLOPS:-1} \
 PLACED_CELLS=$out/placed_cells.json \
@@ -100,14 +106,14 @@ else
 fi
 
 # interface registers in I/O cells, and the drive in the configuration
-python3 scripts/io_cells_check.py "$out/routed.json" --config "$out/$top.config" > "$out/io_cells.txt"
+python3 scripts/io_cells_check.py "$out/routed.json" --config "$out/$top.config" --txc-phase "$txc_phase" > "$out/io_cells.txt"
 io_cells_status=$?
 echo "pnr: I/O cell check exit $io_cells_status, $(tail -2 "$out/io_cells.txt" | head -1)"
 
 # I/O budget from the routed delays, in a second nextpnr that reloads the routed design
 IO_FIGURES=$out/io_figures.json nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$out/routed.json" --run scripts/io_budget_nextpnr.py > "$out/io_budget_nextpnr.log" 2>&1 &&
-python3 scripts/io_budget.py "seed$seed=$out/io_figures.json" --config "seed$seed=$out/$top.config" > "$out/io_budget.md"
+python3 scripts/io_budget.py "seed$seed=$out/io_figures.json" --config "seed$seed=$out/$top.config" --txc-phase "$txc_phase" > "$out/io_budget.md"
 io_budget_status=$?
 echo "pnr: I/O budget exit $io_budget_status, written to $out/io_budget.md"
 

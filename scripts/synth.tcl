@@ -2,6 +2,13 @@
 yosys -import
 
 set sessions $::env(SESSIONS)
+set txc_phase 0
+if {[info exists ::env(EXPORT_TXC_PHASE)]} {
+    set txc_phase $::env(EXPORT_TXC_PHASE)
+}
+if {$txc_phase ni {0 90}} {
+    error "synth: EXPORT_TXC_PHASE must be 0 or 90, not '$txc_phase'"
+}
 set out $::env(OUT)
 set files [lsort [glob rtl/*.v]]
 
@@ -51,8 +58,8 @@ if {$rtl_major != $major || $rtl_minor != $minor} {
     error "synth: VERSION reads $version, the top level's defaults give $rtl_major.$rtl_minor"
 }
 puts "synth: release $version"
-puts "synth: commit $commit, BUILD 0x$build, BUILD_DIRTY $dirty"
-chparam -set SESSIONS $sessions -set BUILD 32'h$build -set BUILD_DIRTY $dirty heifer_oga_top
+puts "synth: commit $commit, BUILD 0x$build, BUILD_DIRTY $dirty, TXC phase $txc_phase degrees"
+chparam -set SESSIONS $sessions -set BUILD 32'h$build -set BUILD_DIRTY $dirty -set EXPORT_TXC_PHASE $txc_phase heifer_oga_top
 
 # keep the register copies whose nets are marked keep, which opt_merge would otherwise fold into one
 hierarchy -top heifer_oga_top

@@ -160,9 +160,14 @@ module EHXPLLL #(
     end
   end
 
+  // delay CLKOS3 by its phase past the in-phase setting, CPHASE = DIV - 1 and FPHASE = 0
+  realtime clkos3_shift;
+
   initial begin
     wait (edges >= 4);
     @(posedge CLKI);
+    clkos3_shift = vco_period * ((CLKOS3_CPHASE - (CLKOS3_DIV - 1)) + CLKOS3_FPHASE / 8.0);
+    if (clkos3_shift > 0.0) #(clkos3_shift);
     forever begin
       CLKOS3 = 1'b1;
       #(vco_period * CLKOS3_DIV / 2.0);

@@ -34,6 +34,8 @@ ASSUMED = {
     "clock_network": (2.0, f"{NO_SOURCE}; nextpnr and the Trellis database have no figure",
                       "DCC and primary clock network, DCC input to I/O cell clock"),
     "clock_skew": (0.1, NO_SOURCE, "skew of one primary clock between I/O cells of one edge"),
+    "global_skew": (0.1, NO_SOURCE, "skew between two primary clocks at I/O cells of one bank, DCC to I/O cell"),
+    "pll_phase": (0.1, NO_SOURCE, "static phase error between two outputs of one PLL, either edge"),
     "fabric_skew": (0.3, NO_SOURCE, "skew of one primary clock between an I/O cell and a slice"),
     "duty": (0.2, NO_SOURCE, "duty-cycle error of a PLL output at the I/O cells"),
     "pll_error": (0.2, NO_SOURCE, "static phase error of the PLL, CLKFB against CLKI"),
@@ -81,10 +83,17 @@ DEVICE = {
     "tx_aligned_dia": (None, f"{DATASHEET}, GDDRX1_TX.SCLK.Aligned, tDIA_GDDRX1; {HIGH_SPEED_IO}, "
                        "Transmit Aligned Interfaces", "tDIA_GDDRX1",
                        "data invalid after the forwarded clock edge at the pins", "ns"),
+    "tx_centered_dvb": (None, f"{DATASHEET}, GDDRX1_TX.SCLK.Centered, tDVB_GDDRX1; {HIGH_SPEED_IO}, "
+                        "Transmit Centered Interfaces", "tDVB_GDDRX1",
+                        "data valid before the forwarded clock edge at the pins", "ns"),
+    "tx_centered_dva": (None, f"{DATASHEET}, GDDRX1_TX.SCLK.Centered, tDVA_GDDRX1; {HIGH_SPEED_IO}, "
+                        "Transmit Centered Interfaces", "tDVA_GDDRX1",
+                        "data valid after the forwarded clock edge at the pins", "ns"),
 }
 
 # Order in which equal moves are named, the least certain figure first
-PRIORITY = ["clock_network", "usrmclk", "delay_zero", "out_skew", "clock_skew", "fabric_skew", "duty", "pll_error",
+PRIORITY = ["clock_network", "usrmclk", "delay_zero", "out_skew", "clock_skew", "global_skew", "pll_phase",
+            "fabric_skew", "duty", "pll_error",
             "in_skew", "delay_step", "trace", "trace_mismatch", "sram_tco", "sram_tdoh", "sram_tsu", "sram_th",
             "sram_tclz", "sram_tchz", "flash_tclqv", "flash_tclqx", "flash_tdvch", "flash_tchdx", "rgmii_skew",
             "rgmii_setup", "rgmii_hold", "phy_setup", "phy_hold", "mdio_setup", "mdio_hold", "mdio_delay_max",
@@ -92,7 +101,8 @@ PRIORITY = ["clock_network", "usrmclk", "delay_zero", "out_skew", "clock_skew", 
 
 # PHY configuration that the budgets assume, and the other choice that they list
 CHOSEN = {"receive": "PHY receive clock delay off, data edge-aligned with RXC",
-          "transmit": "PHY transmit clock delay on, TXC edge-aligned with the data at the FPGA pins"}
+          "transmit": "PHY transmit clock delay on, TXC edge-aligned with the data at the FPGA pins",
+          "transmit90": "PHY transmit clock delay off, TXC a quarter period after the data at the FPGA pins"}
 OTHER = {"receive": "PHY receive clock delay on", "transmit": "PHY transmit clock delay off"}
 
 # Figures taken from the Trellis timing database, cell type and path
@@ -429,11 +439,52 @@ def rgmii_receive(fig, title, ports, clock_port, pll, family=None, pin_figures=F
     return interface
 
 
-def rgmii_transmit(fig):
+def pll_output(fig, clock):
+    """The PLL, output and phase in eighths of a VCO cycle past the in-phase setting behind a global clock."""
+    entry = fig.clocks.get(clock, {})
+    pll = entry.get("pll")
+    driver = (entry.get("buffer_input") or {}).get("driver") or {}
+    if pll is None or driver.get("type") != "EHXPLLL":
+        return None
+    output = driver["port"]
+    params = pll["params"]
+
+    def number(key):
+        text = params[f"{output}_{key}"]
+        return int(text, 2) if re.fullmatch("[01]+", text) else int(text)
+    divider = number("DIV")
+    return pll, output, divider, (number("CPHASE") - (divider - 1)) * 8 + number("FPHASE")
+
+
+def txc_shift(fig, data_clock, txc_clock):
+    """TXC's delay after the data's clock in ns from the PLL settings, with its derivation."""
+    if txc_clock == data_clock:
+        return 0.0, "TXC on the data's clock"
+    data, txc = pll_output(fig, data_clock), pll_output(fig, txc_clock)
+    if data is None or txc is None or data[0]["cell"] != txc[0]["cell"]:
+        raise ValueError(f"TXC clock {txc_clock} and data clock {data_clock} are not two outputs of one PLL")
+    vco = 125.0 * data[2]
+    if data[2] != txc[2]:
+        raise ValueError(f"TXC divider {txc[2]} differs from the data's {data[2]}")
+    eighths = txc[3] - data[3]
+    shift = eighths * 1000.0 / vco / 8
+    return shift, (f"{txc[1]} {eighths} eighths of a {vco:.0f} MHz VCO cycle after {data[1]} "
+                   f"({eighths * 360 / (8 * txc[2]):g} degrees), from the PLL settings")
+
+
+def rgmii_transmit(fig, txc_phase=0):
     ports = ["exp_txc", "exp_txctl"] + ports_of("exp_txd", 4)
     interface = Interface("Export transmit (RGMII)")
     interface.other_configuration = OTHER["transmit"]
-    clock = fig.iologic(ports[0]).get("clock", "?")
+    clock = fig.iologic(ports[1]).get("clock", "?")
+    txc_clock = fig.iologic(ports[0]).get("clock", "?")
+    shift, derivation = txc_shift(fig, clock, txc_clock)
+    phase = round(shift / 8.0 * 360)
+    if phase != txc_phase:
+        raise ValueError(f"TXC is {phase} degrees after the data in the routed design ({derivation}), "
+                         f"{txc_phase} expected")
+    if txc_phase:
+        return rgmii_transmit_centered(fig, interface, ports, clock, txc_clock, shift, derivation)
     interface.facts.append(("clock", f"{clock}, {fig.clock_state(ports)}"))
     interface.facts.append(("PHY configuration", CHOSEN["transmit"]))
     ioldo = [route(entry) for port in ports for entry in fig.iologic(port).get("IOLDO", [])]
@@ -468,12 +519,72 @@ def rgmii_transmit(fig):
         skews(budget)
         fig.assume(budget, -1, f"phy_{name}")
 
+    fabric_to_oddr(fig, interface, ports)
+    return interface
+
+
+def fabric_to_oddr(fig, interface, ports):
     feed = fig.inputs_worst(ports, ("TXDATA0", "TXDATA1"))
     budget = interface.budget("fabric to ODDRX1F", "period − register clock to Q − route − ODDRX1F input setup")
     budget.add(1, 8.0, "derived", "period, 125 MHz", "")
     fig.lookup(budget, -1, "ff_co", "max")
     fig.routed(budget, -1, feed[0], "register to TXDATA", feed[1])
     fig.lookup(budget, -1, "oreg_setup", "max")
+
+
+def rgmii_transmit_centered(fig, interface, ports, clock, txc_clock, shift, derivation):
+    period = 8.0
+    data_ports = ports[1:]
+    interface.facts.append(("data clock", f"{clock}, {fig.clock_state(data_ports)}"))
+    interface.facts.append(("TXC clock", f"{txc_clock}, {fig.clock_state(ports[:1])}"))
+    interface.facts.append(("TXC phase", f"{shift:.3f} ns, {derivation}"))
+    interface.facts.append(("PHY configuration", CHOSEN["transmit90"]))
+    interface.other_configuration = None
+    ioldo = [route(entry) for port in ports for entry in fig.iologic(port).get("IOLDO", [])]
+    data_buffer = fig.clocks[clock]["buffer_input"]
+    txc_buffer = fig.clocks[txc_clock]["buffer_input"]
+
+    # add TXC's clock path less the data's up to the DCCs and from the primary clock into the I/O cells
+    def paths(budget, sign, end):
+        other = "max" if end == "min" else "min"
+        fig.routed(budget, sign, route(txc_buffer, end), "PLL TXC output to DCC", f"{txc_buffer['net']} to DCC")
+        value, where = fig.local(ports[:1], end)
+        fig.routed(budget, sign, value, "TXC primary clock to I/O cell", f"{txc_clock}, {where}")
+        fig.routed(budget, -sign, route(data_buffer, other), "PLL data output to DCC", f"{data_buffer['net']} to DCC")
+        value, where = fig.local(data_ports, other)
+        fig.routed(budget, -sign, value, "data primary clock to I/O cell", f"{clock}, {where}")
+
+    def skews(budget):
+        fig.assume(budget, -1, "global_skew")
+        fig.assume(budget, -1, "pll_phase")
+        fig.routed(budget, -1, worst(ioldo) - worst(ioldo, min), "spread of ODDRX1F to pad",
+                   "IOLDO to PIO, dedicated pips")
+        fig.assume(budget, -1, "out_skew")
+
+    # compare the data sheet's valid window around the centred clock with the PHY's requirement
+    for name, side, key in (("setup", "before", "tx_centered_dvb"), ("hold", "after", "tx_centered_dva")):
+        symbol = fig.device_figures[key][2]
+        budget = interface.budget(f"data valid {side} TXC at the pins", f"{symbol} − PHY {name}")
+        fig.device(budget, 1, key)
+        fig.assume(budget, -1, f"phy_{name}")
+
+    # estimate both at the PHY from the PLL phase, the routed clock paths and the assumed skews
+    interface.estimate_basis = "the assumed output skew and the skews of the two clocks"
+    budget = interface.estimate("setup at the PHY", "TXC phase + (TXC clock path − data clock path) − clock skews "
+                                "− routed spread − output skew − PHY setup")
+    budget.add(1, shift, "derived", "TXC phase after the data's clock", derivation)
+    paths(budget, 1, "min")
+    skews(budget)
+    fig.assume(budget, -1, "phy_setup")
+    budget = interface.estimate("hold at the PHY", "half period − TXC phase − (TXC clock path − data clock path) − "
+                                "clock skews − routed spread − output skew − PHY hold")
+    budget.add(1, period / 2, "derived", "half period, 125 MHz DDR", "")
+    budget.add(-1, shift, "derived", "TXC phase after the data's clock", derivation)
+    paths(budget, -1, "max")
+    skews(budget)
+    fig.assume(budget, -1, "phy_hold")
+
+    fabric_to_oddr(fig, interface, data_ports)
     return interface
 
 
@@ -701,7 +812,7 @@ def flash(fig):
     return interface
 
 
-def build(fig):
+def build(fig, txc_phase=0):
     interfaces = []
     for tap in range(8):
         ports = ports_of("tap_rxd", 32)[4 * tap:4 * tap + 4] + [f"tap_rxctl[{tap}]"]
@@ -721,7 +832,7 @@ def build(fig):
                             f"{int(params['CLKOP_FPHASE'], 2)}, VCO {vco:.0f} MHz, FPHASE step "
                             f"{1000.0 / vco / 8:.3f} ns, CPHASE step {1000.0 / vco:.3f} ns"))
     interfaces.append(interface)
-    interfaces.append(rgmii_transmit(fig))
+    interfaces.append(rgmii_transmit(fig, txc_phase))
     interfaces.append(sram(fig, "bid"))
     interfaces.append(sram(fig, "ask"))
     interfaces.append(mdio(fig))
@@ -976,6 +1087,8 @@ def main():
     parser.add_argument("figures", nargs="+", help="NAME=io_figures.json written by scripts/io_budget_nextpnr.py")
     parser.add_argument("--config", action="append", default=[], help="NAME=text configuration, for the DELAYG words")
     parser.add_argument("--speed", default="7")
+    parser.add_argument("--txc-phase", type=int, choices=(0, 90), default=0,
+                        help="TXC in phase with the export transmit data (PHY delay on), or a quarter period late")
     parser.add_argument("--rst", action="store_true", help="write the margin table for doc/timing.rst")
     parser.add_argument("--device", action="append", default=[], metavar="KEY=NS",
                         help=f"a device figure from the data sheet, in ns, one of {', '.join(DEVICE)}")
@@ -1005,7 +1118,7 @@ def main():
         name = name or "run"
         try:
             figures = Figures(path, database, ASSUMED, device)
-            runs[name] = {"path": path, "interfaces": build(figures)}
+            runs[name] = {"path": path, "interfaces": build(figures, args.txc_phase)}
         except (OSError, KeyError, ValueError, TypeError, json.JSONDecodeError) as error:
             print(f"io_budget: cannot build the budget from {path}: {error}", file=sys.stderr)
             return 1

@@ -154,6 +154,62 @@ def check_globals(design, faults, out):
             faults.append(f"{name}: no known clock wire for {len(unknown)} loads ({unknown[0]} first)")
 
 
+def number(value):
+    text = str(value).strip()
+    return int(text, 2) if re.fullmatch(r"[01]{2,}", text) else int(text)
+
+
+def pll_source(design, clock_net):
+    buffer = design.drivers.get(clock_net)
+    if buffer is None or design.cells[buffer[0]]["type"] != "DCCA":
+        return None
+    source = design.drivers.get(design.net(buffer[0], "CLKI"))
+    if source is None or design.cells[source[0]]["type"] != "EHXPLLL":
+        return None
+    return source
+
+
+def check_txc(design, txc_cell, data_cell, phase, faults, out):
+    """TXC's clock against the data's: the same net in phase, CLKOS3 of the same PLL a quarter period late."""
+    txc_net = design.net(txc_cell, "CLK")
+    data_net = design.net(data_cell, "CLK")
+    txc_name = design.names.get(txc_net, str(txc_net))
+    if phase == 0:
+        if txc_net != data_net:
+            faults.append(f"exp_txc: clock {txc_name} is not the data's clock, TXC phase 0")
+        out.append(f"export transmit TXC: on the data's clock {txc_name}, in phase")
+        return
+    txc_source = pll_source(design, txc_net)
+    data_source = pll_source(design, data_net)
+    if txc_net == data_net:
+        faults.append(f"exp_txc: on the data's clock {txc_name}, TXC phase {phase} wants its own PLL output")
+        return
+    if txc_source is None or data_source is None:
+        faults.append(f"exp_txc: clock {txc_name} or the data's clock does not come from a PLL through a DCC")
+        return
+    if txc_source[0] != data_source[0] or data_source[1] != "CLKOP" or txc_source[1] != "CLKOS3":
+        faults.append(f"exp_txc: clock from {txc_source[0]}.{txc_source[1]}, data from "
+                      f"{data_source[0]}.{data_source[1]}, expected CLKOS3 and CLKOP of one PLL")
+        return
+    params = design.cells[txc_source[0]].get("parameters", {})
+    try:
+        enabled = str(params.get("CLKOS3_ENABLE", "")).strip()
+        divider = number(params["CLKOS3_DIV"])
+        eighths = (number(params["CLKOS3_CPHASE"]) - (divider - 1)) * 8 + number(params["CLKOS3_FPHASE"])
+        data_divider = number(params["CLKOP_DIV"])
+        data_eighths = (number(params["CLKOP_CPHASE"]) - (data_divider - 1)) * 8 + number(params["CLKOP_FPHASE"])
+    except (KeyError, ValueError) as error:
+        faults.append(f"exp_txc: phase settings of {txc_source[0]} unreadable ({error})")
+        return
+    shift = eighths - data_eighths
+    degrees = shift * 360 / (divider * 8)
+    out.append(f"export transmit TXC: {txc_name} from {txc_source[0]}.CLKOS3, {shift} eighths of a VCO cycle "
+               f"after CLKOP, {degrees:g} degrees")
+    if enabled != "ENABLED" or divider != data_divider or degrees != phase:
+        faults.append(f"exp_txc: CLKOS3 {enabled}, divider {divider} against CLKOP {data_divider}, "
+                      f"{degrees:g} degrees against {phase}")
+
+
 def check_port(design, kind, port, faults):
     pad = design.pads.get(port)
     if pad is None:
@@ -340,6 +396,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check that every interface register sits in an I/O cell")
     parser.add_argument("routed", help="routed JSON written by nextpnr --write")
     parser.add_argument("--config", help="text configuration written by nextpnr --textcfg, for the drive check")
+    parser.add_argument("--txc-phase", type=int, choices=(0, 90), default=0,
+                        help="TXC in phase with the export transmit data, or from CLKOS3 a quarter period late")
     parser.add_argument("--globals-only", action="store_true",
                         help="check only that every global clock net is routed to each of its loads")
     args = parser.parse_args()
@@ -375,8 +433,13 @@ def main():
             if iologic is None:
                 continue
             clock, routed = clock_routed(design, iologic)
-            group_clocks[clock].append(port)
             clocks.setdefault(clock, [0, 0])[0 if routed else 1] += 1
+            if port == "exp_txc":
+                if cells[1] is not None:
+                    check_txc(design, iologic, cells[1], args.txc_phase, faults, out)
+                if args.txc_phase:
+                    continue
+            group_clocks[clock].append(port)
         if len(group_clocks) > 1:
             faults.append(f"{group}: I/O cells on {len(group_clocks)} clocks ({', '.join(map(str, group_clocks))})")
         placed_cells = sum(1 for iologic in cells if iologic is not None)

@@ -185,6 +185,17 @@ expect fail io_cells_drive_33 python3 scripts/io_cells_check.py $cases/io_cells_
 sed '0,/enum: PIOC.BASE_TYPE OUTPUT_LVCMOS25/s//&\nenum: PIOC.DRIVE 12/' $cases/io_cells_good.config > "$work/io_cells_drive_25.config"
 expect fail io_cells_drive_25 python3 scripts/io_cells_check.py $cases/io_cells_good.json --config "$work/io_cells_drive_25.config"
 expect fail io_cells_config_missing python3 scripts/io_cells_check.py $cases/io_cells_good.json --config $cases/does_not_exist.config
+expect pass io_cells_txc90 python3 scripts/io_cells_check.py $cases/io_cells_txc90.json --txc-phase 90
+expect_message io_cells_txc90 "12 eighths of a VCO cycle after CLKOP, 90 degrees"
+expect fail io_cells_txc90_as_0 python3 scripts/io_cells_check.py $cases/io_cells_txc90.json
+expect fail io_cells_good_as_90 python3 scripts/io_cells_check.py $cases/io_cells_good.json --txc-phase 90
+python3 -c "
+import json, sys
+design = json.load(open(sys.argv[1]))
+design['modules']['top']['cells']['clocks.ulc_pll']['parameters']['CLKOS3_FPHASE'] = '0' * 32
+json.dump(design, open(sys.argv[2], 'w'))
+" $cases/io_cells_txc90.json "$work/io_cells_txc_fphase.json"
+expect fail io_cells_txc_fphase python3 scripts/io_cells_check.py "$work/io_cells_txc_fphase.json" --txc-phase 90
 
 # I/O budget
 expect pass io_budget_good python3 scripts/io_budget.py good=$cases/io_figures_good.json
@@ -198,6 +209,12 @@ expect pass io_budget_device python3 scripts/io_budget.py good=$cases/io_figures
     --device tx_aligned_dib=0.4 --device tx_aligned_dia=0.6
 expect_message io_budget_device "setup at the pins: margin 0.30 ns"
 expect_message io_budget_device "data invalid after TXC at the pins: margin −0.10 ns (unmet)"
+expect pass io_budget_txc90 python3 scripts/io_budget.py txc90=$cases/io_figures_txc90.json --txc-phase 90
+expect_message io_budget_txc90 "TXC phase: 2.000 ns, CLKOS3 12 eighths of a 750 MHz VCO cycle after CLKOP"
+expect_message io_budget_txc90 "setup at the PHY, estimate on the assumed output skew and the skews of the two clocks (not counted): margin 0.30 ns"
+expect_message io_budget_txc90 "data valid before TXC at the pins: margin undecided (unmet, no device figure; closes with tDVB_GDDRX1 ≥ 1.00 ns)"
+expect fail io_budget_txc90_as_0 python3 scripts/io_budget.py txc90=$cases/io_figures_txc90.json
+expect fail io_budget_good_as_90 python3 scripts/io_budget.py good=$cases/io_figures_good.json --txc-phase 90
 expect_message io_budget_device "58 checks per run, 1 unmet over 1 runs (0 undecided"
 expect fail io_budget_device_key python3 scripts/io_budget.py good=$cases/io_figures_good.json --device tx_aligned=0.4
 expect fail io_budget_device_value python3 scripts/io_budget.py good=$cases/io_figures_good.json --device tx_aligned_dia=0.4ns

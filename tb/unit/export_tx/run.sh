@@ -3,7 +3,12 @@
 set -u
 cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
-out=build/export_tx
+txc_phase=${EXPORT_TXC_PHASE:-0}
+case $txc_phase in
+  0) out=build/export_tx ;;
+  90) out=build/export_tx_txc90 ;;
+  *) echo "FAIL: EXPORT_TXC_PHASE must be 0 or 90, not $txc_phase"; exit 1 ;;
+esac
 here=tb/unit/export_tx
 mkdir -p "$out/lint" "$out/synth" "$out/sim" "$out/bad" "$out/ram"
 passed=0
@@ -145,7 +150,8 @@ done
 # testbench
 rtl="rtl/record_stage.v rtl/record_fifo.v rtl/registered_ram.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v
      rtl/export_tx.v rtl/batcher.v rtl/crc32_d8.v rtl/rgmii_tx_io.v tb/sim/ecp5_prims.v"
-if iverilog -g2005 -Irtl -o "$out/sim/tb.vvp" "$here/tb_export_tx.v" $rtl > "$out/sim/compile.log" 2>&1; then
+echo "testbench: TXC phase $txc_phase degrees"
+if iverilog -g2005 -Irtl -Ptb_export_tx.TXC_PHASE="$txc_phase" -o "$out/sim/tb.vvp" "$here/tb_export_tx.v" $rtl > "$out/sim/compile.log" 2>&1; then
   pass "testbench compiled"
 else
   fail "testbench compile, see $out/sim/compile.log"

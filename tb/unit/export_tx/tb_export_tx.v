@@ -3,6 +3,7 @@
 `include "hoga_defs.vh"
 
 module tb_export_tx;
+  parameter integer TXC_PHASE = 0;
   localparam [47:0] OFFSET     = 48'h0000_0123_4567;
   localparam [47:0] RAW_START  = 48'hFFFF_FFFF_FFFF - 48'd60000;
   localparam [47:0] MY_MAC     = 48'h02_00_00_00_00_01;
@@ -21,6 +22,17 @@ module tb_export_tx;
     #1700;
     forever #4000 stamp_clk = ~stamp_clk;
   end
+
+  // TXC's clock, a quarter period late when TXC_PHASE is 90 as CLKOS3 of the PLL is
+  wire txc_clk;
+
+  generate
+    if (TXC_PHASE == 90) begin : quarter
+      assign #2000 txc_clk = stamp_clk;
+    end else begin : in_phase
+      assign txc_clk = stamp_clk;
+    end
+  endgenerate
 
   // resets
   reg device_rst = 1'b1;
@@ -223,7 +235,7 @@ module tb_export_tx;
   );
 
   rgmii_tx_io pins (
-    .stamp_clk(stamp_clk), .txd_rise(txd_rise), .txd_fall(txd_fall),
+    .stamp_clk(stamp_clk), .txc_clk(txc_clk), .txd_rise(txd_rise), .txd_fall(txd_fall),
     .ctl_rise(txctl_rise), .ctl_fall(txctl_fall),
     .exp_txc_pad(exp_txc), .exp_txd_pad(exp_txd), .exp_txctl_pad(exp_txctl)
   );
@@ -253,7 +265,10 @@ module tb_export_tx;
   end
 
   // Sample the export pins a quarter period after each clock edge, as the
-  // PHY does once it has added its clock delay.
+  // PHY does once it has added its clock delay. With TXC_PHASE 90 the clock
+  // leaves that late already, and the PHY, its delay off, samples at its edges.
+  localparam integer SAMPLE_DELAY = TXC_PHASE == 90 ? 0 : 2000;
+
   reg [3:0] rise_nibble;
   reg       rise_control;
   reg [7:0] frame [0:4095];
@@ -264,7 +279,7 @@ module tb_export_tx;
   reg       in_frame = 1'b0;
 
   always @(posedge exp_txc) begin
-    #2000;
+    if (SAMPLE_DELAY > 0) #SAMPLE_DELAY;
     rise_nibble  = exp_txd;
     rise_control = exp_txctl;
     line_start   = $time - 2000;
@@ -273,7 +288,7 @@ module tb_export_tx;
   always @(negedge exp_txc) begin : sample_fall
     reg [3:0] fall_nibble;
     reg       fall_control;
-    #2000;
+    if (SAMPLE_DELAY > 0) #SAMPLE_DELAY;
     fall_nibble  = exp_txd;
     fall_control = exp_txctl;
     if (rise_control !== 1'b0 && rise_control !== 1'b1)

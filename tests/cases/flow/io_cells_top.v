@@ -1,7 +1,9 @@
 // I/O cell test top
 `default_nettype none
 
-module io_cells_top (
+module io_cells_top #(
+    parameter integer TXC_PHASE = 0
+) (
     input  wire        clk25_in,
     input  wire        reset_n,
 
@@ -42,6 +44,7 @@ module io_cells_top (
 );
     // clocks from the design's own PLLs
     wire       stamp_clk;
+    wire       txc_clk;
     wire       core_clk;
     wire       mgmt_clk;
     wire       exp_rx_clk;
@@ -50,11 +53,12 @@ module io_cells_top (
     wire       mgmt_rst;
     wire [7:0] rx_rst;
 
-    clock_reset #(.TAPS(8)) clocks (
+    clock_reset #(.TAPS(8), .TXC_PHASE(TXC_PHASE)) clocks (
         .clk25_in(clk25_in),
         .exp_rxc(exp_rxc),
         .reset_n(reset_n),
         .stamp_clk(stamp_clk),
+        .txc_clk(txc_clk),
         .core_clk(core_clk),
         .mgmt_clk(mgmt_clk),
         .exp_rx_clk(exp_rx_clk),
@@ -123,6 +127,7 @@ module io_cells_top (
 
     rgmii_tx_io tx_io (
         .stamp_clk(stamp_clk),
+        .txc_clk(txc_clk),
         .txd_rise(tx_count[3:0]),
         .txd_fall(tx_count[7:4]),
         .ctl_rise(tx_count[8]),

@@ -46,7 +46,7 @@ test-stages:
 
 # lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Irtl scripts/lint.vlt $(PRIMS) $(RTL) --top-module $(TOP) -GSESSIONS=$(SESSIONS) -GEXPORT_TXC_PHASE=$(EXPORT_TXC_PHASE)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Irtl scripts/lint.vlt $(PRIMS) $(RTL) --top-module $(TOP) -GSESSIONS=$(SESSIONS) $(if $(VARIANT),+define+EXPORT_TXC_PHASE_90)
 	@echo "lint: passed"
 
 # pins

@@ -1,7 +1,7 @@
 Clocks and resets
 =================
 
-The design has thirteen clock nets. Eight come from the tap PHYs, one from the export PHY through a PLL, three from a PLL on the board oscillator, and the oscillator itself runs the reset controller. Every domain has its own reset, released synchronously to its own clock. Every reset is asserted asynchronously, except that a ``DOMAIN_RESET`` request asserts the core reset on a core clock edge.
+The design has thirteen clock nets. Eight come from the tap PHYs, one from the export PHY through a PLL, three from a PLL on the board oscillator, and the oscillator itself runs the reset controller. A build with ``EXPORT_TXC_PHASE`` 90 adds a fourteenth, the export transmit clock TXC a quarter period late. Every domain has its own reset, released synchronously to its own clock. Every reset is asserted asynchronously, except that a ``DOMAIN_RESET`` request asserts the core reset on a core clock edge.
 
 Clocks
 ------
@@ -33,12 +33,16 @@ Clocks
      - 25 MHz
      - ULC PLL CLKOS2
      - register bus, management registers, flash programmer, MDIO, LEDs
+   * - ``txc_clk``
+     - 125 MHz, 2.0 ns after ``stamp_clk``
+     - ULC PLL CLKOS3, only in a build with ``EXPORT_TXC_PHASE`` 90, otherwise the TXC cell runs on ``stamp_clk``
+     - the ODDRX1F of the export TXC pin, nothing else
    * - ``clk25``
      - 25 MHz
      - board oscillator on ULC_GPLL0T_IN, used directly
      - reset controller, PHY reset
 
-Twelve clocks use primary clock networks, within the sixteen of the device, and the oscillator takes a thirteenth. The LPF gives nextpnr the input frequencies (``FREQUENCY`` on ``clk25_in``, ``exp_rxc`` and ``tap_rxc``), and the ``FREQUENCY_PIN_*`` attributes on each PLL instance give it the outputs.
+Twelve clocks use primary clock networks, within the sixteen of the device, and the oscillator takes a thirteenth. ``txc_clk`` takes a fourteenth when it is built. The LPF gives nextpnr the input frequencies (``FREQUENCY`` on ``clk25_in``, ``exp_rxc`` and ``tap_rxc``), and the ``FREQUENCY_PIN_*`` attributes on each PLL instance give it the outputs.
 
 PLL settings
 ~~~~~~~~~~~~
@@ -63,7 +67,7 @@ Both PLLs are ``EHXPLLL`` cells instantiated in ``rtl/clock_reset.v`` and fed ba
      - 25 MHz
      - 6
      - 25 × 5 × 6 = 750 MHz
-     - CLKOP 750 / 6 = 125 MHz, CLKOS 750 / 10 = 75 MHz, CLKOS2 750 / 30 = 25 MHz, CLKOS3 off
+     - CLKOP 750 / 6 = 125 MHz, CLKOS 750 / 10 = 75 MHz, CLKOS2 750 / 30 = 25 MHz, CLKOS3 off (750 / 6 = 125 MHz with ``EXPORT_TXC_PHASE`` 90)
    * - LRC (GPLL0 of the lower right corner)
      - export RXC, 125 MHz
      - 1
@@ -73,11 +77,13 @@ Both PLLs are ``EHXPLLL`` cells instantiated in ``rtl/clock_reset.v`` and fed ba
      - 125 × 1 × 5 = 625 MHz
      - CLKOP 625 / 5 = 125 MHz, CLKOS to CLKOS3 off
 
+With ``EXPORT_TXC_PHASE`` 90, CLKOS3 runs with ``CLKOS3_DIV`` 6, ``CLKOS3_CPHASE`` 6 and ``CLKOS3_FPHASE`` 4. CPHASE counts whole VCO cycles past the in-phase value of 5 and FPHASE eighths of a VCO cycle, so CLKOS3 trails CLKOP by 1.5 cycles of the 750 MHz VCO, 2.0 ns or 90° of the 125 MHz clock. Without the option CLKOS3 stays disabled and unconnected. ``txc_clk`` clocks only the TXC ODDRX1F, whose data inputs are the constants 1 and 0, so the domain has no register, no reset and no crossing.
+
 The dynamic phase ports of both PLLs are tied off (``DPHASE_SOURCE`` disabled), so a phase can only be changed by rebuilding the image. On the LRC PLL, CLKOP is also the feedback, and the loop locks it to the pad whatever CLKOP_CPHASE and CLKOP_FPHASE say, so moving the export capture clock needs a second output (see :doc:`timing`).
 
 The three ULC outputs come from one VCO, so ``core_clk`` and ``stamp_clk`` are related: 5 stamp cycles take as long as 3 core cycles, a common period of 40 ns. The design nevertheless treats every crossing between them as asynchronous, so it does not depend on their phase after lock.
 
-Every PHY runs with its RGMII receive clock delay off, so the receive data arrives edge-aligned with its clock, and the export PHY adds its own transmit clock delay to a clock that leaves in phase with its data (see :doc:`pins`). That configuration is an assumption of the I/O budget and must be checked on the board. The DELAYG cells on the receive data are set to zero delay and can trim the capture window by rebuilding the image.
+Every PHY runs with its RGMII receive clock delay off, so the receive data arrives edge-aligned with its clock, and the export PHY adds its own transmit clock delay to a clock that leaves in phase with its data (see :doc:`pins`). A build with ``EXPORT_TXC_PHASE`` 90 is for an export PHY with its transmit clock delay off (see Export transmit in :doc:`timing`). That configuration is an assumption of the I/O budget and must be checked on the board. The DELAYG cells on the receive data are set to zero delay and can trim the capture window by rebuilding the image.
 
 Resets
 ------

@@ -654,7 +654,7 @@ TXC, TX_CTL and TXD leave through ODDRX1F cells on ``stamp_clk`` in bank 3, TXC 
 
 The estimate adds the skews instead. Clock and data pass the same clock network to cells of one bank, so the network delay cancels. The six cells have no routed spread, which leaves the assumed clock skew of 0.1 ns and output skew of 0.5 ns against the 0.5 ns allowance, and the estimate misses by 0.10 ns on every seed and at 560 sessions. It holds if two outputs of the bank differ by 0.4 ns or less. With the PHY's transmit delay off, the PHY would sample where the data changes, and setup and hold at the PHY would each miss by 1.60 ns.
 
-Three ways to close the transmit timing were worked out on the same figures, and none has been made. The first keeps the design and replaces the assumed clock and output skews with the data sheet's transmit-aligned figure, which is missing. The other two turn the PHY's transmit delay off and delay TXC by a quarter period (2.0 ns) at the FPGA. With the assumed clock and output skews (0.6 ns together) and the PHY's assumed 1.0 ns requirement, that leaves 2.0 − 0.6 − 1.0 = 0.40 ns of setup and 4.0 − 2.0 − 0.6 − 1.0 = 0.40 ns of hold at the PHY.
+Three ways to close the transmit timing were worked out on the same figures. The first keeps the design and replaces the assumed clock and output skews with the data sheet's transmit-aligned figure, which is missing. The other two turn the PHY's transmit delay off and delay TXC by a quarter period (2.0 ns) at the FPGA. With the assumed clock and output skews (0.6 ns together) and the PHY's assumed 1.0 ns requirement, that leaves 2.0 − 0.6 − 1.0 = 0.40 ns of setup and 4.0 − 2.0 − 0.6 − 1.0 = 0.40 ns of hold at the PHY. The third is built as a build option, and the default is the design.
 
 .. list-table:: Export transmit, ways to close it (ns)
    :header-rows: 1
@@ -662,21 +662,57 @@ Three ways to close the transmit timing were worked out on the same figures, and
    * - Change
      - Setup at the PHY
      - Hold at the PHY
-     - Why it is not made
+     - State
    * - The design (PHY transmit delay on) checked with tDIB_GDDRX1 and tDIA_GDDRX1 in place of the skews
      - Undecided, −0.10 on the estimate
      - Undecided, −0.10 on the estimate
-     - Nothing to make. It closes if both figures are 0.50 or less, and both are missing
+     - The default. It closes if both figures are 0.50 or less, and both are missing
    * - TXC through a DELAYG on its output path (``DELAY.OUTDEL``), 80 steps, PHY transmit delay off
      - 0.40
      - 0.40
-     - The 2.0 ns rests on the assumed 25 ps step, and the margins hold only for a step between 20 and 30 ps. The step and the insertion delay of an output DELAYG have no source, so the change would trade one missing figure for two. An output DELAYG behind an ODDRX1F has not been placed and routed with nextpnr
+     - Not made. The 2.0 ns rests on the assumed 25 ps step, and the margins hold only for a step between 20 and 30 ps. The step and the insertion delay of an output DELAYG have no source, so the change would trade one missing figure for two. An output DELAYG behind an ODDRX1F has not been placed and routed with nextpnr
    * - TXC from CLKOS3 of the upper left PLL, ``CLKOS3_DIV`` 6, ``CLKOS3_CPHASE`` 6 (one VCO cycle, 1.33 ns, past the in-phase value 5) and ``CLKOS3_FPHASE`` 4 (0.67 ns at the 750 MHz VCO), PHY transmit delay off
-     - 0.40 less the skew between the two clocks
-     - 0.40 less the skew between the two clocks
-     - The shifted clock needs a fourteenth global, which only a place and route run can show to route, and the skew between two primary clocks and the phase error between two PLL outputs have no figure
+     - TXPLL_SETUP on the estimate
+     - TXPLL_HOLD on the estimate
+     - Built with ``EXPORT_TXC_PHASE`` 90, placed and routed once (``runs/export-txc``). The skew between the two primary clocks and the phase error between two PLL outputs still have no figure
 
-The best figure of the design therefore stays the estimate's miss of 0.10 ns.
+The best figure of the default therefore stays the estimate's miss of 0.10 ns.
+
+Quarter-period TXC
+^^^^^^^^^^^^^^^^^^
+
+You build TXC a quarter period late with ``EXPORT_TXC_PHASE=90`` on the make command line, for example ``make pnr EXPORT_TXC_PHASE=90``. The variable defines ``EXPORT_TXC_PHASE_90`` for ``make lint``, ``synth``, ``pack`` and ``pnr``, and those stages keep their own files (``build/synth/heifer_oga_top_560_txc90.json``, ``build/pnr/s560_seed1_txc90``), so a default build and an option build never share a stage. The option is a define rather than a top-level parameter because every identifier that Yosys parses moves its mapping: with a parameter, the default build synthesized to 59,397 cells (20,939 LUT4, 5,132 CCU2C) against 59,426 (20,956 LUT4, 5,144 CCU2C) without it, from the same commit stamp. TXC then leaves its ODDRX1F on ``txc_clk``, CLKOS3 of the upper left PLL 1.5 VCO cycles behind CLKOP (see PLL settings in :doc:`clocks`), while TX_CTL and TXD stay on ``stamp_clk``. The export PHY must run with its transmit clock delay off. ``EXPORT_TXC_PHASE`` 0, the default, keeps TXC on ``stamp_clk`` and leaves CLKOS3 disabled, and its source after preprocessing is that of the design before the option existed. DEFAULT_SYNTH_SENTENCE
+
+The PLL output was chosen over an output DELAYG because its phase is a whole number of eighths of the VCO cycle, set by the dividers, so the 2.0 ns does not rest on a delay step. The searches of the stored Lattice technical notes found no DELAYG step, range or insertion delay for an output delay, and no copy of the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, so the eighth-cycle step of FPHASE is taken from the PLL settings as nextpnr and Trellis program them, as for the PLLs of :doc:`clocks`. The cost is a fourteenth primary clock with one load. CLKOS3 was unused, so no output that the design already uses is taken, and the device has sixteen.
+
+With the option the interface is the data sheet's centred GDDRX1 transmit, which the ECP5 and ECP5-5G High-Speed I/O Interface technical note describes in its section on transmit centered interfaces: the data sheet gives tDVB_GDDRX1 and tDVA_GDDRX1, the time for which the data is valid before and after the forwarded clock edge at the pins. The budget checks each against the PHY's 1.0 ns setup or hold, so both close when both figures are 1.00 ns or more. Both are missing, as the aligned figures are, so both checks are undecided. The estimates at the PHY take the 2.0 ns from the PLL settings, the routed paths from each PLL output to its DCC and from each primary clock into its I/O cells, and three assumed figures with no source: 0.1 ns of skew between the two primary clocks at the I/O cells of one bank, 0.1 ns of static phase error between two outputs of one PLL, and the 0.5 ns output skew of the default's estimate. An estimate is lost when those three add up to more than the 1.0 ns that the quarter period leaves after the PHY's requirement (less the routed difference of the two clock paths), where the default's estimate is lost above 0.50 ns of clock and output skew together.
+
+.. list-table:: Export transmit, default and quarter-period TXC, 560 sessions, seed 1 (ns)
+   :header-rows: 1
+
+   * - Check
+     - Default, PHY transmit delay on (run 19, commit 8391f78)
+     - Quarter-period TXC, PHY transmit delay off (commit TXCOMMIT)
+   * - At the pins, data sheet figures
+     - Undecided, closes with tDIB_GDDRX1 and tDIA_GDDRX1 ≤ 0.50
+     - Undecided, closes with tDVB_GDDRX1 and tDVA_GDDRX1 ≥ 1.00
+   * - Setup at the PHY, estimate
+     - −0.10 (skew at the pins, PHY delay on)
+     - TXPLL_SETUP
+   * - Hold at the PHY, estimate
+     - −0.10 (skew at the pins, PHY delay on)
+     - TXPLL_HOLD
+   * - With the PHY's transmit delay off
+     - −1.60 setup and hold
+     - the configuration of the option
+   * - Fabric to ODDRX1F
+     - 4.00
+     - TXPLL_FABRIC
+   * - Primary clocks routed
+     - 13
+     - 14
+
+The default stays as it is. The option's margins rest on the default's unsourced output skew, on two further unsourced figures and on a PHY requirement taken from the RGMII receiver figures, so no sourced figure favours the change yet. The board has a placed, routed and simulated fallback with the PHY's transmit delay off: if the default's transmit fails on the board, or the data sheet's aligned figures turn out above 0.50 ns, rebuild with ``EXPORT_TXC_PHASE=90`` and turn the export PHY's transmit clock delay off. The export transmit unit testbench and the top-level testbench's ``smoke`` case run with the option too (``EXPORT_TXC_PHASE=90 bash tb/unit/export_tx/run.sh``, ``bash tb/top/run.sh --txc-phase 90 --case smoke``). Their PHY samples at the TXC edges instead of a quarter period after them, and the PLL cell model delays CLKOS3 by its phase settings.
 
 .. list-table:: Export transmit (RGMII), routed figures (ns)
    :header-rows: 1

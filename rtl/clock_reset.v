@@ -40,15 +40,16 @@ endmodule
 module clock_reset #(
     parameter integer TAPS = 8,
     parameter integer HOLD_CYCLES = 256,
-    parameter integer POR_CYCLES = 16,
-    parameter integer TXC_PHASE = 0
+    parameter integer POR_CYCLES = 16
 ) (
     input  wire            clk25_in,
     input  wire            exp_rxc,
     input  wire            reset_n,
 
     output wire            stamp_clk,
+`ifdef EXPORT_TXC_PHASE_90
     output wire            txc_clk,
+`endif
     output wire            core_clk,
     output wire            mgmt_clk,
     output wire            exp_rx_clk,
@@ -75,19 +76,15 @@ module clock_reset #(
 
     assign clk25 = clk25_in;
 
-    // Take TXC from CLKOS3 a quarter period late when TXC_PHASE is 90: one VCO cycle past
-    // the in-phase CPHASE of 5 and four eighths of a VCO cycle, 2.0 ns at 750 MHz.
-    localparam TXC_SHIFTED = TXC_PHASE == 90;
-    wire txc_shifted;
-
-    assign txc_clk = TXC_SHIFTED ? txc_shifted : stamp_clk;
-
-    // upper left PLL: 750 MHz VCO, 125 / 75 / 25 MHz
+    // Upper left PLL: 750 MHz VCO, 125 / 75 / 25 MHz. With EXPORT_TXC_PHASE_90, CLKOS3 carries TXC
+    // at 125 MHz one VCO cycle past the in-phase CPHASE of 5 and four eighths of a cycle, 2.0 ns late.
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
     (* FREQUENCY_PIN_CLKOS = "75" *)
     (* FREQUENCY_PIN_CLKOS2 = "25" *)
+`ifdef EXPORT_TXC_PHASE_90
     (* FREQUENCY_PIN_CLKOS3 = "125" *)
+`endif
     (* ICP_CURRENT = "12" *)
     (* LPF_RESISTOR = "8" *)
     (* MFG_ENABLE_FILTEROPAMP = "1" *)
@@ -115,11 +112,15 @@ module clock_reset #(
         .CLKOS2_ENABLE("ENABLED"),
         .CLKOS2_DIV(30),
         .CLKOS2_CPHASE(29),
+`ifdef EXPORT_TXC_PHASE_90
         .CLKOS2_FPHASE(0),
-        .CLKOS3_ENABLE(TXC_SHIFTED ? "ENABLED" : "DISABLED"),
-        .CLKOS3_DIV(TXC_SHIFTED ? 6 : 8),
-        .CLKOS3_CPHASE(TXC_SHIFTED ? 6 : 0),
-        .CLKOS3_FPHASE(TXC_SHIFTED ? 4 : 0)
+        .CLKOS3_ENABLE("ENABLED"),
+        .CLKOS3_DIV(6),
+        .CLKOS3_CPHASE(6),
+        .CLKOS3_FPHASE(4)
+`else
+        .CLKOS2_FPHASE(0)
+`endif
     ) ulc_pll (
         .RST(1'b0),
         .STDBY(1'b0),
@@ -127,7 +128,9 @@ module clock_reset #(
         .CLKOP(stamp_clk),
         .CLKOS(core_clk),
         .CLKOS2(mgmt_clk),
-        .CLKOS3(txc_shifted),
+`ifdef EXPORT_TXC_PHASE_90
+        .CLKOS3(txc_clk),
+`endif
         .CLKFB(stamp_clk),
         .PHASESEL0(1'b0),
         .PHASESEL1(1'b0),

@@ -11,8 +11,7 @@ module heifer_oga_top #(
     parameter [14:0]  VERSION_MAJOR = 15'd1,
     parameter [15:0]  VERSION_MINOR = 16'd1,
     parameter [31:0]  BUILD = 32'd0,
-    parameter [0:0]   BUILD_DIRTY = 1'b0,
-    parameter integer EXPORT_TXC_PHASE = 0
+    parameter [0:0]   BUILD_DIRTY = 1'b0
 ) (
     input  wire        clk25_in,
     input  wire        reset_n,
@@ -56,7 +55,9 @@ module heifer_oga_top #(
 
     // clocks and resets
     wire            stamp_clk;
+`ifdef EXPORT_TXC_PHASE_90
     wire            txc_clk;
+`endif
     wire            core_clk;
     wire            mgmt_clk;
     wire            exp_rx_clk;
@@ -76,12 +77,14 @@ module heifer_oga_top #(
     wire            exp_rx_rst;
     wire [TAPS-1:0] rx_rst;
 
-    clock_reset #(.TAPS(TAPS), .TXC_PHASE(EXPORT_TXC_PHASE)) clocks (
+    clock_reset #(.TAPS(TAPS)) clocks (
         .clk25_in(clk25_in),
         .exp_rxc(exp_rxc),
         .reset_n(reset_n),
         .stamp_clk(stamp_clk),
+`ifdef EXPORT_TXC_PHASE_90
         .txc_clk(txc_clk),
+`endif
         .core_clk(core_clk),
         .mgmt_clk(mgmt_clk),
         .exp_rx_clk(exp_rx_clk),
@@ -779,7 +782,9 @@ module heifer_oga_top #(
 
     rgmii_tx_io tx_io (
         .stamp_clk(stamp_clk),
+`ifdef EXPORT_TXC_PHASE_90
         .txc_clk(txc_clk),
+`endif
         .txd_rise(txd_rise),
         .txd_fall(txd_fall),
         .ctl_rise(txctl_rise),

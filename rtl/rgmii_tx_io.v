@@ -2,7 +2,9 @@
 
 module rgmii_tx_io (
   input        stamp_clk,
+`ifdef EXPORT_TXC_PHASE_90
   input        txc_clk,
+`endif
   input  [3:0] txd_rise,
   input  [3:0] txd_fall,
   input        ctl_rise,
@@ -11,9 +13,13 @@ module rgmii_tx_io (
   output [3:0] exp_txd_pad,
   output       exp_txctl_pad
 );
-  // Forward the clock from txc_clk. It is stamp_clk itself unless the build takes TXC
-  // a quarter period late, so the PHY must add its transmit delay in the default build.
+`ifdef EXPORT_TXC_PHASE_90
+  // forward the clock a quarter period late, the PHY adds no delay
   ODDRX1F clock_cell (.D0(1'b1), .D1(1'b0), .SCLK(txc_clk), .RST(1'b0), .Q(exp_txc_pad));
+`else
+  // forward the clock in phase, the PHY adds the delay
+  ODDRX1F clock_cell (.D0(1'b1), .D1(1'b0), .SCLK(stamp_clk), .RST(1'b0), .Q(exp_txc_pad));
+`endif
 
   // send data and control, rising half first
   genvar lane;

@@ -10,6 +10,7 @@ TARGETS = [
     (r"exp_rx_clk|exp_rxc", "export receive", 125.0),
     (r"rx_clk|tap_rxc", "tap receive", 125.0),
     (r"stamp_clk", "stamp", 125.0),
+    (r"txc_clk", "export transmit clock", 125.0),
     (r"core_clk", "core", 75.0),
     (r"mgmt_clk", "management", 25.0),
     (r"clk25", "oscillator", 25.0),

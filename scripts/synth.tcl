@@ -12,9 +12,15 @@ if {$txc_phase ni {0 90}} {
 set out $::env(OUT)
 set files [lsort [glob rtl/*.v]]
 
-# read the design
+# Read the design, with TXC a quarter period late when EXPORT_TXC_PHASE is 90. The option is a
+# define and not a top-level parameter, because every identifier that the default build parses
+# moves Yosys's mapping, and the default build must map to the same cells as without the option.
+set defines {-DSYNTHESIS}
+if {$txc_phase == 90} {
+    lappend defines -DEXPORT_TXC_PHASE_90
+}
 foreach file $files {
-    read_verilog -Irtl -DSYNTHESIS $file
+    read_verilog -Irtl {*}$defines $file
 }
 
 # Stamp the image with its commit, and mark a tree that differs from it. make passes both
@@ -59,7 +65,7 @@ if {$rtl_major != $major || $rtl_minor != $minor} {
 }
 puts "synth: release $version"
 puts "synth: commit $commit, BUILD 0x$build, BUILD_DIRTY $dirty, TXC phase $txc_phase degrees"
-chparam -set SESSIONS $sessions -set BUILD 32'h$build -set BUILD_DIRTY $dirty -set EXPORT_TXC_PHASE $txc_phase heifer_oga_top
+chparam -set SESSIONS $sessions -set BUILD 32'h$build -set BUILD_DIRTY $dirty heifer_oga_top
 
 # keep the register copies whose nets are marked keep, which opt_merge would otherwise fold into one
 hierarchy -top heifer_oga_top

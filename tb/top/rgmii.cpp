@@ -144,7 +144,7 @@ void ExportMonitor::observe(Time now, bool txc) {
     last_rise_ = now;
     ++rises_;
   }
-  pending_.push_back({now + 2000, txc});
+  pending_.push_back({now + sample_delay, txc});
 }
 
 double ExportMonitor::period() const {

@@ -62,9 +62,16 @@ struct TxCapture {
   int gap_before = 0;
 };
 
-// Samples TXD and TX_CTL a quarter period after each TXC edge, as the PHY does with its own delay
+// TXC phase of the build, 0 or 90 degrees after the data
+#ifndef EXPORT_TXC_PHASE
+#define EXPORT_TXC_PHASE 0
+#endif
+
+// Samples TXD and TX_CTL a quarter period after each TXC edge, as the PHY does with its own delay.
+// A TXC that leaves a quarter period late is sampled at its edges, as by a PHY with its delay off.
 class ExportMonitor {
  public:
+  Time sample_delay = EXPORT_TXC_PHASE == 90 ? 0 : 2000;
   void observe(Time now, bool txc);
   Time next_time() const { return pending_.empty() ? NEVER : pending_.front().first; }
   void sample(Time now, uint8_t txd, bool txctl);

@@ -9,6 +9,7 @@ jobs=8
 sessions=${SESSIONS:-560}
 only=""
 coverage=0
+txc_phase=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --long) long=1 ;;
@@ -16,10 +17,19 @@ while [ $# -gt 0 ]; do
     --sessions) sessions=$2; shift ;;
     --case) only=$2; shift ;;
     --coverage) coverage=1 ;;
-    *) echo "usage: $0 [--long] [--jobs N] [--sessions N] [--case NAME] [--coverage]"; exit 2 ;;
+    --txc-phase) txc_phase=$2; shift ;;
+    *) echo "usage: $0 [--long] [--jobs N] [--sessions N] [--case NAME] [--coverage] [--txc-phase 0|90]"; exit 2 ;;
   esac
   shift
 done
+
+# a build with TXC a quarter period late keeps a folder of its own
+define=()
+case $txc_phase in
+  0) ;;
+  90) build=$root/build/tb_txc90; define=(+define+EXPORT_TXC_PHASE_90) ;;
+  *) echo "run: --txc-phase must be 0 or 90"; echo "0 passed, 1 failed"; exit 1 ;;
+esac
 mkdir -p "$build/logs"
 rm -f "$build"/logs/*.log "$build"/logs/*.result
 start=$(date +%s)
@@ -35,7 +45,7 @@ done
 # Build the harness around the real top level, or around the stand-in while it does not exist yet
 if [ -f "$root/rtl/heifer_oga_top.v" ]; then
   design=("$root"/rtl/*.v)
-  echo "run: building the testbench around rtl/heifer_oga_top.v (SESSIONS=$sessions)"
+  echo "run: building the testbench around rtl/heifer_oga_top.v (SESSIONS=$sessions, TXC phase $txc_phase degrees)"
 else
   design=("$root/tb/top/dut_stub.v")
   echo "run: rtl/heifer_oga_top.v not found, building the testbench around the stand-in top"
@@ -57,8 +67,9 @@ sessions_header "$build/$obj" "$sessions"
 # Waived warnings: PINMISSING for the unused outputs of the PLL instances, ZERODLY for the PLL model's
 # delays, whose values are only known once it has measured its input.
 if ! verilator --cc --exe --build --timing --timescale 1ps/1ps -j "$jobs" -Wno-PINMISSING -Wno-ZERODLY "${coverage_flags[@]}" \
-    --top-module tb_top -GSESSIONS=$sessions -GCLEAR_SYMBOLS=16 "-GBUILD=$build_commit" -GBUILD_DIRTY=1 -I"$root/rtl" \
-    -CFLAGS "-O2 -std=c++17 -I$root/model -I$root/tb/top -I$build/$obj" \
+    --top-module tb_top -GSESSIONS=$sessions -GCLEAR_SYMBOLS=16 "-GBUILD=$build_commit" -GBUILD_DIRTY=1 \
+    "${define[@]}" -I"$root/rtl" \
+    -CFLAGS "-O2 -std=c++17 -DEXPORT_TXC_PHASE=$txc_phase -I$root/model -I$root/tb/top -I$build/$obj" \
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
     --Mdir "$build/$obj" -o tb_harness \
     "$root/tb/sim/ecp5_prims.v" "${design[@]}" "${models[@]/#/$root/tb/top/}" \

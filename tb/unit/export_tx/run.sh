@@ -4,9 +4,10 @@ set -u
 cd "$(dirname "$0")/../../.."
 export TMPDIR=/tmp
 txc_phase=${EXPORT_TXC_PHASE:-0}
+define=""
 case $txc_phase in
   0) out=build/export_tx ;;
-  90) out=build/export_tx_txc90 ;;
+  90) out=build/export_tx_txc90; define=-DEXPORT_TXC_PHASE_90 ;;
   *) echo "FAIL: EXPORT_TXC_PHASE must be 0 or 90, not $txc_phase"; exit 1 ;;
 esac
 here=tb/unit/export_tx
@@ -151,7 +152,7 @@ done
 rtl="rtl/record_stage.v rtl/record_fifo.v rtl/registered_ram.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v
      rtl/export_tx.v rtl/batcher.v rtl/crc32_d8.v rtl/rgmii_tx_io.v tb/sim/ecp5_prims.v"
 echo "testbench: TXC phase $txc_phase degrees"
-if iverilog -g2005 -Irtl -Ptb_export_tx.TXC_PHASE="$txc_phase" -o "$out/sim/tb.vvp" "$here/tb_export_tx.v" $rtl > "$out/sim/compile.log" 2>&1; then
+if iverilog -g2005 -Irtl $define -o "$out/sim/tb.vvp" "$here/tb_export_tx.v" $rtl > "$out/sim/compile.log" 2>&1; then
   pass "testbench compiled"
 else
   fail "testbench compile, see $out/sim/compile.log"

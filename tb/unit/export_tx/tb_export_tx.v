@@ -3,7 +3,6 @@
 `include "hoga_defs.vh"
 
 module tb_export_tx;
-  parameter integer TXC_PHASE = 0;
   localparam [47:0] OFFSET     = 48'h0000_0123_4567;
   localparam [47:0] RAW_START  = 48'hFFFF_FFFF_FFFF - 48'd60000;
   localparam [47:0] MY_MAC     = 48'h02_00_00_00_00_01;
@@ -23,16 +22,12 @@ module tb_export_tx;
     forever #4000 stamp_clk = ~stamp_clk;
   end
 
-  // TXC's clock, a quarter period late when TXC_PHASE is 90 as CLKOS3 of the PLL is
+`ifdef EXPORT_TXC_PHASE_90
+  // TXC's clock a quarter period late, as CLKOS3 of the PLL is
   wire txc_clk;
 
-  generate
-    if (TXC_PHASE == 90) begin : quarter
-      assign #2000 txc_clk = stamp_clk;
-    end else begin : in_phase
-      assign txc_clk = stamp_clk;
-    end
-  endgenerate
+  assign #2000 txc_clk = stamp_clk;
+`endif
 
   // resets
   reg device_rst = 1'b1;
@@ -235,7 +230,10 @@ module tb_export_tx;
   );
 
   rgmii_tx_io pins (
-    .stamp_clk(stamp_clk), .txc_clk(txc_clk), .txd_rise(txd_rise), .txd_fall(txd_fall),
+`ifdef EXPORT_TXC_PHASE_90
+    .txc_clk(txc_clk),
+`endif
+    .stamp_clk(stamp_clk), .txd_rise(txd_rise), .txd_fall(txd_fall),
     .ctl_rise(txctl_rise), .ctl_fall(txctl_fall),
     .exp_txc_pad(exp_txc), .exp_txd_pad(exp_txd), .exp_txctl_pad(exp_txctl)
   );
@@ -265,9 +263,13 @@ module tb_export_tx;
   end
 
   // Sample the export pins a quarter period after each clock edge, as the
-  // PHY does once it has added its clock delay. With TXC_PHASE 90 the clock
-  // leaves that late already, and the PHY, its delay off, samples at its edges.
-  localparam integer SAMPLE_DELAY = TXC_PHASE == 90 ? 0 : 2000;
+  // PHY does once it has added its clock delay. With EXPORT_TXC_PHASE_90 the
+  // clock leaves that late already, and the PHY, its delay off, samples at its edges.
+`ifdef EXPORT_TXC_PHASE_90
+  localparam integer SAMPLE_DELAY = 0;
+`else
+  localparam integer SAMPLE_DELAY = 2000;
+`endif
 
   reg [3:0] rise_nibble;
   reg       rise_control;

@@ -1,9 +1,7 @@
 // I/O cell test top
 `default_nettype none
 
-module io_cells_top #(
-    parameter integer TXC_PHASE = 0
-) (
+module io_cells_top (
     input  wire        clk25_in,
     input  wire        reset_n,
 
@@ -44,7 +42,9 @@ module io_cells_top #(
 );
     // clocks from the design's own PLLs
     wire       stamp_clk;
+`ifdef EXPORT_TXC_PHASE_90
     wire       txc_clk;
+`endif
     wire       core_clk;
     wire       mgmt_clk;
     wire       exp_rx_clk;
@@ -53,12 +53,14 @@ module io_cells_top #(
     wire       mgmt_rst;
     wire [7:0] rx_rst;
 
-    clock_reset #(.TAPS(8), .TXC_PHASE(TXC_PHASE)) clocks (
+    clock_reset #(.TAPS(8)) clocks (
         .clk25_in(clk25_in),
         .exp_rxc(exp_rxc),
         .reset_n(reset_n),
         .stamp_clk(stamp_clk),
+`ifdef EXPORT_TXC_PHASE_90
         .txc_clk(txc_clk),
+`endif
         .core_clk(core_clk),
         .mgmt_clk(mgmt_clk),
         .exp_rx_clk(exp_rx_clk),
@@ -127,7 +129,9 @@ module io_cells_top #(
 
     rgmii_tx_io tx_io (
         .stamp_clk(stamp_clk),
+`ifdef EXPORT_TXC_PHASE_90
         .txc_clk(txc_clk),
+`endif
         .txd_rise(tx_count[3:0]),
         .txd_fall(tx_count[7:4]),
         .ctl_rise(tx_count[8]),

@@ -6,7 +6,7 @@
 # project's pins. In the fabric case the input register of bid_sram_dq[0] loses
 # its syn_useioff attribute after synthesis, as it would if synthesis dropped
 # it, so nextpnr leaves that register in a slice. With the argument txc90 it writes
-# only io_cells_txc90.json and io_figures_txc90.json, from the same top with TXC_PHASE 90.
+# only io_cells_txc90.json and io_figures_txc90.json, from the same top with EXPORT_TXC_PHASE_90.
 set -eu
 cd "$(dirname "$0")/../../.."
 here=tests/cases/flow
@@ -22,8 +22,7 @@ fi
 if [ "$names" = txc90 ]; then
 echo "make_io_cells_cases: synthesis, TXC phase 90"
 yosys -q -l "$work/yosys_txc90.log" -p "
-    read_verilog -Irtl -DSYNTHESIS rtl/clock_reset.v rtl/rgmii_rx_io.v rtl/rgmii_tx_io.v rtl/sram_io.v $here/io_cells_top.v
-    chparam -set TXC_PHASE 90 io_cells_top
+    read_verilog -Irtl -DSYNTHESIS -DEXPORT_TXC_PHASE_90 rtl/clock_reset.v rtl/rgmii_rx_io.v rtl/rgmii_tx_io.v rtl/sram_io.v $here/io_cells_top.v
     synth_ecp5 -top io_cells_top -nowidelut -json $work/txc90_synth.json
 "
 else

@@ -681,7 +681,7 @@ The best figure of the default therefore stays the estimate's miss of 0.10 ns.
 Quarter-period TXC
 ^^^^^^^^^^^^^^^^^^
 
-You build TXC a quarter period late with ``EXPORT_TXC_PHASE=90`` on the make command line, for example ``make pnr EXPORT_TXC_PHASE=90``. The variable defines ``EXPORT_TXC_PHASE_90`` for ``make lint``, ``synth``, ``pack`` and ``pnr``, and those stages keep their own files (``build/synth/heifer_oga_top_560_txc90.json``, ``build/pnr/s560_seed1_txc90``), so a default build and an option build never share a stage. The option is a define rather than a top-level parameter because every identifier that Yosys parses moves its mapping: with a parameter, the default build synthesized to 59,397 cells (20,939 LUT4, 5,132 CCU2C) against 59,426 (20,956 LUT4, 5,144 CCU2C) without it, from the same commit stamp. TXC then leaves its ODDRX1F on ``txc_clk``, CLKOS3 of the upper left PLL 1.5 VCO cycles behind CLKOP (see PLL settings in :doc:`clocks`), while TX_CTL and TXD stay on ``stamp_clk``. The export PHY must run with its transmit clock delay off. ``EXPORT_TXC_PHASE`` 0, the default, keeps TXC on ``stamp_clk`` and leaves CLKOS3 disabled, and its source after preprocessing is that of the design before the option existed. DEFAULT_SYNTH_SENTENCE
+You build TXC a quarter period late with ``EXPORT_TXC_PHASE=90`` on the make command line, for example ``make pnr EXPORT_TXC_PHASE=90``. The variable defines ``EXPORT_TXC_PHASE_90`` for ``make lint``, ``synth``, ``pack`` and ``pnr``, and those stages keep their own files (``build/synth/heifer_oga_top_560_txc90.json``, ``build/pnr/s560_seed1_txc90``), so a default build and an option build never share a stage. The option is a define rather than a top-level parameter because every identifier that Yosys parses moves its mapping: with a parameter, the default build synthesized to 59,397 cells (20,939 LUT4, 5,132 CCU2C) against 59,426 (20,956 LUT4, 5,144 CCU2C) without it, from the same commit stamp. TXC then leaves its ODDRX1F on ``txc_clk``, CLKOS3 of the upper left PLL 1.5 VCO cycles behind CLKOP (see PLL settings in :doc:`clocks`), while TX_CTL and TXD stay on ``stamp_clk``. The export PHY must run with its transmit clock delay off. ``EXPORT_TXC_PHASE`` 0, the default, keeps TXC on ``stamp_clk`` and leaves CLKOS3 disabled, and its source after preprocessing is that of the design before the option existed. Synthesized at commit cc093fd with the stamp of commit cf02cc8 (``make synth SOURCE_COMMIT=cf02cc8... SOURCE_DIRTY=0``), the default build maps to the cells of cf02cc8 exactly (59,426 cells, 20,956 LUT4, 5,144 CCU2C, 32,543 flip-flops), and the two netlists differ only in their source line attributes.
 
 The PLL output was chosen over an output DELAYG because its phase is a whole number of eighths of the VCO cycle, set by the dividers, so the 2.0 ns does not rest on a delay step. The searches of the stored Lattice technical notes found no DELAYG step, range or insertion delay for an output delay, and no copy of the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, so the eighth-cycle step of FPHASE is taken from the PLL settings as nextpnr and Trellis program them, as for the PLLs of :doc:`clocks`. The cost is a fourteenth primary clock with one load. CLKOS3 was unused, so no output that the design already uses is taken, and the device has sixteen.
 

@@ -895,7 +895,7 @@ def budget_section(out, names, budget, alike, note):
     out.append("")
 
 
-def markdown(runs, database_path, out):
+def markdown(runs, database_path, out, transmit="transmit"):
     names = list(runs)
     first = runs[names[0]]
     out.append("# I/O timing budgets")
@@ -908,9 +908,10 @@ def markdown(runs, database_path, out):
                f"{database_path}. A device figure is a pin-referenced figure of the data sheet, which includes the "
                "clock network, and a check whose device figure is missing is undecided and counted as unmet. Every "
                "other figure is assumed, with its source. The RGMII budgets assume "
-               f"{CHOSEN['receive']} and {CHOSEN['transmit']}. Where the data sheet's figures apply, the checks "
+               f"{CHOSEN['receive']} and {CHOSEN[transmit]}. Where the data sheet's figures apply, the checks "
                "through the clock path follow as estimates on the assumed clock network delay. The other PHY "
-               "setting of each is listed after them. Neither is counted.")
+               "setting of each is listed after them. Neither is counted." +
+               (" The quarter-period TXC lists no other transmit setting." if transmit != "transmit" else ""))
     out.append("")
     for index, interface in enumerate(first["interfaces"]):
         out.append(f"## {interface.title}")
@@ -1137,7 +1138,7 @@ def main():
     if args.rst:
         rst(runs, database, out)
     else:
-        markdown(runs, database_path, out)
+        markdown(runs, database_path, out, "transmit90" if args.txc_phase else "transmit")
     print("\n".join(out))
     def count(group, test):
         return sum(1 for run in runs.values() for interface in run["interfaces"]

@@ -672,47 +672,11 @@ Three ways to close the transmit timing were worked out on the same figures. The
      - 0.40
      - Not made. The 2.0 ns rests on the assumed 25 ps step, and the margins hold only for a step between 20 and 30 ps. The step and the insertion delay of an output DELAYG have no source, so the change would trade one missing figure for two. An output DELAYG behind an ODDRX1F has not been placed and routed with nextpnr
    * - TXC from CLKOS3 of the upper left PLL, ``CLKOS3_DIV`` 6, ``CLKOS3_CPHASE`` 6 (one VCO cycle, 1.33 ns, past the in-phase value 5) and ``CLKOS3_FPHASE`` 4 (0.67 ns at the 750 MHz VCO), PHY transmit delay off
-     - TXPLL_SETUP on the estimate
-     - TXPLL_HOLD on the estimate
-     - Built with ``EXPORT_TXC_PHASE`` 90, placed and routed once (``runs/export-txc``). The skew between the two primary clocks and the phase error between two PLL outputs still have no figure
+     - 0.30 on the estimate, 0.40 less an assumed 0.1 of phase error between the two PLL outputs
+     - 0.30 on the estimate, likewise
+     - Built with ``EXPORT_TXC_PHASE`` 90, placed and routed on seed 1 (``runs/export-txc``). The skew between the two primary clocks and the phase error between two PLL outputs still have no figure
 
 The best figure of the default therefore stays the estimate's miss of 0.10 ns.
-
-Quarter-period TXC
-^^^^^^^^^^^^^^^^^^
-
-You build TXC a quarter period late with ``EXPORT_TXC_PHASE=90`` on the make command line, for example ``make pnr EXPORT_TXC_PHASE=90``. The variable defines ``EXPORT_TXC_PHASE_90`` for ``make lint``, ``synth``, ``pack`` and ``pnr``, and those stages keep their own files (``build/synth/heifer_oga_top_560_txc90.json``, ``build/pnr/s560_seed1_txc90``), so a default build and an option build never share a stage. The option is a define rather than a top-level parameter because every identifier that Yosys parses moves its mapping: with a parameter, the default build synthesized to 59,397 cells (20,939 LUT4, 5,132 CCU2C) against 59,426 (20,956 LUT4, 5,144 CCU2C) without it, from the same commit stamp. TXC then leaves its ODDRX1F on ``txc_clk``, CLKOS3 of the upper left PLL 1.5 VCO cycles behind CLKOP (see PLL settings in :doc:`clocks`), while TX_CTL and TXD stay on ``stamp_clk``. The export PHY must run with its transmit clock delay off. ``EXPORT_TXC_PHASE`` 0, the default, keeps TXC on ``stamp_clk`` and leaves CLKOS3 disabled, and its source after preprocessing is that of the design before the option existed. Synthesized at commit cc093fd with the stamp of commit cf02cc8 (``make synth SOURCE_COMMIT=cf02cc8... SOURCE_DIRTY=0``), the default build maps to the cells of cf02cc8 exactly (59,426 cells, 20,956 LUT4, 5,144 CCU2C, 32,543 flip-flops), and the two netlists differ only in their source line attributes.
-
-The PLL output was chosen over an output DELAYG because its phase is a whole number of eighths of the VCO cycle, set by the dividers, so the 2.0 ns does not rest on a delay step. The searches of the stored Lattice technical notes found no DELAYG step, range or insertion delay for an output delay, and no copy of the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, so the eighth-cycle step of FPHASE is taken from the PLL settings as nextpnr and Trellis program them, as for the PLLs of :doc:`clocks`. The cost is a fourteenth primary clock with one load. CLKOS3 was unused, so no output that the design already uses is taken, and the device has sixteen.
-
-With the option the interface is the data sheet's centred GDDRX1 transmit, which the ECP5 and ECP5-5G High-Speed I/O Interface technical note describes in its section on transmit centered interfaces: the data sheet gives tDVB_GDDRX1 and tDVA_GDDRX1, the time for which the data is valid before and after the forwarded clock edge at the pins. The budget checks each against the PHY's 1.0 ns setup or hold, so both close when both figures are 1.00 ns or more. Both are missing, as the aligned figures are, so both checks are undecided. The estimates at the PHY take the 2.0 ns from the PLL settings, the routed paths from each PLL output to its DCC and from each primary clock into its I/O cells, and three assumed figures with no source: 0.1 ns of skew between the two primary clocks at the I/O cells of one bank, 0.1 ns of static phase error between two outputs of one PLL, and the 0.5 ns output skew of the default's estimate. An estimate is lost when those three add up to more than the 1.0 ns that the quarter period leaves after the PHY's requirement (less the routed difference of the two clock paths), where the default's estimate is lost above 0.50 ns of clock and output skew together.
-
-.. list-table:: Export transmit, default and quarter-period TXC, 560 sessions, seed 1 (ns)
-   :header-rows: 1
-
-   * - Check
-     - Default, PHY transmit delay on (run 19, commit 8391f78)
-     - Quarter-period TXC, PHY transmit delay off (commit TXCOMMIT)
-   * - At the pins, data sheet figures
-     - Undecided, closes with tDIB_GDDRX1 and tDIA_GDDRX1 ≤ 0.50
-     - Undecided, closes with tDVB_GDDRX1 and tDVA_GDDRX1 ≥ 1.00
-   * - Setup at the PHY, estimate
-     - −0.10 (skew at the pins, PHY delay on)
-     - TXPLL_SETUP
-   * - Hold at the PHY, estimate
-     - −0.10 (skew at the pins, PHY delay on)
-     - TXPLL_HOLD
-   * - With the PHY's transmit delay off
-     - −1.60 setup and hold
-     - the configuration of the option
-   * - Fabric to ODDRX1F
-     - 4.00
-     - TXPLL_FABRIC
-   * - Primary clocks routed
-     - 13
-     - 14
-
-The default stays as it is. The option's margins rest on the default's unsourced output skew, on two further unsourced figures and on a PHY requirement taken from the RGMII receiver figures, so no sourced figure favours the change yet. The board has a placed, routed and simulated fallback with the PHY's transmit delay off: if the default's transmit fails on the board, or the data sheet's aligned figures turn out above 0.50 ns, rebuild with ``EXPORT_TXC_PHASE=90`` and turn the export PHY's transmit clock delay off. The export transmit unit testbench and the top-level testbench's ``smoke`` case run with the option too (``EXPORT_TXC_PHASE=90 bash tb/unit/export_tx/run.sh``, ``bash tb/top/run.sh --txc-phase 90 --case smoke``). Their PHY samples at the TXC edges instead of a quarter period after them, and the PLL cell model delays CLKOS3 by its phase settings.
 
 .. list-table:: Export transmit (RGMII), routed figures (ns)
    :header-rows: 1
@@ -809,6 +773,39 @@ The default stays as it is. The option's margins rest on the default's unsourced
      - −1.60
      - −1.60
      - Skew between two outputs of one bank, −1.60
+
+Quarter-period TXC
+^^^^^^^^^^^^^^^^^^
+
+You build TXC a quarter period late with ``EXPORT_TXC_PHASE=90`` on the make command line, for example ``make pnr EXPORT_TXC_PHASE=90``. The variable defines ``EXPORT_TXC_PHASE_90`` for ``make lint``, ``synth``, ``pack`` and ``pnr``, and those stages keep their own files (``build/synth/heifer_oga_top_560_txc90.json``, ``build/pnr/s560_seed1_txc90``), so a default build and an option build never share a stage. The option is a define rather than a top-level parameter because every identifier that Yosys parses moves its mapping: with a parameter (commit 826566a), the default build synthesized to 59,397 cells (20,939 LUT4, 5,132 CCU2C) against 59,426 (20,956 LUT4, 5,144 CCU2C) without it, both with the stamp of commit cf02cc8. TXC then leaves its ODDRX1F on ``txc_clk``, CLKOS3 of the upper left PLL 1.5 VCO cycles behind CLKOP (see PLL settings in :doc:`clocks`), while TX_CTL and TXD stay on ``stamp_clk``. The export PHY must run with its transmit clock delay off. ``EXPORT_TXC_PHASE`` 0, the default, keeps TXC on ``stamp_clk`` and leaves CLKOS3 disabled, and its source after preprocessing is that of the design before the option existed. Synthesized at commit cc093fd with the stamp of commit cf02cc8 (``make synth SOURCE_COMMIT=cf02cc8... SOURCE_DIRTY=0``), the default build maps to the cells of cf02cc8 exactly (59,426 cells, 20,956 LUT4, 5,144 CCU2C, 32,543 flip-flops), and the two netlists differ only in their source line attributes.
+
+The PLL output was chosen over an output DELAYG because its phase is a whole number of eighths of the VCO cycle, set by the dividers, so the 2.0 ns does not rest on a delay step. The searches of the stored Lattice technical notes found no DELAYG step, range or insertion delay for an output delay, and no copy of the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide, so the eighth-cycle step of FPHASE is taken from the PLL settings as nextpnr and Trellis program them, as for the PLLs of :doc:`clocks`. The cost is a fourteenth primary clock with one load. CLKOS3 was unused, so no output that the design already uses is taken, and the device has sixteen.
+
+With the option the interface is the data sheet's centred GDDRX1 transmit, which the ECP5 and ECP5-5G High-Speed I/O Interface technical note describes in its section on transmit centered interfaces: the data sheet gives tDVB_GDDRX1 and tDVA_GDDRX1, the time for which the data is valid before and after the forwarded clock edge at the pins. The budget checks each against the PHY's 1.0 ns setup or hold, so both close when both figures are 1.00 ns or more. Both are missing, as the aligned figures are, so both checks are undecided. The estimates at the PHY take the 2.0 ns from the PLL settings, the routed paths from each PLL output to its DCC and from each primary clock into its I/O cells, and three assumed figures with no source: 0.1 ns of skew between the two primary clocks at the I/O cells of one bank, 0.1 ns of static phase error between two outputs of one PLL, and the 0.5 ns output skew of the default's estimate. An estimate is lost when those three add up to more than the 1.0 ns that the quarter period leaves after the PHY's requirement (less the routed difference of the two clock paths), where the default's estimate is lost above 0.50 ns of clock and output skew together.
+
+.. list-table:: Export transmit, default and quarter-period TXC, 560 sessions, seed 1 (ns)
+   :header-rows: 1
+
+   * - Check
+     - Default, PHY transmit delay on (run 19, commit 8391f78)
+     - Quarter-period TXC, PHY transmit delay off (``runs/export-txc``, commit da26c2d)
+   * - At the pins, data sheet figures
+     - Undecided, closes with tDIB_GDDRX1 and tDIA_GDDRX1 ≤ 0.50
+     - Undecided, closes with tDVB_GDDRX1 and tDVA_GDDRX1 ≥ 1.00
+   * - Estimate on the assumed skews
+     - −0.10, data to TXC skew at the pins
+     - 0.30 setup and 0.30 hold at the PHY
+   * - Estimate with the PHY's transmit delay off
+     - −1.60 setup and −1.60 hold at the PHY
+     - the option's own configuration
+   * - Fabric to ODDRX1F
+     - 3.74
+     - 4.15
+   * - Global clocks routed
+     - 13
+     - 14
+
+The default stays as it is. The option's margins rest on the default's unsourced output skew, on two further unsourced figures and on a PHY requirement taken from the RGMII receiver figures, so no sourced figure favours the change yet. The board has a placed, routed and simulated fallback with the PHY's transmit delay off: if the default's transmit fails on the board, or the data sheet's aligned figures turn out above 0.50 ns, rebuild with ``EXPORT_TXC_PHASE=90`` and turn the export PHY's transmit clock delay off. The export transmit unit testbench and the top-level testbench's ``smoke`` case run with the option too (``EXPORT_TXC_PHASE=90 bash tb/unit/export_tx/run.sh``, 149 of 149, and ``bash tb/top/run.sh --txc-phase 90 --case smoke``, passed, both at commit cc093fd). Their PHY samples at the TXC edges instead of a quarter period after them, and the PLL cell model delays CLKOS3 by its phase settings. RTL simulation has no pin delays, so these runs show that the frames leave whole and in order on the late TXC, not that the PHY samples inside the data window.
 
 SRAM
 ~~~~

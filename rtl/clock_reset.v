@@ -49,6 +49,9 @@ module clock_reset #(
     input  wire            reset_n,
 
     output wire            stamp_clk,
+`ifdef EXPORT_TXC_PHASE_90
+    output wire            txc_clk,
+`endif
     output wire            core_clk,
     output wire            mgmt_clk,
     output wire            exp_rx_clk,
@@ -77,11 +80,15 @@ module clock_reset #(
 
     assign clk25 = clk25_in;
 
-    // upper left PLL: 750 MHz VCO, 125 / 75 / 25 MHz
+    // Upper left PLL: 750 MHz VCO, 125 / 75 / 25 MHz. With EXPORT_TXC_PHASE_90, CLKOS3 carries TXC
+    // at 125 MHz one VCO cycle past the in-phase CPHASE of 5 and four eighths of a cycle, 2.0 ns late.
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
     (* FREQUENCY_PIN_CLKOS = "75" *)
     (* FREQUENCY_PIN_CLKOS2 = "25" *)
+`ifdef EXPORT_TXC_PHASE_90
+    (* FREQUENCY_PIN_CLKOS3 = "125" *)
+`endif
     (* ICP_CURRENT = "12" *)
     (* LPF_RESISTOR = "8" *)
     (* MFG_ENABLE_FILTEROPAMP = "1" *)
@@ -109,7 +116,15 @@ module clock_reset #(
         .CLKOS2_ENABLE("ENABLED"),
         .CLKOS2_DIV(30),
         .CLKOS2_CPHASE(29),
+`ifdef EXPORT_TXC_PHASE_90
+        .CLKOS2_FPHASE(0),
+        .CLKOS3_ENABLE("ENABLED"),
+        .CLKOS3_DIV(6),
+        .CLKOS3_CPHASE(6),
+        .CLKOS3_FPHASE(4)
+`else
         .CLKOS2_FPHASE(0)
+`endif
     ) ulc_pll (
         .RST(1'b0),
         .STDBY(1'b0),
@@ -117,6 +132,9 @@ module clock_reset #(
         .CLKOP(stamp_clk),
         .CLKOS(core_clk),
         .CLKOS2(mgmt_clk),
+`ifdef EXPORT_TXC_PHASE_90
+        .CLKOS3(txc_clk),
+`endif
         .CLKFB(stamp_clk),
         .PHASESEL0(1'b0),
         .PHASESEL1(1'b0),

@@ -55,6 +55,9 @@ module heifer_oga_top #(
 
     // clocks and resets
     wire            stamp_clk;
+`ifdef EXPORT_TXC_PHASE_90
+    wire            txc_clk;
+`endif
     wire            core_clk;
     wire            mgmt_clk;
     wire            exp_rx_clk;
@@ -81,6 +84,9 @@ module heifer_oga_top #(
         .exp_rxc(exp_rxc),
         .reset_n(reset_n),
         .stamp_clk(stamp_clk),
+`ifdef EXPORT_TXC_PHASE_90
+        .txc_clk(txc_clk),
+`endif
         .core_clk(core_clk),
         .mgmt_clk(mgmt_clk),
         .exp_rx_clk(exp_rx_clk),
@@ -793,6 +799,9 @@ module heifer_oga_top #(
 
     rgmii_tx_io tx_io (
         .stamp_clk(stamp_clk),
+`ifdef EXPORT_TXC_PHASE_90
+        .txc_clk(txc_clk),
+`endif
         .txd_rise(txd_rise),
         .txd_fall(txd_fall),
         .ctl_rise(txctl_rise),

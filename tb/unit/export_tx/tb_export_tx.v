@@ -22,6 +22,13 @@ module tb_export_tx;
     forever #4000 stamp_clk = ~stamp_clk;
   end
 
+`ifdef EXPORT_TXC_PHASE_90
+  // TXC's clock a quarter period late, as CLKOS3 of the PLL is
+  wire txc_clk;
+
+  assign #2000 txc_clk = stamp_clk;
+`endif
+
   // resets
   reg device_rst = 1'b1;
   reg core_rst   = 1'b1;
@@ -227,6 +234,9 @@ module tb_export_tx;
   );
 
   rgmii_tx_io pins (
+`ifdef EXPORT_TXC_PHASE_90
+    .txc_clk(txc_clk),
+`endif
     .stamp_clk(stamp_clk), .txd_rise(txd_rise), .txd_fall(txd_fall),
     .ctl_rise(txctl_rise), .ctl_fall(txctl_fall),
     .exp_txc_pad(exp_txc), .exp_txd_pad(exp_txd), .exp_txctl_pad(exp_txctl)
@@ -257,7 +267,14 @@ module tb_export_tx;
   end
 
   // Sample the export pins a quarter period after each clock edge, as the
-  // PHY does once it has added its clock delay.
+  // PHY does once it has added its clock delay. With EXPORT_TXC_PHASE_90 the
+  // clock leaves that late already, and the PHY, its delay off, samples at its edges.
+`ifdef EXPORT_TXC_PHASE_90
+  localparam integer SAMPLE_DELAY = 0;
+`else
+  localparam integer SAMPLE_DELAY = 2000;
+`endif
+
   reg [3:0] rise_nibble;
   reg       rise_control;
   reg [7:0] frame [0:4095];
@@ -268,7 +285,7 @@ module tb_export_tx;
   reg       in_frame = 1'b0;
 
   always @(posedge exp_txc) begin
-    #2000;
+    if (SAMPLE_DELAY > 0) #SAMPLE_DELAY;
     rise_nibble  = exp_txd;
     rise_control = exp_txctl;
     line_start   = $time - 2000;
@@ -277,7 +294,7 @@ module tb_export_tx;
   always @(negedge exp_txc) begin : sample_fall
     reg [3:0] fall_nibble;
     reg       fall_control;
-    #2000;
+    if (SAMPLE_DELAY > 0) #SAMPLE_DELAY;
     fall_nibble  = exp_txd;
     fall_control = exp_txctl;
     if (rise_control !== 1'b0 && rise_control !== 1'b1)

@@ -42,6 +42,9 @@ module io_cells_top (
 );
     // clocks from the design's own PLLs
     wire       stamp_clk;
+`ifdef EXPORT_TXC_PHASE_90
+    wire       txc_clk;
+`endif
     wire       core_clk;
     wire       mgmt_clk;
     wire       exp_rx_clk;
@@ -55,6 +58,9 @@ module io_cells_top (
         .exp_rxc(exp_rxc),
         .reset_n(reset_n),
         .stamp_clk(stamp_clk),
+`ifdef EXPORT_TXC_PHASE_90
+        .txc_clk(txc_clk),
+`endif
         .core_clk(core_clk),
         .mgmt_clk(mgmt_clk),
         .exp_rx_clk(exp_rx_clk),
@@ -123,6 +129,9 @@ module io_cells_top (
 
     rgmii_tx_io tx_io (
         .stamp_clk(stamp_clk),
+`ifdef EXPORT_TXC_PHASE_90
+        .txc_clk(txc_clk),
+`endif
         .txd_rise(tx_count[3:0]),
         .txd_fall(tx_count[7:4]),
         .ctl_rise(tx_count[8]),

@@ -466,8 +466,11 @@ void Comparator::Impl::build_events() {
     ExpectedEvent& up = add(oga::E_TAP_UP, tap, 5 * US, 100 * US, true, "power-up readmission");
     (void)up;
   }
+  // The clear writes one SRAM word a core cycle, 512 a symbol, so an image built with more symbols than
+  // the testbench's 16 takes that much longer (the routed image's 1,024 take about 7 ms).
+  const Time clear_longer = Time(std::max(result.clear_symbols - 16, 0)) * 512 * 13334;
   for (int side = 0; side < 2; ++side) {
-    ExpectedEvent& done = add(oga::E_CLEAR_DONE, side, 20 * US, 300 * US, true, "power-up clear");
+    ExpectedEvent& done = add(oga::E_CLEAR_DONE, side, 20 * US, 300 * US + clear_longer, true, "power-up clear");
     done.exact_argument = true;
   }
 

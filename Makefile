@@ -18,12 +18,14 @@ NEXTPNR_DEVICE := --85k --package CABGA554 --speed 7
 
 TEST_STAGES := lint pins test-pins test-flow unit coverage four-state bram-halves synth pack faults
 
-.PHONY: pnr-560 long help test test-stages test-flow lint pins pinout test-pins unit tb coverage coverage-doc four-state bram-halves gate synth pack pnr seeds bit model results clean
+.PHONY: pnr-560 long help test test-stages test-flow lint pins pinout test-pins unit tb coverage coverage-doc four-state bram-halves gate routed-sim synth pack pnr seeds bit model results clean
 
 help:
 	@echo "make test     lint, pin check, unit tests, top-level testbench with line coverage, four-state run,"
 	@echo "              block RAM halves from a routed tap FIFO, synthesis and packing (CI)"
 	@echo "make gate     four cases of the top-level testbench on the synthesized netlist"
+	@echo "make routed-sim  smoke and line_rate on nextpnr's routed netlist of seed SEED (ROUTED_JSON to name"
+	@echo "              another); ROUTED_PLANT=iddr_swap plants a fault that both cases must catch"
 	@echo "make model    Murphi models of the merge and the book pipeline"
 	@echo "make pnr      full place and route of one seed (SEED=1) and the bitstream"
 	@echo "make seeds    place and route SEEDS side by side, each stopped after PNR_LIMIT seconds (6000)"
@@ -82,6 +84,10 @@ bram-halves:
 # top-level cases on the synthesized netlist, outside make test
 gate:
 	SESSIONS=$(SESSIONS) bash scripts/gate_smoke.sh
+
+# top-level cases on nextpnr's routed netlist of the image, outside make test
+routed-sim:
+	SESSIONS=$(SESSIONS) SEED=$(SEED) bash scripts/routed_sim.sh
 
 # synthesis, stamped with the commit and whether the tree differs from it
 SOURCE_COMMIT ?= $(shell git rev-parse --verify HEAD 2>/dev/null)

@@ -3,7 +3,8 @@
 # The case at the true one-second interval (about 3 h on one core, in build/tb_second)
 # shares no folder with the rest, so it runs beside the other steps, which run one after
 # the other: models, make test, the four seeds, packing of the 512-session image, the long
-# cases (build/tb, after make test has used it), the gate-level cases and seeds 5 to 8.
+# cases (build/tb, after make test has used it), the gate-level cases, the routed netlist
+# of seed 1 and seeds 5 to 8.
 # Every step takes SESSIONS (560 unless set).
 # Every step's log is in build/results/; the summary names each step, its exit status and
 # its wall time, and the run fails when any step fails or does not report.
@@ -45,6 +46,7 @@ lane2() {
   step 2 pack-512 make pack SESSIONS=512 || failed=1
   step 2 long bash tb/top/run.sh --long --jobs 3 --sessions "$SESSIONS" || failed=1
   step 2 gate make gate || failed=1
+  step 2 routed-sim make routed-sim SEED=1 || failed=1
 
   # seeds 5 to 8 give the share of seeds that close, so a seed that fails is counted, not fatal
   step 2 seeds-5-8 make seeds SEEDS="5 6 7 8"

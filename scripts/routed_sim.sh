@@ -58,9 +58,10 @@ step=$(date +%s)
 harness=(tb/top/*.cpp tb/top/tb_probes.sv)
 sources=(tb/routed/cells.v tb/gate/dp16kd.v "$build/heifer_oga_top.v" "$build/netlist.v" tb/top/sram_model.sv
          tb/top/flash_model.sv tb/top/mdio_phy.sv tb/top/tb_top.sv)
-echo "routed_sim: building the testbench around the netlist, 3 jobs"
+build_jobs=${BUILD_JOBS:-3}
+echo "routed_sim: building the testbench around the netlist, $build_jobs jobs"
 /usr/bin/time -f "%e s, %M kB peak" -o "$build/build_time.txt" \
-  verilator --cc --exe --build --timing --timescale 1ps/1ps -j 3 \
+  verilator --cc --exe --build --timing --timescale 1ps/1ps -j "$build_jobs" \
     -Wno-PINMISSING -Wno-ZERODLY -Wno-MODDUP -Wno-SPECIFYIGN -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY \
     -Wno-UNOPTFLAT -Wno-PINCONNECTEMPTY -Wno-REALCVT \
     --top-module tb_top "-GSESSIONS=$sessions" "${image[@]}" -DGATE -DGATE_SESSIONS=$sessions \

@@ -1377,27 +1377,73 @@ The run takes about 19 minutes, far more than CI can spare, so it is a make targ
 Routed netlist
 ~~~~~~~~~~~~~~
 
-The routed netlist that nextpnr writes cannot be simulated with the cell models of Yosys. This was tried on the routed JSON of ``runs/pnr-09-four-seeds`` (seed 1), which is the design of commit 702e2ed with the full ``CLEAR_SYMBOLS`` and the true second. Yosys reads it with ``read_json`` and writes it with ``write_verilog -noattr`` in 10 s, with 63,106 cells: 31,937 ``TRELLIS_COMB``, 30,684 ``TRELLIS_FF``, 165 ``TRELLIS_IO``, 131 ``DP16KD``, 80 ``SIOLOGIC``, 51 ``IOLOGIC``, 42 ``TRELLIS_RAMW``, 13 ``DCCA``, two ``EHXPLLL`` and one ``USRMCLK``. None of the 131 block RAMs was converted to ``PDPW16KD``, and 113 run at width 36. Icarus Verilog with ``cells_sim.v`` of Yosys (``-DNO_INCLUDES``, because without it ``cells_sim.v`` declares its I/O and flip-flop wrappers twice) stops with 31,332 errors during elaboration:
+The routed run builds the top-level testbench around the netlist that nextpnr writes for the image, with cell models of the packed cells, so that a fault of packing or configuration (a swapped DDR output, a wrong LUT or flip-flop setting, a block RAM pin tied the wrong way) shows in the records. It has no delays and checks no timing. You run it on the routed netlist of a seed of ``make pnr`` with::
 
-.. code-block:: text
+    make routed-sim SEED=1
 
-    routed.v:94744: error: parameter `SD` not found in `top.ask_creg_stage.unit_addr_TRELLIS_FF_Q`.
-    routed.v:126274: error: Unknown module type: SIOLOGIC
-    *** These modules were missing:
-            USRMCLK referenced 1 times.
-            TRELLIS_RAMW referenced 42 times.
-            SIOLOGIC referenced 80 times.
-            IOLOGIC referenced 51 times.
-            EHXPLLL referenced 2 times.
-            DCCA referenced 13 times.
+or on another netlist with ``ROUTED_JSON=path/routed.json``. It stops at once, naming ``make pnr SEED=n``, when the netlist is missing. ``make results`` runs it on seed 1. It is not part of ``make test``.
 
-The parameters not found are ``SD`` on every ``TRELLIS_FF`` (30,684), ``WCKMUX`` on ``TRELLIS_COMB`` (168) and ``DATAMUX_ODDR`` (163) and ``DATAMUX_MDDR`` (127) on ``TRELLIS_IO``, whose model also lacks the ``IOLDO`` and ``IOLTO`` ports that nextpnr connects. ``DP16KD`` is a black box in ``cells_sim.v``, and nextpnr's block RAMs carry their constant and inverted pins as parameters (``CSA0MUX`` = ``INV`` on an unconnected pin, ``ADB0MUX`` = ``0``), which ``tb/gate/dp16kd.v`` does not model. Verilator stops at the first of these:
+``scripts/routed_sim.sh`` takes these steps, writing to ``build/routed_sim/``:
 
-.. code-block:: text
+#. ``scripts/routed_netlist.py`` reads the routed JSON and refuses any cell type or parameter value that the models do not cover, resolves the block RAM pin multiplexers, ties every unrouted input to the level the device gives it, names the probes (below) in a wrapper ``heifer_oga_top.v`` and writes a JSON without the routing.
+#. Yosys converts that JSON to Verilog (``read_json``, ``write_verilog -noattr``).
+#. Verilator builds ``tb_top`` around the wrapper, ``tb/routed/cells.v`` and the block RAM model ``tb/gate/dp16kd.v``, with ``GATE`` defined as in ``make gate`` and with the image's parameters, which the script reads from the defaults of ``rtl/heifer_oga_top.v``. ``BUILD_JOBS`` sets the build jobs (3 unless set).
+#. The cases of ``tests/cases/top/routed/`` run side by side (``CASES``, ``JOBS``), and the harness is told the image's 1,024 clear symbols.
 
-    %Error-PINNOTFOUND: routed.v:94744:6: Parameter not found: 'SD'
+The image clears 1,024 symbols, not the testbench's 16, and each clear writes one SRAM word a core cycle, so the power-up clear takes about 7 ms and a confirm as long again. The comparator's window for the power-up ``CLEAR_DONE`` grows by 512 core cycles for each symbol above 16. ``tests/cases/top/routed/smoke.case`` is ``smoke.case`` with its traffic and checks moved 14,000 µs later, past both clears, and ``line_rate.case`` is ``line_rate.case`` moved 7,100 µs later, past the power-up clear. The image's second (``PPS_CYCLES`` = 125,000,000), 20 ms PHY reset and 100 ms MDIO wait also hold, so a case that drives PPS edges, resets a PHY or uses MDIO would have to be rewritten for them.
 
-and with ``-Wno-PINNOTFOUND`` it fails with ``%Error: Internal Error: routed.v:94744:6: ../V3Param.cpp:1073: Parameter not found in sub-module: Param 'SD' of 'ask_creg_stage.unit_addr_TRELLIS_FF_Q'``. Simulating the routed netlist of the image would need models of every packed cell above, so the place and route of the gate-level netlist was not run. The hand-placed block RAMs are simulated only as synthesis leaves them, through ``tb/gate/dp16kd.v``. The block RAMs of one tap FIFO are simulated from nextpnr's routed netlist by the check below.
+.. list-table:: Cell models of the routed run (``tb/routed/cells.v``)
+   :header-rows: 1
+
+   * - Cell
+     - Modes and settings modelled
+     - Source of the behaviour
+   * - ``TRELLIS_COMB``
+     - ``LOGIC``, ``CCU2`` with ``CCU2_INJECT1``, ``DPRAM`` with ``WREMUX`` and ``WCKMUX``, ``RAMW_BLOCK`` (no function)
+     - nextpnr's conversion of LUT4, CCU2C and TRELLIS_DPR16X4 to this cell, with the permuted read pins and ``INITVAL`` of the RAM
+   * - ``TRELLIS_RAMW``
+     - write address and data handed to the four RAM cells
+     - the inverse of nextpnr's move of ``WAD`` and ``DI`` to its pins
+   * - ``TRELLIS_FF``
+     - ``SD``, ``CEMUX`` (1, 0, CE, INV), ``CLKMUX`` and ``LSRMUX`` (INV), ``SRMODE``, ``REGSET``; ``GSR`` disabled only
+     - Yosys's cell model, with ``SD`` selecting ``M`` (0) or ``DI`` (1)
+   * - ``TRELLIS_IO``
+     - input, output and bidirectional pads, ``DATAMUX_ODDR`` from the fabric or the I/O logic, ``T`` high to release the pad
+     - Yosys's cell model and nextpnr's packing of the DDR cells
+   * - ``IOLOGIC``, ``SIOLOGIC``
+     - ``IDDRX1_ODDRX1`` mode: IDDRX1F on ``RXDATA0`` and ``RXDATA1``, ODDRX1F on ``IOLDO``, the input register on ``INFF`` with asynchronous reset, the input delay at 0
+     - nextpnr's packing of IDDRX1F, ODDRX1F, DELAYG and the input register; the DDR stages follow ``tb/sim/ecp5_prims.v``
+   * - ``DP16KD``
+     - ``tb/gate/dp16kd.v`` after the pin multiplexers are resolved
+     - nextpnr's constant pins: a clock, enable, reset or chip select reads high, or low through ``INV``, and a data or address pin takes its multiplexer's constant
+   * - ``DCCA``
+     - clock through, ``CE`` high when unrouted
+     - its name
+   * - ``EHXPLLL``
+     - output periods from ``CLKI_DIV``, ``CLKFB_DIV`` and each output divider, phase from ``CPHASE`` and ``FPHASE``, ``LOCK`` at the eighth input edge; ``vco_period`` steered by ``tb_top`` on the export receive PLL
+     - ``tb/sim/ecp5_prims.v``; a coarse phase of divider − 1 as zero shift is the RTL's setting, with no document to confirm it
+   * - ``USRMCLK``
+     - no function; the flash model takes the ``flash_sclk`` probe
+     - 
+
+An unrouted LUT or carry input reads high, because nextpnr makes a LUT's ``INITVAL`` independent of an input it disconnects and treats a disconnected carry input as high. An unrouted set/reset, carry input, RAM write pin, DDR data pin or PLL control reads low, and an unrouted clock enable reads high. The 475 carry halves without a carry input all start a chain with ``CCU2_INJECT1`` = ``YES``, and none of their carry outputs depends on that input.
+
+The probes of ``tb_top`` are named in the wrapper from the nets that survive routing. ``slot_start`` is taken from the session unit's port, ``tap_in_watermark`` from the status word's ``tap_up`` bits (the same flops in ``rtl/liveness.v``), ``mdio_oe`` from the inverted ``T`` of the MDIO pads, ``fifo_valid`` from the merge's port, ``fifo_pop`` from each tap FIFO's own pop (the merge's pop gated by the FIFO's ``data_valid`` and reset hold, and the merge pops only a valid head), the two clocks from the PLL outputs before their ``DCCA``, and bit 2 of ``mrg_tap`` from the third flop loaded with its enable, which Yosys names after the ``mrg_late`` logic it feeds. Bits 23:0 of ``mrg_msg`` are absent, as in the gate build, and the testbench reads none of them.
+
+.. list-table:: Probes that do not survive routing
+   :header-rows: 1
+
+   * - Probe
+     - In the routed run
+     - Cases that need it
+   * - tap FIFO fill (``wr_count``)
+     - reads zero, because ``rd_ptr_seen`` keeps no name
+     - none checks it; ``tap_fifo_overflow`` prints the peak fill
+   * - the probes left out of the gate build (``GATE``)
+     - not built
+     - as under ``make gate``: a core reset aimed at a slot phase, ``require``, ``report queue``, and the end of the MDIO hold-off
+
+``ROUTED_PLANT=iddr_swap`` exchanges ``RXDATA0`` and ``RXDATA1`` of the IDDRX1F of tap 0's ``RXD[0]`` in a copy of the netlist (``build/routed_sim_iddr_swap/``) and expects every case run to fail; the run then passes.
 
 Block RAM halves
 ----------------
@@ -1458,7 +1504,7 @@ The block RAM model writes the 36-bit word as ``{DIB, DIA}`` with the byte enabl
 
 The stage passed at commit ba97bc6 as part of ``make test``: the routed netlist read back 1,324 of 1,324 words, 420 data and address pins were routed through their own bel wires (24 outputs of the last block are unloaded), both planted swaps failed with 1,324 of 1,324 words differing, and the four bad inputs were refused. The stage takes about 30 s on its own and took 122 s inside ``make test``, in a lane of its own beside the longer coverage lane.
 
-The check covers the configuration of the tap FIFOs (write and read width 36, no output register, asynchronous reset). The image's other 36-bit blocks come from the same Yosys mapping but are not run through it, and the image's own routed netlist still cannot be simulated (see above).
+The check covers the configuration of the tap FIFOs (write and read width 36, no output register, asynchronous reset). The image's other 36-bit blocks come from the same Yosys mapping but are not run through it. The image's own routed netlist runs under ``make routed-sim`` (see above), whose ``smoke`` and ``line_rate`` cases pass every tap's messages through the 36-bit tap FIFO blocks.
 
 Four-state run
 --------------

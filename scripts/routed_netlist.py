@@ -122,7 +122,7 @@ PROBES = [
     ("mrg_msg", 156, ["mrg_msg"]),
     ("tap_in_watermark", 8, ["tap_in_watermark", "status_async[18:11]"]),
     ("fifo_valid", 8, ["fifo_valid", "merge_unit.fifo_valid"]),
-    ("fifo_pop", 8, ["fifo_pop"]),
+    ("fifo_pop", 8, ["fifo_pop", "taps[*].receiver.message_fifo.pop"]),
     ("time_sreg_valid", 1, ["time_sreg_valid"]),
     ("time_sreg_write", 1, ["time_sreg_write"]),
     ("time_sreg_addr", 24, ["time_sreg_addr"]),
@@ -131,7 +131,6 @@ PROBES = [
     ("flash_sclk", 1, ["flash_sclk"]),
 ]
 PROBE_NEEDS = {
-    "fifo_pop": "core reset cases (the release keys of reset_rules.cpp)",
     "tap_fifo_fill": "the peak fill lines of tap_fifo_overflow (reported, not checked)",
 }
 
@@ -355,6 +354,42 @@ def write_wrapper(path, netnames, module, probes_report):
         out.write("\n".join(lines) + "\n")
 
 
+def refuse_test(cells):
+    # Each bad netlist must be refused: a cell type, a parameter value and a block RAM
+    # multiplexer that the models do not cover. One cell is changed and put back each time.
+    ff = next(name for name, cell in cells.items() if cell["type"] == "TRELLIS_FF")
+    ram = next(name for name, cell in cells.items()
+               if cell["type"] == "DP16KD" and cell["connections"].get("CLKB") and "CLKBMUX" in cell["parameters"])
+    bad = [
+        (ff, "type", "TRELLIS_SLICE"),
+        (ff, "GSR", "ENABLED"),
+        (ram, "CLKBMUX", "INV"),
+    ]
+    refused = 0
+    for name, key, value in bad:
+        cell = cells[name]
+        kept = cell["type"] if key == "type" else cell["parameters"].get(key)
+        if key == "type":
+            cell["type"] = value
+        else:
+            cell["parameters"][key] = value
+        errors = []
+        _, errors = check_cells({name: cell})
+        if not errors and cell["type"] == "DP16KD":
+            probe = json.loads(json.dumps({name: cell}))
+            resolve_block_ram_pins(probe, errors)
+        if key == "type":
+            cell["type"] = kept
+        else:
+            cell["parameters"][key] = kept
+        if errors:
+            refused += 1
+            print(f"routed_netlist: refused as it must: {errors[0]}")
+        else:
+            print(f"routed_netlist: ERROR {name} with {key} = {value} was not refused")
+    return refused == len(bad)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed")
@@ -362,6 +397,7 @@ def main():
     parser.add_argument("--wrapper", required=True, help="routed top for the testbench")
     parser.add_argument("--module", default="heifer_oga_top_routed")
     parser.add_argument("--plant", default="")
+    parser.add_argument("--refuse-test", action="store_true", help="show that bad cells are refused, then go on")
     args = parser.parse_args()
 
     with open(args.routed) as source:
@@ -372,7 +408,9 @@ def main():
     (top_name, top), = modules.items()
     cells = top["cells"]
 
-    # refuse what the cell models do not cover
+    # refuse what the cell models do not cover, and show it on bad cells first
+    if args.refuse_test and not refuse_test(cells):
+        fail("a bad cell was not refused")
     counts, refused = check_cells(cells)
     for kind, count in sorted(counts.items()):
         print(f"routed_netlist:   {count:6d} {kind}")

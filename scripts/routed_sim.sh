@@ -40,10 +40,11 @@ for name in CLEAR_SYMBOLS PPS_CYCLES REF_EDGES PHY_RESET_CYCLES PHY_WAIT_CYCLES;
 done
 echo "routed_sim: netlist $routed ($(stat -c %s "$routed") bytes), image parameters ${image[*]#-G}"
 
-# Check the cells against the models, tie unrouted pins, plant, and write the wrapper.
+# Show that bad cells are refused, check the cells against the models, tie unrouted pins,
+# plant, and write the wrapper.
 echo "routed_sim: preparing the netlist${plant:+ with the planted fault $plant}"
-python3 scripts/routed_netlist.py "$routed" --json "$build/netlist.json" --wrapper "$build/heifer_oga_top.v" \
-    ${plant:+--plant "$plant"} | sed 's/^routed_netlist:/routed_sim:/' 
+python3 scripts/routed_netlist.py "$routed" --json "$build/netlist.json" --wrapper "$build/heifer_oga_top.v" --refuse-test \
+    ${plant:+--plant "$plant"} | sed 's/^routed_netlist:/routed_sim:/'
 [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the netlist has cells or pins that tb/routed/cells.v does not model"
 
 # convert to Verilog

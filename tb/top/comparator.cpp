@@ -466,8 +466,8 @@ void Comparator::Impl::build_events() {
     ExpectedEvent& up = add(oga::E_TAP_UP, tap, 5 * US, 100 * US, true, "power-up readmission");
     (void)up;
   }
-  // The clear writes one SRAM word a core cycle, 512 a symbol, so an image built with more symbols than
-  // the testbench's 16 takes that much longer (the routed image's 1,024 take about 7 ms).
+  // A clear writes one SRAM word a core cycle, 512 a symbol, so every clear of an image built with more
+  // symbols than the testbench's 16 takes that much longer (the routed image's 1,024 take about 7 ms).
   const Time clear_longer = Time(std::max(result.clear_symbols - 16, 0)) * 512 * 13334;
   for (int side = 0; side < 2; ++side) {
     ExpectedEvent& done = add(oga::E_CLEAR_DONE, side, 20 * US, 300 * US + clear_longer, true, "power-up clear");
@@ -534,9 +534,9 @@ void Comparator::Impl::build_events() {
   // reset within the clear of the one before ends that clear without its CLEAR_DONE.
   for (size_t c = 0; c < core_resets.size(); ++c) {
     const auto& reset = core_resets[c];
-    bool cut_short = c + 1 < core_resets.size() && core_resets[c + 1].first < reset.second + 300 * US;
+    bool cut_short = c + 1 < core_resets.size() && core_resets[c + 1].first < reset.second + 300 * US + clear_longer;
     for (int side = 0; side < 2; ++side) {
-      ExpectedEvent& done = add(oga::E_CLEAR_DONE, side, reset.second + 50 * US, reset.second + 300 * US, !cut_short,
+      ExpectedEvent& done = add(oga::E_CLEAR_DONE, side, reset.second + 50 * US, reset.second + 300 * US + clear_longer, !cut_short,
                                 "clear after the core reset");
       done.exact_argument = true;
     }
@@ -554,7 +554,8 @@ void Comparator::Impl::build_events() {
     }
     for (int side = 0; side < 2; ++side) {
       ExpectedEvent& done =
-          add(oga::E_CLEAR_DONE, side, reset.second + 20 * US, reset.second + 300 * US, true, "clear after the device reset");
+          add(oga::E_CLEAR_DONE, side, reset.second + 20 * US, reset.second + 300 * US + clear_longer, true,
+              "clear after the device reset");
       done.exact_argument = true;
     }
   }
@@ -584,9 +585,9 @@ void Comparator::Impl::build_events() {
           for (const auto& reset : *windows) {
             if (windows == &core_resets && follows_end(reset.first)) continue;
             if (reset.first > t.started && reset.first < t.started + 210 * US) reset_at = std::min(reset_at, reset.first);
-            if (reset.first >= t.started + 210 * US && reset.first < t.answered + 300 * US) ambiguous = true;
+            if (reset.first >= t.started + 210 * US && reset.first < t.answered + 300 * US + clear_longer) ambiguous = true;
           }
-        ExpectedEvent& done = add(oga::E_CLEAR_DONE, side, t.started, std::min(reset_at, t.answered + 300 * US),
+        ExpectedEvent& done = add(oga::E_CLEAR_DONE, side, t.started, std::min(reset_at, t.answered + 300 * US + clear_longer),
                                   reset_at == NEVER && !ambiguous, command == 2 ? "confirm" : "clear");
         done.exact_argument = true;
         done.argument = command == 2 ? 1 : 0;
@@ -620,7 +621,8 @@ void Comparator::Impl::build_events() {
           bool was = (control >> (8 + side)) & 1, now = (op.data >> (8 + side)) & 1;
           if (was && !now) {
             add(oga::E_BAND_LOADED, side, t.started, t.answered + 300 * US, true, "band load mode left");
-            ExpectedEvent& done = add(oga::E_CLEAR_DONE, side, t.started, t.answered + 300 * US, true, "clear after band load mode");
+            ExpectedEvent& done = add(oga::E_CLEAR_DONE, side, t.started, t.answered + 300 * US + clear_longer, true,
+                                      "clear after band load mode");
             done.exact_argument = true;
           }
         }

@@ -1390,7 +1390,7 @@ or on another netlist with ``ROUTED_JSON=path/routed.json``. It stops at once, n
 #. Verilator builds ``tb_top`` around the wrapper, ``tb/routed/cells.v`` and the block RAM model ``tb/gate/dp16kd.v``, with ``GATE`` defined as in ``make gate`` and with the image's parameters, which the script reads from the defaults of ``rtl/heifer_oga_top.v``. ``BUILD_JOBS`` sets the build jobs (3 unless set).
 #. The cases of ``tests/cases/top/routed/`` run side by side (``CASES``, ``JOBS``), and the harness is told the image's 1,024 clear symbols.
 
-The image clears 1,024 symbols, not the testbench's 16, and each clear writes one SRAM word a core cycle, so the power-up clear takes about 7 ms and a confirm as long again. The comparator's window for the power-up ``CLEAR_DONE`` grows by 512 core cycles for each symbol above 16. ``tests/cases/top/routed/smoke.case`` is ``smoke.case`` with its traffic and checks moved 14,000 µs later, past both clears, and ``line_rate.case`` is ``line_rate.case`` moved 7,100 µs later, past the power-up clear. The image's second (``PPS_CYCLES`` = 125,000,000), 20 ms PHY reset and 100 ms MDIO wait also hold, so a case that drives PPS edges, resets a PHY or uses MDIO would have to be rewritten for them.
+The image clears 1,024 symbols, not the testbench's 16, and each clear writes one SRAM word a core cycle, so the power-up clear takes about 7 ms and a confirm as long again. Every ``CLEAR_DONE`` window of the comparator grows by 512 core cycles for each symbol above 16, and so does the span of a clear that a later reset is compared with. ``tests/cases/top/routed/smoke.case`` is ``smoke.case`` with its traffic and checks moved 14,000 µs later, past both clears, and ``line_rate.case`` is ``line_rate.case`` moved 7,100 µs later, past the power-up clear. The image's second (``PPS_CYCLES`` = 125,000,000), 20 ms PHY reset and 100 ms MDIO wait also hold, so a case that drives PPS edges, resets a PHY or uses MDIO would have to be rewritten for them.
 
 .. list-table:: Cell models of the routed run (``tb/routed/cells.v``)
    :header-rows: 1
@@ -1424,7 +1424,7 @@ The image clears 1,024 symbols, not the testbench's 16, and each clear writes on
      - ``tb/sim/ecp5_prims.v``; a coarse phase of divider − 1 as zero shift is the RTL's setting, with no document to confirm it
    * - ``USRMCLK``
      - no function; the flash model takes the ``flash_sclk`` probe
-     - 
+     - the flash clock path of ``rtl/heifer_oga_top.v``
 
 An unrouted LUT or carry input reads high, because nextpnr makes a LUT's ``INITVAL`` independent of an input it disconnects and treats a disconnected carry input as high. An unrouted set/reset, carry input, RAM write pin, DDR data pin or PLL control reads low, and an unrouted clock enable reads high. The 475 carry halves without a carry input all start a chain with ``CCU2_INJECT1`` = ``YES``, and none of their carry outputs depends on that input.
 
@@ -1444,6 +1444,27 @@ The probes of ``tb_top`` are named in the wrapper from the nets that survive rou
      - as under ``make gate``: a core reset aimed at a slot phase, ``require``, ``report queue``, and the end of the MDIO hold-off
 
 ``ROUTED_PLANT=iddr_swap`` exchanges ``RXDATA0`` and ``RXDATA1`` of the IDDRX1F of tap 0's ``RXD[0]`` in a copy of the netlist (``build/routed_sim_iddr_swap/``) and expects every case run to fail; the run then passes.
+
+.. list-table:: ``make routed-sim`` on seed 1 of ``runs/pnr-19-pps-edge`` at commit 06e6b61 (``runs/routed-sim-1``)
+   :header-rows: 1
+
+   * - Run
+     - Build
+     - ``smoke`` (15,000 µs)
+     - ``line_rate`` (8,050 µs)
+     - Wall time
+   * - routed netlist
+     - 553 s, 3 jobs, 2.9 GB peak
+     - passes, 1,383 s
+     - passes, 741 s
+     - 1,958 s
+   * - ``ROUTED_PLANT=iddr_swap``
+     - 1,056 s, 1 job
+     - fails with 31 errors, 1,127 s
+     - fails with 1,863 errors, 633 s
+     - 2,207 s
+
+The run takes about 33 minutes, most of it in the 7 ms clears, so it is a make target of its own and part of ``make results``, not of ``make test``.
 
 Block RAM halves
 ----------------

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Routed netlist for simulation.
-
-Reads nextpnr's routed JSON of the image, refuses any cell type, parameter value or
-unrouted pin that tb/routed/cells.v does not model, ties the unrouted pins to the level
-that the device gives them, optionally plants a fault, and writes a JSON for Yosys and
-the wrapper that names the testbench's probes in the netlist.
-"""
+"""Routed netlist for simulation"""
 import argparse
 import collections
 import json
@@ -373,7 +367,6 @@ def refuse_test(cells):
             cell["type"] = value
         else:
             cell["parameters"][key] = value
-        errors = []
         _, errors = check_cells({name: cell})
         if not errors and cell["type"] == "DP16KD":
             probe = json.loads(json.dumps({name: cell}))

@@ -140,9 +140,11 @@ module record_stage #(
                          symbol_field[15:10], creg_wdata, mrg_tap[1:0], evt_raw, raise_raw};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Ask for the message time in k = 0, the time of the event at the head
-  // of the queue in k = 1 and the current time in k = 2. The conversion
-  // takes three cycles, so the results arrive in k = 3, 4 and 5.
+  // Ask for the message time in k = 0, the current time in k = 1 and the
+  // time of the event at the head of the queue in k = 2. The head is read
+  // in k = 0 and extended in k = 1, because the queue's read and the
+  // extension do not fit one cycle. The conversion takes three cycles, so
+  // the results arrive in k = 3, 4 and 5.
   reg  [47:0] conv_request;
   reg         conv_request_event;
   reg         event_ready;
@@ -152,21 +154,21 @@ module record_stage #(
     if (slot_end)
       conv_request <= ses_stamp;
     else if (slot_phase == 3'd0)
-      conv_request <= head_raw;
-    else if (slot_phase == 3'd1)
       conv_request <= raw_now;
+    else if (slot_phase == 3'd1)
+      conv_request <= head_raw;
 
   always @(posedge core_clk)
-    conv_request_event <= slot_phase == 3'd0;
+    conv_request_event <= slot_phase == 3'd1;
 
   assign conv_raw   = conv_request;
   assign conv_event = conv_request_event;
 
   reg  [26:0] msg_time;
   reg  [1:0]  msg_status;
-  reg  [47:0] event_time;
-  wire [47:0] now_time   = conv_time;
-  wire [1:0]  now_status = conv_status;
+  reg  [47:0] now_time;
+  reg  [1:0]  now_status;
+  wire [47:0] event_time = conv_time;
 
   always @(posedge core_clk)
     if (slot_phase == 3'd3) begin
@@ -175,8 +177,10 @@ module record_stage #(
     end
 
   always @(posedge core_clk)
-    if (slot_phase == 3'd4)
-      event_time <= conv_time;
+    if (slot_phase == 3'd4) begin
+      now_time   <= conv_time;
+      now_status <= conv_status;
+    end
 
   // raw count of each source's event in the cycle of its raise
   genvar source_raw;
@@ -289,10 +293,15 @@ module record_stage #(
   wire [EVENT_W-1:0] event_head = event_queue[queue_read];
 
   // Extend the head's stamp against the event copy of R, which is never
-  // behind it. The head changes only at the end of a slot, so it is valid
-  // for the request in k = 0 when the queue holds an event in k = 0. After
-  // a core reset no event is taken before the first status word.
-  wire [STAMP_W-1:0] head_stamp = event_head[63+STAMP_W:64];
+  // behind it. The head changes only at the end of a slot, so the stamp
+  // read in k = 0 is the head's when the queue holds an event in k = 0.
+  // After a core reset no event is taken before the first status word.
+  reg  [STAMP_W-1:0] head_stamp;
+
+  always @(posedge core_clk)
+    if (slot_start)
+      head_stamp <= event_head[63+STAMP_W:64];
+
   wire               head_wrap  = head_stamp > event_raw[STAMP_W-1:0];
   wire [47-STAMP_W:0] head_upper = event_raw[47:STAMP_W] - {{(47-STAMP_W){1'b0}}, head_wrap};
 

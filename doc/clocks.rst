@@ -173,7 +173,7 @@ What a reset of one domain does
      - R and the offset keep counting, because every stamp in flight depends on them. The discipline loop restarts its measurements. The batch being filled is discarded and its records are counted as lost. The core counts every record it would have written as lost, by type. The export transmitter sends nothing.
      - The transmitter starts with a new batch whose first record is a loss record with cause bit 1. The time status is ``HOLDOVER`` until both references have been seen for a full PPS second, unless the loop never locked.
    * - core
-     - The merge pops nothing, and a head stays in its FIFO until it is released, so the tap FIFOs keep every queued message. The receivers stay enabled and keep writing. The in-flight table, the release point, the core counters and the record stage's pipeline are cleared. The event queue and the fold counts are kept, and events raised during the reset are queued (see Loss record in :doc:`interface`). The messages that the merge had released and the core had not finished when the reset asserted are cut off, at most four (five while a record waits behind a loss record), and counted. Each has written its window entry and session state only if it had passed the session stage's write (see Loss record in :doc:`interface`). The record stage keeps its loss counts. The SRAM ports are idle. Block RAM contents (session windows, session state, histograms, band bases) are kept, and so is the admission state of every tap.
+     - The merge pops nothing, and a head stays in its FIFO until it is released, so the tap FIFOs keep every queued message. The receivers stay enabled and keep writing. The in-flight table, the release point, the core counters and the record stage's pipeline are cleared. The event queue, the fold counts and the event copy of R with its synchronizer are kept, and events raised during the reset are queued with the copy's count (see Loss record in :doc:`interface`). The messages that the merge had released and the core had not finished when the reset asserted are cut off, at most four (five while a record waits behind a loss record), and counted. Each has written its window entry and session state only if it had passed the session stage's write (see Loss record in :doc:`interface`). The record stage keeps its loss counts. The SRAM ports are idle. Block RAM contents (session windows, session state, histograms, band bases) are kept, and so is the admission state of every tap.
      - The first record is a loss record with cause bit 2 when the reset cut off a message. An acknowledgement still matches its order from before the reset, because the windows are kept. Both books are cleared (7 ms) and become incomplete. A clear or confirm that the reset cut off reports no ``CLEAR_DONE``, and each clear after the reset reports one with bit 1 set. Messages are released from the FIFOs in stamp order, and the release point starts again from the first of them.
    * - management
      - Register requests wait in the request FIFO. An operation in progress is abandoned without an answer. The flash chip select and ``reboot_n`` are inactive and MDIO is idle.
@@ -235,7 +235,7 @@ A reset or flag that asserts asynchronously can meet a clock edge of a domain wh
      - It resets every register that a domain reset keeps, and both pointer sets of every FIFO, and holds them for two cycles after it falls, so whatever a race leaves in a register with a reset is overwritten. A register without a reset keeps an old value through any device reset, whether a race meets it or not, so nothing may use it after the reset before it is loaded again.
    * - stamp, management and export receive domain resets from ``DOMAIN_RESET``
      - every flop of the domain with that reset
-     - The request passes two flops of the domain (``clocks.stamp_reset``, ``clocks.mgmt_reset``, ``clocks.exp_reset``) and the reset asserts from a third, on a clock edge, as the core reset does. The registers that a domain keeps through its reset and loads from flops it clears (in the stamp domain the time base's offset, step and rate registers, the batcher's batch state and the batch counters; in the management domain the read pointer of the register request FIFO and the write pointers of the response FIFO; in the export receive domain the write pointer of the request FIFO and the dropped-frame counters) therefore see either the state before the reset or the cleared state on one edge, never a mixture.
+     - The request passes two flops of the domain (``clocks.stamp_reset``, ``clocks.mgmt_reset``, ``clocks.exp_reset``) and the reset asserts from a third, on a clock edge, as the core reset does. The registers that a domain keeps through its reset and loads from flops it clears (in the stamp domain the time base's offset, step and rate registers and its latch of R at a holdover change, the batcher's batch state and the batch counters; in the management domain the read pointer of the register request FIFO and the write pointers of the response FIFO; in the export receive domain the write pointer of the request FIFO and the dropped-frame counters) therefore see either the state before the reset or the cleared state on one edge, never a mixture.
    * - loss of the LRC lock into export receive
      - every export receive flop with ``exp_rx_rst`` or ``device_rst_exp_rx``, among them the request FIFO's ``publish`` flop, the dropped-frame counters and the destination side of the handshake that carries them; not the request FIFO's write pointer ``write_gray``, its read-pointer synchronizer or the published addresses (``exp_config`` destination), which only ``device_rst_exp_only`` clears
      - It asserts both resets at once, because the PLL's output can no longer be trusted to clock a synchronizer. Every register that the two resets reach is cleared with the flops that load it, among them the dropped-frame counters and their enables, the frame state and the commit, except the address comparisons, the request FIFO's slot writes and its write pointer (see Registers loaded across a reset). The request FIFO writes a slot's flags on the edge after the commit and publishes the slot from ``publish`` on the next edge, and keeps its write pointer in Gray code only, so a lock loss that meets the first edge clears ``publish`` before the second, and one that meets the second edge leaves the pointer's one changing bit old or new over a slot that is already whole. The write pointer keeps its place, so the management side never sees it move back and answer old slots again, as it did while the lock loss cleared the write pointer and not the read pointer. The published addresses keep their values, so a frame judged right after the lock returns is judged against the configured addresses. The dropped-frame counts read zero after a lock loss. The register path's unit testbench asserts both resets at 33 instants, 1 ns apart, over four cycles from a request's judgement: each request is answered once or not at all, and the next request shows its write only when it was answered (9 answered, 24 dropped). RTL simulation shows the order of the edges, not a metastable flop.
@@ -490,11 +490,11 @@ Each bus is keyed by the RTL name of the capturing register, which is taken from
      - Gray code, two flops
    * - ``stamp_clk``
      - ``core_clk``
-     - R[47:0]
-     - Gray code, two flops
+     - R[47:0], for the core's copy and the event copy
+     - Gray code, two flops, cleared only by the device reset
    * - ``stamp_clk``
      - ``core_clk``
-     - offset, step history, status, time events
+     - offset, step history, status, the R of the last holdover change, time events (335 bits)
      - toggle handshake
    * - ``rx_clk[i]``
      - ``core_clk``

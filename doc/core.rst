@@ -260,6 +260,61 @@ The events that can be raised within 75 µs are counted in the table. A tap rais
 
 The bound holds by design for every source. A tap, the time base and a book engine each raise an event only for a change of their own state, never for a register operation as such, and the next change takes a time that the table counts (the hold time, a PPS second, a clear, or a move that holds the merge). A source whose hold register is full when the queue is full loses its next event, which is counted as an event record lost. The queue therefore needs one entry for every event of the run but the last, 32. It holds 64, twice that, because the bound rests on the tap and time base behaviour above. With the 16 entries it was first built with, 17 events of a run fit, about half the bound.
 
+Event time
+~~~~~~~~~~
+
+An event record carries the time of the event's raise (see Event time in :doc:`interface`). Each hold register takes the low 16 bits of a raw count together with its event: the core's event copy of R for the taps and the book engines, and the count that the time conversion sends with its own events. ``TIME_LOCKED`` carries ``lock_raw``, the count at which the first-lock step takes effect. ``HOLDOVER_ENTER`` and ``HOLDOVER_EXIT`` carry the R that the time base latches in the first stamp cycle of a new holdover status. The time base publishes that R in its status word, which grows to 335 bits, and takes the status in the word from the latch's own register, a stamp cycle late, so that a word never pairs a new status with the old count. The count stays with its event through the hold register and the queue.
+
+The event copy (``time_conv.event_raw``) is loaded from the same two-flop Gray synchronizer as the core's copy of R that the merge and the loss records use (``raw_now``). Only the device reset clears the synchronizer and the event copy, so the copy counts through a core reset and an event raised during the reset takes a valid count. In core cycle c the copy holds R as the synchronizer's first flop sampled it on the edge that starts cycle c − 2, 26.7 ns earlier, so it is 3 or 4 ticks behind R at the edge that starts cycle c. The time base unit testbench measures 3 to 4 ticks, also through a core reset.
+
+.. list-table:: Time conversion requests of the record stage
+   :header-rows: 1
+
+   * - Request visible
+     - Raw count
+     - Result
+   * - k = 0
+     - message stamp
+     - latched at the end of k = 3
+   * - k = 1
+     - current time (``raw_now`` of k = 0), for loss and summary records
+     - latched at the end of k = 4
+   * - k = 2
+     - event at the head of the queue, extended
+     - used at k = 5
+
+The queue head changes only at the end of a slot in which an event record is chosen. The record stage decides ``event_ready`` at k = 0 from the queue count and registers the head's 16 bits in the same cycle, so the event that it counts is the head that it requests. In k = 1 it extends them against the event copy E: a count s becomes E − ((E[15:0] − s) mod 2^16). The read of the LUT RAM queue and the extension took 10.8 ns in one cycle (92.70 MHz out of context against the 100 MHz floor), which is why the event is asked for in k = 2 and the current time, one core cycle earlier than before, in k = 1. This is exact while the event is less than 2^16 ticks (524 µs) old and its count is not ahead of the copy. No count is ahead. A tap or book event takes the copy itself. ``TIME_LOCKED`` is raised only once the core's copy has reached ``lock_raw``. A holdover word leaves the time base a stamp cycle after the latch at the earliest, and its event is raised four core edges after that, when the copy has passed the latched R by at least 3 ticks.
+
+An event request carries ``conv_event``. For it the conversion skips its test for counts before first lock once the event copy has reached ``lock_raw``, so an event raised before first lock and written after it takes the first-lock step. The sum of steps is right for such a count because the time base decides a step of 0 at every boundary before the lock takes effect. The steps between the count and the lock therefore add nothing, and the published offset holds the first-lock step and every step after it. Before the copy reaches ``lock_raw``, and while the time base has not locked, the conversion returns the raw count. The time base unit testbench asks for an event conversion in every other cycle at random ages up to 2^16 ticks and checks each one, 9,730 of them for counts before first lock.
+
+A core reset clears the conversion's copy of the status word. ``event_ready`` stays low until the conversion has taken its first word after the reset (``conv_ready``), so no event is converted with a cleared offset. Every record that is not a message record also waits until the core's copy of R has settled, 31 cycles after the reset, which keeps the loss record ahead of the events.
+
+The longest age of an event at its conversion is the sum in the table. It allows one core reset and one stamp-domain reset while the event waits.
+
+.. list-table:: Longest age of an event at its conversion
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - the longest run of slots that all carry records (see `Event queue depth`_), 940 slots
+     - 75.2 µs
+   * - a core reset inside the run: the export port drains up to 76 records from the record FIFO while the core is held (7.38 M a second), and the run lasts until the FIFO gains them back at 0.41 a slot, 185 slots
+     - 14.8 µs
+   * - the core reset itself: 10.24 µs, a core cycle more for its edges, and 31 cycles until R has settled, within which the conversion takes its first status word (about 5 cycles after the reset)
+     - 10.7 µs
+   * - a stamp-domain reset: nothing is written for 10.24 µs and the four core flops that bring its level to the record stage. The record FIFO stops reading meanwhile, so its fill and the run are unchanged. A holdover that the reset enters is raised after it with the R of its first cycle, which this row also covers
+     - 10.3 µs
+   * - the drain after the run: at most 33 events wait (see `Event queue depth`_). The FIFO is then above its high mark and takes at least 434 slots to fall below its low mark, during which exceptions are folded and orders fill at most 182 + 0.476 W of W slots, so 33 slots are free within 411 slots
+     - 32.9 µs
+   * - the conversion within the slot that writes the record
+     - 0.1 µs
+   * - total
+     - 144.0 µs
+
+144 µs is 18,000 ticks, 27% of the 524 µs in which the conversion is exact. The extension needs 15 bits of R (2^15 ticks, 262 µs). The queue keeps 16, so that the extension covers the whole window of the conversion and never limits it, at the cost of 6 LUT4 slots of LUT RAM.
+
+The bound does not hold when the host resets a domain again and again. ``DOMAIN_RESET`` accepts a new write 20.64 µs after the last one, and each core reset while every slot carries a record adds up to 25.5 µs to an event's wait, so about 15 core resets in a row can hold an event past 524 µs. Such an event is converted inexactly, and once it is 2^16 ticks old its count is extended into the wrong 524 µs period. R itself never restarts while an event waits, because only the device reset restarts it, and the device reset also clears the queue, the hold registers and the event copy.
+
 Export bandwidth
 ~~~~~~~~~~~~~~~~
 
@@ -295,7 +350,13 @@ Field positions and codes shared by the units are in ``rtl/hoga_defs.vh``. The s
      - ``fifo_pop``, ``mrg_valid``, ``mrg_tap``, for the count of a core reset
    * - liveness, time conversion, book engines
      - record
-     - ``evt_valid``, ``evt_code[7:0]``, ``evt_unit[3:0]``, ``evt_arg[63:0]``, one port per source
+     - ``evt_valid``, ``evt_code[7:0]``, ``evt_unit[3:0]``, ``evt_arg[63:0]``, one port per source, and ``evt_raw[47:0]`` from the time conversion
+   * - time conversion
+     - record
+     - ``raw_now[47:0]``, ``event_raw[47:0]``, ``conv_ready``, ``conv_time[47:0]``, ``conv_status[1:0]``
+   * - record
+     - time conversion
+     - ``conv_raw[47:0]``, ``conv_event``
    * - band table
      - session
      - ``band_symbol_ok``, ``band_in_band``, ``band_tick[7:0]``
@@ -312,7 +373,7 @@ Field positions and codes shared by the units are in ``rtl/hoga_defs.vh``. The s
 Utilisation by unit
 -------------------
 
-The table compares each unit at 560 sessions with the specification's estimate, which is given at 512 sessions. It comes from ``make utilisation`` at commit aff7665 (560 sessions), whose RTL is that of the eighteenth run (commit 26dd835). The target synthesizes the design with its hierarchy kept (``scripts/unit_utilisation.tcl``, otherwise with the settings of ``scripts/synth.tcl``) and adds up the cells of every instance into its row (``scripts/unit_utilisation.py``), which fails if a cell or a module has no row. LUT4 slots count a LUT4 once, a CCU2C carry cell twice and a TRELLIS_DPR16X4 six times, as nextpnr packs them. Block RAMs are DP16KD. The target takes about 7 min, including the flattened synthesis and both packing runs.
+The table compares each unit at 560 sessions with the specification's estimate, which is given at 512 sessions. It comes from ``make utilisation`` at commit 5f41681 (560 sessions, run with only documents changed beside it), whose RTL carries the event stamps. The target synthesizes the design with its hierarchy kept (``scripts/unit_utilisation.tcl``, otherwise with the settings of ``scripts/synth.tcl``) and adds up the cells of every instance into its row (``scripts/unit_utilisation.py``), which fails if a cell or a module has no row. LUT4 slots count a LUT4 once, a CCU2C carry cell twice and a TRELLIS_DPR16X4 six times, as nextpnr packs them. Block RAMs are DP16KD. The target takes about 7 min, including the flattened synthesis and both packing runs.
 
 .. list-table::
    :header-rows: 1
@@ -366,18 +427,18 @@ The table compares each unit at 560 sessions with the specification's estimate, 
      - 8
      - −50%
    * - Export MAC, record batcher, register bus
-     - 8,592
+     - 8,902
      - 4,500
-     - +91%
-     - 7,413
+     - +98%
+     - 7,543
      - 14
      - 12
      - +17%
    * - Time base and PPS discipline
-     - 2,963
+     - 3,061
      - 1,500
-     - +98%
-     - 2,911
+     - +104%
+     - 3,154
      - 0
      - 0
      - n/a
@@ -385,15 +446,15 @@ The table compares each unit at 560 sessions with the specification's estimate, 
      - 2,794
      - 2,500
      - +12%
-     - 788
+     - 790
      - 0
      - 0
      - n/a
    * - Total
-     - 32,868
+     - 33,276
      - 46,200
-     - −29%
-     - 32,996
+     - −28%
+     - 33,371
      - 140
      - 130
      - +8%
@@ -422,7 +483,7 @@ The instances of ``heifer_oga_top`` are counted in these rows. The cells of the 
    * - Control, counters
      - ``tap_registers``, ``regs.flash``, ``regs.mdio``, ``clocks``, ``phy_resets``, ``led_crossing``
 
-Every module boundary stops constant propagation, merging and sharing across it, so the hierarchical synthesis is larger than the flattened image. The hierarchical netlist has 32,868 LUT4 slots, 32,996 flip-flops and 140 block RAMs, and the flattened image of ``scripts/synth.tcl`` has 31,856 LUT4 slots, 32,541 flip-flops and 140 block RAMs. After packing, nextpnr counts 34,818 and 33,750 TRELLIS_COMB cells, which is the count that the place-and-route records give as LUT4 and carry slots. Nearly all of the difference is the carry feed cells that nextpnr adds at the ends of carry chains, which the table leaves out.
+Every module boundary stops constant propagation, merging and sharing across it, so the hierarchical synthesis is larger than the flattened image. The hierarchical netlist has 33,276 LUT4 slots, 33,371 flip-flops and 140 block RAMs, and the flattened image of ``scripts/synth.tcl`` has 32,251 LUT4 slots, 32,788 flip-flops and 140 block RAMs. After packing, nextpnr counts 35,238 and 34,165 TRELLIS_COMB cells, which is the count that the place-and-route records give as LUT4 and carry slots. Nearly all of the difference is the carry feed cells that nextpnr adds at the ends of carry chains, which the table leaves out.
 
 Six rows differ from their estimate by more than 25%:
 
@@ -430,8 +491,10 @@ Six rows differ from their estimate by more than 25%:
 * Timestamp merge. The merge has no buffer of its own. It reads every head from its tap FIFO through a register copy and pops it only at its release, so the block RAMs of the estimate are in the tap FIFOs. The taps and the merge together use 40 block RAMs against 24.
 * Book engine. An engine keeps no level cache, because forwarding across the SRAM round trip needs only the two-entry in-flight table in registers (see Update and forwarding). Its block RAMs are the band table (1,024 × 32, two) and the move buffer (256 × 36, one). The update adds or subtracts in an 18-bit and a 14-bit half as the two words return, and an engine with its SRAM cells comes to about 1,680 LUT4 slots.
 * Histograms. The 512 bins of 32 bits of a gateway fit one 512 × 36 block RAM. A bin is read and written within one slot, so one bin encoder and one saturating incrementer serve all four gateways and no forwarding is needed.
-* Export, batcher and register bus. The row also holds the record stage (2,672 slots, 456 of them the 64-entry event queue in LUT RAM), which builds the records, queues the events and folds exceptions, and which no row of the estimate names. Without it the row has 5,920 slots (+32%). The register bus takes 2,118 of them, and its register stages 24 more, because it reaches the core and the stamp domain through a bridge each and builds its answer frames with their own IPv4 checksum. The export receiver's frame filter takes 879, the transmitter 895, the batcher with its two batch halves, loss counts and register slave 1,640 and the record FIFO 256.
-* Time base. The row also holds the time conversion in the core (695 slots), which the specification places in the record stage. The time base alone has 2,268 slots (+51%). It keeps R, T, the offset with its values one step either way and the time of the whole second at 48 bits, and with its steering and frequency arithmetic that makes 629 carry cells (1,258 slots). It also multiplies ``TIME_SECONDS`` into ticks a bit a cycle and publishes the steps of the last 17 boundaries for exact conversion.
+* Export, batcher and register bus. The row also holds the record stage (2,970 slots, 552 of them the 64-entry event queue in LUT RAM), which builds the records, queues the events with their stamps and folds exceptions, and which no row of the estimate names. Without it the row has 5,932 slots (+32%). The register bus takes 2,128 of them, and its register stages 24 more, because it reaches the core and the stamp domain through a bridge each and builds its answer frames with their own IPv4 checksum. The export receiver's frame filter takes 881, the transmitter 895, the batcher with its two batch halves, loss counts and register slave 1,640 and the record FIFO 256.
+* Time base. The row also holds the time conversion in the core (791 slots), which the specification places in the record stage. The time base alone has 2,270 slots (+51%). It keeps R, T, the offset with its values one step either way and the time of the whole second at 48 bits, and with its steering and frequency arithmetic that makes 629 carry cells (1,258 slots). It also multiplies ``TIME_SECONDS`` into ticks a bit a cycle and publishes the steps of the last 17 boundaries for exact conversion.
+
+The event stamps cost 390 LUT4 slots, 373 flip-flops and no block RAM in the hierarchical netlist, against ``make utilisation`` at commit 25a6d1e, where the same rows had 8,604 and 2,969 slots and the total was 32,886. The record stage grows by 298 slots (96 of them the 16 stamp bits of the queue in LUT RAM) and 131 flip-flops, the time conversion by 96 slots and 145 flip-flops (the event copy of R, the latched holdover R and the count sent with its events), and the time base by 97 flip-flops for its holdover latch and the wider status word, with 4 slots fewer. The flattened image grows by 431 slots and 245 flip-flops.
 
 The session row stays within 25% of its estimate. Its 76 block RAMs are the 67 of a 512-session unit, which the estimate describes, and nine more for sessions 512 to 559 (see `Session unit`_).
 

@@ -48,6 +48,8 @@ The session unit grows with the session count, so ``tb/unit/session/timing.sh`` 
 
 The tap receiver is checked alone by ``bash tb/unit/tap/impl.sh``, which synthesizes one ``tap_rx`` with its FIFO and places it out of context. With the stop freeze, the reader's two-sample filter and ``stop_drops`` (commit 2b864e6) it reaches 176.3 MHz on its receive clock against the 167 MHz floor and 183.1 MHz on the core clock against 100 MHz.
 
+The record stage is placed alone by ``bash tb/unit/export_tx/pnr.sh record_stage`` and the time conversion by ``bash tb/unit/merge/timing.sh``. With the event stamps (commit 5f41681) the record stage reaches 109.21 MHz against 100 MHz (107.26 MHz at commit 25a6d1e, before them), with its worst path in the fold counts, and the time conversion 126.84 MHz against 75 MHz. The stage reads the event queue's head into a register before it extends the head's stamp, because the LUT RAM read and the extension in one cycle reached only 92.70 MHz.
+
 Stamp domain
 ------------
 
@@ -65,7 +67,7 @@ In the full device the stamp domain's logic spreads from the time base near the 
      - Clocks and floors
    * - ``timebase``
      - ``tb/unit/timebase/timing.sh``
-     - stamp 167 MHz (187.55 MHz at commit 8391f78)
+     - stamp 167 MHz (187.55 MHz at commit 8391f78, and again with the holdover R in the status word at commit 5f41681)
    * - ``record_fifo``
      - ``tb/unit/export_tx/pnr.sh``
      - stamp 167 MHz, core 100 MHz

@@ -2,6 +2,7 @@
 
 ## Unreleased (after 1.1)
 
+- An event record carries the time of its raise instead of the time at which it is written. Each event takes the low 16 bits of the core's event copy of R, which only the device reset clears, or for `TIME_LOCKED` the count at which the step takes effect and for `HOLDOVER_ENTER` and `HOLDOVER_EXIT` the R that the time base latches at the status change, published in the status word (now 335 bits). The record stage extends the count against the copy and converts it like a message stamp, with the first-lock step for an event raised before first lock, and writes no event after a core reset until the conversion has its first status word. An event is at most 144 µs old when converted (`doc/core.rst`), inside the 524 µs window. The current time for loss and summary records is taken a core cycle earlier than before.
 - The PPS edge is registered after its pad synchronizer, as the 10 MHz edge is. The time base sees it at P + 3, a cycle later, and the `TIME_SECONDS` write table moves by that cycle, while the captured R and T and the first-lock step at R(E) + 256 are unchanged. In `runs/pnr-19-pps-edge` 7 of 8 seeds close, against 5 of 8 in the release run of 1.1, and router1 converges on all eight.
 - The top-level reference refuses a `TIME_SECONDS` write that arrives up to 40 ns after a PPS edge, because the clock phase decides whether it is taken before the edge, and a self-test checks the rule on writes from 64 ns before to 48 ns after an edge.
 - `make reset-reach`, part of `make test-flow`, traces the registers that each asynchronous reset reaches without clearing them, and the synchronizers not fed by another clock's register, and fails when `doc/clocks.rst` does not list them. It replaces a trace that had been made once outside the repository, and it found registers and synchronizers that the clock document had not described.

@@ -296,8 +296,8 @@ The longest age of an event at its conversion is the sum in the table. It allows
 
    * - Part
      - Time
-   * - the longest run of slots that all carry records (see `Event queue depth`_), 940 slots
-     - 75.2 µs
+   * - the longest run of slots that all carry records (see `Event queue depth`_), 1,090 slots
+     - 87.2 µs
    * - a core reset inside the run: the export port drains up to 76 records from the record FIFO while the core is held (7.38 M a second), and the run lasts until the FIFO gains them back at 0.41 a slot, 185 slots
      - 14.8 µs
    * - the core reset itself: 10.24 µs, a core cycle more for its edges, and 31 cycles until R has settled, within which the conversion takes its first status word (about 5 cycles after the reset)
@@ -309,9 +309,9 @@ The longest age of an event at its conversion is the sum in the table. It allows
    * - the conversion within the slot that writes the record
      - 0.1 µs
    * - total
-     - 144.0 µs
+     - 156.0 µs
 
-144 µs is 18,000 ticks, 27% of the 524 µs in which the conversion is exact. The extension needs 15 bits of R (2^15 ticks, 262 µs). The queue keeps 16, so that the extension covers the whole window of the conversion and never limits it, at the cost of 6 LUT4 slots of LUT RAM.
+156 µs is 19,500 ticks, 30% of the 524 µs in which the conversion is exact. The extension needs 15 bits of R (2^15 ticks, 262 µs). The queue keeps 16, so that the extension covers the whole window of the conversion and never limits it, at the cost of 6 LUT4 slots of LUT RAM.
 
 The bound does not hold when the host resets a domain again and again. ``DOMAIN_RESET`` accepts a new write 20.64 µs after the last one, and each core reset while every slot carries a record adds up to 25.5 µs to an event's wait, so about 15 core resets in a row can hold an event past 524 µs. Such an event is converted inexactly, and once it is 2^16 ticks old its count is extended into the wrong 524 µs period. R itself never restarts while an event waits, because only the device reset restarts it, and the device reset also clears the queue, the hold registers and the event copy.
 

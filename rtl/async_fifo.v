@@ -216,4 +216,10 @@ module async_fifo #(
   assign rd_valid = data_valid;
   assign rd_data  = data;
   assign rd_count = wr_ptr_seen - pop_ptr;
+
+`ifndef SYNTHESIS
+  // check both pointers
+  cdc_gray_check #(.WIDTH(DEPTH_LOG2 + 1)) wr_ptr_check (.clk(wr_clk), .rst(wr_ptr_rst), .gray(wr_ptr_gray));
+  cdc_gray_check #(.WIDTH(DEPTH_LOG2 + 1)) pop_ptr_check (.clk(rd_clk), .rst(rd_ptr_rst), .gray(pop_ptr_gray));
+`endif
 endmodule

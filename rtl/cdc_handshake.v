@@ -62,4 +62,15 @@ module cdc_handshake #(
   cdc_sync acknowledge_crossing (
     .clk(src_clk), .rst(src_rst), .d(acknowledge), .q(acknowledge_sync)
   );
+
+`ifndef SYNTHESIS
+  // check the word and the take
+  cdc_hold_check #(.WIDTH(WIDTH)) hold_check (
+    .clk(src_clk), .rst(src_rst), .pending(request != acknowledge_sync), .word(hold)
+  );
+  cdc_take_check take_check (
+    .src_rst(src_rst), .request(request),
+    .dst_clk(dst_clk), .dst_rst(dst_rst), .take(request_sync != acknowledge)
+  );
+`endif
 endmodule

@@ -524,6 +524,12 @@ module regs_request_fifo (
         end else if (take) begin
             taken <= 1'b1;
         end
+
+`ifndef SYNTHESIS
+    // check both slot pointers
+    cdc_gray_check #(.WIDTH(3)) write_check (.clk(wr_clk), .rst(wr_rst), .gray(write_gray));
+    cdc_gray_check #(.WIDTH(3)) read_check (.clk(rd_clk), .rst(rd_rst), .gray(read_gray));
+`endif
 endmodule
 
 `default_nettype wire

@@ -181,4 +181,10 @@ module record_fifo #(
 
   assign rec_valid = held != 2'd0;
   assign rec_head  = entry_read ? entry_1 : entry_0;
+
+`ifndef SYNTHESIS
+  // check both pointers
+  cdc_gray_check #(.WIDTH(10)) write_check (.clk(core_clk), .rst(write_pointer_rst), .gray(write_gray));
+  cdc_gray_check #(.WIDTH(10)) read_check (.clk(stamp_clk), .rst(read_pointer_rst), .gray(read_gray));
+`endif
 endmodule

@@ -190,6 +190,30 @@ module reg_bridge #(
                 end
             endcase
         end
+
+`ifndef SYNTHESIS
+    // check the access word and its take
+    cdc_hold_check #(.WIDTH(57)) access_hold_check (
+        .clk(mgmt_clk), .rst(device_rst_mgmt), .pending(request != acknowledge_mgmt),
+        .word({held_write, held_addr, held_wdata})
+    );
+    cdc_take_check access_take_check (
+        .src_rst(device_rst_mgmt), .request(request),
+        .dst_clk(target_clk), .dst_rst(target_device_rst),
+        .take(phase == T_IDLE && request_target != acknowledge && !target_in_reset)
+    );
+
+    // check the answer word and its take
+    cdc_hold_check #(.WIDTH(34)) answer_hold_check (
+        .clk(target_clk), .rst(target_device_rst), .pending(request_target == acknowledge),
+        .word({answer_rdata, answer_error})
+    );
+    cdc_take_check answer_take_check (
+        .src_rst(target_device_rst), .request(acknowledge),
+        .dst_clk(mgmt_clk), .dst_rst(device_rst_mgmt),
+        .take(waiting && !launch && acknowledge_mgmt == request)
+    );
+`endif
 endmodule
 
 // Tap counters and status on the core register bus (0x000100 to 0x00017F).

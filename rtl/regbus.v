@@ -891,6 +891,12 @@ module regs_response_fifo #(
                 mid_frame <= !rd_data[8];
             end
         end
+
+`ifndef SYNTHESIS
+    // check the frame count and the read pointer
+    cdc_gray_check #(.WIDTH(6)) frames_check (.clk(wr_clk), .rst(wr_rst), .gray(frames_gray));
+    cdc_gray_check #(.WIDTH(ADDR_W + 1)) fetched_check (.clk(rd_clk), .rst(rd_rst), .gray(fetched_gray));
+`endif
 endmodule
 
 `default_nettype wire

@@ -74,6 +74,17 @@ module regs_handshake #(
             dst_data <= held;
             acknowledge <= request_dst;
         end
+
+`ifndef SYNTHESIS
+    // check the word and the take
+    cdc_hold_check #(.WIDTH(WIDTH)) hold_check (
+        .clk(src_clk), .rst(src_rst), .pending(request != acknowledge_src), .word(held)
+    );
+    cdc_take_check take_check (
+        .src_rst(src_rst), .request(request),
+        .dst_clk(dst_clk), .dst_rst(dst_rst), .take(request_dst != acknowledge)
+    );
+`endif
 endmodule
 
 `default_nettype wire

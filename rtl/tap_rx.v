@@ -368,5 +368,10 @@ module tap_rx #(
     .d({rx_rst, speed_state, link_state}),
     .q({rx_in_reset, speed_ok, link_up})
   );
+
+`ifndef SYNTHESIS
+  // check the clock activity count
+  cdc_gray_check #(.WIDTH(3)) clock_gray_check (.clk(rx_clk), .rst(device_rst_rx), .gray(clock_gray_state));
+`endif
 endmodule
 /* verilator lint_on SYNCASYNCNET */

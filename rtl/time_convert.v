@@ -213,4 +213,24 @@ module time_convert (
         end
       end
     end
+
+`ifndef SYNTHESIS
+  // A valid published word is taken only on the toggle that the time base
+  // still drives and after a core cycle without change. A toggle left in the
+  // synchronizer by a stamp reset finds the word cleared, and the time base
+  // publishes again on the edge its reset ends, so a stale toggle would take
+  // a word that has just been loaded.
+  /* verilator coverage_off */
+  reg [286:0] word_seen;
+
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      word_seen <= 287'd0;
+    else begin
+      if (toggle_sync != pub_ack && pub_word[286] && (pub_toggle != toggle_sync || pub_word != word_seen))
+        $fatal(1, "cdc: %m: published word taken on a stale toggle or while it changed");
+      word_seen <= pub_word;
+    end
+  /* verilator coverage_on */
+`endif
 endmodule

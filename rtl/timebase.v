@@ -673,4 +673,15 @@ module timebase #(
       sreg_rdata <= !decided ? 32'd0 : decided_high ? group_high : group_low;
       sreg_error <= decided ? decided_error : 2'd0;
     end
+
+`ifndef SYNTHESIS
+  // check R into every domain
+  cdc_gray_check #(.WIDTH(48)) raw_check (.clk(stamp_clk), .rst(device_rst), .gray(raw_gray));
+  cdc_gray_check #(.WIDTH(24)) stamp24_check (.clk(stamp_clk), .rst(device_rst), .gray(stamp24_gray));
+
+  // check the published word
+  cdc_hold_check #(.WIDTH(287)) publish_check (
+    .clk(stamp_clk), .rst(loop_rst), .pending(pub_toggle != ack_sync), .word(pub_word)
+  );
+`endif
 endmodule

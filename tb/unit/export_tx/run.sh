@@ -22,7 +22,7 @@ declare -A files=(
   [crc32_d8]="rtl/crc32_d8.v"
   [record_stage]="rtl/record_stage.v rtl/cdc_sync.v"
   [registered_ram]="rtl/registered_ram.v"
-  [record_fifo]="rtl/record_fifo.v rtl/registered_ram.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v"
+  [record_fifo]="rtl/record_fifo.v rtl/registered_ram.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v rtl/cdc_checks.v"
   [batcher]="rtl/batcher.v rtl/registered_ram.v"
   [export_tx]="rtl/export_tx.v rtl/batcher.v rtl/registered_ram.v rtl/crc32_d8.v rtl/cdc_sync.v"
   [rgmii_tx_io]="rtl/rgmii_tx_io.v"
@@ -143,7 +143,7 @@ PY
 done
 
 # testbench
-rtl="rtl/record_stage.v rtl/record_fifo.v rtl/registered_ram.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v
+rtl="rtl/record_stage.v rtl/record_fifo.v rtl/registered_ram.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v rtl/cdc_checks.v
      rtl/export_tx.v rtl/batcher.v rtl/crc32_d8.v rtl/rgmii_tx_io.v tb/sim/ecp5_prims.v"
 if iverilog -g2005 -Irtl -o "$out/sim/tb.vvp" "$here/tb_export_tx.v" $rtl > "$out/sim/compile.log" 2>&1; then
   pass "testbench compiled"

@@ -8,7 +8,7 @@ OUT=build/regs
 HERE=tb/unit/regs
 CASES=tests/cases/regs
 PRIMS=tb/sim/ecp5_prims.v
-RTL="rtl/regs_cdc.v rtl/export_rx.v rtl/reg_bridge.v rtl/flash_spi.v rtl/mdio_master.v rtl/regbus.v rtl/registered_ram.v"
+RTL="rtl/regs_cdc.v rtl/export_rx.v rtl/reg_bridge.v rtl/flash_spi.v rtl/mdio_master.v rtl/regbus.v rtl/registered_ram.v rtl/cdc_checks.v"
 mkdir -p $OUT/lint $OUT/synth $OUT/sim $OUT/mutants $OUT/flash $OUT/pnr
 
 passed=0

@@ -76,9 +76,9 @@ if [ $tools_ok -eq 0 ]; then
 fi
 
 PRIMS=tb/sim/ecp5_prims.v
-TAP_RTL="rtl/rgmii_rx_io.v rtl/tap_rx.v rtl/async_fifo.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/cdc_handshake.v rtl/gray.v"
-FIFO_RTL="rtl/async_fifo.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v"
-CDC_RTL="rtl/cdc_sync.v rtl/cdc_reset.v rtl/cdc_handshake.v"
+TAP_RTL="rtl/rgmii_rx_io.v rtl/tap_rx.v rtl/async_fifo.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/cdc_handshake.v rtl/gray.v rtl/cdc_checks.v"
+FIFO_RTL="rtl/async_fifo.v rtl/cdc_sync.v rtl/cdc_reset.v rtl/gray.v rtl/cdc_checks.v"
+CDC_RTL="rtl/cdc_sync.v rtl/cdc_reset.v rtl/cdc_handshake.v rtl/cdc_checks.v"
 
 # Run the synchronizer and handshake tests at several clock ratios
 for ratio in "4000 6667" "6667 4000" "4000 4001" "20000 3000"; do

@@ -46,7 +46,7 @@ EOF
     echo "mutants: $name"
     if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I"$dir/rtl" \
         --top-module ${bench}_tb -Mdir "$dir/obj" tb/unit/timebase/${bench}_tb.v \
-        "$dir/rtl/timebase.v" "$dir/rtl/time_convert.v" "$dir/rtl/cdc_sync.v" "$dir/rtl/gray.v" \
+        "$dir/rtl/timebase.v" "$dir/rtl/time_convert.v" "$dir/rtl/cdc_sync.v" "$dir/rtl/gray.v" "$dir/rtl/cdc_checks.v" \
         > "$dir/build.log" 2>&1; then
         failed=$((failed + 1))
         echo "FAIL  $name does not build, see $dir/build.log"

@@ -55,7 +55,7 @@ for tool in verilator yosys; do
     fi
 done
 
-library="rtl/cdc_sync.v rtl/gray.v"
+library="rtl/cdc_sync.v rtl/gray.v rtl/cdc_checks.v"
 
 # lint each module alone
 for module in timebase time_convert; do

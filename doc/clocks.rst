@@ -601,6 +601,73 @@ Each bus is keyed by the RTL name of the capturing register, which is taken from
      - core hold of ``DOMAIN_RESET``
      - two flops, then the core reset flop
 
+Protocol checks
+~~~~~~~~~~~~~~~
+
+The crossing check proves the structure of each crossing in the routed design, not its protocol. A handshake word that changes while it is captured, or a Gray count that skips a code, has the right structure and passes it. Every simulation therefore also checks the protocol, with the three modules of ``rtl/cdc_checks.v``, which the crossing modules instantiate at their end. A check that fires stops the simulation with ``$fatal`` and a message that begins with ``cdc:`` and names the instance, so a unit testbench ends without its result line and a top-level case exits non-zero. Synthesis defines ``SYNTHESIS`` (``read_verilog`` and ``read_slang`` both do), which leaves out the modules and their instances, and Verilator's line coverage leaves out their lines.
+
+.. list-table:: Protocol checks
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Not checked
+   * - ``cdc_hold_check``
+     - A handshake source keeps its word unchanged on every edge that follows a cycle in which its request toggle differs from the acknowledge it has synchronized.
+     - during the source's reset and on the first edge after it
+   * - ``cdc_take_check``
+     - The destination takes a word only on a request level that the source made by a toggle after its last reset. A copy of the destination's two synchronizer flops carries a tag of each request level, and the level that a reset leaves has tag zero.
+     - during the reset of either side
+   * - ``cdc_gray_check``
+     - A Gray-coded source register changes in at most one bit from one edge of its clock to the next.
+     - during the register's own reset and on the first edge after it
+
+A reset of either side may end a handshake before its acknowledgement, which the specification allows. A reset of the source clears its word and its request toggle, as a management reset does to the configuration words in mid-traffic, and the hold check starts again when the reset ends. A reset of the destination clears its acknowledge, and the source then sees the request as pending or answered through its own synchronizer, which is the view that the hold check follows. A take during the source's reset gets the reset word, which stays put until the reset ends, so it is allowed. A loss of the LRC lock does exactly this to the dropped-frame counts when their request is still in the management domain's synchronizer. A take after the reset has ended, on the level that the reset left or on a toggle from before the reset, fires. A reset takes a Gray source to zero in one cycle, as a ``reset_n`` pulse does to R, and the Gray check is reset by the same net as the register, so it does not see that step.
+
+The table below goes through the crossing list above. Each check is named by its instance in the top level.
+
+.. list-table:: Checks of each crossing
+   :header-rows: 1
+
+   * - Signal
+     - Checks
+   * - R[23:0] and R[47:0]
+     - ``time_base.stamp24_check`` and ``time_base.raw_check`` (Gray)
+   * - offset, step history, status, time events
+     - ``time_base.publish_check`` (hold). The take is checked in ``time_conv`` itself, because the time base's reset is not visible there. A word whose valid bit (bit 286) is set may be taken only on the toggle level that the time base still drives and after a core cycle without change. The time base clears the word in its reset and publishes again on the edge the reset ends, so a stale toggle would take a word that has just been loaded.
+   * - tap message FIFO pointers
+     - ``taps[i].receiver.message_fifo.wr_ptr_check`` and ``pop_ptr_check`` (Gray)
+   * - clock activity
+     - ``taps[i].receiver.clock_gray_check`` (Gray)
+   * - frame counters
+     - ``taps[i].receiver.counter_crossing.hold_check`` and ``take_check``
+   * - record FIFO pointers
+     - ``record_fifo_unit.write_check`` and ``read_check`` (Gray)
+   * - register request FIFO
+     - ``export_receive.request_fifo.write_check`` and ``read_check`` (Gray)
+   * - register response FIFO
+     - ``regs.response_fifo.frames_check`` and ``fetched_check`` (Gray)
+   * - register access
+     - ``regs.core_bridge`` and ``regs.stamp_bridge``, each with ``access_hold_check`` and ``access_take_check`` for the access word and ``answer_hold_check`` and ``answer_take_check`` for the answer. The answer is pending from its acknowledge toggle until the next request reaches the target domain.
+   * - configuration words
+     - ``regs.exp_config``, ``regs.stamp_config`` and ``regs.core_config``, each with ``hold_check`` and ``take_check``
+   * - dropped frame and request counters
+     - ``export_receive.drop_counts.hold_check`` and ``take_check``
+
+The other crossings have no protocol check, for the reasons below.
+
+* A level through two flops (link, speed and in-reset states, the receiver enable, the stamp domain in reset, the export link state, ``STATUS`` bits and LED drivers) carries no word. Each bit is used on its own, and a change shorter than two destination cycles may be lost, which only delays a status.
+* The acknowledge of the time publication is the return toggle of that handshake, so the hold check of the published word follows it.
+* The ``DOMAIN_RESET`` and ``PHY_CONTROL`` request levels are held by the register bus for 16 management cycles, longer than the two oscillator flops that take them. The top-level testbench checks that each such write resets every domain it names exactly once (see :doc:`verification`), and no protocol check is added.
+* A reset is asserted asynchronously and released through two flops. What its assertion may race is listed under Asynchronous assertions and traced by the reset reach check.
+* The clock stop flag is an asynchronous set, listed under Asynchronous assertions. The Gray check of the write pointer that it freezes still applies.
+* The pads (MDIO input, PPS, 10 MHz) have no source clock in the design.
+* A FIFO word is written before its pointer is published and is read only after the pointer has passed it. Its protection is the Gray pointer, which is checked, and the full flag, which the FIFO unit testbenches exercise. No separate check is made of the word.
+
+``tb/unit/cdc/run.sh`` shows three checks fire. It plants a fault in a copy of one crossing module, runs the tap unit's testbench on it, and passes only when the named check stops the simulation. The planted faults are a handshake source that loads a new word while its request is pending (``handshake.hold_check``), a tap FIFO write pointer that skips a code on every write (``dut.wr_ptr_check``), and a handshake source whose reset sets the request instead of clearing it (``handshake.take_check``). The script first runs both testbenches on the RTL as it is, which no check may stop. With ``CDC_CHECKS=off`` it compiles the checks out, and then every fault goes uncaught and the script fails. The unit stage runs it, so ``make unit`` and ``make test`` do.
+
+The gate-level run (``scripts/gate_smoke.sh``) has none of these checks. Synthesis leaves them out, and the flattened netlist keeps no module boundary to instantiate them at.
+
 Glitch-free reset nets
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -282,6 +282,11 @@ M = 1,344 + 53 + 2 × 80 + 7 × 80 = 2,117 ns.
 
 A case with tap rates reports for every tap the messages offered (accepted frames sent) and their rate between the first and last start delimiter, the messages the merge released and their rate, and the FIFO's peak fill. Every offered message must be released, each tap must offer at least 99.9% of the line rate of its clock, one message every 84 byte times, and all taps together at least 11.905 M a second.
 
+Clock crossings
+~~~~~~~~~~~~~~~
+
+The harness is built with the protocol checks of the clock crossings (see Protocol checks in :doc:`clocks`). They require every handshake source to hold its word while its request is pending, every destination to take a word only on a request made after the source's last reset, and every Gray-coded source to change in one bit a cycle. A check that fires stops the harness with ``$fatal`` and a line that begins with ``cdc:``, so the case fails with a non-zero exit. Every case runs with them, the domain reset cases among them. The four-state run and the unit testbenches of the crossing modules read them too, and the register path's unit testbench runs its 33 losses of the LRC lock with them, because no top-level case stops the export PLL. The gate-level run has none of them, because synthesis leaves them out. ``tb/unit/cdc/run.sh`` plants three faults in copies of the crossing modules and passes only when the named check fires.
+
 Registers, histograms and the book
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -94,7 +94,7 @@ module cdc_take_check (
       if (take && !src_rst && tag_2 == 32'd0)
         $fatal(1, "cdc: %m: word taken on the request level left by the source's reset");
       if (take && !src_rst && tag_2 != 32'd0 && tag_2 != tag)
-        $fatal(1, "cdc: %m: word taken on a request toggle from before the source's reset");
+        $fatal(1, "cdc: %m: word taken on a request level that the source no longer drives");
       tag_1 <= tag;
       tag_2 <= tag_1;
     end

@@ -645,7 +645,7 @@ The table below goes through the crossing list above. Each check is named by its
    * - R[23:0] and R[47:0]
      - ``time_base.stamp24_check`` and ``time_base.raw_check`` (Gray)
    * - offset, step history, status, time events
-     - ``time_base.publish_check`` (hold). The take is checked in ``time_conv`` itself, because the time base's reset is not visible there. A word whose valid bit (bit 286) is set may be taken only on the toggle level that the time base still drives and after a core cycle without change. The time base clears the word in its reset and publishes again on the edge the reset ends, so a stale toggle would take a word that has just been loaded.
+     - ``time_base.publish_check`` (hold). The take is checked in ``time_conv`` itself, because the time base's reset is not visible there. A word whose valid bit (bit 334) is set may be taken only on the toggle level that the time base still drives and after a core cycle without change. The time base clears the word in its reset and publishes again on the edge the reset ends, so a stale toggle would take a word that has just been loaded.
    * - tap message FIFO pointers
      - ``taps[i].receiver.message_fifo.wr_ptr_check`` and ``pop_ptr_check`` (Gray)
    * - clock activity

@@ -246,13 +246,13 @@ module time_convert (
   // publishes again on the edge its reset ends, so a stale toggle would take
   // a word that has just been loaded.
   /* verilator coverage_off */
-  reg [286:0] word_seen;
+  reg [334:0] word_seen;
 
   always @(posedge core_clk or posedge core_rst)
     if (core_rst)
-      word_seen <= 287'd0;
+      word_seen <= 335'd0;
     else begin
-      if (toggle_sync != pub_ack && pub_word[286] && (pub_toggle != toggle_sync || pub_word != word_seen))
+      if (toggle_sync != pub_ack && pub_word[334] && (pub_toggle != toggle_sync || pub_word != word_seen))
         $fatal(1, "cdc: %m: published word taken on a stale toggle or while it changed");
       word_seen <= pub_word;
     end

@@ -700,7 +700,7 @@ module timebase #(
   cdc_gray_check #(.WIDTH(24)) stamp24_check (.clk(stamp_clk), .rst(device_rst), .gray(stamp24_gray));
 
   // check the published word
-  cdc_hold_check #(.WIDTH(287)) publish_check (
+  cdc_hold_check #(.WIDTH(335)) publish_check (
     .clk(stamp_clk), .rst(loop_rst), .pending(pub_toggle != ack_sync), .word(pub_word)
   );
 `endif

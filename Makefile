@@ -189,11 +189,13 @@ host-test:
 
 # hoga decode of top-level captures against the comparator's expected records, and hoga driving a
 # top-level case through the harness's UDP bridge
-CAPTURE_CASES ?= line_rate loss_causes time_first_lock folding time_holdover_pps
+CAPTURE_CASES ?= line_rate loss_causes time_first_lock folding time_holdover_pps event_time_run event_time_core_reset \
+  event_time_first_lock
 .PHONY: host-tb
 host-tb:
 	bash tb/top/run.sh --folder tb_host --capture --jobs $(JOBS) --sessions $(SESSIONS) $(addprefix --case ,$(CAPTURE_CASES)); status=$$?; \
-	python3 host/tests/compare_tb_capture.py --folder $(BUILD)/tb_host/capture --across time_first_lock --plant line_rate $(CAPTURE_CASES) || status=1; \
+	python3 host/tests/compare_tb_capture.py --folder $(BUILD)/tb_host/capture --across time_first_lock --across event_time_first_lock \
+	  --plant line_rate --plant-event event_time_run $(CAPTURE_CASES) || status=1; \
 	python3 host/tests/tb_client.py --sessions $(SESSIONS) --harness $(BUILD)/tb_host/obj/tb_harness || status=1; \
 	exit $$status
 

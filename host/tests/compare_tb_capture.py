@@ -17,7 +17,11 @@ LOW27 = (1 << 27) - 1
 MASK48 = (1 << 48) - 1
 TOLERANCE = 2
 RECORD_PORT = 20295
-KEYS = ("record", "batch", "index", "type", "source", "unchecked", "time", "time_from", "time_to")
+PLANTED_TICKS = 3
+KEYS = ("record", "batch", "index", "type", "source", "unchecked", "from_probe", "time", "time_or", "time_from",
+        "time_to")
+SOURCES = ("model", "comparator", "raise", "testbench")
+TYPES = ("order", "exception", "event", "loss", "summary")
 
 
 def wrapped(difference, bits):
@@ -52,8 +56,10 @@ def compare(pcap, expected_path, minimum_across=0, show=10):
     if not expected:
         problems.append(f"{expected_path}: no expected records")
 
-    counts = {"model": 0, "comparator": 0, "testbench": 0}
+    counts = {(kind, source): 0 for kind in TYPES for source in SOURCES}
     unchecked = 0
+    probed = 0
+    either = 0
     worst = 0
     seen = set()
     for want in expected:
@@ -64,10 +70,11 @@ def compare(pcap, expected_path, minimum_across=0, show=10):
         if got is None:
             problems.append(f"{where}: not in the decoder's output")
             continue
-        if want["source"] not in counts:
+        if (want["type"], want["source"]) not in counts:
             problems.append(f"{where}: the comparator has no expectation for it")
             continue
-        counts[want["source"]] += 1
+        counts[(want["type"], want["source"])] += 1
+        probed += len(want.get("from_probe", []))
         if got["type"] != want["type"]:
             problems.append(f"{where}: decoded as a {got['type']} record")
             continue
@@ -86,6 +93,10 @@ def compare(pcap, expected_path, minimum_across=0, show=10):
                 worst = max(worst, abs(skew))
                 if abs(skew) > TOLERANCE:
                     problems.append(f"{where}: time_low {got[name]}, expected {want[name]} (difference {skew} ticks)")
+            elif name == "argument" and want.get("event") == "TIME_LOCKED":
+                # the first-lock step, a time in ticks
+                if not isinstance(got[name], int) or abs(got[name] - want[name]) > TOLERANCE:
+                    problems.append(f"{where}: argument {got[name]!r}, expected the step {want[name]} ±{TOLERANCE}")
             elif got[name] != want[name]:
                 problems.append(f"{where}: {name} {got[name]!r}, expected {want[name]!r}")
 
@@ -97,10 +108,14 @@ def compare(pcap, expected_path, minimum_across=0, show=10):
         if "time_low" in got and time & LOW27 != got["time_low"]:
             problems.append(f"{where}: time {time} does not end in its time_low {got['time_low']}")
         if want["time"] is not None:
-            skew = wrapped(time - want["time"], 48)
+            # a record written just after the first-lock step may carry either conversion
+            choices = [want["time"]] + ([want["time_or"]] if "time_or" in want else [])
+            either += len(choices) > 1
+            skew = min((wrapped(time - choice, 48) for choice in choices), key=abs)
             worst = max(worst, abs(skew))
             if abs(skew) > TOLERANCE:
-                problems.append(f"{where}: time {time}, expected {want['time']} (difference {skew} ticks)")
+                problems.append(f"{where}: time {time}, expected {' or '.join(map(str, choices))} "
+                                f"(difference {skew} ticks)")
         elif not want["time_from"] - TOLERANCE <= time <= want["time_to"] + TOLERANCE:
             problems.append(f"{where}: time {time} outside {want['time_from']} to {want['time_to']}")
     for key in sorted(set(decoded) - seen):
@@ -113,15 +128,15 @@ def compare(pcap, expected_path, minimum_across=0, show=10):
         problems.append(f"{across} record(s) extended across the first lock, the case must give at least "
                         f"{minimum_across}")
     total = sum(counts.values())
-    report = (f"{len(decoded)} records decoded, {total} compared ({counts['model']} with the model's record, "
-              f"{counts['comparator']} summaries with the comparator's counts and window, {counts['testbench']} "
-              f"event and loss records with the testbench's reading), {unchecked} field(s) the comparator leaves "
-              f"open, largest time difference {worst} ticks, {across} record(s) extended across the first lock")
-    return problems, report
+    kinds = ", ".join(f"{kind} {source} {count}" for (kind, source), count in counts.items() if count)
+    report = (f"{len(decoded)} records decoded, {total} compared ({kinds}), {unchecked} field(s) the comparator "
+              f"leaves open, {probed} event argument(s) from the probed raise, {either} event time(s) with either "
+              f"conversion, largest time difference {worst} ticks, {across} record(s) extended across the first lock")
+    return problems, report, counts
 
 
-def plant(pcap, path):
-    """A copy of the capture with bit 102 (session bit 0) of its first order record flipped."""
+def plant(pcap, path, record_type, change):
+    """A copy of the capture with the first record of a type changed in place."""
     shutil.copyfile(pcap, path)
     with open(path, "r+b") as handle:
         data = bytearray(handle.read())
@@ -136,14 +151,49 @@ def plant(pcap, path):
                 count = data[payload + 3]
                 for index in range(count):
                     record = payload + 16 + 16 * index
-                    if data[record] >> 4 == 1:
-                        data[record + 15 - 102 // 8] ^= 1 << (102 % 8)
+                    if data[record] >> 4 == record_type:
+                        data[record:record + 16] = change(bytes(data[record:record + 16]))
                         handle.seek(0)
                         handle.write(data)
                         sequence = struct.unpack_from(">I", data, payload + 4)[0]
                         return sequence, index
             position = frame + length
-    raise SystemExit(f"compare: no order record in {pcap} to plant a change in")
+    raise SystemExit(f"compare: no record of type {record_type} in {pcap} to plant a change in")
+
+
+def session_bit(record):
+    """Bit 102 of an order record, bit 0 of its session, flipped."""
+    value = int.from_bytes(record, "big") ^ (1 << 102)
+    return value.to_bytes(16, "big")
+
+
+def event_later(record):
+    """The time of an event record, bits 111 to 64, three ticks later."""
+    value = int.from_bytes(record, "big")
+    time = ((value >> 64) + PLANTED_TICKS) & MASK48
+    value = (value & ~(MASK48 << 64)) | (time << 64)
+    return value.to_bytes(16, "big")
+
+
+def planted(case, folder, record_type, change, field):
+    """The comparison of a changed copy of the capture must give exactly one difference, in that field."""
+    with tempfile.TemporaryDirectory() as scratch:
+        copy = os.path.join(scratch, f"{case}-planted.pcap")
+        sequence, index = plant(os.path.join(folder, f"{case}.pcap"), copy, record_type, change)
+        expected = os.path.join(folder, f"{case}.expected.jsonl")
+        problems, _, _ = compare(copy, expected)
+    with open(expected) as handle:
+        sources = [line["source"] for line in map(json.loads, handle)
+                   if (line["batch"], line["index"]) == (sequence, index)]
+    named = [problem for problem in problems if f"(batch {sequence}, index {index}," in problem and
+             f": {field} " in problem]
+    if named and len(problems) == 1:
+        print(f"compare: PASS planted change in {case} (batch {sequence}, record {index}, expected from "
+              f"{sources[0] if sources else 'nothing'}) fails: {named[0]}")
+        return 0
+    print(f"compare: FAIL planted change in {case} (batch {sequence}, record {index}) gave "
+          f"{len(problems)} difference(s): {problems[:3]}")
+    return 1
 
 
 def main():
@@ -154,9 +204,12 @@ def main():
                         help="a case that must give records extended across the first lock")
     parser.add_argument("--plant", metavar="CASE", help="flip a field in one record of this case's capture, "
                                                         "which must then fail")
+    parser.add_argument("--plant-event", metavar="CASE", help="move the first event record of this case's capture "
+                                                              f"{PLANTED_TICKS} ticks later, which must then fail")
     args = parser.parse_args()
 
     failed = 0
+    totals = {}
     for case in args.cases:
         pcap = os.path.join(args.folder, f"{case}.pcap")
         expected = os.path.join(args.folder, f"{case}.expected.jsonl")
@@ -164,7 +217,9 @@ def main():
             print(f"compare: FAIL {case}: {pcap} or {expected} is missing")
             failed += 1
             continue
-        problems, report = compare(pcap, expected, 1 if case in args.across else 0)
+        problems, report, counts = compare(pcap, expected, 1 if case in args.across else 0)
+        for key, count in counts.items():
+            totals[key] = totals.get(key, 0) + count
         if problems:
             failed += 1
             print(f"compare: FAIL {case}: {report}")
@@ -175,23 +230,17 @@ def main():
         else:
             print(f"compare: PASS {case}: {report}")
 
+    print("compare: records compared by type and source: " +
+          ", ".join(f"{kind} {source} {totals[(kind, source)]}" for kind in TYPES for source in SOURCES
+                    if totals.get((kind, source))))
+
     # the same comparison must fail on a changed record
     if args.plant:
-        with tempfile.TemporaryDirectory() as folder:
-            copy = os.path.join(folder, f"{args.plant}-planted.pcap")
-            sequence, index = plant(os.path.join(args.folder, f"{args.plant}.pcap"), copy)
-            problems, _ = compare(copy, os.path.join(args.folder, f"{args.plant}.expected.jsonl"))
-        named = [problem for problem in problems if f"(batch {sequence}, index {index}," in problem and
-                 "session" in problem]
-        if named and len(problems) == 1:
-            print(f"compare: PASS planted change in {args.plant} (session bit 0 of batch {sequence}, record {index}) "
-                  f"fails: {named[0]}")
-        else:
-            failed += 1
-            print(f"compare: FAIL planted change in {args.plant} (batch {sequence}, record {index}) gave "
-                  f"{len(problems)} difference(s): {problems[:3]}")
+        failed += planted(args.plant, args.folder, 1, session_bit, "session")
+    if args.plant_event:
+        failed += planted(args.plant_event, args.folder, 3, event_later, "time")
 
-    checks = len(args.cases) + (1 if args.plant else 0)
+    checks = len(args.cases) + (1 if args.plant else 0) + (1 if args.plant_event else 0)
     print(f"compare: {checks - failed} passed, {failed} failed")
     return 1 if failed else 0
 

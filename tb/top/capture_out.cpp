@@ -116,6 +116,36 @@ void ExpectedLog::summary(size_t index, const oga::Record& record, int64_t from,
   if (!status_checked) entry.unchecked.push_back("time_status");
 }
 
+// An event record's time from its raise, with the second conversion where the record may carry either
+void ExpectedLog::event(size_t index, const oga::Record& record, const std::vector<int64_t>& times,
+                        bool argument_probed) {
+  Entry& entry = at(index);
+  entry.set = true;
+  entry.source = "raise";
+  entry.record = record;
+  entry.time = times.empty() ? -1 : times[0];
+  entry.time_or = times.size() > 1 ? times[1] : -1;
+  entry.from_probe.clear();
+  if (argument_probed) entry.from_probe.push_back("argument");
+}
+
+// the argument as the model gives it, once the comparator has replayed the record
+void ExpectedLog::event_argument(size_t index, uint64_t argument) {
+  Entry& entry = at(index);
+  if (!entry.set || entry.record.type() != oga::R_EVENT) return;
+  entry.record.set(63, 0, argument);
+  entry.from_probe.clear();
+}
+
+void ExpectedLog::loss(size_t index, const oga::Record& record, int64_t from, int64_t to) {
+  Entry& entry = at(index);
+  entry.set = true;
+  entry.source = "comparator";
+  entry.record = record;
+  entry.time_from = from;
+  entry.time_to = to;
+}
+
 bool ExpectedLog::write(const ExportDecoder& decoder, std::string* error) {
   FILE* file = fopen(path_.c_str(), "w");
   if (!file) {
@@ -128,7 +158,8 @@ bool ExpectedLog::write(const ExportDecoder& decoder, std::string* error) {
     Entry entry = k < entries_.size() ? entries_[k] : Entry();
     int type = got.record.type();
 
-    // event and loss records are checked against windows and sums, so the testbench's own reading stands in
+    // Fall back to the testbench's own reading for a loss record that shares its counts with another, and for
+    // an event record without a raise to take its time from.
     if (!entry.set) {
       entry.record = got.record;
       entry.source = type == oga::R_EVENT || type == oga::R_LOSS ? "testbench" : "none";
@@ -167,13 +198,22 @@ bool ExpectedLog::write(const ExportDecoder& decoder, std::string* error) {
     }
     if (entry.time >= 0)
       fprintf(file, ", \"time\": %lld", (long long)entry.time);
-    else
+    if (entry.time >= 0 && entry.time_or >= 0)
+      fprintf(file, ", \"time_or\": %lld", (long long)entry.time_or);
+    else if (entry.time < 0)
       fprintf(file, ", \"time\": null, \"time_from\": %lld, \"time_to\": %lld", (long long)entry.time_from,
               (long long)entry.time_to);
     fprintf(file, ", \"unchecked\": [");
     for (size_t i = 0; i < entry.unchecked.size(); ++i)
       fprintf(file, "%s\"%s\"", i ? ", " : "", entry.unchecked[i].c_str());
-    fprintf(file, "]}\n");
+    fprintf(file, "]");
+    if (!entry.from_probe.empty()) {
+      fprintf(file, ", \"from_probe\": [");
+      for (size_t i = 0; i < entry.from_probe.size(); ++i)
+        fprintf(file, "%s\"%s\"", i ? ", " : "", entry.from_probe[i].c_str());
+      fprintf(file, "]");
+    }
+    fprintf(file, "}\n");
   }
   bool ok = !ferror(file);
   fclose(file);

@@ -29,6 +29,17 @@ constexpr int EVENT_COPY_EDGES = 3;
 constexpr Time LOCK_SETTLE = 1 * US;
 constexpr int REPORT_LIMIT = 40;
 
+// a loss record with the counts that the comparator expects and no time
+oga::Record loss_expected(int cause, long orders, long exceptions, long events) {
+  oga::Record record;
+  record.set(127, 124, oga::R_LOSS);
+  record.set(123, 120, uint64_t(cause));
+  record.set(119, 88, uint64_t(orders));
+  record.set(87, 72, uint64_t(exceptions));
+  record.set(71, 56, uint64_t(events));
+  return record;
+}
+
 struct Identity {
   int type = 0;
   uint32_t gateway = 0, session = 0, sequence = 0, a = 0, b = 0, c = 0;
@@ -301,6 +312,7 @@ struct Comparator::Impl {
   void build_events();
   void match_events();
   void check_event_times();
+  void log_event(size_t k, const std::vector<int64_t>& times, uint64_t raised_argument, bool probed);
   void check_event_writes();
   bool event_lost_at(Time time) const;
   void build_expected();
@@ -644,7 +656,9 @@ void Comparator::Impl::build_events() {
         for (int side = 0; side < 2; ++side) {
           bool was = (control >> (8 + side)) & 1, now = (op.data >> (8 + side)) & 1;
           if (was && !now) {
-            add(oga::E_BAND_LOADED, side, t.started, t.answered + 300 * US, true, "band load mode left");
+            ExpectedEvent& loaded = add(oga::E_BAND_LOADED, side, t.started, t.answered + 300 * US, true,
+                                        "band load mode left");
+            loaded.exact_argument = true;
             ExpectedEvent& done = add(oga::E_CLEAR_DONE, side, t.started, t.answered + 300 * US + clear_longer, true,
                                       "clear after band load mode");
             done.exact_argument = true;
@@ -920,6 +934,7 @@ void Comparator::Impl::check_event_times() {
     // the raw count of the raise
     int64_t raw = -1;
     Time raised = -1;
+    uint64_t raised_argument = argument;
     bool time_event = code == oga::E_TIME_LOCKED || code == oga::E_HOLDOVER_ENTER || code == oga::E_HOLDOVER_EXIT;
     if (time_event) {
       if (record_event[k] >= 0) raw = events[size_t(record_event[k])].raw;
@@ -952,6 +967,7 @@ void Comparator::Impl::check_event_times() {
       }
       next[source] = j + 1;
       raised = seen.raises[list[j]].time;
+      raised_argument = seen.raises[list[j]].argument;
       record_raise[k] = raised;
       raw = (seen.raises[list[j]].raw - lag) & MASK48;
     }
@@ -969,6 +985,8 @@ void Comparator::Impl::check_event_times() {
     std::vector<int64_t> wants;
     if (!after_lock) wants.push_back(time_check.event_time(raw, false));
     if (!before_lock) wants.push_back(time_check.event_time(raw, true));
+    if (result.expected_log && record_event[k] >= 0) log_event(k, wants, raised_argument, raised >= 0);
+
     int64_t got = int64_t(record.field(111, 64));
     int64_t best = 0;
     bool first = true;
@@ -1009,6 +1027,31 @@ void Comparator::Impl::check_event_times() {
                         "after the step or within 1 us of it");
   if (unknown > 0)
     info("%ld time base event records without a probed raise were checked against their windows only", unknown);
+}
+
+// An event record as the capture comparison expects it: code and unit of the expected event, the time of
+// its raise, and the argument the expectation gives. An argument that the expectation leaves open, a
+// TAP_DOWN cause within its mask, is taken from the probed raise. CLEAR_DONE and BAND_MOVED take theirs
+// from the model's replay later.
+void Comparator::Impl::log_event(size_t k, const std::vector<int64_t>& times, uint64_t raised_argument, bool probed) {
+  const ExpectedEvent& event = events[size_t(record_event[k])];
+  int unit = event.unit >= 0 ? event.unit : int(records[k].record.field(115, 112));
+  uint64_t argument = raised_argument;
+  bool known = true;
+  switch (event.code) {
+    case oga::E_TAP_UP: argument = 0; break;
+    case oga::E_TIME_LOCKED: argument = event.argument & uint64_t(MASK48); break;
+    case oga::E_TAP_DOWN:
+      if (event.argument_allowed == event.argument_required) argument = event.argument_required;
+      else known = false;
+      break;
+    case oga::E_CLEAR_DONE: case oga::E_BAND_MOVED: known = false; break;
+    default:
+      if (event.exact_argument) argument = event.argument;
+      else known = false;
+  }
+  if (!known && !probed) return;
+  result.expected_log->event(k, oga::event_record(event.code, unit, uint64_t(times[0]), argument), times, !known);
 }
 
 // After a core reset the record stage writes no event record until the core has taken the time base's
@@ -1392,6 +1435,8 @@ void Comparator::Impl::apply_event(int index) {
         if (outcome.has_record) held.push_back({int(&entry - &expected[0]), outcome, 0});
       }
       uint64_t dropped = model.band_move(side, symbol, base);
+      if (result.expected_log)
+        result.expected_log->event_argument(size_t(index), (uint64_t(symbol) << 48) | (dropped & uint64_t(MASK48)));
       uint64_t argument = record.field(63, 0);
       if ((argument >> 48) != uint64_t(symbol) || (argument & 0xFFFFFFFFFFFFull) != dropped)
         error("BAND_MOVED side %d reports symbol %llu dropped %llu, expected symbol %d dropped %llu", side,
@@ -1451,6 +1496,12 @@ void Comparator::Impl::end_clear(size_t index) {
   if (incomplete != expected_incomplete && !near_down)
     error("CLEAR_DONE record %zu of side %d reports the side %s, expected %s", index, side,
           incomplete ? "incomplete" : "complete", expected_incomplete ? "incomplete" : "complete");
+  int e = record_event[index];
+  if (result.expected_log && e >= 0 && events[size_t(e)].exact_argument && !near_down) {
+    uint64_t want_confirm = events[size_t(e)].argument & 1;
+    bool want_incomplete = !want_confirm || model.clear_spoiled(side);
+    result.expected_log->event_argument(index, want_confirm | (want_incomplete ? 2 : 0));
+  }
   model.clear_end(side, confirm);
   if (near_down) model.force_incomplete(side, incomplete);
 }
@@ -1913,7 +1964,7 @@ void Comparator::Impl::check_losses() {
       }
     lost[oga::R_EVENT] = outage.lost_events;
     long reported[4] = {};
-    int first_after = -1, loss_records = 0;
+    int first_after = -1, loss_records = 0, last_loss = -1;
     Time limit = outage.up + 200 * US;
     for (const ExportOutage& other : outages)
       if (other.down > outage.up) limit = std::min(limit, other.down);
@@ -1923,6 +1974,7 @@ void Comparator::Impl::check_losses() {
       const oga::Record& record = records[k].record;
       if (record.type() != oga::R_LOSS || records[k].arrival > limit || !(record.field(123, 120) & 1)) continue;
       ++loss_records;
+      last_loss = int(k);
       reported[0] += long(record.field(119, 88));
       reported[1] += long(record.field(87, 72));
       reported[2] += long(record.field(71, 56));
@@ -1936,6 +1988,10 @@ void Comparator::Impl::check_losses() {
          "%.3f us), %d loss records report %ld, %ld and %ld",
          us(outage.down), us(outage.up), lost[oga::R_ORDER], lost[oga::R_EXCEPTION], lost[oga::R_EVENT],
          us(earliest == NEVER ? 0 : earliest), us(latest), loss_records, reported[0], reported[1], reported[2]);
+    if (result.expected_log && loss_records == 1)
+      result.expected_log->loss(size_t(last_loss), loss_expected(1, lost[oga::R_ORDER], lost[oga::R_EXCEPTION],
+                                                                 lost[oga::R_EVENT]),
+                                int64_t(time_at(outage.up)), int64_t(time_at(outage.up + 2 * US)));
     for (const Batch& batch : result.decoder->batches)
       if (batch.start > outage.down + 1 * US && batch.start < outage.up)
         error("batch %u started at %.3f us while the export link was down", batch.sequence, us(batch.start));
@@ -2008,6 +2064,8 @@ void Comparator::Impl::check_core_losses() {
     std::string why = core_loss_mismatch(record, cut.orders, cut.acknowledgements);
     if (!why.empty()) error("loss record %zu after the core reset at %.3f us: %s", loss, us(cut.from), why.c_str());
     uint64_t low = time_at(cut.from), high = time_at(records[loss].arrival);
+    if (result.expected_log)
+      result.expected_log->loss(loss, loss_expected(4, cut.orders, cut.acknowledgements, 0), int64_t(low), int64_t(high));
     if (record.field(47, 0) < low || record.field(47, 0) > high)
       error("loss record %zu ends the loss at R = %llu, outside the core reset at %llu and its arrival at %llu", loss,
             (unsigned long long)record.field(47, 0), (unsigned long long)low, (unsigned long long)high);

@@ -659,6 +659,7 @@ void Comparator::Impl::build_events() {
             ExpectedEvent& loaded = add(oga::E_BAND_LOADED, side, t.started, t.answered + 300 * US, true,
                                         "band load mode left");
             loaded.exact_argument = true;
+            loaded.argument = fault("band-loaded") ? 1 : 0;
             ExpectedEvent& done = add(oga::E_CLEAR_DONE, side, t.started, t.answered + 300 * US + clear_longer, true,
                                       "clear after band load mode");
             done.exact_argument = true;

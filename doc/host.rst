@@ -457,9 +457,9 @@ The replay fell 1% short of the full rate in the first run and met it in the sec
 Tested against the RTL
 ----------------------
 
-``make host-tb``, a stage of ``make test``, runs the tools against the RTL in the top-level testbench (see Host tools against the RTL in :doc:`verification`). From an empty build folder it took 315 s at commit efb8ed3 with three jobs on this project's build machine shared with other work (load average about 16): 122 s to build the harness, 99 s for the five captured cases and 91 s for the client session.
+``make host-tb``, a stage of ``make test``, runs the tools against the RTL in the top-level testbench (see Host tools against the RTL in :doc:`verification`). From an empty build folder it took 283 s at commit 7181c72 with three jobs on this project's build machine shared with other work (load average 3 to 13): 87 s to build the harness, 88 s for the eight captured cases, 3 s for the comparison and 105 s for the client session.
 
-The harness writes the export port of five cases to pcap files, and beside each the record that its comparator expects at every place in the stream. ``hoga decode`` must give every record with every field as expected, the times within ±2 ticks. At commit d726266 the five cases gave 6,152 records, of which 6,092 order and exception records were compared with the reference model's and 36 ``UNLOCKED`` records were extended across the first lock against a ``LOCKED`` header. The largest time difference was 1 tick. Event and loss records are compared with the harness's own reading of them, because the comparator has no single expected record for them.
+The harness writes the export port of eight cases to pcap files, and beside each the record that its comparator expects at every place in the stream. ``hoga decode`` must give every record with every field as expected, the times within ±2 ticks. At commit 7181c72 the eight cases gave 11,014 records. Of these, 10,892 order and exception records were compared with the reference model's, 116 event records with the time of their raise and the code, unit and argument of the expected event, and 3 summaries and 1 loss record with the comparator's counts and time window. 426 ``UNLOCKED`` records were extended across the first lock against a ``LOCKED`` header, 390 of them in ``event_time_first_lock``. The largest time difference was 1 tick. The 2 loss records after a stamp-domain reset are still compared with the harness's own reading of them, because the comparator checks only the sum of their counts.
 
 ``hoga`` also drives one case through a UDP bridge in the harness, with ``--appliance 127.0.0.1`` and the bridge's port, ``--timeout 3``, because a request takes the simulation up to about 0.6 s of wall time. The session reads ``status`` and the frame counters, resets the core, reads a PHY register over MDIO, has a block erase at the golden boundary refused, and runs a flash update of a 768-byte image that stops when the bridge drops the answer to the fifth request of the second page program. The update started again closes the open chip-select period, erases, programs, verifies and reboots. Its 92 requests took 56 s of wall time.
 

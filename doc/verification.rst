@@ -211,7 +211,7 @@ Expected events are built from the stimulus, each with a window in which its rai
    * - holdover ending at the PPS edge E
      - ``HOLDOVER_EXIT`` from E to E + 4 µs
    * - band load mode left
-     - ``BAND_LOADED`` and ``CLEAR_DONE``
+     - ``BAND_LOADED`` with argument 0, and ``CLEAR_DONE``
 
 Event times
 ~~~~~~~~~~~
@@ -802,13 +802,19 @@ With ``--capture`` the harness writes every frame that the export monitor took t
    * - summary
      - ``comparator``
      - the exceptions missing from the stream for each gateway, reserved bits 0, and the time as the window from the last folded exception to the record's arrival. The time status is left open when the case drives the PPS, as the comparator leaves it
-   * - event, loss
+   * - event
+     - ``raise``
+     - the code and unit of the expected event that the comparator matched, and the time that it computes from the event's raise (see `Event times`_), not the DUT's record. Where a record written within 1 µs after the first-lock step may carry either conversion, ``time_or`` holds the second. The argument is the expected one: 0 for ``TAP_UP`` and ``BAND_LOADED``, the step for ``TIME_LOCKED``, the cause for ``HOLDOVER_ENTER``, the model's confirm and incomplete bits for ``CLEAR_DONE`` and its symbol and dropped quantity for ``BAND_MOVED``. A ``TAP_DOWN`` that may report one of several causes, and a ``CLEAR_DONE`` next to a ``TAP_DOWN``, take the argument of the probed raise instead, which the line lists under ``from_probe``
+   * - loss
+     - ``comparator``
+     - the cause and counts that the comparator requires of the only loss record after an export link outage (cause 1) or of the loss record after a core reset (cause 4), and the time as the window that it checks: 2 µs after the link returned, or from the core reset to the record's arrival
+   * - loss
      - ``testbench``
-     - the harness's own reading of the record. The comparator checks these records against time windows and sums over several records, not against one expected record each
+     - the harness's own reading, for the loss records after a stamp-domain reset. The comparator checks only the sum of their counts over the 200 µs after the reset and not their time, so it has no expectation for any one of them
 
-``host/tests/compare_tb_capture.py`` runs ``hoga decode --format jsonl`` on the capture and compares it with the expected records. Every record of the stream must be decoded once and expected once, and every decoded field must have an expected value. ``time_low`` and ``time`` must agree within ±2 ticks, or lie within the window ±2 ticks, every other field exactly, and the decoder's ``time`` must end in its ``time_low``. The decoder must exit 0. ``--across CASE`` requires at least one record that the decoder extended across the first lock, that is an ``UNLOCKED`` record in a batch whose header is ``LOCKED``, as it reports in its summary.
+``host/tests/compare_tb_capture.py`` runs ``hoga decode --format jsonl`` on the capture and compares it with the expected records. Every record of the stream must be decoded once and expected once, and every decoded field must have an expected value. ``time_low``, ``time`` (either of ``time`` and ``time_or`` where both are given) and the step of ``TIME_LOCKED`` must agree within ±2 ticks, or lie within the window ±2 ticks, every other field exactly, and the decoder's ``time`` must end in its ``time_low``. The decoder must exit 0. ``--across CASE`` requires at least one record that the decoder extended across the first lock, that is an ``UNLOCKED`` record in a batch whose header is ``LOCKED``, as it reports in its summary.
 
-``--plant CASE`` copies the case's capture, flips bit 102 of its first order record (bit 0 of the session) and compares again. It passes only when the comparison then fails with exactly one difference, the session of that record.
+``--plant CASE`` copies the case's capture, flips bit 102 of its first order record (bit 0 of the session) and compares again. It passes only when the comparison then fails with exactly one difference, the session of that record. ``--plant-event CASE`` does the same with the time of the case's first event record moved 3 ticks later, and requires exactly one difference, that record's time. ``make host-tb`` plants the session in ``line_rate`` and the event time in ``event_time_run``.
 
 Driving a case from hoga
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -845,31 +851,62 @@ The simulation runs while a request is on its way, and for 100 µs after the las
    * - end of the session
      - the bridge log holds the dropped answer, and the case passes every check of the comparator (records, the device reset, the reboot pulse, the flash, MDIO and PHY reset checks)
 
-.. list-table:: ``make host-tb`` at commit d726266, with the harness already built
+.. list-table:: ``make host-tb JOBS=3`` at commit 7181c72, from an empty ``build/tb_host``, load average 3 to 13 on 15 cores
    :header-rows: 1
 
    * - Step
      - Result
      - Time
-   * - ``line_rate``, ``loss_causes``, ``time_first_lock``, ``folding``, ``time_holdover_pps`` with ``--capture``, three at a time
-     - 5 of 5 pass
-     - 70 s
+   * - build of the harness
+     - built
+     - 87 s
+   * - ``line_rate``, ``loss_causes``, ``time_first_lock``, ``folding``, ``time_holdover_pps``, ``event_time_run``, ``event_time_core_reset``, ``event_time_first_lock`` with ``--capture``, three at a time
+     - 8 of 8 pass
+     - 88 s
    * - ``compare_tb_capture.py``
-     - 6,152 records, 6,092 against the model, 1 summary, 59 event and loss records; largest time difference 1 tick; 36 records extended across the first lock (18 in ``time_first_lock``, whose batch 10 holds 18 ``UNLOCKED`` and 14 ``LOCKED`` records, and 18 in ``time_holdover_pps``); the planted change fails
-     - 2 s
+     - 8 of 8 cases and both planted changes pass
+     - 3 s
    * - ``tb_client.py``
      - 13 commands, the case passes
-     - 80 s
+     - 105 s
 
-From an empty ``build/tb_host`` the stage took 315 s at commit efb8ed3 (``make host-tb JOBS=3``, load average about 16 on 15 cores): 122 s to build, 99 s for the five cases, 91 s for ``tb_client.py``. In ``make test`` it runs in a lane of its own beside the coverage stage.
+The stage took 283 s in all. In ``make test`` it runs in a lane of its own beside the coverage stage. Of the 88 s of captured cases, the three event time cases ran 24 s (``event_time_run``), 31 s (``event_time_core_reset``) and 19 s (``event_time_first_lock``), three at a time with the others.
 
-The planted change fails with::
+.. list-table:: Records compared in that run, by type and source of the expectation
+   :header-rows: 1
 
-   compare: PASS planted change in line_rate (session bit 0 of batch 1, record 2) fails: record 10 (batch 1, index 2, order): session 227, expected 226
+   * - Type
+     - Source
+     - Records
+   * - order
+     - ``model``
+     - 8,661
+   * - exception
+     - ``model``
+     - 2,231
+   * - event
+     - ``raise``
+     - 116, of which 8 take their argument from the probed raise (7 ``TAP_DOWN``, and 1 ``CLEAR_DONE`` next to a ``TAP_DOWN``)
+   * - loss
+     - ``comparator``
+     - 1 (``loss_causes``, after the export link outage)
+   * - loss
+     - ``testbench``
+     - 2 (``loss_causes``, after the stamp-domain reset)
+   * - summary
+     - ``comparator``
+     - 3
+
+Every one of the 11,014 records was decoded with every field as expected, the largest time difference being 1 tick. The decoder extended 426 records across the first lock: 18 in ``time_first_lock``, 18 in ``time_holdover_pps`` and 390 in ``event_time_first_lock``. In ``event_time_first_lock``, batch 17 holds 38 ``UNLOCKED`` and 50 ``LOCKED`` records, and the five event records raised before the step and written after it carry the step, as their expectation does. No event record of these cases was written within 1 µs after the step, so none was expected with either conversion.
+
+The planted changes fail with::
+
+   compare: PASS planted change in line_rate (batch 1, record 2, expected from model) fails: record 10 (batch 1, index 2, order): session 227, expected 226
+   compare: PASS planted change in event_time_run (batch 0, record 0, expected from raise) fails: record 0 (batch 0, index 0, event): time 2577, expected 2574 (difference 3 ticks)
+
+A planted change in the capture fails whatever the expectation's source, so it does not show that the expected event times are independent of the DUT. ``TB_FAULT=event-time``, which moves every raise 3 ticks later in the comparator, shows that. At commit 859a06f, ``TB_FAULT=event-time build/tb_host/obj/tb_harness --case tests/cases/top/event_time_run.case --sessions 560`` with ``--pcap`` and ``--expected`` failed with 23 errors, and ``compare_tb_capture.py`` on its capture failed on all 23 event records, the first ``record 0 (batch 0, index 0, event): time 2574, expected 2577 (difference -3 ticks)``. No captured case has a loss record after a core reset. ``reset_core_loss``, captured by hand at 859a06f in the same way, passed the comparison with its 5 such loss records expected from the comparator.
 
 Without the dropped answer (``tb_client.py --drop 0 0``) the first update ends with exit 0 and the session fails.
-
-The event time cases (``event_time_run``, ``event_time_core_reset``, ``event_time_first_lock``) are not among the captured cases. They fail on the current RTL, which does not yet give an event record the time of its raise, and the capture comparison is only meaningful on a case that passes.
 
 Showing a check fail
 --------------------
@@ -893,6 +930,8 @@ Each check of the time base, the watermark, the merge and the rates can be spoil
      - the time base's status must show the first lock 3 ticks later
    * - ``event-time``
      - every event is raised 3 ticks later
+   * - ``band-loaded``
+     - ``BAND_LOADED`` carries argument 1
    * - ``event-step``
      - an event raised before first lock is converted without the step
    * - ``holdover-cause``
@@ -918,7 +957,7 @@ Each check of the time base, the watermark, the merge and the rates can be spoil
    * - ``histogram-late``
      - a cut-off first acknowledgement is counted in its histogram from 19 edges after its pop
 
-The event time spoilers were each run once on the case they are meant for (``TB_FAULT=NAME build/tb/obj/tb_harness --case tests/cases/top/CASE.case --sessions 560``), the first three at a4a38dd and ``book-slot`` at e4c6113, and each case failed:
+The event time spoilers were each run once on the case they are meant for (``TB_FAULT=NAME build/tb/obj/tb_harness --case tests/cases/top/CASE.case --sessions 560``), the first three at a4a38dd, ``book-slot`` at e4c6113 and ``band-loaded`` at 7181c72 (with the harness of ``build/tb_host``, the same build), and each case failed:
 
 .. list-table::
    :header-rows: 1
@@ -947,6 +986,10 @@ The event time spoilers were each run once on the case they are meant for (``TB_
      - ``band_load_leave_phase``
      - 15
      - ``record 138 differs for tap 3 type 0x01 session 79 seq 1 symbol 12 side 1 price 114 qty 545 stamp 37465 (sfd 301.507 us)``, expected ``NOT_VALID``, got ``INCOMPLETE``
+   * - ``band-loaded``
+     - ``band_load_leave_phase``
+     - 8
+     - ``event event BAND_LOADED unit 1 time 38936 arg 0x0 (band load mode left) has argument 0x0``
 
 ``event-time`` and ``lock-change`` move the expectation 3 ticks later against a tolerance of 2, so a figure of the design 1 or 2 ticks late would still pass under them. Every event time and the lock of these runs was exact.
 

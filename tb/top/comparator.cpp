@@ -1033,7 +1033,7 @@ void Comparator::Impl::check_event_times() {
 // An event record as the capture comparison expects it: code and unit of the expected event, the time of
 // its raise, and the argument the expectation gives. An argument that the expectation leaves open, a
 // TAP_DOWN cause within its mask, is taken from the probed raise. CLEAR_DONE and BAND_MOVED take theirs
-// from the model's replay later.
+// from the model's replay later, except a CLEAR_DONE next to a TAP_DOWN.
 void Comparator::Impl::log_event(size_t k, const std::vector<int64_t>& times, uint64_t raised_argument, bool probed) {
   const ExpectedEvent& event = events[size_t(record_event[k])];
   int unit = event.unit >= 0 ? event.unit : int(records[k].record.field(115, 112));

@@ -412,7 +412,7 @@ The instances of ``heifer_oga_top`` are counted in these rows. The cells of the 
    * - Session
      - ``session``
    * - Book engine
-     - ``bid_engine``, ``ask_engine``, ``bid_sram``, ``ask_sram``
+     - ``books[0:1].engine`` (bid at 0, ask at 1), ``bid_sram``, ``ask_sram``
    * - Histograms
      - ``histogram_unit``
    * - Export, batcher, register bus

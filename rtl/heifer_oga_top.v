@@ -339,18 +339,18 @@ module heifer_oga_top #(
         end
 
     // band lookup of the released message, answered by its side's engine
-    wire       bid_symbol_ok, ask_symbol_ok;
-    wire       bid_in_band, ask_in_band;
-    wire [7:0] bid_tick, ask_tick;
-    reg        lookup_side = 1'b0;
+    wire [1:0]  book_symbol_ok;
+    wire [1:0]  book_in_band;
+    wire [15:0] book_tick;
+    reg         lookup_side = 1'b0;
 
     always @(posedge core_clk)
         if (slot_phase == 3'd5)
             lookup_side <= mrg_msg[`MSG_SIDE];
 
-    wire       band_symbol_ok = lookup_side ? ask_symbol_ok : bid_symbol_ok;
-    wire       band_in_band = lookup_side ? ask_in_band : bid_in_band;
-    wire [7:0] band_tick = lookup_side ? ask_tick : bid_tick;
+    wire       band_symbol_ok = lookup_side ? book_symbol_ok[1] : book_symbol_ok[0];
+    wire       band_in_band = lookup_side ? book_in_band[1] : book_in_band[0];
+    wire [7:0] band_tick = lookup_side ? book_tick[15:8] : book_tick[7:0];
 
     // session unit
     wire [1:0]        book_valid;
@@ -384,12 +384,9 @@ module heifer_oga_top #(
     wire              histogram_creg_valid, histogram_creg_write;
     wire [23:0]       histogram_creg_addr;
     wire [31:0]       histogram_creg_wdata;
-    wire              bid_creg_valid, bid_creg_write;
-    wire [23:0]       bid_creg_addr;
-    wire [31:0]       bid_creg_wdata;
-    wire              ask_creg_valid, ask_creg_write;
-    wire [23:0]       ask_creg_addr;
-    wire [31:0]       ask_creg_wdata;
+    wire [1:0]        book_creg_valid, book_creg_write;
+    wire [47:0]       book_creg_addr;
+    wire [63:0]       book_creg_wdata;
     wire              record_creg_valid, record_creg_write;
     wire [23:0]       record_creg_addr;
     wire [31:0]       record_creg_wdata;
@@ -473,20 +470,20 @@ module heifer_oga_top #(
         .creg_error(histogram_creg_error)
     );
 
-    // book engines, one per side
-    wire [31:0] bid_quantity, ask_quantity;
-    wire [2:0]  bid_pos_status, ask_pos_status;
-    wire        bid_hold_request, ask_hold_request;
-    wire [18:0] bid_addr, ask_addr;
-    wire        bid_ce_n, ask_ce_n, bid_we_n, ask_we_n, bid_drive, ask_drive;
-    wire [17:0] bid_wdata, ask_wdata, bid_rdata, ask_rdata;
-    wire        bid_evt_valid, ask_evt_valid;
-    wire [7:0]  bid_evt_code, ask_evt_code;
-    wire [3:0]  bid_evt_unit, ask_evt_unit;
-    wire [63:0] bid_evt_arg, ask_evt_arg;
-    wire        bid_creg_hit, bid_creg_done, ask_creg_hit, ask_creg_done;
-    wire [31:0] bid_creg_rdata, ask_creg_rdata;
-    wire [1:0]  bid_creg_error, ask_creg_error;
+    // book engines, bid at index 0 and ask at 1
+    wire [63:0]  book_quantity;
+    wire [5:0]   book_pos_status;
+    wire [1:0]   book_hold_request;
+    wire [37:0]  book_sram_addr;
+    wire [1:0]   book_sram_ce_n, book_sram_we_n, book_sram_drive;
+    wire [35:0]  book_sram_wdata, book_sram_rdata;
+    wire [1:0]   book_evt_valid;
+    wire [15:0]  book_evt_code;
+    wire [7:0]   book_evt_unit;
+    wire [127:0] book_evt_arg;
+    wire [1:0]   book_creg_hit, book_creg_done;
+    wire [63:0]  book_creg_rdata;
+    wire [3:0]   book_creg_error;
 
     // Present one engine's move at a time. Between two moves the request drops,
     // so the merge grants the next one only at a slot with nothing ready, after
@@ -497,115 +494,76 @@ module heifer_oga_top #(
         if (core_rst)
             hold_owner_ask <= 1'b0;
         else if (!hold_request && !hold_granted)
-            hold_owner_ask <= hold_owner_ask ? !bid_hold_request && ask_hold_request
-                                             : ask_hold_request && !bid_hold_request;
+            hold_owner_ask <= hold_owner_ask ? !book_hold_request[0] && book_hold_request[1]
+                                             : book_hold_request[1] && !book_hold_request[0];
 
-    assign hold_request = hold_owner_ask ? ask_hold_request : bid_hold_request;
-    wire bid_hold_granted = hold_granted && !hold_owner_ask;
-    wire ask_hold_granted = hold_granted && hold_owner_ask;
+    assign hold_request = hold_owner_ask ? book_hold_request[1] : book_hold_request[0];
+    wire [1:0] book_hold_granted = {hold_granted && hold_owner_ask, hold_granted && !hold_owner_ask};
 
-    book_engine #(.SIDE(0), .CLEAR_SYMBOLS(CLEAR_SYMBOLS)) bid_engine (
-        .core_clk(core_clk),
-        .core_rst(core_rst),
-        .device_rst(device_rst_core),
-        .slot_phase(bid_slot_phase),
-        .slot_start(bid_slot_phase == 3'd0),
-        .req_quantity(ses_book_quantity),
-        .next_req_op(ses_next_book_side ? `B_NONE : ses_next_book_op),
-        .next_req_symbol(ses_next_book_symbol),
-        .next_req_tick(ses_next_book_tick),
-        .res_quantity(bid_quantity),
-        .res_pos_status(bid_pos_status),
-        .lookup_symbol(mrg_msg[`MSG_SYMBOL]),
-        .lookup_price(mrg_msg[`MSG_PRICE]),
-        .band_symbol_ok(bid_symbol_ok),
-        .band_in_band(bid_in_band),
-        .band_tick(bid_tick),
-        .hold_request(bid_hold_request),
-        .hold_granted(bid_hold_granted),
-        .book_valid(book_valid[0]),
-        .book_incomplete(book_incomplete[0]),
-        .move_busy(move_busy[0]),
-        .clear_busy(clear_busy[0]),
-        .sweep_request(sweep_request[0]),
-        .sweep_done(sweep_done[0]),
-        .tap_down_pulse(tap_down_pulse),
-        .band_load_mode(core_control[8]),
-        .sram_addr(bid_addr),
-        .sram_ce_n(bid_ce_n),
-        .sram_we_n(bid_we_n),
-        .sram_wdata(bid_wdata),
-        .sram_drive(bid_drive),
-        .sram_rdata(bid_rdata),
-        .evt_valid(bid_evt_valid),
-        .evt_code(bid_evt_code),
-        .evt_unit(bid_evt_unit),
-        .evt_arg(bid_evt_arg),
-        .creg_valid(bid_creg_valid),
-        .creg_write(bid_creg_write),
-        .creg_addr(bid_creg_addr),
-        .creg_wdata(bid_creg_wdata),
-        .creg_hit(bid_creg_hit),
-        .creg_done(bid_creg_done),
-        .creg_rdata(bid_creg_rdata),
-        .creg_error(bid_creg_error)
-    );
+    genvar side;
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : books
+            wire [2:0] engine_slot_phase = side == 0 ? bid_slot_phase : ask_slot_phase;
 
-    book_engine #(.SIDE(1), .CLEAR_SYMBOLS(CLEAR_SYMBOLS)) ask_engine (
-        .core_clk(core_clk),
-        .core_rst(core_rst),
-        .device_rst(device_rst_core),
-        .slot_phase(ask_slot_phase),
-        .slot_start(ask_slot_phase == 3'd0),
-        .req_quantity(ses_book_quantity),
-        .next_req_op(ses_next_book_side ? ses_next_book_op : `B_NONE),
-        .next_req_symbol(ses_next_book_symbol),
-        .next_req_tick(ses_next_book_tick),
-        .res_quantity(ask_quantity),
-        .res_pos_status(ask_pos_status),
-        .lookup_symbol(mrg_msg[`MSG_SYMBOL]),
-        .lookup_price(mrg_msg[`MSG_PRICE]),
-        .band_symbol_ok(ask_symbol_ok),
-        .band_in_band(ask_in_band),
-        .band_tick(ask_tick),
-        .hold_request(ask_hold_request),
-        .hold_granted(ask_hold_granted),
-        .book_valid(book_valid[1]),
-        .book_incomplete(book_incomplete[1]),
-        .move_busy(move_busy[1]),
-        .clear_busy(clear_busy[1]),
-        .sweep_request(sweep_request[1]),
-        .sweep_done(sweep_done[1]),
-        .tap_down_pulse(tap_down_pulse),
-        .band_load_mode(core_control[9]),
-        .sram_addr(ask_addr),
-        .sram_ce_n(ask_ce_n),
-        .sram_we_n(ask_we_n),
-        .sram_wdata(ask_wdata),
-        .sram_drive(ask_drive),
-        .sram_rdata(ask_rdata),
-        .evt_valid(ask_evt_valid),
-        .evt_code(ask_evt_code),
-        .evt_unit(ask_evt_unit),
-        .evt_arg(ask_evt_arg),
-        .creg_valid(ask_creg_valid),
-        .creg_write(ask_creg_write),
-        .creg_addr(ask_creg_addr),
-        .creg_wdata(ask_creg_wdata),
-        .creg_hit(ask_creg_hit),
-        .creg_done(ask_creg_done),
-        .creg_rdata(ask_creg_rdata),
-        .creg_error(ask_creg_error)
-    );
+            book_engine #(.SIDE(side), .CLEAR_SYMBOLS(CLEAR_SYMBOLS)) engine (
+                .core_clk(core_clk),
+                .core_rst(core_rst),
+                .device_rst(device_rst_core),
+                .slot_phase(engine_slot_phase),
+                .slot_start(engine_slot_phase == 3'd0),
+                .req_quantity(ses_book_quantity),
+                .next_req_op(ses_next_book_side != side ? `B_NONE : ses_next_book_op),
+                .next_req_symbol(ses_next_book_symbol),
+                .next_req_tick(ses_next_book_tick),
+                .res_quantity(book_quantity[32*side +: 32]),
+                .res_pos_status(book_pos_status[3*side +: 3]),
+                .lookup_symbol(mrg_msg[`MSG_SYMBOL]),
+                .lookup_price(mrg_msg[`MSG_PRICE]),
+                .band_symbol_ok(book_symbol_ok[side]),
+                .band_in_band(book_in_band[side]),
+                .band_tick(book_tick[8*side +: 8]),
+                .hold_request(book_hold_request[side]),
+                .hold_granted(book_hold_granted[side]),
+                .book_valid(book_valid[side]),
+                .book_incomplete(book_incomplete[side]),
+                .move_busy(move_busy[side]),
+                .clear_busy(clear_busy[side]),
+                .sweep_request(sweep_request[side]),
+                .sweep_done(sweep_done[side]),
+                .tap_down_pulse(tap_down_pulse),
+                .band_load_mode(core_control[8 + side]),
+                .sram_addr(book_sram_addr[19*side +: 19]),
+                .sram_ce_n(book_sram_ce_n[side]),
+                .sram_we_n(book_sram_we_n[side]),
+                .sram_wdata(book_sram_wdata[18*side +: 18]),
+                .sram_drive(book_sram_drive[side]),
+                .sram_rdata(book_sram_rdata[18*side +: 18]),
+                .evt_valid(book_evt_valid[side]),
+                .evt_code(book_evt_code[8*side +: 8]),
+                .evt_unit(book_evt_unit[4*side +: 4]),
+                .evt_arg(book_evt_arg[64*side +: 64]),
+                .creg_valid(book_creg_valid[side]),
+                .creg_write(book_creg_write[side]),
+                .creg_addr(book_creg_addr[24*side +: 24]),
+                .creg_wdata(book_creg_wdata[32*side +: 32]),
+                .creg_hit(book_creg_hit[side]),
+                .creg_done(book_creg_done[side]),
+                .creg_rdata(book_creg_rdata[32*side +: 32]),
+                .creg_error(book_creg_error[2*side +: 2])
+            );
+        end
+    endgenerate
 
+    // The SRAM ports stay two instances, because each drives its own
+    // bidirectional pins, which a generate loop cannot select by index.
     sram_io bid_sram (
         .core_clk(core_clk),
-        .addr(bid_addr),
-        .ce_n(bid_ce_n),
-        .we_n(bid_we_n),
-        .wdata(bid_wdata),
-        .drive(bid_drive),
-        .rdata(bid_rdata),
+        .addr(book_sram_addr[18:0]),
+        .ce_n(book_sram_ce_n[0]),
+        .we_n(book_sram_we_n[0]),
+        .wdata(book_sram_wdata[17:0]),
+        .drive(book_sram_drive[0]),
+        .rdata(book_sram_rdata[17:0]),
         .sram_clk_pad(bid_sram_clk),
         .sram_addr_pad(bid_sram_addr),
         .sram_ce_n_pad(bid_sram_ce_n),
@@ -615,12 +573,12 @@ module heifer_oga_top #(
 
     sram_io ask_sram (
         .core_clk(core_clk),
-        .addr(ask_addr),
-        .ce_n(ask_ce_n),
-        .we_n(ask_we_n),
-        .wdata(ask_wdata),
-        .drive(ask_drive),
-        .rdata(ask_rdata),
+        .addr(book_sram_addr[37:19]),
+        .ce_n(book_sram_ce_n[1]),
+        .we_n(book_sram_we_n[1]),
+        .wdata(book_sram_wdata[35:18]),
+        .drive(book_sram_drive[1]),
+        .rdata(book_sram_rdata[35:18]),
         .sram_clk_pad(ask_sram_clk),
         .sram_addr_pad(ask_sram_addr),
         .sram_ce_n_pad(ask_sram_ce_n),
@@ -635,8 +593,8 @@ module heifer_oga_top #(
         if (slot_phase == 3'd5)
             record_side <= ses_book_side;
 
-    wire [31:0] bk_quantity = record_side ? ask_quantity : bid_quantity;
-    wire [2:0]  bk_pos_status = record_side ? ask_pos_status : bid_pos_status;
+    wire [31:0] bk_quantity = record_side ? book_quantity[63:32] : book_quantity[31:0];
+    wire [2:0]  bk_pos_status = record_side ? book_pos_status[5:3] : book_pos_status[2:0];
 
     // records
     wire         rec_write;
@@ -682,10 +640,10 @@ module heifer_oga_top #(
         .conv_time(conv_time),
         .conv_status(conv_status),
         .raw_now(raw_now),
-        .evt_valid({ask_evt_valid, bid_evt_valid, time_evt_valid, live_evt_valid}),
-        .evt_code({ask_evt_code, bid_evt_code, time_evt_code, live_evt_code}),
-        .evt_unit({ask_evt_unit, bid_evt_unit, time_evt_unit, live_evt_unit}),
-        .evt_arg({ask_evt_arg, bid_evt_arg, time_evt_arg, live_evt_arg}),
+        .evt_valid({book_evt_valid, time_evt_valid, live_evt_valid}),
+        .evt_code({book_evt_code, time_evt_code, live_evt_code}),
+        .evt_unit({book_evt_unit, time_evt_unit, live_evt_unit}),
+        .evt_arg({book_evt_arg, time_evt_arg, live_evt_arg}),
         .rec_write(rec_write),
         .rec_data(rec_data),
         .rec_full(rec_full),
@@ -951,14 +909,14 @@ module heifer_oga_top #(
         .bridge_done(bid_creg_bridge_done),
         .bridge_rdata(bid_creg_bridge_rdata),
         .bridge_error(bid_creg_bridge_error),
-        .unit_valid(bid_creg_valid),
-        .unit_write(bid_creg_write),
-        .unit_addr(bid_creg_addr),
-        .unit_wdata(bid_creg_wdata),
-        .unit_hit(bid_creg_hit),
-        .unit_done(bid_creg_done),
-        .unit_rdata(bid_creg_rdata),
-        .unit_error(bid_creg_error)
+        .unit_valid(book_creg_valid[0]),
+        .unit_write(book_creg_write[0]),
+        .unit_addr(book_creg_addr[23:0]),
+        .unit_wdata(book_creg_wdata[31:0]),
+        .unit_hit(book_creg_hit[0]),
+        .unit_done(book_creg_done[0]),
+        .unit_rdata(book_creg_rdata[31:0]),
+        .unit_error(book_creg_error[1:0])
     );
 
     reg_pipe ask_creg_stage (
@@ -972,14 +930,14 @@ module heifer_oga_top #(
         .bridge_done(ask_creg_bridge_done),
         .bridge_rdata(ask_creg_bridge_rdata),
         .bridge_error(ask_creg_bridge_error),
-        .unit_valid(ask_creg_valid),
-        .unit_write(ask_creg_write),
-        .unit_addr(ask_creg_addr),
-        .unit_wdata(ask_creg_wdata),
-        .unit_hit(ask_creg_hit),
-        .unit_done(ask_creg_done),
-        .unit_rdata(ask_creg_rdata),
-        .unit_error(ask_creg_error)
+        .unit_valid(book_creg_valid[1]),
+        .unit_write(book_creg_write[1]),
+        .unit_addr(book_creg_addr[47:24]),
+        .unit_wdata(book_creg_wdata[63:32]),
+        .unit_hit(book_creg_hit[1]),
+        .unit_done(book_creg_done[1]),
+        .unit_rdata(book_creg_rdata[63:32]),
+        .unit_error(book_creg_error[3:2])
     );
 
     reg_pipe record_creg_stage (

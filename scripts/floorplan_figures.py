@@ -31,8 +31,8 @@ def tap_group(tap):
 GROUPS = [tap_group(tap) for tap in range(8)] + [
     {"name": "merge", "cells": [r"merge_unit\.", r"liveness_unit\."], "pins": []},
     {"name": "session", "cells": [r"session\.", r"histogram_unit\."], "pins": []},
-    {"name": "bid engine", "cells": [r"bid_engine\.", r"bid_sram\."], "pins": [r"bid_sram"], "sram": True},
-    {"name": "ask engine", "cells": [r"ask_engine\.", r"ask_sram\."], "pins": [r"ask_sram"], "sram": True},
+    {"name": "bid engine", "cells": [r"books\[0\]\.", r"bid_sram\."], "pins": [r"bid_sram"], "sram": True},
+    {"name": "ask engine", "cells": [r"books\[1\]\.", r"ask_sram\."], "pins": [r"ask_sram"], "sram": True},
     {"name": "bid register stage", "cells": [r"bid_creg_stage\."], "pins": []},
     {"name": "ask register stage", "cells": [r"ask_creg_stage\."], "pins": []},
     {"name": "record path", "cells": [r"records\.", r"record_fifo_unit\.", r"export_transmit\.batch_unit\."],

@@ -456,8 +456,8 @@ module tb_top #(
     core_rst_before = dut.core_rst;
   end
 
-  assign clear_event_now[0] = dut.bid_engine.clear_event;
-  assign clear_event_now[1] = dut.ask_engine.clear_event;
+  assign clear_event_now[0] = dut.books[0].engine.clear_event;
+  assign clear_event_now[1] = dut.books[1].engine.clear_event;
 `endif
 `endif
 

@@ -75,10 +75,11 @@ def good():
 
     # book engines with their register stages and SRAM cells
     for side, x in (("bid", 56), ("ask", 72)):
+        engine = f"books[{0 if side == 'bid' else 1}].engine"
         design.flop(f"{side}_creg_stage.unit_addr_TRELLIS_FF_Q", x, 58, core, "tap_read", f"{side}_creg_addr")
-        design.lut(f"{side}_engine.creg_error_LUT4_Z", x, 30, [f"{side}_creg_addr"], f"{side}_error_next")
-        design.flop(f"{side}_engine.creg_error_TRELLIS_FF_Q", x, 29, core, f"{side}_error_next", f"{side}_error")
-        design.flop(f"{side}_engine.sram_addr_TRELLIS_FF_Q", x, 8, core, f"{side}_error", f"{side}_addr")
+        design.lut(f"{engine}.creg_error_LUT4_Z", x, 30, [f"{side}_creg_addr"], f"{side}_error_next")
+        design.flop(f"{engine}.creg_error_TRELLIS_FF_Q", x, 29, core, f"{side}_error_next", f"{side}_error")
+        design.flop(f"{engine}.sram_addr_TRELLIS_FF_Q", x, 8, core, f"{side}_error", f"{side}_addr")
         design.flop(f"{side}_sram.addr_held_TRELLIS_FF_Q", x - 50 if side == "bid" else x + 40, 2, core,
                     f"{side}_addr", f"{side}_held")
         design.cell(f"{side}_sram_addr[0]$tr_io$IOL", "SIOLOGIC", x - 50 if side == "bid" else x + 40, 0,
@@ -89,7 +90,7 @@ def good():
         design.cell(f"{side}_sram.data_cells[0].pad_cell$IOL", "SIOLOGIC", x, 0, "SIOLOGICB",
                     {"INFF": ("output", f"{side}_rdata")})
         design.cell(f"{side}_sram.data_cells[0].pad_cell", "TRELLIS_IO", x, 0, "PIOB", {})
-        design.flop(f"{side}_engine.level_TRELLIS_FF_Q", x, 10, core, f"{side}_rdata", f"{side}_level")
+        design.flop(f"{engine}.level_TRELLIS_FF_Q", x, 10, core, f"{side}_rdata", f"{side}_level")
     return design.dump()
 
 

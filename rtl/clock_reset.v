@@ -73,6 +73,15 @@ module clock_reset #(
 
     assign clk25 = clk25_in;
 
+    // settings and tied inputs of both PLLs, which differ only in their dividers and clocks
+    `define PLL_FIXED_SETTINGS \
+        .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED"), \
+        .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"), .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"), \
+        .CLKI_DIV(1), .FEEDBK_PATH("CLKOP"), .CLKOP_ENABLE("ENABLED")
+    `define PLL_FIXED_INPUTS \
+        .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), \
+        .PHASELOADREG(1'b1), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0)
+
     // upper left PLL: 750 MHz VCO, 125 / 75 / 25 MHz
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
@@ -83,18 +92,8 @@ module clock_reset #(
     (* MFG_ENABLE_FILTEROPAMP = "1" *)
     (* MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
-        .PLLRST_ENA("DISABLED"),
-        .INTFB_WAKE("DISABLED"),
-        .STDBY_ENABLE("DISABLED"),
-        .DPHASE_SOURCE("DISABLED"),
-        .OUTDIVIDER_MUXA("DIVA"),
-        .OUTDIVIDER_MUXB("DIVB"),
-        .OUTDIVIDER_MUXC("DIVC"),
-        .OUTDIVIDER_MUXD("DIVD"),
-        .CLKI_DIV(1),
+        `PLL_FIXED_SETTINGS,
         .CLKFB_DIV(5),
-        .FEEDBK_PATH("CLKOP"),
-        .CLKOP_ENABLE("ENABLED"),
         .CLKOP_DIV(6),
         .CLKOP_CPHASE(5),
         .CLKOP_FPHASE(0),
@@ -107,23 +106,12 @@ module clock_reset #(
         .CLKOS2_CPHASE(29),
         .CLKOS2_FPHASE(0)
     ) ulc_pll (
-        .RST(1'b0),
-        .STDBY(1'b0),
         .CLKI(clk25_in),
         .CLKOP(stamp_clk),
         .CLKOS(core_clk),
         .CLKOS2(mgmt_clk),
         .CLKFB(stamp_clk),
-        .PHASESEL0(1'b0),
-        .PHASESEL1(1'b0),
-        .PHASEDIR(1'b1),
-        .PHASESTEP(1'b1),
-        .PHASELOADREG(1'b1),
-        .PLLWAKESYNC(1'b0),
-        .ENCLKOP(1'b0),
-        .ENCLKOS(1'b0),
-        .ENCLKOS2(1'b0),
-        .ENCLKOS3(1'b0),
+        `PLL_FIXED_INPUTS,
         .LOCK(ulc_lock),
         .REFCLK()
     );
@@ -136,40 +124,22 @@ module clock_reset #(
     (* MFG_ENABLE_FILTEROPAMP = "1" *)
     (* MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
-        .PLLRST_ENA("DISABLED"),
-        .INTFB_WAKE("DISABLED"),
-        .STDBY_ENABLE("DISABLED"),
-        .DPHASE_SOURCE("DISABLED"),
-        .OUTDIVIDER_MUXA("DIVA"),
-        .OUTDIVIDER_MUXB("DIVB"),
-        .OUTDIVIDER_MUXC("DIVC"),
-        .OUTDIVIDER_MUXD("DIVD"),
-        .CLKI_DIV(1),
+        `PLL_FIXED_SETTINGS,
         .CLKFB_DIV(1),
-        .FEEDBK_PATH("CLKOP"),
-        .CLKOP_ENABLE("ENABLED"),
         .CLKOP_DIV(5),
         .CLKOP_CPHASE(4),
         .CLKOP_FPHASE(0)
     ) lrc_pll (
-        .RST(1'b0),
-        .STDBY(1'b0),
         .CLKI(exp_rxc),
         .CLKOP(exp_rx_clk),
         .CLKFB(exp_rx_clk),
-        .PHASESEL0(1'b0),
-        .PHASESEL1(1'b0),
-        .PHASEDIR(1'b1),
-        .PHASESTEP(1'b1),
-        .PHASELOADREG(1'b1),
-        .PLLWAKESYNC(1'b0),
-        .ENCLKOP(1'b0),
-        .ENCLKOS(1'b0),
-        .ENCLKOS2(1'b0),
-        .ENCLKOS3(1'b0),
+        `PLL_FIXED_INPUTS,
         .LOCK(lrc_lock),
         .REFCLK()
     );
+
+    `undef PLL_FIXED_SETTINGS
+    `undef PLL_FIXED_INPUTS
 
     // synchronize the board reset and the lock flags
     (* ASYNC_REG = "TRUE" *) reg [2:0] reset_n_sync = 3'b000;

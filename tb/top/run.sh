@@ -54,15 +54,7 @@ fi
 source "$root/tb/top/harness.sh"
 sessions_header "$build/$obj" "$sessions"
 
-# Waived warnings: PINMISSING for the unused outputs of the PLL instances, ZERODLY for the PLL model's
-# delays, whose values are only known once it has measured its input.
-if ! verilator --cc --exe --build --timing --timescale 1ps/1ps -j "$jobs" -Wno-PINMISSING -Wno-ZERODLY "${coverage_flags[@]}" \
-    --top-module tb_top -GSESSIONS=$sessions -GCLEAR_SYMBOLS=16 "-GBUILD=$build_commit" -GBUILD_DIRTY=1 -I"$root/rtl" \
-    -CFLAGS "-O2 -std=c++17 -I$root/model -I$root/tb/top -I$build/$obj" \
-    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
-    --Mdir "$build/$obj" -o tb_harness \
-    "$root/tb/sim/ecp5_prims.v" "${design[@]}" "${models[@]/#/$root/tb/top/}" \
-    "${harness[@]/#/$root/tb/top/}" "$root/model/oga_model.cpp" > "$build/build.log" 2>&1; then
+if ! build_harness "$build/$obj" "$jobs" "$build/build.log" "${coverage_flags[@]}"; then
   grep -E "%Error|error:" "$build/build.log" | head -20
   echo "run: the testbench does not build, see $build/build.log"
   echo "0 passed, 1 failed"

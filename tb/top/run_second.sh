@@ -29,14 +29,8 @@ done
 echo "run_second: building the testbench with SESSIONS=$sessions, PPS_CYCLES=125000000 and REF_EDGES=10000000"
 source "$root/tb/top/harness.sh"
 sessions_header "$build/obj" "$sessions"
-if ! verilator --cc --exe --build --timing --timescale 1ps/1ps -j 4 -Wno-PINMISSING -Wno-ZERODLY \
-    --top-module tb_top -GSESSIONS=$sessions -GCLEAR_SYMBOLS=16 -GPPS_CYCLES=125000000 -GREF_EDGES=10000000 \
-    "-GBUILD=$build_commit" -GBUILD_DIRTY=1 -I"$root/rtl" \
-    -CFLAGS "-O2 -std=c++17 -I$root/model -I$root/tb/top -I$build/obj" \
-    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2" \
-    --Mdir "$build/obj" -o tb_harness \
-    "$root/tb/sim/ecp5_prims.v" "$root"/rtl/*.v "${models[@]/#/$root/tb/top/}" \
-    "${harness[@]/#/$root/tb/top/}" "$root/model/oga_model.cpp" > "$build/build.log" 2>&1; then
+design=("$root"/rtl/*.v)
+if ! build_harness "$build/obj" 4 "$build/build.log" -GPPS_CYCLES=125000000 -GREF_EDGES=10000000; then
   grep -E "%Error|error:" "$build/build.log" | head -20
   echo "run_second: the testbench does not build, see $build/build.log"
   echo "0 passed, 1 failed"

@@ -420,7 +420,7 @@ The instances of ``heifer_oga_top`` are counted in these rows. The cells of the 
    * - Time base
      - ``time_base``, ``time_conv``
    * - Control, counters
-     - ``tap_registers``, ``regs.flash``, ``regs.mdio``, ``clocks``, ``phy_resets``, ``led_crossing``
+     - ``tap_registers``, ``tap_word[0:7].select``, ``regs.flash``, ``regs.mdio``, ``clocks``, ``phy_resets``, ``led_crossing``
 
 Every module boundary stops constant propagation, merging and sharing across it, so the hierarchical synthesis is larger than the flattened image. The hierarchical netlist has 32,868 LUT4 slots, 32,996 flip-flops and 140 block RAMs, and the flattened image of ``scripts/synth.tcl`` has 31,856 LUT4 slots, 32,541 flip-flops and 140 block RAMs. After packing, nextpnr counts 34,818 and 33,750 TRELLIS_COMB cells, which is the count that the place-and-route records give as LUT4 and carry slots. Nearly all of the difference is the carry feed cells that nextpnr adds at the ends of carry chains, which the table leaves out.
 

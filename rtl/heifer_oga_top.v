@@ -796,14 +796,8 @@ module heifer_oga_top #(
     wire        tap_creg_hit, tap_creg_done;
     wire [31:0] tap_creg_rdata;
     wire [1:0]  tap_creg_error;
-    wire [TAPS*16-1:0] tap_status;
-
-    generate
-        for (t = 0; t < TAPS; t = t + 1) begin : status
-            assign tap_status[16*t +: 16] = {down_reason[8*t +: 8], 3'b000, rx_in_reset[t],
-                                             clock_running[t], speed_ok[t], link_up[t], tap_up[t]};
-        end
-    endgenerate
+    wire [TAPS-1:0]    tap_select;
+    wire [TAPS*32-1:0] tap_words;
 
     tap_regs tap_registers (
         .core_clk(core_clk),
@@ -816,11 +810,25 @@ module heifer_oga_top #(
         .creg_done(tap_creg_done),
         .creg_rdata(tap_creg_rdata),
         .creg_error(tap_creg_error),
-        .tap_status(tap_status),
-        .tap_counters(tap_counters),
-        .late_count(late_count),
-        .down_events(down_events)
+        .tap_select(tap_select),
+        .tap_words(tap_words)
     );
+
+    // each tap's register word, selected beside its counters
+    generate
+        for (t = 0; t < TAPS; t = t + 1) begin : tap_word
+            tap_word_select select (
+                .core_clk(core_clk),
+                .selected(tap_select[t]),
+                .offset(tap_creg_addr[3:0]),
+                .status({down_reason[8*t +: 8], 3'b000, rx_in_reset[t], clock_running[t], speed_ok[t], link_up[t], tap_up[t]}),
+                .counters(tap_counters[t*8*32 +: 8*32]),
+                .late_count(late_count[32*t +: 32]),
+                .down_events(down_events[32*t +: 32]),
+                .word(tap_words[32*t +: 32])
+            );
+        end
+    endgenerate
 
     // one register stage per unit on each side of its register port, so that
     // no path runs from the bridge through a unit's decode and back

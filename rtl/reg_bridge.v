@@ -204,47 +204,34 @@ module tap_regs (
     output reg             creg_done,
     output reg  [31:0]     creg_rdata,
     output reg  [1:0]      creg_error,
-    input  wire [8*16-1:0] tap_status,
-    input  wire [8*8*32-1:0] tap_counters,
-    input  wire [8*32-1:0] late_count,
-    input  wire [8*32-1:0] down_events
+    output reg  [7:0]      tap_select,
+    input  wire [8*32-1:0] tap_words
 );
     wire [2:0] tap = creg_addr[6:4];
     wire [3:0] offset = creg_addr[3:0];
 
     assign creg_hit = creg_valid && creg_addr[23:7] == 17'd2;
 
-    // The counters sit beside their taps on both edges of the die, so the
-    // selection is registered in two steps: first every tap's word, then
-    // the tap. The answer comes three cycles after the access is seen.
-    reg [3:0]      offset_q;
-    reg [2:0]      tap_q;
-    reg [2:0]      tap_qq;
-    reg [8*32-1:0] tap_word;
-    reg [1:0]      stage;
-    reg            answered;
+    // The counters sit beside their taps on both edges of the die, so each
+    // tap registers its own word in a tap_word_select there, and only the
+    // selected tap's word is not zero. The words are registered on the second
+    // edge of the access, and the answer follows on the fourth.
+    reg [1:0] stage;
+    reg       answered;
 
     integer index;
 
-    always @(posedge core_clk) begin
-        offset_q <= offset;
-        tap_q <= tap;
-        tap_qq <= tap_q;
+    always @(posedge core_clk)
         for (index = 0; index < 8; index = index + 1)
-            case (offset_q)
-                4'd0: tap_word[32*index +: 32] <= {16'd0, tap_status[16*index +: 16]};
-                4'd1: tap_word[32*index +: 32] <= tap_counters[(8*index + 0)*32 +: 32];
-                4'd2: tap_word[32*index +: 32] <= tap_counters[(8*index + 1)*32 +: 32];
-                4'd3: tap_word[32*index +: 32] <= tap_counters[(8*index + 2)*32 +: 32];
-                4'd4: tap_word[32*index +: 32] <= tap_counters[(8*index + 3)*32 +: 32];
-                4'd5: tap_word[32*index +: 32] <= tap_counters[(8*index + 4)*32 +: 32];
-                4'd6: tap_word[32*index +: 32] <= tap_counters[(8*index + 5)*32 +: 32];
-                4'd7: tap_word[32*index +: 32] <= tap_counters[(8*index + 6)*32 +: 32];
-                4'd8: tap_word[32*index +: 32] <= late_count[32*index +: 32];
-                4'd9: tap_word[32*index +: 32] <= down_events[32*index +: 32];
-                4'd10: tap_word[32*index +: 32] <= tap_counters[(8*index + 7)*32 +: 32];
-                default: tap_word[32*index +: 32] <= 32'd0;
-            endcase
+            tap_select[index] <= tap == index[2:0];
+
+    // merge the words
+    reg [31:0] tap_word;
+
+    always @(*) begin
+        tap_word = 32'd0;
+        for (index = 0; index < 8; index = index + 1)
+            tap_word = tap_word | tap_words[32*index +: 32];
     end
 
     // answer once per access
@@ -272,11 +259,48 @@ module tap_regs (
                         creg_error <= 2'd1;
                         creg_rdata <= creg_wdata;
                     end else begin
-                        creg_rdata <= tap_word[{tap_qq, 5'd0} +: 32];
+                        creg_rdata <= tap_word;
                     end
                 end
             end
         end
+endmodule
+
+// One tap's register word by the offset of the tap register map, or zero
+// while another tap is selected.
+module tap_word_select (
+    input  wire            core_clk,
+    input  wire            selected,
+    input  wire [3:0]      offset,
+    input  wire [15:0]     status,
+    input  wire [8*32-1:0] counters,
+    input  wire [31:0]     late_count,
+    input  wire [31:0]     down_events,
+    output reg  [31:0]     word
+);
+    localparam integer WORDS = 11;
+
+    // words in offset order, the eighth counter (stop drops) last at offset 10
+    wire [WORDS*32-1:0] words = {counters[7*32 +: 32], down_events, late_count, counters[0 +: 7*32],
+                                 16'd0, status};
+
+    // decode the offset, then select with an AND-OR of the words
+    reg [WORDS-1:0] pick;
+    reg [31:0]      picked;
+
+    integer index;
+
+    always @(*) begin
+        picked = 32'd0;
+        for (index = 0; index < WORDS; index = index + 1)
+            picked = picked | ({32{pick[index]}} & words[32*index +: 32]);
+    end
+
+    always @(posedge core_clk) begin
+        for (index = 0; index < WORDS; index = index + 1)
+            pick[index] <= offset == index[3:0];
+        word <= selected ? picked : 32'd0;
+    end
 endmodule
 
 `default_nettype wire

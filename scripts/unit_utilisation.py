@@ -44,6 +44,7 @@ INSTANCES = [
     (r"time_base", "time", "time_base"),
     (r"time_conv", "time", "time_conv"),
     (r"tap_registers", "control", "tap_registers"),
+    (r"tap_word\[[0-7]\]\.select", "control", "tap_word[0-7].select"),
     (r"clocks", "control", "clocks (clock and reset)"),
     (r"phy_resets", "control", "phy_resets"),
     (r"led_crossing", "control", "led_crossing"),

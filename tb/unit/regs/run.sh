@@ -46,8 +46,8 @@ done
 
 # Lint every module alone
 echo "regs: lint"
-for top in export_rx regs_request_fifo regbus regs_response_fifo reg_bridge tap_regs flash_spi mdio_master \
-           regs_sync regs_handshake; do
+for top in export_rx regs_request_fifo regbus regs_response_fifo reg_bridge tap_regs tap_word_select flash_spi \
+           mdio_master regs_sync regs_handshake; do
     verilator --lint-only -Wall -Irtl $HERE/lint.vlt $PRIMS $RTL --top-module $top > $OUT/lint/$top.log 2>&1
     result "lint $top" $? "see $OUT/lint/$top.log"
 done
@@ -64,11 +64,14 @@ synth_cells() {
     [ "${count:-0}" -eq "$want" ]
     result "$top has $want $cell" $? "found ${count:-0}"
 }
-for top in export_rx regbus regs_response_fifo regs_handshake reg_bridge tap_regs flash_spi mdio_master; do
+for top in export_rx regbus regs_response_fifo regs_handshake reg_bridge tap_regs tap_word_select flash_spi mdio_master; do
     yosys -p "read_verilog -Irtl $RTL; synth_ecp5 -top $top -nowidelut -json $OUT/synth/$top.json; tee -o $OUT/synth/$top.stat stat" \
         > $OUT/synth/$top.log 2>&1
     result "synthesize $top alone" $? "see $OUT/synth/$top.log"
 done
+yosys -p "read_verilog -Irtl $RTL $HERE/tap_registers_ooc.v; synth_ecp5 -top tap_registers_ooc -nowidelut -json $OUT/synth/tap_registers_ooc.json; tee -o $OUT/synth/tap_registers_ooc.stat stat" \
+    > $OUT/synth/tap_registers_ooc.log 2>&1
+result "synthesize tap_regs with its eight word selects" $? "see $OUT/synth/tap_registers_ooc.log"
 synth_cells export_rx DP16KD 2
 synth_cells regbus DP16KD 1
 synth_cells regs_response_fifo DP16KD 1
@@ -115,8 +118,11 @@ plant mdio_sample rtl/mdio_master.v "4'd5: if (reading" "4'd3: if (reading" &
 plant mdio_hold rtl/regbus.v "if (mdio_busy || mdio_hold) op_status" "if (mdio_busy) op_status" &
 plant phy_request rtl/regbus.v "phy_reset_request <= reset_phys;" "phy_reset_request <= reset_phys & 9'h0FF;" &
 plant lock_loss_pointer rtl/export_rx.v ".wr_rst(device_rst_exp_only)," ".wr_rst(device_rst_exp_rx)," &
+plant tap_answer_early rtl/reg_bridge.v "if (stage != 2'd3) begin" "if (stage != 2'd2) begin" &
+plant tap_select_ignored rtl/reg_bridge.v "word <= selected ? picked : 32'd0;" "word <= picked;" &
 wait
-for name in boundary checksum arp_target reset_delay mdio_sample mdio_hold phy_request lock_loss_pointer; do
+for name in boundary checksum arp_target reset_delay mdio_sample mdio_hold phy_request lock_loss_pointer \
+            tap_answer_early tap_select_ignored; do
     line=$(cat $OUT/mutants/$name/result 2>/dev/null)
     echo "$line" | grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$'
     result "testbench catches the planted fault $name" $? "${line:-no result}"
@@ -195,7 +201,7 @@ route export_rx --require exp_rx_clk=167 --require mgmt_clk=34
 route regbus --require mgmt_clk=34 --require stamp_clk=167 --require core_clk=100 --require exp_rx_clk=167
 route regs_response_fifo --require rd_clk=167 --require wr_clk=34
 route regs_handshake --require dst_clk=167 --require src_clk=34
-route tap_regs --require core_clk=75
+route tap_registers_ooc --require core_clk=100
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -137,12 +137,41 @@ module tb_regs;
     wire [31:0] taps_rdata;
     wire [1:0]  taps_error;
 
+    wire [7:0]     tap_select;
+    wire [8*32-1:0] tap_words;
+
     tap_regs taps (
         .core_clk(core_clk), .core_rst(core_rst),
         .creg_valid(creg_valid), .creg_write(creg_write), .creg_addr(creg_addr), .creg_wdata(creg_wdata),
         .creg_hit(taps_hit), .creg_done(taps_done), .creg_rdata(taps_rdata), .creg_error(taps_error),
-        .tap_status(tap_status), .tap_counters(tap_counters), .late_count(late_count), .down_events(down_events)
+        .tap_select(tap_select), .tap_words(tap_words)
     );
+
+    genvar tap;
+    generate
+        for (tap = 0; tap < 8; tap = tap + 1) begin : tap_word
+            tap_word_select select (
+                .core_clk(core_clk), .selected(tap_select[tap]), .offset(creg_addr[3:0]),
+                .status(tap_status[16 * tap +: 16]), .counters(tap_counters[256 * tap +: 256]),
+                .late_count(late_count[32 * tap +: 32]), .down_events(down_events[32 * tap +: 32]),
+                .word(tap_words[32 * tap +: 32])
+            );
+        end
+    endgenerate
+
+    // count the core edges from a tap access to its answer
+    reg [7:0] tap_wait = 8'd0;
+    integer   tap_answers = 0;
+    integer   tap_answers_off = 0;
+
+    always @(posedge core_clk) begin
+        if (taps_done) begin
+            tap_answers = tap_answers + 1;
+            if (tap_wait != 8'd4) tap_answers_off = tap_answers_off + 1;
+        end
+        if (!creg_valid) tap_wait <= 8'd0;
+        else if (taps_hit && !taps_done) tap_wait <= tap_wait + 8'd1;
+    end
 
     // stub core unit: book registers 0x10 to 0x18, MOVE_COMMAND answers busy
     reg  [31:0] book_regs [0:8];
@@ -872,6 +901,22 @@ module tb_regs;
         add_op(8'd1, 24'h000400, 32'h0, 8'hC1, 32'h0, 1'b1);
         transact("core and stamp accesses through the bridges", 32'h0000_0020);
         expected_answered = expected_answered + 1;
+
+        // every offset of every tap, and an unused offset of each
+        for (t = 0; t < 8; t = t + 1) begin
+            clear_ops;
+            read_op(24'h000100 + 16 * t, 32'h0000_000F + t);
+            for (i = 1; i < 8; i = i + 1) read_op(24'h000100 + 16 * t + i, 32'h1000_0000 + 256 * t + i);
+            read_op(24'h000108 + 16 * t, 32'h2000_0000 + t);
+            read_op(24'h000109 + 16 * t, 32'h3000_0000 + t);
+            read_op(24'h00010A + 16 * t, 32'h1000_0008 + 256 * t);
+            add_op(8'd1, 24'h00010C + 16 * t + (t % 4), 32'h0, 8'hC1, 32'h0, 1'b1);
+            transact("every tap register of one tap", 32'h0000_0100 + t);
+            expected_answered = expected_answered + 1;
+        end
+        check("every tap register access answered on the fourth core edge",
+              tap_answers == 8 + 8 * 12 && tap_answers_off == 0);
+        $display("      tap accesses: %0d answered, %0d not on the fourth edge", tap_answers, tap_answers_off);
 
         // flash: a read passes
         spi_mark = spi_count;

@@ -312,7 +312,7 @@ Field positions and codes shared by the units are in ``rtl/hoga_defs.vh``. The s
 Utilisation by unit
 -------------------
 
-The table compares each unit at 560 sessions with the specification's estimate, which is given at 512 sessions. It comes from ``make utilisation`` at commit aff7665 (560 sessions), whose RTL is that of the eighteenth run (commit 26dd835). The target synthesizes the design with its hierarchy kept (``scripts/unit_utilisation.tcl``, otherwise with the settings of ``scripts/synth.tcl``) and adds up the cells of every instance into its row (``scripts/unit_utilisation.py``), which fails if a cell or a module has no row. LUT4 slots count a LUT4 once, a CCU2C carry cell twice and a TRELLIS_DPR16X4 six times, as nextpnr packs them. Block RAMs are DP16KD. The target takes about 7 min, including the flattened synthesis and both packing runs.
+The table compares each unit at 560 sessions with the specification's estimate, which is given at 512 sessions. It comes from ``make utilisation`` at commit 353f774 (560 sessions). The target synthesizes the design with its hierarchy kept (``scripts/unit_utilisation.tcl``, otherwise with the settings of ``scripts/synth.tcl``) and adds up the cells of every instance into its row (``scripts/unit_utilisation.py``), which fails if a cell or a module has no row. LUT4 slots count a LUT4 once, a CCU2C carry cell twice and a TRELLIS_DPR16X4 six times, as nextpnr packs them. Block RAMs are DP16KD. The target takes about 7 min, including the flattened synthesis and both packing runs.
 
 .. list-table::
    :header-rows: 1
@@ -366,34 +366,34 @@ The table compares each unit at 560 sessions with the specification's estimate, 
      - 8
      - −50%
    * - Export MAC, record batcher, register bus
-     - 8,592
+     - 8,604
      - 4,500
      - +91%
-     - 7,413
+     - 7,412
      - 14
      - 12
      - +17%
    * - Time base and PPS discipline
-     - 2,963
+     - 2,969
      - 1,500
      - +98%
-     - 2,911
+     - 2,912
      - 0
      - 0
      - n/a
    * - Control, counters, error capture
-     - 2,794
+     - 2,789
      - 2,500
      - +12%
-     - 788
+     - 876
      - 0
      - 0
      - n/a
    * - Total
-     - 32,868
+     - 32,881
      - 46,200
      - −29%
-     - 32,996
+     - 33,084
      - 140
      - 130
      - +8%
@@ -422,7 +422,7 @@ The instances of ``heifer_oga_top`` are counted in these rows. The cells of the 
    * - Control, counters
      - ``tap_registers``, ``tap_word[0:7].select``, ``regs.flash``, ``regs.mdio``, ``clocks``, ``phy_resets``, ``led_crossing``
 
-Every module boundary stops constant propagation, merging and sharing across it, so the hierarchical synthesis is larger than the flattened image. The hierarchical netlist has 32,868 LUT4 slots, 32,996 flip-flops and 140 block RAMs, and the flattened image of ``scripts/synth.tcl`` has 31,856 LUT4 slots, 32,541 flip-flops and 140 block RAMs. After packing, nextpnr counts 34,818 and 33,750 TRELLIS_COMB cells, which is the count that the place-and-route records give as LUT4 and carry slots. Nearly all of the difference is the carry feed cells that nextpnr adds at the ends of carry chains, which the table leaves out.
+Every module boundary stops constant propagation, merging and sharing across it, so the hierarchical synthesis is larger than the flattened image. For example, each of the eight ``tap_word`` selects keeps its own one-hot decode of the register offset (88 flip-flops in all), which the flattened image shares. The hierarchical netlist has 32,881 LUT4 slots, 33,084 flip-flops and 140 block RAMs, and the flattened image of ``scripts/synth.tcl`` has 31,710 LUT4 slots, 32,552 flip-flops and 140 block RAMs. After packing, nextpnr counts 34,831 and 33,612 TRELLIS_COMB cells, which is the count that the place-and-route records give as LUT4 and carry slots. Nearly all of the difference is the carry feed cells that nextpnr adds at the ends of carry chains, which the table leaves out.
 
 Six rows differ from their estimate by more than 25%:
 
@@ -430,8 +430,8 @@ Six rows differ from their estimate by more than 25%:
 * Timestamp merge. The merge has no buffer of its own. It reads every head from its tap FIFO through a register copy and pops it only at its release, so the block RAMs of the estimate are in the tap FIFOs. The taps and the merge together use 40 block RAMs against 24.
 * Book engine. An engine keeps no level cache, because forwarding across the SRAM round trip needs only the two-entry in-flight table in registers (see Update and forwarding). Its block RAMs are the band table (1,024 × 32, two) and the move buffer (256 × 36, one). The update adds or subtracts in an 18-bit and a 14-bit half as the two words return, and an engine with its SRAM cells comes to about 1,680 LUT4 slots.
 * Histograms. The 512 bins of 32 bits of a gateway fit one 512 × 36 block RAM. A bin is read and written within one slot, so one bin encoder and one saturating incrementer serve all four gateways and no forwarding is needed.
-* Export, batcher and register bus. The row also holds the record stage (2,672 slots, 456 of them the 64-entry event queue in LUT RAM), which builds the records, queues the events and folds exceptions, and which no row of the estimate names. Without it the row has 5,920 slots (+32%). The register bus takes 2,118 of them, and its register stages 24 more, because it reaches the core and the stamp domain through a bridge each and builds its answer frames with their own IPv4 checksum. The export receiver's frame filter takes 879, the transmitter 895, the batcher with its two batch halves, loss counts and register slave 1,640 and the record FIFO 256.
-* Time base. The row also holds the time conversion in the core (695 slots), which the specification places in the record stage. The time base alone has 2,268 slots (+51%). It keeps R, T, the offset with its values one step either way and the time of the whole second at 48 bits, and with its steering and frequency arithmetic that makes 629 carry cells (1,258 slots). It also multiplies ``TIME_SECONDS`` into ticks a bit a cycle and publishes the steps of the last 17 boundaries for exact conversion.
+* Export, batcher and register bus. The row also holds the record stage (2,672 slots, 456 of them the 64-entry event queue in LUT RAM), which builds the records, queues the events and folds exceptions, and which no row of the estimate names. Without it the row has 5,932 slots (+32%). The register bus takes 2,128 of them, and its register stages 24 more, because it reaches the core and the stamp domain through a bridge each and builds its answer frames with their own IPv4 checksum. The export receiver's frame filter takes 881, the transmitter 895, the batcher with its two batch halves, loss counts and register slave 1,640 and the record FIFO 256.
+* Time base. The row also holds the time conversion in the core (695 slots), which the specification places in the record stage. The time base alone has 2,274 slots (+52%). It keeps R, T, the offset with its values one step either way and the time of the whole second at 48 bits, and with its steering and frequency arithmetic that makes 630 carry cells (1,260 slots). It also multiplies ``TIME_SECONDS`` into ticks a bit a cycle and publishes the steps of the last 17 boundaries for exact conversion.
 
 The session row stays within 25% of its estimate. Its 76 block RAMs are the 67 of a 512-session unit, which the estimate describes, and nine more for sessions 512 to 559 (see `Session unit`_).
 

@@ -39,7 +39,8 @@ GROUPS = [tap_group(tap) for tap in range(8)] + [
      "pins": []},
     {"name": "export", "cells": [r"export_transmit\.", r"export_receive\."], "pins": [r"exp_"]},
     {"name": "time conversion", "cells": [r"time_conv\."], "pins": []},
-    {"name": "tap registers", "cells": [r"tap_registers\.", r"tap_creg_stage\."], "pins": []},
+    {"name": "tap registers", "cells": [r"tap_registers\.", r"tap_word\[[0-7]\]\.", r"tap_creg_stage\."],
+     "pins": []},
 ]
 
 

@@ -1,0 +1,38 @@
+# Time base unit settings
+# Read by scripts/unit_testbench.sh, scripts/unit_timing.sh and scripts/unit_mutants.sh.
+
+unit=timebase
+title="Time base and conversion unit tests"
+modules=(timebase time_convert)
+sources="rtl/timebase.v rtl/time_convert.v"
+library="rtl/cdc_sync.v rtl/gray.v"
+benches=(timebase)
+run_out=build/merge/timebase
+four_state=0
+
+# at most three logic levels in front of every register of the register slave
+depth_module=timebase
+depth_marker="// Register slave"
+depth_limit=3
+
+# out-of-context timing on the stamp clock: module and target in MHz
+timing_title="Out-of-context timing of the time base"
+timing_out=build/merge/timing_stamp
+timing_clock=stamp_clk
+timing_constraints=tb/unit/timebase/stamp_clock.py
+timing_targets=(timebase:167)
+
+# planted faults: name, file, bench, original text, replacement
+mutants_title="Planted faults that the time base testbench must catch"
+mutants_out=build/merge/timebase_mutants
+mutants=(
+  'step_sign_published@rtl/timebase.v@timebase@offset_down <= offset_ahead - 1'"'"'b1;@offset_down <= offset_ahead + 1'"'"'b1;'
+  'pps_lag_dropped@rtl/timebase.v@timebase@pps_raw  <= raw_count - PPS_LAG;@pps_raw  <= raw_count;'
+  'exit_on_first_edge@rtl/timebase.v@timebase@          if (qualify)@          if (1'"'"'b1)'
+  'holdover_cause_swapped@rtl/timebase.v@timebase@hold_cause <= {pps_lost, ref_lost};@hold_cause <= {ref_lost, pps_lost};'
+  'history_off_by_one@rtl/time_convert.v@timebase@wire [5:0] steps_after = step_sums[depth];@wire [5:0] steps_after = step_sums[depth == 5'"'"'d0 ? 5'"'"'d0 : depth - 5'"'"'d1];'
+  'lock_boundary_ignored@rtl/time_convert.v@timebase@unlocked_1 <= !have_word || !locked || (!lock_old && $signed(conv_raw - lock_raw) < 0);@unlocked_1 <= !have_word || !locked;'
+  'edge_beats_write@rtl/timebase.v@timebase@&& !multiply_busy && !seconds_load;@&& !multiply_busy;'
+  'seconds_busy_only_locked@rtl/timebase.v@timebase@wire seconds_refused = lock_claimed || lock_known;@wire seconds_refused = lock_known;'
+  'disabled_stays_locked@rtl/timebase.v@timebase@force_lost <= force_holdover || !enable;@force_lost <= force_holdover;'
+)

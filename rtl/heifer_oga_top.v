@@ -797,6 +797,7 @@ module heifer_oga_top #(
     wire [31:0] tap_creg_rdata;
     wire [1:0]  tap_creg_error;
     wire [TAPS-1:0]    tap_select;
+    wire [10:0]        word_select;
     wire [TAPS*32-1:0] tap_words;
 
     tap_regs tap_registers (
@@ -811,6 +812,7 @@ module heifer_oga_top #(
         .creg_rdata(tap_creg_rdata),
         .creg_error(tap_creg_error),
         .tap_select(tap_select),
+        .word_select(word_select),
         .tap_words(tap_words)
     );
 
@@ -820,7 +822,7 @@ module heifer_oga_top #(
             tap_word_select select (
                 .core_clk(core_clk),
                 .selected(tap_select[t]),
-                .offset(tap_creg_addr[3:0]),
+                .word_select(word_select),
                 .status({down_reason[8*t +: 8], 3'b000, rx_in_reset[t], clock_running[t], speed_ok[t], link_up[t], tap_up[t]}),
                 .counters(tap_counters[t*8*32 +: 8*32]),
                 .late_count(late_count[32*t +: 32]),

@@ -205,6 +205,7 @@ module tap_regs (
     output reg  [31:0]     creg_rdata,
     output reg  [1:0]      creg_error,
     output reg  [7:0]      tap_select,
+    output reg  [10:0]     word_select,
     input  wire [8*32-1:0] tap_words
 );
     wire [2:0] tap = creg_addr[6:4];
@@ -221,9 +222,13 @@ module tap_regs (
 
     integer index;
 
-    always @(posedge core_clk)
+    // decode the tap and the offset one-hot
+    always @(posedge core_clk) begin
         for (index = 0; index < 8; index = index + 1)
             tap_select[index] <= tap == index[2:0];
+        for (index = 0; index < 11; index = index + 1)
+            word_select[index] <= offset == index[3:0];
+    end
 
     // merge the words
     reg [31:0] tap_word;
@@ -271,7 +276,7 @@ endmodule
 module tap_word_select (
     input  wire            core_clk,
     input  wire            selected,
-    input  wire [3:0]      offset,
+    input  wire [10:0]     word_select,
     input  wire [15:0]     status,
     input  wire [8*32-1:0] counters,
     input  wire [31:0]     late_count,
@@ -284,23 +289,19 @@ module tap_word_select (
     wire [WORDS*32-1:0] words = {counters[7*32 +: 32], down_events, late_count, counters[0 +: 7*32],
                                  16'd0, status};
 
-    // decode the offset, then select with an AND-OR of the words
-    reg [WORDS-1:0] pick;
-    reg [31:0]      picked;
+    // select with an AND-OR of the words
+    reg [31:0] picked;
 
     integer index;
 
     always @(*) begin
         picked = 32'd0;
         for (index = 0; index < WORDS; index = index + 1)
-            picked = picked | ({32{pick[index]}} & words[32*index +: 32]);
+            picked = picked | ({32{word_select[index]}} & words[32*index +: 32]);
     end
 
-    always @(posedge core_clk) begin
-        for (index = 0; index < WORDS; index = index + 1)
-            pick[index] <= offset == index[3:0];
+    always @(posedge core_clk)
         word <= selected ? picked : 32'd0;
-    end
 endmodule
 
 `default_nettype wire

@@ -312,7 +312,7 @@ Field positions and codes shared by the units are in ``rtl/hoga_defs.vh``. The s
 Utilisation by unit
 -------------------
 
-The table compares each unit at 560 sessions with the specification's estimate, which is given at 512 sessions. It comes from ``make utilisation`` at commit 353f774 (560 sessions). The target synthesizes the design with its hierarchy kept (``scripts/unit_utilisation.tcl``, otherwise with the settings of ``scripts/synth.tcl``) and adds up the cells of every instance into its row (``scripts/unit_utilisation.py``), which fails if a cell or a module has no row. LUT4 slots count a LUT4 once, a CCU2C carry cell twice and a TRELLIS_DPR16X4 six times, as nextpnr packs them. Block RAMs are DP16KD. The target takes about 7 min, including the flattened synthesis and both packing runs.
+The table compares each unit at 560 sessions with the specification's estimate, which is given at 512 sessions. It comes from ``make utilisation`` at commit b4716f7 (560 sessions). The target synthesizes the design with its hierarchy kept (``scripts/unit_utilisation.tcl``, otherwise with the settings of ``scripts/synth.tcl``) and adds up the cells of every instance into its row (``scripts/unit_utilisation.py``), which fails if a cell or a module has no row. LUT4 slots count a LUT4 once, a CCU2C carry cell twice and a TRELLIS_DPR16X4 six times, as nextpnr packs them. Block RAMs are DP16KD. The target takes about 7 min, including the flattened synthesis and both packing runs.
 
 .. list-table::
    :header-rows: 1
@@ -382,18 +382,18 @@ The table compares each unit at 560 sessions with the specification's estimate, 
      - 0
      - n/a
    * - Control, counters, error capture
-     - 2,789
+     - 2,712
      - 2,500
-     - +12%
-     - 876
+     - +8%
+     - 799
      - 0
      - 0
      - n/a
    * - Total
-     - 32,881
+     - 32,804
      - 46,200
      - −29%
-     - 33,084
+     - 33,007
      - 140
      - 130
      - +8%
@@ -422,7 +422,7 @@ The instances of ``heifer_oga_top`` are counted in these rows. The cells of the 
    * - Control, counters
      - ``tap_registers``, ``tap_word[0:7].select``, ``regs.flash``, ``regs.mdio``, ``clocks``, ``phy_resets``, ``led_crossing``
 
-Every module boundary stops constant propagation, merging and sharing across it, so the hierarchical synthesis is larger than the flattened image. For example, each of the eight ``tap_word`` selects keeps its own one-hot decode of the register offset (88 flip-flops in all), which the flattened image shares. The hierarchical netlist has 32,881 LUT4 slots, 33,084 flip-flops and 140 block RAMs, and the flattened image of ``scripts/synth.tcl`` has 31,710 LUT4 slots, 32,552 flip-flops and 140 block RAMs. After packing, nextpnr counts 34,831 and 33,612 TRELLIS_COMB cells, which is the count that the place-and-route records give as LUT4 and carry slots. Nearly all of the difference is the carry feed cells that nextpnr adds at the ends of carry chains, which the table leaves out.
+Every module boundary stops constant propagation, merging and sharing across it, so the hierarchical synthesis is larger than the flattened image. The hierarchical netlist has 32,804 LUT4 slots, 33,007 flip-flops and 140 block RAMs, and the flattened image of ``scripts/synth.tcl`` has 31,712 LUT4 slots, 32,552 flip-flops and 140 block RAMs. After packing, nextpnr counts 34,754 and 33,614 TRELLIS_COMB cells, which is the count that the place-and-route records give as LUT4 and carry slots. Nearly all of the difference is the carry feed cells that nextpnr adds at the ends of carry chains, which the table leaves out.
 
 Six rows differ from their estimate by more than 25%:
 

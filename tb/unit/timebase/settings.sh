@@ -31,7 +31,7 @@ mutants=(
   'exit_on_first_edge@rtl/timebase.v@timebase@          if (qualify)@          if (1'"'"'b1)'
   'holdover_cause_swapped@rtl/timebase.v@timebase@hold_cause <= {pps_lost, ref_lost};@hold_cause <= {ref_lost, pps_lost};'
   'history_off_by_one@rtl/time_convert.v@timebase@wire [5:0] steps_after = step_sums[depth];@wire [5:0] steps_after = step_sums[depth == 5'"'"'d0 ? 5'"'"'d0 : depth - 5'"'"'d1];'
-  'lock_boundary_ignored@rtl/time_convert.v@timebase@unlocked_1 <= !have_word || !locked || (!lock_old && $signed(conv_raw - lock_raw) < 0);@unlocked_1 <= !have_word || !locked;'
+  'lock_boundary_ignored@rtl/time_convert.v@timebase@unlocked_1 <= !usable_late || (!lock_old && before_lock);@unlocked_1 <= !usable_late;'
   'edge_beats_write@rtl/timebase.v@timebase@&& !multiply_busy && !seconds_load;@&& !multiply_busy;'
   'seconds_busy_only_locked@rtl/timebase.v@timebase@wire seconds_refused = lock_claimed || lock_known;@wire seconds_refused = lock_known;'
   'disabled_stays_locked@rtl/timebase.v@timebase@force_lost <= force_holdover || !enable;@force_lost <= force_holdover;'

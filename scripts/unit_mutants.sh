@@ -1,6 +1,5 @@
 #!/bin/bash
 # Planted faults that a core unit's testbenches must catch
-# Usage: unit_mutants.sh UNIT, with the unit's settings in tb/unit/UNIT/settings.sh
 set -u
 cd "$(dirname "$0")/.."
 settings=tb/unit/${1:?usage: unit_mutants.sh UNIT}/settings.sh
@@ -12,6 +11,7 @@ fi
 source "$settings"
 out=$mutants_out
 mkdir -p "$out"
+echo "mutants: $mutants_title"
 
 passed=0
 failed=0

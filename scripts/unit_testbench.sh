@@ -1,6 +1,5 @@
 #!/bin/bash
 # Unit testbench of a core unit
-# Usage: unit_testbench.sh UNIT, with the unit's settings in tb/unit/UNIT/settings.sh
 set -u
 cd "$(dirname "$0")/.."
 settings=tb/unit/${1:?usage: unit_testbench.sh UNIT}/settings.sh
@@ -12,6 +11,7 @@ fi
 source "$settings"
 out=$run_out
 mkdir -p "$out"
+echo "$unit: $title"
 
 passed=0
 failed=0

@@ -1,6 +1,5 @@
 #!/bin/bash
 # Out-of-context timing of a core unit's modules
-# Usage: unit_timing.sh UNIT [SEED], with the unit's settings in tb/unit/UNIT/settings.sh
 set -u
 cd "$(dirname "$0")/.."
 settings=tb/unit/${1:?usage: unit_timing.sh UNIT [SEED]}/settings.sh
@@ -13,6 +12,7 @@ fi
 source "$settings"
 out=$timing_out
 mkdir -p "$out"
+echo "timing: $timing_title"
 
 passed=0
 failed=0

@@ -1,5 +1,4 @@
 # Merge and liveness unit settings
-# Read by scripts/unit_testbench.sh, scripts/unit_timing.sh and scripts/unit_mutants.sh.
 
 unit=merge
 title="Merge and liveness unit tests"

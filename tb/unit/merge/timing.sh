@@ -1,4 +1,3 @@
 #!/bin/bash
 # Out-of-context timing of the core-clock units
-# Usage: timing.sh [SEED]
 exec bash "$(dirname "$0")/../../../scripts/unit_timing.sh" merge "$@"

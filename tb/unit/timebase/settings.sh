@@ -1,5 +1,4 @@
 # Time base unit settings
-# Read by scripts/unit_testbench.sh, scripts/unit_timing.sh and scripts/unit_mutants.sh.
 
 unit=timebase
 title="Time base and conversion unit tests"

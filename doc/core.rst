@@ -443,7 +443,7 @@ The table compares each unit at 560 sessions with the specification's estimate, 
      - 0
      - n/a
    * - Control, counters, error capture
-     - 2,794
+     - 2,712
      - 2,500
      - +12%
      - 790
@@ -473,7 +473,7 @@ The instances of ``heifer_oga_top`` are counted in these rows. The cells of the 
    * - Session
      - ``session``
    * - Book engine
-     - ``bid_engine``, ``ask_engine``, ``bid_sram``, ``ask_sram``
+     - ``books[0:1].engine`` (bid at 0, ask at 1), ``bid_sram``, ``ask_sram``
    * - Histograms
      - ``histogram_unit``
    * - Export, batcher, register bus
@@ -481,7 +481,7 @@ The instances of ``heifer_oga_top`` are counted in these rows. The cells of the 
    * - Time base
      - ``time_base``, ``time_conv``
    * - Control, counters
-     - ``tap_registers``, ``regs.flash``, ``regs.mdio``, ``clocks``, ``phy_resets``, ``led_crossing``
+     - ``tap_registers``, ``tap_word[0:7].select``, ``regs.flash``, ``regs.mdio``, ``clocks``, ``phy_resets``, ``led_crossing``
 
 Every module boundary stops constant propagation, merging and sharing across it, so the hierarchical synthesis is larger than the flattened image. The hierarchical netlist has 33,276 LUT4 slots, 33,371 flip-flops and 140 block RAMs, and the flattened image of ``scripts/synth.tcl`` has 32,251 LUT4 slots, 32,788 flip-flops and 140 block RAMs. After packing, nextpnr counts 35,238 and 34,165 TRELLIS_COMB cells, which is the count that the place-and-route records give as LUT4 and carry slots. Nearly all of the difference is the carry feed cells that nextpnr adds at the ends of carry chains, which the table leaves out.
 

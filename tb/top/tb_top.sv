@@ -306,10 +306,10 @@ module tb_top #(
   wire [47:0] raise_raw_gray = 48'd0;
 `else
   localparam bit RAISES = 1'b1;
-  wire [2:0] raise_valid = {dut.ask_evt_valid, dut.bid_evt_valid, dut.live_evt_valid};
-  wire [23:0] raise_code = {dut.ask_evt_code, dut.bid_evt_code, dut.live_evt_code};
-  wire [11:0] raise_unit = {dut.ask_evt_unit, dut.bid_evt_unit, dut.live_evt_unit};
-  wire [191:0] raise_argument = {dut.ask_evt_arg, dut.bid_evt_arg, dut.live_evt_arg};
+  wire [2:0] raise_valid = {dut.book_evt_valid, dut.live_evt_valid};
+  wire [23:0] raise_code = {dut.book_evt_code, dut.live_evt_code};
+  wire [11:0] raise_unit = {dut.book_evt_unit, dut.live_evt_unit};
+  wire [191:0] raise_argument = {dut.book_evt_arg, dut.live_evt_arg};
   wire [1:0] raise_time_status = dut.stamp_time_status;
   wire raise_status_taken = dut.pub_ack;
   wire raise_record_write = dut.rec_write;
@@ -520,8 +520,8 @@ module tb_top #(
     core_rst_before = dut.core_rst;
   end
 
-  assign clear_event_now[0] = dut.bid_engine.clear_event;
-  assign clear_event_now[1] = dut.ask_engine.clear_event;
+  assign clear_event_now[0] = dut.books[0].engine.clear_event;
+  assign clear_event_now[1] = dut.books[1].engine.clear_event;
 `endif
 `endif
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the specification now contains, and the test or run that covers it. Findings 14 to 19 come from a second review of the plan. Findings 20 to 24 were found later, by the protocol models, the unit testbenches and the layout of the configuration flash. Findings 25 to 28 are cases in which the RTL broke the reset and tap-loss rules of the specification. Findings 45 to 48, and 51, 54, 55 and 57 to 59, are faults of the flow and the testbenches rather than of the design. The status of each test is in the README.
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Each row gives the failing case, its severity, the fix that the specification now contains, and the test or run that covers it. Findings 14 to 19 come from a second review of the plan. Findings 20 to 24 were found later, by the protocol models, the unit testbenches and the layout of the configuration flash. Findings 25 to 28 are cases in which the RTL broke the reset and tap-loss rules of the specification. Findings 45 to 48, and 51, 54, 55 and 57 to 59, are faults of the flow and the testbenches rather than of the design. Findings 65 to 77 were found in the design after release 1.1. Rows R1 to R5 come from the review of the plan for event time, crossing protocol checks, the host tools and the routed simulation, which was made before that work began. The status of each test is in the README.
 
 These budgets were recomputed and held: 11.905 M messages a second against 12.5 M core slots, 806 Mb/s on the export port with 88 records a batch and a 16-byte batch header, 47.6 M of 75 M SRAM cycles a second for one book side, 64 + 2 block RAMs for the window at 512 sessions, the 134 ms range of a 24-bit stamp, the ULC PLL at 750 MHz with dividers 6, 10 and 30, 13 of 16 primary clocks, 82 of 86 pins at 3.3 V, and a tap leaving the watermark about 1 µs after the loss against 2 µs.
 
@@ -334,3 +334,93 @@ These budgets were recomputed and held: 11.905 M messages a second against 12.5 
      - minor
      - ``make pnr`` fails when the bitstream does not pack and names the packing's exit in its summary line. Synthesis stops when the ``VERSION`` file and the top level's defaults disagree.
      - ``scripts/pnr.sh``, ``scripts/synth.tcl``, case ``version``
+   * - 65
+     - A tap loses link 10 µs into the run of record slots that follows a band move. Its ``TAP_DOWN`` waits about 77 µs behind order and exception records and is written with the time at which it leaves the queue, so a user who asks which frames the loss touched is 77 µs off. ``HOLDOVER_ENTER`` and ``CLEAR_DONE`` are late in the same way.
+     - serious
+     - Each event takes a raw count in the cycle of its raise, from a copy of R that only the device reset clears, and the record stage converts it as it converts message stamps. ``TIME_LOCKED`` carries the count at which the step takes effect, and a holdover change the R that the time base latches and publishes with its status. The queue keeps 16 bits of the count, and an event is at most 156 µs old when converted (see Event time in :doc:`core`).
+     - cases ``event_time_run``, ``event_time_core_reset``, ``event_time_first_lock``; every event record's time compared with its raise in every case; time base and export path unit testbenches
+   * - 66
+     - The derivation of the longest run of record slots took the record FIFO to fill from the first slot of the run, 940 slots (75 µs). The batcher first takes up to two batch halves of 88 records, so the FIFO passes its high mark only after 1,089 slots, and ``event_time_first_lock`` measured a run of 1,073.
+     - minor
+     - The run is derived again as about 1,090 slots (87 µs). The 33 events that can be raised within it are unchanged, so the 64-entry queue still covers them, and the age of an event at conversion is derived from the longer run.
+     - case ``event_time_first_lock`` (longest run reported), derivation in :doc:`core`
+   * - 67
+     - After a core reset the tap counter ``down_events`` keeps its count, as the admission state of the taps does, while the documents said once that every tap counter survives only to the device reset and once that a core reset clears it, and the testbench's model cleared it.
+     - minor
+     - The register map says that a core reset clears ``late`` with the merge's state and keeps ``down_events``. The model follows it.
+     - case ``event_time_core_reset``
+   * - 68
+     - Band load mode is entered while the backlog of a band move is released. The orders stamped before the ``CONTROL`` write reach the book after it and report ``NOT_VALID``. The testbench's model decided the book's validity at the time the request was sent and expected ``INCOMPLETE``.
+     - minor
+     - The interface specification states that band load mode and a clear's end take effect in merge order, whatever the order's stamp. The model takes the slot in which an order reaches the book.
+     - cases ``event_time_run``, ``band_load_leave_phase``, spoiler ``TB_FAULT=book-slot``
+   * - 69
+     - A handshake word that changes while the destination captures it, or a Gray pointer that skips a code, passes the crossing check, which proves only the structure of each crossing.
+     - serious
+     - Simulation checks in the crossing modules (``rtl/cdc_checks.v``): a handshake source holds its word from its request to its acknowledgement or a reset of either side, a Gray source changes by at most one bit a cycle outside its reset, and after a source reset the destination takes a word only through a fresh request. They are compiled into every RTL simulation and left out of synthesis. Crossings without a module have a check of their own or a written reason (see :doc:`clocks`).
+     - unit testbench ``tb/unit/cdc`` (three planted faults, each stopped by its check), every top-level case and the four-state run with the checks compiled in
+   * - 70
+     - On seed 6 of run 19 the core reset's hold flop routes 5.01 ns to the record FIFO's write hold, in a 13.60 ns path of 11 LUT levels, and the core clock reaches 73.51 MHz against 75.
+     - serious
+     - The record stage and the record FIFO take copies of the hold flop (``core_rst_records``, ``core_rst_record_fifo``), kept apart from it in synthesis.
+     - run 20
+   * - 71
+     - On most seeds the worst core path runs from a book engine's hold arbitration or band load decision into its SRAM address register, 11.1 to 12.4 ns with up to 9.65 ns of routing.
+     - minor
+     - Each book engine decides its move and clear commands a cycle ahead into registers, so every SRAM command is selected from registers. The SRAM schedule is unchanged, and band load mode takes effect a core cycle later.
+     - book unit testbenches, run 20
+   * - 72
+     - The registered 10 MHz and PPS edges are placed beside their pad synchronizers. On seed 6 of run 19 the 10 MHz edge routes 3.48 ns to the frequency window, and the run record named it the PPS edge.
+     - minor
+     - The floorplan places both edge flops, with the logic cell in front of each, in the middle of the time base.
+     - run 20
+   * - 73
+     - nextpnr's routed netlist of the image could not be simulated, so a fault of packing or configuration, such as the two outputs of a tap's IDDRX1F exchanged, would be seen only on a board.
+     - serious
+     - Cell models for every primitive of the routed netlist, and ``make routed-sim``, which runs ``smoke`` and ``line_rate`` on it after place and route.
+     - ``runs/routed-sim-1`` (both cases pass on seed 1, both fail with an IDDRX1F's outputs exchanged)
+   * - 74
+     - The export transmit estimate misses by 0.10 ns on an assumed output skew, and the board has no fallback if the PHY's transmit clock delay cannot be used.
+     - minor
+     - A build option, ``EXPORT_TXC_PHASE=90``, takes TXC from CLKOS3 of the upper left PLL 2.0 ns after the data. The default stays as it is, because no sourced figure favours the change.
+     - ``runs/export-txc`` (seed 1 closes, 0.30 ns setup and hold at the PHY on the estimate)
+   * - 75
+     - The tap counters reach ``tap_regs`` as one flat bus, which it selects as an 88-to-1, 32-bit mux of about 2,200 LUT4s.
+     - minor
+     - Each tap selects its own word beside its counters, and ``tap_regs`` merges the eight words with an OR. The register map and the answer cycle are unchanged.
+     - register unit testbench (every offset of every tap, the answer on the fourth edge, two planted faults)
+   * - 76
+     - The two book engines and both PLLs are written out twice, and the merge and time base unit scripts repeat each other, so a fix to one copy can miss the other.
+     - minor
+     - The book engines are one generate loop, the PLLs share their fixed settings through macros (Yosys takes only literal attribute values, so they are not a loop), and the unit scripts share ``scripts/unit_*.sh``.
+     - unit scripts with identical results before and after, synthesis
+   * - 77
+     - The time base unit's planted fault ``lock_boundary_ignored`` looked for a line of the conversion that an earlier change had rewritten, so it planted nothing, and no make target runs the unit's planted faults, so nothing showed it.
+     - minor
+     - The fault follows its rewritten line again, and five faults were added for the event stamps. Running the planted faults of the merge and time base units from a make target is left open.
+     - ``tb/unit/timebase/mutants.sh``
+   * - R1
+     - At full load the export port carries about 67,600 batches (5.95 M records) a second. A client that decodes as it receives takes microseconds a record, so a socket with its default buffer drops datagrams within milliseconds, and the drops read as batch-sequence gaps of the appliance.
+     - serious
+     - ``hoga capture`` stores raw datagrams with a large receive buffer and reports the kernel's drop count apart from the sequence gaps. Decoding runs on the capture file.
+     - ``make host-capture-test`` (full rate on loopback, one batch left out, host drops and gaps reported apart), low-rate capture in ``make host-test``
+   * - R2
+     - ``TIME_LOCKED`` stamped at the status change is written before the step takes effect at R(E) + 256 and converts as raw time, off by the whole step, and a tap or book event raised before the step and written after it has the same fault. The decoder extending an unlocked record's short time against a locked batch header is wrong by the step as well.
+     - serious
+     - ``TIME_LOCKED`` takes the count at which the step takes effect, an event raised before first lock and written after it is converted with the step, and the decoder extends an unlocked record against the header's time less the step.
+     - case ``event_time_first_lock``; ``make host-tb`` (``time_first_lock`` and ``event_time_first_lock`` decoded across the step)
+   * - R3
+     - A tap whose link drops 4 µs into a core reset raises ``TAP_DOWN`` while the core's copy of R is cleared, so the event carries R = 0, and events written in the first slots after the reset convert as unlocked because the conversion's word was cleared too.
+     - serious
+     - Event stamps come from a copy of R that only the device reset clears, each stamp stays with its event, and no event record is written until the conversion has its first status word after the reset.
+     - case ``event_time_core_reset``
+   * - R4
+     - ``REBOOT`` pulls the reboot line at once, so its answer is lost and a good update would be reported as a lost write, and nothing shows which image came up. A lost answer inside a page program leaves chip select asserted, so the next attempt's write enable goes out as page data and verify fails.
+     - serious
+     - The client sends the reboot without waiting and polls ``ID``, ``VERSION`` and ``BUILD`` until the appliance answers, and every flash sequence starts by closing an open chip-select period.
+     - ``make host-tb`` (``hoga`` against the RTL: an update with an answer dropped in a page program, started again and verified, a refused write to the golden area, a reboot), flash tests of ``make host-test``
+   * - R5
+     - The register path's handshake refreshes its word continuously, so a management reset in mid-traffic clears the word and the request toggle before the acknowledgement, and a ``reset_n`` pulse takes the Gray-coded R to zero in one cycle. Both are specified, and a plain protocol check would fire on them.
+     - serious
+     - The handshake rule holds from a request to its acknowledgement or a reset of either side, the Gray rule holds outside reset, and a separate check makes sure that after a source reset the destination takes a word only through a fresh request.
+     - every domain reset case of the top-level testbench with the checks compiled in; ``tb/unit/cdc`` (a word changed mid-handshake fails)

@@ -186,8 +186,14 @@ def mdio_command(client, args, read):
                                               write_data=0 if read else number(args.value))
 
 
-def mdio_wait(client, limit=1.0):
+def poll_limit(client):
+    # Allow four answer times, so that a slow link or a simulated appliance is not taken as stuck.
+    return max(1.0, 4 * client.timeout)
+
+
+def mdio_wait(client):
     register = client.map["MDIO_STATUS"]
+    limit = poll_limit(client)
     deadline = time.monotonic() + limit
     while True:
         status = client.read("MDIO_STATUS")
@@ -281,10 +287,11 @@ def command_band_move(client, args):
     client.write("MOVE_COMMAND", client.map["MOVE_COMMAND"].compose(side=side, symbol=args.symbol))
     print(f"band move: symbol {args.symbol} of the {args.side} side moves to base {number(args.base)}")
     if args.wait:
-        deadline = time.monotonic() + 1.0
+        limit = poll_limit(client)
+        deadline = time.monotonic() + limit
         while client.map["STATUS"].field_value(client.read("STATUS"), "move_busy") >> side & 1:
             if time.monotonic() > deadline:
-                print("band move: STATUS move busy still set after 1 s")
+                print(f"band move: STATUS move busy still set after {limit} s")
                 return 1
         moves, dropped = client.read_many([f"moves[{side}]", f"dropped_quantity[{side}]"])
         print(f"band move: done, moves {moves}, dropped_quantity {dropped}")

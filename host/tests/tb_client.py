@@ -106,8 +106,8 @@ def main():
     parser.add_argument("--log", default=os.path.join(root, "build", "tb_host", "logs", "hoga_session.log"))
     parser.add_argument("--drop", type=int, nargs=2, default=[2, 5], metavar=("PAGE", "REQUEST"),
                         help="the bridge drops the answer to this request of this page program (default 2 5)")
-    parser.add_argument("--timeout", type=float, default=3.0,
-                        help="hoga --timeout in wall seconds, for the simulation's speed (default 3)")
+    parser.add_argument("--timeout", type=float, default=20.0,
+                        help="hoga --timeout in wall seconds, for the simulation's speed on a loaded machine (default 20)")
     args = parser.parse_args()
 
     started = time.monotonic()

@@ -373,7 +373,7 @@ Field positions and codes shared by the units are in ``rtl/hoga_defs.vh``. The s
 Utilisation by unit
 -------------------
 
-The table compares each unit at 560 sessions with the specification's estimate, which is given at 512 sessions. It comes from ``make utilisation`` at commit 5f41681 (560 sessions, run with only documents changed beside it), whose RTL carries the event stamps. The target synthesizes the design with its hierarchy kept (``scripts/unit_utilisation.tcl``, otherwise with the settings of ``scripts/synth.tcl``) and adds up the cells of every instance into its row (``scripts/unit_utilisation.py``), which fails if a cell or a module has no row. LUT4 slots count a LUT4 once, a CCU2C carry cell twice and a TRELLIS_DPR16X4 six times, as nextpnr packs them. Block RAMs are DP16KD. The target takes about 7 min, including the flattened synthesis and both packing runs.
+The table compares each unit at 560 sessions with the specification's estimate, which is given at 512 sessions. It comes from ``make utilisation`` at commit 59013b9 (560 sessions, run with only documents changed beside it), whose RTL carries the event stamps, the register mux with its word selects beside the taps and the closure changes. The target synthesizes the design with its hierarchy kept (``scripts/unit_utilisation.tcl``, otherwise with the settings of ``scripts/synth.tcl``) and adds up the cells of every instance into its row (``scripts/unit_utilisation.py``), which fails if a cell or a module has no row. LUT4 slots count a LUT4 once, a CCU2C carry cell twice and a TRELLIS_DPR16X4 six times, as nextpnr packs them. Block RAMs are DP16KD. The target takes about 7 min, including the flattened synthesis and both packing runs.
 
 .. list-table::
    :header-rows: 1
@@ -411,10 +411,10 @@ The table compares each unit at 560 sessions with the specification's estimate, 
      - 66
      - +15%
    * - Book engine (2)
-     - 3,364
+     - 3,492
      - 7,000
-     - −52%
-     - 2,421
+     - −50%
+     - 2,473
      - 6
      - 20
      - −70%
@@ -435,7 +435,7 @@ The table compares each unit at 560 sessions with the specification's estimate, 
      - 12
      - +17%
    * - Time base and PPS discipline
-     - 3,061
+     - 3,062
      - 1,500
      - +104%
      - 3,154
@@ -445,16 +445,16 @@ The table compares each unit at 560 sessions with the specification's estimate, 
    * - Control, counters, error capture
      - 2,712
      - 2,500
-     - +12%
-     - 790
+     - +8%
+     - 801
      - 0
      - 0
      - n/a
    * - Total
-     - 33,276
+     - 33,323
      - 46,200
      - −28%
-     - 33,371
+     - 33,434
      - 140
      - 130
      - +8%
@@ -483,13 +483,13 @@ The instances of ``heifer_oga_top`` are counted in these rows. The cells of the 
    * - Control, counters
      - ``tap_registers``, ``tap_word[0:7].select``, ``regs.flash``, ``regs.mdio``, ``clocks``, ``phy_resets``, ``led_crossing``
 
-Every module boundary stops constant propagation, merging and sharing across it, so the hierarchical synthesis is larger than the flattened image. The hierarchical netlist has 33,276 LUT4 slots, 33,371 flip-flops and 140 block RAMs, and the flattened image of ``scripts/synth.tcl`` has 32,251 LUT4 slots, 32,788 flip-flops and 140 block RAMs. After packing, nextpnr counts 35,238 and 34,165 TRELLIS_COMB cells, which is the count that the place-and-route records give as LUT4 and carry slots. Nearly all of the difference is the carry feed cells that nextpnr adds at the ends of carry chains, which the table leaves out.
+Every module boundary stops constant propagation, merging and sharing across it, so the hierarchical synthesis is larger than the flattened image. The hierarchical netlist has 33,323 LUT4 slots, 33,434 flip-flops and 140 block RAMs, and the flattened image of ``scripts/synth.tcl`` has 32,278 LUT4 slots, 32,854 flip-flops and 140 block RAMs. After packing, nextpnr counts 35,309 and 34,212 TRELLIS_COMB cells, which is the count that the place-and-route records give as LUT4 and carry slots. Nearly all of the difference is the carry feed cells that nextpnr adds at the ends of carry chains, which the table leaves out.
 
 Six rows differ from their estimate by more than 25%:
 
 * Tap receiver. A receiver takes one byte a cycle, updates its CRC a byte at a time against the residue, and shifts header bytes 12 to 33 into a register from which every field is taken at a fixed position. A tap therefore needs about 700 LUT4 slots, more than a third of them the carry chains of its eight 32-bit frame counters. The message FIFO holds a whole 156-bit message in each word, which takes five 512 × 36 block RAMs a tap, and it is also the only buffer that the merge reads.
 * Timestamp merge. The merge has no buffer of its own. It reads every head from its tap FIFO through a register copy and pops it only at its release, so the block RAMs of the estimate are in the tap FIFOs. The taps and the merge together use 40 block RAMs against 24.
-* Book engine. An engine keeps no level cache, because forwarding across the SRAM round trip needs only the two-entry in-flight table in registers (see Update and forwarding). Its block RAMs are the band table (1,024 × 32, two) and the move buffer (256 × 36, one). The update adds or subtracts in an 18-bit and a 14-bit half as the two words return, and an engine with its SRAM cells comes to about 1,680 LUT4 slots.
+* Book engine. An engine keeps no level cache, because forwarding across the SRAM round trip needs only the two-entry in-flight table in registers (see Update and forwarding). Its block RAMs are the band table (1,024 × 32, two) and the move buffer (256 × 36, one). The update adds or subtracts in an 18-bit and a 14-bit half as the two words return, and an engine with its SRAM cells comes to about 1,750 LUT4 slots.
 * Histograms. The 512 bins of 32 bits of a gateway fit one 512 × 36 block RAM. A bin is read and written within one slot, so one bin encoder and one saturating incrementer serve all four gateways and no forwarding is needed.
 * Export, batcher and register bus. The row also holds the record stage (2,970 slots, 552 of them the 64-entry event queue in LUT RAM), which builds the records, queues the events with their stamps and folds exceptions, and which no row of the estimate names. Without it the row has 5,932 slots (+32%). The register bus takes 2,128 of them, and its register stages 24 more, because it reaches the core and the stamp domain through a bridge each and builds its answer frames with their own IPv4 checksum. The export receiver's frame filter takes 881, the transmitter 895, the batcher with its two batch halves, loss counts and register slave 1,640 and the record FIFO 256.
 * Time base. The row also holds the time conversion in the core (791 slots), which the specification places in the record stage. The time base alone has 2,270 slots (+51%). It keeps R, T, the offset with its values one step either way and the time of the whole second at 48 bits, and with its steering and frequency arithmetic that makes 629 carry cells (1,258 slots). It also multiplies ``TIME_SECONDS`` into ticks a bit a cycle and publishes the steps of the last 17 boundaries for exact conversion.

@@ -69,7 +69,7 @@ In the full device the stamp domain's logic spreads from the time base near the 
      - Clocks and floors
    * - ``timebase``
      - ``tb/unit/timebase/timing.sh``
-     - stamp 167 MHz (197.47 MHz at commit a1a6af4 with the edge flops placed, 187.55 MHz at commit 5f41681 with the holdover R in the status word)
+     - stamp 167 MHz (178.64 MHz at commit 59013b9, with the edge flops placed and the holdover R in the status word)
    * - ``record_fifo``
      - ``tb/unit/export_tx/pnr.sh``
      - stamp 167 MHz, core 100 MHz

@@ -96,18 +96,18 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - nextpnr times each clock without its network, so the clock network delay is not in any of its figures, and neither nextpnr nor the Trellis database gives it. The tap and export transmit budgets in `doc/timing.rst` are checked against the data sheet's pin-referenced GDDRX1 figures (tDVA and tDVE, tSU and tHO, tDIB and tDIA), which include the network, but no public copy of that table was found, so those checks stay undecided until the figures are entered with `--device`. The estimates on an assumed 2.0 ns network delay close the tap captures for 0.94 to 2.80 ns and the export receive for 1.60 to 3.17 ns, with the PHYs' receive clock delay off. The export receive has no data sheet figure to replace the estimate, because its clock passes the lower right PLL, whose feedback leaves the network outside the loop. The data sheet figures, where found, may also belong to an input delay setting other than the design's DEL_VALUE 0. The export transmit estimate misses by 0.10 ns on an assumed 0.5 ns output skew within a bank. Of the three ways to close it in `doc/timing.rst`, the data sheet's figure is missing, an 80-step output DELAYG on TXC rests on an unsourced 25 ps step, and a quarter-period TXC from CLKOS3 of the upper left PLL needs a fourteenth global and a place and route run, so none was made. The SRAM, MDIO and flash figures of the parts are typical values to be replaced from the chosen parts, and the budgets have no board trace-mismatch term.
 - The 2.5 V outputs (RGMII transmit, MDIO, PHY reset) get no drive bits in the configuration, because nextpnr applies DRIVE only on 3.3 V pins, so they run at the device's default LVCMOS25 drive, whose current the open database does not give.
 - Each tap's FIFO block RAMs and the receive-clock flip-flops that load through their M input are held in its side's strip; the rest of the tap is free, and 258 to 408 tap cells still sit in the core's area in the release run. With the flip-flops free the taps spread into the middle of the die and right-hand receive clocks missed on three seeds (`runs/pnr-14-pop-registers`); with them held, before the tap FIFO pops and the liveness event pick were formed from registers, the core lost 5 to 12 MHz (`runs/pnr-12-tap-strips`).
-- When the stamp-domain block RAMs were placed by hand, Yosys's port mapping and nextpnr's PDPW16KD conversion were found to put the two halves of the 36-bit mode on opposite outputs, so `rtl/registered_ram.v` uses the 18-bit mode. `make bram-halves`, a stage of `make test`, now runs one tap FIFO through synthesis, place and route and simulates nextpnr's routed netlist: the FIFO's five blocks stay DP16KD cells with the pins that Yosys gave them, nextpnr configures them as PDPW16KD at read width 36 without its conversion, and all 1,324 words come back bit for bit. The stage fails with the halves swapped in the model or in the netlist. Its block RAM model reads bits 17:0 of a 36-bit word on DOA, as Yosys's block RAM library for this device maps them. Lattice's documents of the primitives were not available to confirm it, nextpnr's PDPW16KD conversion assumes the opposite, and no board has read a 36-bit block RAM, so the map itself still rests on Yosys's library. The check covers the tap FIFOs' configuration (36 bits on both ports, no output register), not the image's other 36-bit blocks. The hand-placed 18-bit block RAMs run in simulation on the synthesized netlist under `make gate`, against a DP16KD model written from Yosys's port mapping, whose output register follows the behavioural model of `rtl/registered_ram.v`. nextpnr's routed netlist of the whole image cannot be simulated: Yosys reads it and writes Verilog, but its cell library has no model for SIOLOGIC, IOLOGIC, TRELLIS_RAMW, DCCA, EHXPLLL or USRMCLK, and its TRELLIS_FF takes no parameter SD (Icarus: `parameter SD not found`, on all 30,684 flip-flops; Verilator: `%Error-PINNOTFOUND: Parameter not found: 'SD'`). The project's own models in `tb/gate` cover TRELLIS_COMB in its LUT and carry modes, TRELLIS_FF, TRELLIS_IO, DCCA and the DP16KD at width 36 only, which is enough for the tap FIFO and not for the image. The nets that the gate build keeps for its probes leave the netlist before LUT mapping unchanged byte for byte, but the two mapped netlists were not proven equivalent (a Yosys equivalence run did not finish in 40 minutes), and the simulated netlist is not cell for cell the placed one, because the LUT mapping changes with the form of the synthesis script. The gate build leaves out three probes (the register bridges' answer count, the record stage's state at a core reset and the core's reset request), so a case that needs them cannot run on the netlist.
+- When the stamp-domain block RAMs were placed by hand, Yosys's port mapping and nextpnr's PDPW16KD conversion were found to put the two halves of the 36-bit mode on opposite outputs, so `rtl/registered_ram.v` uses the 18-bit mode. `make bram-halves`, a stage of `make test`, now runs one tap FIFO through synthesis, place and route and simulates nextpnr's routed netlist: the FIFO's five blocks stay DP16KD cells with the pins that Yosys gave them, nextpnr configures them as PDPW16KD at read width 36 without its conversion, and all 1,324 words come back bit for bit. The stage fails with the halves swapped in the model or in the netlist. Its block RAM model reads bits 17:0 of a 36-bit word on DOA, as Yosys's block RAM library for this device maps them. Lattice's documents of the primitives were not available to confirm it, nextpnr's PDPW16KD conversion assumes the opposite, and no board has read a 36-bit block RAM, so the map itself still rests on Yosys's library. The check covers the tap FIFOs' configuration (36 bits on both ports, no output register), not the image's other 36-bit blocks. The hand-placed 18-bit block RAMs run in simulation on the synthesized netlist under `make gate`, against a DP16KD model written from Yosys's port mapping, whose output register follows the behavioural model of `rtl/registered_ram.v`. nextpnr's routed netlist of the whole image is simulated by `make routed-sim` with the cell models of `tb/routed/cells.v` (see below). The nets that the gate build keeps for its probes leave the netlist before LUT mapping unchanged byte for byte, but the two mapped netlists were not proven equivalent (a Yosys equivalence run did not finish in 40 minutes), and the simulated netlist is not cell for cell the placed one, because the LUT mapping changes with the form of the synthesis script. The gate build leaves out three probes (the register bridges' answer count, the record stage's state at a core reset and the core's reset request), so a case that needs them cannot run on the netlist.
 - A core reset loses no event and no folded exception. The book engines' waiting events are checked through core and device resets in their unit testbench only (`book_event_tb`, 326 trials, with two events waiting at once, a device reset without a core reset, a second reset while a kept event waits and a `CLEAR_DONE` with its incomplete bit from a tap loss), which finds the raise from the engine's busy outputs dropping on the same edge. In the device a core reset can only assert on two of the six slot phases, because the oscillator and the core clock share a PLL; the testbench reaches all six by moving the oscillator edge against its free-running PLL model. The five-message cut-off is counted from a probe of the record stage's held record, not from an independent model.
 - A confirm accepted while a tap is already down still marks its side complete, because only a tap loss during the clear spoils it. A core reset during `HISTOGRAM_CLEAR` answers 0xC3 and leaves the bins partly cleared until the host clears them again. A `DOMAIN_RESET` write is refused for about 0.5 µs after the reset it follows has started. The edge-18 boundary of the histogram rule for a cut-off acknowledgement is not reached exactly at the top level.
 - A receive clock that pauses for less than the 1 µs stop detection in a frame's last bytes or before its write is not caught by the 137-tick limit, because the receive domain's copy of R pauses too. A clock that returns just before or at the stop's declaration may still write a pending message, which is then counted as a frame and released in order. The tap FIFO's reader takes the write pointer only when two consecutive core samples agree, which adds a core cycle to the L budget (1,320 of 1,344 ns) and would stall a writer that moves the pointer on every read cycle; the tap writes at most one message in 64 receive cycles. The stop race is modelled in the tap unit testbench with undecided flops that settle within 7 ns, and the top-level case `clock_stop_return` reached one written message in 16 returns, so the top level does not sweep the race itself.
 - A stamp older than 17 step boundaries (557 µs) would convert inexactly; the tap FIFOs bound the age to 328 µs.
-- Nothing has been tried on a board: the dual-boot fallback, the flash programming over the register bus, the PHY settings and every I/O budget rest on simulation, the routed design and assumed figures. A 128 Mbit flash is assumed, and the golden image, the jump record and the flash block protection can only be written with an external programmer. The project has no host-side register client. The 20 ms PHY reset and the 100 ms wait before the first MDIO access are taken from the figures that common gigabit PHYs' data sheets give, not from the chosen parts. Nothing reads a PLL's lock directly.
-- The crossing check proves structure, not protocol. A handshake word passes when its capturing flop's enable depends on a synchronizer from the word's domain within two registers and its source register has an enable, so a word that changes while it is captured is not caught. A level synchronizer is taken as Gray-coded by the name `gray` in its source register or synchronizer. Skew and route are bounded only on flop-to-flop arcs, because `crossings.json` has no delay for a path through a LUT. Pads and PLL lock outputs are traced, but a pad sampled by an ordinary flop (the flash MISO) is only listed.
+- Nothing has been tried on a board: the dual-boot fallback, the flash programming over the register bus, the PHY settings and every I/O budget rest on simulation, the routed design and assumed figures. A 128 Mbit flash is assumed, and the golden image, the jump record and the flash block protection can only be written with an external programmer. The host tools (`hoga`) have run only against a Python model of the appliance, the RTL in the top-level testbench and the loopback interface. The 20 ms PHY reset and the 100 ms wait before the first MDIO access are taken from the figures that common gigabit PHYs' data sheets give, not from the chosen parts. Nothing reads a PLL's lock directly.
+- The crossing check proves structure, not protocol. A handshake word passes when its capturing flop's enable depends on a synchronizer from the word's domain within two registers and its source register has an enable, so a word that changes while it is captured is not caught in place and route. RTL simulation checks the protocol (`rtl/cdc_checks.v`): a handshake word held while its request is pending, a take after a source reset only through a fresh request, and Gray sources that move one bit a cycle. The checks are left out of synthesis, so the gate-level and routed runs have none. The take check copies a two-flop synchronizer, the hold check follows the source's own synchronized acknowledge, so a stale acknowledge after a short source reset is caught only where `time_convert` checks the word as it is taken, the unit testbench resets both sides of a handshake together, and no top-level case loses the LRC lock. Levels, resets, pads and FIFO words carry no protocol check, with the reasons in `doc/clocks.rst`. A firing check stops its simulation at the first violation. A level synchronizer is taken as Gray-coded by the name `gray` in its source register or synchronizer. Skew and route are bounded only on flop-to-flop arcs, because `crossings.json` has no delay for a path through a LUT. Pads and PLL lock outputs are traced, but a pad sampled by an ordinary flop (the flash MISO) is only listed.
 - A crossing whose capturing register lost its name in synthesis is keyed by its instance and the line of its always block (39 of the 207 keys, and 3 more by the memory or wire it was split from), so its key changes when lines are added above the block. A register name that belongs to another module than the flop's always block is refused, but a name that Yosys took from a port of the flop's own instance is kept (`clocks.device_exp_sync.rst` for that synchronizer's last flop).
 - A `PHY_CONTROL` reset of one PHY holds MDIO off for every PHY on both buses for 120 ms, and shares its pending state with `DOMAIN_RESET`, so either write is refused while the other is pending. A `PHY_CONTROL` request for some PHYs while another PHY is still in its reset or wait restarts the common count and lengthens that PHY's reset or wait.
 - A loss of the LRC lock asserts the export receive resets at any instant. The request FIFO's write pointer and the published addresses keep their values through it and the dropped-frame counts are cleared with the flops that load them; the unit testbench shows the order of the edges at 33 instants but RTL simulation cannot show a metastable flop, and the pointer's changing bit is then settled only by the synchronizer that reads it. The dropped-frame counts (`FRAMES_DROPPED`, `REQUESTS_DROPPED`) read zero after a lock loss. A `DOMAIN_RESET` request of any domain asserts its reset on an edge of its own clock. `make reset-reach`, which `make test-flow` runs, traces the reaches of each asynchronous assertion in `doc/clocks.rst` again on every run and fails on a register that the document does not list. It does not trace the device reset, after which every register without a reset keeps an old value anyway, nor the `DOMAIN_RESET` holds, which assert on a clock edge. It finds which registers a race can reach, and the reason given for each in the document is not checked. The registers kept through a `DOMAIN_RESET` of the core, stamp, management and export receive domains that are loaded from flops it clears (289, 76, 18 and 11 of them in the 16-session elaboration) are not listed, because those resets assert on a clock edge. While the LRC PLL is unlocked, the request FIFO's write pointer and the destination of the published addresses keep running on its untrusted output. The pointer is held by its cleared `publish` flop, but the address handshake captures a word every few management cycles, so a runt pulse could leave wrong addresses until the next capture after the lock returns. This is read from the RTL and not simulated.
-- `tap_regs` is an 88-to-1, 32-bit register mux (about 1,900 LUTs as an 80-to-1 mux, before `stop_drops` was added), because the tap counters reach it as one flat bus.
-- The event queue holds 64 entries against the 33 events that the derivation in `doc/core.rst` allows during the longest run of record slots. `TIME_CONTROL` writes that force holdover on and off add no event to that bound, because holdover is left only at a PPS edge: 64 such writes back to back over a run of 921 slots gave one `HOLDOVER_ENTER` and a peak fill of 1 inside the run (`holdover_toggles_run`), and `event_queue_run` peaks at 4 inside its 462-slot run, whose whole-case peak of 7 is the eight `TAP_UP` events of power-up (both at 560 sessions, from the coverage stage of `.ci/run` at commit 59ec16f). No case reaches the full 940-slot run with every source raising its events at once. An event record carries the time at which it is written, not the time at which it was raised, so an event that waits behind a run carries a time up to 75 µs late.
+- The tap registers select one of 88 words held in flip-flops. Each tap's `tap_word_select` registers its word beside its counters and `tap_regs` merges the eight with an OR, 2,090 LUT4 slots with the hierarchy kept against 2,172 before (`make utilisation` at b4716f7), about one LUT4 for every data bit. A smaller selection would need the counters' core-side copies in LUT RAM. Where the eight selects are placed has not been checked.
+- The event queue holds 64 entries against the 33 events that the derivation in `doc/core.rst` allows during the longest run of record slots. `TIME_CONTROL` writes that force holdover on and off add no event to that bound, because holdover is left only at a PPS edge: 64 such writes back to back over a run of 921 slots gave one `HOLDOVER_ENTER` and a peak fill of 1 inside the run (`holdover_toggles_run`), and `event_queue_run` peaks at 4 inside its 462-slot run, whose whole-case peak of 7 is the eight `TAP_UP` events of power-up (both at 560 sessions, from the coverage stage of `.ci/run` at commit 59ec16f). The longest run is now derived as about 1,090 slots (87 µs), because the batcher's two halves take records out of the FIFO before it fills, and `event_time_first_lock` runs 1,073 slots. No case reaches the full run with every source raising its events at once. An event record carries the time of its raise. Its raw count is kept in 16 bits, which cover 524 µs, while an event is at most 156 µs old at its conversion (`doc/core.rst`). A host that resets the core or stamp domain again and again, about 15 times in a row while every slot carries a record, could hold an event longer, and it would then be converted into the wrong 524 µs period. Two holdover changes between two status words are reported as one, with the R of the last.
 - The top-level testbench runs the time base with a second of 100 µs; its one case at the true second runs outside CI, in `make results`. Its references are exact, so the steering of the offset is left to the time base unit testbench. `TIME_CONTROL` is modelled at the top level only as far as the holdover it forces after first lock, and a write before first lock or within 100 ns of a PPS edge fails the case.
 - The testbench predicts stamps only to ±2 ticks, so time fields are compared with that tolerance and every other field bit for bit. It probes internal nets by name (the reset nets, each book engine's `clear_busy` and waiting `CLEAR_DONE`, the merge's releases, the liveness watermark, the tap FIFO fill, the time registers, the register bridges' answers, the record stage's queue and held record, the flash clock and MDIO enables) and sets the export PLL cell model's period every half cycle so that its output follows the drifting export receive clock. The RGMII receive models ignore `phy_reset_n` and keep their clocks and traffic through a PHY reset, so a tap that goes down because its PHY was reset is not simulated. The MDIO models honour it. The PHY reset and the MDIO wait run shortened to 10 µs and 20 µs in the testbench, and the full 20 ms and 100 ms are checked only by reading the parameters' defaults. The gate build does not probe the end of the MDIO wait. The end-of-case check of `phy_reset_n` expects no `PHY_CONTROL` write while an earlier PHY reset or wait runs, which restarts the count. The model starts a book clear when the command's answer reaches the client, so a tap loss between the command's acceptance and that answer would be mispredicted.
 - The histogram-clear cases check bins that a racing acknowledgement could reach within a range, and the tap FIFO overflow case reaches an overflow only by sending start delimiters with one-byte gaps, above the specification's line rate.
@@ -130,4 +130,9 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - The synthesis stage's key holds the commit, so every commit resynthesizes the image even when no RTL changed.
 - SESSIONS below 16 is not supported. The utilisation table in `doc/core.rst` compares 560 sessions with the specification's estimates, which are given at 512.
 - The pin check compares the LPF with `constraints/release-1.0.pins`, a committed list written from the release commit's LPF, and not with the release commit itself, so a changed list would pass unless its own change is noticed in review.
-- Repeated code: the two book-engine and two PLL instantiations in the top level are written out twice, the merge and time-base unit scripts (`run.sh`, `timing.sh`, `mutants.sh`) share most of their lines, and `tb/top/run_second.sh` repeats the build command of `tb/top/run.sh`, though both take their sources from `tb/top/harness.sh`.
+- The two PLLs share their fixed settings through two macros in `rtl/clock_reset.v` and are not a generate loop, because Yosys takes only literal attribute values. The two SRAM port instances stay apart, because each drives its own bidirectional pins. The planted faults of the merge and time base units (`tb/unit/*/mutants.sh`) are run by no make target, and their runner cannot tie a fault in the shared `scripts/unit_*.sh` to one unit.
+- The top-level testbench checks every event record's time against its raise, probed at each unit's event output with R of the stamp domain and the event copy's lag of 5 ticks, to ±2 ticks. The lag is exact in every run, but an event copy one register shorter would still pass, and the spoilers `event-time` and `lock-change` shift the expectation by 3 ticks, so an error of 1 or 2 ticks would not be caught. Holdover events are compared with the time base's own probed status change, which is checked against the stimulus only within 4 µs. The gate-level build has none of the new probes, so there event times fall back to the windows of their causes. The model still applies a `TAP_DOWN` (both books incomplete) at its record, so a confirmed book with a tap loss inside a run of record slots could break its ±6-record tolerance, which no case does yet. The start of a `BOOK_COMMAND` clear is taken at the request's answer. A loss that starts and ends inside a core reset raises no event, because the liveness admission is frozen during the reset, and the testbench counts a loss that starts inside a core reset from the reset's end. `doc/interface.rst` does not say either.
+- `make routed-sim` runs only `smoke` and `line_rate`, in copies moved past the image's two 7 ms book clears (`tests/cases/top/routed/`), which do not follow later edits of the originals. Cases that drive PPS edges, reset a PHY or use MDIO need the image's full second, 20 ms and 100 ms, and cases that need the probes that the gate build leaves out cannot run. It has run on seed 1 of run 19 only, with zero delays, so it checks packing and configuration, not timing. The IDDRX1F and ODDRX1F models copy the timing of the project's own RTL models, the DCCA enable reading high when unrouted and the PLL's coarse phase of divider − 1 as no shift have no source, the tap FIFO fill probe reads zero because its net loses its name, and the merge's `mrg_tap[2]` probe is taken from a flop name that a new synthesis may change, which the run reports but does not stop on. The harness is rebuilt for every run (about 9 min).
+- The quarter-period TXC build (`EXPORT_TXC_PHASE=90`) has been placed and routed on seed 1 only. Its 0.30 ns of setup and hold at the PHY rest on three unsourced figures (0.1 ns skew between two global clocks, 0.1 ns phase error between PLL outputs and 0.5 ns output skew) and on the PHY's assumed 1.0 ns, its pin checks wait for tDVB and tDVA_GDDRX1, and its simulations show function, not pin timing. nextpnr times nothing on `txc_clk`. `make gate`, `make utilisation` and `make results` build only the default. The option is a define, because added identifiers move Yosys's mapping of the default build. Both builds' configurations enable CLKOS3 on PLLs that do not use it, because nextpnr writes that enable when the netlist leaves it unset.
+- The host capture reads at most about 91,000 datagrams a second on a loaded machine, 35% above the full batch rate. The register map check finds the RTL's decodes with regular expressions, so a rewritten decode fails as unparsed, and it compares the record counters by address and fields by bit position only. The flash path's Python model is written from the same document and RTL that the client reads. When a capture holds several first locks, the decoder takes the latest `TIME_LOCKED` not after the batch's time. `hoga band-load` reads and writes back `CONTROL`, which races with other clients, and `hoga status` is about 15 requests, not one snapshot. In the top-level testbench the reboot is a modelled board reset, so that the update image configures and `BUILD` changes is not tested, and `band-load`, `band-move`, the histogram commands, `phy-reset`, `mdio-write` and captures in the tool's own raw format are not driven against the RTL. In the capture comparison, the loss records after a stamp-domain reset are compared with the testbench's own reading, because the comparator checks only the sum of their counts, and a `TAP_DOWN` that may report one of several causes is expected with the argument of the probed raise. No captured case writes an event within 1 µs after the first-lock step. The client's answer time in the testbench is 20 wall seconds, and a much slower machine could still time out.
+- The time base's edge flops are placed in a fixed box (x 46 to 62, y 37 to 55) taken from run 19, which must be worked out again if the time base grows or moves. Each book engine samples band load mode at its input, so the mode takes effect a core cycle later than before, and the equivalence of the engine before and after its decisions were moved a cycle ahead was shown in a lockstep run outside the repository only.

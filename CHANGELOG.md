@@ -2,8 +2,27 @@
 
 ## Unreleased (after 1.1)
 
-- An event record carries the time of its raise instead of the time at which it is written. Each event takes the low 16 bits of the core's event copy of R, which only the device reset clears, or for `TIME_LOCKED` the count at which the step takes effect and for `HOLDOVER_ENTER` and `HOLDOVER_EXIT` the R that the time base latches at the status change, published in the status word (now 335 bits). The record stage extends the count against the copy and converts it like a message stamp, with the first-lock step for an event raised before first lock, and writes no event after a core reset until the conversion has its first status word. An event is at most 144 µs old when converted (`doc/core.rst`), inside the 524 µs window. The current time for loss and summary records is taken a core cycle earlier than before.
+### Design
+
+- An event record carries the time of its raise instead of the time at which it is written. Each event takes the low 16 bits of the core's event copy of R, which only the device reset clears, or for `TIME_LOCKED` the count at which the step takes effect and for `HOLDOVER_ENTER` and `HOLDOVER_EXIT` the R that the time base latches at the status change, published in the status word (now 335 bits). The record stage extends the count against the copy and converts it like a message stamp, with the first-lock step for an event raised before first lock, and writes no event after a core reset until the conversion has its first status word. An event is at most 156 µs old when converted (`doc/core.rst`), inside the 524 µs window. The current time for loss and summary records is taken a core cycle earlier than before. The cost is about 390 LUT4 slots and no block RAM. The top-level testbench compares every event record's time with its raise, and three cases hold events through the longest run of record slots, a core reset and the first-lock step.
 - The PPS edge is registered after its pad synchronizer, as the 10 MHz edge is. The time base sees it at P + 3, a cycle later, and the `TIME_SECONDS` write table moves by that cycle, while the captured R and T and the first-lock step at R(E) + 256 are unchanged. In `runs/pnr-19-pps-edge` 7 of 8 seeds close, against 5 of 8 in the release run of 1.1, and router1 converges on all eight.
+- The record stage and the record FIFO take copies of the core reset's hold flop, each book engine selects its SRAM command from registers loaded a cycle ahead (band load mode takes effect a core cycle later), and the floorplan places the time base's registered 10 MHz and PPS edges in the middle of the time base.
+- Each tap selects its register word beside its counters and `tap_regs` merges the eight words with an OR; the register map and the answer cycle are unchanged.
+- The book engines are one generate loop (`books[0]`, `books[1]`), and the PLLs share their fixed settings through macros.
+- `EXPORT_TXC_PHASE=90` builds TXC from CLKOS3 of the upper left PLL, 2.0 ns after the data, for an export PHY with its transmit clock delay off (`runs/export-txc`). The default build maps to the same cells as before.
+- A core reset keeps the tap counter `down_events`, as it keeps the taps' admission state, and clears `late`; the register map now says so. Band load mode and a clear's end take effect in merge order, whatever an order's stamp.
+
+### Host tools
+
+- `host/` holds `hoga` (`doc/host.rst`): a register client with status, register access, resets, MDIO, histograms, band load and move, a flash update that can be started again after a lost answer, and a reboot followed by polling for the running image; a raw capture of the record stream with the host's drops reported apart from sequence gaps; a decoder of captures, pcap and pcapng; and a register map checked against the RTL and `doc/interface.rst`. The bring-up guide uses `hoga`.
+- `make test` runs `make host-test` and `make host-tb`, which decodes pcap captures of eight top-level cases and compares them with the comparator's expected records, and drives a top-level case with `hoga` through a UDP bridge.
+
+### Flow and verification
+
+- Every RTL simulation checks the protocol of the clock crossings (`rtl/cdc_checks.v`): a handshake word held while its request is pending, a take only on a request made since the source's reset, and Gray sources that change one bit a cycle. `tb/unit/cdc` shows three planted faults caught, and synthesis is unchanged.
+- `make routed-sim` simulates nextpnr's routed netlist of the image with cell models of every primitive in it, `smoke` and `line_rate` on a seed, and is part of `make results` (`runs/routed-sim-1`).
+- The merge and time base unit scripts share `scripts/unit_*.sh`, and `tb/top/run_second.sh` builds through `build_harness`.
+- The longest run of record slots is derived again as about 1,090 slots (87 µs), because the batcher's two halves take records out of the record FIFO before it fills.
 - The top-level reference refuses a `TIME_SECONDS` write that arrives up to 40 ns after a PPS edge, because the clock phase decides whether it is taken before the edge, and a self-test checks the rule on writes from 64 ns before to 48 ns after an edge.
 - `make reset-reach`, part of `make test-flow`, traces the registers that each asynchronous reset reaches without clearing them, and the synchronizers not fed by another clock's register, and fails when `doc/clocks.rst` does not list them. It replaces a trace that had been made once outside the repository, and it found registers and synchronizers that the clock document had not described.
 - The rate cases take the export rate between the ends of the first and the last full batch, so the phase of the batches at the ends of the traffic no longer moves the figure: `long_tap_rates` reads 5.953 M order records a second at both 512 and 560 sessions, where it read 5.983 M and 5.944 M.

@@ -142,6 +142,12 @@ module record_fifo #(
 
   assign fetch = available && reserved != 2'd2 && !halted;
 
+  // Compare both next pointers with the write pointer ahead of the fetch, so
+  // that the fetch only selects between them. With the fetch in front of the
+  // compare, the loop from available back to itself missed the stamp clock.
+  wire more_after_fetch = write_seen != read_next;
+  wire more_without     = write_seen != read_pointer;
+
   always @(posedge stamp_clk or posedge read_pointer_rst)
     if (read_pointer_rst) begin
       read_pointer <= 10'd0;
@@ -150,7 +156,7 @@ module record_fifo #(
       available    <= 1'b0;
     end else begin
       write_seen <= write_sync;
-      available  <= write_seen != (fetch ? read_next : read_pointer);
+      available  <= fetch ? more_after_fetch : more_without;
       if (fetch) begin
         read_pointer <= read_next;
         read_gray    <= read_next_gray;

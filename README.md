@@ -51,7 +51,7 @@ Every target builds the 560-session image. `SESSIONS=512` (for example `make pac
 
 ## Status
 
-Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. The commits after 9ee6c1c change the top-level testbench's export rate measurement, add the reset reach check to `make test-flow`, change documents and run records, and register the PPS edge in `rtl/timebase.v` (commit 8391f78), whose eight seeds are recorded in `runs/pnr-19-pps-edge`. `.ci/run` on a clean clone with an empty HOME passed 11 of 11 stages at commit 2013f77 (1,051 s of stages, 17 min 31 s in all beside the release run) at commit 325aaa3 (872 s of stages, 14 min 32 s in all), and at commit 6f2730d (882 s of stages, 14 min 42 s in all), which differs from this one only in the README, the release record and the change log.
+Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. Since the release, event records carry the time of their raise, every RTL simulation checks the protocol of the clock crossings, the worst core and stamp paths of run 19 were removed, the tap registers are selected beside the taps, the host tools (`hoga`, `doc/host.rst`) were added and are tested against the RTL, nextpnr's routed netlist of the image is simulated, and a quarter-period TXC build was added as an option. Eight seeds of that RTL (commit 59013b9) are recorded in `runs/pnr-20-event-time`: 7 of 8 meet every clock and router1 converges on all eight, and the record FIFO change of commit 81e15a1, which follows from the eighth, was placed on seed 3 only. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 2cd20bf (1,312 s, while eight seeds were being placed beside it), whose RTL is that of run 20. The RTL after the release has not been through `make gate`, the long cases or the case at the true one-second interval.
 
 ### Met
 
@@ -61,15 +61,19 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 | Every clock routed on the device's clock network | all 13 clocks reach every load on every seed: nextpnr routes 8, `scripts/global_clocks.py` the other 5; the I/O cell check finds every clock at its I/O cells | release 1.1 run, seeds 1 to 4 |
 | Every clock at full size (560 sessions) on the committed seed and on three others, setup and hold, with no allow-fail or allow-unconstrained option | 4 of 4 seeds route and meet every clock: core_clk 86.87, 89.95, 83.51 and 85.93 MHz against 75; stamp_clk 133.16 to 147.67 against 125; the lowest receive clock of a seed 139.43 to 156.52 and export receive 159.21 to 167.25 against 125; management 68.87 to 74.19 against 25; no hold/min time violation, nextpnr exits 0 on every seed; place and route 1,804 to 3,540 s a seed; every bitstream packs | release 1.1 run, seeds 1 to 4 |
 | Receive domains on opposite sides | each tap's FIFO block RAMs and receive-clock flip-flops held in its side's strip; 88.0% to 99.2% of each tap's cells in its strip, 326 to 484 tap cells in the core's area | release 1.1 run, seeds 1 to 4 |
-| Utilisation at 560 sessions | 33,736 TRELLIS_COMB (40.3%), 32,506 flip-flops (38.9%), 140 of 208 block RAMs, no multiplier; by unit against the specification's estimates in `doc/core.rst` (32,868 LUT4 slots with the hierarchy kept) | release 1.1 run, seeds 1 to 4; `make utilisation` at aff7665 |
-| Every crossing classified by its method and bounded in the routed delays | 209 crossing buses on every seed (65 level, 39 Gray, 34 handshake, 70 reset, 1 pad input), none unclassified and none failing; worst Gray skew 1.66 ns and longest Gray route 3.22 ns against 7 ns; the check fails on 15 buses of the release 1.0 netlist and on each of its bad inputs | release 1.1 run, seeds 1 to 4; `make test-flow` |
+| Utilisation at 560 sessions | 33,736 TRELLIS_COMB (40.3%), 32,506 flip-flops (38.9%), 140 of 208 block RAMs, no multiplier; by unit against the specification's estimates in `doc/core.rst` (32,868 LUT4 slots with the hierarchy kept); at 59013b9 33,323 LUT4 slots by unit with the hierarchy kept and 32,278 flattened, and 34,166 TRELLIS_COMB (40.8%) and 32,818 flip-flops on seed 6 | release 1.1 run, seeds 1 to 4; `make utilisation` at aff7665; `make utilisation` at 59013b9, run 20 |
+| Every crossing classified by its method and bounded in the routed delays | 209 crossing buses on every seed (65 level, 39 Gray, 34 handshake, 70 reset, 1 pad input), none unclassified and none failing; worst Gray skew 1.66 ns and longest Gray route 3.22 ns against 7 ns; the check fails on 15 buses of the release 1.0 netlist and on each of its bad inputs; 215 buses on every seed of run 20 (76 reset with the core reset's copies), worst Gray skew 1.53 ns and longest Gray route 3.16 ns | release 1.1 run, seeds 1 to 4; `make test-flow`; run 20 |
 | Asynchronous assertions into running domains | every one asserts on a clock edge or reaches only flops whose outcome either way is consistent (`doc/clocks.rst`); `make reset-reach` traces the reaches again on every `make test-flow` (3 resets traced, 14 registers loaded across a reset and 30 synchronizers not fed by another clock's register, all listed); the loss of the LRC lock, which asserts the export receive resets at any instant, keeps the request FIFO's write pointer and the published addresses and publishes a request whole or not at all (33 instants in the register path's unit testbench: 9 answered once, 24 dropped, none twice) | release 1.1 run (`make unit`); `make test-flow` at 2013f77 |
 | Interface registers in their I/O cells | every interface pin in its IDDRX1F, ODDRX1F or I/O input register, 0 faults on every seed; the check fails on a design with one pulled into the fabric | release 1.1 run |
-| Units out of context about a third faster than their clock | tap receiver 176.3 MHz on its receive clock against 167 and 183.1 MHz on the core clock against 100 (2b864e6); merge 157.90 MHz and liveness 164.58 MHz against 100 (b285c2e); session lookup 121.07 MHz at 560 sessions (865bfa8); book engine with its SRAM cells 117.41 MHz (b285c2e); register bus 240.27 MHz on the stamp clock against 167 (9ee6c1c); export receiver 190.15 MHz against 167 (9ee6c1c); time base 187.55 MHz against 167 (8391f78); batcher 192.60 and export transmitter 176.52 MHz against 167 (137e9cf); record FIFO read side 206.40 MHz against 167 and write side 193.54 against 100 (aeaae44) | unit timing scripts (see `doc/timing.rst`) |
+| Units out of context about a third faster than their clock | tap receiver 176.3 MHz on its receive clock against 167 and 183.1 MHz on the core clock against 100 (2b864e6); merge 157.90 MHz and liveness 164.58 MHz against 100 (b285c2e); session lookup 121.07 MHz at 560 sessions (865bfa8); book engine with its SRAM cells 117.41 MHz (b285c2e); register bus 240.27 MHz on the stamp clock against 167 (9ee6c1c); export receiver 190.15 MHz against 167 (9ee6c1c); time base 187.55 MHz against 167 (8391f78); batcher 192.60 and export transmitter 176.52 MHz against 167 (137e9cf); record FIFO read side 206.40 MHz against 167 and write side 193.54 against 100 (aeaae44); record stage 109.21 MHz against 100 (5f41681); time base 178.64 MHz against 167 (59013b9); book engine with its SRAM cells 120.13 MHz (a1a6af4); tap registers with their eight word selects 227.74 MHz against 100 (b4716f7); record FIFO read side 198.73 MHz against 167 (81e15a1) | unit timing scripts (see `doc/timing.rst`); unit timing scripts after the release |
 | Protocol models | merge 5,247,301 states, book 2,401,491 states, no error, every seeded fault caught (8 of 8) | release 1.1 run |
-| Top-level testbench against the reference model at 560 sessions, every unit driven at the top level, drifting tap and export clocks | 60 of 60 pass (58 cases and two self-tests), sessions 512 to 559 and session numbers above 559 among them (`upper_sessions`, `upper_sessions_line_rate`); every record compared field by field (time fields within ±2 ticks); every register access answered once on both bridges | release 1.1 run |
-| Line coverage of `rtl/*.v` from the top-level cases, target 90% | 3,488 of 3,568 lines, 97.8%; each of the 37 uncovered ranges has its reason in `doc/verification.rst`; the stage fails below 90% and on a stale reason, and its check refuses 14 of 14 bad inputs | release 1.1 run |
-| Unit testbenches | 678 checks pass: book 22, export transmit 149, merge and liveness 128, registers 205 (the LRC lock loss and the planted fault `lock_loss_pointer` among them), session 28 at 560 sessions, tap 40 (the stop race in 231 trials, five mutants caught), time base 106 | release 1.1 run |
+| Top-level testbench against the reference model at 560 sessions, every unit driven at the top level, drifting tap and export clocks | 60 of 60 pass (58 cases and two self-tests), sessions 512 to 559 and session numbers above 559 among them (`upper_sessions`, `upper_sessions_line_rate`); every record compared field by field (time fields within ±2 ticks); every register access answered once on both bridges; after the release 64 of 64 (62 cases and two self-tests), with every event record's time compared with its raise to ±2 ticks and the crossing checks compiled in | release 1.1 run; `.ci/run` at 2cd20bf, `tb/top/run.sh` at 81e15a1 |
+| Line coverage of `rtl/*.v` from the top-level cases, target 90% | 3,488 of 3,568 lines, 97.8%; each of the 37 uncovered ranges has its reason in `doc/verification.rst`; the stage fails below 90% and on a stale reason, and its check refuses 14 of 14 bad inputs; after the release 3,546 of 3,626 lines, 97.8%, every one of the 37 uncovered ranges with its reason | release 1.1 run; `.ci/run` at 2cd20bf |
+| Unit testbenches | 678 checks pass: book 22, export transmit 149, merge and liveness 128, registers 205 (the LRC lock loss and the planted fault `lock_loss_pointer` among them), session 28 at 560 sessions, tap 40 (the stop race in 231 trials, five mutants caught), time base 106; after the release 706: book 22, crossing checks 5 (three planted faults, each stopped by its check, and 2 of 5 with the checks compiled out), export transmit 149 (event times exact), merge and liveness 128, registers 219 (every offset of every tap, the answer edge), session 28, tap 40, time base 115 (the holdover R latch, 1.22 M event conversions) | release 1.1 run; `.ci/run` at 2cd20bf |
+| Event records carry the time of their raise | every event record of the 62 cases compared with its raise to ±2 ticks (the core's event copy of R 5 ticks behind the stamp domain, exact in every run); events held through a 1,073-slot run of record slots, a core reset and the first-lock step (`event_time_run`, `event_time_core_reset`, `event_time_first_lock`); an event at most 156 µs old at its conversion against 524 µs (`doc/core.rst`); spoilers of 3 ticks and of a missing step fail | `.ci/run` at 2cd20bf |
+| Crossing protocol in simulation | every handshake word held while its request is pending, a take after a source reset only through a fresh request, Gray sources one bit a cycle, in every unit, top-level and four-state run; the domain reset cases pass with them; a word changed mid-handshake, a Gray code skipped and a stale request each stop their run; synthesis unchanged | `.ci/run` at 2cd20bf |
+| Routed netlist of the image in simulation | `smoke` and `line_rate` pass on nextpnr's routed netlist with cell models of every primitive in it, on seed 1 of run 19 (1,958 s) and of run 20 (1,648 s); with one tap's IDDRX1F outputs exchanged both fail (31 and 1,863 errors) | `runs/routed-sim-1`, `runs/pnr-20-event-time` |
+| Host tools | `make host-test` 81 tests; the register map agrees with the RTL's decodes and `doc/interface.rst` and the check fails on a moved address; full-rate capture on loopback at 67,600 batches a second with host drops and a left-out batch reported apart; `hoga decode` of eight top-level cases' captures matches the comparator's expected records field by field (11,014 records, largest time difference 1 tick, 426 extended across the first lock; a planted field and a 3-tick event time fail); `hoga` drives a top-level case through a UDP bridge, with an update restarted after an answer dropped in a page program and verified | `.ci/run` at 2cd20bf, `make host-capture-test` at 70d7aa2 |
 | Gate-level simulation on the synthesized netlist at 560 sessions | `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` pass on the netlist (4 of 4, 1,404 s with the netlist build); the probe keeps leave the netlist before LUT mapping unchanged | release 1.1 run |
 | The 36-bit block RAM halves in the placed design | one tap FIFO synthesized, placed and routed, and nextpnr's routed netlist simulated word for word; a swap of the halves in the model or in the netlist fails the stage | release 1.1 run (`make test`) |
 | Time base at the true one-second interval (`PPS_CYCLES` 125,000,000 and `REF_EDGES` 10,000,000), 560 sessions | `long_time_base_second` passes: first lock at the PPS edge at 400 µs, holdover on the 10 MHz loss from 500.9 µs to the PPS edge at 2.0004 s, time checks exact at 1.5 s and 2.0006 s, 1,012 records compared, 37 events; 2.0012 s simulated in 16,764 s | release 1.1 (`runs/release-1.1`, run again by itself from a clean clone at 9ee6c1c) |
@@ -86,8 +90,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 | Target | State | Run |
 |---|---|---|
 | I/O budgets | every external interface has a budget from the routed design with its assumed figures marked; the tap captures and the export transmit pads are checked against the data sheet's pin-referenced figures, none of which was found, so 18 of 58 checks a seed are undecided and counted as unmet (the taps close if tDVA_GDDRX1 ≥ −1.50 ns + ½ UI and tDVE_GDDRX1 ≤ 1.50 ns + ½ UI, the transmit if tDIB_GDDRX1 and tDIA_GDDRX1 ≤ 0.50 ns); of 17 estimates on assumed figures one is unmet, the export transmit, which misses by 0.10 ns on an assumed output skew after three attempts recorded in `doc/timing.rst`. `make pnr` passes once the budget is written, so a seed that "passes every check" has these unmet | `doc/timing.rst`, release 1.1 run |
-| Routed netlist in simulation | one tap FIFO's routed netlist simulates (see above); the image's routed netlist cannot be simulated (see Known issues) | `make bram-halves`, `doc/verification.rst` |
-| Share of seeds that close, and routing convergence | with the PPS edge registered (8391f78), 7 of 8 seeds close and router1 converges on all 8; seed 6 routes with core_clk at 73.51 MHz against 75 (the core reset's hold flop routes 5.01 ns to the record FIFO's write hold). In the release run of 1.1, seeds 1 to 4 close, seed 2 after 3,540 s of place and route; of seeds 5 to 8 one closes (8), seed 5 routes with stamp_clk at 120.71 MHz against 125 (the PPS edge used unregistered 4.68 ns of route from its synchronizer), and router1 stalls on seeds 6 and 7 until `PNR_LIMIT` (109,936 and 146,090 arcs left); run 18 closed 8 of 8 on the RTL before; seed 4 of commit 137e9cf does not route, and why router1 stalls on these seeds was not found | run 19 (`runs/pnr-19-pps-edge`), release 1.1 run, runs 17 and 18 |
+| Share of seeds that close, and routing convergence | on the RTL after the release (59013b9) 7 of 8 seeds meet every clock and router1 converges on all eight within `PNR_LIMIT`, seed 8 after 5,794 s; seed 3 misses stamp_clk at 124.94 MHz on the record FIFO's read loop, which commit 81e15a1 shortens (seed 3 placed again, see the run record); router1 stalled for a while on seeds 3 and 8 in the session unit's area. with the PPS edge registered (8391f78), 7 of 8 seeds close and router1 converges on all 8; seed 6 routes with core_clk at 73.51 MHz against 75 (the core reset's hold flop routes 5.01 ns to the record FIFO's write hold). In the release run of 1.1, seeds 1 to 4 close, seed 2 after 3,540 s of place and route; of seeds 5 to 8 one closes (8), seed 5 routes with stamp_clk at 120.71 MHz against 125 (the PPS edge used unregistered 4.68 ns of route from its synchronizer), and router1 stalls on seeds 6 and 7 until `PNR_LIMIT` (109,936 and 146,090 arcs left); run 18 closed 8 of 8 on the RTL before; seed 4 of commit 137e9cf does not route, and why router1 stalls on these seeds was not found | run 20 (`runs/pnr-20-event-time`), run 19 (`runs/pnr-19-pps-edge`), release 1.1 run, runs 17 and 18 |
 | Anything on a board | nothing has been tried on a board | |
 
 ## Known issues
@@ -119,9 +122,9 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - The register stage between each bridge and its units withdraws an access in the cycle a unit answers, and relies on every unit answering an access once, which the top-level testbench now counts on both bridges in every case.
 - Seed 4 of commit 137e9cf does not route. Rerun in `runs/pnr-17-seed4-retry`, it got the same placement, and router1 repeated the sixteenth run's first 35 progress rows before it was stopped (that run had stayed near 103,000 arcs left). router2 on the same placement came down to 1,015 overused wires and rose again, and at its best 75% of the overuse lay in x 88 to 103, y 48 to 83, on the session unit's sequence bits to the window-hit compare and on `slot_start`. router2 stalls in the same area on seed 1, which router1 routes, so the area is the image's tightest on every seed, and why router1 stalls on seed 4 alone was not found. Every seed of the release run of 1.0 routed, in 1,251 to 1,826 s of place and route, and every seed of the release run of 1.1 in 1,804 to 3,540 s, seed 2 taking the longest.
 - The core clock has 11.3% of margin on seed 3 of the release run of 1.1 (83.51 MHz against 75), the least of its four seeds, and had 7.5% on seed 1 of run 18. On seeds 2 and 3 the worst core path runs from the book engines' hold arbitration (`hold_request`) to an engine's SRAM address register (11.12 and 11.97 ns), as on four seeds of run 18, where it was 12.40 ns at worst with 9.65 ns of routing. It was left as it is, because every seed meets and a change to the RTL would have to be closed again on every seed.
-- In release 1.1 the PPS edge leaves its synchronizer beside the pad and feeds the time base's first-lock logic without a register of its own, and on seed 5 of its release run that one route took 4.68 ns, so the stamp clock reached 120.71 MHz against 125. The edge is registered since commit 8391f78, which moves the `TIME_SECONDS` write rule by a cycle (the edge is seen at P + 3). The registered edge still tends to be placed beside the synchronizer: on seed 6 of run 19 it routes 3.48 ns to the first-lock logic, in a 7.34 ns path.
-- The record FIFO holds its write port with the core reset itself, so that the port is free in the first cycle after the reset ends. The core reset's hold flop sits in the clock and reset unit, and on seed 6 of run 19 its route to the FIFO took 5.01 ns of a 13.60 ns path with 11 LUT levels, and the core clock reached 73.51 MHz against 75. A copy of the hold flop beside the FIFO was not made.
-- The RTL after release 1.1 (the registered PPS edge) has been through `make test` and eight seeds (`runs/pnr-19-pps-edge`), not through `make gate`, the long cases or the case at the true one-second interval, whose figures above come from the release's RTL.
+- In release 1.1 the PPS edge leaves its synchronizer beside the pad and feeds the time base's first-lock logic without a register of its own, and on seed 5 of its release run that one route took 4.68 ns, so the stamp clock reached 120.71 MHz against 125. The edge is registered since commit 8391f78, which moves the `TIME_SECONDS` write rule by a cycle (the edge is seen at P + 3). Run 19 named a seed-6 path from the registered edge to the first-lock logic; that flop was the registered 10 MHz edge, feeding the frequency window. Both edge flops are now placed in the middle of the time base, and neither is on a worst path in run 20.
+- The record FIFO holds its write port with the core reset itself, so that the port is free in the first cycle after the reset ends. The record stage and the record FIFO take their own copies of the core reset's hold flop since commit 212bb5f, which took that path (13.60 ns on seed 6 of run 19) off every worst path of run 20. The core's worst paths are now the record stage's folded sum into `folded_any` and the time conversion's step sum, 10.80 to 11.90 ns.
+- The RTL after release 1.1 has been through `make test`, eight seeds (`runs/pnr-19-pps-edge` for the registered PPS edge, `runs/pnr-20-event-time` for the work after it) and `make routed-sim` on seed 1, not through `make gate`, the long cases or the case at the true one-second interval, whose figures above come from the release's RTL. Commit 81e15a1 changes the record FIFO after run 20 and was placed on seed 3 only.
 - Up to release 1.1 the export rate of the rate cases was taken from the first to the last order record on the wire. Records arrive a whole batch at a time, and at 560 sessions the book clear's `CLEAR_DONE` events, 20.48 µs later than at 512 because the flag sweep is longer, hold a batch open as the orders start, so the span grew by 13.1 µs and `long_tap_rates` read 5.944 M order records a second against 5.983 M at 512, with no change in the design. The rate is now taken between the ends of the first and the last full batch and reads 5.953 M order records a second and 806.3 Mb/s at both 512 and 560 sessions. The message rate line (11.851 M a second) still spans from the first to the last start delimiter, which includes the 10 µs by which the acknowledgements follow their orders, so it reads below the 11.906 M offered.
 - `make seeds` and `make pnr` stop place and route at `PNR_LIMIT` (6,000 s unless set), three times the 2,000 s expected at 560 sessions and 2.1 times the slowest seed that routed (2,873 s, seed 1 of `runs/pnr-16-stamp-paths`). The limit covers nextpnr's place and route only, not the I/O budget's second nextpnr run or the checks after it. router1, the flow's router, keeps no overused wire, so a seed stopped under router1 gives its arcs left but no location. The locations need a rerun with `PNR_ROUTER=router2`, which itself stalls on seeds that router1 routes, and its state at the limit is that of the last iteration, which may have risen well above the best one (`router_state.py --iteration` reads an earlier one). `make test-pnr-limit` is not part of `make test`.
 - A book engine keeps one flag for each kind of event, so a second `BAND_LOADED` raised before the first has left its engine is merged with it. Only a raise on the edge that sends the event before it gives a second event, which the unit testbench checks. Clears and moves last over 1,000 cycles, and leaving band load mode twice within one slot would need three `CONTROL` writes in 80 ns, so this is not reached at the top level. From the RTL and not simulated: band load mode left while a core reset is held raises no `BAND_LOADED` and starts no clear of its own, because the engine's copy of the mode is cleared by the reset, and band load mode left while a confirm runs makes that confirm's `CLEAR_DONE` report 2. The specification says nothing of either.

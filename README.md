@@ -51,7 +51,7 @@ Every target builds the 560-session image. `SESSIONS=512` (for example `make pac
 
 ## Status
 
-Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. Since the release, event records carry the time of their raise, every RTL simulation checks the protocol of the clock crossings, the worst core and stamp paths of run 19 were removed, the tap registers are selected beside the taps, the host tools (`hoga`, `doc/host.rst`) were added and are tested against the RTL, nextpnr's routed netlist of the image is simulated, and a quarter-period TXC build was added as an option. Eight seeds of that RTL (commit 59013b9) are recorded in `runs/pnr-20-event-time`: 7 of 8 meet every clock and router1 converges on all eight, and the record FIFO change of commit 81e15a1, which follows from the eighth, was placed on seed 3 only. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 2cd20bf (1,312 s, while eight seeds were being placed beside it), whose RTL is that of run 20. The RTL after the release has not been through `make gate`, the long cases or the case at the true one-second interval.
+Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. Since the release, event records carry the time of their raise, every RTL simulation checks the protocol of the clock crossings, the worst core and stamp paths of run 19 were removed, the tap registers are selected beside the taps, the host tools (`hoga`, `doc/host.rst`) were added and are tested against the RTL, nextpnr's routed netlist of the image is simulated, and a quarter-period TXC build was added as an option. Eight seeds of that RTL (commit 59013b9) are recorded in `runs/pnr-20-event-time`: 7 of 8 meet every clock and router1 converges on all eight, and the record FIFO change of commit 81e15a1, which follows from the eighth seed's miss, closed seed 3 when it was placed again (stamp_clk 152.51 MHz against 124.94); the other seeds were not placed again. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 2cd20bf (1,312 s, while eight seeds were being placed beside it), whose RTL is that of run 20. The RTL after the release has not been through `make gate`, the long cases or the case at the true one-second interval.
 
 ### Met
 
@@ -90,7 +90,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 | Target | State | Run |
 |---|---|---|
 | I/O budgets | every external interface has a budget from the routed design with its assumed figures marked; the tap captures and the export transmit pads are checked against the data sheet's pin-referenced figures, none of which was found, so 18 of 58 checks a seed are undecided and counted as unmet (the taps close if tDVA_GDDRX1 ≥ −1.50 ns + ½ UI and tDVE_GDDRX1 ≤ 1.50 ns + ½ UI, the transmit if tDIB_GDDRX1 and tDIA_GDDRX1 ≤ 0.50 ns); of 17 estimates on assumed figures one is unmet, the export transmit, which misses by 0.10 ns on an assumed output skew after three attempts recorded in `doc/timing.rst`. `make pnr` passes once the budget is written, so a seed that "passes every check" has these unmet | `doc/timing.rst`, release 1.1 run |
-| Share of seeds that close, and routing convergence | on the RTL after the release (59013b9) 7 of 8 seeds meet every clock and router1 converges on all eight within `PNR_LIMIT`, seed 8 after 5,794 s; seed 3 misses stamp_clk at 124.94 MHz on the record FIFO's read loop, which commit 81e15a1 shortens (seed 3 placed again, see the run record); router1 stalled for a while on seeds 3 and 8 in the session unit's area. with the PPS edge registered (8391f78), 7 of 8 seeds close and router1 converges on all 8; seed 6 routes with core_clk at 73.51 MHz against 75 (the core reset's hold flop routes 5.01 ns to the record FIFO's write hold). In the release run of 1.1, seeds 1 to 4 close, seed 2 after 3,540 s of place and route; of seeds 5 to 8 one closes (8), seed 5 routes with stamp_clk at 120.71 MHz against 125 (the PPS edge used unregistered 4.68 ns of route from its synchronizer), and router1 stalls on seeds 6 and 7 until `PNR_LIMIT` (109,936 and 146,090 arcs left); run 18 closed 8 of 8 on the RTL before; seed 4 of commit 137e9cf does not route, and why router1 stalls on these seeds was not found | run 20 (`runs/pnr-20-event-time`), run 19 (`runs/pnr-19-pps-edge`), release 1.1 run, runs 17 and 18 |
+| Share of seeds that close, and routing convergence | on the RTL after the release (59013b9) 7 of 8 seeds meet every clock and router1 converges on all eight within `PNR_LIMIT`, seed 8 after 5,794 s; seed 3 missed stamp_clk at 124.94 MHz on the record FIFO's read loop, and closed at 152.51 MHz when placed again at commit 81e15a1, which shortens the loop; the other seven were not placed again at 81e15a1; router1 stalled for a while on seeds 3 and 8 in the session unit's area. with the PPS edge registered (8391f78), 7 of 8 seeds close and router1 converges on all 8; seed 6 routes with core_clk at 73.51 MHz against 75 (the core reset's hold flop routes 5.01 ns to the record FIFO's write hold). In the release run of 1.1, seeds 1 to 4 close, seed 2 after 3,540 s of place and route; of seeds 5 to 8 one closes (8), seed 5 routes with stamp_clk at 120.71 MHz against 125 (the PPS edge used unregistered 4.68 ns of route from its synchronizer), and router1 stalls on seeds 6 and 7 until `PNR_LIMIT` (109,936 and 146,090 arcs left); run 18 closed 8 of 8 on the RTL before; seed 4 of commit 137e9cf does not route, and why router1 stalls on these seeds was not found | run 20 (`runs/pnr-20-event-time`), run 19 (`runs/pnr-19-pps-edge`), release 1.1 run, runs 17 and 18 |
 | Anything on a board | nothing has been tried on a board | |
 
 ## Known issues

@@ -29,6 +29,16 @@ The stamp clock's worst path on seeds 1 to 4 and 8 is the record FIFO's read sid
 
 `fetch` was placed 15 columns from the FIFO and sat in front of the compare, so the loop crossed that distance twice. Commit 81e15a1 compares both next pointers with the write pointer ahead of the fetch (`more_after_fetch`, `more_without`), so the fetch only selects at the last LUT. The record FIFO reaches 198.73 MHz on the stamp clock out of context (`tb/unit/export_tx/pnr.sh record_fifo`, against 167), the export path unit testbench passes 149 of 149 and the top-level testbench 64 of 64 at 81e15a1.
 
+## Seed 3 again
+
+Seed 3 was placed and routed again from a clean clone at commit 81e15a1 (`PNR_THREADS=2 make seeds SEEDS="3"`, 10:00 to 11:12 UTC, alone beside `.ci/run`). It passed every check of `make pnr` in 3,849 s of place and route: core_clk 84.15 MHz, stamp_clk 152.51 MHz, lowest rx_clk 140.92, exp_rx_clk 176.49, mgmt_clk 70.73, no hold violation. The record FIFO's read loop is no longer the stamp clock's worst path, which now runs inside the FIFO's write pointer synchronizer and decode (6.56 ns). The core's worst path is the time conversion's step sum (11.88 ns). The change moves the placement of every seed, so this shows the path gone on seed 3, not that the other seven still close.
+
+| seed 3 | 59013b9 | 81e15a1 |
+|---|---|---|
+| core_clk MHz | 89.01 | 84.15 |
+| stamp_clk MHz | **124.94** | 152.51 |
+| place and route, s | 4,295 | 3,849 |
+
 ## Router
 
 router1 stalled for a while on seeds 3 and 8, where the time for 1,000 arcs rose from about 3 s to 60 to 235 s, and both recovered: seed 3 routed in 4,295 s and seed 8 in 5,794 s, 206 s inside `PNR_LIMIT`. A router2 run of seed 8 on the same placement, stopped by hand after 33 iterations, had 2,150 overused wires (1,895 at best). 13% of the overuse lay in x 92 to 99, y 72 to 79 and 11% in x 88 to 95, y 64 to 71, both among session unit cells, on `session.fresh_entry` and `slot_start`, as in runs 17 and 18, and 9% in x 60 to 67, y 64 to 71 among the register bus. The session unit's window compare is the image's tightest area on every seed, and nothing in this run changed it.
@@ -41,6 +51,6 @@ Every seed: 13 clocks on the clock network, I/O cell check 0 faults, crossing ch
 
 ## Not checked by this run
 
-Seeds 1, 2 and 4 to 8 were not placed again after commit 81e15a1, which changes the record FIFO. `make gate`, the long cases and the case at the true one-second interval were not run on this RTL. `make test` passed 13 of 13 stages in `.ci/run` at 2cd20bf, whose RTL is that of this run.
+Seeds 1, 2 and 4 to 8 were not placed again after commit 81e15a1, which changes the record FIFO, and `make routed-sim` ran on the netlist of 59013b9. `make gate`, the long cases and the case at the true one-second interval were not run on this RTL. `make test` passed 13 of 13 stages in `.ci/run` at 2cd20bf, whose RTL is that of this run.
 
 ![placement, seed 1](placement.png)

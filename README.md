@@ -51,7 +51,7 @@ Every target builds the 560-session image. `SESSIONS=512` (for example `make pac
 
 ## Status
 
-Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. Since the release, event records carry the time of their raise, every RTL simulation checks the protocol of the clock crossings, the worst core and stamp paths of run 19 were removed, the tap registers are selected beside the taps, the host tools (`hoga`, `doc/host.rst`) were added and are tested against the RTL, nextpnr's routed netlist of the image is simulated, and a quarter-period TXC build was added as an option. Eight seeds of that RTL (commit 59013b9) are recorded in `runs/pnr-20-event-time`: 7 of 8 meet every clock and router1 converges on all eight, and the record FIFO change of commit 81e15a1, which follows from the eighth seed's miss, closed seed 3 when it was placed again (stamp_clk 152.51 MHz against 124.94); the other seeds were not placed again. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 2cd20bf (1,312 s, while eight seeds were being placed beside it), whose RTL is that of run 20. The RTL after the release has not been through `make gate`, the long cases or the case at the true one-second interval.
+Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. Since the release, event records carry the time of their raise, every RTL simulation checks the protocol of the clock crossings, the worst core and stamp paths of run 19 were removed, the tap registers are selected beside the taps, the host tools (`hoga`, `doc/host.rst`) were added and are tested against the RTL, nextpnr's routed netlist of the image is simulated, and a quarter-period TXC build was added as an option. Eight seeds of that RTL (commit 59013b9) are recorded in `runs/pnr-20-event-time`: 7 of 8 meet every clock and router1 converges on all eight, and the record FIFO change of commit 81e15a1, which follows from the eighth seed's miss, closed seed 3 when it was placed again (stamp_clk 152.51 MHz against 124.94); the other seeds were not placed again. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 2cd20bf (1,312 s, while eight seeds were being placed beside it), whose RTL is that of run 20, and at commit ea3e041 (1,011 s, beside the placement of seed 3), whose RTL is that of 81e15a1 and which differs from this commit only in the README and the run record. The RTL after the release has not been through `make gate`, the long cases or the case at the true one-second interval.
 
 ### Met
 

@@ -259,9 +259,15 @@ module tap_rx #(
   cdc_reset stop_crossing (.clk(rx_clk), .rst_in(clock_stopped), .rst_out(stop_freeze));
 
   // The verdict is registered once more, so a flop sits between the frame
-  // state and the FIFO write and counter enables.
-  wire      judged        = closing && !stale;
-  wire      passed_checks = judged && !runt && !fcs_error && !foreign && !bad_type;
+  // state and the FIFO write and counter enables. Each condition is judged
+  // only when every condition above it in the discard table is false, so a
+  // frame is counted under the first that it meets. An oversize frame with a
+  // receive error in its first 128 bytes is therefore an FCS error.
+  wire      fcs_failed    = closing && fcs_error;
+  wire      runt_failed   = closing && !fcs_error && runt;
+  wire      stale_failed  = closing && !fcs_error && !runt && stale;
+  wire      framed        = closing && !fcs_error && !runt && !stale;
+  wire      passed_checks = framed && !foreign && !bad_type;
   reg       write_request;
   reg [FIFO_DROPS:FCS_ERRORS] count_event;
   wire      fifo_published;
@@ -270,11 +276,11 @@ module tap_rx #(
   always @(posedge rx_clk) begin
     write_request <= passed_checks && !fifo_full;
 
-    count_event[FCS_ERRORS] <= judged && !runt && fcs_error;
-    count_event[RUNTS]      <= judged && runt;
-    count_event[OVERSIZE]   <= (too_long && armed) || (closing && stale);
-    count_event[FOREIGN]    <= judged && !runt && !fcs_error && foreign;
-    count_event[BAD_TYPE]   <= judged && !runt && !fcs_error && !foreign && bad_type;
+    count_event[FCS_ERRORS] <= fcs_failed || (too_long && armed && error_seen);
+    count_event[RUNTS]      <= runt_failed;
+    count_event[OVERSIZE]   <= (too_long && armed && !error_seen) || stale_failed;
+    count_event[FOREIGN]    <= framed && foreign;
+    count_event[BAD_TYPE]   <= framed && !foreign && bad_type;
     count_event[FIFO_DROPS] <= passed_checks && fifo_full;
   end
 

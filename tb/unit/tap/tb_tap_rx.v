@@ -328,11 +328,11 @@ module tb_tap_rx;
   function integer classify(input integer error_at, input corrupt);
     begin
       if (f_length > `LINK_MAX_BYTES)
-        classify = OVERSIZE;
+        classify = error_at >= 0 && error_at < `LINK_MAX_BYTES ? FCS : OVERSIZE;
+      else if (error_at >= 0 || corrupt || f_length < 4)
+        classify = FCS;
       else if (f_length < `LINK_MIN_BYTES)
         classify = RUNT;
-      else if (error_at >= 0 || corrupt)
-        classify = FCS;
       else if (f_ethertype != `LINK_ETHERTYPE || f_version != `LINK_VERSION)
         classify = FOREIGN;
       else if (f_side > 1 || !type_allowed(f_type))
@@ -864,11 +864,25 @@ module tb_tap_rx;
     wait_drained;
     check_counters;
 
+    // frames of 0 to 3 bytes carry no FCS, so they count as FCS errors
     begin_test("runts");
     for (i = 0; i < 6; i = i + 1) begin
       new_frame(i == 0 ? 63 : i == 1 ? 60 : i == 2 ? 34 : i == 3 ? 20 : i == 4 ? 1 : 0);
       send_frame(7, 12, -1, 1'b0, AUTO);
     end
+    send_good(64);
+    wait_drained;
+    check_counters;
+
+    // damage is counted ahead of the length
+    begin_test("damaged runts and oversize");
+    new_frame(40); send_frame(7, 12, -1, 1'b1, AUTO);
+    new_frame(40); send_frame(7, 12, 10, 1'b0, AUTO);
+    new_frame(63); send_frame(7, 12, 62, 1'b0, AUTO);
+    new_frame(20); send_frame(7, 12, 0, 1'b0, AUTO);
+    new_frame(200); send_frame(7, 12, 10, 1'b0, AUTO);
+    new_frame(200); send_frame(7, 12, 127, 1'b0, AUTO);
+    new_frame(200); send_frame(7, 12, 150, 1'b0, AUTO);
     send_good(64);
     wait_drained;
     check_counters;

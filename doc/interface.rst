@@ -457,7 +457,7 @@ Exception record
      - acknowledgement type, the message type minus 0x10
    * - 118:117
      - 2
-     - gateway
+     - gateway of the acknowledgement's tap
    * - 116
      - 1
      - side
@@ -585,7 +585,7 @@ The conversion is exact for counts up to 524 µs old (see `Time`_). The longest 
 Loss record
 ~~~~~~~~~~~
 
-A loss record is the first record after the export link returns, after a stamp-domain reset ends, or after a core reset ends, when any record was lost. Records are lost only while the export link is down or the stamp domain is in reset, and messages only when a core reset cuts them off.
+A loss record is the first record after the export link returns, after a stamp-domain reset ends, or after a core reset ends, when any record was lost. A stamp-domain reset can give a second loss record with cause bit 1, after the records that waited in the record FIFO through the reset, for the records that the core could not write during it. Records are lost only while the export link is down or the stamp domain is in reset, and messages only when a core reset cuts them off.
 
 .. list-table::
    :header-rows: 1
@@ -1048,7 +1048,7 @@ Gateway g has a block of 16 registers at 0x000200 + 16 × g.
      - ``class_counts``
      - orders of each class, 0 to 6
 
-Offsets 6, 7 and 15, and any write to the block, answer 0xC1. Orders are counted under the gateway of their tap. First, later and repeated acknowledgements are counted under the gateway of the order's entry, and expired, never-seen and no-session acknowledgements under the gateway of their own tap.
+Offsets 6, 7 and 15, and any write to the block, answer 0xC1. Orders are counted under the gateway of their tap. First and later acknowledgements are counted under the gateway of the order's entry, and expired acknowledgements and every exception under the gateway of their own tap.
 
 Book counters
 ~~~~~~~~~~~~~

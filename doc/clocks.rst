@@ -185,7 +185,7 @@ What a reset of one domain does
      - The first record is a loss record with cause bit 2 when the reset cut off a message. An acknowledgement still matches its order from before the reset, because the windows are kept. Both books are cleared (7 ms) and become incomplete. A clear or confirm that the reset cut off reports no ``CLEAR_DONE``, and each clear after the reset reports one with bit 1 set. Messages are released from the FIFOs in stamp order, and the release point starts again from the first of them.
    * - management
      - Register requests wait in the request FIFO. An operation in progress is abandoned without an answer. The flash chip select and ``reboot_n`` are inactive and MDIO is idle.
-     - Every management register holds its reset value, which is then published again to the other domains.
+     - Every management register holds its reset value, which is then published again to the other domains. A request taken during the reset is carried out after it and answered from the reset values of the addresses.
    * - export receive
      - Received frames are discarded and counted. The export link state holds its last value, so records are not counted as lost for a receiver reset alone.
      - Frames are accepted from the next start delimiter.

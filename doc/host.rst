@@ -200,7 +200,7 @@ Every answer is matched to its request by the tag and by the source address and 
      - busy, refused, nothing changed
      - sends ``MDIO_COMMAND`` again once ``MDIO_STATUS`` bits 31 and 30 read 0, and ``DOMAIN_RESET`` or ``PHY_CONTROL`` again 1 ms later, for at most 0.5 s (``--hold-wait``) and 1 s. Every other 0xC2 is reported, exit 5: a book command or move while the side clears or moves, ``LEVEL_LOAD`` or ``LEVEL_READ`` while the side is not valid, a ``BAND_BASE`` write during a move, a ``TIME_SECONDS`` write after first lock
    * - 0xC3
-     - timed out: a core memory access found no spare slot within 1 ms, the unit's domain was in reset, or a core reset cut a histogram clear short
+     - timed out: a core memory access found no spare slot within 1 ms, the unit's domain was reset while the access was in progress, or a core reset cut a histogram clear short
      - reports it, exit 5. A cut histogram clear leaves the bins partly cleared, so run the clear again
 
 The specification asks for ``MDIO_COMMAND`` and ``DOMAIN_RESET`` to be sent again after 0xC2. ``PHY_CONTROL`` is handled like ``DOMAIN_RESET`` in the specification, so the client treats it the same way.

@@ -75,7 +75,7 @@ A frame is accepted when its FCS is good, its length including the FCS is 64 to 
      - ``fcs_errors``
    * - shorter than 64 bytes
      - ``runts``
-   * - longer than 128 bytes (reception stops at byte 128 and resumes at the next start delimiter), or ending more than 137 ticks after its start delimiter because its receive clock paused
+   * - longer than 128 bytes (reception stops at byte 128, so its FCS is not checked, and resumes at the start delimiter of the next frame), or ending more than 137 ticks after its start delimiter because its receive clock paused
      - ``oversize``
    * - other EtherType or version
      - ``foreign``
@@ -310,7 +310,7 @@ Each side has a band base per symbol. A price P maps to tick P − base, and the
 
 * ``clamped``: a subtraction was clamped at zero, so the level may hold more than the truth. It is cleared when an update leaves the level at exactly zero without a clamp.
 * ``incomplete``: the level entered the band through a band move, so orders may rest there that the book never saw. It is cleared by a level load or a clear.
-* ``parity``: even parity over the level, checked on every SRAM read.
+* ``parity``: even parity over the level, checked on every SRAM read. An add or subtraction on a level that fails its parity check starts from the quantity and status bits as read and writes the level back with good parity.
 
 ``NEW_LIMIT`` is added (its quantity is added at its level and its window entry is marked in the book for its side) when all of these hold: its class is ``IN_ORDER``, ``GAP``, ``REORDER`` or ``OVERFLOW``, its symbol is below 1,024, it is in band, and its side's book is valid. Its record reports the level's quantity before the add. Every other order leaves the book alone and reports the level's current quantity when it has a position.
 
@@ -363,7 +363,7 @@ A band base is changed only by a band move or while the side is in band load mod
 
 A level load (``LEVEL_LOAD``) sets a level's quantity and clears its ``clamped`` and ``incomplete`` bits. It is applied in a spare slot in merge order, like an update, so it is ordered with the traffic around it. ``LEVEL_LOAD`` and ``LEVEL_READ`` answer ``BUSY`` while the side is not valid and wait while a move is pending. ``MOVE_COMMAND`` answers ``BUSY`` in band load mode, and a ``BAND_BASE`` write answers ``BUSY`` during a move. An add that would take a level past 2^32 − 1 leaves it at 2^32 − 1.
 
-While a side is in band load mode its book is not valid and band bases can be written directly. Leaving band load mode starts a clear of that side. The mode takes effect between two messages in merge order, like a clear, so an order reports ``NOT_VALID`` when it reaches the book stage after the ``CONTROL`` write has reached the core, whatever its stamp. After a band move or a core reset, the backlog that the merge releases can hold orders stamped well before the write.
+While a side is in band load mode its book is not valid and band bases can be written directly. Leaving band load mode starts a clear of that side. Leaving band load mode while the side clears starts a second clear when the running one ends, and each reports its ``CLEAR_DONE``. A confirm that is pending or running when the mode is left becomes a plain clear, and its ``CLEAR_DONE`` reports 2. The mode takes effect between two messages in merge order, like a clear, so an order reports ``NOT_VALID`` when it reaches the book stage after the ``CONTROL`` write has reached the core, whatever its stamp. After a band move or a core reset, the backlog that the merge releases can hold orders stamped well before the write.
 
 Records
 -------
@@ -522,7 +522,7 @@ The widths add up to 4 + 8 + 4 + 48 + 64 = 128.
    * - 0x01
      - ``TAP_DOWN``
      - tap
-     - bit 0 clock stopped, bit 1 link down, bit 2 speed not 1000 Mb/s, bit 3 receive domain in reset, bit 4 disabled by ``CONTROL``
+     - bit 0 clock stopped, bit 1 link down, bit 2 speed not 1000 Mb/s, bit 3 receive domain in reset, bit 4 disabled by ``CONTROL``. A receive-domain reset also clears the tap's link and speed, so it reports 0x0E. Bits 1 and 2 may be missing when the reset meets a core clock edge
    * - 0x02
      - ``TAP_UP``
      - tap
@@ -571,7 +571,7 @@ An event record carries the disciplined time at which its event was raised, not 
      - R of the core's event copy in that cycle
    * - ``TIME_LOCKED``
      - when the first-lock step takes effect
-     - the raw count at which the step takes effect, R(E) + 256 for the PPS edge E that armed first lock
+     - the raw count at which the step takes effect, R(E) + 256 for the PPS edge E that armed first lock, where R(E) is P, R in the cycle in which the PPS pad rose (see `Time`_)
    * - ``HOLDOVER_ENTER``, ``HOLDOVER_EXIT``
      - in the stamp cycle in which the time base's holdover status changes
      - R in that stamp cycle
@@ -753,12 +753,12 @@ A register request is a UDP datagram to ``REGISTER_PORT`` (default 20,296). Its 
      - write data, ignored for a read
      - read data, or the write data
 
-Operations are carried out in order, one at a time. An operation code other than 1 or 2, a read of a write-only register or a write of a read-only one answers 0xC1 and does nothing. On 0xC1, 0xC2 or 0xC3 the data field echoes the request. The answer comes from ``REGISTER_PORT`` and uses the addresses in force when the request arrived. A request with a wrong magic or version, an operation count of 0 or above 32, or IP and UDP lengths that do not match the count is counted and dropped without an answer. The UDP checksum of a request is not checked. The appliance answers an ARP request, sent to the broadcast address or to its own, whose target is its IP address. An operation on a core memory waits for a spare core slot and times out after 1 ms. After the device reset, a histogram access also waits until the histograms are cleared (6.84 µs). A request that arrives while the register path is still answering an earlier one waits in the request FIFO (2 requests). When that is full, the request is dropped and counted. Register responses that become ready while the export link is down are dropped.
+Operations are carried out in order, one at a time. An operation code other than 1 or 2, a read of a write-only register or a write of a read-only one answers 0xC1 and does nothing. On 0xC1, 0xC2 or 0xC3 the data field echoes the request. The answer comes from ``REGISTER_PORT`` and uses the addresses in force when the request arrived. A request with a wrong magic or version, an operation count of 0 or above 32, or IP and UDP lengths that do not match the count is counted and dropped without an answer. The UDP checksum of a request is not checked. The appliance answers an ARP request, sent to the broadcast address or to its own, whose target is its IP address. An operation on a core memory waits for a spare core slot and times out after 1 ms. An access in progress when its unit's domain is reset answers 0xC3, and one that arrives during the reset waits for its end. After the device reset, a histogram access also waits until the histograms are cleared (6.84 µs). A request that arrives while the register path is still answering an earlier one waits in the request FIFO (2 requests). When that is full, the request is dropped and counted. Register responses that become ready while the export link is down are dropped.
 
 Register map
 ------------
 
-All registers are 32 bits wide. Addresses are word addresses. Counters wrap at 2^32. A read of a counter does not clear it. Unused addresses answer 0xC1. A write to a read-only register answers 0xC1.
+All registers are 32 bits wide. Bits outside a register's fields read 0 and are ignored when written. Addresses are word addresses. Counters wrap at 2^32. A read of a counter does not clear it. Unused addresses answer 0xC1. A write to a read-only register answers 0xC1.
 
 General registers
 ~~~~~~~~~~~~~~~~~
@@ -829,7 +829,7 @@ General registers
    * - 0x00000F
      - ``FLUSH_TICKS``
      - RW
-     - batch flush time in ticks (reset 2,048)
+     - bits 15:0, batch flush time in ticks (reset 2,048), bits 31:16 read back as written and have no effect
 
 The reset values of the addresses are 02-00-00-00-00-01, 192.168.1.10 for the appliance and FF-FF-FF-FF-FF-FF, 192.168.1.1, port 20,295 for the host.
 
@@ -1060,7 +1060,7 @@ Band bases are 0 after the device reset and survive a core reset. After the powe
 Record counters
 ~~~~~~~~~~~~~~~
 
-At 0x000400: 0 to 4 records sent by type (order, exception, event, loss, summary), 5 to 9 records lost by type, 10 batches sent, 11 register requests answered, 12 register requests dropped, 13 export frames dropped. A frame is dropped when its FCS or preamble is bad, when it is shorter than 64 bytes, is addressed to another MAC address, carries another EtherType, is not UDP, carries IP options or a fragment, has a bad IPv4 header checksum or is for another IP address or port, when it is an ARP request for another address, or when it arrives during an export receive reset. Ordinary broadcasts on the port are therefore counted.
+At 0x000400: 0 to 4 records sent by type (order, exception, event, loss, summary), 5 to 9 records lost by type, 10 batches sent, 11 register requests answered, 12 register requests dropped (malformed, or refused by a full request FIFO), 13 export frames dropped. A frame is dropped when its FCS or preamble is bad, when it is shorter than 64 bytes, is addressed to another MAC address, carries another EtherType, is not UDP, carries IP options or a fragment, has a bad IPv4 header checksum or an IPv4 total length past the end of the frame, or is for another IP address or port, when it is an ARP request for another address, or when it arrives during an export receive reset. Ordinary broadcasts on the port are therefore counted.
 
 Histograms
 ~~~~~~~~~~

@@ -753,7 +753,7 @@ A register request is a UDP datagram to ``REGISTER_PORT`` (default 20,296). Its 
      - write data, ignored for a read
      - read data, or the write data
 
-Operations are carried out in order, one at a time. An operation code other than 1 or 2, a read of a write-only register or a write of a read-only one answers 0xC1 and does nothing. On 0xC1, 0xC2 or 0xC3 the data field echoes the request. The answer comes from ``REGISTER_PORT`` and uses the addresses in force when the request arrived. A request with a wrong magic or version, an operation count of 0 or above 32, or IP and UDP lengths that do not match the count is counted and dropped without an answer. The UDP checksum of a request is not checked. The appliance answers an ARP request, sent to the broadcast address or to its own, whose target is its IP address. An operation on a core memory waits for a spare core slot and times out after 1 ms. An access in progress when its unit's domain is reset answers 0xC3, and one that arrives during the reset waits for its end. After the device reset, a histogram access also waits until the histograms are cleared (6.84 µs). A request that arrives while the register path is still answering an earlier one waits in the request FIFO (2 requests). When that is full, the request is dropped and counted. Register responses that become ready while the export link is down are dropped.
+Operations are carried out in order, one at a time. An operation code other than 1 or 2, a read of a write-only register or a write of a read-only one answers 0xC1 and does nothing. On 0xC1, 0xC2 or 0xC3 the data field echoes the request. The answer comes from ``REGISTER_PORT`` and uses the addresses in force when the request is taken from the request FIFO, so a request queued behind a write of an address is answered from the new value. A request with a wrong magic or version, an operation count of 0 or above 32, or IP and UDP lengths that do not match the count is counted and dropped without an answer. The UDP checksum of a request is not checked. The appliance answers an ARP request, sent to the broadcast address or to its own, whose target is its IP address. An operation on a core memory waits for a spare core slot and times out after 1 ms. An access in progress when its unit's domain is reset answers 0xC3, and one that arrives during the reset waits for its end. After the device reset, a histogram access also waits until the histograms are cleared (6.84 µs). A request that arrives while the register path is still answering an earlier one waits in the request FIFO (2 requests). When that is full, the request is dropped and counted. Register responses that become ready while the export link is down are dropped.
 
 Register map
 ------------
@@ -1060,7 +1060,7 @@ Band bases are 0 after the device reset and survive a core reset. After the powe
 Record counters
 ~~~~~~~~~~~~~~~
 
-At 0x000400: 0 to 4 records sent by type (order, exception, event, loss, summary), 5 to 9 records lost by type, 10 batches sent, 11 register requests answered, 12 register requests dropped (malformed, or refused by a full request FIFO), 13 export frames dropped. A frame is dropped when its FCS or preamble is bad, when it is shorter than 64 bytes, is addressed to another MAC address, carries another EtherType, is not UDP, carries IP options or a fragment, has a bad IPv4 header checksum or an IPv4 total length past the end of the frame, or is for another IP address or port, when it is an ARP request for another address, or when it arrives during an export receive reset. Ordinary broadcasts on the port are therefore counted.
+At 0x000400: 0 to 4 records sent by type (order, exception, event, loss, summary), 5 to 9 records lost by type, 10 batches sent, 11 register requests answered, 12 register requests dropped (malformed, or refused by a full request FIFO), 13 export frames dropped. A frame is dropped when its FCS or preamble is bad or it carries an RGMII receive error, when it is shorter than 64 bytes, is addressed to another MAC address, carries another EtherType, is not UDP, carries IP options or a fragment, has a bad IPv4 header checksum or an IPv4 total length past the end of the frame, or is for another IP address or port, when it is an ARP request for another address or meets a full request FIFO, or when it arrives during an export receive reset. Ordinary broadcasts on the port are therefore counted.
 
 Histograms
 ~~~~~~~~~~

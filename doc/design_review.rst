@@ -192,7 +192,7 @@ These budgets were recomputed and held: 11.905 M messages a second against 12.5 
    * - 36
      - The host confirms the bid book before the open, and tap 2's clock stops 60 µs into the clear. The side stays incomplete, as it must, but its ``CLEAR_DONE`` reported 0, the same as a plain clear, so the host could not tell that its confirm had not taken.
      - minor
-     - ``CLEAR_DONE`` reports a confirm in bit 0 and a side still incomplete in bit 1, so this confirm reports 3. A tap that goes down while the clear is pending or running sets bit 1.
+     - ``CLEAR_DONE`` reports a confirm in bit 0 and a side still incomplete in bit 1, so this confirm reports 3. A tap that is down at any time while the clear is pending or running sets bit 1, whether it went down then or was down when the command was accepted.
      - top-level case ``confirm_tap_down``, book unit test (tap down during a confirm)
    * - 37
      - A core reset asserts 11 core edges after the pop of the first fill of an order of session 37, and 5 edges after the pop of an order of session 63. Both are counted as lost. The fill has written its window entry, so the order's next fill is a later acknowledgement, while the order left no trace, so the next order of session 63 is a ``GAP``. The specification said neither, so the testbench had to keep such messages out of every cut.

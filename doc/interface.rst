@@ -318,7 +318,7 @@ Each side has a band base per symbol. A price P maps to tick P − base, and the
 
 A side's book is ``incomplete`` after every clear that is not a confirm, and whenever a tap goes down (both sides). Then orders may rest at the exchange that the book never saw. Every order record of that side reports position status ``INCOMPLETE`` until you confirm the book (``BOOK_COMMAND`` ``CONFIRM``) at a time when the exchange's book is empty, such as before the open. A confirm is a clear whose end marks the side complete.
 
-When a clear ends, its ``CLEAR_DONE`` event reports in bit 0 whether it was a confirm and in bit 1 whether the side is still incomplete. Bit 1 is set after every clear that is not a confirm, and after a confirm during which a tap went down, from the slot in which the command was accepted to the end of the clear. The tap may have missed orders that now rest at the exchange, so the side stays incomplete, the event reports 3 and you confirm again once every tap is up. A core or device reset that asserts while a clear is pending or running cuts it off. That clear reports no ``CLEAR_DONE`` of its own, and the clear that follows the reset reports one with bit 0 clear and bit 1 set, so the next ``CLEAR_DONE`` of the side after a ``CONFIRM`` tells you in every case whether you must confirm again.
+When a clear ends, its ``CLEAR_DONE`` event reports in bit 0 whether it was a confirm and in bit 1 whether the side is still incomplete. Bit 1 is set after every clear that is not a confirm, and after a confirm if any tap was down at any time from the acceptance of the command to the end of the clear, including a tap that was already down when the command was accepted. Such a tap may have missed orders that now rest at the exchange, so the side stays incomplete, the event reports 3 and you confirm again once every tap is up (``STATUS`` bits 23:16). A core or device reset that asserts while a clear is pending or running cuts it off. That clear reports no ``CLEAR_DONE`` of its own, and the clear that follows the reset reports one with bit 0 clear and bit 1 set, so the next ``CLEAR_DONE`` of the side after a ``CONFIRM`` tells you in every case whether you must confirm again.
 
 A clear writes zero to every level of the side (about 7 ms) and clears the in-book flag of that side in every window entry. A clear runs at power-up, after a core reset, and on ``BOOK_COMMAND``. While it runs the side's book is not valid: orders of that side report ``NOT_VALID`` and the side's book is neither read nor written.
 

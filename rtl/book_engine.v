@@ -34,6 +34,7 @@ module book_engine #(
   output            sweep_request,
   input             sweep_done,
   input             tap_down_pulse,
+  input             any_tap_down,
   input             band_load_mode,
 
   output reg [18:0] sram_addr,
@@ -247,6 +248,16 @@ module book_engine #(
 
   always @(posedge core_clk)
     band_load <= band_load_mode;
+
+  // Sample the tap state at the input as well, because it comes from the liveness unit
+  /* verilator lint_off PROCASSINIT */
+  reg tap_down_now = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge core_clk)
+    tap_down_now <= any_tap_down;
+
+  wire tap_loss = tap_down_pulse | tap_down_now;
 
   wire clear_active = clear_pending | (clear_state != CLEAR_IDLE);
   wire move_active = move_state != MOVE_IDLE;
@@ -755,7 +766,7 @@ module book_engine #(
           clear_state <= CLEAR_IDLE;
           sweep_q <= 1'b0;
           sweep_seen <= 1'b0;
-          incomplete_q <= ~clear_confirm | clear_tap_down | tap_down_pulse;
+          incomplete_q <= ~clear_confirm | clear_tap_down | tap_loss;
           count_clears <= count_clears + 32'd1;
           book_on <= ~band_load & ~clear_pending;
         end else if (clear_state == CLEAR_IDLE) begin
@@ -802,11 +813,13 @@ module book_engine #(
       if (move_fetching)
         move_source_next <= ~move_far & (move_source_tick < 10'd256);
 
-      // Incomplete book. A tap that goes down while a clear is pending or running keeps a confirm
-      // from marking the side complete, and its CLEAR_DONE reports the side incomplete.
+      // Incomplete book. A tap that goes down, or is down, at any time from the acceptance of a
+      // confirm to the end of its clear keeps the confirm from marking the side complete, and its
+      // CLEAR_DONE reports the side incomplete. Outside a clear the flag follows the tap state, so
+      // a tap already down when the command is accepted counts.
       if (tap_down_pulse)
         incomplete_q <= 1'b1;
-      if (tap_down_pulse)
+      if (tap_loss)
         clear_tap_down <= 1'b1;
       else if (!clear_active)
         clear_tap_down <= 1'b0;
@@ -980,7 +993,7 @@ module book_engine #(
       if (clear_raise) begin
         clear_event <= 1'b1;
         clear_event_confirm <= clear_confirm;
-        clear_event_incomplete <= ~clear_confirm | clear_tap_down | tap_down_pulse;
+        clear_event_incomplete <= ~clear_confirm | clear_tap_down | tap_loss;
       end
       if (move_raise) begin
         move_event <= 1'b1;

@@ -549,6 +549,7 @@ module heifer_oga_top #(
                 .sweep_request(sweep_request[side]),
                 .sweep_done(sweep_done[side]),
                 .tap_down_pulse(tap_down_pulse),
+                .any_tap_down(~&tap_up),
                 .band_load_mode(core_control[8 + side]),
                 .sram_addr(book_sram_addr[19*side +: 19]),
                 .sram_ce_n(book_sram_ce_n[side]),

@@ -70,6 +70,7 @@ module book_event_tb;
   reg  [1:0]  sweep_done = 2'b00;
   reg  [1:0]  band_load_mode = 2'b00;
   reg         tap_down_pulse = 1'b0;
+  reg         any_tap_down = 1'b0;
   reg         creg_valid = 1'b0;
   reg         creg_write = 1'b0;
   reg  [23:0] creg_addr = 24'd0;
@@ -124,7 +125,8 @@ module book_event_tb;
         .book_valid(book_valid[side_index]), .book_incomplete(book_incomplete[side_index]),
         .move_busy(move_busy[side_index]), .clear_busy(clear_busy[side_index]),
         .sweep_request(sweep_request[side_index]), .sweep_done(sweep_done[side_index]),
-        .tap_down_pulse(tap_down_pulse), .band_load_mode(band_load_mode[side_index]),
+        .tap_down_pulse(tap_down_pulse), .any_tap_down(any_tap_down),
+        .band_load_mode(band_load_mode[side_index]),
         .sram_addr(sram_addr[side_index]), .sram_ce_n(sram_ce_n[side_index]), .sram_we_n(sram_we_n[side_index]),
         .sram_wdata(sram_wdata[side_index]), .sram_drive(sram_drive[side_index]),
         .sram_rdata(sram_rdata[side_index]),
@@ -396,6 +398,49 @@ module book_event_tb;
                offset < 0 ? -offset : offset, (offset == 1 || offset == -1) ? "" : "s",
                offset < 0 ? "before" : offset == 0 ? "on" : "after", at_end ? "end" : "acceptance",
                logged_arg(side, start));
+    end
+  endtask
+
+  // A tap down near the acceptance or the end of a confirm, seen on any_tap_down alone. With
+  // at_end clear, the tap is down before the confirm and comes up after the edge acceptance +
+  // offset, otherwise it goes down on the edge end + offset and stays down past the CLEAR_DONE.
+  // The engine registers the tap state at its input, so the state sampled on an edge counts
+  // as a tap loss on the edge after it.
+  task automatic tap_state_bound(input integer side, input integer offset, input at_end, input [63:0] expected);
+    integer start_edge;
+    integer end_edge;
+    integer start;
+    begin
+      wait_book(0);
+      wait_book(1);
+      start = event_count[side];
+      if (!at_end)
+        any_tap_down = 1'b1;
+      align(CONFIRM_ALIGN);
+      start_edge = edge_count + 1;
+      end_edge = start_edge + confirm_accept_offset + confirm_length[side];
+      fork
+        begin
+          register_write(24'h000010, {7'd0, side[0], 20'd0, 4'd2}, 2'd0);
+          check(accept_edge == start_edge + confirm_accept_offset, "confirm accepted on its edge");
+        end
+        if (at_end) begin
+          wait_edge(end_edge + offset - 1);
+          any_tap_down = 1'b1;
+        end else begin
+          wait_edge(start_edge + confirm_accept_offset + offset);
+          any_tap_down = 1'b0;
+        end
+      join
+      wait_events(side, start + 1, 20000, "CLEAR_DONE of the confirm");
+      any_tap_down = 1'b0;
+      if (logged_arg(side, start) !== expected)
+        $display("%t side %0d: CLEAR_DONE %h, expected %h", $realtime, side, logged_arg(side, start), expected);
+      check(logged_code(side, start) === `E_CLEAR_DONE && logged_arg(side, start) === expected,
+            "CLEAR_DONE of a confirm with a tap down at its bounds");
+      $display("%t side %0d: tap down %0s the edge at %0s %0s %0d, CLEAR_DONE %0d", $realtime, side,
+               at_end ? "from" : "up to", at_end ? "end" : "acceptance", offset < 0 ? "-" : "+",
+               offset < 0 ? -offset : offset, logged_arg(side, start));
     end
   endtask
 
@@ -754,6 +799,16 @@ module book_event_tb;
       tap_bound(side, 0, 1'b0, 64'd3);
       tap_bound(side, 0, 1'b1, 64'd3);
       tap_bound(side, 1, 1'b1, 64'd1);
+    end
+
+    // A tap already down at the acceptance, or down at the end, makes it report 3
+    $display("tap down at the bounds of a confirm");
+    for (side = 0; side < 2; side = side + 1) begin
+      tap_state_bound(side, -2, 1'b0, 64'd1);
+      tap_state_bound(side, -1, 1'b0, 64'd3);
+      tap_state_bound(side, 200, 1'b0, 64'd3);
+      tap_state_bound(side, -1, 1'b1, 64'd3);
+      tap_state_bound(side, 0, 1'b1, 64'd1);
     end
 
     for (held = 0; held < 2; held = held + 1) begin

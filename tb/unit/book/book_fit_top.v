@@ -13,7 +13,7 @@ module book_fit_top (
   inout  [17:0] bid_sram_dq
 );
 
-  localparam integer IN_BITS = 168;
+  localparam integer IN_BITS = 169;
   localparam integer OUT_BITS = 164;
 
   // Feed every engine input from a register, as the neighbouring units do
@@ -38,6 +38,7 @@ module book_fit_top (
   wire        creg_write = inputs[111];
   wire [23:0] creg_addr = inputs[135:112];
   wire [31:0] creg_wdata = inputs[167:136];
+  wire        any_tap_down = inputs[168];
 
   wire [31:0] res_quantity;
   wire [2:0]  res_pos_status;
@@ -75,7 +76,7 @@ module book_fit_top (
     .hold_request(hold_request), .hold_granted(hold_granted),
     .book_valid(book_valid), .book_incomplete(book_incomplete), .move_busy(move_busy), .clear_busy(clear_busy),
     .sweep_request(sweep_request), .sweep_done(sweep_done), .tap_down_pulse(tap_down_pulse),
-    .band_load_mode(band_load_mode),
+    .any_tap_down(any_tap_down), .band_load_mode(band_load_mode),
     .sram_addr(sram_addr), .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_wdata(sram_wdata),
     .sram_drive(sram_drive), .sram_rdata(sram_rdata),
     .evt_valid(evt_valid), .evt_code(evt_code), .evt_unit(evt_unit), .evt_arg(evt_arg),

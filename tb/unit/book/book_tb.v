@@ -51,6 +51,7 @@ module book_tb;
   reg         hold_granted = 1'b0;
   reg  [1:0]  sweep_done = 2'b00;
   reg         tap_down_pulse = 1'b0;
+  reg         any_tap_down = 1'b0;
   reg  [1:0]  band_load_mode = 2'b00;
   reg         creg_valid = 1'b0;
   reg         creg_write = 1'b0;
@@ -106,7 +107,8 @@ module book_tb;
         .book_valid(book_valid[side_index]), .book_incomplete(book_incomplete[side_index]),
         .move_busy(move_busy[side_index]), .clear_busy(clear_busy[side_index]),
         .sweep_request(sweep_request[side_index]), .sweep_done(sweep_done[side_index]),
-        .tap_down_pulse(tap_down_pulse), .band_load_mode(band_load_mode[side_index]),
+        .tap_down_pulse(tap_down_pulse), .any_tap_down(any_tap_down),
+        .band_load_mode(band_load_mode[side_index]),
         .sram_addr(sram_addr[side_index]), .sram_ce_n(sram_ce_n[side_index]), .sram_we_n(sram_we_n[side_index]),
         .sram_wdata(sram_wdata[side_index]), .sram_drive(sram_drive[side_index]),
         .sram_rdata(sram_rdata[side_index]),
@@ -171,6 +173,7 @@ module book_tb;
   integer move_events [0:1];
   integer loaded_events [0:1];
   reg [63:0] last_move_arg [0:1];
+  reg [63:0] last_clear_arg [0:1];
   integer level_op_open [0:1];
   integer status_seen [0:7];
   integer forwarded_updates = 0;
@@ -522,6 +525,7 @@ module book_tb;
           `E_CLEAR_DONE: begin
             $display("%t side %0d CLEAR_DONE confirm %0d", $realtime, side, evt_arg[side][0]);
             check(evt_arg[side] == {62'd0, !ref_confirm[side], ref_confirm_command[side]}, "clear confirm and incomplete flags");
+            last_clear_arg[side] = evt_arg[side];
             bad = 0;
             for (address = 0; address < CLEAR_SYMBOLS * 512; address = address + 1) begin
               if (side == 0 && bid_sram.memory[address] !== 18'd0) bad = bad + 1;
@@ -634,7 +638,7 @@ module book_tb;
     begin
       register_write(24'h000010, {7'd0, side[0], 20'd0, command[3:0]}, expected_error);
       if (expected_error == 2'd0) begin
-        ref_confirm[side] = command == 2;
+        ref_confirm[side] = command == 2 && !any_tap_down;
         ref_confirm_command[side] = command == 2;
       end
     end
@@ -773,6 +777,15 @@ module book_tb;
     end
   endtask
 
+  // A tap lost as the liveness unit reports it: the pulse, then the tap state down 12 cycles later
+  task automatic tap_lost;
+    begin
+      tap_down;
+      repeat (12) @(negedge core_clk);
+      any_tap_down = 1'b1;
+    end
+  endtask
+
   // Compare both SRAMs with the reference once the pipeline is empty
   task automatic compare_sram;
     integer side;
@@ -869,6 +882,7 @@ module book_tb;
       level_op_open[side] = 0;
       sweep_timer[side] = 0;
       expected_move_base[side] = 32'd0;
+      last_clear_arg[side] = 64'd0;
     end
     for (i = 0; i < 2048; i = i + 1)
       ref_base[i] = 32'd0;
@@ -1249,6 +1263,39 @@ module book_tb;
     book_command(1, 2, 2'd0);
     wait_clear(0, events);
     wait_clear(1, pair);
+
+    // Confirms accepted while a tap is down, and once it is up again
+    section("confirm with a tap already down");
+    check(!book_incomplete[0] && !book_incomplete[1], "both sides complete before the tap is lost");
+    tap_lost;
+    check(book_incomplete[0] && book_incomplete[1], "a lost tap marks both sides incomplete");
+    wait_slots(37);
+    events = clear_events[1];
+    book_command(1, 2, 2'd0);
+    wait_clear(1, events);
+    check(last_clear_arg[1] == 64'd3, "a confirm accepted while a tap is down reports 3");
+    check(book_incomplete[1], "a confirm accepted while a tap is down leaves the side incomplete");
+    send_tick(1, `B_READ, 3, 10, 0);
+    drain;
+    events = clear_events[0];
+    book_command(0, 2, 2'd0);
+    wait_slots(20);
+    check(clear_busy[0], "the confirm still clears when the tap comes back");
+    any_tap_down = 1'b0;
+    wait_clear(0, events);
+    check(last_clear_arg[0] == 64'd3, "a confirm whose tap comes back during the clear reports 3");
+    check(book_incomplete[0], "a confirm whose tap comes back during the clear leaves the side incomplete");
+    events = clear_events[0];
+    pair = clear_events[1];
+    book_command(0, 2, 2'd0);
+    book_command(1, 2, 2'd0);
+    wait_clear(0, events);
+    wait_clear(1, pair);
+    check(last_clear_arg[0] == 64'd1 && last_clear_arg[1] == 64'd1, "confirms with every tap up report 1");
+    check(!book_incomplete[0] && !book_incomplete[1], "confirms with every tap up leave both sides complete");
+    send_tick(1, `B_READ, 3, 10, 0);
+    send_tick(0, `B_READ, 3, 10, 0);
+    drain;
 
     // Core reset in the middle of traffic
     section("core reset in mid-traffic");

@@ -175,6 +175,10 @@ seeded word0_at_k3 book_engine.v \
 seeded early_release sram_io.v \
     ".T(~drive_fall)" \
     ".T(~drive_rise)"
+seeded tap_state_ignored book_engine.v \
+    "wire tap_loss = tap_down_pulse | tap_down_now;" \
+    "wire tap_loss = tap_down_pulse;"
+caught_in_section tap_state_ignored "confirm with a tap already down"
 
 # The event testbench stops at its first failure under a seeded fault
 FAULT_TB=$EVENT_TB
@@ -212,7 +216,7 @@ seeded send_wins_over_raise book_engine.v \
       if (clear_raise) begin" \
     "      if (clear_raise) begin"
 seeded tap_loss_at_end_missed book_engine.v \
-    "clear_event_incomplete <= ~clear_confirm | clear_tap_down | tap_down_pulse;" \
+    "clear_event_incomplete <= ~clear_confirm | clear_tap_down | tap_loss;" \
     "clear_event_incomplete <= ~clear_confirm | clear_tap_down;"
 
 echo "$passed passed, $failed failed"

@@ -219,7 +219,7 @@ A read-only request (``B_READ``) makes no entry. An add saturates at 2^32 − 1.
 Band move
 ~~~~~~~~~
 
-A move request holds the merge at the first slot in which it has no message ready. The engine then counts the slots that the messages released before the hold need to reach the book, and starts at the start of a slot once the slot just ended made no table entry. The word 1 write of an update two slots earlier may still be in flight and lands at the end of the move's first cycle, before any move write. It reads the symbol's 512 words back to back into a 256 × 36 buffer, starts writing the 512 words of the new band four cycles after the last read (cycle 516 of the move), ends three cycles after its last write (cycle 1,030), writes the new base into the band table and releases the merge. New tick i takes old tick i + (new base − old base) when that is between 0 and 255, otherwise zero with ``incomplete`` set, and a level keeps all 36 bits, parity included. The four-cycle gap covers the read latency and the buffer's write-to-read delay for the largest shift (255 ticks), where the write of new tick 0 needs the last word read. A move takes 1,031 cycles after the hold and the drain.
+A move request holds the merge at the first slot in which it has no message ready. The engine then counts the slots that the messages released before the hold need to reach the book, and starts at the start of a slot once the slot just ended made no table entry. The word 1 write of an update two slots earlier may still be in flight and lands at the end of the move's first cycle, before any move write. It reads the symbol's 512 words back to back into a 256 × 36 buffer, starts writing the 512 words of the new band four cycles after the last read (cycle 516 of the move), ends three cycles after its last write (cycle 1,030), writes the new base into the band table and releases the merge. New tick i takes old tick i + d when that is between 0 and 255, otherwise zero with ``incomplete`` set, and a level keeps all 36 bits, parity included. The change d is new base − old base taken modulo 2^32 as a signed number, so a move from 0xFFFFFFFE to 3 has d = 5. The four-cycle gap covers the read latency and the buffer's write-to-read delay for the largest shift (255 ticks), where the write of new tick 0 needs the last word read. A move takes 1,031 cycles after the hold and the drain.
 
 Record stage
 ------------

@@ -542,13 +542,15 @@ module book_engine #(
   // Distance of the move, and whether any level stays in the band
   // The distance takes a cycle of its own. The drain lasts at least two
   // slots, so move_shift and move_far have long settled when the run starts.
-  reg [32:0] move_distance;
+  // Take it modulo 2^32, as the band lookup takes P - base, so that a move
+  // from 0xFFFFFFFE to 3 is 5 ticks up and not far.
+  reg [31:0] move_distance;
 
   always @(posedge core_clk)
-    move_distance <= {1'b0, move_target} - {1'b0, move_old_base};
+    move_distance <= move_target - move_old_base;
 
-  wire move_near = (move_distance[32:8] == 25'd0) ||
-                   ((move_distance[32:8] == {25{1'b1}}) && (move_distance[7:0] != 8'd0));
+  wire move_near = (move_distance[31:8] == 24'd0) ||
+                   ((move_distance[31:8] == {24{1'b1}}) && (move_distance[7:0] != 8'd0));
 
   // Register answers that need no wait
   reg [31:0] counter_value;

@@ -268,7 +268,7 @@ module book_tb;
     reg        old_clamped [0:255];
     reg        old_incomplete [0:255];
     reg        old_parity [0:255];
-    reg [32:0] distance;
+    reg [31:0] distance;
     integer tick;
     integer source;
     integer shift;
@@ -282,7 +282,7 @@ module book_tb;
         old_incomplete[tick] = ref_incomplete[base_index + tick];
         old_parity[tick] = ref_parity_bad[base_index + tick];
       end
-      distance = {1'b0, new_base} - {1'b0, ref_base[side * 1024 + symbol]};
+      distance = new_base - ref_base[side * 1024 + symbol];
       far = !($signed(distance) > -256 && $signed(distance) < 256);
       shift = $signed(distance);
       dropped = 48'd0;
@@ -1381,6 +1381,56 @@ module book_tb;
       send_tick(1, `B_READ, i, 17, 0);
     end
     drain;
+
+    // Moves whose change of base wraps at 2^32: prices 0 to 11 at base 0, then down by 2 to
+    // 0xFFFFFFFE, up by 5 to 3, down and up by 255 and down by 256
+    section("band moves across the wrap of the base");
+    for (i = 0; i < 12; i = i + 1)
+      send(0, `B_ADD, 1, i, 100 + i);
+    drain;
+    events = move_events[0];
+    move_band(0, 1, 32'hFFFF_FFFE);
+    wait_move(0, events);
+    check(last_move_arg[0] == {16'd1, 48'd0}, "down by 2 to 0xFFFFFFFE drops nothing");
+    drain;
+    compare_sram;
+    send(0, `B_READ, 1, 0, 0);
+    send(0, `B_READ, 1, 5, 0);
+    send(0, `B_READ, 1, 11, 0);
+    drain;
+    level_read(0, 1, 2);
+    register_expect(24'h000016, 32'd100, "price 0 keeps its quantity at tick 2");
+    level_read(0, 1, 13);
+    register_expect(24'h000016, 32'd111, "price 11 keeps its quantity at tick 13");
+    events = move_events[0];
+    move_band(0, 1, 32'd3);
+    wait_move(0, events);
+    check(last_move_arg[0] == {16'd1, 48'd303}, "up by 5 to 3 drops prices 0 to 2");
+    drain;
+    compare_sram;
+    level_read(0, 1, 0);
+    register_expect(24'h000016, 32'd103, "price 3 at tick 0");
+    events = move_events[0];
+    move_band(0, 1, 32'd3 - 32'd255);
+    wait_move(0, events);
+    // Prices 4 to 11 leave, and the 10 lots that the device reset section put at price 17
+    check(last_move_arg[0] == {16'd1, 48'd870}, "down by 255 across zero keeps only price 3");
+    drain;
+    compare_sram;
+    events = move_events[0];
+    move_band(0, 1, 32'd3);
+    wait_move(0, events);
+    check(last_move_arg[0] == {16'd1, 48'd0}, "up by 255 across zero keeps price 3");
+    drain;
+    compare_sram;
+    send(0, `B_READ, 1, 3, 0);
+    drain;
+    events = move_events[0];
+    move_band(0, 1, 32'd3 - 32'd256);
+    wait_move(0, events);
+    check(last_move_arg[0] == {16'd1, 48'd103}, "down by 256 across zero drops every level");
+    drain;
+    compare_sram;
 
     // Final state
     section("final state");

@@ -179,6 +179,22 @@ seeded tap_state_ignored book_engine.v \
     "wire tap_loss = tap_down_pulse | tap_down_now;" \
     "wire tap_loss = tap_down_pulse;"
 caught_in_section tap_state_ignored "confirm with a tap already down"
+seeded move_distance_33_bits book_engine.v \
+    "  reg [31:0] move_distance;
+
+  always @(posedge core_clk)
+    move_distance <= move_target - move_old_base;
+
+  wire move_near = (move_distance[31:8] == 24'd0) ||
+                   ((move_distance[31:8] == {24{1'b1}}) && (move_distance[7:0] != 8'd0));" \
+    "  reg [32:0] move_distance;
+
+  always @(posedge core_clk)
+    move_distance <= {1'b0, move_target} - {1'b0, move_old_base};
+
+  wire move_near = (move_distance[32:8] == 25'd0) ||
+                   ((move_distance[32:8] == {25{1'b1}}) && (move_distance[7:0] != 8'd0));"
+caught_in_section move_distance_33_bits "band moves across the wrap of the base"
 
 # The event testbench stops at its first failure under a seeded fault
 FAULT_TB=$EVENT_TB

@@ -51,6 +51,7 @@ module book_tb;
   reg         hold_granted = 1'b0;
   reg  [1:0]  sweep_done = 2'b00;
   reg         tap_down_pulse = 1'b0;
+  reg         any_tap_down = 1'b0;
   reg  [1:0]  band_load_mode = 2'b00;
   reg         creg_valid = 1'b0;
   reg         creg_write = 1'b0;
@@ -106,7 +107,8 @@ module book_tb;
         .book_valid(book_valid[side_index]), .book_incomplete(book_incomplete[side_index]),
         .move_busy(move_busy[side_index]), .clear_busy(clear_busy[side_index]),
         .sweep_request(sweep_request[side_index]), .sweep_done(sweep_done[side_index]),
-        .tap_down_pulse(tap_down_pulse), .band_load_mode(band_load_mode[side_index]),
+        .tap_down_pulse(tap_down_pulse), .any_tap_down(any_tap_down),
+        .band_load_mode(band_load_mode[side_index]),
         .sram_addr(sram_addr[side_index]), .sram_ce_n(sram_ce_n[side_index]), .sram_we_n(sram_we_n[side_index]),
         .sram_wdata(sram_wdata[side_index]), .sram_drive(sram_drive[side_index]),
         .sram_rdata(sram_rdata[side_index]),
@@ -171,6 +173,7 @@ module book_tb;
   integer move_events [0:1];
   integer loaded_events [0:1];
   reg [63:0] last_move_arg [0:1];
+  reg [63:0] last_clear_arg [0:1];
   integer level_op_open [0:1];
   integer status_seen [0:7];
   integer forwarded_updates = 0;
@@ -265,7 +268,7 @@ module book_tb;
     reg        old_clamped [0:255];
     reg        old_incomplete [0:255];
     reg        old_parity [0:255];
-    reg [32:0] distance;
+    reg [31:0] distance;
     integer tick;
     integer source;
     integer shift;
@@ -279,7 +282,7 @@ module book_tb;
         old_incomplete[tick] = ref_incomplete[base_index + tick];
         old_parity[tick] = ref_parity_bad[base_index + tick];
       end
-      distance = {1'b0, new_base} - {1'b0, ref_base[side * 1024 + symbol]};
+      distance = new_base - ref_base[side * 1024 + symbol];
       far = !($signed(distance) > -256 && $signed(distance) < 256);
       shift = $signed(distance);
       dropped = 48'd0;
@@ -522,6 +525,7 @@ module book_tb;
           `E_CLEAR_DONE: begin
             $display("%t side %0d CLEAR_DONE confirm %0d", $realtime, side, evt_arg[side][0]);
             check(evt_arg[side] == {62'd0, !ref_confirm[side], ref_confirm_command[side]}, "clear confirm and incomplete flags");
+            last_clear_arg[side] = evt_arg[side];
             bad = 0;
             for (address = 0; address < CLEAR_SYMBOLS * 512; address = address + 1) begin
               if (side == 0 && bid_sram.memory[address] !== 18'd0) bad = bad + 1;
@@ -634,7 +638,7 @@ module book_tb;
     begin
       register_write(24'h000010, {7'd0, side[0], 20'd0, command[3:0]}, expected_error);
       if (expected_error == 2'd0) begin
-        ref_confirm[side] = command == 2;
+        ref_confirm[side] = command == 2 && !any_tap_down;
         ref_confirm_command[side] = command == 2;
       end
     end
@@ -773,6 +777,15 @@ module book_tb;
     end
   endtask
 
+  // A tap lost as the liveness unit reports it: the pulse, then the tap state down 12 cycles later
+  task automatic tap_lost;
+    begin
+      tap_down;
+      repeat (12) @(negedge core_clk);
+      any_tap_down = 1'b1;
+    end
+  endtask
+
   // Compare both SRAMs with the reference once the pipeline is empty
   task automatic compare_sram;
     integer side;
@@ -869,6 +882,7 @@ module book_tb;
       level_op_open[side] = 0;
       sweep_timer[side] = 0;
       expected_move_base[side] = 32'd0;
+      last_clear_arg[side] = 64'd0;
     end
     for (i = 0; i < 2048; i = i + 1)
       ref_base[i] = 32'd0;
@@ -1250,6 +1264,39 @@ module book_tb;
     wait_clear(0, events);
     wait_clear(1, pair);
 
+    // Confirms accepted while a tap is down, and once it is up again
+    section("confirm with a tap already down");
+    check(!book_incomplete[0] && !book_incomplete[1], "both sides complete before the tap is lost");
+    tap_lost;
+    check(book_incomplete[0] && book_incomplete[1], "a lost tap marks both sides incomplete");
+    wait_slots(37);
+    events = clear_events[1];
+    book_command(1, 2, 2'd0);
+    wait_clear(1, events);
+    check(last_clear_arg[1] == 64'd3, "a confirm accepted while a tap is down reports 3");
+    check(book_incomplete[1], "a confirm accepted while a tap is down leaves the side incomplete");
+    send_tick(1, `B_READ, 3, 10, 0);
+    drain;
+    events = clear_events[0];
+    book_command(0, 2, 2'd0);
+    wait_slots(20);
+    check(clear_busy[0], "the confirm still clears when the tap comes back");
+    any_tap_down = 1'b0;
+    wait_clear(0, events);
+    check(last_clear_arg[0] == 64'd3, "a confirm whose tap comes back during the clear reports 3");
+    check(book_incomplete[0], "a confirm whose tap comes back during the clear leaves the side incomplete");
+    events = clear_events[0];
+    pair = clear_events[1];
+    book_command(0, 2, 2'd0);
+    book_command(1, 2, 2'd0);
+    wait_clear(0, events);
+    wait_clear(1, pair);
+    check(last_clear_arg[0] == 64'd1 && last_clear_arg[1] == 64'd1, "confirms with every tap up report 1");
+    check(!book_incomplete[0] && !book_incomplete[1], "confirms with every tap up leave both sides complete");
+    send_tick(1, `B_READ, 3, 10, 0);
+    send_tick(0, `B_READ, 3, 10, 0);
+    drain;
+
     // Core reset in the middle of traffic
     section("core reset in mid-traffic");
     for (i = 0; i < 60; i = i + 1) begin
@@ -1334,6 +1381,56 @@ module book_tb;
       send_tick(1, `B_READ, i, 17, 0);
     end
     drain;
+
+    // Moves whose change of base wraps at 2^32: prices 0 to 11 at base 0, then down by 2 to
+    // 0xFFFFFFFE, up by 5 to 3, down and up by 255 and down by 256
+    section("band moves across the wrap of the base");
+    for (i = 0; i < 12; i = i + 1)
+      send(0, `B_ADD, 1, i, 100 + i);
+    drain;
+    events = move_events[0];
+    move_band(0, 1, 32'hFFFF_FFFE);
+    wait_move(0, events);
+    check(last_move_arg[0] == {16'd1, 48'd0}, "down by 2 to 0xFFFFFFFE drops nothing");
+    drain;
+    compare_sram;
+    send(0, `B_READ, 1, 0, 0);
+    send(0, `B_READ, 1, 5, 0);
+    send(0, `B_READ, 1, 11, 0);
+    drain;
+    level_read(0, 1, 2);
+    register_expect(24'h000016, 32'd100, "price 0 keeps its quantity at tick 2");
+    level_read(0, 1, 13);
+    register_expect(24'h000016, 32'd111, "price 11 keeps its quantity at tick 13");
+    events = move_events[0];
+    move_band(0, 1, 32'd3);
+    wait_move(0, events);
+    check(last_move_arg[0] == {16'd1, 48'd303}, "up by 5 to 3 drops prices 0 to 2");
+    drain;
+    compare_sram;
+    level_read(0, 1, 0);
+    register_expect(24'h000016, 32'd103, "price 3 at tick 0");
+    events = move_events[0];
+    move_band(0, 1, 32'd3 - 32'd255);
+    wait_move(0, events);
+    // Prices 4 to 11 leave, and the 10 lots that the device reset section put at price 17
+    check(last_move_arg[0] == {16'd1, 48'd870}, "down by 255 across zero keeps only price 3");
+    drain;
+    compare_sram;
+    events = move_events[0];
+    move_band(0, 1, 32'd3);
+    wait_move(0, events);
+    check(last_move_arg[0] == {16'd1, 48'd0}, "up by 255 across zero keeps price 3");
+    drain;
+    compare_sram;
+    send(0, `B_READ, 1, 3, 0);
+    drain;
+    events = move_events[0];
+    move_band(0, 1, 32'd3 - 32'd256);
+    wait_move(0, events);
+    check(last_move_arg[0] == {16'd1, 48'd103}, "down by 256 across zero drops every level");
+    drain;
+    compare_sram;
 
     // Final state
     section("final state");

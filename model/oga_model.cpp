@@ -519,9 +519,10 @@ Outcome Model::process_ack(const Message& message) {
   return outcome;
 }
 
+// A tap that is down when the clear starts spoils a confirm as one that goes down during it does.
 void Model::clear_start(int side) {
   clearing_[side] = true;
-  clear_spoiled_[side] = false;
+  clear_spoiled_[side] = taps_down_ != 0;
   for (Session& session : sessions_state_)
     for (Entry& entry : session.window) entry.in_book[side] = false;
 }
@@ -600,6 +601,14 @@ void Model::tap_down() {
     incomplete_[side] = true;
     if (clearing_[side]) clear_spoiled_[side] = true;
   }
+}
+
+void Model::set_tap_down(int tap, bool down) {
+  if (tap < 0 || tap >= TAPS) return;
+  if (down)
+    taps_down_ |= 1u << tap;
+  else
+    taps_down_ &= ~(1u << tap);
 }
 
 void Model::uncount_bin(int gateway, int bin) {

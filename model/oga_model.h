@@ -231,6 +231,7 @@ class Model {
   void set_load_mode(int side, bool on);
   void write_band_base(int side, int symbol, uint32_t base);
   void tap_down();
+  void set_tap_down(int tap, bool down);
   void histogram_clear(unsigned mask);
   void core_reset();
   void device_reset();
@@ -278,7 +279,8 @@ class Model {
   bool clearing_[SIDES] = {false, false};
   bool load_mode_[SIDES] = {false, false};
   bool incomplete_[SIDES] = {true, true};
-  bool clear_spoiled_[SIDES] = {false, false};  // a tap went down while the side cleared
+  bool clear_spoiled_[SIDES] = {false, false};  // a tap was down at some time while the side cleared
+  unsigned taps_down_ = 0;  // taps out of admission, from their TAP_DOWN raise to their TAP_UP raise
   uint32_t histogram_[GATEWAYS][BINS] = {};
   uint32_t tap_counters_[TAPS][16] = {};
   uint32_t gateway_counters_[GATEWAYS][16] = {};

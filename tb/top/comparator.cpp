@@ -28,6 +28,7 @@ constexpr int EVENT_COPY_EDGES = 3;
 // an event record written this soon after the first-lock step may have been converted either way
 constexpr Time LOCK_SETTLE = 1 * US;
 constexpr int REPORT_LIMIT = 40;
+constexpr uint32_t PHY_CONTROL = 0x000062;
 
 // a loss record with the counts that the comparator expects and no time
 oga::Record loss_expected(int cause, long orders, long exceptions, long events) {
@@ -136,6 +137,7 @@ enum ActionType {
   A_LEVEL_READ,
   A_FIFO_DROP,
   A_DEVICE_RESET,
+  A_TAP_STATE,
 };
 
 struct TimedAction {
@@ -350,6 +352,7 @@ struct Comparator::Impl {
   void check_move_starts();
   void check_domain_resets();
   void check_histogram_clears();
+  void check_export_phy_resets();
   int run();
 };
 
@@ -1260,6 +1263,17 @@ void Comparator::Impl::build_actions() {
       }
     }
   }
+  // admission state of each tap, from the raise of its TAP_DOWN to that of its TAP_UP
+  for (const ExpectedEvent& event : events) {
+    if (event.code != oga::E_TAP_DOWN && event.code != oga::E_TAP_UP) continue;
+    if (event.matched < 0 && !event.lost) continue;
+    TimedAction action;
+    action.time = event.matched_time;
+    action.type = A_TAP_STATE;
+    action.tap = event.unit >= 0 ? event.unit : int(records[size_t(event.matched)].record.field(115, 112));
+    action.value = event.code == oga::E_TAP_DOWN;
+    actions.push_back(action);
+  }
   std::stable_sort(actions.begin(), actions.end(), [](const TimedAction& a, const TimedAction& b) { return a.time < b.time; });
   for (int side = 0; side < 2; ++side) pending_clear[side].clear();
   for (size_t i = 0; i < actions.size(); ++i)
@@ -1330,6 +1344,9 @@ void Comparator::Impl::apply_action(const TimedAction& action) {
       break;
     case A_DEVICE_RESET:
       model.device_reset();
+      break;
+    case A_TAP_STATE:
+      model.set_tap_down(action.tap, action.value != 0);
       break;
   }
 }
@@ -1440,7 +1457,8 @@ void Comparator::Impl::apply_event(int index) {
         result.expected_log->event_argument(size_t(index), (uint64_t(symbol) << 48) | (dropped & uint64_t(MASK48)));
       uint64_t argument = record.field(63, 0);
       if ((argument >> 48) != uint64_t(symbol) || (argument & 0xFFFFFFFFFFFFull) != dropped)
-        error("BAND_MOVED side %d reports symbol %llu dropped %llu, expected symbol %d dropped %llu", side,
+        error("BAND_MOVED side %d reports symbol %llu dropped %llu, expected symbol %d dropped %llu: new tick i takes "
+              "old tick i + (new base - old base) modulo 2^32 when that is between 0 and 255", side,
               (unsigned long long)(argument >> 48), (unsigned long long)(argument & 0xFFFFFFFFFFFFull), symbol,
               (unsigned long long)dropped);
       break;
@@ -1495,8 +1513,12 @@ void Comparator::Impl::end_clear(size_t index) {
   bool expected_incomplete = !confirm || model.clear_spoiled(side);
   bool near_down = near_event(int(index), oga::E_TAP_DOWN, -1);
   if (incomplete != expected_incomplete && !near_down)
-    error("CLEAR_DONE record %zu of side %d reports the side %s, expected %s", index, side,
-          incomplete ? "incomplete" : "complete", expected_incomplete ? "incomplete" : "complete");
+    error("CLEAR_DONE record %zu of side %d reports the side %s, expected %s%s", index, side,
+          incomplete ? "incomplete" : "complete", expected_incomplete ? "incomplete" : "complete",
+          confirm && expected_incomplete
+              ? ": a confirm leaves the side incomplete when a tap was down at any time from its acceptance to the "
+                "end of the clear"
+              : "");
   int e = record_event[index];
   if (result.expected_log && e >= 0 && events[size_t(e)].exact_argument && !near_down) {
     uint64_t want_confirm = events[size_t(e)].argument & 1;
@@ -2186,7 +2208,9 @@ void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& st
     char label[64];
     if (block >= oga::reg::TAP_BLOCK && block < oga::reg::TAP_BLOCK + 0x80) {
       int tap = int((block - oga::reg::TAP_BLOCK) >> 4);
-      snprintf(label, sizeof label, "tap %d register %u", tap, index);
+      static const char* tap_names[16] = {"TAP_STATUS", "frames",   "fcs_errors",  "runts",      "oversize", "foreign",
+                                          "bad_type",   "fifo_drops", "late",      "down_events", "stop_drops"};
+      snprintf(label, sizeof label, "tap %d register %u (%s)", tap, index, tap_names[index] ? tap_names[index] : "unused");
       if (index == oga::TAP_STATUS) {
         bool up = true;
         for (const OffWindow& window : off[tap])
@@ -2240,11 +2264,15 @@ void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& st
       continue;
     }
     if (want_high < want) want_high = want;
+    // the discarded-frame counters name the rule that picks one of them
+    const bool discarded = block >= oga::reg::TAP_BLOCK && block < oga::reg::TAP_BLOCK + 0x80 &&
+                           index >= oga::TAP_FCS_ERRORS && index <= oga::TAP_BAD_TYPE;
+    const char* rule = discarded ? ", a discarded frame counts once, under the first condition of the table that it meets" : "";
     if (int64_t(value) < want || int64_t(value) > want_high) {
       if (want_high > want)
-        error("%s reads %u, expected %lld to %lld", label, value, (long long)want, (long long)want_high);
+        error("%s reads %u, expected %lld to %lld%s", label, value, (long long)want, (long long)want_high, rule);
       else
-        error("%s reads %u, expected %lld", label, value, (long long)want);
+        error("%s reads %u, expected %lld%s", label, value, (long long)want, rule);
     }
   }
 }
@@ -2575,11 +2603,23 @@ void Comparator::Impl::check_domain_resets() {
     unsigned mask;  // bit 0 core, 1 stamp, 2 management, 3 export receive, 4 + t tap t
     bool done;
     std::string label;
+    Time answer = -1;  // end of the answer on the wire
   };
   std::vector<Write> writes;
   for (const Transaction& t : result.client->log) {
     if (t.answered < 0 || t.status.size() != t.ops.size()) {
-      if (t.purpose == PURPOSE_DOMAIN_RESET && t.expect_answer) error("DOMAIN_RESET of %s was not answered", t.label.c_str());
+      if (!t.expect_answer || t.sent < 0) continue;
+      // The reset of a write whose answer never came is still matched to it, so that only the lost answer is reported.
+      for (const RegOp& op : t.ops) {
+        if (op.op != 2 || (op.address != oga::reg::DOMAIN_RESET && op.address != PHY_CONTROL)) continue;
+        error("the answer to the %s write of %s, sent at %.3f us, never arrived: a reset starts 20 us after the write, "
+              "or once its answer has left if that is later, so that the answer leaves first",
+              op.address == oga::reg::DOMAIN_RESET ? "DOMAIN_RESET" : "PHY_CONTROL", t.label.c_str(), us(t.sent));
+        unsigned mask = (op.data & 0xFu) | ((op.data >> 8) & 0xFFu) << 4;
+        if (op.address == oga::reg::DOMAIN_RESET && mask)
+          writes.push_back({t.sent + RESET_DELAY, t.sent + RESET_DELAY + 40 * US, mask, true, t.label});
+      }
+      if (t.purpose == PURPOSE_DOMAIN_RESET) error("DOMAIN_RESET of %s was not answered", t.label.c_str());
       continue;
     }
     for (size_t i = 0; i < t.ops.size(); ++i) {
@@ -2589,7 +2629,9 @@ void Comparator::Impl::check_domain_resets() {
       bool done = t.status[i] == oga::status::WRITE_DONE;
       if (t.purpose == PURPOSE_DOMAIN_RESET && !done)
         error("DOMAIN_RESET of %s answered status 0x%02x", t.label.c_str(), t.status[i]);
-      if (mask) writes.push_back({t.sent + RESET_DELAY, std::max(t.sent + RESET_DELAY + 5 * US, t.answered + 1 * US), mask, done, t.label});
+      if (mask)
+        writes.push_back({t.sent + RESET_DELAY, std::max(t.sent + RESET_DELAY + 5 * US, t.answered + 1 * US), mask, done,
+                          t.label, t.answered});
       info("DOMAIN_RESET 0x%08x of %s answered 0x%02x", op.data, t.label.c_str(), t.status[i]);
     }
   }
@@ -2609,6 +2651,12 @@ void Comparator::Impl::check_domain_resets() {
       }
       if (accepted >= 0) {
         ++found[size_t(accepted)];
+        // The answer ends on the wire one TXC edge before the monitor sees the idle that follows it.
+        const Write& write = writes[size_t(accepted)];
+        if (write.answer >= 0 && reset.first < write.answer - 16 * NS)
+          error("the %s reset of %s starts at %.3f us, before its answer had left at %.3f us: a reset starts 20 us after "
+                "the write, or once its answer has left if that is later", name.c_str(), write.label.c_str(),
+                us(reset.first), us(write.answer));
         Time length = reset.second - reset.first;
         if (d < 4 && std::llabs(length - RESET_LENGTH) > 400 * NS)
           error("the %s reset of %s lasts %.3f us, not %.3f us", name.c_str(), writes[size_t(accepted)].label.c_str(),
@@ -2690,6 +2738,11 @@ int Comparator::Impl::run() {
     return errors;
   }
   for (const Window& window : scenario.export_links) outages.push_back({window.from, window.to});
+  // A PHY_CONTROL reset of the export PHY takes the export link down until the PHY runs again.
+  for (const auto& reset : result.export_phy_resets) outages.push_back({reset.first, reset.second});
+  std::stable_sort(outages.begin(), outages.end(),
+                   [](const ExportOutage& a, const ExportOutage& b) { return a.down < b.down; });
+  check_export_phy_resets();
   time_check.build(result, period, offset);
   build_events();
   match_events();
@@ -2730,6 +2783,47 @@ int Comparator::Impl::run() {
        messages, compared, records.size(), events.size(), late_records);
   if (compared == 0) error("no record was compared");
   return errors;
+}
+
+// While the export PHY is in reset the export link is down: no frame may start from 1 us after the reset
+// begins until it ends, and the link LED is off. The LED is on again 5 us after the PHY leaves its reset.
+void Comparator::Impl::check_export_phy_resets() {
+  const ExportMonitor& monitor = *result.monitor;
+  for (const auto& reset : result.export_phy_resets) {
+    long sent = 0;
+    for (const TxCapture& frame : monitor.swallowed) {
+      if (frame.end < reset.first || frame.start >= reset.second) continue;
+      if (frame.start < reset.first + 1 * US) {
+        error("harness: a frame sent from %.3f us was cut by the export PHY's reset at %.3f us; the case must keep "
+              "frames away from the start of the reset", us(frame.start), us(reset.first));
+        continue;
+      }
+      if (++sent <= 5)
+        error("frame sent at %.3f us into the export PHY in reset from %.3f to %.3f us: resetting the export PHY takes "
+              "down the export link, so records are lost and counted until its link is up again",
+              us(frame.start), us(reset.first), us(reset.second));
+    }
+    if (sent > 5) error("%ld frames in all sent into the export PHY in reset", sent);
+    info("export PHY in reset from %.3f to %.3f us, %ld frames sent into it", us(reset.first), us(reset.second), sent);
+
+    // link LED over the reset and after it
+    auto led_at = [&](Time time) {
+      bool on = false;
+      for (const auto& change : result.link_led)
+        if (change.first <= time) on = change.second;
+      return on;
+    };
+    Time lit = led_at(reset.first + 2 * US) ? reset.first + 2 * US : -1;
+    for (const auto& change : result.link_led)
+      if (lit < 0 && change.second && change.first > reset.first + 2 * US && change.first < reset.second) lit = change.first;
+    if (lit >= 0)
+      error("led_n[3] on at %.3f us while the export PHY was in reset from %.3f to %.3f us: the export link must be down",
+            us(lit), us(reset.first), us(reset.second));
+    if (reset.second + 5 * US < result.end_time && !led_at(reset.second + 5 * US))
+      error("led_n[3] still off 5 us after the export PHY left its reset at %.3f us", us(reset.second));
+  }
+  if (monitor.cut_by_reset && result.export_phy_resets.empty())
+    error("harness: an export frame was cut by a PHY reset that was not recorded");
 }
 
 Comparator::Comparator(SimResult& result) : result_(result) {}

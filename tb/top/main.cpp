@@ -52,6 +52,7 @@ class CaseRunner {
   void note_core_reset(Time now);
   void after_reset(const std::string& domain, int tap, Time now, bool asserted);
   void progress(Time now);
+  void export_phy(Time now);
   int submit(Transaction transaction, bool front = false) { return client_.submit(transaction, front); }
   std::vector<int> predicted_bins(int gateway, Time before) const;
 
@@ -78,6 +79,11 @@ class CaseRunner {
   uint8_t probe_state_[6] = {};
   uint8_t probe_rx_ = 0;
   uint8_t probe_request_ = 0;
+  bool export_phy_held_ = false;  // the export PHY in reset from a PHY_CONTROL write
+  bool export_phy_released_ = false;  // phy_reset_n[8] high at the last look
+  bool export_phy_resuming_ = false;  // out of reset, the pins wait for RXC low
+  Time export_phy_fall_ = -1;
+  int link_led_ = -1;
   int aim_phase_ = -1;  // slot phase the next core reset is aimed at
   int aim_clear_side_ = -1;  // side whose clear's end the next core reset follows
   int aim_clear_cycles_ = -1;  // by that many core edges
@@ -518,6 +524,35 @@ void CaseRunner::check_probes(Time now) {
   }
 }
 
+// The export PHY honours its reset from a PHY_CONTROL write: RXC stops, RX_CTL and RXD keep their levels
+// and nothing is taken from TX until phy_reset_n[8] rises. The pins follow the port model again from its
+// first low RXC after the rise, so that no edge leaves its clock's grid. Through a device reset and its
+// stretch the model keeps running, so that a case can reach the first export receive cycle after it.
+void CaseRunner::export_phy(Time now) {
+  const bool released = (top_->phy_reset_n >> 8) & 1;
+  if (!released && export_phy_released_ && !top_->probe_device_rst && now > 5 * US) {
+    export_phy_held_ = true;
+    export_phy_fall_ = now;
+    monitor_.phy_reset(now, true);
+    if (top_->exp_rxctl) result_.harness_errors.push_back("the export PHY's reset cut a frame to the appliance");
+    printf("  export PHY in reset from %.3f us\n", double(now) / US);
+  } else if (released && export_phy_held_) {
+    export_phy_held_ = false;
+    export_phy_resuming_ = true;
+    monitor_.phy_reset(now, false);
+    result_.export_phy_resets.push_back({export_phy_fall_, now});
+    printf("  export PHY out of reset at %.3f us\n", double(now) / US);
+  }
+  export_phy_released_ = released;
+
+  // record led_n[3], the export link LED
+  const int led = !((top_->led_n >> 3) & 1);
+  if (led != link_led_) {
+    link_led_ = led;
+    result_.link_led.push_back({now, led != 0});
+  }
+}
+
 void CaseRunner::progress(Time now) {
   long sent = 0;
   for (const TxFrame& frame : scenario_.frames)
@@ -657,10 +692,14 @@ int CaseRunner::run() {
     }
     if (export_rx_.next_time() <= next) {
       while (export_rx_.next_time() <= next) export_rx_.fire();
-      top_->exp_rxc = export_rx_.clk;
-      top_->exp_rxctl = export_rx_.ctl;
-      top_->exp_rxd = export_rx_.nibble;
-      changed = true;
+      // after the PHY's reset the pins follow again from a low RXC, so that its first edge is a whole one
+      if (export_phy_resuming_ && !export_rx_.clk) export_phy_resuming_ = false;
+      if (!export_phy_held_ && !export_phy_resuming_) {
+        top_->exp_rxc = export_rx_.clk;
+        top_->exp_rxctl = export_rx_.ctl;
+        top_->exp_rxd = export_rx_.nibble;
+        changed = true;
+      }
     }
     while (next_action_ < action_order_.size() && scenario_.actions[size_t(action_order_[next_action_])].time <= next)
       fire_action(action_order_[next_action_++]);
@@ -671,6 +710,7 @@ int CaseRunner::run() {
     }
 
     if (changed || verilog == next) top_->eval();
+    export_phy(next);
     monitor_.observe(next, top_->exp_txc);
     if (bridge_.active()) bridge_.observe_reboot(next, top_->reboot_n);
     check_probes(next);
@@ -680,6 +720,7 @@ int CaseRunner::run() {
     if (!timed.empty()) client_.poll(next);
   }
   progress(end);
+  if (export_phy_held_) result_.export_phy_resets.push_back({export_phy_fall_, NEVER});
 
   // results
   result_.scenario = &scenario_;

@@ -114,7 +114,7 @@ void check_phy_reset(SimResult& result, Report& report) {
     return;
   }
   struct Write {
-    Time started, answered;
+    Time started, sent, answered;
     uint32_t mask;
   };
   std::vector<Write> writes;
@@ -122,7 +122,7 @@ void check_phy_reset(SimResult& result, Report& report) {
     for (size_t i = 0; i < t.ops.size() && i < t.status.size(); ++i)
       if (t.ops[i].op == 2 && t.ops[i].address == PHY_CONTROL && t.status[i] == oga::status::WRITE_DONE &&
           (t.ops[i].data & 0x1FF))
-        writes.push_back({t.started, t.answered, t.ops[i].data & 0x1FF});
+        writes.push_back({t.started, t.sent, t.answered, t.ops[i].data & 0x1FF});
 
   const long long levels = phy_reset_figure(0, 0, 7);
   std::vector<Time> releases;
@@ -152,6 +152,12 @@ void check_phy_reset(SimResult& result, Report& report) {
         if (end - start != stretch)
           report.error("phy_reset_n[" + std::to_string(phy) + "] low for " + std::to_string(double(end - start) / US) +
                        " us after a PHY_CONTROL write, not " + std::to_string(double(stretch) / US) + " us");
+        // The answer ends on the wire one TXC edge before the monitor sees the idle that follows it.
+        if (start < writes[w].sent + 20 * US || start < writes[w].answered - 16 * NS)
+          report.error("phy_reset_n[" + std::to_string(phy) + "] fell at " + std::to_string(double(start) / US) +
+                       " us, before 20 us after its PHY_CONTROL write (sent " + std::to_string(double(writes[w].sent) / US) +
+                       " us) or before its answer had left (" + std::to_string(double(writes[w].answered) / US) +
+                       " us): a PHY_CONTROL reset starts 20 us after the write or once its answer has left, if that is later");
       }
       if (!explained)
         report.error("phy_reset_n[" + std::to_string(phy) + "] low from " + std::to_string(double(start) / US) +

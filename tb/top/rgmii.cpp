@@ -152,12 +152,35 @@ double ExportMonitor::period() const {
   return double(last_rise_ - first_rise_) / double(rises_ - 1);
 }
 
+void ExportMonitor::phy_reset(Time now, bool held) {
+  if (held == phy_held_) return;
+  phy_held_ = held;
+  if (held && in_frame_) {
+    cut_by_reset = true;
+    capture_.end = now;
+    swallowed.push_back(capture_);
+    in_frame_ = false;
+    swallowing_ = true;
+  }
+}
+
 void ExportMonitor::sample(Time now, uint8_t txd, bool txctl) {
   bool rising = pending_.front().second;
   pending_.pop_front();
   if (rising) {
     enable_ = txctl;
     low_ = txd & 0xF;
+    // a frame that starts while the PHY is in reset is lost whole, even when the reset ends inside it
+    if (!enable_) swallowing_ = false;
+    if (enable_ && !in_frame_ && !swallowing_ && phy_held_) {
+      swallowing_ = true;
+      swallowed.push_back(TxCapture());
+      swallowed.back().start = now;
+    }
+    if (swallowing_) {
+      swallowed.back().end = now;
+      return;
+    }
     if (!enable_ && in_frame_) {
       capture_.end = now;
       in_frame_ = false;
@@ -167,7 +190,7 @@ void ExportMonitor::sample(Time now, uint8_t txd, bool txctl) {
     if (!enable_) ++idle_;
     return;
   }
-  if (!enable_) return;
+  if (!enable_ || swallowing_ || (phy_held_ && !in_frame_)) return;
   uint8_t byte = uint8_t(low_ | (txd & 0xF) << 4);
   bool error = txctl != enable_;
   if (!in_frame_) {

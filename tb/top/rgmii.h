@@ -82,6 +82,11 @@ class ExportMonitor {
   int min_gap = 1 << 30;
   long frames = 0;
 
+  // The export PHY receives nothing from TX while it is held in reset.
+  void phy_reset(Time now, bool held);
+  std::vector<TxCapture> swallowed;  // frames sent while the PHY was in reset, with their start and end
+  bool cut_by_reset = false;  // a frame was on the wire when the reset began
+
  private:
   std::deque<std::pair<Time, bool>> pending_;
   bool last_txc_ = false;
@@ -93,6 +98,8 @@ class ExportMonitor {
   bool in_frame_ = false;
   TxCapture capture_;
   int idle_ = 0;
+  bool phy_held_ = false;
+  bool swallowing_ = false;
 };
 
 }  // namespace tb

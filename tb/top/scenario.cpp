@@ -301,7 +301,10 @@ bool Parser::message_from(const Line& line, size_t from, int tap, uint8_t type, 
     if (kind == "fcs") {
       frame->bytes.back() ^= 0x5A;
     } else if (kind == "rxer") {
-      frame->receive_error_byte = 30;
+      int64_t byte;
+      if (!number(fields, "byte", &byte, 30, false)) return false;
+      if (byte < 0 || byte >= int64_t(frame->bytes.size())) return fail(line, "receive error byte outside the frame");
+      frame->receive_error_byte = int(byte);
     } else if (kind == "ethertype") {
       frame->bytes[13] = 0x00;
       oga::seal_frame(frame->bytes);
@@ -358,6 +361,18 @@ bool Parser::parse_request(Line& line, Time time, size_t from, Action* action) {
     }
     action->kind = ActionKind::Request;
     action->ops.push_back(op);
+
+    // histogram reads after the operation in the same request (gateway i mod 4, bin 100 + i), each about 1 us
+    if (rest.pairs.count("bins")) {
+      if (!parse_number(rest.pairs["bins"], &value) || value < 1 || value > 31) return fail(line, "bins must be 1 to 31");
+      for (int64_t i = 1; i <= value; ++i) {
+        RegOp bin;
+        bin.op = 1;
+        bin.address = oga::reg::HISTOGRAM + 0x200u * uint32_t(i % 4) + 100u + uint32_t(i);
+        bin.expect_status = oga::status::READ_DONE;
+        action->ops.push_back(bin);
+      }
+    }
     return true;
   }
 

@@ -164,13 +164,19 @@ module tb_top #(
   int steered = 0;
   int slips = 0;
 
+  // A clock that returns after the export PHY's reset keeps its last period, and the PLL model, which ran free
+  // meanwhile, is pulled back onto it over the next two edges before its edges count again.
+  int settle = 0;
+
   always @(posedge exp_rxc) begin
     bit ready;
-    if (export_rise > 0.0) export_period = $realtime - export_rise;
+    if (export_rise > 0.0 && $realtime - export_rise > 1.5 * export_period) settle = 2;
+    else if (export_rise > 0.0) export_period = $realtime - export_rise;
     export_rise = $realtime;
     ready = half_set;
     #2000;
-    if (steered > 2 && (pll_rise - export_rise > 2.0 || export_rise - pll_rise > 2.0)) slips = slips + 1;
+    if (settle > 0) settle = settle - 1;
+    else if (steered > 2 && (pll_rise - export_rise > 2.0 || export_rise - pll_rise > 2.0)) slips = slips + 1;
     if (ready) begin
       realtime low;
       low = export_rise + export_period - pll_rise - pll_half;

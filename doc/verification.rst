@@ -101,13 +101,13 @@ Stimulus
 Clocks
 ~~~~~~
 
-The board oscillator runs at exactly 25 MHz and ``reset_n`` is released after 1 µs, and a ``board reset`` line pulls it low again for a while in mid-case. The receive models of the taps and the export port ignore ``phy_reset_n``, so they keep their clocks and traffic through a device reset and a ``PHY_CONTROL`` reset. The MDIO PHY models honour it (see `MDIO PHY models`_). The 10 MHz reference is driven all the time, except in the gaps a case asks for, in which it is held low. A case that drives no PPS never locks the time base, and every one of its records carries time status ``UNLOCKED`` with T equal to R.
+The board oscillator runs at exactly 25 MHz and ``reset_n`` is released after 1 µs, and a ``board reset`` line pulls it low again for a while in mid-case. The receive models of the taps ignore ``phy_reset_n``, so they keep their clocks and traffic through a device reset and a ``PHY_CONTROL`` reset. The export port model keeps running through a device reset and the stretch after it, so that a case can reach the first export receive cycle after the reset, but it honours a ``PHY_CONTROL`` reset of the export PHY as a PHY in reset does: from the fall of ``phy_reset_n[8]`` to its rise RXC stops, RX_CTL and RXD keep their last levels (idle, with the in-band status for link up at 1000 Mb/s), a request frame sent meanwhile is lost, and the export monitor takes nothing from TX. After the rise the pins follow the model again from its first low RXC, so that the first edge is a whole one. The MDIO PHY models honour every reset (see `MDIO PHY models`_). The 10 MHz reference is driven all the time, except in the gaps a case asks for, in which it is held low. A case that drives no PPS never locks the time base, and every one of its records carries time status ``UNLOCKED`` with T equal to R.
 
 A case that drives the PPS gives the first rising edge, or has it placed a fixed time after the first ``TIME_SECONDS`` write reaches the time base. The edges then follow one second apart, each a tenth of a second wide, except in the PPS gaps the case asks for. The PPS and the 10 MHz are exact against the oscillator, so the frequency error is zero and the discipline loop has nothing to steer.
 
 Each tap's receive clock runs at 125 MHz with its own offset between −90 and +90 ppm and its own phase, drawn from the case's seed unless the case sets them. RXD and RX_CTL change a quarter period before each clock edge: the rising edge carries the low nibble and RX_DV, the falling edge the high nibble and RX_DV xor RX_ER. Between frames the taps send the in-band status for link up, 1000 Mb/s and full duplex, with RX_DV and RX_ER low. A clock stop holds RXC low and drops the frame in progress. A ``clockstop after`` line stops a tap's clock a given number of rising edges after the one that samples the low nibble of a labelled frame's last byte. The stop falls 1 ns after the falling edge that follows the last of those edges. The frames are placed again after each such stop, in time order, and the case is refused if a frame stopped earlier moves.
 
-The export receive clock runs at 125 MHz with an offset between −100 and +100 ppm and a phase drawn from the case's seed, unless the case sets them with ``export clock``. The PLL cell model on that path measures its input period once and then runs free, so on its own its output would slide through the capture window of a drifting input. ``tb_top`` therefore sets the model's half period every half cycle once it has locked, so that its rising edges stay within 2 ps of those of its input, as the device's PLL keeps them. It counts the rising edges that stray further, and a case fails when any does or when the steering ran for less than 90% of the case. Between frames the export port sends the in-band status for link up, or link down during an ``export link`` outage.
+The export receive clock runs at 125 MHz with an offset between −100 and +100 ppm and a phase drawn from the case's seed, unless the case sets them with ``export clock``. The PLL cell model on that path measures its input period once and then runs free, so on its own its output would slide through the capture window of a drifting input. ``tb_top`` therefore sets the model's half period every half cycle once it has locked, so that its rising edges stay within 2 ps of those of its input, as the device's PLL keeps them. It counts the rising edges that stray further, and a case fails when any does or when the steering ran for less than 90% of the case. While the export PHY is in reset the model runs free at the last period, and the first two rising edges after RXC returns pull it back without being counted. Between frames the export port sends the in-band status for link up, or link down during an ``export link`` outage.
 
 The export monitor samples TXD and TX_CTL a quarter period after each TXC edge, as the PHY does with its own delay, and measures the TXC period, which is the stamp clock period.
 
@@ -139,7 +139,7 @@ Resets and the first cycle after them
 
 The DOMAIN_RESET register starts a reset 20 µs after the write. For a core reset, the ``quiet`` option keeps every start delimiter out of the window from 3 µs before the earliest possible assertion to just after the latest, which is known once the write's answer has arrived, so that no message is in the core's pipeline when the reset hits.
 
-Every ``DOMAIN_RESET`` write answered 0x82 must reset each domain it names exactly once, starting from 20 µs after its request to 1 µs after its answer (25 µs at the least), and a core, stamp, management or export receive reset must last 10.24 µs ± 0.4 µs. A write answered 0xC2 must reset nothing, and no core, stamp, management or export receive reset may happen without a write, apart from a device reset.
+Every ``DOMAIN_RESET`` write answered 0x82 must reset each domain it names exactly once, starting from 20 µs after its request to 1 µs after its answer (25 µs at the least), and a core, stamp, management or export receive reset must last 10.24 µs ± 0.4 µs. No reset may start before the end of its answer on the wire, which the monitor sees one TXC edge later, so 16 ns are allowed. A ``DOMAIN_RESET`` or ``PHY_CONTROL`` write whose answer never arrives fails the case with that rule, and its reset is still matched to it. A write answered 0xC2 must reset nothing, and no core, stamp, management or export receive reset may happen without a write, apart from a device reset.
 
 The hold of a core reset starts on the oscillator edge after the request reaches the oscillator domain, and the reset asserts on the third core clock edge after it. In the device the oscillator and the core clock come from one PLL and the hold lasts 128 slots, so a core reset can only ever assert on two of the six slot phases, and which two depends on the PLL's output phase. The ``phase K`` option of a core reset aims it at the edge that ends k = K instead. When the request appears in the oscillator domain, the harness reads the core's last clock edge and slot phase through ``tb_top`` and delays the next oscillator edge by up to six core cycles, to half a core cycle after a core edge, so that the third edge after it ends k = K. The PLL model's outputs run free once locked, so the shift moves the oscillator alone. A reset that then asserts on another edge or phase is a harness error.
 
@@ -199,7 +199,7 @@ Expected events are built from the stimulus, each with a window in which its rai
    * - core reset from t to t'
      - ``CLEAR_DONE`` for both sides from t' + 50 µs to t' + 300 µs, any ``TAP_DOWN`` or ``TAP_UP`` up to t' + 40 µs
    * - clear or confirm accepted
-     - ``CLEAR_DONE`` with bit 0 set for a confirm, up to 300 µs after the answer, with bit 1 set unless it is a confirm during which no ``TAP_DOWN`` arrived. None when a core or device reset asserts within 210 µs of the request, and optional when one asserts later in that window
+     - ``CLEAR_DONE`` with bit 0 set for a confirm, up to 300 µs after the answer, with bit 1 set unless it is a confirm with every tap up from its acceptance to its end. None when a core or device reset asserts within 210 µs of the request, and optional when one asserts later in that window
    * - move accepted
      - ``BAND_MOVED`` up to 3 ms after the answer
    * - tap disabled or enabled in ``CONTROL``
@@ -242,6 +242,8 @@ Losses
 ~~~~~~
 
 Records may be missing only for messages stamped from 400 µs before a stamp-domain reset to 10 µs after it, or from 50 µs before an export link outage to 2 µs after it. The first record after the reset, or after the link returns, must then be a loss record with cause bit 1 (reset) or bit 0 (link), and its order, exception and event counts must equal the records missing. The loss record after an outage must give the loss as ended within 2 µs of the link's return, and no batch may start from 1 µs after the link goes down until it returns. An expected event whose window meets an outage and whose record never arrives is counted as a lost event. Only ``TAP_UP`` may be lost this way, because the other events change the model, and its tap's frames are then taken as readmitted at the latest time its window allows. Any other loss record (a core reset's is checked as below), any summary record in a case without ``folding``, and any damaged export frame outside a stamp-domain or device reset is an error.
+
+A ``PHY_CONTROL`` reset of the export PHY is an outage from the fall of ``phy_reset_n[8]`` to its rise, with the same checks. Every frame that the appliance starts from 1 µs after the fall until the rise is an error, a frame cut by the start of the reset is a harness error, and ``led_n[3]`` must be off from 2 µs after the fall to the rise and on again 5 µs after the rise.
 
 A register answer that becomes ready during an outage is dropped, so a request sent then is marked ``noanswer``. Such a request may or may not be counted in ``register requests answered``, which the counter check allows.
 
@@ -295,7 +297,7 @@ At the end of every case the runner reads the counts of the flash model, both MD
 
 * The flash model must report no protocol or timing error, and no program or erase at or above the golden boundary, chip erase, status register write or command with a 4-byte address may have reached it. It executes such a command if one arrives, so that a read of the golden image shows the damage as well.
 * Both PHY models must report no protocol or timing error, and no frame to a PHY whose preamble started while that PHY was in reset or in the wait after it.
-* Every low pulse of ``phy_reset_n`` must come from a device reset or an answered ``PHY_CONTROL`` write. After a device reset every bit must fall within two oscillator cycles of its start (at 0 for power-up) and rise exactly ``PHY_RESET_CYCLES`` × 40 ns after it ends. After a ``PHY_CONTROL`` write each bit it names, and no other, must fall after the write was sent and within 40 µs of its answer, and stay low exactly ``PHY_RESET_CYCLES`` × 40 ns. Every end of the MDIO hold-off, probed inside the top level, must come exactly ``PHY_WAIT_CYCLES`` × 40 ns after the last rise of a ``phy_reset_n`` bit. The runner prints every pulse and wait it measured against the figures the harness was built with.
+* Every low pulse of ``phy_reset_n`` must come from a device reset or an answered ``PHY_CONTROL`` write. After a device reset every bit must fall within two oscillator cycles of its start (at 0 for power-up) and rise exactly ``PHY_RESET_CYCLES`` × 40 ns after it ends. After a ``PHY_CONTROL`` write each bit it names, and no other, must fall no earlier than 20 µs after the write was sent and the end of its answer on the wire (with the 16 ns of a ``DOMAIN_RESET``), and within 40 µs of its answer, and stay low exactly ``PHY_RESET_CYCLES`` × 40 ns. Every end of the MDIO hold-off, probed inside the top level, must come exactly ``PHY_WAIT_CYCLES`` × 40 ns after the last rise of a ``phy_reset_n`` bit. The runner prints every pulse and wait it measured against the figures the harness was built with.
 * Each ``REBOOT`` write of 0x5EB00700 that was answered must have pulsed ``reboot_n`` low for 1 µs ± 40 ns, starting while its request was carried out, and no other pulse may occur.
 * The export PLL steering must have run and kept every rising edge on its input.
 
@@ -474,6 +476,10 @@ Where the specification leaves a choice, the model takes the reading a user of t
      - neither locked nor in holdover, for the first 1.1 s
    * - order in the same slot as a ``TAP_DOWN``
      - may report the book incomplete or not
+   * - a tap that is already down when a confirm is accepted
+     - leaves the side incomplete, as a tap that goes down during the clear does, so the confirm's ``CLEAR_DONE`` reports 3. The model keeps a tap down from the raise of its ``TAP_DOWN`` to that of its ``TAP_UP`` and takes the confirm as accepted at its answer
+   * - export link after a ``PHY_CONTROL`` reset of the export PHY
+     - down from the fall of ``phy_reset_n[8]`` to its rise. The PHY model reports link up from its first cycle after the reset, so the loss ends within 2 µs of the rise
    * - an add or subtraction on a level that fails its parity check
      - starts from the quantity and status bits as read and writes the level back with good parity
    * - ``parity_errors``
@@ -654,7 +660,7 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - MDIO master
    * - ``phy_reset``
      - MDIO commands during the power-up wait, a ``PHY_CONTROL`` reset of taps 4 to 7 and the export PHY with MDIO and a second reset refused while it is pending, a 400 ns pulse on ``reset_n``
-     - every ``phy_reset_n`` pulse 10 µs after the device reset or for 10 µs after the write, every wait 20 µs, ``BUSY`` and ``MDIO_STATUS`` bit 30 during the waits, ``PHY_CONTROL`` reads in reset, in the wait and after it, register 4 back at its reset value on the PHYs that were reset and kept on one that was not
+     - every ``phy_reset_n`` pulse 10 µs after the device reset or for 10 µs after the write, every wait 20 µs, ``BUSY`` and ``MDIO_STATUS`` bit 30 during the waits, ``PHY_CONTROL`` reads in reset, in the wait and after it (the read during the export PHY's reset unanswered), register 4 back at its reset value on the PHYs that were reset and kept on one that was not
      - PHY reset, MDIO hold-off
    * - ``reset_core_loss``
      - five core resets without ``quiet``, on both slot phases at which a reset can assert, each under all eight taps at line rate: orders beyond the audited sessions, fills of accepted orders and accepts of sequences never sent
@@ -740,6 +746,26 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - two core resets without ``quiet``, on both slot phases at which a reset can assert, under all eight taps at line rate: orders of audited sessions and first fills of orders sent before, then a second fill of every order
      - the classes of later orders and the outcomes of the second fills from windows written or left by the messages cut off 4, 5, 10, 11, 16, 17 and 22 edges after their pop, loss records, counters and histograms
      - finding 35, loss record
+   * - ``damaged_runts``
+     - on tap 1 runts of 40 and 63 bytes with a bad FCS or a receive error (on byte 10 and on the last byte), a 64-byte frame with a bad FCS, and runts that are also foreign or carry side 2; on tap 2 the two 40-byte damaged runts alone
+     - ``fcs_errors`` 5 and ``runts`` 3 on tap 1, 2 and 0 on tap 2, read directly and in ``check counters``
+     - frame checks, discarded frames
+   * - ``confirm_tap_already_down``
+     - tap 2 disabled through ``CONTROL`` 3 µs before an ask confirm, three ask orders on tap 2's link while it is disabled, a ``NEW_IOC`` at their level on tap 0, then tap 2 enabled and a second confirm, bid traffic on taps 0 and 1
+     - ``CLEAR_DONE`` 3 for the first confirm, the ``NEW_IOC`` ``INCOMPLETE``, ``STATUS`` bits 5:4, ``CLEAR_DONE`` 1 and an ``EXACT`` order after the second
+     - book validity, ``CONTROL``
+   * - ``reset_answer_first``
+     - a ``PHY_CONTROL`` reset of tap 0's PHY, a core reset and a stamp-domain reset, each written first in a request of 32 operations (``bins 31``) that takes about 33 µs
+     - every answer arrives, and each reset and ``phy_reset_n`` pulse starts only after its answer has left the port
+     - reset table, register bus, PHY reset
+   * - ``band_move_wrap``
+     - twelve orders at ticks 0 to 11 of bid symbol 5, a move from base 0 to 0xFFFFFFFE and one from there to 3, ``NEW_IOC`` orders after each
+     - ``BAND_MOVED`` with 0 and then 303 lots dropped, the levels kept and shifted across the wrap of the base, the entered levels ``INCOMPLETE``, the quantity ahead of every order, the bases and counters
+     - band move
+   * - ``export_phy_reset``
+     - FLUSH_TICKS 125, a ``PHY_CONTROL`` write of the export PHY at 30 µs, six messages on every tap while the PHY is in reset (orders on taps 0 to 3, accepts of sequences never sent on taps 4 to 7)
+     - no frame sent into the PHY in reset, ``led_n[3]`` off during the reset, a loss record with cause bit 0 first after the return counting 24 order and 24 exception records, the lost-record counters, ``STATUS`` bit 10 after the return
+     - PHY reset, loss record
    * - ``long_line_rate``
      - all eight taps at line rate for 2 ms
      - every record, and prints the message rate and the order record rate on the export port, which must be about 11.9 M and 5.95 M a second
@@ -961,6 +987,8 @@ Each check of the time base, the watermark, the merge and the rates can be spoil
      - a message cut off by a core reset writes its window from 10 or from 12 edges after its pop
    * - ``histogram-late``
      - a cut-off first acknowledgement is counted in its histogram from 19 edges after its pop
+   * - ``export-led``
+     - ``led_n[3]`` must be off 5 µs after a ``PHY_CONTROL`` reset of the export PHY ends
 
 The event time spoilers were each run once on the case they are meant for (``TB_FAULT=NAME build/tb/obj/tb_harness --case tests/cases/top/CASE.case --sessions 560``), the first three at a4a38dd, ``book-slot`` at e4c6113 and ``band-loaded`` at 7181c72 (with the harness of ``build/tb_host``, the same build), and each case failed:
 
@@ -1017,7 +1045,7 @@ A case file has one command a line. Times take a unit (``ps``, ``ns``, ``us`` or
    * - ``clock tap N ppm P phase T``
      - fixes a tap's clock instead of drawing it from the seed
    * - ``at T tap N TYPE session S seq Q symbol Y side D price P qty Q``
-     - one message; TYPE is ``limit``, ``ioc``, ``accept``, ``reject``, ``fill``, ``cancel``, ``duprej`` or ``type 0xNN``, and ``length L``, ``fault fcs|rxer|ethertype|version``, ``cut`` and ``label NAME`` may follow
+     - one message; TYPE is ``limit``, ``ioc``, ``accept``, ``reject``, ``fill``, ``cancel``, ``duprej`` or ``type 0xNN``, and ``length L``, ``fault fcs|rxer|ethertype|version``, ``cut`` and ``label NAME`` may follow. ``fault rxer`` asserts RX_ER on byte 30 counted from the destination address, or on the byte that ``byte N`` gives
    * - ``traffic from T to T taps A-B rate R|line ...``
      - random orders with ``sessions``, ``symbols``, ``prices``, ``side``, ``ioc``, ``gaps``, ``dups``, ``reorders`` (the sequence after next, then the skipped one on that session's next order), and with ``acks`` (implied by taps 4 to 7), ``latency``, ``fill``, ``cancel`` and ``rejects`` for their acknowledgements. ``sessions all`` draws from 0 to ``SESSIONS`` − 1 of the build, here and in ``stream``
    * - ``burst at T tap N session S seq Q count C ... latency T``
@@ -1029,7 +1057,7 @@ A case file has one command a line. Times take a unit (``ps``, ``ns``, ``us`` or
    * - ``stop tap N at T resume T``, ``link tap N down T up T``, ``pause tap N from T to T``
      - clock stop, link outage, no generated traffic on the tap
    * - ``at T read REG [expect V] [status S] [noanswer] [now]``, ``at T write REG V``
-     - one register operation by name or address; ``now`` sends it at its time even while another request waits for its answer
+     - one register operation by name or address; ``now`` sends it at its time even while another request waits for its answer, and ``bins N`` (1 to 31) adds N histogram reads to the same request after it (gateway i mod 4, bin 100 + i, values not checked), so that the request takes about N µs to carry out
    * - ``at T move``, ``load``, ``clear``, ``confirm``, ``reset``, ``flush``, ``control``, ``histclear``
      - band move (``once`` to accept a refusal), level load, book commands, DOMAIN_RESET (``quiet``, ``phase K`` or ``after clear S cycles N`` for a core reset), FLUSH_TICKS, CONTROL, HISTOGRAM_CLEAR
    * - ``at T send KIND``

@@ -2819,8 +2819,10 @@ void Comparator::Impl::check_export_phy_resets() {
     if (lit >= 0)
       error("led_n[3] on at %.3f us while the export PHY was in reset from %.3f to %.3f us: the export link must be down",
             us(lit), us(reset.first), us(reset.second));
-    if (reset.second + 5 * US < result.end_time && !led_at(reset.second + 5 * US))
-      error("led_n[3] still off 5 us after the export PHY left its reset at %.3f us", us(reset.second));
+    const bool lit_again = !fault("export-led");
+    if (reset.second + 5 * US < result.end_time && led_at(reset.second + 5 * US) != lit_again)
+      error("led_n[3] %s 5 us after the export PHY left its reset at %.3f us", lit_again ? "still off" : "on",
+            us(reset.second));
   }
   if (monitor.cut_by_reset && result.export_phy_resets.empty())
     error("harness: an export frame was cut by a PHY reset that was not recorded");

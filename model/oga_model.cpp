@@ -110,10 +110,11 @@ std::vector<uint8_t> build_link_frame(const Message& message, size_t length) {
   return frame;
 }
 
-Verdict classify_frame(int tap, const std::vector<uint8_t>& frame, bool receive_error, Message* message) {
+// reception stops at byte 128, so a longer frame fails on a receive error in its first 128 bytes only
+Verdict classify_frame(int tap, const std::vector<uint8_t>& frame, int receive_error_byte, Message* message) {
   size_t length = frame.size();
-  if (length > 128) return V_OVERSIZE;
-  if (receive_error || length < 4) return V_FCS_ERROR;
+  if (length > 128) return receive_error_byte >= 0 && receive_error_byte < 128 ? V_FCS_ERROR : V_OVERSIZE;
+  if (receive_error_byte >= 0 || length < 4) return V_FCS_ERROR;
   uint32_t fcs = uint32_t(get_be(frame, length - 4, 4));
   fcs = ((fcs & 0xFF) << 24) | ((fcs & 0xFF00) << 8) | ((fcs >> 8) & 0xFF00) | (fcs >> 24);
   if (crc32(frame.data(), length - 4) != fcs) return V_FCS_ERROR;

@@ -195,7 +195,7 @@ uint32_t crc32(const uint8_t* data, size_t length);
 bool type_valid_for_tap(int tap, uint8_t type);
 std::vector<uint8_t> build_link_frame(const Message& message, size_t length = 64);
 void seal_frame(std::vector<uint8_t>& frame);
-Verdict classify_frame(int tap, const std::vector<uint8_t>& frame, bool receive_error, Message* message);
+Verdict classify_frame(int tap, const std::vector<uint8_t>& frame, int receive_error_byte, Message* message);
 const char* verdict_name(Verdict verdict);
 
 // record layout

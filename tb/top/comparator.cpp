@@ -782,7 +782,7 @@ void Comparator::Impl::build_expected() {
     TxFrame& frame = scenario.frames[i];
     if (!frame.sent || frame.tap < 0) continue;
     oga::Message message;
-    oga::Verdict verdict = oga::classify_frame(frame.tap, frame.bytes, frame.receive_error_byte >= 0, &message);
+    oga::Verdict verdict = oga::classify_frame(frame.tap, frame.bytes, frame.receive_error_byte, &message);
     if (frame.cut) continue;
 
     // delivery against the tap's outages

@@ -133,7 +133,7 @@ void ProbeChecks::run(SimResult& result, double period, int64_t offset) {
   for (const TxFrame& frame : scenario.frames) {
     if (!frame.sent || frame.tap < 0 || frame.cut || !frame.is_message) continue;
     oga::Message message;
-    if (oga::classify_frame(frame.tap, frame.bytes, frame.receive_error_byte >= 0, &message) != oga::V_ACCEPTED) continue;
+    if (oga::classify_frame(frame.tap, frame.bytes, frame.receive_error_byte, &message) != oga::V_ACCEPTED) continue;
     sent[frame.tap].push_back({raw_at(frame.sfd_time), frame.sfd_time});
   }
   for (auto& list : sent)

@@ -48,29 +48,34 @@ void test_frames() {
   check(oga::crc32(reinterpret_cast<const uint8_t*>(digits), 9) == 0xCBF43926u, "CRC-32 check value");
   oga::Message message = order(0, 7, 100, 3, 0, 120, 50);
   oga::Message parsed;
-  check(oga::classify_frame(0, oga::build_link_frame(message), false, &parsed) == oga::V_ACCEPTED &&
+  check(oga::classify_frame(0, oga::build_link_frame(message), -1, &parsed) == oga::V_ACCEPTED &&
             parsed.sequence == 100 && parsed.price == 120,
         "minimum frame accepted and parsed");
-  check(oga::classify_frame(0, oga::build_link_frame(message, 128), false, nullptr) == oga::V_ACCEPTED,
+  check(oga::classify_frame(0, oga::build_link_frame(message, 128), -1, nullptr) == oga::V_ACCEPTED,
         "128-byte frame accepted");
-  check(oga::classify_frame(0, oga::build_link_frame(message, 129), false, nullptr) == oga::V_OVERSIZE,
+  check(oga::classify_frame(0, oga::build_link_frame(message, 129), -1, nullptr) == oga::V_OVERSIZE,
         "129-byte frame is oversize");
-  check(oga::classify_frame(0, oga::build_link_frame(message, 63), false, nullptr) == oga::V_RUNT, "63-byte frame is a runt");
+  check(oga::classify_frame(0, oga::build_link_frame(message, 63), -1, nullptr) == oga::V_RUNT, "63-byte frame is a runt");
   Bytes bad = oga::build_link_frame(message);
   bad[40] ^= 1;
-  check(oga::classify_frame(0, bad, false, nullptr) == oga::V_FCS_ERROR, "corrupted frame fails its FCS");
-  check(oga::classify_frame(0, oga::build_link_frame(message), true, nullptr) == oga::V_FCS_ERROR,
+  check(oga::classify_frame(0, bad, -1, nullptr) == oga::V_FCS_ERROR, "corrupted frame fails its FCS");
+  check(oga::classify_frame(0, oga::build_link_frame(message), 10, nullptr) == oga::V_FCS_ERROR,
         "receive error counts as an FCS error");
+  check(oga::classify_frame(0, oga::build_link_frame(message, 40), 10, nullptr) == oga::V_FCS_ERROR,
+        "receive error in a runt counts as an FCS error");
+  check(oga::classify_frame(0, oga::build_link_frame(message, 200), 127, nullptr) == oga::V_FCS_ERROR &&
+            oga::classify_frame(0, oga::build_link_frame(message, 200), 128, nullptr) == oga::V_OVERSIZE,
+        "receive error in the first 128 bytes of an oversize frame counts as an FCS error");
   Bytes foreign = oga::build_link_frame(message);
   foreign[12] = 0x08;
   foreign[13] = 0x00;
   oga::seal_frame(foreign);
-  check(oga::classify_frame(0, foreign, false, nullptr) == oga::V_FOREIGN, "other EtherType is foreign");
-  check(oga::classify_frame(4, oga::build_link_frame(message), false, nullptr) == oga::V_BAD_TYPE,
+  check(oga::classify_frame(0, foreign, -1, nullptr) == oga::V_FOREIGN, "other EtherType is foreign");
+  check(oga::classify_frame(4, oga::build_link_frame(message), -1, nullptr) == oga::V_BAD_TYPE,
         "an order on an acknowledgement tap is a bad type");
   oga::Message side = message;
   side.side = 2;
-  check(oga::classify_frame(0, oga::build_link_frame(side), false, nullptr) == oga::V_BAD_TYPE, "side 2 is a bad type");
+  check(oga::classify_frame(0, oga::build_link_frame(side), -1, nullptr) == oga::V_BAD_TYPE, "side 2 is a bad type");
 
   check(oga::histogram_bin(15) == 15 && oga::histogram_bin(16) == 16 && oga::histogram_bin(33) == 32 &&
             oga::histogram_bin(0xFFFFFFFFu) == 463,

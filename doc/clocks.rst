@@ -270,10 +270,13 @@ Two kinds of assertion are not traced. The device reset asserts every reset net 
      - ``clocks.rx_domain[i].rx_sync.async_rst``, ``rx_rst[i]``
      - yes
    * - ``clocks.lrc_lock_sync``
-     - ``clocks.device_exp_sync.async_rst``, ``clocks.exp_reset.async_rst``, ``device_rst_exp_rx``, ``exp_rx_rst``
+     - ``clocks.device_exp_sync.async_rst``, ``clocks.exp_reset.async_rst``, ``clocks.link_reset_sync.async_rst``, ``device_rst_exp_rx``, ``exp_link_rst``, ``exp_rx_rst``
+     - yes
+   * - ``phy_resets.held``
+     - ``clocks.link_reset_sync.async_rst``, ``exp_link_rst``
      - yes
    * - ``clocks.device_hold``
-     - ``clocks.device_exp_sync.async_rst``, ``clocks.exp_reset.async_rst``, ``clocks.rx_domain[i].rx_sync.async_rst``, ``core_rst``, ``core_rst_records``, ``device_rst``, ``device_rst_core``, ``device_rst_exp_only``, ``device_rst_exp_rx``, ``device_rst_mgmt``, ``device_rst_stamp``, ``exp_rx_rst``, ``mgmt_rst``, ``record_fifo_unit.read_pointer_rst``, ``record_fifo_unit.write_pointer_rst``, ``rx_rst[i]``, ``stamp_rst``, ``taps[i].receiver.device_rst_core``, ``taps[i].receiver.device_rst_rx``, ``taps[i].receiver.message_fifo.rd_ptr_rst``, ``taps[i].receiver.message_fifo.wr_ptr_rst``, ``time_base.loop_rst``
+     - ``clocks.device_exp_sync.async_rst``, ``clocks.exp_reset.async_rst``, ``clocks.link_reset_sync.async_rst``, ``clocks.rx_domain[i].rx_sync.async_rst``, ``core_rst``, ``core_rst_records``, ``device_rst``, ``device_rst_core``, ``device_rst_exp_only``, ``device_rst_exp_rx``, ``device_rst_mgmt``, ``device_rst_stamp``, ``exp_link_rst``, ``exp_rx_rst``, ``mgmt_rst``, ``record_fifo_unit.read_pointer_rst``, ``record_fifo_unit.write_pointer_rst``, ``rx_rst[i]``, ``stamp_rst``, ``taps[i].receiver.device_rst_core``, ``taps[i].receiver.device_rst_rx``, ``taps[i].receiver.message_fifo.rd_ptr_rst``, ``taps[i].receiver.message_fifo.wr_ptr_rst``, ``time_base.loop_rst``
      - No, the device reset clears every register with a reset and holds every domain past its fall.
    * - ``clocks.core_hold_records`` on a clock edge
      - ``core_rst_records``
@@ -361,6 +364,9 @@ The first flop of every level synchronizer is fed directly by a register of the 
      - a constant
      - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
    * - ``clocks.device_stamp_sync.stages``
+     - a constant
+     - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
+   * - ``clocks.link_reset_sync.stages``
      - a constant
      - A reset synchronizer. Its reset sets it at once, and a constant releases it on the second clock edge.
    * - ``clocks.rx_domain[i].rx_sync.stages``
@@ -699,6 +705,9 @@ A reset that is asserted asynchronously must not glitch, so an asynchronous rese
    * - ``clocks.device_exp_sync.async_rst``
      - ``device_hold``, ``lrc_lock_sync[1]`` inverted (oscillator)
      - OR of a register and the inverse of another
+   * - ``clocks.link_reset_sync.async_rst``
+     - ``device_hold``, ``lrc_lock_sync[1]`` inverted, ``phy_resets.held[8]`` (oscillator)
+     - OR of two registers and the inverse of a third
    * - ``time_base.loop_rst``
      - ``device_rst_stamp``, ``stamp_rst`` (stamp)
      - OR of the outputs of two reset synchronizers of the stamp domain

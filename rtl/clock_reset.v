@@ -60,6 +60,7 @@ module clock_reset #(
     input  wire [TAPS-1:0] rx_clk,
     input  wire [11:0]     domain_reset_request,
     input  wire [TAPS-1:0] rx_reset_request,
+    input  wire            export_phy_reset,
 
     output wire            device_rst,
     output wire            device_rst_stamp,
@@ -73,6 +74,7 @@ module clock_reset #(
     output wire            core_rst_record_fifo,
     output wire            mgmt_rst,
     output wire            exp_rx_rst,
+    output wire            exp_link_rst,
     output wire [TAPS-1:0] rx_rst
 );
     wire ulc_lock;
@@ -226,6 +228,9 @@ module clock_reset #(
     // loss of the LRC lock, and only the device reset clears them, together
     // with the request FIFO's read pointer and the addresses' source
     reset_sync device_exp_only_sync (.clk(exp_rx_clk), .async_rst(device_hold), .rst(device_rst_exp_only));
+    // the export link state, also held down while the export PHY is in reset
+    reset_sync link_reset_sync (.clk(exp_rx_clk), .async_rst(device_hold || !lrc_lock_sync[1] || export_phy_reset),
+                                .rst(exp_link_rst));
 
     // The device reset, and the LRC lock for export receive, assert each
     // domain reset at once. A DOMAIN_RESET request passes two flops of the

@@ -6,6 +6,7 @@ module export_rx (
     input  wire        exp_rx_rst,
     input  wire        device_rst_exp_rx,
     input  wire        device_rst_exp_only,
+    input  wire        exp_link_rst,
     input  wire [1:0]  ctl_ddr,
     input  wire [7:0]  data_ddr,
     input  wire [47:0] my_mac,
@@ -63,9 +64,10 @@ module export_rx (
         .clk(exp_rx_clk), .rst(device_rst_exp_rx), .d(exp_rx_rst), .q(in_reset)
     );
 
-    // decode the in-band status between frames
-    always @(posedge exp_rx_clk or posedge device_rst_exp_rx)
-        if (device_rst_exp_rx)
+    // Decode the in-band status between frames. The link is also held down
+    // while the export PHY is in reset, whose receive clock may stop then.
+    always @(posedge exp_rx_clk or posedge exp_link_rst)
+        if (exp_link_rst)
             exp_link_up <= 1'b0;
         else if (!in_reset && !rx_dv && !rx_err && rx_byte[3:0] == rx_byte[7:4])
             exp_link_up <= rx_byte[0] && rx_byte[2:1] == 2'b10;

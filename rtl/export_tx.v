@@ -16,6 +16,10 @@ module export_tx (
 
   input             exp_link_up,
 
+  // stop before a reset of the export PHY
+  input             export_stop,
+  output reg        export_stopped,
+
   // configuration
   input  [47:0]     my_mac,
   input  [31:0]     my_ip,
@@ -32,6 +36,7 @@ module export_tx (
   input  [7:0]      rsp_byte,
   input             rsp_last,
   output            rsp_pop,
+  output reg        rsp_gone,
 
   // to rgmii_tx_io
   output reg [3:0]  txd_rise,
@@ -51,12 +56,15 @@ module export_tx (
 );
   localparam integer RESPONSE_LOG2  = 11;
 
-  // bring the link state and the stamp reset onto stamp_clk
-  wire link_up;
+  // bring the link state, the stop and the stamp reset onto stamp_clk
+  wire link_seen;
+  wire stopping;
   wire halted;
   wire run = !halted;
+  wire link_up = link_seen && !stopping;
 
-  cdc_sync link_sync (.clk(stamp_clk), .rst(device_rst), .d(exp_link_up), .q(link_up));
+  cdc_sync link_sync (.clk(stamp_clk), .rst(device_rst), .d(exp_link_up), .q(link_seen));
+  cdc_sync stop_sync (.clk(stamp_clk), .rst(device_rst), .d(export_stop), .q(stopping));
 
   cdc_sync #(.RESET_VALUE(1'b1)) run_sync (
     .clk(stamp_clk), .rst(device_rst), .d(stamp_rst), .q(halted)
@@ -105,6 +113,11 @@ module export_tx (
   // it has no byte, so the FIFO's read logic never waits for this side.
   assign rsp_pop = run && !response_ready && !(copy_valid && copy_last);
 
+  // A stamp reset makes the FIFO drop the rest of a frame that is being
+  // copied, so the part already copied is dropped too.
+  wire copy_cut = halted && !copy_valid && copy_address != {RESPONSE_LOG2{1'b0}};
+  wire copy_fits = !copy_overflow && copy_address >= 11'd13;
+
   // take each byte into a register first
   always @(posedge stamp_clk) begin
     copy_data <= rsp_byte;
@@ -123,11 +136,15 @@ module export_tx (
       copy_valid <= rsp_pop && rsp_valid;
       if (response_release)
         response_ready <= 1'b0;
+      if (copy_cut) begin
+        copy_address  <= {RESPONSE_LOG2{1'b0}};
+        copy_overflow <= 1'b0;
+      end
       if (copy_valid) begin
         if (copy_last) begin
           copy_address         <= {RESPONSE_LOG2{1'b0}};
           copy_overflow        <= 1'b0;
-          response_ready       <= !copy_overflow && copy_address >= 11'd13;
+          response_ready       <= copy_fits;
           response_before_last <= copy_address - 1'b1;
           response_short       <= copy_address < 11'd59;
         end else if (&copy_address)
@@ -387,6 +404,19 @@ module export_tx (
         batch_active      <= start_batch;
         last_was_response <= start_response;
       end
+    end
+
+  // Report each response once: sent, dropped without a link, too long or too
+  // short for the buffer, or cut by a stamp reset. A drop holds the release
+  // for two cycles, so the release counts only while the response is ready.
+  always @(posedge stamp_clk or posedge device_rst)
+    if (device_rst) begin
+      rsp_gone       <= 1'b0;
+      export_stopped <= 1'b0;
+    end else begin
+      rsp_gone       <= (response_release && response_ready) || copy_cut ||
+                        (copy_valid && copy_last && !copy_fits);
+      export_stopped <= stopping && state == S_IDLE;
     end
 
   // Latch the batch's frame fields in the cycle after its start, so that the

@@ -77,7 +77,13 @@ module heifer_oga_top #(
     wire            core_rst_record_fifo;
     wire            mgmt_rst;
     wire            exp_rx_rst;
+    wire            exp_link_rst;
     wire [TAPS-1:0] rx_rst;
+
+    // PHY resets, stretched on the oscillator
+    wire [8:0] phy_reset_request;
+    wire [8:0] phy_in_reset;
+    wire       phy_waiting;
 
     clock_reset #(.TAPS(TAPS)) clocks (
         .clk25_in(clk25_in),
@@ -94,6 +100,7 @@ module heifer_oga_top #(
         .rx_clk(rx_clk),
         .domain_reset_request(domain_reset_request),
         .rx_reset_request(rx_reset_request),
+        .export_phy_reset(phy_in_reset[8]),
         .device_rst(device_rst),
         .device_rst_stamp(device_rst_stamp),
         .device_rst_core(device_rst_core),
@@ -106,13 +113,9 @@ module heifer_oga_top #(
         .core_rst_record_fifo(core_rst_record_fifo),
         .mgmt_rst(mgmt_rst),
         .exp_rx_rst(exp_rx_rst),
+        .exp_link_rst(exp_link_rst),
         .rx_rst(rx_rst)
     );
-
-    // PHY resets, stretched on the oscillator
-    wire [8:0] phy_reset_request;
-    wire [8:0] phy_in_reset;
-    wire       phy_waiting;
 
     phy_reset #(.PHYS(9), .RESET_CYCLES(PHY_RESET_CYCLES), .WAIT_CYCLES(PHY_WAIT_CYCLES)) phy_resets (
         .clk25(clk25),
@@ -715,6 +718,9 @@ module heifer_oga_top #(
     wire [7:0]  rsp_byte;
     wire        rsp_last;
     wire        rsp_pop;
+    wire        rsp_gone;
+    wire        export_stop;
+    wire        export_stopped;
     wire [3:0]  txd_rise, txd_fall;
     wire        txctl_rise, txctl_fall;
     wire        export_sreg_hit, export_sreg_done;
@@ -729,6 +735,8 @@ module heifer_oga_top #(
         .rec_data(rec_head),
         .rec_pop(rec_pop),
         .exp_link_up(exp_link_up),
+        .export_stop(export_stop),
+        .export_stopped(export_stopped),
         .my_mac(stamp_my_mac),
         .my_ip(stamp_my_ip),
         .host_mac(stamp_host_mac),
@@ -741,6 +749,7 @@ module heifer_oga_top #(
         .rsp_byte(rsp_byte),
         .rsp_last(rsp_last),
         .rsp_pop(rsp_pop),
+        .rsp_gone(rsp_gone),
         .txd_rise(txd_rise),
         .txd_fall(txd_fall),
         .txctl_rise(txctl_rise),
@@ -798,6 +807,7 @@ module heifer_oga_top #(
         .exp_rx_rst(exp_rx_rst),
         .device_rst_exp_rx(device_rst_exp_rx),
         .device_rst_exp_only(device_rst_exp_only),
+        .exp_link_rst(exp_link_rst),
         .ctl_ddr(exp_ctl_ddr),
         .data_ddr(exp_data_ddr),
         .my_mac(exp_my_mac),
@@ -1139,6 +1149,9 @@ module heifer_oga_top #(
         .rsp_byte(rsp_byte),
         .rsp_last(rsp_last),
         .rsp_pop(rsp_pop),
+        .rsp_gone(rsp_gone),
+        .export_stop(export_stop),
+        .export_stopped(export_stopped),
         .sreg_valid(bridge_sreg_valid),
         .sreg_write(bridge_sreg_write),
         .sreg_addr(bridge_sreg_addr),

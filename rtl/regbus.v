@@ -48,6 +48,9 @@ module regbus #(
     output wire [7:0]  rsp_byte,
     output wire        rsp_last,
     input  wire        rsp_pop,
+    input  wire        rsp_gone,
+    output reg         export_stop,
+    input  wire        export_stopped,
     output wire        sreg_valid,
     output wire        sreg_write,
     output wire [23:0] sreg_addr,
@@ -150,6 +153,8 @@ module regbus #(
     reg [7:0]  rsp_data;
     reg        rsp_publish;
     wire [10:0] rsp_free;
+    wire [5:0] rsp_published;
+    wire [5:0] rsp_frames_gone;
 
     regs_response_fifo response_fifo (
         .wr_clk(mgmt_clk),
@@ -159,12 +164,15 @@ module regbus #(
         .wr_data(rsp_data),
         .publish(rsp_publish),
         .free(rsp_free),
+        .frames_published(rsp_published),
+        .frames_gone(rsp_frames_gone),
         .rd_clk(stamp_clk),
         .rd_rst(device_rst_stamp),
         .rd_hold(stamp_rst),
         .rd_valid(rsp_valid),
         .rd_data({rsp_last, rsp_byte}),
-        .rd_pop(rsp_pop)
+        .rd_pop(rsp_pop),
+        .rd_gone(rsp_gone)
     );
 
     // register access in the core and stamp domains
@@ -425,7 +433,8 @@ module regbus #(
 
     reg [3:0]  state;
     reg        reset_pending;
-    reg        reset_answered;
+    reg        reset_published;
+    reg [5:0]  reset_frame;
     reg [11:0] reset_domains;
     reg [8:0]  reset_phys;
     reg [9:0]  reset_delay;
@@ -441,6 +450,15 @@ module regbus #(
 
     // MDIO waits from a PHY_CONTROL write until every PHY has passed its reset and wait
     assign mdio_hold = phy_state[9] || (reset_pending && reset_phys != 9'd0);
+
+    // The answer of a reset write has gone once the transmitter has sent or
+    // dropped every frame up to it. At most 25 frames fit in the response FIFO
+    // and the transmitter, so the count's difference is read as signed.
+    wire [5:0] frames_to_go = reset_frame - rsp_frames_gone;
+    wire       answer_gone = reset_published && (frames_to_go == 6'd0 || frames_to_go[5]);
+    wire       transmit_stopped;
+
+    regs_sync transmit_stop_sync (.clk(mgmt_clk), .rst(mgmt_rst), .d(export_stopped), .q(transmit_stopped));
 
     always @(posedge mgmt_clk or posedge mgmt_rst)
         if (mgmt_rst) begin
@@ -485,7 +503,9 @@ module regbus #(
             flash_byte <= 9'd0;
             mdio_start <= 1'b0;
             reset_pending <= 1'b0;
-            reset_answered <= 1'b0;
+            reset_published <= 1'b0;
+            reset_frame <= 6'd0;
+            export_stop <= 1'b0;
             reset_domains <= 12'd0;
             reset_phys <= 9'd0;
             reset_delay <= 10'd0;
@@ -508,7 +528,7 @@ module regbus #(
             reboot_n <= reboot_count == 5'd0;
             if (reboot_count != 5'd0) reboot_count <= reboot_count - 5'd1;
 
-            // raise the domain reset request once the delay has passed and the answer is queued
+            // raise the domain reset request once the delay has passed and the answer has gone
             if (reset_pending) begin
                 if (reset_delay != RESET_DELAY) reset_delay <= reset_delay + 10'd1;
                 if (reset_hold != 5'd0) begin
@@ -517,13 +537,22 @@ module regbus #(
                         domain_reset_request <= 12'd0;
                         phy_reset_request <= 9'd0;
                         reset_pending <= 1'b0;
+                        export_stop <= 1'b0;
                     end
-                end else if (reset_answered && reset_delay >= RESET_DELAY - 10'd1 &&
+                end else if (answer_gone && reset_delay >= RESET_DELAY - 10'd1 &&
                              !(reset_phys != 9'd0 && mdio_busy)) begin
-                    // a PHY reset also waits for the MDIO frame in progress to end
-                    domain_reset_request <= reset_domains;
-                    phy_reset_request <= reset_phys;
-                    reset_hold <= RESET_HOLD;
+                    // A PHY reset also waits for the MDIO frame in progress to end. A
+                    // reset of the export PHY first stops the transmitter and waits
+                    // for the frame on the wire to end, so that the PHY gets nothing
+                    // while it is in reset. The stop is lifted with the request, when
+                    // the PHY's reset has long taken the link down.
+                    if (reset_phys[8] && !(export_stop && transmit_stopped)) begin
+                        export_stop <= 1'b1;
+                    end else begin
+                        domain_reset_request <= reset_domains;
+                        phy_reset_request <= reset_phys;
+                        reset_hold <= RESET_HOLD;
+                    end
                 end
             end
 
@@ -610,7 +639,7 @@ module regbus #(
                                     op_status <= ST_BUSY;
                                 end else if (requested_domains != 12'd0) begin
                                     reset_pending <= 1'b1;
-                                    reset_answered <= 1'b0;
+                                    reset_published <= 1'b0;
                                     reset_domains <= requested_domains;
                                     reset_phys <= 9'd0;
                                     reset_delay <= 10'd0;
@@ -632,7 +661,7 @@ module regbus #(
                                     op_status <= ST_BUSY;
                                 end else if (op_data[8:0] != 9'd0) begin
                                     reset_pending <= 1'b1;
-                                    reset_answered <= 1'b0;
+                                    reset_published <= 1'b0;
                                     reset_domains <= 12'd0;
                                     reset_phys <= op_data[8:0];
                                     reset_delay <= 10'd0;
@@ -689,7 +718,10 @@ module regbus #(
                     rsp_publish <= 1'b1;
                     req_done <= 1'b1;
                     if (!current_arp) answered <= answered + 32'd1;
-                    if (reset_pending) reset_answered <= 1'b1;
+                    if (reset_pending && !reset_published) begin
+                        reset_published <= 1'b1;
+                        reset_frame <= rsp_published + 6'd1;
+                    end
                     state <= S_DONE;
                 end
                 default:
@@ -703,7 +735,8 @@ endmodule
 // records its length and steps a Gray-coded frame count, so the transmitter
 // never starts a frame that is not complete and the count changes by one at a
 // time. The reader fetches ahead through the block RAM's output register into
-// a queue of four bytes.
+// a queue of four bytes. The transmitter reports every frame that has left its
+// pins or was dropped, and a Gray-coded count of them returns to the writer.
 module regs_response_fifo #(
     parameter integer ADDR_W = 10
 ) (
@@ -714,13 +747,16 @@ module regs_response_fifo #(
     input  wire [7:0]      wr_data,
     input  wire            publish,
     output wire [ADDR_W:0] free,
+    output wire [5:0]      frames_published,
+    output reg  [5:0]      frames_gone,
 
     input  wire            rd_clk,
     input  wire            rd_rst,
     input  wire            rd_hold,
     output wire            rd_valid,
     output wire [8:0]      rd_data,
-    input  wire            rd_pop
+    input  wire            rd_pop,
+    input  wire            rd_gone
 );
     localparam [ADDR_W:0] DEPTH = {1'b1, {ADDR_W{1'b0}}};
 
@@ -768,6 +804,7 @@ module regs_response_fifo #(
         else fetched_w <= from_gray(fetched_gray_w);
 
     assign free = DEPTH - (work - fetched_w);
+    assign frames_published = frames;
 
     registered_ram #(.WIDTH(8), .ADDRESS_BITS(ADDR_W)) bytes (
         .write_clk(wr_clk), .write_enable(wr_enable), .write_address(work[ADDR_W-1:0]), .write_data(wr_data),
@@ -796,6 +833,26 @@ module regs_response_fifo #(
                 frames_gray <= frame_gray(frames + 6'd1);
             end
         end
+
+    // count the frames that the transmitter has sent or dropped
+    reg  [5:0] gone;
+    reg  [5:0] gone_gray;
+    wire [5:0] gone_gray_w;
+
+    always @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst) begin
+            gone <= 6'd0;
+            gone_gray <= 6'd0;
+        end else if (rd_gone) begin
+            gone <= gone + 6'd1;
+            gone_gray <= frame_gray(gone + 6'd1);
+        end
+
+    regs_sync #(.WIDTH(6)) gone_sync (.clk(wr_clk), .rst(wr_rst), .d(gone_gray), .q(gone_gray_w));
+
+    always @(posedge wr_clk or posedge wr_rst)
+        if (wr_rst) frames_gone <= 6'd0;
+        else frames_gone <= frame_binary(gone_gray_w);
 
     // read side
     reg  [5:0]  frames_fetched;
@@ -893,9 +950,10 @@ module regs_response_fifo #(
         end
 
 `ifndef SYNTHESIS
-    // check the frame count and the read pointer
+    // check the frame counts and the read pointer
     cdc_gray_check #(.WIDTH(6)) frames_check (.clk(wr_clk), .rst(wr_rst), .gray(frames_gray));
     cdc_gray_check #(.WIDTH(ADDR_W + 1)) fetched_check (.clk(rd_clk), .rst(rd_rst), .gray(fetched_gray));
+    cdc_gray_check #(.WIDTH(6)) gone_check (.clk(rd_clk), .rst(rd_rst), .gray(gone_gray));
 `endif
 endmodule
 

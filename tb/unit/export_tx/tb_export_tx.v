@@ -152,6 +152,8 @@ module tb_export_tx;
   wire         rec_pop;
 
   reg          exp_link_up = 1'b1;
+  reg          export_stop = 1'b0;
+  wire         export_stopped;
   reg  [15:0]  flush_ticks = 16'd2048;
 
   // register masters
@@ -182,6 +184,7 @@ module tb_export_tx;
   wire [7:0]   rsp_byte  = response_bytes[response_taken];
   wire         rsp_last  = response_ends[response_taken];
   wire         rsp_pop;
+  wire         rsp_gone;
 
   always @(posedge stamp_clk)
     if (rsp_pop && rsp_valid)
@@ -224,10 +227,10 @@ module tb_export_tx;
   export_tx transmitter (
     .stamp_clk(stamp_clk), .stamp_rst(stamp_rst), .device_rst(device_rst),
     .rec_valid(rec_valid), .rec_data(rec_head), .rec_pop(rec_pop),
-    .exp_link_up(exp_link_up),
+    .exp_link_up(exp_link_up), .export_stop(export_stop), .export_stopped(export_stopped),
     .my_mac(MY_MAC), .my_ip(MY_IP), .host_mac(HOST_MAC), .host_ip(HOST_IP), .rec_port(REC_PORT),
     .flush_ticks(flush_ticks), .time_now(time_now), .time_status(time_status),
-    .rsp_valid(rsp_valid), .rsp_byte(rsp_byte), .rsp_last(rsp_last), .rsp_pop(rsp_pop),
+    .rsp_valid(rsp_valid), .rsp_byte(rsp_byte), .rsp_last(rsp_last), .rsp_pop(rsp_pop), .rsp_gone(rsp_gone),
     .txd_rise(txd_rise), .txd_fall(txd_fall), .txctl_rise(txctl_rise), .txctl_fall(txctl_fall),
     .sreg_valid(sreg_valid), .sreg_write(sreg_write), .sreg_addr(sreg_addr), .sreg_wdata(sreg_wdata),
     .sreg_hit(sreg_hit), .sreg_done(sreg_done), .sreg_rdata(sreg_rdata), .sreg_error(sreg_error)

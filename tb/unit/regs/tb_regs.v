@@ -12,7 +12,10 @@ module tb_regs;
     reg core_clk = 1'b0;
     reg mgmt_clk = 1'b0;
 
-    always #4000 exp_rx_clk = ~exp_rx_clk;
+    // The export PHY's receive clock stops while rxc_stopped is set.
+    reg rxc_stopped = 1'b0;
+
+    always #4000 if (!rxc_stopped || exp_rx_clk) exp_rx_clk = ~exp_rx_clk;
     always #3997 stamp_clk = ~stamp_clk;
     always #6667 core_clk = ~core_clk;
     always #20000 mgmt_clk = ~mgmt_clk;
@@ -32,9 +35,26 @@ module tb_regs;
     reg [1:0] ctl_ddr = 2'b00;
     reg [7:0] data_ddr = 8'hDD;
 
+    // in-band status between frames, link up at 1000 Mb/s (0xCC is link down)
+    reg [7:0] idle_byte = 8'hDD;
+
     // status inputs
     reg [18:0] status_bits = 19'd0;
     wire       exp_link_up;
+
+    // transmitter side of the register path, modelled below
+    reg       rsp_gone = 1'b0;
+    wire      export_stop;
+    reg       export_stopped = 1'b0;
+
+    // the export PHY's reset, brought to the link state as the reset controller does
+    reg       export_phy_reset = 1'b0;
+    reg [1:0] link_reset_stages = 2'b11;
+    wire      exp_link_rst = link_reset_stages[1];
+
+    always @(posedge exp_rx_clk or posedge export_phy_reset or posedge device_rst_exp_rx)
+        if (export_phy_reset || device_rst_exp_rx) link_reset_stages <= 2'b11;
+        else link_reset_stages <= {link_reset_stages[0], 1'b0};
 
     // tap register inputs
     reg [8*16-1:0]   tap_status;
@@ -97,7 +117,7 @@ module tb_regs;
 
     export_rx receiver (
         .exp_rx_clk(exp_rx_clk), .exp_rx_rst(exp_rx_rst), .device_rst_exp_rx(device_rst_exp_rx),
-        .device_rst_exp_only(device_rst_exp_only),
+        .device_rst_exp_only(device_rst_exp_only), .exp_link_rst(exp_link_rst),
         .ctl_ddr(ctl_ddr), .data_ddr(data_ddr),
         .my_mac(exp_my_mac), .my_ip(exp_my_ip), .reg_port(exp_reg_port),
         .exp_link_up(exp_link_up),
@@ -119,6 +139,7 @@ module tb_regs;
         .stamp_my_mac(stamp_my_mac), .stamp_my_ip(stamp_my_ip), .stamp_host_mac(stamp_host_mac),
         .stamp_host_ip(stamp_host_ip), .stamp_ports(stamp_ports), .stamp_flush_ticks(stamp_flush_ticks),
         .rsp_valid(rsp_valid), .rsp_byte(rsp_byte), .rsp_last(rsp_last), .rsp_pop(rsp_pop),
+        .rsp_gone(rsp_gone), .export_stop(export_stop), .export_stopped(export_stopped),
         .sreg_valid(sreg_valid), .sreg_write(sreg_write), .sreg_addr(sreg_addr), .sreg_wdata(sreg_wdata),
         .sreg_hit(sreg_hit), .sreg_done(sreg_done), .sreg_rdata(sreg_rdata), .sreg_error(sreg_error),
         .core_clk(core_clk), .core_rst(core_rst), .device_rst_core(device_rst_core),
@@ -282,7 +303,7 @@ module tb_regs;
             rgmii_cycle(8'hD5, 1'b1, 1'b0);
             for (i = 0; i < tx_len; i = i + 1) rgmii_cycle(tx_buf[i], 1'b1, i == error_at);
             for (i = 0; i < 4; i = i + 1) rgmii_cycle(crc[8*i +: 8], 1'b1, 1'b0);
-            for (i = 0; i < 12; i = i + 1) rgmii_cycle(8'hDD, 1'b0, 1'b0);
+            for (i = 0; i < 12; i = i + 1) rgmii_cycle(idle_byte, 1'b0, 1'b0);
         end
     endtask
 
@@ -449,6 +470,62 @@ module tb_regs;
                 resp_fill = 0;
                 resp_count = resp_count + 1;
             end
+        end
+    end
+
+    // Transmitter model. The last byte of a frame leaves the pins its length
+    // plus 20 stamp cycles after it is taken, and the frame is then reported
+    // gone, as is a frame cut by a stamp reset. No frame leaves while
+    // wire_hold is set.
+    reg      wire_hold = 1'b0;
+    integer  gone_due [0:63];
+    integer  gone_queued = 0;
+    integer  gone_reported = 0;
+    integer  wire_bytes = 0;
+    integer  stamp_cycle = 0;
+    realtime gone_time = 0.0;
+
+    always @(posedge stamp_clk) begin
+        stamp_cycle = stamp_cycle + 1;
+        rsp_gone <= 1'b0;
+        if (stamp_rst) begin
+            if (wire_bytes > 0) begin
+                gone_due[gone_queued % 64] = stamp_cycle;
+                gone_queued = gone_queued + 1;
+            end
+            wire_bytes = 0;
+        end else if (rsp_pop) begin
+            wire_bytes = wire_bytes + 1;
+            if (rsp_last) begin
+                gone_due[gone_queued % 64] = stamp_cycle + wire_bytes + 20;
+                gone_queued = gone_queued + 1;
+                wire_bytes = 0;
+            end
+        end
+        if (gone_reported < gone_queued && !wire_hold && stamp_cycle >= gone_due[gone_reported % 64]) begin
+            rsp_gone <= 1'b1;
+            gone_reported = gone_reported + 1;
+            gone_time = $realtime;
+        end
+    end
+
+    // The transmitter reports a stop two flops after it, once the frame that
+    // it may be sending has ended, which takes stop_busy more stamp cycles.
+    reg [1:0] stop_stages = 2'b00;
+    integer  stop_busy = 0;
+    integer  stop_wait = 0;
+    realtime stopped_time = 0.0;
+
+    always @(posedge stamp_clk) begin
+        stop_stages <= {stop_stages[0], export_stop === 1'b1};
+        if (!stop_stages[1]) begin
+            export_stopped <= 1'b0;
+            stop_wait = 0;
+        end else if (stop_wait < stop_busy) begin
+            stop_wait = stop_wait + 1;
+        end else begin
+            if (!export_stopped) stopped_time = $realtime;
+            export_stopped <= 1'b1;
         end
     end
 
@@ -686,13 +763,27 @@ module tb_regs;
     reg reboot_before = 1'b1;
     reg pending_before = 1'b0;
     reg [11:0] request_before = 12'd0;
+    realtime reset_rise_time = 0.0;
+    realtime phy_rise_time = 0.0;
+    realtime stop_rise_time = 0.0;
+    integer stop_rise_cycle = -1;
+    integer stop_fall_cycle = -1;
+    reg stop_before = 1'b0;
+    integer link_up_in_phy_reset = 0;
+
+    always @(posedge export_stop) stop_rise_time = $realtime;
 
     always @(posedge mgmt_clk) begin
         mgmt_cycle = mgmt_cycle + 1;
+        if (export_stop === 1'b1 && !stop_before) stop_rise_cycle = mgmt_cycle;
+        if (export_stop !== 1'b1 && stop_before) stop_fall_cycle = mgmt_cycle;
+        stop_before = export_stop === 1'b1;
+        if (export_phy_reset && exp_link_up !== 1'b0) link_up_in_phy_reset = link_up_in_phy_reset + 1;
         if (bus.reset_pending && !pending_before) reset_write_cycle = mgmt_cycle;
         if (bus.reset_pending && bus.rsp_publish && reset_publish_cycle < 0) reset_publish_cycle = mgmt_cycle;
         if (domain_reset_request != 12'd0 && request_before == 12'd0) begin
             reset_rise_cycle = mgmt_cycle;
+            reset_rise_time = $realtime - 40000.0;
             reset_seen = domain_reset_request;
         end
         if (domain_reset_request == 12'd0 && request_before != 12'd0) reset_fall_cycle = mgmt_cycle;
@@ -703,6 +794,7 @@ module tb_regs;
         if (reboot_n && !reboot_before) reboot_rise_cycle = mgmt_cycle;
         if (phy_reset_request != 9'd0 && phy_before == 9'd0) begin
             phy_rise_cycle = mgmt_cycle;
+            phy_rise_time = $realtime - 40000.0;
             phy_seen = phy_reset_request;
         end
         if (phy_reset_request == 9'd0 && phy_before != 9'd0) phy_fall_cycle = mgmt_cycle;
@@ -736,7 +828,7 @@ module tb_regs;
 
     task idle_cycles(input integer count);
         integer i;
-        for (i = 0; i < count; i = i + 1) rgmii_cycle(8'hDD, 1'b0, 1'b0);
+        for (i = 0; i < count; i = i + 1) rgmii_cycle(idle_byte, 1'b0, 1'b0);
     endtask
 
     integer i;
@@ -753,6 +845,7 @@ module tb_regs;
     reg [31:0] crc;
     reg [31:0] expected_bits;
     realtime hang_start = 0.0;
+    realtime hold_time = 0.0;
     reg hang_before = 1'b0;
 
     always @(posedge core_clk) begin
@@ -1084,10 +1177,79 @@ module tb_regs;
         transact("PHY_CONTROL write, MDIO and further resets refused while it is pending", 32'h0000_0063);
         expected_answered = expected_answered + 1;
         #25000000;
-        check("PHY_CONTROL request 500 cycles after the write",
-              phy_rise_cycle - reset_write_cycle == 500 && phy_seen == 9'h105);
+        check("PHY_CONTROL of the export PHY stops the transmitter 500 cycles after the write",
+              stop_rise_cycle - reset_write_cycle == 500);
+        check("PHY_CONTROL request once the transmitter has stopped",
+              stopped_time > stop_rise_time && phy_rise_time > stopped_time && phy_seen == 9'h105);
         check("PHY_CONTROL request held 16 cycles", phy_fall_cycle - phy_rise_cycle == 16);
+        check("transmitter stop lifted with the request", stop_fall_cycle == phy_fall_cycle);
         check("PHY_CONTROL raises no domain reset", reset_rise_cycle < reset_write_cycle);
+
+        // A DOMAIN_RESET waits for its answer to leave the pins, not only to be
+        // taken from the FIFO: the 306-byte answer is held on the wire until 30 us.
+        wire_hold = 1'b1;
+        clear_ops;
+        write_op(24'h000005, 32'h0000_0002);
+        for (i = 0; i < 31; i = i + 1) read_op(24'h000000, ID_VALUE);
+        transact("DOMAIN_RESET write with 31 reads answered", 32'h0000_0064);
+        expected_answered = expected_answered + 1;
+        wait (mgmt_cycle >= reset_write_cycle + 750);
+        hold_time = $realtime;
+        wire_hold = 1'b0;
+        #5000000;
+        check("DOMAIN_RESET request only after its answer has left the pins",
+              gone_time >= hold_time && reset_rise_time > gone_time && reset_seen == 12'h002);
+        check("DOMAIN_RESET request within 0.4 us of its answer leaving", reset_rise_time - gone_time < 400000);
+
+        // the same for a PHY_CONTROL write of a tap PHY
+        wire_hold = 1'b1;
+        clear_ops;
+        write_op(24'h000062, 32'h0000_0004);
+        for (i = 0; i < 31; i = i + 1) read_op(24'h000000, ID_VALUE);
+        transact("PHY_CONTROL write with 31 reads answered", 32'h0000_0065);
+        expected_answered = expected_answered + 1;
+        wait (mgmt_cycle >= reset_write_cycle + 750);
+        hold_time = $realtime;
+        wire_hold = 1'b0;
+        #5000000;
+        check("PHY_CONTROL request only after its answer has left the pins",
+              gone_time >= hold_time && phy_rise_time > gone_time && phy_seen == 9'h004);
+        check("PHY_CONTROL request within 0.4 us of its answer leaving", phy_rise_time - gone_time < 400000);
+
+        // A PHY_CONTROL write of the export PHY, with a frame on the wire for
+        // 6 us after the stop: the PHY's reset starts after that frame, and the
+        // link is down from the PHY's reset until its in-band status is up.
+        stop_busy = 800;
+        clear_ops;
+        write_op(24'h000062, 32'h0000_0100);
+        transact("PHY_CONTROL write of the export PHY", 32'h0000_0066);
+        expected_answered = expected_answered + 1;
+        wait (phy_reset_request[8] === 1'b1);
+        #50000;
+        check("transmitter stopped only after the answer had left", stop_rise_time > gone_time);
+        check("export PHY reset only after the frame on the wire has ended",
+              stopped_time - stop_rise_time >= 6.0e6 && phy_rise_time > stopped_time && phy_seen == 9'h100);
+        #150000;
+        @(negedge mgmt_clk) export_phy_reset = 1'b1;
+        rxc_stopped = 1'b1;
+        #100000;
+        check("export link down at once in the export PHY's reset", exp_link_up === 1'b0);
+        #10000000;
+        data_ddr = 8'hCC;
+        idle_byte = 8'hCC;
+        @(negedge mgmt_clk) export_phy_reset = 1'b0;
+        rxc_stopped = 1'b0;
+        check("export link down for the whole export PHY reset", link_up_in_phy_reset == 0);
+        idle_cycles(20);
+        check("export link stays down while the in-band status is down", exp_link_up === 1'b0);
+        clear_ops;
+        read_op(24'h000002, {8'd0, status_bits[18:11], 5'd0, 1'b0, status_bits[9:0]});
+        transact("STATUS bit 10 off after the export PHY's reset", 32'h0000_0067);
+        expected_answered = expected_answered + 1;
+        idle_byte = 8'hDD;
+        idle_cycles(20);
+        check("export link up again once the in-band status is up", exp_link_up === 1'b1);
+        stop_busy = 0;
 
         // new addresses take effect, the answer still comes from the old ones
         clear_ops;

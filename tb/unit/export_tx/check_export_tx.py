@@ -172,7 +172,8 @@ def status_of(time_value):
 
 # log reading
 def read_log(path):
-    log = {'config': {}, 'S': [], 'V': [], 'W': [], 'M': [], 'F': [], 'P': [], 'R': [], 'X': [], 'end': None}
+    log = {'config': {}, 'S': [], 'V': [], 'W': [], 'M': [], 'F': [], 'P': [], 'G': [], 'R': [], 'X': [],
+           'end': None}
     for number, line in enumerate(open(path), 1):
         parts = line.split()
         if not parts:
@@ -202,6 +203,8 @@ def read_log(path):
                                  'bytes': bytes.fromhex(parts[3]) if len(parts) > 3 else b''})
             elif tag == 'P':
                 log['P'].append({'time': int(parts[1]), 'bytes': bytes.fromhex(parts[2])})
+            elif tag == 'G':
+                log['G'].append(int(parts[1]))
             elif tag == 'R':
                 log['R'].append({'domain': parts[1], 'write': int(parts[2]), 'address': int(parts[3]),
                                  'value': int(parts[4]), 'error': int(parts[5]), 'hit': int(parts[6])})
@@ -449,6 +452,29 @@ class Checker:
                 ok = False
                 detail += '; frame %d waited for %d batches' % (number, len(between))
         self.result('response frames', ok, detail)
+
+    # Each response is reported gone once, in order: a sent one within 300 ns
+    # after its frame has left the pins, a dropped one before the window of
+    # its drop ends.
+    def check_gone(self, dropped_between=None):
+        given = list(self.log['P'])
+        gone = sorted(self.log['G'])
+        problems = []
+        if len(gone) != len(given):
+            problems.append('%d responses, %d reported gone' % (len(given), len(gone)))
+        sent = iter(self.others)
+        for number, (response, time) in enumerate(zip(given, gone)):
+            if dropped_between and dropped_between[0] <= response['time'] <= dropped_between[1]:
+                if not response['time'] < time <= dropped_between[1]:
+                    problems.append('dropped response %d reported at %d' % (number, time))
+                continue
+            frame = next(sent, None)
+            if frame is None:
+                problems.append('response %d has no frame' % number)
+            elif not frame[1]['end'] <= time <= frame[1]['end'] + 300000:
+                problems.append('response %d reported at %d, its frame ended at %d' % (number, time, frame[1]['end']))
+        self.result('responses reported gone', not problems, '%d responses, %d reported%s' % (
+            len(given), len(gone), '; ' + '; '.join(problems[:3]) if problems else ''))
 
     # wire records against written records, with at most one loss insertion
     def check_wire(self, loss_cause=None, after_time=None):
@@ -699,6 +725,7 @@ def scenario_response(checker):
     checker.check_frames()
     checker.check_wire()
     checker.check_others()
+    checker.check_gone()
     checker.result('no message lost', not checker.missing)
     checker.check_counters()
 
@@ -713,6 +740,7 @@ def scenario_link(checker):
     started = [f for f in checker.log['F'] if down + 50000 < f['start'] < up]
     checker.result('nothing sent without a link', not started, '%d frames started' % len(started))
     checker.check_others(dropped_between=(down, up))
+    checker.check_gone(dropped_between=(down, up))
     checker.check_wire(loss_cause=1, after_time=up)
     # records still crossing the FIFO when the link returns may be sent
     written_down = [r for r in checker.written if down < r['write_time'] < up - 300000]
@@ -725,6 +753,42 @@ def scenario_link(checker):
     checker.result('loss record time', checker.inserted is not None and 0 <= (loss_time - (
         checker.written[0]['now'] + (up - checker.written[0]['write_time']) // TICK_PS)) & MASK48 < 20,
         'time %d' % loss_time)
+
+
+def scenario_stop(checker):
+    stop = next(t for t, v in checker.marks('stop') if v == 1)
+    up = next(t for t, v in checker.marks('link') if v == 1)
+    stopped = [t for t, v in checker.marks('stopped') if v == 1]
+    checker.check_frames()
+    across = [f for f in checker.log['F'] if f['start'] < stop < f['end']]
+    finished = bool(across) and any(b['frame'] is across[0] for b in checker.batches)
+    checker.result('frame on the wire at the stop finished', finished, '%d frames across the stop' % len(across))
+    started = [f for f in checker.log['F'] if stop + 50000 < f['start'] < up]
+    checker.result('nothing sent after the stop', not started, '%d frames started' % len(started))
+    last_end = max(f['end'] for f in checker.log['F'] if f['start'] < stop + 50000)
+    checker.result('stop reported once the frame has ended', len(stopped) == 1 and
+                   last_end <= stopped[0] <= last_end + 500000,
+                   'last frame ended at %d, stop reported at %s' % (last_end, stopped))
+    checker.check_others(dropped_between=(stop, up))
+    checker.check_gone(dropped_between=(stop, up))
+    checker.check_wire(loss_cause=1, after_time=up)
+    checker.result('no message lost in the core', not checker.missing)
+    checker.check_counters()
+
+
+def scenario_cut(checker):
+    resets = checker.marks('stamp_rst')
+    assert_time = next(t for t, v in resets if v == 1)
+    release_time = next(t for t, v in resets if v == 0)
+    checker.check_frames()
+    checker.check_wire()
+    window = (assert_time - 5000000, release_time)
+    cut = [p for p in checker.log['P'] if window[0] <= p['time'] <= window[1]]
+    checker.result('response cut by a stamp reset', len(cut) == 1, '%d responses cut' % len(cut))
+    checker.check_others(dropped_between=window)
+    checker.check_gone(dropped_between=window)
+    checker.result('no message lost', not checker.missing)
+    checker.check_counters()
 
 
 def main():

@@ -106,6 +106,22 @@ def mutate(lines, operation, arguments):
                 lines[index] = ' '.join(parts)
                 return
         raise SystemExit('register %x not read' % address)
+    elif operation == 'shift_tag':
+        # move the time of the n-th line with a tag, such as G or an M mark
+        tag, number, change = arguments[0], int(arguments[1]), int(arguments[2])
+        found = [index for index, line in enumerate(lines)
+                 if line.split()[:1] == [tag.split(':')[0]] and (':' not in tag or line.split()[2:3] == [tag.split(':')[1]])]
+        if number >= len(found):
+            raise SystemExit('only %d %s lines' % (len(found), tag))
+        parts = lines[found[number]].split()
+        parts[1] = str(int(parts[1]) + change)
+        lines[found[number]] = ' '.join(parts)
+    elif operation == 'drop_tag':
+        tag, number = arguments[0], int(arguments[1])
+        found = [index for index, line in enumerate(lines) if line.split()[:1] == [tag]]
+        if number >= len(found):
+            raise SystemExit('only %d %s lines' % (len(found), tag))
+        del lines[found[number]]
     elif operation == 'drop_end':
         lines[:] = [line for line in lines if not line.startswith('END')]
     elif operation == 'garble':

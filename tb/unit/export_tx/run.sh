@@ -159,7 +159,7 @@ else
 fi
 
 # scenarios, side by side
-scenarios="layout fold rate flush response link"
+scenarios="layout fold rate flush response link stop cut"
 for scenario in $scenarios; do
   echo "simulation: $scenario"
   rm -f "$out/sim/$scenario.log"

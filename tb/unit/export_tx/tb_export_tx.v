@@ -175,20 +175,43 @@ module tb_export_tx;
   wire [31:0]  sreg_rdata;
   wire [1:0]   sreg_error;
 
-  // response FIFO model, filled at the management rate
+  // Response FIFO model, filled at the management rate. A frame is shown
+  // once it is whole, and a stamp reset, seen through two flops, drops the
+  // rest of a frame that the transmitter has begun to take.
   reg  [7:0]   response_bytes [0:16383];
   reg          response_ends [0:16383];
   integer      response_written = 0;
+  integer      response_whole = 0;
   integer      response_taken = 0;
-  wire         rsp_valid = response_taken < response_written;
+  reg  [1:0]   response_hold = 2'b11;
+  reg          response_mid = 1'b0;
+  wire         rsp_valid = response_taken < response_whole && !response_hold[1];
   wire [7:0]   rsp_byte  = response_bytes[response_taken];
   wire         rsp_last  = response_ends[response_taken];
   wire         rsp_pop;
   wire         rsp_gone;
+  wire         response_drain = response_hold[1] && response_mid && response_taken < response_whole;
 
-  always @(posedge stamp_clk)
-    if (rsp_pop && rsp_valid)
+  always @(posedge stamp_clk) begin
+    response_hold <= {response_hold[0], stamp_rst};
+    if ((rsp_pop && rsp_valid) || response_drain) begin
       response_taken <= response_taken + 1;
+      response_mid   <= !rsp_last;
+    end
+  end
+
+  // log each response that the transmitter reports as sent or dropped
+  always @(posedge stamp_clk)
+    if (rsp_gone)
+      $fdisplay(log, "G %0d", $time);
+
+  reg stopped_before = 1'b0;
+
+  always @(posedge stamp_clk) begin
+    if (export_stopped !== stopped_before)
+      $fdisplay(log, "M %0d stopped %0d", $time, export_stopped);
+    stopped_before <= export_stopped;
+  end
 
   // units under test
   wire [3:0] txd_rise;
@@ -475,6 +498,7 @@ module tb_export_tx;
         response_ends[response_written]  = position == length - 1;
         response_written = response_written + 1;
       end
+      response_whole = response_written;
       $fwrite(log, "P %0d ", $time);
       for (position = response_written - length; position < response_written; position = position + 1)
         $fwrite(log, "%02h", response_bytes[position]);
@@ -595,6 +619,7 @@ module tb_export_tx;
   reg [8*256-1:0] log_name;
   integer index;
   integer index_event;
+  integer stop_wait;
   integer outcome_index;
 
   initial begin
@@ -815,6 +840,75 @@ module tb_export_tx;
           $fdisplay(log, "M %0d link 1", $time);
         end
       join
+      wait_until_sent(30000);
+      read_counters;
+    end
+
+    else if (scenario == "stop") begin
+      flush_ticks = 16'd2048;
+      $fdisplay(log, "M %0d flush %0d", $time, flush_ticks);
+      fork
+        begin
+          for (index = 0; index < 1800; index = index + 1)
+            if (index % 2 == 0)
+              random_order(index % 4);
+            else
+              idle_slots(1);
+        end
+        begin
+          // one response sent, a stop in mid-batch, one response dropped, the
+          // link taken down and the stop lifted, as a reset of the export PHY does
+          #30000000;
+          queue_response(306, 16'h0800);
+          #10000000;
+          @(posedge transmitter.batch_active);
+          #3000000;
+          export_stop = 1'b1;
+          $fdisplay(log, "M %0d stop 1", $time);
+          queue_response(100, 16'h0800);
+          stop_wait = 0;
+          while (export_stopped !== 1'b1 && stop_wait < 2000) begin
+            @(posedge stamp_clk);
+            stop_wait = stop_wait + 1;
+          end
+          #5000000;
+          exp_link_up = 1'b0;
+          $fdisplay(log, "M %0d link 0", $time);
+          #1000000;
+          export_stop = 1'b0;
+          $fdisplay(log, "M %0d stop 0", $time);
+          #20000000;
+          exp_link_up = 1'b1;
+          $fdisplay(log, "M %0d link 1", $time);
+          #10000000;
+          queue_response(60, 16'h0800);
+        end
+      join
+      wait_until_sent(30000);
+      read_counters;
+    end
+
+    else if (scenario == "cut") begin
+      flush_ticks = 16'd300;
+      $fdisplay(log, "M %0d flush %0d", $time, flush_ticks);
+      for (index = 0; index < 20; index = index + 1)
+        random_order(index % 4);
+      wait_until_sent(20000);
+
+      // a stamp reset while the transmitter copies a response
+      queue_response(306, 16'h0800);
+      wait (transmitter.copy_address >= 11'd100);
+      @(negedge stamp_clk);
+      stamp_rst = 1'b1;
+      $fdisplay(log, "M %0d stamp_rst 1", $time);
+      #10000000;
+      @(negedge stamp_clk);
+      stamp_rst = 1'b0;
+      $fdisplay(log, "M %0d stamp_rst 0", $time);
+      #2000000;
+      queue_response(60, 16'h0800);
+      for (index = 0; index < 20; index = index + 1)
+        random_order(index % 4);
       wait_until_sent(30000);
       read_counters;
     end

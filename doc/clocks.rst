@@ -90,7 +90,7 @@ Resets
 
 The reset controller in ``rtl/clock_reset.v`` runs on the oscillator, which never stops. It holds the device reset from the end of configuration, while ``reset_n`` is low and while the ULC PLL is not locked, and for 17 oscillator cycles (0.68 µs) after both conditions clear. The LRC PLL's lock does not hold the device reset. It holds only the export receive domain, because the export PHY's receive clock starts only after the device reset has released ``phy_reset_n``.
 
-Every domain reset is made from the device reset, from the ``DOMAIN_RESET`` register and, for a receive domain, from the liveness logic while its clock is stopped. The export receive domain is also held while the LRC PLL is not locked, except for the registers that must keep their values through a loss of that lock: the request FIFO's write pointer and the published addresses (``device_rst_exp_only``, the device reset alone, released on ``exp_rx_clk``). Each reset is asserted asynchronously and released by a two-flop synchronizer in its own clock domain. The ``DOMAIN_RESET`` requests pass two oscillator flops and are stretched to 256 oscillator cycles (10.24 µs).
+Every domain reset is made from the device reset, from the ``DOMAIN_RESET`` register and, for a receive domain, from the liveness logic while its clock is stopped. The export receive domain is also held while the LRC PLL is not locked, except for the registers that must keep their values through a loss of that lock: the request FIFO's write pointer and the published addresses (``device_rst_exp_only``, the device reset alone, released on ``exp_rx_clk``). The export link state has a reset synchronizer of its own (``exp_link_rst``), asserted by the device reset, by a loss of the LRC lock and while the export PHY is in reset, because that PHY's receive clock may stop during its reset and the state would otherwise keep its last value. Each reset is asserted asynchronously and released by a two-flop synchronizer in its own clock domain. The ``DOMAIN_RESET`` requests pass two oscillator flops and are stretched to 256 oscillator cycles (10.24 µs).
 
 The core reset is the exception. The device reset asserts it at once, but a ``DOMAIN_RESET`` request of the core passes two core flops first and then asserts it on a core clock edge, two to three core cycles (27 to 40 ns) after the request's hold starts. It is released two to three core cycles after the hold ends, also on an edge. Because the core reset starts on an edge, the record stage can count exactly the messages it cuts off (see Loss record in :doc:`interface`).
 
@@ -118,6 +118,8 @@ The nine PHYs have a reset pin each (``phy_reset_n[7:0]`` for taps 0 to 7, ``phy
      - 500 (20 µs)
 
 The data sheets of common gigabit PHYs ask for the reset pin to be held low for up to 10 ms once the supplies and the reference clock are stable, and for a wait of 0.1 ms to 30 ms after its release before the first management access. The defaults take twice the longest reset and more than three times the longest wait. A board whose PHYs ask for more must raise the parameters and rebuild the image. MDIO stays held from a ``PHY_CONTROL`` write on without a gap: the register bus holds it while the reset is pending, and it raises the request for 16 management cycles (640 ns), longer than the three oscillator and two management cycles (200 ns) in which the oscillator domain's reply returns. One 22-bit counter serves both phases, because 3,000,000 cycles fit below 2^22. A request for some PHYs while another PHY is still in its reset or wait restarts the counter, so that PHY's reset or wait is lengthened and never shortened.
+
+A reset of the export PHY must not meet a frame on the wire. When such a reset is due, the register bus first raises a stop to the stamp domain (two flops). The transmitter finishes the frame it is sending, starts no other and reports the stop back (two management flops), and only then is the request raised. The export PHY's reset clears the export link state at once through ``exp_link_rst``, and the transmitter sees the link down two stamp cycles later. The register bus lifts the stop when it drops the request, 640 ns after raising it, by which time the link state has been down for more than 400 ns. The link state is next set by the in-band status sampled after the second export receive clock edge that follows the end of the PHY's reset.
 
 Power-up order
 ~~~~~~~~~~~~~~
@@ -243,10 +245,13 @@ A reset or flag that asserts asynchronously can meet a clock edge of a domain wh
      - It resets every register that a domain reset keeps, and both pointer sets of every FIFO, and holds them for two cycles after it falls, so whatever a race leaves in a register with a reset is overwritten. A register without a reset keeps an old value through any device reset, whether a race meets it or not, so nothing may use it after the reset before it is loaded again.
    * - stamp, management and export receive domain resets from ``DOMAIN_RESET``
      - every flop of the domain with that reset
-     - The request passes two flops of the domain (``clocks.stamp_reset``, ``clocks.mgmt_reset``, ``clocks.exp_reset``) and the reset asserts from a third, on a clock edge, as the core reset does. The registers that a domain keeps through its reset and loads from flops it clears (in the stamp domain the time base's offset, step and rate registers and its latch of R at a holdover change, the batcher's batch state and the batch counters; in the management domain the read pointer of the register request FIFO and the write pointers of the response FIFO; in the export receive domain the write pointer of the request FIFO and the dropped-frame counters) therefore see either the state before the reset or the cleared state on one edge, never a mixture.
+     - The request passes two flops of the domain (``clocks.stamp_reset``, ``clocks.mgmt_reset``, ``clocks.exp_reset``) and the reset asserts from a third, on a clock edge, as the core reset does. The registers that a domain keeps through its reset and loads from flops it clears (in the stamp domain the time base's offset, step and rate registers and its latch of R at a holdover change, the batcher's batch state and the batch counters, and the count of responses that the transmitter has sent or dropped; in the management domain the read pointer of the register request FIFO and the write pointers of the response FIFO; in the export receive domain the write pointer of the request FIFO and the dropped-frame counters) therefore see either the state before the reset or the cleared state on one edge, never a mixture.
    * - loss of the LRC lock into export receive
-     - every export receive flop with ``exp_rx_rst`` or ``device_rst_exp_rx``, among them the request FIFO's ``publish`` flop, the dropped-frame counters and the destination side of the handshake that carries them; not the request FIFO's write pointer ``write_gray``, its read-pointer synchronizer or the published addresses (``exp_config`` destination), which only ``device_rst_exp_only`` clears
-     - It asserts both resets at once, because the PLL's output can no longer be trusted to clock a synchronizer. Every register that the two resets reach is cleared with the flops that load it, among them the dropped-frame counters and their enables, the frame state and the commit, except the address comparisons, the request FIFO's slot writes and its write pointer (see Registers loaded across a reset). The request FIFO writes a slot's flags on the edge after the commit and publishes the slot from ``publish`` on the next edge, and keeps its write pointer in Gray code only, so a lock loss that meets the first edge clears ``publish`` before the second, and one that meets the second edge leaves the pointer's one changing bit old or new over a slot that is already whole. The write pointer keeps its place, so the management side never sees it move back and answer old slots again, as it did while the lock loss cleared the write pointer and not the read pointer. The published addresses keep their values, so a frame judged right after the lock returns is judged against the configured addresses. The dropped-frame counts read zero after a lock loss. The register path's unit testbench asserts both resets at 33 instants, 1 ns apart, over four cycles from a request's judgement: each request is answered once or not at all, and the next request shows its write only when it was answered (9 answered, 24 dropped). RTL simulation shows the order of the edges, not a metastable flop.
+     - every export receive flop with ``exp_rx_rst``, ``device_rst_exp_rx`` or ``exp_link_rst``, among them the export link state, the request FIFO's ``publish`` flop, the dropped-frame counters and the destination side of the handshake that carries them; not the request FIFO's write pointer ``write_gray``, its read-pointer synchronizer or the published addresses (``exp_config`` destination), which only ``device_rst_exp_only`` clears
+     - It asserts the three resets at once, because the PLL's output can no longer be trusted to clock a synchronizer. Every register that they reach is cleared with the flops that load it, among them the dropped-frame counters and their enables, the frame state and the commit, except the address comparisons, the request FIFO's slot writes and its write pointer (see Registers loaded across a reset). The request FIFO writes a slot's flags on the edge after the commit and publishes the slot from ``publish`` on the next edge, and keeps its write pointer in Gray code only, so a lock loss that meets the first edge clears ``publish`` before the second, and one that meets the second edge leaves the pointer's one changing bit old or new over a slot that is already whole. The write pointer keeps its place, so the management side never sees it move back and answer old slots again, as it did while the lock loss cleared the write pointer and not the read pointer. The published addresses keep their values, so a frame judged right after the lock returns is judged against the configured addresses. The dropped-frame counts read zero after a lock loss. The register path's unit testbench asserts both resets at 33 instants, 1 ns apart, over four cycles from a request's judgement: each request is answered once or not at all, and the next request shows its write only when it was answered (9 answered, 24 dropped). RTL simulation shows the order of the edges, not a metastable flop.
+   * - export PHY reset (``phy_resets.held[8]``, oscillator) into export receive
+     - ``clocks.link_reset_sync`` (two flops, set together), whose output ``exp_link_rst`` clears the export link state ``exp_link_up``
+     - The link state is a single flop that no export receive register loads from. The stamp and management domains read it through their own synchronizers, so a race delays the link's fall by a cycle at most.
 
 Reset reach check
 ~~~~~~~~~~~~~~~~~
@@ -565,6 +570,18 @@ Each bus is keyed by the RTL name of the capturing register, which is taken from
      - ``stamp_clk``
      - register response FIFO
      - Gray pointers, two flops each way
+   * - ``stamp_clk``
+     - ``mgmt_clk``
+     - count of responses that the transmitter has sent or dropped
+     - Gray code, two flops
+   * - ``mgmt_clk``
+     - ``stamp_clk``
+     - transmitter stop before a reset of the export PHY
+     - two flops on a level
+   * - ``stamp_clk``
+     - ``mgmt_clk``
+     - transmitter stopped
+     - two flops on a level
    * - ``mgmt_clk``
      - ``core_clk``, ``stamp_clk``
      - register access
@@ -612,6 +629,10 @@ Each bus is keyed by the RTL name of the capturing register, which is taken from
    * - ``clk25``
      - every domain
      - resets
+     - reset
+   * - ``clk25``
+     - ``exp_rx_clk``
+     - export PHY in reset, clears the export link state
      - reset
    * - ``clk25``
      - ``core_clk``
@@ -663,7 +684,7 @@ The table below goes through the crossing list above. Each check is named by its
    * - register request FIFO
      - ``export_receive.request_fifo.write_check`` and ``read_check`` (Gray)
    * - register response FIFO
-     - ``regs.response_fifo.frames_check`` and ``fetched_check`` (Gray)
+     - ``regs.response_fifo.frames_check``, ``fetched_check`` and ``gone_check`` (Gray)
    * - register access
      - ``regs.core_bridge`` and ``regs.stamp_bridge``, each with ``access_hold_check`` and ``access_take_check`` for the access word and ``answer_hold_check`` and ``answer_take_check`` for the answer. The answer is pending from its acknowledge toggle until the next request reaches the target domain.
    * - configuration words
@@ -673,7 +694,7 @@ The table below goes through the crossing list above. Each check is named by its
 
 The other crossings have no protocol check, for the reasons below.
 
-* A level through two flops (link, speed and in-reset states, the receiver enable, the stamp domain in reset, the export link state, ``STATUS`` bits and LED drivers) carries no word. Each bit is used on its own, and a change shorter than two destination cycles may be lost, which only delays a status.
+* A level through two flops (link, speed and in-reset states, the receiver enable, the stamp domain in reset, the export link state, the transmitter's stop and its report, ``STATUS`` bits and LED drivers) carries no word. Each bit is used on its own, and a change shorter than two destination cycles may be lost, which only delays a status.
 * The acknowledge of the time publication is the return toggle of that handshake, so the hold check of the published word follows it.
 * The ``DOMAIN_RESET`` and ``PHY_CONTROL`` request levels are held by the register bus for 16 management cycles, longer than the two oscillator flops that take them. The top-level testbench checks that each such write resets every domain it names exactly once (see :doc:`verification`), and no protocol check is added.
 * A reset is asserted asynchronously and released through two flops. What its assertion may race is listed under Asynchronous assertions and traced by the reset reach check.

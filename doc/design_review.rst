@@ -182,7 +182,7 @@ These budgets were recomputed and held: 11.905 M messages a second against 12.5 
    * - 34
      - A host writes ``DOMAIN_RESET`` for the export receive domain and, 10 µs later, for tap 2. The specification did not say what the second write answers or does, so the host could not tell whether tap 2 would be reset as well or the first reset moved.
      - minor
-     - A write while a reset is pending, until 20.64 µs after the accepted write, answers 0xC2 with its data echoed and changes nothing. A later write starts a reset of its own.
+     - A write while a reset is pending, until 0.64 µs after the accepted write's reset is requested (20.64 µs after that write when its answer has left by then), answers 0xC2 with its data echoed and changes nothing. A later write starts a reset of its own.
      - top-level case ``reset_pending_write``, with the testbench's check that each accepted write resets every domain it names once and that no other write resets anything
    * - 35
      - ``HISTOGRAM_CLEAR`` swept one bin in each spare slot and was answered when the sweep ended, 45.4 µs after the request on an idle core and 85.3 µs under the line-rate traffic of ``histogram_clear_sweep`` (that case on the RTL of commit 7046cc2). With every tap at line rate only 4.8% of the slots are spare, which by the slot budget takes the answer to about 860 µs, near the 1 ms register timeout. The specification gave no figure, so a host could not tell a slow answer from a lost one.

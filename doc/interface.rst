@@ -585,7 +585,7 @@ The conversion is exact for counts up to 524 µs old (see `Time`_). The longest 
 Loss record
 ~~~~~~~~~~~
 
-A loss record is the first record after the export link returns, after a stamp-domain reset ends, or after a core reset ends, when any record was lost. Records are lost only while the export link is down or the stamp domain is in reset, and messages only when a core reset cuts them off.
+A loss record is the first record after the export link returns, after a stamp-domain reset ends, or after a core reset ends, when any record was lost. Records are lost only while the export link is down, while the transmitter is stopped for a reset of the export PHY (see Flash and reboot registers) or while the stamp domain is in reset, and messages only when a core reset cuts them off.
 
 .. list-table::
    :header-rows: 1
@@ -753,7 +753,7 @@ A register request is a UDP datagram to ``REGISTER_PORT`` (default 20,296). Its 
      - write data, ignored for a read
      - read data, or the write data
 
-Operations are carried out in order, one at a time. An operation code other than 1 or 2, a read of a write-only register or a write of a read-only one answers 0xC1 and does nothing. On 0xC1, 0xC2 or 0xC3 the data field echoes the request. The answer comes from ``REGISTER_PORT`` and uses the addresses in force when the request arrived. A request with a wrong magic or version, an operation count of 0 or above 32, or IP and UDP lengths that do not match the count is counted and dropped without an answer. The UDP checksum of a request is not checked. The appliance answers an ARP request, sent to the broadcast address or to its own, whose target is its IP address. An operation on a core memory waits for a spare core slot and times out after 1 ms. After the device reset, a histogram access also waits until the histograms are cleared (6.84 µs). A request that arrives while the register path is still answering an earlier one waits in the request FIFO (2 requests). When that is full, the request is dropped and counted. Register responses that become ready while the export link is down are dropped.
+Operations are carried out in order, one at a time. An operation code other than 1 or 2, a read of a write-only register or a write of a read-only one answers 0xC1 and does nothing. On 0xC1, 0xC2 or 0xC3 the data field echoes the request. The answer comes from ``REGISTER_PORT`` and uses the addresses in force when the request arrived. A request with a wrong magic or version, an operation count of 0 or above 32, or IP and UDP lengths that do not match the count is counted and dropped without an answer. The UDP checksum of a request is not checked. The appliance answers an ARP request, sent to the broadcast address or to its own, whose target is its IP address. An operation on a core memory waits for a spare core slot and times out after 1 ms. After the device reset, a histogram access also waits until the histograms are cleared (6.84 µs). A request that arrives while the register path is still answering an earlier one waits in the request FIFO (2 requests). When that is full, the request is dropped and counted. Register responses that become ready while the export link is down, or while the transmitter is stopped for a reset of the export PHY, are dropped.
 
 Register map
 ------------
@@ -793,7 +793,7 @@ General registers
    * - 0x000005
      - ``DOMAIN_RESET``
      - W
-     - bit 0 core, bit 1 stamp, bit 2 management, bit 3 export receive, bits 15:8 tap receive domains. Each domain whose bit is 1 is held in reset for 10.24 µs, starting 20 µs after the write (or once the answer has left, if that is later) so that the answer leaves first, then released. The core reset starts and ends two to three core cycles after its hold. A reset is pending from its write until 20.64 µs after it, about 0.5 µs after the reset starts. A write while a reset is pending, or a ``PHY_CONTROL`` reset is, answers 0xC2 with its data echoed and changes nothing. The pending reset keeps its domains and its start, and no domain of the refused write is reset. A write after that starts a reset of its own, even while the domains of the earlier one are still held. See :doc:`clocks` for what each reset does
+     - bit 0 core, bit 1 stamp, bit 2 management, bit 3 export receive, bits 15:8 tap receive domains. Each domain whose bit is 1 is held in reset for 10.24 µs, starting 20 µs after the write or once the last byte of the answer has left the export port (or the answer was dropped because the export link is down), if that is later, so that the answer leaves first, then released. The core reset starts and ends two to three core cycles after its hold. A reset is pending from its write until 0.64 µs after its start is requested, which is 20.64 µs after the write when the answer has left by then, and about 0.5 µs after the reset starts. A write while a reset is pending, or a ``PHY_CONTROL`` reset is, answers 0xC2 with its data echoed and changes nothing. The pending reset keeps its domains and its start, and no domain of the refused write is reset. A write after that starts a reset of its own, even while the domains of the earlier one are still held. See :doc:`clocks` for what each reset does
    * - 0x000006
      - ``VERSION``
      - R
@@ -966,7 +966,9 @@ The flash programmer sends each byte on the SPI bus as it is written, except the
 
 Every PHY reset is followed by a wait before MDIO may reach the PHYs. MDIO is held from the start of the device reset, and from a ``PHY_CONTROL`` write that names at least one PHY, until ``PHY_WAIT_CYCLES`` oscillator cycles after the PHYs' reset ends (20 ms of reset and 100 ms of wait in the image, see PHY reset in :doc:`clocks`). While it is held, ``MDIO_STATUS`` bit 30 and ``PHY_CONTROL`` bit 31 read 1, and an ``MDIO_COMMAND`` write answers 0xC2 and is not carried out, because no port accepts a transfer while the logic behind it is in reset. Send the command again once bit 30 reads 0. The hold covers every PHY on both buses, whichever PHYs were reset.
 
-A ``PHY_CONTROL`` write is handled like a ``DOMAIN_RESET`` write. The PHYs it names go into reset 20 µs after the write, or once its answer has left if that is later, and once no MDIO transaction runs. A ``PHY_CONTROL`` or ``DOMAIN_RESET`` write while either is pending answers 0xC2 and changes nothing. A write of 0 is answered and does nothing. Resetting the export PHY (bit 8) takes down the export link, so records are lost and counted and register requests go unanswered until its link is up again.
+A ``PHY_CONTROL`` write is handled like a ``DOMAIN_RESET`` write. The PHYs it names go into reset 20 µs after the write or once its answer has left the export port or was dropped, if that is later, and once no MDIO transaction runs. A ``PHY_CONTROL`` or ``DOMAIN_RESET`` write while either is pending answers 0xC2 and changes nothing. A write of 0 is answered and does nothing.
+
+Resetting the export PHY (bit 8) takes down the export link. At the point where the reset would start, the transmitter first stops, finishes the frame on the wire (a full batch takes 11.9 µs) and starts no other, and the PHYs go into reset only then, so the export PHY receives nothing while it is in reset. From the stop on, records are lost and counted and register answers are dropped. The export link is down (``STATUS`` bit 10 and LED 3 off) from the start of the PHY's reset until the in-band status reports the link up after the reset ends. When records were lost, the first record after that is a loss record with cause bit 0.
 
 Tap registers
 ~~~~~~~~~~~~~

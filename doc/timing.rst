@@ -75,13 +75,13 @@ In the full device the stamp domain's logic spreads from the time base near the 
      - stamp 167 MHz, core 100 MHz
    * - ``batcher``, ``export_tx``
      - ``tb/unit/export_tx/pnr.sh``
-     - stamp 167 MHz (192.60 and 176.52 MHz at commit 137e9cf)
+     - stamp 167 MHz (``batcher`` 192.60 MHz at commit 137e9cf, ``export_tx`` 186.92 MHz at commit 464de83)
    * - ``regs_response_fifo``, ``regs_handshake``
      - ``tb/unit/regs/run.sh``
      - read or destination side 167 MHz, management side 34 MHz
    * - ``regbus``
      - ``tb/unit/regs/run.sh``
-     - stamp 167 MHz, core 100 MHz (219.54 and 245.88 MHz at commit 7046cc2, since ``reg_bridge`` registers the units' answer and its waits before it decides)
+     - stamp 167 MHz, core 100 MHz (216.87 and 247.34 MHz at commit 464de83, since ``reg_bridge`` registers the units' answer and its waits before it decides)
 
 Floorplan
 ---------

@@ -145,7 +145,7 @@ The hold of a core reset starts on the oscillator edge after the request reaches
 
 The ``after clear S cycles N`` option aims a core reset at the edge N core cycles (1 to 12) after the edge on which side S's clear ends. ``tb_top`` numbers the core edges, notes for each side the edge on which ``clear_busy`` falls and the first slot end after the clear starts, and expects each clear to end as many edges after its first slot end as the side's last clear did. When the action's time comes, the harness writes the reset 24 µs before that expected end, because the reset asserts about 23.3 µs after its write, and the hold then waits up to about 1 µs for the aimed edge. The reset fails as a harness error unless it asserts exactly N edges after the observed fall, and unless the engine's ``CLEAR_DONE`` is still waiting when N is below the edges to its slot phase (2 on the bid side, 4 on the ask side) and sent otherwise. A confirm whose end such a reset follows must report its own ``CLEAR_DONE``, and the model ends that clear before the reset.
 
-A ``board reset`` line holds ``reset_n`` low from one time to another, and an ``after reset device`` line places its access in the first cycle after the device reset ends. Every domain reset that starts within a device reset, or up to 5 µs after it, is taken as part of it and not checked on its own.
+A ``board reset`` line holds ``reset_n`` low from one time to another, and an ``after reset device`` line places a frame in the first receive cycle after the device reset ends and a register request in the first export receive cycle after ``phy_reset_n[8]`` rises, because the export link is down while the export PHY is held in reset. Every domain reset that starts within a device reset, or up to 5 µs after it, is taken as part of it and not checked on its own.
 
 Checking
 --------

@@ -79,6 +79,7 @@ class CaseRunner {
   uint8_t probe_state_[6] = {};
   uint8_t probe_rx_ = 0;
   uint8_t probe_request_ = 0;
+  std::vector<Transaction> device_requests_;  // requests after the device reset, held for the export PHY
   bool export_phy_held_ = false;  // the export PHY in reset from a PHY_CONTROL write
   bool export_phy_released_ = false;  // phy_reset_n[8] high at the last look
   bool export_phy_resuming_ = false;  // out of reset, the pins wait for RXC low
@@ -402,6 +403,12 @@ void CaseRunner::after_reset(const std::string& domain, int tap, Time now, bool 
     transaction.earliest = asserted ? now + 2 * US : now;
     transaction.immediate = true;
     transaction.expect_answer = !after.action.no_answer;
+    // The device reset holds the export PHY in reset beyond its own end, and the link is down until the
+    // PHY leaves it, so the request waits for the first export receive cycle after that.
+    if (domain == "device" && !asserted && !((top_->phy_reset_n >> 8) & 1)) {
+      device_requests_.push_back(transaction);
+      continue;
+    }
     submit(transaction, true);
     client_.poll(now);
   }
@@ -527,7 +534,8 @@ void CaseRunner::check_probes(Time now) {
 // The export PHY honours its reset from a PHY_CONTROL write: RXC stops, RX_CTL and RXD keep their levels
 // and nothing is taken from TX until phy_reset_n[8] rises. The pins follow the port model again from its
 // first low RXC after the rise, so that no edge leaves its clock's grid. Through a device reset and its
-// stretch the model keeps running, so that a case can reach the first export receive cycle after it.
+// stretch the model keeps running, and a request placed after the device reset goes out in the first export
+// receive cycle after phy_reset_n[8] rises, because the design holds the export link down until then.
 void CaseRunner::export_phy(Time now) {
   const bool released = (top_->phy_reset_n >> 8) & 1;
   if (!released && export_phy_released_ && !top_->probe_device_rst && now > 5 * US) {
@@ -536,7 +544,15 @@ void CaseRunner::export_phy(Time now) {
     monitor_.phy_reset(now, true);
     if (top_->exp_rxctl) result_.harness_errors.push_back("the export PHY's reset cut a frame to the appliance");
     printf("  export PHY in reset from %.3f us\n", double(now) / US);
-  } else if (released && export_phy_held_) {
+  } else if (released && !export_phy_released_ && !device_requests_.empty()) {
+    for (auto transaction = device_requests_.rbegin(); transaction != device_requests_.rend(); ++transaction) {
+      transaction->earliest = now;
+      submit(*transaction, true);
+    }
+    device_requests_.clear();
+    client_.poll(now);
+  }
+  if (released && export_phy_held_) {
     export_phy_held_ = false;
     export_phy_resuming_ = true;
     monitor_.phy_reset(now, false);

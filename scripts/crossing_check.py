@@ -2,9 +2,12 @@
 """Clock crossing check of a routed run"""
 import argparse
 import collections
+import itertools
 import json
+import os
 import re
 import sys
+import time
 
 GRAY_SKEW_NS = 7.0
 ENABLE_STAGES = 2
@@ -252,49 +255,54 @@ class Design:
         return str(self.bit_attributes.get(bit, {}).get("ASYNC_REG", "")).upper() in ("TRUE", "1", "00000000000000000000000000000001")
 
 
-def flop_pins(design, cell_name):
-    """(kind, bit) of every timed input of a flop"""
+def flop_ports(design, cell_name):
+    """(kind, port, bit) of every timed input of a flop"""
     cell = design.cells[cell_name]
     parameters = cell.get("parameters", {})
     pins = []
     for port in ("DI", "M"):
         bit = design.pin(cell_name, port)
         if bit is not None:
-            pins.append(("D", bit))
+            pins.append(("D", port, bit))
     bit = design.pin(cell_name, "CE")
     if bit is not None and parameters.get("CEMUX", "CE").strip() not in ("1", "0"):
-        pins.append(("CE", bit))
+        pins.append(("CE", "CE", bit))
     bit = design.pin(cell_name, "LSR")
     if bit is not None and parameters.get("LSRMUX", "LSR").strip() not in ("1", "0"):
-        pins.append(("reset" if parameters.get("SRMODE") == "ASYNC" else "LSR", bit))
+        pins.append(("reset" if parameters.get("SRMODE") == "ASYNC" else "LSR", "LSR", bit))
     return pins
 
 
+def flop_pins(design, cell_name):
+    """(kind, bit) of every timed input of a flop"""
+    return [(kind, bit) for kind, _, bit in flop_ports(design, cell_name)]
+
+
 def sinks(design):
-    """(cell, pin kind, bit, domain) of every timed input"""
+    """(cell, pin kind, port, bit, domain) of every timed input"""
     for name, cell in design.cells.items():
         kind = cell["type"]
         if kind == "TRELLIS_FF":
             domain = design.domain(design.pin(name, "CLK"))
-            for pin_kind, bit in flop_pins(design, name):
-                yield name, pin_kind, bit, domain
+            for pin_kind, port, bit in flop_ports(design, name):
+                yield name, pin_kind, port, bit, domain
         elif kind == "DP16KD":
             for port, bits in cell.get("connections", {}).items():
                 if cell["port_directions"].get(port) == "input" and bits and isinstance(bits[0], int) \
                         and not port.startswith("CLK"):
-                    yield name, "RAM " + port, bits[0], design.ram_clock(name, port)
+                    yield name, "RAM " + port, port, bits[0], design.ram_clock(name, port)
         elif kind == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE") == "DPRAM":
             domain = design.domain(design.pin(name, "WCK"))
             for port in DPRAM_WRITE:
                 bit = design.pin(name, port)
                 if bit is not None:
-                    yield name, "RAM " + port, bit, domain
+                    yield name, "RAM " + port, port, bit, domain
         elif kind in ("IOLOGIC", "SIOLOGIC"):
             domain = design.domain(design.pin(name, "CLK"))
             for port in cell.get("connections", {}):
                 bit = design.pin(name, port)
                 if bit is not None and (port.startswith(("TXDATA", "TSDATA")) or port in ("CE", "LSR")):
-                    yield name, "I/O " + port, bit, domain
+                    yield name, "I/O " + port, port, bit, domain
 
 
 def parse_glitch_free(path):
@@ -359,13 +367,200 @@ def load_delays(path):
     return delays
 
 
+# routed delays and cell arcs from nextpnr's SDF of the routed design
+SDF_INSTANCE = re.compile(r"\(INSTANCE\s*((?:\\.|[^\s()\\])*)\s*\)")
+SDF_INTERCONNECT = re.compile(r"\(INTERCONNECT\s+((?:\\.|[^\s()\\])+)\s+((?:\\.|[^\s()\\])+)\s+(.*)\)")
+SDF_IOPATH = re.compile(r"\(IOPATH\s+(?:\((?:pos|neg)edge\s+)?([\w\[\]]+)\)?\s+([\w\[\]]+)\s+(.*)\)")
+SDF_SETUPHOLD = re.compile(r"\(SETUPHOLD\s+\((?:pos|neg)edge\s+([\w\[\]]+)\)\s+\((?:pos|neg)edge\s+[\w\[\]]+\)\s+"
+                           r"\(([-\d.:]*)\)")
+SDF_TRIPLE = re.compile(r"\(([-\d.]*(?::[-\d.]*){0,2})\)")
+LOG_FREQUENCY = re.compile(r"Max frequency for clock\s+'([^']+)': [\d.]+ MHz \((?:PASS|FAIL) at ([\d.]+) MHz\)")
+
+# clocks that follow a PHY drift by up to this much, so every period is taken this much shorter
+CLOCK_TOLERANCE = 100e-6
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def split_pin(token):
+    """instance and pin of an SDF port, split at the last unescaped divider"""
+    index = len(token) - 1
+    while index > 0 and not (token[index] == "/" and token[index - 1] != "\\"):
+        index -= 1
+    if index <= 0:
+        raise ValueError(f"no pin in {token}")
+    return unescape(token[:index]), unescape(token[index + 1:])
+
+
+def worst(values):
+    """largest figure of the SDF triples on a line, in ps"""
+    figures = []
+    for triple in SDF_TRIPLE.findall(values):
+        figures += [float(part) for part in triple.split(":") if part]
+    if not figures:
+        raise ValueError(f"no delay in {values}")
+    return max(figures)
+
+
+class Delays:
+    """nextpnr's routed delay into every cell pin, its cell arcs and its setup figures, in ns"""
+
+    def __init__(self, path):
+        self.wire = {}
+        self.arc = {}
+        self.setup = {}
+        self.instances = set()
+        scale = None
+        instance = None
+        try:
+            with open(path) as handle:
+                for number, line in enumerate(handle, 1):
+                    text = line.strip()
+                    try:
+                        if text.startswith("(TIMESCALE"):
+                            unit = re.fullmatch(r"\(TIMESCALE\s+(\d+)\s*(ps|ns)\)", text)
+                            scale = int(unit.group(1)) * (0.001 if unit.group(2) == "ps" else 1.0)
+                        elif text.startswith(("(INTERCONNECT", "(IOPATH", "(SETUPHOLD")) and scale is None:
+                            raise CheckError(f"{path} line {number}: a delay comes before the TIMESCALE")
+                        elif text.startswith("(INSTANCE"):
+                            instance = unescape(SDF_INSTANCE.fullmatch(text).group(1))
+                            self.instances.add(instance)
+                        elif text.startswith("(INTERCONNECT"):
+                            match = SDF_INTERCONNECT.fullmatch(text)
+                            self.wire[split_pin(match.group(2))] = worst(match.group(3)) * scale
+                        elif text.startswith("(IOPATH"):
+                            match = SDF_IOPATH.fullmatch(text)
+                            self.arc[(instance, match.group(1), match.group(2))] = worst(match.group(3)) * scale
+                        elif text.startswith("(SETUPHOLD"):
+                            match = SDF_SETUPHOLD.match(text)
+                            value = max(float(part) for part in match.group(2).split(":") if part) * scale
+                            key = (instance, match.group(1))
+                            self.setup[key] = max(value, self.setup.get(key, value))
+                    except (AttributeError, ValueError, TypeError) as error:
+                        raise CheckError(f"{path} line {number}: cannot parse '{text[:120]}' ({error})")
+        except OSError as error:
+            raise CheckError(f"cannot read the delay file {path}: {error}")
+        if scale is None:
+            raise CheckError(f"{path} has no TIMESCALE, it is not an SDF file")
+        if not self.wire or not self.arc:
+            raise CheckError(f"{path} has no INTERCONNECT or IOPATH section")
+
+
+def load_periods(path):
+    """period of every clock that nextpnr constrains, from the last analysis in its log"""
+    try:
+        with open(path) as handle:
+            log = handle.read()
+    except OSError as error:
+        raise CheckError(f"cannot read the nextpnr log {path}: {error}")
+    periods = {}
+    for match in LOG_FREQUENCY.finditer(log):
+        periods[clock_label(match.group(1))] = 1000.0 / float(match.group(2)) * (1 - CLOCK_TOLERANCE)
+    if not periods:
+        raise CheckError(f"{path} has no 'Max frequency' line, so no clock period is known")
+    return periods
+
+
+def lut_ram_launch(speed):
+    """write clock to read output of a LUT RAM, which nextpnr does not model, from the Trellis database"""
+    database = os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")
+    if not os.path.isdir(database) and os.path.isdir("/usr/share/trellis/database"):
+        database = "/usr/share/trellis/database"
+    path = os.path.join(database, "ECP5", "timing", f"speed_{speed}", "cells.json")
+    try:
+        with open(path) as handle:
+            entries = json.load(handle)["SDPRAME"]
+        figures = [max(entry["rising"] + entry["falling"]) for entry in entries
+                   if entry.get("type") == "IOPath" and entry.get("from_pin") == "WCK"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"cannot read SDPRAME from the Trellis timing database {path}: {error}")
+    if not figures:
+        raise CheckError(f"{path} has no SDPRAME arc from WCK")
+    return max(figures) / 1000.0
+
+
+class Paths:
+    """worst arrival at a net from every state-holding source in its cone, through nextpnr's arcs"""
+
+    def __init__(self, design, delays, lut_ram):
+        self.design = design
+        self.delays = delays
+        self.lut_ram = lut_ram
+        self.memo = {}
+
+    def launch(self, cell_name, port):
+        cell = self.design.cells[cell_name]
+        kind = cell["type"]
+        domain = self.design.source_domain(cell_name, port)
+        if domain in ("pad", "PLL lock"):
+            return 0.0
+        if kind == "TRELLIS_FF":
+            return self.delays.arc.get((cell_name, "CLK", "Q"))
+        clocks = ("CLKA", "CLKB") if kind == "DP16KD" else ("CLK",)
+        for clock in clocks:
+            value = self.delays.arc.get((cell_name, clock, port))
+            if value is not None:
+                return value
+        return None
+
+    def arrival(self, bit):
+        if bit in self.memo:
+            return self.memo[bit]
+        self.memo[bit] = {}
+        design = self.design
+        found = {}
+        driver = design.driver.get(bit)
+        if driver is not None:
+            cell_name, port = driver
+            cell = design.cells[cell_name]
+            if design.source_domain(cell_name, port) is not None:
+                found[(cell_name, port)] = self.launch(cell_name, port)
+            elif cell["type"] in ("TRELLIS_COMB", "TRELLIS_RAMW"):
+                inputs = RAMW_INPUTS if cell["type"] == "TRELLIS_RAMW" else COMB_INPUTS
+                if cell.get("parameters", {}).get("MODE") == "DPRAM":
+                    found[(cell_name, "memory")] = self.lut_ram
+                    inputs = ("A", "B", "C", "D")
+                for name in inputs:
+                    for next_bit in cell["connections"].get(name, []):
+                        if not isinstance(next_bit, int):
+                            continue
+                        upstream = self.arrival(next_bit)
+                        wire = self.delays.wire.get((cell_name, name))
+                        arc = self.delays.arc.get((cell_name, name, port))
+                        step = None if wire is None or arc is None else wire + arc
+                        for key, value in upstream.items():
+                            merge(found, key, None if value is None or step is None else value + step)
+            elif cell["type"] not in ("DCCA", "USRMCLK"):
+                found[(cell_name, port)] = None
+        self.memo[bit] = found
+        return found
+
+    def into(self, cell_name, port, bit):
+        """worst delay from each source's clock edge to the setup point of a sink pin"""
+        wire = self.delays.wire.get((cell_name, port))
+        setup = self.delays.setup.get((cell_name, port), 0.0)
+        return {key: None if value is None or wire is None else value + wire + setup
+                for key, value in self.arrival(bit).items()}
+
+
+def merge(found, key, value):
+    """keep the worst figure of a source, and an unknown one over any figure"""
+    if key not in found:
+        found[key] = value
+    elif found[key] is not None:
+        found[key] = None if value is None else max(found[key], value)
+
+
 class Crossing:
     """one flop input reached from another domain"""
 
-    def __init__(self, cell, pin, bit, domain, sources, direct):
+    def __init__(self, cell, pin, port, bit, domain, sources, direct):
         self.cell = cell
         self.bit = bit
         self.pin = pin
+        self.port = port
         self.domain = domain
         self.sources = sources
         self.direct = direct
@@ -374,17 +569,21 @@ class Crossing:
         self.delay = None
         self.listed = None
         self.names = []
+        self.paths = {}
+        self.bound = None
+        self.rule = None
+        self.bound_fault = None
 
 
-def analyse(design, delays, glitch_free):
+def analyse(design, delays, glitch_free, paths=None, periods=None):
     crossings = []
-    for cell, pin, bit, domain in sinks(design):
+    for cell, pin, port, bit, domain in sinks(design):
         foreign = [source for source in design.sources(bit) if source[2] != domain]
         if not foreign:
             continue
         driver = design.driver.get(bit)
         direct = len(foreign) == 1 and driver == foreign[0][:2]
-        crossings.append(Crossing(cell, pin, bit, domain, foreign, direct))
+        crossings.append(Crossing(cell, pin, port, bit, domain, foreign, direct))
 
     by_cell = collections.defaultdict(list)
     for crossing in crossings:
@@ -416,13 +615,14 @@ def analyse(design, delays, glitch_free):
         return [pins["CE"]] if "CE" in pins else [bit for kind, bit in pins.items() if kind in ("D", "LSR")]
 
     def enable_synchronized(cell, source_domains):
-        """whether the flop's enable, or its logic when it has no enable pin, holds a synchronizer output
-        from the source domains, directly or through at most ENABLE_STAGES registers of its own domain"""
+        """the synchronizer flops from the source domains that the flop's enable, or its logic when it has no
+        enable pin, holds, directly or through at most ENABLE_STAGES registers of its own domain"""
         domain = design.domain(design.pin(cell, "CLK"))
         level = {cell}
         seen = set(level)
         for _ in range(ENABLE_STAGES + 1):
             following = set()
+            found = set()
             for current in level:
                 for bit in (enable_cone(current) if current == cell else
                             [bit for _, bit in flop_pins(design, current)]):
@@ -430,12 +630,119 @@ def analyse(design, delays, glitch_free):
                         if source_domain != domain or design.cells[source_cell]["type"] != "TRELLIS_FF":
                             continue
                         if source_domains <= synchronized.get(source_cell, set()):
-                            return True
+                            found.add(source_cell)
                         if source_cell not in seen:
                             seen.add(source_cell)
                             following.add(source_cell)
+            if found:
+                return sorted(found)
             level = following
-        return False
+        return []
+
+    def request_chain(cell):
+        """flops from a synchronizer's first flop up to a flop of its chain, and the request that feeds it"""
+        stages = 0
+        for _ in range(16):
+            stages += 1
+            if cell in first_stage:
+                driver = design.driver.get(dict(flop_pins(design, cell)).get("D"))
+                return stages, driver[0] if driver and design.cells[driver[0]]["type"] == "TRELLIS_FF" else None
+            driver = design.driver.get(dict(flop_pins(design, cell)).get("D"))
+            if driver is None or design.cells[driver[0]]["type"] != "TRELLIS_FF":
+                break
+            cell = driver[0]
+        return stages, None
+
+    def ternary(bit, forced, memo):
+        """value of a net over LUTs with some nets forced, None where it depends on the rest"""
+        if bit in forced:
+            return forced[bit]
+        if bit in memo:
+            return memo[bit]
+        memo[bit] = None
+        driver = design.driver.get(bit)
+        if driver is None or driver[1] != "F" or design.source_domain(*driver) is not None:
+            return None
+        cell = design.cells[driver[0]]
+        parameters = cell.get("parameters", {})
+        if cell["type"] != "TRELLIS_COMB" or parameters.get("MODE", "LOGIC") != "LOGIC":
+            return None
+        init = parameters.get("INITVAL", "")
+        init = int(init, 2) if isinstance(init, str) and init and set(init) <= {"0", "1"} else init
+        if not isinstance(init, int):
+            return None
+        choices = []
+        for port in "ABCD":
+            bits = cell["connections"].get(port, [])
+            value = None
+            if bits and isinstance(bits[0], int):
+                value = ternary(bits[0], forced, memo)
+            elif bits and bits[0] in ("0", "1"):
+                value = int(bits[0])
+            choices.append((0, 1) if value is None else (value,))
+        outputs = {(init >> sum(value << index for index, value in enumerate(combination))) & 1
+                   for combination in itertools.product(*choices)}
+        memo[bit] = outputs.pop() if len(outputs) == 1 else None
+        return memo[bit]
+
+    def word_settled(source_cell, source_port, request, capture_domain):
+        """why the word cannot change after its request is launched, or None when the netlist does not show it"""
+        kind = design.cells[source_cell]["type"]
+        if source_port == "memory":
+            enable = design.pin(source_cell, "WRE")
+        elif kind == "TRELLIS_FF":
+            enable = dict(flop_pins(design, source_cell)).get("CE")
+        else:
+            return None
+        if enable is None:
+            return None
+
+        # the word loads only on an edge that launches its request
+        request_enable = dict(flop_pins(design, request)).get("CE")
+        if request_enable is not None and ternary(enable, {request_enable: 0}, {}) == 0:
+            return "loads only with its request"
+
+        # the word loads only while its request equals the acknowledge that it has synchronized back
+        source_domain = design.domain(design.pin(request, "CLK"))
+        returned = sorted(cell for cell, _, _ in design.sources(enable)
+                          if design.cells[cell]["type"] == "TRELLIS_FF" and cell != request
+                          and design.domain(design.pin(cell, "CLK")) == source_domain
+                          and capture_domain in synchronized.get(cell, set()))
+        request_bit = design.pin(request, "Q")
+        for acknowledge in returned:
+            acknowledge_bit = design.pin(acknowledge, "Q")
+            if all(ternary(enable, {request_bit: value, acknowledge_bit: 1 - value}, {}) == 0 for value in (0, 1)):
+                return "loads only while its request is acknowledged"
+        return None
+
+    def period(domain):
+        if domain not in periods:
+            raise CheckError(f"no clock period for {domain}: the nextpnr log has no 'Max frequency' line for it")
+        return periods[domain]
+
+    def bound_handshake(crossing, synchronizers):
+        """time from the request's launch to the capture, less a source period when the word may follow it"""
+        chains = [request_chain(cell) for cell in synchronizers]
+        traced = [chain for chain in chains if chain[1] is not None]
+        stages, request = min(traced) if traced else (0, None)
+        if request is None or stages < 2:
+            crossing.bound_fault = "the request's synchronizer chain cannot be traced to its source register"
+            return
+        capture = period(crossing.domain)
+        bound = None
+        for source_cell, source_port, source_domain in crossing.sources:
+            reason = word_settled(source_cell, source_port, request, crossing.domain)
+            if reason:
+                figure, rule = stages * capture, f"{stages} x {capture:.2f}, word {reason}"
+            else:
+                launch = period(source_domain)
+                figure = stages * capture - launch
+                rule = f"{stages} x {capture:.2f} - {launch:.2f}, word may follow its request"
+            if bound is None or figure < bound:
+                bound, crossing.rule = figure, rule
+        crossing.bound = bound
+        if bound <= 0:
+            crossing.bound_fault = f"no positive bound ({crossing.rule})"
 
     def holds(cell):
         """whether a flop loads only under an enable, on its CE pin or through its own output"""
@@ -486,8 +793,12 @@ def analyse(design, delays, glitch_free):
 
         # word captured under a synchronized enable, from a register that loads under an enable
         source_domains = {source[2] for source in crossing.sources}
-        if design.cells[cell]["type"] == "TRELLIS_FF" and enable_synchronized(cell, source_domains):
+        synchronizers = enable_synchronized(cell, source_domains) if design.cells[cell]["type"] == "TRELLIS_FF" \
+            else []
+        if synchronizers:
             crossing.method = "handshake"
+            if periods is not None:
+                bound_handshake(crossing, synchronizers)
             for source_cell, source_port, _ in crossing.sources:
                 kind = design.cells[source_cell]["type"]
                 if source_port == "memory" or kind == "DP16KD":
@@ -504,6 +815,15 @@ def analyse(design, delays, glitch_free):
 
         crossing.method = "unclassified"
         crossing.fault = "fits none of the crossing methods (no synchronizer, no synchronized enable)"
+
+    # routed delay of every crossing, and the destination period of levels and resets
+    if paths is not None:
+        for crossing in crossings:
+            figures = paths.into(crossing.cell, crossing.port, crossing.bit)
+            crossing.paths = {(cell, port): figures.get((cell, port)) for cell, port, _ in crossing.sources}
+            if crossing.method in ("level", "reset"):
+                crossing.bound = period(crossing.domain)
+                crossing.rule = f"1 x {crossing.bound:.2f}"
     return crossings
 
 
@@ -525,7 +845,8 @@ def group(design, crossings):
         crossing.names = source_names
         key = (" ".join(source_domains), crossing.domain, crossing.method, sink, crossing.pin)
         bus = buses.setdefault(key, {"sources": set(), "direct": set(), "cells": set(), "delays": [], "faults": [],
-                                     "listed": set()})
+                                     "listed": set(), "crossings": []})
+        bus["crossings"].append(crossing)
         bus["sources"].update(source_names)
         if crossing.direct:
             bus["direct"].update(source_names)
@@ -539,7 +860,55 @@ def group(design, crossings):
     return buses
 
 
-def rows_of(buses):
+def path_figures(design, bus, method, sink):
+    """worst path, path skew, bound and rule of a bus, and its faults with the bits they concern"""
+    crossings = bus["crossings"]
+    problems = []
+    unknown = [crossing for crossing in crossings if not crossing.paths or None in crossing.paths.values()]
+    if unknown:
+        first = unknown[0]
+        lost = [design.rtl_name(cell, port) for (cell, port), value in first.paths.items() if value is None]
+        problems.append((unknown, f"no routed delay for {len(unknown)} of {len(crossings)} bits "
+                                  f"(first {first.cell} {first.port} from {', '.join(sorted(set(lost))) or 'nothing'})"))
+    by_bit = {}
+    for crossing in crossings:
+        known = [value for value in crossing.paths.values() if value is not None]
+        if known:
+            by_bit[crossing] = max(by_bit.get(crossing, known[0]), max(known))
+    worst = max(by_bit.values()) if by_bit else None
+    skew = worst - min(by_bit.values()) if by_bit else None
+
+    bound = rule = None
+    if method == "Gray":
+        bound, rule = GRAY_SKEW_NS, f"Gray bus, skew and path {GRAY_SKEW_NS:g}"
+        if skew is not None and skew > GRAY_SKEW_NS:
+            problems.append((crossings, f"Gray path skew {skew:.2f} ns over {GRAY_SKEW_NS:g} ns"))
+    elif method == "pad input":
+        rule = "I/O budget"
+    elif method != "unclassified":
+        faulty = [crossing for crossing in crossings if crossing.bound_fault]
+        for crossing in faulty[:1]:
+            problems.append((faulty, crossing.bound_fault))
+        bounded = [crossing for crossing in crossings if crossing.bound is not None]
+        if bounded:
+            tightest = min(bounded, key=lambda item: item.bound)
+            bound, rule = tightest.bound, tightest.rule
+        elif not faulty:
+            problems.append((crossings, "no bound was derived"))
+    if bound is not None:
+        late = [crossing for crossing, value in by_bit.items()
+                if value > (GRAY_SKEW_NS if method == "Gray" else crossing.bound or 0.0)]
+        if late:
+            slowest = max(late, key=lambda item: by_bit[item])
+            limit = GRAY_SKEW_NS if method == "Gray" else slowest.bound
+            problems.append((late, f"worst path {by_bit[slowest]:.2f} ns over its bound {limit:.2f} ns "
+                                   f"({rule if method == 'Gray' else slowest.rule})"))
+    slack = None if bound is None or worst is None else \
+        min((GRAY_SKEW_NS if method == "Gray" else crossing.bound) - value for crossing, value in by_bit.items())
+    return {"worst": worst, "path_skew": skew, "bound": bound, "rule": rule, "slack": slack}, problems
+
+
+def rows_of(design, buses):
     """one table row a bus, with its bound and result, and the failing buses"""
     rows = []
     failing = []
@@ -548,31 +917,40 @@ def rows_of(buses):
         delays = bus["delays"]
         longest = max(delays) if delays else None
         skew = longest - min(delays) if delays else None
-        faults = sorted({fault for _, fault in bus["faults"]})
-        bound = "none"
+        problems = [([crossing], fault) for crossing, fault in bus["faults"]]
         if method == "level" and any("gray" in name.lower() for name in bus["direct"] | {sink}):
             method = "Gray"
-            bound = f"{GRAY_SKEW_NS:g} ns"
             if len(delays) < bits:
-                faults.append("a bit of the Gray bus has no routed delay")
+                problems.append((bus["crossings"], "a bit of the Gray bus has no routed delay"))
             elif skew > GRAY_SKEW_NS or longest > GRAY_SKEW_NS:
-                faults.append(f"Gray skew {skew:.2f} ns or route {longest:.2f} ns over {GRAY_SKEW_NS:g} ns")
-        elif method == "reset" and bus["listed"]:
-            bound = "glitch-free: " + ", ".join(sorted(bus["listed"]))
-        if faults:
+                problems.append((bus["crossings"],
+                                 f"Gray skew {skew:.2f} ns or route {longest:.2f} ns over {GRAY_SKEW_NS:g} ns"))
+        figures, timing = path_figures(design, bus, method, sink)
+        problems += timing
+        rule = figures["rule"] or "none"
+        if method == "reset" and bus["listed"]:
+            rule += ", glitch-free: " + ", ".join(sorted(bus["listed"]))
+        if problems:
             result = "FAILED"
-            failed = [crossing for crossing, _ in bus["faults"] if crossing is not None]
+            faults = []
+            for _, fault in problems:
+                if fault not in faults:
+                    faults.append(fault)
+            failed = {crossing for involved, _ in problems for crossing in involved}
             failed_bits = len({crossing.cell for crossing in failed}) or bits
             failed_sources = {name for crossing in failed for name in crossing.names} or bus["sources"]
             failing.append(f"{source_domains} -> {sink_domain} | {sink} ({pin}, {failed_bits} of {bits} bits) "
                            f"from {', '.join(sorted(failed_sources))} | {'; '.join(faults)}")
         else:
-            result = "met" if method == "Gray" else "listed"
+            result = "listed" if figures["bound"] is None else "met"
+
+        def ns(value):
+            return "-" if value is None else f"{value:.2f}"
         rows.append({"method": method, "from": source_domains, "to": sink_domain, "key": sink, "pin": pin,
                      "sources": ", ".join(sorted(bus["sources"])), "bits": bits,
-                     "longest": f"{longest:.2f}" if longest is not None else "-",
-                     "skew": f"{skew:.2f}" if skew is not None and bits > 1 else "-",
-                     "bound": bound, "result": result})
+                     "longest": ns(longest), "skew": ns(skew) if bits > 1 else "-",
+                     "path": ns(figures["worst"]), "bound": ns(figures["bound"]), "slack": ns(figures["slack"]),
+                     "slack_value": figures["slack"], "rule": rule, "result": result})
     return rows, failing
 
 
@@ -580,16 +958,28 @@ def tables(rows):
     lines = []
     for method in TABLES:
         lines += [f"### {method}", "",
-                  "| from | to | RTL key | pin | source | bits | max route ns | skew ns | bound | result |",
-                  "|---|---|---|---|---|---|---|---|---|---|"]
+                  "| from | to | RTL key | pin | source | bits | max route ns | skew ns | worst path ns | bound ns "
+                  "| slack ns | bound rule | result |",
+                  "|---|---|---|---|---|---|---|---|---|---|---|---|---|"]
         chosen = [row for row in rows if row["method"] == method]
         for row in sorted(chosen, key=lambda item: (item["key"], item["from"], item["to"])):
-            lines.append("| {from} | {to} | {key} | {pin} | {sources} | {bits} | {longest} | {skew} | {bound} | {result} |"
-                         .format(**row))
+            lines.append("| {from} | {to} | {key} | {pin} | {sources} | {bits} | {longest} | {skew} | {path} "
+                         "| {bound} | {slack} | {rule} | {result} |".format(**row))
         if not chosen:
-            lines.append("| none | | | | | | | | | |")
+            lines.append("| none | | | | | | | | | | | | |")
         lines.append("")
     return lines
+
+
+def slack_summary(rows):
+    """worst slack of each method, with its bus"""
+    parts = []
+    for method in TABLES:
+        timed = [row for row in rows if row["method"] == method and row["slack_value"] is not None]
+        if timed:
+            least = min(timed, key=lambda row: row["slack_value"])
+            parts.append(f"{method} {least['slack_value']:.2f} ns ({least['key']}, {least['from']} -> {least['to']})")
+    return "worst slack: " + ("; ".join(parts) if parts else "none")
 
 
 def main():
@@ -597,30 +987,43 @@ def main():
     parser.add_argument("crossings_json", help="crossings.json of the run, for the routed delays")
     parser.add_argument("--routed", required=True, help="routed.json of the run")
     parser.add_argument("--clocks", required=True, help="clock document with the table of glitch-free reset nets")
+    parser.add_argument("--sdf", required=True, help="nextpnr's SDF of the routed design, for the path delays")
+    parser.add_argument("--log", required=True, help="nextpnr's log of the run, for the clock periods")
+    parser.add_argument("--speed", default="7", help="speed grade, for the LUT RAM figure of the Trellis database")
     parser.add_argument("--markdown", help="write the tables here")
     parser.add_argument("--failures", help="write the failing buses here, one a line")
     parser.add_argument("--keys", help="write the key of every bus here, one a line")
     args = parser.parse_args()
+    start = time.time()
 
-    # read the document's table, the routed delays and the routed design
+    # read the document's table, the routed delays, the clock periods and the routed design
     try:
         glitch_free = parse_glitch_free(args.clocks)
         delays = load_delays(args.crossings_json)
+        periods = load_periods(args.log)
+        print(f"crossing_check: reading {args.sdf}")
+        arcs = Delays(args.sdf)
         print(f"crossing_check: tracing {args.routed}")
         design = Design(args.routed)
-        crossings = analyse(design, delays, glitch_free)
+        paths = Paths(design, arcs, lut_ram_launch(args.speed))
+        crossings = analyse(design, delays, glitch_free, paths, periods)
     except CheckError as error:
-        print(f"crossing_check: {error}")
+        print(f"crossing_check: FAILED: {error}")
         return 1
     if not crossings:
-        print("crossing_check: no crossing found in the routed design, it cannot be right")
+        print("crossing_check: FAILED: no crossing found in the routed design, it cannot be right")
         return 1
 
-    # the report must come from the same design, and every direct crossing between flops must have its delay
+    # the reports must come from the same design, and every direct crossing between flops must have its delay
     strangers = sorted({sink for _, sink in delays if sink not in design.cells})
     if strangers:
-        print(f"crossing_check: the crossing report names {len(strangers)} sinks that the routed design does not hold, "
-              f"first {strangers[0]}")
+        print(f"crossing_check: FAILED: the crossing report names {len(strangers)} sinks that the routed design "
+              f"does not hold, first {strangers[0]}")
+        return 1
+    absent = sorted({crossing.cell for crossing in crossings} - arcs.instances)
+    if absent:
+        print(f"crossing_check: FAILED: the SDF has no cell {absent[0]} and {len(absent) - 1} more crossing sinks, "
+              f"so it is not of this routed design")
         return 1
     missing = [item for item in crossings if item.direct and item.delay is None
                and design.cells[item.cell]["type"] == "TRELLIS_FF"
@@ -628,15 +1031,16 @@ def main():
 
     # classify, bound and write
     buses = group(design, crossings)
-    rows, failing = rows_of(buses)
+    rows, failing = rows_of(design, buses)
     counts = collections.Counter(row["method"] for row in rows)
     summary = (f"crossing_check: {len(rows)} crossing buses, " +
                ", ".join(f"{counts[name]} {name}" for name in TABLES) + f", {len(failing)} failing")
     if missing:
         summary += f", {len(missing)} direct sinks without a routed delay"
+    slacks = f"crossing_check: {slack_summary(rows)}"
     if args.markdown:
         with open(args.markdown, "w") as handle:
-            handle.write("\n".join(tables(rows)) + "\n" + summary + "\n")
+            handle.write("\n".join(tables(rows)) + "\n" + summary + "\n" + slacks + "\n")
     if args.failures:
         with open(args.failures, "w") as handle:
             handle.write("".join(line + "\n" for line in failing))
@@ -647,10 +1051,12 @@ def main():
     for line in failing:
         print(f"crossing_check: FAILED {line}")
     for item in missing[:10]:
-        print(f"crossing_check: no routed delay in the crossing report for {item.cell}")
+        print(f"crossing_check: FAILED: no routed delay in the crossing report for {item.cell}")
     print(summary)
+    print(slacks)
+    print(f"crossing_check: {time.time() - start:.0f} s")
     if counts["Gray"] == 0:
-        print("crossing_check: no Gray-coded bus recognised, so the bound was not checked")
+        print("crossing_check: FAILED: no Gray-coded bus recognised, so the bound was not checked")
         return 1
     if missing:
         return 1
@@ -658,4 +1064,5 @@ def main():
 
 
 if __name__ == "__main__":
+    sys.setrecursionlimit(100000)
     sys.exit(main())

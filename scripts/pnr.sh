@@ -84,8 +84,15 @@ fi
 python3 scripts/pnr_report.py "$out" --seed "$seed" --sessions "$sessions" > "$out/summary.md"
 report_status=$?
 cat "$out/summary.md"
+# crossings, bounded through nextpnr's arcs and routed delays, written as SDF by a second nextpnr
+rm -f "$out/crossing_delays.sdf"
 if [ -f "$out/crossings.json" ] && [ -f "$out/routed.json" ]; then
+    sdf_start=$(date +%s)
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json "$out/routed.json" \
+        --run scripts/crossing_sdf_nextpnr.py --sdf "$out/crossing_delays.sdf" > "$out/crossing_sdf.log" 2>&1
+    echo "pnr: crossing delays exit $?, $(grep -h "crossing_sdf: .* nets routed" "$out/crossing_sdf.log"), $(( $(date +%s) - sdf_start )) s"
     python3 scripts/crossing_check.py "$out/crossings.json" --routed "$out/routed.json" --clocks doc/clocks.rst \
+        --sdf "$out/crossing_delays.sdf" --log "$out/nextpnr.log" \
         --markdown "$out/crossings.md" --failures "$out/crossing_failures.txt" --keys "$out/crossing_keys.txt"
     crossing_status=$?
 else

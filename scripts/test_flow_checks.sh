@@ -36,22 +36,36 @@ expect_message() {
 
 # crossing check: the report's own cases on a two-crossing netlist
 crossing() {
-    python3 scripts/crossing_check.py "$1" --routed "$2" --clocks "${3:-doc/clocks.rst}"
+    python3 scripts/crossing_check.py "$1" --routed "$2" --sdf "$3" --clocks "${4:-doc/clocks.rst}" \
+        --log $cases/crossings_nextpnr.log
 }
-expect pass crossings_good crossing $cases/crossings_good.json $cases/crossings_base_routed.json
-expect fail crossings_gray_skew crossing $cases/crossings_gray_skew.json $cases/crossings_base_routed.json
+expect pass crossings_good crossing $cases/crossings_good.json $cases/crossings_base_routed.json \
+    $cases/crossings_base_delays.sdf
+expect fail crossings_gray_skew crossing $cases/crossings_gray_skew.json $cases/crossings_base_routed.json \
+    $cases/crossings_base_delays.sdf
 expect_message crossings_gray_skew "Gray skew 7.50 ns"
-expect fail crossings_gray_through_lut crossing $cases/crossings_gray_through_lut.json $cases/crossings_base_lut_routed.json
+expect fail crossings_gray_through_lut crossing $cases/crossings_gray_through_lut.json \
+    $cases/crossings_base_lut_routed.json $cases/crossings_base_lut_delays.sdf
 expect_message crossings_gray_through_lut "a LUT is in front of the synchronizer's first flop"
-expect fail crossings_no_section crossing $cases/crossings_no_section.json $cases/crossings_base_routed.json
-expect fail crossings_empty crossing $cases/crossings_empty.json $cases/crossings_base_routed.json
-expect fail crossings_missing crossing $cases/does_not_exist.json $cases/crossings_base_routed.json
+expect fail crossings_no_section crossing $cases/crossings_no_section.json $cases/crossings_base_routed.json \
+    $cases/crossings_base_delays.sdf
+expect fail crossings_empty crossing $cases/crossings_empty.json $cases/crossings_base_routed.json \
+    $cases/crossings_base_delays.sdf
+expect fail crossings_missing crossing $cases/does_not_exist.json $cases/crossings_base_routed.json \
+    $cases/crossings_base_delays.sdf
 
 # crossing check: every method on one netlist, then one fault each
-expect pass crossings_methods crossing $cases/crossings_good_report.json $cases/crossings_good_routed.json
+named() {
+    crossing $cases/crossings_$1_report.json $cases/crossings_$1_routed.json $cases/crossings_$1_delays.sdf
+}
+named_clocks() {
+    crossing $cases/crossings_$1_report.json $cases/crossings_$1_routed.json $cases/crossings_$1_delays.sdf "$2"
+}
+expect pass crossings_methods named good
 expect_message crossings_methods "9 crossing buses, 3 level, 1 Gray, 1 handshake, 4 reset, 0 pad input, 0 unclassified, 0 failing"
+expect_message crossings_methods "worst slack: level 3.81 ns (status_crossing.stage_1, rx_clk\[0\] -> core_clk); Gray 3.08 ns"
 for name in lut_before_sync unclassified reset_unlisted gray_over_skew handshake_free_running no_delay; do
-    expect fail crossings_$name crossing $cases/crossings_${name}_report.json $cases/crossings_${name}_routed.json
+    expect fail crossings_$name named $name
 done
 expect_message crossings_lut_before_sync "status_crossing.stage_1 (D, 1 of 1 bits) .* a LUT is in front"
 expect_message crossings_unclassified "led_state (D, 1 of 1 bits) from link_state | fits none"
@@ -59,24 +73,64 @@ expect_message crossings_reset_unlisted "clocks.stamp_sync.async_rst is formed i
 expect_message crossings_gray_over_skew "fifo.wr_ptr_crossing.stage_1 (D, 2 of 2 bits) .* Gray skew 7.50 ns"
 expect_message crossings_handshake_free_running "source counter.hold loads on every cycle"
 expect_message crossings_no_delay "no routed delay in the crossing report for counter.data_TRELLIS_FF_Q_1"
-expect fail crossings_other_design crossing $cases/crossings_good_report.json $cases/crossings_base_routed.json
+expect fail crossings_other_design crossing $cases/crossings_good_report.json $cases/crossings_base_routed.json \
+    $cases/crossings_base_delays.sdf
 expect_message crossings_other_design "sinks that the routed design does not hold"
+expect fail crossings_other_sdf crossing $cases/crossings_good_report.json $cases/crossings_good_routed.json \
+    $cases/crossings_base_delays.sdf
+expect_message crossings_other_sdf "so it is not of this routed design"
+
+# crossing check: routed paths against their bounds, a word through a LUT and a level
+expect pass crossings_word_within named word_within
+expect_message crossings_word_within "handshake 0.90 ns (counter.data, rx_clk\[0\] -> core_clk)"
+for name in word_late word_follows_request level_late no_path_delay no_arc; do
+    expect fail crossings_$name named $name
+done
+expect_message crossings_word_late "FAILED rx_clk\[0\] -> core_clk | counter.data (D, 1 of 3 bits) from counter.hold | worst path 27.76 ns over its bound 26.66 ns (2 x 13.33, word loads only while its request is acknowledged)"
+expect_message crossings_word_follows_request "counter.data (D, 1 of 3 bits) from counter.hold | worst path 25.76 ns over its bound 18.66 ns (2 x 13.33 - 8.00, word may follow its request)"
+expect_message crossings_level_late "FAILED rx_clk\[0\] -> core_clk | status_crossing.stage_1 (D, 1 of 1 bits) from link_state | worst path 14.53 ns over its bound 13.33 ns (1 x 13.33)"
+expect_message crossings_no_path_delay "FAILED rx_clk\[0\] -> core_clk | counter.data (D, 1 of 3 bits) from counter.hold | no routed delay for 1 of 3 bits"
+expect_message crossings_no_arc "counter.data (D, 1 of 3 bits) from counter.hold | no routed delay for 1 of 3 bits (first counter.data_TRELLIS_FF_Q_2 M from counter.hold)"
 
 # crossing check: missing or unreadable inputs
-expect fail crossings_routed_missing crossing $cases/crossings_good_report.json $cases/does_not_exist.json
+expect fail crossings_routed_missing crossing $cases/crossings_good_report.json $cases/does_not_exist.json \
+    $cases/crossings_good_delays.sdf
 head -c 3000 $cases/crossings_good_routed.json > "$work/crossings_truncated.json"
-expect fail crossings_routed_truncated crossing $cases/crossings_good_report.json "$work/crossings_truncated.json"
+expect fail crossings_routed_truncated crossing $cases/crossings_good_report.json "$work/crossings_truncated.json" \
+    $cases/crossings_good_delays.sdf
 expect_message crossings_routed_truncated "cannot read the routed design"
-expect fail crossings_clocks_missing crossing $cases/crossings_good_report.json $cases/crossings_good_routed.json \
-    $cases/does_not_exist.rst
+expect fail crossings_clocks_missing named_clocks good $cases/does_not_exist.rst
 sed 's/^.. list-table:: Glitch-free reset nets$/.. list-table::/' doc/clocks.rst > "$work/clocks_no_table.rst"
-expect fail crossings_clocks_no_table crossing $cases/crossings_good_report.json $cases/crossings_good_routed.json \
-    "$work/clocks_no_table.rst"
+expect fail crossings_clocks_no_table named_clocks good "$work/clocks_no_table.rst"
 expect_message crossings_clocks_no_table "has no list-table 'Glitch-free reset nets'"
 sed 's/``clocks.rx_domain\[i\].rx_sync.async_rst``/clocks.rx_domain[i].rx_sync.async_rst/' doc/clocks.rst > "$work/clocks_bad_row.rst"
-expect fail crossings_clocks_bad_row crossing $cases/crossings_good_report.json $cases/crossings_good_routed.json \
-    "$work/clocks_bad_row.rst"
+expect fail crossings_clocks_bad_row named_clocks good "$work/clocks_bad_row.rst"
 expect_message crossings_clocks_bad_row "cannot parse the row"
+expect fail crossings_sdf_missing crossing $cases/crossings_good_report.json $cases/crossings_good_routed.json \
+    $cases/does_not_exist.sdf
+expect_message crossings_sdf_missing "FAILED: cannot read the delay file"
+head -n 60 $cases/crossings_good_delays.sdf > "$work/crossings_sdf_truncated.sdf"
+expect fail crossings_sdf_truncated crossing $cases/crossings_good_report.json $cases/crossings_good_routed.json \
+    "$work/crossings_sdf_truncated.sdf"
+expect_message crossings_sdf_truncated "FAILED: .* has no INTERCONNECT or IOPATH section"
+sed '0,/(INTERCONNECT counter.hold_TRELLIS_FF_Q\/Q/s//(INTERCONNECT counter.hold_TRELLIS_FF_Q\/Q (/' \
+    $cases/crossings_good_delays.sdf > "$work/crossings_sdf_bad_line.sdf"
+expect fail crossings_sdf_bad_line crossing $cases/crossings_good_report.json $cases/crossings_good_routed.json \
+    "$work/crossings_sdf_bad_line.sdf"
+expect_message crossings_sdf_bad_line "FAILED: .* line [0-9]*: cannot parse"
+grep -v TIMESCALE $cases/crossings_good_delays.sdf > "$work/crossings_sdf_no_timescale.sdf"
+expect fail crossings_sdf_no_timescale crossing $cases/crossings_good_report.json $cases/crossings_good_routed.json \
+    "$work/crossings_sdf_no_timescale.sdf"
+expect_message crossings_sdf_no_timescale "FAILED: .* line 11: a delay comes before the TIMESCALE"
+grep -v "core_clk" $cases/crossings_nextpnr.log > "$work/crossings_no_core.log"
+expect fail crossings_log_no_clock python3 scripts/crossing_check.py $cases/crossings_good_report.json \
+    --routed $cases/crossings_good_routed.json --sdf $cases/crossings_good_delays.sdf --clocks doc/clocks.rst \
+    --log "$work/crossings_no_core.log"
+expect_message crossings_log_no_clock "FAILED: no clock period for core_clk"
+expect fail crossings_log_empty python3 scripts/crossing_check.py $cases/crossings_good_report.json \
+    --routed $cases/crossings_good_routed.json --sdf $cases/crossings_good_delays.sdf --clocks doc/clocks.rst \
+    --log $cases/does_not_exist.log
+expect_message crossings_log_empty "FAILED: cannot read the nextpnr log"
 
 # reset reach: a small design with a flag, a device hold and a domain reset
 reach_cases=tests/cases/reset_reach

@@ -307,5 +307,32 @@ unset GLOBAL_CLOCKS_CHECK_ONLY
 expect_message global_clocks_check_only "52 clock loads unrouted"
 echo "global clocks: $(( $(date +%s) - start )) s"
 
+# crossing bounds on nextpnr's own SDF of a small routed design, and its refusal of an unrouted one
+echo "crossing paths: synthesis, place and route and SDF of $cases/crossing_paths_top.v"
+start=$(date +%s)
+paths=$work/crossing_paths
+rm -rf "$paths"
+mkdir -p "$paths"
+printf 'FREQUENCY PORT "source_clk" 125 MHZ;\nFREQUENCY PORT "capture_clk" 75 MHZ;\n' > "$paths/clocks.lpf"
+pnr_paths() {
+    nextpnr-ecp5 --25k --package CABGA381 --seed 1 --threads 1 --json "$paths/synth.json" --lpf "$paths/clocks.lpf" \
+        --lpf-allow-unconstrained "$@"
+}
+expect pass crossing_paths_synth yosys -q -p "read_verilog $cases/crossing_paths_top.v;
+    synth_ecp5 -top crossing_paths_top -json $paths/synth.json"
+CROSSING_REPORT=$paths/crossings.json expect pass crossing_paths_pnr pnr_paths --post-route scripts/crossing_report.py \
+    --write "$paths/routed.json" --log "$paths/nextpnr.log"
+expect pass crossing_paths_sdf nextpnr-ecp5 --25k --package CABGA381 --json "$paths/routed.json" \
+    --run scripts/crossing_sdf_nextpnr.py --sdf "$paths/delays.sdf"
+expect pass crossing_paths_check python3 scripts/crossing_check.py "$paths/crossings.json" --routed "$paths/routed.json" \
+    --sdf "$paths/delays.sdf" --log "$paths/nextpnr.log" --clocks doc/clocks.rst
+expect_message crossing_paths_check "11 crossing buses, 3 level, 1 Gray, 1 handshake, 0 reset, 6 pad input, 0 unclassified, 0 failing"
+expect_message crossing_paths_check "handshake [0-9.]* ns (word_out, source_clk -> capture_clk)"
+expect pass crossing_paths_placed pnr_paths --no-route --write "$paths/placed.json"
+expect fail crossing_paths_unrouted nextpnr-ecp5 --25k --package CABGA381 --json "$paths/placed.json" \
+    --run scripts/crossing_sdf_nextpnr.py --sdf "$paths/unrouted.sdf"
+expect_message crossing_paths_unrouted "nets are not routed, so their delays would be estimates"
+echo "crossing paths: $(( $(date +%s) - start )) s"
+
 echo "flow checks: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -448,22 +448,25 @@ Every signal that crosses between clock domains uses one of five methods: a two-
    :header-rows: 1
 
    * - Class
-     - Bound
+     - Bound on the routed path
      - How it is checked
    * - Gray-coded count or FIFO pointer
-     - routed skew between the bits and longest route each at most 7 ns
+     - skew between the bits and longest path each at most 7 ns
      - structure and bound by ``scripts/crossing_check.py`` on every routed run
    * - toggle handshake or FIFO word
-     - the word is held from the request toggle until the acknowledge returns, at least two destination cycles before it is captured
-     - structure by the crossing check, routed delays listed
+     - the request's synchronizer stages times the destination period, less a source period unless the word loads with or before its request
+     - structure and bound by the crossing check
    * - level through two flops
-     - the level is held for at least two destination cycles
-     - structure by the crossing check, routed delays listed
+     - one destination period
+     - structure and bound by the crossing check
    * - reset
-     - none, asserted asynchronously, released on a destination edge
-     - structure by the crossing check, routed delays listed
+     - one destination period for the release, the assertion acts at once
+     - structure and bound by the crossing check
+   * - pad sampled by an ordinary flop
+     - none here, it belongs to the I/O budget
+     - listed by the crossing check
 
-A Gray-coded bus must arrive with a routed skew of at most 7 ns between its bits for an 8 ns source period. Two bits that change on consecutive source edges then reach the destination at least 1 ns apart, which leaves room for the destination's clock skew and flop window. The crossing check applies this bound to every Gray bus, including those with a slower source clock, where it is stricter than needed. It bounds nothing else: a handshake word or a synchronized level is correct by construction as long as its route is far shorter than two destination cycles, and the check only lists those routes.
+Every bound is taken over the whole path from the source register's clock edge to the capturing pin, through any logic, and is derived under Crossing bounds below. A word held in a block RAM crosses inside the block, which has no routed path, so only the Gray pointers of the block RAM FIFOs are bounded.
 
 Crossing check
 ~~~~~~~~~~~~~~
@@ -478,15 +481,19 @@ Crossing check
    * - level
      - The first flop carries ``ASYNC_REG``, its data input is driven straight from one flop of the source domain, and its output feeds another flop of its own domain.
    * - Gray
-     - A level synchronizer whose source register's or synchronizer's name contains ``gray``. The routed skew and the longest route of the bus must be within 7 ns.
+     - A level synchronizer whose source register's or synchronizer's name contains ``gray``.
    * - handshake
      - The capturing flop's enable, or its logic when it has no enable pin, depends on a synchronizer output that carries a signal from the word's source domain, directly or through at most two registers of the capturing domain. Every source register of the word loads only under an enable. The words of the FIFOs built from registers or LUT RAM are checked the same way.
    * - reset
      - An asynchronous set or reset from another domain reaches only ``ASYNC_REG`` flops, or flops whose data comes straight from one of them under the same reset. A reset formed in LUTs must be listed in the table below.
 
-The check fails the run on a crossing that fits none of these, on a LUT in front of a synchronizer's first flop, on a single-flop synchronizer, on a handshake word from a register that loads on every cycle, on an unlisted reset formed in LUTs, and on a Gray bus over its bound. It also fails when ``routed.json``, ``crossings.json`` or the table below is missing or cannot be read, when a direct crossing has no routed delay in ``crossings.json``, and when ``crossings.json`` names a flop that the routed design does not hold. A pad sampled by an ordinary flop (the flash MISO) is listed as a pad input and left to the I/O budget.
+For every crossing the check then adds up the path from each source in the other domain to the capturing pin, from nextpnr's own figures. ``scripts/pnr.sh`` reloads ``routed.json`` in a second nextpnr, as it does for the I/O budget, and has it write the routed design's SDF (``crossing_delays.sdf``) once ``scripts/crossing_sdf_nextpnr.py`` has found every net with a load routed, because nextpnr writes an estimate for an unrouted net. A path is the source's clock-to-output arc, every routed delay and every LUT, carry and LUT RAM read arc on the way, and the setup of the capturing pin, and the check keeps the worst path from each source. The routed delays in the SDF are the sums of the pip delays along each route, the figure that ``scripts/io_budget_nextpnr.py`` walks for the pads, and the two agree on every data pin of the flow checks' small design. The clock period of each domain is nextpnr's own constraint, read from the ``Max frequency`` lines of the run's log and taken 100 ppm shorter, which covers the clocks that follow a PHY.
 
-Each bus is keyed by the RTL name of the capturing register, which is taken from Yosys's name for the flop with its generated suffix and bit index removed, or from the register's wire (``hdlname``). A name that belongs to another module than the flop's always block, such as the port that a synchronizer's output feeds, is refused. When Yosys kept neither, the key is the instance and the source line of the always block (``regs.core_bridge.(rtl/reg_bridge.v:74)``), so such a key changes when lines are added above the block. Two runs of the same RTL list the same keys. The check writes ``crossings.md`` with one table a method, ``crossing_keys.txt`` with every key, and ``crossing_failures.txt`` with each failing bus and its reason.
+Three figures do not come from nextpnr's arcs. nextpnr has no arc from a LUT RAM's write clock to its read output, so that launch is taken from the Trellis database (``SDPRAME`` WCK to F, 0.82 ns at speed grade 7). A pad or a PLL lock output has no launching edge, and its path starts at zero. nextpnr gives no setup figure on the M, DI and CE pins (0 in the database), so only LSR adds one (0.36 ns). The clock network is in no figure, as everywhere in nextpnr's analysis.
+
+The check fails the run on a crossing that fits none of these methods, on a LUT in front of a synchronizer's first flop, on a single-flop synchronizer, on a handshake word from a register that loads on every cycle, and on an unlisted reset formed in LUTs. It fails on any bus whose worst path exceeds its bound, on a Gray bus whose paths differ by more than 7 ns, on a crossing with no complete path in the SDF (a routed delay or an arc missing), and on a handshake whose request chain cannot be traced or whose bound is not positive. It also fails when ``routed.json``, ``crossings.json``, the SDF, the log or the table below is missing or cannot be read, when a clock of a crossing has no period in the log, when a direct crossing has no routed delay in ``crossings.json``, and when ``crossings.json`` or the SDF is of another design. Each failing bus is printed on a line that begins with ``crossing_check: FAILED``. A pad sampled by an ordinary flop (the flash MISO) is listed as a pad input with its path and left to the I/O budget.
+
+Each bus is keyed by the RTL name of the capturing register, which is taken from Yosys's name for the flop with its generated suffix and bit index removed, or from the register's wire (``hdlname``). A name that belongs to another module than the flop's always block, such as the port that a synchronizer's output feeds, is refused. When Yosys kept neither, the key is the instance and the source line of the always block (``regs.core_bridge.(rtl/reg_bridge.v:74)``), so such a key changes when lines are added above the block. Two runs of the same RTL list the same keys. The check writes ``crossings.md`` with one table a method, ``crossing_keys.txt`` with every key, and ``crossing_failures.txt`` with each failing bus and its reason. Each row of ``crossings.md`` gives the bus's worst path, its bound, the slack and the rule that the bound came from, beside the flop-to-flop route and skew of ``crossings.json``, and the file ends with the worst slack of each method.
 
 .. list-table::
    :header-rows: 1
@@ -612,10 +619,74 @@ Each bus is keyed by the RTL name of the capturing register, which is taken from
      - core hold of ``DOMAIN_RESET``
      - two flops, then the core reset flop
 
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+A handshake word must reach its capturing flop before the destination takes it, and the destination takes it only after the request has passed its synchronizer. Let the request toggle leave its source register on edge t\ :sub:`R`, and the word leave its own on edge t\ :sub:`W`, its last load before the request. The first synchronizer flop can take the new level on the first destination edge after the request arrives, which is no earlier than t\ :sub:`R`. The capturing flop's enable follows the n-th flop of the chain, counted from the first, so the word is taken n destination periods after that edge at the earliest. A first flop that misses the level, or resolves to the old one, delays the take by a period, which only adds margin. The word's path, setup included, must therefore be at most t\ :sub:`R` − t\ :sub:`W` + n × T\ :sub:`dst`:
+
+* n × T\ :sub:`dst` when the word loads on the edge of its request or earlier,
+* n × T\ :sub:`dst` − T\ :sub:`src` when the word may load a source cycle after its request.
+
+The request's own path is left out of the bound. It is longer than the first flop's window and the clock skew between the two destination flops, so leaving it out is the safe side.
+
+In the RTL every word loads on the edge of its request or before it. The table gives each handshake, the order of its loads, the chain length n and the rule that the check can show from the netlist, with the bound at the periods that the check uses, each 100 ppm under 8.00 ns for the stamp and export receive clocks, 13.33 ns for the core and 40.00 ns for the management clock.
+
+.. list-table:: Handshake bounds
+   :header-rows: 1
+
+   * - Crossing
+     - Loads in the RTL
+     - n
+     - Rule shown by the check
+     - Bound (ns)
+   * - frame counters (``cdc_handshake``), receive to core
+     - ``hold`` and ``request`` on the same edge
+     - 2
+     - loads only with its request
+     - 26.66
+   * - time publication (``time_base``), stamp to core
+     - ``pub_word`` and ``pub_toggle`` on the same edge
+     - 2
+     - loads only with its request
+     - 26.66
+   * - configuration words and dropped-frame counts (``regs_handshake``)
+     - ``held`` once the acknowledge is back, ``request`` on the next edge
+     - 2
+     - loads only while its request is acknowledged
+     - 16.00 (stamp, export receive), 26.66 (core), 79.99 (management)
+   * - register access (``reg_bridge``), management to core and stamp
+     - the access word on a start while idle, ``request`` on the next edge
+     - 2
+     - loads only while its request is acknowledged
+     - 26.66, 16.00
+   * - register answer (``reg_bridge``), core and stamp to management
+     - the answer in ``T_ACTIVE``, ``acknowledge`` on the next edge
+     - 2
+     - none, less a source period
+     - 66.66, 71.99
+   * - register request FIFO flags (``slot_arp``, ``slot_count``), export receive to management
+     - the flags at the commit, ``publish`` a cycle later, ``write_gray`` a cycle after that
+     - 2
+     - none, less a source period
+     - 71.99
+   * - register response FIFO lengths, management to stamp
+     - a length on the edge that steps ``frames_gray``
+     - 3
+     - loads only with its request
+     - 24.00
+
+The check finds each rule in the netlist, so a new handshake in any file is bounded without a list of names. It takes the chain from the capturing flop's enable, as its classification does, and evaluates the LUTs in front of the word's load enable (its CE pin, or WRE for a LUT RAM) with every input unknown but the nets it forces. The word loads only with its request when that enable is 0 with the request's own enable forced to 0. It loads only while its request is acknowledged when the enable is 0 with the request and a synchronized acknowledge of the word's domain forced to differ. A word that shows neither gets the source period taken off, and one whose bound is then not positive fails. The register answer and the request FIFO's flags load a cycle or two ahead of their request, which the check cannot see because a state register decides the load, so they are held to the smaller bound. The response FIFO's capture reads the frame count through one more register (``frames_r``), which makes n 3.
+
+A level must reach its first flop within one destination period. It is then taken on the first or second destination edge after it leaves its source, so the cycle counts that this document gives from a request to its effect hold, such as the core reset's two to three core cycles after the ``DOMAIN_RESET`` hold starts. A level from a pad or a PLL lock is counted from the pad or lock output.
+
+A reset crossing is the asynchronous set or reset of a synchronizer flop, or of a flop that loads from one under the same reset. Its assertion acts at once and needs no bound, because every flop it reaches has a consistent outcome either way (see Asynchronous assertions). Its release must reach the flops within one destination period, so that the domain leaves reset on the second or third edge after the release leaves its source, as the power-up order counts. The bound is applied to the whole path, which includes the LUT of a listed glitch-free reset.
+
+A Gray-coded bus must arrive with a skew of at most 7 ns between its bits for an 8 ns source period. Two bits that change on consecutive source edges then reach the destination at least 1 ns apart, which leaves room for the destination's clock skew and flop window. The check holds both the skew and the longest path of every Gray bus to 7 ns, including those with a slower source clock, where it is stricter than needed, and holds the flop-to-flop routes of ``crossings.json`` to the same figure.
+
 Protocol checks
 ~~~~~~~~~~~~~~~
 
-The crossing check proves the structure of each crossing in the routed design, not its protocol. A handshake word that changes while it is captured, or a Gray count that skips a code, has the right structure and passes it. Every simulation therefore also checks the protocol, with the three modules of ``rtl/cdc_checks.v``, which the crossing modules instantiate at their end. A check that fires stops the simulation with ``$fatal`` and a message that begins with ``cdc:`` and names the instance, so a unit testbench ends without its result line and a top-level case exits non-zero. Synthesis defines ``SYNTHESIS`` (``read_verilog`` and ``read_slang`` both do), which leaves out the modules and their instances, and Verilator's line coverage leaves out their lines.
+The crossing check proves the structure of each crossing in the routed design and bounds its paths, not its protocol. A handshake word that changes while it is captured, or a Gray count that skips a code, has the right structure and passes it. Every simulation therefore also checks the protocol, with the three modules of ``rtl/cdc_checks.v``, which the crossing modules instantiate at their end. A check that fires stops the simulation with ``$fatal`` and a message that begins with ``cdc:`` and names the instance, so a unit testbench ends without its result line and a top-level case exits non-zero. Synthesis defines ``SYNTHESIS`` (``read_verilog`` and ``read_slang`` both do), which leaves out the modules and their instances, and Verilator's line coverage leaves out their lines.
 
 .. list-table:: Protocol checks
    :header-rows: 1

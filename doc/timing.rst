@@ -1,7 +1,7 @@
 Timing closure
 ==============
 
-Every clock is constrained from its source: the receive clocks and the oscillator by ``FREQUENCY`` lines in the LPF, the PLL outputs by nextpnr from the PLL settings. nextpnr analyses every path inside one clock, setup and hold, and you run it without ``--timing-allow-fail``, so a run that misses a clock ends in an error. Paths between clocks are not timed by nextpnr. They are all synchronized (see :doc:`clocks`), and the crossing check bounds them from the routed delays.
+Every clock is constrained from its source: the receive clocks and the oscillator by ``FREQUENCY`` lines in the LPF, the PLL outputs by nextpnr from the PLL settings. nextpnr analyses every path inside one clock, setup and hold, and you run it without ``--timing-allow-fail``, so a run that misses a clock ends in an error. Paths between clocks are not timed by nextpnr. They are all synchronized (see :doc:`clocks`), and the crossing check bounds every one of them from nextpnr's arcs and routed delays.
 
 Each unit is placed and routed alone with ``--out-of-context`` and must reach about a third more than its clock, because the full device takes part of the margin back. The unit scripts under ``tb/unit`` check this.
 
@@ -155,7 +155,7 @@ On seed 1 the middle 90% of the bid engine's cells lies in columns 59 to 83 and 
 Clock crossings
 ---------------
 
-``scripts/crossing_report.py`` runs inside nextpnr after routing. It lists every net from a flip-flop in one clock to a flip-flop in another, with its routed delay, and every such path that passes through one LUT. ``scripts/crossing_check.py`` traces the routed netlist itself, classifies every crossing by its method and takes the routed delays of the direct ones from that list (see Crossing check in :doc:`clocks`). It fails when a Gray-coded bus has a routed skew or delay above 7 ns. The routed delay is the interconnect delay from the source flop's output to the synchronizer's input. The flops' own clock-to-out delays are alike and are not added. Crossings that are not Gray-coded are listed with their method, because a handshake or a level synchronizer needs no bound.
+``scripts/crossing_report.py`` runs inside nextpnr after routing. It lists every net from a flip-flop in one clock to a flip-flop in another, with its routed delay, and every such path that passes through one LUT. ``scripts/crossing_check.py`` traces the routed netlist itself, classifies every crossing by its method and bounds its routed path (see Crossing check and Crossing bounds in :doc:`clocks`). The paths come from nextpnr's own arcs and routed delays: ``scripts/pnr.sh`` reloads ``routed.json`` in a second nextpnr, as for the I/O budgets below, and writes its SDF, and the check adds the source's clock-to-output arc, the routes and LUT arcs through any logic and the capturing pin's setup. A handshake word is held to its request's synchronizer stages times the destination period, less a source period unless the netlist shows that the word loads with or before its request, a level and a reset release to one destination period, and a Gray bus to 7 ns of skew and path. The run fails on any path over its bound, on a crossing without a complete path and on an SDF, log or report that cannot be read. The second nextpnr and the check take about 3 minutes on the full design, single thread.
 
 I/O budgets
 -----------

@@ -1797,7 +1797,7 @@ The four-state run simulates the whole top level in Icarus Verilog for 45 µs an
 
 ``scripts/four_state.sh`` builds ``tb/fourstate/tb_fourstate.v`` with ``rtl/*.v`` and ``tb/sim/ecp5_prims.v`` and runs it twice, once as it is, which must pass, and once with ``PLANT_X``, which must fail. Both runs together take 30 to 50 s, well within the 3 minutes allowed, so the stage is part of ``make test`` and CI.
 
-The testbench drives the board oscillator and the 10 MHz reference, releases ``reset_n`` after 1 µs, and runs every tap's receive clock with its own offset from −70 to +70 ppm and its own phase. Between frames each tap sends the in-band status for link up at 1000 Mb/s, full duplex, and so does the export receive port. From 30 µs, tap 0 sends four ``NEW_LIMIT`` orders 1.6 µs apart. The run fails unless all four are sent and at least one export frame leaves. One batch leaves, at 39.1 µs. No PPS is driven, and the SRAMs are not modelled.
+The testbench drives the board oscillator and the 10 MHz reference, releases ``reset_n`` after 1 µs, and runs every tap's receive clock with its own offset from −70 to +70 ppm and its own phase. Between frames each tap sends the in-band status for link up at 1000 Mb/s, full duplex, and so does the export receive port. From 30 µs, tap 0 sends four ``NEW_LIMIT`` orders 1.6 µs apart. The run fails unless all four are sent and at least one export frame leaves. One batch leaves, at 39.1 µs. No PPS is driven, and the SRAMs are not modelled. The PHY reset is shortened to 10 µs (``PHY_RESET_CYCLES`` 250), because the export link stays down while the export PHY is held in reset.
 
 Each output is checked from four cycles of its domain's clock after the domain's reset ends, and at every change after that. ``^value === 1'bx`` finds a single X or Z bit in a bus.
 

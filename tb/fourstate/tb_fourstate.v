@@ -45,7 +45,8 @@ module tb_fourstate;
   assign (weak0, weak1) bid_sram_dq = 18'd0;
   assign (weak0, weak1) ask_sram_dq = 18'd0;
 
-  heifer_oga_top dut (
+  // Shorten the PHY reset to 10 us, because the export link is down while the export PHY is held in reset
+  heifer_oga_top #(.PHY_RESET_CYCLES(250), .PHY_WAIT_CYCLES(500)) dut (
     .clk25_in(clk25_in), .reset_n(reset_n),
     .tap_rxc(tap_rxc), .tap_rxctl(tap_rxctl), .tap_rxd(tap_rxd),
     .phy_reset_n(phy_reset_n), .mdc(mdc), .mdio(mdio),

@@ -460,7 +460,7 @@ Every signal that crosses between clock domains uses one of five methods: a two-
      - one destination period
      - structure and bound by the crossing check
    * - reset
-     - one destination period for the release, the assertion acts at once
+     - a flop's release at most one destination period after that of the flop it loads from, the assertion acts at once
      - structure and bound by the crossing check
    * - pad sampled by an ordinary flop
      - none here, it belongs to the I/O budget
@@ -679,7 +679,7 @@ The check finds each rule in the netlist, so a new handshake in any file is boun
 
 A level must reach its first flop within one destination period. It is then taken on the first or second destination edge after it leaves its source, so the cycle counts that this document gives from a request to its effect hold, such as the core reset's two to three core cycles after the ``DOMAIN_RESET`` hold starts. A level from a pad or a PLL lock is counted from the pad or lock output.
 
-A reset crossing is the asynchronous set or reset of a synchronizer flop, or of a flop that loads from one under the same reset. Its assertion acts at once and needs no bound, because every flop it reaches has a consistent outcome either way (see Asynchronous assertions). Its release must reach the flops within one destination period, so that the domain leaves reset on the second or third edge after the release leaves its source, as the power-up order counts. The bound is applied to the whole path, which includes the LUT of a listed glitch-free reset.
+A reset crossing is the asynchronous set or reset of a synchronizer flop, or of a flop that loads from one under the same reset. Its assertion acts at once and needs no bound, because every flop it reaches has a consistent outcome either way (see Asynchronous assertions). Its release may reach the first flop of a synchronizer at any instant, because that flop loads a constant or a level and the flop after it gives a metastable value a period to settle. The flop after it must not come out of reset later than one destination period after the first flop. The first flop takes its new value on the first edge after its own release, and the second flop sees that value from the next edge on, so a second release that arrives at that edge would meet a changed input and could leave the reset output metastable. The check therefore holds, for every flop whose data comes from a flop under the same reset, its release path with its recovery time, less the other flop's release path, to one destination period for each common source, and lists the first flop's path without a bound. The paths include the LUT of a listed glitch-free reset.
 
 A Gray-coded bus must arrive with a skew of at most 7 ns between its bits for an 8 ns source period. Two bits that change on consecutive source edges then reach the destination at least 1 ns apart, which leaves room for the destination's clock skew and flop window. The check holds both the skew and the longest path of every Gray bus to 7 ns, including those with a slower source clock, where it is stricter than needed, and holds the flop-to-flop routes of ``crossings.json`` to the same figure.
 

@@ -573,6 +573,8 @@ class Crossing:
         self.bound = None
         self.rule = None
         self.bound_fault = None
+        self.measure = None
+        self.unbounded = False
 
 
 def analyse(design, delays, glitch_free, paths=None, periods=None):
@@ -816,14 +818,39 @@ def analyse(design, delays, glitch_free, paths=None, periods=None):
         crossing.method = "unclassified"
         crossing.fault = "fits none of the crossing methods (no synchronizer, no synchronized enable)"
 
-    # routed delay of every crossing, and the destination period of levels and resets
-    if paths is not None:
-        for crossing in crossings:
-            figures = paths.into(crossing.cell, crossing.port, crossing.bit)
-            crossing.paths = {(cell, port): figures.get((cell, port)) for cell, port, _ in crossing.sources}
-            if crossing.method in ("level", "reset"):
-                crossing.bound = period(crossing.domain)
-                crossing.rule = f"1 x {crossing.bound:.2f}"
+    # routed delay of every crossing, and the destination period of levels
+    if paths is None:
+        return crossings
+    for crossing in crossings:
+        figures = paths.into(crossing.cell, crossing.port, crossing.bit)
+        crossing.paths = {(cell, port): figures.get((cell, port)) for cell, port, _ in crossing.sources}
+        if crossing.method == "level":
+            crossing.bound = period(crossing.domain)
+            crossing.rule = f"1 x {crossing.bound:.2f}"
+
+    # A reset's release may reach a flop at any instant, but a flop that loads from another under the same
+    # reset must be released within a period after it, or it can come out of reset on an edge where its data
+    # has already changed.
+    for crossing in crossings:
+        if crossing.method != "reset":
+            continue
+        data = design.driver.get(dict(flop_pins(design, crossing.cell)).get("D"))
+        ahead = [item for item in by_cell.get(data[0], []) if item.pin == "reset" and item.bit == crossing.bit] \
+            if data is not None else []
+        if not ahead:
+            crossing.unbounded = True
+            crossing.rule = "first flop of its reset, released at any instant"
+            continue
+        crossing.bound = period(crossing.domain)
+        crossing.rule = f"release after {design.rtl_name(data[0], data[1])} within 1 x {crossing.bound:.2f}"
+        # the first flop's release without its recovery time, against the second's with it
+        recovery = paths.delays.setup.get((ahead[0].cell, ahead[0].port), 0.0)
+        differences = [value - ahead[0].paths[key] + recovery for key, value in crossing.paths.items()
+                       if value is not None and ahead[0].paths.get(key) is not None]
+        if differences:
+            crossing.measure = max(differences)
+        elif None not in crossing.paths.values():
+            crossing.bound_fault = "no reset source in common with the flop it loads from"
     return crossings
 
 
@@ -893,18 +920,25 @@ def path_figures(design, bus, method, sink):
         if bounded:
             tightest = min(bounded, key=lambda item: item.bound)
             bound, rule = tightest.bound, tightest.rule
+        elif all(crossing.unbounded for crossing in crossings):
+            rule = crossings[0].rule
         elif not faulty:
             problems.append((crossings, "no bound was derived"))
-    if bound is not None:
-        late = [crossing for crossing, value in by_bit.items()
-                if value > (GRAY_SKEW_NS if method == "Gray" else crossing.bound or 0.0)]
-        if late:
-            slowest = max(late, key=lambda item: by_bit[item])
-            limit = GRAY_SKEW_NS if method == "Gray" else slowest.bound
-            problems.append((late, f"worst path {by_bit[slowest]:.2f} ns over its bound {limit:.2f} ns "
-                                   f"({rule if method == 'Gray' else slowest.rule})"))
-    slack = None if bound is None or worst is None else \
-        min((GRAY_SKEW_NS if method == "Gray" else crossing.bound) - value for crossing, value in by_bit.items())
+
+    # the figure held to the bound: the path, or a reset's release after the flop it loads from
+    def limit(crossing):
+        return GRAY_SKEW_NS if method == "Gray" else crossing.bound
+
+    measured = {crossing: value if crossing.measure is None else crossing.measure
+                for crossing, value in by_bit.items() if limit(crossing) is not None}
+    late = [crossing for crossing, value in measured.items() if value > limit(crossing)]
+    if late:
+        slowest = max(late, key=lambda item: measured[item] - limit(item))
+        what = "release" if slowest.measure is not None else "worst path"
+        tail = "after the flop it loads from " if slowest.measure is not None else ""
+        problems.append((late, f"{what} {measured[slowest]:.2f} ns {tail}over its bound {limit(slowest):.2f} ns "
+                               f"({rule if method == 'Gray' else slowest.rule})"))
+    slack = min((limit(crossing) - value for crossing, value in measured.items()), default=None)
     return {"worst": worst, "path_skew": skew, "bound": bound, "rule": rule, "slack": slack}, problems
 
 

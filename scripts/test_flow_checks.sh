@@ -63,7 +63,7 @@ named_clocks() {
 }
 expect pass crossings_methods named good
 expect_message crossings_methods "9 crossing buses, 3 level, 1 Gray, 1 handshake, 4 reset, 0 pad input, 0 unclassified, 0 failing"
-expect_message crossings_methods "worst slack: level 3.81 ns (status_crossing.stage_1, rx_clk\[0\] -> core_clk); Gray 3.08 ns"
+expect_message crossings_methods "worst slack: level 3.81 ns (status_crossing.stage_1, rx_clk\[0\] -> core_clk); Gray 3.08 ns .* reset 7.64 ns"
 for name in lut_before_sync unclassified reset_unlisted gray_over_skew handshake_free_running no_delay; do
     expect fail crossings_$name named $name
 done
@@ -83,12 +83,13 @@ expect_message crossings_other_sdf "so it is not of this routed design"
 # crossing check: routed paths against their bounds, a word through a LUT and a level
 expect pass crossings_word_within named word_within
 expect_message crossings_word_within "handshake 0.90 ns (counter.data, rx_clk\[0\] -> core_clk)"
-for name in word_late word_follows_request level_late no_path_delay no_arc; do
+for name in word_late word_follows_request level_late reset_release_late no_path_delay no_arc; do
     expect fail crossings_$name named $name
 done
 expect_message crossings_word_late "FAILED rx_clk\[0\] -> core_clk | counter.data (D, 1 of 3 bits) from counter.hold | worst path 27.76 ns over its bound 26.66 ns (2 x 13.33, word loads only while its request is acknowledged)"
 expect_message crossings_word_follows_request "counter.data (D, 1 of 3 bits) from counter.hold | worst path 25.76 ns over its bound 18.66 ns (2 x 13.33 - 8.00, word may follow its request)"
 expect_message crossings_level_late "FAILED rx_clk\[0\] -> core_clk | status_crossing.stage_1 (D, 1 of 1 bits) from link_state | worst path 14.53 ns over its bound 13.33 ns (1 x 13.33)"
+expect_message crossings_reset_release_late "FAILED clk25_in -> core_clk | clocks.device_core_sync.stage_2 (reset, 1 of 1 bits) from clocks.device_hold | release 14.16 ns after the flop it loads from over its bound 13.33 ns (release after clocks.device_core_sync.stage_1 within 1 x 13.33)"
 expect_message crossings_no_path_delay "FAILED rx_clk\[0\] -> core_clk | counter.data (D, 1 of 3 bits) from counter.hold | no routed delay for 1 of 3 bits"
 expect_message crossings_no_arc "counter.data (D, 1 of 3 bits) from counter.hold | no routed delay for 1 of 3 bits (first counter.data_TRELLIS_FF_Q_2 M from counter.hold)"
 

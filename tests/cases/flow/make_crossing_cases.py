@@ -321,6 +321,13 @@ def main():
             row["delay_ns"] = 14.0
     netlist.write("level_late")
 
+    # the core reset synchronizer's second flop released 13.8 ns after its first, past a core cycle with recovery
+    netlist = full()
+    for row in netlist.rows:
+        if row["sink"] == "clocks.device_core_sync.stage_2_TRELLIS_FF_Q":
+            row["delay_ns"] = 16.0
+    netlist.write("reset_release_late")
+
     # no routed delay into the LUT of the word's third bit, and no arc through it
     netlist = full()
     netlist.dropped.add(("counter.word_LUT4_Z", "A"))

@@ -780,91 +780,51 @@ A reset that is asserted asynchronously must not glitch, so an asynchronous rese
 Routed figures
 ~~~~~~~~~~~~~~
 
-The figures below come from the routed design of ``runs/pnr-15-closure`` (commit dc52315, 512 sessions, seed 1), checked by ``python3 scripts/crossing_check.py crossings.json --routed routed.json --clocks doc/clocks.rst`` as of commit aa4409d. To update them, take the rows of the new run's ``crossings.md`` for each class and replace the run, the commit and the figures. The check finds 207 crossing buses: 58 level, 39 Gray, 34 handshake, 72 reset, 1 pad input and 3 unclassified. No Gray bus is over its bound, and the worst Gray skew on seeds 1 to 4 is 1.71, 1.42, 1.30 and 1.23 ns. 15 buses fail, the same as on the release run (see Known issues in the README). Every seed of the closure run, of the sixteenth run and of the release run, and the release's 560-session image, give the same 207 keys. On the 560-session image of ``runs/pnr-18-560-sessions`` (commit 26dd835), whose RTL registers those sources, passes the LEDs through two flops, resets the record FIFO from its synchronized reset and asserts every ``DOMAIN_RESET`` on a clock edge, the check at commit 6eb7078 finds 208 buses on each of the eight seeds, 65 level, 39 Gray, 35 handshake, 68 reset and 1 pad input, none unclassified and none failing, with a worst Gray skew of 1.69 ns.
+The figures below come from a place and route of commit 58b846a at 560 sessions, seed 1, which meets every clock (core_clk 90.97 MHz), checked with the bounds of this section as of commit 0854c15. To update them, take the row with the least slack from each table of the new run's ``crossings.md``. The check finds 215 buses, with the same keys as the structure check before it, and none fails. 383 of the 3,205 handshake bits are captured through logic, and each has its path. The SDF step took 34 s and the check 10 s.
 
-.. list-table:: Crossings of ``runs/pnr-15-closure``, seed 1, commit dc52315
+.. list-table:: Crossings of commit 58b846a, seed 1
    :header-rows: 1
 
    * - Class
      - Buses
-     - Worst skew (ns)
-     - Longest route (ns)
-     - Bound
-     - Result
-   * - R[23:0], stamp to receive
-     - 8
-     - 0.98
-     - 2.72
-     - 7 ns
-     - met
-   * - R[47:0], stamp to core
-     - 1
-     - 1.71
-     - 2.15
-     - 7 ns
-     - met
-   * - tap FIFO write pointers
-     - 8
-     - 0.71
-     - 1.16
-     - 7 ns
-     - met
-   * - tap FIFO read pointers
-     - 8
-     - 0.63
-     - 1.08
-     - 7 ns
-     - met
-   * - clock activity counts
-     - 8
-     - 0.50
-     - 1.19
-     - 7 ns
-     - met
-   * - record FIFO pointers
-     - 2
-     - 0.47
-     - 1.12
-     - 7 ns
-     - met
-   * - register request FIFO pointers
-     - 2
-     - 0.74
-     - 1.33
-     - 7 ns
-     - met
-   * - register response FIFO pointers
-     - 2
-     - 0.44
-     - 0.87
-     - 7 ns
-     - met
-   * - level synchronizers
-     - 58
-     - 2.23
-     - 3.14
-     - none
-     - 2 fail (a LUT in front of ``regs.status_inputs.stage0``)
-   * - handshake and FIFO words
+     - Longest path (ns)
+     - Bus with the least slack
+     - Its bound (ns)
+     - Slack (ns)
+   * - level
+     - 65
+     - 5.38
+     - ``time_base.pad_crossing.stage_1`` (PPS and 10 MHz pads)
+     - 8.00
+     - 3.09
+   * - Gray
+     - 39
+     - 3.77
+     - ``taps[4].receiver.stamp_crossing.stage_1`` (R[23:0])
+     - 7.00
+     - 3.23
+   * - handshake
      - 34
-     - 1.56
-     - 2.16
+     - 3.49
+     - ``regs.exp_config`` (export configuration word)
+     - 16.00
+     - 13.93
+   * - reset
+     - 76, of which 35 first flops without a bound
+     - 7.51
+     - ``clocks.rx_domain[7].rx_sync``, second flop
+     - 8.00
+     - 5.83
+   * - pad input
+     - 1
+     - 3.52
+     - ``regs.flash.receive`` (flash MISO), left to the I/O budget
      - none
-     - listed
-   * - resets
-     - 72
-     - 0.30
-     - 5.59
      - none
-     - 10 fail (unlisted resets formed in LUTs, the record FIFO's stamp-side flops on the device reset)
-   * - unclassified
-     - 3
-     - none
-     - 1.20
-     - none
-     - 3 fail (``led_state``)
 
-The skew and longest route count only the bits that a flop drives straight into the capturing flop. A path through a LUT has no routed delay in ``crossings.json``, because the report in ``scripts/crossing_report.py`` records flop-to-flop arcs only.
+The worst skew between the paths of a Gray bus is 1.69 ns (``time_conv.raw_crossing``, R[47:0] into the core). The longest reset path, 7.51 ns, is the receive reset of tap 7, formed in a LUT from the oscillator's and the core's registers across the die, and its second flop is released, with its recovery time, 2.17 ns after its first.
+
+Before commit 2051934 the check bounded only the Gray buses and listed the other routes. On the release run of 1.1 it found 209 buses on every seed and none failing, with a worst Gray skew of 1.66 ns, and on run 20 215 buses with a worst Gray skew of 1.53 ns.
 
 Configuration
 -------------

@@ -155,7 +155,7 @@ On seed 1 the middle 90% of the bid engine's cells lies in columns 59 to 83 and 
 Clock crossings
 ---------------
 
-``scripts/crossing_report.py`` runs inside nextpnr after routing. It lists every net from a flip-flop in one clock to a flip-flop in another, with its routed delay, and every such path that passes through one LUT. ``scripts/crossing_check.py`` traces the routed netlist itself, classifies every crossing by its method and bounds its routed path (see Crossing check and Crossing bounds in :doc:`clocks`). The paths come from nextpnr's own arcs and routed delays: ``scripts/pnr.sh`` reloads ``routed.json`` in a second nextpnr, as for the I/O budgets below, and writes its SDF, and the check adds the source's clock-to-output arc, the routes and LUT arcs through any logic and the capturing pin's setup. A handshake word is held to its request's synchronizer stages times the destination period, less a source period unless the netlist shows that the word loads with or before its request, a level to one destination period, the release of a synchronizer's second flop to one destination period after its first, and a Gray bus to 7 ns of skew and path. The run fails on any path over its bound, on a crossing without a complete path and on an SDF, log or report that cannot be read. The second nextpnr and the check take about 3 minutes on the full design, single thread.
+``scripts/crossing_report.py`` runs inside nextpnr after routing. It lists every net from a flip-flop in one clock to a flip-flop in another, with its routed delay, and every such path that passes through one LUT. ``scripts/crossing_check.py`` traces the routed netlist itself, classifies every crossing by its method and bounds its routed path (see Crossing check and Crossing bounds in :doc:`clocks`). The paths come from nextpnr's own arcs and routed delays: ``scripts/pnr.sh`` reloads ``routed.json`` in a second nextpnr, as for the I/O budgets below, and writes its SDF, and the check adds the source's clock-to-output arc, the routes and LUT arcs through any logic and the capturing pin's setup. A handshake word is held to its request's synchronizer stages times the destination period, less a source period unless the netlist shows that the word loads with or before its request, a level to one destination period, the release of a synchronizer's second flop to one destination period after its first, and a Gray bus to 7 ns of skew and path. The run fails on any path over its bound, on a crossing without a complete path and on an SDF, log or report that cannot be read. The second nextpnr and the check take under a minute on the full design, single thread (34 s and 10 s on seed 1 of commit 58b846a).
 
 I/O budgets
 -----------

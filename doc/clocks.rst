@@ -495,6 +495,16 @@ The check fails the run on a crossing that fits none of these methods, on a LUT 
 
 Each bus is keyed by the RTL name of the capturing register, which is taken from Yosys's name for the flop with its generated suffix and bit index removed, or from the register's wire (``hdlname``). A name that belongs to another module than the flop's always block, such as the port that a synchronizer's output feeds, is refused. When Yosys kept neither, the key is the instance and the source line of the always block (``regs.core_bridge.(rtl/reg_bridge.v:74)``), so such a key changes when lines are added above the block. Two runs of the same RTL list the same keys. The check writes ``crossings.md`` with one table a method, ``crossing_keys.txt`` with every key, and ``crossing_failures.txt`` with each failing bus and its reason. Each row of ``crossings.md`` gives the bus's worst path, its bound, the slack and the rule that the bound came from, beside the flop-to-flop route and skew of ``crossings.json``, and the file ends with the worst slack of each method.
 
+To check a run that is already routed, for example one placed before these bounds, write its SDF and run the check on its files (here in ``build/pnr/s560_seed1``):
+
+.. code-block:: sh
+
+   run=build/pnr/s560_seed1
+   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $run/routed.json \
+       --run scripts/crossing_sdf_nextpnr.py --sdf $run/crossing_delays.sdf
+   python3 scripts/crossing_check.py $run/crossings.json --routed $run/routed.json --clocks doc/clocks.rst \
+       --sdf $run/crossing_delays.sdf --log $run/nextpnr.log --markdown $run/crossings.md
+
 .. list-table::
    :header-rows: 1
 

@@ -471,7 +471,7 @@ Every signal that crosses between clock domains uses one of five methods: a two-
      - one destination period
      - structure and bound by the crossing check
    * - reset
-     - one destination period for the release, the assertion acts at once
+     - a flop's release at most one destination period after that of the flop it loads from, the assertion acts at once
      - structure and bound by the crossing check
    * - pad sampled by an ordinary flop
      - none here, it belongs to the I/O budget
@@ -505,6 +505,16 @@ Three figures do not come from nextpnr's arcs. nextpnr has no arc from a LUT RAM
 The check fails the run on a crossing that fits none of these methods, on a LUT in front of a synchronizer's first flop, on a single-flop synchronizer, on a handshake word from a register that loads on every cycle, and on an unlisted reset formed in LUTs. It fails on any bus whose worst path exceeds its bound, on a Gray bus whose paths differ by more than 7 ns, on a crossing with no complete path in the SDF (a routed delay or an arc missing), and on a handshake whose request chain cannot be traced or whose bound is not positive. It also fails when ``routed.json``, ``crossings.json``, the SDF, the log or the table below is missing or cannot be read, when a clock of a crossing has no period in the log, when a direct crossing has no routed delay in ``crossings.json``, and when ``crossings.json`` or the SDF is of another design. Each failing bus is printed on a line that begins with ``crossing_check: FAILED``. A pad sampled by an ordinary flop (the flash MISO) is listed as a pad input with its path and left to the I/O budget.
 
 Each bus is keyed by the RTL name of the capturing register, which is taken from Yosys's name for the flop with its generated suffix and bit index removed, or from the register's wire (``hdlname``). A name that belongs to another module than the flop's always block, such as the port that a synchronizer's output feeds, is refused. When Yosys kept neither, the key is the instance and the source line of the always block (``regs.core_bridge.(rtl/reg_bridge.v:74)``), so such a key changes when lines are added above the block. Two runs of the same RTL list the same keys. The check writes ``crossings.md`` with one table a method, ``crossing_keys.txt`` with every key, and ``crossing_failures.txt`` with each failing bus and its reason. Each row of ``crossings.md`` gives the bus's worst path, its bound, the slack and the rule that the bound came from, beside the flop-to-flop route and skew of ``crossings.json``, and the file ends with the worst slack of each method.
+
+To check a run that is already routed, for example one placed before these bounds, write its SDF and run the check on its files (here in ``build/pnr/s560_seed1``):
+
+.. code-block:: sh
+
+   run=build/pnr/s560_seed1
+   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $run/routed.json \
+       --run scripts/crossing_sdf_nextpnr.py --sdf $run/crossing_delays.sdf
+   python3 scripts/crossing_check.py $run/crossings.json --routed $run/routed.json --clocks doc/clocks.rst \
+       --sdf $run/crossing_delays.sdf --log $run/nextpnr.log --markdown $run/crossings.md
 
 .. list-table::
    :header-rows: 1
@@ -706,7 +716,7 @@ The check finds each rule in the netlist, so a new handshake in any file is boun
 
 A level must reach its first flop within one destination period. It is then taken on the first or second destination edge after it leaves its source, so the cycle counts that this document gives from a request to its effect hold, such as the core reset's two to three core cycles after the ``DOMAIN_RESET`` hold starts. A level from a pad or a PLL lock is counted from the pad or lock output.
 
-A reset crossing is the asynchronous set or reset of a synchronizer flop, or of a flop that loads from one under the same reset. Its assertion acts at once and needs no bound, because every flop it reaches has a consistent outcome either way (see Asynchronous assertions). Its release must reach the flops within one destination period, so that the domain leaves reset on the second or third edge after the release leaves its source, as the power-up order counts. The bound is applied to the whole path, which includes the LUT of a listed glitch-free reset.
+A reset crossing is the asynchronous set or reset of a synchronizer flop, or of a flop that loads from one under the same reset. Its assertion acts at once and needs no bound, because every flop it reaches has a consistent outcome either way (see Asynchronous assertions). Its release may reach the first flop of a synchronizer at any instant, because that flop loads a constant or a level and the flop after it gives a metastable value a period to settle. The flop after it must not come out of reset later than one destination period after the first flop. The first flop takes its new value on the first edge after its own release, and the second flop sees that value from the next edge on, so a second release that arrives at that edge would meet a changed input and could leave the reset output metastable. The check therefore holds, for every flop whose data comes from a flop under the same reset, its release path with its recovery time, less the other flop's release path, to one destination period for each common source, and lists the first flop's path without a bound. The paths include the LUT of a listed glitch-free reset.
 
 A Gray-coded bus must arrive with a skew of at most 7 ns between its bits for an 8 ns source period. Two bits that change on consecutive source edges then reach the destination at least 1 ns apart, which leaves room for the destination's clock skew and flop window. The check holds both the skew and the longest path of every Gray bus to 7 ns, including those with a slower source clock, where it is stricter than needed, and holds the flop-to-flop routes of ``crossings.json`` to the same figure.
 
@@ -810,91 +820,51 @@ A reset that is asserted asynchronously must not glitch, so an asynchronous rese
 Routed figures
 ~~~~~~~~~~~~~~
 
-The figures below come from the routed design of ``runs/pnr-15-closure`` (commit dc52315, 512 sessions, seed 1), checked by ``python3 scripts/crossing_check.py crossings.json --routed routed.json --clocks doc/clocks.rst`` as of commit aa4409d. To update them, take the rows of the new run's ``crossings.md`` for each class and replace the run, the commit and the figures. The check finds 207 crossing buses: 58 level, 39 Gray, 34 handshake, 72 reset, 1 pad input and 3 unclassified. No Gray bus is over its bound, and the worst Gray skew on seeds 1 to 4 is 1.71, 1.42, 1.30 and 1.23 ns. 15 buses fail, the same as on the release run (see Known issues in the README). Every seed of the closure run, of the sixteenth run and of the release run, and the release's 560-session image, give the same 207 keys. On the 560-session image of ``runs/pnr-18-560-sessions`` (commit 26dd835), whose RTL registers those sources, passes the LEDs through two flops, resets the record FIFO from its synchronized reset and asserts every ``DOMAIN_RESET`` on a clock edge, the check at commit 6eb7078 finds 208 buses on each of the eight seeds, 65 level, 39 Gray, 35 handshake, 68 reset and 1 pad input, none unclassified and none failing, with a worst Gray skew of 1.69 ns.
+The figures below come from a place and route of commit 58b846a at 560 sessions, seed 1, which meets every clock (core_clk 90.97 MHz), checked with the bounds of this section as of commit 0854c15. To update them, take the row with the least slack from each table of the new run's ``crossings.md``. The check finds 215 buses, with the same keys as the structure check before it, and none fails. 383 of the 3,205 handshake bits are captured through logic, and each has its path. The SDF step took 34 s and the check 10 s.
 
-.. list-table:: Crossings of ``runs/pnr-15-closure``, seed 1, commit dc52315
+.. list-table:: Crossings of commit 58b846a, seed 1
    :header-rows: 1
 
    * - Class
      - Buses
-     - Worst skew (ns)
-     - Longest route (ns)
-     - Bound
-     - Result
-   * - R[23:0], stamp to receive
-     - 8
-     - 0.98
-     - 2.72
-     - 7 ns
-     - met
-   * - R[47:0], stamp to core
-     - 1
-     - 1.71
-     - 2.15
-     - 7 ns
-     - met
-   * - tap FIFO write pointers
-     - 8
-     - 0.71
-     - 1.16
-     - 7 ns
-     - met
-   * - tap FIFO read pointers
-     - 8
-     - 0.63
-     - 1.08
-     - 7 ns
-     - met
-   * - clock activity counts
-     - 8
-     - 0.50
-     - 1.19
-     - 7 ns
-     - met
-   * - record FIFO pointers
-     - 2
-     - 0.47
-     - 1.12
-     - 7 ns
-     - met
-   * - register request FIFO pointers
-     - 2
-     - 0.74
-     - 1.33
-     - 7 ns
-     - met
-   * - register response FIFO pointers
-     - 2
-     - 0.44
-     - 0.87
-     - 7 ns
-     - met
-   * - level synchronizers
-     - 58
-     - 2.23
-     - 3.14
-     - none
-     - 2 fail (a LUT in front of ``regs.status_inputs.stage0``)
-   * - handshake and FIFO words
+     - Longest path (ns)
+     - Bus with the least slack
+     - Its bound (ns)
+     - Slack (ns)
+   * - level
+     - 65
+     - 5.38
+     - ``time_base.pad_crossing.stage_1`` (PPS and 10 MHz pads)
+     - 8.00
+     - 3.09
+   * - Gray
+     - 39
+     - 3.77
+     - ``taps[4].receiver.stamp_crossing.stage_1`` (R[23:0])
+     - 7.00
+     - 3.23
+   * - handshake
      - 34
-     - 1.56
-     - 2.16
+     - 3.49
+     - ``regs.exp_config`` (export configuration word)
+     - 16.00
+     - 13.93
+   * - reset
+     - 76, of which 35 first flops without a bound
+     - 7.51
+     - ``clocks.rx_domain[7].rx_sync``, second flop
+     - 8.00
+     - 5.83
+   * - pad input
+     - 1
+     - 3.52
+     - ``regs.flash.receive`` (flash MISO), left to the I/O budget
      - none
-     - listed
-   * - resets
-     - 72
-     - 0.30
-     - 5.59
      - none
-     - 10 fail (unlisted resets formed in LUTs, the record FIFO's stamp-side flops on the device reset)
-   * - unclassified
-     - 3
-     - none
-     - 1.20
-     - none
-     - 3 fail (``led_state``)
 
-The skew and longest route count only the bits that a flop drives straight into the capturing flop. A path through a LUT has no routed delay in ``crossings.json``, because the report in ``scripts/crossing_report.py`` records flop-to-flop arcs only.
+The worst skew between the paths of a Gray bus is 1.69 ns (``time_conv.raw_crossing``, R[47:0] into the core). The longest reset path, 7.51 ns, is the receive reset of tap 7, formed in a LUT from the oscillator's and the core's registers across the die, and its second flop is released, with its recovery time, 2.17 ns after its first.
+
+Before commit 2051934 the check bounded only the Gray buses and listed the other routes. On the release run of 1.1 it found 209 buses on every seed and none failing, with a worst Gray skew of 1.66 ns, and on run 20 215 buses with a worst Gray skew of 1.53 ns.
 
 Configuration
 -------------

@@ -424,3 +424,33 @@ These budgets were recomputed and held: 11.905 M messages a second against 12.5 
      - serious
      - The handshake rule holds from a request to its acknowledgement or a reset of either side, the Gray rule holds outside reset, and a separate check makes sure that after a source reset the destination takes a word only through a fresh request.
      - every domain reset case of the top-level testbench with the checks compiled in; ``tb/unit/cdc`` (a word changed mid-handshake fails)
+   * - 78
+     - A 40-byte frame with a bad FCS, or with a receive error on byte 10, is counted under ``runts``, because the receiver judged the length ahead of the damage, against the order of the discard table. A receive error in the first 128 bytes of an oversize frame was counted as oversize.
+     - minor
+     - The receiver judges each row of the discard table only when every row above it is false, and an oversize frame with a receive error in its first 128 bytes is an FCS error.
+     - case ``damaged_runts``; tap unit testbench (damaged runts and oversize)
+   * - 79
+     - A confirm accepted while a tap is already down, and still down at the end of the clear, marks its side complete, because only a tap's change to down spoiled a confirm. Orders resting at the exchange behind the dead tap are then missing from an ``EXACT`` quantity ahead.
+     - serious
+     - Each book engine samples whether any tap is down, and a confirm is spoiled when a tap is down at any time from its acceptance to the end of its clear, so its ``CLEAR_DONE`` reports 3.
+     - case ``confirm_tap_already_down``; book unit testbench (a tap down through the acceptance, from one edge before it, and to one edge before the end)
+   * - 80
+     - A ``DOMAIN_RESET`` or ``PHY_CONTROL`` reset written first in a long request starts once the answer is queued and 20 µs have passed, before the answer has left the port, so a stamp reset loses it and a core or PHY reset starts while it is still on the wire. A stamp reset in the middle of a response's copy also joined the part copied to the next response.
+     - serious
+     - The transmitter reports every response that has left its pins or was dropped, a Gray count of them returns to the management domain, and a reset waits until its answer's frame is counted as well as for the 20 µs. A response cut by a stamp reset is dropped and counted.
+     - case ``reset_answer_first``; register path unit testbench; export path unit testbench (``cut`` scenario)
+   * - 81
+     - A band move whose change of base wraps modulo 2^32 (from 0 to 0xFFFFFFFE, or on to 3) is judged far, so every level of the symbol is dropped and marked incomplete, where the band lookup takes P − base modulo 2^32.
+     - serious
+     - The move distance is the 32-bit difference of the bases, from which the shift and the reach are both derived.
+     - case ``band_move_wrap``; book unit testbench (band moves across the wrap of the base)
+   * - 82
+     - A ``PHY_CONTROL`` reset of the export PHY leaves the export link up, so batches are sent into the PHY in reset and its records are lost without a count or a loss record.
+     - serious
+     - The export link state is held down by a reset formed from the export PHY's reset, and before that reset starts the transmitter is stopped after the frame on the wire, so records are lost and counted from the stop and the first record after the link returns is a loss record.
+     - case ``export_phy_reset``; register path unit testbench (the link down at once and through the PHY's reset)
+   * - 83
+     - The crossing check bounded the routed delay of Gray buses only. A handshake word routed past its request's synchronizer, or captured through logic, would pass every check, because nextpnr times no path between clocks.
+     - serious
+     - Every crossing path is timed from nextpnr's SDF of the routed design, through any logic, and held to its bound: a handshake word to its request's synchronizer stages in destination periods, less a source period unless its load follows the request, a level to a destination period, a reset release to a destination period after the flop it loads from, and a Gray bus to 7 ns.
+     - ``make test-flow`` (a word, a level and a reset release past their bounds, a missing route and a missing arc fail); every ``make pnr``

@@ -11,6 +11,11 @@
 - The book engines are one generate loop (`books[0]`, `books[1]`), and the PLLs share their fixed settings through macros.
 - `EXPORT_TXC_PHASE=90` builds TXC from CLKOS3 of the upper left PLL, 2.0 ns after the data, for an export PHY with its transmit clock delay off (`runs/export-txc`). The default build maps to the same cells as before.
 - A core reset keeps the tap counter `down_events`, as it keeps the taps' admission state, and clears `late`; the register map now says so. Band load mode and a clear's end take effect in merge order, whatever an order's stamp.
+- A tap counts a discarded frame under the first row of the discard table that it meets, so a runt with a bad FCS or a receive error is an FCS error, and so is an oversize frame with a receive error in its first 128 bytes.
+- A confirm is spoiled by a tap that is down at any time from its acceptance to the end of its clear, a tap already down at the acceptance included; its `CLEAR_DONE` then reports 3 and the side stays incomplete.
+- A band move takes the change of base modulo 2^32, as the band lookup does, so a move across the wrap of the base keeps the levels that stay in the band.
+- A `DOMAIN_RESET` or `PHY_CONTROL` reset starts only once its answer has left the export pins, or was dropped, as well as 20 µs after the write. The transmitter reports every response sent or dropped, and a response cut by a stamp reset is dropped instead of being joined to the next.
+- The export link is held down while the export PHY is in reset, after power-up and `reset_n` too, and a `PHY_CONTROL` reset of the export PHY first stops the transmitter after the frame on the wire, so records are lost and counted from the stop and a loss record comes first after the link returns.
 
 ### Host tools
 
@@ -20,6 +25,8 @@
 ### Flow and verification
 
 - Every RTL simulation checks the protocol of the clock crossings (`rtl/cdc_checks.v`): a handshake word held while its request is pending, a take only on a request made since the source's reset, and Gray sources that change one bit a cycle. `tb/unit/cdc` shows three planted faults caught, and synthesis is unchanged.
+- The crossing check times every crossing path from nextpnr's SDF of the routed design, through any logic, and holds it to its bound: a handshake word to its request's synchronizer stages, a level to a destination period, a reset release to a destination period after the flop it loads from, and a Gray bus to 7 ns. It used to bound Gray buses only.
+- Five top-level cases (`damaged_runts`, `confirm_tap_already_down`, `reset_answer_first`, `band_move_wrap`, `export_phy_reset`), the export PHY model held in reset while `phy_reset_n[8]` is low after a `PHY_CONTROL` write, register requests after the device reset held until the export PHY leaves its reset, and a check that no reset starts before its answer has left.
 - `make routed-sim` simulates nextpnr's routed netlist of the image with cell models of every primitive in it, `smoke` and `line_rate` on a seed, and is part of `make results` (`runs/routed-sim-1`).
 - The merge and time base unit scripts share `scripts/unit_*.sh`, and `tb/top/run_second.sh` builds through `build_harness`.
 - The longest run of record slots is derived again as about 1,090 slots (87 µs), because the batcher's two halves take records out of the record FIFO before it fills.

@@ -101,12 +101,15 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - Each tap's FIFO block RAMs and the receive-clock flip-flops that load through their M input are held in its side's strip; the rest of the tap is free, and 258 to 408 tap cells still sit in the core's area in the release run. With the flip-flops free the taps spread into the middle of the die and right-hand receive clocks missed on three seeds (`runs/pnr-14-pop-registers`); with them held, before the tap FIFO pops and the liveness event pick were formed from registers, the core lost 5 to 12 MHz (`runs/pnr-12-tap-strips`).
 - When the stamp-domain block RAMs were placed by hand, Yosys's port mapping and nextpnr's PDPW16KD conversion were found to put the two halves of the 36-bit mode on opposite outputs, so `rtl/registered_ram.v` uses the 18-bit mode. `make bram-halves`, a stage of `make test`, now runs one tap FIFO through synthesis, place and route and simulates nextpnr's routed netlist: the FIFO's five blocks stay DP16KD cells with the pins that Yosys gave them, nextpnr configures them as PDPW16KD at read width 36 without its conversion, and all 1,324 words come back bit for bit. The stage fails with the halves swapped in the model or in the netlist. Its block RAM model reads bits 17:0 of a 36-bit word on DOA, as Yosys's block RAM library for this device maps them. Lattice's documents of the primitives were not available to confirm it, nextpnr's PDPW16KD conversion assumes the opposite, and no board has read a 36-bit block RAM, so the map itself still rests on Yosys's library. The check covers the tap FIFOs' configuration (36 bits on both ports, no output register), not the image's other 36-bit blocks. The hand-placed 18-bit block RAMs run in simulation on the synthesized netlist under `make gate`, against a DP16KD model written from Yosys's port mapping, whose output register follows the behavioural model of `rtl/registered_ram.v`. nextpnr's routed netlist of the whole image is simulated by `make routed-sim` with the cell models of `tb/routed/cells.v` (see below). The nets that the gate build keeps for its probes leave the netlist before LUT mapping unchanged byte for byte, but the two mapped netlists were not proven equivalent (a Yosys equivalence run did not finish in 40 minutes), and the simulated netlist is not cell for cell the placed one, because the LUT mapping changes with the form of the synthesis script. The gate build leaves out three probes (the register bridges' answer count, the record stage's state at a core reset and the core's reset request), so a case that needs them cannot run on the netlist.
 - A core reset loses no event and no folded exception. The book engines' waiting events are checked through core and device resets in their unit testbench only (`book_event_tb`, 326 trials, with two events waiting at once, a device reset without a core reset, a second reset while a kept event waits and a `CLEAR_DONE` with its incomplete bit from a tap loss), which finds the raise from the engine's busy outputs dropping on the same edge. In the device a core reset can only assert on two of the six slot phases, because the oscillator and the core clock share a PLL; the testbench reaches all six by moving the oscillator edge against its free-running PLL model. The five-message cut-off is counted from a probe of the record stage's held record, not from an independent model.
-- A confirm accepted while a tap is already down still marks its side complete, because only a tap loss during the clear spoils it. A core reset during `HISTOGRAM_CLEAR` answers 0xC3 and leaves the bins partly cleared until the host clears them again. A `DOMAIN_RESET` write is refused for about 0.5 µs after the reset it follows has started. The edge-18 boundary of the histogram rule for a cut-off acknowledgement is not reached exactly at the top level.
+- A core reset during `HISTOGRAM_CLEAR` answers 0xC3 and leaves the bins partly cleared until the host clears them again. A `DOMAIN_RESET` write is refused for about 0.5 µs after the reset it follows has started. The edge-18 boundary of the histogram rule for a cut-off acknowledgement is not reached exactly at the top level.
 - A receive clock that pauses for less than the 1 µs stop detection in a frame's last bytes or before its write is not caught by the 137-tick limit, because the receive domain's copy of R pauses too. A clock that returns just before or at the stop's declaration may still write a pending message, which is then counted as a frame and released in order. The tap FIFO's reader takes the write pointer only when two consecutive core samples agree, which adds a core cycle to the L budget (1,320 of 1,344 ns) and would stall a writer that moves the pointer on every read cycle; the tap writes at most one message in 64 receive cycles. The stop race is modelled in the tap unit testbench with undecided flops that settle within 7 ns, and the top-level case `clock_stop_return` reached one written message in 16 returns, so the top level does not sweep the race itself.
 - A stamp older than 17 step boundaries (557 µs) would convert inexactly; the tap FIFOs bound the age to 328 µs.
 - Nothing has been tried on a board: the dual-boot fallback, the flash programming over the register bus, the PHY settings and every I/O budget rest on simulation, the routed design and assumed figures. A 128 Mbit flash is assumed, and the golden image, the jump record and the flash block protection can only be written with an external programmer. The host tools (`hoga`) have run only against a Python model of the appliance, the RTL in the top-level testbench and the loopback interface. The 20 ms PHY reset and the 100 ms wait before the first MDIO access are taken from the figures that common gigabit PHYs' data sheets give, not from the chosen parts. Nothing reads a PLL's lock directly.
-- The crossing check proves structure, not protocol. A handshake word passes when its capturing flop's enable depends on a synchronizer from the word's domain within two registers and its source register has an enable, so a word that changes while it is captured is not caught in place and route. RTL simulation checks the protocol (`rtl/cdc_checks.v`): a handshake word held while its request is pending, a take after a source reset only through a fresh request, and Gray sources that move one bit a cycle. The checks are left out of synthesis, so the gate-level and routed runs have none. The take check copies a two-flop synchronizer, the hold check follows the source's own synchronized acknowledge, so a stale acknowledge after a short source reset is caught only where `time_convert` checks the word as it is taken, the unit testbench resets both sides of a handshake together, and no top-level case loses the LRC lock. Levels, resets, pads and FIFO words carry no protocol check, with the reasons in `doc/clocks.rst`. A firing check stops its simulation at the first violation. A level synchronizer is taken as Gray-coded by the name `gray` in its source register or synchronizer. Skew and route are bounded only on flop-to-flop arcs, because `crossings.json` has no delay for a path through a LUT. Pads and PLL lock outputs are traced, but a pad sampled by an ordinary flop (the flash MISO) is only listed.
+- The crossing check proves structure, not protocol. A handshake word passes when its capturing flop's enable depends on a synchronizer from the word's domain within two registers and its source register has an enable, so a word that changes while it is captured is not caught in place and route. RTL simulation checks the protocol (`rtl/cdc_checks.v`): a handshake word held while its request is pending, a take after a source reset only through a fresh request, and Gray sources that move one bit a cycle. The checks are left out of synthesis, so the gate-level and routed runs have none. The take check copies a two-flop synchronizer, the hold check follows the source's own synchronized acknowledge, so a stale acknowledge after a short source reset is caught only where `time_convert` checks the word as it is taken, the unit testbench resets both sides of a handshake together, and no top-level case loses the LRC lock. Levels, resets, pads and FIFO words carry no protocol check, with the reasons in `doc/clocks.rst`. A firing check stops its simulation at the first violation. A level synchronizer is taken as Gray-coded by the name `gray` in its source register or synchronizer. Pads and PLL lock outputs are traced, but a pad sampled by an ordinary flop (the flash MISO) is only listed, and left to its I/O budget.
+- The routed bound of each crossing is taken from nextpnr's model, which has no clock network delay and gives 0 setup on the M, DI and CE pins, and the LUT RAM write-to-read delay (0.82 ns) comes from the Trellis database. Words held in block RAMs (the tap message FIFOs, the record FIFO, the request slots and the response bytes) cross inside the block, so only their Gray pointers are bounded. A handshake whose load order the LUTs cannot show is held to n × T_dst − T_src: the register answer and the request FIFO flags are held this way, and a handshake of this kind from a slow clock into a fast one would fail although the RTL is correct. The level bound of one destination period protects the cycle counts in the documents rather than a metastability hazard. The first flop of each of the 35 resets is listed without a bound.
 - A crossing whose capturing register lost its name in synthesis is keyed by its instance and the line of its always block (39 of the 207 keys, and 3 more by the memory or wire it was split from), so its key changes when lines are added above the block. A register name that belongs to another module than the flop's always block is refused, but a name that Yosys took from a port of the flop's own instance is kept (`clocks.device_exp_sync.rst` for that synchronizer's last flop).
+- A reset of the export PHY first stops the transmitter after the frame on the wire, and only then is the PHY's reset requested. From the stop until the PHY's reset starts, up to about 12 µs, records are lost and counted (cause bit 0) and register answers are dropped while `STATUS` bit 10 and LED 3 still show the link up. The top-level export PHY model stops its clock and takes nothing from TX only for a `PHY_CONTROL` reset; through the device reset and its stretch it keeps running, so the link held down there is seen by its effect (requests placed after the device reset are sent once `phy_reset_n[8]` rises) and checked directly only in the register path's unit testbench.
+- The export receiver's address compare can switch to the reset values during a management reset or just after it, so which requests arriving during that reset are taken is not pinned down by `doc/interface.rst`.
 - A `PHY_CONTROL` reset of one PHY holds MDIO off for every PHY on both buses for 120 ms, and shares its pending state with `DOMAIN_RESET`, so either write is refused while the other is pending. A `PHY_CONTROL` request for some PHYs while another PHY is still in its reset or wait restarts the common count and lengthens that PHY's reset or wait.
 - A loss of the LRC lock asserts the export receive resets at any instant. The request FIFO's write pointer and the published addresses keep their values through it and the dropped-frame counts are cleared with the flops that load them; the unit testbench shows the order of the edges at 33 instants but RTL simulation cannot show a metastable flop, and the pointer's changing bit is then settled only by the synchronizer that reads it. The dropped-frame counts (`FRAMES_DROPPED`, `REQUESTS_DROPPED`) read zero after a lock loss. A `DOMAIN_RESET` request of any domain asserts its reset on an edge of its own clock. `make reset-reach`, which `make test-flow` runs, traces the reaches of each asynchronous assertion in `doc/clocks.rst` again on every run and fails on a register that the document does not list. It does not trace the device reset, after which every register without a reset keeps an old value anyway, nor the `DOMAIN_RESET` holds, which assert on a clock edge. It finds which registers a race can reach, and the reason given for each in the document is not checked. The registers kept through a `DOMAIN_RESET` of the core, stamp, management and export receive domains that are loaded from flops it clears (289, 76, 18 and 11 of them in the 16-session elaboration) are not listed, because those resets assert on a clock edge. While the LRC PLL is unlocked, the request FIFO's write pointer and the destination of the published addresses keep running on its untrusted output. The pointer is held by its cleared `publish` flop, but the address handshake captures a word every few management cycles, so a runt pulse could leave wrong addresses until the next capture after the lock returns. This is read from the RTL and not simulated.
 - The tap registers select one of 88 words held in flip-flops. Each tap's `tap_word_select` registers its word beside its counters and `tap_regs` merges the eight with an OR, 2,090 LUT4 slots with the hierarchy kept against 2,172 before (`make utilisation` at b4716f7), about one LUT4 for every data bit. A smaller selection would need the counters' core-side copies in LUT RAM. Where the eight selects are placed has not been checked.
@@ -128,7 +131,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - Up to release 1.1 the export rate of the rate cases was taken from the first to the last order record on the wire. Records arrive a whole batch at a time, and at 560 sessions the book clear's `CLEAR_DONE` events, 20.48 µs later than at 512 because the flag sweep is longer, hold a batch open as the orders start, so the span grew by 13.1 µs and `long_tap_rates` read 5.944 M order records a second against 5.983 M at 512, with no change in the design. The rate is now taken between the ends of the first and the last full batch and reads 5.953 M order records a second and 806.3 Mb/s at both 512 and 560 sessions. The message rate line (11.851 M a second) still spans from the first to the last start delimiter, which includes the 10 µs by which the acknowledgements follow their orders, so it reads below the 11.906 M offered.
 - `make seeds` and `make pnr` stop place and route at `PNR_LIMIT` (6,000 s unless set), three times the 2,000 s expected at 560 sessions and 2.1 times the slowest seed that routed (2,873 s, seed 1 of `runs/pnr-16-stamp-paths`). The limit covers nextpnr's place and route only, not the I/O budget's second nextpnr run or the checks after it. router1, the flow's router, keeps no overused wire, so a seed stopped under router1 gives its arcs left but no location. The locations need a rerun with `PNR_ROUTER=router2`, which itself stalls on seeds that router1 routes, and its state at the limit is that of the last iteration, which may have risen well above the best one (`router_state.py --iteration` reads an earlier one). `make test-pnr-limit` is not part of `make test`.
 - A book engine keeps one flag for each kind of event, so a second `BAND_LOADED` raised before the first has left its engine is merged with it. Only a raise on the edge that sends the event before it gives a second event, which the unit testbench checks. Clears and moves last over 1,000 cycles, and leaving band load mode twice within one slot would need three `CONTROL` writes in 80 ns, so this is not reached at the top level. From the RTL and not simulated: band load mode left while a core reset is held raises no `BAND_LOADED` and starts no clear of its own, because the engine's copy of the mode is cleared by the reset, and band load mode left while a confirm runs makes that confirm's `CLEAR_DONE` report 2. The specification says nothing of either.
-- A tap loss counts against a confirm from the edge on which the command is accepted, while `doc/interface.rst` says from the slot in which it is accepted. The unit testbench checks the edge before the acceptance only when that edge is in the slot before.
+- Each book engine registers whether any tap is down, so a tap still down on the edge before a confirm's acceptance also spoils the confirm, which is on the safe side. `book_event_tb` checks a tap down through the acceptance, from one edge before it and up to one edge before the end of the clear. Every tap counts, a tap disabled by `CONTROL` included, so a site that runs with a tap disabled can never confirm a side to complete.
 - The comparator tells on which side of a clear's end an order fell from the DUT's position status next to a `CLEAR_DONE` record. At 560 sessions every core reset of `reset_core_phases` asserts about 0.5 µs after a clear ends, which showed that it gave a side back its validity over a clear that a core reset had just started. That is fixed, but the rule still takes the DUT's word within a few records of the event.
 - The synthesis stage's key holds the commit, so every commit resynthesizes the image even when no RTL changed.
 - SESSIONS below 16 is not supported. The utilisation table in `doc/core.rst` compares 560 sessions with the specification's estimates, which are given at 512.

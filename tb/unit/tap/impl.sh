@@ -51,9 +51,10 @@ for unit in \
     set -- $unit
     top=$1
     shift
-    extra=""
+    # the crossing protocol checks are simulation modules that the crossing cells instantiate
+    extra="rtl/cdc_checks.v"
     if [ $top = rgmii_rx_io ]; then
-        extra="--timescale 1ps/1ps tb/unit/tap/lint.vlt tb/sim/ecp5_prims.v"
+        extra="$extra --timescale 1ps/1ps tb/unit/tap/lint.vlt tb/sim/ecp5_prims.v"
     fi
     if verilator --lint-only -Wall -Irtl --top-module $top $extra "$@" >"$BUILD/lint_$top.log" 2>&1; then
         verdict ok "lint $top"

@@ -38,7 +38,7 @@ The tools are Yosys (with read_slang), nextpnr-ecp5 and ecppack with the Trellis
 | `make routed-sim` | `smoke` and `line_rate` on nextpnr's routed netlist of seed `SEED` with cell models of every primitive in it (`ROUTED_JSON` names another netlist, `ROUTED_PLANT=iddr_swap` exchanges one tap's IDDRX1F outputs, which both cases must catch); part of `make results`, not of `make test` | about 35 min |
 | `make pnr EXPORT_TXC_PHASE=90` | place and route with TXC from CLKOS3 a quarter period after the data, for an export PHY with its transmit clock delay off; its stages keep their own files (`*_txc90`, `runs/export-txc`) | about 40 min |
 | `make model` | both Murphi models and their seeded faults | about 3 min |
-| `make pnr SEED=1` | place and route of the whole design with the global clock step, bitstream, report, crossing check, I/O cell check, I/O budgets, floorplan figures and placement picture under `build/pnr/`; fails when any of them fails, the bitstream's packing included | about 35 min |
+| `make pnr SEED=1` | place and route of the whole design with the global clock step, bitstream, report, crossing check with every crossing path bounded in nextpnr's routed delays, I/O cell check, I/O budgets, floorplan figures and placement picture under `build/pnr/`; fails when any of them fails, the bitstream's packing included | about 35 min |
 | `make seeds SEEDS="1 2 3 4"` | four seeds side by side, two threads each; fails when a seed fails. Each seed's place and route is stopped after `PNR_LIMIT` seconds (6000 unless set, in `make pnr` too), and that seed then fails with "time limit" in its summary and the router's state in `router_state.md`: arcs left, overused wires and, with `PNR_ROUTER=router2`, the overused wires by tile with the units placed there | about 35 min |
 | `make test-pnr-limit` | the time limit on a small design: router1 and router2 stopped at 20 s with their state, router2 within its limit, and three bad inputs; not part of `make test` | about 3 min |
 | `make pnr-560` | kept as an alias of `make pnr SESSIONS=560`, which is now `make pnr` | about 40 min |
@@ -51,6 +51,8 @@ Every target builds the 560-session image. `SESSIONS=512` (for example `make pac
 
 ## Status
 
+The image on this commit is the mended RTL of commit fd6ba8b, placed and routed again in full on eight seeds in run 21 (`runs/pnr-21-mended`): every seed meets every clock with hold, every bitstream packs, the I/O cell check passes and every clock crossing is within its routed bound. Five defects seen at the ports were mended at their causes (a damaged runt counted as a runt, a confirm accepted while a tap was down marking its side complete, a reset starting before its answer had left, a band move across the wrap of the base dropping its levels, and an export PHY reset leaving the export link up), each with a top-level case that fails on the RTL before and passes on it now, and the crossing check now bounds every crossing path in the routed delays. No ECO or metal change was made, so no ECO script is kept. The rows of the tables below name their run, and a row that names run 21, `make gate` or `.ci/run` at this RTL comes from the mended RTL; the others come from release 1.1 or the runs after it. The long cases and the case at the true one-second interval have not been run on the mended RTL.
+
 Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. Since the release, event records carry the time of their raise, every RTL simulation checks the protocol of the clock crossings, the worst core and stamp paths of run 19 were removed, the tap registers are selected beside the taps, the host tools (`hoga`, `doc/host.rst`) were added and are tested against the RTL, nextpnr's routed netlist of the image is simulated, and a quarter-period TXC build was added as an option. Eight seeds of that RTL (commit 59013b9) are recorded in `runs/pnr-20-event-time`: 7 of 8 meet every clock and router1 converges on all eight, and the record FIFO change of commit 81e15a1, which follows from the eighth seed's miss, closed seed 3 when it was placed again (stamp_clk 152.51 MHz against 124.94); the other seeds were not placed again. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 2cd20bf (1,312 s, while eight seeds were being placed beside it), whose RTL is that of run 20, and at commit ea3e041 (1,011 s, beside the placement of seed 3), whose RTL is that of 81e15a1 and which differs from this commit only in the README and the run record. The RTL after the release has not been through `make gate`, the long cases or the case at the true one-second interval.
 
 ### Met
@@ -59,29 +61,29 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 |---|---|---|
 | Pin plan: every port placed with its I/O standard, banks never mix 2.5 V and 3.3 V, receive clocks on PCLKT pads and the export receive clock on LRC_GPLL0T_IN | 165 of 259 pins, 82 of 86 at 3.3 V; `check_pins.py` passes, fails on each of its bad LPFs, fails when `doc/pinout.rst` differs from the LPF, and fails when a port's pin or I/O standard differs from release 1.0 (shown on a moved pin); the LPF and `doc/pinout.rst` are those of release 1.0 | release 1.1 run (`make test`) |
 | Every clock routed on the device's clock network | all 13 clocks reach every load on every seed: nextpnr routes 8, `scripts/global_clocks.py` the other 5; the I/O cell check finds every clock at its I/O cells | release 1.1 run, seeds 1 to 4 |
-| Every clock at full size (560 sessions) on the committed seed and on three others, setup and hold, with no allow-fail or allow-unconstrained option | 4 of 4 seeds route and meet every clock: core_clk 86.87, 89.95, 83.51 and 85.93 MHz against 75; stamp_clk 133.16 to 147.67 against 125; the lowest receive clock of a seed 139.43 to 156.52 and export receive 159.21 to 167.25 against 125; management 68.87 to 74.19 against 25; no hold/min time violation, nextpnr exits 0 on every seed; place and route 1,804 to 3,540 s a seed; every bitstream packs | release 1.1 run, seeds 1 to 4 |
+| Every clock at full size (560 sessions) on the committed seed and on three others, setup and hold, with no allow-fail or allow-unconstrained option | on the mended RTL (fd6ba8b) 8 of 8 seeds meet every clock, seed 1 the committed one: core_clk 86.36 (seed 1) and 85.50 to 93.65 MHz against 75, stamp_clk 158.25 (seed 1) and 137.72 to 158.25 against 125, the lowest receive clock of a seed 127.24 to 144.74 and export receive 156.64 to 174.40 against 125, management 68.78 to 72.34 against 25; no hold/min time violation, nextpnr exits 0 on every seed; place and route 993 to 2,265 s a seed; every bitstream packs. Release 1.1: 4 of 4 seeds route and meet every clock: core_clk 86.87, 89.95, 83.51 and 85.93 MHz against 75; stamp_clk 133.16 to 147.67 against 125; the lowest receive clock of a seed 139.43 to 156.52 and export receive 159.21 to 167.25 against 125; management 68.87 to 74.19 against 25; no hold/min time violation, nextpnr exits 0 on every seed; place and route 1,804 to 3,540 s a seed; every bitstream packs | run 21 (`runs/pnr-21-mended`), seeds 1 to 8; release 1.1 run, seeds 1 to 4 |
 | Receive domains on opposite sides | each tap's FIFO block RAMs and receive-clock flip-flops held in its side's strip; 88.0% to 99.2% of each tap's cells in its strip, 326 to 484 tap cells in the core's area | release 1.1 run, seeds 1 to 4 |
 | Utilisation at 560 sessions | 33,736 TRELLIS_COMB (40.3%), 32,506 flip-flops (38.9%), 140 of 208 block RAMs, no multiplier; by unit against the specification's estimates in `doc/core.rst` (32,868 LUT4 slots with the hierarchy kept); at 59013b9 33,323 LUT4 slots by unit with the hierarchy kept and 32,278 flattened, and 34,166 TRELLIS_COMB (40.8%) and 32,818 flip-flops on seed 6 | release 1.1 run, seeds 1 to 4; `make utilisation` at aff7665; `make utilisation` at 59013b9, run 20 |
-| Every crossing classified by its method and bounded in the routed delays | 209 crossing buses on every seed (65 level, 39 Gray, 34 handshake, 70 reset, 1 pad input), none unclassified and none failing; worst Gray skew 1.66 ns and longest Gray route 3.22 ns against 7 ns; the check fails on 15 buses of the release 1.0 netlist and on each of its bad inputs; 215 buses on every seed of run 20 (76 reset with the core reset's copies), worst Gray skew 1.53 ns and longest Gray route 3.16 ns | release 1.1 run, seeds 1 to 4; `make test-flow`; run 20 |
-| Asynchronous assertions into running domains | every one asserts on a clock edge or reaches only flops whose outcome either way is consistent (`doc/clocks.rst`); `make reset-reach` traces the reaches again on every `make test-flow` (3 resets traced, 14 registers loaded across a reset and 30 synchronizers not fed by another clock's register, all listed); the loss of the LRC lock, which asserts the export receive resets at any instant, keeps the request FIFO's write pointer and the published addresses and publishes a request whole or not at all (33 instants in the register path's unit testbench: 9 answered once, 24 dropped, none twice) | release 1.1 run (`make unit`); `make test-flow` at 2013f77 |
-| Interface registers in their I/O cells | every interface pin in its IDDRX1F, ODDRX1F or I/O input register, 0 faults on every seed; the check fails on a design with one pulled into the fabric | release 1.1 run |
-| Units out of context about a third faster than their clock | tap receiver 176.3 MHz on its receive clock against 167 and 183.1 MHz on the core clock against 100 (2b864e6); merge 157.90 MHz and liveness 164.58 MHz against 100 (b285c2e); session lookup 121.07 MHz at 560 sessions (865bfa8); book engine with its SRAM cells 117.41 MHz (b285c2e); register bus 240.27 MHz on the stamp clock against 167 (9ee6c1c); export receiver 190.15 MHz against 167 (9ee6c1c); time base 187.55 MHz against 167 (8391f78); batcher 192.60 and export transmitter 176.52 MHz against 167 (137e9cf); record FIFO read side 206.40 MHz against 167 and write side 193.54 against 100 (aeaae44); record stage 109.21 MHz against 100 (5f41681); time base 178.64 MHz against 167 (59013b9); book engine with its SRAM cells 120.13 MHz (a1a6af4); tap registers with their eight word selects 227.74 MHz against 100 (b4716f7); record FIFO read side 198.73 MHz against 167 (81e15a1) | unit timing scripts (see `doc/timing.rst`); unit timing scripts after the release |
+| Every crossing classified by its method and bounded in the routed delays | on the mended RTL every path from a source register through any logic to the capturing pin is timed from nextpnr's SDF of the routed design and held to its bound (`doc/clocks.rst`): 220 buses on each of the 8 seeds of run 21 (67 level, 40 Gray, 34 handshake, 78 reset, 1 pad input), none unclassified and none failing with the check of 0854c15; least slack on any seed: level 1.81 ns of 8.00, Gray 3.29 ns of 7, handshake 13.61 ns, bounded reset release 5.97 ns of 8.00 (42 reset buses bounded, 36 first flops listed); the first version of the reset rule, which `make pnr` at fd6ba8b ran, failed reset releases into the tap reset synchronizers on seeds 3, 4 and 6 (8.15 to 8.92 ns against 8.00), which are not hazards (`runs/pnr-21-mended`); the check fails on a word, a level and a reset release past their bounds and on a missing route or arc in `make test-flow`. Before, where only Gray buses had a routed bound and the others were checked for structure: 209 crossing buses on every seed (65 level, 39 Gray, 34 handshake, 70 reset, 1 pad input), none unclassified and none failing; worst Gray skew 1.66 ns and longest Gray route 3.22 ns against 7 ns; the check fails on 15 buses of the release 1.0 netlist and on each of its bad inputs; 215 buses on every seed of run 20 (76 reset with the core reset's copies), worst Gray skew 1.53 ns and longest Gray route 3.16 ns | run 21, checked at 0854c15; `make test-flow`; release 1.1 run, seeds 1 to 4; run 20 |
+| Asynchronous assertions into running domains | every one asserts on a clock edge or reaches only flops whose outcome either way is consistent (`doc/clocks.rst`); `make reset-reach` traces the reaches again on every `make test-flow` (on the mended RTL 4 resets traced, 14 registers loaded across a reset and 31 synchronizers not fed by another clock's register, all listed; the export PHY's reset clears the export link state at once); the loss of the LRC lock, which asserts the export receive resets at any instant, keeps the request FIFO's write pointer and the published addresses and publishes a request whole or not at all (33 instants in the register path's unit testbench: 9 answered once, 24 dropped, none twice) | release 1.1 run (`make unit`); `make test-flow` at 2013f77 and on the RTL of fd6ba8b |
+| Interface registers in their I/O cells | every interface pin in its IDDRX1F, ODDRX1F or I/O input register, 0 faults on every seed; the check fails on a design with one pulled into the fabric | run 21, seeds 1 to 8; release 1.1 run |
+| Units out of context about a third faster than their clock | tap receiver 176.3 MHz on its receive clock against 167 and 183.1 MHz on the core clock against 100 (2b864e6); merge 157.90 MHz and liveness 164.58 MHz against 100 (b285c2e); session lookup 121.07 MHz at 560 sessions (865bfa8); book engine with its SRAM cells 117.41 MHz (b285c2e); register bus 240.27 MHz on the stamp clock against 167 (9ee6c1c); export receiver 190.15 MHz against 167 (9ee6c1c); time base 187.55 MHz against 167 (8391f78); batcher 192.60 and export transmitter 176.52 MHz against 167 (137e9cf); record FIFO read side 206.40 MHz against 167 and write side 193.54 against 100 (aeaae44); record stage 109.21 MHz against 100 (5f41681); time base 178.64 MHz against 167 (59013b9); book engine with its SRAM cells 120.13 MHz (a1a6af4); tap registers with their eight word selects 227.74 MHz against 100 (b4716f7); record FIFO read side 198.73 MHz against 167 (81e15a1); on the mended RTL (fd6ba8b): book engine with its SRAM cells 117.91 MHz (117.55 and 122.56 on seeds 2 and 3), export transmitter 186.92 MHz against 167, register bus 216.87 MHz on the stamp clock, 247.34 on the core clock and 71.35 on the management clock, tap receiver 182.6 MHz on its receive clock and 180.0 MHz on the core clock | unit timing scripts (see `doc/timing.rst`); unit timing scripts after the release |
 | Protocol models | merge 5,247,301 states, book 2,401,491 states, no error, every seeded fault caught (8 of 8) | release 1.1 run |
-| Top-level testbench against the reference model at 560 sessions, every unit driven at the top level, drifting tap and export clocks | 60 of 60 pass (58 cases and two self-tests), sessions 512 to 559 and session numbers above 559 among them (`upper_sessions`, `upper_sessions_line_rate`); every record compared field by field (time fields within ±2 ticks); every register access answered once on both bridges; after the release 64 of 64 (62 cases and two self-tests), with every event record's time compared with its raise to ±2 ticks and the crossing checks compiled in | release 1.1 run; `.ci/run` at 2cd20bf, `tb/top/run.sh` at 81e15a1 |
-| Line coverage of `rtl/*.v` from the top-level cases, target 90% | 3,488 of 3,568 lines, 97.8%; each of the 37 uncovered ranges has its reason in `doc/verification.rst`; the stage fails below 90% and on a stale reason, and its check refuses 14 of 14 bad inputs; after the release 3,546 of 3,626 lines, 97.8%, every one of the 37 uncovered ranges with its reason | release 1.1 run; `.ci/run` at 2cd20bf |
-| Unit testbenches | 678 checks pass: book 22, export transmit 149, merge and liveness 128, registers 205 (the LRC lock loss and the planted fault `lock_loss_pointer` among them), session 28 at 560 sessions, tap 40 (the stop race in 231 trials, five mutants caught), time base 106; after the release 706: book 22, crossing checks 5 (three planted faults, each stopped by its check, and 2 of 5 with the checks compiled out), export transmit 149 (event times exact), merge and liveness 128, registers 219 (every offset of every tap, the answer edge), session 28, tap 40, time base 115 (the holdover R latch, 1.22 M event conversions) | release 1.1 run; `.ci/run` at 2cd20bf |
+| Top-level testbench against the reference model at 560 sessions, every unit driven at the top level, drifting tap and export clocks | on the mended RTL 69 of 69 (67 cases and two self-tests), among them `damaged_runts`, `confirm_tap_already_down`, `reset_answer_first`, `band_move_wrap` and `export_phy_reset`, each of which fails on the RTL of 58b846a with the rule it breaks; before: 60 of 60 pass (58 cases and two self-tests), sessions 512 to 559 and session numbers above 559 among them (`upper_sessions`, `upper_sessions_line_rate`); every record compared field by field (time fields within ±2 ticks); every register access answered once on both bridges; after the release 64 of 64 (62 cases and two self-tests), with every event record's time compared with its raise to ±2 ticks and the crossing checks compiled in | `make test` (coverage stage) on the RTL of fd6ba8b; release 1.1 run; `.ci/run` at 2cd20bf, `tb/top/run.sh` at 81e15a1 |
+| Line coverage of `rtl/*.v` from the top-level cases, target 90% | on the mended RTL 3,575 of 3,657 lines, 97.8%, each of the 38 uncovered ranges with its reason in `doc/verification.rst`; before: 3,488 of 3,568 lines, 97.8%; each of the 37 uncovered ranges has its reason in `doc/verification.rst`; the stage fails below 90% and on a stale reason, and its check refuses 14 of 14 bad inputs; after the release 3,546 of 3,626 lines, 97.8%, every one of the 37 uncovered ranges with its reason | `make test` on the RTL of fd6ba8b; release 1.1 run; `.ci/run` at 2cd20bf |
+| Unit testbenches | on the mended RTL 768 checks pass: book 26 (a tap already down at a confirm, band moves across the wrap of the base, two new planted faults caught), crossing checks 5, export transmit 195 (responses reported gone, the stop before an export PHY reset, a response cut by a stamp reset), merge and liveness 128, registers 231 (resets after their answer has left the pins, the export link down at once and through the export PHY's reset), session 28, tap 40 (damaged runts and oversize frames), time base 115; before: 678 checks pass: book 22, export transmit 149, merge and liveness 128, registers 205 (the LRC lock loss and the planted fault `lock_loss_pointer` among them), session 28 at 560 sessions, tap 40 (the stop race in 231 trials, five mutants caught), time base 106; after the release 706: book 22, crossing checks 5 (three planted faults, each stopped by its check, and 2 of 5 with the checks compiled out), export transmit 149 (event times exact), merge and liveness 128, registers 219 (every offset of every tap, the answer edge), session 28, tap 40, time base 115 (the holdover R latch, 1.22 M event conversions) | release 1.1 run; `.ci/run` at 2cd20bf |
 | Event records carry the time of their raise | every event record of the 62 cases compared with its raise to ±2 ticks (the core's event copy of R 5 ticks behind the stamp domain, exact in every run); events held through a 1,073-slot run of record slots, a core reset and the first-lock step (`event_time_run`, `event_time_core_reset`, `event_time_first_lock`); an event at most 156 µs old at its conversion against 524 µs (`doc/core.rst`); spoilers of 3 ticks and of a missing step fail | `.ci/run` at 2cd20bf |
 | Crossing protocol in simulation | every handshake word held while its request is pending, a take after a source reset only through a fresh request, Gray sources one bit a cycle, in every unit, top-level and four-state run; the domain reset cases pass with them; a word changed mid-handshake, a Gray code skipped and a stale request each stop their run; synthesis unchanged | `.ci/run` at 2cd20bf |
 | Routed netlist of the image in simulation | `smoke` and `line_rate` pass on nextpnr's routed netlist with cell models of every primitive in it, on seed 1 of run 19 (1,958 s) and of run 20 (1,648 s); with one tap's IDDRX1F outputs exchanged both fail (31 and 1,863 errors) | `runs/routed-sim-1`, `runs/pnr-20-event-time` |
 | Host tools | `make host-test` 81 tests; the register map agrees with the RTL's decodes and `doc/interface.rst` and the check fails on a moved address; full-rate capture on loopback at 67,600 batches a second with host drops and a left-out batch reported apart; `hoga decode` of eight top-level cases' captures matches the comparator's expected records field by field (11,014 records, largest time difference 1 tick, 426 extended across the first lock; a planted field and a 3-tick event time fail); `hoga` drives a top-level case through a UDP bridge, with an update restarted after an answer dropped in a page program and verified | `.ci/run` at 2cd20bf, `make host-capture-test` at 70d7aa2 |
-| Gate-level simulation on the synthesized netlist at 560 sessions | `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` pass on the netlist (4 of 4, 1,404 s with the netlist build); the probe keeps leave the netlist before LUT mapping unchanged | release 1.1 run |
+| Gate-level simulation on the synthesized netlist at 560 sessions | `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` pass on the netlist of the mended RTL (4 of 4, 776 s with the netlist build; 1,404 s in the release run of 1.1); the probe keeps leave the netlist before LUT mapping unchanged | `make gate` on the RTL of fd6ba8b; release 1.1 run |
 | The 36-bit block RAM halves in the placed design | one tap FIFO synthesized, placed and routed, and nextpnr's routed netlist simulated word for word; a swap of the halves in the model or in the netlist fails the stage | release 1.1 run (`make test`) |
 | Time base at the true one-second interval (`PPS_CYCLES` 125,000,000 and `REF_EDGES` 10,000,000), 560 sessions | `long_time_base_second` passes: first lock at the PPS edge at 400 µs, holdover on the 10 MHz loss from 500.9 µs to the PPS edge at 2.0004 s, time checks exact at 1.5 s and 2.0006 s, 1,012 records compared, 37 events; 2.0012 s simulated in 16,764 s | release 1.1 (`runs/release-1.1`, run again by itself from a clean clone at 9ee6c1c) |
 | Dead tap leaves the watermark within 2 µs | clock loss at most 1.186 µs after the loss shows on the pins (`dead_tap_bound`) and 1.175 µs with the clock returning (`dead_tap_flap`), link loss 0.220 to 0.224 µs; the other taps' merge delay 1.694 µs at worst against its bound of 2.117 µs; a clock returning at 16 phases against the stop detection writes or drops its message whole, as the records show (`clock_stop_return`) | `.ci/run` at 2013f77 and 325aaa3 |
 | No record lost without a count | every event and folded exception is kept through a core reset; every slot phase of a core reset, a core reset within the cycles after a clear's end and the five-message cut-off reached at the top level; event queue sized from the derivation in `doc/core.rst` (64 entries against 33); peak fill 4 of 64 inside the 462-slot run of `event_queue_run`, and 1 of 64 inside the 921-slot run of `holdover_toggles_run`, which toggles holdover at the register bus's fastest rate | `.ci/run` at 2013f77 and 325aaa3 |
-| PHY reset | `phy_reset_n` held 20 ms (`PHY_RESET_CYCLES`) after power-up and after every `reset_n` pulse, the first MDIO access held off a further 100 ms and answered 0xC2 meanwhile, and `PHY_CONTROL` resets any of the nine PHYs; the `phy_reset` case checks both with the counts shortened | release 1.1 run |
+| PHY reset | `phy_reset_n` held 20 ms (`PHY_RESET_CYCLES`) after power-up and after every `reset_n` pulse, the first MDIO access held off a further 100 ms and answered 0xC2 meanwhile, and `PHY_CONTROL` resets any of the nine PHYs; the `phy_reset` case checks both with the counts shortened; on the mended RTL a reset starts only once its answer has left the pins (`reset_answer_first`), and the export link is down while the export PHY is in reset, with its records counted as lost and a loss record first after its return (`export_phy_reset`) | release 1.1 run; `make test` on the RTL of fd6ba8b |
 | Line rate with the fastest taps at +100 ppm, 560 sessions | 11.9060 M messages/s offered and 11.9052 M delivered, 23,808 of 23,808 released, worst release 1.846 µs after its start delimiter against 2.117; the export reads 5.944 M order records a second and 806.4 Mb/s from the first to the last record, and 5.953 M and 806.3 Mb/s between full batches with the measurement of the commits after the release; the three long cases pass | release 1.1 run (`long`) |
-| Four-state run of the whole top level, no X or Z on any output after reset, and on the SRAM buses from power-up | passes, and fails as it must with a planted X | release 1.1 run |
+| Four-state run of the whole top level, no X or Z on any output after reset, and on the SRAM buses from power-up | passes, and fails as it must with a planted X; on the mended RTL with the PHY reset shortened to 10 µs, because the export link is down while the export PHY is in reset | `make four-state` at a7f1203; release 1.1 run |
 | Planted faults | five rows drawn before any run: four caught (book unit test, pin check, synthesis netlist check, `loss_causes` case), one equivalent and listed; the stage fails unless every runnable row is caught | release 1.1 run |
 | `VERSION` register | reads 0x00010001 (release 1.1; bit 31 set for a tree that differs from its commit); synthesis stops when the `VERSION` file and the top level's defaults disagree (seen on a `VERSION` of 1.2) | release 1.1 run (case `version`, unit `regs`) |
 
@@ -89,8 +91,8 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 
 | Target | State | Run |
 |---|---|---|
-| I/O budgets | every external interface has a budget from the routed design with its assumed figures marked; the tap captures and the export transmit pads are checked against the data sheet's pin-referenced figures, none of which was found, so 18 of 58 checks a seed are undecided and counted as unmet (the taps close if tDVA_GDDRX1 ≥ −1.50 ns + ½ UI and tDVE_GDDRX1 ≤ 1.50 ns + ½ UI, the transmit if tDIB_GDDRX1 and tDIA_GDDRX1 ≤ 0.50 ns); of 17 estimates on assumed figures one is unmet, the export transmit, which misses by 0.10 ns on an assumed output skew after three attempts recorded in `doc/timing.rst`. `make pnr` passes once the budget is written, so a seed that "passes every check" has these unmet | `doc/timing.rst`, release 1.1 run |
-| Share of seeds that close, and routing convergence | on the RTL after the release (59013b9) 7 of 8 seeds meet every clock and router1 converges on all eight within `PNR_LIMIT`, seed 8 after 5,794 s; seed 3 missed stamp_clk at 124.94 MHz on the record FIFO's read loop, and closed at 152.51 MHz when placed again at commit 81e15a1, which shortens the loop; the other seven were not placed again at 81e15a1; router1 stalled for a while on seeds 3 and 8 in the session unit's area. with the PPS edge registered (8391f78), 7 of 8 seeds close and router1 converges on all 8; seed 6 routes with core_clk at 73.51 MHz against 75 (the core reset's hold flop routes 5.01 ns to the record FIFO's write hold). In the release run of 1.1, seeds 1 to 4 close, seed 2 after 3,540 s of place and route; of seeds 5 to 8 one closes (8), seed 5 routes with stamp_clk at 120.71 MHz against 125 (the PPS edge used unregistered 4.68 ns of route from its synchronizer), and router1 stalls on seeds 6 and 7 until `PNR_LIMIT` (109,936 and 146,090 arcs left); run 18 closed 8 of 8 on the RTL before; seed 4 of commit 137e9cf does not route, and why router1 stalls on these seeds was not found | run 20 (`runs/pnr-20-event-time`), run 19 (`runs/pnr-19-pps-edge`), release 1.1 run, runs 17 and 18 |
+| I/O budgets | every external interface has a budget from the routed design with its assumed figures marked; the tap captures and the export transmit pads are checked against the data sheet's pin-referenced figures, none of which was found, so 18 of 58 checks a seed are undecided and counted as unmet (the taps close if tDVA_GDDRX1 ≥ −1.50 ns + ½ UI and tDVE_GDDRX1 ≤ 1.50 ns + ½ UI, the transmit if tDIB_GDDRX1 and tDIA_GDDRX1 ≤ 0.50 ns); of 17 estimates on assumed figures one is unmet, the export transmit, which misses by 0.10 ns on an assumed output skew after three attempts recorded in `doc/timing.rst`. `make pnr` passes once the budget is written, so a seed that "passes every check" has these unmet | `doc/timing.rst`, release 1.1 run; run 21, the same counts on every seed |
+| Share of seeds that close, and routing convergence | on the mended RTL (fd6ba8b, run 21) 8 of 8 seeds meet every clock and router1 converges on all eight in 993 to 2,265 s, seed 1 after a stall of about 20 minutes; on the RTL after the release (59013b9) 7 of 8 seeds meet every clock and router1 converges on all eight within `PNR_LIMIT`, seed 8 after 5,794 s; seed 3 missed stamp_clk at 124.94 MHz on the record FIFO's read loop, and closed at 152.51 MHz when placed again at commit 81e15a1, which shortens the loop; the other seven were not placed again at 81e15a1; router1 stalled for a while on seeds 3 and 8 in the session unit's area. with the PPS edge registered (8391f78), 7 of 8 seeds close and router1 converges on all 8; seed 6 routes with core_clk at 73.51 MHz against 75 (the core reset's hold flop routes 5.01 ns to the record FIFO's write hold). In the release run of 1.1, seeds 1 to 4 close, seed 2 after 3,540 s of place and route; of seeds 5 to 8 one closes (8), seed 5 routes with stamp_clk at 120.71 MHz against 125 (the PPS edge used unregistered 4.68 ns of route from its synchronizer), and router1 stalls on seeds 6 and 7 until `PNR_LIMIT` (109,936 and 146,090 arcs left); run 18 closed 8 of 8 on the RTL before; seed 4 of commit 137e9cf does not route, and why router1 stalls on these seeds was not found | run 21 (`runs/pnr-21-mended`), run 20 (`runs/pnr-20-event-time`), run 19 (`runs/pnr-19-pps-edge`), release 1.1 run, runs 17 and 18 |
 | Anything on a board | nothing has been tried on a board | |
 
 ## Known issues
@@ -106,7 +108,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - A stamp older than 17 step boundaries (557 µs) would convert inexactly; the tap FIFOs bound the age to 328 µs.
 - Nothing has been tried on a board: the dual-boot fallback, the flash programming over the register bus, the PHY settings and every I/O budget rest on simulation, the routed design and assumed figures. A 128 Mbit flash is assumed, and the golden image, the jump record and the flash block protection can only be written with an external programmer. The host tools (`hoga`) have run only against a Python model of the appliance, the RTL in the top-level testbench and the loopback interface. The 20 ms PHY reset and the 100 ms wait before the first MDIO access are taken from the figures that common gigabit PHYs' data sheets give, not from the chosen parts. Nothing reads a PLL's lock directly.
 - The crossing check proves structure, not protocol. A handshake word passes when its capturing flop's enable depends on a synchronizer from the word's domain within two registers and its source register has an enable, so a word that changes while it is captured is not caught in place and route. RTL simulation checks the protocol (`rtl/cdc_checks.v`): a handshake word held while its request is pending, a take after a source reset only through a fresh request, and Gray sources that move one bit a cycle. The checks are left out of synthesis, so the gate-level and routed runs have none. The take check copies a two-flop synchronizer, the hold check follows the source's own synchronized acknowledge, so a stale acknowledge after a short source reset is caught only where `time_convert` checks the word as it is taken, the unit testbench resets both sides of a handshake together, and no top-level case loses the LRC lock. Levels, resets, pads and FIFO words carry no protocol check, with the reasons in `doc/clocks.rst`. A firing check stops its simulation at the first violation. A level synchronizer is taken as Gray-coded by the name `gray` in its source register or synchronizer. Pads and PLL lock outputs are traced, but a pad sampled by an ordinary flop (the flash MISO) is only listed, and left to its I/O budget.
-- The routed bound of each crossing is taken from nextpnr's model, which has no clock network delay and gives 0 setup on the M, DI and CE pins, and the LUT RAM write-to-read delay (0.82 ns) comes from the Trellis database. Words held in block RAMs (the tap message FIFOs, the record FIFO, the request slots and the response bytes) cross inside the block, so only their Gray pointers are bounded. A handshake whose load order the LUTs cannot show is held to n × T_dst − T_src: the register answer and the request FIFO flags are held this way, and a handshake of this kind from a slow clock into a fast one would fail although the RTL is correct. The level bound of one destination period protects the cycle counts in the documents rather than a metastability hazard. The first flop of each of the 35 resets is listed without a bound.
+- The routed bound of each crossing is taken from nextpnr's model, which has no clock network delay and gives 0 setup on the M, DI and CE pins, and the LUT RAM write-to-read delay (0.82 ns) comes from the Trellis database. Words held in block RAMs (the tap message FIFOs, the record FIFO, the request slots and the response bytes) cross inside the block, so only their Gray pointers are bounded. A handshake whose load order the LUTs cannot show is held to n × T_dst − T_src: the register answer and the request FIFO flags are held this way, and a handshake of this kind from a slow clock into a fast one would fail although the RTL is correct. The level bound of one destination period protects the cycle counts in the documents rather than a metastability hazard. The first flop of each of the 36 resets is listed with its delay and without a bound, because it loads a constant. The first version of the reset rule held every release to a destination period and failed releases into the tap reset synchronizers on three seeds of run 21, which the present rule does not bound. The bounds were applied to seed 1 of 58b846a and to the eight seeds of run 21 only.
 - A crossing whose capturing register lost its name in synthesis is keyed by its instance and the line of its always block (39 of the 207 keys, and 3 more by the memory or wire it was split from), so its key changes when lines are added above the block. A register name that belongs to another module than the flop's always block is refused, but a name that Yosys took from a port of the flop's own instance is kept (`clocks.device_exp_sync.rst` for that synchronizer's last flop).
 - A reset of the export PHY first stops the transmitter after the frame on the wire, and only then is the PHY's reset requested. From the stop until the PHY's reset starts, up to about 12 µs, records are lost and counted (cause bit 0) and register answers are dropped while `STATUS` bit 10 and LED 3 still show the link up. The top-level export PHY model stops its clock and takes nothing from TX only for a `PHY_CONTROL` reset; through the device reset and its stretch it keeps running, so the link held down there is seen by its effect (requests placed after the device reset are sent once `phy_reset_n[8]` rises) and checked directly only in the register path's unit testbench.
 - The export receiver's address compare can switch to the reset values during a management reset or just after it, so which requests arriving during that reset are taken is not pinned down by `doc/interface.rst`.
@@ -127,7 +129,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - The core clock has 11.3% of margin on seed 3 of the release run of 1.1 (83.51 MHz against 75), the least of its four seeds, and had 7.5% on seed 1 of run 18. On seeds 2 and 3 the worst core path runs from the book engines' hold arbitration (`hold_request`) to an engine's SRAM address register (11.12 and 11.97 ns), as on four seeds of run 18, where it was 12.40 ns at worst with 9.65 ns of routing. It was left as it is, because every seed meets and a change to the RTL would have to be closed again on every seed.
 - In release 1.1 the PPS edge leaves its synchronizer beside the pad and feeds the time base's first-lock logic without a register of its own, and on seed 5 of its release run that one route took 4.68 ns, so the stamp clock reached 120.71 MHz against 125. The edge is registered since commit 8391f78, which moves the `TIME_SECONDS` write rule by a cycle (the edge is seen at P + 3). Run 19 named a seed-6 path from the registered edge to the first-lock logic; that flop was the registered 10 MHz edge, feeding the frequency window. Both edge flops are now placed in the middle of the time base, and neither is on a worst path in run 20.
 - The record FIFO holds its write port with the core reset itself, so that the port is free in the first cycle after the reset ends. The record stage and the record FIFO take their own copies of the core reset's hold flop since commit 212bb5f, which took that path (13.60 ns on seed 6 of run 19) off every worst path of run 20. The core's worst paths are now the record stage's folded sum into `folded_any` and the time conversion's step sum, 10.80 to 11.90 ns.
-- The RTL after release 1.1 has been through `make test`, eight seeds (`runs/pnr-19-pps-edge` for the registered PPS edge, `runs/pnr-20-event-time` for the work after it) and `make routed-sim` on seed 1, not through `make gate`, the long cases or the case at the true one-second interval, whose figures above come from the release's RTL. Commit 81e15a1 changes the record FIFO after run 20 and was placed on seed 3 only.
+- The mended RTL (fd6ba8b) has been through `make test`, eight seeds (`runs/pnr-21-mended`) and `make gate`, not through the long cases or the case at the true one-second interval, whose figures above come from the release's RTL. The RTL between release 1.1 and the mends was placed in runs 19 and 20 and simulated on its routed netlist.
 - Up to release 1.1 the export rate of the rate cases was taken from the first to the last order record on the wire. Records arrive a whole batch at a time, and at 560 sessions the book clear's `CLEAR_DONE` events, 20.48 µs later than at 512 because the flag sweep is longer, hold a batch open as the orders start, so the span grew by 13.1 µs and `long_tap_rates` read 5.944 M order records a second against 5.983 M at 512, with no change in the design. The rate is now taken between the ends of the first and the last full batch and reads 5.953 M order records a second and 806.3 Mb/s at both 512 and 560 sessions. The message rate line (11.851 M a second) still spans from the first to the last start delimiter, which includes the 10 µs by which the acknowledgements follow their orders, so it reads below the 11.906 M offered.
 - `make seeds` and `make pnr` stop place and route at `PNR_LIMIT` (6,000 s unless set), three times the 2,000 s expected at 560 sessions and 2.1 times the slowest seed that routed (2,873 s, seed 1 of `runs/pnr-16-stamp-paths`). The limit covers nextpnr's place and route only, not the I/O budget's second nextpnr run or the checks after it. router1, the flow's router, keeps no overused wire, so a seed stopped under router1 gives its arcs left but no location. The locations need a rerun with `PNR_ROUTER=router2`, which itself stalls on seeds that router1 routes, and its state at the limit is that of the last iteration, which may have risen well above the best one (`router_state.py --iteration` reads an earlier one). `make test-pnr-limit` is not part of `make test`.
 - A book engine keeps one flag for each kind of event, so a second `BAND_LOADED` raised before the first has left its engine is merged with it. Only a raise on the edge that sends the event before it gives a second event, which the unit testbench checks. Clears and moves last over 1,000 cycles, and leaving band load mode twice within one slot would need three `CONTROL` writes in 80 ns, so this is not reached at the top level. From the RTL and not simulated: band load mode left while a core reset is held raises no `BAND_LOADED` and starts no clear of its own, because the engine's copy of the mode is cleared by the reset, and band load mode left while a confirm runs makes that confirm's `CLEAR_DONE` report 2. The specification says nothing of either.

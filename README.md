@@ -132,7 +132,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - The mended RTL (fd6ba8b) has been through `make test`, eight seeds (`runs/pnr-21-mended`) and `make gate`, not through the long cases or the case at the true one-second interval, whose figures above come from the release's RTL. The RTL between release 1.1 and the mends was placed in runs 19 and 20 and simulated on its routed netlist.
 - Up to release 1.1 the export rate of the rate cases was taken from the first to the last order record on the wire. Records arrive a whole batch at a time, and at 560 sessions the book clear's `CLEAR_DONE` events, 20.48 µs later than at 512 because the flag sweep is longer, hold a batch open as the orders start, so the span grew by 13.1 µs and `long_tap_rates` read 5.944 M order records a second against 5.983 M at 512, with no change in the design. The rate is now taken between the ends of the first and the last full batch and reads 5.953 M order records a second and 806.3 Mb/s at both 512 and 560 sessions. The message rate line (11.851 M a second) still spans from the first to the last start delimiter, which includes the 10 µs by which the acknowledgements follow their orders, so it reads below the 11.906 M offered.
 - `make seeds` and `make pnr` stop place and route at `PNR_LIMIT` (6,000 s unless set), three times the 2,000 s expected at 560 sessions and 2.1 times the slowest seed that routed (2,873 s, seed 1 of `runs/pnr-16-stamp-paths`). The limit covers nextpnr's place and route only, not the I/O budget's second nextpnr run or the checks after it. router1, the flow's router, keeps no overused wire, so a seed stopped under router1 gives its arcs left but no location. The locations need a rerun with `PNR_ROUTER=router2`, which itself stalls on seeds that router1 routes, and its state at the limit is that of the last iteration, which may have risen well above the best one (`router_state.py --iteration` reads an earlier one). `make test-pnr-limit` is not part of `make test`.
-- A book engine keeps one flag for each kind of event, so a second `BAND_LOADED` raised before the first has left its engine is merged with it. Only a raise on the edge that sends the event before it gives a second event, which the unit testbench checks. Clears and moves last over 1,000 cycles, and leaving band load mode twice within one slot would need three `CONTROL` writes in 80 ns, so this is not reached at the top level. From the RTL and not simulated: band load mode left while a core reset is held raises no `BAND_LOADED` and starts no clear of its own, because the engine's copy of the mode is cleared by the reset, and band load mode left while a confirm runs makes that confirm's `CLEAR_DONE` report 2. The specification says nothing of either.
+- A book engine keeps one flag for each kind of event, so a second `BAND_LOADED` raised before the first has left its engine is merged with it. Only a raise on the edge that sends the event before it gives a second event, which the unit testbench checks. Clears and moves last over 1,000 cycles, and leaving band load mode twice within one slot would need three `CONTROL` writes in 80 ns, so this is not reached at the top level. From the RTL and not simulated: band load mode left while a core reset is held raises no `BAND_LOADED` and starts no clear of its own, because the engine's copy of the mode is cleared by the reset, and band load mode left while a confirm runs makes that confirm's `CLEAR_DONE` report 2. `doc/interface.rst` gives the second but not the first.
 - Each book engine registers whether any tap is down, so a tap still down on the edge before a confirm's acceptance also spoils the confirm, which is on the safe side. `book_event_tb` checks a tap down through the acceptance, from one edge before it and up to one edge before the end of the clear. Every tap counts, a tap disabled by `CONTROL` included, so a site that runs with a tap disabled can never confirm a side to complete.
 - The comparator tells on which side of a clear's end an order fell from the DUT's position status next to a `CLEAR_DONE` record. At 560 sessions every core reset of `reset_core_phases` asserts about 0.5 µs after a clear ends, which showed that it gave a side back its validity over a clear that a core reset had just started. That is fixed, but the rule still takes the DUT's word within a few records of the event.
 - The synthesis stage's key holds the commit, so every commit resynthesizes the image even when no RTL changed.

@@ -111,6 +111,8 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - The routed bound of each crossing is taken from nextpnr's model, which has no clock network delay and gives 0 setup on the M, DI and CE pins, and the LUT RAM write-to-read delay (0.82 ns) comes from the Trellis database. Words held in block RAMs (the tap message FIFOs, the record FIFO, the request slots and the response bytes) cross inside the block, so only their Gray pointers are bounded. A handshake whose load order the LUTs cannot show is held to n × T_dst − T_src: the register answer and the request FIFO flags are held this way, and a handshake of this kind from a slow clock into a fast one would fail although the RTL is correct. The level bound of one destination period protects the cycle counts in the documents rather than a metastability hazard. The first flop of each of the 36 resets is listed with its delay and without a bound, because it loads a constant. The first version of the reset rule held every release to a destination period and failed releases into the tap reset synchronizers on three seeds of run 21, which the present rule does not bound. The bounds were applied to seed 1 of 58b846a and to the eight seeds of run 21 only.
 - A crossing whose capturing register lost its name in synthesis is keyed by its instance and the line of its always block (39 of the 207 keys, and 3 more by the memory or wire it was split from), so its key changes when lines are added above the block. A register name that belongs to another module than the flop's always block is refused, but a name that Yosys took from a port of the flop's own instance is kept (`clocks.device_exp_sync.rst` for that synchronizer's last flop).
 - A reset of the export PHY first stops the transmitter after the frame on the wire, and only then is the PHY's reset requested. From the stop until the PHY's reset starts, up to about 12 µs, records are lost and counted (cause bit 0) and register answers are dropped while `STATUS` bit 10 and LED 3 still show the link up. The top-level export PHY model stops its clock and takes nothing from TX only for a `PHY_CONTROL` reset; through the device reset and its stretch it keeps running, so the link held down there is seen by its effect (requests placed after the device reset are sent once `phy_reset_n[8]` rises) and checked directly only in the register path's unit testbench.
+- A management reset while a `DOMAIN_RESET` or `PHY_CONTROL` reset is pending drops the pending reset, whose answer may already have left. In the top-level testbench the export PHY model reports the link up as soon as its reset ends, and two of its harness checks (a frame to the appliance cut by the start of the PHY's reset, and the settling of the export PLL model after the clock returns) have not been seen to fail.
+- `tb/unit/tap/impl.sh`, which lints, synthesizes and places the tap receiver out of context, is run by no make target, so its lint of three units failed unseen from the addition of the crossing checks until the mended RTL; the other unit timing scripts are in the same position.
 - The export receiver's address compare can switch to the reset values during a management reset or just after it, so which requests arriving during that reset are taken is not pinned down by `doc/interface.rst`.
 - A `PHY_CONTROL` reset of one PHY holds MDIO off for every PHY on both buses for 120 ms, and shares its pending state with `DOMAIN_RESET`, so either write is refused while the other is pending. A `PHY_CONTROL` request for some PHYs while another PHY is still in its reset or wait restarts the common count and lengthens that PHY's reset or wait.
 - A loss of the LRC lock asserts the export receive resets at any instant. The request FIFO's write pointer and the published addresses keep their values through it and the dropped-frame counts are cleared with the flops that load them; the unit testbench shows the order of the edges at 33 instants but RTL simulation cannot show a metastable flop, and the pointer's changing bit is then settled only by the synchronizer that reads it. The dropped-frame counts (`FRAMES_DROPPED`, `REQUESTS_DROPPED`) read zero after a lock loss. A `DOMAIN_RESET` request of any domain asserts its reset on an edge of its own clock. `make reset-reach`, which `make test-flow` runs, traces the reaches of each asynchronous assertion in `doc/clocks.rst` again on every run and fails on a register that the document does not list. It does not trace the device reset, after which every register without a reset keeps an old value anyway, nor the `DOMAIN_RESET` holds, which assert on a clock edge. It finds which registers a race can reach, and the reason given for each in the document is not checked. The registers kept through a `DOMAIN_RESET` of the core, stamp, management and export receive domains that are loaded from flops it clears (289, 76, 18 and 11 of them in the 16-session elaboration) are not listed, because those resets assert on a clock edge. While the LRC PLL is unlocked, the request FIFO's write pointer and the destination of the published addresses keep running on its untrusted output. The pointer is held by its cleared `publish` flop, but the address handshake captures a word every few management cycles, so a runt pulse could leave wrong addresses until the next capture after the lock returns. This is read from the RTL and not simulated.

@@ -138,6 +138,7 @@ enum ActionType {
   A_FIFO_DROP,
   A_DEVICE_RESET,
   A_TAP_STATE,
+  A_CLEAR_LOST,
 };
 
 struct TimedAction {
@@ -195,6 +196,7 @@ struct HistogramClear {
 struct ExportOutage {
   Time down, up;
   long lost_events = 0;
+  bool power_up = false;  // the export PHY's reset after power-up
 };
 
 }  // namespace
@@ -724,7 +726,10 @@ void Comparator::Impl::match_events() {
       if (event.to >= candidate.down - 50 * US && event.from <= candidate.up + 2 * US) outage = &candidate;
     if (outage) {
       // TAP_UP has no effect on the model, so its record may be lost. Its frames count from the latest time allowed.
-      if (event.code != oga::E_TAP_UP)
+      // The image's own PHY reset outlasts its power-up clear, so that CLEAR_DONE may be lost too, and the model
+      // ends the clear at the latest time allowed.
+      const bool power_up_clear = outage->power_up && event.why == "power-up clear";
+      if (event.code != oga::E_TAP_UP && !power_up_clear)
         error("%s event for unit %d (%s) lost while the export link was down; the case must keep it out of the outage",
               oga::event_name(event.code), event.unit, event.why.c_str());
       event.lost = true;
@@ -742,7 +747,8 @@ void Comparator::Impl::match_events() {
   for (int tap = 0; tap < 8; ++tap) {
     Time first_up = NEVER;
     for (const ExpectedEvent& event : events)
-      if (event.code == oga::E_TAP_UP && event.unit == tap && event.why == "power-up readmission" && event.matched >= 0)
+      if (event.code == oga::E_TAP_UP && event.unit == tap && event.why == "power-up readmission" &&
+          (event.matched >= 0 || event.lost))
         first_up = event.matched_time;
     off[tap].push_back({0, 0, first_up});
   }
@@ -1274,6 +1280,15 @@ void Comparator::Impl::build_actions() {
     action.value = event.code == oga::E_TAP_DOWN;
     actions.push_back(action);
   }
+  // clears whose CLEAR_DONE was lost
+  for (const ExpectedEvent& event : events) {
+    if (event.code != oga::E_CLEAR_DONE || !event.lost) continue;
+    TimedAction action;
+    action.time = event.matched_time;
+    action.type = A_CLEAR_LOST;
+    action.side = event.unit;
+    actions.push_back(action);
+  }
   std::stable_sort(actions.begin(), actions.end(), [](const TimedAction& a, const TimedAction& b) { return a.time < b.time; });
   for (int side = 0; side < 2; ++side) pending_clear[side].clear();
   for (size_t i = 0; i < actions.size(); ++i)
@@ -1347,6 +1362,9 @@ void Comparator::Impl::apply_action(const TimedAction& action) {
       break;
     case A_TAP_STATE:
       model.set_tap_down(action.tap, action.value != 0);
+      break;
+    case A_CLEAR_LOST:
+      model.clear_end(action.side, false);
       break;
   }
 }
@@ -2740,6 +2758,11 @@ int Comparator::Impl::run() {
   for (const Window& window : scenario.export_links) outages.push_back({window.from, window.to});
   // A PHY_CONTROL reset of the export PHY takes the export link down until the PHY runs again.
   for (const auto& reset : result.export_phy_resets) outages.push_back({reset.first, reset.second});
+  // So does its reset after power-up, which in the image lasts 20 ms.
+  if (result.export_power_up > 0) {
+    outages.push_back({0, result.export_power_up});
+    outages.back().power_up = true;
+  }
   std::stable_sort(outages.begin(), outages.end(),
                    [](const ExportOutage& a, const ExportOutage& b) { return a.down < b.down; });
   check_export_phy_resets();

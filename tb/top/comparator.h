@@ -95,6 +95,7 @@ struct SimResult {
   Time run_peak_time = 0;
   ExpectedLog* expected_log = nullptr;  // records as the comparator expects them, when asked for
   std::vector<std::pair<Time, Time>> export_phy_resets;  // phy_reset_n[8] low outside a device reset
+  Time export_power_up = -1;  // first rise of phy_reset_n[8] after power-up
   std::vector<std::pair<Time, bool>> link_led;  // every change of led_n[3], true while the LED is on
 };
 

@@ -552,6 +552,7 @@ void CaseRunner::export_phy(Time now) {
     device_requests_.clear();
     client_.poll(now);
   }
+  if (released && result_.export_power_up < 0) result_.export_power_up = now;
   if (released && export_phy_held_) {
     export_phy_held_ = false;
     export_phy_resuming_ = true;

@@ -241,9 +241,11 @@ A frame whose start delimiter falls inside a tap's outage, from the loss to the 
 Losses
 ~~~~~~
 
-Records may be missing only for messages stamped from 400 µs before a stamp-domain reset to 10 µs after it, or from 50 µs before an export link outage to 2 µs after it. The first record after the reset, or after the link returns, must then be a loss record with cause bit 1 (reset) or bit 0 (link), and its order, exception and event counts must equal the records missing. The loss record after an outage must give the loss as ended within 2 µs of the link's return, and no batch may start from 1 µs after the link goes down until it returns. An expected event whose window meets an outage and whose record never arrives is counted as a lost event. Only ``TAP_UP`` may be lost this way, because the other events change the model, and its tap's frames are then taken as readmitted at the latest time its window allows. Any other loss record (a core reset's is checked as below), any summary record in a case without ``folding``, and any damaged export frame outside a stamp-domain or device reset is an error.
+Records may be missing only for messages stamped from 400 µs before a stamp-domain reset to 10 µs after it, or from 50 µs before an export link outage to 2 µs after it. The first record after the reset, or after the link returns, must then be a loss record with cause bit 1 (reset) or bit 0 (link), and its order, exception and event counts must equal the records missing. The loss record after an outage must give the loss as ended within 2 µs of the link's return, and no batch may start from 1 µs after the link goes down until it returns. An expected event whose window meets an outage and whose record never arrives is counted as a lost event. Only ``TAP_UP`` may be lost this way, and the power-up clear's ``CLEAR_DONE`` in the outage after power-up (below), because the other events change the model. A tap whose ``TAP_UP`` was lost is taken as readmitted at the latest time its window allows, and a lost power-up clear ends in the model at that time too. Any other loss record (a core reset's is checked as below), any summary record in a case without ``folding``, and any damaged export frame outside a stamp-domain or device reset is an error.
 
 A ``PHY_CONTROL`` reset of the export PHY is an outage from the fall of ``phy_reset_n[8]`` to its rise, with the same checks. Every frame that the appliance starts from 1 µs after the fall until the rise is an error, a frame cut by the start of the reset is a harness error, and ``led_n[3]`` must be off from 2 µs after the fall to the rise and on again 5 µs after the rise.
+
+The export PHY's reset after power-up is an outage from the start of the case to the first rise of ``phy_reset_n[8]``, with the loss checks above. In the testbench it ends at 11.76 µs, before any event is raised. In the image (``make routed-sim``) it lasts 20 ms and outlasts the power-up clear, so the loss record that opens the stream counts the power-up ``TAP_UP`` of every tap and both power-up ``CLEAR_DONE`` events.
 
 A register answer that becomes ready during an outage is dropped, so a request sent then is marked ``noanswer``. Such a request may or may not be counted in ``register requests answered``, which the counter check allows.
 
@@ -1655,7 +1657,31 @@ or on another netlist with ``ROUTED_JSON=path/routed.json``. It stops at once, n
 #. Verilator builds ``tb_top`` around the wrapper, ``tb/routed/cells.v`` and the block RAM model ``tb/gate/dp16kd.v``, with ``GATE`` defined as in ``make gate`` and with the image's parameters, which the script reads from the defaults of ``rtl/heifer_oga_top.v``. ``BUILD_JOBS`` sets the build jobs (3 unless set).
 #. The cases of ``tests/cases/top/routed/`` run side by side (``CASES``, ``JOBS``), and the harness is told the image's 1,024 clear symbols.
 
-The image clears 1,024 symbols, not the testbench's 16, and each clear writes one SRAM word a core cycle, so the power-up clear takes about 7 ms and a confirm as long again. Every ``CLEAR_DONE`` window of the comparator grows by 512 core cycles for each symbol above 16, and so does the span of a clear that a later reset is compared with. ``tests/cases/top/routed/smoke.case`` is ``smoke.case`` with its traffic and checks moved 14,000 µs later, past both clears, and ``line_rate.case`` is ``line_rate.case`` moved 7,100 µs later, past the power-up clear. The image's second (``PPS_CYCLES`` = 125,000,000), 20 ms PHY reset and 100 ms MDIO wait also hold, so a case that drives PPS edges, resets a PHY or uses MDIO would have to be rewritten for them.
+The image clears 1,024 symbols, not the testbench's 16, and each clear writes one SRAM word a core cycle, so the power-up clear takes about 7 ms and a confirm as long again. Every ``CLEAR_DONE`` window of the comparator grows by 512 core cycles for each symbol above 16, and so does the span of a clear that a later reset is compared with. The image also holds every PHY in reset for 20 ms after power-up (``PHY_RESET_CYCLES`` = 500,000), and the export link is down while the export PHY is in reset, so no request is answered and no record leaves before ``phy_reset_n[8]`` rises at 20,001.76 µs. The power-up ``TAP_UP`` and ``CLEAR_DONE`` events are lost in that outage and counted by the loss record that opens the stream (see `Losses`_). The cases of ``tests/cases/top/routed/`` are therefore copies of ``smoke.case`` and ``line_rate.case`` in which every register request and every frame comes at least 28 µs after that rise:
+
+.. list-table:: Timing of the routed cases
+   :header-rows: 1
+
+   * - Case
+     - Moved from the original
+     - Register requests
+     - Traffic
+     - Last check
+     - Duration
+   * - ``smoke``
+     - power-up reads 20,000 µs, traffic and checks 26,600 µs
+     - from 20,030 µs, the two confirms first
+     - 27,080 to 27,099.5 µs
+     - 27,150 µs
+     - 27,600 µs
+   * - ``line_rate``
+     - 19,800 µs
+     - at 20,320 µs
+     - 20,050 to 20,250 µs
+     - 20,320 µs
+     - 20,750 µs
+
+``smoke`` confirms both books with two ``at`` lines at 20,030 µs instead of the ``confirm`` keyword, which sends its requests at 118 µs, while the export link is still down. The confirms end at about 27,030 µs, and the first order follows 50 µs later. The image's second (``PPS_CYCLES`` = 125,000,000) and 100 ms MDIO wait also hold, and so does the 20 ms of a ``PHY_CONTROL`` reset, so a case that drives PPS edges, resets a PHY or uses MDIO would have to be rewritten for them.
 
 .. list-table:: Cell models of the routed run (``tb/routed/cells.v``)
    :header-rows: 1
@@ -1729,7 +1755,28 @@ The probes of ``tb_top`` are named in the wrapper from the nets that survive rou
      - fails with 1,863 errors, 633 s
      - 2,207 s
 
-The run takes about 33 minutes, most of it in the 7 ms clears, so it is a make target of its own and part of ``make results``, not of ``make test``.
+With the export link held down through the export PHY's power-up reset, the cases were moved as in the timing table above and run on seed 1 of commit fd6ba8b, whose RTL has not changed since.
+
+.. list-table:: ``make routed-sim`` on seed 1 of commit fd6ba8b, 560 sessions
+   :header-rows: 1
+
+   * - Run
+     - Build
+     - ``smoke`` (27,600 µs)
+     - ``line_rate`` (20,750 µs)
+     - Wall time
+   * - routed netlist
+     - 253 s, 3 jobs, 2.9 GB peak
+     - passes, 1,171 s
+     - passes, 914 s
+     - 1,436 s
+   * - ``ROUTED_PLANT=iddr_swap``
+     - 235 s, 3 jobs
+     - fails with 31 errors, 1,257 s
+     - fails with 1,863 errors, 932 s
+     - 1,502 s
+
+In both passing cases the loss record that opens the stream reports the 10 power-up events (eight ``TAP_UP``, two ``CLEAR_DONE``) and no message record, and the first request of ``smoke`` is answered at 20,034.98 µs. The run takes about 25 minutes, most of it in the 20 ms before the export link comes up and in the 7 ms confirm of ``smoke``, so it is a make target of its own and part of ``make results``, not of ``make test``.
 
 Block RAM halves
 ----------------

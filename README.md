@@ -35,7 +35,7 @@ The tools are Yosys (with read_slang), nextpnr-ecp5 and ecppack with the Trellis
 | `make coverage-doc` | rewrites the coverage part of `doc/verification.rst` from the last coverage run | a few seconds |
 | `make utilisation` | synthesis with the hierarchy kept and the table of LUT4 slots, flip-flops and block RAMs of every unit against the specification's estimates (`build/utilisation/table.md`) | about 7 min |
 | `make pinout` | rewrites `doc/pinout.rst` from the LPF, the top-level ports and the Trellis database; `make pins` fails when the committed pinout differs, and when a port's pin or I/O standard differs from release 1.0 (`constraints/release-1.0.pins`) | a few seconds |
-| `make routed-sim` | `smoke` and `line_rate` on nextpnr's routed netlist of seed `SEED` with cell models of every primitive in it (`ROUTED_JSON` names another netlist, `ROUTED_PLANT=iddr_swap` exchanges one tap's IDDRX1F outputs, which both cases must catch); part of `make results`, not of `make test` | about 35 min |
+| `make routed-sim` | `smoke` and `line_rate` on nextpnr's routed netlist of seed `SEED` with cell models of every primitive in it (`ROUTED_JSON` names another netlist, `ROUTED_PLANT=iddr_swap` exchanges one tap's IDDRX1F outputs, which both cases must catch); part of `make results`, not of `make test` | about 25 min (1,436 s on run 21) |
 | `make pnr EXPORT_TXC_PHASE=90` | place and route with TXC from CLKOS3 a quarter period after the data, for an export PHY with its transmit clock delay off; its stages keep their own files (`*_txc90`, `runs/export-txc`) | about 40 min |
 | `make model` | both Murphi models and their seeded faults | about 3 min |
 | `make pnr SEED=1` | place and route of the whole design with the global clock step, bitstream, report, crossing check with every crossing path bounded in nextpnr's routed delays, I/O cell check, I/O budgets, floorplan figures and placement picture under `build/pnr/`; fails when any of them fails, the bitstream's packing included | about 35 min |
@@ -51,7 +51,7 @@ Every target builds the 560-session image. `SESSIONS=512` (for example `make pac
 
 ## Status
 
-The image on this commit is the mended RTL of commit fd6ba8b, placed and routed again in full on eight seeds in run 21 (`runs/pnr-21-mended`): every seed meets every clock with hold, every bitstream packs, the I/O cell check passes and every clock crossing is within its routed bound. Five defects seen at the ports were mended at their causes (a damaged runt counted as a runt, a confirm accepted while a tap was down marking its side complete, a reset starting before its answer had left, a band move across the wrap of the base dropping its levels, and an export PHY reset leaving the export link up), each with a top-level case that fails on the RTL before and passes on it now, and the crossing check now bounds every crossing path in the routed delays. No ECO or metal change was made, so no ECO script is kept. The rows of the tables below name their run, and a row that names run 21, `make gate` or `.ci/run` at this RTL comes from the mended RTL; the others come from release 1.1 or the runs after it. The long cases and the case at the true one-second interval have not been run on the mended RTL. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 9c5ec33 in 601 s (10 min wall time in all), whose RTL is that of fd6ba8b.
+The image on this commit is the mended RTL of commit fd6ba8b, placed and routed again in full on eight seeds in run 21 (`runs/pnr-21-mended`): every seed meets every clock with hold, every bitstream packs, the I/O cell check passes and every clock crossing is within its routed bound, and seed 1's routed netlist passes `smoke` and `line_rate`. Five defects seen at the ports were mended at their causes (a damaged runt counted as a runt, a confirm accepted while a tap was down marking its side complete, a reset starting before its answer had left, a band move across the wrap of the base dropping its levels, and an export PHY reset leaving the export link up), each with a top-level case that fails on the RTL before and passes on it now, and the crossing check now bounds every crossing path in the routed delays. No ECO or metal change was made, so no ECO script is kept. The rows of the tables below name their run, and a row that names run 21, `make gate` or `.ci/run` at this RTL comes from the mended RTL; the others come from release 1.1 or the runs after it. The long cases and the case at the true one-second interval have not been run on the mended RTL. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 9c5ec33 in 601 s (10 min wall time in all), whose RTL is that of fd6ba8b.
 
 Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. Since the release, event records carry the time of their raise, every RTL simulation checks the protocol of the clock crossings, the worst core and stamp paths of run 19 were removed, the tap registers are selected beside the taps, the host tools (`hoga`, `doc/host.rst`) were added and are tested against the RTL, nextpnr's routed netlist of the image is simulated, and a quarter-period TXC build was added as an option. Eight seeds of that RTL (commit 59013b9) are recorded in `runs/pnr-20-event-time`: 7 of 8 meet every clock and router1 converges on all eight, and the record FIFO change of commit 81e15a1, which follows from the eighth seed's miss, closed seed 3 when it was placed again (stamp_clk 152.51 MHz against 124.94); the other seeds were not placed again. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 2cd20bf (1,312 s, while eight seeds were being placed beside it), whose RTL is that of run 20, and at commit ea3e041 (1,011 s, beside the placement of seed 3), whose RTL is that of 81e15a1 and which differs from this commit only in the README and the run record. The RTL after the release has not been through `make gate`, the long cases or the case at the true one-second interval.
 
@@ -74,7 +74,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 | Unit testbenches | on the mended RTL 768 checks pass: book 26 (a tap already down at a confirm, band moves across the wrap of the base, two new planted faults caught), crossing checks 5, export transmit 195 (responses reported gone, the stop before an export PHY reset, a response cut by a stamp reset), merge and liveness 128, registers 231 (resets after their answer has left the pins, the export link down at once and through the export PHY's reset), session 28, tap 40 (damaged runts and oversize frames), time base 115; before: 678 checks pass: book 22, export transmit 149, merge and liveness 128, registers 205 (the LRC lock loss and the planted fault `lock_loss_pointer` among them), session 28 at 560 sessions, tap 40 (the stop race in 231 trials, five mutants caught), time base 106; after the release 706: book 22, crossing checks 5 (three planted faults, each stopped by its check, and 2 of 5 with the checks compiled out), export transmit 149 (event times exact), merge and liveness 128, registers 219 (every offset of every tap, the answer edge), session 28, tap 40, time base 115 (the holdover R latch, 1.22 M event conversions) | release 1.1 run; `.ci/run` at 2cd20bf |
 | Event records carry the time of their raise | every event record of the 62 cases compared with its raise to ±2 ticks (the core's event copy of R 5 ticks behind the stamp domain, exact in every run); events held through a 1,073-slot run of record slots, a core reset and the first-lock step (`event_time_run`, `event_time_core_reset`, `event_time_first_lock`); an event at most 156 µs old at its conversion against 524 µs (`doc/core.rst`); spoilers of 3 ticks and of a missing step fail | `.ci/run` at 2cd20bf |
 | Crossing protocol in simulation | every handshake word held while its request is pending, a take after a source reset only through a fresh request, Gray sources one bit a cycle, in every unit, top-level and four-state run; the domain reset cases pass with them; a word changed mid-handshake, a Gray code skipped and a stale request each stop their run; synthesis unchanged | `.ci/run` at 2cd20bf |
-| Routed netlist of the image in simulation | `smoke` and `line_rate` pass on nextpnr's routed netlist with cell models of every primitive in it, on seed 1 of run 19 (1,958 s) and of run 20 (1,648 s); with one tap's IDDRX1F outputs exchanged both fail (31 and 1,863 errors) | `runs/routed-sim-1`, `runs/pnr-20-event-time` |
+| Routed netlist of the image in simulation | `smoke` and `line_rate` pass on nextpnr's routed netlist with cell models of every primitive in it, on seed 1 of run 21, the mended RTL (1,436 s), where the planted exchange of one tap's IDDRX1F outputs fails both (31 and 1,863 errors), and before on seed 1 of run 19 (1,958 s) and of run 20 (1,648 s); with one tap's IDDRX1F outputs exchanged both fail (31 and 1,863 errors) | `make routed-sim` on run 21 seed 1 (`runs/pnr-21-mended`); `runs/routed-sim-1`, `runs/pnr-20-event-time` |
 | Host tools | `make host-test` 81 tests; the register map agrees with the RTL's decodes and `doc/interface.rst` and the check fails on a moved address; full-rate capture on loopback at 67,600 batches a second with host drops and a left-out batch reported apart; `hoga decode` of eight top-level cases' captures matches the comparator's expected records field by field (11,014 records, largest time difference 1 tick, 426 extended across the first lock; a planted field and a 3-tick event time fail); `hoga` drives a top-level case through a UDP bridge, with an update restarted after an answer dropped in a page program and verified | `.ci/run` at 2cd20bf, `make host-capture-test` at 70d7aa2 |
 | Gate-level simulation on the synthesized netlist at 560 sessions | `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` pass on the netlist of the mended RTL (4 of 4, 776 s with the netlist build; 1,404 s in the release run of 1.1); the probe keeps leave the netlist before LUT mapping unchanged | `make gate` on the RTL of fd6ba8b; release 1.1 run |
 | The 36-bit block RAM halves in the placed design | one tap FIFO synthesized, placed and routed, and nextpnr's routed netlist simulated word for word; a swap of the halves in the model or in the netlist fails the stage | release 1.1 run (`make test`) |
@@ -131,7 +131,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - The core clock has 11.3% of margin on seed 3 of the release run of 1.1 (83.51 MHz against 75), the least of its four seeds, and had 7.5% on seed 1 of run 18. On seeds 2 and 3 the worst core path runs from the book engines' hold arbitration (`hold_request`) to an engine's SRAM address register (11.12 and 11.97 ns), as on four seeds of run 18, where it was 12.40 ns at worst with 9.65 ns of routing. It was left as it is, because every seed meets and a change to the RTL would have to be closed again on every seed.
 - In release 1.1 the PPS edge leaves its synchronizer beside the pad and feeds the time base's first-lock logic without a register of its own, and on seed 5 of its release run that one route took 4.68 ns, so the stamp clock reached 120.71 MHz against 125. The edge is registered since commit 8391f78, which moves the `TIME_SECONDS` write rule by a cycle (the edge is seen at P + 3). Run 19 named a seed-6 path from the registered edge to the first-lock logic; that flop was the registered 10 MHz edge, feeding the frequency window. Both edge flops are now placed in the middle of the time base, and neither is on a worst path in run 20.
 - The record FIFO holds its write port with the core reset itself, so that the port is free in the first cycle after the reset ends. The record stage and the record FIFO take their own copies of the core reset's hold flop since commit 212bb5f, which took that path (13.60 ns on seed 6 of run 19) off every worst path of run 20. The core's worst paths are now the record stage's folded sum into `folded_any` and the time conversion's step sum, 10.80 to 11.90 ns.
-- The mended RTL (fd6ba8b) has been through `make test`, eight seeds (`runs/pnr-21-mended`) and `make gate`, not through the long cases or the case at the true one-second interval, whose figures above come from the release's RTL. The RTL between release 1.1 and the mends was placed in runs 19 and 20 and simulated on its routed netlist.
+- The mended RTL (fd6ba8b) has been through `make test`, eight seeds (`runs/pnr-21-mended`), `make gate` and `make routed-sim` on seed 1, not through the long cases or the case at the true one-second interval, whose figures above come from the release's RTL. The RTL between release 1.1 and the mends was placed in runs 19 and 20 and simulated on its routed netlist.
 - Up to release 1.1 the export rate of the rate cases was taken from the first to the last order record on the wire. Records arrive a whole batch at a time, and at 560 sessions the book clear's `CLEAR_DONE` events, 20.48 µs later than at 512 because the flag sweep is longer, hold a batch open as the orders start, so the span grew by 13.1 µs and `long_tap_rates` read 5.944 M order records a second against 5.983 M at 512, with no change in the design. The rate is now taken between the ends of the first and the last full batch and reads 5.953 M order records a second and 806.3 Mb/s at both 512 and 560 sessions. The message rate line (11.851 M a second) still spans from the first to the last start delimiter, which includes the 10 µs by which the acknowledgements follow their orders, so it reads below the 11.906 M offered.
 - `make seeds` and `make pnr` stop place and route at `PNR_LIMIT` (6,000 s unless set), three times the 2,000 s expected at 560 sessions and 2.1 times the slowest seed that routed (2,873 s, seed 1 of `runs/pnr-16-stamp-paths`). The limit covers nextpnr's place and route only, not the I/O budget's second nextpnr run or the checks after it. router1, the flow's router, keeps no overused wire, so a seed stopped under router1 gives its arcs left but no location. The locations need a rerun with `PNR_ROUTER=router2`, which itself stalls on seeds that router1 routes, and its state at the limit is that of the last iteration, which may have risen well above the best one (`router_state.py --iteration` reads an earlier one). `make test-pnr-limit` is not part of `make test`.
 - A book engine keeps one flag for each kind of event, so a second `BAND_LOADED` raised before the first has left its engine is merged with it. Only a raise on the edge that sends the event before it gives a second event, which the unit testbench checks. Clears and moves last over 1,000 cycles, and leaving band load mode twice within one slot would need three `CONTROL` writes in 80 ns, so this is not reached at the top level. From the RTL and not simulated: band load mode left while a core reset is held raises no `BAND_LOADED` and starts no clear of its own, because the engine's copy of the mode is cleared by the reset, and band load mode left while a confirm runs makes that confirm's `CLEAR_DONE` report 2. `doc/interface.rst` gives the second but not the first.
@@ -142,7 +142,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - The pin check compares the LPF with `constraints/release-1.0.pins`, a committed list written from the release commit's LPF, and not with the release commit itself, so a changed list would pass unless its own change is noticed in review.
 - The two PLLs share their fixed settings through two macros in `rtl/clock_reset.v` and are not a generate loop, because Yosys takes only literal attribute values. The two SRAM port instances stay apart, because each drives its own bidirectional pins. The planted faults of the merge and time base units (`tb/unit/*/mutants.sh`) are run by no make target, and their runner cannot tie a fault in the shared `scripts/unit_*.sh` to one unit.
 - The top-level testbench checks every event record's time against its raise, probed at each unit's event output with R of the stamp domain and the event copy's lag of 5 ticks, to ±2 ticks. The lag is exact in every run, but an event copy one register shorter would still pass, and the spoilers `event-time` and `lock-change` shift the expectation by 3 ticks, so an error of 1 or 2 ticks would not be caught. Holdover events are compared with the time base's own probed status change, which is checked against the stimulus only within 4 µs. The gate-level build has none of the new probes, so there event times fall back to the windows of their causes. The model still applies a `TAP_DOWN` (both books incomplete) at its record, so a confirmed book with a tap loss inside a run of record slots could break its ±6-record tolerance, which no case does yet. The start of a `BOOK_COMMAND` clear is taken at the request's answer. A loss that starts and ends inside a core reset raises no event, because the liveness admission is frozen during the reset, and the testbench counts a loss that starts inside a core reset from the reset's end. `doc/interface.rst` does not say either.
-- `make routed-sim` runs only `smoke` and `line_rate`, in copies moved past the image's two 7 ms book clears (`tests/cases/top/routed/`), which do not follow later edits of the originals. Cases that drive PPS edges, reset a PHY or use MDIO need the image's full second, 20 ms and 100 ms, and cases that need the probes that the gate build leaves out cannot run. It has run on seed 1 of run 19 only, with zero delays, so it checks packing and configuration, not timing. The IDDRX1F and ODDRX1F models copy the timing of the project's own RTL models, the DCCA enable reading high when unrouted and the PLL's coarse phase of divider − 1 as no shift have no source, the tap FIFO fill probe reads zero because its net loses its name, and the merge's `mrg_tap[2]` probe is taken from a flop name that a new synthesis may change, which the run reports but does not stop on. The harness is rebuilt for every run (about 9 min).
+- `make routed-sim` runs only `smoke` and `line_rate`, in copies moved past the image's 20 ms power-up PHY reset, during which the export link is down, and past its two 7 ms book clears (`tests/cases/top/routed/`). The copies do not follow later edits of the originals, and their orders come after the confirms' clears, so no routed case sends orders during a clear. The testbench takes the power-up PHY reset as an export link outage, so the power-up `TAP_UP` and `CLEAR_DONE` records, lost in it, are checked only through the loss record's count of 10 events, and every case excuses a record lost before the first rise of `phy_reset_n[8]` (11.76 µs in the ordinary testbench) so long as the loss record counts it. Cases that drive PPS edges, reset a PHY or use MDIO need the image's full second, 20 ms and 100 ms, and cases that need the probes that the gate build leaves out cannot run. It runs with zero delays, so it checks packing and configuration, not timing. The IDDRX1F and ODDRX1F models copy the timing of the project's own RTL models, the DCCA enable reading high when unrouted and the PLL's coarse phase of divider − 1 as no shift have no source, the tap FIFO fill probe reads zero because its net loses its name, and the merge's `mrg_tap[2]` probe is taken from a flop name that a new synthesis may change, which the run reports but does not stop on. The harness is rebuilt for every run (about 9 min).
 - The quarter-period TXC build (`EXPORT_TXC_PHASE=90`) has been placed and routed on seed 1 only. Its 0.30 ns of setup and hold at the PHY rest on three unsourced figures (0.1 ns skew between two global clocks, 0.1 ns phase error between PLL outputs and 0.5 ns output skew) and on the PHY's assumed 1.0 ns, its pin checks wait for tDVB and tDVA_GDDRX1, and its simulations show function, not pin timing. nextpnr times nothing on `txc_clk`. `make gate`, `make utilisation` and `make results` build only the default. The option is a define, because added identifiers move Yosys's mapping of the default build. Both builds' configurations enable CLKOS3 on PLLs that do not use it, because nextpnr writes that enable when the netlist leaves it unset.
 - The host capture reads at most about 91,000 datagrams a second on a loaded machine, 35% above the full batch rate. The register map check finds the RTL's decodes with regular expressions, so a rewritten decode fails as unparsed, and it compares the record counters by address and fields by bit position only. The flash path's Python model is written from the same document and RTL that the client reads. When a capture holds several first locks, the decoder takes the latest `TIME_LOCKED` not after the batch's time. `hoga band-load` reads and writes back `CONTROL`, which races with other clients, and `hoga status` is about 15 requests, not one snapshot. In the top-level testbench the reboot is a modelled board reset, so that the update image configures and `BUILD` changes is not tested, and `band-load`, `band-move`, the histogram commands, `phy-reset`, `mdio-write` and captures in the tool's own raw format are not driven against the RTL. In the capture comparison, the loss records after a stamp-domain reset are compared with the testbench's own reading, because the comparator checks only the sum of their counts, and a `TAP_DOWN` that may report one of several causes is expected with the argument of the probed raise. No captured case writes an event within 1 µs after the first-lock step. The client's answer time in the testbench is 20 wall seconds, and a much slower machine could still time out.
 - The time base's edge flops are placed in a fixed box (x 46 to 62, y 37 to 55) taken from run 19, which must be worked out again if the time base grows or moves. Each book engine samples band load mode at its input, so the mode takes effect a core cycle later than before, and the equivalence of the engine before and after its decisions were moved a cycle ahead was shown in a lockstep run outside the repository only.

@@ -57,6 +57,12 @@ The floorplan figures pass on every seed, with 301 to 503 tap cells (165 to 262 
 
 `make gate` on the same RTL passed `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` on the synthesized netlist (4 of 4, 776 s). `make test` passed every stage but the four-state run, whose 45 µs ended inside the 20 ms PHY reset, during which the export link is now down. The run was given a 10 µs PHY reset (commit a7f1203) and passes.
 
+`make routed-sim ROUTED_JSON=.../s560_seed1/routed.json` ran `smoke` and `line_rate` on seed 1's routed netlist, with the cases moved past the image's 20 ms power-up PHY reset (commit c6bbf7b): 2 of 2 passed in 1,436 s, and with `ROUTED_PLANT=iddr_swap` both failed (31 and 1,863 errors).
+
+    export link down 0.000 to 20001.760 us: 0 order, 0 exception and 10 event records missing ..., 1 loss records report 0, 0 and 10
+    routed_sim: 2 passed, 0 failed, 1436 s in all
+    routed_sim: the planted fault iddr_swap is caught by every case
+
 ## Not checked by this run
 
 The long cases and the case at the true one-second interval were not run on this RTL.

@@ -51,7 +51,7 @@ Every target builds the 560-session image. `SESSIONS=512` (for example `make pac
 
 ## Status
 
-The image on this commit is the mended RTL of commit fd6ba8b, placed and routed again in full on eight seeds in run 21 (`runs/pnr-21-mended`): every seed meets every clock with hold, every bitstream packs, the I/O cell check passes and every clock crossing is within its routed bound, and seed 1's routed netlist passes `smoke` and `line_rate`. Five defects seen at the ports were mended at their causes (a damaged runt counted as a runt, a confirm accepted while a tap was down marking its side complete, a reset starting before its answer had left, a band move across the wrap of the base dropping its levels, and an export PHY reset leaving the export link up), each with a top-level case that fails on the RTL before and passes on it now, and the crossing check now bounds every crossing path in the routed delays. No ECO or metal change was made, so no ECO script is kept. The rows of the tables below name their run, and a row that names run 21, `make gate` or `.ci/run` at this RTL comes from the mended RTL; the others come from release 1.1 or the runs after it. The long cases and the case at the true one-second interval have not been run on the mended RTL. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 9c5ec33 in 601 s (10 min wall time in all), whose RTL is that of fd6ba8b.
+The image on this commit is the mended RTL of commit fd6ba8b, placed and routed again in full on eight seeds in run 21 (`runs/pnr-21-mended`): every seed meets every clock with hold, every bitstream packs, the I/O cell check passes and every clock crossing is within its routed bound, and seed 1's routed netlist passes `smoke` and `line_rate`. Five defects seen at the ports were mended at their causes (a damaged runt counted as a runt, a confirm accepted while a tap was down marking its side complete, a reset starting before its answer had left, a band move across the wrap of the base dropping its levels, and an export PHY reset leaving the export link up), each with a top-level case that fails on the RTL before and passes on it now, and the crossing check now bounds every crossing path in the routed delays. No ECO or metal change was made, so no ECO script is kept. The rows of the tables below name their run, and a row that names run 21, `make gate` or `.ci/run` at this RTL comes from the mended RTL; the others come from release 1.1 or the runs after it. The long cases and the case at the true one-second interval have not been run on the mended RTL. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 9c5ec33 in 601 s, and at commit 7de2feb, with the routed cases and the harness's power-up outage, in 512 s (8 min 32 s wall time in all); the RTL of both is that of fd6ba8b, and 7de2feb differs from this commit only in the README.
 
 Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. Since the release, event records carry the time of their raise, every RTL simulation checks the protocol of the clock crossings, the worst core and stamp paths of run 19 were removed, the tap registers are selected beside the taps, the host tools (`hoga`, `doc/host.rst`) were added and are tested against the RTL, nextpnr's routed netlist of the image is simulated, and a quarter-period TXC build was added as an option. Eight seeds of that RTL (commit 59013b9) are recorded in `runs/pnr-20-event-time`: 7 of 8 meet every clock and router1 converges on all eight, and the record FIFO change of commit 81e15a1, which follows from the eighth seed's miss, closed seed 3 when it was placed again (stamp_clk 152.51 MHz against 124.94); the other seeds were not placed again. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 2cd20bf (1,312 s, while eight seeds were being placed beside it), whose RTL is that of run 20, and at commit ea3e041 (1,011 s, beside the placement of seed 3), whose RTL is that of 81e15a1 and which differs from this commit only in the README and the run record. The RTL after the release has not been through `make gate`, the long cases or the case at the true one-second interval.
 

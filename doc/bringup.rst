@@ -213,7 +213,7 @@ Read the registers below in this order, for example ``hoga read ID VERSION BUILD
      - rises only with foreign traffic on the export link
      - the export receiver's filters
 
-After power-up the first batches carry a ``TAP_UP`` event for each tap whose PHY came up, a ``CLEAR_DONE`` event for each side about 7 ms later, and a ``TIME_LOCKED`` event at the first PPS edge with the 10 MHz present. Capture the batches with ``hoga capture`` and decode them with ``hoga decode`` (see :doc:`host`) to see these events. Use ``hoga mdio-read --bus left --phy 2 --register 1``, which writes ``MDIO_COMMAND`` (0x000060) and polls ``MDIO_STATUS`` (0x000061), to read a PHY's registers when its tap does not come up. Bus 0 (``mdc[0]``) reaches the left PHYs and bus 1 the right ones, at the addresses that the board straps. MDIO is held off for 120 ms after every device reset (20 ms of PHY reset and 100 ms of wait), and a command sent meanwhile answers 0xC2, which ``hoga`` sends again once ``MDIO_STATUS`` bit 30 reads 0. A tap PHY that has locked up can be reset on its own through ``PHY_CONTROL`` (0x000062), for example with ``hoga phy-reset tap2``, which writes 0x00000004. Its tap goes down when the PHY's receive clock stops or its link drops, and comes up again after the hold time once the link is back. The export PHY (bit 8) can be reset the same way, but the register bus goes quiet until its link is back.
+After power-up the export link comes up only after the export PHY's 20 ms reset, so the stream opens with a loss record (cause bit 0) that counts the events raised before it, among them each side's ``CLEAR_DONE`` of about 7 ms. A ``TAP_UP`` event follows for each tap whose PHY came up after the export link, and a ``TIME_LOCKED`` event at the first PPS edge with the 10 MHz present. Capture the batches with ``hoga capture`` and decode them with ``hoga decode`` (see :doc:`host`) to see these events. Use ``hoga mdio-read --bus left --phy 2 --register 1``, which writes ``MDIO_COMMAND`` (0x000060) and polls ``MDIO_STATUS`` (0x000061), to read a PHY's registers when its tap does not come up. Bus 0 (``mdc[0]``) reaches the left PHYs and bus 1 the right ones, at the addresses that the board straps. MDIO is held off for 120 ms after every device reset (20 ms of PHY reset and 100 ms of wait), and a command sent meanwhile answers 0xC2, which ``hoga`` sends again once ``MDIO_STATUS`` bit 30 reads 0. A tap PHY that has locked up can be reset on its own through ``PHY_CONTROL`` (0x000062), for example with ``hoga phy-reset tap2``, which writes 0x00000004. Its tap goes down when the PHY's receive clock stops or its link drops, and comes up again after the hold time once the link is back. The export PHY (bit 8) can be reset the same way, but the register bus goes quiet until its link is back.
 
 Status flags
 ------------

@@ -1062,7 +1062,7 @@ Band bases are 0 after the device reset and survive a core reset. After the powe
 Record counters
 ~~~~~~~~~~~~~~~
 
-At 0x000400: 0 to 4 records sent by type (order, exception, event, loss, summary), 5 to 9 records lost by type, 10 batches sent, 11 register requests answered, 12 register requests dropped (malformed, or refused by a full request FIFO), 13 export frames dropped. A frame is dropped when its FCS or preamble is bad or it carries an RGMII receive error, when it is shorter than 64 bytes, is addressed to another MAC address, carries another EtherType, is not UDP, carries IP options or a fragment, has a bad IPv4 header checksum or an IPv4 total length past the end of the frame, or is for another IP address or port, when it is an ARP request for another address or meets a full request FIFO, or when it arrives during an export receive reset. Ordinary broadcasts on the port are therefore counted.
+At 0x000400: 0 to 4 records sent by type (order, exception, event, loss, summary), 5 to 9 records lost by type, 10 batches sent, 11 register requests answered, 12 register requests dropped (malformed, or refused by a full request FIFO), 13 export frames dropped. A frame is dropped when its FCS or preamble is bad or it carries an RGMII receive error, when it is shorter than 64 bytes, is addressed to another MAC address, carries another EtherType, is not UDP, carries IP options or a fragment, has a bad IPv4 header checksum or an IPv4 total length past the end of the frame, or is for another IP address or port, when it is an ARP request for another address or meets a full request FIFO, or when it arrives during an export receive reset. A frame counts as arriving during the reset when the reset is asserted in any export receive clock cycle from the one that registers its last byte to the fourth after it, because the reset then clears the frame or its judgement. Every frame on the port is therefore taken as a request, counted in counter 12 or counted here, exactly once. Ordinary broadcasts on the port are counted too.
 
 Histograms
 ~~~~~~~~~~

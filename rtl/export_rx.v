@@ -57,19 +57,12 @@ module export_rx (
             rx_byte <= data_ddr;
         end
 
-    // see the domain reset from logic that keeps running through it
-    wire in_reset;
-
-    regs_sync #(.RESET_VALUE(1'b1)) reset_seen (
-        .clk(exp_rx_clk), .rst(device_rst_exp_rx), .d(exp_rx_rst), .q(in_reset)
-    );
-
     // Decode the in-band status between frames. The link is also held down
     // while the export PHY is in reset, whose receive clock may stop then.
     always @(posedge exp_rx_clk or posedge exp_link_rst)
         if (exp_link_rst)
             exp_link_up <= 1'b0;
-        else if (!in_reset && !rx_dv && !rx_err && rx_byte[3:0] == rx_byte[7:4])
+        else if (!exp_rx_rst && !rx_dv && !rx_err && rx_byte[3:0] == rx_byte[7:4])
             exp_link_up <= rx_byte[0] && rx_byte[2:1] == 2'b10;
 
     // frame state
@@ -324,6 +317,7 @@ module export_rx (
 
     // judge the frame after its last byte
     reg        judge;
+    reg        discard_judge;
     reg        frame_good;
     reg        arp_good;
     reg        ip_good;
@@ -331,11 +325,13 @@ module export_rx (
     always @(posedge exp_rx_clk or posedge exp_rx_rst)
         if (exp_rx_rst) begin
             judge <= 1'b0;
+            discard_judge <= 1'b0;
             frame_good <= 1'b0;
             arp_good <= 1'b0;
             ip_good <= 1'b0;
         end else begin
             judge <= frame_end;
+            discard_judge <= discard_end;
             frame_good <= crc == CRC_RESIDUE && !error_seen && index >= 11'd64;
             arp_good <= type_arp && (to_me || to_broadcast) && arp_fields && arp_for_me;
             ip_good <= type_ip && to_me && ip_version && ip_whole && ip_udp && checksum_ok &&
@@ -355,7 +351,7 @@ module export_rx (
             request_drop <= 1'b0;
         end else begin
             commit <= 1'b0;
-            frame_drop <= discard_end;
+            frame_drop <= discard_judge;
             request_drop <= 1'b0;
             if (judge) begin
                 commit_arp <= arp_good;
@@ -373,21 +369,38 @@ module export_rx (
             end
         end
 
-    // count drops, also while the domain is in reset
+    // Count every frame end exactly once. A frame's outcome (commit, request
+    // drop or frame drop) comes three cycles after the cycle in which rx_dv
+    // falls, and only if exp_rx_rst was low from the cycle before that fall to
+    // the outcome's own cycle. Otherwise the reset has cleared the frame on its
+    // way, and the end itself is counted as a dropped frame. exp_rx_rst starts
+    // and ends on an exp_rx_clk edge, or asserts together with
+    // device_rst_exp_rx, so it is read here as a level of this domain.
     reg        dv_before;
+    reg        reset_before;
+    reg [2:0]  end_seen;
+    reg [2:0]  end_cut;
+    wire       outcome_kept = !exp_rx_rst;
+    wire       end_lost = end_seen[2] && (end_cut[2] || exp_rx_rst);
     reg [31:0] frame_drop_count;
     reg [31:0] request_drop_count;
 
     always @(posedge exp_rx_clk or posedge device_rst_exp_rx)
         if (device_rst_exp_rx) begin
             dv_before <= 1'b0;
+            reset_before <= 1'b1;
+            end_seen <= 3'd0;
+            end_cut <= 3'd0;
             frame_drop_count <= 32'd0;
             request_drop_count <= 32'd0;
         end else begin
             dv_before <= rx_dv;
-            if (in_reset ? dv_before && !rx_dv : frame_drop)
+            reset_before <= exp_rx_rst;
+            end_seen <= {end_seen[1:0], dv_before && !rx_dv};
+            end_cut <= {end_cut[1:0] | {2{exp_rx_rst}}, reset_before || exp_rx_rst};
+            if (frame_drop && outcome_kept || end_lost)
                 frame_drop_count <= frame_drop_count + 32'd1;
-            if (!in_reset && request_drop)
+            if (request_drop && outcome_kept)
                 request_drop_count <= request_drop_count + 32'd1;
         end
 
@@ -406,7 +419,7 @@ module export_rx (
         .wr_enable(write_enable),
         .wr_addr(write_addr),
         .wr_data(write_data),
-        .commit(commit && !in_reset),
+        .commit(commit && outcome_kept),
         .commit_arp(commit_arp),
         .commit_count(commit_arp ? 6'd0 : op_count[5:0]),
         .full(fifo_full),

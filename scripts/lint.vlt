@@ -8,6 +8,8 @@ lint_off -rule PROCASSINIT -file "*rtl/heifer_oga_top.v"
 lint_off -rule PROCASSINIT -file "*rtl/phy_reset.v"
 // the device reset is sampled as data by the PHY reset flop on the oscillator
 lint_off -rule SYNCASYNCNET -file "*rtl/clock_reset.v"
+// the export receive reset starts on an edge of its own clock and is read as a level there
+lint_off -rule SYNCASYNCNET -file "*rtl/export_rx.v"
 // the register bus carries whole words, some fields unused here
 lint_off -rule UNUSEDSIGNAL -file "*rtl/heifer_oga_top.v" -match "*stamp_ports*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/heifer_oga_top.v" -match "*stamp_flush_ticks*"

@@ -8,3 +8,6 @@ lint_off -rule DECLFILENAME -file "*rtl/regs_cdc.v"
 lint_off -rule DECLFILENAME -file "*rtl/export_rx.v"
 lint_off -rule DECLFILENAME -file "*rtl/regbus.v"
 lint_off -rule DECLFILENAME -file "*rtl/reg_bridge.v"
+
+// The export receive reset starts on an edge of its own clock and is read as a level there.
+lint_off -rule SYNCASYNCNET -file "*rtl/export_rx.v"

@@ -413,9 +413,6 @@ The first flop of every level synchronizer is fed directly by a register of the 
    * - ``time_base.pad_crossing.stage_1``
      - ``pps_in``, ``ref_10mhz``
      - The PPS and 10 MHz pads, three flops.
-   * - ``export_receive.reset_seen.stage0``
-     - ``clocks.exp_reset.hold``
-     - It samples its own domain's reset register as a level, for logic that runs through the reset.
    * - ``export_receive.request_fifo.abandon_sync.stage0``
      - ``clocks.mgmt_reset.hold``
      - It samples its own domain's reset register as a level, for logic that runs through the reset.

@@ -180,8 +180,8 @@ module export_tx (
   // begin right after the position it was set from (the gap uses 5, 7 and
   // 11, because the check sequence before it ends at 3).
   reg at_3;
+  reg gap_first;
   reg at_4;
-  reg at_5;
   reg at_7;
   reg at_11;
   reg at_54;
@@ -192,7 +192,6 @@ module export_tx (
   always @(posedge stamp_clk) begin
     at_3    <= position == 11'd2;
     at_4    <= position == 11'd3;
-    at_5    <= position == 11'd4;
     at_7    <= position == 11'd6;
     at_11   <= position == 11'd10;
     at_54   <= position == 11'd53;
@@ -200,6 +199,9 @@ module export_tx (
     at_59   <= position == 11'd58;
     at_last <= position == before_last;
   end
+
+  always @(posedge stamp_clk)
+    gap_first <= state == S_FCS && at_3;
 
   wire ready_to_start = state == S_IDLE || (state == S_GAP && at_11);
   wire start_batch    = ready_to_start && link_up && batch_ready &&
@@ -378,11 +380,13 @@ module export_tx (
             state    <= S_GAP;
           end
 
-        // Release the batch or response only once its last byte has left
-        // the output cells. A stamp reset before then counts the batch as
-        // lost and sends the response again.
+        // Release the batch or response to be taken on the edge that loads
+        // its last byte into the output cells, which the stamp reset does not
+        // clear. A reset from that edge on leaves the frame whole on the wire
+        // and counts it sent, and an earlier one cuts the frame, counts the
+        // batch as lost and sends the response again.
         S_GAP: begin
-          if (at_5) begin
+          if (gap_first) begin
             batch_done       <= sending_batch;
             response_release <= !sending_batch;
           end

@@ -118,7 +118,7 @@ A receiver accepts a frame only if the frame ends within 137 ticks of its start 
 
 L is a strict bound: a message is visible at the merge while R − stamp < L. A readmitted tap cannot produce a late message, because its first frame starts after its enable and every message released meanwhile is at least L old.
 
-A core reset leaves the admission state of every tap as it is, and the receivers keep writing into their FIFOs while the core is held. The merge keeps each head in its FIFO until it releases it, so a core reset loses no queued message. A tap that is leaving the watermark when a core reset starts stays in it until the reset ends and then leaves. The admission state sees the core reset through two flops, so it can still declare a tap down on the reset's first two edges. The stop watch, the one-slot reset pulse and the receive reset request are therefore cleared only by the device reset, and every declaration gets its receive reset. A receive clock that stops during a core reset puts its receiver into reset at once, and the tap is declared down when the core reset ends.
+A core reset leaves the admission state of every tap as it is, and the receivers keep writing into their FIFOs while the core is held. The merge keeps each head in its FIFO until it releases it, so a core reset loses no queued message. A tap that is leaving the watermark when a core reset starts stays in it until the reset ends and then leaves. The admission state sees the core reset through two flops, so it can still declare a tap down on the reset's first two edges. The one-slot reset pulse starts on the same view of the reset, and it and the receive reset request are cleared only by the device reset, so every declaration gets its receive reset. The stop watch is cleared by the core reset, so a receive clock that stops during a core reset is seen as stopped 1 µs after the reset ends, and the tap is declared down then.
 
 Tap FIFO depth
 ~~~~~~~~~~~~~~

@@ -9,7 +9,9 @@ module liveness #(
   parameter integer LEAVE_CYCLES = 12
 ) (
   input                     core_clk,
+  /* verilator lint_off SYNCASYNCNET */
   input                     core_rst,
+  /* verilator lint_on SYNCASYNCNET */
   input                     device_rst,
   input      [2:0]          slot_phase,
 
@@ -49,7 +51,7 @@ module liveness #(
   reg  [TAPS-1:0]   stopped;
 
   cdc_sync #(.WIDTH(TAPS * 3)) clock_crossing (
-    .clk(core_clk), .rst(device_rst), .d(clock_gray), .q(clock_sync)
+    .clk(core_clk), .rst(core_rst), .d(clock_gray), .q(clock_sync)
   );
 
   assign clock_running = ~stopped;
@@ -69,9 +71,9 @@ module liveness #(
 
   // Reset the receiver for one slot at every down declaration, so that an
   // enable still in its synchronizer cannot reach a tap that has left the
-  // watermark. The stop watch and the receive reset run through a core reset,
-  // because the admission state sees that reset two cycles late and may
-  // still declare a tap down on its first edges.
+  // watermark. The admission state sees a core reset two cycles late and may
+  // still declare a tap down on its first edges, so the pulse starts on the
+  // same view of the reset and only the device reset clears it.
   reg [TAPS-1:0] reset_pulse;
   reg [2:0]      pulse_count [0:TAPS-1];
 
@@ -91,8 +93,8 @@ module liveness #(
       wire              moved   = clock_sync[3 * g +: 3] != clock_last[3 * g +: 3];
       wire [4:0]        reasons = {~tap_enable_cfg[g], rx_in_reset[g], ~speed_ok[g], ~link_up[g], stopped[g]};
 
-      always @(posedge core_clk or posedge device_rst)
-        if (device_rst) begin
+      always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
           clock_last[3 * g +: 3] <= 3'd0;
           stopped[g]             <= 1'b0;
           idle                   <= {STOP_W{1'b0}};
@@ -112,7 +114,7 @@ module liveness #(
         if (device_rst) begin
           reset_pulse[g] <= 1'b0;
           pulse_count[g] <= 3'd0;
-        end else if (reasons != 5'd0 && (tap_in_watermark[g] || rx_enable[g])) begin
+        end else if (reasons != 5'd0 && (tap_in_watermark[g] || rx_enable[g]) && !core_held) begin
           reset_pulse[g] <= 1'b1;
           pulse_count[g] <= 3'd5;
         end else if (pulse_count[g] != 3'd0) begin

@@ -831,6 +831,91 @@ module tb_regs;
         for (i = 0; i < count; i = i + 1) rgmii_cycle(idle_byte, 1'b0, 1'b0);
     endtask
 
+    // frames of the reset sweeps: 0 ARP request, 1 register request, 2 request to another MAC address
+    task build_sweep_frame(input integer kind, input [31:0] tag);
+        begin
+            clear_ops;
+            read_any(24'h000004);
+            case (kind)
+                0: build_arp(dut_ip);
+                1: build_request(dut_mac, dut_ip, dut_port, tag, 16'h4F52, 8'h01, 8'd1);
+                default: build_request(48'h0200_0000_0002, dut_ip, dut_port, tag, 16'h4F52, 8'h01, 8'd1);
+            endcase
+        end
+    endtask
+
+    // One frame with an export receive reset whose start (moving_end 0) or end
+    // (moving_end 1) falls offset cycles after the edge that samples the
+    // frame's last byte. The reset flop is clocked by exp_rx_clk in the image,
+    // so it changes only just after an edge.
+    integer sweep_answers;
+    integer sweep_frames;
+    integer sweep_requests;
+
+    task reset_sweep_frame(input integer kind, input integer moving_end, input integer offset, input [31:0] tag,
+                           output integer outcomes);
+        integer last_byte;
+        integer frames_before;
+        integer requests_before;
+        integer answers_before;
+        reg     answered;
+        begin
+            build_sweep_frame(kind, tag);
+            last_byte = 8 + tx_len + 4;
+            frames_before = frames_dropped;
+            requests_before = requests_dropped;
+            answers_before = resp_count;
+            if (moving_end) begin
+                @(posedge exp_rx_clk) exp_rx_rst <= 1'b1;
+                idle_cycles(8);
+            end
+            fork
+                send_frame(1'b0, -1);
+                begin
+                    @(negedge exp_rx_clk);
+                    repeat (last_byte + offset) @(posedge exp_rx_clk);
+                    exp_rx_rst <= !moving_end;
+                    if (!moving_end) begin
+                        repeat (64) @(posedge exp_rx_clk);
+                        exp_rx_rst <= 1'b0;
+                    end
+                end
+            join
+            idle_cycles(80);
+
+            // wait for an answer, then long enough to see a second one and the counters cross
+            wait_response(20, answered);
+            resp_seen = resp_count;
+            wait_response(5, answered);
+            resp_seen = resp_count;
+            sweep_answers = resp_count - answers_before;
+            sweep_frames = frames_dropped - frames_before;
+            sweep_requests = requests_dropped - requests_before;
+            outcomes = sweep_answers + sweep_frames + sweep_requests;
+        end
+    endtask
+
+    // sweep one end of the reset from -6 to +6 cycles around the last byte
+    task reset_sweep(input integer kind, input integer moving_end, input [8*80-1:0] name);
+        integer offset;
+        integer outcomes;
+        integer wrong;
+        reg [8*80-1:0] line;
+        begin
+            wrong = 0;
+            for (offset = -6; offset <= 6; offset = offset + 1) begin
+                reset_sweep_frame(kind, moving_end, offset, 32'h0000_0300 + 32 * kind + 16 * moving_end + offset + 6,
+                                  outcomes);
+                $display("      %0s, reset %0s at %0d: %0d answered, %0d frames and %0d requests counted",
+                         name, moving_end ? "end" : "start", offset, sweep_answers, sweep_frames, sweep_requests);
+                if (outcomes != 1) wrong = wrong + 1;
+            end
+            $sformat(line, "%0s answered or counted once, reset %0s swept", name,
+                     moving_end ? "end" : "start");
+            check(line, wrong == 0);
+        end
+    endtask
+
     integer i;
     integer t;
     integer expected_frames_dropped = 0;
@@ -1457,6 +1542,14 @@ module tb_regs;
         clear_ops;
         read_op(24'h00040B, expected_answered);
         transact("answered count after the lock losses", 32'h0000_00E2);
+
+        // export receive resets starting and ending at every cycle around a frame's last byte
+        reset_sweep(0, 0, "ARP request");
+        reset_sweep(0, 1, "ARP request");
+        reset_sweep(1, 0, "register request");
+        reset_sweep(1, 1, "register request");
+        reset_sweep(2, 0, "request to another MAC address");
+        reset_sweep(2, 1, "request to another MAC address");
 
         check("no gap inside a response frame", underruns == 0);
 

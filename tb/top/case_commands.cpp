@@ -440,6 +440,49 @@ bool parse_case_command(Scenario& scenario, const std::vector<std::string>& word
   return true;
 }
 
+// at T arp round count N gaps G,G,... | LOW-HIGH [from T]
+static bool parse_arp_round(Scenario& scenario, const std::vector<std::string>& words, int line, Time time,
+                            std::string* error) {
+  if (words.size() < 4 || words[3] != "round") return failed(line, "expected 'arp round'", error);
+  Fields fields(words, 4, {});
+  Action action;
+  action.time = time;
+  action.line = line;
+  action.kind = ActionKind::ArpRound;
+  action.lead = 15 * US;
+  int64_t count;
+  if (!fields.number("count", &count, true) || !fields.time("from", &action.lead, false) || !fields.rest.empty())
+    return failed(line, fields.error.empty() ? "bad arp round" : fields.error, error);
+  if (count < 1 || count > 64) return failed(line, "an ARP round sends 1 to 64 requests", error);
+  if (!fields.has("gaps")) return failed(line, "missing 'gaps'", error);
+
+  // a list gives every gap, a range draws them from the case's seed and the line
+  const std::string& text = fields.pairs["gaps"];
+  int64_t low, high;
+  if (text.find(',') == std::string::npos && range_of(text, &low, &high)) {
+    std::mt19937_64 random(scenario.seed * 131 + uint64_t(line));
+    for (int64_t k = 0; k < count; ++k) action.gaps.push_back(int(low + int64_t(random() % uint64_t(high - low + 1))));
+  } else {
+    size_t from = 0;
+    while (from <= text.size()) {
+      size_t comma = text.find(',', from);
+      std::string item = text.substr(from, comma == std::string::npos ? std::string::npos : comma - from);
+      int64_t gap;
+      if (!number_of(item, &gap)) return failed(line, "bad gap '" + item + "'", error);
+      action.gaps.push_back(int(gap));
+      if (comma == std::string::npos) break;
+      from = comma + 1;
+    }
+    if (int64_t(action.gaps.size()) != count)
+      return failed(line, "the gap list has " + std::to_string(action.gaps.size()) + " entries for " +
+                              std::to_string(count) + " requests", error);
+  }
+  for (int gap : action.gaps)
+    if (gap < GAP || gap > 255) return failed(line, "a gap must be 12 to 255 bytes", error);
+  scenario.actions.push_back(action);
+  return true;
+}
+
 bool parse_timed_command(Scenario& scenario, const std::vector<std::string>& words, int line, Time time, bool* ok,
                          std::string* error) {
   if (words.size() < 3) return false;
@@ -449,6 +492,8 @@ bool parse_timed_command(Scenario& scenario, const std::vector<std::string>& wor
     *ok = parse_flip(scenario, words, line, time, error);
   else if (words[2] == "holdover")
     *ok = parse_toggles(scenario, words, line, time, error);
+  else if (words[2] == "arp")
+    *ok = parse_arp_round(scenario, words, line, time, error);
   else
     return false;
   return true;

@@ -223,6 +223,14 @@ struct Comparator::Impl {
   std::map<int, Snapshot> snapshots;
   std::vector<OffWindow> off[8];
   std::vector<std::pair<Time, Time>> stamp_resets, core_resets, export_resets, mgmt_resets;
+  struct ArpRound {
+    int line = 0;
+    Time from = -1;  // start delimiter of the first request
+    Time counted = -1;  // start of the read after the burst
+    long replies = 0;
+    int64_t rise = -1;  // of the frames dropped counter, -1 when not read
+  };
+  std::vector<ArpRound> arp_rounds;
   std::vector<std::pair<Time, Time>> tap_resets[8];
   std::vector<std::pair<Time, Time>> device_resets;
   std::vector<std::pair<Time, int64_t>> epochs;  // R restarts from zero after a device reset
@@ -342,6 +350,7 @@ struct Comparator::Impl {
   void lockstep();
   void check_losses();
   void check_transactions();
+  void check_arp_rounds();
   void report_upper();
   void check_counters(const Transaction& transaction, const oga::Model& state);
   void check_histograms(const Transaction& transaction, const Snapshot& snapshot);
@@ -2206,7 +2215,8 @@ void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& st
   long answered = 0, requests_dropped = 0, unanswered = 0;
   for (const Transaction& other : result.client->log) {
     if (other.answered >= 0 && other.answered < t.started && other.answered > counted_from) ++answered;
-    if (!other.expect_answer && other.purpose != PURPOSE_RAW && other.sent > counted_from && other.sent < t.started)
+    if (!other.expect_answer && other.purpose != PURPOSE_RAW && other.purpose != PURPOSE_ARP_BURST &&
+        other.sent > counted_from && other.sent < t.started)
       ++unanswered;
     bool bad = other.purpose == PURPOSE_RAW && (other.label == "bad-magic" || other.label == "bad-version" ||
                                                 other.label == "count0" || other.label == "count33");
@@ -2274,9 +2284,17 @@ void Comparator::Impl::check_counters(const Transaction& t, const oga::Model& st
         }
         for (const Transaction& other : result.client->log)
           for (const auto& reset : export_resets)
-            if (other.sent >= reset.first && other.started <= reset.second && other.started < t.started &&
-                other.sent > device_end)
+            if (other.purpose != PURPOSE_ARP_BURST && other.sent >= reset.first && other.started <= reset.second &&
+                other.started < t.started && other.sent > device_end)
               ++want;
+        // an ARP round adds what its own reads found
+        for (const ArpRound& round : arp_rounds) {
+          if (round.from < 0 || round.from <= device_end || round.from >= t.started) continue;
+          if (round.counted < 0 || round.counted >= t.started || round.rise < 0)
+            error("counter read of %s falls inside the ARP round of line %d", t.label.c_str(), round.line);
+          else
+            want += round.rise;
+        }
       }
     } else {
       continue;
@@ -2352,8 +2370,78 @@ void Comparator::Impl::check_bases(const Transaction& t, const oga::Model& state
   }
 }
 
+// Every ARP request of a round must give a reply or one count of frames dropped, wherever the export receive
+// reset starts and ends among them. The log gives the cycle of each reset edge against the nearest last byte.
+void Comparator::Impl::check_arp_rounds() {
+  const double cycle = TAP_PERIOD / (1.0 + scenario.export_ppm * 1e-6);
+  for (size_t a = 0; a < scenario.actions.size(); ++a) {
+    const Action& action = scenario.actions[a];
+    if (action.kind != ActionKind::ArpRound) continue;
+    ArpRound round;
+    round.line = action.line;
+    const Transaction *before = nullptr, *after = nullptr, *write = nullptr, *burst = nullptr;
+    for (const Transaction& t : result.client->log) {
+      if (t.action != int(a)) continue;
+      if (t.purpose == PURPOSE_ARP_COUNT) (before ? after : before) = &t;
+      if (t.purpose == PURPOSE_DOMAIN_RESET) write = &t;
+      if (t.purpose == PURPOSE_ARP_BURST) burst = &t;
+    }
+    if (!burst) {
+      error("ARP round of line %d sent no request, because its DOMAIN_RESET write was not answered", round.line);
+      arp_rounds.push_back(round);
+      continue;
+    }
+    round.from = burst->started;
+    const size_t sent = burst->ends.size();
+    if (burst->sent < 0 || sent != burst->burst.size())
+      error("ARP round of line %d: %zu of %zu requests left the port", round.line, sent, burst->burst.size());
+    auto read_done = [](const Transaction* t) {
+      return t && t->answered >= 0 && t->status.size() == 1 && t->status[0] == oga::status::READ_DONE;
+    };
+    if (!read_done(before) || !read_done(after)) {
+      error("ARP round of line %d: frames dropped was not read both before and after the requests", round.line);
+      arp_rounds.push_back(round);
+      continue;
+    }
+    round.counted = after->started;
+    round.rise = int64_t(uint32_t(after->data[0] - before->data[0]));
+    for (Time reply : result.decoder->arp_reply_times)
+      if (reply > round.from && reply < round.counted) ++round.replies;
+
+    // place each reset edge against the nearest last byte, in export receive cycles
+    std::string placed;
+    for (const auto& reset : export_resets) {
+      if (!write || reset.first < write->sent || reset.first > round.counted) continue;
+      for (int edge = 0; edge < 2; ++edge) {
+        const Time at = edge ? reset.second : reset.first;
+        int64_t best = 0;
+        size_t nearest = 0;
+        for (size_t k = 0; k < burst->ends.size(); ++k) {
+          int64_t offset = std::llround(double(burst->ends[k] - Time(std::llround(cycle)) - at) / cycle);
+          if (k == 0 || std::llabs(offset) < std::llabs(best)) {
+            best = offset;
+            nearest = k;
+          }
+        }
+        char text[96];
+        snprintf(text, sizeof text, ", reset %s %+lld cycles from the last byte of request %zu", edge ? "end" : "start",
+                 (long long)-best, nearest + 1);
+        placed += text;
+      }
+    }
+    info("ARP round of line %d: %zu requests, %ld replies, frames dropped rose by %lld%s", round.line, sent,
+         round.replies, (long long)round.rise, placed.c_str());
+    if (round.replies + round.rise != int64_t(sent))
+      error("ARP round of line %d: %ld replies and a rise of %lld in frames dropped for %zu ARP requests, each of which "
+            "must be answered or counted exactly once",
+            round.line, round.replies, (long long)round.rise, sent);
+    arp_rounds.push_back(round);
+  }
+}
+
 void Comparator::Impl::check_transactions() {
   for (const std::string& text : result.client->errors) error("register client: %s", text.c_str());
+  check_arp_rounds();
   int arp_requests = 0;
   int64_t latched_raw = -1;
   int listed = 0;
@@ -2444,8 +2532,11 @@ void Comparator::Impl::check_transactions() {
           error("histogram gateway %d bin %d holds %u in the model but was not read", gateway, bin,
                 state.histogram(gateway, bin));
   }
-  if (result.decoder->arp_replies != arp_requests)
-    error("%ld ARP replies for %d ARP requests", result.decoder->arp_replies, arp_requests);
+  long round_replies = 0;
+  for (const ArpRound& round : arp_rounds) round_replies += round.replies;
+  if (result.decoder->arp_replies != arp_requests + round_replies)
+    error("%ld ARP replies for %d ARP requests and %ld replies inside ARP rounds", result.decoder->arp_replies,
+          arp_requests, round_replies);
 }
 
 void Comparator::Impl::check_batches() {

@@ -25,6 +25,8 @@ enum Purpose {
   PURPOSE_RAW,
   PURPOSE_AFTER_RESET,
   PURPOSE_FLASH_WAIT,
+  PURPOSE_ARP_COUNT,
+  PURPOSE_ARP_BURST,
 };
 
 struct ProbeEvent {

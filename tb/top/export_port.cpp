@@ -47,6 +47,7 @@ void ExportDecoder::frame(const TxCapture& capture) {
               get(frame, 32, 6) == CLIENT_MAC && get(frame, 38, 4) == CLIENT_IP && destination == CLIENT_MAC;
     if (!ok) error(capture.start, "ARP reply with wrong fields");
     ++arp_replies;
+    arp_reply_times.push_back(capture.end);
     return;
   }
   if (ether_type != 0x0800) {
@@ -164,6 +165,10 @@ void RegisterClient::send_raw(const Bytes& frame, Time earliest, const std::stri
 }
 
 void RegisterClient::start(Transaction& transaction, Time now) {
+  if (!transaction.burst.empty()) {
+    start_burst(transaction, now);
+    return;
+  }
   frames_.emplace_back();
   TxFrame& frame = frames_.back();
   frame.tap = -1;
@@ -175,6 +180,35 @@ void RegisterClient::start(Transaction& transaction, Time now) {
   port_->on_start = [this, id](TxFrame* started) { log[size_t(id)].started = started->sfd_time; };
   port_->on_end = [this, id](TxFrame* ended) { log[size_t(id)].sent = ended->end_time; };
   port_->push_dynamic(&frame);
+  outstanding_.push_back(id);
+}
+
+// Every frame of a burst is queued at once, so that the port keeps exactly the given gaps between them.
+void RegisterClient::start_burst(Transaction& transaction, Time now) {
+  const int id = transaction.id;
+  std::vector<TxFrame*> queued;
+  for (size_t i = 0; i < transaction.burst.size(); ++i) {
+    frames_.emplace_back();
+    TxFrame& frame = frames_.back();
+    frame.tap = -1;
+    frame.bytes = transaction.burst[i];
+    frame.gap = i < transaction.gaps.size() ? transaction.gaps[i] : GAP;
+    frame.dynamic = true;
+    frame.line = id;
+    queued.push_back(&frame);
+  }
+  transaction.started = now;
+  TxFrame* first = queued.front();
+  TxFrame* last = queued.back();
+  port_->on_start = [this, id, first](TxFrame* started) {
+    if (started == first) log[size_t(id)].started = started->sfd_time;
+  };
+  port_->on_end = [this, id, last](TxFrame* ended) {
+    Transaction& owner = log[size_t(id)];
+    owner.ends.push_back(ended->end_time);
+    if (ended == last) owner.sent = ended->end_time;
+  };
+  for (TxFrame* frame : queued) port_->push_dynamic(frame);
   outstanding_.push_back(id);
 }
 

@@ -48,6 +48,9 @@ struct Transaction {
   int retry = 0;
   std::string label;
   std::string error;
+  std::vector<Bytes> burst;  // frames sent back to back, each followed by its gap
+  std::vector<int> gaps;
+  std::vector<Time> ends;  // end of each burst frame on the pins
 };
 
 class ExportDecoder {
@@ -61,6 +64,7 @@ class ExportDecoder {
   std::vector<Time> damaged;
   long responses = 0;
   long arp_replies = 0;
+  std::vector<Time> arp_reply_times;
   std::function<void(const Bytes& payload, Time arrival)> on_response;
 
  private:
@@ -86,6 +90,7 @@ class RegisterClient {
 
  private:
   void start(Transaction& transaction, Time now);
+  void start_burst(Transaction& transaction, Time now);
 
   RgmiiSource* port_;
   std::deque<int> queue_;

@@ -292,6 +292,17 @@ void CaseRunner::fire_action(int index) {
     case ActionKind::Flip:
       flip_sram_bit(action);
       break;
+    case ActionKind::ArpRound:
+      // read the frames dropped counter, then reset the export receive domain, whose answer starts the burst
+      transaction.ops = {read(oga::reg::RECORD_BLOCK + oga::RC_FRAMES_DROPPED)};
+      transaction.purpose = PURPOSE_ARP_COUNT;
+      transaction.label = "line " + std::to_string(action.line) + " frames dropped before";
+      submit(transaction);
+      transaction.ops = {write(oga::reg::DOMAIN_RESET, 0x8)};
+      transaction.purpose = PURPOSE_DOMAIN_RESET;
+      transaction.label = "line " + std::to_string(action.line);
+      submit(transaction);
+      break;
   }
 }
 
@@ -375,6 +386,33 @@ void CaseRunner::answered(Transaction& transaction) {
       else
         submit(again);
     }
+  }
+  if (transaction.purpose == PURPOSE_DOMAIN_RESET && transaction.action >= 0 &&
+      scenario_.actions[size_t(transaction.action)].kind == ActionKind::ArpRound) {
+    const Action& round = scenario_.actions[size_t(transaction.action)];
+    Transaction burst;
+    burst.action = transaction.action;
+    burst.purpose = PURPOSE_ARP_BURST;
+    burst.label = "ARP round of line " + std::to_string(round.line);
+    burst.earliest = now + round.lead;
+    burst.expect_answer = false;
+    burst.tag = 0xFFFFFFFF;
+    burst.gaps = round.gaps;
+    burst.burst.assign(round.gaps.size(), arp_request(CLIENT_MAC, CLIENT_IP, APPLIANCE_IP));
+    burst.frame = burst.burst.front();
+    submit(burst);
+
+    // The count is read once the burst's 20 us wait for a stray answer has passed.
+    RegOp count;
+    count.address = oga::reg::RECORD_BLOCK + oga::RC_FRAMES_DROPPED;
+    count.expect_status = oga::status::READ_DONE;
+    Transaction after;
+    after.action = transaction.action;
+    after.ops = {count};
+    after.purpose = PURPOSE_ARP_COUNT;
+    after.label = "line " + std::to_string(round.line) + " frames dropped after";
+    after.earliest = now + round.lead;
+    submit(after);
   }
   if (transaction.purpose == PURPOSE_DOMAIN_RESET && transaction.action >= 0 &&
       scenario_.actions[size_t(transaction.action)].quiet) {

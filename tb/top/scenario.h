@@ -94,6 +94,7 @@ enum class ActionKind {
   CheckBases,
   Raw,
   Flip,
+  ArpRound,
 };
 
 struct RegOp {
@@ -122,6 +123,8 @@ struct Action {
   bool immediate = false;  // sent at its time even while another request waits for its answer
   int phase = -1;  // slot phase k whose ending core edge a core reset is aimed at
   int after_clear = -1;  // core edges after the end of side's clear at which a core reset is aimed
+  std::vector<int> gaps;  // idle bytes after each ARP request of a round
+  Time lead = 0;  // from the answer to the round's reset write to its first ARP request
   int line = 0;
 };
 

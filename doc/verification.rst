@@ -147,6 +147,31 @@ The ``after clear S cycles N`` option aims a core reset at the edge N core cycle
 
 A ``board reset`` line holds ``reset_n`` low from one time to another, and an ``after reset device`` line places a frame in the first receive cycle after the device reset ends and a register request in the first export receive cycle after ``phy_reset_n[8]`` rises, because the export link is down while the export PHY is held in reset. Every domain reset that starts within a device reset, or up to 5 µs after it, is taken as part of it and not checked on its own.
 
+Export receive resets among frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every frame that arrives on the export receive port must be answered (an ARP reply or a register answer), counted in ``register requests dropped`` or counted in ``export frames dropped``, exactly once, whatever the export receive cycle at which a reset of that domain starts or ends. An ``arp round`` line checks this at the ports::
+
+    at 100us arp round count 30 gaps 25,23,21,26,18,12,...
+
+The runner reads ``export frames dropped`` (0x00040D), writes ``DOMAIN_RESET`` 0x8 and, from 15 µs after that write's answer arrives (``from`` sets another lead), sends ``count`` ARP requests for the appliance's address to the broadcast address back to back. Each request is followed by the idle bytes of its entry in ``gaps``, and the list must give one entry, from 12 to 255, per request. A range such as ``gaps 12-31`` draws them from the case's seed and the line instead. The reset lasts 10.24 µs, so it starts and ends among the requests. The counter is read again once the 20 µs wait after the last request has passed. The round fails unless the ARP replies that arrive between the first request and that read, plus the rise of the counter, equal the requests sent. The ARP replies of a case must equal its ``send arp`` requests plus the replies counted inside its rounds, and a ``check counters`` line adds the rise that each earlier round read. The log gives, for each round, the export receive cycle of the reset's start and of its end against the last byte of the nearest request, from the ``exp_rx_rst`` probe. These figures only show where a case's gaps place the reset and are not checked.
+
+The register path's unit testbench (``tb/unit/regs/tb_regs.v``) sweeps the same rule over ``export_rx`` alone. It drives ``exp_rx_rst`` from a flop on ``exp_rx_clk``, as ``domain_reset`` in ``rtl/clock_reset.v`` does, and numbers the cycles from the edge that samples a frame's last byte. For every cycle from −6 to +6 it starts a reset of 64 cycles there, and separately ends one there that started before the frame's first byte. Each of the three frames below is sent at every offset:
+
+.. list-table:: Frames of the export receive reset sweep
+   :header-rows: 1
+
+   * - Frame
+     - Outcome without a reset
+   * - ARP request for the appliance's address, to the broadcast address
+     - ARP reply
+   * - register request reading ``SCRATCH``
+     - register answer
+   * - the same request to another MAC address
+     - counted in ``export frames dropped``
+
+For each frame the answers that leave the response FIFO, plus the rise of ``frames_dropped`` and of ``requests_dropped``, must equal one. The testbench prints one line per frame and one check per frame kind and reset edge.
+
 Checking
 --------
 
@@ -572,6 +597,10 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - an export receive reset in mid-traffic, a request during it, a request in the first cycle after it
      - the request during the reset is dropped and counted, the next one answered, no record lost
      - reset table
+   * - ``reset_export_rx_arp``
+     - eleven ``arp round`` lines of 30 ARP requests each, whose gaps of 12 to 31 bytes place the export receive reset's start from 4 cycles before to 6 cycles after the last byte of request 5, and its end from 4 cycles before to 6 cycles after that of request 19
+     - every request of each round answered or counted in ``export frames dropped`` exactly once
+     - reset table, `Export receive resets among frames`_
    * - ``reset_tap``
      - a receive domain reset of tap 2 in mid-traffic, a frame in its first cycle after the reset
      - ``TAP_DOWN`` and ``TAP_UP``, that frame dropped, no record late

@@ -813,6 +813,37 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
 
 No case drives the references off their exact frequency, so the steering of the offset by the discipline loop is covered only by the time base unit testbench.
 
+Reset edges in the unit testbenches
+-----------------------------------
+
+A reset that asserts one clock edge early or late can leave a frame counted twice or not at all, and a top-level case reaches only the edges that the register path and the clock drift allow. Two unit testbenches therefore place a reset on every edge of a range. Each reset rises just after its edge, as the output of the reset flop does in the device. You run them with the rest of their unit::
+
+    bash tb/unit/export_tx/run.sh
+    bash tb/unit/merge/run.sh
+
+Release window of the transmitter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/export_tx/tb_release.v`` drives ``export_tx`` and ``rgmii_tx_io`` from a record source and a response source of its own and decodes the pins as the PHY samples them, a quarter period after each TXC edge. Each trial starts from the device reset. A reference trial without a stamp reset counts the edges from the one on which the output cells take a frame's first byte to the one on which they take its last byte. The sweep then places the stamp reset on every edge from 6 before to 9 after that last edge, first for a batch of three order records, which is followed after the reset by a batch of two, and then for a 64-byte response. The 34 trials take about 5 s, and the log prints every frame on the pins with the counters read after each batch trial.
+
+.. list-table:: Checks of the release window
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - batch sequence
+     - two whole batch frames of a trial carry the same sequence
+   * - batches and records sent
+     - counter 10 differs from the whole batch frames on the pins, or counter 0 or 3 from the order or loss records in them
+   * - orders lost
+     - counter 5, or the order count of the loss records with cause bit 1 on the pins, differs from the orders that never reached the pins in a whole frame
+   * - response sent once
+     - the response is whole on the pins other than once, is cut more than once, or ``rsp_gone`` pulses other than once
+   * - sweep range
+     - a sweep has no cut frame or no whole frame, or the pins stay busy for 100 µs
+
+A frame counts as whole when its preamble and FCS are right. On the RTL of 7048f60 the frame is cut by a reset up to the edge before the last byte's edge and whole from that edge on, and every check passes. On the RTL of 925047f, which released the batch and the response four edges later, a reset on the last byte's edge or on any of the four edges after it fails the first three checks for the batch and sends the response twice. ``run.sh`` also plants three faults in copies of ``rtl/export_tx.v``, and the test must fail on each: the release moved to gap position 7 (``release_late``), the release on the edge that loads the last byte (``release_early``), and ``rsp_gone`` left out for a sent response (``response_unreported``).
+
 Host tools against the RTL
 --------------------------
 

@@ -211,5 +211,61 @@ while IFS='|' read -r scenario check damage; do
 done < tests/cases/export_tx/mutations.txt
 [ $number -gt 0 ] || fail "no damaged inputs listed"
 
+# release window: stamp resets swept over the last byte of a batch and a response
+echo "simulation: release window"
+mkdir -p "$out/release"
+release_files="rtl/export_tx.v rtl/batcher.v rtl/registered_ram.v rtl/crc32_d8.v rtl/cdc_sync.v rtl/rgmii_tx_io.v
+               tb/sim/ecp5_prims.v"
+release_test() {
+  local name=$1 transmitter=$2 log=$out/release/$1.log
+  if ! iverilog -g2005 -Irtl -o "$out/release/$name.vvp" "$here/tb_release.v" $transmitter \
+       ${release_files#rtl/export_tx.v} > "$out/release/$name.compile.log" 2>&1; then
+    echo "release window bench $name does not compile" > "$log"
+    return 1
+  fi
+  timeout 300 vvp -n "$out/release/$name.vvp" > "$log" 2>&1
+  grep -q '^PASS  release window$' "$log" && ! grep -q '^FAIL  ' "$log"
+}
+release_test tip rtl/export_tx.v
+status=$?
+grep -E '^(PASS|FAIL)  ' "$out/release/tip.log" | sort | uniq -c
+if [ $status -eq 0 ]; then
+  pass "release window: a batch whole on the pins is counted sent, a response sent once"
+else
+  fail "release window, see $out/release/tip.log"
+fi
+
+# the release window test must reject a late release, an early release and an unreported response
+for name in release_late release_early response_unreported; do
+  mkdir -p "$out/release/$name"
+  if ! python3 - "$name" rtl/export_tx.v "$out/release/$name/export_tx.v" <<'PY'
+import sys
+faults = {
+    'release_late': [('if (gap_first) begin', 'if (at_7) begin')],
+    'release_early': [('if (gap_first) begin', "if (1'b0) begin"),
+                      ('        S_FCS:\n          if (at_3) begin\n',
+                       '        S_FCS:\n          if (at_3) begin\n'
+                       '            batch_done       <= sending_batch;\n'
+                       '            response_release <= !sending_batch;\n')],
+    'response_unreported': [('rsp_gone       <= (response_release && response_ready) ||',
+                             'rsp_gone       <= (response_release && response_ready && sending_batch) ||')],
+}
+name, source, target = sys.argv[1:4]
+text = open(source).read()
+for original, replacement in faults[name]:
+    if text.count(original) != 1:
+        sys.exit(1)
+    text = text.replace(original, replacement)
+open(target, 'w').write(text)
+PY
+  then
+    fail "release window fault $name could not be planted"
+  elif release_test "$name" "$out/release/$name/export_tx.v"; then
+    fail "release window test passed the planted fault $name"
+  else
+    pass "release window test rejects the planted fault $name ($(grep -c '^FAIL  ' "$out/release/$name.log") failed checks)"
+  fi
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

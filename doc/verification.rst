@@ -760,6 +760,10 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - a ``PHY_CONTROL`` reset of tap 0's PHY, a core reset and a stamp-domain reset, each written first in a request of 32 operations (``bins 31``) that takes about 33 µs
      - every answer arrives, and each reset and ``phy_reset_n`` pulse starts only after its answer has left the port
      - reset table, register bus, PHY reset
+   * - ``reset_stamp_release``
+     - nine orders, each sent alone in a batch, and a stamp-domain reset placed on each batch at 2 edges before, 1 to 3 edges after (seven of them) and 6 edges after the edge on which the output cells take the frame's last byte
+     - the batch cut by the early reset lost and counted in a loss record with cause bit 1, every other batch sent once and counted sent, batch sequences one apart, record counters 0, 3, 5 and 10
+     - loss record, reset table
    * - ``band_move_wrap``
      - twelve orders at ticks 0 to 11 of bid symbol 5, a move from base 0 to 0xFFFFFFFE and one from there to 3, ``NEW_IOC`` orders after each
      - ``BAND_MOVED`` with 0 and then 303 lots dropped, the levels kept and shifted across the wrap of the base, the entered levels ``INCOMPLETE``, the quantity ahead of every order, the bases and counters
@@ -812,6 +816,8 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
 ``tap_control`` found that a disabled tap's ``TAP_STATUS`` read 0x1E0E rather than 0x100E, because the down reason gathered the link, speed and receive-reset bits that the design's own receive reset causes. The down reason is now the one that ``TAP_DOWN`` reported, and the case passes (review row 29).
 
 No case drives the references off their exact frequency, so the steering of the offset by the discipline loop is covered only by the time base unit testbench.
+
+In ``reset_stamp_release`` each stamp-domain reset starts 23.224 µs after its ``DOMAIN_RESET`` write, on the 40 ns grid of the management clock, so a write moved in steps of 8 ns moves the reset in steps of five stamp edges. The phase of each batch frame against that grid drifts with the tap clocks by one stamp cycle at a time, which gives the offsets of 1, 2 and 3 edges. The offsets were measured from the export capture (``--capture``) and the harness's reset times, and the case comments give them. The harness does not check them, so a change to the register path's delay or to the batch timing can move the resets out of the window without failing the case. The case then still checks the loss records, but you should measure the offsets again.
 
 Reset edges in the unit testbenches
 -----------------------------------

@@ -9,8 +9,9 @@ module liveness_tb;
   localparam integer HOLD    = 1536;
   localparam integer DEPTH   = 8192;
 
-  reg core_clk = 1'b0;
-  reg core_rst = 1'b1;
+  reg core_clk   = 1'b0;
+  reg core_rst   = 1'b1;
+  reg device_rst = 1'b1;
   always #6667 core_clk = ~core_clk;
 
   reg [47:0] raw = 48'd5000;
@@ -72,7 +73,7 @@ module liveness_tb;
   );
 
   liveness #(.TAPS(TAPS), .HOLD_CYCLES(HOLD)) dut (
-    .core_clk(core_clk), .core_rst(core_rst), .device_rst(core_rst), .slot_phase(slot_phase),
+    .core_clk(core_clk), .core_rst(core_rst), .device_rst(device_rst), .slot_phase(slot_phase),
     .clock_gray(clock_gray), .link_up(link_up), .speed_ok(speed_ok), .rx_in_reset(rx_in_reset),
     .tap_enable_cfg(tap_enable_cfg),
     .tap_in_watermark(tap_in_watermark), .rx_enable(rx_enable), .rx_reset_request(rx_reset_request),
@@ -321,6 +322,116 @@ module liveness_tb;
     end
   endfunction
 
+  // Number the core edges, so that a core reset can be placed on one of
+  // them. The reset flop of the core rises just after the edge it is
+  // placed on, as here.
+  localparam integer STOP_TAP     = 3;
+  localparam integer STOP_CYCLES  = 75;
+  localparam integer REQUEST_LAST = STOP_CYCLES + 4;
+
+  integer    core_edge = 0;
+  integer    reset_edge = -1;
+  integer    reset_cycles = 40;
+  integer    gray_edge = 0;
+  integer    stop_edge = -1;
+  reg  [2:0] gray_seen = 3'd0;
+  reg        stopped_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_edge <= core_edge + 1;
+    gray_seen <= clock_gray[3 * STOP_TAP +: 3];
+    if (clock_gray[3 * STOP_TAP +: 3] != gray_seen)
+      gray_edge <= core_edge + 1;
+    stopped_seen <= !clock_running[STOP_TAP];
+    if (!clock_running[STOP_TAP] && !stopped_seen)
+      stop_edge <= core_edge;
+    if (reset_edge >= 0 && core_edge + 1 == reset_edge)
+      core_rst <= 1'b1;
+    else if (reset_edge >= 0 && core_edge + 1 == reset_edge + reset_cycles)
+      core_rst <= 1'b0;
+  end
+
+  // Watch the stop tap between the clock edges. Every down declaration
+  // must see the receive reset requested by the end of the next cycle,
+  // because the reset pulse is set on the declaration's own edge.
+  integer down_seen = 0;
+  integer request_cycles = 0;
+  integer requests_missed = 0;
+  integer request_due = -1;
+  integer first_request_edge = -1;
+  reg [31:0] down_before = 32'd0;
+
+  always @(negedge core_clk) begin
+    if (down_events[32 * STOP_TAP +: 32] != down_before) begin
+      down_seen   = down_seen + 1;
+      request_due = core_edge + 1;
+    end
+    down_before = down_events[32 * STOP_TAP +: 32];
+    if (rx_reset_request[STOP_TAP]) begin
+      request_cycles = request_cycles + 1;
+      request_due    = -1;
+      if (first_request_edge < 0)
+        first_request_edge = core_edge;
+    end else if (request_due >= 0 && core_edge >= request_due) begin
+      requests_missed = requests_missed + 1;
+      request_due     = -1;
+    end
+  end
+
+  // One stop of the stop tap's clock. A core reset is placed on the edge
+  // reset_offset cycles from the stop detection (place 1), or begins
+  // before the stop and outlasts it (place 2), or is left out (place 0).
+  integer stop_delay = 0;
+  integer last_gray_edge;
+  integer sweep_failed = 0;
+
+  task stop_trial;
+    input integer place;
+    input integer reset_offset;
+    input integer stop_length;
+    integer stopped_cycles;
+    begin
+      down_seen          = 0;
+      request_cycles     = 0;
+      requests_missed    = 0;
+      request_due        = -1;
+      first_request_edge = -1;
+      stop_edge          = -1;
+      @(negedge core_clk);
+      if (place == 2) begin
+        reset_edge = core_edge + 2;
+        #(10 * 13334);
+      end
+      rx_clock_on[STOP_TAP] = 1'b0;
+      #(48000);
+      last_gray_edge = gray_edge;
+      if (place == 1)
+        reset_edge = last_gray_edge + stop_delay + reset_offset;
+      for (stopped_cycles = 0; stopped_cycles < stop_length; stopped_cycles = stopped_cycles + 1)
+        @(negedge core_clk);
+      rx_clock_on[STOP_TAP] = 1'b1;
+      while (core_rst || !tap_in_watermark[STOP_TAP] || !rx_enable[STOP_TAP])
+        @(negedge core_clk);
+      #(1000000);
+      reset_edge = -1;
+    end
+  endtask
+
+  task judge_trial;
+    input [8*40-1:0] label;
+    begin
+      if (down_seen != 1 || requests_missed != 0 || first_request_edge < 0 ||
+          first_request_edge > last_gray_edge + REQUEST_LAST) begin
+        sweep_failed = sweep_failed + 1;
+        $display("FAIL  %0s: %0d down declarations, %0d without a receive reset, first request %0d cycles after the last clock change",
+                 label, down_seen, requests_missed,
+                 first_request_edge < 0 ? -1 : first_request_edge - last_gray_edge);
+      end else
+        $display("      %0s: declared down once, first request %0d cycles after the last clock change, %0d request cycles",
+                 label, first_request_edge - last_gray_edge, request_cycles);
+    end
+  endtask
+
   realtime mark;
   realtime went;
   realtime last_edge;
@@ -339,7 +450,8 @@ module liveness_tb;
   initial begin
     $display("liveness: reset, every tap starts down");
     #200000;
-    core_rst = 1'b0;
+    core_rst   = 1'b0;
+    device_rst = 1'b0;
     #1000000;
     check(tap_in_watermark == 8'h00 && rx_enable == 8'h00, "every tap starts out of the watermark");
     mark = $realtime;
@@ -470,12 +582,42 @@ module liveness_tb;
     check(pending(0) < 40, "the queued frames are drained");
     check(releases > 1000 && queue_released[3] > 50, "traffic ran on every tap");
 
+    // Core resets placed around the stop detection of tap 3's clock. The
+    // stop lasts 200 cycles and each core reset 40.
+    $display("liveness: core resets around a clock stop");
+    stop_trial(0, 0, 200);
+    stop_delay = stop_edge - last_gray_edge;
+    $display("      the stop is detected %0d cycles after the last clock change", stop_delay);
+    judge_trial("no core reset");
+    check(sweep_failed == 0 && stop_delay > STOP_CYCLES && stop_delay < REQUEST_LAST,
+          "a stop without a core reset gives a receive reset and one declaration");
+    reset_cycles = 40;
+    for (count = -8; count <= 8; count = count + 1) begin
+      $display("      core reset rising on stop detection edge %0s%0d", count < 0 ? "" : "+", count);
+      stop_trial(1, count, 200);
+      judge_trial("core reset near the stop");
+    end
+    check(sweep_failed == 0, "every down declaration near a core reset gets its receive reset");
+
+    // core resets that begin before the stop, one ending while the clock
+    // is still stopped and one after it has returned
+    sweep_failed = 0;
+    reset_cycles = 150;
+    stop_trial(2, 0, 260);
+    judge_trial("stop through a core reset");
+    check(sweep_failed == 0, "a clock stopped through a core reset is reset and declared down");
+    sweep_failed = 0;
+    reset_cycles = 300;
+    stop_trial(2, 0, 150);
+    judge_trial("stop within a core reset");
+    check(sweep_failed == 0, "a clock stopped within a core reset is reset and declared down");
+
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
-    #(400000000.0);
+    #(1200000000.0);
     $display("FAIL  testbench timed out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

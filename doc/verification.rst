@@ -853,7 +853,7 @@ A frame counts as whole when its preamble and FCS are right. On the RTL of 7048f
 Core reset around a clock stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The last part of ``tb/unit/merge/liveness_tb.v`` stops tap 3's receive clock for 200 core cycles and places a core reset of 40 cycles on every core edge from 8 before to 8 after the edge on which the stop is detected. The liveness unit has its own device reset in this testbench, so the core reset leaves it running. A trial without a core reset gives the detection edge, 77 core edges after the first one that samples the clock's last Gray count change. Two more trials start a core reset 10 cycles before the stop, one of 150 cycles that ends while the clock is still stopped and one of 300 cycles that ends after it has returned. Each trial waits for the tap to rejoin, so the part takes about 700 µs of simulated time.
+The last part of ``tb/unit/merge/liveness_tb.v`` stops tap 3's receive clock for 200 core cycles and places a core reset of 40 cycles on every core edge from 8 before to 8 after the edge on which the stop is detected. The liveness unit has its own device reset in this testbench, so the core reset leaves it running. A trial without a core reset gives the detection edge, 77 core edges after the first one that samples the clock's last Gray count change. Two more trials start a core reset 10 cycles before the stop, one of 150 cycles that ends while the clock is still stopped and one of 300 cycles that ends after it has returned. Each trial waits for the tap to rejoin, so the testbench now runs to about 720 µs of simulated time.
 
 Every trial must declare the tap down exactly once. ``reset_pulse`` is set on the edge of the declaration and ``rx_reset_request`` registers it, so ``rx_reset_request`` is sampled between the edges and must be asserted by the end of the cycle after each declaration. The first request must also come within 79 core cycles of the last change: two synchronizer flops, the compare with ``clock_last`` and the 75-cycle count set ``stopped`` 77 edges after the change is first sampled, the request follows on the next edge, and one cycle is allowed for a change that lands on a core edge.
 

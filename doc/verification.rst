@@ -859,7 +859,7 @@ Every trial must declare the tap down exactly once. ``reset_pulse`` is set on th
 
 On the RTL of 7048f60 every trial gives the first request 78 cycles after the change. The tap stopped within the 300-cycle reset is declared down when the reset ends, with the receive reset as its reason (``TAP_DOWN`` argument 0x8), because its own receive reset is still asserted then. On the RTL of 925047f, where the core reset cleared the stop watch and the request at once, a reset from 8 edges before the detection up to the detection edge restarts the watch (first request 188 to 196 cycles after the change), a reset on the edge after the detection declares the tap down without a receive reset, the 150-cycle reset delays the request to 221 cycles, and the tap stopped within the 300-cycle reset is never declared down. ``tb/unit/merge/mutants.sh`` plants two faults that bring the core reset back, one into the clock synchronizer (``stop_watch_core_reset``) and one into the request (``request_core_reset``), and the testbench must fail on both.
 
-No top-level case places a core reset against a stop detection. A stop command takes effect on a 64 ns grid of the tap's clock and a core reset on the 40 ns grid of the management clock, so a few trials reach the edge after the detection, but two existing checks of the harness then fail on the RTL of 7048f60. A tap declared down in the 12 cycles before a core reset leaves the watermark only after the reset ends, about 11.5 µs after its stop, which the 2 µs bound on leaving the watermark does not allow for. A clock that stops and returns within a core reset gives a ``TAP_DOWN`` with argument 0x0E when the reset ends, while the comparator requires bit 0 for a clock stop.
+No top-level case places a core reset against a stop detection. A stop command takes effect on a 64 ns grid of the tap's clock and a core reset on the 40 ns grid of the management clock, so a core reset can be brought within a few edges of the detection, but two existing checks of the harness then fail on the RTL of 7048f60. A tap declared down in the 12 cycles before a core reset leaves the watermark only after the reset ends, about 11.5 µs after its stop, which the 2 µs bound on leaving the watermark does not allow for. A clock that stops and returns within a core reset gives a ``TAP_DOWN`` with argument 0x0E when the reset ends, while the comparator requires bit 0 for a clock stop.
 
 Host tools against the RTL
 --------------------------

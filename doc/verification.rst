@@ -817,7 +817,7 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
 
 No case drives the references off their exact frequency, so the steering of the offset by the discipline loop is covered only by the time base unit testbench.
 
-In ``reset_stamp_release`` each stamp-domain reset starts 23.224 µs after its ``DOMAIN_RESET`` write, on the 40 ns grid of the management clock, so a write moved in steps of 8 ns moves the reset in steps of five stamp edges. The phase of each batch frame against that grid drifts with the tap clocks by one stamp cycle at a time, which gives the offsets of 1, 2 and 3 edges. The offsets were measured from the export capture (``--capture``) and the harness's reset times, and the case comments give them. The harness does not check them, so a change to the register path's delay or to the batch timing can move the resets out of the window without failing the case. The case then still checks the loss records, but you should measure the offsets again.
+In ``reset_stamp_release`` each stamp-domain reset starts 23.224 µs after its ``DOMAIN_RESET`` write, on the 40 ns grid of the management clock, so a write moved in steps of 8 ns moves the reset in steps of five stamp edges. The phase of the batch frames against that grid moves by one stamp cycle at a time over the case, which gives the offsets of 1, 2 and 3 edges. The offsets were measured from the export capture (``--capture``) and the harness's reset times, and the case comments give them. The harness does not check them, so a change to the register path's delay or to the batch timing can move the resets out of the window without failing the case. The case then still checks the loss records, but you should measure the offsets again.
 
 Reset edges in the unit testbenches
 -----------------------------------

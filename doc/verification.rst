@@ -789,6 +789,10 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
      - a ``PHY_CONTROL`` reset of tap 0's PHY, a core reset and a stamp-domain reset, each written first in a request of 32 operations (``bins 31``) that takes about 33 µs
      - every answer arrives, and each reset and ``phy_reset_n`` pulse starts only after its answer has left the port
      - reset table, register bus, PHY reset
+   * - ``reset_stamp_release``
+     - nine orders, each sent alone in a batch, and a stamp-domain reset placed on each batch at 2 edges before, 1 to 3 edges after (seven of them) and 6 edges after the edge on which the output cells take the frame's last byte
+     - the batch cut by the early reset lost and counted in a loss record with cause bit 1, every other batch sent once and counted sent, batch sequences one apart, record counters 0, 3, 5 and 10
+     - loss record, reset table
    * - ``band_move_wrap``
      - twelve orders at ticks 0 to 11 of bid symbol 5, a move from base 0 to 0xFFFFFFFE and one from there to 3, ``NEW_IOC`` orders after each
      - ``BAND_MOVED`` with 0 and then 303 lots dropped, the levels kept and shifted across the wrap of the base, the entered levels ``INCOMPLETE``, the quantity ahead of every order, the bases and counters
@@ -841,6 +845,50 @@ Every case also runs the bus checks of both SRAM models, the export frame checks
 ``tap_control`` found that a disabled tap's ``TAP_STATUS`` read 0x1E0E rather than 0x100E, because the down reason gathered the link, speed and receive-reset bits that the design's own receive reset causes. The down reason is now the one that ``TAP_DOWN`` reported, and the case passes (review row 29).
 
 No case drives the references off their exact frequency, so the steering of the offset by the discipline loop is covered only by the time base unit testbench.
+
+In ``reset_stamp_release`` each stamp-domain reset starts 23.224 µs after its ``DOMAIN_RESET`` write, on the 40 ns grid of the management clock, so a write moved in steps of 8 ns moves the reset in steps of five stamp edges. The phase of the batch frames against that grid moves by one stamp cycle at a time over the case, which gives the offsets of 1, 2 and 3 edges. The offsets were measured from the export capture (``--capture``) and the harness's reset times, and the case comments give them. The harness does not check them, so a change to the register path's delay or to the batch timing can move the resets out of the window without failing the case. The case then still checks the loss records, but you should measure the offsets again.
+
+Reset edges in the unit testbenches
+-----------------------------------
+
+A reset that asserts one clock edge early or late can leave a frame counted twice or not at all, and a top-level case reaches only the edges that the register path and the clock drift allow. Two unit testbenches therefore place a reset on every edge of a range. Each reset rises just after its edge, as the output of the reset flop does in the device. You run them with the rest of their unit::
+
+    bash tb/unit/export_tx/run.sh
+    bash tb/unit/merge/run.sh
+
+Release window of the transmitter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/export_tx/tb_release.v`` drives ``export_tx`` and ``rgmii_tx_io`` from a record source and a response source of its own and decodes the pins as the PHY samples them, a quarter period after each TXC edge. Each trial starts from the device reset. A reference trial without a stamp reset counts the edges from the one on which the output cells take a frame's first byte to the one on which they take its last byte. The sweep then places the stamp reset on every edge from 6 before to 9 after that last edge, first for a batch of three order records, which is followed after the reset by a batch of two, and then for a 64-byte response. The 34 trials take about 5 s, and the log prints every frame on the pins with the counters read after each batch trial.
+
+.. list-table:: Checks of the release window
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - batch sequence
+     - two whole batch frames of a trial carry the same sequence
+   * - batches and records sent
+     - counter 10 differs from the whole batch frames on the pins, or counter 0 or 3 from the order or loss records in them
+   * - orders lost
+     - counter 5, or the order count of the loss records with cause bit 1 on the pins, differs from the orders that never reached the pins in a whole frame
+   * - response sent once
+     - the response is whole on the pins other than once, is cut more than once, or ``rsp_gone`` pulses other than once
+   * - sweep range
+     - a sweep has no cut frame or no whole frame, or the pins stay busy for 100 µs
+
+A frame counts as whole when its preamble and FCS are right. On the RTL of 7048f60 the frame is cut by a reset up to the edge before the last byte's edge and whole from that edge on, and every check passes. On the RTL of 925047f, which released the batch and the response four edges later, a reset on the last byte's edge or on any of the four edges after it fails the first three checks for the batch and sends the response twice. ``run.sh`` also plants three faults in copies of ``rtl/export_tx.v``, and the test must fail on each: the release moved to gap position 7 (``release_late``), the release on the edge that loads the last byte (``release_early``), and ``rsp_gone`` left out for a sent response (``response_unreported``).
+
+Core reset around a clock stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last part of ``tb/unit/merge/liveness_tb.v`` stops tap 3's receive clock for 200 core cycles and places a core reset of 40 cycles on every core edge from 8 before to 8 after the edge on which the stop is detected. The liveness unit has its own device reset in this testbench, so the core reset leaves it running. A trial without a core reset gives the detection edge, 77 core edges after the first one that samples the clock's last Gray count change. Two more trials start a core reset 10 cycles before the stop, one of 150 cycles that ends while the clock is still stopped and one of 300 cycles that ends after it has returned. Each trial waits for the tap to rejoin, so the testbench now runs to about 720 µs of simulated time.
+
+Every trial must declare the tap down exactly once. ``reset_pulse`` is set on the edge of the declaration and ``rx_reset_request`` registers it, so ``rx_reset_request`` is sampled between the edges and must be asserted by the end of the cycle after each declaration. The first request must also come within 79 core cycles of the last change: two synchronizer flops, the compare with ``clock_last`` and the 75-cycle count set ``stopped`` 77 edges after the change is first sampled, the request follows on the next edge, and one cycle is allowed for a change that lands on a core edge.
+
+On the RTL of 7048f60 every trial gives the first request 78 cycles after the change. The tap stopped within the 300-cycle reset is declared down when the reset ends, with the receive reset as its reason (``TAP_DOWN`` argument 0x8), because its own receive reset is still asserted then. On the RTL of 925047f, where the core reset cleared the stop watch and the request at once, a reset from 8 edges before the detection up to the detection edge restarts the watch (first request 188 to 196 cycles after the change), a reset on the edge after the detection declares the tap down without a receive reset, the 150-cycle reset delays the request to 221 cycles, and the tap stopped within the 300-cycle reset is never declared down. ``tb/unit/merge/mutants.sh`` plants two faults that bring the core reset back, one into the clock synchronizer (``stop_watch_core_reset``) and one into the request (``request_core_reset``), and the testbench must fail on both.
+
+No top-level case places a core reset against a stop detection. A stop command takes effect on a 64 ns grid of the tap's clock and a core reset on the 40 ns grid of the management clock, so a core reset can be brought within a few edges of the detection, but two existing checks of the harness then fail on the RTL of 7048f60. A tap declared down in the 12 cycles before a core reset leaves the watermark only after the reset ends, about 11.5 µs after its stop, which the 2 µs bound on leaving the watermark does not allow for. A clock that stops and returns within a core reset gives a ``TAP_DOWN`` with argument 0x0E when the reset ends, while the comparator requires bit 0 for a clock stop.
 
 Host tools against the RTL
 --------------------------

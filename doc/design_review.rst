@@ -454,3 +454,18 @@ These budgets were recomputed and held: 11.905 M messages a second against 12.5 
      - serious
      - Every crossing path is timed from nextpnr's SDF of the routed design, through any logic, and held to its bound: a handshake word to its request's synchronizer stages in destination periods, less a source period unless its load follows the request, a level to a destination period, a reset release to a destination period after the flop it loads from, and a Gray bus to 7 ns.
      - ``make test-flow`` (a word, a level and a reset release past their bounds, a missing route and a missing arc fail); every ``make pnr``
+   * - 84
+     - An ARP request whose last byte arrives within two export receive cycles before an export receive reset starts gets no reply and no count in counter 13, and one whose judgement overlaps the reset's end can be counted twice, because the dropped-frame count chose its branch on the reset seen through two flops while the reset clears the frame state and its judgement at once.
+     - minor
+     - The export receive reset starts on an edge of its own clock, so the count reads it directly. Each frame end is followed for the four cycles to its outcome and counted as dropped when the reset meets any of them, and an outcome counts only while the reset is low.
+     - case ``reset_export_rx_arp``; register path unit testbench (reset start and end swept over 13 cycles around the last byte of three kinds of frame)
+   * - 85
+     - A stamp reset on any of the five edges after a batch's last byte has entered the output cells counts the whole batch as lost, although the host receives it, and the next batch takes its sequence number again. A response in that window is sent twice.
+     - minor
+     - The transmitter releases a batch or response to the batcher and the response FIFO on the edge that loads the last byte into the output cells, so a reset before it cuts the frame on the wire and a reset from it on leaves the frame whole and counted sent.
+     - case ``reset_stamp_release``; export path unit testbench (stamp reset swept around the last byte of a batch and of a response)
+   * - 86
+     - A tap whose stop is seen on the edge before a core reset starts is declared down, but the core reset clears its receive reset request at once, so the frame that the stop cut is judged when the clock returns and counted as an error.
+     - minor
+     - The one-slot reset pulse starts on the admission state's view of the core reset, through the same two flops, and only the device reset clears the pulse and the receive reset request.
+     - liveness unit testbench (core reset swept around a stop's detection, planted fault ``request_core_reset``); case ``event_time_core_reset`` for the pulse's gate

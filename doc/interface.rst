@@ -627,7 +627,7 @@ While a loss record is followed by message records in every slot, each of those 
 
 A core reset loses no event and no folded exception, so neither is counted in the loss record. The record stage keeps its event queue, the event it holds for each source and its fold counts through the core reset, and it keeps taking events while the reset is held. Events queued when the reset asserts, or raised while it is held, are written after the loss record in the order they were raised, in the first slots without a message record. The exceptions folded before the reset are counted in the next summary record, together with those folded after it, and an exception folded on the edge at which the reset asserts is in those counts and is not cut off. Events held in the units that raise them survive too:
 
-* A ``TAP_DOWN`` or ``TAP_UP`` that the liveness logic has raised and not yet passed on is passed on during or after the reset. A tap that goes down while the reset asserts raises its ``TAP_DOWN`` as at any other time.
+* A ``TAP_DOWN`` or ``TAP_UP`` that the liveness logic has raised and not yet passed on is passed on during or after the reset. The liveness logic sees the reset through two flops, so a tap declared down on the reset's first two edges raises its ``TAP_DOWN`` and gets its receive reset as at any other time. A tap whose link or clock is lost later in the reset is declared down when the reset ends if the loss lasts until then, and a loss that begins and ends within the reset is not seen.
 * The time base sends its status to the core continuously through a handshake. After a core reset the core compares the first status it receives with the status it last reported, and reports a lock or a change of holdover that it has not reported, so a change in flight across the crossing at the reset is reported from the next status.
 * A ``CLEAR_DONE``, ``BAND_MOVED`` or ``BAND_LOADED`` that a book engine has raised but not yet sent waits for the engine's slot phase (k = 1 for the bid side, k = 3 for the ask side) through the reset, and is sent at that phase during or after the reset with the argument it was raised with. Only the device reset clears it. A clear that a core reset interrupts ends without its ``CLEAR_DONE``, and the clear of both sides that the core reset starts sends its own.
 

@@ -877,18 +877,16 @@ Release window of the transmitter
    * - sweep range
      - a sweep has no cut frame or no whole frame, or the pins stay busy for 100 µs
 
-A frame counts as whole when its preamble and FCS are right. On the RTL of 7048f60 the frame is cut by a reset up to the edge before the last byte's edge and whole from that edge on, and every check passes. On the RTL of 925047f, which released the batch and the response four edges later, a reset on the last byte's edge or on any of the four edges after it fails the first three checks for the batch and sends the response twice. ``run.sh`` also plants three faults in copies of ``rtl/export_tx.v``, and the test must fail on each: the release moved to gap position 7 (``release_late``), the release on the edge that loads the last byte (``release_early``), and ``rsp_gone`` left out for a sent response (``response_unreported``).
+A frame counts as whole when its preamble and FCS are right. The transmitter releases a batch or a response on the edge on which the output cells take its last byte, so a reset up to the edge before it cuts the frame and counts it lost, and a reset from that edge on leaves it whole and counted sent. ``run.sh`` also plants three faults in copies of ``rtl/export_tx.v``, and the test must fail on each: the release moved to gap position 7 (``release_late``), the release on the edge that loads the last byte (``release_early``), and ``rsp_gone`` left out for a sent response (``response_unreported``).
 
 Core reset around a clock stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The last part of ``tb/unit/merge/liveness_tb.v`` stops tap 3's receive clock for 200 core cycles and places a core reset of 40 cycles on every core edge from 8 before to 8 after the edge on which the stop is detected. The liveness unit has its own device reset in this testbench, so the core reset leaves it running. A trial without a core reset gives the detection edge, 77 core edges after the first one that samples the clock's last Gray count change. Two more trials start a core reset 10 cycles before the stop, one of 150 cycles that ends while the clock is still stopped and one of 300 cycles that ends after it has returned. Each trial waits for the tap to rejoin, so the testbench now runs to about 720 µs of simulated time.
+The last part of ``tb/unit/merge/liveness_tb.v`` stops tap 3's receive clock for 200 core cycles and places a core reset of 40 cycles on every core edge from 8 before to 8 after the edge on which the stop is detected. The liveness unit has its own device reset in this testbench, so the core reset alone asserts. A trial without a core reset gives the detection edge, 77 core edges after the first one that samples the clock's last Gray count change. Two more trials start a core reset 10 cycles before the stop, one of 150 cycles that ends while the clock is still stopped and one of 300 cycles that ends after it has returned. Each trial waits for the tap to rejoin, so the testbench runs to about 720 µs of simulated time.
 
-Every trial must declare the tap down exactly once. ``reset_pulse`` is set on the edge of the declaration and ``rx_reset_request`` registers it, so ``rx_reset_request`` is sampled between the edges and must be asserted by the end of the cycle after each declaration. The first request must also come within 79 core cycles of the last change: two synchronizer flops, the compare with ``clock_last`` and the 75-cycle count set ``stopped`` 77 edges after the change is first sampled, the request follows on the next edge, and one cycle is allowed for a change that lands on a core edge.
+Every trial but the last must declare the tap down exactly once. ``reset_pulse`` is set on the edge of the declaration and ``rx_reset_request`` registers it, so ``rx_reset_request`` is sampled between the edges and must be asserted by the end of the cycle after each declaration. The core reset clears the stop watch, so the first request must come within 79 core cycles of the later of the last clock change and the core reset's end: two synchronizer flops, the compare with ``clock_last`` and the 75-cycle count set ``stopped`` 77 edges after the change is first sampled, the request follows on the next edge, and one cycle is allowed for a change that lands on a core edge. A clock that stops and returns within the 300-cycle reset is not seen, and that trial must give no declaration and no request. ``tb/unit/merge/mutants.sh`` plants a fault that clears the reset pulse and the request again at the core reset's first edge (``request_core_reset``), and the testbench must fail on it. The gate that keeps the reset pulse off while the admission state is frozen is checked at the top level, by ``event_time_core_reset``: without it, a tap whose link drops inside a core reset reports its own receive reset in its ``TAP_DOWN`` reason.
 
-On the RTL of 7048f60 every trial gives the first request 78 cycles after the change. The tap stopped within the 300-cycle reset is declared down when the reset ends, with the receive reset as its reason (``TAP_DOWN`` argument 0x8), because its own receive reset is still asserted then. On the RTL of 925047f, where the core reset cleared the stop watch and the request at once, a reset from 8 edges before the detection up to the detection edge restarts the watch (first request 188 to 196 cycles after the change), a reset on the edge after the detection declares the tap down without a receive reset, the 150-cycle reset delays the request to 221 cycles, and the tap stopped within the 300-cycle reset is never declared down. ``tb/unit/merge/mutants.sh`` plants two faults that bring the core reset back, one into the clock synchronizer (``stop_watch_core_reset``) and one into the request (``request_core_reset``), and the testbench must fail on both.
-
-No top-level case places a core reset against a stop detection. A stop command takes effect on a 64 ns grid of the tap's clock and a core reset on the 40 ns grid of the management clock, so a core reset can be brought within a few edges of the detection, but two existing checks of the harness then fail on the RTL of 7048f60. A tap declared down in the 12 cycles before a core reset leaves the watermark only after the reset ends, about 11.5 µs after its stop, which the 2 µs bound on leaving the watermark does not allow for. A clock that stops and returns within a core reset gives a ``TAP_DOWN`` with argument 0x0E when the reset ends, while the comparator requires bit 0 for a clock stop.
+No top-level case places a core reset against a stop detection. A stop command takes effect on a 64 ns grid of the tap's clock and a core reset on the 40 ns grid of the management clock, so a core reset can be brought within a few edges of the detection but not placed on one chosen edge. A tap declared down in the 12 cycles before a core reset also leaves the watermark only after the reset ends, about 11.5 µs after its stop, which the comparator's 2 µs bound on leaving the watermark does not allow for.
 
 Host tools against the RTL
 --------------------------

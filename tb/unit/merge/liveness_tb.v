@@ -383,6 +383,8 @@ module liveness_tb;
   // before the stop and outlasts it (place 2), or is left out (place 0).
   integer stop_delay = 0;
   integer last_gray_edge;
+  integer reset_end_edge = -1;
+  integer watch_from;
   integer sweep_failed = 0;
 
   task stop_trial;
@@ -413,22 +415,30 @@ module liveness_tb;
       while (core_rst || !tap_in_watermark[STOP_TAP] || !rx_enable[STOP_TAP])
         @(negedge core_clk);
       #(1000000);
-      reset_edge = -1;
+      reset_end_edge = reset_edge >= 0 ? reset_edge + reset_cycles : -1;
+      reset_edge     = -1;
     end
   endtask
 
+  // The core reset clears the stop watch, so the request is due within
+  // REQUEST_LAST cycles of the later of the last clock change and the
+  // reset's end. A stop that begins and ends inside a core reset is not
+  // seen at all (expect_down 0).
   task judge_trial;
     input [8*40-1:0] label;
+    input integer    expect_down;
     begin
-      if (down_seen != 1 || requests_missed != 0 || first_request_edge < 0 ||
-          first_request_edge > last_gray_edge + REQUEST_LAST) begin
+      watch_from = reset_end_edge > last_gray_edge ? reset_end_edge : last_gray_edge;
+      if (expect_down == 0 ? (down_seen != 0 || first_request_edge >= 0) :
+          (down_seen != 1 || requests_missed != 0 || first_request_edge < 0 ||
+           first_request_edge > watch_from + REQUEST_LAST)) begin
         sweep_failed = sweep_failed + 1;
-        $display("FAIL  %0s: %0d down declarations, %0d without a receive reset, first request %0d cycles after the last clock change",
+        $display("FAIL  %0s: %0d down declarations, %0d without a receive reset, first request %0d cycles after the last clock change or reset end",
                  label, down_seen, requests_missed,
-                 first_request_edge < 0 ? -1 : first_request_edge - last_gray_edge);
+                 first_request_edge < 0 ? -1 : first_request_edge - watch_from);
       end else
-        $display("      %0s: declared down once, first request %0d cycles after the last clock change, %0d request cycles",
-                 label, first_request_edge - last_gray_edge, request_cycles);
+        $display("      %0s: %0d down declarations, first request %0d cycles after the last clock change or reset end, %0d request cycles",
+                 label, down_seen, first_request_edge < 0 ? -1 : first_request_edge - watch_from, request_cycles);
     end
   endtask
 
@@ -588,14 +598,14 @@ module liveness_tb;
     stop_trial(0, 0, 200);
     stop_delay = stop_edge - last_gray_edge;
     $display("      the stop is detected %0d cycles after the last clock change", stop_delay);
-    judge_trial("no core reset");
+    judge_trial("no core reset", 1);
     check(sweep_failed == 0 && stop_delay > STOP_CYCLES && stop_delay < REQUEST_LAST,
           "a stop without a core reset gives a receive reset and one declaration");
     reset_cycles = 40;
     for (count = -8; count <= 8; count = count + 1) begin
       $display("      core reset rising on stop detection edge %0s%0d", count < 0 ? "" : "+", count);
       stop_trial(1, count, 200);
-      judge_trial("core reset near the stop");
+      judge_trial("core reset near the stop", 1);
     end
     check(sweep_failed == 0, "every down declaration near a core reset gets its receive reset");
 
@@ -604,13 +614,13 @@ module liveness_tb;
     sweep_failed = 0;
     reset_cycles = 150;
     stop_trial(2, 0, 260);
-    judge_trial("stop through a core reset");
-    check(sweep_failed == 0, "a clock stopped through a core reset is reset and declared down");
+    judge_trial("stop through a core reset", 1);
+    check(sweep_failed == 0, "a clock still stopped when a core reset ends is reset and declared down");
     sweep_failed = 0;
     reset_cycles = 300;
     stop_trial(2, 0, 150);
-    judge_trial("stop within a core reset");
-    check(sweep_failed == 0, "a clock stopped within a core reset is reset and declared down");
+    judge_trial("stop within a core reset", 0);
+    check(sweep_failed == 0, "a clock stopped and restarted within a core reset is not declared down");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

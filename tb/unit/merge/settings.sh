@@ -32,6 +32,5 @@ mutants=(
   'stopped_clock_missed@rtl/liveness.v@liveness@            stopped[g] <= 1'"'"'b1;@            stopped[g] <= 1'"'"'b0;'
   'link_and_speed_swapped@rtl/liveness.v@liveness@rx_in_reset[g], ~speed_ok[g], ~link_up[g], stopped[g]}@rx_in_reset[g], ~link_up[g], ~speed_ok[g], stopped[g]}'
   'leave_at_once@rtl/liveness.v@liveness@LEAVE_LAST = LEAVE_LAST_I[LEAVE_W-1:0];@LEAVE_LAST = {LEAVE_W{1'"'"'b0}};'
-  'stop_watch_core_reset@rtl/liveness.v@liveness@.clk(core_clk), .rst(device_rst), .d(clock_gray)@.clk(core_clk), .rst(device_rst | core_rst), .d(clock_gray)'
-  'request_core_reset@rtl/liveness.v@liveness@      rx_reset_request <= stopped | reset_pulse;@      rx_reset_request <= (stopped | reset_pulse) & {TAPS{!core_rst}};'
+  'request_core_reset@rtl/liveness.v@liveness@      rx_reset_request <= stopped | reset_pulse;@      rx_reset_request <= stopped | reset_pulse; always @(posedge core_rst) begin rx_reset_request <= {TAPS{1'"'"'b0}}; reset_pulse <= {TAPS{1'"'"'b0}}; end'
 )

@@ -180,7 +180,7 @@ What a reset of one domain does
      - The frame in progress is discarded and nothing is written to the tap FIFO. Its write pointer is kept. The core keeps draining what the FIFO holds, declares the tap down within 1 µs and leaves it out of the watermark. When the reset comes from a stopped receive clock, a frame that had ended but whose message was not yet written is dropped and counted as ``stop_drops`` (see Liveness in :doc:`core`).
      - The tap rejoins through the two-step readmission after the hold time (20.5 µs). The receiver starts at the next start delimiter after it is enabled, so no record is late.
    * - stamp
-     - R and the offset keep counting, because every stamp in flight depends on them. The discipline loop restarts its measurements. The batch being filled is discarded and its records are counted as lost. The core counts every record it would have written as lost, by type. The export transmitter sends nothing.
+     - R and the offset keep counting, because every stamp in flight depends on them. The discipline loop restarts its measurements. The batch being filled is discarded and its records are counted as lost. The core counts every record it would have written as lost, by type. The export transmitter sends nothing. A frame on the wire is cut unless its last byte has already entered the output cells, on which edge the transmitter releases it. A cut batch is counted as lost, and a response whose frame is cut is sent again after the reset.
      - The transmitter starts with a new batch whose first record is a loss record with cause bit 1. The time status is ``HOLDOVER`` until both references have been seen for a full PPS second, unless the loop never locked.
    * - core
      - The merge pops nothing, and a head stays in its FIFO until it is released, so the tap FIFOs keep every queued message. The receivers stay enabled and keep writing. The in-flight table, the release point, the gateway and book counters, the ``late`` count of every tap and the record stage's pipeline are cleared. The event queue, the fold counts and the event copy of R with its synchronizer are kept, and events raised during the reset are queued with the copy's count (see Loss record in :doc:`interface`). The messages that the merge had released and the core had not finished when the reset asserted are cut off, at most four (five while a record waits behind a loss record), and counted. Each has written its window entry and session state only if it had passed the session stage's write (see Loss record in :doc:`interface`). The record stage keeps its loss counts. The SRAM ports are idle. Block RAM contents (session windows, session state, histograms, band bases) are kept, and so is the admission state of every tap.

@@ -16,6 +16,9 @@
 - A band move takes the change of base modulo 2^32, as the band lookup does, so a move across the wrap of the base keeps the levels that stay in the band.
 - A `DOMAIN_RESET` or `PHY_CONTROL` reset starts only once its answer has left the export pins, or was dropped, as well as 20 µs after the write. The transmitter reports every response sent or dropped, and a response cut by a stamp reset is dropped instead of being joined to the next.
 - The export link is held down while the export PHY is in reset, after power-up and `reset_n` too, and a `PHY_CONTROL` reset of the export PHY first stops the transmitter after the frame on the wire, so records are lost and counted from the stop and a loss record comes first after the link returns.
+- The export receiver counts every frame exactly once around an export receive reset: it reads its own domain's reset directly, follows each frame end for the four cycles to its outcome, and counts the frame as dropped when the reset meets any of them. A frame ending within two cycles of the reset's start had been neither answered nor counted, and one whose judgement overlapped the reset's end could be counted twice. Discards are judged a cycle later, so every outcome comes three cycles after the frame's end.
+- The transmitter releases a batch or a response on the edge that loads its last byte into the output cells, four edges earlier than before, so a stamp reset no longer counts a batch that is whole on the wire as lost, sends its sequence number again or sends a response twice.
+- The liveness logic's reset pulse starts on the admission state's view of the core reset, and only the device reset clears the pulse and the receive reset request, so a tap declared down on a core reset's first edges gets its receive reset.
 
 ### Host tools
 
@@ -26,6 +29,7 @@
 
 - Every RTL simulation checks the protocol of the clock crossings (`rtl/cdc_checks.v`): a handshake word held while its request is pending, a take only on a request made since the source's reset, and Gray sources that change one bit a cycle. `tb/unit/cdc` shows three planted faults caught, and synthesis is unchanged.
 - The crossing check times every crossing path from nextpnr's SDF of the routed design, through any logic, and holds it to its bound: a handshake word to its request's synchronizer stages, a level to a destination period, a reset release to a destination period after the flop it loads from, and a Gray bus to 7 ns. It used to bound Gray buses only.
+- Two top-level cases, `reset_export_rx_arp` (the `arp round` case line: 30 ARP requests with given gaps around an export receive reset, every request answered or counted once) and `reset_stamp_release`, and reset sweeps over every clock edge around a frame's end in the register path, export path and liveness unit testbenches.
 - Five top-level cases (`damaged_runts`, `confirm_tap_already_down`, `reset_answer_first`, `band_move_wrap`, `export_phy_reset`), the export PHY model held in reset while `phy_reset_n[8]` is low after a `PHY_CONTROL` write, register requests after the device reset held until the export PHY leaves its reset, and a check that no reset starts before its answer has left.
 - `make routed-sim` simulates nextpnr's routed netlist of the image with cell models of every primitive in it, `smoke` and `line_rate` on a seed, and is part of `make results` (`runs/routed-sim-1`).
 - The merge and time base unit scripts share `scripts/unit_*.sh`, and `tb/top/run_second.sh` builds through `build_harness`.

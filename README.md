@@ -51,7 +51,7 @@ Every target builds the 560-session image. `SESSIONS=512` (for example `make pac
 
 ## Status
 
-The image on this commit is the mended RTL of commit fd6ba8b, placed and routed again in full on eight seeds in run 21 (`runs/pnr-21-mended`): every seed meets every clock with hold, every bitstream packs, the I/O cell check passes and every clock crossing is within its routed bound, and seed 1's routed netlist passes `smoke` and `line_rate`. Five defects seen at the ports were mended at their causes (a damaged runt counted as a runt, a confirm accepted while a tap was down marking its side complete, a reset starting before its answer had left, a band move across the wrap of the base dropping its levels, and an export PHY reset leaving the export link up), each with a top-level case that fails on the RTL before and passes on it now, and the crossing check now bounds every crossing path in the routed delays. No ECO or metal change was made, so no ECO script is kept. The rows of the tables below name their run, and a row that names run 21, `make gate` or `.ci/run` at this RTL comes from the mended RTL; the others come from release 1.1 or the runs after it. The long cases and the case at the true one-second interval have not been run on the mended RTL. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 9c5ec33 in 601 s, and at commit 7de2feb, with the routed cases and the harness's power-up outage, in 512 s (8 min 32 s wall time in all); the RTL of both is that of fd6ba8b, and 7de2feb differs from this commit only in the README.
+The image on this commit is the RTL of commit 49ebc9a, placed and routed again in full on eight seeds in run 22 (`runs/pnr-22-counted-once`): every seed meets every clock with hold, every bitstream packs, the I/O cell check passes and every clock crossing is within its routed bound. Since run 21 three counts that a reset could miss or double were mended at their causes: a frame ending next to an export receive reset was counted neither as answered nor as dropped, a batch whole on the wire before a stamp reset was counted lost and its sequence number sent again, and a tap declared down on a core reset's first edge lost its receive reset. Each has a test that fails on the RTL before the mends (925047f) and passes now: the case `reset_export_rx_arp` and a sweep of the register path's unit testbench, the case `reset_stamp_release` and a sweep of the export path's unit testbench, and a sweep of the liveness unit testbench. No ECO or metal change was made, so no ECO script is kept. The rows below name their run. A row that names run 22, `make test`, `make gate`, `make routed-sim` or the long cases at this RTL comes from the RTL of 49ebc9a; the others come from release 1.1 or the runs after it. The case at the true one-second interval has not been run on this RTL. The five defects mended before run 21 (fd6ba8b) are recorded in `runs/pnr-21-mended`.
 
 Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. Since the release, event records carry the time of their raise, every RTL simulation checks the protocol of the clock crossings, the worst core and stamp paths of run 19 were removed, the tap registers are selected beside the taps, the host tools (`hoga`, `doc/host.rst`) were added and are tested against the RTL, nextpnr's routed netlist of the image is simulated, and a quarter-period TXC build was added as an option. Eight seeds of that RTL (commit 59013b9) are recorded in `runs/pnr-20-event-time`: 7 of 8 meet every clock and router1 converges on all eight, and the record FIFO change of commit 81e15a1, which follows from the eighth seed's miss, closed seed 3 when it was placed again (stamp_clk 152.51 MHz against 124.94); the other seeds were not placed again. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 2cd20bf (1,312 s, while eight seeds were being placed beside it), whose RTL is that of run 20, and at commit ea3e041 (1,011 s, beside the placement of seed 3), whose RTL is that of 81e15a1 and which differs from this commit only in the README and the run record. The RTL after the release has not been through `make gate`, the long cases or the case at the true one-second interval.
 
@@ -61,29 +61,29 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 |---|---|---|
 | Pin plan: every port placed with its I/O standard, banks never mix 2.5 V and 3.3 V, receive clocks on PCLKT pads and the export receive clock on LRC_GPLL0T_IN | 165 of 259 pins, 82 of 86 at 3.3 V; `check_pins.py` passes, fails on each of its bad LPFs, fails when `doc/pinout.rst` differs from the LPF, and fails when a port's pin or I/O standard differs from release 1.0 (shown on a moved pin); the LPF and `doc/pinout.rst` are those of release 1.0 | release 1.1 run (`make test`) |
 | Every clock routed on the device's clock network | all 13 clocks reach every load on every seed: nextpnr routes 8, `scripts/global_clocks.py` the other 5; the I/O cell check finds every clock at its I/O cells | release 1.1 run, seeds 1 to 4 |
-| Every clock at full size (560 sessions) on the committed seed and on three others, setup and hold, with no allow-fail or allow-unconstrained option | on the mended RTL (fd6ba8b) 8 of 8 seeds meet every clock, seed 1 the committed one: core_clk 86.36 (seed 1) and 85.50 to 93.65 MHz against 75, stamp_clk 158.25 (seed 1) and 137.72 to 158.25 against 125, the lowest receive clock of a seed 127.24 to 144.74 and export receive 156.64 to 174.40 against 125, management 68.78 to 72.34 against 25; no hold/min time violation, nextpnr exits 0 on every seed; place and route 993 to 2,265 s a seed; every bitstream packs. Release 1.1: 4 of 4 seeds route and meet every clock: core_clk 86.87, 89.95, 83.51 and 85.93 MHz against 75; stamp_clk 133.16 to 147.67 against 125; the lowest receive clock of a seed 139.43 to 156.52 and export receive 159.21 to 167.25 against 125; management 68.87 to 74.19 against 25; no hold/min time violation, nextpnr exits 0 on every seed; place and route 1,804 to 3,540 s a seed; every bitstream packs | run 21 (`runs/pnr-21-mended`), seeds 1 to 8; release 1.1 run, seeds 1 to 4 |
+| Every clock at full size (560 sessions) on the committed seed and on three others, setup and hold, with no allow-fail or allow-unconstrained option | on the RTL of 49ebc9a 8 of 8 seeds meet every clock, seed 1 the committed one: core_clk 91.20 (seed 1) and 86.84 to 94.46 MHz against 75, stamp_clk 143.86 (seed 1) and 134.17 to 145.45 against 125, the lowest receive clock of a seed 137.80 to 153.40 and export receive 155.62 to 172.21 against 125, management 67.17 to 73.36 against 25; no hold/min time violation, nextpnr exits 0 on every seed; place and route 1,026 to 1,785 s a seed; every bitstream packs. Run 21 (fd6ba8b): 8 of 8 seeds, core_clk 85.50 to 93.65 MHz, stamp_clk 137.72 to 158.25. Release 1.1: 4 of 4 seeds route and meet every clock: core_clk 86.87, 89.95, 83.51 and 85.93 MHz against 75; stamp_clk 133.16 to 147.67 against 125; the lowest receive clock of a seed 139.43 to 156.52 and export receive 159.21 to 167.25 against 125; management 68.87 to 74.19 against 25; no hold/min time violation, nextpnr exits 0 on every seed; place and route 1,804 to 3,540 s a seed; every bitstream packs | run 22 (`runs/pnr-22-counted-once`), seeds 1 to 8; run 21 (`runs/pnr-21-mended`); release 1.1 run, seeds 1 to 4 |
 | Receive domains on opposite sides | each tap's FIFO block RAMs and receive-clock flip-flops held in its side's strip; 88.0% to 99.2% of each tap's cells in its strip, 326 to 484 tap cells in the core's area | release 1.1 run, seeds 1 to 4 |
 | Utilisation at 560 sessions | 33,736 TRELLIS_COMB (40.3%), 32,506 flip-flops (38.9%), 140 of 208 block RAMs, no multiplier; by unit against the specification's estimates in `doc/core.rst` (32,868 LUT4 slots with the hierarchy kept); at 59013b9 33,323 LUT4 slots by unit with the hierarchy kept and 32,278 flattened, and 34,166 TRELLIS_COMB (40.8%) and 32,818 flip-flops on seed 6 | release 1.1 run, seeds 1 to 4; `make utilisation` at aff7665; `make utilisation` at 59013b9, run 20 |
-| Every crossing classified by its method and bounded in the routed delays | on the mended RTL every path from a source register through any logic to the capturing pin is timed from nextpnr's SDF of the routed design and held to its bound (`doc/clocks.rst`): 220 buses on each of the 8 seeds of run 21 (67 level, 40 Gray, 34 handshake, 78 reset, 1 pad input), none unclassified and none failing with the check of 0854c15; least slack on any seed: level 1.81 ns of 8.00, Gray 3.29 ns of 7, handshake 13.61 ns, bounded reset release 5.97 ns of 8.00 (42 reset buses bounded, 36 first flops listed); the first version of the reset rule, which `make pnr` at fd6ba8b ran, failed reset releases into the tap reset synchronizers on seeds 3, 4 and 6 (8.15 to 8.92 ns against 8.00), which are not hazards (`runs/pnr-21-mended`); the check fails on a word, a level and a reset release past their bounds and on a missing route or arc in `make test-flow`. Before, where only Gray buses had a routed bound and the others were checked for structure: 209 crossing buses on every seed (65 level, 39 Gray, 34 handshake, 70 reset, 1 pad input), none unclassified and none failing; worst Gray skew 1.66 ns and longest Gray route 3.22 ns against 7 ns; the check fails on 15 buses of the release 1.0 netlist and on each of its bad inputs; 215 buses on every seed of run 20 (76 reset with the core reset's copies), worst Gray skew 1.53 ns and longest Gray route 3.16 ns | run 21, checked at 0854c15; `make test-flow`; release 1.1 run, seeds 1 to 4; run 20 |
-| Asynchronous assertions into running domains | every one asserts on a clock edge or reaches only flops whose outcome either way is consistent (`doc/clocks.rst`); `make reset-reach` traces the reaches again on every `make test-flow` (on the mended RTL 4 resets traced, 14 registers loaded across a reset and 31 synchronizers not fed by another clock's register, all listed; the export PHY's reset clears the export link state at once); the loss of the LRC lock, which asserts the export receive resets at any instant, keeps the request FIFO's write pointer and the published addresses and publishes a request whole or not at all (33 instants in the register path's unit testbench: 9 answered once, 24 dropped, none twice) | release 1.1 run (`make unit`); `make test-flow` at 2013f77 and on the RTL of fd6ba8b |
-| Interface registers in their I/O cells | every interface pin in its IDDRX1F, ODDRX1F or I/O input register, 0 faults on every seed; the check fails on a design with one pulled into the fabric | run 21, seeds 1 to 8; release 1.1 run |
-| Units out of context about a third faster than their clock | tap receiver 176.3 MHz on its receive clock against 167 and 183.1 MHz on the core clock against 100 (2b864e6); merge 157.90 MHz and liveness 164.58 MHz against 100 (b285c2e); session lookup 121.07 MHz at 560 sessions (865bfa8); book engine with its SRAM cells 117.41 MHz (b285c2e); register bus 240.27 MHz on the stamp clock against 167 (9ee6c1c); export receiver 190.15 MHz against 167 (9ee6c1c); time base 187.55 MHz against 167 (8391f78); batcher 192.60 and export transmitter 176.52 MHz against 167 (137e9cf); record FIFO read side 206.40 MHz against 167 and write side 193.54 against 100 (aeaae44); record stage 109.21 MHz against 100 (5f41681); time base 178.64 MHz against 167 (59013b9); book engine with its SRAM cells 120.13 MHz (a1a6af4); tap registers with their eight word selects 227.74 MHz against 100 (b4716f7); record FIFO read side 198.73 MHz against 167 (81e15a1); on the mended RTL (fd6ba8b): book engine with its SRAM cells 117.91 MHz (117.55 and 122.56 on seeds 2 and 3), export transmitter 186.92 MHz against 167, register bus 216.87 MHz on the stamp clock, 247.34 on the core clock and 71.35 on the management clock, tap receiver 182.6 MHz on its receive clock and 180.0 MHz on the core clock | unit timing scripts (see `doc/timing.rst`); unit timing scripts after the release |
+| Every crossing classified by its method and bounded in the routed delays | every path from a source register through any logic to the capturing pin is timed from nextpnr's SDF of the routed design and held to its bound (`doc/clocks.rst`): 220 buses on each of the 8 seeds of run 22 (67 level, 40 Gray, 34 handshake, 78 reset, 1 pad input), none unclassified and none failing; least slack on any seed: level 2.05 ns of 8.00, Gray 3.11 ns of 7, handshake 13.67 ns, bounded reset release 6.38 ns of 8.00; the same 220 buses on every seed of run 21 with the check of 0854c15, least level slack 1.81 ns; the first version of the reset rule, which `make pnr` at fd6ba8b ran, failed reset releases into the tap reset synchronizers on seeds 3, 4 and 6 (8.15 to 8.92 ns against 8.00), which are not hazards (`runs/pnr-21-mended`); the check fails on a word, a level and a reset release past their bounds and on a missing route or arc in `make test-flow`. Before, where only Gray buses had a routed bound and the others were checked for structure: 209 crossing buses on every seed (65 level, 39 Gray, 34 handshake, 70 reset, 1 pad input), none unclassified and none failing; worst Gray skew 1.66 ns and longest Gray route 3.22 ns against 7 ns; the check fails on 15 buses of the release 1.0 netlist and on each of its bad inputs; 215 buses on every seed of run 20 (76 reset with the core reset's copies), worst Gray skew 1.53 ns and longest Gray route 3.16 ns | run 22; run 21, checked at 0854c15; `make test-flow`; release 1.1 run, seeds 1 to 4; run 20 |
+| Asynchronous assertions into running domains | every one asserts on a clock edge or reaches only flops whose outcome either way is consistent (`doc/clocks.rst`); `make reset-reach` traces the reaches again on every `make test-flow` (on the RTL of 49ebc9a 4 resets traced, 14 registers loaded across a reset and 30 synchronizers not fed by another clock's register, all listed; the export PHY's reset clears the export link state at once; the export receiver reads its own domain's reset, which starts and ends on an `exp_rx_clk` edge, directly and no longer through a synchronizer); the loss of the LRC lock, which asserts the export receive resets at any instant, keeps the request FIFO's write pointer and the published addresses and publishes a request whole or not at all (33 instants in the register path's unit testbench: 9 answered once, 24 dropped, none twice) | release 1.1 run (`make unit`); `make test-flow` at 2013f77 and on the RTL of 49ebc9a |
+| Interface registers in their I/O cells | every interface pin in its IDDRX1F, ODDRX1F or I/O input register, 0 faults on every seed; the check fails on a design with one pulled into the fabric | run 22, seeds 1 to 8; run 21; release 1.1 run |
+| Units out of context about a third faster than their clock | tap receiver 176.3 MHz on its receive clock against 167 and 183.1 MHz on the core clock against 100 (2b864e6); merge 157.90 MHz and liveness 164.58 MHz against 100 (b285c2e); session lookup 121.07 MHz at 560 sessions (865bfa8); book engine with its SRAM cells 117.41 MHz (b285c2e); register bus 240.27 MHz on the stamp clock against 167 (9ee6c1c); export receiver 190.15 MHz against 167 (9ee6c1c); time base 187.55 MHz against 167 (8391f78); batcher 192.60 and export transmitter 176.52 MHz against 167 (137e9cf); record FIFO read side 206.40 MHz against 167 and write side 193.54 against 100 (aeaae44); record stage 109.21 MHz against 100 (5f41681); time base 178.64 MHz against 167 (59013b9); book engine with its SRAM cells 120.13 MHz (a1a6af4); tap registers with their eight word selects 227.74 MHz against 100 (b4716f7); record FIFO read side 198.73 MHz against 167 (81e15a1); on the mended RTL (fd6ba8b): book engine with its SRAM cells 117.91 MHz (117.55 and 122.56 on seeds 2 and 3), export transmitter 186.92 MHz against 167, register bus 216.87 MHz on the stamp clock, 247.34 on the core clock and 71.35 on the management clock, tap receiver 182.6 MHz on its receive clock and 180.0 MHz on the core clock; on the RTL of 49ebc9a: export receiver 188.01 MHz against 167, export transmitter 192.38 MHz against 167, liveness 168.12 MHz against 100 | unit timing scripts (see `doc/timing.rst`); unit timing scripts after the release |
 | Protocol models | merge 5,247,301 states, book 2,401,491 states, no error, every seeded fault caught (8 of 8) | release 1.1 run |
-| Top-level testbench against the reference model at 560 sessions, every unit driven at the top level, drifting tap and export clocks | on the mended RTL 69 of 69 (67 cases and two self-tests), among them `damaged_runts`, `confirm_tap_already_down`, `reset_answer_first`, `band_move_wrap` and `export_phy_reset`, each of which fails on the RTL of 58b846a with the rule it breaks; before: 60 of 60 pass (58 cases and two self-tests), sessions 512 to 559 and session numbers above 559 among them (`upper_sessions`, `upper_sessions_line_rate`); every record compared field by field (time fields within ±2 ticks); every register access answered once on both bridges; after the release 64 of 64 (62 cases and two self-tests), with every event record's time compared with its raise to ±2 ticks and the crossing checks compiled in | `make test` (coverage stage) on the RTL of fd6ba8b; release 1.1 run; `.ci/run` at 2cd20bf, `tb/top/run.sh` at 81e15a1 |
-| Line coverage of `rtl/*.v` from the top-level cases, target 90% | on the mended RTL 3,575 of 3,657 lines, 97.8%, each of the 38 uncovered ranges with its reason in `doc/verification.rst`; before: 3,488 of 3,568 lines, 97.8%; each of the 37 uncovered ranges has its reason in `doc/verification.rst`; the stage fails below 90% and on a stale reason, and its check refuses 14 of 14 bad inputs; after the release 3,546 of 3,626 lines, 97.8%, every one of the 37 uncovered ranges with its reason | `make test` on the RTL of fd6ba8b; release 1.1 run; `.ci/run` at 2cd20bf |
-| Unit testbenches | on the mended RTL 768 checks pass: book 26 (a tap already down at a confirm, band moves across the wrap of the base, two new planted faults caught), crossing checks 5, export transmit 195 (responses reported gone, the stop before an export PHY reset, a response cut by a stamp reset), merge and liveness 128, registers 231 (resets after their answer has left the pins, the export link down at once and through the export PHY's reset), session 28, tap 40 (damaged runts and oversize frames), time base 115; before: 678 checks pass: book 22, export transmit 149, merge and liveness 128, registers 205 (the LRC lock loss and the planted fault `lock_loss_pointer` among them), session 28 at 560 sessions, tap 40 (the stop race in 231 trials, five mutants caught), time base 106; after the release 706: book 22, crossing checks 5 (three planted faults, each stopped by its check, and 2 of 5 with the checks compiled out), export transmit 149 (event times exact), merge and liveness 128, registers 219 (every offset of every tap, the answer edge), session 28, tap 40, time base 115 (the holdover R latch, 1.22 M event conversions) | release 1.1 run; `.ci/run` at 2cd20bf |
+| Top-level testbench against the reference model at 560 sessions, every unit driven at the top level, drifting tap and export clocks | on the RTL of 49ebc9a 71 of 71 (69 cases and two self-tests), among them `reset_export_rx_arp` (11 rounds of 30 ARP requests with the export receive reset's start and end at every cycle from −4 to +6 around a last byte; every request answered or counted once) and `reset_stamp_release` (nine stamp resets placed 2 edges before to 6 edges after a batch's last byte entered the output cells), each of which fails on the RTL of 925047f; on the RTL of fd6ba8b 69 of 69, with `damaged_runts`, `confirm_tap_already_down`, `reset_answer_first`, `band_move_wrap` and `export_phy_reset` failing on the RTL of 58b846a; before: 60 of 60 pass (58 cases and two self-tests), sessions 512 to 559 and session numbers above 559 among them (`upper_sessions`, `upper_sessions_line_rate`); every record compared field by field (time fields within ±2 ticks); every register access answered once on both bridges; after the release 64 of 64 (62 cases and two self-tests), with every event record's time compared with its raise to ±2 ticks and the crossing checks compiled in | `make test` (coverage stage) on the RTL of 49ebc9a and of fd6ba8b; release 1.1 run; `.ci/run` at 2cd20bf, `tb/top/run.sh` at 81e15a1 |
+| Line coverage of `rtl/*.v` from the top-level cases, target 90% | on the RTL of 49ebc9a 3,590 of 3,666 lines, 97.9%, each of the 35 uncovered ranges with its reason in `doc/verification.rst`; on the RTL of fd6ba8b 3,575 of 3,657 lines; before: 3,488 of 3,568 lines, 97.8%; each of the 37 uncovered ranges has its reason in `doc/verification.rst`; the stage fails below 90% and on a stale reason, and its check refuses 14 of 14 bad inputs; after the release 3,546 of 3,626 lines, 97.8%, every one of the 37 uncovered ranges with its reason | `make test` on the RTL of 49ebc9a and of fd6ba8b; release 1.1 run; `.ci/run` at 2cd20bf |
+| Unit testbenches | on the RTL of 49ebc9a 786 checks pass: book 26, crossing checks 5, export transmit 199 (a stamp reset on every edge from 6 before to 9 after the last byte of a batch and of a response, three planted faults caught), merge and liveness 136 (a core reset on every edge from 8 before to 8 after a clock stop's detection), registers 237 (an export receive reset starting and ending on every cycle from −6 to +6 around the last byte of three kinds of frame), session 28, tap 40, time base 115; on the RTL of fd6ba8b 768 checks pass: book 26 (a tap already down at a confirm, band moves across the wrap of the base, two new planted faults caught), crossing checks 5, export transmit 195 (responses reported gone, the stop before an export PHY reset, a response cut by a stamp reset), merge and liveness 128, registers 231 (resets after their answer has left the pins, the export link down at once and through the export PHY's reset), session 28, tap 40 (damaged runts and oversize frames), time base 115; before: 678 checks pass: book 22, export transmit 149, merge and liveness 128, registers 205 (the LRC lock loss and the planted fault `lock_loss_pointer` among them), session 28 at 560 sessions, tap 40 (the stop race in 231 trials, five mutants caught), time base 106; after the release 706: book 22, crossing checks 5 (three planted faults, each stopped by its check, and 2 of 5 with the checks compiled out), export transmit 149 (event times exact), merge and liveness 128, registers 219 (every offset of every tap, the answer edge), session 28, tap 40, time base 115 (the holdover R latch, 1.22 M event conversions) | `make test` on the RTL of 49ebc9a; release 1.1 run; `.ci/run` at 2cd20bf |
 | Event records carry the time of their raise | every event record of the 62 cases compared with its raise to ±2 ticks (the core's event copy of R 5 ticks behind the stamp domain, exact in every run); events held through a 1,073-slot run of record slots, a core reset and the first-lock step (`event_time_run`, `event_time_core_reset`, `event_time_first_lock`); an event at most 156 µs old at its conversion against 524 µs (`doc/core.rst`); spoilers of 3 ticks and of a missing step fail | `.ci/run` at 2cd20bf |
 | Crossing protocol in simulation | every handshake word held while its request is pending, a take after a source reset only through a fresh request, Gray sources one bit a cycle, in every unit, top-level and four-state run; the domain reset cases pass with them; a word changed mid-handshake, a Gray code skipped and a stale request each stop their run; synthesis unchanged | `.ci/run` at 2cd20bf |
 | Routed netlist of the image in simulation | `smoke` and `line_rate` pass on nextpnr's routed netlist with cell models of every primitive in it, on seed 1 of run 21, the mended RTL (1,436 s), where the planted exchange of one tap's IDDRX1F outputs fails both (31 and 1,863 errors), and before on seed 1 of run 19 (1,958 s) and of run 20 (1,648 s); with one tap's IDDRX1F outputs exchanged both fail (31 and 1,863 errors) | `make routed-sim` on run 21 seed 1 (`runs/pnr-21-mended`); `runs/routed-sim-1`, `runs/pnr-20-event-time` |
 | Host tools | `make host-test` 81 tests; the register map agrees with the RTL's decodes and `doc/interface.rst` and the check fails on a moved address; full-rate capture on loopback at 67,600 batches a second with host drops and a left-out batch reported apart; `hoga decode` of eight top-level cases' captures matches the comparator's expected records field by field (11,014 records, largest time difference 1 tick, 426 extended across the first lock; a planted field and a 3-tick event time fail); `hoga` drives a top-level case through a UDP bridge, with an update restarted after an answer dropped in a page program and verified | `.ci/run` at 2cd20bf, `make host-capture-test` at 70d7aa2 |
-| Gate-level simulation on the synthesized netlist at 560 sessions | `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` pass on the netlist of the mended RTL (4 of 4, 776 s with the netlist build; 1,404 s in the release run of 1.1); the probe keeps leave the netlist before LUT mapping unchanged | `make gate` on the RTL of fd6ba8b; release 1.1 run |
+| Gate-level simulation on the synthesized netlist at 560 sessions | `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` pass on the netlist of the RTL of 49ebc9a (4 of 4, 1,049 s with the netlist build, beside other runs), and of fd6ba8b (776 s; 1,404 s in the release run of 1.1); the probe keeps leave the netlist before LUT mapping unchanged | `make gate` on the RTL of 49ebc9a and of fd6ba8b; release 1.1 run |
 | The 36-bit block RAM halves in the placed design | one tap FIFO synthesized, placed and routed, and nextpnr's routed netlist simulated word for word; a swap of the halves in the model or in the netlist fails the stage | release 1.1 run (`make test`) |
 | Time base at the true one-second interval (`PPS_CYCLES` 125,000,000 and `REF_EDGES` 10,000,000), 560 sessions | `long_time_base_second` passes: first lock at the PPS edge at 400 µs, holdover on the 10 MHz loss from 500.9 µs to the PPS edge at 2.0004 s, time checks exact at 1.5 s and 2.0006 s, 1,012 records compared, 37 events; 2.0012 s simulated in 16,764 s | release 1.1 (`runs/release-1.1`, run again by itself from a clean clone at 9ee6c1c) |
 | Dead tap leaves the watermark within 2 µs | clock loss at most 1.186 µs after the loss shows on the pins (`dead_tap_bound`) and 1.175 µs with the clock returning (`dead_tap_flap`), link loss 0.220 to 0.224 µs; the other taps' merge delay 1.694 µs at worst against its bound of 2.117 µs; a clock returning at 16 phases against the stop detection writes or drops its message whole, as the records show (`clock_stop_return`) | `.ci/run` at 2013f77 and 325aaa3 |
 | No record lost without a count | every event and folded exception is kept through a core reset; every slot phase of a core reset, a core reset within the cycles after a clear's end and the five-message cut-off reached at the top level; event queue sized from the derivation in `doc/core.rst` (64 entries against 33); peak fill 4 of 64 inside the 462-slot run of `event_queue_run`, and 1 of 64 inside the 921-slot run of `holdover_toggles_run`, which toggles holdover at the register bus's fastest rate | `.ci/run` at 2013f77 and 325aaa3 |
 | PHY reset | `phy_reset_n` held 20 ms (`PHY_RESET_CYCLES`) after power-up and after every `reset_n` pulse, the first MDIO access held off a further 100 ms and answered 0xC2 meanwhile, and `PHY_CONTROL` resets any of the nine PHYs; the `phy_reset` case checks both with the counts shortened; on the mended RTL a reset starts only once its answer has left the pins (`reset_answer_first`), and the export link is down while the export PHY is in reset, with its records counted as lost and a loss record first after its return (`export_phy_reset`) | release 1.1 run; `make test` on the RTL of fd6ba8b |
-| Line rate with the fastest taps at +100 ppm, 560 sessions | 11.9060 M messages/s offered and 11.9052 M delivered, 23,808 of 23,808 released, worst release 1.846 µs after its start delimiter against 2.117; the export reads 5.944 M order records a second and 806.4 Mb/s from the first to the last record, and 5.953 M and 806.3 Mb/s between full batches with the measurement of the commits after the release; the three long cases pass | release 1.1 run (`long`) |
-| Four-state run of the whole top level, no X or Z on any output after reset, and on the SRAM buses from power-up | passes, and fails as it must with a planted X; on the mended RTL with the PHY reset shortened to 10 µs, because the export link is down while the export PHY is in reset | `make four-state` at a7f1203; release 1.1 run |
+| Line rate with the fastest taps at +100 ppm, 560 sessions | 11.9060 M messages/s offered and 11.9052 M delivered, 23,808 of 23,808 released, worst release 1.846 µs after its start delimiter against 2.117; the export reads 5.944 M order records a second and 806.4 Mb/s from the first to the last record, and 5.953 M and 806.3 Mb/s between full batches with the measurement of the commits after the release; the three long cases pass, and pass again on the RTL of 49ebc9a with the same figures (`long_tap_rates`: 11.9060 M messages a second offered and 11.9052 M delivered, 23,808 of 23,808, 5.953 M order records a second and 806.3 Mb/s between full batches, worst release 1.846 µs after its start delimiter) | release 1.1 run (`long`); `tb/top/run.sh --long` on the RTL of 49ebc9a |
+| Four-state run of the whole top level, no X or Z on any output after reset, and on the SRAM buses from power-up | passes, and fails as it must with a planted X; on the mended RTL with the PHY reset shortened to 10 µs, because the export link is down while the export PHY is in reset | `make four-state` at a7f1203; `make test` on the RTL of 49ebc9a; release 1.1 run |
 | Planted faults | five rows drawn before any run: four caught (book unit test, pin check, synthesis netlist check, `loss_causes` case), one equivalent and listed; the stage fails unless every runnable row is caught | release 1.1 run |
 | `VERSION` register | reads 0x00010001 (release 1.1; bit 31 set for a tree that differs from its commit); synthesis stops when the `VERSION` file and the top level's defaults disagree (seen on a `VERSION` of 1.2) | release 1.1 run (case `version`, unit `regs`) |
 
@@ -131,7 +131,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - The core clock has 11.3% of margin on seed 3 of the release run of 1.1 (83.51 MHz against 75), the least of its four seeds, and had 7.5% on seed 1 of run 18. On seeds 2 and 3 the worst core path runs from the book engines' hold arbitration (`hold_request`) to an engine's SRAM address register (11.12 and 11.97 ns), as on four seeds of run 18, where it was 12.40 ns at worst with 9.65 ns of routing. It was left as it is, because every seed meets and a change to the RTL would have to be closed again on every seed.
 - In release 1.1 the PPS edge leaves its synchronizer beside the pad and feeds the time base's first-lock logic without a register of its own, and on seed 5 of its release run that one route took 4.68 ns, so the stamp clock reached 120.71 MHz against 125. The edge is registered since commit 8391f78, which moves the `TIME_SECONDS` write rule by a cycle (the edge is seen at P + 3). Run 19 named a seed-6 path from the registered edge to the first-lock logic; that flop was the registered 10 MHz edge, feeding the frequency window. Both edge flops are now placed in the middle of the time base, and neither is on a worst path in run 20.
 - The record FIFO holds its write port with the core reset itself, so that the port is free in the first cycle after the reset ends. The record stage and the record FIFO take their own copies of the core reset's hold flop since commit 212bb5f, which took that path (13.60 ns on seed 6 of run 19) off every worst path of run 20. The core's worst paths are now the record stage's folded sum into `folded_any` and the time conversion's step sum, 10.80 to 11.90 ns.
-- The mended RTL (fd6ba8b) has been through `make test`, eight seeds (`runs/pnr-21-mended`), `make gate` and `make routed-sim` on seed 1, not through the long cases or the case at the true one-second interval, whose figures above come from the release's RTL. The RTL between release 1.1 and the mends was placed in runs 19 and 20 and simulated on its routed netlist.
+- The RTL of 49ebc9a has been through `make test`, eight seeds (`runs/pnr-22-counted-once`), `make gate`, `make routed-sim` on seed 1 and the long cases, not through the case at the true one-second interval, whose figures above come from the release's RTL. The RTL between release 1.1 and the mends was placed in runs 19 and 20 and simulated on its routed netlist.
 - Up to release 1.1 the export rate of the rate cases was taken from the first to the last order record on the wire. Records arrive a whole batch at a time, and at 560 sessions the book clear's `CLEAR_DONE` events, 20.48 µs later than at 512 because the flag sweep is longer, hold a batch open as the orders start, so the span grew by 13.1 µs and `long_tap_rates` read 5.944 M order records a second against 5.983 M at 512, with no change in the design. The rate is now taken between the ends of the first and the last full batch and reads 5.953 M order records a second and 806.3 Mb/s at both 512 and 560 sessions. The message rate line (11.851 M a second) still spans from the first to the last start delimiter, which includes the 10 µs by which the acknowledgements follow their orders, so it reads below the 11.906 M offered.
 - `make seeds` and `make pnr` stop place and route at `PNR_LIMIT` (6,000 s unless set), three times the 2,000 s expected at 560 sessions and 2.1 times the slowest seed that routed (2,873 s, seed 1 of `runs/pnr-16-stamp-paths`). The limit covers nextpnr's place and route only, not the I/O budget's second nextpnr run or the checks after it. router1, the flow's router, keeps no overused wire, so a seed stopped under router1 gives its arcs left but no location. The locations need a rerun with `PNR_ROUTER=router2`, which itself stalls on seeds that router1 routes, and its state at the limit is that of the last iteration, which may have risen well above the best one (`router_state.py --iteration` reads an earlier one). `make test-pnr-limit` is not part of `make test`.
 - A book engine keeps one flag for each kind of event, so a second `BAND_LOADED` raised before the first has left its engine is merged with it. Only a raise on the edge that sends the event before it gives a second event, which the unit testbench checks. Clears and moves last over 1,000 cycles, and leaving band load mode twice within one slot would need three `CONTROL` writes in 80 ns, so this is not reached at the top level. From the RTL and not simulated: band load mode left while a core reset is held raises no `BAND_LOADED` and starts no clear of its own, because the engine's copy of the mode is cleared by the reset, and band load mode left while a confirm runs makes that confirm's `CLEAR_DONE` report 2. `doc/interface.rst` gives the second but not the first.
@@ -141,8 +141,12 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 - SESSIONS below 16 is not supported. The utilisation table in `doc/core.rst` compares 560 sessions with the specification's estimates, which are given at 512.
 - The pin check compares the LPF with `constraints/release-1.0.pins`, a committed list written from the release commit's LPF, and not with the release commit itself, so a changed list would pass unless its own change is noticed in review.
 - The two PLLs share their fixed settings through two macros in `rtl/clock_reset.v` and are not a generate loop, because Yosys takes only literal attribute values. The two SRAM port instances stay apart, because each drives its own bidirectional pins. The planted faults of the merge and time base units (`tb/unit/*/mutants.sh`) are run by no make target, and their runner cannot tie a fault in the shared `scripts/unit_*.sh` to one unit.
-- The top-level testbench checks every event record's time against its raise, probed at each unit's event output with R of the stamp domain and the event copy's lag of 5 ticks, to ±2 ticks. The lag is exact in every run, but an event copy one register shorter would still pass, and the spoilers `event-time` and `lock-change` shift the expectation by 3 ticks, so an error of 1 or 2 ticks would not be caught. Holdover events are compared with the time base's own probed status change, which is checked against the stimulus only within 4 µs. The gate-level build has none of the new probes, so there event times fall back to the windows of their causes. The model still applies a `TAP_DOWN` (both books incomplete) at its record, so a confirmed book with a tap loss inside a run of record slots could break its ±6-record tolerance, which no case does yet. The start of a `BOOK_COMMAND` clear is taken at the request's answer. A loss that starts and ends inside a core reset raises no event, because the liveness admission is frozen during the reset, and the testbench counts a loss that starts inside a core reset from the reset's end. `doc/interface.rst` does not say either.
+- The top-level testbench checks every event record's time against its raise, probed at each unit's event output with R of the stamp domain and the event copy's lag of 5 ticks, to ±2 ticks. The lag is exact in every run, but an event copy one register shorter would still pass, and the spoilers `event-time` and `lock-change` shift the expectation by 3 ticks, so an error of 1 or 2 ticks would not be caught. Holdover events are compared with the time base's own probed status change, which is checked against the stimulus only within 4 µs. The gate-level build has none of the new probes, so there event times fall back to the windows of their causes. The model still applies a `TAP_DOWN` (both books incomplete) at its record, so a confirmed book with a tap loss inside a run of record slots could break its ±6-record tolerance, which no case does yet. The start of a `BOOK_COMMAND` clear is taken at the request's answer. A loss that starts and ends inside a core reset raises no event, because the liveness admission is frozen during the reset, and the testbench counts a loss that starts inside a core reset from the reset's end.
 - `make routed-sim` runs only `smoke` and `line_rate`, in copies moved past the image's 20 ms power-up PHY reset, during which the export link is down, and past its two 7 ms book clears (`tests/cases/top/routed/`). The copies do not follow later edits of the originals, and their orders come after the confirms' clears, so no routed case sends orders during a clear. The testbench takes the power-up PHY reset as an export link outage, so the power-up `TAP_UP` and `CLEAR_DONE` records, lost in it, are checked only through the loss record's count of 10 events, and every case excuses a record lost before the first rise of `phy_reset_n[8]` (11.76 µs in the ordinary testbench) so long as the loss record counts it. Cases that drive PPS edges, reset a PHY or use MDIO need the image's full second, 20 ms and 100 ms, and cases that need the probes that the gate build leaves out cannot run. It runs with zero delays, so it checks packing and configuration, not timing. The IDDRX1F and ODDRX1F models copy the timing of the project's own RTL models, the DCCA enable reading high when unrouted and the PLL's coarse phase of divider − 1 as no shift have no source, the tap FIFO fill probe reads zero because its net loses its name, and the merge's `mrg_tap[2]` probe is taken from a flop name that a new synthesis may change, which the run reports but does not stop on. The harness is rebuilt for every run (about 9 min).
 - The quarter-period TXC build (`EXPORT_TXC_PHASE=90`) has been placed and routed on seed 1 only. Its 0.30 ns of setup and hold at the PHY rest on three unsourced figures (0.1 ns skew between two global clocks, 0.1 ns phase error between PLL outputs and 0.5 ns output skew) and on the PHY's assumed 1.0 ns, its pin checks wait for tDVB and tDVA_GDDRX1, and its simulations show function, not pin timing. nextpnr times nothing on `txc_clk`. `make gate`, `make utilisation` and `make results` build only the default. The option is a define, because added identifiers move Yosys's mapping of the default build. Both builds' configurations enable CLKOS3 on PLLs that do not use it, because nextpnr writes that enable when the netlist leaves it unset.
 - The host capture reads at most about 91,000 datagrams a second on a loaded machine, 35% above the full batch rate. The register map check finds the RTL's decodes with regular expressions, so a rewritten decode fails as unparsed, and it compares the record counters by address and fields by bit position only. The flash path's Python model is written from the same document and RTL that the client reads. When a capture holds several first locks, the decoder takes the latest `TIME_LOCKED` not after the batch's time. `hoga band-load` reads and writes back `CONTROL`, which races with other clients, and `hoga status` is about 15 requests, not one snapshot. In the top-level testbench the reboot is a modelled board reset, so that the update image configures and `BUILD` changes is not tested, and `band-load`, `band-move`, the histogram commands, `phy-reset`, `mdio-write` and captures in the tool's own raw format are not driven against the RTL. In the capture comparison, the loss records after a stamp-domain reset are compared with the testbench's own reading, because the comparator checks only the sum of their counts, and a `TAP_DOWN` that may report one of several causes is expected with the argument of the probed raise. No captured case writes an event within 1 µs after the first-lock step. The client's answer time in the testbench is 20 wall seconds, and a much slower machine could still time out.
 - The time base's edge flops are placed in a fixed box (x 46 to 62, y 37 to 55) taken from run 19, which must be worked out again if the time base grows or moves. Each book engine samples band load mode at its input, so the mode takes effect a core cycle later than before, and the equivalence of the engine before and after its decisions were moved a cycle ahead was shown in a lockstep run outside the repository only.
+- The core reset clears the liveness stop watch, so a receive clock that stops and returns within a core reset is never seen. Its receiver is not reset, and a frame that the stop cut is judged when the clock returns and may be counted as an FCS error or runt, where a stop outside a core reset leaves it neither written nor counted. The liveness unit testbench checks that such a stop gives no declaration. A tap declared down in the 12 core cycles before a core reset leaves the watermark only after the reset ends, about 11.5 µs after its loss, while the merge releases nothing. The specification's 2 µs bound is therefore met only outside a core reset, which no top-level case combines with a stop.
+- The liveness reset pulse starts on the admission state's two-flop view of the core reset. That only a declaration gets the pulse during the reset's first edges is checked at the unit level, by a core reset on every edge from 8 before to 8 after a stop's detection, and the gate that keeps the pulse off while the admission state is frozen only at the top level, by `event_time_core_reset`, whose `TAP_DOWN` reason changes without it. No top-level case places a core reset on one chosen edge of a stop's detection, because the two fall on 40 ns and 64 ns grids.
+- `reset_stamp_release` places its nine stamp resets from offsets measured once against the batch frames, 2 edges before to 6 edges after a last byte, and the harness does not check where they land, so a change in the register path's delay or the batch timing can move them without the case failing. The export path unit testbench sweeps every edge. The offsets that `reset_export_rx_arp` reaches are printed but not checked either.
+- Noticed and not changed: a loss of the LRC lock that clears the request FIFO's `publish` flop drops a committed request without a count, while the same lock loss clears the dropped-frame counters. A register access whose unit answers in the cycle in which a core or stamp reset reaches the register stage gets an error answer for a write that may have taken effect. The request FIFO's abandon, raised by the management reset through two flops, clears no request taken after the reset's end, with one management cycle of margin.

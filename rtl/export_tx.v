@@ -177,8 +177,9 @@ module export_tx (
 
   // Each position of interest is flagged a cycle ahead. The position counts
   // up or restarts at zero, so a flag is only trusted in a part that cannot
-  // begin right after the position it was set from (the gap uses 5, 7 and
-  // 11, because the check sequence before it ends at 3).
+  // begin right after the position it was set from (the gap uses 7 and 11,
+  // because the check sequence before it ends at 3, and gap_first follows
+  // the check sequence's last position).
   reg at_3;
   reg gap_first;
   reg at_4;

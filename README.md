@@ -35,7 +35,7 @@ The tools are Yosys (with read_slang), nextpnr-ecp5 and ecppack with the Trellis
 | `make coverage-doc` | rewrites the coverage part of `doc/verification.rst` from the last coverage run | a few seconds |
 | `make utilisation` | synthesis with the hierarchy kept and the table of LUT4 slots, flip-flops and block RAMs of every unit against the specification's estimates (`build/utilisation/table.md`) | about 7 min |
 | `make pinout` | rewrites `doc/pinout.rst` from the LPF, the top-level ports and the Trellis database; `make pins` fails when the committed pinout differs, and when a port's pin or I/O standard differs from release 1.0 (`constraints/release-1.0.pins`) | a few seconds |
-| `make routed-sim` | `smoke` and `line_rate` on nextpnr's routed netlist of seed `SEED` with cell models of every primitive in it (`ROUTED_JSON` names another netlist, `ROUTED_PLANT=iddr_swap` exchanges one tap's IDDRX1F outputs, which both cases must catch); part of `make results`, not of `make test` | about 25 min (1,436 s on run 21) |
+| `make routed-sim` | `smoke` and `line_rate` on nextpnr's routed netlist of seed `SEED` with cell models of every primitive in it (`ROUTED_JSON` names another netlist, `ROUTED_PLANT=iddr_swap` exchanges one tap's IDDRX1F outputs, which both cases must catch); part of `make results`, not of `make test` | about 25 min (1,436 s on run 21, 2,051 s on run 22 beside other runs) |
 | `make pnr EXPORT_TXC_PHASE=90` | place and route with TXC from CLKOS3 a quarter period after the data, for an export PHY with its transmit clock delay off; its stages keep their own files (`*_txc90`, `runs/export-txc`) | about 40 min |
 | `make model` | both Murphi models and their seeded faults | about 3 min |
 | `make pnr SEED=1` | place and route of the whole design with the global clock step, bitstream, report, crossing check with every crossing path bounded in nextpnr's routed delays, I/O cell check, I/O budgets, floorplan figures and placement picture under `build/pnr/`; fails when any of them fails, the bitstream's packing included | about 35 min |
@@ -51,7 +51,7 @@ Every target builds the 560-session image. `SESSIONS=512` (for example `make pac
 
 ## Status
 
-The image on this commit is the RTL of commit 49ebc9a, placed and routed again in full on eight seeds in run 22 (`runs/pnr-22-counted-once`): every seed meets every clock with hold, every bitstream packs, the I/O cell check passes and every clock crossing is within its routed bound. Since run 21 three counts that a reset could miss or double were mended at their causes: a frame ending next to an export receive reset was counted neither as answered nor as dropped, a batch whole on the wire before a stamp reset was counted lost and its sequence number sent again, and a tap declared down on a core reset's first edge lost its receive reset. Each has a test that fails on the RTL before the mends (925047f) and passes now: the case `reset_export_rx_arp` and a sweep of the register path's unit testbench, the case `reset_stamp_release` and a sweep of the export path's unit testbench, and a sweep of the liveness unit testbench. No ECO or metal change was made, so no ECO script is kept. The rows below name their run. A row that names run 22, `make test`, `make gate`, `make routed-sim` or the long cases at this RTL comes from the RTL of 49ebc9a; the others come from release 1.1 or the runs after it. The case at the true one-second interval has not been run on this RTL. The five defects mended before run 21 (fd6ba8b) are recorded in `runs/pnr-21-mended`.
+The image on this commit is the RTL of commit 49ebc9a, placed and routed again in full on eight seeds in run 22 (`runs/pnr-22-counted-once`): every seed meets every clock with hold, every bitstream packs, the I/O cell check passes and every clock crossing is within its routed bound. Since run 21 three counts that a reset could miss or double were mended at their causes: a frame ending next to an export receive reset was counted neither as answered nor as dropped, a batch whole on the wire before a stamp reset was counted lost and its sequence number sent again, and a tap declared down on a core reset's first edge lost its receive reset. Each has a test that fails on the RTL before the mends (925047f) and passes now: the case `reset_export_rx_arp` and a sweep of the register path's unit testbench, the case `reset_stamp_release` and a sweep of the export path's unit testbench, and a sweep of the liveness unit testbench. No ECO or metal change was made, so no ECO script is kept. The rows below name their run. A row that names run 22, `make test`, `make gate`, `make routed-sim` or the long cases at this RTL comes from the RTL of 49ebc9a; the others come from release 1.1 or the runs after it. The case at the true one-second interval has not been run on this RTL. The five defects mended before run 21 (fd6ba8b) are recorded in `runs/pnr-21-mended`. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 9fb1292 (728 s of stages, beside a routed netlist run), whose RTL differs from this commit only in a comment of `rtl/export_tx.v`.
 
 Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. Since the release, event records carry the time of their raise, every RTL simulation checks the protocol of the clock crossings, the worst core and stamp paths of run 19 were removed, the tap registers are selected beside the taps, the host tools (`hoga`, `doc/host.rst`) were added and are tested against the RTL, nextpnr's routed netlist of the image is simulated, and a quarter-period TXC build was added as an option. Eight seeds of that RTL (commit 59013b9) are recorded in `runs/pnr-20-event-time`: 7 of 8 meet every clock and router1 converges on all eight, and the record FIFO change of commit 81e15a1, which follows from the eighth seed's miss, closed seed 3 when it was placed again (stamp_clk 152.51 MHz against 124.94); the other seeds were not placed again. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 2cd20bf (1,312 s, while eight seeds were being placed beside it), whose RTL is that of run 20, and at commit ea3e041 (1,011 s, beside the placement of seed 3), whose RTL is that of 81e15a1 and which differs from this commit only in the README and the run record. The RTL after the release has not been through `make gate`, the long cases or the case at the true one-second interval.
 
@@ -74,7 +74,7 @@ Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a cl
 | Unit testbenches | on the RTL of 49ebc9a 786 checks pass: book 26, crossing checks 5, export transmit 199 (a stamp reset on every edge from 6 before to 9 after the last byte of a batch and of a response, three planted faults caught), merge and liveness 136 (a core reset on every edge from 8 before to 8 after a clock stop's detection), registers 237 (an export receive reset starting and ending on every cycle from −6 to +6 around the last byte of three kinds of frame), session 28, tap 40, time base 115; on the RTL of fd6ba8b 768 checks pass: book 26 (a tap already down at a confirm, band moves across the wrap of the base, two new planted faults caught), crossing checks 5, export transmit 195 (responses reported gone, the stop before an export PHY reset, a response cut by a stamp reset), merge and liveness 128, registers 231 (resets after their answer has left the pins, the export link down at once and through the export PHY's reset), session 28, tap 40 (damaged runts and oversize frames), time base 115; before: 678 checks pass: book 22, export transmit 149, merge and liveness 128, registers 205 (the LRC lock loss and the planted fault `lock_loss_pointer` among them), session 28 at 560 sessions, tap 40 (the stop race in 231 trials, five mutants caught), time base 106; after the release 706: book 22, crossing checks 5 (three planted faults, each stopped by its check, and 2 of 5 with the checks compiled out), export transmit 149 (event times exact), merge and liveness 128, registers 219 (every offset of every tap, the answer edge), session 28, tap 40, time base 115 (the holdover R latch, 1.22 M event conversions) | `make test` on the RTL of 49ebc9a; release 1.1 run; `.ci/run` at 2cd20bf |
 | Event records carry the time of their raise | every event record of the 62 cases compared with its raise to ±2 ticks (the core's event copy of R 5 ticks behind the stamp domain, exact in every run); events held through a 1,073-slot run of record slots, a core reset and the first-lock step (`event_time_run`, `event_time_core_reset`, `event_time_first_lock`); an event at most 156 µs old at its conversion against 524 µs (`doc/core.rst`); spoilers of 3 ticks and of a missing step fail | `.ci/run` at 2cd20bf |
 | Crossing protocol in simulation | every handshake word held while its request is pending, a take after a source reset only through a fresh request, Gray sources one bit a cycle, in every unit, top-level and four-state run; the domain reset cases pass with them; a word changed mid-handshake, a Gray code skipped and a stale request each stop their run; synthesis unchanged | `.ci/run` at 2cd20bf |
-| Routed netlist of the image in simulation | `smoke` and `line_rate` pass on nextpnr's routed netlist with cell models of every primitive in it, on seed 1 of run 21, the mended RTL (1,436 s), where the planted exchange of one tap's IDDRX1F outputs fails both (31 and 1,863 errors), and before on seed 1 of run 19 (1,958 s) and of run 20 (1,648 s); with one tap's IDDRX1F outputs exchanged both fail (31 and 1,863 errors) | `make routed-sim` on run 21 seed 1 (`runs/pnr-21-mended`); `runs/routed-sim-1`, `runs/pnr-20-event-time` |
+| Routed netlist of the image in simulation | `smoke` and `line_rate` pass on nextpnr's routed netlist with cell models of every primitive in it, on seed 1 of run 22, the RTL of 49ebc9a (2,051 s), and on seed 1 of run 21, the RTL of fd6ba8b (1,436 s), where the planted exchange of one tap's IDDRX1F outputs fails both (31 and 1,863 errors), and before on seed 1 of run 19 (1,958 s) and of run 20 (1,648 s); with one tap's IDDRX1F outputs exchanged both fail (31 and 1,863 errors) | `make routed-sim` on run 22 seed 1 (`runs/pnr-22-counted-once`) and run 21 seed 1 (`runs/pnr-21-mended`); `runs/routed-sim-1`, `runs/pnr-20-event-time` |
 | Host tools | `make host-test` 81 tests; the register map agrees with the RTL's decodes and `doc/interface.rst` and the check fails on a moved address; full-rate capture on loopback at 67,600 batches a second with host drops and a left-out batch reported apart; `hoga decode` of eight top-level cases' captures matches the comparator's expected records field by field (11,014 records, largest time difference 1 tick, 426 extended across the first lock; a planted field and a 3-tick event time fail); `hoga` drives a top-level case through a UDP bridge, with an update restarted after an answer dropped in a page program and verified | `.ci/run` at 2cd20bf, `make host-capture-test` at 70d7aa2 |
 | Gate-level simulation on the synthesized netlist at 560 sessions | `smoke`, `line_rate`, `folding` and `tap_fifo_overflow` pass on the netlist of the RTL of 49ebc9a (4 of 4, 1,049 s with the netlist build, beside other runs), and of fd6ba8b (776 s; 1,404 s in the release run of 1.1); the probe keeps leave the netlist before LUT mapping unchanged | `make gate` on the RTL of 49ebc9a and of fd6ba8b; release 1.1 run |
 | The 36-bit block RAM halves in the placed design | one tap FIFO synthesized, placed and routed, and nextpnr's routed netlist simulated word for word; a swap of the halves in the model or in the netlist fails the stage | release 1.1 run (`make test`) |

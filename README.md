@@ -51,7 +51,7 @@ Every target builds the 560-session image. `SESSIONS=512` (for example `make pac
 
 ## Status
 
-The image on this commit is the RTL of commit 49ebc9a, placed and routed again in full on eight seeds in run 22 (`runs/pnr-22-counted-once`): every seed meets every clock with hold, every bitstream packs, the I/O cell check passes and every clock crossing is within its routed bound. Since run 21 three counts that a reset could miss or double were mended at their causes: a frame ending next to an export receive reset was counted neither as answered nor as dropped, a batch whole on the wire before a stamp reset was counted lost and its sequence number sent again, and a tap declared down on a core reset's first edge lost its receive reset. Each has a test that fails on the RTL before the mends (925047f) and passes now: the case `reset_export_rx_arp` and a sweep of the register path's unit testbench, the case `reset_stamp_release` and a sweep of the export path's unit testbench, and a sweep of the liveness unit testbench. No ECO or metal change was made, so no ECO script is kept. The rows below name their run. A row that names run 22, `make test`, `make gate`, `make routed-sim` or the long cases at this RTL comes from the RTL of 49ebc9a; the others come from release 1.1 or the runs after it. The case at the true one-second interval has not been run on this RTL. The five defects mended before run 21 (fd6ba8b) are recorded in `runs/pnr-21-mended`. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 9fb1292 (728 s of stages, beside a routed netlist run), whose RTL differs from this commit only in a comment of `rtl/export_tx.v`.
+The image on this commit is the RTL of commit 49ebc9a, placed and routed again in full on eight seeds in run 22 (`runs/pnr-22-counted-once`): every seed meets every clock with hold, every bitstream packs, the I/O cell check passes and every clock crossing is within its routed bound. Since run 21 three counts that a reset could miss or double were mended at their causes: a frame ending next to an export receive reset was counted neither as answered nor as dropped, a batch whole on the wire before a stamp reset was counted lost and its sequence number sent again, and a tap declared down on a core reset's first edge lost its receive reset. Each has a test that fails on the RTL before the mends (925047f) and passes now: the case `reset_export_rx_arp` and a sweep of the register path's unit testbench, the case `reset_stamp_release` and a sweep of the export path's unit testbench, and a sweep of the liveness unit testbench. No ECO or metal change was made, so no ECO script is kept. The rows below name their run. A row that names run 22, `make test`, `make gate`, `make routed-sim` or the long cases at this RTL comes from the RTL of 49ebc9a; the others come from release 1.1 or the runs after it. The case at the true one-second interval has not been run on this RTL. The five defects mended before run 21 (fd6ba8b) are recorded in `runs/pnr-21-mended`. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 9fb1292 (728 s of stages, beside a routed netlist run), whose RTL differs from this commit only in a comment of `rtl/export_tx.v`, and at commit 4dd9b5a (708 s of stages, 11 min 48 s wall time in all), which differs from this commit only in the README.
 
 Release 1.1 is commit 9ee6c1c, the 560-session image, made and checked from a clean clone by `make results` (`runs/release-1.1`). Every step of that run passed but seeds 5 to 8, which only count and closed on 1 of 4. Its case at the true one-second interval was stopped with the machine at 1.85 s, and passed when run again by itself from a clean clone at 9ee6c1c (16,816 s). Release 1.0 is commit aeaae44 (`runs/release-1.0`, 512 sessions). The figures below come from the release run of 1.1 unless a row names another run. Since the release, event records carry the time of their raise, every RTL simulation checks the protocol of the clock crossings, the worst core and stamp paths of run 19 were removed, the tap registers are selected beside the taps, the host tools (`hoga`, `doc/host.rst`) were added and are tested against the RTL, nextpnr's routed netlist of the image is simulated, and a quarter-period TXC build was added as an option. Eight seeds of that RTL (commit 59013b9) are recorded in `runs/pnr-20-event-time`: 7 of 8 meet every clock and router1 converges on all eight, and the record FIFO change of commit 81e15a1, which follows from the eighth seed's miss, closed seed 3 when it was placed again (stamp_clk 152.51 MHz against 124.94); the other seeds were not placed again. `.ci/run` on a clean clone with an empty HOME passed 13 of 13 stages at commit 2cd20bf (1,312 s, while eight seeds were being placed beside it), whose RTL is that of run 20, and at commit ea3e041 (1,011 s, beside the placement of seed 3), whose RTL is that of 81e15a1 and which differs from this commit only in the README and the run record. The RTL after the release has not been through `make gate`, the long cases or the case at the true one-second interval.
 
